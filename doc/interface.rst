@@ -96,8 +96,9 @@ The imaginary part of a diagonal entry is always 0. Before a snapshot is added, 
 n >= 256 << s, the window is halved in place: every accumulator becomes acc >>> 1
 and s goes up by one, and the snapshot's product is then added with the new s.
 This keeps every accumulator within 32 bits and drops no snapshot. n then goes up
-by one and saturates at 2^24 - 1. Once n has saturated, every further snapshot
-halves the window again, up to s = 31.
+by one and saturates at 2^24 - 1. A snapshot that finds n saturated always
+halves the window. At s = 31 it still halves, the exponent stays at 31 and the
+product is added as p >>> 31.
 
 The first snapshot of an empty window (n = 0) writes its product alone, with s = 0.
 

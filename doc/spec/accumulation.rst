@@ -7,6 +7,11 @@ never stops. A snapshot starts only in cycle 0 of a frame, and every access to
 the covariance banks and the table sits in a fixed slot of the frame, so that
 the schedule is the same whatever the gaps between snapshots.
 
+The clear writes zero to all 512 words of every bank and to all 256 table words,
+one address a cycle, and takes 512 cycles. Cycle 0 of the first frame is the
+first cycle in which clear_busy is low, 513 cycles after the core reset is
+released.
+
 Snapshot pipeline
 ~~~~~~~~~~~~~~~~~
 
@@ -14,7 +19,9 @@ A snapshot taken by the input register waits there until the next frame starts.
 In that frame (frame 0 of the snapshot) it is calibrated and its cell's table word
 is read. In the following frame (frame 1) its 36 products are formed and sent to
 the banks, and its table update is written. The input register is free again from
-cycle 1 of frame 0, so one snapshot can be accepted in each frame.
+cycle 1 of frame 0, so one snapshot can be accepted in each frame. Because
+snap_ready is registered, it rises in cycle 1 of frame 0, and a source that holds
+snap_valid high sees its transfers exactly S cycles apart.
 
 In cycle c of frame 1, lane l takes entry e = NUM_LANES * c + l. Entry e lives in
 bank e mod 9 at word 4 * cell + e div 9, so every bank serves exactly four entries
@@ -34,7 +41,46 @@ NUM_LANES    S      D     read cycles of bank 0 in a frame
 D is chosen so that no bank is read and written in the same cycle. At three
 lanes a bank is read every three cycles, so D = 3 would put a write on the next
 read. A word is read again no sooner than S cycles later, so the bank itself has
-no read-after-write hazard.
+no read-after-write hazard. At D = 2 the sum goes from the adder straight to the
+macro's data pins. At D = 3 it is registered first.
+
+The sequencer's frame counter runs two cycles ahead of the banks' frame. The
+command for slot c leaves the sequencer on the slot bus at the end of cycle c, so
+the lanes start the product in cycle c + 1 and the banks read in cycle c + 2. The
+bank frame of the table above is therefore the sequencer's frame delayed by two
+cycles. Every bank access of the loader and the register port goes over the same
+bus and keeps the same offset.
+
+Pipeline
+~~~~~~~~
+
+The table gives the cycle of each step of one snapshot, counted from cycle 0 of
+its frame 0 on the sequencer's frame counter. A step that ends a cycle is written
+"end of". Entry e is served at c = e div NUM_LANES.
+
+================================================  =============  =============  =============
+Step                                              1 lane         2 lanes        3 lanes
+================================================  =============  =============  =============
+snapshot taken, raw samples copied, table slot 0  0              0              0
+calibration operands of antennas 2k and 2k + 1    1 + k          1 + k          1 + k
+calibrated samples of antennas 2k and 2k + 1      end of 3 + k   end of 3 + k   end of 3 + k
+table word taken from slot 0 or from the forward  2              2              2
+pilot operands of antennas 2k and 2k + 1          5 + k          5 + k          5 + k
+pilot update of coefficients 2k and 2k + 1        end of 7 + k   end of 7 + k   end of 7 + k
+window decision (alone, halve, add) and new word  end of 35      end of 17      end of 11
+calibrated samples moved to the lanes             end of 36      end of 18      end of 12
+table slot 1 (the new word is written)            37             19             13
+slot c on the slot bus                            37 + c         19 + c         13 + c
+lane partial products, bank address registered    37 + c         19 + c         13 + c
+bank read, lane sum and shift                     38 + c         20 + c         14 + c
+read data and product captured                    end of 39 + c  end of 21 + c  end of 15 + c
+bank write                                        41 + c         23 + c         16 + c
+last bank write (entry 35)                        76             40             27
+================================================  =============  =============  =============
+
+The frame-0 steps take at most 11 cycles, so they fit the shortest frame. The
+pilot's update of coefficient k lands in cycle 7 + k div 2 at the latest, and the
+next snapshot reads it no earlier than cycle S + 1 + k div 2.
 
 Free bank slots
 ~~~~~~~~~~~~~~~
@@ -42,8 +88,10 @@ Free bank slots
 For every lane count and every bank, cycle r(e) + 1 is neither a read nor a
 write of any snapshot (taken modulo S, since the last entries spill into the next
 frame). These are the loader's slots: the loader reads entry e of its cell in
-cycle r(e) + 1 of the frame that follows the handover. The register port's
-covariance reads use the same slots in a frame in which the loader is idle.
+cycle r(e) + 1 of the frame that follows the handover. On the sequencer's counter
+the loader's read of entry e is in cycle e div NUM_LANES + 3 of that frame. The
+register port's covariance reads use the same slots in a frame in which the
+loader is idle.
 
 Table slots
 ~~~~~~~~~~~
@@ -51,19 +99,22 @@ Table slots
 The 256x32 table holds one word per cell: the count n in [23:0] and the exponent
 s in [28:24]. It has four fixed slots in each frame:
 
-==========  ====================================================================
-Slot        Access
-==========  ====================================================================
-0           read for the snapshot in its frame 0
-1           write for the snapshot in its frame 1
-2           read for the loader (count check and handover)
-3           write for the loader (the handed-over cell's new empty window), or a
-            register port read when the loader has nothing to write
-==========  ====================================================================
+====  =====  ====================================================================
+Slot  Cycle  Access
+====  =====  ====================================================================
+0     0      read for the snapshot in its frame 0
+1     1      write for the snapshot in its frame 1
+2     2      read for the loader (count check and handover)
+3     5      write for the loader (the handed-over cell's new empty window), or a
+             register port read when the loader has nothing to write
+====  =====  ====================================================================
+
+Slot 3 sits in cycle 5 because the loader's count check needs the read data of
+slot 2, which is captured at the end of cycle 3 and compared in cycle 4.
 
 The snapshot that reads in slot 0 may be of the same cell as the one that writes
 in slot 1 of the same frame, which has not landed yet. Its count and exponent are
-then taken from the one forward out of the pending write.
+then taken from the one forward out of the pending write, in cycle 2.
 
 Halving
 ~~~~~~~
@@ -72,23 +123,35 @@ The slot 0 read (or the forward) gives n and s. If n >= 256 << s the snapshot is
 halving snapshot: each bank writes (acc >>> 1) + (p >>> (s + 1)) and the table is
 written with s + 1. Otherwise each bank writes acc + (p >>> s). If n = 0 the bank
 writes p alone and ignores the read data. n then becomes n + 1, saturating at
-2^24 - 1. Once n has saturated, every snapshot halves, up to s = 31.
+2^24 - 1. A snapshot that finds n saturated always halves. At s = 31 it still
+halves, the exponent stays at 31 and the product is added as p >>> 31. Adding
+p >>> 31 without halving would let a cell that is fed without a load creep down
+by one step per snapshot and wrap after about 2^31 snapshots.
+
+The lanes apply the shift, so the product bus carries p >>> s, p >>> (s + 1) or p
+as the mode asks, and the bank only chooses between acc, acc >>> 1 and zero. The
+accumulators wrap at 32 bits. The halving rule keeps them from reaching that
+limit, since every product is below 2^23 per component.
 
 Handover between windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A load request names a cell X. At the next frame boundary B the sequencer reads
-X's table word in slot 2. That read comes after the slot 1 write, so it includes
-every snapshot whose frame 0 started before B. These make up the old window. If
-n < MIN_COUNT the load is refused and nothing changes. Otherwise:
+A load request names a cell X. The sequencer samples load_req in cycle 0 of each
+frame, so the request is served from the first frame boundary B at which it is
+high. At B the sequencer reads X's table word in slot 2. That read comes after
+the slot 1 write, so it includes every snapshot whose frame 0 started before B.
+These make up the old window. In cycle 4 n is compared with MIN_COUNT, and in
+cycle 5 load_grant pulses with load_taken, load_count and load_exp. A refused
+grant carries the window's n and s as they were read. If n < MIN_COUNT the load is
+refused and nothing changes. Otherwise:
 
 - the engine gets n and s, and X's table word is written to zero in slot 3;
 - a snapshot of X whose frame 0 starts at B has read the old word in slot 0. The
-  sequencer overrides it to n = 0 in slot 2, so the snapshot starts the new window
-  and writes its products alone. A snapshot of X whose frame 0 starts later sees
-  n = 0 in the table or through the forward;
+  sequencer overrides it to n = 0 and s = 0 in cycle 4, so the snapshot starts the new
+  window and writes its products alone. A snapshot of X whose frame 0 starts later
+  sees n = 0 in the table or through the forward;
 - in the frame after B (frame B + S) the loader reads X's 36 words in the free
-  slots r(e) + 1 and sends them on the return bus, NUM_LANES words a cycle at most.
+  slots r(e) + 1 and sends them on the return bus, NUM_LANES words a cycle.
 
 The old window's last snapshot started frame 0 at B - S and writes entry e in
 cycle r(e) + D of frame B, which is before cycle r(e) + 1 of frame B + S because D
@@ -96,3 +159,24 @@ is less than S + 1. A snapshot of the new window is in its frame 1 in frame B + 
 at the earliest. It reads entry e in cycle r(e) and writes in cycle r(e) + D, so
 the loader's read in cycle r(e) + 1 comes after the old window's last write and
 before the new window's first. The loader therefore sees exactly the old window.
+
+The words of a taken load leave on the return bus in the cycles that follow the
+grant. Entry e is on lane e mod NUM_LANES in cycle S + 1 + e div NUM_LANES after
+the grant pulse, so the 36 words fill S consecutive cycles, NUM_LANES in each.
+The return bus is never stalled, and no other word appears on it.
+
+An empty window keeps its old accumulators in the banks until its first snapshot
+writes over them. A covariance read of a cell with n = 0 therefore returns the
+last window's values.
+
+Register port reads
+~~~~~~~~~~~~~~~~~~~
+
+A covariance read is sampled in the last cycle of a frame. If the next frame has
+no loader readout, entry e of the selected cell is read in that frame in the
+loader's slot (cycle e div NUM_LANES + 3), and cov_read_done pulses in cycle
+e div NUM_LANES + 6 with the word ({Q, I}). An entry above 35 completes at once
+and reads 0. A table read is sampled in cycle 4, uses slot 3 when the loader does
+not write there, and table_read_done pulses in cycle 8. Addresses 128 to 255 read
+0. In both cases the request must stay high until its done pulse and drop in the
+cycle after it, and a request in the cycle of a done pulse is not taken.

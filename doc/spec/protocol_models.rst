@@ -1,0 +1,235 @@
+Protocol models
+---------------
+
+The accumulation protocol is model-checked in Murphi before its RTL is relied
+on. Two models in model/murphi/ cover it. The message model follows snapshots,
+load requests and handovers between the link, the sequencer, the banks, the
+loader and the Jacobi engine one frame at a time, with real (scaled) sums. The
+pipeline model steps the frame cycle by cycle at one, two and three lanes and
+checks every bank and table access against the schedule in the accumulation
+section. ``make model`` builds and runs both with Rumur (Debian package rumur),
+whose C output is compiled with ``gcc -O2 -mcx16``. It is not part of CI.
+
+Sizes
+~~~~~
+
+Both models use two cells, which is the smallest size at which a load of one
+cell meets snapshots of the same cell and of another. Everything else is scaled
+down with its structure kept.
+
+======================  ======================  ==============================
+Quantity                Design                  Models
+======================  ======================  ==============================
+cells                   128                     2
+banks                   9                       9 (pipeline), 1 (messages)
+words of a cell a bank  4                       2
+entries a snapshot      36                      18 (pipeline), 2 (messages)
+frame S                 36/NUM_LANES            18/NUM_LANES (18, 9, 6)
+D                       3, 3, 2                 3, 3, 2
+count n                 24 bits                 3 bits (saturates at 7)
+exponent s              0 to 31                 0 to 4
+halving threshold       256 << s                2 << s
+product                 below 2^23              -3 to 3
+accumulator             32 bits                 4 bits (-8 to 7)
+MIN_COUNT               1 to 2^24 - 1           2
+======================  ======================  ==============================
+
+With two words a bank, every bank is still read at the spacing of the design
+(every 9 cycles at one lane, 4 and 5 at two, 3 at three), and the last entries
+still spill their writes and the loader's reads into the next frame. The value
+scaling keeps the ratios of the design: the accumulator is one bit wider than
+the product plus the threshold's shift, exactly as 32 = 23 + 8 + 1. The range
+of the model's accumulator type is therefore the overflow check.
+
+Message model
+~~~~~~~~~~~~~
+
+In each frame the link may offer one snapshot of either cell with any product,
+and an idle engine may send one load request. At the boundary the stages move
+on (input register, frame 0, frame 1, and the spilled writes of frame 2), and
+the frame's work then runs in slot order: the slot 0 read with the forward, the
+slot 1 write, the slot 2 handover read with its answer and the override, the
+slot 3 clear, then the banks. Word 1 of a cell stands for the entries whose
+writes spill into the next frame. A reference window per cell is updated when
+each snapshot starts, in start order, with the halving rule of the interface.
+
+The engine is a state machine (idle, waiting, receiving). A handover, a refusal
+or a set of words that its state does not expect is an error, as is a write of
+the new window into a word that the loader has not read yet. The model checks:
+
+- ownership: every write carries the window parity of its snapshot, the loader
+  reads only words of the handed-over window, and the new window writes a word
+  only after the loader has read it;
+- data: the handed count and exponent equal the reference window, a refusal
+  happens exactly when the reference count is below MIN_COUNT, and every loaded
+  word equals the reference sum with the halvings applied;
+- order: each word records which snapshot of its cell wrote it last, and an
+  adding snapshot must follow its predecessor in start order;
+- deadlock: a request is answered at the next boundary, its words follow in the
+  frame after, and from every state the engine can return to idle and the input
+  register can become free (Rumur liveness). The sequencer has no way to hold
+  the link, so the link is free at every boundary by construction.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+At each boundary a snapshot of either cell or none starts frame 0, and a load
+request for either cell or none reaches the sequencer, so handovers can come in
+consecutive frames. The table slots sit in cycles 0 to 3 of the frame. Each bank
+word holds the history of its window instead of a sum: the number of snapshots
+added, the exponent and the window parity. The model checks, in every cycle:
+
+- no bank has more than one access (snapshot read, snapshot write or loader
+  read), and the return bus carries at most NUM_LANES words;
+- a snapshot's read finds the word at exactly the count and exponent that its
+  slot 0 read (or the forward, or the override) gave, and the word is unchanged
+  when its write lands;
+- the slot 0 result equals the reference window at the snapshot's start;
+- every word that the loader reads has the old window's parity, count and
+  exponent, so the counts handed to the engine agree with the covariance.
+
+Results
+~~~~~~~
+
+Run times are for four threads.
+
+================================  ==========  ========  ===========================
+Variant                           States      Time      Result
+================================  ==========  ========  ===========================
+messages                          7,299,783   52 s      no error
+pipeline, 1 lane                  4,436,634   26 s      no error
+pipeline, 2 lanes                 2,309,628   19 s      no error
+pipeline, 3 lanes                 1,546,356   16 s      no error
+================================  ==========  ========  ===========================
+
+Every check is also run on a broken variant, which must stop on one of the
+messages that its fault can raise. With four threads the first error found can
+change from run to run, so the table gives the usual one. The Makefile fails if
+a broken variant passes or stops on anything else.
+
+=======================================  ===============================================
+Broken variant                           Stops on
+=======================================  ===============================================
+messages, no forward                     snapshot used a stale count or exponent
+messages, no override                    snapshot used a stale count or exponent
+messages, handover read before slot 1    refused a window that holds enough snapshots
+messages, halving stops at the top s     accumulator out of range (finding 2)
+pipeline, 3 lanes with D = 3             bank accessed twice in one cycle
+pipeline, 2 lanes, loader at r(e) + D    bank accessed twice in one cycle, or loader
+                                         reads a word of the wrong window
+pipeline, 2 lanes, no forward            slot 0 read misses the latest count or exponent
+pipeline, 2 lanes, override keeps s      slot 0 read misses the latest count (finding 1)
+=======================================  ===============================================
+
+Findings
+~~~~~~~~
+
+Finding 1: the override must clear the exponent too. The handover text says
+that the snapshot of X whose frame 0 starts at B is overridden to n = 0. Read
+literally, it keeps the exponent that it read. It then writes its products
+alone, which is a weight of 2^0, but its table write gives n = 1 with the old s.
+The shortest trace in the model at two lanes is three back-to-back snapshots of
+cell 0, the third of which halves (s = 1), then a load of cell 0 at the boundary
+where a fourth snapshot of cell 0 starts. The table then holds n = 1 and s = 1,
+the next snapshot adds p >>> 1 to an unshifted product, and the next load hands
+over s = 1 with words of mixed weight. At full size the same happens after 257
+snapshots of one cell (the 257th halves at n = 256). The model is run with the
+override setting both n and s to 0, which matches the interface's rule that the
+first snapshot of an empty window uses s = 0. The handover text should say "n =
+0 and s = 0".
+
+Finding 2: the rule for a saturated count at s = 31 is open. The halving section
+says that once n has saturated every snapshot halves "up to s = 31". If halving
+then stops, each snapshot adds p >>> 31, which is -1 for every negative product,
+so the accumulator walks down one LSB a snapshot and overflows after about 2^31
+of them. In the scaled model this takes a few snapshots after s reaches its top.
+It needs MIN_COUNT near 2^24 - 1 and one cell fed for minutes, but nothing in the
+interface forbids it. The models are run with the rule that a snapshot with a
+saturated count always halves and s stays at 31 once it is there, so the
+product is added as p >>> 32 (0 or -1) and the window stays bounded. The halving
+section should state this.
+
+Nothing else was found. In particular, the free slots r(e) + 1 are free at every
+lane count, also for the entries whose loader read falls in cycle 0 of the frame
+after (r(e) = S - 1), and a handover in the frame right after another one does
+not collide with the first one's last reads.
+
+Decisions
+~~~~~~~~~
+
+These points are not fixed by the accumulation section, and the models take the
+reading given here. The RTL should do the same or the section should say
+otherwise.
+
+- The table slots 0 to 3 are in cycles 0 to 3 of the frame. Only their order
+  matters to the protocol, and every lane count has at least six cycles.
+- The bank cycles r(e) and r(e) + D and the loader's r(e) + 1 are counted on
+  the same time base, a fixed number of cycles after the frame. The product bus
+  latency therefore drops out.
+- A loader read at r(e) + 1 = S falls in cycle 0 of the second frame after the
+  handover and belongs to that handover.
+- A load request is taken at the next frame boundary. A request in cycle 0 of a
+  frame waits for the following boundary.
+- A snapshot that sees n = 0, from the table, the forward or the override,
+  writes its products alone and writes n = 1, s = 0 to the table.
+- With a saturated count and s at 31, the snapshot still halves and s stays at
+  31 (finding 2).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Calibration and pilot snapshots are left out, because they change the product
+but not the protocol. The register port's covariance and table reads are left
+out, because their order against snapshots is free by the interface and they use
+only slots that the models show to be free. The post-reset clear and resets are
+left out, and both models start from the cleared state. The engine's own timing
+is reduced to its requests, so the message model lets a new request follow as
+soon as the words of the last one have arrived. The message model keeps two words
+a cell instead of 36 entries, and the pipeline model keeps
+no sums, so the arithmetic of the halving is checked only in the message model
+and the exact cycles only in the pipeline model. Neither model was cut down for
+run time.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+Each counterexample above becomes a directed testbench scenario at full size.
+Every scenario is run at NUM_LANES = 1, 2 and 3, and checks the loaded
+covariance, n and s exactly against the reference model, and TABLE_DATA after
+the load.
+
+=====  ===========================================  ===============================================
+Test   From                                         Scenario
+=====  ===========================================  ===============================================
+1      no forward                                   Two snapshots of cell 5 in consecutive frames,
+                                                    then 257 in consecutive frames, so that the
+                                                    halving at n = 256 is decided through the
+                                                    forward. n = 257 and s = 1.
+2      finding 1, override keeps s                  257 snapshots of cell 5 in consecutive frames
+                                                    (s = 1), MIN_COUNT = 1, a load of cell 5 whose
+                                                    boundary is the start of the 258th, then one
+                                                    more snapshot of cell 5. The next load gets
+                                                    n = 2 and s = 0 and the exact sum of the two.
+3      handover read before slot 1                  Snapshots of cell 5 in every frame, with the load
+                                                    boundary placed in turn at each frame so that a
+                                                    snapshot is in frame 1 at the boundary. That
+                                                    snapshot belongs to the old window, the one in
+                                                    frame 0 to the new.
+4      no override                                  As test 3, checking that the snapshot in frame 0
+                                                    at the boundary writes its products alone, so
+                                                    the new window holds exactly its product.
+5      D = 3 at three lanes, loader at r(e) + D     Snapshots of cells 5 and 6 alternating in every
+                                                    frame, with loads of cell 5 and of cell 6 while
+                                                    the other cell's snapshot is in frame 1. Every
+                                                    loaded window is exact, and an assertion in the
+                                                    bank wrapper flags a read and a write in one
+                                                    cycle.
+6      loader read in cycle 0 of the next frame     A load of cell 5 whose last old snapshot started
+                                                    in the frame before the boundary, checking
+                                                    entries 27 to 35 (the spilled writes and the
+                                                    loader reads at r(e) + 1 = S).
+7      finding 2, halving at the top s              Table word of cell 5 preset by the testbench to
+                                                    n = 2^24 - 1 and s = 30, then 20 snapshots with
+                                                    negative products. s stays at 31 and no
+                                                    accumulator leaves 32 bits.
+=====  ===========================================  ===============================================
