@@ -157,7 +157,9 @@ block raises reg_ack when the access is done, with reg_rdata valid for a read. T
 host then lowers reg_req, and the block lowers reg_ack. A new request may start
 once reg_ack is low. An access takes about three core cycles and six register
 cycles. reg_ack stays low while the core is in reset or clearing, so a request
-waits until the block is ready.
+waits until the block is ready. The one exception is an access that the core
+finished just before a core reset: its reg_ack can still rise, with its own read
+data, in the two reg_clk cycles after the reset asserts.
 
 Addresses that no register holds read 0 and ignore writes. Reserved bits read 0.
 
