@@ -1,0 +1,204 @@
+// Accumulation path: input register, calibration, lanes, sequencer and covariance banks
+module aoa_accumulator #(
+  parameter int NUM_LANES = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     snap_valid,
+  output logic                     snap_ready,
+  input  logic [159:0]             snap_data,
+  input  logic [6:0]               snap_cell,
+  input  logic                     snap_pilot,
+
+  output logic                     clear_busy,
+  output logic                     snapshot_accepted,
+  input  logic [23:0]              min_count,
+  input  logic [23:0]              cal_reference,
+  input  logic [4:0]               cal_shift,
+  input  logic                     coef_write,
+  input  logic [2:0]               coef_index,
+  input  logic [31:0]              coef_wdata,
+  input  logic [2:0]               coef_read_index,
+  output logic [31:0]              coef_rdata,
+
+  input  logic                     cov_read_req,
+  input  logic [6:0]               cov_read_cell,
+  input  logic [5:0]               cov_read_entry,
+  output logic                     cov_read_done,
+  output logic [63:0]              cov_read_data,
+  input  logic                     table_read_req,
+  input  logic [7:0]               table_read_addr,
+  output logic                     table_read_done,
+  output logic [31:0]              table_read_data,
+
+  input  logic                     load_req,
+  input  logic [6:0]               load_cell,
+  output logic                     load_grant,
+  output logic                     load_taken,
+  output logic [23:0]              load_count,
+  output logic [4:0]               load_exp,
+  output logic [NUM_LANES-1:0]     return_valid,
+  output logic [NUM_LANES*6-1:0]   return_entry,
+  output logic [NUM_LANES*64-1:0]  return_data
+);
+
+  // input register
+  logic         snap_full;
+  logic [159:0] held_data;
+  logic [6:0]   held_cell;
+  logic         held_pilot;
+  logic         take;
+
+  aoa_snap_in u_snap_in (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .clear_busy (clear_busy),
+    .snap_valid (snap_valid),
+    .snap_ready (snap_ready),
+    .snap_data  (snap_data),
+    .snap_cell  (snap_cell),
+    .snap_pilot (snap_pilot),
+    .take       (take),
+    .full       (snap_full),
+    .held_data  (held_data),
+    .held_cell  (held_cell),
+    .held_pilot (held_pilot),
+    .accepted   (snapshot_accepted)
+  );
+
+  // calibration
+  logic         publish;
+  logic [191:0] samples;
+
+  aoa_calib u_calib (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .start           (take),
+    .start_pilot     (held_pilot),
+    .raw             (held_data),
+    .publish         (publish),
+    .samples         (samples),
+    .cal_reference   (cal_reference),
+    .cal_shift       (cal_shift),
+    .coef_write      (coef_write),
+    .coef_index      (coef_index),
+    .coef_wdata      (coef_wdata),
+    .coef_read_index (coef_read_index),
+    .coef_rdata      (coef_rdata)
+  );
+
+  // sequencer
+  logic                    clear_valid;
+  logic [8:0]              clear_addr;
+  logic                    acc_valid;
+  logic [6:0]              acc_cell;
+  logic                    acc_alone;
+  logic                    acc_halve;
+  logic [4:0]              acc_shift;
+  logic [NUM_LANES*3-1:0]  acc_row;
+  logic [NUM_LANES*3-1:0]  acc_col;
+  logic [NUM_LANES*4-1:0]  acc_bank;
+  logic [NUM_LANES*2-1:0]  acc_quarter;
+  logic [NUM_LANES-1:0]    read_valid;
+  logic [6:0]              read_cell;
+  logic [NUM_LANES*4-1:0]  read_bank;
+  logic [NUM_LANES*2-1:0]  read_quarter;
+  logic [9*64-1:0]         bank_data;
+
+  aoa_cov_sched #(
+    .NUM_LANES (NUM_LANES)
+  ) u_sched (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear_busy      (clear_busy),
+    .snap_full       (snap_full),
+    .snap_cell       (held_cell),
+    .snap_pilot      (held_pilot),
+    .take            (take),
+    .publish         (publish),
+    .clear_valid     (clear_valid),
+    .clear_addr      (clear_addr),
+    .acc_valid       (acc_valid),
+    .acc_cell        (acc_cell),
+    .acc_alone       (acc_alone),
+    .acc_halve       (acc_halve),
+    .acc_shift       (acc_shift),
+    .acc_row         (acc_row),
+    .acc_col         (acc_col),
+    .acc_bank        (acc_bank),
+    .acc_quarter     (acc_quarter),
+    .read_valid      (read_valid),
+    .read_cell       (read_cell),
+    .read_bank       (read_bank),
+    .read_quarter    (read_quarter),
+    .bank_data       (bank_data),
+    .min_count       (min_count),
+    .cov_read_req    (cov_read_req),
+    .cov_read_cell   (cov_read_cell),
+    .cov_read_entry  (cov_read_entry),
+    .cov_read_done   (cov_read_done),
+    .cov_read_data   (cov_read_data),
+    .table_read_req  (table_read_req),
+    .table_read_addr (table_read_addr),
+    .table_read_done (table_read_done),
+    .table_read_data (table_read_data),
+    .load_req        (load_req),
+    .load_cell       (load_cell),
+    .load_grant      (load_grant),
+    .load_taken      (load_taken),
+    .load_count      (load_count),
+    .load_exp        (load_exp),
+    .return_valid    (return_valid),
+    .return_entry    (return_entry),
+    .return_data     (return_data),
+    .scan_en         (scan_en)
+  );
+
+  // lanes
+  logic [NUM_LANES*48-1:0] product;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    aoa_mac_lane u_lane (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .valid   (acc_valid),
+      .row     (acc_row[3*lane +: 3]),
+      .col     (acc_col[3*lane +: 3]),
+      .shift   (acc_shift),
+      .samples (samples),
+      .product (product[48*lane +: 48])
+    );
+  end
+
+  // banks
+  for (genvar bank = 0; bank < 9; bank++) begin : g_bank
+    aoa_cov_bank #(
+      .NUM_LANES (NUM_LANES),
+      .BANK      (bank)
+    ) u_bank (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .clear_valid  (clear_valid),
+      .clear_addr   (clear_addr),
+      .acc_valid    (acc_valid),
+      .acc_cell     (acc_cell),
+      .acc_alone    (acc_alone),
+      .acc_halve    (acc_halve),
+      .acc_bank     (acc_bank),
+      .acc_quarter  (acc_quarter),
+      .product      (product),
+      .read_valid   (read_valid),
+      .read_cell    (read_cell),
+      .read_bank    (read_bank),
+      .read_quarter (read_quarter),
+      .read_data    (bank_data[64*bank +: 64])
+    );
+  end
+
+endmodule

@@ -1,0 +1,248 @@
+// Covariance bank: read-modify-write of the entries e with e mod 9 equal to BANK.
+// A command seen on the bus in cycle T reads the macro in T+1, the read data and the
+// lane's product are captured at the end of T+2, and the sum is written back D cycles
+// after the read (D = 3, or 2 at three lanes, where the sum goes straight to the macro).
+// Read commands for the loader and the register port only fetch a word into read_data.
+module aoa_cov_bank #(
+  parameter int NUM_LANES = 2,
+  parameter int BANK = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   clear_valid,
+  input  logic [8:0]             clear_addr,
+
+  input  logic                   acc_valid,
+  input  logic [6:0]             acc_cell,
+  input  logic                   acc_alone,
+  input  logic                   acc_halve,
+  input  logic [NUM_LANES*4-1:0] acc_bank,
+  input  logic [NUM_LANES*2-1:0] acc_quarter,
+  input  logic [NUM_LANES*48-1:0] product,
+
+  input  logic [NUM_LANES-1:0]   read_valid,
+  input  logic [6:0]             read_cell,
+  input  logic [NUM_LANES*4-1:0] read_bank,
+  input  logic [NUM_LANES*2-1:0] read_quarter,
+  output logic [63:0]            read_data
+);
+
+  localparam int DELAY = (NUM_LANES == 3) ? 2 : 3;
+
+  // command decode
+  logic       acc_hit;
+  logic [1:0] acc_lane;
+  logic [1:0] acc_word;
+  logic       read_hit;
+  logic [1:0] read_word;
+
+  always_comb begin
+    acc_hit = 1'b0;
+    acc_lane = 2'd0;
+    acc_word = 2'd0;
+    read_hit = 1'b0;
+    read_word = 2'd0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (acc_valid && acc_bank[4*lane +: 4] == 4'(BANK)) begin
+        acc_hit = 1'b1;
+        acc_lane = 2'(lane);
+        acc_word = acc_quarter[2*lane +: 2];
+      end
+      if (read_valid[lane] && read_bank[4*lane +: 4] == 4'(BANK)) begin
+        read_hit = 1'b1;
+        read_word = read_quarter[2*lane +: 2];
+      end
+    end
+  end
+
+  // accumulate pipeline: stage 1 reads, stage 2 captures, stage 3 sums
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic [1:0] stage1_lane;
+  logic [1:0] stage2_lane;
+  logic [8:0] stage1_addr;
+  logic [8:0] stage2_addr;
+  logic       stage1_alone;
+  logic       stage2_alone;
+  logic       stage3_alone;
+  logic       stage1_halve;
+  logic       stage2_halve;
+  logic       stage3_halve;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= acc_hit;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_lane <= acc_lane;
+    stage1_addr <= {acc_cell, acc_word};
+    stage1_alone <= acc_alone;
+    stage1_halve <= acc_halve;
+    stage2_lane <= stage1_lane;
+    stage2_addr <= stage1_addr;
+    stage2_alone <= stage1_alone;
+    stage2_halve <= stage1_halve;
+    stage3_alone <= stage2_alone;
+    stage3_halve <= stage2_halve;
+  end
+
+  // The macro's read data arrives late in the cycle after the access, so it goes
+  // straight into this register.
+  logic [63:0] sram_rdata;
+  logic [63:0] read_held;
+
+  always_ff @(posedge clk) begin
+    read_held <= sram_rdata;
+  end
+
+  assign read_data = read_held;
+
+  // product capture
+  logic [47:0] product_held;
+  logic        product_clk;
+
+  aoa_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  logic [47:0] product_picked;
+
+  always_comb begin
+    product_picked = product[47:0];
+    for (int lane = 1; lane < NUM_LANES; lane++) begin
+      if (stage2_lane == 2'(lane)) begin
+        product_picked = product[48*lane +: 48];
+      end
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_held <= product_picked;
+  end
+
+  // sum
+  logic signed [31:0] old_i;
+  logic signed [31:0] old_q;
+  logic signed [31:0] base_i;
+  logic signed [31:0] base_q;
+  logic [63:0]        sum;
+
+  assign old_i = read_held[31:0];
+  assign old_q = read_held[63:32];
+
+  always_comb begin
+    if (stage3_alone) begin
+      base_i = 32'sd0;
+      base_q = 32'sd0;
+    end else if (stage3_halve) begin
+      base_i = old_i >>> 1;
+      base_q = old_q >>> 1;
+    end else begin
+      base_i = old_i;
+      base_q = old_q;
+    end
+    sum[31:0] = base_i + 32'($signed(product_held[23:0]));
+    sum[63:32] = base_q + 32'($signed(product_held[47:24]));
+  end
+
+  // macro port
+  logic       write_due;
+  logic [8:0] write_addr;
+  logic       sram_enable;
+  logic       sram_write;
+  logic [8:0] sram_addr;
+  logic [63:0] sram_wdata;
+
+  if (DELAY == 3) begin : g_registered_write
+    logic        stage3_valid;
+    logic [8:0]  stage3_addr;
+    logic [63:0] write_data;
+    logic        write_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3_valid <= 1'b0;
+      end else begin
+        stage3_valid <= stage2_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage3_addr <= stage2_addr;
+    end
+
+    assign write_due = stage3_valid;
+    assign write_addr = stage3_addr;
+
+    aoa_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (stage3_valid | clear_valid),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data <= clear_valid ? 64'd0 : sum;
+    end
+
+    assign sram_wdata = write_data;
+  end else begin : g_direct_write
+    logic clearing;
+
+    assign write_due = stage2_valid;
+    assign write_addr = stage2_addr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clearing <= 1'b0;
+      end else begin
+        clearing <= clear_valid;
+      end
+    end
+
+    assign sram_wdata = clearing ? 64'd0 : sum;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
+      sram_enable <= clear_valid | write_due | acc_hit | read_hit;
+      sram_write <= clear_valid | write_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_valid) begin
+      sram_addr <= clear_addr;
+    end else if (write_due) begin
+      sram_addr <= write_addr;
+    end else if (acc_hit) begin
+      sram_addr <= {acc_cell, acc_word};
+    end else begin
+      sram_addr <= {read_cell, read_word};
+    end
+  end
+
+  aoa_sram_512x64 u_sram (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (sram_write),
+    .addr   (sram_addr),
+    .wdata  (sram_wdata),
+    .rdata  (sram_rdata)
+  );
+
+endmodule

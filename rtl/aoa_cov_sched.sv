@@ -1,0 +1,487 @@
+// Accumulation sequencer with the count and exponent table.
+// After the post-reset clear a frame of 36/NUM_LANES cycles runs freely. A snapshot is
+// calibrated and reads its table word in its frame 0, and in frame 1 its entries go out
+// on the slot bus to the lanes and banks. Loads are decided in the table's slot 2, and the
+// loader reads its 36 words one cycle behind the snapshot accesses of the next frame.
+module aoa_cov_sched #(
+  parameter int NUM_LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  output logic                        clear_busy,
+
+  // snapshot register and calibration
+  input  logic                        snap_full,
+  input  logic [6:0]                  snap_cell,
+  input  logic                        snap_pilot,
+  output logic                        take,
+  output logic                        publish,
+
+  // slot bus to the lanes and banks
+  output logic                        clear_valid,
+  output logic [8:0]                  clear_addr,
+  output logic                        acc_valid,
+  output logic [6:0]                  acc_cell,
+  output logic                        acc_alone,
+  output logic                        acc_halve,
+  output logic [4:0]                  acc_shift,
+  output logic [NUM_LANES*3-1:0]      acc_row,
+  output logic [NUM_LANES*3-1:0]      acc_col,
+  output logic [NUM_LANES*4-1:0]      acc_bank,
+  output logic [NUM_LANES*2-1:0]      acc_quarter,
+  output logic [NUM_LANES-1:0]        read_valid,
+  output logic [6:0]                  read_cell,
+  output logic [NUM_LANES*4-1:0]      read_bank,
+  output logic [NUM_LANES*2-1:0]      read_quarter,
+  input  logic [9*64-1:0]             bank_data,
+
+  // register port
+  input  logic [23:0]                 min_count,
+  input  logic                        cov_read_req,
+  input  logic [6:0]                  cov_read_cell,
+  input  logic [5:0]                  cov_read_entry,
+  output logic                        cov_read_done,
+  output logic [63:0]                 cov_read_data,
+  input  logic                        table_read_req,
+  input  logic [7:0]                  table_read_addr,
+  output logic                        table_read_done,
+  output logic [31:0]                 table_read_data,
+
+  // loader
+  input  logic                        load_req,
+  input  logic [6:0]                  load_cell,
+  output logic                        load_grant,
+  output logic                        load_taken,
+  output logic [23:0]                 load_count,
+  output logic [4:0]                  load_exp,
+  output logic [NUM_LANES-1:0]        return_valid,
+  output logic [NUM_LANES*6-1:0]      return_entry,
+  output logic [NUM_LANES*64-1:0]     return_data,
+  input  logic                        scan_en
+);
+
+  localparam int FRAME = 36 / NUM_LANES;
+  localparam logic [23:0] COUNT_MAX = 24'hFF_FFFF;
+
+  // post-reset clear
+  logic [8:0] clear_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_count <= 9'd0;
+      clear_valid <= 1'b0;
+      clear_addr <= 9'd0;
+    end else begin
+      clear_valid <= clear_busy;
+      clear_addr <= clear_count;
+      if (clear_busy) begin
+        clear_count <= clear_count + 9'd1;
+        if (clear_count == 9'd511) begin
+          clear_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // frame counter
+  logic [5:0] frame_cycle;
+  logic       running;
+  logic       frame_start;
+  logic       frame_last;
+
+  assign running = ~clear_busy;
+  assign frame_start = running && frame_cycle == 6'd0;
+  assign frame_last = running && frame_cycle == 6'(FRAME - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cycle <= 6'd0;
+    end else if (frame_last) begin
+      frame_cycle <= 6'd0;
+    end else if (running) begin
+      frame_cycle <= frame_cycle + 6'd1;
+    end
+  end
+
+  // table macro, read data captured at the pin edge
+  logic        table_enable;
+  logic        table_write;
+  logic [7:0]  table_addr;
+  logic [31:0] table_wdata;
+  logic [31:0] table_rdata;
+  logic [31:0] table_held;
+
+  always_ff @(posedge clk) begin
+    table_held <= table_rdata;
+  end
+
+  aoa_sram_256x32 u_table (
+    .clk    (clk),
+    .enable (table_enable),
+    .write  (table_write),
+    .addr   (table_addr),
+    .wdata  (table_wdata),
+    .rdata  (table_rdata)
+  );
+
+  // frame 0 and frame 1 snapshot state
+  logic        frame0_valid;
+  logic [6:0]  frame0_cell;
+  logic [28:0] frame0_word;
+  logic        frame1_valid;
+  logic [6:0]  frame1_cell;
+  logic [28:0] frame1_word;
+  logic        frame1_alone;
+  logic        frame1_halve;
+
+  assign take = frame_start & snap_full;
+  assign publish = frame_start & frame1_valid;
+
+  // loader state
+  logic        load_active;
+  logic [6:0]  load_cell_held;
+  logic        load_clear;
+  logic        load_accept;
+  logic        readout_next;
+  logic        readout_now;
+  logic [6:0]  readout_cell;
+
+  assign load_accept = table_held[23:0] >= min_count;
+
+  // register port table read
+  logic table_issue;
+  logic table_pending;
+
+  // slot 0 read, slot 1 write, slot 2 read, slot 5 clear or register read
+  always_comb begin
+    table_enable = 1'b0;
+    table_write = 1'b0;
+    table_addr = 8'd0;
+    table_wdata = 32'd0;
+    if (clear_busy) begin
+      table_enable = ~clear_count[8];
+      table_write = 1'b1;
+      table_addr = clear_count[7:0];
+    end else if (frame_cycle == 6'd0) begin
+      table_enable = take & ~snap_pilot;
+      table_addr = {1'b0, snap_cell};
+    end else if (frame_cycle == 6'd1) begin
+      table_enable = frame1_valid;
+      table_write = 1'b1;
+      table_addr = {1'b0, frame1_cell};
+      table_wdata = {3'd0, frame1_word};
+    end else if (frame_cycle == 6'd2) begin
+      table_enable = load_active;
+      table_addr = {1'b0, load_cell_held};
+    end else if (frame_cycle == 6'd5) begin
+      table_enable = load_clear | table_issue;
+      table_write = load_clear;
+      table_addr = load_clear ? {1'b0, load_cell_held} : table_read_addr;
+    end
+  end
+
+  // window update of the snapshot in frame 0
+  logic [23:0] old_count;
+  logic [4:0]  old_exp;
+  logic [15:0] count_high;
+  logic        alone;
+  logic        halve;
+  logic [4:0]  new_exp;
+  logic [23:0] new_count;
+
+  assign old_count = frame0_word[23:0];
+  assign old_exp = frame0_word[28:24];
+  assign count_high = old_count[23:8] >> old_exp;
+  assign alone = old_count == 24'd0;
+  // A saturated window halves on every snapshot. At s = 31 the exponent stays, and the
+  // lanes' shift of 31 gives the same product as p >>> 32.
+  assign halve = !alone && ((old_exp < 5'd16 && count_high != 16'd0) || old_count == COUNT_MAX);
+  assign new_exp = alone ? 5'd0 : old_exp + 5'(halve && old_exp != 5'd31);
+  assign new_count = (old_count == COUNT_MAX) ? COUNT_MAX : old_count + 24'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame0_valid <= 1'b0;
+      frame1_valid <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame0_valid <= take & ~snap_pilot;
+      end
+      if (frame_last) begin
+        frame1_valid <= frame0_valid;
+      end
+    end
+  end
+
+  // The snapshot's table read can miss the write of the snapshot in frame 1, so that
+  // word is forwarded. A load of the same cell in this frame empties the window.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      frame0_cell <= snap_cell;
+    end
+    if (running && frame_cycle == 6'd2) begin
+      if (frame1_valid && frame1_cell == frame0_cell) begin
+        frame0_word <= frame1_word;
+      end else begin
+        frame0_word <= table_held[28:0];
+      end
+    end else if (running && frame_cycle == 6'd4 && load_active && load_accept &&
+                 load_cell_held == frame0_cell) begin
+      frame0_word <= 29'd0;
+    end
+    if (frame_last) begin
+      frame1_cell <= frame0_cell;
+      frame1_word <= {new_exp, new_count};
+      frame1_alone <= alone;
+      frame1_halve <= halve;
+    end
+  end
+
+  // load request, grant and readout frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      load_cell_held <= 7'd0;
+      load_grant <= 1'b0;
+      load_taken <= 1'b0;
+      load_count <= 24'd0;
+      load_exp <= 5'd0;
+      load_clear <= 1'b0;
+      readout_next <= 1'b0;
+      readout_now <= 1'b0;
+      readout_cell <= 7'd0;
+    end else begin
+      load_grant <= 1'b0;
+      if (frame_start && load_req) begin
+        load_active <= 1'b1;
+        load_cell_held <= load_cell;
+      end
+      if (running && frame_cycle == 6'd4 && load_active) begin
+        load_active <= 1'b0;
+        load_grant <= 1'b1;
+        load_taken <= load_accept;
+        load_count <= table_held[23:0];
+        load_exp <= table_held[28:24];
+        load_clear <= load_accept;
+        readout_next <= load_accept;
+      end
+      if (running && frame_cycle == 6'd5) begin
+        load_clear <= 1'b0;
+      end
+      if (frame_last) begin
+        readout_now <= readout_next;
+        readout_cell <= load_cell_held;
+        readout_next <= 1'b0;
+      end
+    end
+  end
+
+  // register port table read in slot 5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_issue <= 1'b0;
+      table_pending <= 1'b0;
+      table_read_done <= 1'b0;
+      table_read_data <= 32'd0;
+    end else begin
+      table_read_done <= 1'b0;
+      if (running && frame_cycle == 6'd4) begin
+        table_issue <= table_read_req & ~table_pending & ~table_read_done &
+                       ~(load_active & load_accept);
+      end
+      if (running && frame_cycle == 6'd5) begin
+        table_issue <= 1'b0;
+        table_pending <= table_issue;
+      end
+      if (running && frame_cycle == 6'd7 && table_pending) begin
+        table_pending <= 1'b0;
+        table_read_done <= 1'b1;
+        table_read_data <= table_read_addr[7] ? 32'd0 : table_held;
+      end
+    end
+  end
+
+  // register port covariance read, in a frame without a readout
+  logic       cov_busy;
+  logic       cov_now;
+  logic [6:0] cov_cell_held;
+  logic [5:0] cov_entry_held;
+
+  logic cov_start;
+  logic cov_skip;
+
+  assign cov_start = frame_last & ~readout_next & cov_read_req & ~cov_busy & ~cov_read_done;
+
+  // An entry above 35 matches no slot, so it completes at once and reads 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cov_now <= 1'b0;
+      cov_skip <= 1'b0;
+    end else begin
+      cov_skip <= cov_start & (cov_read_entry > 6'd35);
+      if (frame_last) begin
+        cov_now <= cov_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_last) begin
+      cov_cell_held <= cov_read_cell;
+      cov_entry_held <= cov_read_entry;
+    end
+  end
+
+  // slot bus, entry NUM_LANES * c + l of frame cycle c
+  logic [NUM_LANES*6-1:0] slot_entry;
+  logic [NUM_LANES-1:0]   slot_read;
+  logic                   slot_read_reg;
+  logic [6:0]             slot_read_cell;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [5:0] entry;
+      entry = 6'(NUM_LANES * int'(frame_cycle) + lane);
+      slot_entry[6*lane +: 6] <= entry;
+      acc_row[3*lane +: 3] <= aoa_pkg::entry_row(entry);
+      acc_col[3*lane +: 3] <= aoa_pkg::entry_col(entry);
+      acc_bank[4*lane +: 4] <= 4'(entry % 6'd9);
+      acc_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
+    end
+    acc_cell <= frame1_cell;
+    acc_alone <= frame1_alone;
+    acc_halve <= frame1_halve;
+    acc_shift <= frame1_word[28:24];
+    slot_read_reg <= cov_now;
+    slot_read_cell <= readout_now ? readout_cell : cov_cell_held;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      slot_read <= '0;
+    end else begin
+      acc_valid <= running & frame1_valid;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        slot_read[lane] <= running & (readout_now |
+          (cov_now & (6'(NUM_LANES * int'(frame_cycle) + lane) == cov_entry_held)));
+      end
+    end
+  end
+
+  // read bus, one cycle behind the slot bus
+  logic [NUM_LANES*6-1:0] read_entry;
+  logic                   read_reg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= slot_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_cell <= slot_read_cell;
+    read_bank <= acc_bank;
+    read_quarter <= acc_quarter;
+    read_entry <= slot_entry;
+    read_reg <= slot_read_reg;
+  end
+
+  // Read data is in the bank's capture register three cycles after the read bus.
+  logic [NUM_LANES-1:0]   return_stage_valid [3];
+  logic [NUM_LANES*6-1:0] return_stage_entry [3];
+  logic [NUM_LANES*4-1:0] return_stage_bank [3];
+  logic                   return_stage_reg [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        return_stage_valid[stage] <= '0;
+      end
+    end else begin
+      return_stage_valid[0] <= read_valid;
+      return_stage_valid[1] <= return_stage_valid[0];
+      return_stage_valid[2] <= return_stage_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_stage_entry[0] <= read_entry;
+    return_stage_bank[0] <= read_bank;
+    return_stage_reg[0] <= read_reg;
+    for (int stage = 1; stage < 3; stage++) begin
+      return_stage_entry[stage] <= return_stage_entry[stage - 1];
+      return_stage_bank[stage] <= return_stage_bank[stage - 1];
+      return_stage_reg[stage] <= return_stage_reg[stage - 1];
+    end
+  end
+
+  // return bus and register port data
+  logic [NUM_LANES*64-1:0] picked;
+  logic [63:0]             cov_picked;
+  logic                    any_return;
+  logic                    return_clk;
+  logic                    cov_clk;
+  logic                    cov_capture;
+
+  always_comb begin
+    cov_picked = 64'd0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      picked[64*lane +: 64] = bank_data[63:0];
+      for (int bank = 1; bank < 9; bank++) begin
+        if (return_stage_bank[2][4*lane +: 4] == 4'(bank)) begin
+          picked[64*lane +: 64] = bank_data[64*bank +: 64];
+        end
+      end
+      if (return_stage_valid[2][lane]) begin
+        cov_picked = picked[64*lane +: 64];
+      end
+    end
+  end
+
+  assign any_return = |return_stage_valid[2] & ~return_stage_reg[2];
+  assign cov_capture = (|return_stage_valid[2] & return_stage_reg[2]) | cov_skip;
+
+  aoa_clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (any_return),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_entry <= return_stage_entry[2];
+    return_data <= picked;
+  end
+
+  aoa_clock_gate u_cov_gate (
+    .clk       (clk),
+    .enable    (cov_capture),
+    .scan_en   (scan_en),
+    .gated_clk (cov_clk)
+  );
+
+  always_ff @(posedge cov_clk) begin
+    cov_read_data <= cov_skip ? 64'd0 : cov_picked;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      cov_read_done <= 1'b0;
+      cov_busy <= 1'b0;
+    end else begin
+      return_valid <= return_stage_reg[2] ? '0 : return_stage_valid[2];
+      cov_read_done <= cov_capture;
+      if (cov_start) begin
+        cov_busy <= 1'b1;
+      end else if (cov_capture) begin
+        cov_busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,501 @@
+#!/usr/bin/env python3
+"""Unit test of aoa_accumulator against model/accumulate.py at one, two and three lanes."""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import accumulate  # noqa: E402
+
+RTL = [
+    "aoa_pkg.sv",
+    "aoa_clock_gate.sv",
+    "aoa_sram_512x64.sv",
+    "aoa_sram_256x32.sv",
+    "aoa_snap_in.sv",
+    "aoa_calib.sv",
+    "aoa_mac_lane.sv",
+    "aoa_cov_bank.sv",
+    "aoa_cov_sched.sv",
+    "aoa_accumulator.sv",
+]
+
+END = 0xFFFFFFFF
+AT = 1 << 31
+
+
+def kit_models():
+    pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
+    sram = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    cells = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+    files = [
+        sram / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+        sram / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+        sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        cells / "sg13g2_stdcell.v",
+        cells / "sg13g2_udp.v",
+    ]
+    for path in files:
+        if not path.is_file():
+            sys.exit(f"kit model not found: {path}")
+    return files
+
+
+def build(lanes, work, rtl):
+    obj = work / f"obj_{lanes}"
+    binary = obj / "sim"
+    sources = [rtl / name for name in RTL] + [HERE / "tb_accumulator.sv"]
+    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL", f"-GNUM_LANES={lanes}",
+               "--top-module", "tb_accumulator", "-Mdir", str(obj), "-o", "sim"]
+    command += [str(path) for path in sources]
+    for path in kit_models():
+        command += ["-v", str(path)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-3000:], result.stderr[-3000:])
+        sys.exit(f"verilator build failed at {lanes} lanes")
+    return binary
+
+
+# stimulus
+
+def random_raw(rng, scale=511):
+    return [(rng.randint(-scale - 1, scale), rng.randint(-scale - 1, scale))
+            for _ in range(accumulate.ANTENNAS)]
+
+
+def corner_raw(rng):
+    choice = rng.choice(["max", "min", "mixed", "zero"])
+    if choice == "max":
+        return [(511, 511)] * 8
+    if choice == "min":
+        return [(-512, -512)] * 8
+    if choice == "zero":
+        return [(0, 0)] * 8
+    return [(rng.choice([-512, 511, 0, -1]), rng.choice([-512, 511, 0, 1])) for _ in range(8)]
+
+
+class Stimulus:
+    def __init__(self, frame):
+        self.frame = frame
+        self.snaps = []
+        self.loads = []
+        self.events = []
+        self.next_at = None
+
+    def snap(self, cell, raw, pilot=False, gap=0):
+        if self.next_at is not None:
+            gap = AT | self.next_at
+            self.next_at = None
+        self.snaps.append((gap, int(pilot), cell, accumulate.pack_snapshot(raw)))
+
+    def snap_at(self, time):
+        """The next snapshot is offered at this time, counted from the first frame."""
+        self.next_at = time
+
+    def load(self, time, cell):
+        self.loads.append((time, cell))
+
+    def event(self, time, kind, a=0, b=0):
+        self.events.append((time, kind, a, b))
+
+    def write(self, work):
+        with open(work / "snaps.hex", "w") as out:
+            for gap, pilot, cell, data in self.snaps:
+                out.write(f"{(gap << 168) | (pilot << 167) | (cell << 160) | data:050x}\n")
+            out.write(f"{END << 168:050x}\n")
+        with open(work / "loads.hex", "w") as out:
+            for time, cell in sorted(self.loads):
+                out.write(f"{(time << 8) | cell:010x}\n")
+            out.write(f"{END << 8:010x}\n")
+        with open(work / "events.hex", "w") as out:
+            events = sorted(self.events, key=lambda item: item[0])
+            for time, kind, a, b in events:
+                out.write(f"{(time << 56) | (kind << 48) | (a << 32) | (b & 0xFFFFFFFF):022x}\n")
+            out.write(f"{(events[-1][0] + 10) << 56 | (0xFF << 48):022x}\n")
+
+
+def coef_word(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def scenario(lanes, seed, halvings):
+    rng = random.Random(seed * 10 + lanes)
+    frame = accumulate.frame_length(lanes)
+    stim = Stimulus(frame)
+
+    # calibration: snap_valid held from reset, so snapshot i starts in frame i + 1
+    stim.event(frame, 2, b=(((-300) & 0xFFF) << 12) | 700)
+    stim.event(frame, 3, b=6)
+    pilots = []
+    count = 40
+    for index in range(count):
+        pilot = index % 3 == 1
+        raw = corner_raw(rng) if index % 7 == 3 else random_raw(rng)
+        stim.snap(index % 4, raw, pilot=pilot)
+        if pilot:
+            pilots.append(index)
+    for index in (6, 15, 27):
+        stim.event((index + 1) * frame, 1, a=index % 8, b=coef_word(rng.randint(8000, 30000), rng.randint(-9000, 9000)))
+    # a host write in the same cycle as the pilot update of its coefficient wins
+    for target, antenna in ((pilots[4], 5), (pilots[7], 2)):
+        stim.event((target + 1) * frame + 7 + antenna // 2, 1, a=antenna, b=coef_word(20000 + antenna, -1234))
+    stim.load(20 * frame + 3, 0)
+    stim.event((count + 2) * frame, 8)
+    for cell in range(4):
+        stim.load((count + 3 + cell) * frame, cell)
+    time = (count + 3) * frame
+
+    # coefficients back to near 2.0 for large products
+    for k in range(8):
+        stim.event(time, 1, a=k, b=coef_word(32767 - 3 * k, 40 * k))
+        time += frame
+    stim.event(time, 3, b=12)
+    time += frame
+
+    # back-to-back snapshots of one cell with a load request in every cycle of the frame
+    stim.snap_at(time)
+    cell = 5
+    requests = frame + 4
+    for index in range(requests * 3 + 4):
+        stim.snap(cell, random_raw(rng))
+    for index in range(requests):
+        stim.load(time + 3 * frame * index + index % frame + 1, cell)
+        if index % 5 == 4:
+            stim.event(time + 3 * frame * index, 4, b=rng.choice([2, 3, 4, 5]))
+        elif index % 5 == 0:
+            stim.event(time + 3 * frame * index, 4, b=1)
+    time += 3 * frame * (requests + 2)
+    stim.event(time, 4, b=1)
+
+    # one cell driven past several halvings, then loaded
+    stim.snap_at(time)
+    cell = 9
+    for index in range(halvings):
+        stim.snap(cell, corner_raw(rng) if index % 5 == 0 else random_raw(rng, 511))
+    time += (halvings + 3) * frame
+    stim.load(time, cell)
+    stim.event(time + 2, 5, a=cell, b=0)
+    time += 4 * frame
+
+    # a load that meets a snapshot of its cell after the window has halved once
+    stim.snap_at(time)
+    cell = 12
+    for index in range(300):
+        stim.snap(cell, random_raw(rng, 511))
+    stim.load(time + 280 * frame + 7, cell)
+    time += 306 * frame
+    stim.event(time, 6, a=cell)
+    stim.load(time + frame, cell)
+    time += 4 * frame
+
+    # counts and exponents near their limits, set through the table
+    stim.event(time, 7, a=20, b=(14 << 24) | ((1 << 24) - 3))
+    stim.event(time, 7, a=21, b=(30 << 24) | ((1 << 24) - 1))
+    stim.event(time, 7, a=22, b=(15 << 24) | ((1 << 23) - 2))
+    time += 2 * frame
+    stim.snap_at(time)
+    for index in range(18):
+        stim.snap(20 + index % 3, corner_raw(rng) if index % 2 else random_raw(rng))
+    time += 22 * frame
+    for cell in (20, 21, 22):
+        stim.event(time, 6, a=cell)
+        time += 2 * frame
+    for cell in (20, 21, 22):
+        stim.load(time, cell)
+        time += 3 * frame
+
+    # random traffic on a few cells
+    stim.snap_at(time)
+    cells = [30, 31, 32, 33]
+    start = time
+    for index in range(220):
+        gap = rng.choice([0, 0, 0, 1, rng.randint(0, 2 * frame)])
+        stim.snap(rng.choice(cells), random_raw(rng), pilot=rng.random() < 0.08, gap=gap)
+    span = 220 * frame * 2
+    moment = start
+    while moment < start + span:
+        moment += rng.randint(frame, 4 * frame)
+        stim.load(moment, rng.choice(cells + [40]))
+    for moment in range(start, start + span, 7 * frame):
+        choice = rng.random()
+        if choice < 0.25:
+            stim.event(moment, 4, b=rng.randint(1, 6))
+        elif choice < 0.4:
+            stim.event(moment, 1, a=rng.randint(0, 7), b=coef_word(rng.randint(-32768, 32767), rng.randint(-32768, 32767)))
+        elif choice < 0.5:
+            stim.event(moment, 2, b=rng.getrandbits(24))
+        elif choice < 0.6:
+            stim.event(moment, 3, b=rng.randint(8, 20))
+        elif choice < 0.8:
+            stim.event(moment + rng.randint(0, frame - 1), 5, a=rng.choice([0, 1, 2, 3, 50]), b=rng.randint(0, 35))
+        else:
+            stim.event(moment + rng.randint(0, frame - 1), 6, a=rng.choice([0, 1, 2, 3, 5, 9, 50, 130, 255]))
+    time = start + span + 10 * frame
+
+    # quiet read-back
+    for address in list(range(0, 40)) + [127, 128, 200, 255]:
+        stim.event(time, 6, a=address)
+        time += 1
+    for cell in (0, 1, 2, 3, 5, 9, 20, 21, 22, 30, 31, 32, 33):
+        for entry in rng.sample(range(36), 4) + [0, 35]:
+            stim.event(time, 5, a=cell, b=entry)
+            time += 1
+    stim.event(time, 8)
+    return stim
+
+
+# checking
+
+class Checker:
+    def __init__(self, lanes, inject):
+        self.lanes = lanes
+        self.frame = accumulate.frame_length(lanes)
+        self.model = accumulate.Accumulator(lanes)
+        self.inject = inject
+        self.passed = 0
+        self.failed = 0
+        self.messages = []
+
+    def check(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+            if len(self.messages) < 25:
+                self.messages.append(message)
+
+    def start_of(self, cycle):
+        """First frame start at or after cycle."""
+        offset = cycle - self.first
+        frames = max(0, -(-offset // self.frame))
+        return self.first + frames * self.frame
+
+    def run(self, log_path):
+        lines = [line.split() for line in open(log_path)]
+        first = [line for line in lines if line[0] == "F"]
+        if not first:
+            self.check(False, "the clear never ended")
+            return
+        self.first = int(first[0][1])
+        frame = self.frame
+        self.check(480 <= self.first <= 560, f"clear took {self.first} cycles")
+        for line in lines:
+            if line[0] == "E":
+                self.check(False, "testbench: " + " ".join(line[1:]))
+        self.check(any(line[0] == "D" for line in lines), "the test did not reach its end")
+
+        accepts = [(int(l[1]), int(l[2]), int(l[3]), int(l[4], 16)) for l in lines if l[0] == "A"]
+        offers = [int(l[1]) for l in lines if l[0] == "O"]
+        pulses = set(int(l[1]) for l in lines if l[0] == "S")
+        loads = [(int(l[1]), int(l[2])) for l in lines if l[0] == "L"]
+        grants = [(int(l[1]), int(l[2]), int(l[3]), int(l[4])) for l in lines if l[0] == "G"]
+        returns = {}
+        for l in lines:
+            if l[0] == "R":
+                returns.setdefault(int(l[1]), []).append((int(l[2]), int(l[3]), int(l[4], 16)))
+
+        # input register timing and throughput
+        self.check(len(offers) == len(accepts), f"{len(offers)} offers, {len(accepts)} accepts")
+        taken = []
+        free_from = self.first + 1
+        spacing = []
+        for index, (cycle, cell, pilot, data) in enumerate(accepts):
+            if index >= len(offers):
+                break
+            expected = max(offers[index], free_from)
+            self.check(cycle == expected, f"snapshot {index} accepted in {cycle}, expected {expected}")
+            start = self.start_of(cycle + 1)
+            free_from = start + 1
+            taken.append((start, cell, pilot, data))
+            self.check(cycle + 1 in pulses, f"no snapshot_accepted pulse after {cycle}")
+            if index > 1 and offers[index] == accepts[index - 1][0] + 1 and offers[index - 1] == accepts[index - 2][0] + 1:
+                spacing.append(cycle - accepts[index - 1][0])
+        self.check(len(pulses) == len(accepts), "snapshot_accepted pulse count")
+        self.check(len(set(start for start, *_ in taken)) == len(taken), "two snapshots in one frame")
+        self.check(spacing and all(value == frame for value in spacing),
+                   f"held snap_valid gave spacings {sorted(set(spacing))}, expected {frame}")
+        self.spacing = spacing
+
+        # transactions in the order they take effect
+        actions = []
+        for index, (start, cell, pilot, data) in enumerate(taken):
+            actions.append((start, 2, "snap", (cell, pilot, data, index)))
+        self.check(len(loads) == len(grants), f"{len(loads)} load requests, {len(grants)} grants")
+        for index, (cycle, cell) in enumerate(loads):
+            boundary = self.start_of(cycle)
+            grant = grants[index] if index < len(grants) else None
+            actions.append((boundary, 0, "load", (cell, grant, boundary)))
+        min_counts = [(-1, 1)] + [(int(l[1]), int(l[2])) for l in lines if l[0] == "M"]
+        pilot_starts = [start for start, cell, pilot, data in taken if pilot]
+        snap_starts = {start: pilot for start, cell, pilot, data in taken}
+        for l in lines:
+            if l[0] == "W":
+                cycle, k, value = int(l[1]), int(l[2]), int(l[3], 16)
+                self.check(self.coefficient_write_safe(cycle, k, snap_starts), f"coefficient write in {cycle} races a snapshot")
+                actions.append((cycle, 1, "coef", (k, value)))
+            elif l[0] == "P":
+                cycle = int(l[1])
+                self.check((cycle - self.first) % frame == 0, f"setting change in {cycle} is off the frame start")
+                actions.append((cycle, 1, l[2], int(l[3], 16) if l[2] == "reference" else int(l[3])))
+            elif l[0] == "Z":
+                actions.append((int(l[1]), 1, "poke", (int(l[2]), int(l[3], 16))))
+            elif l[0] in ("V", "T", "K"):
+                actions.append((int(l[1]), 3, l[0], l))
+        requests = {"V": [int(l[1]) for l in lines if l[0] == "Q"], "T": [int(l[1]) for l in lines if l[0] == "U"]}
+        request_index = {"V": 0, "T": 0}
+        actions.sort(key=lambda item: (item[0], item[1]))
+
+        used_returns = set()
+        for cycle, _, kind, payload in actions:
+            if kind == "snap":
+                cell, pilot, data, index = payload
+                raw = accumulate.unpack_snapshot(data)
+                if self.inject and index == 30:
+                    raw[2] = (raw[2][0] ^ 1, raw[2][1])
+                if pilot:
+                    self.model.pilot(raw)
+                else:
+                    self.model.add(cell, raw)
+            elif kind == "coef":
+                self.model.write_coefficient(*payload)
+            elif kind == "reference":
+                self.model.set_reference(payload)
+            elif kind == "shift":
+                self.model.set_shift(payload)
+            elif kind == "poke":
+                address, word = payload
+                window = self.model.windows[address]
+                window.count = word & 0xFFFFFF
+                window.exp = (word >> 24) & 31
+                self.check(self.quiet(address, cycle - 2 * frame, cycle + frame, taken), f"table write to cell {address} not quiet")
+            elif kind == "load":
+                cell, grant, boundary = payload
+                if grant is None:
+                    continue
+                decision = boundary + 4
+                minimum = [value for when, value in min_counts if when <= decision][-1]
+                result = self.model.handover(cell, minimum)
+                grant_cycle, grant_taken, count, exp = grant
+                self.check(grant_cycle == boundary + 5, f"grant in {grant_cycle}, expected {boundary + 5}")
+                self.check(grant_taken == (result is not None), f"load of cell {cell} at {boundary}: taken {grant_taken}, model {result is not None}")
+                if result is None:
+                    _, n, s = self.model.window(cell)
+                    self.check((count, exp) == (n, s), f"refused load of cell {cell}: count {count} exp {exp}, model {n} {s}")
+                    continue
+                acc, n, s = result
+                self.check((count, exp) == (n, s), f"load of cell {cell} at {boundary}: count {count} exp {exp}, model {n} {s}")
+                seen = set()
+                for step in range(frame):
+                    at = grant_cycle + frame + 1 + step
+                    words = returns.get(at, [])
+                    used_returns.add(at)
+                    self.check(len(words) == self.lanes, f"{len(words)} return words in {at}")
+                    for lane, entry, word in words:
+                        expected_entry = self.lanes * step + lane
+                        self.check(entry == expected_entry, f"lane {lane} in {at} carries entry {entry}, expected {expected_entry}")
+                        seen.add(entry)
+                        self.check(word == accumulate.pack_word(acc[entry]),
+                                   f"cell {cell} entry {entry}: {word:016x}, model {accumulate.pack_word(acc[entry]):016x}")
+                self.check(len(seen) == 36, f"cell {cell}: {len(seen)} entries returned")
+            elif kind == "V":
+                request = requests["V"][request_index["V"]]
+                request_index["V"] += 1
+                cell, entry, word = int(payload[2]), int(payload[3]), int(payload[4], 16)
+                if entry > 35:
+                    self.check(word == 0, "covariance read above entry 35")
+                    continue
+                self.check(self.quiet(cell, request - 3 * frame, cycle, taken), f"covariance read of busy cell {cell} in {cycle}")
+                acc, _, _ = self.model.window(cell)
+                self.check(word == accumulate.pack_word(acc[entry]),
+                           f"covariance read cell {cell} entry {entry} in {cycle}: {word:016x}, model {accumulate.pack_word(acc[entry]):016x}")
+            elif kind == "T":
+                request = requests["T"][request_index["T"]]
+                request_index["T"] += 1
+                address, word = int(payload[2]), int(payload[3], 16)
+                if address < 128:
+                    self.check(self.quiet(address, request - 3 * frame, cycle, taken)
+                               and not self.loaded(address, request - 2 * frame, cycle, actions),
+                               f"table read of busy cell {address} in {cycle}")
+                self.check(word == self.model.table_word(address),
+                           f"table read {address} in {cycle}: {word:08x}, model {self.model.table_word(address):08x}")
+            elif kind == "K":
+                k, word = int(payload[2]), int(payload[3], 16)
+                self.check(not any(cycle - frame <= start <= cycle for start in pilot_starts), "coefficient read-back during a pilot")
+                self.check(word == self.model.coefficient_word(k), f"coefficient {k}: {word:08x}, model {self.model.coefficient_word(k):08x}")
+        stray = [at for at in returns if at not in used_returns]
+        self.check(not stray, f"return words outside a readout in cycles {stray[:5]}")
+        self.counts = {
+            "snapshots": len(taken),
+            "pilots": len(pilot_starts),
+            "loads": len(loads),
+            "taken": sum(1 for grant in grants if grant[1]),
+            "largest_exp_loaded": max((grant[3] for grant in grants if grant[1]), default=0),
+            "reads": len(requests["V"]) + len(requests["T"]),
+        }
+
+    def quiet(self, cell, low, high, taken):
+        return not any(low <= start <= high and c == cell and not pilot for start, c, pilot, _ in taken)
+
+    def loaded(self, cell, low, high, actions):
+        return any(kind == "load" and payload[0] == cell and low <= cycle <= high
+                   for cycle, _, kind, payload in actions)
+
+    def coefficient_write_safe(self, cycle, k, snap_starts):
+        """A write must not land between the snapshot's read of c_k and, for a pilot, its update."""
+        offset = (cycle - self.first) % self.frame
+        start = cycle - offset
+        if offset == 0 or start not in snap_starts:
+            return True
+        if snap_starts[start]:
+            return offset >= 7 + k // 2
+        return offset > k // 2
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, nargs="+", default=[1, 2, 3])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--halvings", type=int, default=1100)
+    parser.add_argument("--inject", action="store_true", help="corrupt one snapshot in the model replay")
+    parser.add_argument("--work", default=str(ROOT / "build" / "accum" / "unit"))
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL under test")
+    args = parser.parse_args()
+
+    total_passed = 0
+    total_failed = 0
+    for lanes in args.lanes:
+        work = Path(args.work) / f"lanes{lanes}"
+        work.mkdir(parents=True, exist_ok=True)
+        binary = build(lanes, work, Path(args.rtl))
+        stim = scenario(lanes, args.seed, args.halvings)
+        stim.write(work)
+        log = work / "log.txt"
+        if log.exists():
+            log.unlink()
+        result = subprocess.run([str(binary), f"+dir={work}"], capture_output=True, text=True)
+        checker = Checker(lanes, args.inject)
+        if result.returncode != 0 or not log.exists():
+            checker.check(False, f"simulation failed: {result.stdout[-500:]} {result.stderr[-500:]}")
+        else:
+            checker.run(log)
+        print(f"lanes {lanes}: {checker.passed} checks passed, {checker.failed} failed; {getattr(checker, 'counts', {})}; "
+              f"held-valid spacings {sorted(set(getattr(checker, 'spacing', [])))}")
+        for message in checker.messages:
+            print("  " + message)
+        total_passed += checker.passed
+        total_failed += checker.failed
+    print(f"{total_passed} passed, {total_failed} failed")
+    return 1 if total_failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
