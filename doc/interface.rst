@@ -197,6 +197,8 @@ Register notes:
 - MIN_COUNT: a written 0 is stored as 1, so that an empty window is never loaded.
   Bits above 23 are ignored.
 - SWEEPS: a written 0 is stored as 1 and a value above 10 as 10.
+- SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD are sampled when the engine takes a
+  cell's window, so a write takes effect from the next cell that is loaded.
 - SRC_THRESHOLD: eigenvalue k counts as a source if 16 * lambda_k > SRC_THRESHOLD *
   lambda_min, where lambda_min is the smallest eigenvalue. At most the three largest
   count.

@@ -28,8 +28,8 @@ ONE_Q14 = 1 << 14
 ONE_Q22 = 1 << 22
 
 # cycles of each phase after the last return word
-SCALE_CYCLES = 39
-ROTATION_CYCLES = 81
+SCALE_CYCLES = 75
+ROTATION_CYCLES = 86
 TAIL_CYCLES = 54
 SORT_CYCLES = 13
 COPY_CYCLES = 26

@@ -1,15 +1,19 @@
 // Jacobi engine: loads one cell's window, scales it by the trace, runs cyclic
 // complex Jacobi sweeps and hands the signal subspace to the search.
-// Every rotation follows the same 81-step timetable: three CORDIC runs give the
-// phase and the angle, then one shared complex multiplier updates rows and columns
-// p and q. The eigenvector columns of each rotation are updated in the SRAM during
-// the next rotation's CORDIC runs. The matrix flops hold the output vectors while
-// the subspace is offered, because the next cell is not loaded before it is taken.
+// Every rotation follows the same 86-step timetable. Three CORDIC runs give the
+// phase and the angle, then a three-lane multiplier forms one rounded result a
+// cycle, each a sum of three products, for rows and columns p and q. The
+// eigenvector columns of a rotation are updated in the SRAM during the next
+// rotation's CORDIC runs, and the matrix flops hold the output vectors while the
+// subspace is offered, because the next cell is not loaded before it is taken.
 module aoa_jacobi #(
   parameter int NUM_LANES = 2
 ) (
   input  logic                         clk,
+  // The return-order assertions sample rst_n for their disable condition.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                         scan_en,
   input  logic                         enable,
   input  logic [3:0]                   max_sweeps,
@@ -48,9 +52,11 @@ module aoa_jacobi #(
   localparam logic [15:0] ONE_Q14 = 16'd16384;
   localparam logic [23:0] ONE_Q22 = 24'd4194304;
   localparam logic [23:0] MAT_MAX = 24'h7FFFFF;
+  localparam logic [23:0] MAT_MIN = 24'h800001;
+  localparam int          FRAME = 36 / NUM_LANES;
 
-  localparam logic [6:0] SCALE_LAST = 7'd38;
-  localparam logic [6:0] ROTATION_LAST = 7'd80;
+  localparam logic [6:0] SCALE_LAST = 7'd74;
+  localparam logic [6:0] ROTATION_LAST = 7'd85;
   localparam logic [6:0] TAIL_LAST = 7'd53;
   localparam logic [6:0] SORT_LAST = 7'd12;
   localparam logic [6:0] COPY_LAST = 7'd25;
@@ -59,13 +65,14 @@ module aoa_jacobi #(
   localparam logic [3:0] SLOT_GAIN = 4'd1;
   localparam logic [3:0] SLOT_RADIUS = 4'd2;
   localparam logic [3:0] SLOT_PHASE = 4'd3;
-  localparam logic [3:0] SLOT_DIAGONAL = 4'd4;
-  localparam logic [3:0] SLOT_FIRST = 4'd5;
-  localparam logic [3:0] SLOT_SECOND_P = 4'd6;
-  localparam logic [3:0] SLOT_SECOND_Q = 4'd7;
-  localparam logic [3:0] SLOT_PIVOT_P = 4'd8;
-  localparam logic [3:0] SLOT_PIVOT_Q = 4'd9;
-  localparam logic [3:0] SLOT_THRESHOLD = 4'd10;
+  localparam logic [3:0] SLOT_ERROR = 4'd4;
+  localparam logic [3:0] SLOT_P_REAL = 4'd5;
+  localparam logic [3:0] SLOT_P_IMAG = 4'd6;
+  localparam logic [3:0] SLOT_Q_REAL = 4'd7;
+  localparam logic [3:0] SLOT_Q_IMAG = 4'd8;
+  localparam logic [3:0] SLOT_PIVOT_P = 4'd9;
+  localparam logic [3:0] SLOT_PIVOT_Q = 4'd10;
+  localparam logic [3:0] SLOT_THRESHOLD = 4'd11;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -79,7 +86,7 @@ module aoa_jacobi #(
     OFFER
   } state_t;
 
-  // entry number and conjugate flag of a_row,col in the upper triangle
+  // entry number of a_row,col in the upper triangle
   function automatic logic [5:0] entry_of(input logic [2:0] row, input logic [2:0] col);
     logic [2:0] low;
     logic [2:0] high;
@@ -134,20 +141,58 @@ module aoa_jacobi #(
     endcase
   endfunction
 
-  function automatic logic [23:0] saturate24(input logic signed [42:0] value);
-    if (value > 43'sd8388607) begin
+  // index of the k-th row other than p and q
+  function automatic logic [2:0] other_row(input logic [2:0] index, input logic [2:0] p,
+                                           input logic [2:0] q);
+    logic [2:0] row;
+    row = index;
+    if (row >= p) begin
+      row = row + 3'd1;
+    end
+    if (row >= q) begin
+      row = row + 3'd1;
+    end
+    return row;
+  endfunction
+
+  function automatic logic [23:0] saturate24(input logic signed [28:0] value);
+    if (value > 29'sd8388607) begin
       return MAT_MAX;
     end
-    if (value < -43'sd8388607) begin
-      return 24'h800001;
+    if (value < -29'sd8388607) begin
+      return MAT_MIN;
     end
     return value[23:0];
   endfunction
 
-  function automatic logic signed [28:0] round14(input logic signed [42:0] value);
-    logic signed [42:0] total;
-    total = value + 43'sd8192;
-    return 29'(total >>> 14);
+  // Block scaling of one 32-bit part. A right shift rounds half up through one
+  // extra fraction bit, and a left shift saturates by a mask on the bits that
+  // leave the 24-bit range, so no shifter is wider than the word.
+  function automatic logic [23:0] scale_value(input logic signed [31:0] value,
+                                              input logic signed [5:0] amount);
+    logic signed [32:0] halved;
+    logic signed [32:0] rounded;
+    logic [4:0]         distance;
+    logic [31:0]        lost;
+    logic [23:0]        moved;
+    if (amount > 6'sd0) begin
+      halved = 33'(value) >>> (amount - 6'sd1);
+      rounded = (halved + 33'sd1) >>> 1;
+      if (rounded > 33'sd8388607) begin
+        return MAT_MAX;
+      end
+      if (rounded < -33'sd8388607) begin
+        return MAT_MIN;
+      end
+      return rounded[23:0];
+    end
+    distance = 5'(-amount);
+    lost = (value ^ {32{value[31]}}) & ~(32'h007F_FFFF >> distance);
+    moved = value[23:0] << distance;
+    if (lost != 32'd0 || (value[31] && moved == 24'h800000)) begin
+      return value[31] ? MAT_MIN : MAT_MAX;
+    end
+    return moved;
   endfunction
 
   // control state
@@ -209,11 +254,30 @@ module aoa_jacobi #(
     end
   end
 
+  // The matrix load writes a whole lane group in one cycle and puts the group's low
+  // bytes into one SRAM word, so it depends on the accumulator's return order:
+  // entry e on lane e mod NUM_LANES in cycle FRAME + 1 + e div NUM_LANES after the
+  // grant, and no word at any other time.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_return_order
+    assert property (@(posedge clk) disable iff (!rst_n)
+      return_valid[lane] == (state == ARRIVE && subspace_cycles > 16'(FRAME) &&
+                             subspace_cycles <= 16'(2 * FRAME)))
+    else $error("return word on lane %0d outside its cycles", lane);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !return_valid[lane] ||
+        return_entry[lane*6 +: 6] == 6'((int'(subspace_cycles) - FRAME - 1) * NUM_LANES + lane))
+    else $error("return word on lane %0d carries entry %0d", lane, return_entry[lane*6 +: 6]);
+  end
+
   // load bookkeeping
   logic signed [34:0] trace;
   logic signed [5:0]  shift;
   logic [23:0]        count;
   logic [4:0]         window_exp;
+  logic [3:0]         sweep_limit;
+  logic [31:0]        off_limit;
+  logic [11:0]        source_limit;
   logic               trace_clk;
   logic               grant_clk;
 
@@ -239,10 +303,14 @@ module aoa_jacobi #(
     .gated_clk(grant_clk)
   );
 
+  // The settings are taken with the grant, so a change reaches the next cell.
   always_ff @(posedge grant_clk) begin
     count <= load_count;
     window_exp <= load_exp;
     subspace_cell <= cell_index;
+    sweep_limit <= max_sweeps;
+    off_limit <= off_threshold;
+    source_limit <= source_threshold;
   end
 
   // block shift: trace >> shift falls in [2^21, 2^22)
@@ -273,18 +341,9 @@ module aoa_jacobi #(
   logic [5:0]  matrix_read_entry;
   logic [47:0] matrix_read_raw;
   logic [35:0][47:0] entries;
-  logic [2:0]  read_row;
-  logic [2:0]  read_col;
-  logic        read_conjugate;
-  logic        scale_read;
-  logic [5:0]  scale_read_entry;
   logic signed [23:0] read_real;
-  logic signed [23:0] read_imag;
 
-  assign read_conjugate = !scale_read && read_row > read_col;
-  assign matrix_read_entry = scale_read ? scale_read_entry : entry_of(read_row, read_col);
   assign read_real = matrix_read_raw[23:0];
-  assign read_imag = read_conjugate ? -$signed(matrix_read_raw[47:24]) : matrix_read_raw[47:24];
 
   aoa_jacobi_matrix #(
     .NUM_LANES (NUM_LANES)
@@ -374,12 +433,10 @@ module aoa_jacobi #(
 
   // rotation registers
   logic signed [23:0] pivot_pp;
-  logic signed [23:0] pivot_qq;
   logic signed [24:0] difference;
   logic               skip;
   logic signed [15:0] phase_real;
   logic signed [15:0] phase_imag;
-  logic signed [25:0] gain_difference;
   logic signed [23:0] radius;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
@@ -391,7 +448,6 @@ module aoa_jacobi #(
   logic [31:0]        off_sum;
 
   logic signed [23:0] difference_sat;
-  logic [23:0]        difference_abs;
   logic signed [23:0] radius_operand;
   logic signed [15:0] slave_u_round;
   logic signed [15:0] slave_v_round;
@@ -400,15 +456,25 @@ module aoa_jacobi #(
     if (difference > 25'sd8388607) begin
       difference_sat = MAT_MAX;
     end else if (difference < -25'sd8388607) begin
-      difference_sat = 24'h800001;
+      difference_sat = MAT_MIN;
     end else begin
       difference_sat = difference[23:0];
     end
-    difference_abs = difference_sat[23] ? 24'(-difference_sat) : difference_sat;
     radius_operand = (cordic_x[29:2] > 28'sd8388607) ? MAT_MAX : cordic_x[25:2];
     slave_u_round = 16'((cordic_u + 21'sd8) >>> 4);
     slave_v_round = 16'((cordic_v + 21'sd8) >>> 4);
   end
+
+  // row operands: a = a_kp or v_kp, b = a_kq or v_kq
+  logic [47:0] operand_a;
+  logic [47:0] operand_b;
+  logic        conjugate_a;
+  logic        conjugate_b;
+  logic        operand_a_clk;
+  logic        operand_b_clk;
+  logic        load_a_vector;
+  logic        load_a_matrix;
+  logic        load_b_matrix;
 
   // step decode
   logic        rotation_active;
@@ -417,10 +483,10 @@ module aoa_jacobi #(
   logic [4:0]  vector_slot_offset;
   logic [2:0]  vector_read_row;
   logic [2:0]  vector_slot_row;
-  logic [6:0]  update_offset;
-  logic [2:0]  update_index;
-  logic [1:0]  update_phase;
-  logic [2:0]  update_row;
+  logic [4:0]  update_read_offset;
+  logic [4:0]  update_slot_offset;
+  logic [2:0]  update_read_row;
+  logic [2:0]  update_slot_row;
 
   assign rotation_active = state == ROTATE;
   assign vector_active = (state == ROTATE && !first_rotation) || state == TAIL;
@@ -428,51 +494,57 @@ module aoa_jacobi #(
   assign vector_slot_offset = 5'(step - 7'd18);
   assign vector_read_row = vector_read_offset[4:2];
   assign vector_slot_row = vector_slot_offset[4:2];
-  assign update_offset = step - 7'd56;
+  assign update_read_offset = 5'(step - 7'd55);
+  assign update_slot_offset = 5'(step - 7'd56);
+  assign update_read_row = other_row(update_read_offset[4:2], p, q);
+  assign update_slot_row = other_row(update_slot_offset[4:2], p, q);
 
-  always_comb begin
-    update_index = 3'd0;
-    update_phase = 2'd0;
-    for (int index = 0; index < 6; index++) begin
-      for (int phase = 0; phase < 3; phase++) begin
-        if (update_offset == 7'(3 * index + phase)) begin
-          update_index = 3'(index);
-          update_phase = 2'(phase);
-        end
-      end
-    end
-    update_row = update_index;
-    if (update_row >= p) begin
-      update_row = update_row + 3'd1;
-    end
-    if (update_row >= q) begin
-      update_row = update_row + 3'd1;
+  assign load_a_vector = vector_active && step >= 7'd17 && step <= 7'd45 &&
+                         vector_read_offset[1:0] == 2'd3;
+  assign load_b_matrix = rotation_active && step >= 7'd55 && step <= 7'd75 &&
+                         update_read_offset[1:0] == 2'd0;
+  assign load_a_matrix = rotation_active && step >= 7'd56 && step <= 7'd76 &&
+                         update_slot_offset[1:0] == 2'd0;
+
+  aoa_clock_gate u_operand_a_gate (
+    .clk      (clk),
+    .enable   (load_a_vector | load_a_matrix),
+    .scan_en  (scan_en),
+    .gated_clk(operand_a_clk)
+  );
+
+  aoa_clock_gate u_operand_b_gate (
+    .clk      (clk),
+    .enable   (load_b_matrix),
+    .scan_en  (scan_en),
+    .gated_clk(operand_b_clk)
+  );
+
+  always_ff @(posedge operand_a_clk) begin
+    if (load_a_matrix) begin
+      operand_a <= matrix_read_raw;
+      conjugate_a <= update_slot_row > p;
+    end else begin
+      operand_a <= stored_first;
+      conjugate_a <= 1'b0;
     end
   end
 
+  always_ff @(posedge operand_b_clk) begin
+    operand_b <= matrix_read_raw;
+    conjugate_b <= update_read_row > q;
+  end
+
   // multiplier issue
-  logic             issue_valid;
-  logic [3:0]       issue_kind;
-  logic             issue_vector;
-  logic [2:0]       issue_row;
-  logic [2:0]       issue_col;
-  logic [3:0][23:0] issue_data;
-  logic [3:0][15:0] issue_coef;
-
-  // scale pipeline
-  logic [47:0] scale_high;
-  logic [5:0]  scale_high_entry;
-  logic [47:0] scale_result;
-  logic [5:0]  scale_result_entry;
-
-  // write-back stage (tag at the result register)
-  logic             result_valid;
-  logic [3:0]       result_kind;
-  logic             result_vector;
-  logic [2:0]       result_row;
-  logic [2:0]       result_col;
-  logic [23:0]      result_real;
-  logic [23:0]      result_imag;
+  logic              issue_valid;
+  logic [3:0]        issue_kind;
+  logic              issue_vector;
+  logic [2:0]        issue_row;
+  logic [2:0]        issue_col;
+  logic              issue_conjugate_a;
+  logic              issue_conjugate_b;
+  logic [2:0][23:0]  issue_data;
+  logic [2:0][15:0]  issue_coef;
 
   // sort and output
   logic [2:0][23:0] top_value;
@@ -483,17 +555,23 @@ module aoa_jacobi #(
   logic [39:0]      threshold_product;
   logic [1:0]       sources;
 
-  logic [4:0]       copy_read_element;
-  logic [4:0]       copy_write_element;
+  logic [4:0]         copy_read_element;
+  logic [4:0]         copy_write_element;
+  logic [2:0]         copy_column;
   logic signed [16:0] copy_real_round;
   logic signed [16:0] copy_imag_round;
-  logic [15:0]      copy_real;
-  logic [15:0]      copy_imag;
+  logic [15:0]        copy_real;
+  logic [15:0]        copy_imag;
 
   assign copy_read_element = step[4:0];
   assign copy_write_element = 5'(step - 7'd2);
 
   always_comb begin
+    case (copy_read_element[4:3])
+      2'd0:    copy_column = top_index[0];
+      2'd1:    copy_column = top_index[1];
+      default: copy_column = top_index[2];
+    endcase
     copy_real_round = 17'(($signed(stored_first[23:0]) + 24'sd128) >>> 8);
     copy_imag_round = 17'(($signed(stored_first[47:24]) + 24'sd128) >>> 8);
     copy_real = (copy_real_round > 17'sd32767) ? 16'h7FFF :
@@ -502,13 +580,78 @@ module aoa_jacobi #(
                 (copy_imag_round < -17'sd32767) ? 16'h8001 : copy_imag_round[15:0];
   end
 
+  // scale datapath, one part a cycle: the real part waits in hold_real
+  logic [5:0]         scale_entry;
+  logic               scale_imag;
+  logic [15:0]        scale_low;
+  logic signed [31:0] scale_raw;
+  logic [23:0]        scale_result;
+  logic               scale_raw_clk;
+
+  assign scale_entry = 6'((step - 7'd2) >> 1);
+  assign scale_imag = step[0];
+  assign scale_result = scale_value(scale_raw, shift);
+
+  always_comb begin
+    scale_low = stored_first[(int'(scale_entry) % NUM_LANES)*16 +: 16];
+  end
+
+  aoa_clock_gate u_scale_raw_gate (
+    .clk      (clk),
+    .enable   (state == SCALE && step >= 7'd2 && step <= 7'd73),
+    .scan_en  (scan_en),
+    .gated_clk(scale_raw_clk)
+  );
+
+  always_ff @(posedge scale_raw_clk) begin
+    if (scale_imag) begin
+      scale_raw <= {matrix_read_raw[47:24], scale_low[15:8]};
+    end else begin
+      scale_raw <= {matrix_read_raw[23:0], scale_low[7:0]};
+    end
+  end
+
+  // write-back stage
+  logic [3:0]         write_kind;
+  logic               write_vector;
+  logic [2:0]         write_row;
+  logic [2:0]         write_col;
+  logic signed [28:0] write_rounded;
+  logic [23:0]        write_value;
+  logic [23:0]        hold_real;
+  logic               hold_clk;
+
+  // matrix read port
+  always_comb begin
+    matrix_read_entry = 6'd0;
+    if (state == SCALE) begin
+      matrix_read_entry = scale_entry;
+    end
+    if (rotation_active) begin
+      case (step)
+        7'd0:    matrix_read_entry = entry_of(p, q);
+        7'd1:    matrix_read_entry = entry_of(p, p);
+        7'd2:    matrix_read_entry = entry_of(q, q);
+        7'd80:   matrix_read_entry = entry_of(p, p);
+        7'd81:   matrix_read_entry = entry_of(q, q);
+        default: begin
+        end
+      endcase
+      // rows k other than p and q: b is read a step ahead, a in the step of its first slot
+      if (load_b_matrix) begin
+        matrix_read_entry = entry_of(update_read_row, q);
+      end
+      if (step >= 7'd56 && step <= 7'd79 && update_slot_offset[1:0] == 2'd0) begin
+        matrix_read_entry = entry_of(update_slot_row, p);
+      end
+    end
+    if (state == SORT) begin
+      matrix_read_entry = entry_of(step[2:0], step[2:0]);
+    end
+  end
+
   always_comb begin
     // defaults
-    read_row = 3'd0;
-    read_col = 3'd0;
-    scale_read = 1'b0;
-    scale_read_entry = 6'd0;
-
     matrix_write = 1'b0;
     matrix_write_entry = 6'd0;
     matrix_write_data = 48'd0;
@@ -537,6 +680,8 @@ module aoa_jacobi #(
     issue_vector = 1'b0;
     issue_row = 3'd0;
     issue_col = 3'd0;
+    issue_conjugate_a = 1'b0;
+    issue_conjugate_b = 1'b0;
     issue_data = '0;
     issue_coef = '0;
 
@@ -548,55 +693,44 @@ module aoa_jacobi #(
       store_wdata = {16'd0, low_word};
     end
 
-    // scale
+    // scale: entry e is read in steps 2e + 2 and 2e + 3 and written in step 2e + 4
     if (state == SCALE) begin
-      if (step < 7'd36) begin
+      if (step <= 7'd70 && !step[0]) begin
         store_enable = 1'b1;
-        store_address = 6'(int'(step) / NUM_LANES);
+        store_address = 6'(int'(step[6:1]) / NUM_LANES);
         read_first = 1'b1;
       end
-      scale_read = 1'b1;
-      scale_read_entry = 6'(step - 7'd1);
-      if (step >= 7'd3) begin
+      if (step >= 7'd4 && !step[0]) begin
         matrix_write = 1'b1;
-        matrix_write_entry = scale_result_entry;
-        matrix_write_data = scale_result;
+        matrix_write_entry = 6'((step - 7'd4) >> 1);
+        matrix_write_data = {scale_result, hold_real};
       end
     end
 
     // current rotation
     if (rotation_active) begin
       if (step == 7'd0) begin
-        read_row = p;
-        read_col = q;
         cordic_load_main = 1'b1;
         cordic_load_slave = 1'b1;
         if (read_real < 0) begin
           cordic_x_load = 30'(-read_real) <<< 2;
-          cordic_y_load = 30'(-read_imag) <<< 2;
+          cordic_y_load = 30'(-$signed(matrix_read_raw[47:24])) <<< 2;
           cordic_u_load = -GAIN_INVERSE_Q18;
         end else begin
           cordic_x_load = 30'(read_real) <<< 2;
-          cordic_y_load = 30'(read_imag) <<< 2;
+          cordic_y_load = 30'($signed(matrix_read_raw[47:24])) <<< 2;
         end
       end
 
       if (step == 7'd1) begin
-        read_row = p;
-        read_col = p;
         matrix_write = 1'b1;
         matrix_write_entry = entry_of(p, q);
       end
 
-      if (step == 7'd2) begin
-        read_row = q;
-        read_col = q;
-      end
-
-      if (step == 7'd4) begin
+      if (step == 7'd13) begin
         issue_valid = 1'b1;
         issue_kind = SLOT_GAIN;
-        issue_data[0] = difference_abs;
+        issue_data[0] = difference_sat;
         issue_coef[0] = GAIN_Q14;
       end
 
@@ -608,9 +742,10 @@ module aoa_jacobi #(
 
       if (step == 7'd17) begin
         cordic_load_main = 1'b1;
-        cordic_x_load = 30'(gain_difference) <<< 2;
+        cordic_x_load = 30'(write_rounded[25:0]) <<< 2;
         cordic_y_load = cordic_x <<< 1;
         cordic_clear_angle = 1'b1;
+        cordic_load_slave = 1'b1;
         issue_valid = 1'b1;
         issue_kind = SLOT_RADIUS;
         issue_data[0] = radius_operand;
@@ -623,80 +758,68 @@ module aoa_jacobi #(
         cordic_iteration = 4'(step - 7'd18);
       end
 
-      if (step == 7'd34) begin
-        cordic_load_slave = 1'b1;
-      end
-
-      if (step >= 7'd35 && step <= 7'd50) begin
+      if (step >= 7'd34 && step <= 7'd49) begin
         cordic_step_slave = 1'b1;
         cordic_step_angle = 1'b1;
         cordic_rotate = 1'b1;
-        cordic_iteration = 4'(step - 7'd35);
+        cordic_iteration = 4'(step - 7'd34);
+      end
+
+      if (step == 7'd51) begin
+        issue_valid = 1'b1;
+        issue_kind = SLOT_PHASE;
+        issue_data[0] = 24'(phase_real);
+        issue_data[1] = 24'(phase_imag);
+        issue_data[2] = 24'(phase_real);
+        issue_coef[0] = sine;
+        issue_coef[1] = sine;
+        issue_coef[2] = cosine;
       end
 
       if (step == 7'd52) begin
         issue_valid = 1'b1;
-        issue_kind = SLOT_PHASE;
-        issue_data[0] = skip ? 24'(ONE_Q14) : 24'(phase_real);
-        issue_data[1] = skip ? 24'd0 : 24'(phase_imag);
-        issue_data[2] = skip ? 24'(ONE_Q14) : 24'(phase_real);
-        issue_data[3] = skip ? 24'd0 : 24'(phase_imag);
-        issue_coef[0] = sine;
-        issue_coef[1] = sine;
-        issue_coef[2] = cosine;
-        issue_coef[3] = cosine;
-      end
-
-      if (step == 7'd53) begin
-        issue_valid = 1'b1;
-        issue_kind = SLOT_DIAGONAL;
+        issue_kind = SLOT_ERROR;
         issue_data[0] = difference_sat;
         issue_data[1] = radius;
+        issue_data[2] = 24'(phase_imag);
         issue_coef[0] = sine;
         issue_coef[1] = cosine;
+        issue_coef[2] = cosine;
       end
 
-      if (step >= 7'd56 && step <= 7'd73) begin
+      if (step >= 7'd56 && step <= 7'd79) begin
         issue_valid = 1'b1;
-        issue_row = update_row;
-        read_row = update_row;
-        if (update_phase == 2'd0) begin
-          read_col = p;
-          issue_kind = SLOT_FIRST;
-          issue_coef[0] = cosine;
-          issue_coef[1] = cosine;
-          issue_coef[2] = sine;
-          issue_coef[3] = sine;
-        end else if (update_phase == 2'd1) begin
-          read_col = q;
-          issue_kind = SLOT_SECOND_P;
-          issue_col = p;
-          issue_coef[0] = w_real;
-          issue_coef[1] = w_real;
-          issue_coef[2] = w_imag;
-          issue_coef[3] = w_imag;
-        end else begin
-          read_col = q;
-          issue_kind = SLOT_SECOND_Q;
-          issue_col = q;
-          issue_coef[0] = w2_real;
-          issue_coef[1] = w2_real;
-          issue_coef[2] = w2_imag;
-          issue_coef[3] = w2_imag;
-        end
-        issue_data[0] = read_real;
-        issue_data[1] = read_imag;
-        issue_data[2] = read_real;
-        issue_data[3] = read_imag;
+        issue_row = update_slot_row;
+        issue_conjugate_a = update_slot_offset[1:0] == 2'd0 ? 1'b0 : conjugate_a;
+        issue_conjugate_b = conjugate_b;
+        case (update_slot_offset[1:0])
+          2'd0: begin
+            issue_kind = SLOT_P_REAL;
+            issue_data[0] = matrix_read_raw[23:0];
+          end
+          2'd1: begin
+            issue_kind = SLOT_P_IMAG;
+            issue_col = p;
+          end
+          2'd2: begin
+            issue_kind = SLOT_Q_REAL;
+          end
+          default: begin
+            issue_kind = SLOT_Q_IMAG;
+            issue_col = q;
+          end
+        endcase
       end
 
-      if (step == 7'd74 || step == 7'd75) begin
+      if (step == 7'd80 || step == 7'd81) begin
         issue_valid = 1'b1;
-        issue_kind = (step == 7'd74) ? SLOT_PIVOT_P : SLOT_PIVOT_Q;
-        issue_row = (step == 7'd74) ? p : q;
-        issue_col = (step == 7'd74) ? p : q;
+        issue_kind = step[0] ? SLOT_PIVOT_Q : SLOT_PIVOT_P;
+        issue_row = step[0] ? q : p;
+        issue_col = step[0] ? q : p;
         issue_data[0] = pivot_error;
+        issue_data[1] = read_real;
         issue_coef[0] = sine;
+        issue_coef[1] = ONE_Q14;
       end
 
       // identity into the store while the first rotation has no columns to update
@@ -708,81 +831,91 @@ module aoa_jacobi #(
       end
     end
 
-    // previous rotation's eigenvector columns
+    // previous rotation's eigenvector columns: v_kp is read in step 14 + 4k and
+    // v_kq in step 16 + 4k, the slots run in steps 18 + 4k to 21 + 4k
     if (vector_active) begin
-      if (step >= 7'd14 && step <= 7'd45 && vector_read_offset[1] == 1'b0) begin
+      if (step >= 7'd14 && step <= 7'd44 && vector_read_offset[0] == 1'b0) begin
         store_enable = 1'b1;
-        store_address = {vector_read_row, vector_read_offset[0] ? previous_q : previous_p};
-        read_first = !vector_read_offset[0];
-        read_second = vector_read_offset[0];
+        store_address = {vector_read_row, vector_read_offset[1] ? previous_q : previous_p};
+        read_first = !vector_read_offset[1];
+        read_second = vector_read_offset[1];
       end
 
-      if (step >= 7'd18 && step <= 7'd48 && vector_slot_offset[1:0] != 2'd3) begin
+      if (step >= 7'd18 && step <= 7'd49) begin
         issue_valid = 1'b1;
         issue_vector = 1'b1;
         issue_row = vector_slot_row;
-        if (vector_slot_offset[1:0] == 2'd0) begin
-          issue_kind = SLOT_FIRST;
-          issue_data[0] = stored_first[23:0];
-          issue_data[1] = stored_first[47:24];
-          issue_data[2] = stored_first[23:0];
-          issue_data[3] = stored_first[47:24];
-          issue_coef[0] = cosine;
-          issue_coef[1] = cosine;
-          issue_coef[2] = sine;
-          issue_coef[3] = sine;
-        end else begin
-          issue_data[0] = stored_second[23:0];
-          issue_data[1] = stored_second[47:24];
-          issue_data[2] = stored_second[23:0];
-          issue_data[3] = stored_second[47:24];
-          if (vector_slot_offset[1:0] == 2'd1) begin
-            issue_kind = SLOT_SECOND_P;
-            issue_col = previous_p;
-            issue_coef[0] = w_real;
-            issue_coef[1] = w_real;
-            issue_coef[2] = w_imag;
-            issue_coef[3] = w_imag;
-          end else begin
-            issue_kind = SLOT_SECOND_Q;
-            issue_col = previous_q;
-            issue_coef[0] = w2_real;
-            issue_coef[1] = w2_real;
-            issue_coef[2] = w2_imag;
-            issue_coef[3] = w2_imag;
+        case (vector_slot_offset[1:0])
+          2'd0: begin
+            issue_kind = SLOT_P_REAL;
           end
-        end
+          2'd1: begin
+            issue_kind = SLOT_P_IMAG;
+            issue_col = previous_p;
+          end
+          2'd2: begin
+            issue_kind = SLOT_Q_REAL;
+          end
+          default: begin
+            issue_kind = SLOT_Q_IMAG;
+            issue_col = previous_q;
+          end
+        endcase
+      end
+    end
+
+    // row slots: lane 0 takes a, lanes 1 and 2 take b
+    if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_P_IMAG ||
+        issue_kind == SLOT_Q_REAL || issue_kind == SLOT_Q_IMAG) begin
+      if (issue_kind == SLOT_P_IMAG || issue_kind == SLOT_Q_IMAG) begin
+        issue_data[0] = operand_a[47:24];
+      end else if (issue_vector || issue_kind == SLOT_Q_REAL) begin
+        issue_data[0] = operand_a[23:0];
+      end
+      if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_Q_REAL) begin
+        issue_data[1] = issue_vector ? stored_second[23:0] : operand_b[23:0];
+        issue_data[2] = issue_vector ? stored_second[47:24] : operand_b[47:24];
+      end else begin
+        issue_data[1] = issue_vector ? stored_second[47:24] : operand_b[47:24];
+        issue_data[2] = issue_vector ? stored_second[23:0] : operand_b[23:0];
+      end
+      if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_P_IMAG) begin
+        issue_coef[0] = cosine;
+        issue_coef[1] = w_real;
+        issue_coef[2] = w_imag;
+      end else begin
+        issue_coef[0] = sine;
+        issue_coef[1] = w2_real;
+        issue_coef[2] = w2_imag;
       end
     end
 
     // results of the multiplier
-    if (result_valid && (result_kind == SLOT_SECOND_P || result_kind == SLOT_SECOND_Q ||
-                         result_kind == SLOT_PIVOT_P || result_kind == SLOT_PIVOT_Q)) begin
-      if (result_vector) begin
+    if (write_kind == SLOT_P_IMAG || write_kind == SLOT_Q_IMAG) begin
+      if (write_vector) begin
         store_enable = 1'b1;
         store_write = 1'b1;
-        store_address = {result_row, result_col};
-        store_wdata = {16'd0, result_imag, result_real};
+        store_address = {write_row, write_col};
+        store_wdata = {16'd0, write_value, hold_real};
       end else begin
         matrix_write = 1'b1;
-        matrix_write_entry = entry_of(result_row, result_col);
-        if (result_row > result_col) begin
-          matrix_write_data = {24'(-$signed(result_imag)), result_real};
-        end else begin
-          matrix_write_data = {result_imag, result_real};
-        end
+        matrix_write_entry = entry_of(write_row, write_col);
+        matrix_write_data = {write_value, hold_real};
       end
+    end
+    if (write_kind == SLOT_PIVOT_P || write_kind == SLOT_PIVOT_Q) begin
+      matrix_write = 1'b1;
+      matrix_write_entry = entry_of(write_row, write_col);
+      matrix_write_data = {24'd0, write_value};
     end
 
     // sort
     if (state == SORT) begin
-      read_row = step[2:0];
-      read_col = step[2:0];
       if (step == 7'd9) begin
         issue_valid = 1'b1;
         issue_kind = SLOT_THRESHOLD;
         issue_data[0] = smallest;
-        issue_coef[0] = {4'd0, source_threshold};
+        issue_coef[0] = {4'd0, source_limit};
       end
     end
 
@@ -790,7 +923,7 @@ module aoa_jacobi #(
     if (state == COPY) begin
       if (step < 7'd24) begin
         store_enable = 1'b1;
-        store_address = {copy_read_element[2:0], top_index[copy_read_element[4:3]]};
+        store_address = {copy_read_element[2:0], copy_column};
         read_first = 1'b1;
       end
       if (step >= 7'd2) begin
@@ -803,72 +936,8 @@ module aoa_jacobi #(
     end
   end
 
-  // scale datapath
-  logic               scale_high_clk;
-  logic               scale_result_clk;
-  logic [15:0]        scale_low;
-  logic signed [31:0] scale_real_raw;
-  logic signed [31:0] scale_imag_raw;
-  logic [23:0]        scale_real;
-  logic [23:0]        scale_imag;
-
-  function automatic logic [23:0] scale_value(input logic signed [31:0] value,
-                                              input logic signed [5:0] amount);
-    logic signed [32:0] rounded;
-    logic signed [54:0] widened;
-    logic signed [54:0] shifted;
-    logic [5:0]         distance;
-    rounded = 33'(value);
-    if (amount > 6'sd0) begin
-      rounded = rounded + (33'sd1 <<< (amount - 6'sd1));
-    end
-    widened = 55'(rounded) <<< 21;
-    distance = 6'(amount + 6'sd21);
-    shifted = widened >>> distance;
-    if (shifted > 55'sd8388607) begin
-      return MAT_MAX;
-    end
-    if (shifted < -55'sd8388607) begin
-      return 24'h800001;
-    end
-    return shifted[23:0];
-  endfunction
-
-  always_comb begin
-    scale_low = stored_first[(int'(scale_high_entry) % NUM_LANES)*16 +: 16];
-    scale_real_raw = {scale_high[23:0], scale_low[7:0]};
-    scale_imag_raw = {scale_high[47:24], scale_low[15:8]};
-    scale_real = scale_value(scale_real_raw, shift);
-    scale_imag = scale_value(scale_imag_raw, shift);
-  end
-
-  aoa_clock_gate u_scale_high_gate (
-    .clk      (clk),
-    .enable   (state == SCALE && step >= 7'd1 && step <= 7'd36),
-    .scan_en  (scan_en),
-    .gated_clk(scale_high_clk)
-  );
-
-  aoa_clock_gate u_scale_result_gate (
-    .clk      (clk),
-    .enable   (state == SCALE && step >= 7'd2 && step <= 7'd37),
-    .scan_en  (scan_en),
-    .gated_clk(scale_result_clk)
-  );
-
-  always_ff @(posedge scale_high_clk) begin
-    scale_high <= matrix_read_raw;
-    scale_high_entry <= scale_read_entry;
-  end
-
-  always_ff @(posedge scale_result_clk) begin
-    scale_result <= {scale_imag, scale_real};
-    scale_result_entry <= scale_high_entry;
-  end
-
   // pivot registers
   logic pivot_pp_clk;
-  logic pivot_qq_clk;
   logic difference_clk;
   logic phase_clk;
   logic angle_clk;
@@ -880,16 +949,9 @@ module aoa_jacobi #(
     .gated_clk(pivot_pp_clk)
   );
 
-  aoa_clock_gate u_pivot_qq_gate (
-    .clk      (clk),
-    .enable   (rotation_active && step == 7'd2),
-    .scan_en  (scan_en),
-    .gated_clk(pivot_qq_clk)
-  );
-
   aoa_clock_gate u_difference_gate (
     .clk      (clk),
-    .enable   (rotation_active && step == 7'd3),
+    .enable   (rotation_active && step == 7'd2),
     .scan_en  (scan_en),
     .gated_clk(difference_clk)
   );
@@ -903,7 +965,7 @@ module aoa_jacobi #(
 
   aoa_clock_gate u_angle_gate (
     .clk      (clk),
-    .enable   (rotation_active && step == 7'd51),
+    .enable   (rotation_active && step == 7'd50),
     .scan_en  (scan_en),
     .gated_clk(angle_clk)
   );
@@ -912,27 +974,23 @@ module aoa_jacobi #(
     pivot_pp <= read_real;
   end
 
-  always_ff @(posedge pivot_qq_clk) begin
-    pivot_qq <= read_real;
-  end
-
   always_ff @(posedge difference_clk) begin
-    difference <= 25'(pivot_qq) - 25'(pivot_pp);
+    difference <= 25'(read_real) - 25'(pivot_pp);
   end
 
   always_ff @(posedge clk) begin
     if (rotation_active && step == 7'd0) begin
-      skip <= read_real == 24'sd0 && read_imag == 24'sd0;
+      skip <= matrix_read_raw == 48'd0;
     end
-  end
-
-  always_ff @(posedge phase_clk) begin
-    phase_real <= slave_u_round;
-    phase_imag <= slave_v_round;
   end
 
   // A zero pivot entry leaves the CORDIC angles undefined, so the rotation is
   // forced to the identity and changes nothing.
+  always_ff @(posedge phase_clk) begin
+    phase_real <= skip ? ONE_Q14 : slave_u_round;
+    phase_imag <= skip ? 16'sd0 : slave_v_round;
+  end
+
   always_ff @(posedge angle_clk) begin
     if (skip) begin
       cosine <= ONE_Q14;
@@ -945,15 +1003,17 @@ module aoa_jacobi #(
 
   // multiplier pipeline
   logic             operand_clk;
-  logic [3:0][23:0] operand_data;
-  logic [3:0][15:0] operand_coef;
-  logic [3:0][39:0] product;
+  logic [2:0][23:0] operand_data;
+  logic [2:0][15:0] operand_coef;
+  logic [2:0][39:0] product;
 
   logic             tag_valid [4];
   logic [3:0]       tag_kind [4];
   logic             tag_vector [4];
   logic [2:0]       tag_row [4];
   logic [2:0]       tag_col [4];
+  logic             tag_conjugate_a [4];
+  logic             tag_conjugate_b [4];
 
   aoa_clock_gate u_operand_gate (
     .clk      (clk),
@@ -967,7 +1027,9 @@ module aoa_jacobi #(
     operand_coef <= issue_coef;
   end
 
-  aoa_jacobi_multiplier u_multiplier (
+  aoa_jacobi_multiplier #(
+    .LANES (3)
+  ) u_multiplier (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
@@ -977,19 +1039,17 @@ module aoa_jacobi #(
     .product (product)
   );
 
-  // tags: 0 at the operands, 1 at the partial products, 2 at the products, 3 at the sums
+  // tags: 0 at the operands, 1 at the partial products, 2 at the products, 3 at the sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 4; stage++) begin
         tag_valid[stage] <= 1'b0;
       end
-      result_valid <= 1'b0;
     end else begin
       tag_valid[0] <= issue_valid;
       for (int stage = 1; stage < 4; stage++) begin
         tag_valid[stage] <= tag_valid[stage-1];
       end
-      result_valid <= tag_valid[3];
     end
   end
 
@@ -998,29 +1058,92 @@ module aoa_jacobi #(
     tag_vector[0] <= issue_vector;
     tag_row[0] <= issue_row;
     tag_col[0] <= issue_col;
+    tag_conjugate_a[0] <= issue_conjugate_a;
+    tag_conjugate_b[0] <= issue_conjugate_b;
     for (int stage = 1; stage < 4; stage++) begin
       tag_kind[stage] <= tag_kind[stage-1];
       tag_vector[stage] <= tag_vector[stage-1];
       tag_row[stage] <= tag_row[stage-1];
       tag_col[stage] <= tag_col[stage-1];
+      tag_conjugate_a[stage] <= tag_conjugate_a[stage-1];
+      tag_conjugate_b[stage] <= tag_conjugate_b[stage-1];
     end
-    result_kind <= tag_kind[3];
-    result_vector <= tag_vector[3];
-    result_row <= tag_row[3];
-    result_col <= tag_col[3];
   end
 
   assign threshold_product = product[0];
 
-  // sums
-  logic                   sum_clk;
-  logic [3:0][41:0]       sum;
-  logic signed [39:0]     product_signed [4];
+  // Sum of the three lanes with the rounding constant. A conjugated operand flips
+  // the sign of its products, and a result that is stored conjugated is formed
+  // negated with 8191 in place of 8192, which is exactly minus the rounded value.
+  logic [2:0]         lane_use;
+  logic [2:0]         lane_negate;
+  logic               double_second;
+  logic               negate_result;
+  logic signed [42:0] total_next;
+  logic signed [42:0] total;
+  logic [42:0]        term [3];
+  logic [13:0]        carry;
+  logic               sum_clk;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      product_signed[lane] = $signed(product[lane]);
+    lane_use = 3'b001;
+    lane_negate = 3'b000;
+    double_second = 1'b0;
+    negate_result = 1'b0;
+    case (tag_kind[2])
+      SLOT_GAIN: begin
+        lane_negate[0] = difference[24];
+      end
+      SLOT_ERROR: begin
+        lane_use = 3'b011;
+        lane_negate[1] = 1'b1;
+        double_second = 1'b1;
+      end
+      SLOT_P_REAL: begin
+        lane_use = 3'b111;
+        lane_negate = {tag_conjugate_b[2], 2'b10};
+      end
+      SLOT_P_IMAG: begin
+        lane_use = 3'b111;
+        lane_negate = {1'b1, ~tag_conjugate_b[2], tag_conjugate_a[2]};
+        negate_result = tag_conjugate_a[2];
+      end
+      SLOT_Q_REAL: begin
+        lane_use = 3'b111;
+        lane_negate = {~tag_conjugate_b[2], 2'b00};
+      end
+      SLOT_Q_IMAG: begin
+        lane_use = 3'b111;
+        lane_negate = {1'b0, tag_conjugate_b[2], tag_conjugate_a[2]};
+        negate_result = tag_conjugate_b[2];
+      end
+      SLOT_PIVOT_P: begin
+        lane_use = 3'b011;
+      end
+      SLOT_PIVOT_Q: begin
+        lane_use = 3'b011;
+        lane_negate[0] = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    if (negate_result) begin
+      lane_negate = ~lane_negate;
     end
+    carry = negate_result ? 14'd8191 : 14'd8192;
+    for (int lane = 0; lane < 3; lane++) begin
+      term[lane] = 43'($signed(product[lane]));
+      if (lane == 1 && double_second) begin
+        term[lane] = term[lane] << 1;
+      end
+      if (!lane_use[lane]) begin
+        term[lane] = 43'd0;
+      end else if (lane_negate[lane]) begin
+        term[lane] = ~term[lane];
+        carry = carry + 14'd1;
+      end
+    end
+    total_next = $signed(term[0] + term[1] + term[2] + 43'(carry));
   end
 
   aoa_clock_gate u_sum_gate (
@@ -1031,141 +1154,88 @@ module aoa_jacobi #(
   );
 
   always_ff @(posedge sum_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      sum[lane] <= 42'(product_signed[lane]);
-    end
-    if (tag_kind[2] == SLOT_SECOND_P || tag_kind[2] == SLOT_SECOND_Q) begin
-      sum[0] <= 42'(product_signed[0]) - 42'(product_signed[3]);
-      sum[1] <= 42'(product_signed[1]) + 42'(product_signed[2]);
-    end
-    if (tag_kind[2] == SLOT_DIAGONAL) begin
-      sum[0] <= 42'(product_signed[0]) - (42'(product_signed[1]) <<< 1);
-    end
+    total <= total_next;
   end
 
-  // accumulate, round and saturate
-  logic               hold_clk;
-  logic               result_clk;
-  logic               coefficient_clk;
-  logic               error_clk;
-  logic               gain_clk;
-  logic               radius_clk;
-  logic [3:0][41:0]   hold;
-  logic signed [42:0] base_real;
-  logic signed [42:0] base_imag;
-  logic               subtract;
-  logic signed [42:0] total_real;
-  logic signed [42:0] total_imag;
-  logic signed [28:0] rounded_real;
-  logic signed [28:0] rounded_imag;
-  logic signed [15:0] rounded_third;
-  logic signed [15:0] rounded_fourth;
+  // The phase slot rounds lanes 1 and 2 on their own, and the error slot lane 2.
+  logic               lane_round_clk;
+  logic signed [15:0] lane1_round;
+  logic signed [15:0] lane2_round;
 
-  always_comb begin
-    base_real = 43'sd0;
-    base_imag = 43'sd0;
-    subtract = 1'b0;
-    case (tag_kind[3])
-      SLOT_SECOND_P: begin
-        base_real = 43'($signed(hold[0]));
-        base_imag = 43'($signed(hold[1]));
-        subtract = 1'b1;
-      end
-      SLOT_SECOND_Q: begin
-        base_real = 43'($signed(hold[2]));
-        base_imag = 43'($signed(hold[3]));
-      end
-      SLOT_PIVOT_P: begin
-        base_real = 43'(pivot_pp) <<< 14;
-      end
-      SLOT_PIVOT_Q: begin
-        base_real = 43'(pivot_qq) <<< 14;
-        subtract = 1'b1;
-      end
-      default: begin
-      end
-    endcase
-    if (subtract) begin
-      total_real = base_real - 43'($signed(sum[0]));
-      total_imag = base_imag - 43'($signed(sum[1]));
+  assign lane1_round = product[1][29:14] + 16'(product[1][13]);
+  assign lane2_round = product[2][29:14] + 16'(product[2][13]);
+
+  aoa_clock_gate u_lane_round_gate (
+    .clk      (clk),
+    .enable   (tag_valid[2] && (tag_kind[2] == SLOT_PHASE || tag_kind[2] == SLOT_ERROR)),
+    .scan_en  (scan_en),
+    .gated_clk(lane_round_clk)
+  );
+
+  always_ff @(posedge lane_round_clk) begin
+    if (tag_kind[2] == SLOT_PHASE) begin
+      w_imag <= lane1_round;
+      w2_real <= lane2_round;
     end else begin
-      total_real = base_real + 43'($signed(sum[0]));
-      total_imag = base_imag + 43'($signed(sum[1]));
+      w2_imag <= lane2_round;
     end
-    rounded_real = round14(total_real);
-    rounded_imag = round14(total_imag);
-    rounded_third = 16'(round14(43'($signed(sum[2]))));
-    rounded_fourth = 16'(round14(43'($signed(sum[3]))));
   end
+
+  // round, saturate and write back
+  logic coefficient_clk;
+  logic error_clk;
+  logic radius_clk;
+
+  assign write_kind = tag_valid[3] ? tag_kind[3] : 4'd0;
+  assign write_vector = tag_vector[3];
+  assign write_row = tag_row[3];
+  assign write_col = tag_col[3];
+  assign write_rounded = 29'(total >>> 14);
+  assign write_value = saturate24(write_rounded);
 
   aoa_clock_gate u_hold_gate (
     .clk      (clk),
-    .enable   (tag_valid[3] && tag_kind[3] == SLOT_FIRST),
+    .enable   (write_kind == SLOT_P_REAL || write_kind == SLOT_Q_REAL ||
+               (state == SCALE && step[0] && step >= 7'd3)),
     .scan_en  (scan_en),
     .gated_clk(hold_clk)
   );
 
-  aoa_clock_gate u_result_gate (
-    .clk      (clk),
-    .enable   (tag_valid[3]),
-    .scan_en  (scan_en),
-    .gated_clk(result_clk)
-  );
-
   aoa_clock_gate u_coefficient_gate (
     .clk      (clk),
-    .enable   (tag_valid[3] && tag_kind[3] == SLOT_PHASE),
+    .enable   (write_kind == SLOT_PHASE),
     .scan_en  (scan_en),
     .gated_clk(coefficient_clk)
   );
 
   aoa_clock_gate u_error_gate (
     .clk      (clk),
-    .enable   (tag_valid[3] && tag_kind[3] == SLOT_DIAGONAL),
+    .enable   (write_kind == SLOT_ERROR),
     .scan_en  (scan_en),
     .gated_clk(error_clk)
   );
 
-  aoa_clock_gate u_gain_gate (
-    .clk      (clk),
-    .enable   (tag_valid[3] && tag_kind[3] == SLOT_GAIN),
-    .scan_en  (scan_en),
-    .gated_clk(gain_clk)
-  );
-
   aoa_clock_gate u_radius_gate (
     .clk      (clk),
-    .enable   (tag_valid[3] && tag_kind[3] == SLOT_RADIUS),
+    .enable   (write_kind == SLOT_RADIUS),
     .scan_en  (scan_en),
     .gated_clk(radius_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= sum;
-  end
-
-  always_ff @(posedge result_clk) begin
-    result_real <= saturate24(43'(rounded_real));
-    result_imag <= saturate24(43'(rounded_imag));
+    hold_real <= (state == SCALE) ? scale_result : write_value;
   end
 
   always_ff @(posedge coefficient_clk) begin
-    w_real <= rounded_real[15:0];
-    w_imag <= rounded_imag[15:0];
-    w2_real <= rounded_third;
-    w2_imag <= rounded_fourth;
+    w_real <= write_rounded[15:0];
   end
 
   always_ff @(posedge error_clk) begin
-    pivot_error <= saturate24(43'(rounded_real));
-  end
-
-  always_ff @(posedge gain_clk) begin
-    gain_difference <= rounded_real[25:0];
+    pivot_error <= write_value;
   end
 
   always_ff @(posedge radius_clk) begin
-    radius <= rounded_real[23:0];
+    radius <= write_rounded[23:0];
   end
 
   // off-diagonal measure of the sweep
@@ -1187,7 +1257,7 @@ module aoa_jacobi #(
     end
   end
 
-  // sort
+  // sort, negative eigenvalues clamped to zero
   always_ff @(posedge clk) begin
     if (state == SORT) begin
       sort_value <= read_real[23] ? 24'd0 : read_real;
@@ -1209,30 +1279,15 @@ module aoa_jacobi #(
   );
 
   // source count
-  logic [1:0]  sources_next;
-  logic [71:0] values_next;
-  logic        values_clk;
+  logic [1:0] sources_next;
 
   always_comb begin
     sources_next = 2'd0;
-    values_next = 72'd0;
     for (int slot = 0; slot < 3; slot++) begin
       if (sources_next == 2'(slot) && {12'd0, top_value[slot], 4'd0} > threshold_product) begin
         sources_next = 2'(slot + 1);
-        values_next[slot*24 +: 24] = top_value[slot];
       end
     end
-  end
-
-  aoa_clock_gate u_values_gate (
-    .clk      (clk),
-    .enable   (state == SORT && last_step),
-    .scan_en  (scan_en),
-    .gated_clk(values_clk)
-  );
-
-  always_ff @(posedge values_clk) begin
-    subspace_values <= values_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1241,6 +1296,12 @@ module aoa_jacobi #(
     end else if (state == SORT && last_step) begin
       sources <= sources_next;
     end
+  end
+
+  // The sort holds its values until the next cell's sort, so the outputs take
+  // them directly.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_value
+    assign subspace_values[slot*24 +: 24] = (2'(slot) < sources) ? top_value[slot] : 24'd0;
   end
 
   assign subspace_sources = sources;
@@ -1256,7 +1317,7 @@ module aoa_jacobi #(
   // sequencing
   logic sweep_done;
 
-  assign sweep_done = p == 3'd6 && (4'(sweep_count + 4'd1) >= max_sweeps || off_sum < off_threshold);
+  assign sweep_done = p == 3'd6 && (4'(sweep_count + 4'd1) >= sweep_limit || off_sum < off_limit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,19 +1,21 @@
-// Four signed 24x16 products in two stages, the coefficient split into bytes
-module aoa_jacobi_multiplier (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             in_valid,
-  input  logic [3:0][23:0] data,
-  input  logic [3:0][15:0] coef,
-  output logic [3:0][39:0] product
+// Signed 24x16 products in two stages, the coefficient split into bytes
+module aoa_jacobi_multiplier #(
+  parameter int LANES = 3
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   in_valid,
+  input  logic [LANES-1:0][23:0] data,
+  input  logic [LANES-1:0][15:0] coef,
+  output logic [LANES-1:0][39:0] product
 );
 
-  logic             partial_valid;
-  logic             partial_clk;
-  logic             product_clk;
-  logic [3:0][31:0] low;
-  logic [3:0][31:0] high;
+  logic                   partial_valid;
+  logic                   partial_clk;
+  logic                   product_clk;
+  logic [LANES-1:0][31:0] low;
+  logic [LANES-1:0][31:0] high;
 
   aoa_clock_gate u_partial_gate (
     .clk      (clk),
@@ -39,7 +41,7 @@ module aoa_jacobi_multiplier (
 
   // partial products
   always_ff @(posedge partial_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       low[lane]  <= 32'($signed(data[lane]) * $signed({24'd0, coef[lane][7:0]}));
       high[lane] <= 32'($signed(data[lane]) * $signed({{24{coef[lane][15]}}, coef[lane][15:8]}));
     end
@@ -47,7 +49,7 @@ module aoa_jacobi_multiplier (
 
   // sum
   always_ff @(posedge product_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       product[lane] <= {high[lane], 8'd0} + {{8{low[lane][31]}}, low[lane]};
     end
   end

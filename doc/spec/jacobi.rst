@@ -4,9 +4,10 @@ Jacobi engine
 The Jacobi engine takes one cell's covariance window at a time, scales it to
 24-bit entries with one block exponent, and diagonalizes it by cyclic complex
 Jacobi rotations. The matrix lives in flops (the upper triangle, 8 real diagonal
-and 28 complex entries), the eigenvectors live in the 64x64 SRAM, and a single
-complex multiplier does every product. An iterative CORDIC gives the phase of the
-pivot entry and the rotation angle. When the sweeps are done, the eigenvalues are
+and 28 complex entries), the eigenvectors live in the 64x64 SRAM, and one
+multiplier of three 24 by 16 bit lanes does every product. Each new entry is a sum
+of three products, so the multiplier delivers one rounded result a cycle. An
+iterative CORDIC gives the phase of the pivot entry and the rotation angle. When the sweeps are done, the eigenvalues are
 sorted, the sources are counted against the smallest eigenvalue, and the signal
 eigenvectors are offered to the search.
 
@@ -22,10 +23,17 @@ Loading a window
 Cells are taken round-robin from 0 to 127 while `enable` is high. The engine raises
 load_req with load_cell and holds both until load_grant. A grant with load_taken
 low skips the cell, and the engine asks for the next one. A taken grant pulses
-cell_loaded and brings n (load_count) and s (load_exp). The 36 words of the window
-then arrive on the return bus, at most NUM_LANES a cycle and without stalls. The
-engine relies on the accumulator's loader schedule in one respect: the entries
-NUM_LANES x g to NUM_LANES x g + NUM_LANES - 1 of group g arrive in the same cycle.
+cell_loaded and brings n (load_count) and s (load_exp). The same grant samples
+SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD, and the cell runs with these copies. A
+write to any of them while a cell is in the engine therefore takes effect from the
+next cell on.
+
+The 36 words of the window then arrive on the return bus, NUM_LANES a cycle and
+without stalls. The load relies on the accumulator's return order: with
+S = 36 / NUM_LANES, entry e is on lane e mod NUM_LANES in cycle S + 1 + e div
+NUM_LANES after the grant, so the entries of group g arrive together. An assertion
+in the engine fails on a return word in any other lane or cycle, and on a missing
+one.
 
 A raw word x (32-bit I and Q) is split on arrival. Its upper 24 bits x[31:8] go
 straight into the entry's matrix flops, and the low bytes of I and Q go into the
@@ -47,7 +55,13 @@ shift for weak windows. Each entry is rebuilt from its two halves and scaled::
     a = sat24(floor((x + 2^(shift-1)) / 2^shift))    for shift > 0
     a = sat24(x x 2^-shift)                           for shift <= 0
 
-for I and Q alike. The diagonal's Q is zero. Because the covariance is positive
+for I and Q alike. The diagonal's Q is zero. The engine scales one part a cycle,
+the real part first, and writes the entry when both are done. A right shift is made
+one bit short and finished by adding one and dropping that bit, which gives the
+same rounding. A left shift saturates when any bit that leaves the 24-bit range
+differs from the sign.
+
+Because the covariance is positive
 semidefinite, every eigenvalue and every diagonal entry is at most the trace, which
 is now under 2^22, and every off-diagonal magnitude is at most half of it. A
 rotation keeps the eigenvalues, so the entries stay inside these bounds, and 24-bit
@@ -167,6 +181,32 @@ and for the pivot::
 Note that w and w2 fold the phase into the coefficients. Each new entry is then a
 sum of products of the old entries, rounded once, and no product waits for another.
 
+The lanes take the entries as stored. When a_kp or a_kq is read below the diagonal,
+the products of its Q part change sign instead of the operand. A result that is
+stored conjugated (a'_kp.Q for k > p, a'_kq.Q for k > q) is formed negated with
+8191 in place of 8192, because floor((-x + 8191) / 2^14) is exactly
+-round14(x), and sat24 is symmetric.
+
+======================  =================  ====================  ====================
+Result                  Lane 0             Lane 1                Lane 2
+======================  =================  ====================  ====================
+Kd                      ``|d_s|`` x K      -                     -
+r                       x1 x 1/K           -                     -
+w.I, w.Q, w2.I          cos phi x s        -sin phi x s          cos phi x c
+e and w2.Q              s d_s              -2 c r                -sin phi x c
+a'_kp.I                 c a.I              -w.I b.I              +w.Q b.Q
+a'_kp.Q                 c a.Q              -w.I b.Q              -w.Q b.I
+a'_kq.I                 s a.I              +w2.I b.I             -w2.Q b.Q
+a'_kq.Q                 s a.Q              +w2.I b.Q             +w2.Q b.I
+a'_pp                   s e                a_pp x 2^14           -
+a'_qq                   -s e               a_qq x 2^14           -
+source threshold        lambda_min x SRC   -                     -
+======================  =================  ====================  ====================
+
+In the w slot and the e slot, lanes 1 and 2 are rounded on their own and not added
+to lane 0. The eigenvector columns use the four row slots with a = v_kp and
+b = v_kq.
+
 Eigenvectors
 ~~~~~~~~~~~~
 
@@ -187,8 +227,8 @@ Sweeps
 A sweep is 28 rotations in the order (0,1), (0,2) .. (0,7), (1,2) .. (6,7). Its
 off-diagonal measure is the sum of r over its 28 rotations (32-bit, below 2^28).
 The sweeps stop after the first sweep whose measure is below OFF_THRESHOLD, or when
-the number of sweeps reaches SWEEPS (1 to 10). With a threshold of 0 the engine
-always runs SWEEPS sweeps.
+the number of sweeps reaches SWEEPS (1 to 10), both as sampled at the load grant.
+With a threshold of 0 the engine always runs SWEEPS sweeps.
 
 Sort, source count and subspace
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,37 +268,38 @@ next load. busy is high from a taken grant until the subspace has been taken.
 Timetable of a rotation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every rotation takes 81 cycles on a fixed schedule. The multiplier has four 24 by
-16 bit lanes, and a slot (four products) issued in step t writes its result in
-step t + 5. An SRAM read in step t can be used in step t + 2.
+Every rotation takes 86 cycles on a fixed schedule. A slot issued in step t
+writes its result in step t + 4, and a slot in step t + 5 can use it. The lane 1
+and lane 2 results of the w and e slots are ready a step earlier. An SRAM read in
+step t can be used in step t + 2.
 
 ==========  ===============================================================
 Step        Action
 ==========  ===============================================================
 0           read a_pq, load run 1, note a zero pivot
-1, 2        read a_pp and a_qq. Write a_pq = 0
-3           d = a_qq - a_pp
-4           slot: Kd
+1, 2        read a_pp and a_qq, form d. Write a_pq = 0
 1 to 16     run 1, phase
-17          slot: r. Load run 2
+13          slot: Kd, which loads run 2 in step 17
+17          slot: r. Keep e^-i phi, load run 2, load the slave for run 3
 18 to 33    run 2, angle
-34          load run 3
-35 to 50    run 3, rotation
-51          c and s
-52, 53      slots: w and w2, then e
-56 to 73    six indices k, three slots each: c a and s a, then w b, then w2 b
-74, 75      slots: a'_pp and a'_qq
-62 to 80    writes of the matrix update
+34 to 49    run 3, rotation
+50          c and s
+51, 52      slots: w.I, w.Q and w2.I, then e and w2.Q
+55 to 79    six indices k: a_kq is read in step 55 + 4j, a_kp in step 56 + 4j,
+            and the four slots of index j run in steps 56 + 4j to 59 + 4j
+80, 81      slots: a'_pp and a'_qq, with a_pp and a_qq read again
+61 to 85    writes of the matrix update
 ==========  ===============================================================
 
 The eigenvector columns of the previous rotation use the multiplier during the
-CORDIC runs. Row k reads v_kp and v_kq in steps 14 + 4k and 15 + 4k, issues its
-three slots in steps 18 + 4k to 20 + 4k, and writes back in steps 24 + 4k and
-25 + 4k. One row every four cycles keeps reads and writes of the single SRAM port
-apart. The first rotation of a cell writes the identity into the SRAM instead, in
-steps 0 to 63, and after the last rotation a tail of 54 cycles finishes its
-columns. The next rotation starts only after the update of the previous one has
-been written, because each rotation needs the matrix that its predecessor left.
+CORDIC runs. Row k reads v_kp in step 14 + 4k and v_kq in step 16 + 4k, issues its
+four slots in steps 18 + 4k to 21 + 4k, and writes v'_kp in step 23 + 4k and v'_kq
+in step 25 + 4k. Reads fall on even steps and writes on odd ones, which keeps the
+single SRAM port free of conflicts. The first rotation of a cell writes the
+identity into the SRAM instead, in steps 0 to 63, and after the last rotation a
+tail of 54 cycles finishes its columns. The next rotation starts only after the
+update of the previous one has been written, because each rotation needs the
+matrix that its predecessor left.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -266,20 +307,20 @@ Cycle budget
 =====================================  ==============  ===========================
 Phase                                  Cycles          At 10 sweeps
 =====================================  ==============  ===========================
-grant to the last return word          arrival         about 36 at two lanes
-scale, 36 entries in a pipeline        39              39
-rotations                              81 x 28 x N     22,680
+grant to the last return word          arrival         36 at two lanes
+scale, one part a cycle                75              75
+rotations                              86 x 28 x N     24,080
 eigenvector tail                       54              54
 sort and source count                  13              13
 subspace copy                          26              26
 first cycle of subspace_valid          1               1
-total                                  arrival + 133   about 22,850
-                                       + 2,268 N
+total                                  arrival + 169   24,285
+                                       + 2,408 N
 =====================================  ==============  ===========================
 
 With the search's 4,150 cycles and its reports, a cell at 10 sweeps and a threshold
-of 0 takes about 27,100 cycles, under the limit of 32,000. A rotation has about
-nine cycles of margin against the 90 that the limit allows.
+of 0 takes about 28,500 cycles, under the limit of 32,000. A rotation has about
+four cycles of margin against the 90 that the limit allows.
 
 Widths
 ~~~~~~
@@ -292,7 +333,7 @@ CORDIC main vector          30 signed  4 x 1.65 x 2^24.2 in run 2, under 2^29
 CORDIC slave vector         21 signed  at most 1.0 in Q2.18
 CORDIC angle                21 signed  at most 1.75 rad x 2^18
 product                     40 signed  24 by 16 bits
-sum before rounding         42 signed  at most three products
+sum before rounding         43 signed  three products, one of them doubled
 Kd                          26 signed  under 1.65 x 2^23
 r and e                     24 signed  under 2^22.5
 c, s, w, w2, e^-i phi       16 signed  Q1.14, at most 1.0

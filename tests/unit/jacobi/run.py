@@ -142,25 +142,38 @@ def main():
     parser.add_argument("--random", type=int, default=12)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "jacobi", "unit"))
+    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3, 4))
     parser.add_argument("--inject", action="store_true",
                         help="change one input word on the RTL side only")
+    parser.add_argument("--late-group", type=int, default=-1,
+                        help="send this group of return words one cycle late")
+    parser.add_argument("--swapped-group", type=int, default=-1,
+                        help="send this group of return words on reversed lanes")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
     cases = build_cases(rng, args.random)
-    os.makedirs(args.build, exist_ok=True)
-    stimulus = os.path.join(args.build, "stimulus.txt")
-    results_path = os.path.join(args.build, "results.txt")
+    build = os.path.join(args.build, f"lanes{args.lanes}")
+    os.makedirs(build, exist_ok=True)
+    stimulus = os.path.join(build, "stimulus.txt")
+    results_path = os.path.join(build, "results.txt")
     write_stimulus(stimulus, cases, args.inject)
     if os.path.exists(results_path):
         os.remove(results_path)
 
-    binary = os.path.join(args.build, "obj", "Vtb_jacobi")
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
-                    "-Wno-style", "+define+FUNCTIONAL", "--top-module", "tb_jacobi",
-                    "-Mdir", os.path.join(args.build, "obj"), "-o", "Vtb_jacobi"] + SOURCES,
+    binary = os.path.join(build, "obj", "Vtb_jacobi")
+    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal",
+                    "-Wno-lint", "-Wno-style", "+define+FUNCTIONAL", "--top-module", "tb_jacobi",
+                    f"-GNUM_LANES={args.lanes}", "-Mdir", os.path.join(build, "obj"),
+                    "-o", "Vtb_jacobi"] + SOURCES,
                    check=True, stdout=subprocess.DEVNULL)
-    subprocess.run([binary, f"+stimulus={stimulus}", f"+results={results_path}"], check=True)
+    simulation = subprocess.run([binary, f"+stimulus={stimulus}", f"+results={results_path}",
+                                 f"+late_group={args.late_group}",
+                                 f"+swapped_group={args.swapped_group}"])
+    if simulation.returncode != 0:
+        print(f"simulation stopped with exit code {simulation.returncode}")
+        print("0 passed, 1 failed")
+        return 1
 
     results, loads = read_results(results_path, len(cases))
     passed = failed = 0
@@ -178,7 +191,7 @@ def main():
             misses.append("cell")
         expected_cell = (expected_cell + 1) % 128
         rotations = want["sweeps"] * len(jacobi.PIVOTS)
-        print(f"{case['name']:32s} sweeps {got['sweeps']:2d}/{case['sweeps']:2d} "
+        print(f"{case['name']:32s} lanes {args.lanes} sweeps {got['sweeps']:2d}/{case['sweeps']:2d} "
               f"sources {got['sources']} "
               f"scale {got['scale']:3d} cycles {got['cycles']:5d} "
               f"({rotations} rotations) {'ok' if not misses else 'MISS ' + ','.join(misses)}")

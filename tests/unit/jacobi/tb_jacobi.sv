@@ -1,10 +1,11 @@
 // Unit testbench of the Jacobi engine: plays windows from a stimulus file and
 // writes what the engine offers to the search
-module tb_jacobi;
+module tb_jacobi #(
+  parameter int NUM_LANES = 2
+);
 
-  localparam int NUM_LANES = 2;
   localparam int GRANT_DELAY = 5;
-  localparam int RETURN_DELAY = 19;
+  localparam int RETURN_DELAY = 36 / NUM_LANES + 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -85,6 +86,8 @@ module tb_jacobi;
   int          source_setting;
   longint      word_real [36];
   longint      word_imag [36];
+  int          late_group;
+  int          swapped_group;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -134,11 +137,16 @@ module tb_jacobi;
   task automatic send_window();
     repeat (RETURN_DELAY - 1) tick();
     for (int group = 0; group < 36 / NUM_LANES; group++) begin
+      if (group == late_group) begin
+        return_valid = '0;
+        tick();
+      end
       for (int lane = 0; lane < NUM_LANES; lane++) begin
+        int entry;
+        entry = group * NUM_LANES + (group == swapped_group ? NUM_LANES - 1 - lane : lane);
         return_valid[lane] = 1'b1;
-        return_entry[lane*6 +: 6] = 6'(group * NUM_LANES + lane);
-        return_data[lane*64 +: 64] = {32'(word_imag[group * NUM_LANES + lane]),
-                                       32'(word_real[group * NUM_LANES + lane])};
+        return_entry[lane*6 +: 6] = 6'(entry);
+        return_data[lane*64 +: 64] = {32'(word_imag[entry]), 32'(word_real[entry])};
       end
       last_word_cycle = cycle;
       tick();
@@ -188,6 +196,12 @@ module tb_jacobi;
     if (!$value$plusargs("stimulus=%s", stimulus_name)) begin
       $fatal(1, "no +stimulus");
     end
+    if (!$value$plusargs("late_group=%d", late_group)) begin
+      late_group = -1;
+    end
+    if (!$value$plusargs("swapped_group=%d", swapped_group)) begin
+      swapped_group = -1;
+    end
     if (!$value$plusargs("results=%s", results_name)) begin
       $fatal(1, "no +results");
     end
@@ -214,6 +228,9 @@ module tb_jacobi;
         grant(1'b0);
       end
       grant(1'b1);
+      max_sweeps = ~max_sweeps;
+      off_threshold = ~off_threshold;
+      source_threshold = ~source_threshold;
       send_window();
       enable = 1'b0;
       collect();
