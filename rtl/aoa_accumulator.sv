@@ -73,7 +73,9 @@ module aoa_accumulator #(
   logic         publish;
   logic [191:0] samples;
 
-  aoa_calib u_calib (
+  aoa_calib #(
+    .NUM_LANES (NUM_LANES)
+  ) u_calib (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -94,13 +96,15 @@ module aoa_accumulator #(
   // sequencer
   logic                    clear_valid;
   logic [8:0]              clear_addr;
+  logic                    select_valid;
+  logic [NUM_LANES*3-1:0]  select_row;
+  logic [NUM_LANES*3-1:0]  select_col;
   logic                    acc_valid;
   logic [6:0]              acc_cell;
-  logic                    acc_alone;
-  logic                    acc_halve;
+  logic [6:0]              write_cell;
+  logic                    late_alone;
+  logic                    late_halve;
   logic [4:0]              acc_shift;
-  logic [NUM_LANES*3-1:0]  acc_row;
-  logic [NUM_LANES*3-1:0]  acc_col;
   logic [NUM_LANES*4-1:0]  acc_bank;
   logic [NUM_LANES*2-1:0]  acc_quarter;
   logic [NUM_LANES-1:0]    read_valid;
@@ -122,13 +126,15 @@ module aoa_accumulator #(
     .publish         (publish),
     .clear_valid     (clear_valid),
     .clear_addr      (clear_addr),
+    .select_valid    (select_valid),
+    .select_row      (select_row),
+    .select_col      (select_col),
     .acc_valid       (acc_valid),
     .acc_cell        (acc_cell),
-    .acc_alone       (acc_alone),
-    .acc_halve       (acc_halve),
+    .write_cell      (write_cell),
+    .late_alone      (late_alone),
+    .late_halve      (late_halve),
     .acc_shift       (acc_shift),
-    .acc_row         (acc_row),
-    .acc_col         (acc_col),
     .acc_bank        (acc_bank),
     .acc_quarter     (acc_quarter),
     .read_valid      (read_valid),
@@ -163,15 +169,16 @@ module aoa_accumulator #(
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     aoa_mac_lane u_lane (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .valid   (acc_valid),
-      .row     (acc_row[3*lane +: 3]),
-      .col     (acc_col[3*lane +: 3]),
-      .shift   (acc_shift),
-      .samples (samples),
-      .product (product[48*lane +: 48])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .select_valid (select_valid),
+      .row          (select_row[3*lane +: 3]),
+      .col          (select_col[3*lane +: 3]),
+      .valid        (acc_valid),
+      .shift        (acc_shift),
+      .samples      (samples),
+      .product      (product[48*lane +: 48])
     );
   end
 
@@ -188,11 +195,12 @@ module aoa_accumulator #(
       .clear_addr   (clear_addr),
       .acc_valid    (acc_valid),
       .acc_cell     (acc_cell),
-      .acc_alone    (acc_alone),
-      .acc_halve    (acc_halve),
       .acc_bank     (acc_bank),
       .acc_quarter  (acc_quarter),
       .product      (product),
+      .write_cell   (write_cell),
+      .late_alone   (late_alone),
+      .late_halve   (late_halve),
       .read_valid   (read_valid),
       .read_cell    (read_cell),
       .read_bank    (read_bank),

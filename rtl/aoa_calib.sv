@@ -1,8 +1,11 @@
 // Antenna calibration with the pilot loop.
-// Two complex multipliers take the antennas in pairs, with operand, product and result
-// registers: calibration in steps 1 to 4 and, for a pilot snapshot, the coefficient
-// update in steps 5 to 8. The calibrated samples move to the lanes' hold register on publish.
-module aoa_calib (
+// One complex multiplier (two at three lanes, where the frame is 12 cycles) takes the
+// antennas in turn: first c_k * x_k for every antenna, then for a pilot snapshot
+// e_k * conj(x_k). Each product passes four register stages: operands, three real
+// products, the combined and shifted value, and the rounded sample or the new coefficient.
+module aoa_calib #(
+  parameter int NUM_LANES = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -22,36 +25,40 @@ module aoa_calib (
   output logic [31:0]  coef_rdata
 );
 
+  localparam int MULTIPLIERS = (NUM_LANES == 3) ? 2 : 1;
+  localparam int PASSES = 8 / MULTIPLIERS;
+  localparam int PASS_BITS = (MULTIPLIERS == 2) ? 2 : 3;
+
   logic [159:0] raw_held;
   logic [191:0] staged;
   logic [31:0]  coefficient [8];
 
-  // step counter
-  logic [3:0] step;
-  logic       pilot_held;
-  logic       operand_load;
-  logic       operand_pilot;
-  logic [1:0] operand_pair;
+  // step counter, calibration in steps 1 to PASSES and the pilot pass after them
+  logic [4:0]           step;
+  logic                 pilot_held;
+  logic                 operand_load;
+  logic                 operand_pilot;
+  logic [PASS_BITS-1:0] operand_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 4'd0;
+      step <= 5'd0;
       pilot_held <= 1'b0;
     end else if (start) begin
-      step <= 4'd1;
+      step <= 5'd1;
       pilot_held <= start_pilot;
-    end else if (step == 4'd4 && !pilot_held) begin
-      step <= 4'd0;
-    end else if (step == 4'd8) begin
-      step <= 4'd0;
-    end else if (step != 4'd0) begin
-      step <= step + 4'd1;
+    end else if (step == 5'(PASSES) && !pilot_held) begin
+      step <= 5'd0;
+    end else if (step == 5'(2 * PASSES)) begin
+      step <= 5'd0;
+    end else if (step != 5'd0) begin
+      step <= step + 5'd1;
     end
   end
 
-  assign operand_load = step != 4'd0;
-  assign operand_pilot = step >= 4'd5;
-  assign operand_pair = 2'(step - 4'd1);
+  assign operand_load = step != 5'd0;
+  assign operand_pilot = step > 5'(PASSES);
+  assign operand_pass = PASS_BITS'(step - 5'd1);
 
   // raw snapshot
   logic raw_clk;
@@ -67,50 +74,86 @@ module aoa_calib (
     raw_held <= raw;
   end
 
-  // operands
-  logic signed [15:0] next_a [2];
-  logic signed [15:0] next_b [2];
-  logic signed [9:0]  next_x_i [2];
-  logic signed [10:0] next_x_q [2];
+  // Operands of the three-multiplier product (a + jb)(u + jv):
+  //   k1 = u (a + b), k2 = a (v - u), k3 = b (u + v), real k1 - k3, imaginary k1 + k2.
+  // The pilot pass forms e * conj(x) with a = -e_i in k2, so that every x sum fits 11 bits.
   logic signed [11:0] reference_i;
   logic signed [11:0] reference_q;
+  logic signed [16:0] next_sum [MULTIPLIERS];
+  logic signed [15:0] next_a [MULTIPLIERS];
+  logic signed [15:0] next_b [MULTIPLIERS];
+  logic signed [9:0]  next_u [MULTIPLIERS];
+  logic signed [10:0] next_x2 [MULTIPLIERS];
+  logic signed [10:0] next_x3 [MULTIPLIERS];
 
   assign reference_i = cal_reference[11:0];
   assign reference_q = cal_reference[23:12];
 
+  // One coefficient read serves both passes. A pilot product fetches its coefficient in
+  // its combine stage, two cycles after its operands, and no calibration operand is
+  // selected in such a cycle at any lane count.
+  logic                 product_valid;
+  logic                 product_is_pilot;
+  logic [PASS_BITS-1:0] product_pass;
+  logic [PASS_BITS-1:0] read_pass;
+  logic [31:0]          read_coefficient [MULTIPLIERS];
+
+  assign read_pass = (product_valid & product_is_pilot) ? product_pass : operand_pass;
+
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
+      logic [2:0] antenna;
+      antenna = 3'(MULTIPLIERS * int'(read_pass) + unit);
+      read_coefficient[unit] = coefficient[antenna];
+    end
+  end
+
+  read_shared : assert property (@(posedge clk)
+    !(operand_load && !operand_pilot && product_valid && product_is_pilot));
+
+  always_comb begin
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
       logic [2:0] antenna;
       logic signed [11:0] y_i;
       logic signed [11:0] y_q;
-      logic signed [12:0] error_i;
-      logic signed [12:0] error_q;
-      antenna = {operand_pair, 1'(half)};
+      logic signed [15:0] c_i;
+      logic signed [15:0] c_q;
+      logic signed [9:0] x_i;
+      logic signed [9:0] x_q;
+      antenna = 3'(MULTIPLIERS * int'(operand_pass) + unit);
       y_i = staged[24*antenna +: 12];
       y_q = staged[24*antenna + 12 +: 12];
-      error_i = 13'(reference_i) - 13'(y_i);
-      error_q = 13'(reference_q) - 13'(y_q);
-      next_x_i[half] = raw_held[20*antenna +: 10];
-      next_x_q[half] = 11'($signed(raw_held[20*antenna + 10 +: 10]));
+      c_i = read_coefficient[unit][15:0];
+      c_q = read_coefficient[unit][31:16];
+      x_i = raw_held[20*antenna +: 10];
+      x_q = raw_held[20*antenna + 10 +: 10];
+      next_u[unit] = x_i;
       if (operand_pilot) begin
-        next_a[half] = 16'(error_i);
-        next_b[half] = 16'(error_q);
-        next_x_q[half] = -next_x_q[half];
+        next_sum[unit] = 17'(13'(reference_i) - 13'(y_i)) + 17'(13'(reference_q) - 13'(y_q));
+        next_a[unit] = 16'(13'(y_i) - 13'(reference_i));
+        next_b[unit] = 16'(13'(reference_q) - 13'(y_q));
+        next_x2[unit] = 11'(x_i) + 11'(x_q);
+        next_x3[unit] = 11'(x_i) - 11'(x_q);
       end else begin
-        next_a[half] = coefficient[antenna][15:0];
-        next_b[half] = coefficient[antenna][31:16];
+        next_sum[unit] = 17'(c_i) + 17'(c_q);
+        next_a[unit] = c_i;
+        next_b[unit] = c_q;
+        next_x2[unit] = 11'(x_q) - 11'(x_i);
+        next_x3[unit] = 11'(x_i) + 11'(x_q);
       end
     end
   end
 
-  logic signed [15:0] operand_a [2];
-  logic signed [15:0] operand_b [2];
-  logic signed [9:0]  operand_x_i [2];
-  logic signed [10:0] operand_x_q [2];
-  logic               operand_valid;
-  logic               operand_is_pilot;
-  logic [1:0]         operand_pair_held;
-  logic               operand_clk;
+  logic signed [16:0]   operand_sum [MULTIPLIERS];
+  logic signed [15:0]   operand_a [MULTIPLIERS];
+  logic signed [15:0]   operand_b [MULTIPLIERS];
+  logic signed [9:0]    operand_u [MULTIPLIERS];
+  logic signed [10:0]   operand_x2 [MULTIPLIERS];
+  logic signed [10:0]   operand_x3 [MULTIPLIERS];
+  logic                 operand_valid;
+  logic                 operand_is_pilot;
+  logic [PASS_BITS-1:0] operand_pass_held;
+  logic                 operand_clk;
 
   aoa_clock_gate u_operand_gate (
     .clk       (clk),
@@ -120,25 +163,23 @@ module aoa_calib (
   );
 
   always_ff @(posedge operand_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      operand_a[half] <= next_a[half];
-      operand_b[half] <= next_b[half];
-      operand_x_i[half] <= next_x_i[half];
-      operand_x_q[half] <= next_x_q[half];
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
+      operand_sum[unit] <= next_sum[unit];
+      operand_a[unit] <= next_a[unit];
+      operand_b[unit] <= next_b[unit];
+      operand_u[unit] <= next_u[unit];
+      operand_x2[unit] <= next_x2[unit];
+      operand_x3[unit] <= next_x3[unit];
     end
     operand_is_pilot <= operand_pilot;
-    operand_pair_held <= operand_pair;
+    operand_pass_held <= operand_pass;
   end
 
-  // products
-  logic signed [25:0] a_x_i [2];
-  logic signed [26:0] b_x_q [2];
-  logic signed [26:0] a_x_q [2];
-  logic signed [25:0] b_x_i [2];
-  logic               product_valid;
-  logic               product_is_pilot;
-  logic [1:0]         product_pair;
-  logic               product_clk;
+  // real products
+  logic signed [26:0]   k1 [MULTIPLIERS];
+  logic signed [26:0]   k2 [MULTIPLIERS];
+  logic signed [26:0]   k3 [MULTIPLIERS];
+  logic                 product_clk;
 
   aoa_clock_gate u_product_gate (
     .clk       (clk),
@@ -148,148 +189,179 @@ module aoa_calib (
   );
 
   always_ff @(posedge product_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      a_x_i[half] <= operand_a[half] * operand_x_i[half];
-      b_x_q[half] <= operand_b[half] * operand_x_q[half];
-      a_x_q[half] <= operand_a[half] * operand_x_q[half];
-      b_x_i[half] <= operand_b[half] * operand_x_i[half];
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
+      k1[unit] <= 27'(operand_sum[unit] * operand_u[unit]);
+      k2[unit] <= 27'(operand_a[unit] * operand_x2[unit]);
+      k3[unit] <= 27'(operand_b[unit] * operand_x3[unit]);
     end
     product_is_pilot <= operand_is_pilot;
-    product_pair <= operand_pair_held;
+    product_pass <= operand_pass_held;
+  end
+
+  // Combine and shift. Calibration shifts by 13 and leaves the last rounding step to the
+  // next stage, (t + 2^13) >> 14 being ((t >> 13) + 1) >> 1. A pilot product is below
+  // 2^22, so its low 23 bits are shifted by CAL_SHIFT.
+  logic signed [22:0] next_scaled_i [MULTIPLIERS];
+  logic signed [22:0] next_scaled_q [MULTIPLIERS];
+
+  always_comb begin
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
+      logic signed [26:0] product_i;
+      logic signed [26:0] product_q;
+      logic signed [22:0] pilot_i;
+      logic signed [22:0] pilot_q;
+      product_i = k1[unit] - k3[unit];
+      product_q = k1[unit] + k2[unit];
+      pilot_i = product_i[22:0];
+      pilot_q = product_q[22:0];
+      if (product_is_pilot) begin
+        next_scaled_i[unit] = pilot_i >>> cal_shift;
+        next_scaled_q[unit] = pilot_q >>> cal_shift;
+      end else begin
+        next_scaled_i[unit] = 23'(product_i >>> 13);
+        next_scaled_q[unit] = 23'(product_q >>> 13);
+      end
+    end
+  end
+
+  logic signed [22:0]   scaled_i [MULTIPLIERS];
+  logic signed [22:0]   scaled_q [MULTIPLIERS];
+  logic [31:0]          scaled_coefficient [MULTIPLIERS];
+  logic                 scaled_valid;
+  logic                 scaled_is_pilot;
+  logic [PASS_BITS-1:0] scaled_pass;
+  logic                 scaled_clk;
+
+  aoa_clock_gate u_scaled_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
+      scaled_i[unit] <= next_scaled_i[unit];
+      scaled_q[unit] <= next_scaled_q[unit];
+      scaled_coefficient[unit] <= read_coefficient[unit];
+    end
+    scaled_is_pilot <= product_is_pilot;
+    scaled_pass <= product_pass;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
+      scaled_valid <= 1'b0;
     end else begin
       operand_valid <= operand_load;
       product_valid <= operand_valid;
+      scaled_valid <= product_valid;
     end
   end
 
-  // complex product, c * x for calibration and e * conj(x) for the pilot update
-  logic signed [26:0] product_i [2];
-  logic signed [26:0] product_q [2];
+  // Round or update. One adder serves both passes: calibration adds 1 and drops a bit
+  // before the clip to +-2047, the pilot update adds the coefficient and clips to 16 bits.
+  logic [23:0] result_sample [MULTIPLIERS];
+  logic [31:0] result_coefficient [MULTIPLIERS];
 
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      product_i[half] = 27'(a_x_i[half]) - 27'(b_x_q[half]);
-      product_q[half] = 27'(a_x_q[half]) + 27'(b_x_i[half]);
+    for (int unit = 0; unit < MULTIPLIERS; unit++) begin
+      logic signed [23:0] addend_i;
+      logic signed [23:0] addend_q;
+      logic signed [23:0] sum_i;
+      logic signed [23:0] sum_q;
+      logic signed [22:0] half_i;
+      logic signed [22:0] half_q;
+      if (scaled_is_pilot) begin
+        addend_i = 24'($signed(scaled_coefficient[unit][15:0]));
+        addend_q = 24'($signed(scaled_coefficient[unit][31:16]));
+      end else begin
+        addend_i = 24'sd1;
+        addend_q = 24'sd1;
+      end
+      sum_i = 24'(scaled_i[unit]) + addend_i;
+      sum_q = 24'(scaled_q[unit]) + addend_q;
+      half_i = sum_i[23:1];
+      half_q = sum_q[23:1];
+      if (half_i > 23'sd2047) begin
+        half_i = 23'sd2047;
+      end else if (half_i < -23'sd2047) begin
+        half_i = -23'sd2047;
+      end
+      if (half_q > 23'sd2047) begin
+        half_q = 23'sd2047;
+      end else if (half_q < -23'sd2047) begin
+        half_q = -23'sd2047;
+      end
+      if (sum_i > 24'sd32767) begin
+        sum_i = 24'sd32767;
+      end else if (sum_i < -24'sd32768) begin
+        sum_i = -24'sd32768;
+      end
+      if (sum_q > 24'sd32767) begin
+        sum_q = 24'sd32767;
+      end else if (sum_q < -24'sd32768) begin
+        sum_q = -24'sd32768;
+      end
+      result_sample[unit] = {half_q[11:0], half_i[11:0]};
+      result_coefficient[unit] = {sum_q[15:0], sum_i[15:0]};
     end
   end
 
-  // calibrated samples, rounded to 12 bits
-  logic [47:0] calibrated;
+  // staged samples and coefficients, one gate per antenna
+  for (genvar antenna = 0; antenna < 8; antenna++) begin : g_antenna
+    localparam int UNIT = antenna % MULTIPLIERS;
+    localparam int PASS = antenna / MULTIPLIERS;
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      logic signed [26:0] t_i;
-      logic signed [26:0] t_q;
-      logic signed [12:0] rounded_i;
-      logic signed [12:0] rounded_q;
-      t_i = product_i[half] + 27'sd8192;
-      t_q = product_q[half] + 27'sd8192;
-      rounded_i = 13'(t_i >>> 14);
-      rounded_q = 13'(t_q >>> 14);
-      if (rounded_i > 13'sd2047) begin
-        rounded_i = 13'sd2047;
-      end else if (rounded_i < -13'sd2047) begin
-        rounded_i = -13'sd2047;
-      end
-      if (rounded_q > 13'sd2047) begin
-        rounded_q = 13'sd2047;
-      end else if (rounded_q < -13'sd2047) begin
-        rounded_q = -13'sd2047;
-      end
-      calibrated[24*half +: 24] = {rounded_q[11:0], rounded_i[11:0]};
-    end
-  end
+    logic here;
+    logic sample_update;
+    logic pilot_update;
+    logic host_update;
+    logic staged_clk;
+    logic coef_clk;
 
-  for (genvar pair = 0; pair < 4; pair++) begin : g_staged
-    logic        staged_clk;
-    logic [47:0] staged_pair;
+    assign here = scaled_valid & (scaled_pass == PASS_BITS'(PASS));
+    assign sample_update = here & ~scaled_is_pilot;
+    assign pilot_update = here & scaled_is_pilot;
+    assign host_update = coef_write & (coef_index == 3'(antenna));
 
-    aoa_clock_gate u_gate (
+    aoa_clock_gate u_staged_gate (
       .clk       (clk),
-      .enable    (product_valid & ~product_is_pilot & (product_pair == 2'(pair))),
+      .enable    (sample_update),
       .scan_en   (scan_en),
       .gated_clk (staged_clk)
     );
 
+    logic [23:0] sample;
+    logic [31:0] value;
+
     always_ff @(posedge staged_clk) begin
-      staged_pair <= calibrated;
+      sample <= result_sample[UNIT];
     end
 
-    assign staged[48*pair +: 48] = staged_pair;
-  end
+    assign staged[24*antenna +: 24] = sample;
 
-  // coefficient update, c = sat16(c + (d >>> shift))
-  logic [31:0] updated [2];
-
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      logic [2:0] antenna;
-      logic signed [26:0] sum_i;
-      logic signed [26:0] sum_q;
-      antenna = {product_pair, 1'(half)};
-      sum_i = 27'($signed(coefficient[antenna][15:0])) + (product_i[half] >>> cal_shift);
-      sum_q = 27'($signed(coefficient[antenna][31:16])) + (product_q[half] >>> cal_shift);
-      if (sum_i > 27'sd32767) begin
-        sum_i = 27'sd32767;
-      end else if (sum_i < -27'sd32768) begin
-        sum_i = -27'sd32768;
-      end
-      if (sum_q > 27'sd32767) begin
-        sum_q = 27'sd32767;
-      end else if (sum_q < -27'sd32768) begin
-        sum_q = -27'sd32768;
-      end
-      updated[half] = {sum_q[15:0], sum_i[15:0]};
-    end
-  end
-
-  // Coefficients reset to 1.0. A host write wins over a pilot update in the same cycle.
-  for (genvar pair = 0; pair < 4; pair++) begin : g_coefficient
-    logic pilot_update;
-    logic host_even;
-    logic host_odd;
-    logic coef_clk;
-
-    assign pilot_update = product_valid & product_is_pilot & (product_pair == 2'(pair));
-    assign host_even = coef_write & (coef_index == 3'(2 * pair));
-    assign host_odd = coef_write & (coef_index == 3'(2 * pair + 1));
-
-    aoa_clock_gate u_gate (
+    aoa_clock_gate u_coef_gate (
       .clk       (clk),
-      .enable    (pilot_update | host_even | host_odd),
+      .enable    (pilot_update | host_update),
       .scan_en   (scan_en),
       .gated_clk (coef_clk)
     );
 
-    logic [31:0] even;
-    logic [31:0] odd;
-
+    // Coefficients reset to 1.0. A host write wins over a pilot update in the same cycle.
     always_ff @(posedge coef_clk or negedge rst_n) begin
       if (!rst_n) begin
-        even <= 32'h0000_4000;
-        odd <= 32'h0000_4000;
+        value <= 32'h0000_4000;
+      end else if (host_update) begin
+        value <= coef_wdata;
       end else begin
-        if (host_even) begin
-          even <= coef_wdata;
-        end else if (pilot_update) begin
-          even <= updated[0];
-        end
-        if (host_odd) begin
-          odd <= coef_wdata;
-        end else if (pilot_update) begin
-          odd <= updated[1];
-        end
+        value <= result_coefficient[UNIT];
       end
     end
 
-    assign coefficient[2 * pair] = even;
-    assign coefficient[2 * pair + 1] = odd;
+    assign coefficient[antenna] = value;
   end
 
   assign coef_rdata = coefficient[coef_read_index];

@@ -2,7 +2,8 @@
 // A command seen on the bus in cycle T reads the macro in T+1, the read data and the
 // lane's product are captured at the end of T+2, and the sum is written back D cycles
 // after the read (D = 3, or 2 at three lanes, where the sum goes straight to the macro).
-// Read commands for the loader and the register port only fetch a word into read_data.
+// The cell and the window mode of the write come delayed from the sequencer, common to
+// all banks. Read commands for the loader and the register port only fetch a word.
 module aoa_cov_bank #(
   parameter int NUM_LANES = 2,
   parameter int BANK = 0
@@ -16,11 +17,12 @@ module aoa_cov_bank #(
 
   input  logic                   acc_valid,
   input  logic [6:0]             acc_cell,
-  input  logic                   acc_alone,
-  input  logic                   acc_halve,
   input  logic [NUM_LANES*4-1:0] acc_bank,
   input  logic [NUM_LANES*2-1:0] acc_quarter,
   input  logic [NUM_LANES*48-1:0] product,
+  input  logic [6:0]             write_cell,
+  input  logic                   late_alone,
+  input  logic                   late_halve,
 
   input  logic [NUM_LANES-1:0]   read_valid,
   input  logic [6:0]             read_cell,
@@ -30,6 +32,11 @@ module aoa_cov_bank #(
 );
 
   localparam int DELAY = (NUM_LANES == 3) ? 2 : 3;
+
+  // At three lanes lane l only ever serves the banks b with b mod 3 = l, because entry
+  // 3c + l lives in bank (3c + l) mod 9. Such a bank watches that lane alone.
+  localparam int FIRST_LANE = (NUM_LANES == 3) ? BANK % 3 : 0;
+  localparam int LAST_LANE = (NUM_LANES == 3) ? BANK % 3 : NUM_LANES - 1;
 
   // command decode
   logic       acc_hit;
@@ -44,7 +51,7 @@ module aoa_cov_bank #(
     acc_word = 2'd0;
     read_hit = 1'b0;
     read_word = 2'd0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
+    for (int lane = FIRST_LANE; lane <= LAST_LANE; lane++) begin
       if (acc_valid && acc_bank[4*lane +: 4] == 4'(BANK)) begin
         acc_hit = 1'b1;
         acc_lane = 2'(lane);
@@ -62,13 +69,9 @@ module aoa_cov_bank #(
   logic       stage2_valid;
   logic [1:0] stage1_lane;
   logic [1:0] stage2_lane;
-  logic [8:0] stage1_addr;
-  logic [8:0] stage2_addr;
-  logic       stage1_alone;
-  logic       stage2_alone;
+  logic [1:0] stage1_word;
+  logic [1:0] stage2_word;
   logic       stage3_alone;
-  logic       stage1_halve;
-  logic       stage2_halve;
   logic       stage3_halve;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,15 +86,11 @@ module aoa_cov_bank #(
 
   always_ff @(posedge clk) begin
     stage1_lane <= acc_lane;
-    stage1_addr <= {acc_cell, acc_word};
-    stage1_alone <= acc_alone;
-    stage1_halve <= acc_halve;
+    stage1_word <= acc_word;
     stage2_lane <= stage1_lane;
-    stage2_addr <= stage1_addr;
-    stage2_alone <= stage1_alone;
-    stage2_halve <= stage1_halve;
-    stage3_alone <= stage2_alone;
-    stage3_halve <= stage2_halve;
+    stage2_word <= stage1_word;
+    stage3_alone <= late_alone;
+    stage3_halve <= late_halve;
   end
 
   // The macro's read data arrives late in the cycle after the access, so it goes
@@ -119,8 +118,8 @@ module aoa_cov_bank #(
   logic [47:0] product_picked;
 
   always_comb begin
-    product_picked = product[47:0];
-    for (int lane = 1; lane < NUM_LANES; lane++) begin
+    product_picked = product[48*FIRST_LANE +: 48];
+    for (int lane = FIRST_LANE + 1; lane <= LAST_LANE; lane++) begin
       if (stage2_lane == 2'(lane)) begin
         product_picked = product[48*lane +: 48];
       end
@@ -158,7 +157,7 @@ module aoa_cov_bank #(
 
   // macro port
   logic       write_due;
-  logic [8:0] write_addr;
+  logic [1:0] write_word;
   logic       sram_enable;
   logic       sram_write;
   logic [8:0] sram_addr;
@@ -166,7 +165,7 @@ module aoa_cov_bank #(
 
   if (DELAY == 3) begin : g_registered_write
     logic        stage3_valid;
-    logic [8:0]  stage3_addr;
+    logic [1:0]  stage3_word;
     logic [63:0] write_data;
     logic        write_clk;
 
@@ -179,11 +178,11 @@ module aoa_cov_bank #(
     end
 
     always_ff @(posedge clk) begin
-      stage3_addr <= stage2_addr;
+      stage3_word <= stage2_word;
     end
 
     assign write_due = stage3_valid;
-    assign write_addr = stage3_addr;
+    assign write_word = stage3_word;
 
     aoa_clock_gate u_write_gate (
       .clk       (clk),
@@ -201,7 +200,7 @@ module aoa_cov_bank #(
     logic clearing;
 
     assign write_due = stage2_valid;
-    assign write_addr = stage2_addr;
+    assign write_word = stage2_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -228,7 +227,7 @@ module aoa_cov_bank #(
     if (clear_valid) begin
       sram_addr <= clear_addr;
     end else if (write_due) begin
-      sram_addr <= write_addr;
+      sram_addr <= {write_cell, write_word};
     end else if (acc_hit) begin
       sram_addr <= {acc_cell, acc_word};
     end else begin

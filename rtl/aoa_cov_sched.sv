@@ -20,13 +20,15 @@ module aoa_cov_sched #(
   // slot bus to the lanes and banks
   output logic                        clear_valid,
   output logic [8:0]                  clear_addr,
+  output logic                        select_valid,
+  output logic [NUM_LANES*3-1:0]      select_row,
+  output logic [NUM_LANES*3-1:0]      select_col,
   output logic                        acc_valid,
   output logic [6:0]                  acc_cell,
-  output logic                        acc_alone,
-  output logic                        acc_halve,
+  output logic [6:0]                  write_cell,
+  output logic                        late_alone,
+  output logic                        late_halve,
   output logic [4:0]                  acc_shift,
-  output logic [NUM_LANES*3-1:0]      acc_row,
-  output logic [NUM_LANES*3-1:0]      acc_col,
   output logic [NUM_LANES*4-1:0]      acc_bank,
   output logic [NUM_LANES*2-1:0]      acc_quarter,
   output logic [NUM_LANES-1:0]        read_valid,
@@ -61,6 +63,7 @@ module aoa_cov_sched #(
 );
 
   localparam int FRAME = 36 / NUM_LANES;
+  localparam int DELAY = (NUM_LANES == 3) ? 2 : 3;
   localparam logic [23:0] COUNT_MAX = 24'hFF_FFFF;
 
   // post-reset clear
@@ -136,7 +139,7 @@ module aoa_cov_sched #(
   logic        frame1_halve;
 
   assign take = frame_start & snap_full;
-  assign publish = frame_start & frame1_valid;
+  assign publish = frame_last & frame0_valid;
 
   // loader state
   logic        load_active;
@@ -333,25 +336,57 @@ module aoa_cov_sched #(
     end
   end
 
+  // Lane operands are selected in the cycle before their slot is on the bus, so the
+  // row and column of slot c are registered at the end of cycle c - 1.
+  logic [5:0] next_cycle;
+
+  assign next_cycle = frame_last ? 6'd0 : frame_cycle + 6'd1;
+  assign select_valid = running & frame1_valid;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [5:0] entry;
+      entry = 6'(NUM_LANES * int'(next_cycle) + lane);
+      select_row[3*lane +: 3] <= aoa_pkg::entry_row(entry);
+      select_col[3*lane +: 3] <= aoa_pkg::entry_col(entry);
+    end
+  end
+
   // slot bus, entry NUM_LANES * c + l of frame cycle c
-  logic [NUM_LANES*6-1:0] slot_entry;
-  logic [NUM_LANES-1:0]   slot_read;
-  logic                   slot_read_reg;
-  logic [6:0]             slot_read_cell;
+  // Every bank writes D cycles and sums three cycles after the slot bus, so the cell of the
+  // write and the window mode are delayed here once for all banks. Each bank registers the
+  // mode once more itself, which keeps the fan-out in front of its adders small.
+  logic       acc_alone;
+  logic       acc_halve;
+  logic [6:0] acc_cell_late [3];
+  logic       alone_delayed;
+  logic       halve_delayed;
+
+  assign write_cell = acc_cell_late[DELAY - 1];
+
+  logic [5:0]           slot_cycle;
+  logic [NUM_LANES-1:0] slot_read;
+  logic                 slot_read_reg;
+  logic [6:0]           slot_read_cell;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       logic [5:0] entry;
       entry = 6'(NUM_LANES * int'(frame_cycle) + lane);
-      slot_entry[6*lane +: 6] <= entry;
-      acc_row[3*lane +: 3] <= aoa_pkg::entry_row(entry);
-      acc_col[3*lane +: 3] <= aoa_pkg::entry_col(entry);
       acc_bank[4*lane +: 4] <= 4'(entry % 6'd9);
       acc_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
     end
+    slot_cycle <= frame_cycle;
     acc_cell <= frame1_cell;
     acc_alone <= frame1_alone;
     acc_halve <= frame1_halve;
+    acc_cell_late[0] <= acc_cell;
+    acc_cell_late[1] <= acc_cell_late[0];
+    acc_cell_late[2] <= acc_cell_late[1];
+    alone_delayed <= acc_alone;
+    halve_delayed <= acc_halve;
+    late_alone <= alone_delayed;
+    late_halve <= halve_delayed;
     acc_shift <= frame1_word[28:24];
     slot_read_reg <= cov_now;
     slot_read_cell <= readout_now ? readout_cell : cov_cell_held;
@@ -371,8 +406,8 @@ module aoa_cov_sched #(
   end
 
   // read bus, one cycle behind the slot bus
-  logic [NUM_LANES*6-1:0] read_entry;
-  logic                   read_reg;
+  logic [5:0] read_cycle;
+  logic       read_reg;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,15 +421,18 @@ module aoa_cov_sched #(
     read_cell <= slot_read_cell;
     read_bank <= acc_bank;
     read_quarter <= acc_quarter;
-    read_entry <= slot_entry;
+    read_cycle <= slot_cycle;
     read_reg <= slot_read_reg;
   end
 
-  // Read data is in the bank's capture register three cycles after the read bus.
+  // Read data is in the bank's capture register three cycles after the read bus. The
+  // frame cycle follows the read for two cycles, and the entry and a one-hot bank select
+  // are registered for the third, so the return multiplexer is a plain AND-OR.
   logic [NUM_LANES-1:0]   return_stage_valid [3];
-  logic [NUM_LANES*6-1:0] return_stage_entry [3];
-  logic [NUM_LANES*4-1:0] return_stage_bank [3];
+  logic [5:0]             return_stage_cycle [2];
   logic                   return_stage_reg [3];
+  logic [NUM_LANES*6-1:0] return_stage_entry;
+  logic [NUM_LANES*9-1:0] return_stage_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,63 +447,80 @@ module aoa_cov_sched #(
   end
 
   always_ff @(posedge clk) begin
-    return_stage_entry[0] <= read_entry;
-    return_stage_bank[0] <= read_bank;
+    return_stage_cycle[0] <= read_cycle;
+    return_stage_cycle[1] <= return_stage_cycle[0];
     return_stage_reg[0] <= read_reg;
-    for (int stage = 1; stage < 3; stage++) begin
-      return_stage_entry[stage] <= return_stage_entry[stage - 1];
-      return_stage_bank[stage] <= return_stage_bank[stage - 1];
-      return_stage_reg[stage] <= return_stage_reg[stage - 1];
+    return_stage_reg[1] <= return_stage_reg[0];
+    return_stage_reg[2] <= return_stage_reg[1];
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [5:0] entry;
+      entry = 6'(NUM_LANES * int'(return_stage_cycle[1]) + lane);
+      return_stage_entry[6*lane +: 6] <= entry;
+      for (int bank = 0; bank < 9; bank++) begin
+        return_stage_select[9*lane + bank] <= return_stage_valid[1][lane] && entry % 6'd9 == 6'(bank);
+      end
     end
   end
 
-  // return bus and register port data
+  // Return bus and register port reads share the lanes' data registers. A covariance read
+  // of an entry above 35 selects no bank and so captures 0.
   logic [NUM_LANES*64-1:0] picked;
-  logic [63:0]             cov_picked;
-  logic                    any_return;
-  logic                    return_clk;
-  logic                    cov_clk;
+  logic                    capture;
+  logic                    capture_clk;
   logic                    cov_capture;
 
   always_comb begin
-    cov_picked = 64'd0;
+    picked = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      picked[64*lane +: 64] = bank_data[63:0];
-      for (int bank = 1; bank < 9; bank++) begin
-        if (return_stage_bank[2][4*lane +: 4] == 4'(bank)) begin
-          picked[64*lane +: 64] = bank_data[64*bank +: 64];
-        end
-      end
-      if (return_stage_valid[2][lane]) begin
-        cov_picked = picked[64*lane +: 64];
+      for (int bank = 0; bank < 9; bank++) begin
+        picked[64*lane +: 64] = picked[64*lane +: 64] |
+          ({64{return_stage_select[9*lane + bank]}} & bank_data[64*bank +: 64]);
       end
     end
   end
 
-  assign any_return = |return_stage_valid[2] & ~return_stage_reg[2];
   assign cov_capture = (|return_stage_valid[2] & return_stage_reg[2]) | cov_skip;
+  assign capture = |return_stage_valid[2] | cov_skip;
 
   aoa_clock_gate u_return_gate (
     .clk       (clk),
-    .enable    (any_return),
+    .enable    (capture),
     .scan_en   (scan_en),
-    .gated_clk (return_clk)
+    .gated_clk (capture_clk)
   );
 
-  always_ff @(posedge return_clk) begin
-    return_entry <= return_stage_entry[2];
+  always_ff @(posedge capture_clk) begin
+    return_entry <= return_stage_entry;
     return_data <= picked;
   end
 
-  aoa_clock_gate u_cov_gate (
-    .clk       (clk),
-    .enable    (cov_capture),
-    .scan_en   (scan_en),
-    .gated_clk (cov_clk)
-  );
+  if (NUM_LANES == 1) begin : g_one_lane
+    assign cov_read_data = return_data;
+  end else begin : g_lane_select
+    logic [1:0] cov_lane;
+    logic [1:0] cov_lane_held;
 
-  always_ff @(posedge cov_clk) begin
-    cov_read_data <= cov_skip ? 64'd0 : cov_picked;
+    always_comb begin
+      cov_lane = 2'd0;
+      for (int lane = 1; lane < NUM_LANES; lane++) begin
+        if (return_stage_valid[2][lane]) begin
+          cov_lane = 2'(lane);
+        end
+      end
+    end
+
+    always_ff @(posedge capture_clk) begin
+      cov_lane_held <= cov_lane;
+    end
+
+    always_comb begin
+      cov_read_data = return_data[63:0];
+      for (int lane = 1; lane < NUM_LANES; lane++) begin
+        if (cov_lane_held == 2'(lane)) begin
+          cov_read_data = return_data[64*lane +: 64];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

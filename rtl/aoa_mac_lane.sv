@@ -1,40 +1,64 @@
-// Covariance lane: one product y_row * conj(y_col) per cycle, shifted by the window exponent
+// Covariance lane: one product y_row * conj(y_col) per cycle, shifted by the window exponent.
+// The operands are selected and pre-added one cycle ahead of the slot bus, so that the
+// three multipliers start from registers.
 module aoa_mac_lane (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        valid,
-  input  logic [2:0]  row,
-  input  logic [2:0]  col,
-  input  logic [4:0]  shift,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         select_valid,
+  input  logic [2:0]   row,
+  input  logic [2:0]   col,
+  input  logic         valid,
+  input  logic [4:0]   shift,
   input  logic [191:0] samples,
-  output logic [47:0] product
+  output logic [47:0]  product
 );
 
+  // operand select and pre-add
   logic signed [11:0] row_i;
   logic signed [11:0] row_q;
   logic signed [11:0] col_i;
   logic signed [11:0] col_q;
 
-  logic signed [23:0] real_real;
-  logic signed [23:0] imag_imag;
-  logic signed [23:0] imag_real;
-  logic signed [23:0] real_imag;
-  logic [4:0]         shift_held;
-  logic               stage_valid;
-
-  logic signed [23:0] product_i;
-  logic signed [23:0] product_q;
-  logic               first_clk;
-  logic               second_clk;
-
-  // operand select
   assign row_i = samples[24*row +: 12];
   assign row_q = samples[24*row + 12 +: 12];
   assign col_i = samples[24*col +: 12];
   assign col_q = samples[24*col + 12 +: 12];
 
-  // partial products
+  // With (a + jb) = y_row and (u + jv) = conj(y_col):
+  //   k1 = u (a + b), k2 = a (v - u), k3 = b (u + v), real k1 - k3, imaginary k1 + k2.
+  logic signed [11:0] operand_u;
+  logic signed [11:0] operand_a;
+  logic signed [11:0] operand_b;
+  logic signed [12:0] operand_sum;
+  logic signed [12:0] operand_x2;
+  logic signed [12:0] operand_x3;
+  logic               select_clk;
+
+  aoa_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_valid),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    operand_u <= col_i;
+    operand_a <= row_i;
+    operand_b <= row_q;
+    operand_sum <= 13'(row_i) + 13'(row_q);
+    operand_x2 <= -13'(col_q) - 13'(col_i);
+    operand_x3 <= 13'(col_i) - 13'(col_q);
+  end
+
+  // real products
+  logic signed [23:0] k1;
+  logic signed [23:0] k2;
+  logic signed [23:0] k3;
+  logic [4:0]         shift_held;
+  logic               stage_valid;
+  logic               first_clk;
+
   aoa_clock_gate u_first_gate (
     .clk       (clk),
     .enable    (valid),
@@ -43,10 +67,9 @@ module aoa_mac_lane (
   );
 
   always_ff @(posedge first_clk) begin
-    real_real <= row_i * col_i;
-    imag_imag <= row_q * col_q;
-    imag_real <= row_q * col_i;
-    real_imag <= row_i * col_q;
+    k1 <= 24'(operand_u * operand_sum);
+    k2 <= 24'(operand_a * operand_x2);
+    k3 <= 24'(operand_b * operand_x3);
     shift_held <= shift;
   end
 
@@ -59,6 +82,10 @@ module aoa_mac_lane (
   end
 
   // sum and shift
+  logic signed [23:0] product_i;
+  logic signed [23:0] product_q;
+  logic               second_clk;
+
   aoa_clock_gate u_second_gate (
     .clk       (clk),
     .enable    (stage_valid),
@@ -69,8 +96,8 @@ module aoa_mac_lane (
   assign product = {product_q, product_i};
 
   always_ff @(posedge second_clk) begin
-    product_i <= (real_real + imag_imag) >>> shift_held;
-    product_q <= (imag_real - real_imag) >>> shift_held;
+    product_i <= (k1 - k3) >>> shift_held;
+    product_q <= (k1 + k2) >>> shift_held;
   end
 
 endmodule

@@ -46,7 +46,9 @@ macro's data pins. At D = 3 it is registered first.
 
 The sequencer's frame counter runs two cycles ahead of the banks' frame. The
 command for slot c leaves the sequencer on the slot bus at the end of cycle c, so
-the lanes start the product in cycle c + 1 and the banks read in cycle c + 2. The
+the lanes start the product in cycle c + 1 and the banks read in cycle c + 2.
+The row and column of slot c reach the lanes one cycle earlier, at the end of
+cycle c - 1, so that each lane can select and register its operands in cycle c. The
 bank frame of the table above is therefore the sequencer's frame delayed by two
 cycles. Every bank access of the loader and the register port goes over the same
 bus and keeps the same offset.
@@ -62,14 +64,15 @@ its frame 0 on the sequencer's frame counter. A step that ends a cycle is writte
 Step                                              1 lane         2 lanes        3 lanes
 ================================================  =============  =============  =============
 snapshot taken, raw samples copied, table slot 0  0              0              0
-calibration operands of antennas 2k and 2k + 1    1 + k          1 + k          1 + k
-calibrated samples of antennas 2k and 2k + 1      end of 3 + k   end of 3 + k   end of 3 + k
+calibration operands of antenna k (pair p)        1 + k          1 + k          1 + p
+calibrated sample y_k (pair p) written            end of 4 + k   end of 4 + k   end of 4 + p
 table word taken from slot 0 or from the forward  2              2              2
-pilot operands of antennas 2k and 2k + 1          5 + k          5 + k          5 + k
-pilot update of coefficients 2k and 2k + 1        end of 7 + k   end of 7 + k   end of 7 + k
+pilot operands of antenna k (pair p)              9 + k          9 + k          5 + p
+pilot update of coefficient k (pair p)            end of 12 + k  end of 12 + k  end of 8 + p
 window decision (alone, halve, add) and new word  end of 35      end of 17      end of 11
-calibrated samples moved to the lanes             end of 36      end of 18      end of 12
+calibrated samples moved to the lanes             end of 35      end of 17      end of 11
 table slot 1 (the new word is written)            37             19             13
+lane operands of slot c selected and pre-added    36 + c         18 + c         12 + c
 slot c on the slot bus                            37 + c         19 + c         13 + c
 lane partial products, bank address registered    37 + c         19 + c         13 + c
 bank read, lane sum and shift                     38 + c         20 + c         14 + c
@@ -78,9 +81,31 @@ bank write                                        41 + c         23 + c         
 last bank write (entry 35)                        76             40             27
 ================================================  =============  =============  =============
 
-The frame-0 steps take at most 11 cycles, so they fit the shortest frame. The
-pilot's update of coefficient k lands in cycle 7 + k div 2 at the latest, and the
-next snapshot reads it no earlier than cycle S + 1 + k div 2.
+At three lanes two multipliers calibrate the antennas in pairs (p = k div 2), and
+at one and two lanes a single one takes them in turn. The calibrated samples are
+all written by the end of cycle 11, so they are ready for the move at the end of
+frame 0 even in the shortest frame. With one multiplier the pilot's update of
+coefficient k lands at the end of cycle 12 + k, which at two lanes reaches cycle
+1 of the next frame. The next snapshot reads coefficient k in cycle S + 1 + k,
+after its update. With two multipliers the update of pair p lands at the end of
+cycle 8 + p and is read in cycle S + 1 + p.
+
+Lanes
+~~~~~
+
+A lane forms y_row * conj(y_col) with three real multipliers. With (a + jb) =
+y_row and (u + jv) = conj(y_col)::
+
+    k1 = u (a + b)      k2 = a (v - u)      k3 = b (u + v)
+    real = k1 - k3      imaginary = k1 + k2
+
+The calibrated samples never reach -2048, so the three pre-added sums lie within
++-4094 (13 bits) and every k fits 24 bits (2047 * 4094 < 2^23). The real and
+imaginary parts are below 2^23 as well, so the 24-bit sums are exact. The lane
+selects its two samples and forms the sums in the cycle before the slot bus
+carries the slot, registers them, multiplies in the next cycle and then adds and
+shifts by the window exponent. Its output therefore keeps the timing that the
+banks expect.
 
 Free bank slots
 ~~~~~~~~~~~~~~~
@@ -180,3 +205,6 @@ and reads 0. A table read is sampled in cycle 4, uses slot 3 when the loader doe
 not write there, and table_read_done pulses in cycle 8. Addresses 128 to 255 read
 0. In both cases the request must stay high until its done pulse and drop in the
 cycle after it, and a request in the cycle of a done pulse is not taken.
+
+A covariance read passes through the data register of the lane that carries the
+entry on the return bus, so return_data can change while return_valid is low.

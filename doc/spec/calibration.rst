@@ -11,50 +11,85 @@ Operation
 
 When the sequencer takes a snapshot in cycle 0 of its frame, the raw samples are
 copied into a 160-bit register, so the input register can accept the next
-snapshot at once. Two complex multipliers then work through the antennas in
-pairs, one pair a cycle. Each pass is three register stages: the operands, the
-four real products of each multiplier, and the result.
+snapshot at once. A complex multiplier then works through the antennas, one
+product a cycle. At one and two lanes a single multiplier does all sixteen
+products of a pilot snapshot (eight calibrations, then eight coefficient
+updates). At three lanes the frame is only 12 cycles long, so two multipliers
+take the antennas in pairs.
 
-====  ====================================================  ====================================
-Step  Operands (cycle 1 + k or 5 + k of frame 0)            Result
-====  ====================================================  ====================================
-1-4   c and x of antennas 2k and 2k + 1                     y, at the end of cycle 3 + k
-5-8   e and conj(x) of antennas 2k and 2k + 1 (pilot only)  c updated, at the end of cycle 7 + k
-====  ====================================================  ====================================
+Each complex product uses three real multipliers. With (a + jb) the coefficient
+or the error and (u + jv) the raw sample or its conjugate, we form
 
-Here k is the pair (0 to 3), so antennas 0 and 1 are done first. The pilot pass
-starts right after the calibration pass. Its operand e_k = r - y_k needs y_k,
-which is ready two cycles before it is used. A snapshot that is not a pilot stops
-after step 4.
+::
 
-The same multipliers serve both passes. For the pilot pass, x_q is negated at the
-operand register, so that the product e_k * conj(x_k) takes the same form as c_k *
-x_k and the two passes share the adders that combine the real products. Only the
-last step differs. Calibration adds 2^13, shifts right by 14 and clips to
-+-2047. The pilot update shifts right by CAL_SHIFT, adds the coefficient and
-clips to 16 bits.
+    k1 = u (a + b)      k2 = a (v - u)      k3 = b (u + v)
+    real = k1 - k3      imaginary = k1 + k2
 
-The calibrated samples of a snapshot sit in a staging register until the end of
-cycle 0 of the snapshot's frame 1, when they move to the hold register that feeds
-the lanes. The lanes read the hold register for the whole of frame 1, while the
-next snapshot is calibrated into the staging register. A pilot snapshot writes the
-staging register too but is never moved to the lanes.
+which is exact in integers, so the result is the same as with four multipliers.
+For the pilot product e_k * conj(x_k) the hardware feeds -e_i into k2 and uses
+x_i + x_q there. Both x sums then stay within 11 bits (with v = -x_q directly,
+v - u could reach 1024).
+
+A product passes four register stages:
+
+1. operands: the selected coefficient or error, the raw sample and the pre-added
+   sums;
+2. the three real products;
+3. the combined real and imaginary parts, shifted right by 13 for a calibration
+   or by CAL_SHIFT for a pilot update;
+4. one adder per component. Calibration adds 1, drops one bit and clips to
+   +-2047, because (t + 2^13) >> 14 equals ((t >> 13) + 1) >> 1. The pilot update
+   adds the coefficient and clips to 16 bits.
+
+The result is written at the end of stage 4 into the staging register of the
+antenna or into its coefficient. The table gives the cycles of frame 0 for
+antenna k (pair p = k div 2 at three lanes).
+
+=================================  =================  =================
+Step                               1 and 2 lanes      3 lanes
+=================================  =================  =================
+calibration operands               1 + k              1 + p
+calibrated sample y_k written      end of 4 + k       end of 4 + p
+pilot operands                     9 + k              5 + p
+coefficient c_k written            end of 12 + k      end of 8 + p
+=================================  =================  =================
+
+The pilot operand e_k = r - y_k needs y_k, which is written several cycles
+before it is used. A snapshot that is not a pilot stops after its calibration
+operands.
+
+The coefficients are read through one multiplexer. A calibration reads c_k when
+its operands are selected, and a pilot update reads it in its third stage and
+carries it to the fourth. In no cycle do both happen, at any lane count, and an
+assertion in the RTL checks this.
+
+The calibrated samples of a snapshot sit in the staging register until the end
+of the last cycle of its frame 0, when they move to the hold register that
+feeds the lanes. The lanes read the hold register for the whole of frame 1,
+while the next snapshot is calibrated into the staging register. A pilot
+snapshot writes the staging register too but is never moved to the lanes.
 
 Coefficients
 ~~~~~~~~~~~~
 
-The eight coefficients are registers of 16-bit I and Q, reset to 16384 + 0j.
-They are grouped in pairs behind clock gates. A pair is loaded by the pilot update
-of its two antennas or by a host write to either of them. If both come in the same
-cycle, the host's coefficient takes the written value and the other one of the pair
-takes the pilot's value. The register core reads the coefficients through a plain
-8-to-1 multiplexer (coef_read_index, coef_rdata with I in [15:0] and Q in [31:16]).
+The eight coefficients are registers of 16-bit I and Q, reset to 16384 + 0j,
+each behind its own clock gate. A coefficient is loaded by the pilot update of
+its antenna or by a host write. If both come in the same cycle, the host's value
+is kept. The register core reads the coefficients through a plain 8-to-1
+multiplexer (coef_read_index, coef_rdata with I in [15:0] and Q in [31:16]).
 
-A pilot's update of coefficient k lands at the end of cycle 7 + k div 2. The next
-snapshot starts at least S = 12 cycles later and reads coefficient k in cycle
-1 + k div 2 of its own frame, so it always sees the update. A host write that the
-register core issues in cycle w is seen by every snapshot whose frame starts after
-w - 1 - k div 2.
+With one multiplier a pilot's update of c_k lands at the end of cycle 12 + k of
+its frame 0. At two lanes (S = 18) the updates of c_6 and c_7 therefore land in
+cycles 0 and 1 of the next frame. The next snapshot reads c_k in cycle 1 + k of
+its own frame, after the update. At three lanes the update of pair p lands at
+the end of cycle 8 + p, and the next snapshot reads it in cycle 13 + p at the
+earliest.
+
+A host write that the register core issues in cycle w is seen by every snapshot
+whose frame starts after w - 1 - k (w - 1 - k div 2 at three lanes). A host
+write that lands between a pilot's calibration read and its update of the same
+coefficient is overwritten by the update, which the interface allows for a
+pilot in flight.
 
 Widths
 ~~~~~~
@@ -66,18 +101,20 @@ lie in [-512, 511] and coefficients in [-32768, 32767].
 Value                           Largest magnitude      Bits    Note
 ==============================  =====================  ======  ==========================
 raw x_k (I, Q)                  512                    10
-negated x_q in the pilot pass   512                    11      -(-512) = 512
-real product                    32768 * 512 = 2^24     26, 27  27 with the 11-bit operand
-t = c * x, per component        2 * 2^24 = 2^25        27
-(t + 2^13) >> 14                2048                   13      before clipping
-y_k                             2047                   12      symmetric clip
+x sums (v - u, u + v)           1024                   11      -512 - 512 at most
+a + b (calibration)             65536                  17
 reference r                     2048                   12      CAL_REFERENCE
-e_k = r - y_k                   4095                   13
-e_k * conj(x_k), per component  2 * 4095 * 512 < 2^22  27      same adder as t
-c_k + (d >> CAL_SHIFT)          2^15 + 2^22            27      before clipping
+e_k = r - y_k                   4095                   13      also -e_i and e_i + e_q
+k1, k2, k3                      65536 * 512 = 2^25     27
+t = c * x, per component        2 * 2^24 = 2^25        27      combined in 27 bits
+t >> 13                         4096                   14
+e_k * conj(x_k), per component  2 * 4095 * 512 < 2^22  23      its low 23 bits are shifted
+stage 4 sum                     2^22 + 2^15            24
+y_k                             2047                   12      symmetric clip
 c_k                             32768                  16
 ==============================  =====================  ======  ==========================
 
-The symmetric clip of y_k keeps every lane product y_i * conj(y_j) below 2^23 per
-component (2 * 2047^2 = 8,380,418), so that a product fits 24 bits and the
-accumulators' halving bound holds.
+The true value of t fits 27 bits, so forming k1 - k3 and k1 + k2 with
+wrap-around at 27 bits gives it exactly. The symmetric clip of y_k keeps every
+lane product y_i * conj(y_j) below 2^23 per component (2 * 2047^2 = 8,380,418),
+so that a product fits 24 bits and the accumulators' halving bound holds.

@@ -161,15 +161,19 @@ These points are not fixed by the accumulation section, and the models take the
 reading given here. The RTL should do the same or the section should say
 otherwise.
 
-- The table slots 0 to 3 are in cycles 0 to 3 of the frame. Only their order
-  matters to the protocol, and every lane count has at least six cycles.
+- The models put the table slots 0 to 3 in cycles 0 to 3 of the frame, while the
+  accumulation section and the RTL put slot 3 in cycle 5, after the count check.
+  The models check only the order of the slots, which is the same, so their
+  results stand.
 - The bank cycles r(e) and r(e) + D and the loader's r(e) + 1 are counted on
   the same time base, a fixed number of cycles after the frame. The product bus
   latency therefore drops out.
 - A loader read at r(e) + 1 = S falls in cycle 0 of the second frame after the
   handover and belongs to that handover.
-- A load request is taken at the next frame boundary. A request in cycle 0 of a
-  frame waits for the following boundary.
+- A load request is served from the first frame boundary at which it is high,
+  because the sequencer samples load_req in cycle 0. A request that is high in
+  cycle 0 is therefore taken at that boundary. The models let a request arrive
+  at any boundary, so this does not change their results.
 - A snapshot that sees n = 0, from the table, the forward or the override,
   writes its products alone and writes n = 1, s = 0 to the table.
 - With a saturated count and s at 31, the snapshot still halves and s stays at

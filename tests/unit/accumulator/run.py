@@ -52,7 +52,7 @@ def build(lanes, work, rtl):
     obj = work / f"obj_{lanes}"
     binary = obj / "sim"
     sources = [rtl / name for name in RTL] + [HERE / "tb_accumulator.sv"]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL", f"-GNUM_LANES={lanes}",
                "--top-module", "tb_accumulator", "-Mdir", str(obj), "-o", "sim"]
     command += [str(path) for path in sources]
@@ -123,6 +123,20 @@ class Stimulus:
             out.write(f"{(events[-1][0] + 10) << 56 | (0xFF << 48):022x}\n")
 
 
+def multipliers(lanes):
+    return 2 if lanes == 3 else 1
+
+
+def coefficient_read_cycle(lanes, k):
+    """Frame-0 cycle in which a snapshot's calibration reads c_k."""
+    return 1 + k // multipliers(lanes)
+
+
+def pilot_update_cycle(lanes, k):
+    """Frame-0 cycle at whose end a pilot's update of c_k lands (can spill into the next frame)."""
+    return 1 + 8 // multipliers(lanes) + k // multipliers(lanes) + 3
+
+
 def coef_word(i, q):
     return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
 
@@ -147,7 +161,7 @@ def scenario(lanes, seed, halvings):
         stim.event((index + 1) * frame, 1, a=index % 8, b=coef_word(rng.randint(8000, 30000), rng.randint(-9000, 9000)))
     # a host write in the same cycle as the pilot update of its coefficient wins
     for target, antenna in ((pilots[4], 5), (pilots[7], 2)):
-        stim.event((target + 1) * frame + 7 + antenna // 2, 1, a=antenna, b=coef_word(20000 + antenna, -1234))
+        stim.event((target + 1) * frame + pilot_update_cycle(lanes, antenna), 1, a=antenna, b=coef_word(20000 + antenna, -1234))
     stim.load(20 * frame + 3, 0)
     stim.event((count + 2) * frame, 8)
     for cell in range(4):
@@ -429,7 +443,7 @@ class Checker:
                            f"table read {address} in {cycle}: {word:08x}, model {self.model.table_word(address):08x}")
             elif kind == "K":
                 k, word = int(payload[2]), int(payload[3], 16)
-                self.check(not any(cycle - frame <= start <= cycle for start in pilot_starts), "coefficient read-back during a pilot")
+                self.check(not any(cycle - 2 * frame <= start <= cycle for start in pilot_starts), "coefficient read-back during a pilot")
                 self.check(word == self.model.coefficient_word(k), f"coefficient {k}: {word:08x}, model {self.model.coefficient_word(k):08x}")
         stray = [at for at in returns if at not in used_returns]
         self.check(not stray, f"return words outside a readout in cycles {stray[:5]}")
@@ -450,14 +464,15 @@ class Checker:
                    for cycle, _, kind, payload in actions)
 
     def coefficient_write_safe(self, cycle, k, snap_starts):
-        """A write must not land between the snapshot's read of c_k and, for a pilot, its update."""
-        offset = (cycle - self.first) % self.frame
-        start = cycle - offset
-        if offset == 0 or start not in snap_starts:
-            return True
-        if snap_starts[start]:
-            return offset >= 7 + k // 2
-        return offset > k // 2
+        """A write must not land between a snapshot's read of c_k and, for a pilot, its update."""
+        for start, pilot in snap_starts.items():
+            if pilot:
+                last = start + pilot_update_cycle(self.lanes, k) - 1
+            else:
+                last = start + coefficient_read_cycle(self.lanes, k) - 1
+            if start < cycle <= last:
+                return False
+        return True
 
 
 def main():
