@@ -4,7 +4,7 @@
 // bearings per cell on the report stream. The host reaches the block through the
 // register port, which runs on its own clock.
 module aoa #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   // core clock and reset
   input  logic         core_clk,
