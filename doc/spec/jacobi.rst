@@ -203,8 +203,9 @@ a'_qq                   -s e               a_qq x 2^14           -
 source threshold        lambda_min x SRC   -                     -
 ======================  =================  ====================  ====================
 
-In the w slot and the e slot, lanes 1 and 2 are rounded on their own and not added
-to lane 0. The eigenvector columns use the four row slots with a = v_kp and
+In the w slot, lanes 1 and 2 are rounded on their own and not added to lane 0.
+In the e slot, lane 1 is added to lane 0 to form e, and only lane 2 (w2.Q) is
+rounded on its own. The eigenvector columns use the four row slots with a = v_kp and
 b = v_kq.
 
 Eigenvectors

@@ -1,0 +1,246 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who worked concrete cases through it. Each finding below has the case that failed,
+its severity, the fix that went into the plan (or the reason for none) and the
+test or run that covers it. A second set of cases, read from the plan and the
+requirements without running anything, follows in its own table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A load stopped the snapshot link. A snapshot of the cell being loaded waited
+       in the input register and blocked every other cell. At two lanes one
+       20-cycle stall per 21,400-cycle cell period gives 18.02 cycles a snapshot,
+       over the 36 lane-cycles of the specification at every lane count.
+     - high
+     - Snapshots start on a free-running frame and a load never stops the link. The
+       loader reads the old window in free bank slots in the frame after the
+       handover.
+     - testbench run ``test=workload`` (snapshot_cycles at exactly 36/NUM_LANES
+       across loads); pipeline model of the protocol
+   * - 2
+     - A load missed a snapshot in flight. A snapshot of cell 5 had written entry 0
+       but not entry 35 when the loader read and cleared both, so the loaded matrix
+       held part of one outer product and the new window the rest, with a wrong
+       count.
+     - high
+     - The window boundary is a frame boundary. Each word's old value is read after
+       the old window's last write and before the new window's first, and the
+       count and exponent are handed over with it.
+     - testbench run ``test=handover`` (back-to-back snapshots of one cell with a
+       load starting in each frame slot, exact words and counts); both protocol
+       models
+   * - 3
+     - The 24-bit Jacobi matrix overflowed for one strong source: with equal
+       amplitude on all antennas every entry is M, the first rotation gives a_00 =
+       2M and the largest eigenvalue reaches 8M.
+     - high
+     - The block exponent is taken from the trace, which bounds every eigenvalue.
+     - testbench run ``test=fullscale`` (a single line-of-sight source at full
+       scale and a source at each antenna's full-scale input); Jacobi unit test
+   * - 4
+     - A count cap dropped snapshots of a busy cell: a cell with 30% of the traffic
+       among eight active cells collects 2,853 snapshots between loads, and 28% of
+       them were dropped at a cap of 2,048.
+     - high
+     - A cell whose window would overflow is halved in place by its next snapshot
+       and its exponent goes up. No snapshot is dropped.
+     - testbench run ``test=halving`` (one cell past several halvings, exact sums
+       and exponent); accumulator unit test
+   * - 5
+     - Snapshot starts off the frame collided: at three lanes with D = 4 a late
+       snapshot read banks 0 to 2 in the cycle the previous one wrote them, and at
+       two lanes a late start read the table in the cycle of the previous write.
+     - medium
+     - Starts are tied to the frame. D is 3 at one and two lanes and 2 at three
+       lanes, and the table has fixed slots.
+     - pipeline model at one, two and three lanes; testbench run ``test=gaps``
+       (random gaps between snapshots); accumulator unit test at each lane count
+   * - 6
+     - A 0.6 ns early SRAM clock did not cover the macros' input hold: A_DIN needs
+       1.05 ns at the slow corner, so about 1,000 macro inputs missed hold by 0.1
+       to 0.28 ns.
+     - medium
+     - The SRAM branch leads by about 1.1 ns at the slow corner and 0.5 ns at the
+       fast corner.
+     - sign-off hold at both corners on the macro inputs and the project's report
+       of the SRAM clock lead at each corner (after the clock tree is built)
+   * - 7
+     - The Jacobi engine did not fit its cell budget: updating one index a cycle
+       needs about 12 real 24x16 products, 11,500 to 13,500 cells with the matrix.
+     - medium
+     - One complex multiplier is shared over three cycles an index.
+     - cell count by unit at the first synthesis (runs); bench_cell_cycles
+   * - 8
+     - The north corridor was too dense: at 250 um it held the register port, the
+       report register and 147 pins at 80 to 90% density, walled by macros, with no
+       free sites for the ECO.
+     - medium
+     - The corridor is about 450 um and holds only the pins, the port registers,
+       the synchronizers and the report register. The register core is in the
+       center band.
+     - placed density of the corridor in the placement run record; the floorplan
+       check script
+   * - 9
+     - The production revision exceeded 56% in the same outline: 1,500 ECO cells
+       add about half a point.
+     - medium
+     - The outline is sized from the routed cell area plus the ECO's allowance.
+     - the project's utilization script on both revisions (at RTL freeze and after
+       the ECO)
+   * - 10
+     - A reset of one domain completed a register transfer with wrong data: a core
+       reset before the acknowledge cleared the read data and reg_ack still rose,
+       and a register port reset cleared the held address and data so that the
+       core wrote zero to address 0.
+     - medium
+     - The held address, write data and read data have no reset, and a
+       synchronized flag holds reg_ack low while the core is in reset or clearing.
+     - testbench run ``test=resets`` (each reset alone and both together, in each
+       cycle of a transfer between the clocks); register port unit test
+   * - 11
+     - Programmed values at their limits broke the block: a minimum count above the
+       count's range made every cell ineligible, and fifteen sweeps took a cell to
+       about 36,000 cycles.
+     - medium
+     - MIN_COUNT is clamped to 1 to 2^24 - 1 and SWEEPS to 1 to 10 in hardware.
+     - testbench run ``test=limits``; the workload run prints bench_cell_cycles at
+       the largest sweep setting with a threshold of 0
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The search ignored the manifold vectors' lengths: a vector with a larger
+       squared norm and a correlation of 0.8 beat the true bearing, and 8-bit
+       rounding ripple in the norms made false maxima beside a true peak.
+     - high
+     - The search accumulates each vector's squared norm N and compares the ratios
+       P/N by cross-multiplication.
+     - testbench run ``test=search`` (a source on a vector with a smaller norm
+       than its neighbour)
+   * - 2
+     - Sidelobes were reported as bearings: a cell with one source sent its main
+       lobe and two sidelobes, each marked with a source count of 1.
+     - high
+     - A cell sends at most as many words as its source count, largest first, and
+       none for a count of 0.
+     - testbench run ``test=search`` (one report word for one source, none for
+       none)
+   * - 3
+     - The reported power did not depend on the received power, because only unit
+       eigenvectors reached the search.
+     - medium
+     - The eigenvalues, the count and both exponents go to the search, and the
+       power is the eigenvalue-weighted projection normalized by the norm and the
+       count.
+     - testbench run ``test=search`` (four times the amplitude reports 16 times the
+       power)
+   * - 4
+     - A programmed minimum of 0 reported an old window again: an empty window
+       compared 0 with 0 and loaded the stale matrix.
+     - medium
+     - MIN_COUNT is clamped to at least 1, so an empty window is never loaded.
+     - testbench run ``test=limits``
+   * - 5
+     - A core reset during a manifold access could disturb the macro's contents,
+       and nothing told the host to reload it.
+     - medium
+     - A core reset clears CTRL.manifold_valid, and no cell starts until the host
+       sets it again after reloading.
+     - testbench run ``test=resets``
+
+Review after the first synthesis
+--------------------------------
+
+The specification was reviewed again once the units were written and the first
+synthesis had moved the cell count, the search's widths and the Jacobi engine's
+structure. The reviewer read the requirements and the specification only, and
+checked cases in a short floating-point script of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Products were added as p >>> s, rounded down, so every off-diagonal
+       component gained about -0.5 LSB per snapshot. In a noise-only busy cell
+       (2,853 snapshots, s = 4, noise of 2 LSB) the window's eigenvalues spread
+       from -24.7 to 19.5 instead of 7.4 to 8.8, and three sources were reported.
+     - high
+     - Products and halvings are rounded to nearest.
+     - accumulator unit test (noise-only cell against a double-precision
+       covariance)
+   * - 2
+     - After a register port reset the port took a new request as soon as the
+       core's done was low, although the core was still serving a slow COV_I read
+       (up to 149 core cycles). A write in the first cycle after the reset was then
+       acknowledged with the read's data and never carried out.
+     - high
+     - The core sends a busy level back, and the port takes a request only when
+       busy and done are both low.
+     - register port unit test (port reset across slow reads)
+   * - 3
+     - A saturated count halved the window on every snapshot, so after about 47
+       snapshots it was erased and loaded as garbage with three sources.
+     - medium
+     - At saturation the accumulators and the count are halved together and the
+       exponent is kept. MIN_COUNT is clamped to at most 2^23.
+     - accumulator unit test (window preset near saturation); message model
+   * - 4
+     - At about 50,000 cells the plan's 2.69 x 1.69 mm outline runs at 61 to 64%
+       utilization.
+     - medium
+     - The outline is derived again from the whole-block synthesis (Floorplan).
+     - the floorplan check script on the placed design
+   * - 5
+     - The peak finder judged bearing 1 twice, so with sources at bearings 1 and
+       200 two words for bearing 1 went out and the second source was lost.
+     - low
+     - Each bearing is judged exactly once.
+     - search unit test (sources at bearings 0, 1 and 511)
+   * - 6
+     - The Jacobi page said that lane 1 is not added to lane 0 in the e slot, which
+       contradicts the formula for e and zeroes a_pq with wrong eigenvalues.
+     - low
+     - The text now follows the formula, which the model and the RTL implement.
+     - Jacobi unit test
+   * - 7
+     - The pilot update's pre-added sum e_i + e_q needs 14 bits, not 13: a
+       reference of 2047 + 2047j against x = -256 - 256j wraps and moves the
+       coefficient the wrong way.
+     - low
+     - The sum is widened.
+     - accumulator unit test at the extremes of CAL_REFERENCE
+   * - 8
+     - A settings write that meets a load grant had no stated outcome.
+     - low
+     - A cell granted after the write's acknowledge uses the new value, and one
+       granted while the write is in flight may use either.
+     - interface page (Register notes)

@@ -1,0 +1,248 @@
+Dinantian-AOA plan
+==================
+
+Dinantian-AOA is the angle-of-arrival cell mapper of the drive-test scanner's
+baseband ASIC. The channel estimator hands it CRS or SSB estimates for eight
+antennas. The block calibrates them, adds each snapshot's outer product to its
+cell's covariance, decomposes one cell's covariance at a time with a cyclic
+complex Jacobi engine, and scans 512 calibrated manifold vectors against the
+signal subspace (MUSIC). Up to three bearings per cell, each with its power,
+leave on a 64-bit report stream. The host loads the manifold and reads status
+through a register port on its own 40 MHz clock.
+
+This page is the specification. The ports and registers are in the interface
+page (Dinantian-AOA interface), and the numerics of each unit are in the sections
+included below. The block is closed in IHP SG13G2 at 122.88 MHz, flat, with one
+sign-off level, `aoa`.
+
+Data flow
+---------
+
+=========================  ============  ==============================================
+Unit                       Module        Job
+=========================  ============  ==============================================
+Snapshot input             aoa_snap_in   one-deep input register, snap_ready
+Calibration                aoa_calib     eight complex coefficients, first-order loop
+Lanes                      aoa_mac_lane  one product y_i conj(y_j) per cycle each
+Sequencer                  aoa_cov_sched frame, bank and table slots, halving, handover,
+                                         post-reset clear, register reads
+Covariance banks           aoa_cov_bank  bank-local read-modify-write, loader reads
+Jacobi engine              aoa_jacobi    load and scale, rotations, sort, source count
+CORDIC                     aoa_cordic    phase, magnitude and rotation angles
+Eigenvector store          aoa_eig_store 64x64 SRAM, column updates, subspace copy
+MUSIC search               aoa_music     projection, norm, peaks, power, reports
+Report output              aoa_rpt_out   64-bit output register and skid buffer
+Register port              aoa_regport   reg_clk capture and handshake crossing
+Register core              aoa_reg_core  control and status registers, host accesses
+=========================  ============  ==============================================
+
+A snapshot waits in the input register for the next frame. In that frame it is
+calibrated and its cell's table word is read, and in the next frame its 36
+products are added to the cell's covariance in nine banks. Each cell keeps its
+own window, so snapshots of all 128 cells interleave freely. Independently, the
+Jacobi engine takes cells round-robin. It asks for a cell's window, which is
+handed over at a frame boundary without stopping the link, scales it to 24 bits,
+and runs rotations until the off-diagonal measure falls under a threshold or the
+sweep limit is reached. The eigenvectors of the largest eigenvalues are then copied
+to the search, which scans the manifold and sends the reports while the engine
+moves on to the next cell.
+
+Throughput
+~~~~~~~~~~
+
+One snapshot is accepted per frame of S = 36/NUM_LANES cycles, so the snapshot
+rate at two lanes is 122.88 MHz / 18 = 6.83 M snapshots per second, and the
+product of cycles per snapshot and lanes is exactly 36. A cell's decomposition
+and search must take at most 32,000 cycles (260 us), so that all 128 cells
+refresh every 128 x 32,000 / 122.88 MHz = 33.3 ms. The budget of one cell is
+derived in the Jacobi and search sections.
+
+.. include:: spec/calibration.rst
+
+.. include:: spec/accumulation.rst
+
+.. include:: spec/jacobi.rst
+
+.. include:: spec/search.rst
+
+.. include:: spec/register_port.rst
+
+Word widths
+-----------
+
+==============================  ==========================================================
+Quantity                        Width and reason
+==============================  ==========================================================
+raw sample                      10-bit I and Q, from the channel estimator
+coefficient                     16-bit I and Q, Q2.14, so gains up to 2 and phase fully
+calibrated sample               12-bit I and Q, clipped to +-2047 so that every product
+                                stays under 2^23
+product y_i conj(y_j)           24-bit magnitude plus sign per component
+accumulator                     32-bit I and Q; 256 << s snapshots fit before a halving
+count                           24 bits, saturating; two loads are at most 33 ms apart,
+                                which is under 230,000 snapshots
+exponent                        5 bits
+Jacobi matrix                   24-bit, scaled by the trace to under 2^22 so that every
+                                eigenvalue fits with one bit to spare
+eigenvector element             16-bit I and Q, Q1.14, passed to the search
+manifold element                8-bit I and Q
+==============================  ==========================================================
+
+Halving bound: the largest product component is 2 x 2047^2 = 8,380,418, under
+2^23. After k snapshots at exponent s an accumulator is bounded by k x 2^(23-s),
+and the window is halved before n reaches 256 << s, so no accumulator exceeds
+256 x 8,380,418 = 2,145,387,008, which is under 2^31 - 1 with about 2 million to
+spare for the rounding of the halvings.
+
+Clocks
+------
+
+==============  ===========  ==========================================================
+Clock           Period       Use
+==============  ===========  ==========================================================
+core_clk        8.138 ns     everything but the register port, four times 30.72 Msps
+reg_clk         25 ns        the register port's capture and handshake registers
+scan_core_clk   40 ns        core_clk's port in scan shift
+scan_reg_clk    40 ns        reg_clk's port in scan shift
+==============  ===========  ==========================================================
+
+core_clk and reg_clk are asynchronous. The only crossing is the register port's
+four-phase handshake (Register port crossing). Its request and acknowledge pass
+through two-flop synchronizers, and the address, write data and read data are held
+stable while they are crossed. In the timing constraints these paths are bounded by
+a maximum delay of one core period without clock latency, and their hold checks are
+removed, because the data is stable for at least two destination cycles before
+it is sampled.
+
+Register groups that load under an enable (the calibration coefficients, the
+lane operands, the Jacobi matrix, the search registers) are behind integrated clock
+gates (sg13g2_slgcp_1) whose test enable is scan_en. In scan shift every gate is
+open and test_mode holds both internal resets inactive. The modes are timed by case
+analysis on scan_en and test_mode.
+
+SRAM timing and the early clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x64 macros set the tightest paths in the block. At the slow corner
+(1.08 V, 125 C) their read data leaves A_DOUT 6.42 to 6.56 ns after A_CLK, so a
+read is captured in a register at the pin edge with nothing else in that cycle.
+With a late derate of 5% and 250 ps of setup uncertainty, a read that shares its
+clock arrival with the capture register has::
+
+    8.138 - 0.25 - 1.05 x 6.50 - 0.15 (setup) - 0.10 (wire) = 0.81 ns
+
+which is too little to leave for clock skew across a 2.7 mm die. So the SRAM clock
+pins hang on an early branch of the tree, about 1.1 ns ahead of the registers at
+the slow corner (about 0.5 ns at the fast corner, where every delay is shorter).
+The read then has about 1.9 ns of slack. The same lead costs the macro inputs:
+A_MEN and A_WEN need up to 0.85 ns of setup, which leaves 8.138 - 0.25 - 1.1 -
+0.85 = 5.9 ns for the logic in front of them. It also covers the macros' input
+hold, which is up to 1.05 ns on A_DIN at the slow corner and 0.41 ns at the fast
+corner: the hold requirement seen from a register on the late branch falls to
+about 1.05 - 1.1 = -0.05 ns at the slow corner and 0.41 - 0.5 = -0.09 ns at the
+fast corner, so no delay cells are needed on the roughly 1,000 macro inputs.
+
+Resets
+------
+
+Each clock domain has its own active-low reset with asynchronous assertion and
+synchronous release through a two-flop synchronizer. A core reset alone clears the
+core (the coefficients, the windows and the table through the post-reset clear,
+the registers, the search and the report stream) and invalidates the manifold. A
+register port reset alone clears only the port's handshake registers. The exact
+outcomes at the ports are in the interface page (Resets).
+
+Each reset must be held low for at least four cycles of its own clock (33 ns for
+core_rst_n, 100 ns for reg_rst_n). Assertion acts at once on every flop, so one
+cycle would clear the state. The four cycles cover the two synchronizer stages
+that must see the reset before it is released, with a cycle of margin on each
+side. The handshake needs no longer reset, because its other side never waits for
+a reset to end: the register side waits for the core's done level to fall before
+it accepts a new request, and the core side ignores requests until its clear is
+done.
+
+Memories
+--------
+
+=================================  =====  ==========================================  =============
+Macro                              Count  Use                                         Orientation
+=================================  =====  ==========================================  =============
+RM_IHPSG13_1P_512x64_c2_bm_bist    9      covariance banks 0 to 8, 4 words a cell     MX in rows S1
+                                                                                      and S3, R0 in
+                                                                                      row S2
+RM_IHPSG13_1P_512x64_c2_bm_bist    2      manifold A (antennas 0 to 3) and B (4 to 7) R0
+RM_IHPSG13_1P_256x32_c2_bm_bist    1      count and exponent of each cell             R0
+RM_IHPSG13_1P_64x64_c2_bm_bist     1      eigenvectors, and the raw window during a   R0
+                                          load
+=================================  =====  ==========================================  =============
+
+Every macro stands behind a wrapper (aoa_sram_512x64, aoa_sram_256x32,
+aoa_sram_64x64) that ties A_DLY high as the datasheet asks, sets the bit mask
+to all ones and ties the BIST inputs off.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area without fill, plus the macro area, over the
+core area. The macros take 1.751 mm2:
+
+====================  =====  ===================  ==============
+Macro                 Count  Size (um)            Area (mm2)
+====================  =====  ===================  ==============
+512x64                11     784.48 x 191.34      1.651
+256x32                1      416.64 x 118.78      0.049
+64x64                 1      784.48 x 64.36       0.050
+====================  =====  ===================  ==============
+
+With about 0.72 mm2 of standard cells the core at 56% is (1.751 + 0.72) / 0.56 =
+4.41 mm2. A core of 2.66 x 1.66 mm (4.42 mm2) with a 15 um inset gives an outline
+of about 2.69 x 1.69 mm, a ratio of 1.59. The outline is fixed at RTL freeze from
+the routed cell area plus the production ECO's allowance of 1,500 cells, so that
+the production revision sits at 56% and the base about half a point under it.
+
+The floorplan follows the data flow. Snapshots enter on the west edge, the banks
+fill the south band, the engine sits in the center and east, and the manifold
+banks and the reports are in the north.
+
+======================  ================================================================
+Region (south to north) Contents
+======================  ================================================================
+Row S1 (core edge)      banks 0 to 2, pins up into channel CS
+Channel CS (about 90 um) bank-local logic of banks 0 to 5
+Row S2                  banks 3 to 5, pins down into CS
+Row S3 (back to back)   banks 6 to 8, pins up into the center band
+Center band (790 um)    calibration and lanes west beside the snapshot pins, the
+                        sequencer and table south-west, the register core under the
+                        corridor, the Jacobi engine and eigenvector store east
+Row N1 (core edge)      manifold A, a corridor of about 450 um, manifold B, all with
+                        pins down, and Jacobi logic in the north-east corner
+======================  ================================================================
+
+The three bank columns leave a west margin of about 130 um and gaps of about
+40 um. Since the macros block Metal1 to Metal4, the product and return buses cross
+the south band only through the margin and the gaps. The corridor holds only the
+north pins, the reg_clk port registers and synchronizers, and the report register,
+so that it keeps free sites.
+
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps
+running east to west and TopMetal1 straps running north to south. The TopMetal1
+straps are the block's supply pins, which the chip joins from TopMetal2. Metal5
+straps also cross each macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+Static IR drop is held to 3% per rail, fed from the TopMetal2 crossings.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. Eight chains are stitched by location after global
+placement: chains 0 to 6 carry the core_clk flops and chain 7 the reg_clk flops,
+so that no chain mixes clocks. No chain ends on a synchronizer's first stage.
+scan_out is gated by scan_en, so it is constant in normal operation.
+
+Verification
+------------
+
+The specification and the bit-exact reference model come first. The model is
+written in Python, one file per unit, and decides every rounding. The
+accumulation protocol is model-checked in Murphi (Protocol models). The top-level
+testbench is written from this page and the interface page alone, and its runs are
+listed in the verification plan (Dinantian-AOA verification).
