@@ -72,6 +72,7 @@ module aoa #(
   logic        core_done;
   logic [31:0] core_rdata;
   logic        core_ready;
+  logic        core_busy;
 
   aoa_regport u_regport (
     .reg_clk         (reg_clk),
@@ -85,6 +86,7 @@ module aoa #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
     .core_ready      (core_ready),
+    .core_busy       (core_busy),
     .core_req        (core_req),
     .core_write      (core_write),
     .core_addr       (core_addr),
@@ -149,6 +151,7 @@ module aoa #(
     .done                 (core_done),
     .rdata                (core_rdata),
     .ready                (core_ready),
+    .busy                 (core_busy),
     .clear_busy           (clear_busy),
     .engine_enable        (engine_enable),
     .manifold_valid       (manifold_valid),

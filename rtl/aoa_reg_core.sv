@@ -2,9 +2,10 @@
 // An access starts when the synchronized request rises while the block is ready.
 // Plain registers answer in the next cycle. COV_I, TABLE_DATA and MAN_DATA_HI first
 // run a request and done exchange with the unit that owns the data, and answer
-// after its done pulse. done stays high until the request falls.
+// after its done pulse. done stays high until the request falls, and busy covers
+// the whole access, from its start until done falls.
 module aoa_reg_core #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +18,7 @@ module aoa_reg_core #(
   output logic        done,
   output logic [31:0] rdata,
   output logic        ready,
+  output logic        busy,
 
   // control
   input  logic        clear_busy,
@@ -98,6 +100,7 @@ module aoa_reg_core #(
   localparam logic [11:0] ADDR_CELL_RESULT   = 12'h044;
 
   localparam logic [31:0] BLOCK_ID = 32'h414F_4101;
+  localparam logic [23:0] MIN_COUNT_LIMIT = 24'h80_0000;
   localparam int FRAME_CYCLES = 36 / NUM_LANES;
 
   typedef enum logic [2:0] {
@@ -224,6 +227,18 @@ module aoa_reg_core #(
     end
   end
 
+  // busy crosses to reg_clk, so it is a flop of its own rather than a decode of
+  // the state. It falls at the edge at which done falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (state == HOLD && !req) begin
+      busy <= 1'b0;
+    end
+  end
+
   // Read data has no reset, so that a core reset cannot change it while the
   // register port samples it behind a done level.
   always_ff @(posedge clk) begin
@@ -268,7 +283,13 @@ module aoa_reg_core #(
             manifold_valid <= wdata[1];
           end
           ADDR_MIN_COUNT: begin
-            min_count <= (wdata[23:0] == 24'd0) ? 24'd1 : wdata[23:0];
+            if (wdata[23:0] == 24'd0) begin
+              min_count <= 24'd1;
+            end else if (wdata[23:0] > MIN_COUNT_LIMIT) begin
+              min_count <= MIN_COUNT_LIMIT;
+            end else begin
+              min_count <= wdata[23:0];
+            end
           end
           ADDR_SWEEPS: begin
             if (wdata[3:0] == 4'd0) begin

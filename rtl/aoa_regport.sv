@@ -3,6 +3,7 @@
 // core_clk. The core answers with a done level, which crosses back and raises
 // reg_ack with the read data. The held address, data and read data have no reset,
 // so that a reset of either side can never change them while the other side reads.
+// A new access starts only when the core is seen idle, with busy and done both low.
 module aoa_regport (
   // host side
   input  logic        reg_clk,
@@ -18,6 +19,7 @@ module aoa_regport (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_ready,
+  input  logic        core_busy,
   output logic        core_req,
   output logic        core_write,
   output logic [11:0] core_addr,
@@ -31,6 +33,7 @@ module aoa_regport (
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
   logic        done_synced;
+  logic        busy_synced;
   logic        ready_synced;
   logic        start;
   logic        finish;
@@ -54,6 +57,18 @@ module aoa_regport (
     .data_out (done_synced)
   );
 
+  // A port reset can cut a request that the core is still serving, and a slow
+  // read keeps done low for up to about 150 core cycles. Busy therefore also
+  // resets to 1, and a new access waits until the core is seen idle.
+  aoa_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .data_in  (core_busy),
+    .data_out (busy_synced)
+  );
+
   aoa_sync u_ready_sync (
     .clk      (reg_clk),
     .rst_n    (reg_rst_n),
@@ -62,7 +77,7 @@ module aoa_regport (
   );
 
   // handshake
-  assign start  = reg_req & ~request & ~reg_ack & ~done_synced & ready_synced;
+  assign start  = reg_req & ~request & ~reg_ack & ~done_synced & ~busy_synced & ready_synced;
   assign finish = request & done_synced & ready_synced;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin

@@ -1,11 +1,16 @@
 // Unit testbench of the register port crossing and the register core
 `timescale 1ns/1ps
 
-module regport_tb;
+// NUM_LANES sets the frame, and so the latency of the slow reads. The run script
+// passes the top's default.
+module regport_tb #(
+  parameter int NUM_LANES = 1
+);
 
   localparam real CORE_HALF = 4.069;
   localparam real REG_HALF = 12.5;
   localparam int CLEAR_CYCLES = 40;
+  localparam int FRAME_CYCLES = 36 / NUM_LANES;
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -48,6 +53,7 @@ module regport_tb;
   logic        core_done;
   logic [31:0] core_rdata;
   logic        core_ready;
+  logic        core_busy;
 
   aoa_regport u_regport (
     .reg_clk    (reg_clk),
@@ -61,6 +67,7 @@ module regport_tb;
     .core_clk   (core_clk),
     .core_rst_n (core_rst_sync_n),
     .core_ready (core_ready),
+    .core_busy  (core_busy),
     .core_req   (core_req),
     .core_write (core_write),
     .core_addr  (core_addr),
@@ -102,7 +109,7 @@ module regport_tb;
   logic        cell_finished = 1'b0;
 
   aoa_reg_core #(
-    .NUM_LANES (2)
+    .NUM_LANES (NUM_LANES)
   ) u_reg_core (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
@@ -113,6 +120,7 @@ module regport_tb;
     .done                (core_done),
     .rdata               (core_rdata),
     .ready               (core_ready),
+    .busy                (core_busy),
     .clear_busy          (clear_busy),
     .engine_enable       (engine_enable),
     .manifold_valid      (manifold_valid),
@@ -183,51 +191,103 @@ module regport_tb;
 
   assign coef_rdata = coefficients[coef_read_index];
 
-  // fetch and manifold units, answering a request level with one done pulse
+  // Slow reads keep the frame slots of the accumulation. A covariance read is
+  // sampled in the last cycle of a frame and done in cycle entry / NUM_LANES + 6 of
+  // the next one. A table read is sampled in cycle 4 and done in cycle 8. A loader
+  // readout or table write takes the frame instead, and blocked_frames says how
+  // many frames that happens to the next slow read.
+  integer frame_cycle;
+  integer blocked_frames = 0;
+  logic   cov_serving;
+  integer cov_countdown;
+  logic   table_pending;
+
+  function automatic logic [63:0] cov_word(input logic [6:0] cell_index, input logic [5:0] entry);
+    return {25'd0, cell_index, 26'd0, entry} ^ 64'hA5A5_0000_5A5A_0000;
+  endfunction
+
+  always @(posedge core_clk) begin
+    cov_read_done   <= 1'b0;
+    table_read_done <= 1'b0;
+    if (!core_rst_sync_n) begin
+      frame_cycle   <= 0;
+      cov_serving   <= 1'b0;
+      cov_countdown <= 0;
+      table_pending <= 1'b0;
+    end else begin
+      frame_cycle <= (frame_cycle == FRAME_CYCLES - 1) ? 0 : frame_cycle + 1;
+
+      if (frame_cycle == FRAME_CYCLES - 1 && cov_read_req && !cov_serving && !cov_read_done) begin
+        if (blocked_frames != 0) begin
+          blocked_frames <= blocked_frames - 1;
+        end else if (cov_read_entry > 6'd35) begin
+          cov_read_done <= 1'b1;
+          cov_read_data <= 64'd0;
+        end else begin
+          cov_serving   <= 1'b1;
+          cov_countdown <= int'(cov_read_entry) / NUM_LANES + 6;
+        end
+      end
+      if (cov_serving) begin
+        cov_countdown <= cov_countdown - 1;
+        if (cov_countdown == 1) begin
+          cov_serving   <= 1'b0;
+          cov_read_done <= 1'b1;
+          cov_read_data <= cov_word(cov_read_cell, cov_read_entry);
+        end
+      end
+
+      if (frame_cycle == 4 && table_read_req && !table_pending && !table_read_done) begin
+        if (blocked_frames != 0) begin
+          blocked_frames <= blocked_frames - 1;
+        end else begin
+          table_pending <= 1'b1;
+        end
+      end
+      if (frame_cycle == 7 && table_pending) begin
+        table_pending   <= 1'b0;
+        table_read_done <= 1'b1;
+        table_read_data <= {24'hFFFFFF, table_read_addr};
+      end
+    end
+  end
+
+  // manifold unit, answering after 2 to 13 cycles
   integer      manifold_writes = 0;
   logic [9:0]  manifold_last_addr;
   logic [63:0] manifold_last_data;
-  integer      fetch_wait = 0;
-  logic        answered = 1'b0;
-  logic        requested;
+  integer      manifold_wait = 0;
+
+  always @(posedge core_clk) begin
+    manifold_write_done <= 1'b0;
+    if (!core_rst_sync_n) begin
+      manifold_wait <= 0;
+    end else if (manifold_write_req && !manifold_write_done) begin
+      if (manifold_wait == 0) begin
+        manifold_wait <= 1 + $urandom_range(12);
+      end else if (manifold_wait == 1) begin
+        manifold_wait       <= 0;
+        manifold_write_done <= 1'b1;
+        manifold_writes     <= manifold_writes + 1;
+        manifold_last_addr  <= manifold_write_addr;
+        manifold_last_data  <= manifold_write_data;
+      end else begin
+        manifold_wait <= manifold_wait - 1;
+      end
+    end
+  end
+
+  // Every unit needs its request dropped in the cycle after its done pulse.
+  logic requested;
+  logic done_before = 1'b0;
 
   assign requested = cov_read_req | table_read_req | manifold_write_req;
 
   always @(posedge core_clk) begin
-    cov_read_done       <= 1'b0;
-    table_read_done     <= 1'b0;
-    manifold_write_done <= 1'b0;
-    if (!core_rst_sync_n) begin
-      answered   <= 1'b0;
-      fetch_wait <= 0;
-    end else if (requested && !answered) begin
-      if (fetch_wait == 0) begin
-        fetch_wait <= 1 + $urandom_range(12);
-      end else if (fetch_wait == 1) begin
-        answered   <= 1'b1;
-        fetch_wait <= 0;
-        if (cov_read_req) begin
-          cov_read_done <= 1'b1;
-          cov_read_data <= {25'd0, cov_read_cell, 26'd0, cov_read_entry} ^ 64'hA5A5_0000_5A5A_0000;
-        end
-        if (table_read_req) begin
-          table_read_done <= 1'b1;
-          table_read_data <= {24'hFFFFFF, table_read_addr};
-        end
-        if (manifold_write_req) begin
-          manifold_write_done <= 1'b1;
-          manifold_writes    <= manifold_writes + 1;
-          manifold_last_addr <= manifold_write_addr;
-          manifold_last_data <= manifold_write_data;
-        end
-      end else begin
-        fetch_wait <= fetch_wait - 1;
-      end
-    end else if (answered && !requested) begin
-      answered <= 1'b0;
-    end else if (answered && requested && !(cov_read_done || table_read_done || manifold_write_done)) begin
+    if (core_rst_sync_n && done_before && requested) begin
       fail("request held after its done pulse");
     end
+    done_before <= cov_read_done | table_read_done | manifold_write_done;
   end
 
   // Every access that the core starts must be one that the host issued, the
@@ -347,7 +407,7 @@ module regport_tb;
     writes_before = manifold_writes;
     expect_register(12'h000, 32'h414F_4101);
     expect_register(12'h001, 32'h0000_000A);
-    expect_register(12'h002, 32'h0000_1202);
+    expect_register(12'h002, {16'd0, 8'(FRAME_CYCLES), 6'd0, 2'(NUM_LANES)});
     expect_register(12'h003, 32'd0);
     expect_register(12'h004, 32'd1);
     expect_register(12'h005, 32'd8);
@@ -365,6 +425,16 @@ module regport_tb;
     expect_register(12'h004, 32'd1);
     write_register(12'h004, 32'hFF12_3456);
     expect_register(12'h004, 32'h0012_3456);
+    write_register(12'h004, 32'h0080_0000);
+    expect_register(12'h004, 32'h0080_0000);
+    write_register(12'h004, 32'h0080_0001);
+    expect_register(12'h004, 32'h0080_0000);
+    write_register(12'h004, 32'hFFFF_FFFF);
+    expect_register(12'h004, 32'h0080_0000);
+    write_register(12'h004, 32'h007F_FFFF);
+    expect_register(12'h004, 32'h007F_FFFF);
+    write_register(12'h004, 32'h0100_0000);
+    expect_register(12'h004, 32'd1);
     write_register(12'h005, 32'd0);
     expect_register(12'h005, 32'd1);
     write_register(12'h005, 32'd11);
@@ -402,9 +472,16 @@ module regport_tb;
     write_register(12'h030, 32'hFFFF_2305);
     expect_register(12'h030, 32'h0000_2305);
     expect_register(12'h031, 32'h5A5A_0023);
-    expect_register(12'h032, 32'hA5A5_0005 ^ 32'h0000_0000);
+    expect_register(12'h032, 32'hA5A5_0005);
+    blocked_frames = 2;
+    expect_register(12'h031, 32'h5A5A_0023);
+    write_register(12'h030, 32'h0000_2A05);
+    expect_register(12'h031, 32'd0);
+    expect_register(12'h032, 32'd0);
     write_register(12'h033, 32'h0000_01C7);
     expect_register(12'h033, 32'h0000_00C7);
+    expect_register(12'h034, 32'h1FFF_FFC7);
+    blocked_frames = 1;
     expect_register(12'h034, 32'h1FFF_FFC7);
 
     // manifold words
@@ -525,6 +602,80 @@ module regport_tb;
     end
   endtask
 
+  // A slow read of COV_I (entry 35) or TABLE_DATA cut by a port reset delay ns after
+  // the request, with blocks frames taken by the loader, and then a write in the
+  // first reg cycle after the reset. The write must land, and neither transfer may
+  // be acknowledged with the other's data.
+  integer slow_trial = 0;
+
+  task automatic port_reset_during_slow_read(input logic from_table, input integer blocks, input integer delay);
+    logic [31:0] value;
+    logic [31:0] ack_data;
+    logic [31:0] expected;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [11:0] target;
+    logic [6:0]  cell_index;
+    logic [63:0] word;
+    logic        read_ok;
+    logic        write_ok;
+    slow_trial++;
+    cell_index = 7'($urandom());
+    if (from_table) begin
+      write_register(12'h033, {24'd0, 1'b0, cell_index});
+      expected = {3'd0, 5'h1F, 16'hFFFF, 1'b0, cell_index};
+    end else begin
+      write_register(12'h030, {18'd0, 6'd35, 1'b0, cell_index});
+      word     = cov_word(cell_index, 6'd35);
+      expected = word[31:0];
+    end
+
+    // CTRL as in the review case on odd trials, else a value of OFF_THRESHOLD of its own
+    if (slow_trial % 2 == 1) begin
+      target    = 12'h003;
+      old_value = 32'd0;
+      new_value = 32'd3;
+    end else begin
+      target    = 12'h006;
+      old_value = 32'h0F0F_0000 + 32'(slow_trial);
+      new_value = 32'h7000_0000 + 32'(slow_trial);
+    end
+    write_register(target, old_value);
+
+    // The request goes up just after a frame starts, so the read takes nearly its longest.
+    @(posedge core_clk iff frame_cycle == 1);
+    blocked_frames = blocks;
+    fork
+      access(1'b0, from_table ? 12'h034 : 12'h031, 32'd0, value, read_ok, 2000);
+      begin
+        #(delay);
+        pulse_reg_reset();
+      end
+    join
+    while (!reg_rst_sync_n) begin
+      @(posedge reg_clk);
+    end
+    #1;
+    access(1'b1, target, new_value, ack_data, write_ok, 2000);
+    blocked_frames = 0;
+
+    if (read_ok && value !== expected) begin
+      fail($sformatf("slow read (from_table %0d, %0d blocked) cut at %0d ns gave %08h, expected %08h",
+                     from_table, blocks, delay, value, expected));
+    end
+    if (!write_ok) begin
+      fail($sformatf("write after a port reset at %0d ns was never acknowledged", delay));
+    end else if (ack_data !== old_value) begin
+      fail($sformatf("write of %03h after a port reset at %0d ns (from_table %0d, %0d blocked) acknowledged with %08h",
+                     target, delay, from_table, blocks, ack_data));
+    end
+    read_register(target, value);
+    if (value !== new_value) begin
+      fail($sformatf("write of %03h after a port reset at %0d ns (from_table %0d, %0d blocked) left %08h, expected %08h",
+                     target, delay, from_table, blocks, value, new_value));
+    end
+  endtask
+
   // A request raised in the first register cycle after a reset ends.
   task automatic first_cycle_after(input logic core, input logic port);
     logic [31:0] value;
@@ -575,6 +726,16 @@ module regport_tb;
     end
     for (int delay = 0; delay < 250; delay += 5) begin
       reg_reset_during_write(delay, 1'b1);
+    end
+    // slow reads: about 75 core cycles, and about 150 with two loader frames between
+    for (int delay = 0; delay < 900; delay += 4) begin
+      port_reset_during_slow_read(1'b0, 0, delay);
+    end
+    for (int delay = 0; delay < 1500; delay += 4) begin
+      port_reset_during_slow_read(1'b0, 2, delay);
+    end
+    for (int delay = 0; delay < 900; delay += 4) begin
+      port_reset_during_slow_read(1'b1, 1, delay);
     end
     first_cycle_after(1'b1, 1'b0);
     first_cycle_after(1'b0, 1'b1);
