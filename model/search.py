@@ -78,6 +78,7 @@ def above(p_a, n_a, p_b, n_b):
 
 
 def local_maxima(projections, norms):
+    """Bearings above the one before and not below the one after, each judged once."""
     found = []
     for b in range(BEARINGS):
         before = (b - 1) % BEARINGS

@@ -139,6 +139,21 @@ the candidate is then inserted in the third cycle of the next window. Two
 adjacent bearings can never both be maxima, so an insertion never changes the
 peaks that the following candidate was ranked against.
 
+The window of position p therefore decides on position p - 2, and only the
+windows of positions 3 to 514 decide. Positions 1 to 512 are judged, so every
+bearing is judged exactly once, bearing 0 as position 512. Position 0 serves only
+as the predecessor of bearing 1, position 513 as the successor of bearing 0, and
+position 514 only opens the window of the last decision. For example, with
+sources at bearings 1 and 200 of equal fit, the peaks are 1 and 200, and bearing
+1 is not found again at position 513.
+
+The unit test of the search compares every report word with the model, bit for
+bit. It also counts the decisions on each bearing in every scan, which must be
+one, and checks that no cell reports a bearing twice. One of its cases places
+sources at bearings 0, 1, 2, 510 and 511, each with a second source elsewhere, so
+that a peak finder that judged bearing 1 at both ends of the scan would send
+bearing 1 twice and lose the other source.
+
 Power and fit
 ~~~~~~~~~~~~~
 

@@ -15,16 +15,18 @@ import search  # noqa: E402
 
 BUILD = Path(os.environ.get("SEARCH_BUILD", ROOT / "build" / "search" / "unit"))
 SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+# another RTL folder can be given, to see the test fail on a faulty search
+RTL = Path(os.environ.get("SEARCH_RTL", ROOT / "rtl"))
 SOURCES = [
     SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     SRAM / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     ROOT / "tb/models/sg13g2_slgcp_1.v",
-    ROOT / "rtl/aoa_clock_gate.sv",
-    ROOT / "rtl/aoa_sram_512x64.sv",
-    ROOT / "rtl/aoa_music_peaks.sv",
-    ROOT / "rtl/aoa_music_power.sv",
-    ROOT / "rtl/aoa_music.sv",
-    ROOT / "rtl/aoa_rpt_out.sv",
+    RTL / "aoa_clock_gate.sv",
+    RTL / "aoa_sram_512x64.sv",
+    RTL / "aoa_music_peaks.sv",
+    RTL / "aoa_music_power.sv",
+    RTL / "aoa_music.sv",
+    RTL / "aoa_rpt_out.sv",
     ROOT / "tests/unit/search/search_tb.sv",
 ]
 
@@ -52,7 +54,7 @@ def manifold_of(kind, rng):
             antennas = [(round(amplitude * x), round(amplitude * y)) for x, y in steering(bearing)]
         elif kind == "weak":
             antennas = [(round(9 * x), round(9 * y)) for x, y in steering(bearing, 0.4)]
-        elif kind == "random":
+        elif kind in ("random", "edges"):
             antennas = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(8)]
         elif kind == "flat":
             antennas = [(50, -20)] * 8
@@ -80,6 +82,47 @@ def vector_for(bearing, rng, noise):
     return [(max(-32768, min(32767, round(16384 * x / math.sqrt(8)) + rng.randint(-noise, noise))),
              max(-32768, min(32767, round(16384 * y / math.sqrt(8)) + rng.randint(-noise, noise))))
             for x, y in steering(bearing)]
+
+
+def aimed_vector(word_a, word_b, weight, rng):
+    """A unit vector along the manifold vector of one bearing, in Q1.14, times weight."""
+    antennas = search.manifold_vector(word_a, word_b)
+    length = math.sqrt(sum(i * i + q * q for i, q in antennas))
+    return [(round(weight * 16384 * i / length) + rng.randint(-8, 8),
+             round(weight * 16384 * q / length) + rng.randint(-8, 8)) for i, q in antennas]
+
+
+def aimed_subspace(bearings, manifold_a, manifold_b, rng, cell):
+    """Signal vectors along the manifold at the given (bearing, weight) pairs."""
+    vectors = [aimed_vector(manifold_a[b], manifold_b[b], weight, rng) for b, weight in bearings]
+    vectors += [[(0, 0)] * 8] * (3 - len(vectors))
+    values = sorted((rng.randrange(1 << 24) for _ in range(3)), reverse=True)
+    return {
+        "cell": cell,
+        "sources": len(bearings),
+        "sweeps": rng.randint(1, 10),
+        "vectors": vectors,
+        "values": values,
+        "count": rng.randrange(1, 1 << 24),
+        "scale": rng.randint(-64, 63),
+        "cycles": rng.randrange(1 << 16),
+    }
+
+
+# Sources on the first and last bearings, where the scan wraps round, each with a
+# second source elsewhere. Weights below 1 make that bearing the weaker peak.
+EDGE_SOURCES = [
+    [(1, 1.0), (200, 1.0)],
+    [(1, 1.0), (200, 0.9)],
+    [(1, 0.9), (200, 1.0)],
+    [(0, 1.0), (300, 1.0)],
+    [(0, 0.9), (300, 1.0)],
+    [(511, 1.0), (100, 1.0)],
+    [(511, 1.0), (100, 0.9)],
+    [(1, 1.0), (511, 0.95), (256, 0.9)],
+    [(2, 1.0), (510, 1.0)],
+    [(1, 0.9)],
+]
 
 
 def subspace_of(kind, rng, cell):
@@ -133,7 +176,11 @@ def build():
 def run_case(name, kind, seed, cells, stall, rewrite, corrupt=False):
     rng = random.Random(seed)
     manifold_a, manifold_b = manifold_of(kind, rng)
-    subspaces = [subspace_of(kind, rng, rng.randrange(128)) for _ in range(cells)]
+    if kind == "edges":
+        subspaces = [aimed_subspace(bearings, manifold_a, manifold_b, rng, rng.randrange(128))
+                     for bearings in EDGE_SOURCES[:cells]]
+    else:
+        subspaces = [subspace_of(kind, rng, rng.randrange(128)) for _ in range(cells)]
     if kind == "flat":
         for s in subspaces:
             s["sources"] = max(1, s["sources"])
@@ -142,8 +189,15 @@ def run_case(name, kind, seed, cells, stall, rewrite, corrupt=False):
 
     expected = []
     finishes = []
-    for s in subspaces:
+    problems = []
+    for index, s in enumerate(subspaces):
         words = search.search(s["cell"], s, manifold_a, manifold_b)
+        # Each full-weight source of the edge case must be reported, by the model too.
+        if kind == "edges":
+            bearings = [search.decode(word)["bearing"] for word in words]
+            for bearing, weight in EDGE_SOURCES[index]:
+                if weight == 1.0 and bearing not in bearings:
+                    problems.append(f"the model lost the source at bearing {bearing}: {bearings}")
         if corrupt and words:
             words[0] ^= 1 << 20
         expected += words
@@ -154,9 +208,19 @@ def run_case(name, kind, seed, cells, stall, rewrite, corrupt=False):
     output = result.stdout.splitlines()
     got = [int(line.split()[1], 16) for line in output if line.startswith("REPORT")]
     finished = [list(map(int, line.split()[1:])) for line in output if line.startswith("FINISH")]
-    problems = []
     if result.returncode != 0 or "DONE" not in output:
         problems.append("simulation failed: " + " | ".join(output[-3:]) + result.stderr[-300:])
+    problems += [line for line in output if line.startswith("ERROR")][:5]
+    # A cell's words start at rank 0, and no bearing may come twice in one cell.
+    cells_reported = []
+    for word in got:
+        fields = search.decode(word)
+        if fields["rank"] == 0 or not cells_reported:
+            cells_reported.append([])
+        cells_reported[-1].append(fields["bearing"])
+    for bearings in cells_reported:
+        if len(set(bearings)) != len(bearings):
+            problems.append(f"a bearing reported twice in one cell: {bearings}")
     if got != expected:
         for index in range(max(len(got), len(expected))):
             have = got[index] if index < len(got) else None
@@ -192,6 +256,7 @@ CASES = [
     ("extreme", "extreme", 7, 2, 0, 0),
     ("periodic", "periodic", 8, 4, 50, 0),
     ("ties", "ties", 9, 4, 20, 0),
+    ("edges", "edges", 10, len(EDGE_SOURCES), 20, 0),
 ]
 
 

@@ -144,6 +144,29 @@ module search_tb;
     end
   end
 
+  // Every bearing must be judged exactly once in a scan, bearing 0 included.
+  integer judged [512];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (subspace_valid && subspace_ready) begin
+        for (int b = 0; b < 512; b++) begin
+          judged[b] = 0;
+        end
+      end
+      if (dut.u_peaks.decide) begin
+        judged[dut.u_peaks.candidate_bearing] = judged[dut.u_peaks.candidate_bearing] + 1;
+      end
+      if (dut.u_peaks.scan_done) begin
+        for (int b = 0; b < 512; b++) begin
+          if (judged[b] != 1) begin
+            $display("ERROR cell %0d: bearing %0d judged %0d times", dut.cell_index, b, judged[b]);
+          end
+        end
+      end
+    end
+  end
+
   task automatic write_word(input logic [9:0] address, input logic [63:0] data);
     manifold_write_req  = 1'b1;
     manifold_write_addr = address;
