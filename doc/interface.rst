@@ -90,15 +90,20 @@ Entry e numbers the upper triangle row by row: entry 0 is (0,0), entry 7 is (0,7
 entry 8 is (1,1), and entry 35 is (7,7). For entry (i, j) a snapshot adds::
 
     p = y_i * conj(y_j)                    (exact, |p| < 2^23 per component)
-    acc = acc + (p >>> s)                  (arithmetic shift, per component)
+    acc = acc + round(p, s)                (per component)
 
-The imaginary part of a diagonal entry is always 0. Before a snapshot is added, if
-n >= 256 << s, the window is halved in place: every accumulator becomes acc >>> 1
-and s goes up by one, and the snapshot's product is then added with the new s.
-This keeps every accumulator within 32 bits and drops no snapshot. n then goes up
-by one and saturates at 2^24 - 1. A snapshot that finds n saturated always
-halves the window. At s = 31 it still halves, the exponent stays at 31 and the
-product is added as p >>> 31.
+where round(v, k) = (v + 2^(k-1)) >>> k for k >= 1 and round(v, 0) = v, which
+rounds to nearest with ties up. The imaginary part of a diagonal entry is always
+0. Before a snapshot is added, if n >= 256 << s, the window is halved in place:
+every accumulator becomes round(acc, 1) = (acc + 1) >>> 1, s goes up by one, and
+the snapshot's product is then added as round(p, s + 1). n then goes up by one.
+
+A snapshot that finds n = 2^24 - 1 halves the accumulators and the count
+together and keeps s. Every accumulator becomes round(acc, 1) + round(p, s), and
+n becomes ((2^24 - 1) >> 1) + 1 = 2^23. The window's mean (acc * 2^s / n) is
+kept, so a cell that is not loaded for a long time goes on averaging. Only the
+count threshold raises s, so s never exceeds 16, and the accumulators stay within
+32 bits.
 
 The first snapshot of an empty window (n = 0) writes its product alone, with s = 0.
 
@@ -163,42 +168,46 @@ data, in the two reg_clk cycles after the reset asserts.
 
 Addresses that no register holds read 0 and ignore writes. Reserved bits read 0.
 
-=======  ==============  ====  =======  ===================================================
-Address  Name            Type  Reset    Fields
-=======  ==============  ====  =======  ===================================================
+=======  ==============  ====  ==========  ===================================================
+Address  Name            Type  Reset       Fields
+=======  ==============  ====  ==========  ===================================================
 0x000    ID              RO    0x414F4101  block identity and version
-0x001    STATUS          RO    0        [0] clearing, [1] ready, [2] manifold_valid, [3] engine busy, [4] search busy
-0x002    CONFIG          RO             [1:0] NUM_LANES, [15:8] frame length in cycles
-0x003    CTRL            RW    0        [0] enable, [1] manifold_valid
-0x004    MIN_COUNT       RW    1        [23:0] least snapshot count for a load, 1 to 2^24 - 1
-0x005    SWEEPS          RW    8        [3:0] largest number of sweeps, 1 to 10
-0x006    OFF_THRESHOLD   RW    0        [31:0] off-diagonal stop threshold
-0x007    SRC_THRESHOLD   RW    64       [11:0] source threshold, a ratio in units of 1/16
-0x008    CAL_REFERENCE   RW    0        [11:0] reference I, [27:16] reference Q
-0x009    CAL_SHIFT       RW    12       [4:0] loop shift
-0x010+k  CAL_COEF k      RW    0x4000   [15:0] I, [31:16] Q of coefficient k, k = 0 to 7
-0x020    MAN_ADDR        RW    0        [9:0] manifold word: [8:0] bearing, [9] 0 for bank A, 1 for bank B
-0x021    MAN_DATA_LO     RW    0        bits [31:0] of the next manifold word
-0x022    MAN_DATA_HI     WO             bits [63:32]; a write stores the word and then increments MAN_ADDR
-0x030    COV_SELECT      RW    0        [6:0] cell, [13:8] entry 0 to 35
-0x031    COV_I           RO             reading fetches the selected accumulator and returns its I part
-0x032    COV_Q           RO             Q part of the accumulator fetched by the last COV_I read
-0x033    TABLE_SELECT    RW    0        [7:0] table address (the cell for 0 to 127)
-0x034    TABLE_DATA      RO             [23:0] n, [28:24] s, read from the table at TABLE_SELECT
-0x040    SNAP_COUNT      RO    0        snapshots accepted, wrapping
-0x041    REPORT_COUNT    RO    0        report words sent, wrapping
-0x042    CELL_COUNT      RO    0        cells loaded, wrapping
-0x043    CELL_CYCLES     RO    0        core cycles of the last finished cell, its load to its last report
-0x044    CELL_RESULT     RO    0        [6:0] cell, [9:8] source count, [15:12] sweeps of the last finished cell
-=======  ==============  ====  =======  ===================================================
+0x001    STATUS          RO    0           [0] clearing, [1] ready, [2] manifold_valid, [3] engine busy, [4] search busy
+0x002    CONFIG          RO                [1:0] NUM_LANES, [15:8] frame length in cycles
+0x003    CTRL            RW    0           [0] enable, [1] manifold_valid
+0x004    MIN_COUNT       RW    1           [23:0] least snapshot count for a load, 1 to 2^23
+0x005    SWEEPS          RW    8           [3:0] largest number of sweeps, 1 to 10
+0x006    OFF_THRESHOLD   RW    0           [31:0] off-diagonal stop threshold
+0x007    SRC_THRESHOLD   RW    64          [11:0] source threshold, a ratio in units of 1/16
+0x008    CAL_REFERENCE   RW    0           [11:0] reference I, [27:16] reference Q
+0x009    CAL_SHIFT       RW    12          [4:0] loop shift
+0x010+k  CAL_COEF k      RW    0x4000      [15:0] I, [31:16] Q of coefficient k, k = 0 to 7
+0x020    MAN_ADDR        RW    0           [9:0] manifold word: [8:0] bearing, [9] 0 for bank A, 1 for bank B
+0x021    MAN_DATA_LO     RW    0           bits [31:0] of the next manifold word
+0x022    MAN_DATA_HI     WO                bits [63:32]; a write stores the word and then increments MAN_ADDR
+0x030    COV_SELECT      RW    0           [6:0] cell, [13:8] entry 0 to 35
+0x031    COV_I           RO                reading fetches the selected accumulator and returns its I part
+0x032    COV_Q           RO                Q part of the accumulator fetched by the last COV_I read
+0x033    TABLE_SELECT    RW    0           [7:0] table address (the cell for 0 to 127)
+0x034    TABLE_DATA      RO                [23:0] n, [28:24] s, read from the table at TABLE_SELECT
+0x040    SNAP_COUNT      RO    0           snapshots accepted, wrapping
+0x041    REPORT_COUNT    RO    0           report words sent, wrapping
+0x042    CELL_COUNT      RO    0           cells loaded, wrapping
+0x043    CELL_CYCLES     RO    0           core cycles of the last finished cell, its load to its last report
+0x044    CELL_RESULT     RO    0           [6:0] cell, [9:8] source count, [15:12] sweeps of the last finished cell
+=======  ==============  ====  ==========  ===================================================
 
 Register notes:
 
-- MIN_COUNT: a written 0 is stored as 1, so that an empty window is never loaded.
-  Bits above 23 are ignored.
+- MIN_COUNT: a written 0 is stored as 1, so that an empty window is never loaded,
+  and a value above 2^23 is stored as 2^23. A window whose count saturates is
+  halved back to 2^23, and it must still reach the minimum. Bits above 23 are
+  ignored, so a write of 2^24 stores 1.
 - SWEEPS: a written 0 is stored as 1 and a value above 10 as 10.
-- SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD are sampled when the engine takes a
-  cell's window, so a write takes effect from the next cell that is loaded.
+- SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD are sampled when the engine is granted
+  a cell's window. A cell granted after the write's reg_ack uses the new value. A
+  cell granted while the write is in flight may use either value, and that order
+  is free.
 - SRC_THRESHOLD: eigenvalue k counts as a source if 16 * lambda_k > SRC_THRESHOLD *
   lambda_min, where lambda_min is the smallest eigenvalue. At most the three largest
   count.
@@ -232,7 +241,11 @@ reset.
 
 A register port reset alone clears the port's handshake state and leaves every
 core register as it was. An access under way is either carried out once or not at
-all, never with other data. The host must start it again.
+all, never with other data. The host must start it again. The core may still be
+serving the old access when the reset ends, since a COV_I or TABLE_DATA read can
+take up to about 150 core cycles. A request raised after the reset waits until
+that access is over, up to about 1.3 us, and is then carried out and
+acknowledged with its own data.
 
 No port takes a transfer while the logic behind it is in reset. A request that is
 raised in the first cycle after a reset ends is served.

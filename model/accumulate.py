@@ -6,7 +6,7 @@ CELLS = 128
 BANKS = 9
 ACC_BITS = 32
 COUNT_MAX = (1 << 24) - 1
-EXP_MAX = 31
+COUNT_HALVED = (COUNT_MAX >> 1) + 1
 CAL_LIMIT = 2047
 COEF_ONE = 16384
 
@@ -31,6 +31,13 @@ def wrap(value, bits):
 
 def saturate(value, low, high):
     return max(low, min(high, value))
+
+
+def round_shift(value, shift):
+    """value / 2^shift rounded to nearest, ties up."""
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
 
 
 def signed_field(word, low, bits):
@@ -176,24 +183,29 @@ class Accumulator:
         if n == 0:
             mode = "alone"
             s = 0
-        elif n >= (256 << s) or n == COUNT_MAX:
+        elif n == COUNT_MAX:
+            mode = "saturated"
+        elif n >= (256 << s):
             mode = "halve"
         else:
             mode = "add"
+        # a saturated window halves its count with its sums and keeps s
+        shift = s + 1 if mode == "halve" else s
         acc = []
         for entry, (i, j) in enumerate(ENTRY_PAIRS):
             p = product(y[i], y[j])
             old = window.acc[entry]
             if mode == "alone":
                 new = p
-            elif mode == "halve":
-                new = ((old[0] >> 1) + (p[0] >> (s + 1)), (old[1] >> 1) + (p[1] >> (s + 1)))
+            elif mode == "add":
+                new = (old[0] + round_shift(p[0], shift), old[1] + round_shift(p[1], shift))
             else:
-                new = (old[0] + (p[0] >> s), old[1] + (p[1] >> s))
+                new = (round_shift(old[0], 1) + round_shift(p[0], shift),
+                       round_shift(old[1], 1) + round_shift(p[1], shift))
             acc.append((wrap(new[0], ACC_BITS), wrap(new[1], ACC_BITS)))
         window.acc = acc
-        window.exp = min(s + 1, EXP_MAX) if mode == "halve" else s
-        window.count = min(n + 1, COUNT_MAX)
+        window.exp = shift
+        window.count = COUNT_HALVED if mode == "saturated" else n + 1
         return mode
 
     def handover(self, cell, min_count):

@@ -131,28 +131,36 @@ module aoa_cov_bank #(
   end
 
   // sum
+  // A halving rounds the old sum to nearest with ties up, (acc + 1) >>> 1, which is
+  // acc >>> 1 with acc[0] as the adder's carry in.
   logic signed [31:0] old_i;
   logic signed [31:0] old_q;
   logic signed [31:0] base_i;
   logic signed [31:0] base_q;
+  logic               carry_i;
+  logic               carry_q;
   logic [63:0]        sum;
 
   assign old_i = read_held[31:0];
   assign old_q = read_held[63:32];
 
   always_comb begin
+    carry_i = 1'b0;
+    carry_q = 1'b0;
     if (stage3_alone) begin
       base_i = 32'sd0;
       base_q = 32'sd0;
     end else if (stage3_halve) begin
       base_i = old_i >>> 1;
       base_q = old_q >>> 1;
+      carry_i = old_i[0];
+      carry_q = old_q[0];
     end else begin
       base_i = old_i;
       base_q = old_q;
     end
-    sum[31:0] = base_i + 32'($signed(product_held[23:0]));
-    sum[63:32] = base_q + 32'($signed(product_held[47:24]));
+    sum[31:0] = base_i + 32'($signed(product_held[23:0])) + 32'(carry_i);
+    sum[63:32] = base_q + 32'($signed(product_held[47:24])) + 32'(carry_q);
   end
 
   // macro port

@@ -65,6 +65,7 @@ module aoa_cov_sched #(
   localparam int FRAME = 36 / NUM_LANES;
   localparam int DELAY = (NUM_LANES == 3) ? 2 : 3;
   localparam logic [23:0] COUNT_MAX = 24'hFF_FFFF;
+  localparam logic [23:0] COUNT_HALVED = 24'h80_0000;
 
   // post-reset clear
   logic [8:0] clear_count;
@@ -189,6 +190,8 @@ module aoa_cov_sched #(
   logic [4:0]  old_exp;
   logic [15:0] count_high;
   logic        alone;
+  logic        saturated;
+  logic        grow;
   logic        halve;
   logic [4:0]  new_exp;
   logic [23:0] new_count;
@@ -197,11 +200,13 @@ module aoa_cov_sched #(
   assign old_exp = frame0_word[28:24];
   assign count_high = old_count[23:8] >> old_exp;
   assign alone = old_count == 24'd0;
-  // A saturated window halves on every snapshot. At s = 31 the exponent stays, and the
-  // lanes' shift of 31 gives the same product as p >>> 32.
-  assign halve = !alone && ((old_exp < 5'd16 && count_high != 16'd0) || old_count == COUNT_MAX);
-  assign new_exp = alone ? 5'd0 : old_exp + 5'(halve && old_exp != 5'd31);
-  assign new_count = (old_count == COUNT_MAX) ? COUNT_MAX : old_count + 24'd1;
+  // A saturated window halves its sums and its count and keeps s, so its mean stays.
+  // Only the count threshold raises s, which therefore never passes 16.
+  assign saturated = old_count == COUNT_MAX;
+  assign grow = !alone && !saturated && old_exp < 5'd16 && count_high != 16'd0;
+  assign halve = grow || saturated;
+  assign new_exp = alone ? 5'd0 : old_exp + 5'(grow);
+  assign new_count = saturated ? COUNT_HALVED : old_count + 24'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

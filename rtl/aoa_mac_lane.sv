@@ -1,4 +1,4 @@
-// Covariance lane: one product y_row * conj(y_col) per cycle, shifted by the window exponent.
+// Covariance lane: one product y_row * conj(y_col) per cycle, scaled by the window exponent.
 // The operands are selected and pre-added one cycle ahead of the slot bus, so that the
 // three multipliers start from registers.
 module aoa_mac_lane (
@@ -81,10 +81,25 @@ module aoa_mac_lane (
     end
   end
 
-  // sum and shift
+  // sum, shift and round
+  // The product is rounded to nearest with ties up, (p + 2^(s-1)) >>> s. We shift 2p
+  // instead, so the same increment and one-bit shift also serve s = 0.
+  logic signed [24:0] doubled_i;
+  logic signed [24:0] doubled_q;
+  logic signed [24:0] scaled_i;
+  logic signed [24:0] scaled_q;
+  logic signed [24:0] rounded_i;
+  logic signed [24:0] rounded_q;
   logic signed [23:0] product_i;
   logic signed [23:0] product_q;
   logic               second_clk;
+
+  assign doubled_i = {k1 - k3, 1'b0};
+  assign doubled_q = {k1 + k2, 1'b0};
+  assign scaled_i = doubled_i >>> shift_held;
+  assign scaled_q = doubled_q >>> shift_held;
+  assign rounded_i = scaled_i + 25'sd1;
+  assign rounded_q = scaled_q + 25'sd1;
 
   aoa_clock_gate u_second_gate (
     .clk       (clk),
@@ -96,8 +111,8 @@ module aoa_mac_lane (
   assign product = {product_q, product_i};
 
   always_ff @(posedge second_clk) begin
-    product_i <= (k1 - k3) >>> shift_held;
-    product_q <= (k1 + k2) >>> shift_held;
+    product_i <= 24'(rounded_i >>> 1);
+    product_q <= 24'(rounded_q >>> 1);
   end
 
 endmodule

@@ -75,7 +75,7 @@ table slot 1 (the new word is written)            37             19             
 lane operands of slot c selected and pre-added    36 + c         18 + c         12 + c
 slot c on the slot bus                            37 + c         19 + c         13 + c
 lane partial products, bank address registered    37 + c         19 + c         13 + c
-bank read, lane sum and shift                     38 + c         20 + c         14 + c
+bank read, lane sum, shift, round                 38 + c         20 + c         14 + c
 read data and product captured                    end of 39 + c  end of 21 + c  end of 15 + c
 bank write                                        41 + c         23 + c         16 + c
 last bank write (entry 35)                        76             40             27
@@ -103,9 +103,9 @@ The calibrated samples never reach -2048, so the three pre-added sums lie within
 +-4094 (13 bits) and every k fits 24 bits (2047 * 4094 < 2^23). The real and
 imaginary parts are below 2^23 as well, so the 24-bit sums are exact. The lane
 selects its two samples and forms the sums in the cycle before the slot bus
-carries the slot, registers them, multiplies in the next cycle and then adds and
-shifts by the window exponent. Its output therefore keeps the timing that the
-banks expect.
+carries the slot, registers them, multiplies in the next cycle and then adds,
+shifts and rounds by the window exponent (see Halving). Its output therefore
+keeps the timing that the banks expect.
 
 Free bank slots
 ~~~~~~~~~~~~~~~
@@ -144,19 +144,49 @@ then taken from the one forward out of the pending write, in cycle 2.
 Halving
 ~~~~~~~
 
-The slot 0 read (or the forward) gives n and s. If n >= 256 << s the snapshot is a
-halving snapshot: each bank writes (acc >>> 1) + (p >>> (s + 1)) and the table is
-written with s + 1. Otherwise each bank writes acc + (p >>> s). If n = 0 the bank
-writes p alone and ignores the read data. n then becomes n + 1, saturating at
-2^24 - 1. A snapshot that finds n saturated always halves. At s = 31 it still
-halves, the exponent stays at 31 and the product is added as p >>> 31. Adding
-p >>> 31 without halving would let a cell that is fed without a load creep down
-by one step per snapshot and wrap after about 2^31 snapshots.
+The slot 0 read (or the forward) gives n and s, and the sequencer picks one of
+four modes for the snapshot. Products and halved sums are rounded to nearest with
+ties up, round(v, k) = (v + 2^(k-1)) >>> k, because a plain shift would add about
+-0.5 LSB (in units of 2^s) to every component on every snapshot. On a noise-only
+cell that bias is far larger than the noise covariance itself.
 
-The lanes apply the shift, so the product bus carries p >>> s, p >>> (s + 1) or p
-as the mode asks, and the bank only chooses between acc, acc >>> 1 and zero. The
-accumulators wrap at 32 bits. The halving rule keeps them from reaching that
-limit, since every product is below 2^23 per component.
+=========  ====================  ==================================  ======  ==========
+Mode       Condition             Bank writes                         s       n
+=========  ====================  ==================================  ======  ==========
+alone      n = 0                 p                                   0       1
+saturated  n = 2^24 - 1          round(acc, 1) + round(p, s)         s       2^23
+halve      n >= 256 << s         round(acc, 1) + round(p, s + 1)     s + 1   n + 1
+add        otherwise             acc + round(p, s)                   s       n + 1
+=========  ====================  ==================================  ======  ==========
+
+The conditions are tried in the order of the table. A saturated window halves
+its sums and its count together, so its mean acc * 2^s / n stays as it was and
+the next 2^23 - 1 snapshots are averaged in at full weight. Without this, a
+window that is not loaded for a long time would halve on every snapshot and lose
+its contents within a few dozen snapshots.
+
+The lanes apply the shift and the rounding, so the product bus carries
+round(p, s), round(p, s + 1) or p as the mode asks. A lane shifts 2p right by the
+exponent, adds one and drops the last bit, which gives round(p, s) for every s,
+including s = 0. The bank only chooses between acc, round(acc, 1) and zero. We
+form round(acc, 1) as (acc >>> 1) + acc[0] and feed acc[0] into the adder's carry
+input, so the halving costs no extra adder.
+
+Only the halve mode raises s, and it needs n >= 256 << s with n below 2^24, so s
+stays at 16 or below (the sequencer compares only for s below 16). At s = 16 the
+count threshold is out of reach, so a window reaches n = 2^24 - 1 only at s = 16.
+
+The accumulators wrap at 32 bits, and the mode sequence keeps them from reaching
+that limit. Every product component is at most P = 2 * 2047^2 = 8,380,418 in
+magnitude. The update is monotone in both acc and p, and the mode sequence
+depends only on n and s, so a window fed with p = P on every entry gives the
+largest sum that any window can reach (and p = -P the smallest). Stepping that
+window through 2^24 + 2^23 snapshots gives a largest sum of 2,147,352,513, at
+n = 2^24 - 1 and s = 16, which is 131,134 below 2^31 - 1. The saturated mode
+brings it back to about 2^30, and the cycle repeats. A simple bound of n times the largest rounded product is not enough, because
+round(P, 14) = 512 and 2^22 * 512 = 2^31. Only the snapshots added at s = 14
+carry that round-up, and the older ones keep their exact weight, so the real sum
+stays below.
 
 Handover between windows
 ~~~~~~~~~~~~~~~~~~~~~~~~

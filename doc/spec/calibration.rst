@@ -104,7 +104,9 @@ raw x_k (I, Q)                  512                    10
 x sums (v - u, u + v)           1024                   11      -512 - 512 at most
 a + b (calibration)             65536                  17
 reference r                     2048                   12      CAL_REFERENCE
-e_k = r - y_k                   4095                   13      also -e_i and e_i + e_q
+e_k = r - y_k                   4095                   13      also -e_i
+y_i + y_q                       2048                   13      see below
+e_i + e_q (pilot)               6144                   14      held in the 17-bit a + b
 k1, k2, k3                      65536 * 512 = 2^25     27
 t = c * x, per component        2 * 2^24 = 2^25        27      combined in 27 bits
 t >> 13                         4096                   14
@@ -113,6 +115,25 @@ stage 4 sum                     2^22 + 2^15            24
 y_k                             2047                   12      symmetric clip
 c_k                             32768                  16
 ==============================  =====================  ======  ==========================
+
+The pre-added pilot sum e_i + e_q is the widest of the pilot operands. It is
+(r_i + r_q) - (y_i + y_q), and we have
+
+::
+
+    y_i + y_q = (c_i (x_i + x_q) + c_q (x_i - x_q)) / 2^14
+
+before rounding and the clip, which can only make it smaller. The magnitudes of
+x_i + x_q and x_i - x_q add up to twice the larger of abs(x_i) and abs(x_q), which
+is at most 1024, and neither coefficient part exceeds 2^15 in magnitude, so
+y_i + y_q lies within +-2048. The sum e_i + e_q therefore lies in -6144 to +6142
+and needs 14 bits. Both ends are reached. With CAL_REFERENCE = 2047 + 2047j,
+c = 32767 and x = -512 - 512j we get y = -1024 - 1024j and e_i + e_q = 6142,
+and with CAL_REFERENCE = -2048 - 2048j, c = -32768 and the same x we get -6144.
+Even the plain case CAL_REFERENCE = 2047 + 2047j, c = 1.0 and x = -256 - 256j
+gives e = 2303 + 2303j and a sum of 4606, which would wrap in 13 bits and move the
+coefficient the wrong way. The sum is formed in the 17-bit operand register that
+holds c_i + c_q for a calibration, so it is exact.
 
 The true value of t fits 27 bits, so forming k1 - k3 and k1 + k2 with
 wrap-around at 27 bits gives it exactly. The symmetric clip of y_k keeps every

@@ -10,7 +10,12 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-sys.path.insert(0, str(ROOT / "model"))
+
+# The model folder can be swapped (--model DIR) to replay another version of the rules.
+MODEL = ROOT / "model"
+if "--model" in sys.argv:
+    MODEL = Path(sys.argv[sys.argv.index("--model") + 1]).resolve()
+sys.path.insert(0, str(MODEL))
 
 import accumulate  # noqa: E402
 
@@ -29,6 +34,16 @@ RTL = [
 
 END = 0xFFFFFFFF
 AT = 1 << 31
+
+NOISE_CELL = 44
+NOISE_SNAPSHOTS = 2900
+NOISE_SIGMA = 2.0
+NOISE_LIMIT = 0.05
+SATURATED_CELL = 45
+SATURATED_START = (1 << 24) - 16
+SATURATED_EXP = 16
+SATURATED_SNAPSHOTS = 70
+MEAN_LIMIT = 0.01
 
 
 def kit_models():
@@ -141,6 +156,27 @@ def coef_word(i, q):
     return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
 
 
+def pilot_cases():
+    """Reference, coefficients, raw samples and shift of each extreme pilot."""
+    one = [(16384, 0)] * 8
+    edges = [(32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767),
+             (16384, 0), (-32768, 0), (0, 32767), (32767, 0)]
+    corners = [(-512, -512), (511, 511), (-512, 511), (511, -512),
+               (-256, -256), (0, -512), (511, 0), (-1, -512)]
+    cases = [
+        ((2047, 2047), one, [(-256, -256)] * 8, 12),
+        ((2047, 2047), one, [(-512, -512)] * 8, 0),
+        ((-2048, -2048), one, [(511, 511)] * 8, 0),
+        ((2047, 2047), edges, corners, 0),
+        ((-2048, -2048), edges, corners, 0),
+        ((2047, -2048), edges, list(reversed(corners)), 5),
+        ((-2048, 2047), list(reversed(edges)), corners, 31),
+        ((2047, 2047), [(32767, 0)] * 8, [(-512, -512)] * 8, 0),
+        ((-2048, -2048), [(-32768, 0)] * 8, [(-512, -512)] * 8, 0),
+    ]
+    return cases
+
+
 def scenario(lanes, seed, halvings):
     rng = random.Random(seed * 10 + lanes)
     frame = accumulate.frame_length(lanes)
@@ -227,6 +263,36 @@ def scenario(lanes, seed, halvings):
         stim.load(time, cell)
         time += 3 * frame
 
+    # noise only, driven past four halvings with unit coefficients so that y = x
+    for k in range(8):
+        stim.event(time, 1, a=k, b=coef_word(16384, 0))
+    time += 2 * frame
+    stim.snap_at(time)
+    for index in range(NOISE_SNAPSHOTS):
+        raw = [(round(rng.gauss(0, NOISE_SIGMA)), round(rng.gauss(0, NOISE_SIGMA))) for _ in range(8)]
+        stim.snap(NOISE_CELL, raw)
+    time += (NOISE_SNAPSHOTS + 3) * frame
+    stim.load(time, NOISE_CELL)
+    time += 4 * frame
+
+    # a known window preset near saturation: 256 equal snapshots, then the table
+    # word moved to n = 2^24 - 16 and s = 16 with the same mean
+    steady = random_raw(rng, 511)
+    stim.snap_at(time)
+    for index in range(256):
+        stim.snap(SATURATED_CELL, steady)
+    time += 259 * frame
+    stim.event(time, 7, a=SATURATED_CELL, b=(SATURATED_EXP << 24) | SATURATED_START)
+    time += 2 * frame
+    stim.snap_at(time)
+    for index in range(SATURATED_SNAPSHOTS):
+        stim.snap(SATURATED_CELL, steady)
+    time += (SATURATED_SNAPSHOTS + 6) * frame
+    stim.event(time, 6, a=SATURATED_CELL)
+    time += 2 * frame
+    stim.load(time, SATURATED_CELL)
+    time += 4 * frame
+
     # random traffic on a few cells
     stim.snap_at(time)
     cells = [30, 31, 32, 33]
@@ -255,6 +321,19 @@ def scenario(lanes, seed, halvings):
             stim.event(moment + rng.randint(0, frame - 1), 6, a=rng.choice([0, 1, 2, 3, 5, 9, 50, 130, 255]))
     time = start + span + 10 * frame
 
+    # pilots at the extremes of the reference, the raw samples and the coefficients
+    for reference, coefficients, raws, shift in pilot_cases():
+        stim.event(time, 2, b=((reference[1] & 0xFFF) << 12) | (reference[0] & 0xFFF))
+        stim.event(time, 3, b=shift)
+        for k in range(8):
+            stim.event(time, 1, a=k, b=coef_word(*coefficients[k]))
+        time += 2 * frame
+        stim.snap_at(time)
+        stim.snap(0, raws, pilot=True)
+        time += 4 * frame
+        stim.event(time, 8)
+        time += 2 * frame
+
     # quiet read-back
     for address in list(range(0, 40)) + [127, 128, 200, 255]:
         stim.event(time, 6, a=address)
@@ -278,6 +357,10 @@ class Checker:
         self.passed = 0
         self.failed = 0
         self.messages = []
+        self.shadow = {NOISE_CELL: None, SATURATED_CELL: None}
+        self.exact = {NOISE_CELL: None, SATURATED_CELL: None}
+        self.noise_bias = None
+        self.saturated_error = None
 
     def check(self, condition, message):
         if condition:
@@ -377,6 +460,10 @@ class Checker:
                     raw[2] = (raw[2][0] ^ 1, raw[2][1])
                 if pilot:
                     self.model.pilot(raw)
+                elif cell in (NOISE_CELL, SATURATED_CELL):
+                    y = self.model.calibrate(raw)
+                    mode = self.model.add(cell, raw)
+                    self.follow(cell, y, mode)
                 else:
                     self.model.add(cell, raw)
             elif kind == "coef":
@@ -390,6 +477,9 @@ class Checker:
                 window = self.model.windows[address]
                 window.count = word & 0xFFFFFF
                 window.exp = (word >> 24) & 31
+                if address in self.exact:
+                    self.exact[address] = {"sums": [(i * 2.0 ** window.exp, q * 2.0 ** window.exp) for i, q in window.acc],
+                                           "count": window.count}
                 self.check(self.quiet(address, cycle - 2 * frame, cycle + frame, taken), f"table write to cell {address} not quiet")
             elif kind == "load":
                 cell, grant, boundary = payload
@@ -408,6 +498,7 @@ class Checker:
                 acc, n, s = result
                 self.check((count, exp) == (n, s), f"load of cell {cell} at {boundary}: count {count} exp {exp}, model {n} {s}")
                 seen = set()
+                loaded = {}
                 for step in range(frame):
                     at = grant_cycle + frame + 1 + step
                     words = returns.get(at, [])
@@ -417,9 +508,17 @@ class Checker:
                         expected_entry = self.lanes * step + lane
                         self.check(entry == expected_entry, f"lane {lane} in {at} carries entry {entry}, expected {expected_entry}")
                         seen.add(entry)
+                        loaded[entry] = accumulate.unpack_word(word)
                         self.check(word == accumulate.pack_word(acc[entry]),
                                    f"cell {cell} entry {entry}: {word:016x}, model {accumulate.pack_word(acc[entry]):016x}")
                 self.check(len(seen) == 36, f"cell {cell}: {len(seen)} entries returned")
+                if cell == NOISE_CELL and len(loaded) == 36:
+                    self.check_noise(loaded, count, exp)
+                if cell == SATURATED_CELL and len(loaded) == 36:
+                    self.check_mean(loaded, count, exp)
+                if cell in self.shadow:
+                    self.shadow[cell] = None
+                    self.exact[cell] = None
             elif kind == "V":
                 request = requests["V"][request_index["V"]]
                 request_index["V"] += 1
@@ -456,6 +555,52 @@ class Checker:
             "reads": len(requests["V"]) + len(requests["T"]),
         }
 
+    def follow(self, cell, y, mode):
+        """Double-precision copy of the window under the same halvings, and the plain sum."""
+        scale = 2.0 ** -self.model.windows[cell].exp
+        products = [accumulate.product(y[i], y[j]) for i, j in accumulate.ENTRY_PAIRS]
+        shadow = self.shadow.get(cell)
+        if mode == "alone" or shadow is None:
+            shadow = [(float(i), float(q)) for i, q in products]
+        else:
+            keep = 0.5 if mode in ("halve", "saturated") else 1.0
+            shadow = [(keep * si + pi * scale, keep * sq + pq * scale) for (si, sq), (pi, pq) in zip(shadow, products)]
+        self.shadow[cell] = shadow
+        exact = self.exact.get(cell)
+        if mode == "alone" or exact is None:
+            exact = {"sums": [(0.0, 0.0)] * 36, "count": 0}
+        exact["sums"] = [(si + pi, sq + pq) for (si, sq), (pi, pq) in zip(exact["sums"], products)]
+        exact["count"] += 1
+        self.exact[cell] = exact
+
+    def check_noise(self, loaded, count, exp):
+        """Mean off-diagonal error of the loaded sums, per snapshot and in units of 2^s."""
+        shadow = self.shadow[NOISE_CELL]
+        errors = []
+        for entry, (i, j) in enumerate(accumulate.ENTRY_PAIRS):
+            if i != j:
+                errors.append(loaded[entry][0] - shadow[entry][0])
+                errors.append(loaded[entry][1] - shadow[entry][1])
+        bias = sum(errors) / len(errors) / count
+        self.noise_bias = bias
+        self.check(exp >= 4, f"noise window reached only s = {exp}")
+        self.check(abs(bias) < NOISE_LIMIT, f"noise window: mean off-diagonal error {bias:+.4f} per snapshot, limit {NOISE_LIMIT}")
+
+    def check_mean(self, loaded, count, exp):
+        """The window mean after saturation against the exact mean of every snapshot."""
+        exact = self.exact[SATURATED_CELL]
+        difference = 0.0
+        size = 0.0
+        for entry in range(36):
+            for part in range(2):
+                mean = loaded[entry][part] * 2.0 ** exp / count
+                true = exact["sums"][entry][part] / exact["count"]
+                difference += (mean - true) ** 2
+                size += true ** 2
+        error = (difference / size) ** 0.5
+        self.saturated_error = error
+        self.check(error < MEAN_LIMIT, f"saturated window: mean off by {100 * error:.3g} % (n {count}, s {exp})")
+
     def quiet(self, cell, low, high, taken):
         return not any(low <= start <= high and c == cell and not pilot for start, c, pilot, _ in taken)
 
@@ -483,6 +628,7 @@ def main():
     parser.add_argument("--inject", action="store_true", help="corrupt one snapshot in the model replay")
     parser.add_argument("--work", default=str(ROOT / "build" / "accum" / "unit"))
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL under test")
+    parser.add_argument("--model", default=str(MODEL), help="folder of the reference model")
     args = parser.parse_args()
 
     total_passed = 0
@@ -504,6 +650,11 @@ def main():
             checker.run(log)
         print(f"lanes {lanes}: {checker.passed} checks passed, {checker.failed} failed; {getattr(checker, 'counts', {})}; "
               f"held-valid spacings {sorted(set(getattr(checker, 'spacing', [])))}")
+        noise = "not loaded" if checker.noise_bias is None else f"{checker.noise_bias:+.4f} per snapshot"
+        mean = "not loaded" if checker.saturated_error is None else f"{100 * checker.saturated_error:.4f} %"
+        print(f"  noise window bias {noise}; saturated window mean error {mean}")
+        checker.check(checker.noise_bias is not None and checker.saturated_error is not None,
+                      "the noise or the saturated window was never loaded")
         for message in checker.messages:
             print("  " + message)
         total_passed += checker.passed
