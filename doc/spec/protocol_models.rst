@@ -26,12 +26,12 @@ words of a cell a bank  4                       2
 entries a snapshot      36                      18 (pipeline), 2 (messages)
 frame S                 36/NUM_LANES            18/NUM_LANES (18, 9, 6)
 D                       3, 3, 2                 3, 3, 2
-count n                 24 bits                 3 bits (saturates at 7)
-exponent s              0 to 31                 0 to 4
+count n                 24 bits                 3 bits (halved at 7)
+exponent s              0 to 16, 5 bits         0 to 2, range 0 to 4
 halving threshold       256 << s                2 << s
 product                 below 2^23              -3 to 3
 accumulator             32 bits                 4 bits (-8 to 7)
-MIN_COUNT               1 to 2^24 - 1           2
+MIN_COUNT               1 to 2^23               2
 ======================  ======================  ==============================
 
 With two words a bank, every bank is still read at the spacing of the design
@@ -51,7 +51,11 @@ the frame's work then runs in slot order: the slot 0 read with the forward, the
 slot 1 write, the slot 2 handover read with its answer and the override, the
 slot 3 clear, then the banks. Word 1 of a cell stands for the entries whose
 writes spill into the next frame. A reference window per cell is updated when
-each snapshot starts, in start order, with the halving rule of the interface.
+each snapshot starts, in start order, with the rounding and halving rules of the
+interface. The reference also carries the window's weight, the number of
+snapshots it holds at its current exponent (a halving that keeps s halves it).
+The count must follow this weight, or acc * 2^s / n is no longer the window's
+mean.
 
 The engine is a state machine (idle, waiting, receiving). A handover, a refusal
 or a set of words that its state does not expect is an error, as is a write of
@@ -65,6 +69,8 @@ the new window into a word that the loader has not read yet. The model checks:
   word equals the reference sum with the halvings applied;
 - order: each word records which snapshot of its cell wrote it last, and an
   adding snapshot must follow its predecessor in start order;
+- mean: the weight is at least the count less one snapshot (else the window has
+  been erased) and at most the count plus two snapshots;
 - deadlock: a request is answered at the next boundary, its words follow in the
   frame after, and from every state the engine can return to idle and the input
   register can become free (Rumur liveness). The sequencer has no way to hold
@@ -96,10 +102,10 @@ Run times are for four threads.
 ================================  ==========  ========  ===========================
 Variant                           States      Time      Result
 ================================  ==========  ========  ===========================
-messages                          7,299,783   52 s      no error
-pipeline, 1 lane                  4,436,634   26 s      no error
-pipeline, 2 lanes                 2,309,628   19 s      no error
-pipeline, 3 lanes                 1,546,356   16 s      no error
+messages                          14,373,783  119 s     no error
+pipeline, 1 lane                  3,464,730   19 s      no error
+pipeline, 2 lanes                 1,802,772   14 s      no error
+pipeline, 3 lanes                 1,207,368   12 s      no error
 ================================  ==========  ========  ===========================
 
 Every check is also run on a broken variant, which must stop on one of the
@@ -113,7 +119,8 @@ Broken variant                           Stops on
 messages, no forward                     snapshot used a stale count or exponent
 messages, no override                    snapshot used a stale count or exponent
 messages, handover read before slot 1    refused a window that holds enough snapshots
-messages, halving stops at the top s     accumulator out of range (finding 2)
+messages, count stays saturated          window erased, its weight fell below
+                                         its count (finding 2)
 pipeline, 3 lanes with D = 3             bank accessed twice in one cycle
 pipeline, 2 lanes, loader at r(e) + D    bank accessed twice in one cycle, or loader
                                          reads a word of the wrong window
@@ -138,16 +145,19 @@ override setting both n and s to 0, which matches the interface's rule that the
 first snapshot of an empty window uses s = 0. The handover text should say "n =
 0 and s = 0".
 
-Finding 2: the rule for a saturated count at s = 31 is open. The halving section
-says that once n has saturated every snapshot halves "up to s = 31". If halving
-then stops, each snapshot adds p >>> 31, which is -1 for every negative product,
-so the accumulator walks down one LSB a snapshot and overflows after about 2^31
-of them. In the scaled model this takes a few snapshots after s reaches its top.
-It needs MIN_COUNT near 2^24 - 1 and one cell fed for minutes, but nothing in the
-interface forbids it. The models are run with the rule that a snapshot with a
-saturated count always halves and s stays at 31 once it is there, so the
-product is added as p >>> 32 (0 or -1) and the window stays bounded. The halving
-section should state this.
+Finding 2: a saturated count erased the window. Under the first rule the count
+stopped at its top, and every later snapshot halved the window and raised s
+until s reached its top, after which each snapshot halved the sums again with s
+unchanged. At full size the window was gone about 47 snapshots after saturation
+(15 to take s from 16 to 31, then about 32 halvings), which a cell with MIN_COUNT
+near 2^24 - 1, or one left unloaded for about 5 s at one lane, would meet. The
+rule is now that a snapshot that finds the count at its top halves the sums and
+the count together and keeps s, so the weight and the count stay together and
+the mean is kept. The models run with this rule. The broken variant keeps the
+old rule. Its count stays at 7 while the weight first grows with s and then
+halves at the top s, and the model stops when the weight falls below the count.
+Under the new rule s never passes 2 in the models (16 in the design), and no
+accumulator leaves its range.
 
 Nothing else was found. In particular, the free slots r(e) + 1 are free at every
 lane count, also for the entries whose loader read falls in cycle 0 of the frame
@@ -176,8 +186,9 @@ otherwise.
   at any boundary, so this does not change their results.
 - A snapshot that sees n = 0, from the table, the forward or the override,
   writes its products alone and writes n = 1, s = 0 to the table.
-- With a saturated count and s at 31, the snapshot still halves and s stays at
-  31 (finding 2).
+- A snapshot that finds the count at its top halves the sums and the count
+  ((top >> 1) + 1, which is 4 in the models and 2^23 in the design) and keeps s
+  (finding 2).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,8 +243,11 @@ Test   From                                         Scenario
                                                     in the frame before the boundary, checking
                                                     entries 27 to 35 (the spilled writes and the
                                                     loader reads at r(e) + 1 = S).
-7      finding 2, halving at the top s              Table word of cell 5 preset by the testbench to
-                                                    n = 2^24 - 1 and s = 30, then 20 snapshots with
-                                                    negative products. s stays at 31 and no
-                                                    accumulator leaves 32 bits.
+7      finding 2, saturated count                   Table word of a cell preset by the testbench to
+                                                    n = 2^24 - 1 and s = 30, then snapshots of it.
+                                                    The first one halves the sums and sets n = 2^23
+                                                    with s kept at 30. A second cell holds 256 equal
+                                                    snapshots and is preset to n = 2^24 - 16 and
+                                                    s = 16, then takes 70 more, and its loaded mean
+                                                    stays within 1 % of the exact one.
 =====  ===========================================  ===============================================

@@ -1,7 +1,7 @@
 -- Accumulation protocol as messages between the link, the sequencer, the
 -- banks, the loader and the engine, one frame at a time.
 --
--- FORWARD, OVERRIDE, TABLE_WRITE_FIRST and HALVE_AT_TOP are set by a header
+-- FORWARD, OVERRIDE, TABLE_WRITE_FIRST and COUNT_HALVES are set by a header
 -- that the Makefile puts in front of this file, one per variant.
 --
 -- A cell has two words. Word 0 is written within the snapshot's frame 1 and
@@ -20,6 +20,7 @@ const
   EXP_MAX: 4;
   HALVE_BASE: 2;
   MIN_COUNT: 2;
+  WEIGHT_MAX: 4 * COUNT_MAX;
 
 type
   cell_t: 0..CELLS - 1;
@@ -30,6 +31,7 @@ type
   exp_t: 0..EXP_MAX;
   parity_t: 0..1;
   order_t: 0..3;
+  weight_t: 0..WEIGHT_MAX;
 
   table_word: record
     n: count_t;
@@ -53,9 +55,12 @@ type
     order: order_t;
   end;
 
+  -- weight: twice the window's weight in snapshots at its current exponent,
+  -- which the count must follow for acc * 2^s / n to be the window's mean
   window_t: record
     counts: table_word;
     acc: acc_t;
+    weight: weight_t;
   end;
 
   words_t: array [word_t] of acc_t;
@@ -105,7 +110,21 @@ begin
   return result;
 end;
 
-function halves(counts: table_word): boolean;
+-- value / 2^amount rounded to nearest, ties up
+function rounded(value: -64..64; amount: 0..EXP_MAX + 1): -64..64;
+begin
+  if amount = 0 then
+    return value;
+  end;
+  return shift_right(shift_right(value, amount - 1) + 1, 1);
+end;
+
+function saturated(counts: table_word): boolean;
+begin
+  return counts.n = COUNT_MAX;
+end;
+
+function grows(counts: table_word): boolean;
 var threshold: 0..HALVE_BASE * 64;
 begin
   threshold := HALVE_BASE;
@@ -114,14 +133,11 @@ begin
       threshold := threshold * 2;
     end;
   end;
-  if counts.n >= threshold then
-    return true;
-  end;
-  return counts.n = COUNT_MAX & (counts.s < EXP_MAX | HALVE_AT_TOP);
+  return counts.n >= threshold;
 end;
 
--- HALVE_AT_TOP false stops halving at the top exponent, the literal reading
--- of the halving rule.
+-- COUNT_HALVES false is the old rule: the count stays at the top, every
+-- snapshot halves with s + 1, and at the top exponent s stays.
 function updated(counts: table_word): table_word;
 var result: table_word;
 begin
@@ -131,12 +147,18 @@ begin
     return result;
   end;
   result.s := counts.s;
-  if halves(counts) & counts.s < EXP_MAX then
-    result.s := counts.s + 1;
-  end;
   result.n := counts.n;
   if counts.n < COUNT_MAX then
     result.n := counts.n + 1;
+  end;
+  if saturated(counts) then
+    if COUNT_HALVES then
+      result.n := COUNT_MAX / 2 + 1;
+    elsif counts.s < EXP_MAX then
+      result.s := counts.s + 1;
+    end;
+  elsif grows(counts) then
+    result.s := counts.s + 1;
   end;
   return result;
 end;
@@ -146,10 +168,24 @@ function accumulated(acc: acc_t; product: product_t; counts: table_word): acc_t;
 begin
   if counts.n = 0 then
     return product;
-  elsif halves(counts) then
-    return shift_right(acc, 1) + shift_right(product, counts.s + 1);
+  elsif saturated(counts) & COUNT_HALVES then
+    return rounded(acc, 1) + rounded(product, counts.s);
+  elsif saturated(counts) | grows(counts) then
+    return rounded(acc, 1) + rounded(product, counts.s + 1);
   end;
-  return acc + shift_right(product, counts.s);
+  return acc + rounded(product, counts.s);
+end;
+
+function weighed(weight: weight_t; counts: table_word): weight_t;
+begin
+  if counts.n = 0 then
+    return 2;
+  elsif saturated(counts) & COUNT_HALVES then
+    return weight / 2 + 2;
+  elsif saturated(counts) & counts.s = EXP_MAX then
+    return weight / 2 + 1;
+  end;
+  return weight + 2;
 end;
 
 procedure clear_snapshot(var snapshot: snapshot_t);
@@ -270,6 +306,7 @@ begin
       reference[request_cell].counts.n := 0;
       reference[request_cell].counts.s := 0;
       reference[request_cell].acc := 0;
+      reference[request_cell].weight := 0;
     else
       engine_window := reference[request_cell];
     end;
@@ -280,7 +317,12 @@ begin
     next_order[frame0.cell] := (next_order[frame0.cell] + 1) % 4;
     frame0.expected := reference[frame0.cell].counts;
     reference[frame0.cell].acc := accumulated(reference[frame0.cell].acc, frame0.product, reference[frame0.cell].counts);
+    reference[frame0.cell].weight := weighed(reference[frame0.cell].weight, reference[frame0.cell].counts);
     reference[frame0.cell].counts := updated(reference[frame0.cell].counts);
+    assert reference[frame0.cell].weight + 2 >= 2 * reference[frame0.cell].counts.n
+      "window erased: its weight fell below its count";
+    assert reference[frame0.cell].weight <= 2 * reference[frame0.cell].counts.n + 4
+      "window weight far above its count";
   end;
 
   -- table slots 0 to 3
@@ -347,6 +389,7 @@ begin
     reference[c].counts.n := 0;
     reference[c].counts.s := 0;
     reference[c].acc := 0;
+    reference[c].weight := 0;
     window_parity[c] := 0;
     next_order[c] := 0;
   end;

@@ -1,8 +1,7 @@
 -- Accumulation pipeline, cycle by cycle, at a reduced size.
 --
--- LANES, DELAY, LOADER_GAP, FORWARD, OVERRIDE_CLEARS_EXP and HALVE_AT_TOP are
--- set by a header that the Makefile puts in front of this file, one per
--- variant.
+-- LANES, DELAY, LOADER_GAP, FORWARD and OVERRIDE_CLEARS_EXP are set by a
+-- header that the Makefile puts in front of this file, one per variant.
 --
 -- Sizes are cut down with the bank pattern kept: nine banks of two words a
 -- cell (four in the design), so a snapshot has 18 entries and the frame is
@@ -87,6 +86,11 @@ begin
   return entry / LANES;
 end;
 
+function saturated(word: table_word): boolean;
+begin
+  return word.n = COUNT_MAX;
+end;
+
 function halves(word: table_word): boolean;
 var threshold: 0..HALVE_BASE * 64;
 begin
@@ -96,10 +100,7 @@ begin
       threshold := threshold * 2;
     end;
   end;
-  if word.n >= threshold then
-    return true;
-  end;
-  return word.n = COUNT_MAX & (word.s < EXP_MAX | HALVE_AT_TOP);
+  return word.n >= threshold | saturated(word);
 end;
 
 function mode_of(word: table_word): mode_t;
@@ -112,27 +113,23 @@ begin
   return ADD;
 end;
 
-function next_count(n: count_t): count_t;
-begin
-  if n = COUNT_MAX then
-    return COUNT_MAX;
-  end;
-  return n + 1;
-end;
-
--- Table word after a snapshot. OVERRIDE_CLEARS_EXP false keeps the exponent
--- that the overridden snapshot read, which is the literal reading of the
--- handover text.
+-- Table word after a snapshot. A saturated count halves with the sums and s
+-- stays. OVERRIDE_CLEARS_EXP false keeps the exponent that the overridden
+-- snapshot read, which is the literal reading of the handover text.
 function updated(word: table_word): table_word;
 var result: table_word;
 begin
-  result.n := next_count(word.n);
   result.s := word.s;
+  if saturated(word) then
+    result.n := COUNT_MAX / 2 + 1;
+  else
+    result.n := word.n + 1;
+  end;
   if word.n = 0 then
     if OVERRIDE_CLEARS_EXP then
       result.s := 0;
     end;
-  elsif halves(word) & word.s < EXP_MAX then
+  elsif halves(word) & !saturated(word) then
     result.s := word.s + 1;
   end;
   return result;
