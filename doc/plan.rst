@@ -18,23 +18,22 @@ sign-off level, `aoa`.
 Data flow
 ---------
 
-=========================  ============  ==============================================
-Unit                       Module        Job
-=========================  ============  ==============================================
-Snapshot input             aoa_snap_in   one-deep input register, snap_ready
-Calibration                aoa_calib     eight complex coefficients, first-order loop
-Lanes                      aoa_mac_lane  one product y_i conj(y_j) per cycle each
-Sequencer                  aoa_cov_sched frame, bank and table slots, halving, handover,
-                                         post-reset clear, register reads
-Covariance banks           aoa_cov_bank  bank-local read-modify-write, loader reads
-Jacobi engine              aoa_jacobi    load and scale, rotations, sort, source count
-CORDIC                     aoa_cordic    phase, magnitude and rotation angles
-Eigenvector store          aoa_eig_store 64x64 SRAM, column updates, subspace copy
-MUSIC search               aoa_music     projection, norm, peaks, power, reports
-Report output              aoa_rpt_out   64-bit output register and skid buffer
-Register port              aoa_regport   reg_clk capture and handshake crossing
-Register core              aoa_reg_core  control and status registers, host accesses
-=========================  ============  ==============================================
+=================  =============  ================================================================================
+Unit               Module         Job
+=================  =============  ================================================================================
+Snapshot input     aoa_snap_in    one-deep input register, snap_ready
+Calibration        aoa_calib      eight complex coefficients, first-order loop
+Lanes              aoa_mac_lane   one product y_i conj(y_j) per cycle each
+Sequencer          aoa_cov_sched  frame, bank and table slots, halving, handover, post-reset clear, register reads
+Covariance banks   aoa_cov_bank   bank-local read-modify-write, loader reads
+Jacobi engine      aoa_jacobi     load and scale, rotations, sort, source count
+CORDIC             aoa_cordic     phase, magnitude and rotation angles
+Eigenvector store  aoa_eig_store  64x64 SRAM, column updates, subspace copy
+MUSIC search       aoa_music      projection, norm, peaks, power, reports
+Report output      aoa_rpt_out    64-bit output register and skid buffer
+Register port      aoa_regport    reg_clk capture and handshake crossing
+Register core      aoa_reg_core   control and status registers, host accesses
+=================  =============  ================================================================================
 
 A snapshot waits in the input register for the next frame. In that frame it is
 calibrated and its cell's table word is read, and in the next frame its 36
@@ -164,17 +163,14 @@ done.
 Memories
 --------
 
-=================================  =====  ==========================================  =============
-Macro                              Count  Use                                         Orientation
-=================================  =====  ==========================================  =============
-RM_IHPSG13_1P_512x64_c2_bm_bist    9      covariance banks 0 to 8, 4 words a cell     MX in rows S1
-                                                                                      and S3, R0 in
-                                                                                      row S2
-RM_IHPSG13_1P_512x64_c2_bm_bist    2      manifold A (antennas 0 to 3) and B (4 to 7) R0
-RM_IHPSG13_1P_256x32_c2_bm_bist    1      count and exponent of each cell             R0
-RM_IHPSG13_1P_64x64_c2_bm_bist     1      eigenvectors, and the raw window during a   R0
-                                          load
-=================================  =====  ==========================================  =============
+===============================  =====  ======================================================  ==================================
+Macro                            Count  Use                                                     Orientation
+===============================  =====  ======================================================  ==================================
+RM_IHPSG13_1P_512x64_c2_bm_bist  9      covariance banks 0 to 8, 4 words a cell                 MX in rows S1 and S3, R0 in row S2
+RM_IHPSG13_1P_512x64_c2_bm_bist  2      manifold A (antennas 0 to 3) and B (4 to 7)             R0
+RM_IHPSG13_1P_256x32_c2_bm_bist  1      count and exponent of each cell                         R0
+RM_IHPSG13_1P_64x64_c2_bm_bist   1      eigenvectors, and part of the raw window during a load  R0
+===============================  =====  ======================================================  ==================================
 
 Every macro stands behind a wrapper (aoa_sram_512x64, aoa_sram_256x32,
 aoa_sram_64x64) that ties A_DLY high as the datasheet asks, sets the bit mask
@@ -204,19 +200,16 @@ The floorplan follows the data flow. Snapshots enter on the west edge, the banks
 fill the south band, the engine sits in the center and east, and the manifold
 banks and the reports are in the north.
 
-======================  ================================================================
-Region (south to north) Contents
-======================  ================================================================
-Row S1 (core edge)      banks 0 to 2, pins up into channel CS
-Channel CS (about 90 um) bank-local logic of banks 0 to 5
-Row S2                  banks 3 to 5, pins down into CS
-Row S3 (back to back)   banks 6 to 8, pins up into the center band
-Center band (790 um)    calibration and lanes west beside the snapshot pins, the
-                        sequencer and table south-west, the register core under the
-                        corridor, the Jacobi engine and eigenvector store east
-Row N1 (core edge)      manifold A, a corridor of about 450 um, manifold B, all with
-                        pins down, and Jacobi logic in the north-east corner
-======================  ================================================================
+========================  ===========================================================================================================================================================================
+Region, south to north    Contents
+========================  ===========================================================================================================================================================================
+Row S1 (core edge)        banks 0 to 2, pins up into channel CS
+Channel CS (about 90 um)  bank-local logic of banks 0 to 5
+Row S2                    banks 3 to 5, pins down into CS
+Row S3 (back to back)     banks 6 to 8, pins up into the center band
+Center band               calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
+Row N1 (core edge)        manifold A, a corridor of about 450 um, manifold B, all with pins down, and Jacobi logic in the north-east corner
+========================  ===========================================================================================================================================================================
 
 The three bank columns leave a west margin of about 130 um and gaps of about
 40 um. Since the macros block Metal1 to Metal4, the product and return buses cross
