@@ -1,19 +1,10 @@
 // Shared sizes of the angle-of-arrival block
 package aoa_pkg;
 
-  // snapshot and calibration
   localparam int ANTENNAS = 8;
-  localparam int RAW_BITS = 10;
-  localparam int CAL_BITS = 12;
-  localparam int COEF_BITS = 16;
 
   // covariance store
-  localparam int CELLS = 128;
   localparam int CELL_BITS = 7;
-  localparam int ENTRIES = 36;
-  localparam int BANKS = 9;
-  localparam int WORDS_PER_CELL = 4;
-  localparam int ACC_BITS = 32;
   localparam int COUNT_BITS = 24;
   localparam int EXP_BITS = 5;
 
@@ -21,13 +12,7 @@ package aoa_pkg;
   localparam int MAT_BITS = 24;
   localparam int VEC_BITS = 16;
   localparam int SOURCES = 3;
-  localparam int BEARINGS = 512;
-  localparam int BEARING_BITS = 9;
   localparam int SCALE_BITS = 7;
-
-  // register port
-  localparam int REG_ADDR_BITS = 12;
-  localparam int REG_DATA_BITS = 32;
 
   // entry e of the upper triangle, row-major: (0,0) (0,1) .. (0,7) (1,1) .. (7,7)
   function automatic logic [2:0] entry_row(input logic [5:0] entry);
