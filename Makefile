@@ -1,0 +1,119 @@
+# Dinantian-AOA build: synthesis, layout through detailed placement, and the landing checks
+
+BUILD ?= build/aoa
+PARAMETERS ?=
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+include tools/flow.mk
+
+export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
+
+RTL := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+LOGS := $(BUILD)/logs
+SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
+
+.PHONY: all synth floorplan place flow-ci ci eqcheck early image check-floorplan model clean
+
+all: place
+
+# Synthesis
+
+synth: $(SYNTH)/aoa.v
+
+$(SYNTH)/files.f: $(RTL) | $(SYNTH)
+	printf '%s\n' $(RTL) > $@
+
+$(SYNTH)/aoa.v: $(SYNTH)/files.f $(RTL) constraints/aoa_func.sdc tools/synth.tcl | $(LOGS)
+	rm -rf $(SYNTH)/stages
+	$(call run_synthesis,$<,$@,$(SYNTH)/stages,$(LOGS)/synth.log)
+	flow/cells_by_unit.py $@ > $(SYNTH)/cells_by_unit.txt
+
+# Layout, one checkpoint a stage
+
+floorplan: $(LAYOUT)/4_grid.odb
+
+$(LAYOUT)/1_floorplan.odb: $(SYNTH)/aoa.v flow/floorplan.tcl $(SETTINGS) | $(LOGS)
+	$(call run_layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(LAYOUT)/2_macros.odb: $(LAYOUT)/1_floorplan.odb flow/macros.tcl
+	$(call run_layout,flow/macros.tcl,$(LOGS)/2_macros.log)
+
+$(LAYOUT)/3_pins.odb: $(LAYOUT)/2_macros.odb flow/pins.tcl
+	$(call run_layout,flow/pins.tcl,$(LOGS)/3_pins.log)
+
+$(LAYOUT)/4_grid.odb: $(LAYOUT)/3_pins.odb flow/power_grid.tcl
+	$(call run_layout,flow/power_grid.tcl,$(LOGS)/4_grid.log)
+
+$(LAYOUT)/5_scan.odb: $(LAYOUT)/4_grid.odb flow/scan_swap.tcl
+	$(call run_layout,flow/scan_swap.tcl,$(LOGS)/5_scan.log)
+
+$(LAYOUT)/6_global.odb: $(LAYOUT)/5_scan.odb flow/global_place.tcl
+	$(call run_layout,flow/global_place.tcl,$(LOGS)/6_global.log)
+
+$(LAYOUT)/7_stitch.odb: $(LAYOUT)/6_global.odb flow/scan_stitch.tcl
+	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/7_stitch.log)
+
+$(LAYOUT)/8_detailed.odb: $(LAYOUT)/7_stitch.odb flow/detailed_place.tcl
+	$(call run_layout,flow/detailed_place.tcl,$(LOGS)/8_detailed.log)
+
+place: $(LAYOUT)/8_detailed.odb
+
+# Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en low
+
+EQUIVALENCE := $(BUILD)/equivalence
+
+eqcheck: $(LAYOUT)/7_stitch.odb $(SYNTH)/aoa.v | $(LOGS)
+	rm -rf $(EQUIVALENCE)
+	mkdir -p $(EQUIVALENCE)/in
+	$(call run_reference,$(SYNTH)/files.f,$(EQUIVALENCE)/in/reference.v,$(LOGS)/reference.log)
+	$(call run_eq_netlist,$(LAYOUT)/7_stitch.odb,$(EQUIVALENCE)/in/netlist.v,$(LOGS)/eq_netlist.log)
+	cp -r $(SYNTH)/stages $(EQUIVALENCE)/in/stages
+	$(call write_eq_job,$(EQUIVALENCE))
+	$(call run_equivalence,$(EQUIVALENCE),$(LOGS)/eqcheck.log)
+
+# Constraints and taps of the placed design, by the sign-off command
+
+early: $(LAYOUT)/7_stitch.odb
+	signoff run signoff/aoa.toml --early $(LAYOUT)/7_stitch.def
+
+# Floorplan and scan targets of the placed design
+
+CHECKED ?= $(LAYOUT)/8_detailed.def
+
+check-floorplan:
+	test -f $(CHECKED)
+	CHECKED=$(CHECKED) openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(LOGS)/check_floorplan.log | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'; exit $$status
+
+# Picture of the placement
+
+image: $(LAYOUT)/8_detailed.odb
+	mkdir -p doc/images
+	PLACED=$(LAYOUT)/8_detailed.def IMAGE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; exit 1)
+
+# Landing checks: synthesis and layout through global placement and scan
+# stitching, then equivalence and the early sign-off run on that layout. The
+# floorplan check reads the legalized placement, which takes a minute more.
+
+flow-ci: $(LAYOUT)/8_detailed.odb
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+ci:
+	signoff run signoff/aoa.toml --only lock,design,bench
+	$(MAKE) flow-ci
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(BUILD)
+
+$(SYNTH) $(LOGS):
+	mkdir -p $@

@@ -1,0 +1,441 @@
+# Layout settings of aoa, by stage
+
+set build $::env(BUILD)
+set layout $build/layout
+set reports $build/reports
+file mkdir $layout $reports
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The flow platform's LEF views, as sign-off reads them: its technology LEF names
+# the via rules that the grid uses. The table SRAM has only the kit's view.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set eigen_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_masters [list $bank_master $table_master $eigen_master]
+set site CoreSite
+
+# The SRAM views name the fast corner by -55 C, the cells by -40 C.
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set macro_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corner slow
+
+# Run
+set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
+set constraints constraints/aoa_func.sdc
+
+# Floorplan
+# The core is 5542 sites by 439 rows (2660.16 x 1659.42 um). Its inset of about
+# 15 um is a whole number of Metal2 and Metal1 pitches, so that the routing tracks
+# drawn from the die's corner also line up with the cell pins.
+set core_sites 5542
+set core_rows 439
+set core_inset_x 15.36
+set core_inset_y 15.12
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Utilization of the specification, with the tolerance that the floorplan check
+# allows before the outline is fixed from the routed cell area
+set utilization_target 56.0
+set utilization_tolerance 1.0
+
+# Macros
+# Rows S1 to S3 hold the covariance banks in three columns, row N1 the manifold
+# banks beside the corridor. Distances are from the core's lower left corner.
+# The product and return buses cross the south band in the two gaps between the
+# bank columns, so those get the width (90 um) that the west margin gives up.
+# Channel CS takes the pins of six banks and is 120 um.
+set west_margin 60.0
+set bank_gap 90.0
+set channel_cs 120.0
+set corridor 450.0
+set table_channel 80.0
+set eigen_height_share 0.55
+set macro_halo 6.0
+
+# Blockages and fences
+# Soft blockages keep the global placer out of the bus channels beside the south
+# band. The corridor is fenced for the north port logic alone.
+set corridor_units {^(u_regport|u_rpt_out|u_reg_reset)\.}
+
+# Pins
+set pin_hor_layers {Metal3}
+set pin_ver_layers {Metal2 Metal4}
+set pin_spacing_tracks 3
+
+# Power grid
+set rail_width 0.44
+# Metal5 straps run along the rails, so each one is centered between two rails:
+# a rail under a strap would find no room for its via stack to TopMetal1. The
+# pitch is a whole number of rows (3.78 um) and so is the distance from the VSS
+# strap to its VDD partner.
+set strap_m5_width 2.0
+set strap_m5_pitch 60.48
+set strap_m5_offset [expr {8 * 3.78 + 3.78 / 2}]
+set strap_m5_spacing [expr {7 * 3.78 - $strap_m5_width}]
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set macro_m5_width 1.6
+set macro_m5_pitch 20.0
+set macro_m5_offset 6.0
+
+# Placement
+set place_density 0.62
+set min_layer Metal2
+set max_layer Metal5
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+set setup_margin 0.0
+
+# Cells that repair may not add: clock gates, bus holders, three-state drivers,
+# and the delay cells, which belong to hold repair after the clock tree.
+set repair_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate4sd* sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_*
+}
+
+# Scan
+set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_gate sg13g2_and2_1
+set scan_tree_buffer sg13g2_buf_4
+set scan_tree_fanout 8
+set core_chains 7
+set scan_stripe 40.0
+
+# Stage loading
+
+proc read_views {} {
+  global tech_lef cell_lef kit platform macro_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    if {[file exists $platform/lef/$master.lef]} {
+      read_lef $platform/lef/$master.lef
+    } else {
+      read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+  }
+}
+
+proc read_timing {} {
+  global kit macro_masters cell_corner macro_corner corner
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+  }
+}
+
+# Every object that the constraints name must exist, so each pattern given to a
+# getter must match while the SDC is read. A getter with -quiet may come back empty.
+proc read_constraints {} {
+  global constraints
+  set getters {get_ports get_pins get_cells get_nets get_clocks}
+  foreach getter $getters {
+    rename $getter ::strict_$getter
+    proc $getter {args} [string map [list GETTER $getter] {
+      set options {}
+      set patterns {}
+      set quiet 0
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects}} {
+          lappend options $word [lindex $args [incr index]]
+        } elseif {$word eq "-quiet"} {
+          set quiet 1
+        } elseif {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend patterns {*}$word
+        }
+      }
+      if {!$quiet && "-of_objects" ni $options} {
+        foreach pattern $patterns {
+          if {![llength [::strict_GETTER -quiet {*}$options $pattern]]} {
+            error "constraints: GETTER $pattern matches nothing"
+          }
+        }
+      }
+      return [::strict_GETTER {*}$args]
+    }]
+  }
+  set failed [catch {read_sdc $constraints} message]
+  foreach getter $getters {
+    rename $getter {}
+    rename ::strict_$getter $getter
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+proc set_parasitics {} {
+  global platform min_layer max_layer layer_adjustments
+  set ::env(MIN_ROUTING_LAYER) $min_layer
+  set ::env(MAX_ROUTING_LAYER) $max_layer
+  source $platform/setRC.tcl
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc open_stage {name} {
+  global layout threads
+  set_thread_count $threads
+  read_db $layout/$name.odb
+  read_timing
+  read_constraints
+  set_parasitics
+}
+
+# No endpoint without a check, no clock missing, no loop, no port without a delay
+proc check_timing_setup {} {
+  with_output_to_variable findings { check_setup -verbose }
+  if {[string trim $findings] ne ""} {
+    puts $findings
+    error "constraints: check_setup is not clean"
+  }
+}
+
+# Every supply pin of every instance is on its net, and every supply net is whole
+proc check_supplies {floorplanning} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "supplies: $open supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    if {$floorplanning} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+# The port behind a net, through clock gates, buffers and inverters. Answers are
+# kept by net, since a clock or scan_en net is asked once for each of its loads.
+proc source_port {net} {
+  global source_ports
+  set name [$net getName]
+  if {![info exists source_ports($name)]} {
+    set source_ports($name) [trace_source_port $net]
+  }
+  return $source_ports($name)
+}
+
+proc trace_source_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set net ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Instances in the order of a serpentine over horizontal stripes, so that
+# neighbours in the list are neighbours on the die
+proc serpentine {insts stripe} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / $stripe)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+# A balanced buffer tree on a net that timing does not see (scan_en is held by
+# case analysis), since repair would only chain buffers along it. The loads are
+# ordered along a serpentine and cut into groups of at most fanout, each driven
+# by a buffer at its centre, level by level until the root drives the last ones.
+# The stripes start stripe um tall and grow with each level.
+# The tree is marked dont_touch, or timing repair takes its buffers out again.
+proc build_buffer_tree {root_name buffer_name fanout stripe} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set buffer [[ord::get_db] findMaster $buffer_name]
+
+  # Loads, through any buffers that are there already, which go
+  set sinks {}
+  set nets [list $root]
+  set old {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend old $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $old {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  set level 0
+  set made {}
+  while {[llength $sinks] > $fanout} {
+    set pin_of {}
+    foreach iterm $sinks {
+      dict set pin_of [$iterm getInst] $iterm
+    }
+    set band_height [ord::microns_to_dbu [expr {$stripe * pow(2.8, $level)}]]
+    set ordered [lmap inst [serpentine [dict keys $pin_of] $band_height] {dict get $pin_of $inst}]
+    set next {}
+    set group 0
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+      set members [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      set name "${root_name}_tree_${level}_$group"
+      set inst [odb::dbInst_create $block $buffer $name]
+      set net [odb::dbNet_create $block $name]
+      [$inst findITerm X] connect $net
+      set x 0
+      set y 0
+      foreach iterm $members {
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] member_x member_y
+        incr x $member_x
+        incr y $member_y
+      }
+      $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $inst setPlacementStatus PLACED
+      lappend made $inst $net
+      lappend next [$inst findITerm A]
+      incr group
+    }
+    set sinks $next
+    incr level
+  }
+  foreach iterm $sinks {
+    $iterm connect $root
+  }
+  global_connect
+  foreach object [concat $made [list $root]] {
+    $object setDoNotTouch 1
+  }
+  puts "buffer tree: $root_name in $level levels of $buffer_name"
+}
+
+# The macros by role: bank0 to bank8 by the index after "bank" in their path,
+# manifold_a and manifold_b by their letter, then table and eigen by master.
+# Blocks that fit no role are listed under unknown.
+proc macro_roles {} {
+  global bank_master table_master eigen_master
+  set roles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq $bank_master && [regexp {^u_accumulator\..*bank[^0-9]*([0-9]+)} $name -> index]} {
+      dict lappend roles bank$index $inst
+    } elseif {$master eq $bank_master && [regexp -nocase {^u_music\..*manifold[^.]*?_?([ab01])(\.|\]|$)} $name -> letter]} {
+      dict lappend roles manifold_[string map {0 a 1 b A a B b} $letter] $inst
+    } elseif {$master eq $table_master} {
+      dict lappend roles table $inst
+    } elseif {$master eq $eigen_master} {
+      dict lappend roles eigen $inst
+    } else {
+      dict lappend roles unknown $inst
+    }
+  }
+  return $roles
+}
+
+# Every macro lies in the core, on the manufacturing grid, apart from the others
+proc macro_placement_faults {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $faults
+}
+
+proc save_stage {name} {
+  global layout
+  write_db $layout/$name.odb
+}

@@ -1,0 +1,26 @@
+Runs
+====
+
+Every layout run that decided something is a row of ``runs.csv`` and has a short
+record here. Timing is at the slow corner (slow_1p08V_125C) with 5% OCV and
+250 ps of setup uncertainty, after detailed placement, with ideal clocks and
+wires estimated from the placement. Hold is listed as the placer sees it
+before the clock tree, so its misses are expected and left to the clock tree
+stage. Overflow comes from a global route of the placed design (7.2 um gcells,
+with the flow's layer adjustments), and counts the gcells over capacity and the
+tracks by which they are over. No run has reached detailed routing yet, so the
+DRC column is empty. Figures that rest on the SRAMs' Liberty views are
+estimates, since the macros are timed by their abstract only.
+
+==========================  =================================================================
+Record                      Subject
+==========================  =================================================================
+``grid_rails.rst``          Metal5 straps over the rails cut rails off the grid
+``first_synthesis.rst``     cell count by unit at the first full compile
+``synth_lanes.rst``         cell count at one and two lanes, and the lane count
+``platform_lef.rst``        sign-off could not read the placed DEF
+``equivalence_x.rst``       the equivalence check of the RTL's x values
+``scan_enable_tree.rst``    timing repair chained scan_en, and the tree that replaced it
+``first_placement.rst``     channels of the south band, and the paths that bind, by unit
+``check_failures.rst``      each check of the flow, seen failing on a bad input
+==========================  =================================================================

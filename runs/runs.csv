@@ -1,0 +1,10 @@
+run,design,cells,flops,stage_reached,wns_ns,tns_ns,hold_ns,overflow_gcells,overflow_tracks,drc,cell_area_um2,utilization_pct,record
+grid_first,RTL with placeholder units (ports only),27495,3356,power grid (failed),,,,,,,,,grid_rails.rst
+lanes2_first,RTL at its first full compile (NUM_LANES 2),72739,11140,detailed placement,0.30,0.00,-0.69,,,,1377901,70.9,first_synthesis.rst
+lanes2_platform_lef,RTL of the next compile on the platform's LEF views,,,detailed placement,0.32,0.00,-0.71,3553,11160,,,71,platform_lef.rst
+lanes2_fence,RTL with the smaller calibration (NUM_LANES 2),59321,9668,detailed placement,0.16,0.00,-0.69,,,,1177408,66.3,first_placement.rst
+lanes1_tree_spread,RTL at NUM_LANES 1 with the scan_en tree grouped too widely,53490,9343,detailed placement,0.29,0.00,-0.69,6097,15540,,1092006,64.4,scan_enable_tree.rst
+lanes1_tree_spread_gaps60,as lanes1_tree_spread with gaps of 60 um and CS of 120 um,53490,9343,detailed placement,0.53,0.00,-0.69,5096,13041,,1092497,64.4,scan_enable_tree.rst
+lanes1_plan_channels,RTL at NUM_LANES 1 with the plan's channels (gaps 40 um and CS 90 um),53490,9343,detailed placement,0.25,0.00,-0.70,1227,5248,,1091019,64.4,first_placement.rst
+lanes1_gaps60,gaps of 60 um and CS of 120 um,53490,9343,detailed placement,0.51,0.00,-0.69,1100,2525,,1090574,64.4,first_placement.rst
+lanes1_gaps90,gaps of 90 um and CS of 120 um (the flow since),53490,9343,detailed placement,0.58,0.00,-0.69,52,55,,1091245,64.4,first_placement.rst
