@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 include tools/flow.mk
+include scripts/checks.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 
@@ -16,7 +17,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
 
-.PHONY: all synth floorplan place flow-ci ci eqcheck early image check-floorplan model clean
+.PHONY: all synth floorplan place flow-ci ci equivalence early image check-floorplan model clean
 
 all: place
 
@@ -66,14 +67,14 @@ place: $(LAYOUT)/8_detailed.odb
 
 EQUIVALENCE := $(BUILD)/equivalence
 
-eqcheck: $(LAYOUT)/7_stitch.odb $(SYNTH)/aoa.v | $(LOGS)
+equivalence: $(LAYOUT)/7_stitch.odb $(SYNTH)/aoa.v | $(LOGS)
 	rm -rf $(EQUIVALENCE)
 	mkdir -p $(EQUIVALENCE)/in
 	$(call run_reference,$(SYNTH)/files.f,$(EQUIVALENCE)/in/reference.v,$(LOGS)/reference.log)
 	$(call run_eq_netlist,$(LAYOUT)/7_stitch.odb,$(EQUIVALENCE)/in/netlist.v,$(LOGS)/eq_netlist.log)
 	cp -r $(SYNTH)/stages $(EQUIVALENCE)/in/stages
 	$(call write_eq_job,$(EQUIVALENCE))
-	$(call run_equivalence,$(EQUIVALENCE),$(LOGS)/eqcheck.log)
+	$(call run_equivalence,$(EQUIVALENCE),$(LOGS)/equivalence.log)
 
 # Constraints and taps of the placed design, by the sign-off command
 
@@ -101,7 +102,7 @@ image: $(LAYOUT)/8_detailed.odb
 # floorplan check reads the legalized placement, which takes a minute more.
 
 flow-ci: $(LAYOUT)/8_detailed.odb
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
