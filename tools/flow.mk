@@ -13,6 +13,7 @@ comma := ,
 GATESYN := gatesyn
 LAYPNR := laypnr
 EQCHECK := eqcheck
+SIMULATOR := poppy sim -nospecify --timescale 1ns/1ps --threads 4
 
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
