@@ -195,18 +195,283 @@ module aoa_jacobi #(
     return moved;
   endfunction
 
+  // Selects of one step of the timetable. They are decoded from the sequencer's
+  // next state and registered, so the matrix read, the CORDIC and the multiplier
+  // operands start each cycle from flops instead of a deep decode of the step.
+  typedef struct packed {
+    logic [5:0] read_entry;
+    logic       load_pivot;
+    logic       load_radius;
+    logic       step_main;
+    logic       step_slave;
+    logic       step_angle;
+    logic       rotate;
+    logic [3:0] iteration;
+    logic       issue_valid;
+    logic [3:0] issue_kind;
+    logic       issue_vector;
+    logic [2:0] issue_row;
+    logic [2:0] issue_col;
+    logic       use_conjugate_a;
+    logic       use_conjugate_b;
+    logic       store_enable;
+    logic       store_write;
+    logic [5:0] store_address;
+    logic       store_identity;
+    logic       read_first;
+    logic       read_second;
+    logic       matrix_write;
+    logic [5:0] matrix_write_entry;
+    logic       matrix_write_scale;
+    logic [1:0] scale_lane;
+    logic       pivot_pp_load;
+    logic       difference_load;
+    logic       phase_load;
+    logic       angle_load;
+    logic       off_add;
+    logic       load_a_vector;
+    logic       load_a_matrix;
+    logic       load_b_matrix;
+    logic       conjugate_a;
+    logic       conjugate_b;
+  } control_t;
+
+  function automatic control_t decode_step(input state_t state, input logic [6:0] step,
+                                           input logic [2:0] p, input logic [2:0] q,
+                                           input logic [2:0] previous_p,
+                                           input logic [2:0] previous_q,
+                                           input logic first_rotation);
+    control_t   control;
+    logic       rotation;
+    logic       vector;
+    logic [4:0] vector_read_offset;
+    logic [4:0] vector_slot_offset;
+    logic [2:0] vector_read_row;
+    logic [2:0] vector_slot_row;
+    logic [4:0] update_read_offset;
+    logic [4:0] update_slot_offset;
+    logic [2:0] update_read_row;
+    logic [2:0] update_slot_row;
+    logic [5:0] scale_entry;
+
+    control = '0;
+    rotation = state == ROTATE;
+    vector = (state == ROTATE && !first_rotation) || state == TAIL;
+    vector_read_offset = 5'(step - 7'd14);
+    vector_slot_offset = 5'(step - 7'd18);
+    vector_read_row = vector_read_offset[4:2];
+    vector_slot_row = vector_slot_offset[4:2];
+    update_read_offset = 5'(step - 7'd55);
+    update_slot_offset = 5'(step - 7'd56);
+    update_read_row = other_row(update_read_offset[4:2], p, q);
+    update_slot_row = other_row(update_slot_offset[4:2], p, q);
+    scale_entry = 6'((step - 7'd2) >> 1);
+
+    control.scale_lane = 2'(int'(scale_entry) % NUM_LANES);
+    control.conjugate_a = update_slot_row > p;
+    control.conjugate_b = update_read_row > q;
+    control.load_a_vector = vector && step >= 7'd17 && step <= 7'd45 &&
+                            vector_read_offset[1:0] == 2'd3;
+    control.load_b_matrix = rotation && step >= 7'd55 && step <= 7'd75 &&
+                            update_read_offset[1:0] == 2'd0;
+    control.load_a_matrix = rotation && step >= 7'd56 && step <= 7'd76 &&
+                            update_slot_offset[1:0] == 2'd0;
+
+    // matrix read port
+    if (state == SCALE) begin
+      control.read_entry = scale_entry;
+    end
+    if (rotation) begin
+      case (step)
+        7'd0:    control.read_entry = entry_of(p, q);
+        7'd1:    control.read_entry = entry_of(p, p);
+        7'd2:    control.read_entry = entry_of(q, q);
+        7'd80:   control.read_entry = entry_of(p, p);
+        7'd81:   control.read_entry = entry_of(q, q);
+        default: begin
+        end
+      endcase
+      // rows k other than p and q: b is read a step ahead, a in the step of its first slot
+      if (control.load_b_matrix) begin
+        control.read_entry = entry_of(update_read_row, q);
+      end
+      if (step >= 7'd56 && step <= 7'd79 && update_slot_offset[1:0] == 2'd0) begin
+        control.read_entry = entry_of(update_slot_row, p);
+      end
+    end
+    if (state == SORT) begin
+      control.read_entry = entry_of(step[2:0], step[2:0]);
+    end
+
+    // scale: entry e is read in steps 2e + 2 and 2e + 3 and written in step 2e + 4
+    if (state == SCALE) begin
+      if (step <= 7'd70 && !step[0]) begin
+        control.store_enable = 1'b1;
+        control.store_address = 6'(int'(step[6:1]) / NUM_LANES);
+        control.read_first = 1'b1;
+      end
+      if (step >= 7'd4 && !step[0]) begin
+        control.matrix_write = 1'b1;
+        control.matrix_write_entry = 6'((step - 7'd4) >> 1);
+        control.matrix_write_scale = 1'b1;
+      end
+    end
+
+    // current rotation
+    if (rotation) begin
+      control.load_pivot = step == 7'd0;
+      control.pivot_pp_load = step == 7'd1;
+      control.difference_load = step == 7'd2;
+      control.load_radius = step == 7'd17;
+      control.phase_load = step == 7'd17;
+      control.off_add = step == 7'd22;
+      control.angle_load = step == 7'd50;
+
+      if (step == 7'd1) begin
+        control.matrix_write = 1'b1;
+        control.matrix_write_entry = entry_of(p, q);
+      end
+
+      if (step == 7'd13) begin
+        control.issue_valid = 1'b1;
+        control.issue_kind = SLOT_GAIN;
+      end
+
+      if (step >= 7'd1 && step <= 7'd16) begin
+        control.step_main = 1'b1;
+        control.step_slave = 1'b1;
+        control.iteration = 4'(step - 7'd1);
+      end
+
+      if (step == 7'd17) begin
+        control.issue_valid = 1'b1;
+        control.issue_kind = SLOT_RADIUS;
+      end
+
+      if (step >= 7'd18 && step <= 7'd33) begin
+        control.step_main = 1'b1;
+        control.step_angle = 1'b1;
+        control.iteration = 4'(step - 7'd18);
+      end
+
+      if (step >= 7'd34 && step <= 7'd49) begin
+        control.step_slave = 1'b1;
+        control.step_angle = 1'b1;
+        control.rotate = 1'b1;
+        control.iteration = 4'(step - 7'd34);
+      end
+
+      if (step == 7'd51) begin
+        control.issue_valid = 1'b1;
+        control.issue_kind = SLOT_PHASE;
+      end
+
+      if (step == 7'd52) begin
+        control.issue_valid = 1'b1;
+        control.issue_kind = SLOT_ERROR;
+      end
+
+      if (step >= 7'd56 && step <= 7'd79) begin
+        control.issue_valid = 1'b1;
+        control.issue_row = update_slot_row;
+        control.use_conjugate_a = update_slot_offset[1:0] != 2'd0;
+        control.use_conjugate_b = 1'b1;
+        case (update_slot_offset[1:0])
+          2'd0: begin
+            control.issue_kind = SLOT_P_REAL;
+          end
+          2'd1: begin
+            control.issue_kind = SLOT_P_IMAG;
+            control.issue_col = p;
+          end
+          2'd2: begin
+            control.issue_kind = SLOT_Q_REAL;
+          end
+          default: begin
+            control.issue_kind = SLOT_Q_IMAG;
+            control.issue_col = q;
+          end
+        endcase
+      end
+
+      if (step == 7'd80 || step == 7'd81) begin
+        control.issue_valid = 1'b1;
+        control.issue_kind = step[0] ? SLOT_PIVOT_Q : SLOT_PIVOT_P;
+        control.issue_row = step[0] ? q : p;
+        control.issue_col = step[0] ? q : p;
+      end
+
+      // identity into the store while the first rotation has no columns to update
+      if (first_rotation && step < 7'd64) begin
+        control.store_enable = 1'b1;
+        control.store_write = 1'b1;
+        control.store_address = step[5:0];
+        control.store_identity = step[5:3] == step[2:0];
+      end
+    end
+
+    // previous rotation's eigenvector columns: v_kp is read in step 14 + 4k and
+    // v_kq in step 16 + 4k, the slots run in steps 18 + 4k to 21 + 4k
+    if (vector) begin
+      if (step >= 7'd14 && step <= 7'd44 && vector_read_offset[0] == 1'b0) begin
+        control.store_enable = 1'b1;
+        control.store_address = {vector_read_row, vector_read_offset[1] ? previous_q : previous_p};
+        control.read_first = !vector_read_offset[1];
+        control.read_second = vector_read_offset[1];
+      end
+
+      if (step >= 7'd18 && step <= 7'd49) begin
+        control.issue_valid = 1'b1;
+        control.issue_vector = 1'b1;
+        control.issue_row = vector_slot_row;
+        case (vector_slot_offset[1:0])
+          2'd0: begin
+            control.issue_kind = SLOT_P_REAL;
+          end
+          2'd1: begin
+            control.issue_kind = SLOT_P_IMAG;
+            control.issue_col = previous_p;
+          end
+          2'd2: begin
+            control.issue_kind = SLOT_Q_REAL;
+          end
+          default: begin
+            control.issue_kind = SLOT_Q_IMAG;
+            control.issue_col = previous_q;
+          end
+        endcase
+      end
+    end
+
+    // source threshold
+    if (state == SORT && step == 7'd9) begin
+      control.issue_valid = 1'b1;
+      control.issue_kind = SLOT_THRESHOLD;
+    end
+
+    return control;
+  endfunction
+
   // control state
   state_t     state;
+  state_t     state_next;
   logic [6:0] step;
+  logic [6:0] step_next;
   logic [6:0] cell_index;
   logic [5:0] word_count;
   logic [3:0] sweep_count;
   logic [2:0] p;
+  logic [2:0] p_next;
   logic [2:0] q;
+  logic [2:0] q_next;
   logic [2:0] previous_p;
+  logic [2:0] previous_p_next;
   logic [2:0] previous_q;
+  logic [2:0] previous_q_next;
   logic       first_rotation;
+  logic       first_rotation_next;
   logic       last_step;
+  control_t   control;
 
   always_comb begin
     case (state)
@@ -476,35 +741,12 @@ module aoa_jacobi #(
   logic        load_a_matrix;
   logic        load_b_matrix;
 
-  // step decode
   logic        rotation_active;
-  logic        vector_active;
-  logic [4:0]  vector_read_offset;
-  logic [4:0]  vector_slot_offset;
-  logic [2:0]  vector_read_row;
-  logic [2:0]  vector_slot_row;
-  logic [4:0]  update_read_offset;
-  logic [4:0]  update_slot_offset;
-  logic [2:0]  update_read_row;
-  logic [2:0]  update_slot_row;
 
   assign rotation_active = state == ROTATE;
-  assign vector_active = (state == ROTATE && !first_rotation) || state == TAIL;
-  assign vector_read_offset = 5'(step - 7'd14);
-  assign vector_slot_offset = 5'(step - 7'd18);
-  assign vector_read_row = vector_read_offset[4:2];
-  assign vector_slot_row = vector_slot_offset[4:2];
-  assign update_read_offset = 5'(step - 7'd55);
-  assign update_slot_offset = 5'(step - 7'd56);
-  assign update_read_row = other_row(update_read_offset[4:2], p, q);
-  assign update_slot_row = other_row(update_slot_offset[4:2], p, q);
-
-  assign load_a_vector = vector_active && step >= 7'd17 && step <= 7'd45 &&
-                         vector_read_offset[1:0] == 2'd3;
-  assign load_b_matrix = rotation_active && step >= 7'd55 && step <= 7'd75 &&
-                         update_read_offset[1:0] == 2'd0;
-  assign load_a_matrix = rotation_active && step >= 7'd56 && step <= 7'd76 &&
-                         update_slot_offset[1:0] == 2'd0;
+  assign load_a_vector = control.load_a_vector;
+  assign load_b_matrix = control.load_b_matrix;
+  assign load_a_matrix = control.load_a_matrix;
 
   aoa_clock_gate u_operand_a_gate (
     .clk      (clk),
@@ -523,7 +765,7 @@ module aoa_jacobi #(
   always_ff @(posedge operand_a_clk) begin
     if (load_a_matrix) begin
       operand_a <= matrix_read_raw;
-      conjugate_a <= update_slot_row > p;
+      conjugate_a <= control.conjugate_a;
     end else begin
       operand_a <= stored_first;
       conjugate_a <= 1'b0;
@@ -532,7 +774,7 @@ module aoa_jacobi #(
 
   always_ff @(posedge operand_b_clk) begin
     operand_b <= matrix_read_raw;
-    conjugate_b <= update_read_row > q;
+    conjugate_b <= control.conjugate_b;
   end
 
   // multiplier issue
@@ -581,19 +823,22 @@ module aoa_jacobi #(
   end
 
   // scale datapath, one part a cycle: the real part waits in hold_real
-  logic [5:0]         scale_entry;
   logic               scale_imag;
   logic [15:0]        scale_low;
   logic signed [31:0] scale_raw;
   logic [23:0]        scale_result;
   logic               scale_raw_clk;
 
-  assign scale_entry = 6'((step - 7'd2) >> 1);
   assign scale_imag = step[0];
   assign scale_result = scale_value(scale_raw, shift);
 
   always_comb begin
-    scale_low = stored_first[(int'(scale_entry) % NUM_LANES)*16 +: 16];
+    scale_low = stored_first[15:0];
+    for (int lane = 1; lane < NUM_LANES; lane++) begin
+      if (control.scale_lane == 2'(lane)) begin
+        scale_low = stored_first[lane*16 +: 16];
+      end
+    end
   end
 
   aoa_clock_gate u_scale_raw_gate (
@@ -621,67 +866,40 @@ module aoa_jacobi #(
   logic [23:0]        hold_real;
   logic               hold_clk;
 
-  // matrix read port
-  always_comb begin
-    matrix_read_entry = 6'd0;
-    if (state == SCALE) begin
-      matrix_read_entry = scale_entry;
-    end
-    if (rotation_active) begin
-      case (step)
-        7'd0:    matrix_read_entry = entry_of(p, q);
-        7'd1:    matrix_read_entry = entry_of(p, p);
-        7'd2:    matrix_read_entry = entry_of(q, q);
-        7'd80:   matrix_read_entry = entry_of(p, p);
-        7'd81:   matrix_read_entry = entry_of(q, q);
-        default: begin
-        end
-      endcase
-      // rows k other than p and q: b is read a step ahead, a in the step of its first slot
-      if (load_b_matrix) begin
-        matrix_read_entry = entry_of(update_read_row, q);
-      end
-      if (step >= 7'd56 && step <= 7'd79 && update_slot_offset[1:0] == 2'd0) begin
-        matrix_read_entry = entry_of(update_slot_row, p);
-      end
-    end
-    if (state == SORT) begin
-      matrix_read_entry = entry_of(step[2:0], step[2:0]);
-    end
-  end
+  assign matrix_read_entry = control.read_entry;
 
   always_comb begin
     // defaults
-    matrix_write = 1'b0;
-    matrix_write_entry = 6'd0;
-    matrix_write_data = 48'd0;
+    matrix_write = control.matrix_write;
+    matrix_write_entry = control.matrix_write_entry;
+    matrix_write_data = control.matrix_write_scale ? {scale_result, hold_real} : 48'd0;
 
-    store_enable = 1'b0;
-    store_write = 1'b0;
-    store_address = 6'd0;
-    store_wdata = 64'd0;
-    read_first = 1'b0;
-    read_second = 1'b0;
+    store_enable = control.store_enable;
+    store_write = control.store_write;
+    store_address = control.store_address;
+    store_wdata = control.store_identity ? {40'd0, ONE_Q22} : 64'd0;
+    read_first = control.read_first;
+    read_second = control.read_second;
 
-    cordic_load_main = 1'b0;
+    cordic_load_main = control.load_pivot | control.load_radius;
     cordic_x_load = 30'd0;
     cordic_y_load = 30'd0;
-    cordic_load_slave = 1'b0;
+    cordic_load_slave = control.load_pivot | control.load_radius;
     cordic_u_load = GAIN_INVERSE_Q18;
-    cordic_clear_angle = 1'b0;
-    cordic_step_main = 1'b0;
-    cordic_step_slave = 1'b0;
-    cordic_step_angle = 1'b0;
-    cordic_rotate = 1'b0;
-    cordic_iteration = 4'd0;
+    cordic_clear_angle = control.load_radius;
+    cordic_step_main = control.step_main;
+    cordic_step_slave = control.step_slave;
+    cordic_step_angle = control.step_angle;
+    cordic_rotate = control.rotate;
+    cordic_iteration = control.iteration;
 
-    issue_valid = 1'b0;
-    issue_kind = 4'd0;
-    issue_vector = 1'b0;
-    issue_row = 3'd0;
-    issue_col = 3'd0;
-    issue_conjugate_a = 1'b0;
-    issue_conjugate_b = 1'b0;
+    issue_valid = control.issue_valid;
+    issue_kind = control.issue_kind;
+    issue_vector = control.issue_vector;
+    issue_row = control.issue_row;
+    issue_col = control.issue_col;
+    issue_conjugate_a = control.use_conjugate_a & conjugate_a;
+    issue_conjugate_b = control.use_conjugate_b & conjugate_b;
     issue_data = '0;
     issue_coef = '0;
 
@@ -693,81 +911,33 @@ module aoa_jacobi #(
       store_wdata = {16'd0, low_word};
     end
 
-    // scale: entry e is read in steps 2e + 2 and 2e + 3 and written in step 2e + 4
-    if (state == SCALE) begin
-      if (step <= 7'd70 && !step[0]) begin
-        store_enable = 1'b1;
-        store_address = 6'(int'(step[6:1]) / NUM_LANES);
-        read_first = 1'b1;
-      end
-      if (step >= 7'd4 && !step[0]) begin
-        matrix_write = 1'b1;
-        matrix_write_entry = 6'((step - 7'd4) >> 1);
-        matrix_write_data = {scale_result, hold_real};
+    // CORDIC loads
+    if (control.load_pivot) begin
+      if (read_real < 0) begin
+        cordic_x_load = 30'(-read_real) <<< 2;
+        cordic_y_load = 30'(-$signed(matrix_read_raw[47:24])) <<< 2;
+        cordic_u_load = -GAIN_INVERSE_Q18;
+      end else begin
+        cordic_x_load = 30'(read_real) <<< 2;
+        cordic_y_load = 30'($signed(matrix_read_raw[47:24])) <<< 2;
       end
     end
+    if (control.load_radius) begin
+      cordic_x_load = 30'(write_rounded[25:0]) <<< 2;
+      cordic_y_load = cordic_x <<< 1;
+    end
 
-    // current rotation
-    if (rotation_active) begin
-      if (step == 7'd0) begin
-        cordic_load_main = 1'b1;
-        cordic_load_slave = 1'b1;
-        if (read_real < 0) begin
-          cordic_x_load = 30'(-read_real) <<< 2;
-          cordic_y_load = 30'(-$signed(matrix_read_raw[47:24])) <<< 2;
-          cordic_u_load = -GAIN_INVERSE_Q18;
-        end else begin
-          cordic_x_load = 30'(read_real) <<< 2;
-          cordic_y_load = 30'($signed(matrix_read_raw[47:24])) <<< 2;
-        end
-      end
-
-      if (step == 7'd1) begin
-        matrix_write = 1'b1;
-        matrix_write_entry = entry_of(p, q);
-      end
-
-      if (step == 7'd13) begin
-        issue_valid = 1'b1;
-        issue_kind = SLOT_GAIN;
+    // multiplier operands
+    case (issue_kind)
+      SLOT_GAIN: begin
         issue_data[0] = difference_sat;
         issue_coef[0] = GAIN_Q14;
       end
-
-      if (step >= 7'd1 && step <= 7'd16) begin
-        cordic_step_main = 1'b1;
-        cordic_step_slave = 1'b1;
-        cordic_iteration = 4'(step - 7'd1);
-      end
-
-      if (step == 7'd17) begin
-        cordic_load_main = 1'b1;
-        cordic_x_load = 30'(write_rounded[25:0]) <<< 2;
-        cordic_y_load = cordic_x <<< 1;
-        cordic_clear_angle = 1'b1;
-        cordic_load_slave = 1'b1;
-        issue_valid = 1'b1;
-        issue_kind = SLOT_RADIUS;
+      SLOT_RADIUS: begin
         issue_data[0] = radius_operand;
         issue_coef[0] = GAIN_INVERSE_Q14;
       end
-
-      if (step >= 7'd18 && step <= 7'd33) begin
-        cordic_step_main = 1'b1;
-        cordic_step_angle = 1'b1;
-        cordic_iteration = 4'(step - 7'd18);
-      end
-
-      if (step >= 7'd34 && step <= 7'd49) begin
-        cordic_step_slave = 1'b1;
-        cordic_step_angle = 1'b1;
-        cordic_rotate = 1'b1;
-        cordic_iteration = 4'(step - 7'd34);
-      end
-
-      if (step == 7'd51) begin
-        issue_valid = 1'b1;
-        issue_kind = SLOT_PHASE;
+      SLOT_PHASE: begin
         issue_data[0] = 24'(phase_real);
         issue_data[1] = 24'(phase_imag);
         issue_data[2] = 24'(phase_real);
@@ -775,10 +945,7 @@ module aoa_jacobi #(
         issue_coef[1] = sine;
         issue_coef[2] = cosine;
       end
-
-      if (step == 7'd52) begin
-        issue_valid = 1'b1;
-        issue_kind = SLOT_ERROR;
+      SLOT_ERROR: begin
         issue_data[0] = difference_sat;
         issue_data[1] = radius;
         issue_data[2] = 24'(phase_imag);
@@ -786,83 +953,19 @@ module aoa_jacobi #(
         issue_coef[1] = cosine;
         issue_coef[2] = cosine;
       end
-
-      if (step >= 7'd56 && step <= 7'd79) begin
-        issue_valid = 1'b1;
-        issue_row = update_slot_row;
-        issue_conjugate_a = update_slot_offset[1:0] == 2'd0 ? 1'b0 : conjugate_a;
-        issue_conjugate_b = conjugate_b;
-        case (update_slot_offset[1:0])
-          2'd0: begin
-            issue_kind = SLOT_P_REAL;
-            issue_data[0] = matrix_read_raw[23:0];
-          end
-          2'd1: begin
-            issue_kind = SLOT_P_IMAG;
-            issue_col = p;
-          end
-          2'd2: begin
-            issue_kind = SLOT_Q_REAL;
-          end
-          default: begin
-            issue_kind = SLOT_Q_IMAG;
-            issue_col = q;
-          end
-        endcase
-      end
-
-      if (step == 7'd80 || step == 7'd81) begin
-        issue_valid = 1'b1;
-        issue_kind = step[0] ? SLOT_PIVOT_Q : SLOT_PIVOT_P;
-        issue_row = step[0] ? q : p;
-        issue_col = step[0] ? q : p;
+      SLOT_PIVOT_P, SLOT_PIVOT_Q: begin
         issue_data[0] = pivot_error;
         issue_data[1] = read_real;
         issue_coef[0] = sine;
         issue_coef[1] = ONE_Q14;
       end
-
-      // identity into the store while the first rotation has no columns to update
-      if (first_rotation && step < 7'd64) begin
-        store_enable = 1'b1;
-        store_write = 1'b1;
-        store_address = step[5:0];
-        store_wdata = (step[5:3] == step[2:0]) ? {40'd0, ONE_Q22} : 64'd0;
+      SLOT_THRESHOLD: begin
+        issue_data[0] = smallest;
+        issue_coef[0] = {4'd0, source_limit};
       end
-    end
-
-    // previous rotation's eigenvector columns: v_kp is read in step 14 + 4k and
-    // v_kq in step 16 + 4k, the slots run in steps 18 + 4k to 21 + 4k
-    if (vector_active) begin
-      if (step >= 7'd14 && step <= 7'd44 && vector_read_offset[0] == 1'b0) begin
-        store_enable = 1'b1;
-        store_address = {vector_read_row, vector_read_offset[1] ? previous_q : previous_p};
-        read_first = !vector_read_offset[1];
-        read_second = vector_read_offset[1];
+      default: begin
       end
-
-      if (step >= 7'd18 && step <= 7'd49) begin
-        issue_valid = 1'b1;
-        issue_vector = 1'b1;
-        issue_row = vector_slot_row;
-        case (vector_slot_offset[1:0])
-          2'd0: begin
-            issue_kind = SLOT_P_REAL;
-          end
-          2'd1: begin
-            issue_kind = SLOT_P_IMAG;
-            issue_col = previous_p;
-          end
-          2'd2: begin
-            issue_kind = SLOT_Q_REAL;
-          end
-          default: begin
-            issue_kind = SLOT_Q_IMAG;
-            issue_col = previous_q;
-          end
-        endcase
-      end
-    end
+    endcase
 
     // row slots: lane 0 takes a, lanes 1 and 2 take b
     if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_P_IMAG ||
@@ -871,6 +974,8 @@ module aoa_jacobi #(
         issue_data[0] = operand_a[47:24];
       end else if (issue_vector || issue_kind == SLOT_Q_REAL) begin
         issue_data[0] = operand_a[23:0];
+      end else begin
+        issue_data[0] = matrix_read_raw[23:0];
       end
       if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_Q_REAL) begin
         issue_data[1] = issue_vector ? stored_second[23:0] : operand_b[23:0];
@@ -909,16 +1014,6 @@ module aoa_jacobi #(
       matrix_write_data = {24'd0, write_value};
     end
 
-    // sort
-    if (state == SORT) begin
-      if (step == 7'd9) begin
-        issue_valid = 1'b1;
-        issue_kind = SLOT_THRESHOLD;
-        issue_data[0] = smallest;
-        issue_coef[0] = {4'd0, source_limit};
-      end
-    end
-
     // copy the signal vectors into the matrix flops
     if (state == COPY) begin
       if (step < 7'd24) begin
@@ -944,28 +1039,28 @@ module aoa_jacobi #(
 
   aoa_clock_gate u_pivot_pp_gate (
     .clk      (clk),
-    .enable   (rotation_active && step == 7'd1),
+    .enable   (control.pivot_pp_load),
     .scan_en  (scan_en),
     .gated_clk(pivot_pp_clk)
   );
 
   aoa_clock_gate u_difference_gate (
     .clk      (clk),
-    .enable   (rotation_active && step == 7'd2),
+    .enable   (control.difference_load),
     .scan_en  (scan_en),
     .gated_clk(difference_clk)
   );
 
   aoa_clock_gate u_phase_gate (
     .clk      (clk),
-    .enable   (rotation_active && step == 7'd17),
+    .enable   (control.phase_load),
     .scan_en  (scan_en),
     .gated_clk(phase_clk)
   );
 
   aoa_clock_gate u_angle_gate (
     .clk      (clk),
-    .enable   (rotation_active && step == 7'd50),
+    .enable   (control.angle_load),
     .scan_en  (scan_en),
     .gated_clk(angle_clk)
   );
@@ -979,7 +1074,7 @@ module aoa_jacobi #(
   end
 
   always_ff @(posedge clk) begin
-    if (rotation_active && step == 7'd0) begin
+    if (control.load_pivot) begin
       skip <= matrix_read_raw == 48'd0;
     end
   end
@@ -1243,14 +1338,14 @@ module aoa_jacobi #(
 
   aoa_clock_gate u_off_gate (
     .clk      (clk),
-    .enable   ((rotation_active && step == 7'd22) || (state == SCALE && last_step) ||
+    .enable   (control.off_add || (state == SCALE && last_step) ||
                (rotation_active && last_step && p == 3'd6)),
     .scan_en  (scan_en),
     .gated_clk(off_clk)
   );
 
   always_ff @(posedge off_clk) begin
-    if (rotation_active && step == 7'd22) begin
+    if (control.off_add) begin
       off_sum <= off_sum + 32'(radius);
     end else begin
       off_sum <= 32'd0;
@@ -1319,123 +1414,166 @@ module aoa_jacobi #(
 
   assign sweep_done = p == 3'd6 && (4'(sweep_count + 4'd1) >= sweep_limit || off_sum < off_limit);
 
+  always_comb begin
+    state_next = state;
+    step_next = last_step ? 7'd0 : step + 7'd1;
+    p_next = p;
+    q_next = q;
+    previous_p_next = previous_p;
+    previous_q_next = previous_q;
+    first_rotation_next = first_rotation;
+
+    case (state)
+      IDLE: begin
+        step_next = 7'd0;
+        if (enable) begin
+          state_next = REQUEST;
+        end
+      end
+
+      REQUEST: begin
+        step_next = 7'd0;
+        if (load_grant) begin
+          state_next = load_taken ? ARRIVE : IDLE;
+        end
+      end
+
+      ARRIVE: begin
+        step_next = 7'd0;
+        if (7'(word_count) + arriving >= 7'd36) begin
+          state_next = SCALE;
+        end
+      end
+
+      SCALE: begin
+        if (last_step) begin
+          state_next = ROTATE;
+          first_rotation_next = 1'b1;
+          p_next = 3'd0;
+          q_next = 3'd1;
+        end
+      end
+
+      ROTATE: begin
+        if (last_step) begin
+          first_rotation_next = 1'b0;
+          previous_p_next = p;
+          previous_q_next = q;
+          if (q == 3'd7) begin
+            p_next = (p == 3'd6) ? 3'd0 : p + 3'd1;
+            q_next = (p == 3'd6) ? 3'd1 : p + 3'd2;
+          end else begin
+            q_next = q + 3'd1;
+          end
+          if (sweep_done) begin
+            state_next = TAIL;
+          end
+        end
+      end
+
+      TAIL: begin
+        if (last_step) begin
+          state_next = SORT;
+        end
+      end
+
+      SORT: begin
+        if (last_step) begin
+          state_next = COPY;
+        end
+      end
+
+      COPY: begin
+        if (last_step) begin
+          state_next = OFFER;
+        end
+      end
+
+      OFFER: begin
+        step_next = 7'd0;
+        if (subspace_ready) begin
+          state_next = IDLE;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 7'd0;
-      cell_index <= 7'd0;
-      word_count <= 6'd0;
-      sweep_count <= 4'd0;
       p <= 3'd0;
       q <= 3'd1;
       previous_p <= 3'd0;
       previous_q <= 3'd1;
       first_rotation <= 1'b0;
+      control <= decode_step(IDLE, 7'd0, 3'd0, 3'd1, 3'd0, 3'd1, 1'b0);
+    end else begin
+      state <= state_next;
+      step <= step_next;
+      p <= p_next;
+      q <= q_next;
+      previous_p <= previous_p_next;
+      previous_q <= previous_q_next;
+      first_rotation <= first_rotation_next;
+      control <= decode_step(state_next, step_next, p_next, q_next, previous_p_next,
+                             previous_q_next, first_rotation_next);
+    end
+  end
+
+  // The registered selects must be exactly the decode of the step they serve.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    control == decode_step(state, step, p, q, previous_p, previous_q, first_rotation))
+  else $error("step selects differ from the decode of step %0d", step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_index <= 7'd0;
+      word_count <= 6'd0;
+      sweep_count <= 4'd0;
       cell_loaded <= 1'b0;
       subspace_cycles <= 16'd0;
     end else begin
       cell_loaded <= 1'b0;
-      if (last_step) begin
-        step <= 7'd0;
-      end else begin
-        step <= step + 7'd1;
-      end
       if (state != IDLE && state != REQUEST && state != OFFER && subspace_cycles != 16'hFFFF) begin
         subspace_cycles <= subspace_cycles + 16'd1;
       end
 
       case (state)
-        IDLE: begin
-          if (enable) begin
-            state <= REQUEST;
-          end
-        end
-
         REQUEST: begin
           if (load_grant) begin
             cell_index <= cell_index + 7'd1;
             if (load_taken) begin
-              state <= ARRIVE;
               word_count <= 6'd0;
               cell_loaded <= 1'b1;
               subspace_cycles <= 16'd1;
-            end else begin
-              state <= IDLE;
             end
           end
         end
 
         ARRIVE: begin
-          step <= 7'd0;
           word_count <= word_count + 6'(arriving);
-          if (7'(word_count) + arriving >= 7'd36) begin
-            state <= SCALE;
-          end
         end
 
         SCALE: begin
           if (last_step) begin
-            state <= ROTATE;
-            first_rotation <= 1'b1;
             sweep_count <= 4'd0;
-            p <= 3'd0;
-            q <= 3'd1;
           end
         end
 
         ROTATE: begin
-          if (last_step) begin
-            first_rotation <= 1'b0;
-            previous_p <= p;
-            previous_q <= q;
-            if (q == 3'd7) begin
-              p <= (p == 3'd6) ? 3'd0 : p + 3'd1;
-              q <= (p == 3'd6) ? 3'd1 : p + 3'd2;
-            end else begin
-              q <= q + 3'd1;
-            end
-            if (p == 3'd6) begin
-              sweep_count <= sweep_count + 4'd1;
-            end
-            if (sweep_done) begin
-              state <= TAIL;
-            end
-          end
-        end
-
-        TAIL: begin
-          if (last_step) begin
-            state <= SORT;
-          end
-        end
-
-        SORT: begin
-          if (last_step) begin
-            state <= COPY;
-          end
-        end
-
-        COPY: begin
-          if (last_step) begin
-            state <= OFFER;
-          end
-        end
-
-        OFFER: begin
-          step <= 7'd0;
-          if (subspace_ready) begin
-            state <= IDLE;
+          if (last_step && p == 3'd6) begin
+            sweep_count <= sweep_count + 4'd1;
           end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
-
-      if (state == IDLE || state == REQUEST) begin
-        step <= 7'd0;
-      end
     end
   end
 

@@ -77,7 +77,10 @@ module aoa_jacobi_matrix #(
     end
   end
 
-  // read port
-  assign read_data = (read_entry < 6'd36) ? entries[read_entry] : 48'd0;
+  // Read port over all 64 codes of the index, the 28 past the last entry reading zero
+  logic [63:0][47:0] readable;
+
+  assign readable = {{28{48'd0}}, entries};
+  assign read_data = readable[read_entry];
 
 endmodule

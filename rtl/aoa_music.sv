@@ -105,13 +105,23 @@ module aoa_music (
   logic [31:0] cell_cycles;
   logic [2:0]  peak_valid;
   logic [8:0]  peak_bearing [3];
+  logic [8:0]  rank_bearing;
 
   assign scan_read    = (state == SCAN) & (phase == 3'd0) & (read_position <= LAST_READ);
   assign reread       = (state == REREAD);
   assign read_now     = scan_read | reread;
-  assign read_bearing = reread ? peak_bearing[rank] : read_position[8:0];
+  assign read_bearing = reread ? rank_bearing : read_position[8:0];
   assign accepted     = report_valid & report_ready;
   assign last_rank    = (rank + 2'd1 == reports);
+
+  // rank never passes 2, and its fourth code reads the last peak
+  always_comb begin
+    case (rank)
+      2'd0:    rank_bearing = peak_bearing[0];
+      2'd1:    rank_bearing = peak_bearing[1];
+      default: rank_bearing = peak_bearing[2];
+    endcase
+  end
 
   always_comb begin
     reports = 2'd0;
@@ -414,7 +424,17 @@ module aoa_music (
     end
   end
 
-  assign square_input = rounded[square_index];
+  // square_index rests at 6 after a position, where the gate holds the square
+  always_comb begin
+    case (square_index)
+      3'd0:    square_input = rounded[0];
+      3'd1:    square_input = rounded[1];
+      3'd2:    square_input = rounded[2];
+      3'd3:    square_input = rounded[3];
+      3'd4:    square_input = rounded[4];
+      default: square_input = rounded[5];
+    endcase
+  end
 
   aoa_clock_gate u_square_gate (
     .clk       (clk),
@@ -521,7 +541,7 @@ module aoa_music (
 
   // The word is offered straight from the registers that hold its fields, which
   // stay still until it is taken.
-  assign report_word = {cell_index, peak_bearing[rank], sources, rank, sweeps, power_exponent, power_mantissa, fit};
+  assign report_word = {cell_index, rank_bearing, sources, rank, sweeps, power_exponent, power_mantissa, fit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -96,6 +96,7 @@ module aoa_music_peaks (
   logic [2:0]  better;
   logic [8:0]  candidate_bearing;
   logic [8:0]  window_bearing;
+  logic [8:0]  pair_bearing;
   logic [1:0]  pair;
   logic        bearing_below;
   logic        decide;
@@ -187,7 +188,16 @@ module aoa_music_peaks (
   // of a window ends in the next window, when the position has moved on.
   assign window_bearing = 9'(position - 10'd2);
   assign pair           = slot[2:1];
-  assign bearing_below  = (pair != 2'd0) && (window_bearing < peak_bearing[pair - 2'd1]);
+  assign bearing_below  = (pair != 2'd0) && (window_bearing < pair_bearing);
+
+  // pair 0 compares no peak, so its code reads peak 0 unused
+  always_comb begin
+    case (pair)
+      2'd2:    pair_bearing = peak_bearing[1];
+      2'd3:    pair_bearing = peak_bearing[2];
+      default: pair_bearing = peak_bearing[0];
+    endcase
+  end
 
   // multiplier, operands registered ahead of it
   aoa_clock_gate u_multiply_gate (
@@ -261,8 +271,11 @@ module aoa_music_peaks (
       if (product_slot[2:1] == 2'd0) begin
         rising <= {rising[0], first_above};
       end else begin
-        better[product_slot[2:1] - 2'd1] <= ~peak_valid[product_slot[2:1] - 2'd1] | first_above |
-                                             (first_equal & product_below);
+        for (int peak = 0; peak < 3; peak++) begin
+          if (product_slot[2:1] == 2'(peak + 1)) begin
+            better[peak] <= ~peak_valid[peak] | first_above | (first_equal & product_below);
+          end
+        end
       end
     end
   end

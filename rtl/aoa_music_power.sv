@@ -68,6 +68,8 @@ module aoa_music_power (
   logic [9:0]            exponent_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [25:0]           compare;
+  logic [31:0]           term_value;
+  logic [24:0]           term_square;
 
   assign count_used   = (count == 24'd0) ? 24'd1 : count;
   assign product      = {high, low};
@@ -77,8 +79,23 @@ module aoa_music_power (
 
   // Multiplier bit and addend: n's bits leave through low for D, and the three
   // eigenvalues are read bit by bit for W, one term a cycle.
-  assign multiplier_bit = (state == DENOMINATOR) ? low[0] : value[term][step];
-  assign addend         = !multiplier_bit ? 25'd0 : (state == DENOMINATOR) ? 25'(norm) : square[term];
+  assign multiplier_bit = (state == DENOMINATOR) ? low[0] : term_value[step];
+  assign addend         = !multiplier_bit ? 25'd0 : (state == DENOMINATOR) ? 25'(norm) : term_square;
+
+  // term stops at 2 and step at 23 in the weighted sum, so the fourth term code
+  // and the eight bits above the eigenvalue are padding that no sum reads
+  always_comb begin
+    case (term)
+      2'd0:    term_square = square[0];
+      2'd1:    term_square = square[1];
+      default: term_square = square[2];
+    endcase
+    case (term)
+      2'd0:    term_value = {8'd0, value[0]};
+      2'd1:    term_value = {8'd0, value[1]};
+      default: term_value = {8'd0, value[2]};
+    endcase
+  end
   assign sum            = high + 28'(addend);
 
   // divider step
