@@ -17,18 +17,39 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
 
-.PHONY: all synth floorplan place flow-ci ci equivalence early image check-floorplan model clean
+.PHONY: all synth floorplan place flow-ci ci equivalence early image check-floorplan model clean FORCE
 
 all: place
+
+# Stage inputs by content
+# Each stage waits on a stamp that holds the hash of its own source files. The
+# stamp is rewritten only when that hash changes, so a checkout laid anew (every
+# file with a new date) rebuilds nothing, and an edit rebuilds from its stage on.
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@{ echo 'parameters: $(PARAMETERS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+$(STAMPS)/synth: $(RTL) constraints/aoa_func.sdc tools/synth.tcl
+$(STAMPS)/1_floorplan: flow/floorplan.tcl $(SETTINGS)
+$(STAMPS)/2_macros: flow/macros.tcl
+$(STAMPS)/3_pins: flow/pins.tcl
+$(STAMPS)/4_grid: flow/power_grid.tcl
+$(STAMPS)/5_scan: flow/scan_swap.tcl
+$(STAMPS)/6_global: flow/global_place.tcl
+$(STAMPS)/7_stitch: flow/scan_stitch.tcl
+$(STAMPS)/8_detailed: flow/detailed_place.tcl
 
 # Synthesis
 
 synth: $(SYNTH)/aoa.v
 
-$(SYNTH)/files.f: $(RTL) | $(SYNTH)
+$(SYNTH)/files.f: $(STAMPS)/synth | $(SYNTH)
 	printf '%s\n' $(RTL) > $@
 
-$(SYNTH)/aoa.v: $(SYNTH)/files.f $(RTL) constraints/aoa_func.sdc tools/synth.tcl | $(LOGS)
+$(SYNTH)/aoa.v: $(SYNTH)/files.f $(STAMPS)/synth | $(LOGS)
 	rm -rf $(SYNTH)/stages
 	$(call run_synthesis,$<,$@,$(SYNTH)/stages,$(LOGS)/synth.log)
 	flow/cells_by_unit.py $@ > $(SYNTH)/cells_by_unit.txt
@@ -37,28 +58,28 @@ $(SYNTH)/aoa.v: $(SYNTH)/files.f $(RTL) constraints/aoa_func.sdc tools/synth.tcl
 
 floorplan: $(LAYOUT)/4_grid.odb
 
-$(LAYOUT)/1_floorplan.odb: $(SYNTH)/aoa.v flow/floorplan.tcl $(SETTINGS) | $(LOGS)
+$(LAYOUT)/1_floorplan.odb: $(SYNTH)/aoa.v $(STAMPS)/1_floorplan | $(LOGS)
 	$(call run_layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
 
-$(LAYOUT)/2_macros.odb: $(LAYOUT)/1_floorplan.odb flow/macros.tcl
+$(LAYOUT)/2_macros.odb: $(LAYOUT)/1_floorplan.odb $(STAMPS)/2_macros
 	$(call run_layout,flow/macros.tcl,$(LOGS)/2_macros.log)
 
-$(LAYOUT)/3_pins.odb: $(LAYOUT)/2_macros.odb flow/pins.tcl
+$(LAYOUT)/3_pins.odb: $(LAYOUT)/2_macros.odb $(STAMPS)/3_pins
 	$(call run_layout,flow/pins.tcl,$(LOGS)/3_pins.log)
 
-$(LAYOUT)/4_grid.odb: $(LAYOUT)/3_pins.odb flow/power_grid.tcl
+$(LAYOUT)/4_grid.odb: $(LAYOUT)/3_pins.odb $(STAMPS)/4_grid
 	$(call run_layout,flow/power_grid.tcl,$(LOGS)/4_grid.log)
 
-$(LAYOUT)/5_scan.odb: $(LAYOUT)/4_grid.odb flow/scan_swap.tcl
+$(LAYOUT)/5_scan.odb: $(LAYOUT)/4_grid.odb $(STAMPS)/5_scan
 	$(call run_layout,flow/scan_swap.tcl,$(LOGS)/5_scan.log)
 
-$(LAYOUT)/6_global.odb: $(LAYOUT)/5_scan.odb flow/global_place.tcl
+$(LAYOUT)/6_global.odb: $(LAYOUT)/5_scan.odb $(STAMPS)/6_global
 	$(call run_layout,flow/global_place.tcl,$(LOGS)/6_global.log)
 
-$(LAYOUT)/7_stitch.odb: $(LAYOUT)/6_global.odb flow/scan_stitch.tcl
+$(LAYOUT)/7_stitch.odb: $(LAYOUT)/6_global.odb $(STAMPS)/7_stitch
 	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/7_stitch.log)
 
-$(LAYOUT)/8_detailed.odb: $(LAYOUT)/7_stitch.odb flow/detailed_place.tcl
+$(LAYOUT)/8_detailed.odb: $(LAYOUT)/7_stitch.odb $(STAMPS)/8_detailed
 	$(call run_layout,flow/detailed_place.tcl,$(LOGS)/8_detailed.log)
 
 place: $(LAYOUT)/8_detailed.odb
@@ -84,18 +105,20 @@ early: $(LAYOUT)/7_stitch.odb
 # Floorplan and scan targets of the placed design
 
 CHECKED ?= $(LAYOUT)/8_detailed.def
+STAGE ?=
 
 check-floorplan:
 	test -f $(CHECKED)
-	CHECKED=$(CHECKED) openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	CHECKED=$(CHECKED) STAGE=$(STAGE) openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(LOGS)/check_floorplan.log | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'; exit $$status
 
 # Picture of the placement
 
 image: $(LAYOUT)/8_detailed.odb
 	mkdir -p doc/images
-	PLACED=$(LAYOUT)/8_detailed.def IMAGE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
+	PLACED=$(LAYOUT)/8_detailed.def IMAGE=$(LAYOUT)/placement_large.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; exit 1)
+	magick $(LAYOUT)/placement_large.png -resize 800x -colors 32 doc/images/placement.png
 
 # Landing checks: synthesis and layout through global placement and scan
 # stitching, then equivalence and the early sign-off run on that layout. The

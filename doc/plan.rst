@@ -190,32 +190,73 @@ Macro                 Count  Size (um)            Area (mm2)
 64x64                 1      784.48 x 64.36       0.050
 ====================  =====  ===================  ==============
 
-With about 0.72 mm2 of standard cells the core at 56% is (1.751 + 0.72) / 0.56 =
-4.41 mm2. A core of 2.66 x 1.66 mm (4.42 mm2) with a 15 um inset gives an outline
-of about 2.69 x 1.69 mm, a ratio of 1.59. The outline is fixed at RTL freeze from
-the routed cell area plus the production ECO's allowance of 1,500 cells, so that
-the production revision sits at 56% and the base about half a point under it.
+The outline is sized from the whole-block synthesis. At one lane the placed design
+has 1.091 mm2 of standard cells (53,490 cells from synthesis, with the scan flops
+swapped in and the placer's repair buffers). Routing adds the clock tree, hold
+buffers and repair after the tree, and the production ECO adds up to 1,500 cells.
+We sized the first three with a trial clock tree and hold repair on that placement:
+
+==================  =====  ==========  ==============================================================
+Growth              Cells  Area (mm2)  Basis
+==================  =====  ==========  ==============================================================
+clock tree          1,833  0.028       9,356 sinks at a fanout of at most 8 (1,384 leaf buffers),
+                                       skew held to 0.3 ns
+repair after tree   127    0.010       0.001 mm2 in the trial, the rest kept for repair on routed
+                                       parasitics (about 1% of the cell area)
+hold                966    0.014       fast corner with 40 ps of uncertainty, the SRAM inputs left
+                                       to the early clock branch
+production ECO      1,500  0.025       each cell taken as the largest delay cell (sg13g2_dlygate4sd3_1,
+                                       16.3 um2)
+==================  =====  ==========  ==============================================================
+
+The routed base then has 1.091 + 0.052 = 1.143 mm2 of cells and the production
+revision 1.168 mm2. At 56% the production core is (1.751 + 1.168) / 0.56 =
+5.212 mm2, which at 1.6:1 is 2.888 x 1.805 mm. In whole sites (0.48 um) and rows
+(3.78 um) the core is 6016 sites by 478 rows, 2887.68 x 1806.84 um (5.218 mm2),
+and with the 15 um inset the outline is 2918.40 x 1837.08 um. The production
+revision sits at 55.9% in it, the routed base at 55.5% and the placed design at
+54.5%. The floorplan check therefore holds a placed design to 54.5 +- 1% (the
+target less 1.0 point of growth to routing and 0.5 point for the ECO) and a routed
+one to 56 +- 1%. This outline is a trial. The final outline is fixed at RTL freeze
+from the routed cell area plus the ECO's allowance, so that the production
+revision sits at 56%.
 
 The floorplan follows the data flow. Snapshots enter on the west edge, the banks
 fill the south band, the engine sits in the center and east, and the manifold
 banks and the reports are in the north.
 
-========================  ===========================================================================================================================================================================
-Region, south to north    Contents
-========================  ===========================================================================================================================================================================
-Row S1 (core edge)        banks 0 to 2, pins up into channel CS
-Channel CS (about 90 um)  bank-local logic of banks 0 to 5
-Row S2                    banks 3 to 5, pins down into CS
-Row S3 (back to back)     banks 6 to 8, pins up into the center band
-Center band               calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
-Row N1 (core edge)        manifold A, a corridor of about 450 um, manifold B, all with pins down, and Jacobi logic in the north-east corner
-========================  ===========================================================================================================================================================================
+=========================  ===========================================================================================================================================================================
+Region, south to north     Contents
+=========================  ===========================================================================================================================================================================
+Row S1 (core edge)         banks 0 to 2, pins up into channel CS
+Channel CS (150 um)        bank-local logic of banks 0 to 5
+Row S2                     banks 3 to 5, pins down into CS
+Row S3 (back to back)      banks 6 to 8, pins up into the center band
+Center band (889 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
+Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down, and Jacobi logic in the north-east corner
+=========================  ===========================================================================================================================================================================
 
-The three bank columns leave a west margin of about 130 um and gaps of about
-40 um. Since the macros block Metal1 to Metal4, the product and return buses cross
-the south band only through the margin and the gaps. The corridor holds only the
-north pins, the reg_clk port registers and synchronizers, and the report register,
-so that it keeps free sites.
+Since the macros block Metal1 to Metal4, the product and return buses cross the
+south band only through the margins and the gaps between the bank columns. Those
+channels take the outline's width beyond the three banks (534 um), and the extra
+height goes into the center band and channel CS. The widths below are the ones
+the flow uses. They were chosen by placement runs on the whole block, in which
+gaps of 40 um left the product and return buses over capacity, and a table
+channel of 80 um left the sequencer's wires over capacity beside the table.
+
+==================  ==========  ===================================================================
+Channel             Width (um)  Use
+==================  ==========  ===================================================================
+west margin         130         test pins, and the buses of bank column 0
+bank gaps (2)       120         product and return buses of the three bank columns
+east margin         164         bus channel east of bank column 2, what is left of the width
+channel CS          150         bank-local logic of banks 0 to 5 (152.64 between the rows)
+table channel       100         the sequencer's side of the table, above row S3
+corridor            450         north pins, the reg_clk port registers and the report register
+==================  ==========  ===================================================================
+
+The corridor holds only the north pins, the reg_clk port registers and
+synchronizers, and the report register, so that it keeps free sites.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps
 running east to west and TopMetal1 straps running north to south. The TopMetal1

@@ -10,4 +10,6 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 800 {*}$options $::env(IMAGE)
+# Cells under about a pixel are not drawn at all, so the picture is saved at
+# twice the width that the documents use and scaled down afterwards.
+save_image -width 1600 {*}$options $::env(IMAGE)

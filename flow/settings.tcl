@@ -28,32 +28,38 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 5542 sites by 439 rows (2660.16 x 1659.42 um). Its inset of about
-# 15 um is a whole number of Metal2 and Metal1 pitches, so that the routing tracks
-# drawn from the die's corner also line up with the cell pins.
-set core_sites 5542
-set core_rows 439
+# The core is 6016 sites by 478 rows (2887.68 x 1806.84 um), sized so that the
+# routed design with the ECO's cells sits at 56%. Its inset of about 15 um is a
+# whole number of Metal2 and Metal1 pitches, so that the routing tracks drawn
+# from the die's corner also line up with the cell pins.
+set core_sites 6016
+set core_rows 478
 set core_inset_x 15.36
 set core_inset_y 15.12
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 
-# Utilization of the specification, with the tolerance that the floorplan check
-# allows before the outline is fixed from the routed cell area
+# Utilization
+# A placed design is judged below the target by what it still gains: about 1.0
+# point to routing (the clock tree's 1,830 buffers, about 970 hold buffers and
+# repair after the tree) and 0.5 point for the ECO's 1,500 cells. A routed one is
+# judged against the target itself.
 set utilization_target 56.0
 set utilization_tolerance 1.0
+set utilization_growth 1.0
+set utilization_eco 0.5
 
 # Macros
 # Rows S1 to S3 hold the covariance banks in three columns, row N1 the manifold
 # banks beside the corridor. Distances are from the core's lower left corner.
-# The product and return buses cross the south band in the two gaps between the
-# bank columns, so those get the width (90 um) that the west margin gives up.
-# Channel CS takes the pins of six banks and is 120 um.
-set west_margin 60.0
-set bank_gap 90.0
-set channel_cs 120.0
+# The product and return buses cross the south band in the west margin and the
+# two gaps between the bank columns, which take most of the outline's width
+# beyond the banks. Channel CS takes the pins of six banks.
+set west_margin 130.0
+set bank_gap 120.0
+set channel_cs 150.0
 set corridor 450.0
-set table_channel 80.0
+set table_channel 100.0
 set eigen_height_share 0.55
 set macro_halo 6.0
 

@@ -23,4 +23,5 @@ Record                      Subject
 ``scan_enable_tree.rst``    timing repair chained scan_en, and the tree that replaced it
 ``first_placement.rst``     channels of the south band, and the paths that bind, by unit
 ``check_failures.rst``      each check of the flow, seen failing on a bad input
+``outline_trial.rst``       the outline sized from the placed cell area, and its channels
 ==========================  =================================================================

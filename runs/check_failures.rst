@@ -27,6 +27,12 @@ floorplan check                scan_en as timing repair had buffered it     fail
 floorplan check                the GP-stage layout                          fails: 461 repair buffers on the macros
 floorplan check                a pending row for floorplan_pins, which      fails: the row must go (the utilization row
                                passes                                       beside it is reported as pending)
+utilization, placed            the placement in the first outline           fails: 64.4% against the placed window of
+                                                                            53.5% to 55.5%
+utilization, routed            the trial outline's placement taken as       fails: 54.5% against the routed window of
+                               routed (STAGE=routed)                        55% to 57%
+utilization and layers,        a copy of that placement with one signal     judged routed, so fails utilization (54.5%),
+routed DEF                     wire added on TopMetal1                      and fails: the net is routed on TopMetal1
 =============================  ===========================================  ==============================================
 
 Two checks needed a fix before they failed as they should. The first version of
@@ -37,7 +43,10 @@ placement stage, where the placer's repair buffers are still loose, so the
 landing checks now read the legalized placement, and an unlegalized one is held
 only to the macro outlines.
 
-The utilization item fails on every real run so far (64.4% at the last one),
-because the outline is still the plan's. That is a miss of the design, not of
-the check. A row ``floorplan_utilization`` in signoff/pending, with its figure,
-lets the check report it as pending until the outline is fixed.
+The utilization item failed on every run at the first outline (64.4% at the
+last one), because that outline was sized for 0.72 mm2 of cells. It now judges a
+placed design against the target less the growth still to come (54.5 +- 1%) and a
+routed one against the target (56 +- 1%), and the trial outline's placement passes
+(``outline_trial.rst``). The routed copy also showed that the layers item could
+not read a routed wire at all, since it asked the wire for a method that the
+database does not have. It now walks the wire's paths for their layers.

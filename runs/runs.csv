@@ -8,3 +8,10 @@ lanes1_tree_spread_gaps60,as lanes1_tree_spread with gaps of 60 um and CS of 120
 lanes1_plan_channels,RTL at NUM_LANES 1 with the plan's channels (gaps 40 um and CS 90 um),53490,9343,detailed placement,0.25,0.00,-0.70,1227,5248,,1091019,64.4,first_placement.rst
 lanes1_gaps60,gaps of 60 um and CS of 120 um,53490,9343,detailed placement,0.51,0.00,-0.69,1100,2525,,1090574,64.4,first_placement.rst
 lanes1_gaps90,gaps of 90 um and CS of 120 um (the flow since),53490,9343,detailed placement,0.58,0.00,-0.69,52,55,,1091245,64.4,first_placement.rst
+outline_trial_a,RTL of lanes1_gaps90 in the trial outline with margin 130 gaps 120 CS 120 table 80 um,53490,9343,detailed placement,0.57,0.00,-0.70,84,127,,1094992,54.5,outline_trial.rst
+outline_trial_b,as outline_trial_a with margin 160 and gaps 135 um,53490,9343,detailed placement,0.65,0.00,-0.69,70,115,,1093455,54.5,outline_trial.rst
+outline_trial_c,as outline_trial_a with margin 100 and gaps 150 um,53490,9343,detailed placement,0.49,0.00,-0.70,177,351,,1094606,54.5,outline_trial.rst
+outline_trial_d,as outline_trial_a with CS 150 and table 100 um (the flow since),53490,9343,detailed placement,0.59,0.00,-0.70,17,19,,1093372,54.5,outline_trial.rst
+outline_trial_e,as outline_trial_a with margin 160 gaps 135 CS 150 and table 120 um,53490,9343,detailed placement,0.64,0.00,-0.70,106,143,,1093940,54.5,outline_trial.rst
+outline_trial_f,as outline_trial_a with CS 150 and table 120 um,53490,9343,detailed placement,0.73,0.00,-0.70,25,26,,1091360,54.5,outline_trial.rst
+outline_trial,RTL with the Jacobi step decoded a cycle ahead in the trial outline (the flow),52619,9402,detailed placement,0.67,0.00,-0.70,2,3,,1082355,54.3,outline_trial.rst

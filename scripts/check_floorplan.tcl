@@ -65,9 +65,31 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%" \
-  $utilization $cell_area $macro_area $core_area $utilization_target]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+
+# A DEF with routed signal wires is judged at the target, a placed one below it
+# by the growth still to come. STAGE=placed or STAGE=routed overrides the guess.
+set stage placed
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set stage routed
+    break
+  }
+}
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+  set stage $::env(STAGE)
+}
+if {$stage eq "routed"} {
+  set expected $utilization_target
+} elseif {$stage eq "placed"} {
+  set expected [expr {$utilization_target - $utilization_growth - $utilization_eco}]
+} else {
+  error "utilization: unknown stage $stage"
+}
+set low [expr {$expected - $utilization_tolerance}]
+set high [expr {$expected + $utilization_tolerance}]
+set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %s window %.1f%% to %.1f%%" \
+  $utilization $cell_area $macro_area $core_area $stage $low $high]
+if {$utilization < $low || $utilization > $high} {
   fail $summary
 } else {
   pass $summary
@@ -434,6 +456,9 @@ if {$min_layer ne "Metal2" || $max_layer ne "Metal5"} {
   fail "layers: signals are routed on $min_layer to $max_layer"
   incr layer_failures
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
@@ -450,7 +475,15 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach {layer} [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+    set layers {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      lappend layers [[$path cget -layer] getName]
+      while {[$paths getNextShape $path_shape]} {
+        lappend layers [[$path_shape cget -layer] getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
       if {[string match Top* $layer]} {
         fail "layers: [$net getName] is routed on $layer"
         incr layer_failures
