@@ -343,9 +343,11 @@ module aoa_calib #(
 
     assign staged[24*antenna +: 24] = sample;
 
+    // The gate also opens during reset. A simulator whose reset is already low at
+    // time zero sees no reset edge, and would otherwise never load the reset value.
     aoa_clock_gate u_coef_gate (
       .clk       (clk),
-      .enable    (pilot_update | host_update),
+      .enable    (pilot_update | host_update | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (coef_clk)
     );

@@ -16,9 +16,10 @@ module aoa_jacobi_sort (
   logic [2:0] top_valid;
   logic [2:0] beats;
 
+  // open during reset, as for the calibration coefficients
   aoa_clock_gate u_gate (
     .clk      (clk),
-    .enable   (clear | insert),
+    .enable   (clear | insert | ~rst_n),
     .scan_en  (scan_en),
     .gated_clk(sort_clk)
   );
