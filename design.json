@@ -63,9 +63,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +domain=core +seed=1",
+      "+test=resets +domain=port +seed=2",
+      "+test=resets +domain=both +seed=3",
+      "+test=gaps",
+      "+test=halving",
+      "+test=handover +seed=4",
+      "+test=search",
+      "+test=fullscale",
+      "+test=backpressure",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,197 @@
+Verification
+============
+
+The top-level testbench (``tb/aoa_tb.sv`` with its package ``tb/aoa_tb_pkg.sv``)
+is written from the interface page and the plan, not from the RTL. It drives the
+block only through its ports, checks everything it reads against a reference, and
+ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A failing check prints a
+``BENCH FAIL`` line that names the run, the cell, entry or register and both
+values, and calls ``$error``.
+
+Two references are used. The bench carries its own copy of the calibration and
+covariance arithmetic, written from the equations of the interface page (Calibration,
+Covariance accumulation), so that every covariance word and table word can be checked
+exactly for any snapshot stream it sends, including random traffic. Report words
+depend on the Jacobi engine and the search, so they are checked against the block
+model (``model/aoa_model.py``, which chains the unit models of calibration and
+accumulation, the Jacobi engine and the search). ``tests/gen_cases.py`` runs the
+model and writes the scenario files in ``tests/cases/``: manifolds, snapshot
+streams, register settings, the model's windows and the model's report words. The
+bench reads them with ``$readmemh`` and checks its own windows against the model's
+as well, so the two references are compared on every stream that has a record.
+
+Running the bench
+-----------------
+
+The bench runs from the project root, once per run below, with ``+period_ns=8.138``
+last. The SRAMs use the kit's behavioural models with ``FUNCTIONAL`` defined, and the
+clock gate cell uses the project's model in ``tb/models``. The file list is the RTL
+(``rtl/aoa_pkg.sv`` first), then::
+
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+    tb/models/sg13g2_slgcp_1.v
+    tb/aoa_tb_pkg.sv
+    tb/aoa_tb.sv
+
+The same list runs in Verilator (``--binary --timing``, top ``aoa_tb``) and in the
+four-state simulator. Every run has a watchdog (4 ms of simulated time unless
+``+watchdog_ns`` says otherwise).
+
+Every run applies core_clk at 8.138 ns and reg_clk at 25 ns, and both resets low
+from time zero. The following checks are active in every run:
+
+* no snapshot is taken while the core is in reset or clearing, and no report word
+  is offered while the core is in reset;
+* a report word that is offered stays on the port, unchanged, until it is taken;
+* reg_ack is low while the register port is in reset, and it does not rise while
+  the core is in reset or clearing, except in the two reg_clk cycles after a core
+  reset asserts (an access the core had already finished);
+* the post-reset clear takes between 400 and 1,024 core cycles, measured from the
+  release of core_rst_n to the first high snap_ready;
+* ID reads 0x414F4101 and CONFIG gives a lane count of 1 to 3 with a frame of
+  36/NUM_LANES cycles.
+
+Runs
+----
+
+The review findings are those of the project's design review (first and second
+review tables).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=workload``
+     - Snapshots back to back on eight cells while cells are decomposed, with SWEEPS
+       10 and OFF_THRESHOLD 0. Every snapshot in the sustained phase is taken exactly
+       one frame after the one before. The run prints ``FIGURE snapshot_cycles``,
+       ``FIGURE lanes`` (from CONFIG) and ``FIGURE cell_cycles`` (from CELL_CYCLES)
+       and fails above 32,000 cycles. Every report word and CELL_RESULT show 10
+       sweeps, and SNAP_COUNT and REPORT_COUNT match the bench's counts.
+     - First review 1, 7 and 11; the plan (Throughput)
+   * - ``+test=resets +domain=core +seed=1``
+     - Reset values of every register after power-up. A core reset alone at its
+       minimum length in mid-traffic, then the reset values, the cleared windows and
+       table, and the windows after the reset exactly. A core reset at each of 48
+       core-cycle offsets of a register transfer: a write met by the reset is carried
+       out once the core is ready and a read returns the value after the clear, while
+       an access acknowledged in the two cycles after the reset was done before it (a
+       read gives the value before the reset, a write is cleared by the reset). A
+       snapshot and a register request raised in the first cycle after a core reset
+       ends are served. CTRL.manifold_valid is cleared by the reset, and no cell
+       starts (CELL_COUNT, STATUS, no report word) until the host sets it again,
+       after which the cell's words match the model.
+     - First review 10; second review 5; the interface page (Resets)
+   * - ``+test=resets +domain=port +seed=2``
+     - A register port reset alone at its minimum length, at 20 offsets each of a
+       write, a MAN_DATA_HI write, a register read and a COV_I read, under snapshot
+       traffic. A write is carried out once or not at all (MAN_ADDR moves by 0 or 1,
+       never 2), an acknowledged access is carried out, and the request raised in the
+       first cycle after the reset is served with its own data, also behind an
+       interrupted COV_I read. Every core register, the coefficients and the windows
+       are untouched.
+     - First review 10; the interface page (Resets)
+   * - ``+test=resets +domain=both +seed=3``
+     - Both resets at their minimum length, in either order and with random skew, at
+       40 offsets of a transfer, from a random state (snapshot traffic, the engine
+       and the search running, the report stream stalled at random). The register
+       holds either its reset value or the written one, manifold_valid is cleared,
+       and a cell sent after a last pair of resets gives the model's words.
+     - First review 10; second review 5
+   * - ``+test=gaps``
+     - Exact windows (every COV_I, COV_Q and TABLE_DATA word) for back-to-back
+       snapshots of one cell, random gaps on four cells with pilot snapshots, and
+       host coefficient writes at their extremes (including -2 - 2j, which clips a
+       calibrated sample at 2047). CAL_COEF is read after each step and compared with
+       the loop's equations.
+     - First review 5; the interface page (Calibration, Covariance accumulation)
+   * - ``+test=halving``
+     - One cell past four halvings (2,100 snapshots) with the largest calibrated
+       samples: exact sums, count and exponent.
+     - First review 4
+   * - ``+test=handover +seed=4``
+     - Twelve loads of a cell while its snapshots arrive back to back or with gaps of
+       up to one and a half frames. The new window must be exactly the last n
+       snapshots, and the loaded window must give the model's words for the first k =
+       total - n snapshots. The stream's amplitude rises, so every k gives another
+       power, and a snapshot lost or counted twice shows. So every snapshot lands in
+       exactly one window.
+     - First review 2
+   * - ``+test=search``
+     - A source on a manifold vector at half the norm of its neighbours is reported
+       at its own bearing. One source gives one word and noise alone none. The same
+       source at four times the amplitude reports 14 to 18 times the power. Every
+       word matches the model, and a clean single source is within one bearing of its
+       true direction and within a factor of two of its power.
+     - Second review 1, 2 and 3
+   * - ``+test=fullscale``
+     - A line-of-sight source at the inputs' full scale, and the same after a
+       calibration gain of 2 + 2j on every antenna: words against the model, bearing
+       and power as above.
+     - First review 3
+   * - ``+test=backpressure``
+     - rpt_ready low for 30,000 cycles and then high in 20% of the cycles for 30,000
+       more, while six cells with two or three sources are searched: every word
+       arrives once, in order, equal to the model's. A manifold load while a cell is
+       searched: that cell's words are checked for their form only, and the next
+       cell's words match the model with the new manifold.
+     - The interface page (Report stream, MAN_DATA_HI)
+   * - ``+test=limits``
+     - Stored values at and beyond the limits of MIN_COUNT (0, 2^23, above 2^23,
+       2^24), SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD, CAL_SHIFT, CAL_REFERENCE, CTRL
+       and COV_SELECT, reserved bits, TABLE_DATA above cell 127, unmapped addresses
+       and writes to read-only registers. Cells with SWEEPS written as 0 and 15,
+       OFF_THRESHOLD at its largest and SRC_THRESHOLD at 0 and 4095, against the
+       model. MIN_COUNT one above a cell's count or at its largest loads nothing, and
+       at the count it loads. With MIN_COUNT written as 0, a cell whose snapshots
+       have stopped is loaded once while another cell goes on being loaded.
+     - First review 11; second review 4
+
+The form of every group of report words is checked wherever words arrive: ranks
+0, 1, 2 in order, no more words than the source count, a source count of 1 to 3, a
+sweep count of 1 to 10, a normalized power mantissa and ratios that do not rise
+from one word to the next.
+
+Scenario files
+--------------
+
+``tests/gen_cases.py`` writes every file in ``tests/cases/`` from fixed seeds, so the
+files only change when the model or the generator does. The manifolds are a uniform
+circular array of radius one wavelength at 512 bearings, quantized to 8 bits at an
+amplitude of 127 (``manifold_uca.hex``), the same with bearing 100 at half amplitude
+(``manifold_norm.hex``), and the same turned by 37 bearings (``manifold_uca_turned.hex``).
+Each scenario file is a sequence of steps. A step holds its register settings, its
+coefficient writes, its snapshots (with the idle cycles before each), the model's
+report words, one record per cell (cell, true bearing, word count, source power)
+and the model's windows after its snapshots. The handover file holds, in place of
+report words, the model's words for every split of its stream from 40 to 1,099
+snapshots.
+
+Not checked
+-----------
+
+* Scan shift and test mode: scan_en and test_mode are held at 0, and scan_out is
+  not looked at.
+* NUM_LANES of 1 and 3, because the block stands at its default parameters.
+* A count saturating at 2^24 - 1 and the halvings up to s = 16, which take 16
+  million snapshots. The bench's reference covers them, and the halving run reaches
+  s = 4.
+* The covariance words of an emptied window before its next snapshot, which the
+  interface page leaves open, and a COV_I read that meets a snapshot of the same cell.
+* A CAL_COEF write racing a pilot snapshot that is already in flight, whose order is
+  free.
+* The words of a cell searched while the manifold is written, beyond their form.
+* Report words in the workload and the reset runs against the model, because the
+  window boundaries there depend on the engine's timing. Their form, cells and sweep
+  counts are checked.
+* The time an access takes on the register port, and clock ratios other than the
+  nominal ones.
+* The reported power and fit against an independent calculation. They are checked
+  bit for bit against the model, and the power of a clean single source only to a
+  factor of two.
