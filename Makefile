@@ -17,7 +17,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
 
-.PHONY: all synth floorplan place flow-ci ci equivalence early image check-floorplan model clean FORCE
+.PHONY: all synth floorplan place flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
 
 all: place
 
@@ -135,6 +135,18 @@ ci:
 
 model:
 	$(MAKE) -C model/murphi
+
+# Testbench in the four-state simulator, every run of design.json
+
+BENCH := $(BUILD)/bench
+
+bench-sim:
+	mkdir -p $(BENCH)
+	scripts/bench_list.py files > $(BENCH)/files.f
+	scripts/bench_list.py runs | while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr ' +=' '_._'); \
+	  $(call run_bench,$(BENCH)/files.f,$$plusargs,$(BENCH)/$$name.log) || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)
