@@ -52,3 +52,10 @@ define run_equivalence
 log=$$(realpath $(2)) && cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > $$log 2>&1; status=$$?; \
   tail -5 $$log; if [ $$status -ne 0 ]; then echo "equivalence: eqcheck ended with $$status"; exit 1; fi
 endef
+
+# run_bench FILE_LIST,PLUSARGS,LOG: one testbench run in the four-state simulator;
+# it passes when the run's last line is BENCH PASS
+define run_bench
+timeout 900 poppy sim -f $(1) --top aoa_tb --seed 1 --threads 1 $(2) +period_ns=8.138 > $(3) 2>&1; \
+  status=$$?; last=$$(tail -1 $(3)); echo "$(2): $$last"; [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+endef
