@@ -56,6 +56,25 @@ and search must take at most 32,000 cycles (260 us), so that all 128 cells
 refresh every 128 x 32,000 / 122.88 MHz = 33.3 ms. The budget of one cell is
 derived in the Jacobi and search sections.
 
+Lane count
+~~~~~~~~~~
+
+NUM_LANES may be 1, 2 or 3, and the block builds and passes its unit tests at
+each. It is 1, because that is the value nearest the planned 32,000 cells: the
+whole block synthesizes to 53,098 cells at one lane and 58,864 at two, since each
+lane adds a complex product and the banks' and sequencer's wider schedule. At one
+lane a snapshot takes a 36-cycle frame, so the snapshot goal of 36 lane-cycles is
+met exactly (3.41 M snapshots per second), and a cell's decomposition and search
+take 28,945 cycles at the sweep clamp with a zero threshold (testbench run
+``test=workload``), against the bound of 32,000.
+
+Both counts are far above the plan's 32,000 because a multiplier in this kit,
+which has no adder cells, costs about twice what the plan assumed (a signed 16x10
+product is about 570 cells). Multipliers are shared wherever the schedule leaves
+room, and the remaining count follows from the function: twelve multipliers in the
+search at eight cycles a bearing, the Jacobi engine's shared complex product and
+its 1,536 matrix flops, and one complex product per lane.
+
 .. include:: spec/calibration.rst
 
 .. include:: spec/accumulation.rst
@@ -119,6 +138,10 @@ gates (sg13g2_slgcp_1) whose test enable is scan_en. In scan shift every gate is
 open and test_mode holds both internal resets inactive. The modes are timed by case
 analysis on scan_en and test_mode.
 
+The block is flat, with one sign-off level, so the sign-off command's timing of
+the whole layout is also the flat timing of the block. There is no hierarchy whose
+budgets could disagree with it.
+
 SRAM timing and the early clock branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -130,7 +153,7 @@ clock arrival with the capture register has::
 
     8.138 - 0.25 - 1.05 x 6.50 - 0.15 (setup) - 0.10 (wire) = 0.81 ns
 
-which is too little to leave for clock skew across a 2.7 mm die. So the SRAM clock
+which is too little to leave for clock skew across a 2.9 mm die. So the SRAM clock
 pins hang on an early branch of the tree, about 1.1 ns ahead of the registers at
 the slow corner (about 0.5 ns at the fast corner, where every delay is shorter).
 The read then has about 1.9 ns of slack. The same lead costs the macro inputs:
@@ -233,7 +256,7 @@ Channel CS (150 um)        bank-local logic of banks 0 to 5
 Row S2                     banks 3 to 5, pins down into CS
 Row S3 (back to back)      banks 6 to 8, pins up into the center band
 Center band (889 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
-Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down, and Jacobi logic in the north-east corner
+Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down
 =========================  ===========================================================================================================================================================================
 
 Since the macros block Metal1 to Metal4, the product and return buses cross the
