@@ -130,8 +130,11 @@ flow-ci: $(LAYOUT)/8_detailed.odb
 	$(MAKE) check-floorplan
 
 ci:
-	signoff run signoff/aoa.toml --only lock,design,bench
+	signoff run signoff/aoa.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+	$(MAKE) bench-sim
+	$(MAKE) xcheck
 	$(MAKE) flow-ci
+	$(MAKE) scan-check
 
 model:
 	$(MAKE) -C model/murphi
