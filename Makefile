@@ -1,4 +1,4 @@
-# Dinantian-AOA build: synthesis, layout through detailed placement, and the landing checks
+# Dinantian-AOA build: synthesis, layout to GDS, sign-off, and the landing checks
 
 BUILD ?= build/aoa
 PARAMETERS ?=
@@ -17,7 +17,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
 
-.PHONY: all synth floorplan place flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+.PHONY: all synth floorplan place cts route final clock-report hold-share check-faults-layout routed-image signoff flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
 
 all: place
 
@@ -41,6 +41,11 @@ $(STAMPS)/5_scan: flow/scan_swap.tcl
 $(STAMPS)/6_global: flow/global_place.tcl
 $(STAMPS)/7_stitch: flow/scan_stitch.tcl
 $(STAMPS)/8_detailed: flow/detailed_place.tcl
+$(STAMPS)/9_clock_tree: flow/clock_tree.tcl flow/settings.tcl
+$(STAMPS)/10_global_route: flow/global_route.tcl flow/settings.tcl
+$(STAMPS)/11_detailed_route: flow/detailed_route.tcl flow/settings.tcl
+$(STAMPS)/12_final: flow/fill.tcl flow/settings.tcl
+$(STAMPS)/gds: flow/gds_merge.py
 
 # Synthesis
 
@@ -83,6 +88,82 @@ $(LAYOUT)/8_detailed.odb: $(LAYOUT)/7_stitch.odb $(STAMPS)/8_detailed
 	$(call run_layout,flow/detailed_place.tcl,$(LOGS)/8_detailed.log)
 
 place: $(LAYOUT)/8_detailed.odb
+
+# Clock tree, routing and fill
+
+cts: $(LAYOUT)/9_clock_tree.odb
+
+$(LAYOUT)/9_clock_tree.odb: $(LAYOUT)/8_detailed.odb $(STAMPS)/9_clock_tree
+	$(call run_layout,flow/clock_tree.tcl,$(LOGS)/9_clock_tree.log)
+
+$(LAYOUT)/10_global_route.odb: $(LAYOUT)/9_clock_tree.odb $(STAMPS)/10_global_route
+	$(call run_layout,flow/global_route.tcl,$(LOGS)/10_global_route.log)
+
+$(LAYOUT)/11_detailed_route.odb: $(LAYOUT)/10_global_route.odb $(STAMPS)/11_detailed_route
+	$(call run_layout,flow/detailed_route.tcl,$(LOGS)/11_detailed_route.log)
+
+$(LAYOUT)/12_final.odb: $(LAYOUT)/11_detailed_route.odb $(STAMPS)/12_final
+	$(call run_layout,flow/fill.tcl,$(LOGS)/12_final.log)
+
+route: $(LAYOUT)/12_final.odb
+
+# Final DEF and GDS, at the paths that sign-off reads
+
+FINAL := $(BUILD)/final
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+$(FINAL)/aoa.def: $(LAYOUT)/12_final.odb
+	mkdir -p $(FINAL)
+	cp $(LAYOUT)/12_final.def $@
+	cp $(LAYOUT)/12_final.v $(FINAL)/aoa.v
+	cat $(LAYOUT)/hold_buffers.*.txt > $(FINAL)/hold_buffers.txt
+
+$(FINAL)/aoa.gds: $(FINAL)/aoa.def $(STAMPS)/gds
+	$(PYTHON_EXE) flow/gds_merge.py $< $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	tail -1 $(LOGS)/gds.log
+
+final: $(FINAL)/aoa.gds
+
+# Own checks of the routed layout
+
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT_LEF)/$(macro).lef))
+FAULTS := $(BUILD)/faults
+
+clock-report: $(FINAL)/aoa.def
+	ROUTED=$(FINAL)/aoa.def OUT=runs/clock_report.txt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+	  > $(LOGS)/clock_report.log 2>&1; status=$$?; sed -n '/^clock /,$$p' $(LOGS)/clock_report.log; exit $$status
+
+hold-share: $(FINAL)/aoa.def
+	scripts/hold_share.py $(FINAL)/aoa.def $(FINAL)/hold_buffers.txt $(addprefix --lef ,$(CELL_LEFS)) > runs/hold_share.txt; \
+	  status=$$?; cat runs/hold_share.txt; exit $$status
+
+# Each check on a bad layout must end with its own FAIL verdict: the SRAM clock
+# pins moved onto the register tree, and hold repair run with a 1.5 ns margin.
+check-faults-layout: $(LAYOUT)/12_final.odb
+	mkdir -p $(FAULTS)
+	FAULT_DIR=$(FAULTS) $(call run_layout,scripts/faults/sram_on_register_tree.tcl,$(LOGS)/fault_sram_clock.log)
+	ROUTED=$(FAULTS)/sram_on_register_tree.def OUT=$(FAULTS)/clock_report.txt openroad -exit -no_init -threads 4 \
+	  scripts/clock_report.tcl > $(FAULTS)/clock_report.log 2>&1; tail -1 $(FAULTS)/clock_report.log; \
+	  grep -q '^clock report: FAIL: SRAM lead' $(FAULTS)/clock_report.log
+	FAULT_DIR=$(FAULTS) $(call run_layout,scripts/faults/hold_overpadded.tcl,$(LOGS)/fault_hold.log)
+	scripts/hold_share.py $(FAULTS)/hold_overpadded.def $(FAULTS)/hold_overpadded.txt $(addprefix --lef ,$(CELL_LEFS)) \
+	  > $(FAULTS)/hold_share.log 2>&1; tail -1 $(FAULTS)/hold_share.log; grep -q '^hold share: FAIL: hold buffers take' $(FAULTS)/hold_share.log
+
+# Picture of the routed block
+
+routed-image: $(FINAL)/aoa.def
+	PLACED=$(FINAL)/aoa.def IMAGE=$(LAYOUT)/routed_large.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/image.tcl > $(LOGS)/routed_image.log 2>&1 || (tail -20 $(LOGS)/routed_image.log; exit 1)
+	magick $(LAYOUT)/routed_large.png -resize 800x -colors 32 doc/images/routed.png
+
+# Full sign-off of the final layout, then the own checks; every part runs
+# before the target fails.
+signoff: $(FINAL)/aoa.gds
+	status=0; signoff run signoff/aoa.toml || status=1; \
+	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; exit $$status
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en low
 

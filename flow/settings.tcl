@@ -105,6 +105,37 @@ set repair_dont_use {
   sg13g2_fill_* sg13g2_decap_*
 }
 
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
+# The SRAM clock pins hang on a branch of their own from the core_clk port. Pad
+# buffers at the root of one branch or the other then bring the macros'
+# clock sram_lead ahead of the mean register arrival at the slow corner.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set sram_clock_pin A_CLK
+set sram_root_buffer sg13g2_buf_16
+set sram_pad_buffer sg13g2_buf_2
+set sram_lead 1.2
+set sram_lead_tolerance 0.1
+
+# Repair after the tree
+# Hold into the SRAM inputs is repaired with 0.1 ns more margin than elsewhere,
+# because hold into this kit's SRAMs has needed that much to pass sign-off.
+set hold_margin 0.03
+set sram_hold_margin 0.1
+
+# Routing
+# Metal2 is left to cell access and short hops, so global routing takes most
+# of its capacity away, and less of the upper layers'.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_time_limit 3600
+
+# Fill
+# Decap cells are left out, because they break rule M1.b next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Scan
 set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
                 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -197,6 +228,108 @@ proc open_stage {name} {
   read_timing
   read_constraints
   set_parasitics
+}
+
+# From the clock tree on, setup and hold are repaired at the slow and fast
+# corners together.
+proc open_stage_corners {name} {
+  global layout threads kit macro_masters cell_corner macro_corner
+  set_thread_count $threads
+  read_db $layout/$name.odb
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    foreach master $macro_masters {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+    }
+  }
+  read_constraints
+  set_parasitics
+}
+
+# Clock arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean_arrival {pins clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $clock $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock arrival: no pin of $clock is reached at $corner"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Register clock pins of a clock, without the macros and the clock gates
+proc register_clock_pins {clock} {
+  global macro_masters
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master in $macro_masters || [string match *lgcp* $master]} {
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
+}
+
+proc macro_clock_pins {} {
+  global sram_clock_pin
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/$sram_clock_pin"
+    }
+  }
+  return $pins
+}
+
+proc standard_cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Stage summary at each corner, to the log and to a report file
+proc report_corners {report} {
+  set file [open $report.summary.rpt w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only }
+      puts "$corner $side\n$text"
+      puts $file "$corner $side\n$text"
+    }
+  }
+  with_output_to_variable text {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+    report_design_area
+  }
+  puts $text
+  puts $file $text
+  close $file
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $report.setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $report.hold.rpt
 }
 
 # No endpoint without a check, no clock missing, no loop, no port without a delay
@@ -439,6 +572,21 @@ proc macro_placement_faults {} {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $faults
+}
+
+# A net named like an instance is refused by Verilog readers once the netlist is
+# written (the scan_en tree names both alike), so such nets get a suffix.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "nets renamed apart from instances: $renamed"
 }
 
 proc save_stage {name} {

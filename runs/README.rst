@@ -2,14 +2,16 @@ Runs
 ====
 
 Every layout run that decided something is a row of ``runs.csv`` and has a short
-record here. Timing is at the slow corner (slow_1p08V_125C) with 5% OCV and
-250 ps of setup uncertainty, after detailed placement, with ideal clocks and
+record here. For a placed run, timing is at the slow corner (slow_1p08V_125C) with 5% OCV
+and 250 ps of setup uncertainty, after detailed placement, with ideal clocks and
 wires estimated from the placement. Hold is listed as the placer sees it
 before the clock tree, so its misses are expected and left to the clock tree
 stage. Overflow comes from a global route of the placed design (7.2 um gcells,
 with the flow's layer adjustments), and counts the gcells over capacity and the
-tracks by which they are over. No run has reached detailed routing yet, so the
-DRC column is empty. Figures that rest on the SRAMs' Liberty views are
+tracks by which they are over. For a routed run, setup is sign-off's at the slow
+corner and hold sign-off's worst over both modes at the fast corner, overflow
+comes from the routing stage's own global route, and the DRC column counts the
+markers of the kit's deck. Figures that rest on the SRAMs' Liberty views are
 estimates, since the macros are timed by their abstract only.
 
 ==========================  =================================================================
@@ -24,4 +26,6 @@ Record                      Subject
 ``first_placement.rst``     channels of the south band, and the paths that bind, by unit
 ``check_failures.rst``      each check of the flow, seen failing on a bad input
 ``outline_trial.rst``       the outline sized from the placed cell area, and its channels
+``first_route.rst``         the clock tree with its early SRAM branch, routing and the GDS
+``first_full_pass.rst``     the first whole sign-off run, and what failed in it
 ==========================  =================================================================

@@ -1,7 +1,9 @@
 # Dinantian-AOA, flat block: implementation side of the sign-off configuration
 include = "signoff/aoa.limits.toml"
 design = "design.json"
-patience = 3
+# Timeouts are stretched for the full run: the decks read a 5.4 mm2 die with
+# 186,000 fill cells, and DRC time follows the core's area.
+patience = 5
 
 [files]
 synth = "build/aoa/synth/aoa.v"
@@ -38,3 +40,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The kit's main DRC rules only. The extra rules run on one core and took over
+# an hour on dies of this size; at a release they are left out above 10,000
+# cells in the same way.
+[decks]
+extra_rules = false

@@ -1,0 +1,140 @@
+# Clock trees, the early SRAM branch, and repair of setup and hold
+
+source flow/settings.tcl
+open_stage_corners 8_detailed
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $min_layer-$max_layer
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+
+# SRAM clock pins leave the register tree
+set core_clock_net [$block findNet core_clk]
+set macro_pins {}
+foreach pin [macro_clock_pins] {
+  lassign [split $pin /] inst_name
+  set iterm [[$block findInst $inst_name] findITerm $sram_clock_pin]
+  if {[$iterm getNet] ne $core_clock_net} {
+    error "clock tree: $pin is not on core_clk"
+  }
+  $iterm disconnect
+  lappend macro_pins $iterm
+}
+
+# Register trees of core_clk and reg_clk
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Early SRAM branch
+# A root buffer beside the core_clk port drives a tree of its own over the 13
+# macro clock pins. The tree builder balances those pins among themselves but
+# not against the registers, which leaves the branch ahead of them.
+set port_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 10]}]
+set root_y [$port_box yMin]
+set sram_root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_clock_root]
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+[$sram_root findITerm A] connect $core_clock_net
+[$sram_root findITerm X] connect $sram_net
+foreach iterm $macro_pins {
+  $iterm connect $sram_net
+}
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+global_connect
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size
+
+# Size the lead
+# Pad buffers go in front of the SRAM root while the lead is too long. Where the
+# branch is too slow instead, they go in front of the register tree's root.
+set register_pins [register_clock_pins core_clk]
+set macro_names [macro_clock_pins]
+proc sram_lead {corner} {
+  global register_pins macro_names
+  estimate_parasitics -placement
+  expr {[mean_arrival $register_pins core_clk $corner] - [mean_arrival $macro_names core_clk $corner]}
+}
+set pads 0
+set lead [sram_lead slow]
+puts [format "clock tree: SRAM lead %.3f ns at slow as built" $lead]
+while {abs($lead - $sram_lead) > $sram_lead_tolerance && $pads < 12} {
+  if {$lead > $sram_lead} {
+    set loads [list sram_clock_root/A]
+  } else {
+    set loads {}
+    foreach iterm [$core_clock_net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {$name ne "sram_clock_root" && ![string match clock_pad* $name] && [$iterm isInputSignal]} {
+        lappend loads "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  insert_buffer -buffer_cell $sram_pad_buffer -load_pins $loads -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+    -buffer_name clock_pad -net_name clock_pad
+  incr pads
+  set lead [sram_lead slow]
+  puts [format "clock tree: pad %d, SRAM lead %.3f ns at slow" $pads $lead]
+}
+if {abs($lead - $sram_lead) > $sram_lead_tolerance} {
+  error [format "clock tree: SRAM lead %.3f ns after %d pads, target %.2f ns" $lead $pads $sram_lead]
+}
+foreach corner {slow fast} {
+  puts [format "clock tree: SRAM lead %.3f ns at %s, registers at %.3f ns" [sram_lead $corner] $corner \
+    [mean_arrival $register_pins core_clk $corner]]
+}
+
+# The SRAM root and its pads stay as built
+foreach iterm [concat [$core_clock_net getITerms] [$sram_net getITerms]] {
+  set inst [$iterm getInst]
+  if {[string match sram_clock* [$inst getName]] || [string match clock_pad* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners $reports/clock_tree_built
+
+# Setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold
+# The SRAM inputs get their extra margin as hold uncertainty on the macros'
+# clock pins, which this session alone sees.
+set_clock_uncertainty -hold [expr {0.04 + $sram_hold_margin}] [get_pins $macro_names]
+foreach name [standard_cell_names] {
+  set existing($name) 1
+}
+unset_dont_use sg13g2_dlygate4sd*
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $repair_dont_use
+set hold_buffers {}
+foreach name [standard_cell_names] {
+  if {![info exists existing($name)]} {
+    lappend hold_buffers $name
+  }
+}
+set file [open $layout/hold_buffers.9_clock_tree.txt w]
+puts $file [join $hold_buffers "\n"]
+close $file
+puts "clock tree: [llength $hold_buffers] hold buffers"
+unset_clock_uncertainty -hold [get_pins $macro_names]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies 0
+
+# Reports
+estimate_parasitics -placement
+report_corners $reports/clock_tree
+report_clock_skew
+
+save_stage 9_clock_tree
+write_def $layout/9_clock_tree.def

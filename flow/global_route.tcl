@@ -1,0 +1,75 @@
+# Global routing, repair on its parasitics, and antenna repair
+
+source flow/settings.tcl
+open_stage_corners 9_clock_tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_layer-$max_layer
+set_dont_use $repair_dont_use
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+global_route -congestion_report_file $reports/global_route.congestion.rpt -verbose
+
+# Repair on routed estimates
+estimate_parasitics -global_routing
+report_corners $reports/global_route_before_repair
+global_route -start_incremental
+
+# The scan_en tree is kept from repair, but its root net runs from the south
+# edge to the middle of the die, so that net alone is opened for buffering.
+set scan_root [[ord::get_db_block] findNet scan_en]
+$scan_root setDoNotTouch 0
+repair_design -case_ports
+$scan_root setDoNotTouch 1
+repair_timing -setup -setup_margin $setup_margin
+foreach name [standard_cell_names] {
+  set existing($name) 1
+}
+set_clock_uncertainty -hold [expr {0.04 + $sram_hold_margin}] [get_pins [macro_clock_pins]]
+unset_dont_use sg13g2_dlygate4sd*
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $repair_dont_use
+unset_clock_uncertainty -hold [get_pins [macro_clock_pins]]
+set hold_buffers {}
+foreach name [standard_cell_names] {
+  if {![info exists existing($name)]} {
+    lappend hold_buffers $name
+  }
+}
+set file [open $layout/hold_buffers.10_global_route.txt w]
+puts $file [join $hold_buffers "\n"]
+close $file
+puts "global route: [llength $hold_buffers] cells added by hold repair"
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Antennas
+# A margin below the kit's ratios leaves room for what detailed routing adds.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+set antennas [check_antennas]
+puts "global route: $antennas antenna violations after repair"
+
+# Reports
+estimate_parasitics -global_routing
+report_corners $reports/global_route
+set congested 0
+set overflow 0
+set file [open $reports/global_route.congestion.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {congestion:(\d+)} $line -> excess]} {
+    incr congested
+    incr overflow $excess
+  }
+}
+close $file
+puts "global route: $congested gcells over capacity, $overflow tracks of overflow"
+
+save_stage 10_global_route

@@ -1,0 +1,176 @@
+# Clock skew, insertion delay and the SRAM clock lead of a routed layout, by corner
+# (ROUTED is the DEF, OUT the report; exits 1 on a miss or when it can't time)
+
+source flow/settings.tcl
+
+set routed $::env(ROUTED)
+set out $::env(OUT)
+set corners {slow typ fast}
+
+# Bounds
+# Skew is held to the tree's own bound at every corner. The lead must give the
+# SRAM reads their room at the slow corner and cover the macros' input hold
+# (0.41 ns on A_DIN) at the fast one.
+set max_skew 0.3
+set lead_window(slow) {1.0 1.4}
+set lead_window(fast) {0.41 1.0}
+
+# Mean of the early and late arrival of a rising clock edge at a pin, in ns. The
+# timer's paths at the pin are read directly, one tag for each corner and side.
+proc pin_arrival {name clock corner} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set early ""
+  set late ""
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> path_corner path_clock]} {
+        continue
+      }
+      if {$path_corner ne $corner || $path_clock ne $clock} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e9}]
+      if {$side eq "min"} {
+        set early [expr {$early eq "" ? $time : min($early, $time)}]
+      } else {
+        set late [expr {$late eq "" ? $time : max($late, $time)}]
+      }
+    }
+    $paths finish
+  }
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc fail {message} {
+  puts "clock report: FAIL: $message"
+  exit 1
+}
+
+if {![file readable $routed]} {
+  fail "no routed DEF at $routed"
+}
+read_views
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+  }
+}
+read_def $routed
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# One extraction of the routed wires serves all three corners.
+set wired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+if {$wired == 0} {
+  fail "$routed has no routed wires"
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $reports/clock_report.spef
+write_spef $spef
+read_spef $spef
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  fail "[llength $missing] loaded nets without parasitics, such as [lindex $missing 0]"
+}
+report_worst_slack -max
+
+# Arrivals
+set failures {}
+set lines {}
+lappend lines [format "%-8s %-6s %9s %9s %9s %9s %9s" clock corner registers "min (ns)" "mean (ns)" "max (ns)" "skew (ns)"]
+foreach clock {core_clk reg_clk} {
+  set pins [register_clock_pins $clock]
+  if {![llength $pins]} {
+    fail "$clock reaches no register"
+  }
+  foreach corner $corners {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [pin_arrival $pin $clock $corner]
+      if {$arrival eq ""} {
+        lappend failures "$pin gets no $clock edge at $corner"
+        continue
+      }
+      lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+      fail "no register of $clock is reached at $corner"
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set skew [expr {$high - $low}]
+    set register_mean($clock,$corner) $mean
+    lappend lines [format "%-8s %-6s %9d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $arrivals] $low $mean $high $skew]
+    if {$skew > $max_skew} {
+      lappend failures [format "%s skew %.3f ns at %s is over %.2f ns" $clock $skew $corner $max_skew]
+    }
+  }
+}
+
+# SRAM lead against the registers' mean arrival
+set macro_pins [macro_clock_pins]
+lappend lines ""
+lappend lines [format "%-6s %9s %9s %9s %9s" corner "SRAM min" "SRAM max" "reg mean" "lead (ns)"]
+foreach corner $corners {
+  set arrivals {}
+  foreach pin $macro_pins {
+    set arrival [pin_arrival $pin core_clk $corner]
+    if {$arrival eq ""} {
+      lappend failures "$pin gets no core_clk edge at $corner"
+      continue
+    }
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} {
+    fail "no SRAM clock pin is reached at $corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set lead [expr {$register_mean(core_clk,$corner) - $mean}]
+  lappend lines [format "%-6s %9.3f %9.3f %9.3f %9.3f" $corner [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $register_mean(core_clk,$corner) $lead]
+  if {[info exists lead_window($corner)]} {
+    lassign $lead_window($corner) low high
+    if {$lead < $low || $lead > $high} {
+      lappend failures [format "SRAM lead %.3f ns at %s is outside %.2f to %.2f ns" $lead $corner $low $high]
+    }
+  }
+}
+
+set file [open $out w]
+puts $file "Clock arrivals of [file tail $routed], extracted parasitics\n"
+puts $file [join $lines "\n"]
+foreach failure $failures {
+  puts $file "FAIL: $failure"
+}
+close $file
+puts [join $lines "\n"]
+if {[llength $failures]} {
+  fail [join $failures "; "]
+}
+puts "clock report: PASS"
