@@ -109,8 +109,15 @@ review tables).
        snapshots of one cell, random gaps on four cells with pilot snapshots, and
        host coefficient writes at their extremes (including -2 - 2j, which clips a
        calibrated sample at 2047). CAL_COEF is read after each step and compared with
-       the loop's equations.
-     - First review 5; the interface page (Calibration, Covariance accumulation)
+       the loop's equations. Every CAL_COEF index is then written and read in turn,
+       three times over with values that differ by index and round. Three quiet cells
+       are kept under MIN_COUNT, with a pilot between their snapshots and in every
+       other frame, and their windows are read exactly again and again while four
+       busy cells with pilot traffic are loaded at least 12 times. So covariance and
+       table reads meet the loader's readout frames. Afterwards every busy window
+       must be the last n snapshots of its cell.
+     - First review 5; the interface page (Calibration, Covariance accumulation,
+       Windows and loads)
    * - ``+test=halving``
      - One cell past four halvings (2,100 snapshots) with the largest calibrated
        samples: exact sums, count and exponent.
@@ -133,8 +140,13 @@ review tables).
    * - ``+test=fullscale``
      - A line-of-sight source at the inputs' full scale, and the same after a
        calibration gain of 2 + 2j on every antenna: words against the model, bearing
-       and power as above.
-     - First review 3
+       and power as above. Then the largest trace that a window can reach, from 256
+       snapshots with a calibrated power near 2^22 on every antenna (a trace of
+       8,571,011,600 and a block shift of 11), against the model. Each
+       cell's load is seen through CELL_COUNT, and CELL_CYCLES must lie within one
+       frame of the cycles seen at the ports from that load to the cell's last
+       report word.
+     - First review 3; the interface page (CELL_CYCLES)
    * - ``+test=backpressure``
      - rpt_ready low for 30,000 cycles and then high in 20% of the cycles for 30,000
        more, while six cells with two or three sources are searched: every word
@@ -152,6 +164,10 @@ review tables).
        at the count it loads. With MIN_COUNT written as 0, a cell whose snapshots
        have stopped is loaded once while another cell goes on being loaded.
      - First review 11; second review 4
+
+The search, fullscale, limits and gaps runs write the manifold with bank B's words
+first, so that bank A's words come last and a write that also lands in the other
+bank changes the report words. MAN_ADDR then wraps from 1023 to 0 on the way.
 
 The form of every group of report words is checked wherever words arrive: ranks
 0, 1, 2 in order, no more words than the source count, a source count of 1 to 3, a
@@ -192,6 +208,13 @@ Not checked
   counts are checked.
 * The time an access takes on the register port, and clock ratios other than the
   nominal ones.
+* reg_rdata while a write is acknowledged, because the interface page defines it
+  for reads only.
+* The upper bits of SNAP_COUNT, REPORT_COUNT and CELL_COUNT and their wrap. The
+  runs send a few thousand snapshots and a few hundred report words.
+* A window trace of 2^34 or more, or a negative one. No input reaches either. A
+  calibrated sample has abs(y)^2 of at most about 2^22 (4,190,209 at the clip), so
+  the diagonal sums stay below about 1.08 x 10^9 and the trace below 2^33.01.
 * The reported power and fit against an independent calculation. They are checked
   bit for bit against the model, and the power of a clean single source only to a
   factor of two.

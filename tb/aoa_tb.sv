@@ -150,16 +150,22 @@ module aoa_tb;
   // manifolds from the generator: bank A words 0 to 511, bank B words 512 to 1023
   logic [63:0] manifold_words[MANIFOLD_WORDS];
 
-  task automatic load_manifold(string name);
+  // Bank B first leaves bank A's words last, so a bank A write that also lands in
+  // bank B shows in the reports. MAN_ADDR then wraps from 1023 to 0 on the way.
+  task automatic load_manifold(string name, bit bank_b_first = 1'b0);
+    int first;
+    int word;
     $readmemh($sformatf("tests/cases/manifold_%s.hex", name), manifold_words);
     if ($isunknown(manifold_words[0]) || $isunknown(manifold_words[MANIFOLD_WORDS - 1]))
       fail($sformatf("manifold file %s could not be read", name));
-    reg_write_word(REG_MAN_ADDR, 32'h0);
-    for (int word = 0; word < MANIFOLD_WORDS; word++) begin
+    first = bank_b_first ? BEARINGS : 0;
+    reg_write_word(REG_MAN_ADDR, 32'(first));
+    for (int index = 0; index < MANIFOLD_WORDS; index++) begin
+      word = (first + index) % MANIFOLD_WORDS;
       reg_write_word(REG_MAN_DATA_LO, manifold_words[word][31:0]);
       reg_write_word(REG_MAN_DATA_HI, manifold_words[word][63:32]);
     end
-    reg_expect(REG_MAN_ADDR, 32'h0, "MAN_ADDR after 1024 words");
+    reg_expect(REG_MAN_ADDR, 32'(first), "MAN_ADDR after 1024 words");
   endtask
 
   // exact window check against the reference: the window must be the last n
@@ -239,6 +245,28 @@ module aoa_tb;
       reg_read_word(REG_CAL_COEF + 12'(k), data);
       if (data !== model_coefs[32*k +: 32])
         fail($sformatf("%s: CAL_COEF %0d read 0x%08h, expected 0x%08h", when, k, data, model_coefs[32*k +: 32]));
+    end
+  endtask
+
+  // writes and reads of every coefficient in turn, each index with its own value
+  task automatic check_coefficient_access();
+    logic [31:0] data;
+    logic [31:0] value;
+    int index;
+    int other;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < ANTENNAS; k++) begin
+        index = (3 * k + 5 * round) % ANTENNAS;
+        other = (index + 3 + round) % ANTENNAS;
+        value = {16'(-3001 * index + 1234 * round + 7), 16'(4099 * index - 14000 - 977 * round)};
+        reg_write_word(REG_CAL_COEF + 12'(index), value);
+        reg_read_word(REG_CAL_COEF + 12'(other), data);
+        if (data !== model_coefs[32*other +: 32])
+          fail($sformatf("CAL_COEF %0d read 0x%08h after a write of CAL_COEF %0d, expected 0x%08h",
+                         other, data, index, model_coefs[32*other +: 32]));
+        reg_expect(REG_CAL_COEF + 12'(index), value, $sformatf("CAL_COEF %0d read back", index));
+      end
+      check_coefficients($sformatf("coefficient round %0d", round));
     end
   endtask
 
@@ -1186,6 +1214,67 @@ module aoa_tb;
         if (history[cell_number].size() > 0) check_window(cell_number, 1'b1, count);
     end
     reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
+    check_coefficient_access();
+    check_reads_during_loads();
+  endtask
+
+  // Quiet cells stay under MIN_COUNT and are read exactly while busy cells are
+  // loaded, so covariance and table reads meet the loader's readout frames. Pilots
+  // fall between the snapshots of one cell and in every other frame.
+  task automatic check_reads_during_loads();
+    int quiet_cells[3] = '{40, 41, 42};
+    int busy_cells[4] = '{100, 101, 102, 103};
+    int loads_wanted = 12;
+    logic [31:0] start_count;
+    logic [31:0] data;
+    int count;
+    int passes;
+    load_manifold("uca", 1'b1);
+    reg_write_word(REG_MIN_COUNT, 32'd16);
+    reg_write_word(REG_SWEEPS, 32'd1);
+
+    // quiet windows, each under MIN_COUNT
+    for (int index = 0; index < 6; index++) begin
+      push_snapshot(1'b0, 7'd40, random_raw(400), 0);
+      push_snapshot(1'b1, 7'd40, random_raw(400), 0);
+    end
+    for (int index = 0; index < 9; index++) begin
+      push_snapshot(1'b0, 7'd41, random_raw(400), 0);
+      push_snapshot(1'b1, 7'(busy_cells[index % 4]), random_raw(400), 0);
+      push_snapshot(1'b0, 7'd42, random_raw(400), 0);
+    end
+    for (int index = 0; index < 5; index++) begin
+      push_snapshot(1'b0, 7'd42, random_raw(400), 50);
+      push_snapshot(1'b1, 7'd42, random_raw(400), 0);
+    end
+    drain_snapshots();
+    foreach (quiet_cells[index]) check_window(quiet_cells[index], 1'b1, count);
+
+    // busy cells loaded over and over while the quiet windows are read
+    traffic_cells = busy_cells;
+    traffic_pilot_odds = 3;
+    start_traffic();
+    reg_read_word(REG_CELL_COUNT, start_count);
+    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+    passes = 0;
+    do begin
+      foreach (quiet_cells[index]) check_window(quiet_cells[index], 1'b1, count);
+      reg_read_word(REG_CELL_COUNT, data);
+      passes++;
+    end while (data - start_count < 32'(loads_wanted) && passes < 8);
+    note($sformatf("%0d loads during %0d passes over the quiet windows", data - start_count, passes));
+    if (data - start_count < 32'(loads_wanted))
+      fail($sformatf("only %0d loads while the quiet windows were read, %0d wanted", data - start_count, loads_wanted));
+
+    // every busy window is the last n snapshots of its cell
+    stop_traffic();
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    wait_engine_idle();
+    foreach (busy_cells[index]) check_window(busy_cells[index], 1'b0, count);
+    foreach (quiet_cells[index]) check_window(quiet_cells[index], 1'b1, count);
+    check_coefficients("after the loads");
+    reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT after the loads");
+    reg_expect(REG_REPORT_COUNT, 32'(reports.size()), "REPORT_COUNT after the loads");
   endtask
 
   // the largest calibrated samples on one cell, past four halvings
@@ -1307,7 +1396,7 @@ module aoa_tb;
     logic [63:0] louder[$];
     start_block();
     open_case("search");
-    load_manifold("norm");
+    load_manifold("norm", 1'b1);
     run_step(step);
     for (int index = 0; index < step.cell_count; index++) begin
       logic [63:0] info;
@@ -1333,9 +1422,57 @@ module aoa_tb;
     step_t step;
     start_block();
     open_case("fullscale");
-    load_manifold("uca");
-    run_step(step);
-    run_step(step);
+    load_manifold("uca", 1'b1);
+    for (int index = 0; index < 3; index++) run_step_timed(step);
+  endtask
+
+  // A step of one cell whose load is seen through CELL_COUNT. CELL_CYCLES must span
+  // that load and the cell's last report word, to within a frame at either end.
+  task automatic run_step_timed(output step_t step);
+    logic [31:0] start_count;
+    logic [31:0] data;
+    logic [31:0] cycles;
+    logic [63:0] group[$];
+    longint old_seen;
+    longint new_seen;
+    longint request_cycle;
+    longint last_report;
+    int first_report;
+    read_step(step);
+    if (step.cell_count != 1) fail($sformatf("case file: a timed step has %0d cells", step.cell_count));
+    apply_step_registers(step);
+    queue_step_snapshots(step);
+    drain_snapshots();
+    check_step_windows(step);
+    first_report = reports.size();
+    reg_read_word(REG_CELL_COUNT, start_count);
+    old_seen = core_cycle;
+    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+    do begin
+      request_cycle = core_cycle;
+      reg_read_word(REG_CELL_COUNT, data);
+      if (data == start_count) old_seen = request_cycle;
+    end while (data == start_count && core_cycle - old_seen < 100000);
+    new_seen = core_cycle;
+    if (data != start_count + 1) fail($sformatf("CELL_COUNT went from %0d to %0d", start_count, data));
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    wait_engine_idle();
+    reg_expect(REG_CELL_COUNT, start_count + 1, "CELL_COUNT after one cell");
+    check_step_reports(step, first_report);
+    words_of_cell(step_cell(step, 0), first_report, group);
+    reg_read_word(REG_CELL_CYCLES, cycles);
+    if (group.size() == 0) begin
+      fail($sformatf("cell %0d sent no word, so CELL_CYCLES has no end to check", step_cell(step, 0)));
+    end else begin
+      last_report = report_cycles[report_cycles.size() - 1];
+      note($sformatf("cell %0d: CELL_CYCLES %0d, load seen between %0d and %0d cycles before the last word",
+                     step_cell(step, 0), cycles, last_report - new_seen, last_report - old_seen));
+      if (longint'(cycles) < last_report - new_seen - frame_cycles ||
+          longint'(cycles) > last_report - old_seen + frame_cycles)
+        fail($sformatf("cell %0d: CELL_CYCLES %0d, the ports give %0d to %0d", step_cell(step, 0), cycles,
+                       last_report - new_seen, last_report - old_seen));
+    end
+    forget_loaded_cells(step);
   endtask
 
   // MIN_COUNT 0: a cell whose snapshots have stopped is not loaded again
@@ -1551,7 +1688,7 @@ module aoa_tb;
 
     // limits that change a cell's outcome
     open_case("limits");
-    load_manifold("uca");
+    load_manifold("uca", 1'b1);
     for (int index = 0; index < 5; index++) run_step(step);
 
     // MIN_COUNT just above the count and at its largest: no load; at the count: a load

@@ -11,6 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import accumulate  # noqa: E402
+import jacobi  # noqa: E402
 from aoa_model import (BlockModel, MIN_COUNT, SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD,  # noqa: E402
                        CAL_REFERENCE, CAL_SHIFT, CAL_COEF, decode)
 
@@ -325,6 +326,22 @@ def fullscale_case(manifold):
         step.add(model, 10, source_raw(rng, [(250.0, 511.0)], 0.0))
     step.record_windows(model, [10])
     step.run_engine(model, {10: (250.0, 8.0 * 511.0**2)})
+    steps.append(step)
+
+    # The largest trace of any window: |y|^2 near its bound of 2^22 on every antenna
+    # for 256 snapshots, the count at which the first halving would come.
+    step = Step(**SETTINGS)
+    step.coefficients = [(k, coefficient_word(-32768, -32768)) for k in range(ANTENNAS)]
+    step.apply(model)
+    corners = [(-512, -512), (511, 511), (-512, 511), (511, -512)]
+    for _ in range(256):
+        step.add(model, 11, [rng.choice(corners)] * ANTENNAS)
+    acc, count, exponent = model.window(11)
+    trace = sum(acc[e][0] for e in jacobi.DIAGONAL_ENTRIES)
+    assert count == 256 and exponent == 0 and trace > 8 * 256 * 4177936, trace
+    print("fullscale: the largest trace is %d (2^%.4f)" % (trace, math.log2(trace)))
+    step.record_windows(model, [11])
+    step.run_engine(model)
     steps.append(step)
     write_case("fullscale", steps)
 
