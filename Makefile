@@ -122,7 +122,16 @@ $(FINAL)/aoa.gds: $(FINAL)/aoa.def $(STAMPS)/gds
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	tail -1 $(LOGS)/gds.log
 
-final: $(FINAL)/aoa.gds
+# Supply feed points of the IR drop analysis, from the final DEF
+
+SUPPLY_SOURCES := signoff/aoa.supply.toml
+
+$(SUPPLY_SOURCES): $(FINAL)/aoa.def flow/supply_sources.tcl flow/settings.tcl
+	ROUTED=$(FINAL)/aoa.def OUT=$@ openroad -exit -no_init flow/supply_sources.tcl > $(LOGS)/supply_sources.log 2>&1 \
+	  || (tail -20 $(LOGS)/supply_sources.log; exit 1)
+	grep '^supply sources' $(LOGS)/supply_sources.log
+
+final: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 
 # Own checks of the routed layout
 
@@ -161,7 +170,7 @@ routed-image: $(FINAL)/aoa.def
 
 # Full sign-off of the final layout, then the own checks; every part runs
 # before the target fails.
-signoff: $(FINAL)/aoa.gds
+signoff: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	status=0; signoff run signoff/aoa.toml || status=1; \
 	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; exit $$status
 

@@ -23,9 +23,19 @@ report stream                 received by core_clk registers; 4.1 ns outside on
 register port                 11.3 ns each way at 40 MHz
 scan                          eight chains on scan_in and scan_out, shifted at 25 MHz;
                               scan_en and test_mode at 0 in normal operation
-supplies                      VDD and VSS on the TopMetal1 straps, joined from TopMetal2
-                              at every crossing; TopMetal2 is the chip's
+supplies                      VDD and VSS on the TopMetal1 straps, joined from the
+                              chip's TopMetal2 straps at every crossing (below)
 ============================  ===========================================================
+
+The block's TopMetal1 straps run north to south, one every 75.6 um, VDD and VSS
+alternating. The chip must run its own TopMetal2 straps east to west over the
+whole block, at a pitch of 150 um for each supply, with the VDD straps at 75 um
+plus a multiple of 150 um above the block's south edge and the VSS straps 75 um
+above each VDD strap. Every TopMetal2 strap must be joined by vias to each
+TopMetal1 strap of the same net that it crosses. That gives 456 feed points on
+VDD and 468 on VSS, and sign-off computes the block's static IR drop from exactly
+those points, against the limit of 3% on each rail. A coarser TopMetal2 grid or
+fewer vias must be checked again.
 
 The block drives and loads its ports as a neighbour built from sg13g2_buf_4
 with 20 fF of wire. Every port is registered inside, so there is no path from an

@@ -23,7 +23,9 @@ foreach pin [macro_clock_pins] {
 }
 
 # Register trees of core_clk and reg_clk
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# The trees are built from buffers alone, so that every clock path keeps its
+# polarity cell by cell, as the scan shift check traces it.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_inverters
 
 # Early SRAM branch
 # A root buffer beside the core_clk port drives a tree of its own over the 13
@@ -44,11 +46,12 @@ $sram_root setLocation $root_x $root_y
 $sram_root setPlacementStatus PLACED
 global_connect
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -no_inverters
 
 # Size the lead
 # Pad buffers go in front of the SRAM root while the lead is too long. Where the
-# branch is too slow instead, they go in front of the register tree's root.
+# branch is too slow instead, they go in front of the register tree's root, each
+# new one ahead of the pads already there.
 set register_pins [register_clock_pins core_clk]
 set macro_names [macro_clock_pins]
 proc sram_lead {corner} {
@@ -62,17 +65,19 @@ puts [format "clock tree: SRAM lead %.3f ns at slow as built" $lead]
 while {abs($lead - $sram_lead) > $sram_lead_tolerance && $pads < 12} {
   if {$lead > $sram_lead} {
     set loads [list sram_clock_root/A]
+    set pad_name sram_pad
   } else {
     set loads {}
     foreach iterm [$core_clock_net getITerms] {
       set name [[$iterm getInst] getName]
-      if {$name ne "sram_clock_root" && ![string match clock_pad* $name] && [$iterm isInputSignal]} {
+      if {$name ne "sram_clock_root" && ![string match sram_pad* $name] && [$iterm isInputSignal]} {
         lappend loads "$name/[[$iterm getMTerm] getName]"
       }
     }
+    set pad_name clock_pad
   }
   insert_buffer -buffer_cell $sram_pad_buffer -load_pins $loads -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-    -buffer_name clock_pad -net_name clock_pad
+    -buffer_name $pad_name -net_name $pad_name
   incr pads
   set lead [sram_lead slow]
   puts [format "clock tree: pad %d, SRAM lead %.3f ns at slow" $pads $lead]
@@ -85,10 +90,9 @@ foreach corner {slow fast} {
     [mean_arrival $register_pins core_clk $corner]]
 }
 
-# The SRAM root and its pads stay as built
-foreach iterm [concat [$core_clock_net getITerms] [$sram_net getITerms]] {
-  set inst [$iterm getInst]
-  if {[string match sram_clock* [$inst getName]] || [string match clock_pad* [$inst getName]]} {
+# The SRAM root and the pads stay as built
+foreach inst [$block getInsts] {
+  if {[regexp {^(sram_clock_root|sram_pad|clock_pad)} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -101,7 +105,7 @@ estimate_parasitics -placement
 report_corners $reports/clock_tree_built
 
 # Setup
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold

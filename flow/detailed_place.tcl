@@ -5,10 +5,84 @@ open_stage 7_stitch
 
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+
+# Port buffers
+# Every port that switches gets a buffer of its own before repair. buffer_ports
+# leaves out the ports under case analysis (test_mode and scan_in, and scan_out
+# behind its gate), which get theirs from insert_buffer, and the clocks, whose
+# tree starts at the port. scan_en already has one, the root of its tree.
+foreach name [standard_cell_names] {
+  set existing($name) 1
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach name [standard_cell_names] {
+  set ported($name) 1
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {core_clk reg_clk}} {
+    continue
+  }
+  set cells [$net getITerms]
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -location [lmap value [port_location [$bterm getName]] {ord::dbu_to_microns $value}] \
+    -buffer_name port_buffer -net_name port_net
+}
+
+# Scan inputs
+# Hold repair times the functional mode, where scan_in is held by case analysis,
+# so it never sees the first link of a chain. In shift mode that link has the
+# port's zero hold budget against a clock that reaches the flop about 1 ns
+# late, which left 0.07 ns at the fast corner, so each scan_in also takes a
+# delay cell. It stands beside the first flop, because it is too weak for the
+# wire from the port, which repair buffers instead.
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set net [[lindex [lmap iterm [$port_buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set flop [$iterm getInst]
+        insert_buffer -buffer_cell $scan_in_delay -load_pins [list "[$flop getName]/[[$iterm getMTerm] getName]"] \
+          -location [lmap value [$flop getLocation] {ord::dbu_to_microns $value}] \
+          -buffer_name scan_in_delay -net_name scan_in_delayed
+      }
+    }
+  }
+}
+
+# Repair would take out the buffers of case ports, which it sees as constant.
+foreach name [standard_cell_names] {
+  if {![info exists ported($name)]} {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+
+# Buffers of the north ports join the corridor's fence, which the legalizer
+# would otherwise push them out of.
+set corridor [lindex [[$block findRegion corridor] getBoundaries] 0]
+set corridor_group [$block findGroup corridor]
+set port_buffers 0
+foreach name [standard_cell_names] {
+  if {[info exists existing($name)]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  incr port_buffers
+  lassign [$inst getLocation] x y
+  if {$x >= [$corridor xMin] && $x <= [$corridor xMax] && $y >= [$corridor yMin] - [ord::microns_to_dbu 20]} {
+    $corridor_group addInst $inst
+  }
+}
+puts "port buffers: $port_buffers"
 
 # Slew, load and fanout, also on the nets of ports under case analysis
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 
 # Setup, still with ideal clocks
 repair_timing -setup -setup_margin $setup_margin

@@ -8,7 +8,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies 0
-rename_clashing_nets
+check_net_names
 
 save_stage 12_final
 write_def $layout/12_final.def

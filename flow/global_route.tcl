@@ -20,13 +20,12 @@ estimate_parasitics -global_routing
 report_corners $reports/global_route_before_repair
 global_route -start_incremental
 
-# The scan_en tree is kept from repair, but its root net runs from the south
-# edge to the middle of the die, so that net alone is opened for buffering.
-set scan_root [[ord::get_db_block] findNet scan_en]
-$scan_root setDoNotTouch 0
-repair_design -case_ports
-$scan_root setDoNotTouch 1
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair can leave a long net behind a small cell, so limits are repaired
+# once more before hold repair pads the paths.
+repair_design -case_ports -slew_margin $slew_margin
 foreach name [standard_cell_names] {
   set existing($name) 1
 }

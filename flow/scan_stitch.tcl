@@ -6,6 +6,8 @@ open_stage 6_global
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
+# Placement kept scan_en whole, and its tree below marks it again.
+$scan_enable setDoNotTouch 0
 
 # Scan flops by clock domain
 # A flop whose data comes straight from a flop of the other domain, or from a
@@ -148,7 +150,7 @@ while {[llength $unloaded]} {
 }
 
 # Buffer tree of scan_en
-build_buffer_tree scan_en $scan_tree_buffer $scan_tree_fanout $scan_stripe
+build_buffer_tree scan_en $scan_tree_buffers $scan_tree_fanout $scan_stripe
 
 check_supplies 1
 check_timing_setup

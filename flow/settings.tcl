@@ -90,8 +90,18 @@ set macro_m5_width 1.6
 set macro_m5_pitch 20.0
 set macro_m5_offset 6.0
 
+# Chip supply
+# The chip joins the block from its own TopMetal2 straps, which run east to
+# west over the block at 150 um for each supply, VDD and VSS 75 um apart, with
+# a via to every TopMetal1 strap of the same net that they cross. Offsets are
+# from the die's south edge. Sign-off feeds the IR drop analysis at those
+# crossings (flow/supply_sources.tcl).
+set chip_tm2_pitch 150.0
+array set chip_tm2_offset {VDD 75.0 VSS 150.0}
+
 # Placement
 set place_density 0.62
+set tie_separation 0.5
 set min_layer Metal2
 set max_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
@@ -124,6 +134,16 @@ set sram_lead_tolerance 0.1
 set hold_margin 0.03
 set sram_hold_margin 0.1
 
+# Slew margin
+# Repair works on estimated or nominal parasitics, while sign-off extracts the
+# slow corner with about 12% more capacitance. Every repair_design keeps this
+# share of the 1.2 ns limit in hand (about 0.96 ns).
+set slew_margin 20
+
+# Port buffers
+set port_buffer sg13g2_buf_4
+set scan_in_delay sg13g2_dlygate4sd3_1
+
 # Routing
 # Metal2 is left to cell access and short hops, so global routing takes most
 # of its capacity away, and less of the upper layers'.
@@ -140,8 +160,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
                 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_gate sg13g2_and2_1
-set scan_tree_buffer sg13g2_buf_4
 set scan_tree_fanout 8
+# Buffers of the scan_en tree by level, from the one that drives the flops up;
+# higher levels take the last. The nets of level 2 and up span much of the die,
+# and at buf_4 they came out at 1.22 ns of slew at the slow corner with maximum
+# RC. The tree is dont_touch, so repair never sizes it and the sizes are set
+# here instead.
+set scan_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set core_chains 7
 set scan_stripe 40.0
 
@@ -215,7 +240,26 @@ proc set_parasitics {} {
   global platform min_layer max_layer layer_adjustments
   set ::env(MIN_ROUTING_LAYER) $min_layer
   set ::env(MAX_ROUTING_LAYER) $max_layer
+
+  # The platform's wire values put every via at a tenth of the technology LEF's
+  # resistance (2 ohm against 20), and the database keeps that for extraction.
+  # Sign-off takes the LEF's values, which slow a long net with many vias by
+  # more than the slew margin covers, so those are put back.
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts $layer [$layer getResistance]
+    }
+  }
   source $platform/setRC.tcl
+  foreach {layer ohms} $cuts {
+    if {[$layer getResistance] != $ohms} {
+      set_layer_rc -via [$layer getName] -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  # Estimates then follow the extraction rules instead of the flat wire values,
+  # which read long nets about 10% light against the routed extraction.
+  set_extraction_rules_file $platform/rcx_patterns.rules
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -415,44 +459,62 @@ proc trace_source_port {net} {
 }
 
 # Instances in the order of a serpentine over horizontal stripes, so that
-# neighbours in the list are neighbours on the die
+# neighbours in the list are neighbours on the die. The direction turns with
+# every stripe that holds an instance, not with the stripe's number: stripes
+# left empty by the macros would else send the order back across the die.
 proc serpentine {insts stripe} {
-  set keyed {}
+  set bands {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set band [expr {int($y / $stripe)}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    dict lappend bands [expr {int($y / $stripe)}] [list $x $inst]
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+  set ordered {}
+  set turn 0
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 0 [dict get $bands $band]]
+    if {$turn} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}[lmap entry $row {lindex $entry 1}]
+    set turn [expr {!$turn}]
+  }
+  return $ordered
 }
 
 # A balanced buffer tree on a net that timing does not see (scan_en is held by
 # case analysis), since repair would only chain buffers along it. The loads are
 # ordered along a serpentine and cut into groups of at most fanout, each driven
-# by a buffer at its centre, level by level until the root drives the last ones.
-# The stripes start stripe um tall and grow with each level.
+# by a buffer at its centre, level by level, until one buffer beside the port
+# drives the last level. The stripes start stripe um tall and grow with each
+# level, and each level takes its buffer from the list of buffers, the last one
+# from there up.
 # The tree is marked dont_touch, or timing repair takes its buffers out again.
-proc build_buffer_tree {root_name buffer_name fanout stripe} {
+proc build_buffer_tree {root_name buffers fanout stripe} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set root [$block findNet $root_name]
-  set buffer [[ord::get_db] findMaster $buffer_name]
 
-  # Loads, through any buffers that are there already, which go
+  # Loads, through any buffers and inverters that are there already, which go.
+  # Every load must see the root's own polarity.
   set sinks {}
-  set nets [list $root]
+  set nets [list $root 0]
   set old {}
   while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+    set nets [lassign $nets net inverted]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
         lappend old $inst
-        lappend nets [[$inst findITerm X] getNet]
+        lappend nets [[$inst findITerm X] getNet] $inverted
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend old $inst
+        lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      } elseif {$inverted} {
+        error "buffer tree: [$inst getName] takes $root_name inverted"
       } else {
         lappend sinks $iterm
       }
@@ -462,16 +524,22 @@ proc build_buffer_tree {root_name buffer_name fanout stripe} {
     $iterm disconnect
   }
   foreach inst $old {
-    set output [[$inst findITerm X] getNet]
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set output [$output getNet]
     odb::dbInst_destroy $inst
     if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
       odb::dbNet_destroy $output
     }
   }
 
+  # Buffers are named ROOT_tree_LEVEL_GROUP and the nets that they drive
+  # ROOT_branch_LEVEL_GROUP, so that no net shares a name with an instance.
   set level 0
   set made {}
-  while {[llength $sinks] > $fanout} {
+  set last_level 0
+  while {!$last_level} {
+    set last_level [expr {[llength $sinks] <= $fanout}]
+    set buffer [$db findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
     set pin_of {}
     foreach iterm $sinks {
       dict set pin_of [$iterm getInst] $iterm
@@ -482,9 +550,8 @@ proc build_buffer_tree {root_name buffer_name fanout stripe} {
     set group 0
     for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
       set members [lrange $ordered $first [expr {$first + $fanout - 1}]]
-      set name "${root_name}_tree_${level}_$group"
-      set inst [odb::dbInst_create $block $buffer $name]
-      set net [odb::dbNet_create $block $name]
+      set inst [odb::dbInst_create $block $buffer "${root_name}_tree_${level}_$group"]
+      set net [odb::dbNet_create $block "${root_name}_branch_${level}_$group"]
       [$inst findITerm X] connect $net
       set x 0
       set y 0
@@ -494,7 +561,12 @@ proc build_buffer_tree {root_name buffer_name fanout stripe} {
         incr x $member_x
         incr y $member_y
       }
-      $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      if {$last_level} {
+        lassign [port_location $root_name] x y
+        $inst setLocation $x $y
+      } else {
+        $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      }
       $inst setPlacementStatus PLACED
       lappend made $inst $net
       lappend next [$inst findITerm A]
@@ -510,7 +582,19 @@ proc build_buffer_tree {root_name buffer_name fanout stripe} {
   foreach object [concat $made [list $root]] {
     $object setDoNotTouch 1
   }
-  puts "buffer tree: $root_name in $level levels of $buffer_name"
+  set masters [lmap index [lsearch -all [lrepeat $level x] x] {lindex $buffers [expr {min($index, [llength $buffers] - 1)}]}]
+  puts "buffer tree: $root_name in $level levels ([join $masters {, }]), the last beside the port"
+}
+
+# A place in the core next to a port's pin, in database units
+proc port_location {port_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[$block findBTerm $port_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [expr {max([$core xMin], min($x, [$core xMax] - [ord::microns_to_dbu 10]))}] \
+       [expr {max([$core yMin], min($y, [$core yMax] - [ord::microns_to_dbu 10]))}]
 }
 
 # The macros by role: bank0 to bank8 by the index after "bank" in their path,
@@ -575,18 +659,19 @@ proc macro_placement_faults {} {
 }
 
 # A net named like an instance is refused by Verilog readers once the netlist is
-# written (the scan_en tree names both alike), so such nets get a suffix.
-proc rename_clashing_nets {} {
+# written, so the final stage stops on one.
+proc check_net_names {} {
   set block [ord::get_db_block]
-  set renamed 0
+  set clashes {}
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr renamed
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
     }
   }
-  puts "nets renamed apart from instances: $renamed"
+  if {[llength $clashes]} {
+    error "net names: [llength $clashes] nets are named like an instance, such as [lrange $clashes 0 2]"
+  }
+  puts "net names: no net is named like an instance"
 }
 
 proc save_stage {name} {

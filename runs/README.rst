@@ -28,4 +28,5 @@ Record                      Subject
 ``outline_trial.rst``       the outline sized from the placed cell area, and its channels
 ``first_route.rst``         the clock tree with its early SRAM branch, routing and the GDS
 ``first_full_pass.rst``     the first whole sign-off run, and what failed in it
+``second_full_pass.rst``    crossings, port buffers, slew and supply feed points, and the clean run
 ==========================  =================================================================

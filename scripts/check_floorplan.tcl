@@ -298,9 +298,30 @@ if {$placed == [dict size $expected]} {
 }
 
 # Scan chains
-# Each chain runs from scan_in[k] through SCD and Q, through buffers at most,
-# to the gate that drives scan_out[k] with scan_en.
+# Each chain runs from scan_in[k] through SCD and Q to the gate that drives
+# scan_out[k] with scan_en. Repair may put buffers, inverters and hold delay
+# cells into a link or behind the gate, so the tracer passes any cell with one
+# signal input and one output.
 set item floorplan_scan
+proc single_input_output {inst} {
+  set inputs 0
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      if {$output ne ""} {
+        return ""
+      }
+      set output $iterm
+    }
+  }
+  expr {$inputs == 1 ? $output : ""}
+}
+
 proc loads_through_buffers {net} {
   set loads {}
   set nets [list $net]
@@ -316,13 +337,10 @@ proc loads_through_buffers {net} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
+      set output [single_input_output [$iterm getInst]]
+      if {$output ne ""} {
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
         }
       } else {
         lappend loads $iterm
@@ -334,6 +352,9 @@ proc loads_through_buffers {net} {
   }
   return $loads
 }
+
+# The scan_out gate may be resized by repair
+set scan_gate_family [regsub {_[0-9]+$} $scan_gate {}]
 
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -357,9 +378,10 @@ for {set index 0} {$index < 8} {incr index} {
     }]
     set gates {}
     foreach load $loads {
-      if {[string match *dbITerm* $load] && [[[$load getInst] getMaster] getName] eq $scan_gate} {
+      if {[string match *dbITerm* $load] && [string match ${scan_gate_family}_* [[[$load getInst] getMaster] getName]]} {
         set output [[[$load getInst] findITerm X] getNet]
-        if {$output ne "NULL" && [llength [$output getBTerms]]} {
+        if {$output ne "NULL" && [llength [lmap end [loads_through_buffers $output] {
+              expr {[string match *dbBTerm* $end] ? $end : [continue]}}]]} {
           lappend gates $load
         }
       }
@@ -387,7 +409,8 @@ for {set index 0} {$index < 8} {incr index} {
     } elseif {[llength $gates] == 1 && ![llength $next]} {
       set gate [[lindex $gates 0] getInst]
       set output [[$gate findITerm X] getNet]
-      set port [lindex [$output getBTerms] 0]
+      set port [lindex [lmap end [loads_through_buffers $output] {
+        expr {[string match *dbBTerm* $end] ? $end : [continue]}}] 0]
       set enable [[$gate findITerm [expr {[[lindex $gates 0] getMTerm] eq [[$gate findITerm A] getMTerm] ? "B" : "A"}]] getNet]
       if {$port eq "" || [$port getName] ne "scan_out\[$index\]" || [source_port $enable] ne "scan_en"} {
         fail "scan: chain $index does not end in scan_en AND its last flop on scan_out\[$index\]"

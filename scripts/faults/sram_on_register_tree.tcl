@@ -44,5 +44,5 @@ global_route -end_incremental
 detailed_route
 filler_placement $fill_cells
 global_connect
-rename_clashing_nets
+check_net_names
 write_def $fault/sram_on_register_tree.def

@@ -1,0 +1,18 @@
+name,figure,value
+aoa,bench_cell_cycles,28945
+aoa,bench_lanes,1
+aoa,bench_snapshot_cycles,36
+aoa,cell_area_um2,1.17347e+06
+aoa,core_area_um2,5.21758e+06
+aoa,die_area_um2,5.36133e+06
+aoa,excepted_endpoints,2316
+aoa,exceptions,17
+aoa,hold_slack_ns,0.095543
+aoa,max_delays_ns,73.138
+aoa,period_ns,8.138
+aoa,power_mw,24.8449
+aoa,setup_slack_ns,1.04588
+aoa,snapshot_lane_cycles,36
+aoa,synth_cells,52566
+aoa,timed_endpoints,40945
+aoa,wire_length_um,4.09641e+06
