@@ -172,7 +172,11 @@ routed-image: $(FINAL)/aoa.def
 # before the target fails.
 signoff: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	status=0; signoff run signoff/aoa.toml || status=1; \
-	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; exit $$status
+	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; \
+	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \
+	  $(MAKE) scan-check SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
+	  $(MAKE) xcheck || status=1; $(MAKE) xcheck-netlist SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
+	  $(MAKE) check-faults || status=1; exit $$status
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en low
 

@@ -213,36 +213,34 @@ Macro                 Count  Size (um)            Area (mm2)
 64x64                 1      784.48 x 64.36       0.050
 ====================  =====  ===================  ==============
 
-The outline is sized from the whole-block synthesis. At one lane the placed design
-has 1.091 mm2 of standard cells (53,490 cells from synthesis, with the scan flops
-swapped in and the placer's repair buffers). Routing adds the clock tree, hold
-buffers and repair after the tree, and the production ECO adds up to 1,500 cells.
-We sized the first three with a trial clock tree and hold repair on that placement:
+The outline was first sized from the whole-block synthesis, with the growth to
+routing estimated from a trial clock tree (runs, Trial outline), and was fixed at
+RTL freeze from the routed layout of the frozen RTL. In that layout the standard
+cells without fill take 1.173 mm2: 1.127 mm2 placed (52,619 cells from synthesis
+with the scan flops swapped in, the port buffers and the placer's repair), and
+0.046 mm2 more from the clock tree, hold repair, repair after the tree and the
+split tie nets of the reset pins. The production ECO may add up to 1,500 cells,
+taken here as the largest delay cell (sg13g2_dlygate4sd3_1, 16.3 um2), which is
+0.025 mm2.
 
-==================  =====  ==========  ==============================================================
-Growth              Cells  Area (mm2)  Basis
-==================  =====  ==========  ==============================================================
-clock tree          1,833  0.028       9,356 sinks at a fanout of at most 8 (1,384 leaf buffers),
-                                       skew held to 0.3 ns
-repair after tree   127    0.010       0.001 mm2 in the trial, the rest kept for repair on routed
-                                       parasitics (about 1% of the cell area)
-hold                966    0.014       fast corner with 40 ps of uncertainty, the SRAM inputs left
-                                       to the early clock branch
-production ECO      1,500  0.025       each cell taken as the largest delay cell (sg13g2_dlygate4sd3_1,
-                                       16.3 um2)
-==================  =====  ==========  ==============================================================
+================================  ==========
+Area                              mm2
+================================  ==========
+macros                            1.751
+standard cells, routed base       1.173
+ECO allowance                     0.025
+production revision, total        2.949
+================================  ==========
 
-The routed base then has 1.091 + 0.052 = 1.143 mm2 of cells and the production
-revision 1.168 mm2. At 56% the production core is (1.751 + 1.168) / 0.56 =
-5.212 mm2, which at 1.6:1 is 2.888 x 1.805 mm. In whole sites (0.48 um) and rows
-(3.78 um) the core is 6016 sites by 478 rows, 2887.68 x 1806.84 um (5.218 mm2),
-and with the 15 um inset the outline is 2918.40 x 1837.08 um. The production
-revision sits at 55.9% in it, the routed base at 55.5% and the placed design at
-54.5%. The floorplan check therefore holds a placed design to 54.5 +- 1% (the
-target less 1.0 point of growth to routing and 0.5 point for the ECO) and a routed
-one to 56 +- 1%. This outline is a trial. The final outline is fixed at RTL freeze
-from the routed cell area plus the ECO's allowance, so that the production
-revision sits at 56%.
+At 56% the production core is 2.949 / 0.56 = 5.266 mm2, which at 1.6:1 is
+2.903 x 1.814 mm. In whole sites (0.48 um) and rows (3.78 um) we keep the 478
+rows of the trial and take 6072 sites, so the core is 2914.56 x 1806.84 um
+(5.266 mm2, 1.61:1), and with the 15 um inset the outline is 2945.28 x
+1837.08 um. The production revision then sits at 56.0% and the routed base at
+55.5% (floorplan check on the routed layout). The placed design is at 54.7%, so
+the floorplan check holds a placed design to 56% less 0.8 point of growth to
+routing and 0.5 point for the ECO, plus or minus 1 point, and a routed one to
+56 +- 1%.
 
 The floorplan follows the data flow. Snapshots enter on the west edge, the banks
 fill the south band, the engine sits in the center and east, and the manifold
@@ -272,7 +270,7 @@ Channel             Width (um)  Use
 ==================  ==========  ===================================================================
 west margin         130         test pins, and the buses of bank column 0
 bank gaps (2)       120         product and return buses of the three bank columns
-east margin         164         bus channel east of bank column 2, what is left of the width
+east margin         191         bus channel east of bank column 2, what is left of the width
 channel CS          150         bank-local logic of banks 0 to 5 (152.64 between the rows)
 table channel       100         the sequencer's side of the table, above row S3
 corridor            450         north pins, the reg_clk port registers and the report register
@@ -294,6 +292,18 @@ Every flop is a scan flop. Eight chains are stitched by location after global
 placement: chains 0 to 6 carry the core_clk flops and chain 7 the reg_clk flops,
 so that no chain mixes clocks. No chain ends on a synchronizer's first stage.
 scan_out is gated by scan_en, so it is constant in normal operation.
+
+RTL freeze
+----------
+
+The RTL is frozen after the first full pass to GDS, at the last RTL change made
+for that pass (the clock gates of the coefficients and the sort opened during
+reset). The pass called for no further RTL change: its misses were in the
+sign-off configuration and the layout. At freeze the testbench's runs cover more
+than 90% of the RTL's lines and branches, and coverage joins the landing check.
+The outline above is fixed from the frozen RTL's routed layout. From here on an
+RTL change needs a reason from a report, a review or a failing test, given in its
+commit, and the production-stepping ECO leaves the RTL unchanged.
 
 Verification
 ------------

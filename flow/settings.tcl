@@ -28,11 +28,11 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 6016 sites by 478 rows (2887.68 x 1806.84 um), sized so that the
+# The core is 6072 sites by 478 rows (2914.56 x 1806.84 um), sized so that the
 # routed design with the ECO's cells sits at 56%. Its inset of about 15 um is a
 # whole number of Metal2 and Metal1 pitches, so that the routing tracks drawn
 # from the die's corner also line up with the cell pins.
-set core_sites 6016
+set core_sites 6072
 set core_rows 478
 set core_inset_x 15.36
 set core_inset_y 15.12
@@ -40,13 +40,13 @@ set track_x_pitch 0.48
 set track_y_pitch 0.42
 
 # Utilization
-# A placed design is judged below the target by what it still gains: about 1.0
-# point to routing (the clock tree's 1,830 buffers, about 970 hold buffers and
-# repair after the tree) and 0.5 point for the ECO's 1,500 cells. A routed one is
-# judged against the target itself.
+# A placed design is judged below the target by what it still gains: 0.8 point
+# to routing (the clock tree, hold buffers, repair after the tree and the split
+# tie nets, measured from the placed to the routed layout at RTL freeze) and 0.5
+# point for the ECO's 1,500 cells. A routed one is judged against the target.
 set utilization_target 56.0
 set utilization_tolerance 1.0
-set utilization_growth 1.0
+set utilization_growth 0.8
 set utilization_eco 0.5
 
 # Macros

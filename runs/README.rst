@@ -29,4 +29,5 @@ Record                      Subject
 ``first_route.rst``         the clock tree with its early SRAM branch, routing and the GDS
 ``first_full_pass.rst``     the first whole sign-off run, and what failed in it
 ``second_full_pass.rst``    crossings, port buffers, slew and supply feed points, and the clean run
+``rtl_freeze.rst``          the final outline at RTL freeze and its recorded sign-off
 ==========================  =================================================================

@@ -17,3 +17,4 @@ outline_trial_f,as outline_trial_a with CS 150 and table 120 um,53490,9343,detai
 outline_trial,RTL with the Jacobi step decoded a cycle ahead in the trial outline (the flow),52619,9402,detailed placement,0.67,0.00,-0.70,2,3,,1082355,54.3,outline_trial.rst
 first_route,landing RTL through clock tree and routing to GDS then the full sign-off,52566,9402,GDS and full sign-off,0.99,0.00,0.07,64,92,0,1133247,55.3,first_route.rst
 second_full_pass,landing RTL with port buffers and a tie cell per load and a sized scan_en tree and the LEF's via resistances then the full sign-off,52566,9402,GDS and full sign-off,1.05,0.00,0.10,23,26,0,1173472,56.1,second_full_pass.rst
+rtl_freeze,frozen RTL in the final outline of 6072 sites then the full sign-off with record,52566,9402,GDS and full sign-off,0.66,0.00,0.11,25,26,0,1173456,55.5,rtl_freeze.rst
