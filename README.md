@@ -7,45 +7,56 @@ time with a cyclic complex Jacobi engine and scans 512 manifold vectors (MUSIC)
 to send up to three bearings per cell, each with its power. It is built for IHP
 SG13G2 at 122.88 MHz as one flat block, `aoa`, with 13 SRAM macros.
 
-![Placed block](doc/images/placement.png)
+![Routed block](doc/images/routed.png)
 
-The picture is the detailed placement of the trial floorplan (2.92 x 1.84 mm):
-covariance banks in the south band, manifold banks and the register port corridor
-in the north, snapshot pins on the west edge.
+The picture is the routed block in its final outline (2.95 x 1.84 mm): covariance
+banks in the south band, manifold banks and the register port corridor in the
+north, snapshot pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. The figures below come from commit `dac00c9`
-unless a row says otherwise. What is closed and what is open:
+The base revision (engineering stepping) is **signed off**: the full sign-off run on
+the layout of commit `94254f7` gave SIGNOFF PASS at the block's one level, and the project's
+own checks passed (runs/rtl_freeze.rst). The RTL is frozen and the outline is
+fixed (doc/plan.rst, Floorplan and RTL freeze). The block as a whole is **not
+done**, because the production-stepping revision does not exist yet. What is
+open:
 
-- Closed: the specification and interface, the bit-exact reference model, the two
-  Murphi models of the accumulation protocol, the full-size RTL at NUM_LANES = 1,
-  the self-checking testbench (11 runs, all passing in Verilator and in the
-  four-state simulator), coverage over 90%, the constraints of both modes, and the
-  flow through detailed placement on the designed floorplan with equivalence of
-  the stitched netlist to the RTL.
-- Open: the clock tree, routing, GDS and the full sign-off run (none has been
-  run to completion yet), the production-stepping ECO, the hand-off views, and
-  RTL freeze with its final outline. The mutant check caught 13 of 20 control
-  mutants, one short of its bar. The block has 52,619 cells against the planned
-  32,000, because multipliers in this kit cost about twice what the plan assumed
-  (doc/plan.rst, Lane count). Every open sign-off item stands in signoff/pending.
+- The production-stepping ECO (hold uncertainty 60 ps, core-net transition
+  0.9 ns), its own sign-off configuration and its figures before and after.
+- The hand-off views beyond the GDS and the netlist: LEF abstract, Liberty timing
+  models, SPEF and SDC, for both revisions.
+- Not run on the signed-off layout: the kit's extra DRC rules (left out by the
+  sign-off configuration above 10,000 cells), metal density, and the stricter
+  antenna deck on the nets into the SRAMs.
+- The IR drop figure assumes the chip's TopMetal2 straps as doc/integration.rst
+  states them.
+- The locked limit's planned cell count (64,000) misstates the specification's
+  32,000, and the block has 52,566 cells from synthesis against that plan,
+  because multipliers in this kit cost about twice what the plan assumed
+  (doc/plan.rst, Lane count). Both stand in signoff/pending.
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock period, slow corner, 5% OCV, 250 ps setup uncertainty | 8.138 ns | +0.67 ns setup slack at detailed placement, ideal clocks, TNS 0 | runs/outline_trial.rst |
-| Hold, 40 ps uncertainty | >= 0 | -0.70 ns before the clock tree, all on SRAM data inputs that the early SRAM branch must cover; not yet measured after the tree | runs/outline_trial.rst |
-| Port budgets (3.3 / 4.1 / 11.3 ns) | as specified | in the SDC; `signoff --early` passes sdc, constrained and exceptions | make flow-ci |
-| Core-net transition | 1.2 ns | not yet measured on a routed design | |
-| Utilization | 56% | 54.3% placed in the trial outline, sized for 56% routed with the ECO | runs/outline_trial.rst |
-| Static IR drop per rail | 3% | not yet run | |
-| Hold buffers after the ECO | < 10% of cell area | not yet run | |
-| Snapshot cycles x lanes | <= 36 | 36 x 1 = 36 | testbench run test=workload |
-| Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold | testbench run test=workload |
-| Cells | about 32,000 | 52,619 (NUM_LANES = 1) | runs/synth_lanes.rst, runs/outline_trial.rst |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as set in the flow and checked by the floorplan check | make check-floorplan |
+Figures from commit `94254f7` (make signoff; runs/rtl_freeze.rst and
+runs/signoff.csv) unless the row says otherwise. Timing is sign-off's, on
+extracted parasitics with 5% OCV.
+
+| Target (specification) | Limit | Measured, base revision |
+| --- | --- | --- |
+| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 8.138 ns | +0.656 ns slack (typ +2.751, fast +3.183) |
+| Hold at fast and slow, 40 ps uncertainty | >= 0 | +0.113 ns at fast, +0.312 ns at slow, both modes |
+| Port budgets: snapshots in 3.3 ns, reports out 4.1 ns, register port 11.3 ns | as specified | sdc and clocks checks pass (port skew 0.063 ns) |
+| Core-net transition | 1.2 ns | electrical check passes at every corner |
+| Utilization (cells without fill plus macros, over the core) | 56% | 55.5% base; 56.0% with the ECO's 1,500-cell allowance |
+| Static IR drop per rail | 3% | 0.14% (VDD), fed at the TopMetal2 crossings |
+| Hold buffers after the ECO | < 10% of cell area | 0.81% before the ECO (runs/hold_share.txt); the ECO is open |
+| Snapshot cycles x lanes | <= 36 | 36 x 1 = 36 (testbench run test=workload) |
+| Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold |
+| Cells | about 32,000 | 52,566 from synthesis, NUM_LANES = 1 (runs/synth_lanes.rst) |
+| Routing on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as specified | routing check passes; floorplan check passes |
+| DRC and LVS | clean | 0 DRC markers (main rules), LVS clean, 0 router violations, no antenna |
+| Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.201 ns and insertion 2.000 ns at slow; SRAM lead 1.134 ns slow, 0.494 ns fast |
 
 ## Layout of the repository
 
@@ -71,9 +82,11 @@ tools/README.rst. Only a `signoff` verdict of SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing check: `signoff run signoff/aoa.toml --only lock,design,bench`, then `make flow-ci` |
+| `make ci` | the landing check: `signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants`, the bench in the four-state simulator, the reset check, `make flow-ci` and the scan shift check |
 | `make flow-ci` | synthesis, layout through detailed placement, equivalence of the stitched netlist with the RTL, `signoff --early` on the placed DEF, and the floorplan check |
 | `make place` | synthesis and layout through detailed placement in build/aoa |
+| `make final` | the layout through clock tree, routing, fill and the GDS merge |
+| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
 | `make scan-check`, `make xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make check-faults` | the deliberate faults that the own checks must catch |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
