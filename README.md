@@ -18,7 +18,7 @@ north, snapshot pins on the west edge.
 The base revision (engineering stepping) is **signed off**: the full sign-off run on
 the layout of commit `94254f7` gave SIGNOFF PASS at the block's one level, and the project's
 own checks passed (runs/rtl_freeze.rst). The RTL is frozen and the outline is
-fixed (doc/plan.rst, Floorplan and RTL freeze). The block as a whole is **not
+fixed (Dinantian-AOA plan, sections Floorplan and RTL freeze). The block as a whole is **not
 done**, because the production-stepping revision does not exist yet. What is
 open:
 
@@ -29,12 +29,12 @@ open:
 - Not run on the signed-off layout: the kit's extra DRC rules (left out by the
   sign-off configuration above 10,000 cells), metal density, and the stricter
   antenna deck on the nets into the SRAMs.
-- The IR drop figure assumes the chip's TopMetal2 straps as doc/integration.rst
-  states them.
+- The IR drop figure assumes the chip's TopMetal2 straps as the integration notes
+  state them.
 - The locked limit's planned cell count (64,000) misstates the specification's
   32,000, and the block has 52,566 cells from synthesis against that plan,
   because multipliers in this kit cost about twice what the plan assumed
-  (doc/plan.rst, Lane count). Both stand in signoff/pending.
+  (Dinantian-AOA plan, Lane count). The misstated limit stands in signoff/pending.
 
 ## Targets and results
 
