@@ -15,9 +15,10 @@ north, snapshot pins on the west edge.
 
 ## Status
 
-The base revision (engineering stepping) is **signed off**: the full sign-off run on
-the layout of commit `94254f7` gave SIGNOFF PASS at the block's one level, and the project's
-own checks passed (runs/rtl_freeze.rst). The RTL is frozen and the outline is
+The base revision (engineering stepping) is **signed off**: `make signoff` on a
+clean clone of commit `2b0fbe7` rebuilt the block from RTL to GDS and gave
+SIGNOFF PASS at its one level, with the same figures as the recorded run on
+commit `94254f7`, and the project's own checks passed (runs/rtl_freeze.rst). The RTL is frozen and the outline is
 fixed (Dinantian-AOA plan, sections Floorplan and RTL freeze). The block as a whole is **not
 done**, because the production-stepping revision does not exist yet. What is
 open:
