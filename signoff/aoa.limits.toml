@@ -77,3 +77,8 @@ max = 36.0
 [[goal]]
 figure = "bench_cell_cycles"
 max = 32000
+
+# Outline fixed at RTL freeze by 56% utilization, the same for both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 5411000
