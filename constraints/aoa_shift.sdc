@@ -5,11 +5,33 @@ source /opt/signoff/sdc.tcl
 set shift_period 40.0
 set port_budget [expr {0.4 * $shift_period}]
 
+# Revision
+# The production stepping holds hold uncertainty at 60 ps and core-net
+# transition at 0.9 ns, from the latest fast-corner hold spread and the SRAM
+# input tables, which are trusted only to 0.9 ns. REVISION selects it, from the
+# environment or a Tcl variable; the base revision is the default.
+if {![info exists REVISION]} {
+  set REVISION [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+}
+switch -- $REVISION {
+  base {
+    set hold_uncertainty 0.04
+    set max_transition 1.2
+  }
+  production {
+    set hold_uncertainty 0.06
+    set max_transition 0.9
+  }
+  default {
+    error "REVISION must be base or production, not $REVISION"
+  }
+}
+
 # Clocks
 create_clock -name scan_core_clk -period $shift_period [get_ports core_clk]
 create_clock -name scan_reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Mode
 # Shift is timed with scan_en and test_mode high: every flop takes its scan
@@ -26,7 +48,7 @@ set_timing_derate -late 1.05 -net_delay
 # Boundary
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.2 [current_design]
+set_max_transition $max_transition [current_design]
 
 # Core clock ports and chains 0 to 6
 set outside [at_mean_arrival scan_core_clk]
