@@ -102,6 +102,10 @@ array set chip_tm2_offset {VDD 75.0 VSS 150.0}
 # Placement
 set place_density 0.62
 set tie_separation 0.5
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8
+set tie_stripe 20.0
+set tie_span 80.0
 set min_layer Metal2
 set max_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
