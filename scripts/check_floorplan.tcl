@@ -262,6 +262,16 @@ if {$placed == [dict size $expected]} {
   set margin_east [lindex [box_of [dict get $found bank0]] 0]
   set die [$block getDieArea]
   set pin_layers [concat $pin_hor_layers $pin_ver_layers]
+  proc covered_by_bank {x} {
+    global found
+    foreach bank {bank0 bank1 bank2} {
+      lassign [box_of [dict get $found $bank]] x_low - x_high
+      if {$x >= $x_low && $x <= $x_high} {
+        return 1
+      }
+    }
+    return 0
+  }
   set misplaced 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -279,6 +289,12 @@ if {$placed == [dict size $expected]} {
     } elseif {[regexp {^(rpt_|reg_)} $name]} {
       set ok [expr {[$box yMax] == [$die yMax] && $x > $corridor_west && $x < $corridor_east}]
       set place "north edge of the corridor"
+    } elseif {$name in {scan_in[7] scan_out[7]}} {
+      set ok [expr {[$box yMax] == [$die yMax] && $x > $corridor_west && $x < $corridor_east}]
+      set place "north edge of the corridor"
+    } elseif {[regexp {^scan_(in|out)} $name]} {
+      set ok [expr {[$box yMin] == [$die yMin] && ![covered_by_bank $x]}]
+      set place "south edge, in an opening of row S1"
     } else {
       set ok [expr {[$box yMin] == [$die yMin] && $x < $margin_east}]
       set place "south edge of the west margin"
