@@ -170,8 +170,10 @@ routed-image: $(FINAL)/aoa.def
 
 # Full sign-off of the final layout, then the own checks; every part runs
 # before the target fails.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
-	status=0; signoff run signoff/aoa.toml || status=1; \
+	status=0; signoff run signoff/aoa.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; \
 	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \
 	  $(MAKE) scan-check SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \

@@ -28,12 +28,12 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 6072 sites by 478 rows (2914.56 x 1806.84 um), sized so that the
+# The core is 6010 sites by 475 rows (2884.80 x 1795.50 um), sized so that the
 # routed design with the ECO's cells sits at 56%. Its inset of about 15 um is a
 # whole number of Metal2 and Metal1 pitches, so that the routing tracks drawn
 # from the die's corner also line up with the cell pins.
-set core_sites 6072
-set core_rows 478
+set core_sites 6010
+set core_rows 475
 set core_inset_x 15.36
 set core_inset_y 15.12
 set track_x_pitch 0.48
@@ -101,7 +101,6 @@ array set chip_tm2_offset {VDD 75.0 VSS 150.0}
 
 # Placement
 set place_density 0.62
-set tie_separation 0.5
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_stripe 20.0

@@ -498,7 +498,6 @@ VSS = [
   ["TopMetal1", 2674.960, 150.000],
   ["TopMetal1", 2750.560, 150.000],
   ["TopMetal1", 2826.160, 150.000],
-  ["TopMetal1", 2901.760, 150.000],
   ["TopMetal1", 28.960, 300.000],
   ["TopMetal1", 104.560, 300.000],
   ["TopMetal1", 180.160, 300.000],
@@ -537,7 +536,6 @@ VSS = [
   ["TopMetal1", 2674.960, 300.000],
   ["TopMetal1", 2750.560, 300.000],
   ["TopMetal1", 2826.160, 300.000],
-  ["TopMetal1", 2901.760, 300.000],
   ["TopMetal1", 28.960, 450.000],
   ["TopMetal1", 104.560, 450.000],
   ["TopMetal1", 180.160, 450.000],
@@ -576,7 +574,6 @@ VSS = [
   ["TopMetal1", 2674.960, 450.000],
   ["TopMetal1", 2750.560, 450.000],
   ["TopMetal1", 2826.160, 450.000],
-  ["TopMetal1", 2901.760, 450.000],
   ["TopMetal1", 28.960, 600.000],
   ["TopMetal1", 104.560, 600.000],
   ["TopMetal1", 180.160, 600.000],
@@ -615,7 +612,6 @@ VSS = [
   ["TopMetal1", 2674.960, 600.000],
   ["TopMetal1", 2750.560, 600.000],
   ["TopMetal1", 2826.160, 600.000],
-  ["TopMetal1", 2901.760, 600.000],
   ["TopMetal1", 28.960, 750.000],
   ["TopMetal1", 104.560, 750.000],
   ["TopMetal1", 180.160, 750.000],
@@ -654,7 +650,6 @@ VSS = [
   ["TopMetal1", 2674.960, 750.000],
   ["TopMetal1", 2750.560, 750.000],
   ["TopMetal1", 2826.160, 750.000],
-  ["TopMetal1", 2901.760, 750.000],
   ["TopMetal1", 28.960, 900.000],
   ["TopMetal1", 104.560, 900.000],
   ["TopMetal1", 180.160, 900.000],
@@ -693,7 +688,6 @@ VSS = [
   ["TopMetal1", 2674.960, 900.000],
   ["TopMetal1", 2750.560, 900.000],
   ["TopMetal1", 2826.160, 900.000],
-  ["TopMetal1", 2901.760, 900.000],
   ["TopMetal1", 28.960, 1050.000],
   ["TopMetal1", 104.560, 1050.000],
   ["TopMetal1", 180.160, 1050.000],
@@ -732,7 +726,6 @@ VSS = [
   ["TopMetal1", 2674.960, 1050.000],
   ["TopMetal1", 2750.560, 1050.000],
   ["TopMetal1", 2826.160, 1050.000],
-  ["TopMetal1", 2901.760, 1050.000],
   ["TopMetal1", 28.960, 1200.000],
   ["TopMetal1", 104.560, 1200.000],
   ["TopMetal1", 180.160, 1200.000],
@@ -771,7 +764,6 @@ VSS = [
   ["TopMetal1", 2674.960, 1200.000],
   ["TopMetal1", 2750.560, 1200.000],
   ["TopMetal1", 2826.160, 1200.000],
-  ["TopMetal1", 2901.760, 1200.000],
   ["TopMetal1", 28.960, 1350.000],
   ["TopMetal1", 104.560, 1350.000],
   ["TopMetal1", 180.160, 1350.000],
@@ -810,7 +802,6 @@ VSS = [
   ["TopMetal1", 2674.960, 1350.000],
   ["TopMetal1", 2750.560, 1350.000],
   ["TopMetal1", 2826.160, 1350.000],
-  ["TopMetal1", 2901.760, 1350.000],
   ["TopMetal1", 28.960, 1500.000],
   ["TopMetal1", 104.560, 1500.000],
   ["TopMetal1", 180.160, 1500.000],
@@ -849,7 +840,6 @@ VSS = [
   ["TopMetal1", 2674.960, 1500.000],
   ["TopMetal1", 2750.560, 1500.000],
   ["TopMetal1", 2826.160, 1500.000],
-  ["TopMetal1", 2901.760, 1500.000],
   ["TopMetal1", 28.960, 1650.000],
   ["TopMetal1", 104.560, 1650.000],
   ["TopMetal1", 180.160, 1650.000],
@@ -888,7 +878,6 @@ VSS = [
   ["TopMetal1", 2674.960, 1650.000],
   ["TopMetal1", 2750.560, 1650.000],
   ["TopMetal1", 2826.160, 1650.000],
-  ["TopMetal1", 2901.760, 1650.000],
   ["TopMetal1", 28.960, 1800.000],
   ["TopMetal1", 104.560, 1800.000],
   ["TopMetal1", 180.160, 1800.000],
@@ -927,5 +916,4 @@ VSS = [
   ["TopMetal1", 2674.960, 1800.000],
   ["TopMetal1", 2750.560, 1800.000],
   ["TopMetal1", 2826.160, 1800.000],
-  ["TopMetal1", 2901.760, 1800.000],
 ]
