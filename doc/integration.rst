@@ -61,7 +61,181 @@ coefficients and CTRL.manifold_valid.
 Hand-off views
 --------------
 
-Each revision is delivered as GDS, a gate-level netlist, a LEF abstract, a
-Liberty timing model at the three corners, SPEF and the SDC of each mode. The
-block pins are on Metal5 at the edges named in the specification's floorplan,
-and its supply pins are the TopMetal1 straps.
+Each revision is delivered as one set of views, all made from that revision's
+routed database by ``make views``, which writes them into the revision's own
+build folder. The set is the same for both revisions:
+
+=================================  ==================================================================
+File                               Contents
+=================================  ==================================================================
+aoa.gds                            the final GDS
+aoa.v                              gate-level netlist without physical-only cells
+aoa_physical.v                     gate-level netlist of every instance, with supply pins
+aoa.lef                            LEF abstract
+aoa_CORNER.lib                     Liberty timing model of the functional mode at the corner
+aoa_CORNER.spef                    parasitics at the corner's RC
+aoa_func.sdc, aoa_shift.sdc        constraints of each mode, with the revision's values
+=================================  ==================================================================
+
+CORNER is each of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+``make views`` builds both revisions, and ``make views REVISIONS=base`` one of
+them. On three cores the base revision's set took 54 s, and 29 s with ``make
+-j3``. The GDS, the netlists and the SPEF are only built, never committed. The
+LEF abstract and the models may be committed with a release.
+
+Netlists
+~~~~~~~~
+
+Physical-only cells are the cells without a signal pin. In this block that is
+the fill (sg13g2_fill_1 to sg13g2_fill_8, 190,197 instances in the base
+revision). Decap cells would count too, but the block has none, and IHP SG13G2
+needs no tap cells. Antenna diodes (sg13g2_antennanp) have one input pin and
+no function. We keep them in both netlists, because each loads its net by about
+1 fF and the SPEF names its pin, while a simulator sees only an input that
+drives nothing. The base revision has no diodes. aoa.v serves simulation,
+equivalence and timing. aoa_physical.v adds the fill and the supply pins of
+every instance, for LVS. A timer should not read it, since the cells' Liberty
+has no supply pins and each supply connection gives a warning.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The signal pins are 0.2 um wide and 0.72 um deep at the block's edge, where
+the pin placement puts them: 172 on Metal3 on the west edge (snapshot link,
+core_clk and core_rst_n) and 165 on Metal2 on the north edge (report stream and
+register port) and the south edge (scan and test). None is on Metal4 or
+Metal5. Each carries its antenna areas. The supply pins VDD and VSS are the
+TopMetal1 straps over their whole length (38 and 39 straps). Metal1 to Metal5
+are obstructions over the whole block, apart from one routing pitch round each
+signal pin on its own layer. The block is routed densely on those layers, so
+the chip routes nothing through it below TopMetal1. TopMetal1 carries only the
+supply pins, and TopMetal2 is free for the chip's straps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model covers the functional mode at one corner. It holds setup and hold at
+every input against its clock, and clock-to-output at every output. It is
+written in a layout-tool session of its own, with only that corner's libraries
+and SPEF loaded, because with several corners loaded every model takes the
+slow corner's clock-to-output. Its constraints are the functional SDC without
+set_driving_cell, a copy derived at build time, since the driver of the clock
+port would otherwise be counted into every arc. The model's setup and hold
+values include the block's 5% derates and leave out clock uncertainty, which
+the chip adds. Its delay arcs carry no derate, so the chip's own derate applies
+to them as to any other cell. The scan ports have no arcs, because scan_in is
+held at 0 and scan_out is constant in the functional mode. Shift mode has no
+model, and the chip times it from aoa.v, the SPEF and aoa_shift.sdc.
+
+Parasitics
+~~~~~~~~~~
+
+Extraction uses the flow platform's rules (rcx_patterns.rules), which are
+nominal. The kit offers no maximum and minimum set for them. Its own min, nom
+and max rules for the open flow lie about 11% apart in capacitance, but their
+nominal has about twice the capacitance of the platform's rules, so they don't
+fit. Sign-off times the slow corner at 1.12 times and the fast corner at 0.88
+times the nominal capacitance, with nominal resistance, and we extract the same
+from copies of the platform's rules with the capacitance scaled:
+
+=================  ======  ==================================
+Corner             RC      Capacitance, resistance
+=================  ======  ==================================
+slow_1p08V_125C    max     1.12 x nominal, nominal
+typ_1p20V_25C      nom     nominal, nominal
+fast_1p32V_m40C    min     0.88 x nominal, nominal
+=================  ======  ==================================
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is read on the routed layout with the revision selected, in a
+session with all three corners and their SPEF loaded, and written out again
+(write_sdc). We deliver the written form rather than the source, because the
+source computes its port budgets from the mean clock arrival with a helper of
+the sign-off installation, which the chip's tools don't have. The written SDC
+carries the result, a -reference_pin on the register clock pin nearest the
+mean at every corner, with the revision's numbers. The library name is taken
+out of set_driving_cell, so that the file reads at any corner. The reasons for
+the exceptions stand in the source constraints.
+
+The block's GDS has fill cells in its rows but no metal fill. Metal density fill
+over the block is left to the chip.
+
+Base revision
+~~~~~~~~~~~~~
+
+The base revision (engineering stepping) is built from build/aoa, that is the
+routed database layout/12_final.odb and the GDS final/aoa.gds, into
+build/aoa/views::
+
+    make views REVISIONS=base
+
+Its constraints are the modes' SDC with REVISION=base, the default: a hold
+uncertainty of 40 ps on every clock and a transition limit of 1.2 ns.
+
+Production revision
+~~~~~~~~~~~~~~~~~~~
+
+The production revision (production stepping) is the base revision after its
+scripted ECO. It is built from build/aoa_eco, that is the routed database
+layout/eco.odb and the GDS final/aoa.gds, into build/aoa_eco/views::
+
+    make views REVISIONS=production
+
+ROUTED_production names another database if the ECO writes one. Its
+constraints are the modes' SDC with REVISION=production, which differ from the
+base revision's in two values only:
+
+===========================  ======  ==========
+Constraint                   Base    Production
+===========================  ======  ==========
+hold uncertainty, per clock  40 ps   60 ps
+set_max_transition           1.2 ns  0.9 ns
+===========================  ======  ==========
+
+The transition limit also goes into the models' pin limits. Until the ECO is
+done these views can't be built.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` compares each revision's LEF abstract and timing models
+with the routed block, corner by corner. One layout-tool session reads the
+abstract and the model into an empty top that instantiates aoa once with every
+port brought out (scripts/check_views_top.v), and times it with the functional
+SDC of the revision. Another times the routed database with that corner's SPEF
+and the revision's written SDC. For each input of the snapshot link, rpt_ready
+and each input of the register port, the two sessions give the latest and the
+earliest arrival at the port that still meet setup and hold. For each output
+(snap_ready, rpt_valid, rpt_data, reg_ack and reg_rdata) they give the late and
+early arrival. Rise and fall are compared separately. None of these depends on
+the register that the port budgets count from, so the two sides compare
+directly. The check prints a line for each revision and corner, and then
+``views check: PASS`` or ``views check: FAIL`` with the reasons. A missing file,
+a measurement that doesn't parse and an arc that the model lacks all fail.
+
+The tolerance is 15 ps on every comparison. A model lumps each port's net into
+one pin capacitance, and the port's driver (sg13g2_buf_4 in the SDC) is slower
+into a lumped load than into the distributed net of flat timing. With the
+interpolation of the model's tables that gives up to 9 ps, on the register
+port, whose reg_clk net (47 fF) is the longest. 15 ps leaves room for that and
+stays well inside the smallest margins that the chip relies on at a port: the
+hold uncertainty of 40 ps, and the smallest hold slack of a port in flat
+timing, 92 ps at the fast corner (snap_pilot).
+
+``make views-check-fault`` runs the check on a copy of the slow model whose
+clock-to-output arc at rpt_data[3] is 50 ps late (tests/faults/views_late_arc.tcl),
+and passes only when the check fails on that arc.
+
+Largest difference of the model from flat timing, in ps, from ``make views
+views-check REVISIONS=base`` on the base revision's routed database of commit
+008b0d1 (positive where the model is later):
+
+=================  =====  =====  ===========  ===========
+Corner             Setup  Hold   Output late  Output early
+=================  =====  =====  ===========  ===========
+slow_1p08V_125C    +6.4   +7.5   +9.0         +6.5
+typ_1p20V_25C      +5.6   +6.6   +7.1         +5.6
+fast_1p32V_m40C    +4.6   +5.7   +6.2         +4.7
+=================  =====  =====  ===========  ===========
