@@ -79,8 +79,8 @@ aoa_func.sdc, aoa_shift.sdc        constraints of each mode, with the revision's
 
 CORNER is each of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
 ``make views`` builds both revisions, and ``make views REVISIONS=base`` one of
-them. On three cores the base revision's set took 54 s, and 29 s with ``make
--j3``. The GDS, the netlists and the SPEF are only built, never committed. The
+them. On three cores the base revision's set took under a minute, and 29 s
+with ``make -j3``. The GDS, the netlists and the SPEF are only built, never committed. The
 LEF abstract and the models may be committed with a release.
 
 Netlists
@@ -115,17 +115,19 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each model covers the functional mode at one corner. It holds setup and hold at
-every input against its clock, and clock-to-output at every output. It is
-written in a layout-tool session of its own, with only that corner's libraries
-and SPEF loaded, because with several corners loaded every model takes the
-slow corner's clock-to-output. Its constraints are the functional SDC without
-set_driving_cell, a copy derived at build time, since the driver of the clock
-port would otherwise be counted into every arc. The model's setup and hold
-values include the block's 5% derates and leave out clock uncertainty, which
-the chip adds. Its delay arcs carry no derate, so the chip's own derate applies
-to them as to any other cell. The scan ports have no arcs, because scan_in is
-held at 0 and scan_out is constant in the functional mode. Shift mode has no
-model, and the chip times it from aoa.v, the SPEF and aoa_shift.sdc.
+every clocked input against its clock, and clock-to-output at every output. The
+reset ports get only a setup arc, from their bound in the SDC, which the view
+check doesn't compare. The model is written in a layout-tool session of its own,
+with only that corner's libraries and SPEF loaded, because with several corners
+loaded every model takes the slow corner's clock-to-output. Its constraints are
+the functional SDC without set_driving_cell, a copy derived at build time, since
+the driver of the clock port would otherwise be counted into every arc. The
+model's setup and hold values include the block's 5% derates and leave out clock
+uncertainty, which the chip adds. Its delay arcs carry no derate, so the chip's
+own derate applies to them as to any other cell. The scan ports have no arcs,
+because scan_in is held at 0 and scan_out is constant in the functional mode.
+Shift mode has no model, and the chip times it from aoa.v, the SPEF and
+aoa_shift.sdc.
 
 Parasitics
 ~~~~~~~~~~
