@@ -75,6 +75,12 @@ room, and the remaining count follows from the function: twelve multipliers in t
 search at eight cycles a bearing, the Jacobi engine's shared complex product and
 its 1,536 matrix flops, and one complex product per lane.
 
+The planned size is therefore about 53,000 cells from synthesis at one lane, in
+place of the first plan's 32,000. The unit budgets of the first plan scale by
+about the same factor, the function is the one specified, and nothing was added
+to reach a size. The block synthesizes to 52,566 cells at RTL freeze
+(runs, RTL freeze), within 1% of the corrected plan.
+
 .. include:: spec/calibration.rst
 
 .. include:: spec/accumulation.rst
