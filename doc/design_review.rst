@@ -244,3 +244,61 @@ checked cases in a short floating-point script of its own.
      - A cell granted after the write's acknowledge uses the new value, and one
        granted while the write is in flight may use either.
      - interface page (Register notes)
+
+Review of the first layout
+--------------------------
+
+The signed-off base at RTL freeze was read once more, from its layout picture,
+its constraints and its run records, before the production stepping froze its
+pins, flops, clock tree and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Every load of a tie value had a tie cell of its own: 10,972 cells, about
+       80,000 um2 or 6.8% of the cell area, most on the reset pins of the 8,359
+       flops without a reset. The outline carried about 0.14 mm2 for them.
+     - medium
+     - Neighbouring loads share a tie cell, up to 8 within 80 um, after global
+       placement. The outline was derived again at 56% from the new routed
+       area (plan, Floorplan).
+     - runs, Base closure: 3,899 tie cells, worst slew on a tie-driven pin
+       0.007 ns, die area 5.411 to 5.323 mm2, SIGNOFF PASS
+   * - 2
+     - The worst slew of the block (1.064 ns at slow) was the wire from a
+       scan_in buffer in the south-west corner to its chain's first flop in the
+       north of the die.
+     - medium
+     - Each chain loops through a column of its own, so both ends lie at the
+       south edge, and its pins move into the nearest opening of row S1;
+       chain 7 loops in the corridor with its pins on the north edge.
+     - floorplan check (pins) and scan shift check on the routed layout;
+       runs, Base closure
+   * - 3
+     - The freeze record said that the worst paths lie in the same units, but
+       named none.
+     - low
+     - The base closure record lists the ten worst setup and the five worst
+       hold endpoints of each mode, with what dominates each family.
+     - runs, Base closure (Worst paths)
+   * - 4
+     - The verification plan said the surviving mutants were explained, but
+       listed none.
+     - low
+     - Each survivor is named with the change and why the bench missed it, and
+       gets a better test or an argument that no port or register can see it.
+     - verification plan (Mutants); runs, Mutants
+   * - 5
+     - The plan still compared the block with 32,000 cells after the multiplier
+       cost was known.
+     - low
+     - The plan states the corrected size, about 53,000 cells from synthesis
+       at one lane, and its cause.
+     - plan (Lane count); README cell row

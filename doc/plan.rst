@@ -220,33 +220,34 @@ Macro                 Count  Size (um)            Area (mm2)
 ====================  =====  ===================  ==============
 
 The outline was first sized from the whole-block synthesis, with the growth to
-routing estimated from a trial clock tree (runs, Trial outline), and was fixed at
-RTL freeze from the routed layout of the frozen RTL. In that layout the standard
-cells without fill take 1.173 mm2: 1.127 mm2 placed (52,619 cells from synthesis
-with the scan flops swapped in, the port buffers and the placer's repair), and
-0.046 mm2 more from the clock tree, hold repair, repair after the tree and the
-split tie nets of the reset pins. The production ECO may add up to 1,500 cells,
-taken here as the largest delay cell (sg13g2_dlygate4sd3_1, 16.3 um2), which is
-0.025 mm2.
+routing estimated from a trial clock tree (runs, Trial outline), fixed at RTL
+freeze from the routed layout of the frozen RTL, and derived once more when the
+tie cells of the reset pins were shared (runs, Base closure). In the routed
+layout that the outline is derived from, the standard cells without fill take
+1.124 mm2: about 1.08 mm2 placed (52,566 cells from synthesis with the scan
+flops swapped in, shared tie cells, the port buffers and the placer's repair),
+and about 0.05 mm2 more from the clock tree, hold repair and repair after the
+tree. The production ECO may add up to 1,500 cells, taken here as the largest
+delay cell (sg13g2_dlygate4sd3_1, 16.3 um2), which is 0.025 mm2.
 
 ================================  ==========
 Area                              mm2
 ================================  ==========
 macros                            1.751
-standard cells, routed base       1.173
+standard cells, routed base       1.124
 ECO allowance                     0.025
-production revision, total        2.949
+production revision, total        2.900
 ================================  ==========
 
-At 56% the production core is 2.949 / 0.56 = 5.266 mm2, which at 1.6:1 is
-2.903 x 1.814 mm. In whole sites (0.48 um) and rows (3.78 um) we keep the 478
-rows of the trial and take 6072 sites, so the core is 2914.56 x 1806.84 um
-(5.266 mm2, 1.61:1), and with the 15 um inset the outline is 2945.28 x
-1837.08 um. The production revision then sits at 56.0% and the routed base at
-55.5% (floorplan check on the routed layout). The placed design is at 54.7%, so
-the floorplan check holds a placed design to 56% less 0.8 point of growth to
-routing and 0.5 point for the ECO, plus or minus 1 point, and a routed one to
-56 +- 1%.
+At 56% the production core is 2.900 / 0.56 = 5.179 mm2, which at 1.6:1 is
+2.879 x 1.799 mm. In whole rows (3.78 um) and sites (0.48 um) that is 475 rows
+and 6010 sites, so the core is 2884.80 x 1795.50 um (5.180 mm2, 1.61:1), and
+with the 15 um inset the outline is 2915.52 x 1825.74 um (5.323 mm2). The
+final base holds 1.126 mm2 of cells, so it sits at 55.5% and the production
+revision at 56.0% (floorplan check on the routed layout). The placed design is
+at 54.6%, so the floorplan check holds a placed design to 56% less 0.8 point of
+growth to routing and 0.5 point for the ECO, plus or minus 1 point, and a routed
+one to 56 +- 1%.
 
 The floorplan follows the data flow. Snapshots enter on the west edge, the banks
 fill the south band, the engine sits in the center and east, and the manifold
@@ -259,7 +260,7 @@ Row S1 (core edge)         banks 0 to 2, pins up into channel CS
 Channel CS (150 um)        bank-local logic of banks 0 to 5
 Row S2                     banks 3 to 5, pins down into CS
 Row S3 (back to back)      banks 6 to 8, pins up into the center band
-Center band (889 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
+Center band (878 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
 Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down
 =========================  ===========================================================================================================================================================================
 
@@ -271,16 +272,16 @@ the flow uses. They were chosen by placement runs on the whole block, in which
 gaps of 40 um left the product and return buses over capacity, and a table
 channel of 80 um left the sequencer's wires over capacity beside the table.
 
-==================  ==========  ===================================================================
+==================  ==========  ============================================================================
 Channel             Width (um)  Use
-==================  ==========  ===================================================================
-west margin         130         test pins, and the buses of bank column 0
+==================  ==========  ============================================================================
+west margin         130         scan_en, test_mode and chain 0's scan pins, and the buses of bank column 0
 bank gaps (2)       120         product and return buses of the three bank columns
-east margin         191         bus channel east of bank column 2, what is left of the width
+east margin         161         bus channel east of bank column 2, what is left of the width
 channel CS          150         bank-local logic of banks 0 to 5 (152.64 between the rows)
 table channel       100         the sequencer's side of the table, above row S3
 corridor            450         north pins, the reg_clk port registers and the report register
-==================  ==========  ===================================================================
+==================  ==========  ============================================================================
 
 The corridor holds only the north pins, the reg_clk port registers and
 synchronizers, and the report register, so that it keeps free sites.
@@ -298,6 +299,17 @@ Every flop is a scan flop. Eight chains are stitched by location after global
 placement: chains 0 to 6 carry the core_clk flops and chain 7 the reg_clk flops,
 so that no chain mixes clocks. No chain ends on a synchronizer's first stage.
 scan_out is gated by scan_en, so it is constant in normal operation.
+
+Each core_clk chain takes a column of the die with a seventh of the flops and
+loops through it, up the west half and back down the east half, so that both of
+its ends lie at the bottom of the column. Its scan_in and scan_out then stand on
+the south edge in the opening of bank row S1 nearest to those ends (the west
+margin, either gap between the bank columns, or the east margin), since the
+banks of row S1 block the lower layers along the rest of the edge. Chain 7
+loops through the corridor from the north, and its pins stand on the north edge
+of the corridor, next to reg_clk. scan_en and test_mode stay in the west
+margin. So no scan port net crosses the block, and each chain's pins follow its
+ends rather than a fixed order.
 
 RTL freeze
 ----------

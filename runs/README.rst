@@ -30,4 +30,5 @@ Record                      Subject
 ``first_full_pass.rst``     the first whole sign-off run, and what failed in it
 ``second_full_pass.rst``    crossings, port buffers, slew and supply feed points, and the clean run
 ``rtl_freeze.rst``          the final outline at RTL freeze and its recorded sign-off
+``base_closure.rst``        shared tie cells, scan ports at the chain ends, the outline again
 ==========================  =================================================================
