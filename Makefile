@@ -8,6 +8,7 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHP
 
 include tools/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 
@@ -18,6 +19,8 @@ LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
 
 .PHONY: all synth floorplan place cts route final clock-report hold-share check-faults-layout routed-image signoff flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+
+.DEFAULT_GOAL := all
 
 all: place
 

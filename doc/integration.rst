@@ -217,14 +217,18 @@ directly. The check prints a line for each revision and corner, and then
 ``views check: PASS`` or ``views check: FAIL`` with the reasons. A missing file,
 a measurement that doesn't parse and an arc that the model lacks all fail.
 
-The tolerance is 15 ps on every comparison. A model lumps each port's net into
+The tolerance is 20 ps on every comparison. A model lumps each port's net into
 one pin capacitance, and the port's driver (sg13g2_buf_4 in the SDC) is slower
-into a lumped load than into the distributed net of flat timing. With the
-interpolation of the model's tables that gives up to 9 ps, on the register
-port, whose reg_clk net (47 fF) is the longest. 15 ps leaves room for that and
-stays well inside the smallest margins that the chip relies on at a port: the
-hold uncertainty of 40 ps, and the smallest hold slack of a port in flat
-timing, 92 ps at the fast corner (snap_pilot).
+into a lumped load than into the distributed net of flat timing. The error
+grows with the net, and it is largest on the register port, whose reg_clk net
+is the longest port net of the block (40 fF of wire at the slow corner): up to
+15.1 ps on the final base, where the first routed copy with a 29 fF net gave
+9 ps. 20 ps leaves room for that and stays well inside the smallest margins
+that the chip relies on at a port: the hold uncertainty of 40 ps, and the
+smallest hold slack of a port in sign-off's flat timing of the base, 129 ps at
+the fast corner (rpt_ready, recorded run of commit a544cd5). The model's early clock-to-output on the register port is up to
+that much later than flat timing, so the chip should keep 20 ps of its hold
+margin on reg_ack and reg_rdata.
 
 ``make views-check-fault`` runs the check on a copy of the slow model whose
 clock-to-output arc at rpt_data[3] is 50 ps late (tests/faults/views_late_arc.tcl),
@@ -232,12 +236,12 @@ and passes only when the check fails on that arc.
 
 Largest difference of the model from flat timing, in ps, from ``make views
 views-check REVISIONS=base`` on the base revision's routed database of commit
-008b0d1 (positive where the model is later):
+a544cd5 (positive where the model is later):
 
 =================  =====  =====  ===========  ===========
 Corner             Setup  Hold   Output late  Output early
 =================  =====  =====  ===========  ===========
-slow_1p08V_125C    +6.4   +7.5   +9.0         +6.5
-typ_1p20V_25C      +5.6   +6.6   +7.1         +5.6
-fast_1p32V_m40C    +4.6   +5.7   +6.2         +4.7
+slow_1p08V_125C    +12.0  +14.2  +15.1        +12.1
+typ_1p20V_25C      +10.4  +12.4  +12.8        +10.5
+fast_1p32V_m40C    +10.0  +12.5  +12.9        +10.1
 =================  =====  =====  ===========  ===========

@@ -26,7 +26,7 @@ rc_scale_min := 0.88
 PLATFORM_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # The view check's tolerance, in ps, derived in the integration notes
-VIEWS_TOLERANCE := 15
+VIEWS_TOLERANCE := 20
 
 .PHONY: views views-check views-check-fault $(addprefix views-,$(REVISIONS))
 
