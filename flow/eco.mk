@@ -8,7 +8,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_BEFORE := build/signoff/eco_before
+ECO_BEFORE ?= build/signoff/eco_before
 ECO_MAX_MOVE := 20
 
 .PHONY: eco eco-before eco-checks eco-frozen-check eco-moves-check eco-hold-share eco-check-faults eco-signoff
