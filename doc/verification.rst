@@ -73,7 +73,8 @@ review tables).
        one frame after the one before. The run prints ``FIGURE snapshot_cycles``,
        ``FIGURE lanes`` (from CONFIG) and ``FIGURE cell_cycles`` (from CELL_CYCLES)
        and fails above 32,000 cycles. Every report word and CELL_RESULT show 10
-       sweeps, and SNAP_COUNT and REPORT_COUNT match the bench's counts.
+       sweeps, and SNAP_COUNT and REPORT_COUNT match the bench's counts in eight
+       reads at different cycles.
      - First review 1, 7 and 11; the plan (Throughput)
    * - ``+test=resets +domain=core +seed=1``
      - Reset values of every register after power-up. A core reset alone at its
@@ -189,12 +190,107 @@ and the model's windows after its snapshots. The handover file holds, in place o
 report words, the model's words for every split of its stream from 40 to 1,099
 snapshots.
 
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over the whole RTL and 20 more in the
+control logic (state machines, counters, enables, resets and one-bit outputs),
+each a single bit of an operator, condition, constant or register inverted or
+stuck, or a lost reset. A mutant is caught when some run fails or hangs. Its own
+proof replaces a mutant that can change no output. What it cannot decide within
+about a minute stays a survivor. The bars are 26 of 30 and 14 of 20. The numbers
+below are those of the check's own list, from its default seed.
+
+With the runs above, the draw (runs, Mutants) catches 28 of 30 and 16 of 20.
+Seven mutants survived the bench before the counter reads were added. One of them
+changed a register that the host reads, and a new check now kills it. Five
+cannot change anything at a port or register. The last one shows only in
+reg_rdata during the acknowledge of a CAL_COEF write, which the interface page
+leaves undefined, so it stays a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - Mutant
+     - Change
+     - Why the bench missed it
+     - Answer
+   * - 112
+     - aoa_reg_core: bit 17 of report_count's next value inverted, so that bit
+       toggles in every core cycle from the reset on.
+     - Each run read REPORT_COUNT once or twice. By chance every read fell in a
+       cycle in which the bit was 0.
+     - Killed. SNAP_COUNT and REPORT_COUNT are read eight times at different
+       cycles while the block is quiet, and CELL_COUNT as well after a reset
+       (after the workload, after the gaps run's loads, and in every reset value
+       check). The counters may move only on their events, so every read must
+       give the bench's count. The mutant now fails the workload, gaps, core reset
+       and both-reset runs.
+   * - 100
+     - aoa_reg_core: is_coef ignores the write bit, so a CAL_COEF write also
+       passes through the coefficient wait state.
+     - The write still lands at the start edge. Its reg_ack comes one core cycle
+       later, and reg_rdata on that reg_ack carries the coefficient (the value just
+       written) instead of 0.
+     - Not killed. The interface page defines reg_rdata for reads only and gives
+       an access's length only as about three core cycles. A test would have to
+       check a value or a cycle that the interface leaves free. In the gaps run
+       with this mutant on, in a scratch build that printed every acknowledge,
+       all 32 coefficient writes came back with their own value in reg_rdata, and
+       one of them a reg_clk cycle later. The interface would need to
+       define reg_rdata during a write's reg_ack before a test can kill this one.
+   * - 13
+     - aoa_cov_sched (from entry_col in aoa_pkg): in the unrolled loop, bit 17 of
+       the row-6 step (remaining - 2) held at 1.
+     - No port shows it.
+     - Equivalent. Once the row-6 step is taken, the row-7 step is taken too
+       (remaining - 1), and only bits [2:0] of row + remaining reach select_col.
+       The column is the remainder plus 7, modulo 8, with or without the bit. The
+       column function with the mutant gives the same result for all 64 entry
+       codes, so the slot bus never changes.
+   * - 27
+     - aoa_music: cell_cycles counts in every cycle, not only while the search is
+       busy.
+     - No port shows it.
+     - Equivalent. cell_cycles is loaded at every take and read only into
+       finished_cycles at a finish. A finish happens only in SETTLE, SEND or FINISH,
+       each reached from a take with busy high in every cycle between. The count
+       differs only while the search is idle, and the next take overwrites it
+       before any finish. CELL_CYCLES never changes.
+   * - 91
+     - aoa: the Jacobi engine's enable no longer masked by clear_busy.
+     - No port shows it.
+     - Equivalent. A core reset sets clear_busy and clears CTRL.manifold_valid. The
+       register core starts no access before its ready flop rises, one cycle after
+       clear_busy falls. So manifold_valid is 0 in every cycle in which clear_busy is
+       1, and the mask changes nothing.
+   * - 94
+     - aoa_cov_sched: the table is also read in slot 0 for a pilot snapshot.
+     - No port shows it.
+     - Equivalent (an unused read). The word goes into frame0_word of a frame whose
+       frame0_valid is low. So frame1_valid stays low, the next frame's forwarding
+       compare is gated by frame1_valid, and the lanes and banks use the shift and
+       mode bits taken from the word only while acc_valid is set. The words held in
+       slots 4 and 7 come from the reads of slots 2 and 5 and are used only when
+       those reads were made (a load or a host read). The check's rule for unused
+       RAM reads did not set it aside here.
+   * - 107
+     - aoa_jacobi: the block shift ignores the sign bit of the trace.
+     - No input reaches a negative trace.
+     - Equivalent on every input. The trace is the sum of the eight diagonal
+       accumulators of a window. Each is a sum of rounded abs(y)^2 terms, so it is
+       never negative, and it stays below about 1.08 x 10^9 (Not checked, below).
+       trace[34] is therefore always 0. The fullscale run reaches the largest trace
+       (8,571,011,600). The check's proof cannot see this, since it cuts out the
+       covariance SRAMs that hold the diagonal words.
+
 Not checked
 -----------
 
 * Scan shift and test mode: scan_en and test_mode are held at 0, and scan_out is
   not looked at.
-* NUM_LANES of 1 and 3, because the block stands at its default parameters.
+* NUM_LANES of 2 and 3, because the block stands at its default of one lane.
 * A count saturating at 2^24 - 1 and the halvings up to s = 16, which take 16
   million snapshots. The bench's reference covers them, and the halving run reaches
   s = 4.
@@ -210,8 +306,8 @@ Not checked
   nominal ones.
 * reg_rdata while a write is acknowledged, because the interface page defines it
   for reads only.
-* The upper bits of SNAP_COUNT, REPORT_COUNT and CELL_COUNT and their wrap. The
-  runs send a few thousand snapshots and a few hundred report words.
+* A carry into the upper bits of SNAP_COUNT, REPORT_COUNT and CELL_COUNT, and their
+  wrap. The runs send a few thousand snapshots and a few hundred report words.
 * A window trace of 2^34 or more, or a negative one. No input reaches either. A
   calibrated sample has abs(y)^2 of at most about 2^22 (4,190,209 at the clip), so
   the diagonal sums stay below about 1.08 x 10^9 and the trace below 2^33.01.

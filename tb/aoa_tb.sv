@@ -791,6 +791,19 @@ module aoa_tb;
     drain_snapshots();
   endtask
 
+  // event counters while nothing happens
+  // The reads fall in different core cycles, so a counter bit that moves without
+  // its event shows in one of them. A negative cell count is left unchecked.
+  task automatic check_counters_still(string when, int unsigned report_count, longint cell_count = -1);
+    for (int index = 0; index < 8; index++) begin
+      reg_expect(REG_SNAP_COUNT, model_snap_count, $sformatf("%s: SNAP_COUNT, read %0d", when, index));
+      reg_expect(REG_REPORT_COUNT, report_count, $sformatf("%s: REPORT_COUNT, read %0d", when, index));
+      if (cell_count >= 0)
+        reg_expect(REG_CELL_COUNT, 32'(cell_count), $sformatf("%s: CELL_COUNT, read %0d", when, index));
+      wait_core(index + 1);
+    end
+  endtask
+
   // values after a core reset, with the link quiet
   task automatic check_reset_values(string when);
     reg_expect(REG_ID, ID_VALUE, {when, ": ID"});
@@ -805,9 +818,7 @@ module aoa_tb;
     reg_expect(REG_MAN_ADDR, 32'd0, {when, ": MAN_ADDR"});
     reg_expect(REG_COV_SELECT, 32'd0, {when, ": COV_SELECT"});
     reg_expect(REG_TABLE_SELECT, 32'd0, {when, ": TABLE_SELECT"});
-    reg_expect(REG_SNAP_COUNT, model_snap_count, {when, ": SNAP_COUNT"});
-    reg_expect(REG_REPORT_COUNT, 32'd0, {when, ": REPORT_COUNT"});
-    reg_expect(REG_CELL_COUNT, 32'd0, {when, ": CELL_COUNT"});
+    check_counters_still(when, 0, 0);
     reg_expect(REG_CELL_CYCLES, 32'd0, {when, ": CELL_CYCLES"});
     reg_expect(REG_CELL_RESULT, 32'd0, {when, ": CELL_RESULT"});
     check_coefficients(when);
@@ -1187,8 +1198,7 @@ module aoa_tb;
     // counters and the report words of the finished cells
     reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
     wait_engine_idle(80000);
-    reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
-    reg_expect(REG_REPORT_COUNT, 32'(reports.size()), "REPORT_COUNT");
+    check_counters_still("after the workload", reports.size());
     if (reports.size() == 0) fail("no report word in the workload");
     for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
       words_of_cell(cell_number, 0, group);
@@ -1273,8 +1283,7 @@ module aoa_tb;
     foreach (busy_cells[index]) check_window(busy_cells[index], 1'b0, count);
     foreach (quiet_cells[index]) check_window(quiet_cells[index], 1'b1, count);
     check_coefficients("after the loads");
-    reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT after the loads");
-    reg_expect(REG_REPORT_COUNT, 32'(reports.size()), "REPORT_COUNT after the loads");
+    check_counters_still("after the loads", reports.size());
   endtask
 
   // the largest calibrated samples on one cell, past four halvings

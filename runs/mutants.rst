@@ -1,0 +1,51 @@
+Mutants
+=======
+
+We ran sign-off's mutant check alone, at its default seed, before and after the
+bench change (``signoff run signoff/aoa.toml --only mutants -j 3``). It drew the
+same 50 mutants both times, 30 over the whole RTL and 20 in the control logic,
+with replacements for those that its proof showed equivalent or that its rule set
+aside. Mutant 92 (u_music.rank never reset) was set aside and redrawn.
+
+Before the change the bench caught 28 of 30 and 15 of 20, above the bars of 26
+and 14, and seven mutants survived::
+
+    note: survivor 13 (all): rtl/aoa_pkg.sv:39: bit 17 of 'remaining - (ANTENNAS - r)' stuck at 1, ...
+    note: survivor 27 (all): rtl/aoa_music.sv:570: u_music.busy stuck at 1 as the condition of ...
+    note: survivor 91 (control): rtl/aoa.sv:264: '~clear_busy' stuck at 1 in ...
+    note: survivor 94 (control): rtl/aoa_cov_sched.sv:171: u_accumulator.u_sched.snap_pilot stuck at 0 ...
+    note: survivor 100 (control): rtl/aoa_reg_core.sv:141: u_reg_core.write stuck at 0 in '~write', ...
+    note: survivor 107 (control): rtl/aoa_jacobi.sv:587: u_jacobi.trace[34] stuck at 1 in '!trace[34]', ...
+    note: survivor 112 (control): rtl/aoa_reg_core.sv:366: bit 17 of the value after 'report_count <= ...
+
+Only mutant 112 changed a value that the host can read. It makes bit 17 of
+REPORT_COUNT toggle in every core cycle. The bench read REPORT_COUNT once or twice
+a run, and every read happened to fall in a cycle with the bit at 0. A scratch
+build of the bench, with twenty reads a few cycles apart after the workload, saw
+0x00000005 and 0x00020005 about equally often. The bench now reads SNAP_COUNT
+and REPORT_COUNT eight times at different cycles whenever the block is quiet and
+its counts are known (after the workload, after the gaps run's loads, and in every
+reset value check, with CELL_COUNT as well). The mutant then fails four runs::
+
+    workload: after the workload: REPORT_COUNT, read 2 (0x041): expected 0x00000005, read 0x00020005
+    gaps: after the loads: REPORT_COUNT, read 2 (0x041): expected 0x00000016, read 0x00020016
+    resets core: after power-up: REPORT_COUNT, read 2 (0x041): expected 0x00000000, read 0x00020000
+    resets both: after both resets: REPORT_COUNT, read 1 (0x041): expected 0x00000000, read 0x00020000
+
+The others are argued in the verification plan (Mutants). Mutants 13, 27, 91, 94
+and 107 cannot change any port or register. Mutant 100 can, but only in
+reg_rdata during a CAL_COEF write's reg_ack and in that reg_ack's cycle, which the
+interface page does not define. It stays a survivor.
+
+==========================  ============  ==============  =============================
+Draw                        Bar           Before          After
+==========================  ============  ==============  =============================
+all modules                 26 of 30      28 of 30        28 of 30 (13, 27 survive)
+control logic               14 of 20      15 of 20        16 of 20 (91, 94, 100, 107)
+==========================  ============  ==============  =============================
+
+The after column is from the run in build/signoff/mutants_work2. With the same
+bench, ``--only lock,design,bench,coverage`` passed, and the eleven runs took
+16.4 s together in Verilator. Every run also passed in the four-state
+simulator (``make bench-sim``). No other seed was drawn, and gate-level runs
+were not part of this check.
