@@ -31,4 +31,5 @@ Record                      Subject
 ``second_full_pass.rst``    crossings, port buffers, slew and supply feed points, and the clean run
 ``rtl_freeze.rst``          the final outline at RTL freeze and its recorded sign-off
 ``base_closure.rst``        shared tie cells, scan ports at the chain ends, the outline again
+``mutants.rst``             the mutant draw's survivors, the better test, and the equivalent ones
 ==========================  =================================================================
