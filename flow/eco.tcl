@@ -51,14 +51,21 @@ foreach {layer adjustment} $route_adjustments {
 set_dont_use $repair_dont_use
 set scenes [lmap scene [sta::scenes] {$scene name}]
 
+# Worst setup and hold slack of each scene, to the log; returns the worst setup
 proc report_scenes {} {
   global scenes
+  set worst_setup ""
   foreach scene $scenes {
     foreach side {max min} {
       set slacks [lmap end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {get_property $end slack}]
-      puts [format "eco: %-10s %s slack %.3f ns" $scene [expr {$side eq "max" ? "setup" : "hold"}] [tcl::mathfunc::min {*}$slacks]]
+      set slack [tcl::mathfunc::min {*}$slacks]
+      puts [format "eco: %-10s %s slack %.3f ns" $scene [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+      if {$side eq "max" && ($worst_setup eq "" || $slack < $worst_setup)} {
+        set worst_setup $slack
+      }
     }
   }
+  return $worst_setup
 }
 
 report_scenes
@@ -268,23 +275,27 @@ foreach net $masked {
   $net setDoNotTouch 0
 }
 
+# Slew left
+# A net between the target and the limit only warns, since sign-off passes it.
+set near [dict size [slow_slews $slew_target]]
+set left [slow_slews $slew_limit]
+set_max_transition $slew_limit [current_design]
+puts "eco: $near nets over $slew_target ns after repair, [dict size $left] over $slew_limit ns"
+if {[dict size $left]} {
+  error "eco: [dict size $left] nets are still over $slew_limit ns, such as [[lindex [dict keys $left] 0] getName]"
+}
 foreach {port value} $held_ports {
   set_case_analysis $value [get_ports $port]
-}
-set left [slow_slews $slew_target]
-set_max_transition $slew_limit [current_design]
-if {[dict size $left]} {
-  error "eco: [dict size $left] nets are still over $slew_target ns, such as [[lindex [dict keys $left] 0] getName]"
 }
 
 # Hold
 # Endpoints short of the hold margin in any scene get a delay cell in front of
 # the capturing pin, put at the flop, from where legalization takes it to the
-# nearest free site. The capturing flop keeps its place and size, and only
-# its pin moves to the new net. An endpoint that is still short in the next round has its
-# delay cell swapped for the next larger one. The margin is small because the
-# base's wires are sign-off's, and the liberty read here gives about 20 ps
-# less hold slack at the fast corner than sign-off's.
+# nearest free site. The capturing flop keeps its place and size, and only its
+# pin moves to the new net. An endpoint that is still short in the next round
+# has its delay cell swapped for the next larger one. The margin is small
+# because the base's wires are sign-off's, and the liberty read here gives
+# about 20 ps less hold slack at the fast corner than sign-off's.
 set hold_margin 0.02
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -331,7 +342,9 @@ if {[llength [hold_endpoints 0]]} {
   error "eco: hold is still short after [llength $delay_cells] rounds"
 }
 puts "eco: [llength $hold_cells] delay cells added for hold"
-report_scenes
+if {[report_scenes] < 0} {
+  error "eco: setup fails after slew and hold repair"
+}
 
 # Legalization
 # Fill goes, and every base cell that was neither sized nor added is LOCKED, so
