@@ -153,7 +153,23 @@ production stepping's 60 ps leaves them at about +0.082 ns. The first functional
 hold endpoint is the eleventh, the subspace copy from the Jacobi matrix into the
 search registers (``u_music.vectors[5]/D``, +0.110 ns).
 
-Not run on this layout: the kit's extra DRC rules (left out above 10,000 cells),
-metal density, and the stricter antenna deck for the nets into the SRAMs. The
-release run and the deck runs of the release are recorded in the production
-stepping's record.
+Release run
+-----------
+
+``signoff run signoff/aoa.toml --release`` on the same layout, from a clean
+worktree of commit b4efe9b with the same build folder, passed::
+
+    PASS  mutants      2 of 2 items passed, 1358 s
+    PASS  drc          3 of 3 items passed, 1151 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    SIGNOFF PASS aoa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check found no locked copy to compare with from that worktree; it
+passes in the recorded run above. The one row of the pending list
+(locked_cells) has a key of the project's own, which does not hold the release
+open.
+
+Not run by sign-off on this layout: the kit's extra DRC rules (left out above
+10,000 cells), metal density, and the stricter antenna deck for the nets into
+the SRAMs. Those deck runs are recorded with the production stepping.
