@@ -33,7 +33,7 @@ whole block, at a pitch of 150 um for each supply, with the VDD straps at 75 um
 plus a multiple of 150 um above the block's south edge and the VSS straps 75 um
 above each VDD strap. Every TopMetal2 strap must be joined by vias to each
 TopMetal1 strap of the same net that it crosses. That gives 456 feed points on
-VDD and 468 on VSS, and sign-off computes the block's static IR drop from exactly
+VDD and 456 on VSS, and sign-off computes the block's static IR drop from exactly
 those points, against the limit of 3% on each rail. A coarser TopMetal2 grid or
 fewer vias must be checked again.
 
@@ -87,7 +87,7 @@ Netlists
 ~~~~~~~~
 
 Physical-only cells are the cells without a signal pin. In this block that is
-the fill (sg13g2_fill_1 to sg13g2_fill_8, 190,197 instances in the base
+the fill (sg13g2_fill_1 to sg13g2_fill_8, 183,414 instances in the base
 revision). Decap cells would count too, but the block has none, and IHP SG13G2
 needs no tap cells. Antenna diodes (sg13g2_antennanp) have one input pin and
 no function. We keep them in both netlists, because each loads its net by about
@@ -102,10 +102,11 @@ LEF abstract
 
 The signal pins are 0.2 um wide and 0.72 um deep at the block's edge, where
 the pin placement puts them: 172 on Metal3 on the west edge (snapshot link,
-core_clk and core_rst_n) and 165 on Metal2 on the north edge (report stream and
-register port) and the south edge (scan and test). None is on Metal4 or
+core_clk and core_rst_n) and 165 on Metal2 on the north edge (report stream,
+register port and the scan pins of chain 7) and the south edge (the other scan
+pins, scan_en and test_mode). None is on Metal4 or
 Metal5. Each carries its antenna areas. The supply pins VDD and VSS are the
-TopMetal1 straps over their whole length (38 and 39 straps). Metal1 to Metal5
+TopMetal1 straps over their whole length (38 straps each). Metal1 to Metal5
 are obstructions over the whole block, apart from one routing pitch round each
 signal pin on its own layer. The block is routed densely on those layers, so
 the chip routes nothing through it below TopMetal1. TopMetal1 carries only the
