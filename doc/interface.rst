@@ -32,7 +32,7 @@ reg_write       in     1       reg_clk   1 for a write
 reg_addr        in     12      reg_clk   word address
 reg_wdata       in     32      reg_clk   write data
 reg_ack         out    1       reg_clk   acknowledge, four-phase
-reg_rdata       out    32      reg_clk   read data, valid while reg_ack is high
+reg_rdata       out    32      reg_clk   read data, valid while reg_ack is high, also for a write
 scan_en         in     1       any       scan shift enable, 0 in normal operation
 test_mode       in     1       any       test mode, 0 in normal operation
 scan_in         in     8       shift     scan chain inputs
@@ -158,8 +158,8 @@ Register port
 
 A transfer is a four-phase handshake. The host raises reg_req with reg_write,
 reg_addr and reg_wdata stable, and keeps them stable while reg_req is high. The
-block raises reg_ack when the access is done, with reg_rdata valid for a read. The
-host then lowers reg_req, and the block lowers reg_ack. A new request may start
+block raises reg_ack when the access is done, with reg_rdata valid. The host then
+lowers reg_req, and the block lowers reg_ack. A new request may start
 once reg_ack is low. An access takes about three core cycles and six register
 cycles. reg_ack stays low while the core is in reset or clearing, so a request
 waits until the block is ready. The one exception is an access that the core
@@ -167,6 +167,13 @@ finished just before a core reset: its reg_ack can still rise, with its own read
 data, in the two reg_clk cycles after the reset asserts.
 
 Addresses that no register holds read 0 and ignore writes. Reserved bits read 0.
+
+A write also returns a word in reg_rdata. It is the value that a read of the same
+address would have returned in place of the write, so the register's contents
+before the write. A write of MIN_COUNT, for example, returns the old stored count,
+a write of a read-only register such as ID or SNAP_COUNT returns its value as a
+read would, and a write of MAN_DATA_HI or of an address that no register holds
+returns 0. CAL_COEF k, COV_I and TABLE_DATA are the exceptions (Register notes).
 
 =======  ==============  ====  ==========  ===================================================
 Address  Name            Type  Reset       Fields
@@ -215,6 +222,9 @@ Register notes:
   words. A core reset clears it, because a reset during a manifold access can
   disturb the macro's contents. While it is clear no cell is started.
 - TABLE_DATA packs n in [23:0] and s in [28:24]. Addresses 128 to 255 read 0.
+- CAL_COEF k, COV_I and TABLE_DATA fetch their data only for a read. A write of
+  any of them returns 0 in reg_rdata, whatever the coefficient, accumulator or
+  table word holds, and a write of COV_I or TABLE_DATA fetches nothing.
 - COV_I reads the accumulator as it stands when the read reaches the bank. The value
   may therefore include or leave out a snapshot that is being added at that moment.
 - MAN_DATA_HI: the manifold word is written in a cycle that the search does not use.

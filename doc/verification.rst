@@ -52,7 +52,14 @@ from time zero. The following checks are active in every run:
 * the post-reset clear takes between 400 and 1,024 core cycles, measured from the
   release of core_rst_n to the first high snap_ready;
 * ID reads 0x414F4101 and CONFIG gives a lane count of 1 to 3 with a frame of
-  36/NUM_LANES cycles.
+  36/NUM_LANES cycles;
+* every register write returns in reg_rdata the word that the interface page gives
+  (Register port), taken from the bench's own copy of the registers. That is the
+  old value of a read-write register as stored, ID, SNAP_COUNT while no snapshot
+  is under way, and 0 for CAL_COEF k, COV_I, TABLE_DATA, MAN_DATA_HI and unmapped
+  addresses. A write that a reset meets is not checked, and in the port and
+  both-reset runs its register is left out until it is written again. Each run
+  prints how many writes it checked and fails if there were none.
 
 Runs
 ----
@@ -113,7 +120,8 @@ review tables).
        the loop's equations. Every CAL_COEF index is then written and read in turn,
        three times over with values that differ by index and round. Three quiet cells
        are kept under MIN_COUNT, with a pilot between their snapshots and in every
-       other frame, and their windows are read exactly again and again while four
+       other frame. COV_I and TABLE_DATA are written with both selects on one of
+       them, and their windows are read exactly again and again while four
        busy cells with pilot traffic are loaded at least 12 times. So covariance and
        table reads meet the loader's readout frames. Afterwards every busy window
        must be the last n snapshots of its cell.
@@ -201,12 +209,12 @@ proof replaces a mutant that can change no output. What it cannot decide within
 about a minute stays a survivor. The bars are 26 of 30 and 14 of 20. The numbers
 below are those of the check's own list, from its default seed.
 
-With the runs above, the draw (runs, Mutants) catches 28 of 30 and 16 of 20.
+With the runs above, the draw (runs, Mutants) catches 28 of 30 and 17 of 20.
 Seven mutants survived the bench before the counter reads were added. One of them
-changed a register that the host reads, and a new check now kills it. Five
-cannot change anything at a port or register. The last one shows only in
-reg_rdata during the acknowledge of a CAL_COEF write, which the interface page
-leaves undefined, so it stays a survivor.
+changed a register that the host reads, and the repeated counter reads now kill
+it. Another showed only in reg_rdata at a CAL_COEF write's reg_ack. The interface
+page now defines that word for every write, and the bench's check of it kills
+the mutant. The other five cannot change anything at a port or register.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +241,13 @@ leaves undefined, so it stays a survivor.
      - The write still lands at the start edge. Its reg_ack comes one core cycle
        later, and reg_rdata on that reg_ack carries the coefficient (the value just
        written) instead of 0.
-     - Not killed. The interface page defines reg_rdata for reads only and gives
-       an access's length only as about three core cycles. A test would have to
-       check a value or a cycle that the interface leaves free. In the gaps run
-       with this mutant on, in a scratch build that printed every acknowledge,
-       all 32 coefficient writes came back with their own value in reg_rdata, and
-       one of them a reg_clk cycle later. The interface would need to
-       define reg_rdata during a write's reg_ack before a test can kill this one.
+     - Killed. The interface page now gives reg_rdata at a write's reg_ack
+       (Register port), and a CAL_COEF write must return 0. Every run compares
+       the word of each write with the bench's own copy of the registers. The
+       mutant fails the first coefficient write of the halving, gaps and
+       fullscale runs, for example with ``write of 0x80008000 to 0x010 answered
+       0x80008000, expected 0x00000000``. The cycle it adds to the access is
+       still free.
    * - 13
      - aoa_cov_sched (from entry_col in aoa_pkg): in the unrolled loop, bit 17 of
        the row-6 step (remaining - 2) held at 1.
@@ -304,8 +312,8 @@ Not checked
   counts are checked.
 * The time an access takes on the register port, and clock ratios other than the
   nominal ones.
-* reg_rdata while a write is acknowledged, because the interface page defines it
-  for reads only.
+* reg_rdata of a write that a reset meets, and in the port and both-reset runs of
+  the next write to the same register, whose old value the reset leaves open.
 * A carry into the upper bits of SNAP_COUNT, REPORT_COUNT and CELL_COUNT, and their
   wrap. The runs send a few thousand snapshots and a few hundred report words.
 * A window trace of 2^34 or more, or a negative one. No input reaches either. A

@@ -35,7 +35,8 @@ reset value check, with CELL_COUNT as well). The mutant then fails four runs::
 The others are argued in the verification plan (Mutants). Mutants 13, 27, 91, 94
 and 107 cannot change any port or register. Mutant 100 can, but only in
 reg_rdata during a CAL_COEF write's reg_ack and in that reg_ack's cycle, which the
-interface page does not define. It stays a survivor.
+interface page did not define at the time. It survived this run and is dealt with
+below.
 
 ==========================  ============  ==============  =============================
 Draw                        Bar           Before          After
@@ -49,3 +50,55 @@ bench, ``--only lock,design,bench,coverage`` passed, and the eleven runs took
 16.4 s together in Verilator. Every run also passed in the four-state
 simulator (``make bench-sim``). No other seed was drawn, and gate-level runs
 were not part of this check.
+
+Mutant 100
+----------
+
+Mutant 100 drops the write bit from is_coef in aoa_reg_core, so a CAL_COEF
+write also goes through the coefficient wait state. The write still lands at
+the start edge, but the wait state loads the coefficient into the read data,
+and the write's reg_ack shows the value just written instead of 0. The bench
+could not tell, because the interface page defined reg_rdata for reads only.
+
+We read the register core and wrote down what it gives. At the start of a write
+the read data takes the plain read multiplexer's value for that address, before
+the write lands, and the register port passes it on at reg_ack. The multiplexer
+decodes every register except CAL_COEF k, COV_I, TABLE_DATA and MAN_DATA_HI, and
+gives 0 for those and for every address that no register holds. So a write
+returns what a read in its place would have returned, except that CAL_COEF k,
+COV_I and TABLE_DATA return 0. The interface page now says so (Register port and
+Register notes).
+
+The bench keeps its own copy of every register it writes, with the stored
+limits of MIN_COUNT and SWEEPS, the MAN_ADDR step after each MAN_DATA_HI write
+and the reset values after a core reset. Every write compares reg_rdata at its
+reg_ack with that copy. A write that a reset meets is not checked, and in the
+port and both-reset runs its register is left out until it is written again.
+The gaps run now also writes COV_I and TABLE_DATA with both selects on a quiet
+cell. With the mutant applied by hand to a scratch copy of the RTL, three runs
+fail at their first coefficient write and the other eight pass::
+
+    gaps: write of 0x7fff7fff to 0x010 answered 0x7fff7fff, expected 0x00000000
+    halving: write of 0x80008000 to 0x010 answered 0x80008000, expected 0x00000000
+    fullscale: write of 0x7fff7fff to 0x010 answered 0x7fff7fff, expected 0x00000000
+
+The mutant check, run again alone at its default seed, drew the same 50 mutants
+and now catches 100 in the halving run::
+
+    100,control,caught,test=halving,"rtl/aoa_reg_core.sv:141: u_reg_core.write stuck at 0 in '~write', ..."
+
+==========================  ============  ==============  =============================
+Draw                        Bar           Before          After
+==========================  ============  ==============  =============================
+all modules                 26 of 30      28 of 30        28 of 30 (13, 27 survive)
+control logic               14 of 20      16 of 20        17 of 20 (91, 94, 107)
+==========================  ============  ==============  =============================
+
+The after column is from the run in build/signoff/mutants_work3, and the before
+column from build/signoff/mutants_work2. With the new bench,
+``--only lock,design,bench,coverage`` passed in build/signoff/m100_check. The
+runs checked between 45 (halving) and 4,369 (backpressure) write answers each,
+and the eleven runs took 11.6 s together in Verilator. Every run also passed in
+the four-state simulator (``make bench-sim``). The extra core cycle that the
+mutant adds to a CAL_COEF write is still not checked, since the interface gives
+an access's length only roughly.

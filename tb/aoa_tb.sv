@@ -110,6 +110,11 @@ module aoa_tb;
   longint accept_cycles[$];
   int unsigned cell_snap_total[CELLS];
 
+  // Host-visible values of the registers the bench writes, as a read would give them.
+  // A register whose write met a reset stays open until it is written again.
+  logic [31:0] model_registers[logic [11:0]];
+  bit model_open[logic [11:0]];
+
   // snapshot driver queue: {gap[15:0], pilot, cell[6:0], data[159:0]}
   typedef struct packed {
     logic [15:0]  gap;
@@ -274,6 +279,18 @@ module aoa_tb;
     model_coefs = unit_coefficients();
     model_reference = 32'h0;
     model_shift = 12;
+    model_registers.delete();
+    model_open.delete();
+    model_registers[REG_CTRL] = 32'h0;
+    model_registers[REG_MIN_COUNT] = 32'd1;
+    model_registers[REG_SWEEPS] = 32'd8;
+    model_registers[REG_OFF_THRESHOLD] = 32'h0;
+    model_registers[REG_SRC_THRESHOLD] = 32'd64;
+    model_registers[REG_MAN_ADDR] = 32'h0;
+    model_registers[REG_MAN_DATA_LO] = 32'h0;
+    model_registers[REG_COV_SELECT] = 32'h0;
+    model_registers[REG_COV_Q] = 32'h0;
+    model_registers[REG_TABLE_SELECT] = 32'h0;
     foreach (windows[c]) begin
       windows[c].clear();
       history[c].delete();
@@ -435,16 +452,67 @@ module aoa_tb;
     wait_core(4 * frame_cycles);
   endtask
 
+  // reg_rdata at a write's reg_ack: what a read in its place would give, except
+  // the fetched registers, which answer 0. Returns 0 where the bench cannot know it.
+  function automatic bit write_answer(logic [11:0] address, output logic [31:0] value);
+    value = 32'h0;
+    if (model_open.exists(address)) return 1'b0;
+    case (address)
+      REG_ID: value = ID_VALUE;
+      REG_CONFIG: value = {16'd0, 8'(frame_cycles), 6'd0, 2'(lanes)};
+      REG_CAL_REFERENCE: value = model_reference & 32'h0FFF_0FFF;
+      REG_CAL_SHIFT: value = 32'(model_shift);
+      REG_SNAP_COUNT: begin
+        if (traffic_on || refill_on || snap_queue.size() > 0 || snap_offered) return 1'b0;
+        value = 32'(model_snap_count);
+      end
+      REG_STATUS, REG_REPORT_COUNT, REG_CELL_COUNT, REG_CELL_CYCLES, REG_CELL_RESULT: return 1'b0;
+      default: if (model_registers.exists(address)) value = model_registers[address];
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void open_register(logic [11:0] address);
+    model_open[address] = 1'b1;
+  endfunction
+
+  function automatic void model_register_write(logic [11:0] address, logic [31:0] data);
+    if (model_open.exists(address)) model_open.delete(address);
+    case (address)
+      REG_CTRL: model_registers[address] = data & 32'h3;
+      REG_MIN_COUNT:
+        model_registers[address] = data[23:0] == 0 ? 32'd1 : data[23:0] > 24'h80_0000 ? 32'h80_0000 : 32'(data[23:0]);
+      REG_SWEEPS: model_registers[address] = data[3:0] == 0 ? 32'd1 : data[3:0] > 4'd10 ? 32'd10 : 32'(data[3:0]);
+      REG_OFF_THRESHOLD: model_registers[address] = data;
+      REG_SRC_THRESHOLD: model_registers[address] = data & 32'hFFF;
+      REG_MAN_ADDR: model_registers[address] = data & 32'h3FF;
+      REG_MAN_DATA_LO: model_registers[address] = data;
+      REG_MAN_DATA_HI: model_registers[REG_MAN_ADDR] = (model_registers[REG_MAN_ADDR] + 32'd1) & 32'h3FF;
+      REG_COV_SELECT: model_registers[address] = data & 32'h3F7F;
+      REG_TABLE_SELECT: model_registers[address] = data & 32'hFF;
+      default: begin
+        if (address >= REG_CAL_COEF && address < REG_CAL_COEF + 8)
+          model_coefs[32*(address - REG_CAL_COEF) +: 32] = data;
+        if (address == REG_CAL_REFERENCE) model_reference = data;
+        if (address == REG_CAL_SHIFT) model_shift = int'(data[4:0]);
+      end
+    endcase
+  endfunction
+
   // register port host
   bit reg_busy = 1'b0;
   bit reg_last_ok = 1'b1;
+  int write_answers_checked = 0;
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, input int timeout_cycles = 1000);
     int waited;
+    logic [31:0] answer;
+    bit answer_known;
     while (reg_busy) @(posedge reg_clk);
     reg_busy = 1'b1;
     reg_last_ok = 1'b1;
+    answer_known = write && write_answer(address, answer);
     @(posedge reg_clk);
     reg_req <= 1'b1;
     reg_write <= write;
@@ -460,6 +528,11 @@ module aoa_tb;
       reg_last_ok = 1'b0;
     end
     rdata = reg_rdata;
+    if (reg_last_ok && answer_known) begin
+      write_answers_checked++;
+      if (rdata !== answer)
+        fail($sformatf("write of 0x%08h to 0x%03h answered 0x%08h, expected 0x%08h", data, address, rdata, answer));
+    end
     reg_req <= 1'b0;
     waited = 0;
     do begin
@@ -476,14 +549,12 @@ module aoa_tb;
   task automatic reg_write_word(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, address, data, unused);
-    if (address >= REG_CAL_COEF && address < REG_CAL_COEF + 8)
-      model_coefs[32*(address - REG_CAL_COEF) +: 32] = data;
-    if (address == REG_CAL_REFERENCE) model_reference = data;
-    if (address == REG_CAL_SHIFT) model_shift = int'(data[4:0]);
+    model_register_write(address, data);
   endtask
 
   task automatic reg_read_word(logic [11:0] address, output logic [31:0] data);
     reg_access(1'b0, address, 32'h0, data);
+    if (address == REG_COV_I) open_register(REG_COV_Q);
   endtask
 
   task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
@@ -898,6 +969,9 @@ module aoa_tb;
       end
     join
     if (!reg_rst_n) @(posedge reg_rst_n);
+    if (write) open_register(address);
+    if (write && address == REG_MAN_DATA_HI) open_register(REG_MAN_ADDR);
+    if (address == REG_COV_I) open_register(REG_COV_Q);
     reg_busy = 1'b0;
   endtask
 
@@ -995,6 +1069,8 @@ module aoa_tb;
         if (!write && transfer_rdata !== 32'hA5C)
           fail($sformatf("offset %0d: read met by a core reset returned 0x%0h", step, transfer_rdata));
       end
+      if (transfer_acked)
+        model_register_write(REG_SRC_THRESHOLD, write && transfer_ack_time > core_ready_time ? value : 32'd64);
       if (step % 8 == 7) reg_expect(REG_CTRL, 32'h0, "CTRL after a core reset");
     end
 
@@ -1259,6 +1335,10 @@ module aoa_tb;
     end
     drain_snapshots();
     foreach (quiet_cells[index]) check_window(quiet_cells[index], 1'b1, count);
+
+    // writes to the fetched registers, with both selects on cell 42
+    reg_write_word(REG_COV_I, 32'hFFFF_FFFF);
+    reg_write_word(REG_TABLE_DATA, 32'hFFFF_FFFF);
 
     // busy cells loaded over and over while the quiet windows are read
     traffic_cells = busy_cells;
@@ -1731,6 +1811,8 @@ module aoa_tb;
 
   task automatic finish_run();
     if ($isunknown(rpt_valid)) fail("rpt_valid unknown at the end");
+    note($sformatf("%0d write answers checked", write_answers_checked));
+    if (write_answers_checked == 0) fail("no write answer was checked");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed in %s", error_count, test_name);
     $finish(0);
