@@ -113,8 +113,8 @@ for 19 that the sizing step chose.
 
 The hold step finds no endpoint under its margin of 20 ps in any scene, so it
 adds nothing. It was tried once with a margin of 90 ps on the same base, where
-it put 221 delay cells in front of capturing pins in three rounds and the layout
-routed clean.
+it put 221 delay cells in front of capturing pins in two rounds and the layout
+routed without a violation.
 
 The fill is removed, every base cell that was neither added nor sized is LOCKED,
 and the legalizer places the ECO's cells within 20 um in x and y. The nets of
@@ -170,16 +170,17 @@ on the final base.
 A second base
 -------------
 
-The same script was run on a later base, with shared tie cells, scan pins at
-the chain ends and an outline of 2915.52 x 1825.74 um (build/eco_dev/base2,
-``make eco`` into build/eco_dev/aoa_eco2, before run eco_before2). With the scan
-pins at the ends of the chains, the scan nets no longer reach the limit.
-Sign-off finds 10 pins over 0.9 ns in each mode (worst 1.018 ns), and the
-script's worklist is six data nets over the limit and 52 more within 10%. The ECO sized 15 drivers and added 43 buffers, moved 7 cells by at most
-12 um, and ``make eco-checks`` passed on it. Its sign-off (eco_dev2: slack,
-electrical, frozen, equiv, placement, routing, antenna) passed, with hold at
-+0.0817 ns at fast (+0.0819 before), setup at +0.7695 ns at slow and the
-worst transition at 0.825 ns.
+The same script was run on a later base, with shared tie cells, scan pins at the
+chain ends and an outline of 2915.52 x 1825.74 um (build/eco_dev/base2, ``make
+eco`` into build/eco_dev/aoa_eco2, before run eco_before2). With the scan pins
+at the ends of the chains, the scan nets no longer reach the limit. Sign-off
+finds 10 pins over 0.9 ns in each mode (worst 1.018 ns), and the script's
+worklist is six data nets over the limit and 52 more within 10%. The ECO sized
+15 drivers and added 43 buffers, moved 7 cells by at most 12 um, and ``make
+eco-checks`` passed on it. Its sign-off (eco_dev2: slack, electrical, frozen,
+equiv, placement, routing, antenna) passed, with hold at +0.0817 ns at fast
+(+0.0819 before), setup at +0.7695 ns at slow and the worst transition at 0.825
+ns.
 
 Not checked
 -----------
