@@ -9,6 +9,7 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHP
 include tools/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 
@@ -18,7 +19,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
 
-.PHONY: all synth floorplan place cts route final clock-report hold-share check-faults-layout routed-image signoff flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+.PHONY: all synth floorplan place cts route final clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
 
 .DEFAULT_GOAL := all
 
@@ -171,11 +172,14 @@ routed-image: $(FINAL)/aoa.def
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/routed_image.log 2>&1 || (tail -20 $(LOGS)/routed_image.log; exit 1)
 	magick $(LAYOUT)/routed_large.png -resize 800x -colors 32 doc/images/routed.png
 
-# Full sign-off of the final layout, then the own checks; every part runs
-# before the target fails.
+# Full sign-off of both revisions, the base first, each followed by its own
+# checks; every part runs before the target fails.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
+signoff:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+
+signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	status=0; signoff run signoff/aoa.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; \
 	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \

@@ -100,5 +100,5 @@ eco-check-faults: $(ECO_FINAL)/aoa.def
 # Full sign-off of the production revision, then the own checks; every part
 # runs before the target fails.
 eco-signoff: $(ECO_FINAL)/aoa.gds signoff/aoa.supply.toml
-	status=0; signoff run signoff/aoa_eco.toml || status=1; \
+	status=0; signoff run signoff/aoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco-checks || status=1; $(MAKE) eco-check-faults || status=1; exit $$status
