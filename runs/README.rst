@@ -32,4 +32,6 @@ Record                      Subject
 ``rtl_freeze.rst``          the final outline at RTL freeze and its recorded sign-off
 ``base_closure.rst``        shared tie cells, scan ports at the chain ends, the outline again
 ``mutants.rst``             the mutant draw's survivors, the better test, and the equivalent ones
+``eco.rst``                 the production-stepping ECO: worklist, fixes, before and after
+``release.rst``             release 1.0: both revisions' release runs, the extra decks, the clean rebuild
 ==========================  =================================================================

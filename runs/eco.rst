@@ -1,5 +1,5 @@
-Production-stepping ECO on the development base
-===============================================
+Production-stepping ECO
+=======================
 
 The production stepping holds hold uncertainty at 60 ps on every clock and the
 transition of every core net at 0.9 ns, at every corner and in both modes. We
@@ -8,27 +8,162 @@ sizes drivers, buffers long nets and adds delay cells where hold needs them,
 and leaves the RTL, macros, pins, power grid, clock tree and flops as they
 are. ``signoff/aoa_eco.toml`` signs the result off against the base.
 
-This record was made on a development base: the routed layout of commit
-``008b0d1``, copied to build/eco_dev/base before the base moved on. The ECO
-will be run again on the final base, and the figures below will change with it.
+The figures here are from the final base (commit a544cd5, signed off in runs,
+Base closure). ``make eco`` ran on it at commit 49afede and ``make eco-signoff``
+recorded the production revision's sign-off, committed as 7250fa1. The script
+was developed on an earlier base, whose runs close this record.
 
 ==============================  ===================================================
 Run folder                      What it holds
 ==============================  ===================================================
-build/signoff/eco_before        sign-off (slack, electrical) of the base at the
-                                production limits, and the parasitics the ECO reads
-build/aoa_eco                   ``make eco`` on the development base
-build/signoff/eco_dev           sign-off (slack, electrical, frozen, equiv,
-                                placement, routing, antenna, goals) of the ECO
-build/signoff/eco_before_40ps,  slack of the base and of the ECO at the base's
-build/signoff/eco_after_40ps    40 ps, from a copy of the configuration with
-                                REVISION set to base
-build/signoff/eco_sdc_bind      the sdc check of that copy, which must fail
-build/signoff/eco_full          the whole sign-off of the ECO
+build/signoff/eco_before        sign-off (slack, electrical) of the final base at
+                                the production limits, and the parasitics that the
+                                ECO reads
+build/aoa_eco                   ``make eco`` on the final base (logs/eco.log)
+build/signoff/aoa_eco           the whole sign-off of the production revision,
+                                with --record, and the own checks after it
 ==============================  ===================================================
 
 Worklist
 --------
+
+At the production limits the final base fails only on transition. Electrical
+finds 10 pins over 0.9 ns at the slow corner in each mode, on six nets, and
+slack passes with +0.082 ns of hold at the fast corner. Since the scan pins
+moved to the chain ends, no scan, port, reset, tie or SRAM net is near the
+limit. The script lists every net within 10% of the limit (over 0.81 ns) on
+sign-off's parasitics, which adds 52 nets that sign-off passes::
+
+    eco: slew worklist clock   0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist tie     0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist scan    0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist reset   0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist sram    0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist port    0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist data   58 nets,   6 over 0.90 ns, worst 1.0202 ns on u_music._03984_
+
+=============================  =========  ====================================  ===================================
+Class                          Over       Worst (slow corner, sign-off)         Done
+                               0.9 ns
+=============================  =========  ====================================  ===================================
+clock nets                     0          0.24 ns (an SRAM's A_CLK)             nothing; the tree is frozen
+scan_in, scan_out, scan_en     0          under 0.81 ns                         nothing
+reset and tie nets             0          under 0.81 ns                         nothing
+SRAM inputs                    0          0.245 ns at typ (A_DIN[47] of         nothing
+                                          manifold B)
+ports                          0          under 0.81 ns                         nothing
+long data wires                6 nets,    1.018 ns (remap21992/D), 1.017 ns     15 drivers sized (9 buf_2 to buf_4,
+                               10 pins    (u_music._12327_/Y)                   5 inverters, 1 buf_1), 43 nets
+                                                                                buffered
+hold endpoints (60 ps)         none       +0.082 ns at fast (scan link into     nothing
+                                          g_bank[6] stage3_halve)
+=============================  =========  ====================================  ===================================
+
+The pins over 0.9 ns in the before run::
+
+    remap21992/D                            0.900000    1.017636   -0.117636 (VIOLATED)
+    u_music._12327_/Y                       0.900000    1.017393   -0.117393 (VIOLATED)
+    u_accumulator.g_bank[6].u_bank.sram_addr[1]$_DFF_P_/D    0.900000    0.987131   -0.087131 (VIOLATED)
+    remap21966/Y                            0.900000    0.986973   -0.086973 (VIOLATED)
+    rebuffer13493/A                         0.900000    0.974731   -0.074731 (VIOLATED)
+    u_reg_core._2080_/Y                     0.900000    0.974630   -0.074630 (VIOLATED)
+    rebuffer10768/A                         0.900000    0.937581   -0.037581 (VIOLATED)
+    rebuffer10766/Y                         0.900000    0.932960   -0.032960 (VIOLATED)
+    u_accumulator.u_sched._1616_/A          0.900000    0.930614   -0.030614 (VIOLATED)
+    remap20519/B1                           0.900000    0.905877   -0.005877 (VIOLATED)
+
+Hold has no worklist at 60 ps: the five closest endpoints are the scan links
+listed in the base closure record, each 20 ps closer than at 40 ps.
+
+What the ECO does
+-----------------
+
+The script times both modes at the slow and fast corners in one session, on the
+SPEF that the before run extracted, so its worklist is sign-off's.
+
+Sizing comes first, because a stronger driver leaves the wire as sign-off
+extracted it. Each driver on the worklist takes the smallest cell of the same
+function that brings its net under 0.81 ns without pushing another net over.
+Flops, macros and the clock network are held dont_touch and are never sized.
+The scan_in port buffers are dont_touch so that repair keeps them, and they are
+plain buffers, so they are sized with the mark lifted and set again. On the
+final base sizing mended 15 nets. The other 43 have drivers that the kit has in
+one size only (a22oi_1, o21ai_1), or are flops. Those were buffered with a
+margin of 20%, the base's, because a new wire is only estimated until it is
+routed. All other nets were held dont_touch meanwhile, so that repair reached
+no net that sign-off passes.
+
+The hold step finds no endpoint under its margin of 20 ps in any scene, so it
+adds nothing. It was tried once with a margin of 90 ps on the development base,
+where it put 221 delay cells in front of capturing pins in two rounds and the
+layout routed without a violation.
+
+The fill is removed, every base cell that was neither added nor sized is LOCKED,
+and the legalizer places the ECO's cells within 20 um in x and y. The nets of
+the added, sized and moved cells lose their wires and are routed again. The
+fill cells are named by row and site, so filling again gives every untouched gap
+the same cells as before.
+
+Results
+-------
+
+Both columns are sign-off's: the base from the before run at the production
+limits (and from the base's recorded run for 40 ps), the production revision
+from its recorded run.
+
+=====================================  =============================  =============================
+Figure                                 Base (eco_before)              Production (aoa_eco)
+=====================================  =============================  =============================
+hold slack at 60 ps, fast, func/shift  +0.0819 / +0.0819 ns           +0.0817 / +0.0817 ns
+hold slack at 60 ps, slow, func/shift  +0.3012 / +0.3012 ns           +0.3012 / +0.3012 ns
+hold slack at 40 ps, fast              +0.1019 ns (base run)          +0.1017 ns (60 ps figure
+                                                                      plus the 20 ps)
+setup slack at slow, func              +0.7695 ns                     +0.7695 ns
+worst transition, slow                 1.018 ns                       0.825 ns
+pins over 0.9 ns, each mode            10                             0
+hold buffers                           1,794, 14,381 um2, 1.28%       1,794, 14,381 um2, 1.28%
+cells added, resized, moved            none                           43, 15, 7
+largest move                                                          12.0 um (bound 20 um)
+nets routed again                                                     132 (116 by the script)
+standard-cell area                     1,125,612 um2                  1,126,048 um2
+utilization                            55.54%                         55.55%
+power, workload                        25.17 mW                       25.14 mW
+verdict                                electrical fails, slack        SIGNOFF PASS, 30 passed
+                                       passes                         (eco_cells 58 of 1,500)
+=====================================  =============================  =============================
+
+The hold slack at 40 ps of the production revision is derived: hold uncertainty
+subtracts directly from every hold slack, and the production revision was
+signed off at 60 ps only. The ECO added no hold buffer, so the share is the
+base's.
+
+The verdict of the recorded run::
+
+    PASS  frozen       5 of 5 items passed, 494 s
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  electrical   19 of 19 items passed, 208 s
+    PASS  slack        36 of 36 items passed, 216 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS aoa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks after it passed: ``eco frozen: PASS`` (macros, flops, pins and
+the grid's wires unchanged), ``eco moves: PASS`` (every moved cell within 20 um
+and on sites free in the base) and ``hold share: PASS`` (1.28%). Each failed on
+its bad input in ``make eco-check-faults`` (a flop moved one site, a Metal5
+strap left out, a pin moved one track, a cell moved six rows, a cell moved onto
+its neighbour, a hold list of every cell).
+
+The development base
+--------------------
+
+The script was written on the routed layout of commit 008b0d1, before the tie
+cells were shared and the scan pins moved. There the base failed with 31 pins
+over 0.9 ns, four of them on scan port nets of 2.5 to 3.7 mm, which the script
+mended by sizing the scan_in port buffers and buffering the scan_out nets. The
+figures of that run follow.
+
+Worklist on the development base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the production limits the base fails only on transition. Electrical finds
 31 pins over 0.9 ns at the slow corner in each mode, on 17 nets, and slack
@@ -91,39 +226,8 @@ read_held at SCD (596, +0.071 ns), u_jacobi.u_matrix at SCD (1,324, +0.073 ns),
 u_accumulator.u_snap_in at D (106, +0.077 ns) and the rpt_data outputs (64,
 +0.089 ns).
 
-What the ECO does
------------------
-
-The script times both modes at the slow and fast corners in one session, on the
-SPEF that the before run extracted, so its worklist is sign-off's.
-
-Sizing comes first, because a stronger driver leaves the wire as sign-off
-extracted it. Each driver on the worklist takes the smallest cell of the same
-function that brings its net under 0.81 ns without pushing another net over.
-Flops, macros and the clock network are held dont_touch and are never sized.
-The scan_in port buffers are dont_touch so that repair keeps them, and they are
-plain buffers, so they are sized with the mark lifted and set again. Sizing
-mended 19 nets. The other 40 have drivers that the kit has in one size only
-(a22oi_1, o21ai_1), flops, or the scan_out gates, which have no larger and2.
-Those were buffered with a margin of 20%, the base's, because a new wire is only
-estimated until it is routed. All other nets were held dont_touch meanwhile, so
-that repair reached no net that sign-off passes. Repair sized the two scan_out
-gates down when it put a buffer behind them, which is why 21 cells are resized
-for 19 that the sizing step chose.
-
-The hold step finds no endpoint under its margin of 20 ps in any scene, so it
-adds nothing. It was tried once with a margin of 90 ps on the same base, where
-it put 221 delay cells in front of capturing pins in two rounds and the layout
-routed without a violation.
-
-The fill is removed, every base cell that was neither added nor sized is LOCKED,
-and the legalizer places the ECO's cells within 20 um in x and y. The nets of
-the added, sized and moved cells lose their wires and are routed again. The
-fill cells are named by row and site, so filling again gives every untouched gap
-the same cells as before.
-
-Results
--------
+Results on the development base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  =============================  =============================
 Figure                                 Base (eco_before)              Production (eco_dev)
@@ -167,27 +271,14 @@ levels and faults not applicable, and failed only on record, because
 runs/signoff.csv has no row for aoa_eco yet. That row is written with --record
 on the final base.
 
-A second base
--------------
-
-The same script was run on a later base, with shared tie cells, scan pins at the
-chain ends and an outline of 2915.52 x 1825.74 um (build/eco_dev/base2, ``make
-eco`` into build/eco_dev/aoa_eco2, before run eco_before2). With the scan pins
-at the ends of the chains, the scan nets no longer reach the limit. Sign-off
-finds 10 pins over 0.9 ns in each mode (worst 1.018 ns), and the script's
-worklist is six data nets over the limit and 52 more within 10%. The ECO sized
-15 drivers and added 43 buffers, moved 7 cells by at most 12 um, and ``make
-eco-checks`` passed on it. Its sign-off (eco_dev2: slack, electrical, frozen,
-equiv, placement, routing, antenna) passed, with hold at +0.0817 ns at fast
-(+0.0819 before), setup at +0.7695 ns at slow and the worst transition at 0.825
-ns.
-
 Not checked
 -----------
 
-The hold step's delay cells were seen only in the trial with a 90 ps margin,
-which was not signed off. The whole sign-off ran on the first development base
-only, with the supply feed points of the later outline that the configuration
-now includes. The goals check in eco_dev errs on the two testbench figures,
-which that partial run does not measure. The kit's extra DRC rules and metal
-density were not run, as for the base.
+The hold step's delay cells were seen only in a trial on the development base
+with a margin of 90 ps (221 delay cells in two rounds, routed without a
+violation), which was not signed off, since no endpoint needs one at 60 ps.
+The script times with the kit's Liberty, while sign-off reads the flow
+platform's cell Liberty and SRAM views, so the script reads setup about 0.3 ns
+and hold about 23 ps below sign-off. Its margins cover that, and the same holds
+for the whole flow. The kit's extra DRC rules, metal density and the stricter
+antenna deck were run on both GDS outside sign-off (runs, Release 1.0).
