@@ -197,8 +197,33 @@ hold uncertainty, per clock  40 ps   60 ps
 set_max_transition           1.2 ns  0.9 ns
 ===========================  ======  ==========
 
-The transition limit also goes into the models' pin limits. Until the ECO is
-done these views can't be built.
+The transition limit also goes into the models' pin limits. ``make views``
+builds the production views after ``make eco``, which writes the database.
+
+Figures of the two revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both revisions stand in the same outline (2915.52 x 1825.74 um) and differ only
+by the ECO's 43 added and 15 resized cells. All figures are sign-off's: the base
+from its recorded run at 40 ps (runs, Base closure) and from its run at the
+production limits before the ECO, the production revision from its recorded run
+(runs, Production-stepping ECO).
+
+=======================================  ==================  ==================
+Figure                                   Base                Production
+=======================================  ==================  ==================
+hold slack at fast, 40 ps uncertainty    +0.102 ns           +0.102 ns (derived)
+hold slack at fast, 60 ps uncertainty    +0.082 ns           +0.082 ns
+worst core-net transition, slow          1.018 ns            0.825 ns
+pins over 0.9 ns                         10                  0
+hold buffers, share of cell area         1.28%               1.28%
+setup slack at slow                      +0.770 ns           +0.769 ns
+utilization                              55.5%               55.5%
+static IR drop, worst rail               0.11%               0.11%
+=======================================  ==================  ==================
+
+The production figure at 40 ps is the 60 ps figure plus 20 ps, since the
+production revision was signed off at 60 ps only.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
