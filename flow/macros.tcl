@@ -39,10 +39,13 @@ lassign [master_size $eigen_master] eigen_width eigen_height
 
 # South band
 # S1 sits on the core edge facing up into channel CS, S2 faces down into CS, and
-# S3 stands back to back with S2 facing up into the center band.
+# S3 stands back to back with S2 facing up into the center band. The bit-cell
+# array reaches to within 0.025 um of the macro's edge on Metal2, so two banks
+# that abut break the Metal2 spacing rule along the whole edge; S3 keeps
+# bank_spacing from S2.
 set row_s1 0.0
 set row_s2 [expr {ceil(($bank_height + $channel_cs) / $row_height) * $row_height}]
-set row_s3 [expr {$row_s2 + $bank_height}]
+set row_s3 [expr {$row_s2 + $bank_height + $bank_spacing}]
 set south_top [expr {$row_s3 + $bank_height}]
 set placements {}
 for {set index 0} {$index < 9} {incr index} {

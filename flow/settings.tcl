@@ -62,6 +62,7 @@ set corridor 450.0
 set table_channel 100.0
 set eigen_height_share 0.55
 set macro_halo 6.0
+set bank_spacing 3.78
 
 # Blockages and fences
 # Soft blockages keep the global placer out of the bus channels beside the south

@@ -128,8 +128,9 @@ if {$placed == [dict size $expected]} {
     }
   }
   foreach lower {bank3 bank4 bank5} upper {bank6 bank7 bank8} {
-    if {[lindex [box_of [dict get $found $lower]] 3] != [lindex [box_of [dict get $found $upper]] 1]} {
-      fail "$upper (row S3) does not stand back to back with $lower (row S2)"
+    set spacing [expr {[lindex [box_of [dict get $found $upper]] 1] - [lindex [box_of [dict get $found $lower]] 3]}]
+    if {$spacing != [ord::microns_to_dbu $bank_spacing]} {
+      fail "$upper (row S3) stands [ord::dbu_to_microns $spacing] um above $lower (row S2), not $bank_spacing um"
       set macros_ok 0
     }
   }
