@@ -302,3 +302,13 @@ pins, flops, clock tree and outline.
      - The plan states the corrected size, about 53,000 cells from synthesis
        at one lane, and its cause.
      - plan (Lane count); README cell row
+   * - 6
+     - The kit's full DRC deck, which reads inside the macros, found 3,864
+       Metal2 spacing markers along the seam of rows S2 and S3: the banks
+       abutted, and each bit-cell array reaches to within 0.025 um of its edge,
+       so the two arrays stood 0.05 um apart against a spacing of 0.21 um.
+       Sign-off's deck treats the macros as black boxes and passed.
+     - high
+     - Row S3 stands one row height (3.78 um) above row S2, and the floorplan
+       check holds that spacing.
+     - the kit's deck on the new GDS (runs, Release 1.0); floorplan check

@@ -248,26 +248,30 @@ one pin capacitance, and the port's driver (sg13g2_buf_4 in the SDC) is slower
 into a lumped load than into the distributed net of flat timing. The error
 grows with the net, and it is largest on the register port, whose reg_clk net
 is the longest port net of the block (40 fF of wire at the slow corner): up to
-15.1 ps on the final base, where the first routed copy with a 29 fF net gave
+15.3 ps on the final base, where the first routed copy with a 29 fF net gave
 9 ps. 20 ps leaves room for that and stays well inside the smallest margins
 that the chip relies on at a port: the hold uncertainty of 40 ps, and the
-smallest hold slack of a port in sign-off's flat timing of the base, 129 ps at
-the fast corner (rpt_ready, recorded run of commit a544cd5). The model's early clock-to-output on the register port is up to
-that much later than flat timing, so the chip should keep 20 ps of its hold
-margin on reg_ack and reg_rdata.
+smallest hold slack of a port in sign-off's flat timing of the base, 132 ps at
+the fast corner (snap_cell[0], recorded run of commit 70cfda4). The model's
+early clock-to-output on the register port is up to that much later than flat
+timing, so the chip should keep 20 ps of its hold margin on reg_ack and
+reg_rdata.
 
 ``make views-check-fault`` runs the check on a copy of the slow model whose
 clock-to-output arc at rpt_data[3] is 50 ps late (tests/faults/views_late_arc.tcl),
 and passes only when the check fails on that arc.
 
 Largest difference of the model from flat timing, in ps, from ``make views
-views-check REVISIONS=base`` on the base revision's routed database of commit
-a544cd5 (positive where the model is later):
+views-check`` on both revisions of commit 70cfda4 (positive where the model is
+later):
 
-=================  =====  =====  ===========  ===========
-Corner             Setup  Hold   Output late  Output early
-=================  =====  =====  ===========  ===========
-slow_1p08V_125C    +12.0  +14.2  +15.1        +12.1
-typ_1p20V_25C      +10.4  +12.4  +12.8        +10.5
-fast_1p32V_m40C    +10.0  +12.5  +12.9        +10.1
-=================  =====  =====  ===========  ===========
+=================  =====  =====  ===========  ============  ==========
+Corner             Setup  Hold   Output late  Output early  Revision
+=================  =====  =====  ===========  ============  ==========
+slow_1p08V_125C    +12.2  +14.4  +15.3        +12.3         base
+typ_1p20V_25C      +10.5  +13.0  +13.4        +10.5         base
+fast_1p32V_m40C    +10.2  +12.7  +13.1        +10.3         base
+slow_1p08V_125C    +12.2  +14.4  +15.3        +12.3         production
+typ_1p20V_25C      +10.8  +13.2  +13.6        +10.8         production
+fast_1p32V_m40C    +11.1  +13.6  +14.0        +11.2         production
+=================  =====  =====  ===========  ============  ==========

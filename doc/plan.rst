@@ -259,10 +259,15 @@ Region, south to north     Contents
 Row S1 (core edge)         banks 0 to 2, pins up into channel CS
 Channel CS (150 um)        bank-local logic of banks 0 to 5
 Row S2                     banks 3 to 5, pins down into CS
-Row S3 (back to back)      banks 6 to 8, pins up into the center band
-Center band (878 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
+Row S3 (3.78 um above S2)  banks 6 to 8, pins up into the center band
+Center band (874 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
 Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down
 =========================  ===========================================================================================================================================================================
+
+Rows S2 and S3 stand back to back, one row height (3.78 um) apart. The banks'
+bit-cell arrays reach to within 0.025 um of the macro edge on Metal2, so two
+abutted banks would stand 0.05 um apart there, against the Metal2 spacing of
+0.21 um.
 
 Since the macros block Metal1 to Metal4, the product and return buses cross the
 south band only through the margins and the gaps between the bank columns. Those
