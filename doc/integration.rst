@@ -204,7 +204,7 @@ Figures of the two revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions stand in the same outline (2915.52 x 1825.74 um) and differ only
-by the ECO's 43 added and 15 resized cells. All figures are sign-off's: the base
+by the ECO's 46 added and 18 resized cells. All figures are sign-off's: the base
 from its recorded run at 40 ps (runs, Base closure) and from its run at the
 production limits before the ECO, the production revision from its recorded run
 (runs, Production-stepping ECO).
@@ -212,14 +212,14 @@ production limits before the ECO, the production revision from its recorded run
 =======================================  ==================  ==================
 Figure                                   Base                Production
 =======================================  ==================  ==================
-hold slack at fast, 40 ps uncertainty    +0.102 ns           +0.102 ns (derived)
-hold slack at fast, 60 ps uncertainty    +0.082 ns           +0.082 ns
-worst core-net transition, slow          1.018 ns            0.825 ns
-pins over 0.9 ns                         10                  0
-hold buffers, share of cell area         1.28%               1.28%
-setup slack at slow                      +0.770 ns           +0.769 ns
-utilization                              55.5%               55.5%
-static IR drop, worst rail               0.11%               0.11%
+hold slack at fast, 40 ps uncertainty    +0.105 ns           +0.087 ns (derived)
+hold slack at fast, 60 ps uncertainty    +0.085 ns           +0.067 ns
+worst core-net transition, slow          1.046 ns            0.806 ns
+pins over 0.9 ns                         24                  0
+hold buffers, share of cell area         1.65%               1.65%
+setup slack at slow                      +0.920 ns           +0.920 ns
+utilization                              55.6%               55.6%
+static IR drop, worst rail               0.10%               0.09%
 =======================================  ==================  ==================
 
 The production figure at 40 ps is the 60 ps figure plus 20 ps, since the

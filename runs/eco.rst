@@ -8,10 +8,11 @@ sizes drivers, buffers long nets and adds delay cells where hold needs them,
 and leaves the RTL, macros, pins, power grid, clock tree and flops as they
 are. ``signoff/aoa_eco.toml`` signs the result off against the base.
 
-The figures here are from the final base (commit a544cd5, signed off in runs,
-Base closure). ``make eco`` ran on it at commit 49afede and ``make eco-signoff``
-recorded the production revision's sign-off, committed as 7250fa1. The script
-was developed on an earlier base, whose runs close this record.
+The figures here are from the final base (commit 70cfda4, signed off in runs,
+Base closure). ``make eco`` and ``make eco-signoff`` ran on it at commit
+2f36683, and the recorded sign-off is committed as 284d99c. The script was
+developed on an earlier base, whose runs close this record, and was also run
+once on the base of a544cd5 before banks S2 and S3 were moved apart.
 
 ==============================  ===================================================
 Run folder                      What it holds
@@ -28,11 +29,13 @@ Worklist
 --------
 
 At the production limits the final base fails only on transition. Electrical
-finds 10 pins over 0.9 ns at the slow corner in each mode, on six nets, and
-slack passes with +0.082 ns of hold at the fast corner. Since the scan pins
-moved to the chain ends, no scan, port, reset, tie or SRAM net is near the
-limit. The script lists every net within 10% of the limit (over 0.81 ns) on
-sign-off's parasitics, which adds 52 nets that sign-off passes::
+finds 24 pins over 0.9 ns at the slow corner in each mode, and slack passes
+with +0.085 ns of hold at the fast corner. The script lists every net within
+10% of the limit (over 0.81 ns) on sign-off's parasitics: 64 nets, 9 of them
+over 0.9 ns, all of the data class. Since the scan pins moved to the chain
+ends, no scan port, reset, tie or SRAM net is near the limit. Some of the data
+nets also carry a scan link, because a flop's Q feeds its logic and the next
+flop's scan input, and two are clock gate enables::
 
     eco: slew worklist clock   0 nets,   0 over 0.90 ns, worst none
     eco: slew worklist tie     0 nets,   0 over 0.90 ns, worst none
@@ -40,7 +43,7 @@ sign-off's parasitics, which adds 52 nets that sign-off passes::
     eco: slew worklist reset   0 nets,   0 over 0.90 ns, worst none
     eco: slew worklist sram    0 nets,   0 over 0.90 ns, worst none
     eco: slew worklist port    0 nets,   0 over 0.90 ns, worst none
-    eco: slew worklist data   58 nets,   6 over 0.90 ns, worst 1.0202 ns on u_music._03984_
+    eco: slew worklist data   64 nets,   9 over 0.90 ns, worst 1.0501 ns on u_accumulator.g_bank\[6\].u_bank._0068_
 
 =============================  =========  ====================================  ===================================
 Class                          Over       Worst (slow corner, sign-off)         Done
@@ -52,28 +55,26 @@ reset and tie nets             0          under 0.81 ns                         
 SRAM inputs                    0          0.245 ns at typ (A_DIN[47] of         nothing
                                           manifold B)
 ports                          0          under 0.81 ns                         nothing
-long data wires                6 nets,    1.018 ns (remap21992/D), 1.017 ns     15 drivers sized (9 buf_2 to buf_4,
-                               10 pins    (u_music._12327_/Y)                   5 inverters, 1 buf_1), 43 nets
-                                                                                buffered
-hold endpoints (60 ps)         none       +0.082 ns at fast (scan link into     nothing
-                                          g_bank[6] stage3_halve)
+long data wires                9 nets,    1.046 ns (enable of bank 6's write    18 drivers sized (7 buf_1, 6 buf_2,
+                               24 pins    clock gate), 1.026 ns (Jacobi         4 inverters, 1 or2), 46 nets
+                                          operand_data[41])                     buffered
+hold endpoints (60 ps)         none       +0.085 ns at fast (scan link into     nothing
+                                          u_calib antenna 5)
 =============================  =========  ====================================  ===================================
 
-The pins over 0.9 ns in the before run::
+The first pins over 0.9 ns in the before run (24 in all)::
 
-    remap21992/D                            0.900000    1.017636   -0.117636 (VIOLATED)
-    u_music._12327_/Y                       0.900000    1.017393   -0.117393 (VIOLATED)
-    u_accumulator.g_bank[6].u_bank.sram_addr[1]$_DFF_P_/D    0.900000    0.987131   -0.087131 (VIOLATED)
-    remap21966/Y                            0.900000    0.986973   -0.086973 (VIOLATED)
-    rebuffer13493/A                         0.900000    0.974731   -0.074731 (VIOLATED)
-    u_reg_core._2080_/Y                     0.900000    0.974630   -0.074630 (VIOLATED)
-    rebuffer10768/A                         0.900000    0.937581   -0.037581 (VIOLATED)
-    rebuffer10766/Y                         0.900000    0.932960   -0.032960 (VIOLATED)
-    u_accumulator.u_sched._1616_/A          0.900000    0.930614   -0.030614 (VIOLATED)
-    remap20519/B1                           0.900000    0.905877   -0.005877 (VIOLATED)
+    u_accumulator.g_bank[6].u_bank.g_registered_write.u_write_gate.u_cell/GATE    0.900000    1.045988   -0.145988 (VIOLATED)
+    u_accumulator.g_bank[6].u_bank.sram_write$_DFF_PP0_/D    0.900000    1.044984   -0.144984 (VIOLATED)
+    u_jacobi.operand_data[41]$_DFF_P_/D     0.900000    1.025695   -0.125695 (VIOLATED)
+    u_music._12393_/A                       0.900000    1.012056   -0.112056 (VIOLATED)
+    u_accumulator.g_bank[3].u_bank.u_product_gate.u_cell/GATE    0.900000    0.960510   -0.060510 (VIOLATED)
+    u_accumulator.g_bank[4].u_bank.product_held[13]$_DFF_P_/SCD    0.900000    0.958004   -0.058004 (VIOLATED)
+    u_accumulator.u_sched._1676_/D          0.900000    0.933462   -0.033462 (VIOLATED)
+    u_accumulator.u_sched.return_stage_select[6]$_DFF_P_/SCD    0.900000    0.914095   -0.014095 (VIOLATED)
 
-Hold has no worklist at 60 ps: the five closest endpoints are the scan links
-listed in the base closure record, each 20 ps closer than at 40 ps.
+Hold has no worklist at 60 ps: the closest endpoints are scan links, each
+20 ps closer than at 40 ps (runs, Base closure, Worst paths).
 
 What the ECO does
 -----------------
@@ -87,7 +88,7 @@ function that brings its net under 0.81 ns without pushing another net over.
 Flops, macros and the clock network are held dont_touch and are never sized.
 The scan_in port buffers are dont_touch so that repair keeps them, and they are
 plain buffers, so they are sized with the mark lifted and set again. On the
-final base sizing mended 15 nets. The other 43 have drivers that the kit has in
+final base sizing mended 18 nets. The other 46 have drivers that the kit has in
 one size only (a22oi_1, o21ai_1), or are flops. Those were buffered with a
 margin of 20%, the base's, because a new wire is only estimated until it is
 routed. All other nets were held dont_touch meanwhile, so that repair reached
@@ -114,44 +115,60 @@ from its recorded run.
 =====================================  =============================  =============================
 Figure                                 Base (eco_before)              Production (aoa_eco)
 =====================================  =============================  =============================
-hold slack at 60 ps, fast, func/shift  +0.0819 / +0.0819 ns           +0.0817 / +0.0817 ns
-hold slack at 60 ps, slow, func/shift  +0.3012 / +0.3012 ns           +0.3012 / +0.3012 ns
-hold slack at 40 ps, fast              +0.1019 ns (base run)          +0.1017 ns (60 ps figure
+hold slack at 60 ps, fast, func/shift  +0.0853 / +0.0854 ns           +0.0673 / +0.0673 ns
+hold slack at 60 ps, slow, func/shift  +0.3337 / +0.3337 ns           +0.2920 / +0.2921 ns
+hold slack at 40 ps, fast              +0.1054 ns (base run)          +0.0873 ns (60 ps figure
                                                                       plus the 20 ps)
-setup slack at slow, func              +0.7695 ns                     +0.7695 ns
-worst transition, slow                 1.018 ns                       0.825 ns
-pins over 0.9 ns, each mode            10                             0
-hold buffers                           1,794, 14,381 um2, 1.28%       1,794, 14,381 um2, 1.28%
-cells added, resized, moved            none                           43, 15, 7
-largest move                                                          12.0 um (bound 20 um)
-nets routed again                                                     132 (116 by the script)
-standard-cell area                     1,125,612 um2                  1,126,048 um2
-utilization                            55.54%                         55.55%
-power, workload                        25.17 mW                       25.14 mW
+setup slack at slow, func              +0.9204 ns                     +0.9204 ns
+worst transition, slow                 1.046 ns                       0.806 ns
+pins over 0.9 ns, each mode            24                             0
+hold buffers                           2,223, 18,632 um2, 1.65%       2,223, 18,638 um2, 1.65%
+cells added, resized, moved            none                           46, 18, 6
+largest move                                                          11.3 um (bound 20 um)
+nets routed again                                                     157 (129 by the script)
+standard-cell area                     1,130,467 um2                  1,130,936 um2
+utilization                            55.6%                          55.6%
+IR drop, worst rail                    0.10%                          0.09%
+power, workload                        24.75 mW                       24.76 mW
 verdict                                electrical fails, slack        SIGNOFF PASS, 30 passed
-                                       passes                         (eco_cells 58 of 1,500)
+                                       passes                         (eco_cells 64 of 1,500)
 =====================================  =============================  =============================
 
 The hold slack at 40 ps of the production revision is derived: hold uncertainty
 subtracts directly from every hold slack, and the production revision was
-signed off at 60 ps only. The ECO added no hold buffer, so the share is the
-base's.
+signed off at 60 ps only. The ECO added no hold buffer; a hold buffer that it
+sized accounts for the 6 um2.
+
+Hold at the fast corner fell by 18 ps, to a scan link in bank 4
+(``write_data[19]/Q`` to ``read_held[18]/SCD``), although the ECO added no cell
+there. That link's net has the same wires in both DEFs, so the change comes
+from the clock arrivals at the two flops. The incremental route can move the
+wires of nets next to those that it routes again, clock wires among them, and
+the frozen check compares the tree's cells, places and sinks, not its wires.
+The link keeps +0.067 ns at 60 ps, and nothing else moved by as much.
 
 The verdict of the recorded run::
 
-    PASS  frozen       5 of 5 items passed, 494 s
-    PASS  equiv        6 of 6 items passed, 164 s
-    PASS  electrical   19 of 19 items passed, 208 s
-    PASS  slack        36 of 36 items passed, 216 s
-    PASS  goals        4 of 4 items passed, 0 s
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  goals        4 of 4 items passed
+    figures: ... cell_area_um2=1.1309e+06 power_mw=24.758 setup_slack_ns=0.92041 hold_slack_ns=0.067298 ... eco_cells=64
     SIGNOFF PASS aoa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The own checks after it passed: ``eco frozen: PASS`` (macros, flops, pins and
 the grid's wires unchanged), ``eco moves: PASS`` (every moved cell within 20 um
-and on sites free in the base) and ``hold share: PASS`` (1.28%). Each failed on
+and on sites free in the base) and ``hold share: PASS`` (1.65%). Each failed on
 its bad input in ``make eco-check-faults`` (a flop moved one site, a Metal5
 strap left out, a pin moved one track, a cell moved six rows, a cell moved onto
 its neighbour, a hold list of every cell).
+
+On the base of a544cd5, before banks S2 and S3 were moved apart, the same
+script found six data nets over 0.9 ns, added 43 buffers, sized 15 drivers and
+moved 7 cells, and that production revision signed off with hold +0.082 ns at
+60 ps and a worst transition of 0.825 ns (recorded then, and replaced by the
+run above).
 
 The development base
 --------------------

@@ -19,4 +19,4 @@ first_route,landing RTL through clock tree and routing to GDS then the full sign
 second_full_pass,landing RTL with port buffers and a tie cell per load and a sized scan_en tree and the LEF's via resistances then the full sign-off,52566,9402,GDS and full sign-off,1.05,0.00,0.10,23,26,0,1173472,56.1,second_full_pass.rst
 rtl_freeze,frozen RTL in the final outline of 6072 sites then the full sign-off with record,52566,9402,GDS and full sign-off,0.66,0.00,0.11,25,26,0,1173456,55.5,rtl_freeze.rst
 base_closure,frozen RTL with shared tie cells and looped scan chains in the re-derived outline of 6010 sites and S3 one row above S2 then the full sign-off with record,52566,9402,GDS and full sign-off,0.92,0.00,0.11,38,45,0,1130467,55.6,base_closure.rst
-eco,production-stepping ECO on the final base then the full sign-off with record,52566,9402,GDS and full sign-off,0.77,0.00,0.08,,,0,1126048,55.5,eco.rst
+eco,production-stepping ECO on the final base then the full sign-off with record,52566,9402,GDS and full sign-off,0.92,0.00,0.07,,,0,1130936,55.6,eco.rst
