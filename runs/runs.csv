@@ -20,3 +20,4 @@ second_full_pass,landing RTL with port buffers and a tie cell per load and a siz
 rtl_freeze,frozen RTL in the final outline of 6072 sites then the full sign-off with record,52566,9402,GDS and full sign-off,0.66,0.00,0.11,25,26,0,1173456,55.5,rtl_freeze.rst
 base_closure,frozen RTL with shared tie cells and looped scan chains in the re-derived outline of 6010 sites and S3 one row above S2 then the full sign-off with record,52566,9402,GDS and full sign-off,0.92,0.00,0.11,38,45,0,1130467,55.6,base_closure.rst
 eco,production-stepping ECO on the final base then the full sign-off with record,52566,9402,GDS and full sign-off,0.92,0.00,0.07,,,0,1130936,55.6,eco.rst
+release_1_0,clean clone of 284d99c: make signoff of both revisions; release runs of both configurations; the kit decks outside sign-off,52566,9402,GDS and full sign-off of both revisions,0.92,0.00,0.07,38,45,0,1130936,55.6,release.rst
