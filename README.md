@@ -22,14 +22,14 @@ Both revisions are **signed off** in the same outline. Release 1.0 is commit
 `284d99c`; later commits change only documents and run records.
 
 - Base revision: `make signoff-base` on commit `70cfda4` gave SIGNOFF PASS with
-  `--record`, and every own check passed (runs/base_closure.rst).
+  `--record`, and every own check passed (run record, Base closure).
 - Production revision: `make eco` and `make eco-signoff` on commit `2f36683`
   gave SIGNOFF PASS with `--record` (recorded in `284d99c`), and its own checks
-  passed (runs/eco.rst).
+  passed (run record, Production-stepping ECO).
 - `signoff run --release` on both configurations, the kit's full DRC deck and
   the stricter antenna deck on both GDS, and `make signoff` on a clean clone of
   `284d99c`, which rebuilds both revisions from RTL to GDS and signs both off,
-  are recorded in runs/release.rst.
+  are recorded in the run record Release 1.0.
 - `make views` builds the hand-off views of both revisions, and `make
   views-check` holds their LEF abstracts and Liberty models to flat timing
   within 20 ps (Dinantian-AOA integration notes, Checking the views).
@@ -44,8 +44,8 @@ What is open, or not run:
 - Sign-off's DRC treats the SRAM macros as black boxes and leaves out the kit's
   extra rules and metal density above 10,000 cells. The kit's full deck, run
   outside it, found a Metal2 seam between abutted banks, which was fixed; its
-  remaining findings are listed in runs/release.rst. Metal fill is left to the
-  chip.
+  remaining findings are listed in the run record Release 1.0, and its extra
+  rules did not finish before the release. Metal fill is left to the chip.
 - The IR drop figure assumes the chip's TopMetal2 straps as the integration
   notes state them.
 - The layout flow times with the kit's cell Liberty, while sign-off reads the
