@@ -243,8 +243,11 @@ At 56% the production core is 2.900 / 0.56 = 5.179 mm2, which at 1.6:1 is
 2.879 x 1.799 mm. In whole rows (3.78 um) and sites (0.48 um) that is 475 rows
 and 6010 sites, so the core is 2884.80 x 1795.50 um (5.180 mm2, 1.61:1), and
 with the 15 um inset the outline is 2915.52 x 1825.74 um (5.323 mm2). The
-final base holds 1.126 mm2 of cells, so it sits at 55.5% and the production
-revision at 56.0% (floorplan check on the routed layout). The placed design is
+final base, with banks S2 and S3 moved apart, holds 1.130 mm2 of cells, so it
+sits at 55.6% (floorplan check on the routed layout). The production revision as
+built also holds 55.6%, and a full ECO allowance would take it to 56.1%, since
+the final routed area came out 0.4% above the one that the outline was derived
+from. The placed design is
 at 54.6%, so the floorplan check holds a placed design to 56% less 0.8 point of
 growth to routing and 0.5 point for the ECO, plus or minus 1 point, and a routed
 one to 56 +- 1%.
