@@ -56,12 +56,14 @@ density                      base of a544cd5      under the minimum on Activ and
 density                      production, final    the same 108 markers, under the minimum on
                                                   Activ and every metal (32.4% Activ, 13.8 to
                                                   26.3% Metal1 to Metal5)
-extra rules                  base of a544cd5      did not finish: still running after 1 h 45 min
-                                                  when this release landed
+extra rules                  base of a544cd5      no marker; 2 h 25 min on one core (the run's
+                                                  merged report holds only the main and density
+                                                  markers above)
 extra rules                  production, final    did not finish: started after the main rules
                                                   and density, still running at landing
 stricter antenna             base of a544cd5      no marker (22 minutes)
 stricter antenna             production, final    no marker (23 minutes)
+stricter antenna             base, final          no marker (25 minutes)
 ===========================  ===================  ==============================================================
 
 The metal1_pin_Offgrid markers lie in the bit-line driver cell of the kit's
@@ -96,7 +98,7 @@ the own checks passed in the same run, and ``make`` ended with 0.
 CI (``.ci/run`` on a clean clone of 9b885f9, with no home folder set, on five
 cores) passed in 9 minutes 27 seconds.
 
-Not run for this release: the kit's extra DRC rules did not finish on either
-GDS (above), and the stricter antenna deck ran on the base of a544cd5 and on
-the final production GDS, not on the final base GDS, whose cells and wires the
-production GDS holds apart from the ECO's 64 cells and 157 nets.
+Not run for this release: the kit's extra DRC rules on the final GDS of either
+revision. They ran on the base of a544cd5, which differs from the final base in
+the place of row S3 and in its placement and routing, and found nothing there;
+the run on the final production GDS had not finished when this release landed.

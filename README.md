@@ -44,8 +44,9 @@ What is open, or not run:
 - Sign-off's DRC treats the SRAM macros as black boxes and leaves out the kit's
   extra rules and metal density above 10,000 cells. The kit's full deck, run
   outside it, found a Metal2 seam between abutted banks, which was fixed; its
-  remaining findings are listed in the run record Release 1.0, and its extra
-  rules did not finish before the release. Metal fill is left to the chip.
+  remaining findings are listed in the run record Release 1.0. Its extra
+  rules found nothing on the base before that fix, and did not finish on the
+  final GDS before the release. Metal fill is left to the chip.
 - The IR drop figure assumes the chip's TopMetal2 straps as the integration
   notes state them.
 - The layout flow times with the kit's cell Liberty, while sign-off reads the
