@@ -16,7 +16,7 @@ EQCHECK := eqcheck
 SIMULATOR := poppy sim -nospecify --timescale 1ns/1ps --threads 4
 
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # run_synthesis FILE_LIST,NETLIST,STAGES,LOG
@@ -26,7 +26,7 @@ endef
 
 # run_layout SCRIPT,LOG: one stage, pinned to LAYOUT_CPUS so that runs repeat
 define run_layout
-taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+ROUTER_OPTIONS=tools/router_options.tcl taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
 # run_reference FILE_LIST,REFERENCE,LOG: the RTL as eqcheck's golden, without the scan outputs
