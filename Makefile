@@ -17,9 +17,9 @@ RTL := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH := $(BUILD)/synth
 LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
-SETTINGS := flow/settings.tcl constraints/aoa_func.sdc
+SETTINGS := flow/settings.tcl constraints/aoa_func.sdc tools/router_options.tcl
 
-.PHONY: all synth floorplan place cts route final clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
 
 .DEFAULT_GOAL := all
 
@@ -120,7 +120,7 @@ $(FINAL)/aoa.def: $(LAYOUT)/12_final.odb
 	mkdir -p $(FINAL)
 	cp $(LAYOUT)/12_final.def $@
 	cp $(LAYOUT)/12_final.v $(FINAL)/aoa.v
-	cat $(LAYOUT)/hold_buffers.*.txt > $(FINAL)/hold_buffers.txt
+	cp $(LAYOUT)/hold_buffers.10_global_route.txt $(FINAL)/hold_buffers.txt
 
 $(FINAL)/aoa.gds: $(FINAL)/aoa.def $(STAMPS)/gds
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
@@ -136,6 +136,46 @@ $(SUPPLY_SOURCES): $(FINAL)/aoa.def flow/supply_sources.tcl flow/settings.tcl
 	grep '^supply sources' $(LOGS)/supply_sources.log
 
 final: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
+
+# Parasitics and timing of the final layout as sign-off reads them, and their
+# correlation with the last sign-off run of the same layout
+
+PARASITICS := $(BUILD)/parasitics
+ROUTED_TIMING := $(BUILD)/timing
+SIGNOFF_RUN ?= build/signoff/aoa
+
+$(PARASITICS)/slow.spef: $(FINAL)/aoa.def flow/extract.tcl
+	ROUTED=$(FINAL)/aoa.def OUT=$(PARASITICS) openroad -exit -no_init -threads 4 flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract.log; exit 1)
+	tail -1 $(LOGS)/extract.log
+
+routed-timing: $(PARASITICS)/slow.spef $(LAYOUT)/12_final.odb
+	mkdir -p $(ROUTED_TIMING)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner SPEF_DIR=$(PARASITICS) OUT=$(ROUTED_TIMING) \
+	    $(call run_layout,flow/routed_timing.tcl,$(LOGS)/routed_timing.$$mode.$$corner.log) || status=1; \
+	done; done; exit $$status
+
+correlation: routed-timing
+	scripts/correlation.py $(ROUTED_TIMING) $(SIGNOFF_RUN) | tee runs/correlation.txt
+
+# The comparison must refuse a flow timing file with a line it cannot read.
+correlation-fault: routed-timing
+	rm -rf $(OWNCHECK)/faults/correlation
+	mkdir -p $(OWNCHECK)/faults/correlation
+	cp $(ROUTED_TIMING)/*.tsv $(OWNCHECK)/faults/correlation/
+	echo 'max broken line' >> $(OWNCHECK)/faults/correlation/func.slow.tsv
+	@if scripts/correlation.py $(OWNCHECK)/faults/correlation $(SIGNOFF_RUN) > $(OWNCHECK)/faults/correlation.log 2>&1; then \
+	  echo "correlation-fault: a broken timing file passed"; exit 1; \
+	elif grep -q '^correlation: FAIL: .*unparsed line' $(OWNCHECK)/faults/correlation.log; then \
+	  echo "correlation-fault: failed as it must"; tail -n 1 $(OWNCHECK)/faults/correlation.log; \
+	else \
+	  echo "correlation-fault: no FAIL verdict (log $(OWNCHECK)/faults/correlation.log)"; exit 1; \
+	fi
+
+# Area ledger of every stage that adds or changes cells
+LEDGER_STAGES = synthesis=$(SYNTH)/aoa.v $(foreach stage,5_scan 6_global 7_stitch 8_detailed 9_clock_tree 10_global_route 12_final,$(stage)=$(LAYOUT)/$(stage).v)
+LEDGER_REFERENCE = synthesis
 
 # Own checks of the routed layout
 

@@ -58,7 +58,7 @@ $(ECO_FINAL)/aoa.gds: $(ECO_FINAL)/aoa.def $(ECO_STAMPS)/gds
 
 # Own checks of the production layout against the base
 
-SEQUENTIAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SEQUENTIAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 eco-checks: eco-frozen-check eco-moves-check eco-hold-share
 

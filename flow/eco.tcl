@@ -7,7 +7,7 @@ set base_parasitics $::env(BASE_PARASITICS)
 # Libraries by corner
 set_thread_count $threads
 foreach corner {slow fast} {
-  set libraries($corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+  set libraries($corner) [list [cell_library $corner]]
   foreach master $macro_masters {
     lappend libraries($corner) $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
   }
@@ -459,7 +459,6 @@ foreach inst $frozen_cells {
 # Production database, DEF, netlist and hold list
 save_stage eco
 write_def $layout/eco.def
-write_verilog $layout/eco.v
 set file [open $layout/hold_buffers.eco.txt w]
 puts $file [join $hold_cells "\n"]
 close $file

@@ -9,7 +9,7 @@ read_db $::env(VIEWS_ROUTED)
 set corners {slow typ fast}
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty -corner $corner [cell_library $corner]
   foreach master $macro_masters {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
   }

@@ -17,7 +17,7 @@ if {$side eq "flat"} {
 } elseif {$side eq "model"} {
   read_lef $tech_lef
   read_lef $::env(VIEWS_LEF)
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty [cell_library $corner]
   read_liberty $::env(VIEWS_LIBERTY)
   read_verilog scripts/check_views_top.v
   link_design aoa_top

@@ -57,7 +57,7 @@ if {![file readable $routed]} {
 read_views
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty -corner $corner [cell_library $corner]
   foreach master $macro_masters {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
   }
