@@ -51,3 +51,34 @@ check-faults:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Area ledger
+# Standard-cell area by class and by unit, one column per stage. The SRAM
+# Liberty files give the macro row its area.
+
+LEDGER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LEDGER_MACRO_LIBERTY ?= $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEDGER_STAGES ?= synthesis=$(BUILD)/synth/aoa.v
+LEDGER_REFERENCE ?=
+LEDGER_OPTIONS = $(addprefix --liberty ,$(LEDGER_LIBERTY) $(LEDGER_MACRO_LIBERTY)) \
+                 $(if $(LEDGER_REFERENCE),--reference $(LEDGER_REFERENCE))
+
+.PHONY: area-ledger area-ledger-fault
+
+area-ledger:
+	scripts/area_ledger.py $(LEDGER_OPTIONS) $(LEDGER_STAGES)
+
+# Passes only when the ledger refuses a netlist with a master that no Liberty
+# file holds, and names that master in its verdict.
+area-ledger-fault:
+	rm -rf $(OWNCHECK)/faults/ledger
+	mkdir -p $(OWNCHECK)/faults/ledger
+	python3 tests/faults/area_ledger_unknown_cell.py $(BUILD)/synth/aoa.v $(OWNCHECK)/faults/ledger/aoa.v
+	@log=$(OWNCHECK)/faults/ledger/ledger.log; \
+	if scripts/area_ledger.py $(LEDGER_OPTIONS) synthesis=$(OWNCHECK)/faults/ledger/aoa.v > $$log 2>&1; then \
+	  echo "area-ledger-fault: the ledger passed a netlist with an unknown master (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -q '^area ledger: FAIL:.*sg13g2_nand2_9'; then \
+	  echo "area-ledger-fault: failed as it must"; tail -n 1 $$log; \
+	else \
+	  echo "area-ledger-fault: no FAIL verdict naming sg13g2_nand2_9 (log $$log)"; exit 1; \
+	fi
