@@ -105,30 +105,12 @@ estimate_parasitics -placement
 report_corners $reports/clock_tree_built
 
 # Setup
+# With the tree built, the repair sizes every cell for slack and area together,
+# which also gives back the upsizing that paths with slack do not need. Left
+# out here, the routed base came out 10,000 um2 larger (runs/area_recovery.rst).
+# Hold waits for global routing, whose estimates come nearer sign-off's.
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-
-# Hold
-# The SRAM inputs get their extra margin as hold uncertainty on the macros'
-# clock pins, which this session alone sees.
-set_clock_uncertainty -hold [expr {0.04 + $sram_hold_margin}] [get_pins $macro_names]
-foreach name [standard_cell_names] {
-  set existing($name) 1
-}
-unset_dont_use sg13g2_dlygate4sd*
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $repair_dont_use
-set hold_buffers {}
-foreach name [standard_cell_names] {
-  if {![info exists existing($name)]} {
-    lappend hold_buffers $name
-  }
-}
-set file [open $layout/hold_buffers.9_clock_tree.txt w]
-puts $file [join $hold_buffers "\n"]
-close $file
-puts "clock tree: [llength $hold_buffers] hold buffers"
-unset_clock_uncertainty -hold [get_pins $macro_names]
 
 detailed_placement
 optimize_mirroring

@@ -85,7 +85,7 @@ estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin
 
 # Setup, still with ideal clocks
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
 detailed_placement
 optimize_mirroring
@@ -112,7 +112,6 @@ close $summary_file
 
 save_stage 8_detailed
 write_def $layout/8_detailed.def
-write_verilog $layout/8_detailed.v
 
 # Congestion estimate of the placement, for the run record only
 global_route -allow_congestion -congestion_report_file $reports/detailed_place.congestion.rpt

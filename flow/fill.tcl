@@ -12,5 +12,4 @@ check_net_names
 
 save_stage 12_final
 write_def $layout/12_final.def
-write_verilog $layout/12_final.v
 report_design_area

@@ -12,13 +12,51 @@ set_dont_use $repair_dont_use
 # chains, which timing never sees because the net is constant, so their slew
 # stayed unrepaired. For global placement each load gets a tie cell of its
 # own, and the separation keeps repair from merging them again.
+# Synthesis also drives the SRAM wrappers' BIST inputs through fanout trees of
+# buffers behind one tielo cell. Those buffers go first, so that the macro pins
+# hang on the tie net itself and share tie cells below like every other load.
+set block [ord::get_db_block]
+set tie_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set driver [driver_of $input]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver] || [[[$driver getInst] getMaster] getName] ni $tie_cells} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr tie_buffers
+    set found 1
+  }
+}
+puts "tie cells: removed $tie_buffers buffers behind tie cells"
 repair_tie_fanout
 
 # scan_en is held by case analysis and gets its own tree after stitching, so the
 # placer must not chain inverters along it.
 [[ord::get_db_block] findNet scan_en] setDoNotTouch 1
 
-global_placement -timing_driven -density $place_density
+# Timing-driven placement weights nets by slack, but keeps none of its own
+# buffers and sizes: with ideal clocks and no routes it added 4% of cell area
+# (5,000 buffers) that sign-off did not need. Repair after placement and after
+# the tree does what the timing then asks for.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Shared tie cells
 # One tie cell a load costs about 7% of the cell area. Now that the loads have
@@ -27,7 +65,7 @@ global_placement -timing_driven -density $place_density
 # whose bounding box stays within the span, so the net is too short for any
 # repair to buffer. The first tie cell of a group is kept, at the group's
 # centre, and the others go.
-set block [ord::get_db_block]
+set db [ord::get_db]
 set tie_loads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -90,9 +128,18 @@ foreach master [dict keys $tie_loads] {
   }
   lappend groups $group
 
+  # Each group gets a tie cell and net of its own. The SRAM wrappers' BIST
+  # inputs come from synthesis on a few tie nets of up to 64 macro pins each,
+  # which the per-load split above leaves whole (the macros are dont_touch),
+  # and repair later gave each of those pins a tie cell of its own.
   foreach group $groups {
-    set kept_net [[lindex $group 0 2] getNet]
-    set kept [[driver_of $kept_net] getInst]
+    set tie [odb::dbInst_create $block [$db findMaster $master] "tie_shared_$ties_after"]
+    set net [odb::dbNet_create $block "tie_shared_net_$ties_after"]
+    foreach output [$tie getITerms] {
+      if {[$output isOutputSignal]} {
+        $output connect $net
+      }
+    }
     set x 0
     set y 0
     foreach load $group {
@@ -100,18 +147,18 @@ foreach master [dict keys $tie_loads] {
       incr x $load_x
       incr y $load_y
       set old_net [$iterm getNet]
-      if {$old_net eq $kept_net} {
-        continue
-      }
       $iterm disconnect
-      $iterm connect $kept_net
+      $iterm connect $net
       if {![llength [lmap other [$old_net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]} {
         odb::dbInst_destroy [[driver_of $old_net] getInst]
         odb::dbNet_destroy $old_net
       }
     }
-    $kept setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $kept setPlacementStatus PLACED
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    # Repair would give every load its own tie cell again, the macro pins too.
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
     incr ties_after
   }
 }

@@ -21,19 +21,22 @@ report_corners $reports/global_route_before_repair
 global_route -start_incremental
 
 repair_design -case_ports -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
-# Setup repair can leave a long net behind a small cell, so limits are repaired
-# once more before hold repair pads the paths.
+# Area recovery
+# Cells on paths with slack to spare go back to smaller sizes, down to the
+# recovery margin, before hold repair pads the short paths.
+repair_timing -recover_power 100 -setup_margin $recovery_margin
+
+# Setup repair and recovery can leave a long net behind a small cell, so limits
+# are repaired once more before hold repair pads the paths.
 repair_design -case_ports -slew_margin $slew_margin
 foreach name [standard_cell_names] {
   set existing($name) 1
 }
-set_clock_uncertainty -hold [expr {0.04 + $sram_hold_margin}] [get_pins [macro_clock_pins]]
 unset_dont_use sg13g2_dlygate4sd*
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $repair_dont_use
-unset_clock_uncertainty -hold [get_pins [macro_clock_pins]]
 set hold_buffers {}
 foreach name [standard_cell_names] {
   if {![info exists existing($name)]} {

@@ -266,17 +266,24 @@ while {[llength $unloaded]} {
   if {$loaded} {
     continue
   }
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    # Shared tie nets are dont_touch, and the gates that tied the scan outputs
+    # low hang on them.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm disconnect
+    $net setDoNotTouch $kept
     set driver [driver_of $net]
     if {$driver ne "NULL" && [string match *dbITerm* $driver]} {
       lappend unloaded [[$driver getInst] getName]
     }
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      $net setDoNotTouch 0
       odb::dbNet_destroy $net
     }
   }
@@ -285,7 +292,8 @@ while {[llength $unloaded]} {
 }
 
 # Buffer tree of scan_en
-build_buffer_tree scan_en $scan_tree_buffers $scan_tree_fanout $scan_stripe
+build_buffer_tree scan_en [lrange $scan_tree_buffers end end] $scan_tree_fanout $scan_stripe
+size_buffer_tree scan_en $scan_tree_buffers $scan_tree_slew
 
 check_supplies 1
 check_timing_setup

@@ -18,6 +18,16 @@ set eigen_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_masters [list $bank_master $table_master $eigen_master]
 set site CoreSite
 
+# Timing views
+# Every stage times with the cell Liberty that sign-off reads, the flow
+# platform's. The kit's newer release reads about 0.25 ns slower on the worst
+# setup path and 26 ps tighter on hold (runs/area_recovery.rst). The kit's SRAM
+# views are the same as the platform's, and the table SRAM has only those.
+set cell_liberty $platform/lib
+proc cell_library {corner} {
+  global cell_liberty cell_corner
+  return $cell_liberty/sg13g2_stdcell_$cell_corner($corner).lib
+}
 # The SRAM views name the fast corner by -55 C, the cells by -40 C.
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set macro_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -28,25 +38,25 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 6010 sites by 475 rows (2884.80 x 1795.50 um), sized so that the
+# The core is 5961 sites by 473 rows (2861.28 x 1787.94 um), sized so that the
 # routed design with the ECO's cells sits at 56%. Its inset of about 15 um is a
 # whole number of Metal2 and Metal1 pitches, so that the routing tracks drawn
 # from the die's corner also line up with the cell pins.
-set core_sites 6010
-set core_rows 475
+set core_sites 5961
+set core_rows 473
 set core_inset_x 15.36
 set core_inset_y 15.12
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 
 # Utilization
-# A placed design is judged below the target by what it still gains: 0.8 point
-# to routing (the clock tree, hold buffers, repair after the tree and the split
-# tie nets, measured from the placed to the routed layout at RTL freeze) and 0.5
-# point for the ECO's 1,500 cells. A routed one is judged against the target.
+# A placed design is judged below the target by what it still gains: 0.5 point
+# to routing (the clock tree, hold buffers and repair after the tree, measured
+# from the placed to the routed layout of the area recovery) and 0.5 point for
+# the ECO's 1,500 cells. A routed one is judged against the target.
 set utilization_target 56.0
 set utilization_tolerance 1.0
-set utilization_growth 0.8
+set utilization_growth 0.5
 set utilization_eco 0.5
 
 # Macros
@@ -133,10 +143,17 @@ set sram_lead 1.2
 set sram_lead_tolerance 0.1
 
 # Repair after the tree
-# Hold into the SRAM inputs is repaired with 0.1 ns more margin than elsewhere,
-# because hold into this kit's SRAMs has needed that much to pass sign-off.
-set hold_margin 0.03
-set sram_hold_margin 0.1
+# Hold is repaired once, on the global routes. Near the margin, their estimates
+# read the fast corner's hold up to 35 ps better than sign-off (99% of
+# endpoints within 32 ps, runs/area_recovery.rst), so a margin of 40 ps keeps
+# the base above its 40 ps of uncertainty. The production stepping's 20 ps
+# more then leaves to the ECO only the endpoints that the estimates read more
+# than 20 ps too well.
+set hold_margin 0.04
+# Recovery gives back setup slack down to this margin on the global routes.
+# Those estimates read some endpoints up to 0.72 ns better than sign-off, on
+# paths with 2 to 3 ns of slack (runs/area_recovery.rst).
+set recovery_margin 0.8
 
 # Slew margin
 # Repair works on estimated or nominal parasitics, while sign-off extracts the
@@ -165,12 +182,14 @@ set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
                 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_gate sg13g2_and2_1
 set scan_tree_fanout 8
-# Buffers of the scan_en tree by level, from the one that drives the flops up;
-# higher levels take the last. The nets of level 2 and up span much of the die,
-# and at buf_4 they came out at 1.22 ns of slew at the slow corner with maximum
-# RC. The tree is dont_touch, so repair never sizes it and the sizes are set
-# here instead.
-set scan_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The scan_en tree is built with the largest buffer and each buffer is then
+# sized down to the smallest that keeps the slew at its loads under the
+# target, on placement estimates at the slow corner. The target keeps a third
+# of the production stepping's 0.9 ns limit in hand for the routed wires, so
+# that the ECO never has to touch the tree. The tree is dont_touch, so repair
+# never sizes it.
+set scan_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_tree_slew 0.6
 set core_chains 7
 set scan_stripe 40.0
 
@@ -191,7 +210,7 @@ proc read_views {} {
 
 proc read_timing {} {
   global kit macro_masters cell_corner macro_corner corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty [cell_library $corner]
   foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
   }
@@ -269,10 +288,19 @@ proc set_parasitics {} {
   }
 }
 
+# The router's own settings stand with the tools, which name their file.
+proc apply_stage_options {} {
+  if {[info exists ::env(ROUTER_OPTIONS)]} {
+    source $::env(ROUTER_OPTIONS)
+    apply_router_options
+  }
+}
+
 proc open_stage {name} {
   global layout threads
   set_thread_count $threads
   read_db $layout/$name.odb
+  apply_stage_options
   read_timing
   read_constraints
   set_parasitics
@@ -284,15 +312,29 @@ proc open_stage_corners {name} {
   global layout threads kit macro_masters cell_corner macro_corner
   set_thread_count $threads
   read_db $layout/$name.odb
+  apply_stage_options
   define_corners slow fast
   foreach corner {slow fast} {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty -corner $corner [cell_library $corner]
     foreach master $macro_masters {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
     }
   }
   read_constraints
   set_parasitics
+}
+
+# Setup repair only where setup fails the margin. Asked with every path met,
+# the repair still resizes thousands of cells and rebuilds logic cones, which
+# on the placement's ideal clocks and the global routes cost cell area that
+# sign-off did not need.
+proc repair_setup {margin} {
+  set slack [worst_slack -max]
+  if {$slack >= $margin} {
+    puts "setup repair: worst slack $slack ns meets the margin of $margin ns, nothing to repair"
+    return
+  }
+  repair_timing -setup -setup_margin $margin
 }
 
 # Clock arrival at a pin, midway between early and late, at one corner
@@ -488,8 +530,8 @@ proc serpentine {insts stripe} {
 # A balanced buffer tree on a net that timing does not see (scan_en is held by
 # case analysis), since repair would only chain buffers along it. The loads are
 # ordered along a serpentine and cut into groups of at most fanout, each driven
-# by a buffer at its centre, level by level, until one buffer beside the port
-# drives the last level. The stripes start stripe um tall and grow with each
+# by a buffer at its centre, level by level, up to one buffer, which a buffer
+# beside the port drives. The stripes start stripe um tall and grow with each
 # level, and each level takes its buffer from the list of buffers, the last one
 # from there up.
 # The tree is marked dont_touch, or timing repair takes its buffers out again.
@@ -565,12 +607,7 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
         incr x $member_x
         incr y $member_y
       }
-      if {$last_level} {
-        lassign [port_location $root_name] x y
-        $inst setLocation $x $y
-      } else {
-        $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-      }
+      $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
       $inst setPlacementStatus PLACED
       lappend made $inst $net
       lappend next [$inst findITerm A]
@@ -579,6 +616,21 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
     set sinks $next
     incr level
   }
+
+  # The buffer beside the port drives the top of the tree alone, so the long
+  # wire from the port carries one load.
+  set buffer [$db findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
+  set inst [odb::dbInst_create $block $buffer "${root_name}_tree_${level}_0"]
+  set net [odb::dbNet_create $block "${root_name}_branch_${level}_0"]
+  [$inst findITerm X] connect $net
+  [lindex $sinks 0] connect $net
+  lassign [port_location $root_name] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend made $inst $net
+  set sinks [list [$inst findITerm A]]
+  incr level
+
   foreach iterm $sinks {
     $iterm connect $root
   }
@@ -588,6 +640,62 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
   }
   set masters [lmap index [lsearch -all [lrepeat $level x] x] {lindex $buffers [expr {min($index, [llength $buffers] - 1)}]}]
   puts "buffer tree: $root_name in $level levels ([join $masters {, }]), the last beside the port"
+}
+
+# Each buffer of a tree built above gets the smallest of the buffers whose slew
+# at its loads stays under the target, from the leaves up, because a buffer's
+# size is its driver's load. The root port is held by case analysis in every
+# mode, which would leave the tree without slews, so the case is lifted while
+# the tree is sized. The buffer at the port keeps the largest size.
+proc size_buffer_tree {root_name buffers target} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port [get_ports $root_name]
+  unset_case_analysis $port
+  estimate_parasitics -placement
+
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${root_name}_tree_(\\d+)_" [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  set top [lindex [lsort -integer [dict keys $levels]] end]
+  set sizes {}
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      $inst setDoNotTouch 0
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      set choices [expr {$level == $top ? [lrange $buffers end end] : $buffers}]
+      foreach master $choices {
+        if {[[$inst getMaster] getName] ne $master} {
+          $inst swapMaster [$db findMaster $master]
+        }
+        set slew 0.0
+        foreach pin $loads {
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        if {$slew <= $target} {
+          break
+        }
+      }
+      if {$slew > $target} {
+        error "buffer tree: [$inst getName] reaches $slew ns of slew with the largest buffer"
+      }
+      $inst setDoNotTouch 1
+      dict incr sizes "$level [[$inst getMaster] getName]"
+    }
+  }
+  # Back to the functional constraints' value
+  set_case_analysis 0 $port
+  dict for {key count} $sizes {
+    puts "buffer tree: $root_name level [lindex $key 0]: $count x [lindex $key 1]"
+  }
 }
 
 # A place in the core next to a port's pin, in database units
@@ -678,7 +786,9 @@ proc check_net_names {} {
   puts "net names: no net is named like an instance"
 }
 
+# Each stage leaves its database and a netlist, which the area ledger reads.
 proc save_stage {name} {
   global layout
   write_db $layout/$name.odb
+  write_verilog $layout/$name.v
 }
