@@ -28,6 +28,12 @@ repair_setup $setup_margin
 # recovery margin, before hold repair pads the short paths.
 repair_timing -recover_power 100 -setup_margin $recovery_margin
 
+# The scan_en tree again
+# The tree builder moves the clock gates after stitching, and their test
+# enables hang on the scan_en tree. A leaf sized on the placement then drove a
+# gate 540 um away at 1.86 ns of slew, so the tree is sized again here.
+size_buffer_tree scan_en $scan_tree_buffers $scan_tree_slew global_routing
+
 # Setup repair and recovery can leave a long net behind a small cell, so limits
 # are repaired once more before hold repair pads the paths.
 repair_design -case_ports -slew_margin $slew_margin

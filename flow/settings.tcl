@@ -647,12 +647,12 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
 # size is its driver's load. The root port is held by case analysis in every
 # mode, which would leave the tree without slews, so the case is lifted while
 # the tree is sized. The buffer at the port keeps the largest size.
-proc size_buffer_tree {root_name buffers target} {
+proc size_buffer_tree {root_name buffers target {estimate placement}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set port [get_ports $root_name]
   unset_case_analysis $port
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
 
   set levels {}
   foreach inst [$block getInsts] {
