@@ -173,9 +173,18 @@ correlation-fault: routed-timing
 	  echo "correlation-fault: no FAIL verdict (log $(OWNCHECK)/faults/correlation.log)"; exit 1; \
 	fi
 
-# Area ledger of every stage that adds or changes cells
-LEDGER_STAGES = synthesis=$(SYNTH)/aoa.v $(foreach stage,5_scan 6_global 7_stitch 8_detailed 9_clock_tree 10_global_route 12_final,$(stage)=$(LAYOUT)/$(stage).v)
+# Area ledger of every stage that adds or changes cells. A build of release
+# 1.0, whose stages wrote no netlists, gets them from its databases first
+# (make stage-netlists BUILD=...).
+LEDGER_STAGE_NAMES := 5_scan 6_global 7_stitch 8_detailed 9_clock_tree 10_global_route 12_final
+LEDGER_STAGES = synthesis=$(SYNTH)/aoa.v $(foreach stage,$(LEDGER_STAGE_NAMES),$(stage)=$(LAYOUT)/$(stage).v)
 LEDGER_REFERENCE = synthesis
+
+stage-netlists:
+	for stage in $(LEDGER_STAGE_NAMES); do \
+	  STAGE_DB=$(LAYOUT)/$$stage.odb STAGE_NETLIST=$(LAYOUT)/$$stage.v \
+	    $(call run_layout,scripts/stage_netlist.tcl,$(LOGS)/stage_netlist.$$stage.log) || exit 1; \
+	done
 
 # Own checks of the routed layout
 

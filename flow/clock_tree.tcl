@@ -46,7 +46,12 @@ $sram_root setLocation $root_x $root_y
 $sram_root setPlacementStatus PLACED
 global_connect
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -no_inverters
+# A leaf buffer in channel CS once also drove the bank above row S2, whose
+# clock pin faces the center band; the wire round the stacked banks gave that
+# pin 0.39 ns of slew at the fast corner, over its 0.38 ns. Clusters of SRAM
+# clock pins are therefore held to the banks that face one channel.
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -no_inverters \
+  -sink_clustering_max_diameter $sram_cluster_span
 
 # Size the lead
 # Pad buffers go in front of the SRAM root while the lead is too long. Where the

@@ -137,6 +137,7 @@ set repair_dont_use {
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set sram_clock_pin A_CLK
+set sram_cluster_span 300.0
 set sram_root_buffer sg13g2_buf_16
 set sram_pad_buffer sg13g2_buf_2
 set sram_lead 1.2

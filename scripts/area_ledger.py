@@ -47,7 +47,7 @@ ADJACENT_NAMES = re.compile(r"[\w$\]\\]\s+[\w$\\]")
 PARENTHESIS = re.compile(r"[()]")
 ATTRIBUTE = re.compile(r"\(\*.*?\*\)")
 BLOCK_COMMENT = re.compile(r"/\*.*?\*/")
-STAGE = re.compile(r"([A-Za-z][\w.-]*)=(.+)")
+STAGE = re.compile(r"([A-Za-z0-9][\w.-]*)=(.+)")
 
 
 class LedgerError(Exception):
