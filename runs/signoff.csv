@@ -2,20 +2,20 @@ name,figure,value
 aoa,bench_cell_cycles,28945
 aoa,bench_lanes,1
 aoa,bench_snapshot_cycles,36
-aoa,cell_area_um2,1.13047e+06
-aoa,core_area_um2,5.17966e+06
-aoa,die_area_um2,5.32298e+06
+aoa,cell_area_um2,1.08101e+06
+aoa,core_area_um2,5.1158e+06
+aoa,die_area_um2,5.25818e+06
 aoa,excepted_endpoints,2316
 aoa,exceptions,17
-aoa,hold_slack_ns,0.105349
+aoa,hold_slack_ns,0.076105
 aoa,max_delays_ns,73.138
 aoa,period_ns,8.138
-aoa,power_mw,24.7537
-aoa,setup_slack_ns,0.920434
+aoa,power_mw,25.1895
+aoa,setup_slack_ns,0.236511
 aoa,snapshot_lane_cycles,36
-aoa,synth_cells,52566
+aoa,synth_cells,52265
 aoa,timed_endpoints,40945
-aoa,wire_length_um,4.11479e+06
+aoa,wire_length_um,4.26882e+06
 aoa_eco,bench_cell_cycles,28945
 aoa_eco,bench_lanes,1
 aoa_eco,bench_snapshot_cycles,36
