@@ -219,38 +219,33 @@ Macro                 Count  Size (um)            Area (mm2)
 64x64                 1      784.48 x 64.36       0.050
 ====================  =====  ===================  ==============
 
-The outline was first sized from the whole-block synthesis, with the growth to
-routing estimated from a trial clock tree (runs, Trial outline), fixed at RTL
-freeze from the routed layout of the frozen RTL, and derived once more when the
-tie cells of the reset pins were shared (runs, Base closure). In the routed
-layout that the outline is derived from, the standard cells without fill take
-1.124 mm2: about 1.08 mm2 placed (52,566 cells from synthesis with the scan
-flops swapped in, shared tie cells, the port buffers and the placer's repair),
-and about 0.05 mm2 more from the clock tree, hold repair and repair after the
-tree. The production ECO may add up to 1,500 cells, taken here as the largest
-delay cell (sg13g2_dlygate4sd3_1, 16.3 um2), which is 0.025 mm2.
+The outline was first sized from the whole-block synthesis, fixed at RTL
+freeze from the routed layout of the frozen RTL, and derived again twice: when
+the tie cells of the reset pins were shared (runs, Base closure) and when the
+flow's repair was correlated with sign-off and the cell area recovered (runs,
+Area recovery). In the routed layout that the present outline is derived from,
+the standard cells without fill take 1.089 mm2. The production ECO may add up
+to 1,500 cells, taken here as the largest delay cell (sg13g2_dlygate4sd3_1,
+16.3 um2), which is 0.025 mm2.
 
 ================================  ==========
 Area                              mm2
 ================================  ==========
 macros                            1.751
-standard cells, routed base       1.124
+standard cells, routed base       1.089
 ECO allowance                     0.025
-production revision, total        2.900
+production revision, total        2.865
 ================================  ==========
 
-At 56% the production core is 2.900 / 0.56 = 5.179 mm2, which at 1.6:1 is
-2.879 x 1.799 mm. In whole rows (3.78 um) and sites (0.48 um) that is 475 rows
-and 6010 sites, so the core is 2884.80 x 1795.50 um (5.180 mm2, 1.61:1), and
-with the 15 um inset the outline is 2915.52 x 1825.74 um (5.323 mm2). The
-final base, with banks S2 and S3 moved apart, holds 1.130 mm2 of cells, so it
-sits at 55.6% (floorplan check on the routed layout). The production revision as
-built also holds 55.6%, and a full ECO allowance would take it to 56.1%, since
-the final routed area came out 0.4% above the one that the outline was derived
-from. The placed design is
-at 54.6%, so the floorplan check holds a placed design to 56% less 0.8 point of
-growth to routing and 0.5 point for the ECO, plus or minus 1 point, and a routed
-one to 56 +- 1%.
+At 56% the production core is 2.865 / 0.56 = 5.116 mm2, which at 1.6:1 is
+2.861 x 1.788 mm. In whole rows (3.78 um) and sites (0.48 um) that is 473 rows
+and 5961 sites, so the core is 2861.28 x 1787.94 um (5.116 mm2, 1.60:1), and
+with the 15 um inset the outline is 2892.00 x 1818.18 um (5.258 mm2). The
+final base holds 1.083 mm2 of cells and sits at 55.4%, and a full ECO
+allowance would take it to 55.9%. The placed design gains about 0.5 point to
+routing, so the floorplan check holds a placed design to 56% less 0.5 point of
+growth and 0.5 point for the ECO, plus or minus 1 point, and a routed one to
+56 +- 1%.
 
 The floorplan follows the data flow. Snapshots enter on the west edge, the banks
 fill the south band, the engine sits in the center and east, and the manifold
@@ -263,7 +258,7 @@ Row S1 (core edge)         banks 0 to 2, pins up into channel CS
 Channel CS (150 um)        bank-local logic of banks 0 to 5
 Row S2                     banks 3 to 5, pins down into CS
 Row S3 (3.78 um above S2)  banks 6 to 8, pins up into the center band
-Center band (874 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
+Center band (866 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
 Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down
 =========================  ===========================================================================================================================================================================
 

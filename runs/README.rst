@@ -34,4 +34,5 @@ Record                      Subject
 ``mutants.rst``             the mutant draw's survivors, the better test, and the equivalent ones
 ``eco.rst``                 the production-stepping ECO: worklist, fixes, before and after
 ``release.rst``             release 1.0: both revisions' release runs, the extra decks, the clean rebuild
+``area_recovery.rst``       release 1.1: correlation with sign-off, area by class, the smaller outline
 ==========================  =================================================================

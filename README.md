@@ -11,84 +11,85 @@ stepping, made from the routed base by a scripted hold and transition ECO.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed base in its final outline (2.92 x 1.83 mm): covariance
-banks in the south band, manifold banks and the register port corridor in the
-north, snapshot pins on the west edge, and the scan pins in the openings of the
-south bank row.
+The picture is the routed base of release 1.1 in its outline (2.89 x 1.82 mm):
+covariance banks in the south band, manifold banks and the register port
+corridor in the north, snapshot pins on the west edge, and the scan pins in the
+openings of the south bank row.
 
 ## Status
 
-Both revisions are **signed off** in the same outline. Release 1.0 is commit
-`284d99c`; later commits change only documents and run records.
+Release 1.1 recovers standard-cell area with the same RTL: both revisions are
+**signed off** in a smaller outline (5.258 mm2 against 1.0's 5.323 mm2). Its
+figures come from the recorded runs on commit `0dec9ed` (run record, Area
+recovery).
 
-- Base revision: `make signoff-base` on commit `70cfda4` gave SIGNOFF PASS with
-  `--record`, and every own check passed (run record, Base closure).
-- Production revision: `make eco` and `make eco-signoff` on commit `2f36683`
-  gave SIGNOFF PASS with `--record` (recorded in `284d99c`), and its own checks
-  passed (run record, Production-stepping ECO).
-- `signoff run --release` on both configurations, the kit's full DRC deck and
-  the stricter antenna deck on both GDS, and `make signoff` on a clean clone of
-  `284d99c`, which rebuilds both revisions from RTL to GDS and signs both off,
-  are recorded in the run record Release 1.0.
-- `make views` builds the hand-off views of both revisions, and `make
-  views-check` holds their LEF abstracts and Liberty models to flat timing
-  within 20 ps (Dinantian-AOA integration notes, Checking the views).
+- Base revision: `make signoff-base` on `0dec9ed` gave SIGNOFF PASS with
+  `--record`, and every own check passed.
+- Production revision: `make eco` and `make eco-signoff` on `0dec9ed` gave
+  SIGNOFF PASS with `--record`, and the ECO's own checks and faults passed.
+- The flow now times with sign-off's cell views and, on the final layout,
+  sign-off's extraction: the worst paths between registers agree within 1.1 ps
+  in each mode and corner (runs/correlation.txt).
+- The kit's full DRC deck with its extra rules, and the stricter antenna deck,
+  finished on the final GDS of both revisions: no extra-rule or antenna marker.
+  The main tables' off-grid pin markers lie in the kit's SRAM macros, and the
+  density markers are the fill left to the chip (run record, Area recovery).
 
 What is open, or not run:
 
+- Not finished for 1.1 at this landing: `signoff run --release` on both
+  configurations, `make views` with `make views-check`, and `make signoff` from
+  a clean checkout. Release 1.0 had all three (run record, Release 1.0).
 - The locked limit's planned cell count (64,000) misstates the specification's
-  32,000, which stands in signoff/pending. The block has 52,566 cells from
-  synthesis against the corrected plan of about 53,000, because a multiplier in
-  this kit costs about twice what the first plan assumed (Dinantian-AOA plan,
+  32,000, which stands in signoff/pending. The block has 52,265 cells from
+  synthesis against the corrected plan of about 53,000 (Dinantian-AOA plan,
   Lane count).
 - Sign-off's DRC treats the SRAM macros as black boxes and leaves out the kit's
-  extra rules and metal density above 10,000 cells. The kit's full deck, run
-  outside it, found a Metal2 seam between abutted banks, which was fixed; its
-  remaining findings are listed in the run record Release 1.0. Its extra
-  rules found nothing on the base before that fix, and did not finish on the
-  final GDS before the release. Metal fill is left to the chip.
+  extra rules and metal density above 10,000 cells; the kit's decks ran outside
+  it as stated above. Metal fill is left to the chip.
 - The IR drop figure assumes the chip's TopMetal2 straps as the integration
   notes state them.
-- The layout flow times with the kit's cell Liberty, while sign-off reads the
-  flow platform's views, so the flow's own slack reads about 0.3 ns (setup) and
-  23 ps (hold) below sign-off's. All figures below are sign-off's.
-- With the full allowance of 1,500 ECO cells the outline would sit at 56.1%,
-  because the final routed area came out 0.4% above the one that the outline was
-  derived from; the production revision as built holds 55.6%.
+- The flow's estimates before routing scatter against sign-off by endpoint (up
+  to 35 ps of hold near the margin, up to 0.72 ns of setup on paths with 2 to
+  3 ns), and port paths read up to 137 ps worse in the flow than in sign-off,
+  because the port budgets' reference register is chosen in each session.
 - Mutant survivors: 2 of 30 over all modules and 3 of 20 in control logic, each
   argued equivalent at the ports and registers (Dinantian-AOA verification
-  plan, Mutants).
+  plan, Mutants). Only the default seed was drawn.
 
 ## Targets and results
 
-Figures are sign-off's, on extracted parasitics with 5% OCV: the base from its
-recorded run on `70cfda4`, the production revision from its recorded run on
-`2f36683` (runs/signoff.csv), unless the row says otherwise.
+Figures are sign-off's, on extracted parasitics with 5% OCV, from the recorded
+runs of release 1.1 on `0dec9ed` (runs/signoff.csv), unless the row says
+otherwise. Release 1.0's base and production figures (`70cfda4`, `2f36683`)
+stand in the last column for comparison.
 
-| Target (specification) | Limit | Base | Production |
-| --- | --- | --- | --- |
-| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 8.138 ns | +0.920 ns | +0.920 ns |
-| Hold at fast with 40 ps uncertainty | >= 0 | +0.105 ns, both modes | +0.087 ns (60 ps figure plus 20 ps) |
-| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.085 ns (before run at the production limits) | +0.067 ns, both modes |
-| Core-net transition | 1.2 ns; 0.9 ns after the ECO | 1.046 ns worst; 24 pins over 0.9 ns | 0.806 ns worst; none over 0.9 ns |
-| Hold buffers | < 10% of cell area after the ECO | 2,223, 1.65% | 2,223, 1.65% (the ECO added none) |
-| ECO cells added or resized | <= 1,500 | | 46 added, 18 resized, 6 moved (at most 11.3 um) |
-| Utilization (cells without fill plus macros, over the core) | 56% | 55.6% | 55.6% |
-| Die area, outline fixed at RTL freeze | <= 5.411 mm2 | 5.323 mm2 (2915.52 x 1825.74 um) | the same outline |
-| Static IR drop per rail | 3% | 0.10% (VDD) | 0.09% (VDD) |
-| Port budgets: snapshots in 3.3 ns, reports out 4.1 ns, register port 11.3 ns | as specified | sdc and clocks checks pass | sdc and clocks checks pass |
-| Snapshot cycles x lanes | <= 36 | 36 x 1 = 36 (testbench run test=workload) | the same RTL |
-| Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold | the same RTL |
-| Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,566, NUM_LANES = 1 | the base netlist plus the ECO |
-| DRC and LVS | clean | sign-off: 0 markers (main rules), LVS clean, no antenna | the same |
-| Power, sustained workload | | 24.8 mW | 24.8 mW |
-| Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.178 ns and insertion 2.044 ns at slow; SRAM lead 1.141 ns slow, 0.469 ns fast | the tree is frozen |
+| Target (specification) | Limit | 1.1 base | 1.1 production | 1.0 base / production |
+| --- | --- | --- | --- | --- |
+| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 8.138 ns | +0.237 ns | +0.237 ns | +0.920 / +0.920 ns |
+| Hold at fast with 40 ps uncertainty | >= 0 | +0.076 ns, both modes | | +0.105 ns |
+| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.055 ns (ECO's before reading) | +0.056 ns, both modes | +0.085 / +0.067 ns |
+| Core-net transition | 1.2 ns; 0.9 ns after the ECO | 0.986 ns worst; 15 pins over 0.9 ns | none over 0.9 ns | 1.046 / 0.806 ns |
+| Hold buffers | < 10% of cell area after the ECO | 119, 0.08% | 119, 0.08% (the ECO added none) | 2,223, 1.65% |
+| ECO cells added or resized | <= 1,500 | | 43 (21 added, 22 resized), 7 moved by at most 7.56 um | 64 |
+| Standard-cell area (area ledger, Liberty sizes) | as small as the function allows | 1.0825 mm2 | 1.0828 mm2 | 1.1344 mm2 (base) |
+| Utilization (cells without fill plus macros, over the core) | 56% | 55.4% | 55.4% | 55.6% |
+| Die area, outline fixed by utilization | <= 5.411 mm2 | 5.258 mm2 (2892.00 x 1818.18 um) | the same outline | 5.323 mm2 |
+| Static IR drop per rail | 3% | 0.11% | 0.11% | 0.10 / 0.09% |
+| Port budgets: snapshots in 3.3 ns, reports out 4.1 ns, register port 11.3 ns | as specified | sdc and clocks checks pass | sdc and clocks checks pass | pass |
+| Snapshot cycles x lanes | <= 36 | 36 x 1 = 36 (testbench run test=workload) | the same RTL | 36 |
+| Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold | the same RTL | 28,945 |
+| Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,265, NUM_LANES = 1 | the base netlist plus the ECO | 52,566 |
+| DRC and LVS | clean | sign-off: 0 markers, LVS clean, no antenna | the same | the same |
+| Power, sustained workload | | 25.2 mW | 25.2 mW | 24.8 mW |
+| Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.156 ns, insertion 2.105 ns at slow; SRAM lead 1.253 ns slow, 0.523 ns fast | the tree is frozen | 0.178, 2.044, 1.141, 0.469 ns |
 
 ## Releases
 
-| Release | Commit | Contents |
-| --- | --- | --- |
-| 1.0 | `284d99c` | base and production revisions, both signed off in one outline; views by `make views` |
+| Release | Commit | Contents | Rebuild |
+| --- | --- | --- | --- |
+| 1.0 | `284d99c` | base and production revisions, both signed off in one outline of 5.323 mm2; views by `make views` | `git checkout 284d99c && make signoff` |
+| 1.1 | `d99dbba` (layout of `0dec9ed` and its records) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2 | `make signoff` |
 
 ## Layout of the repository
 
@@ -121,8 +122,9 @@ off.
 | `make eco` | the production-stepping ECO on the routed base, after sign-off times the base at the production limits |
 | `make signoff` | both revisions, the base first: each one's whole sign-off run and the project's own checks (`make signoff-base`, `make eco-signoff`) |
 | `make views`, `make views-check` | the hand-off views of both revisions (GDS, netlists, LEF, Liberty at three corners, SPEF, SDC), and their check against flat timing |
+| `make area-ledger`, `make correlation` | the standard-cell area by class and unit for every stage, and the final layout's timing against the last sign-off run |
 | `make scan-check`, `make xcheck` | the scan shift simulation through every chain and the four-state reset check |
-| `make check-faults`, `make eco-check-faults`, `make views-check-fault` | the deliberate faults that the own checks must catch |
+| `make check-faults`, `make eco-check-faults`, `make views-check-fault`, `make area-ledger-fault`, `make correlation-fault` | the deliberate faults that the own checks must catch |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 
 `.ci/run` installs what is missing and calls `make ci`. The build folder is
