@@ -211,6 +211,11 @@ The offgrid markers were counted by macro master, not located one by one.
 Not done
 --------
 
-``signoff run --release`` on both configurations, ``make views`` with
-``make views-check``, and ``make signoff`` from a clean checkout were not
-finished for 1.1 when this record landed. The README states which of them ran.
+``signoff run --release`` ran on both configurations of the recorded layouts
+(out folders aoa_release11 and aoa_eco_release11) and passed::
+
+    SIGNOFF PASS aoa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS aoa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views`` with ``make views-check``, and ``make signoff`` from a clean
+checkout, were not run for 1.1 when this record landed.

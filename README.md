@@ -37,9 +37,10 @@ recovery).
 
 What is open, or not run:
 
-- Not finished for 1.1 at this landing: `signoff run --release` on both
-  configurations, `make views` with `make views-check`, and `make signoff` from
-  a clean checkout. Release 1.0 had all three (run record, Release 1.0).
+- `signoff run --release` passed on both configurations of 1.1 (SIGNOFF PASS,
+  30 and 31 checks, the record check included). Not run for 1.1 at this
+  landing: `make views` with `make views-check`, and `make signoff` from a
+  clean checkout. Release 1.0 had both (run record, Release 1.0).
 - The locked limit's planned cell count (64,000) misstates the specification's
   32,000, which stands in signoff/pending. The block has 52,265 cells from
   synthesis against the corrected plan of about 53,000 (Dinantian-AOA plan,
