@@ -203,27 +203,30 @@ builds the production views after ``make eco``, which writes the database.
 Figures of the two revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions stand in the same outline (2915.52 x 1825.74 um) and differ only
-by the ECO's 46 added and 18 resized cells. All figures are sign-off's: the base
-from its recorded run at 40 ps (runs, Base closure) and from its run at the
-production limits before the ECO, the production revision from its recorded run
-(runs, Production-stepping ECO).
+Both revisions stand in the same outline (2892.00 x 1818.18 um) and differ only
+by the ECO's 21 added and 22 resized cells. All figures are sign-off's for
+release 1.1 (layout of commit 0dec9ed): the base from its recorded run at 40 ps
+and from its run at the production limits before the ECO, the production
+revision from its recorded run (runs, Area recovery).
 
 =======================================  ==================  ==================
 Figure                                   Base                Production
 =======================================  ==================  ==================
-hold slack at fast, 40 ps uncertainty    +0.105 ns           +0.087 ns (derived)
-hold slack at fast, 60 ps uncertainty    +0.085 ns           +0.067 ns
-worst core-net transition, slow          1.046 ns            0.806 ns
-pins over 0.9 ns                         24                  0
-hold buffers, share of cell area         1.65%               1.65%
-setup slack at slow                      +0.920 ns           +0.920 ns
-utilization                              55.6%               55.6%
-static IR drop, worst rail               0.10%               0.09%
+hold slack at fast, 40 ps uncertainty    +0.076 ns           +0.076 ns (derived)
+hold slack at fast, 60 ps uncertainty    +0.056 ns           +0.056 ns
+worst core-net transition, slow          0.986 ns            under 0.9 ns
+pins over 0.9 ns                         15                  0
+hold buffers, share of cell area         0.08%               0.08%
+setup slack at slow                      +0.237 ns           +0.237 ns
+utilization                              55.4%               55.4%
+static IR drop, worst rail               0.11%               0.11%
 =======================================  ==================  ==================
 
 The production figure at 40 ps is the 60 ps figure plus 20 ps, since the
-production revision was signed off at 60 ps only.
+production revision was signed off at 60 ps only. Sign-off names the worst pin
+against that pin's own limit, so for the production revision the figure is only
+that no core-net pin is over 0.9 ns. Release 1.0's figures stand in its commit
+(284d99c) and in the README.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -247,12 +250,12 @@ The tolerance is 20 ps on every comparison. A model lumps each port's net into
 one pin capacitance, and the port's driver (sg13g2_buf_4 in the SDC) is slower
 into a lumped load than into the distributed net of flat timing. The error
 grows with the net, and it is largest on the register port, whose reg_clk net
-is the longest port net of the block (40 fF of wire at the slow corner): up to
-15.3 ps on the final base, where the first routed copy with a 29 fF net gave
-9 ps. 20 ps leaves room for that and stays well inside the smallest margins
-that the chip relies on at a port: the hold uncertainty of 40 ps, and the
-smallest hold slack of a port in sign-off's flat timing of the base, 132 ps at
-the fast corner (snap_cell[0], recorded run of commit 70cfda4). The model's
+is the longest port net of the block (about 40 fF of wire at the slow corner): up to
+15.3 ps on release 1.0's final base and 12.3 ps on 1.1's. 20 ps leaves room
+for that and stays inside the smallest margins that the chip relies on at a
+port: the hold uncertainty of 40 ps, and the smallest hold slack of a port in
+sign-off's flat timing of the base, 76 ps at the fast corner (snap_data[15],
+recorded run of release 1.1). The model's
 early clock-to-output on the register port is up to that much later than flat
 timing, so the chip should keep 20 ps of its hold margin on reg_ack and
 reg_rdata.
@@ -262,16 +265,21 @@ clock-to-output arc at rpt_data[3] is 50 ps late (tests/faults/views_late_arc.tc
 and passes only when the check fails on that arc.
 
 Largest difference of the model from flat timing, in ps, from ``make views
-views-check`` on both revisions of commit 70cfda4 (positive where the model is
-later):
+views-check`` on both revisions of release 1.1 (layout of commit 0dec9ed,
+positive where the model is later):
 
 =================  =====  =====  ===========  ============  ==========
 Corner             Setup  Hold   Output late  Output early  Revision
 =================  =====  =====  ===========  ============  ==========
-slow_1p08V_125C    +12.2  +14.4  +15.3        +12.3         base
-typ_1p20V_25C      +10.5  +13.0  +13.4        +10.5         base
-fast_1p32V_m40C    +10.2  +12.7  +13.1        +10.3         base
-slow_1p08V_125C    +12.2  +14.4  +15.3        +12.3         production
-typ_1p20V_25C      +10.8  +13.2  +13.6        +10.8         production
-fast_1p32V_m40C    +11.1  +13.6  +14.0        +11.2         production
+slow_1p08V_125C    +10.4  +11.5  +12.3        +10.4         base
+typ_1p20V_25C      +9.1   +10.0  +10.5        +9.1          base
+fast_1p32V_m40C    +9.0   +9.9   +10.3        +9.0          base
+slow_1p08V_125C    +10.4  +11.5  +12.3        +10.4         production
+typ_1p20V_25C      +9.3   +10.3  +10.8        +9.4          production
+fast_1p32V_m40C    +9.7   +10.7  +11.1        +9.7          production
 =================  =====  =====  ===========  ============  ==========
+
+Each corner compares 432 setup and 432 hold bounds at the inputs, and 198 late
+and 198 early arrivals at the outputs, rise and fall counted apart. ``make
+views-check-fault`` failed on the late arc of rpt_data[3] (up to +56.2 ps) on
+the same views, as it must.

@@ -207,7 +207,7 @@ each a single bit of an operator, condition, constant or register inverted or
 stuck, or a lost reset. A mutant is caught when some run fails or hangs. Its own
 proof replaces a mutant that can change no output. What it cannot decide within
 about a minute stays a survivor. The bars are 26 of 30 and 14 of 20. The numbers
-below are those of the check's own list, from its default seed.
+in the first table are those of the check's own list, from its default seed.
 
 With the runs above, the draw (runs, Mutants) catches 28 of 30 and 17 of 20.
 Seven mutants survived the bench before the counter reads were added. One of them
@@ -292,6 +292,67 @@ the mutant. The other five cannot change anything at a port or register.
        trace[34] is therefore always 0. The fullscale run reaches the largest trace
        (8,571,011,600). The check's proof cannot see this, since it cuts out the
        covariance SRAMs that hold the diagonal words.
+
+A second draw (``--seed 2``, on release 1.1's RTL, which is 1.0's) catches 26
+of 30 and 18 of 20, at the bar for the whole RTL. Of its six survivors, two are
+equivalent and four show a gap in the bench, which is frozen for this release.
+Each of the four fails a probe run, a copy of the bench with one more step
+against the model, which the unchanged design passes. The probes were run
+outside the repository and are not part of it. The four gaps stay open until
+the bench gets the tests named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - Mutant
+     - Change
+     - Why the bench missed it
+     - Answer
+   * - 2
+     - aoa_calib: bit 6 of half_i forced to 1 at the input of the upper clip
+       compare only.
+     - No port shows it.
+     - Equivalent. ``half_i > 2047`` depends only on the sign bit and bits 11 and
+       up, so forcing bit 6 never changes the decision. All 2^24 sums were tried
+       in a short script with no change.
+   * - 22
+     - aoa: the Jacobi engine's enable no longer masked by clear_busy.
+     - No port shows it.
+     - Equivalent, as mutant 91 of the first draw. A k-induction proof over the
+       register core and free register traffic showed the mask never changes
+       the enable.
+   * - 30
+     - aoa_music_peaks: bit 1 of the lead forced after the bit-5 step, so a
+       projection of 1 to 3 or 16 to 31 enters the compare unnormalized.
+     - Every manifold in the runs has norms with one leading-bit position, where
+       no decision changes.
+     - Open. With a written manifold of mixed low norms (bearing 100 at P 16,
+       N 5, bearing 300 at P 32, N 8) the design reports bearing 300 and the
+       mutant bearing 100. Test wanted: a search step against the model with
+       mixed and low manifold norms.
+   * - 31
+     - aoa_jacobi: bit 2 of the block shift cleared before the bit-11 step, so a
+       trace of 2 to 31 or 512 to 2047 is shifted by 4 too few.
+     - The smallest trace whose words are compared with the model is 1,320,145.
+     - Open. Windows with traces of 8, 512 and 923 report other bearings than the
+       model, and a trace of 256 is unaffected. Test wanted: weak windows in
+       those ranges, with words against the model.
+   * - 105
+     - aoa_music: finished_sources never loaded, so CELL_RESULT's source count
+       stays 0.
+     - CELL_RESULT is compared only in its reset value and its sweeps field.
+     - Open. After any search that finds sources, CELL_RESULT reads 0 sources
+       where the cell's words carry 3. Test wanted: read CELL_RESULT after every
+       engine run and compare all its fields with that cell's words.
+   * - 107
+     - aoa_jacobi: control bit off_add stuck at 1, so the off-diagonal sum is
+       never cleared.
+     - OFF_THRESHOLD is 0 or all ones in every run, where the early stop cannot
+       move.
+     - Open. With OFF_THRESHOLD 3389 on a two-source window the model stops after
+       3 sweeps and the mutant runs all 10. Test wanted: a threshold between two
+       sweeps' measures, with words against the model.
 
 Not checked
 -----------

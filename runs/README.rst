@@ -31,8 +31,8 @@ Record                      Subject
 ``second_full_pass.rst``    crossings, port buffers, slew and supply feed points, and the clean run
 ``rtl_freeze.rst``          the final outline at RTL freeze and its recorded sign-off
 ``base_closure.rst``        shared tie cells, scan ports at the chain ends, the outline again
-``mutants.rst``             the mutant draw's survivors, the better test, and the equivalent ones
+``mutants.rst``             the mutant draws' survivors, the better tests, the equivalent ones, the open ones
 ``eco.rst``                 the production-stepping ECO: worklist, fixes, before and after
 ``release.rst``             release 1.0: both revisions' release runs, the extra decks, the clean rebuild
-``area_recovery.rst``       release 1.1: correlation with sign-off, area by class, the smaller outline
+``area_recovery.rst``       release 1.1: correlation with sign-off, area by class, the smaller outline, views, the clean rebuild
 ==========================  =================================================================

@@ -208,8 +208,8 @@ stricter antenna          no marker
 
 The offgrid markers were counted by macro master, not located one by one.
 
-Not done
---------
+Views and release
+-----------------
 
 ``signoff run --release`` ran on both configurations of the recorded layouts
 (out folders aoa_release11 and aoa_eco_release11) and passed::
@@ -217,5 +217,28 @@ Not done
     SIGNOFF PASS aoa: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS aoa_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-``make views`` with ``make views-check``, and ``make signoff`` from a clean
-checkout, were not run for 1.1 when this record landed.
+``make views`` wrote both revisions' views from the same databases, and
+``make views-check`` compared them with flat timing at the three corners::
+
+    views check: base slow_1p08V_125C: setup 432 worst +10.4 ps (reg_addr[4] fall), hold 432 worst +11.5 ps (reg_addr[4] fall), late 198 worst +12.3 ps (reg_rdata[26] fall), early 198 worst +10.4 ps (reg_rdata[4] fall)
+    views check: production fast_1p32V_m40C: setup 432 worst +9.7 ps (reg_addr[4] fall), hold 432 worst +10.7 ps (reg_addr[5] fall), late 198 worst +11.1 ps (reg_rdata[18] fall), early 198 worst +9.7 ps (reg_rdata[4] fall)
+    views check: PASS (within 20 ps)
+
+The largest difference is 12.3 ps (15.3 ps in 1.0), against the tolerance of
+20 ps and the base's smallest port hold slack in sign-off of 76 ps
+(snap_data[15], fast). ``make views-check-fault`` failed on the late
+rpt_data[3] arc of these views, as it must. The full table is in the
+integration notes (Hand-off views).
+
+A clean clone of 71a25e3 (the flow of 0dec9ed and its records) ran ``make
+signoff`` in 45 minutes, pinned to eight cores. Both revisions passed, with the
+lock check not applicable since the clone stands alone::
+
+    SIGNOFF PASS aoa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: ... synth_cells=52265 die_area_um2=5.2582e+06 cell_area_um2=1.081e+06 power_mw=25.189 setup_slack_ns=0.23651 hold_slack_ns=0.076105
+    SIGNOFF PASS aoa_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    figures: ... cell_area_um2=1.0813e+06 power_mw=25.197 setup_slack_ns=0.23651 hold_slack_ns=0.056282 eco_cells=43
+
+Every figure of both report files equals the recorded runs' except the
+simulation time, and the own checks passed with every deliberate fault caught.
+The rebuilt clock report and hold-share table equal the committed ones.

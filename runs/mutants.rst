@@ -102,3 +102,38 @@ and the eleven runs took 11.6 s together in Verilator. Every run also passed in
 the four-state simulator (``make bench-sim``). The extra core cycle that the
 mutant adds to a CAL_COEF write is still not checked, since the interface gives
 an access's length only roughly.
+
+Second draw
+-----------
+
+The check was run once more at seed 2 on release 1.1's RTL (out folder
+build/signoff/mutants_seed2, 315 s at six jobs)::
+
+    PASS  mutants      2 of 2 items passed, 315 s
+        note: survivor 2 (all): rtl/aoa_calib.sv:288: bit 7 of '24'(scaled_i[unit]) + addend_i' stuck at 1 in 'half_i > 23'sd2047', ...
+        note: survivor 22 (all): rtl/aoa.sv:264: '~clear_busy' stuck at 1, in the logic of u_jacobi.enable
+        note: survivor 30 (all): rtl/aoa_music_peaks.sv:44: bit 1 of the value after 'lead = 5'(i);' stuck at 1 ...
+        note: survivor 31 (all): rtl/aoa_jacobi.sv:588: bit 2 of the value after 'shift_next = 6'(bit_index - 21);' stuck at 0 ...
+        note: survivor 105 (control): rtl/aoa_music.sv:583: u_music.finish_now stuck at 0 as the condition of 'if (finish_now) begin' ...
+        note: survivor 107 (control): rtl/aoa_jacobi.sv:1505: u_jacobi.control[5] stuck at 1
+
+It catches 26 of 30 and 18 of 20, so the bars hold, but four of the six
+survivors are real gaps in the bench. Each was shown with the check's own
+mutated netlist, built in Verilator against a scratch copy of the bench with one
+more step against the model, in a folder outside the repository:
+
+==========================  ========  ====  ====  ====  ====  =====  =====
+Probe step                  Design    2     22    30    31    105    107
+==========================  ========  ====  ====  ====  ====  =====  =====
+search, CELL_RESULT read    pass      pass  pass  pass  pass  fail   pass
+OFF_THRESHOLD 3389          pass      pass  pass  pass  pass  fail   fail
+weak windows                pass      pass  pass  pass  fail  fail   pass
+mixed manifold norms        pass      pass  pass  fail  pass  fail   pass
+==========================  ========  ====  ====  ====  ====  =====  =====
+
+Mutant 2 was shown equivalent by trying all 2^24 sums of its compare, and 22 by
+a k-induction proof that the clear_busy mask never changes the Jacobi enable
+(the argument of 91 in the first draw). The bench is frozen for release 1.1, so
+the four probe steps are not in the repository, and mutants 30, 31, 105 and 107
+stay open as listed in the verification plan (Mutants), with the test that each
+needs.

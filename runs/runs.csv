@@ -22,3 +22,4 @@ base_closure,frozen RTL with shared tie cells and looped scan chains in the re-d
 eco,production-stepping ECO on the final base then the full sign-off with record,52566,9402,GDS and full sign-off,0.92,0.00,0.07,,,0,1130936,55.6,eco.rst
 release_1_0,clean clone of 284d99c: make signoff of both revisions; release runs of both configurations; the kit decks outside sign-off,52566,9402,GDS and full sign-off of both revisions,0.92,0.00,0.07,38,45,0,1130936,55.6,release.rst
 area_recovery,same RTL synthesized and laid out with sign-off's cell views; area recovered by class in an outline of 5961 sites by 473 rows then the full sign-off of both revisions with record,52265,9402,GDS and full sign-off of both revisions,0.24,0.00,0.08,18,21,0,1081012,55.4,area_recovery.rst
+release_1_1,clean clone of 71a25e3: make signoff of both revisions; views and views-check and the release runs on the recorded layouts of 0dec9ed,52265,9402,GDS and full sign-off of both revisions,0.24,0.00,0.06,18,21,0,1081261,55.4,area_recovery.rst

@@ -34,13 +34,16 @@ recovery).
   finished on the final GDS of both revisions: no extra-rule or antenna marker.
   The main tables' off-grid pin markers lie in the kit's SRAM macros, and the
   density markers are the fill left to the chip (run record, Area recovery).
+- `make views` and `make views-check` on both revisions: the Liberty models
+  and LEF abstracts agree with flat timing within 12.3 ps against the 20 ps
+  tolerance (integration notes, Hand-off views).
+- `make signoff` from a clean clone of `71a25e3` gave SIGNOFF PASS on both
+  revisions in 45 minutes, with every figure equal to the recorded runs', and
+  `signoff run --release` passed on both configurations (30 and 31 checks, the
+  record check included).
 
 What is open, or not run:
 
-- `signoff run --release` passed on both configurations of 1.1 (SIGNOFF PASS,
-  30 and 31 checks, the record check included). Not run for 1.1 at this
-  landing: `make views` with `make views-check`, and `make signoff` from a
-  clean checkout. Release 1.0 had both (run record, Release 1.0).
 - The locked limit's planned cell count (64,000) misstates the specification's
   32,000, which stands in signoff/pending. The block has 52,265 cells from
   synthesis against the corrected plan of about 53,000 (Dinantian-AOA plan,
@@ -54,9 +57,14 @@ What is open, or not run:
   to 35 ps of hold near the margin, up to 0.72 ns of setup on paths with 2 to
   3 ns), and port paths read up to 137 ps worse in the flow than in sign-off,
   because the port budgets' reference register is chosen in each session.
-- Mutant survivors: 2 of 30 over all modules and 3 of 20 in control logic, each
-  argued equivalent at the ports and registers (Dinantian-AOA verification
-  plan, Mutants). Only the default seed was drawn.
+- Mutant survivors at the default seed: 2 of 30 over all modules and 3 of 20
+  in control logic, each argued equivalent at the ports and registers. A
+  second draw (seed 2) passes the bars at 26 of 30 and 18 of 20, but four of
+  its survivors are gaps in the bench, which is frozen for this release: the
+  CELL_RESULT source count, an OFF_THRESHOLD between two sweeps, weak windows
+  and manifolds of mixed low norms are not compared with the model (Dinantian-AOA
+  verification plan, Mutants). Each was shown with a probe run outside the
+  repository.
 
 ## Targets and results
 
@@ -69,7 +77,7 @@ stand in the last column for comparison.
 | --- | --- | --- | --- | --- |
 | Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 8.138 ns | +0.237 ns | +0.237 ns | +0.920 / +0.920 ns |
 | Hold at fast with 40 ps uncertainty | >= 0 | +0.076 ns, both modes | | +0.105 ns |
-| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.055 ns (ECO's before reading) | +0.056 ns, both modes | +0.085 / +0.067 ns |
+| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.056 ns (sign-off before the ECO) | +0.056 ns, both modes | +0.085 / +0.067 ns |
 | Core-net transition | 1.2 ns; 0.9 ns after the ECO | 0.986 ns worst; 15 pins over 0.9 ns | none over 0.9 ns | 1.046 / 0.806 ns |
 | Hold buffers | < 10% of cell area after the ECO | 119, 0.08% | 119, 0.08% (the ECO added none) | 2,223, 1.65% |
 | ECO cells added or resized | <= 1,500 | | 43 (21 added, 22 resized), 7 moved by at most 7.56 um | 64 |
@@ -90,7 +98,7 @@ stand in the last column for comparison.
 | Release | Commit | Contents | Rebuild |
 | --- | --- | --- | --- |
 | 1.0 | `284d99c` | base and production revisions, both signed off in one outline of 5.323 mm2; views by `make views` | `git checkout 284d99c && make signoff` |
-| 1.1 | `d99dbba` (layout of `0dec9ed` and its records) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2 | `make signoff` |
+| 1.1 | `d99dbba` (layout of `0dec9ed` and its records) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2; views by `make views` | `make signoff` |
 
 ## Layout of the repository
 
