@@ -177,9 +177,37 @@ deliberate faults) passed.
 
 The ECO before run at the production limits found 15 pins over 0.9 ns on 7
 data nets (worst 0.986 ns, u_jacobi.u_radius_gate) and no hold endpoint under
-its 20 ps margin. The ECO sized 22 drivers, added 21 buffers, moved 7 cells by
-at most 7.56 um and rerouted 88 nets, 43 cells against 1,500. Its frozen, moves
-and hold-share checks passed, and each of their six faults was caught.
+its 20 ps margin. The ECO's worklist by class, from its log::
+
+    eco: slew worklist clock   0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist tie     0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist scan    0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist reset   0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist sram    0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist port    0 nets,   0 over 0.90 ns, worst none
+    eco: slew worklist data   43 nets,   7 over 0.90 ns, worst 0.9860 ns on u_jacobi.u_radius_gate._01_
+    eco: hold round 0, 0 endpoints under 0.02 ns
+
+The data class holds the nets over 0.81 ns, the 10% margin below the limit.
+The ECO sized 22 drivers, added 21 buffers, moved 7 cells by at most 7.56 um
+and rerouted 88 nets (sign-off counts 99, with the nets whose wires the router
+moved), 43 cells against 1,500. Its frozen, moves and hold-share checks passed,
+and each of their six faults was caught. Before and after, both at the
+production limits:
+
+=====================================  ============================  ============================
+Figure                                 Base (eco_before)             Production (aoa_eco)
+=====================================  ============================  ============================
+hold slack at 60 ps, fast, func/shift  +0.0561 / +0.0561 ns          +0.0563 / +0.0563 ns
+hold slack at 60 ps, slow, func/shift  +0.2404 / +0.2404 ns          +0.2409 / +0.2409 ns
+setup slack at slow, func              +0.2365 ns                    +0.2365 ns
+pins over 0.9 ns, each mode            15 (worst 0.986 ns)           0
+hold buffers                           119, 871 um2, 0.08%           119, 871 um2, 0.08%
+cells added, resized, moved                                          21, 22, 7 (at most 7.56 um)
+standard-cell area (sign-off)          1,081,012 um2                 1,081,261 um2
+verdict                                electrical fails, slack       SIGNOFF PASS
+                                       passes
+=====================================  ============================  ============================
 
 Setup fell from +0.920 to +0.237 ns, because recovery and the correlated
 repair spend slack that 1.0 left unused. Power rose from 24.75 to 25.19 mW
