@@ -43,6 +43,7 @@ $(STAMPS)/3_pins: flow/pins.tcl
 $(STAMPS)/4_grid: flow/power_grid.tcl
 $(STAMPS)/5_scan: flow/scan_swap.tcl
 $(STAMPS)/6_global: flow/global_place.tcl
+$(STAMPS)/6_spares: flow/spares.tcl
 $(STAMPS)/7_stitch: flow/scan_stitch.tcl
 $(STAMPS)/8_detailed: flow/detailed_place.tcl
 $(STAMPS)/9_clock_tree: flow/clock_tree.tcl flow/settings.tcl
@@ -85,7 +86,10 @@ $(LAYOUT)/5_scan.odb: $(LAYOUT)/4_grid.odb $(STAMPS)/5_scan
 $(LAYOUT)/6_global.odb: $(LAYOUT)/5_scan.odb $(STAMPS)/6_global
 	$(call run_layout,flow/global_place.tcl,$(LOGS)/6_global.log)
 
-$(LAYOUT)/7_stitch.odb: $(LAYOUT)/6_global.odb $(STAMPS)/7_stitch
+$(LAYOUT)/6_spares.odb: $(LAYOUT)/6_global.odb $(STAMPS)/6_spares
+	$(call run_layout,flow/spares.tcl,$(LOGS)/6_spares.log)
+
+$(LAYOUT)/7_stitch.odb: $(LAYOUT)/6_spares.odb $(STAMPS)/7_stitch
 	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/7_stitch.log)
 
 $(LAYOUT)/8_detailed.odb: $(LAYOUT)/7_stitch.odb $(STAMPS)/8_detailed
@@ -176,7 +180,7 @@ correlation-fault: routed-timing
 # Area ledger of every stage that adds or changes cells. A build of release
 # 1.0, whose stages wrote no netlists, gets them from its databases first
 # (make stage-netlists BUILD=...).
-LEDGER_STAGE_NAMES := 5_scan 6_global 7_stitch 8_detailed 9_clock_tree 10_global_route 12_final
+LEDGER_STAGE_NAMES := 5_scan 6_global 6_spares 7_stitch 8_detailed 9_clock_tree 10_global_route 12_final
 LEDGER_STAGES = synthesis=$(SYNTH)/aoa.v $(foreach stage,$(LEDGER_STAGE_NAMES),$(stage)=$(LAYOUT)/$(stage).v)
 LEDGER_REFERENCE = synthesis
 

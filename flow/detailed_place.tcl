@@ -33,6 +33,30 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer -net_name port_net
 }
 
+# Snapshot inputs
+# The snapshot link's minimum input delay is 0, so at the fast corner its data
+# reaches the input register about when the mean clock does, and every one of
+# its ports needs about 40 ps of padding. Hold repair in release 1.1 made 137 of
+# these port buffers delay cells in place. Once the spare islands changed the
+# placement, it inserted about 300 buffers in front of the register instead
+# (runs, Release 1.2). So each snapshot port gets its delay cell here, held
+# dont_touch so that recovery does not give it back.
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^snap_(valid|data|cell|pilot)} [$bterm getName]]} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "snapshot inputs: [$bterm getName] has [llength $loads] loads, not its port buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  $buffer swapMaster [[ord::get_db] findMaster $snapshot_port_buffer]
+  $buffer setDoNotTouch 1
+  incr delayed
+}
+puts "snapshot inputs: $delayed port buffers are $snapshot_port_buffer"
+
 # Scan inputs
 # Hold repair times the functional mode, where scan_in is held by case analysis,
 # so it never sees the first link of a chain. In shift mode that link has the
@@ -88,6 +112,18 @@ repair_design -case_ports -slew_margin $slew_margin
 repair_setup $setup_margin
 
 detailed_placement
+
+# Spares keep their legal places from here on, since every later legalization
+# leaves firm cells where they are.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "spares: $spares cells firm"
+
 optimize_mirroring
 check_placement -verbose
 check_supplies 0
@@ -115,14 +151,17 @@ write_def $layout/8_detailed.def
 
 # Congestion estimate of the placement, for the run record only
 global_route -allow_congestion -congestion_report_file $reports/detailed_place.congestion.rpt
+# The router writes the report only when some gcell is over capacity.
 set congested 0
 set overflow 0
-set file [open $reports/detailed_place.congestion.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {congestion:(\d+)} $line -> excess]} {
-    incr congested
-    incr overflow $excess
+if {[file exists $reports/detailed_place.congestion.rpt]} {
+  set file [open $reports/detailed_place.congestion.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
+      incr congested
+      incr overflow $excess
+    }
   }
+  close $file
 }
-close $file
 puts "congestion: $congested gcells over capacity, $overflow tracks of overflow"

@@ -1,7 +1,7 @@
 # Scan stitching by location: seven core_clk chains and one reg_clk chain
 
 source flow/settings.tcl
-open_stage 6_global
+open_stage 6_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

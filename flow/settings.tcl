@@ -129,6 +129,33 @@ set repair_dont_use {
   sg13g2_fill_* sg13g2_decap_*
 }
 
+# Spare cells
+# An island holds one cell of each type and two tie cells for the ten
+# inputs. Islands cover every standard cell within spare_radius (Manhattan) in
+# its band, which leaves 20 um for legalization under the plan's rule of 300 um,
+# and the control logic counts twice in the cover. No island stands within
+# spare_edge_clearance of the core edge, where the port buffers are. An island
+# at the west edge took the sites beside the snapshot port buffers, so hold
+# repair could no longer turn them into delay cells in place and inserted 650
+# more hold buffers instead (runs, Release 1.2). spare_area_limit is the
+# share of the headroom under 56% with the ECO's full allowance that the
+# spares may take (plan, Spare cells).
+set spare_prefix spare_
+set spare_cells {
+  flop sg13g2_sdfrbpq_1 andor sg13g2_a22oi_1 nand sg13g2_nand2_1
+  nor sg13g2_nor2_1 inverter sg13g2_inv_1
+}
+set spare_tie sg13g2_tielo
+set spare_ties 2
+set spare_bin 20.0
+set spare_radius 280.0
+set spare_edge_clearance 50.0
+set spare_rule 300.0
+set spare_control_units {^(u_reg_core\.|u_accumulator\.u_sched\.|u_jacobi\.[^.]+$|u_music\.[^.]+$)}
+set spare_control_weight 2
+set spare_area_limit 6000.0
+set spare_band_clock {corridor reg_clk}
+
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
 # The SRAM clock pins hang on a branch of their own from the core_clk port. Pad
@@ -164,6 +191,7 @@ set slew_margin 20
 
 # Port buffers
 set port_buffer sg13g2_buf_4
+set snapshot_port_buffer sg13g2_dlygate4sd2_1
 set scan_in_delay sg13g2_dlygate4sd3_1
 
 # Routing
