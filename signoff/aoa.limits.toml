@@ -78,7 +78,9 @@ max = 36.0
 figure = "bench_cell_cycles"
 max = 32000
 
-# Outline fixed at RTL freeze by 56% utilization, the same for both revisions
+# Outline: fixed at RTL freeze by 56% utilization, then re-derived at 56% from
+# the recovered cell area (2892.00 x 1818.18 um, 5,258,177 um2), which chip
+# integration now holds. Both revisions and later releases keep it.
 [[goal]]
 figure = "die_area_um2"
-max = 5411000
+max = 5258200
