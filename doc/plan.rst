@@ -314,6 +314,174 @@ of the corridor, next to reg_clk. scan_en and test_mode stay in the west
 margin. So no scan port net crosses the block, and each chain's pins follow its
 ends rather than a fixed order.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later functional
+change can be made in the metal and via layers alone, on masks that keep every
+base layer. The spares are added at layout, not in the RTL, so the RTL, the
+synthesis count and the mutant draw stay the function's.
+
+What a change needs
+~~~~~~~~~~~~~~~~~~~
+
+The changes that such a block usually needs after tape-out are small, and each
+one sits in one unit. We plan for these:
+
+==========================  ====================================================================  ==========================================
+Unit                        Likely change                                                         Cells it takes
+==========================  ====================================================================  ==========================================
+register core               a control or status bit with its read-back in the read mux            a flop, an AND-OR into the read mux
+sequencer                   a gate in a slot or clear term                                        a NAND, NOR or AND-OR, an inverter
+Jacobi and search control   a changed stop or threshold compare, a forced state bit               a gate in the term, sometimes a flop
+calibration and lanes       a mux on a data bit, an inverted polarity                             an AND-OR with an inverter, an inverter
+banks (channel CS, gaps)    a changed enable or a delayed strobe                                  a gate, a flop
+any unit                    a longer wire to the spare and back                                   a buffer
+==========================  ====================================================================  ==========================================
+
+An island therefore holds one cell of each type below. The flop is the block's
+own scan flop with asynchronous reset. The gates are the control cells that
+synthesis uses most. The AND-OR-invert a22oi alone stands 7,494 times in the
+routed base, and with the inverter it makes a 2:1 mux. A buffer for a longer
+wire is the NAND with its inputs joined, followed by the inverter. All have
+drive 1, which covers the distance rule below.
+
+==================  ====================  ===========  ====================================
+Type                Cell                  Area (um2)   Use
+==================  ====================  ===========  ====================================
+flop                sg13g2_sdfrbpq_1      63.50        a register bit
+and-or              sg13g2_a22oi_1        10.85        a read-mux bit, a 2:1 mux, a term
+nand                sg13g2_nand2_1        7.26         a term, half of a buffer
+nor                 sg13g2_nor2_1         7.26         a term
+inverter            sg13g2_inv_1          5.44         polarity, a mux select
+tie                 sg13g2_tielo x 2      14.52        the gates' inputs and the flop's D
+island              7 cells               108.86
+==================  ====================  ===========  ====================================
+
+The ten tied inputs of an island share two tie cells, so no tie net has more
+than the kit's fanout limit of 8.
+
+How much
+~~~~~~~~
+
+The spares come out of the headroom that the outline leaves under 56% with
+the ECO's full allowance. The utilization figure of the floorplan check and of
+sign-off counts every standard cell but fill at its LEF area. The area ledger's
+Liberty areas read about 1,500 um2 more for the same cells. With release 1.1's
+figures:
+
+==============================================================  ============  ============
+Area (um2)                                                      LEF           Liberty
+==============================================================  ============  ============
+core at 56%                                                     2,864,846     2,864,846
+macros                                                          1,751,104     1,751,104
+ECO allowance, 1,500 x 16.33 (the largest delay cell)           24,494        24,494
+routed base of release 1.1                                      1,081,012     1,082,536
+headroom for spares                                             8,236         6,712
+==============================================================  ============  ============
+
+We take about 7,000 um2 at most, and the stage that places the islands stops if
+they would take more. The cover below needs 63 islands of 108.86 um2 (6,858
+um2, 0.63% of the standard-cell area and 0.13 point of utilization), which
+leaves about 1,400 um2 of the headroom for a rebuilt layout whose clock tree and
+repair will not come out to the same area as release 1.1's.
+
+Where
+~~~~~
+
+Islands go wherever standard cells sit. We measured the distance from every
+standard cell of release 1.1's routed base to candidate islands placed by a
+greedy cover (islands of 108.86 um2). Distances are Manhattan, since that is
+what the wire of a change will run, and a cell is served only by an island in
+its own band (south band, center band, north row outside the corridor,
+corridor), because the banks between them block Metal1 to Metal4. With these
+bands:
+
+==================  =======  ===========  ============  ===============
+Cover radius (um)   Islands  Area (um2)   Largest (um)  95th pct. (um)
+==================  =======  ===========  ============  ===============
+200                 84       9,144        211           176
+250                 61       6,640        255           220
+280                 49       5,334        291           252
+300                 47       5,116        306           265
+==================  =======  ===========  ============  ===============
+
+A cover at 200 um would take more than the whole headroom and leave nothing
+for the rebuilt layout.
+
+So the rule is that every standard cell lies within 300 um (Manhattan, 212 um on
+a diagonal) of a spare of each type. It follows from the wire and slew that a
+change adds at 122.88 MHz. A change reaches from the logic to the spare and
+back, and a drive-1 spare then drives up to about 360 um of routed wire (300 um
+with a fifth more for detours). At about 0.2 fF/um by sign-off's extraction and
+5 fF of pins, that is 77 fF, which gives a transition of about 0.5 ns at the
+slow corner, with 0.4 ns in hand under the production limit of 0.9 ns, and about
+0.4 ns of delay against the 8.138 ns period. At 200 um it would be 0.34 ns. A
+change that needs more reach takes the NAND and inverter as a buffer.
+
+The placement stage covers the cells with a radius of 260 um, so that the
+legalized and routed layout still meets 300 um, with the cells that repair, the
+trees and the port buffers add later. Those are expected where few cells stand
+after global placement: in the bank gaps and margins of the south band, which
+are kept free for the buses until then, and in the corridor beside the north
+pins. There every place over a row is covered, not only the places that hold
+cells. No island stands within 50 um of the core edge, where the port buffers
+are, and each island takes the least crowded 20 um bin next to the one that the
+cover chose, so that legalization pushes few cells aside. Cells of the control
+logic (the register core, the sequencer, and the engine's and the search's own
+control and registers) count twice in the cover, so the islands lean towards
+them. The corridor is a band of its own, and its islands join its fence group.
+
+Clocks, resets, scan and ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is an ordinary scan flop on the clock of the logic around it:
+core_clk, or reg_clk in the corridor, on the clock net itself, not behind a
+clock gate. The spares are placed after global placement and before the chains
+are stitched and the tree is built, so the tree drives them and the chains
+include them, and the floorplan and scan-shift checks hold unchanged. Its reset
+pin goes to its clock's own reset, the net that resets most flops of that
+clock, which the domain's reset synchronizer drives. A register bit added later then resets with the logic around it, as the
+interface page's reset outcomes ask of every control register, and the change
+rewires only D and Q. Its D input is tied low, so with the reset the flop holds
+0, and its Q drives only the next scan input. The spare gates' inputs go to the
+island's tie cells and their outputs stay open.
+
+Keeping them
+~~~~~~~~~~~~
+
+Every spare's name starts with ``spare_``. They are created after global
+placement. Supplies and ties are joined first, and only then are the spare
+gates, their tie cells and tie nets set dont_touch. A dont_touch flop would stop
+the tree builder, so the spare flops stay free: they are protected by their
+placement status (firm, from the detailed placement on) and by their names,
+which the flow's own lists leave out. Repair, recovery, the production ECO and
+the fill never use, size, move or remove a spare, and the spare-cell report
+shows it. In the production ECO the flops are held with the other flops, and its
+frozen check covers the spare flops as clock-tree sinks and the spare gates as
+logic.
+
+Sign-off needs no entry for spares, because they drive nothing that the
+function reads. We try this on a placed layout with spares before the full
+layout: structure, equiv, rtl, gatesim, crossings, power and electrical, and the
+result stands in the run record of release 1.2.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+Each revision is changed on its own released layout, which is the change's
+frozen start. The production ECO is never run again on a changed base, because
+that would change the production revision's base layers. The change's stage
+takes the released database, rewires the spares' inputs and outputs, routes only
+the changed nets, and adds no fill and no antenna diode. Its sign-off
+configuration holds ``[frozen] keep = ["base_layers", ...]`` with the changed
+layers, and equivalence against the synthesis of the changed RTL.
+
+No layout database is committed, so such a change starts from a clean rebuild,
+which must give the released layout's base layers exactly. The run record of
+each release gives a digest of each revision's cells, their places and
+orientations, and the fill, and the clean rebuild compares its own against it.
+
 RTL freeze
 ----------
 

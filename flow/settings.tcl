@@ -132,7 +132,8 @@ set repair_dont_use {
 # Spare cells
 # An island holds one cell of each type and two tie cells for the ten
 # inputs. Islands cover every standard cell within spare_radius (Manhattan) in
-# its band, which leaves 20 um for legalization under the plan's rule of 300 um,
+# its band, which leaves 40 um for the island's shift and legalization under the
+# plan's rule of 300 um,
 # and the control logic counts twice in the cover. No island stands within
 # spare_edge_clearance of the core edge, where the port buffers are. An island
 # at the west edge took the sites beside the snapshot port buffers, so hold
@@ -148,12 +149,12 @@ set spare_cells {
 set spare_tie sg13g2_tielo
 set spare_ties 2
 set spare_bin 20.0
-set spare_radius 280.0
+set spare_radius 260.0
 set spare_edge_clearance 50.0
 set spare_rule 300.0
 set spare_control_units {^(u_reg_core\.|u_accumulator\.u_sched\.|u_jacobi\.[^.]+$|u_music\.[^.]+$)}
 set spare_control_weight 2
-set spare_area_limit 6000.0
+set spare_area_limit 7000.0
 set spare_band_clock {corridor reg_clk}
 
 # Clock tree

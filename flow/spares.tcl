@@ -96,7 +96,31 @@ dict for {cell_key entry} $bins {
   set bin_weight($key) $weight
   set bin_place($key) [list $x $y]
 }
-puts "spares: [llength $keys] bins of $spare_bin um hold standard cells"
+set cell_bins [llength $keys]
+
+# Empty places count too
+# Repair, the trees and the port buffers add cells after this stage in the
+# south band's bank gaps and margins, kept free for the buses so far, and in the
+# corridor beside the north pins. There every bin over a row is covered, an
+# empty one with the weight of one cell.
+foreach row $rows {
+  lassign $row x_low x_high y_row
+  set band [band_of [expr {($x_low + $x_high) / 2}] $y_row]
+  if {$band ni {south corridor}} {
+    continue
+  }
+  for {set column [expr {$x_low / $bin}]} {$column * $bin < $x_high} {incr column} {
+    set key [list $band $column [expr {$y_row / $bin}]]
+    if {[info exists bin_weight($key)]} {
+      continue
+    }
+    set x [expr {max($x_low, min($x_high, $column * $bin + $bin / 2))}]
+    lappend keys $key
+    set bin_weight($key) 1
+    set bin_place($key) [list $x $y_row]
+  }
+}
+puts "spares: $cell_bins bins of $spare_bin um hold standard cells, [expr {[llength $keys] - $cell_bins}] more are empty"
 
 # Cover
 # Each bin covers the bins of its band within spare_radius (Manhattan) of its
