@@ -226,11 +226,13 @@ routed-image: $(FINAL)/aoa.def
 	magick $(LAYOUT)/routed_large.png -resize 800x -colors 32 doc/images/routed.png
 
 # Full sign-off of both revisions, the base first, each followed by its own
-# checks; every part runs before the target fails.
+# checks, then both layouts against the recorded digests of their base layers;
+# every part runs before the target fails.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; \
+	  $(MAKE) layout-digest || status=1; $(MAKE) layout-digest-fault || status=1; exit $$status
 
 signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	status=0; signoff run signoff/aoa.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -238,6 +240,8 @@ signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \
 	  $(MAKE) scan-check SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
 	  $(MAKE) xcheck || status=1; $(MAKE) xcheck-netlist SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
+	  $(MAKE) spare-report SPARE_DEF=$(FINAL)/aoa.def SPARE_PRODUCTION= || status=1; \
+	  $(MAKE) spare-report-fault SPARE_DEF=$(FINAL)/aoa.def SPARE_PRODUCTION= || status=1; \
 	  $(MAKE) check-faults || status=1; exit $$status
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en low

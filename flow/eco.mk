@@ -97,8 +97,13 @@ eco-check-faults: $(ECO_FINAL)/aoa.def
 	else echo "hold_list: no FAIL verdict from the check (log $(ECO_FAULTS)/hold_list.log)"; failed=1; fi; \
 	exit $$failed
 
-# Full sign-off of the production revision, then the own checks; every part
-# runs before the target fails.
+# Full sign-off of the production revision, then the own checks, with the
+# spares of the base against those of the production revision; every part runs
+# before the target fails.
+ECO_SPARES = SPARE_DEF=$(ECO_BASE)/final/aoa.def SPARE_PRODUCTION=$(ECO_FINAL)/aoa.def
+
 eco-signoff: $(ECO_FINAL)/aoa.gds signoff/aoa.supply.toml
 	status=0; signoff run signoff/aoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) eco-checks || status=1; $(MAKE) eco-check-faults || status=1; exit $$status
+	  $(MAKE) eco-checks || status=1; $(MAKE) eco-check-faults || status=1; \
+	  $(MAKE) spare-report $(ECO_SPARES) SPARE_OUT=$(ECO_CHECKS)/spare_report.txt || status=1; \
+	  $(MAKE) spare-report-fault $(ECO_SPARES) SPARE_FAULTS=$(ECO_FAULTS)/spares || status=1; exit $$status

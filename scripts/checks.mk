@@ -82,3 +82,68 @@ area-ledger-fault:
 	else \
 	  echo "area-ledger-fault: no FAIL verdict naming sg13g2_nand2_9 (log $$log)"; exit 1; \
 	fi
+
+# Spare cells
+# The report reads one revision's DEF and, when the production revision is
+# built, compares the spares of the two.
+
+SPARE_DEF ?= $(BUILD)/final/aoa.def
+SPARE_PRODUCTION ?= $(wildcard $(ECO_FINAL)/aoa.def)
+SPARE_OUT ?= $(OWNCHECK)/spare_report.txt
+SPARE_FAULTS ?= $(OWNCHECK)/faults/spares
+
+.PHONY: spare-report spare-report-fault
+
+spare-report:
+	mkdir -p $(dir $(SPARE_OUT))
+	scripts/spare_report.py $(SPARE_DEF) $(SPARE_PRODUCTION) $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_OUT)
+
+# Passes only when the report fails on a spare input moved off its tie net and
+# on a spare moved in the production copy, and names both. Without a production
+# revision, the moved copy is made from the same DEF.
+spare-report-fault:
+	rm -rf $(SPARE_FAULTS)
+	mkdir -p $(SPARE_FAULTS)
+	tests/faults/spare_layout.py tie $(SPARE_DEF) $(SPARE_FAULTS)/tie.def > $(SPARE_FAULTS)/tie.txt
+	tests/faults/spare_layout.py move $(or $(SPARE_PRODUCTION),$(SPARE_DEF)) $(SPARE_FAULTS)/move.def > $(SPARE_FAULTS)/move.txt
+	@log=$(SPARE_FAULTS)/report.log; \
+	if scripts/spare_report.py $(SPARE_FAULTS)/tie.def $(SPARE_FAULTS)/move.def $(addprefix --lef ,$(CELL_LEFS)) > $$log 2>&1; then \
+	  echo "spare-report-fault: the report passed both faults (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -q '^spare report: FAIL:.*inputs on tie nets:.*spare differences in the production revision' \
+	    && grep -qF "$$(cat $(SPARE_FAULTS)/tie.txt)" $$log && grep -qF "$$(cat $(SPARE_FAULTS)/move.txt)" $$log; then \
+	  echo "spare-report-fault: failed as it must"; cat $(SPARE_FAULTS)/tie.txt $(SPARE_FAULTS)/move.txt; tail -n 1 $$log; \
+	else \
+	  echo "spare-report-fault: no FAIL verdict naming both faults (log $$log)"; exit 1; \
+	fi
+
+# Base layers
+# A metal-only change starts from a clean rebuild, which must give the released
+# layout's cells, places and fill exactly. runs/layout_digests.txt holds the
+# digests of both revisions, written by layout-digest-record.
+
+LAYOUT_DIGESTS := runs/layout_digests.txt
+DIGEST_BASE ?= $(BUILD)/final/aoa.def
+DIGEST_PRODUCTION ?= build/aoa_eco/final/aoa.def
+
+.PHONY: layout-digest layout-digest-record layout-digest-fault
+
+layout-digest:
+	scripts/layout_digest.py --record $(LAYOUT_DIGESTS) base=$(DIGEST_BASE) production=$(DIGEST_PRODUCTION)
+
+layout-digest-record:
+	{ echo '# Written by make layout-digest-record (scripts/layout_digest.py): revision, digest, cells, fill'; \
+	  scripts/layout_digest.py base=$(DIGEST_BASE) production=$(DIGEST_PRODUCTION) | grep -v '^layout digest'; } > $(LAYOUT_DIGESTS)
+	cat $(LAYOUT_DIGESTS)
+
+# Passes only when the check refuses a base whose first fill cell moved a site.
+layout-digest-fault:
+	mkdir -p $(OWNCHECK)/faults
+	tests/faults/layout_digest_fill.py $(DIGEST_BASE) $(OWNCHECK)/faults/digest_fill.def > $(OWNCHECK)/faults/digest_fill.txt
+	@log=$(OWNCHECK)/faults/digest_fill.log; \
+	if scripts/layout_digest.py --record $(LAYOUT_DIGESTS) base=$(OWNCHECK)/faults/digest_fill.def > $$log 2>&1; then \
+	  echo "layout-digest-fault: a moved fill cell passed (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -q '^layout digest: FAIL: base differs from the record'; then \
+	  echo "layout-digest-fault: failed as it must"; tail -n 1 $$log; \
+	else \
+	  echo "layout-digest-fault: no FAIL verdict for the base (log $$log)"; exit 1; \
+	fi
