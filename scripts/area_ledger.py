@@ -15,7 +15,7 @@ except ImportError as error:
     print(f"area ledger: FAIL: cannot load unit_of from flow/cells_by_unit.py ({error})")
     sys.exit(1)
 
-CLASSES = ("clock tree", "flops", "tie", "hold", "scan", "port buffers", "timing repair",
+CLASSES = ("clock tree", "flops", "tie", "spares", "hold", "scan", "port buffers", "timing repair",
            "antenna", "logic")
 ADDED = "(added by layout)"
 
@@ -25,6 +25,7 @@ FLOP = re.compile(r"sg13g2_(s?df[rb]|dllr)")
 TIE = ("sg13g2_tiehi", "sg13g2_tielo")
 PORT_NAME = ("input", "output", "port_")
 ANTENNA = "sg13g2_antennanp"
+SPARE_NAME = "spare_"
 PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_")
 MACRO = "RM_IHPSG13_"
 SYNTHESIS_NAME = re.compile(r"_\d+_")
@@ -88,6 +89,9 @@ def rtl_name(name):
 
 
 def classify(name, master):
+    # Spare cells are their own class, their flops and tie cells too
+    if name.startswith(SPARE_NAME):
+        return "spares"
     if name.startswith(CLOCK_NAME) or (CLOCK_GATE.match(master) and not name.startswith("u_")):
         return "clock tree"
     if FLOP.match(master):
