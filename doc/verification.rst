@@ -94,8 +94,12 @@ review tables).
        snapshot and a register request raised in the first cycle after a core reset
        ends are served. CTRL.manifold_valid is cleared by the reset, and no cell
        starts (CELL_COUNT, STATUS, no report word) until the host sets it again,
-       after which the cell's words match the model.
-     - First review 10; second review 5; the interface page (Resets)
+       after which the cell's words match the model. A core reset in each of the
+       three cycles after a snapshot is taken leaves SNAP_COUNT and the cell's
+       table word at 0. With test_mode high and scan_en low, pulses on both resets
+       clear nothing (STATUS, CTRL, a register, SNAP_COUNT and a window), also
+       when test_mode falls one cycle after they end.
+     - First review 10; second review 5; the interface page (Resets, Test mode)
    * - ``+test=resets +domain=port +seed=2``
      - A register port reset alone at its minimum length, at 20 offsets each of a
        write, a MAN_DATA_HI write, a register read and a COV_I read, under snapshot
@@ -124,9 +128,12 @@ review tables).
        them, and their windows are read exactly again and again while four
        busy cells with pilot traffic are loaded at least 12 times. So covariance and
        table reads meet the loader's readout frames. Afterwards every busy window
-       must be the last n snapshots of its cell.
+       must be the last n snapshots of its cell. Last, each of the 211 unmapped
+       addresses one bit away from a register is read and written, with both
+       selects on a quiet window. It must read 0, and the registers, coefficients
+       and quiet windows must be unchanged.
      - First review 5; the interface page (Calibration, Covariance accumulation,
-       Windows and loads)
+       Windows and loads, Register port)
    * - ``+test=halving``
      - One cell past four halvings (2,100 snapshots) with the largest calibrated
        samples: exact sums, count and exponent.
@@ -137,15 +144,24 @@ review tables).
        snapshots, and the loaded window must give the model's words for the first k =
        total - n snapshots. The stream's amplitude rises, so every k gives another
        power, and a snapshot lost or counted twice shows. So every snapshot lands in
-       exactly one window.
+       exactly one window. After each load CELL_RESULT must give the cell with the
+       model's source count and sweeps for that k.
      - First review 2
    * - ``+test=search``
      - A source on a manifold vector at half the norm of its neighbours is reported
        at its own bearing. One source gives one word and noise alone none. The same
        source at four times the amplitude reports 14 to 18 times the power. Every
        word matches the model, and a clean single source is within one bearing of its
-       true direction and within a factor of two of its power.
-     - Second review 1, 2 and 3
+       true direction and within a factor of two of its power. Then the manifold of
+       low and mixed norms: a source on antenna 0 alone must be reported at bearing
+       300 (P 32, N 16), not 100 (P 16, N 10), and a source in phase on every
+       antenna at 400 (P 9, N 8), not 200 (P 2, N 2). In each pair the two cross
+       products have the same sum of leading-one positions, so the decision rests
+       on the mantissas, and a projection of 1 to 3 or 16 to 31 must be normalized
+       like any other. Last, a source on antenna 7, which no vector of that
+       manifold uses, gives one source and no local maximum, so no word, and
+       CELL_RESULT must name its cell.
+     - Second review 1, 2 and 3; the plan (MUSIC search, Peak finder)
    * - ``+test=fullscale``
      - A line-of-sight source at the inputs' full scale, and the same after a
        calibration gain of 2 + 2j on every antenna: words against the model, bearing
@@ -154,8 +170,11 @@ review tables).
        8,571,011,600 and a block shift of 11), against the model. Each
        cell's load is seen through CELL_COUNT, and CELL_CYCLES must lie within one
        frame of the cycles seen at the ports from that load to the cell's last
-       report word.
-     - First review 3; the interface page (CELL_CYCLES)
+       report word. Then ten weak windows of one to four snapshots, with traces of
+       1, 2, 16, 31, 128, 148, 512, 884, 1,287 and 2,047, so block shifts of -21 to
+       -11 (left shifts), against the model.
+     - First review 3; the interface page (CELL_CYCLES); the plan (Jacobi engine,
+       Scaling)
    * - ``+test=backpressure``
      - rpt_ready low for 30,000 cycles and then high in 20% of the cycles for 30,000
        more, while six cells with two or three sources are searched: every word
@@ -169,10 +188,14 @@ review tables).
        and COV_SELECT, reserved bits, TABLE_DATA above cell 127, unmapped addresses
        and writes to read-only registers. Cells with SWEEPS written as 0 and 15,
        OFF_THRESHOLD at its largest and SRC_THRESHOLD at 0 and 4095, against the
-       model. MIN_COUNT one above a cell's count or at its largest loads nothing, and
-       at the count it loads. With MIN_COUNT written as 0, a cell whose snapshots
-       have stopped is loaded once while another cell goes on being loaded.
-     - First review 11; second review 4
+       model. With SWEEPS 10 and OFF_THRESHOLD 1,729, a window whose sweeps measure
+       4,492,007, 107,497, 1,728 and 48 stops after three sweeps, and one whose
+       third and fourth measures are 145,398 and 1,574 after four. The first window
+       again, at OFF_THRESHOLD 1,728, its own third measure, runs four sweeps. MIN_COUNT
+       one above a cell's count or at its largest loads nothing, and at the count it
+       loads. With MIN_COUNT written as 0, a cell whose snapshots have stopped is
+       loaded once while another cell goes on being loaded.
+     - First review 11; second review 4; the plan (Jacobi engine, Sweeps)
 
 The search, fullscale, limits and gaps runs write the manifold with bank B's words
 first, so that bank A's words come last and a write that also lands in the other
@@ -183,6 +206,17 @@ The form of every group of report words is checked wherever words arrive: ranks
 sweep count of 1 to 10, a normalized power mantissa and ratios that do not rise
 from one word to the next.
 
+CELL_RESULT is read whenever the engine has gone idle after running, and its
+reserved bits must be 0. After a step against the model it must name one of the
+step's cells, with the source count and sweeps that the model gives for that cell
+and that its words carry, and if that cell sent words, the last word of the stream
+must be one of them. Where only the stream is known (the workload, the gaps run's
+loads and the limits run's MIN_COUNT of 0), the last word must carry the cell,
+source count and sweeps of CELL_RESULT whenever every load sent words or
+CELL_RESULT gives a source count above 0. Every run that starts the engine reads
+it this way, except the both-reset run in its random phase, where resets cut cells
+short.
+
 Scenario files
 --------------
 
@@ -191,12 +225,20 @@ files only change when the model or the generator does. The manifolds are a unif
 circular array of radius one wavelength at 512 bearings, quantized to 8 bits at an
 amplitude of 127 (``manifold_uca.hex``), the same with bearing 100 at half amplitude
 (``manifold_norm.hex``), and the same turned by 37 bearings (``manifold_uca_turned.hex``).
+The fourth is written for the peak finder (``manifold_low.hex``). Every bearing holds
++1 on antenna 4 and -1 on antenna 5 (N = 2), which no source of its step projects
+on, except four short integer vectors: bearing 100 (1, 2j, -1, -2j), 200 (0, 1 + j),
+300 (1 + j, -1 - j, 2, -2, 1, -1 - j, j) and 400 (0, 1 + j, 1 - j, 1 + j, -1 - j),
+the rest 0. A source on antenna 0 alone then gives P = 16 abs(a_0)^2, a source
+in phase on every antenna gives P from the sum of the elements, and no vector
+uses antenna 7.
 Each scenario file is a sequence of steps. A step holds its register settings, its
 coefficient writes, its snapshots (with the idle cycles before each), the model's
-report words, one record per cell (cell, true bearing, word count, source power)
-and the model's windows after its snapshots. The handover file holds, in place of
-report words, the model's words for every split of its stream from 40 to 1,099
-snapshots.
+report words, one record per cell (cell, true bearing, word count, source power,
+and the model's source count and sweeps for CELL_RESULT) and the model's windows
+after its snapshots. The handover file holds, in place of report words, the
+model's words, source count and sweeps for every split of its stream from 40 to
+1,099 snapshots.
 
 Mutants
 -------
@@ -209,12 +251,14 @@ proof replaces a mutant that can change no output. What it cannot decide within
 about a minute stays a survivor. The bars are 26 of 30 and 14 of 20. The numbers
 in the first table are those of the check's own list, from its default seed.
 
-With the runs above, the draw (runs, Mutants) catches 28 of 30 and 17 of 20.
-Seven mutants survived the bench before the counter reads were added. One of them
-changed a register that the host reads, and the repeated counter reads now kill
-it. Another showed only in reg_rdata at a CAL_COEF write's reg_ack. The interface
-page now defines that word for every write, and the bench's check of it kills
-the mutant. The other five cannot change anything at a port or register.
+With the runs above, the draw catches 28 of 30 and 18 of 20
+(build/signoff/mutants_s1_12). Seven mutants survived the bench before the counter
+reads were added. One of them changed a register that the host reads, and the
+repeated counter reads now kill it. Another showed only in reg_rdata at a CAL_COEF
+write's reg_ack. The interface page now defines that word for every write, and the
+bench's check of it kills the mutant. A third, 107, had been taken for equivalent,
+and the search run's low-norm step now kills it. The other four cannot change
+anything at a port or register.
 
 .. list-table::
    :header-rows: 1
@@ -284,22 +328,24 @@ the mutant. The other five cannot change anything at a port or register.
        those reads were made (a load or a host read). The check's rule for unused
        RAM reads did not set it aside here.
    * - 107
-     - aoa_jacobi: the block shift ignores the sign bit of the trace.
-     - No input reaches a negative trace.
-     - Equivalent on every input. The trace is the sum of the eight diagonal
-       accumulators of a window. Each is a sum of rounded abs(y)^2 terms, so it is
-       never negative, and it stays below about 1.08 x 10^9 (Not checked, below).
-       trace[34] is therefore always 0. The fullscale run reaches the largest trace
-       (8,571,011,600). The check's proof cannot see this, since it cuts out the
-       covariance SRAMs that hold the diagonal words.
+     - aoa_jacobi: in the unrolled leading-one loop of the block shift, the sign
+       test of the bit-17 step alone held false, so bit 17 of the trace is
+       skipped.
+     - Every window compared with the model had a trace of 1,320,145 or more, so
+       the leading one was at bit 20 or above.
+     - Killed. We had read the change as a sign test on every step and argued it
+       equivalent, because no trace is negative. It acts on one step only, and a
+       trace of 131,072 to 262,143 gets the shift of its next lower one bit. The
+       search run's source on antenna 0 of the low-norm manifold has a trace of
+       160,000 and fails with a power of 65535 x 2^(132 - 142) where the model
+       gives 40000 x 2^(134 - 142).
 
-A second draw (``--seed 2``, on release 1.1's RTL, which is 1.0's) catches 26
-of 30 and 18 of 20, at the bar for the whole RTL. Of its six survivors, two are
-equivalent and four show a gap in the bench, which is frozen for this release.
-Each of the four fails a probe run, a copy of the bench with one more step
-against the model, which the unchanged design passes. The probes were run
-outside the repository and are not part of it. The four gaps stay open until
-the bench gets the tests named below.
+A second draw (``--seed 2``, on release 1.1's RTL, which is 1.0's) caught 26
+of 30 and 18 of 20 with the bench of release 1.1. Of its six survivors, two are
+equivalent and four showed gaps in the bench, each first shown by a probe run
+outside the repository. The bench now has a test for each of the four, and the
+draw catches 28 of 30 and 20 of 20 (build/signoff/mutants_s2_12). Each of the
+four fails the new bench with the check's own mutated netlist.
 
 .. list-table::
    :header-rows: 1
@@ -325,40 +371,114 @@ the bench gets the tests named below.
    * - 30
      - aoa_music_peaks: bit 1 of the lead forced after the bit-5 step, so a
        projection of 1 to 3 or 16 to 31 enters the compare unnormalized.
-     - Every manifold in the runs has norms with one leading-bit position, where
+     - Every manifold in the runs had norms with one leading-bit position, where
        no decision changes.
-     - Open. With a written manifold of mixed low norms (bearing 100 at P 16,
-       N 5, bearing 300 at P 32, N 8) the design reports bearing 300 and the
-       mutant bearing 100. Test wanted: a search step against the model with
-       mixed and low manifold norms.
+     - Killed by the search run's low-norm manifold. The mutant reports bearing
+       100 for the source on antenna 0 and bearing 200 for the source in phase,
+       where the model gives 300 and 400.
    * - 31
      - aoa_jacobi: bit 2 of the block shift cleared before the bit-11 step, so a
        trace of 2 to 31 or 512 to 2047 is shifted by 4 too few.
-     - The smallest trace whose words are compared with the model is 1,320,145.
-     - Open. Windows with traces of 8, 512 and 923 report other bearings than the
-       model, and a trace of 256 is unaffected. Test wanted: weak windows in
-       those ranges, with words against the model.
+     - The smallest trace whose words were compared with the model was 1,320,145.
+     - Killed by the fullscale run's weak windows. The windows with traces of 2,
+       16, 31, 512, 884, 1,287 and 2,047 give other words than the model, and
+       those of 1, 128 and 148 the same words, as the change predicts.
    * - 105
      - aoa_music: finished_sources never loaded, so CELL_RESULT's source count
        stays 0.
-     - CELL_RESULT is compared only in its reset value and its sweeps field.
-     - Open. After any search that finds sources, CELL_RESULT reads 0 sources
-       where the cell's words carry 3. Test wanted: read CELL_RESULT after every
-       engine run and compare all its fields with that cell's words.
+     - CELL_RESULT was compared only in its reset value and its sweeps field.
+     - Killed. CELL_RESULT is now read after every engine run and compared with
+       the model and the cell's words. The mutant fails eight runs, for example
+       ``cell 8: CELL_RESULT gives 0 sources and 4 sweeps, the model 1 and 4``.
    * - 107
      - aoa_jacobi: control bit off_add stuck at 1, so the off-diagonal sum is
        never cleared.
-     - OFF_THRESHOLD is 0 or all ones in every run, where the early stop cannot
+     - OFF_THRESHOLD was 0 or all ones in every run, where the early stop cannot
        move.
-     - Open. With OFF_THRESHOLD 3389 on a two-source window the model stops after
-       3 sweeps and the mutant runs all 10. Test wanted: a threshold between two
-       sweeps' measures, with words against the model.
+     - Killed by the limits run's OFF_THRESHOLD of 1,729: cell 66 runs 10 sweeps
+       where the model stops after 3.
+
+A third draw (``--seed 3``) was run once, with the bench above, and caught 27 of
+30 and 17 of 20 (build/signoff/mutants_s3). Three of its six survivors showed
+gaps, and the bench now has a test for each. These tests came after the draw,
+so they were shown with the check's mutated netlist of that draw in a probe
+build outside the repository, where each of the three fails and the unmutated
+netlist passes every run. The other three are equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - Mutant
+     - Change
+     - Why the bench missed it
+     - Answer
+   * - 2
+     - aoa_snap_in: accepted, which counts a snapshot in SNAP_COUNT one cycle
+       after its transfer, lost its reset.
+     - No port shows it.
+     - Equivalent. accepted loads snap_valid and snap_ready at every edge, and
+       snap_ready is 0 in reset. The reset synchronizer keeps the internal reset
+       low for at least two edges, so accepted is 0 when the counter leaves its
+       reset, as with the reset. An SBY proof (abc pdr) of the synchronizer, both
+       versions of aoa_snap_in and SNAP_COUNT's counter, with a free clock, free
+       inputs and any start state, shows the two counts equal in every cycle.
+       The same miter fails at once when asked for accepted itself to be equal.
+   * - 14
+     - aoa_reg_core: bit 2 of the address ignored in the COV_I decode, so 0x035
+       also reads the selected accumulator.
+     - The runs read six unmapped addresses, none next to COV_I.
+     - Killed. The gaps run reads and writes each of the 211 unmapped addresses
+       one bit away from a register, with COV_SELECT and TABLE_SELECT on a window
+       that holds sums, and then checks the registers, coefficients and windows.
+       The mutant fails with ``unmapped address 0x035 next to 0x015 (0x035):
+       expected 0x00000000, read 0x0011f202``.
+   * - 21
+     - aoa_reset_sync (core): test_mode no longer holds the synchronizer's flops,
+       only its output.
+     - test_mode was 0 in every run.
+     - Killed. The core reset run now raises test_mode with scan_en low, pulses
+       both resets and lowers test_mode one cycle after they end. The interface
+       page holds both resets inactive in test mode, so nothing may be cleared.
+       The mutant clears the core (``STATUS after resets in test mode (0x001):
+       expected 0x00000006, read 0x00000002``).
+   * - 93
+     - aoa_music: a cell whose search finds no local maximum does not finish, so
+       CELL_RESULT and CELL_CYCLES keep the cell before.
+     - Every searched cell with sources had a local maximum.
+     - Killed by the search run's last step: a source on antenna 7, which no
+       vector of the low-norm manifold uses, gives one source and no maximum.
+       The cell sends no word, and CELL_RESULT must name it.
+   * - 94
+     - aoa_music_power: the IDLE arm of the control case inverted for term, so
+       term is cleared in every state but IDLE and WEIGHTED instead of in IDLE.
+     - No port shows it.
+     - Equivalent. term is 0 whenever the state is not WEIGHTED, because
+       WEIGHTED clears it on its way out. An SBY proof (abc pdr) of the control
+       process, as written and as mutated side by side, with start and the
+       normalize flag free, shows state, step, term and done equal in every
+       cycle. A deliberately wrong copy (term left at 1 after FINISH) fails it.
+   * - 107
+     - aoa_jacobi: named tag_valid[3] stuck at 1, but in the check's netlist the
+       forced net is tag_valid[0] where it leaves its flop. The multiplier's
+       partial, product and sum registers then load in every cycle, and
+       tag_valid[1] to [3] stay at 1.
+     - No port shows it.
+     - Equivalent by the argument below, not proved. The operand registers still
+       load only on an issue, so the extra loads of the partial and product
+       registers recompute the same values. tag_kind is 0 in every stage that
+       holds no issue, so write_kind is unchanged. The sum register does take
+       other values between issues, but it is read only where write_kind names
+       a slot or, for the CORDIC load at rotation step 17, in the cycle in which
+       the gain's sum is at the write stage, when both versions hold the same
+       sum. The check's proof did not decide it within its minute, and a proof
+       over the Jacobi engine was not tried.
 
 Not checked
 -----------
 
-* Scan shift and test mode: scan_en and test_mode are held at 0, and scan_out is
-  not looked at.
+* Scan shift and test mode: scan_en is held at 0 and scan_out is not looked at.
+  test_mode is raised only once, to show that it holds both resets.
 * NUM_LANES of 2 and 3, because the block stands at its default of one lane.
 * A count saturating at 2^24 - 1 and the halvings up to s = 16, which take 16
   million snapshots. The bench's reference covers them, and the halving run reaches

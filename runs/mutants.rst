@@ -137,3 +137,117 @@ a k-induction proof that the clear_busy mask never changes the Jacobi enable
 the four probe steps are not in the repository, and mutants 30, 31, 105 and 107
 stay open as listed in the verification plan (Mutants), with the test that each
 needs.
+
+New bench steps and three draws
+-------------------------------
+
+The bench now tests the four gaps of the second draw and three more that a
+third draw found. The steps are in the verification plan (Runs), and every
+expected value comes from the model through ``tests/gen_cases.py``:
+
+* CELL_RESULT is read after every engine run and compared with the model's
+  source count and sweeps and with the cell's words (every run that starts the
+  engine).
+* OFF_THRESHOLD of 1,729 and 1,728 with SWEEPS 10, between a window's second and
+  third sweep measures and equal to its third (limits).
+* Ten weak windows with traces from 1 to 2,047 (fullscale).
+* A written manifold of low and mixed norms, with a source on antenna 0, one in
+  phase on every antenna and one on antenna 7 that gives no maximum (search).
+* Core resets in the three cycles after a snapshot, and both resets pulsed in
+  test mode (core reset run).
+* The 211 unmapped addresses one bit away from a register (gaps).
+
+The number of runs stays at eleven. With the final bench,
+``--only bench,coverage`` passed in build/signoff/bench12. The runs took 21.9 s
+together in Verilator, against 11.6 s in build/signoff/m100_check, on a machine
+that was busy with other work at the time. Line coverage stayed at 98.8%, and
+branch coverage went from 790 to 791 of 810, both against that run. Every run
+also passed in the four-state simulator (``make bench-sim``).
+
+The draws were run alone at six jobs, one after the other, with the bench of
+the first four items. The search run did not yet have its source on antenna 7,
+and bearing 300 of the low-norm manifold still used antenna 7. Moving it off
+that antenna left the words of the other two sources as they were. The default
+seed drew the same 50 mutants as before:
+
+==========  =====================================  ========  ========  =====
+Seed        Out folder                             All       Control   Time
+==========  =====================================  ========  ========  =====
+default     build/signoff/mutants_s1_12            28 of 30  18 of 20  334 s
+2           build/signoff/mutants_s2_12            28 of 30  20 of 20  358 s
+3           build/signoff/mutants_s3               27 of 30  17 of 20  368 s
+==========  =====================================  ========  ========  =====
+
+At the default seed mutants 13, 27, 91 and 94 survive, as before, and are
+argued in the verification plan. Mutant 107 (the bit-17 step of the block shift)
+is now caught in the search run. It had been recorded as equivalent because we
+read its change as a sign test on every step of the loop, but it acts on one
+step only::
+
+    107,control,caught,test=search,"rtl/aoa_jacobi.sv:587: u_jacobi.trace[34] stuck at 1 in '!trace[34]', in the logic of u_jacobi.shift_next"
+
+At seed 2 only the two equivalent mutants survive::
+
+    note: survivor 2 (all): rtl/aoa_calib.sv:288: bit 7 of '24'(scaled_i[unit]) + addend_i' stuck at 1 in 'half_i > 23'sd2047', ...
+    note: survivor 22 (all): rtl/aoa.sv:264: '~clear_busy' stuck at 1, in the logic of u_jacobi.enable
+    30,all,caught,test=search,...
+    31,all,caught,test=fullscale,...
+    105,control,caught,"test=resets,domain=core,seed=1",...
+    107,control,caught,test=limits,rtl/aoa_jacobi.sv:1505: u_jacobi.control[5] stuck at 1
+
+The check's own mutated netlist of the second draw
+(build/signoff/mutants_seed2/mutants) was also built in Verilator with the final
+bench, in a folder outside the repository, and every run was made with each of
+the four mutants and with none. The unmutated netlist passes all eleven runs,
+and each mutant fails at least one, with these first failures::
+
+    30, search: BENCH FAIL [2496044.750 ns] search: cell 30 word 0: 3c644485fa001999 (cell 30 bearing 100 ...), the model gives 3d2c44869c402000 (cell 30 bearing 300 ...)
+    31, fullscale: BENCH FAIL [2335069.750 ns] fullscale: cell 21 word 0: 2a618477d10e4055 (... power 53518*2^(119-142) ...), the model gives 2a618475b6174055 (... power 46615*2^(117-142) ...)
+    105, resets core: BENCH FAIL [1285469.750 ns] resets core: cell 8: CELL_RESULT gives 0 sources and 4 sweeps, the model 1 and 4
+    107, limits: BENCH FAIL [1964244.750 ns] limits: cell 66 word 0: 84968a8ea784ffff (... sweeps 10 ...), the model gives 8496838ea782ffff (... sweeps 3 ...)
+
+Mutant 105 fails eight of the eleven runs (all but gaps, halving and the port
+reset run), 30, 31 and 107 one each.
+
+Seed 3 left six survivors::
+
+    note: survivor 2 (all): rtl/aoa_snap_in.sv:30: u_accumulator.u_snap_in.accepted is never reset
+    note: survivor 14 (all): rtl/aoa_reg_core.sv:142: u_reg_core.addr[2] stuck at 0 in 'addr == ADDR_COV_I', ...
+    note: survivor 21 (all): rtl/aoa_reset_sync.sv:15: u_core_reset.test_mode stuck at 0 in 'rst_in_n | test_mode', ...
+    note: survivor 93 (control): rtl/aoa_music.sv:560: 'reports == 2'd0' stuck at 0, in the logic of u_music.finish_now
+    note: survivor 94 (control): rtl/aoa_music_power.sv:117: the case match for 'IDLE: begin' inverted, in the logic of u_music.u_power.term
+    note: survivor 107 (control): rtl/aoa_jacobi.sv:1138: u_jacobi.tag_valid[3] stuck at 1
+
+Mutants 14, 21 and 93 were gaps: no run read an unmapped address next to COV_I,
+raised test_mode, or searched a cell that has sources and no local maximum. The
+source on antenna 7 and the last two items above test them. The draw was not repeated, so they were shown
+the same way, with that draw's mutated netlist and the final bench. The
+unmutated netlist passes every run, mutants 2, 94 and 107 pass every run, and
+the three gaps fail::
+
+    14, gaps: BENCH FAIL [2372494.750 ns] gaps: unmapped address 0x035 next to 0x015 (0x035): expected 0x00000000, read 0x0011f202
+    21, resets core: BENCH FAIL [487094.750 ns] resets core: STATUS after resets in test mode (0x001): expected 0x00000006, read 0x00000002
+    93, search: BENCH FAIL [2654294.750 ns] search: CELL_RESULT 0x0000411f names cell 31, which the step did not load
+
+Mutants 2 and 94 are equivalent, each with a small SBY proof (abc pdr) of a
+miter between the RTL and the mutated logic, and each miter fails on a
+deliberately wrong copy. Mutant 107 is equivalent by an argument over the
+readers of the multiplier's sum register, which is written down in the
+verification plan (Mutants, third table) but not proved. The proofs and the
+probe builds stay outside the repository.
+
+==========================  ============  ==============  =============================
+Draw                        Bar           Before          After
+==========================  ============  ==============  =============================
+default seed, all           26 of 30      28 of 30        28 of 30 (13, 27 equivalent)
+default seed, control       14 of 20      17 of 20        18 of 20 (91, 94 equivalent)
+seed 2, all                 26 of 30      26 of 30        28 of 30 (2, 22 equivalent)
+seed 2, control             14 of 20      18 of 20        20 of 20
+seed 3, all                 26 of 30                      27 of 30 (2 equivalent; 14, 21 now tested)
+seed 3, control             14 of 20                      17 of 20 (94, 107 equivalent; 93 now tested)
+==========================  ============  ==============  =============================
+
+The before column is from build/signoff/mutants_work3 and
+build/signoff/mutants_seed2, and the after column from the three folders above.
+Seed 3's figures are those of its only draw, made before the tests of 14, 21 and
+93 were added. Gate-level runs of the new steps were not part of this check.

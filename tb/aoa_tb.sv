@@ -709,7 +709,8 @@ module aoa_tb;
   endtask
 
   // cells in a step: [6:0] cell, [16:8] true bearing, [17] bearing known, [21:18] expected
-  // words, [63:32] source power per antenna and snapshot in squared calibrated LSB
+  // words, [27:26] source count, [31:28] sweeps, [63:32] source power per antenna and
+  // snapshot in squared calibrated LSB
   function automatic int step_cell(step_t step, int index);
     return int'(case_words[step.cell_offset + index][6:0]);
   endfunction
@@ -775,6 +776,71 @@ module aoa_tb;
     wait_core(64);
   endtask
 
+  // CELL_RESULT fields other than cell, source count and sweeps
+  function automatic void check_result_reserved(logic [31:0] result, string when);
+    if ((result & 32'hFFFF_0C80) != 0) fail($sformatf("%s: CELL_RESULT 0x%08h has reserved bits set", when, result));
+  endfunction
+
+  // CELL_RESULT after a step: one of the step's cells with the model's source count
+  // and sweeps. A cell that sent words sent the last words of the stream.
+  task automatic check_cell_result(step_t step, int first_report);
+    logic [31:0] result;
+    logic [63:0] info;
+    logic [63:0] group[$];
+    int cell_number;
+    int found;
+    reg_read_word(REG_CELL_RESULT, result);
+    check_result_reserved(result, "after the step");
+    cell_number = int'(result[6:0]);
+    found = -1;
+    for (int index = 0; index < step.cell_count; index++)
+      if (step_cell(step, index) == cell_number) found = index;
+    if (found < 0) begin
+      fail($sformatf("CELL_RESULT 0x%08h names cell %0d, which the step did not load", result, cell_number));
+      return;
+    end
+    info = case_words[step.cell_offset + found];
+    if (result[9:8] != info[27:26] || result[15:12] != info[31:28])
+      fail($sformatf("cell %0d: CELL_RESULT gives %0d sources and %0d sweeps, the model %0d and %0d", cell_number,
+                     result[9:8], result[15:12], info[27:26], info[31:28]));
+    words_of_cell(cell_number, first_report, group);
+    if (group.size() > 0) begin
+      if (int'(result[9:8]) != report_sources(group[0]) || int'(result[15:12]) != report_sweeps(group[0]))
+        fail($sformatf("cell %0d: CELL_RESULT gives %0d sources and %0d sweeps, its words %0d and %0d", cell_number,
+                       result[9:8], result[15:12], report_sources(group[0]), report_sweeps(group[0])));
+      if (report_cell(reports[reports.size() - 1]) != cell_number)
+        fail($sformatf("CELL_RESULT names cell %0d, but the last word came from cell %0d", cell_number,
+                       report_cell(reports[reports.size() - 1])));
+    end
+  endtask
+
+  // CELL_RESULT where only the stream is known: if every load sent words, or the
+  // last finished cell has sources, the last word is that cell's.
+  task automatic check_cell_result_of_stream(string when, int first_report, int loads);
+    logic [31:0] result;
+    logic [63:0] last;
+    int groups;
+    reg_read_word(REG_CELL_RESULT, result);
+    check_result_reserved(result, when);
+    groups = 0;
+    for (int index = first_report; index < reports.size(); index++)
+      if (report_rank(reports[index]) == 0) groups++;
+    if (loads == 0) return;
+    if (groups != loads && result[9:8] == 0) begin
+      note($sformatf("%s: CELL_RESULT 0x%08h, no source, and %0d of %0d loads sent words", when, result, groups, loads));
+      return;
+    end
+    if (groups == 0) begin
+      fail($sformatf("%s: CELL_RESULT 0x%08h, but no word since the engine started", when, result));
+      return;
+    end
+    last = reports[reports.size() - 1];
+    if (report_cell(last) != int'(result[6:0]) || report_sources(last) != int'(result[9:8]) ||
+        report_sweeps(last) != int'(result[15:12]))
+      fail($sformatf("%s: CELL_RESULT 0x%08h (cell %0d, %0d sources, %0d sweeps), the last word is %s", when, result,
+                     result[6:0], result[9:8], result[15:12], report_text(last)));
+  endtask
+
   // report words of a step against the model, cell by cell
   task automatic check_step_reports(step_t step, int first_report);
     logic [63:0] group[$];
@@ -823,6 +889,7 @@ module aoa_tb;
         if (report_cell(reports[index]) == step_cell(step, cell_index)) known = 1'b1;
       if (!known) fail($sformatf("unexpected word %s", report_text(reports[index])));
     end
+    check_cell_result(step, first_report);
   endtask
 
   // whole step: registers, snapshots with the engine off, windows, then the engine
@@ -1002,6 +1069,52 @@ module aoa_tb;
     check_window(99, 1'b1, count);
   endtask
 
+  // Core resets in each of the three cycles after a snapshot is taken: the
+  // snapshot goes with the windows, and SNAP_COUNT reads 0 after the clear.
+  task automatic check_reset_after_snapshot();
+    int unsigned taken;
+    for (int offset = 0; offset < 3; offset++) begin
+      taken = model_snap_count;
+      push_snapshot(1'b0, 7'd44, random_raw(300), 0);
+      wait (model_snap_count != taken);
+      #(core_period * (real'(offset) + 0.3));
+      core_reset_pulse(4.0 * core_period);
+      wait_core_ready();
+      reg_expect(REG_SNAP_COUNT, 32'd0, $sformatf("SNAP_COUNT after a core reset %0d cycles after a snapshot", offset));
+      reg_write_word(REG_TABLE_SELECT, 32'd44);
+      reg_expect(REG_TABLE_DATA, 32'd0, $sformatf("TABLE_DATA after a core reset %0d cycles after a snapshot", offset));
+    end
+  endtask
+
+  // With test_mode high and scan_en low, pulses on both resets clear nothing, also
+  // when test_mode falls one cycle after the core reset ends.
+  task automatic check_test_mode_holds_resets();
+    logic [31:0] data;
+    int count;
+    reg_write_word(REG_SRC_THRESHOLD, 32'h5A5);
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    push_snapshot(1'b0, 7'd45, random_raw(300), 0);
+    drain_snapshots();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    test_mode = 1'b1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(4.0 * reg_period);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.5);
+    test_mode = 1'b0;
+    wait_core(8);
+    reg_expect(REG_STATUS, 32'h0000_0006, "STATUS after resets in test mode");
+    reg_expect(REG_CTRL, CTRL_MANIFOLD_VALID, "CTRL after resets in test mode");
+    reg_expect(REG_SRC_THRESHOLD, 32'h5A5, "SRC_THRESHOLD after resets in test mode");
+    reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT after resets in test mode");
+    check_window(45, 1'b1, count);
+    reg_write_word(REG_CTRL, 32'h0);
+  endtask
+
   task automatic test_resets();
     string domain;
     domain = "core";
@@ -1076,6 +1189,8 @@ module aoa_tb;
 
     // reset again, then a snapshot and a register request in the first cycle after it
     check_first_cycle_after_core_reset();
+    check_reset_after_snapshot();
+    check_test_mode_holds_resets();
     check_coefficients("end of run");
     open_case("resets");
     load_manifold("uca");
@@ -1275,6 +1390,8 @@ module aoa_tb;
     reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
     wait_engine_idle(80000);
     check_counters_still("after the workload", reports.size());
+    reg_read_word(REG_CELL_COUNT, data);
+    check_cell_result_of_stream("after the workload", 0, int'(data));
     if (reports.size() == 0) fail("no report word in the workload");
     for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
       words_of_cell(cell_number, 0, group);
@@ -1302,6 +1419,49 @@ module aoa_tb;
     reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
     check_coefficient_access();
     check_reads_during_loads();
+    check_address_neighbours();
+  endtask
+
+  function automatic bit is_register(logic [11:0] address);
+    return address <= REG_CAL_SHIFT || (address >= REG_CAL_COEF && address < REG_CAL_COEF + 8) ||
+           (address >= REG_MAN_ADDR && address <= REG_MAN_DATA_HI) ||
+           (address >= REG_COV_SELECT && address <= REG_TABLE_DATA) ||
+           (address >= REG_SNAP_COUNT && address <= REG_CELL_RESULT);
+  endfunction
+
+  // Every unmapped address one bit away from a register reads 0 and ignores a
+  // write, with both selects on a window that holds sums. The registers, the
+  // coefficients and the quiet windows are then unchanged.
+  task automatic check_address_neighbours();
+    logic [11:0] address;
+    logic [11:0] neighbour;
+    logic [31:0] value;
+    bit seen[logic [11:0]];
+    int count;
+    reg_write_word(REG_COV_SELECT, 32'd42);
+    reg_write_word(REG_TABLE_SELECT, 32'd42);
+    for (int index = 0; index < 4096; index++) begin
+      address = 12'(index);
+      if (!is_register(address)) continue;
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        neighbour = address ^ (12'd1 << bit_index);
+        if (is_register(neighbour) || seen.exists(neighbour)) continue;
+        seen[neighbour] = 1'b1;
+        reg_expect(neighbour, 32'h0, $sformatf("unmapped address 0x%03h next to 0x%03h", neighbour, address));
+        reg_write_word(neighbour, 32'hFFFF_FFFF);
+      end
+    end
+    note($sformatf("%0d unmapped neighbours of the registers read and written", seen.size()));
+    for (int index = 0; index < 64; index++) begin
+      address = 12'(index);
+      if (address == REG_CAL_REFERENCE || address == REG_CAL_SHIFT || address == REG_CTRL ||
+          (address >= REG_MIN_COUNT && address <= REG_SRC_THRESHOLD) || address == REG_MAN_ADDR ||
+          address == REG_MAN_DATA_LO || address == REG_COV_SELECT || address == REG_TABLE_SELECT)
+        if (write_answer(address, value)) reg_expect(address, value, "after the unmapped writes");
+    end
+    check_coefficients("after the unmapped writes");
+    reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT after the unmapped writes");
+    for (int cell_number = 40; cell_number < 43; cell_number++) check_window(cell_number, 1'b1, count);
   endtask
 
   // Quiet cells stay under MIN_COUNT and are read exactly while busy cells are
@@ -1315,6 +1475,7 @@ module aoa_tb;
     logic [31:0] data;
     int count;
     int passes;
+    int first_report;
     load_manifold("uca", 1'b1);
     reg_write_word(REG_MIN_COUNT, 32'd16);
     reg_write_word(REG_SWEEPS, 32'd1);
@@ -1344,6 +1505,7 @@ module aoa_tb;
     traffic_cells = busy_cells;
     traffic_pilot_odds = 3;
     start_traffic();
+    first_report = reports.size();
     reg_read_word(REG_CELL_COUNT, start_count);
     reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
     passes = 0;
@@ -1360,6 +1522,8 @@ module aoa_tb;
     stop_traffic();
     reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
     wait_engine_idle();
+    reg_read_word(REG_CELL_COUNT, data);
+    check_cell_result_of_stream("after the loads", first_report, int'(data - start_count));
     foreach (busy_cells[index]) check_window(busy_cells[index], 1'b0, count);
     foreach (quiet_cells[index]) check_window(quiet_cells[index], 1'b1, count);
     check_coefficients("after the loads");
@@ -1377,7 +1541,8 @@ module aoa_tb;
   endtask
 
   // loads of a cell while its snapshots arrive back to back or with gaps: the new
-  // window is exactly the last n snapshots and the loaded one gives the model's words
+  // window is exactly the last n snapshots and the loaded one gives the model's words.
+  // Each split of the table has [3:0] words, [5:4] sources and [11:8] sweeps, then three words.
   task automatic test_handover();
     step_t step;
     logic [31:0] data;
@@ -1473,12 +1638,17 @@ module aoa_tb;
         if (group[index] !== expected)
           fail($sformatf("cell %0d word %0d: %s, the model gives %s", cell_number, index, report_text(group[index]), report_text(expected)));
       end
+      reg_read_word(REG_CELL_RESULT, data);
+      check_result_reserved(data, $sformatf("cell %0d", cell_number));
+      if (data[15:0] !== {case_words[entry][11:8], 2'b00, case_words[entry][5:4], 1'b0, 7'(cell_number)})
+        fail($sformatf("cell %0d: CELL_RESULT 0x%08h, the model gives cell %0d, %0d sources and %0d sweeps", cell_number,
+                       data, cell_number, case_words[entry][5:4], case_words[entry][11:8]));
     end
     if (splits_inside < 6) fail($sformatf("only %0d loads fell inside a stream", splits_inside));
     reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
   endtask
 
-  // the search: norm, one and no source, four times the amplitude, bearings
+  // the search: norm, one and no source, four times the amplitude, bearings, then low norms
   task automatic test_search();
     step_t step;
     logic [63:0] group[$];
@@ -1504,6 +1674,11 @@ module aoa_tb;
     end else begin
       fail("no words for the amplitude pair");
     end
+
+    // small projections over low and mixed norms, then a source that no vector sees
+    load_manifold("low", 1'b1);
+    run_step(step);
+    run_step(step);
   endtask
 
   // a full-scale line-of-sight source, then full scale after a calibration gain
@@ -1513,6 +1688,9 @@ module aoa_tb;
     open_case("fullscale");
     load_manifold("uca", 1'b1);
     for (int index = 0; index < 3; index++) run_step_timed(step);
+
+    // the smallest traces
+    run_step(step);
   endtask
 
   // A step of one cell whose load is seen through CELL_COUNT. CELL_CYCLES must span
@@ -1612,6 +1790,7 @@ module aoa_tb;
         fail($sformatf("%0d loads with MIN_COUNT 0, expected %0d for cell 6 and one for cell 7", data - start_count, loads_of_six));
     end
     check_step_reports_of_cell(step, 7, first_report);
+    check_cell_result_of_stream("with MIN_COUNT 0", first_report, int'(data - start_count));
 
   endtask
 
@@ -1712,6 +1891,7 @@ module aoa_tb;
       check_group_form(step_cell(step, index), group);
       if (group.size() == 0) fail($sformatf("cell %0d searched during the manifold load sent no word", step_cell(step, index)));
     end
+    check_cell_result(step, first_report);
     forget_loaded_cells(step);
     run_step(step);
   endtask
@@ -1778,7 +1958,7 @@ module aoa_tb;
     // limits that change a cell's outcome
     open_case("limits");
     load_manifold("uca", 1'b1);
-    for (int index = 0; index < 5; index++) run_step(step);
+    for (int index = 0; index < 7; index++) run_step(step);
 
     // MIN_COUNT just above the count and at its largest: no load; at the count: a load
     read_step(step);

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import accumulate  # noqa: E402
 import jacobi  # noqa: E402
+import search  # noqa: E402
 from aoa_model import (BlockModel, MIN_COUNT, SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD,  # noqa: E402
                        CAL_REFERENCE, CAL_SHIFT, CAL_COEF, decode)
 
@@ -27,6 +28,11 @@ RUN_ENGINE = 1
 # cell record flags
 ONE_SOURCE = 1 << 24
 NO_SOURCE = 1 << 25
+
+
+def result_fields(subspace):
+    """The model's source count and sweeps, as CELL_RESULT holds them: [27:26] and [31:28] of a cell record."""
+    return subspace["sources"] << 26 | subspace["sweeps"] << 28
 
 
 # manifolds: a uniform circular array of radius one wavelength
@@ -62,13 +68,41 @@ def uca_vectors(amplitude=127.0):
 NORM_BEARING = 100
 
 
+def low_vectors():
+    """Every bearing has +1 and -1 on antennas 4 and 5, so no projection, except four
+    short vectors. A source on antenna 0 alone gives P = 16 |a0|^2, and a source in
+    phase on every antenna gives P from the sum of the elements. No vector uses
+    antenna 7."""
+    vectors = []
+    for _ in range(BEARINGS):
+        vector = [0j] * ANTENNAS
+        vector[4] = 1.0
+        vector[5] = -1.0
+        vectors.append(vector)
+    for bearing, elements in LOW_VECTORS.items():
+        vectors[bearing] = [complex(element) for element in elements] + [0j] * (ANTENNAS - len(elements))
+    return vectors
+
+
+# (P, N) for the source on antenna 0 and for the one in phase: 100 (16, 10) and
+# 300 (32, 16), 200 (2, 2) and 400 (9, 8). Each pair has equal leading-bit sums in
+# the cross products, so the ratio compare needs both mantissas normalized.
+LOW_VECTORS = {
+    100: [1, 2j, -1, -2j],
+    300: [1 + 1j, -1 - 1j, 2, -2, 1, -1 - 1j, 1j],
+    200: [0, 1 + 1j],
+    400: [0, 1 + 1j, 1 - 1j, 1 + 1j, -1 - 1j],
+}
+
+
 def manifolds():
     uca = uca_vectors()
     norm = [list(vector) for vector in uca]
     # one vector at half amplitude: its projection ratio must still win
     norm[NORM_BEARING] = [0.5 * element for element in uca[NORM_BEARING]]
     turned = [uca[(b + 37) % BEARINGS] for b in range(BEARINGS)]
-    return {"uca": manifold_words(uca), "norm": manifold_words(norm), "uca_turned": manifold_words(turned)}
+    return {"uca": manifold_words(uca), "norm": manifold_words(norm), "uca_turned": manifold_words(turned),
+            "low": manifold_words(low_vectors())}
 
 
 # snapshot streams
@@ -137,11 +171,12 @@ class Step:
         self.flags |= RUN_ENGINE
         truths = truths or {}
         flags = flags or {}
+        subspaces = qualifying_subspaces(model)
         results = model.run_round()
         for cell in sorted(results):
             words = results[cell]
             self.reports.extend(words)
-            record = cell | (len(words) << 18) | flags.get(cell, 0)
+            record = cell | (len(words) << 18) | flags.get(cell, 0) | result_fields(subspaces[cell])
             if cell in truths:
                 bearing, power = truths[cell]
                 record |= (round(bearing) % BEARINGS) << 8 | 1 << 17 | (int(power) & 0xFFFFFFFF) << 32
@@ -169,6 +204,16 @@ class Step:
         for cell, words, table in self.windows:
             body += [cell] + words + [table]
         return header + body
+
+
+def qualifying_subspaces(model):
+    """Decompositions of the cells that the next round will load."""
+    subspaces = {}
+    for cell in range(accumulate.CELLS):
+        loaded = model.window(cell)
+        if loaded[1] >= max(model.min_count, 1):
+            subspaces[cell] = model.decompose(loaded)
+    return subspaces
 
 
 def write_words(name, words):
@@ -272,17 +317,19 @@ def handover_case(manifold):
         split = index + 1
         if split < first:
             continue
-        words = model.words_of_window(0, reference.window(0))
+        subspace = model.decompose(reference.window(0))
+        words = search.search(0, subspace, model.manifold_a, model.manifold_b)
         assert len(words) <= 3
-        step.reports += [len(words)] + words + [0] * (3 - len(words))
+        fields = len(words) | subspace["sources"] << 4 | subspace["sweeps"] << 8
+        step.reports += [fields] + words + [0] * (3 - len(words))
     write_case("handover", [step])
 
 
 SETTINGS = dict(min_count=1, sweeps=4, off_threshold=0, source_threshold=64)
 
 
-def search_case(manifold):
-    """Norm, one source, no source, four times the amplitude and clean bearings."""
+def search_case(manifold, low):
+    """Norm, one source, no source, four times the amplitude and clean bearings, then low norms."""
     rng = random.Random(13)
     model = BlockModel()
     model.load_manifold(manifold)
@@ -302,7 +349,34 @@ def search_case(manifold):
               11: (137.6, 180.0**2), 12: (511.2, 180.0**2)}
     step.record_windows(model, [1, 2, 3, 4, 5, 11, 12])
     step.run_engine(model, truths, {1: ONE_SOURCE, 2: ONE_SOURCE, 3: NO_SOURCE})
-    write_case("search", [step])
+    steps = [step]
+
+    # Low and mixed norms: close ratios of small projections
+    model.load_manifold(low)
+    step = Step(**SETTINGS)
+    step.apply(model)
+    for index in range(16):
+        step.add(model, 30, [(100 if index % 2 else -100, 0)] + [(0, 0)] * (ANTENNAS - 1))
+    for _ in range(160):
+        symbol = 100.0 * cmath.exp(2j * math.pi * rng.random())
+        step.add(model, 31, [quantize(symbol + complex(rng.gauss(0.0, 2.0), rng.gauss(0.0, 2.0)))
+                             for _ in range(ANTENNAS)])
+    step.record_windows(model, [30, 31])
+    results = step.run_engine(model)
+    assert [decode(word)["bearing"] for word in results[30] + results[31]] == [300, 400], results
+    steps.append(step)
+
+    # A source on antenna 7, which no vector of the manifold uses: every P is 0, so
+    # there is no local maximum and the cell sends no word.
+    step = Step()
+    for _ in range(16):
+        step.add(model, 32, [(0, 0)] * 7 + [quantize(100.0 * cmath.exp(2j * math.pi * rng.random()))])
+    step.record_windows(model, [32])
+    subspace = qualifying_subspaces(model)[32]
+    results = step.run_engine(model)
+    assert subspace["sources"] >= 1 and results[32] == [], results
+    steps.append(step)
+    write_case("search", steps)
 
 
 def fullscale_case(manifold):
@@ -343,6 +417,37 @@ def fullscale_case(manifold):
     step.record_windows(model, [11])
     step.run_engine(model)
     steps.append(step)
+
+    # The smallest traces, from 1 to 2047: the block shift is then a left shift of 11 to 21.
+    step = Step(**SETTINGS)
+    step.coefficients = [(k, UNIT) for k in range(ANTENNAS)]
+    step.apply(model)
+    streams = {
+        20: [[(1, 0)] + [(0, 0)] * 7],
+        21: [[(1, 0), (1, 0)] + [(0, 0)] * 6],
+        22: [[(1, 1)] * ANTENNAS],
+        23: [[(5, 0), (2, 0), (1, 0), (1, 0)] + [(0, 0)] * 4],
+        24: [[(4, 4), (0, 0)] * 4],
+        25: [source_raw(rng, [(410.0, 3.0)], 0.7) for _ in range(2)],
+        26: [[(16, 16)] + [(0, 0)] * 7],
+        27: [source_raw(rng, [(200.0, 5.0)], 1.0) for _ in range(4)],
+        28: [source_raw(rng, [(60.0, 6.0), (330.0, 4.0)], 1.5) for _ in range(3)],
+        29: [[(43, 0), (14, 0), (1, 1)] + [(0, 0)] * 5],
+    }
+    for cell, stream in streams.items():
+        for raw in stream:
+            step.add(model, cell, raw)
+    traces = {}
+    for cell in streams:
+        acc, count, exponent = model.window(cell)
+        traces[cell] = sum(acc[e][0] for e in jacobi.DIAGONAL_ENTRIES)
+    print("fullscale: weak traces %s" % ", ".join("%d" % traces[cell] for cell in sorted(traces)))
+    assert min(traces.values()) == 1 and max(traces.values()) == 2047
+    assert sum(2 <= trace <= 31 for trace in traces.values()) >= 3
+    assert sum(512 <= trace <= 2047 for trace in traces.values()) >= 3
+    step.record_windows(model, list(streams))
+    step.run_engine(model, {27: (200.0, 25.0)})
+    steps.append(step)
     write_case("fullscale", steps)
 
 
@@ -353,10 +458,11 @@ def min_count_zero_step(model, rng):
     for _ in range(150):
         step.add(model, 7, source_raw(rng, [(150.0, 200.0)], 3.0))
     step.record_windows(model, [7])
+    subspaces = qualifying_subspaces(model)
     results = model.run_round()
     step.flags |= RUN_ENGINE
     step.reports += results.get(7, [])
-    step.cells.append(7 | (len(results.get(7, [])) << 18))
+    step.cells.append(7 | (len(results.get(7, [])) << 18) | result_fields(subspaces[7]))
     return step
 
 
@@ -410,8 +516,9 @@ def backpressure_case(manifold, turned):
     for raw in stream:
         step.add(model, 40, raw)
     step.record_windows(model, [40])
+    subspaces = qualifying_subspaces(model)
     model.run_round()
-    step.cells.append(40)
+    step.cells.append(40 | result_fields(subspaces[40]))
     steps.append(step)
 
     # the next cell sees the turned manifold
@@ -447,6 +554,39 @@ def limits_case(manifold):
         step.run_engine(model)
         steps.append(step)
 
+    # OFF_THRESHOLD between two sweeps' measures: a stop after 3 sweeps on one
+    # cell and after 4 on another, then the same window at a threshold equal to
+    # its third measure, which must not stop there.
+    first = [source_raw(rng, [(150.0, 200.0), (300.0, 80.0)], 6.0) for _ in range(120)]
+    second = [source_raw(rng, [(40.0, 180.0), (90.0, 120.0), (380.0, 90.0)], 5.0) for _ in range(120)]
+    probe = BlockModel()
+    for raw in first:
+        probe.snapshot(False, 0, pack(raw))
+    for raw in second:
+        probe.snapshot(False, 1, pack(raw))
+    measures = [jacobi.decompose(*probe.window(cell), 10, 0, 64)["off_measures"] for cell in (0, 1)]
+    print("limits: off-diagonal measures %s and %s" % (measures[0][:5], measures[1][:5]))
+    threshold = measures[0][2] + 1
+    assert measures[0][1] >= threshold and measures[1][2] >= threshold > measures[1][3]
+    step = Step(min_count=1, sweeps=10, off_threshold=threshold, source_threshold=64)
+    step.apply(model)
+    for first_raw, second_raw in zip(first, second):
+        step.add(model, 66, first_raw)
+        step.add(model, 67, second_raw)
+    step.record_windows(model, [66, 67])
+    results = step.run_engine(model)
+    assert [decode(results[cell][0])["sweeps"] for cell in (66, 67)] == [3, 4]
+    steps.append(step)
+
+    step = Step(off_threshold=measures[0][2])
+    step.apply(model)
+    for raw in first:
+        step.add(model, 68, raw)
+    step.record_windows(model, [68])
+    results = step.run_engine(model)
+    assert decode(results[68][0])["sweeps"] == 4
+    steps.append(step)
+
     # MIN_COUNT at the count: the testbench first tries one above it and the largest value
     step = Step(min_count=100, sweeps=2, off_threshold=0, source_threshold=64)
     step.apply(model)
@@ -479,7 +619,7 @@ def main():
         write_words("manifold_" + name, words)
     gaps_case()
     halving_case()
-    search_case(sets["norm"])
+    search_case(sets["norm"], sets["low"])
     fullscale_case(sets["uca"])
     resets_case(sets["uca"])
     backpressure_case(sets["uca"], sets["uca_turned"])
