@@ -312,3 +312,70 @@ pins, flops, clock tree and outline.
      - Row S3 stands one row height (3.78 um) above row S2, and the floorplan
        check holds that spacing.
      - the kit's deck on the new GDS (runs, Release 1.0); floorplan check
+
+Review of the spare-cell plan
+-----------------------------
+
+The plan for spare cells (plan, Spare cells) was read against the requirements,
+the flow scripts, the own checks and sign-off's notes by a reviewer who had no
+part in it. The numbering follows the review of the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Spare flops held off the clock tree and the scan chains fail the block's
+       own scan check (a flop on no chain), and a later change that clocks one
+       loads a leaf that is already at the fanout limit of 8.
+     - high
+     - Spare flops are ordinary scan flops on the clock of the logic around
+       them, placed before the tree and the stitching, so that the tree
+       drives them and the chains include them.
+     - floorplan and scan shift checks, unchanged and passing; the spare-cell
+       report (every spare flop on the tree and on a chain); runs, Spare cells
+   * - 13
+     - dont_touch set on spares before their supplies and ties are joined
+       leaves supply pins open (check_supplies, sign-off's grid), and a
+       dont_touch flop stops the tree builder.
+     - high
+     - The spares are created after global placement, supplies and ties are
+       joined, and only then are the spare gates, their tie cells and tie nets
+       set dont_touch. The flops stay free, kept by their firm placement and
+       their names.
+     - sign-off grid and placement; the spare-cell report (no spare differs
+       between the base and the production revision)
+   * - 14
+     - Islands barred from channel CS, the west margin and the bank gaps leave
+       the bank-local logic there 390 to 470 um from any spare, so a 200 um
+       rule cannot be met.
+     - high
+     - Islands go wherever standard cells sit, and in the south band's gaps and
+       margins and in the corridor wherever a row is, and the corridor's join
+       its fence group. The rule (300 um, Manhattan) was fixed after measuring
+       distances on 1.1's layout.
+     - the spare-cell report's largest and 95th-percentile distance per type
+       (292.5 and 235 um)
+   * - 15
+     - 1% of spares plus the full ECO allowance takes the production revision to
+       56.06% in the locked outline.
+     - medium
+     - The spare total is derived from the headroom under 56% with the full
+       allowance, 8,236 um2 by the LEF areas with 1.1's figures.
+     - utilization of both revisions with the full allowance (runs, Spare
+       cells): 56.04%, over by 0.04 point, because the rebuilt base's other
+       cells grew by 3,512 um2; open
+   * - 16
+     - A later metal-only change has no proven start. No layout is committed,
+       and re-running the production ECO on a changed base would change its
+       base layers.
+     - medium
+     - Each revision is changed on its own released layout, never by running
+       the production ECO again. A clean rebuild must give the released base
+       layers exactly, shown by a digest of cells, places and fill.
+     - make layout-digest in make signoff on a clean clone (runs, Spare cells)

@@ -87,7 +87,7 @@ Netlists
 ~~~~~~~~
 
 Physical-only cells are the cells without a signal pin. In this block that is
-the fill (sg13g2_fill_1 to sg13g2_fill_8, 183,414 instances in the base
+the fill (sg13g2_fill_1 to sg13g2_fill_8, 178,950 instances in the base
 revision). Decap cells would count too, but the block has none, and IHP SG13G2
 needs no tap cells. Antenna diodes (sg13g2_antennanp) have one input pin and
 no function. We keep them in both netlists, because each loads its net by about
@@ -96,6 +96,20 @@ drives nothing. The base revision has no diodes. aoa.v serves simulation,
 equivalence and timing. aoa_physical.v adds the fill and the supply pins of
 every instance, for LVS. A timer should not read it, since the cells' Liberty
 has no supply pins and each supply connection gives a warning.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both netlists hold 441 spare cells, every one named
+``spare_<island>_<type>``: 63 islands of one scan flop (sg13g2_sdfrbpq_1), an
+a22oi, a NAND, a NOR and an inverter, with two tie cells (plan, Spare cells).
+The gates' inputs are tied low and their outputs are open. The spare flops are
+clocked by the tree like any other flop, reset by their domain's reset, and
+stand in the scan chains, so chains 0 to 6 have 1,339 flops each and chain 7
+has 92. A chip-level flow must keep the spares as they are (they are dont_touch
+in the block's database), since the block owner uses them for a change in the
+metal and via layers alone. Such a change is made on the released layout of
+each revision and delivered with new views.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -204,21 +218,21 @@ Figures of the two revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions stand in the same outline (2892.00 x 1818.18 um) and differ only
-by the ECO's 21 added and 22 resized cells. All figures are sign-off's for
-release 1.1 (layout of commit 0dec9ed): the base from its recorded run at 40 ps
+by the ECO's 22 added and 17 resized cells. All figures are sign-off's for
+release 1.2 (layout of commit 1ef3dd9): the base from its recorded run at 40 ps
 and from its run at the production limits before the ECO, the production
-revision from its recorded run (runs, Area recovery).
+revision from its recorded run (runs, Spare cells).
 
 =======================================  ==================  ==================
 Figure                                   Base                Production
 =======================================  ==================  ==================
-hold slack at fast, 40 ps uncertainty    +0.076 ns           +0.076 ns (derived)
-hold slack at fast, 60 ps uncertainty    +0.056 ns           +0.056 ns
-worst core-net transition, slow          0.986 ns            under 0.9 ns
-pins over 0.9 ns                         15                  0
-hold buffers, share of cell area         0.08%               0.08%
-setup slack at slow                      +0.237 ns           +0.237 ns
-utilization                              55.4%               55.4%
+hold slack at fast, 40 ps uncertainty    +0.056 ns           +0.056 ns (derived)
+hold slack at fast, 60 ps uncertainty    +0.036 ns           +0.036 ns
+worst core-net transition, slow          0.966 ns            under 0.9 ns
+pins over 0.9 ns                         8                   0
+hold buffers, share of cell area         0.16%               0.16%
+setup slack at slow                      +0.318 ns           +0.318 ns
+utilization                              55.6%               55.6%
 static IR drop, worst rail               0.11%               0.11%
 =======================================  ==================  ==================
 
@@ -251,11 +265,12 @@ one pin capacitance, and the port's driver (sg13g2_buf_4 in the SDC) is slower
 into a lumped load than into the distributed net of flat timing. The error
 grows with the net, and it is largest on the register port, whose reg_clk net
 is the longest port net of the block (about 40 fF of wire at the slow corner): up to
-15.3 ps on release 1.0's final base and 12.3 ps on 1.1's. 20 ps leaves room
+15.3 ps on release 1.0's final base, 12.3 ps on 1.1's and 17.9 ps on 1.2's.
+20 ps leaves room
 for that and stays inside the smallest margins that the chip relies on at a
 port: the hold uncertainty of 40 ps, and the smallest hold slack of a port in
-sign-off's flat timing of the base, 76 ps at the fast corner (snap_data[15],
-recorded run of release 1.1). The model's
+sign-off's flat timing of the base, 56 ps at the fast corner (snap_data[24],
+recorded run of release 1.2). The model's
 early clock-to-output on the register port is up to that much later than flat
 timing, so the chip should keep 20 ps of its hold margin on reg_ack and
 reg_rdata.
@@ -265,21 +280,21 @@ clock-to-output arc at rpt_data[3] is 50 ps late (tests/faults/views_late_arc.tc
 and passes only when the check fails on that arc.
 
 Largest difference of the model from flat timing, in ps, from ``make views
-views-check`` on both revisions of release 1.1 (layout of commit 0dec9ed,
+views-check`` on both revisions of release 1.2 (layout of commit 1ef3dd9,
 positive where the model is later):
 
 =================  =====  =====  ===========  ============  ==========
 Corner             Setup  Hold   Output late  Output early  Revision
 =================  =====  =====  ===========  ============  ==========
-slow_1p08V_125C    +10.4  +11.5  +12.3        +10.4         base
-typ_1p20V_25C      +9.1   +10.0  +10.5        +9.1          base
-fast_1p32V_m40C    +9.0   +9.9   +10.3        +9.0          base
-slow_1p08V_125C    +10.4  +11.5  +12.3        +10.4         production
-typ_1p20V_25C      +9.3   +10.3  +10.8        +9.4          production
-fast_1p32V_m40C    +9.7   +10.7  +11.1        +9.7          production
+slow_1p08V_125C    +15.3  +17.0  +17.9        +15.4         base
+typ_1p20V_25C      +13.2  +14.6  +15.1        +13.2         base
+fast_1p32V_m40C    +12.3  +13.6  +13.9        +12.2         base
+slow_1p08V_125C    +15.3  +17.0  +17.9        +15.4         production
+typ_1p20V_25C      +13.2  +14.6  +15.1        +13.2         production
+fast_1p32V_m40C    +12.9  +14.3  +14.6        +12.9         production
 =================  =====  =====  ===========  ============  ==========
 
 Each corner compares 432 setup and 432 hold bounds at the inputs, and 198 late
 and 198 early arrivals at the outputs, rise and fall counted apart. ``make
-views-check-fault`` failed on the late arc of rpt_data[3] (up to +56.2 ps) on
+views-check-fault`` failed on the late arc of rpt_data[3] (up to +54.1 ps) on
 the same views, as it must.

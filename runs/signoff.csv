@@ -2,20 +2,20 @@ name,figure,value
 aoa,bench_cell_cycles,28945
 aoa,bench_lanes,1
 aoa,bench_snapshot_cycles,36
-aoa,cell_area_um2,1.08101e+06
+aoa,cell_area_um2,1.09138e+06
 aoa,core_area_um2,5.1158e+06
 aoa,die_area_um2,5.25818e+06
 aoa,excepted_endpoints,2316
 aoa,exceptions,17
-aoa,hold_slack_ns,0.076105
+aoa,hold_slack_ns,0.055702
 aoa,max_delays_ns,73.138
 aoa,period_ns,8.138
-aoa,power_mw,25.1895
-aoa,setup_slack_ns,0.236511
+aoa,power_mw,26.0014
+aoa,setup_slack_ns,0.318111
 aoa,snapshot_lane_cycles,36
 aoa,synth_cells,52265
-aoa,timed_endpoints,40945
-aoa,wire_length_um,4.26882e+06
+aoa,timed_endpoints,41134
+aoa,wire_length_um,4.29891e+06
 aoa_eco,bench_cell_cycles,28945
 aoa_eco,bench_lanes,1
 aoa_eco,bench_snapshot_cycles,36
