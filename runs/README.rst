@@ -35,4 +35,5 @@ Record                      Subject
 ``eco.rst``                 the production-stepping ECO: worklist, fixes, before and after
 ``release.rst``             release 1.0: both revisions' release runs, the extra decks, the clean rebuild
 ``area_recovery.rst``       release 1.1: correlation with sign-off, area by class, the smaller outline, views, the clean rebuild
+``release_1_2.rst``         release 1.2: the spare-cell stage and its trials, the spare-cell report, both revisions, views, decks, the clean rebuild
 ==========================  =================================================================

@@ -23,3 +23,5 @@ eco,production-stepping ECO on the final base then the full sign-off with record
 release_1_0,clean clone of 284d99c: make signoff of both revisions; release runs of both configurations; the kit decks outside sign-off,52566,9402,GDS and full sign-off of both revisions,0.92,0.00,0.07,38,45,0,1130936,55.6,release.rst
 area_recovery,same RTL synthesized and laid out with sign-off's cell views; area recovered by class in an outline of 5961 sites by 473 rows then the full sign-off of both revisions with record,52265,9402,GDS and full sign-off of both revisions,0.24,0.00,0.08,18,21,0,1081012,55.4,area_recovery.rst
 release_1_1,clean clone of 71a25e3: make signoff of both revisions; views and views-check and the release runs on the recorded layouts of 0dec9ed,52265,9402,GDS and full sign-off of both revisions,0.24,0.00,0.06,18,21,0,1081261,55.4,area_recovery.rst
+spare_trial_7,46 spare islands covered at 280 um; the layout checks of sign-off without bench and record; spare report failed at 490.9 um,52265,9448,GDS and layout sign-off checks,0.28,0.00,0.07,11,11,0,1086211,55.5,release_1_2.rst
+spare_cells,63 spare islands covered at 260 um with the south band and corridor; full sign-off of both revisions with record,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.06,22,23,0,1091382,55.6,release_1_2.rst

@@ -19,18 +19,18 @@ aoa,wire_length_um,4.29891e+06
 aoa_eco,bench_cell_cycles,28945
 aoa_eco,bench_lanes,1
 aoa_eco,bench_snapshot_cycles,36
-aoa_eco,cell_area_um2,1.08126e+06
+aoa_eco,cell_area_um2,1.09161e+06
 aoa_eco,core_area_um2,5.1158e+06
 aoa_eco,die_area_um2,5.25818e+06
-aoa_eco,eco_cells,43
+aoa_eco,eco_cells,39
 aoa_eco,excepted_endpoints,2316
 aoa_eco,exceptions,17
-aoa_eco,hold_slack_ns,0.056282
+aoa_eco,hold_slack_ns,0.03587
 aoa_eco,max_delays_ns,73.138
 aoa_eco,period_ns,8.138
-aoa_eco,power_mw,25.1968
-aoa_eco,setup_slack_ns,0.236512
+aoa_eco,power_mw,26.0033
+aoa_eco,setup_slack_ns,0.318118
 aoa_eco,snapshot_lane_cycles,36
-aoa_eco,synth_cells,59986
-aoa_eco,timed_endpoints,40945
-aoa_eco,wire_length_um,4.26237e+06
+aoa_eco,synth_cells,60596
+aoa_eco,timed_endpoints,41134
+aoa_eco,wire_length_um,4.29655e+06

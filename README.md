@@ -11,87 +11,88 @@ stepping, made from the routed base by a scripted hold and transition ECO.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed base of release 1.1 in its outline (2.89 x 1.82 mm):
+The picture is the routed base of release 1.2 in its outline (2.89 x 1.82 mm):
 covariance banks in the south band, manifold banks and the register port
 corridor in the north, snapshot pins on the west edge, and the scan pins in the
 openings of the south bank row.
 
 ## Status
 
-Release 1.1 recovers standard-cell area with the same RTL: both revisions are
-**signed off** in a smaller outline (5.258 mm2 against 1.0's 5.323 mm2). Its
-figures come from the recorded runs on commit `0dec9ed` (run record, Area
-recovery).
+Release 1.2 keeps 1.1's RTL and outline and adds 441 spare cells in 63
+islands, so that a later functional change can be made in the metal and via
+layers alone. Both revisions are **signed off** with the spares in. The figures
+come from the recorded runs on commit `50e2dfb`, whose layout is that of
+`1ef3dd9` (runs, Spare cells).
 
-- Base revision: `make signoff-base` on `0dec9ed` gave SIGNOFF PASS with
-  `--record`, and every own check passed.
-- Production revision: `make eco` and `make eco-signoff` on `0dec9ed` gave
-  SIGNOFF PASS with `--record`, and the ECO's own checks and faults passed.
-- The flow now times with sign-off's cell views and, on the final layout,
-  sign-off's extraction: the worst paths between registers agree within 1.1 ps
-  in each mode and corner (runs/correlation.txt).
-- The kit's full DRC deck with its extra rules, and the stricter antenna deck,
-  finished on the final GDS of both revisions: no extra-rule or antenna marker.
-  The main tables' off-grid pin markers lie in the kit's SRAM macros, and the
-  density markers are the fill left to the chip (run record, Area recovery).
-- `make views` and `make views-check` on both revisions: the Liberty models
-  and LEF abstracts agree with flat timing within 12.3 ps against the 20 ps
-  tolerance (integration notes, Hand-off views).
-- `make signoff` from a clean clone of `71a25e3` gave SIGNOFF PASS on both
-  revisions in 45 minutes, with every figure equal to the recorded runs', and
-  `signoff run --release` passed on both configurations (30 and 31 checks, the
-  record check included).
+- Base revision: `make signoff-base` gave SIGNOFF PASS with `--record`, and
+  every own check passed, the spare-cell report among them.
+- Production revision: `make eco` and `make eco-signoff` gave SIGNOFF PASS
+  with `--record` (39 ECO cells), and the ECO's own checks and faults passed.
+  The spare-cell report found no spare changed between the two revisions.
+- Spare cells: every standard cell lies within 292.5 um (Manhattan) of a spare
+  of each type, against the plan's rule of 300 um (plan, Spare cells). The
+  spares take 6,858 um2 (0.63% of the standard-cell area).
+- The bench gained the four tests that the second mutant draw asked for, and
+  three more after a third draw. All three draws pass their bars (28/30 and
+  18/20, 28/30 and 20/20, 27/30 and 17/20), and every survivor is answered
+  (Dinantian-AOA verification plan, Mutants).
+- `make views` and `make views-check` on both revisions: the models agree with
+  flat timing within 17.9 ps against the 20 ps tolerance.
+- The base layers of both revisions are recorded as digests
+  (runs/layout_digests.txt), and `make signoff` compares a rebuild with them.
 
 What is open, or not run:
 
+- Spares plus the ECO's full allowance of 1,500 cells stand at 56.04%, 0.04
+  point over the 56% that the plan derives the spare total from. The spares fit
+  the headroom of 1.1's figures, but the rebuilt base's other cells came out
+  3,512 um2 larger than 1.1's (runs, Spare cells).
+- Hold slack at the fast corner fell by 20 ps in both revisions (+0.056 ns at
+  40 ps, +0.036 ns at 60 ps), on the snapshot inputs, whose port buffers are now
+  fixed delay cells. Setup and transition are better than 1.1's.
 - The locked limit's planned cell count (64,000) misstates the specification's
   32,000, which stands in signoff/pending. The block has 52,265 cells from
   synthesis against the corrected plan of about 53,000 (Dinantian-AOA plan,
   Lane count).
 - Sign-off's DRC treats the SRAM macros as black boxes and leaves out the kit's
   extra rules and metal density above 10,000 cells; the kit's decks ran outside
-  it as stated above. Metal fill is left to the chip.
+  it (runs, Spare cells). Metal fill is left to the chip.
 - The IR drop figure assumes the chip's TopMetal2 straps as the integration
   notes state them.
-- The flow's estimates before routing scatter against sign-off by endpoint (up
-  to 35 ps of hold near the margin, up to 0.72 ns of setup on paths with 2 to
-  3 ns), and port paths read up to 137 ps worse in the flow than in sign-off,
-  because the port budgets' reference register is chosen in each session.
-- Mutant survivors at the default seed: 2 of 30 over all modules and 3 of 20
-  in control logic, each argued equivalent at the ports and registers. A
-  second draw (seed 2) passes the bars at 26 of 30 and 18 of 20, but four of
-  its survivors are gaps in the bench, which is frozen for this release: the
-  CELL_RESULT source count, an OFF_THRESHOLD between two sweeps, weak windows
-  and manifolds of mixed low norms are not compared with the model (Dinantian-AOA
-  verification plan, Mutants). Each was shown with a probe run outside the
-  repository.
+- The flow's estimates before routing scatter against sign-off by endpoint, and
+  a small change of placement moves hold repair between about 110 and 720
+  cells (runs, Spare cells).
+- Seed-3 mutant 107 is argued equivalent without a proof, and the tests added
+  after the third draw were shown on its mutated netlists, not by a new draw.
+- No metal-only change has been made yet; the plan says how one will be.
 
 ## Targets and results
 
 Figures are sign-off's, on extracted parasitics with 5% OCV, from the recorded
-runs of release 1.1 on `0dec9ed` (runs/signoff.csv), unless the row says
-otherwise. Release 1.0's base and production figures (`70cfda4`, `2f36683`)
-stand in the last column for comparison.
+runs of release 1.2 on `50e2dfb` (runs/signoff.csv), unless the row says
+otherwise. Release 1.1's figures (recorded runs on `0dec9ed`) stand in the last
+column. Release 1.0's stand in its commit.
 
-| Target (specification) | Limit | 1.1 base | 1.1 production | 1.0 base / production |
+| Target (specification) | Limit | 1.2 base | 1.2 production | 1.1 base / production |
 | --- | --- | --- | --- | --- |
-| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 8.138 ns | +0.237 ns | +0.237 ns | +0.920 / +0.920 ns |
-| Hold at fast with 40 ps uncertainty | >= 0 | +0.076 ns, both modes | | +0.105 ns |
-| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.056 ns (sign-off before the ECO) | +0.056 ns, both modes | +0.085 / +0.067 ns |
-| Core-net transition | 1.2 ns; 0.9 ns after the ECO | 0.986 ns worst; 15 pins over 0.9 ns | none over 0.9 ns | 1.046 / 0.806 ns |
-| Hold buffers | < 10% of cell area after the ECO | 119, 0.08% | 119, 0.08% (the ECO added none) | 2,223, 1.65% |
-| ECO cells added or resized | <= 1,500 | | 43 (21 added, 22 resized), 7 moved by at most 7.56 um | 64 |
-| Standard-cell area (area ledger, Liberty sizes) | as small as the function allows | 1.0825 mm2 | 1.0828 mm2 | 1.1344 mm2 (base) |
-| Utilization (cells without fill plus macros, over the core) | 56% | 55.4% | 55.4% | 55.6% |
-| Die area, outline fixed by utilization | <= 5.411 mm2 | 5.258 mm2 (2892.00 x 1818.18 um) | the same outline | 5.323 mm2 |
-| Static IR drop per rail | 3% | 0.11% | 0.11% | 0.10 / 0.09% |
+| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 8.138 ns | +0.318 ns | +0.318 ns | +0.237 / +0.237 ns |
+| Hold at fast with 40 ps uncertainty | >= 0 | +0.056 ns, both modes | | +0.076 ns |
+| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.036 ns (sign-off before the ECO) | +0.036 ns, both modes | +0.056 / +0.056 ns |
+| Core-net transition | 1.2 ns; 0.9 ns after the ECO | 0.966 ns worst; 8 pins over 0.9 ns | none over 0.9 ns | 0.986 ns / none over 0.9 ns |
+| Hold buffers | < 10% of cell area after the ECO | 242, 0.16% | 242, 0.16% (the ECO added none) | 119, 0.08% |
+| ECO cells added or resized | <= 1,500 | | 39 (22 added, 17 resized), 3 moved by at most 7.56 um | 43 (21, 22), 7 moved |
+| Standard-cell area (area ledger, Liberty sizes) | as small as the function allows | 1.0939 mm2, of which spares 0.0069 | 1.0941 mm2 | 1.0825 / 1.0828 mm2 |
+| Utilization (cells without fill plus macros, over the core) | 56% | 55.6% (56.04% with the ECO's full allowance) | 55.6% | 55.4% / 55.4% |
+| Die area, outline fixed by utilization | <= 5.2582 mm2 (1.1's outline) | 5.258 mm2 (2892.00 x 1818.18 um) | the same outline | 5.258 mm2 |
+| Spare cells (own report) | each type within 300 um of every cell | 63 islands, 441 cells; largest 292.5 um, 95th percentile 235 um | 0 spares changed | none |
+| Static IR drop per rail | 3% | 0.11% | 0.11% | 0.11% / 0.11% |
 | Port budgets: snapshots in 3.3 ns, reports out 4.1 ns, register port 11.3 ns | as specified | sdc and clocks checks pass | sdc and clocks checks pass | pass |
 | Snapshot cycles x lanes | <= 36 | 36 x 1 = 36 (testbench run test=workload) | the same RTL | 36 |
 | Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold | the same RTL | 28,945 |
-| Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,265, NUM_LANES = 1 | the base netlist plus the ECO | 52,566 |
+| Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,265, NUM_LANES = 1 | the base netlist plus the ECO | 52,265 |
 | DRC and LVS | clean | sign-off: 0 markers, LVS clean, no antenna | the same | the same |
-| Power, sustained workload | | 25.2 mW | 25.2 mW | 24.8 mW |
-| Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.156 ns, insertion 2.105 ns at slow; SRAM lead 1.253 ns slow, 0.523 ns fast | the tree is frozen | 0.178, 2.044, 1.141, 0.469 ns |
+| Power, sustained workload | | 26.0 mW | 26.0 mW | 25.2 mW |
+| Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.157 ns, insertion 2.170 ns at slow; SRAM lead 1.141 ns slow, 0.455 ns fast | the tree is frozen | 0.156, 2.105, 1.253, 0.523 ns |
 
 ## Releases
 
