@@ -211,3 +211,42 @@ holds both revisions' digests, and ``make signoff`` compares a rebuild with them
 (``make layout-digest``). Its fault target moves one fill cell by a site and is
 refused. The trial folder's rebuild of the kept settings and the main build
 gave the same digest, from the floorplan on.
+
+Views
+-----
+
+``make views`` wrote both revisions' views from the recorded layouts, each
+corner's model in a session of its own, and ``make views-check`` compared them
+with flat timing::
+
+    views check: base slow_1p08V_125C: setup 432 worst +15.3 ps (reg_wdata[28] fall), hold 432 worst +17.0 ps (reg_wdata[28] fall), late 198 worst +17.9 ps (reg_rdata[4] fall), early 198 worst +15.4 ps (reg_rdata[27] fall)
+    views check: production fast_1p32V_m40C: setup 432 worst +12.9 ps (reg_addr[1] fall), hold 432 worst +14.3 ps (reg_addr[2] fall), late 198 worst +14.6 ps (reg_rdata[18] fall), early 198 worst +12.9 ps (reg_rdata[4] fall)
+    views check: PASS (within 20 ps)
+
+The largest difference is 17.9 ps (12.3 ps in 1.1), against the tolerance of
+20 ps and the base's smallest port hold slack of 56 ps (snap_data[24], fast).
+``make views-check-fault`` failed on the late rpt_data[3] arc, as it must.
+
+Release runs and the clean rebuild
+----------------------------------
+
+``signoff run --release`` on the recorded layouts (out folders aoa_release12
+and aoa_eco_release12)::
+
+    SIGNOFF PASS aoa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A clean clone of b486757 ran ``make signoff`` in 47 minutes, pinned to eight
+cores, with the lock check not applicable since the clone stands alone::
+
+    SIGNOFF PASS aoa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=1.0914e+06 power_mw=26.001 setup_slack_ns=0.31811 hold_slack_ns=0.055702
+    SIGNOFF PASS aoa_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    figures: ... cell_area_um2=1.0916e+06 power_mw=26.003 setup_slack_ns=0.31812 hold_slack_ns=0.03587 eco_cells=39
+    base 1d8c74fb4748c2f884adce81ce6dbe2afc269c62975c5f9a0a1af6d7b15fc55b 60609 178950
+    production 5aa5e3039bd6ab134bef62f744dddcf5c27f24a81d7ab2d17ba40075c7823822 60631 178948
+    layout digest: PASS
+
+Every figure equals the recorded runs', both revisions' base layers equal the
+recorded digests, every own check passed and every deliberate fault was
+caught. The rebuilt clock report and hold-share table equal the committed
+ones. So a metal-only change can start from a clean rebuild of this commit.

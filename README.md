@@ -96,10 +96,20 @@ column. Release 1.0's stand in its commit.
 
 ## Releases
 
-| Release | Commit | Contents | Rebuild |
+| Release | Clean rebuild ran on | Contents | Rebuild |
 | --- | --- | --- | --- |
-| 1.0 | `284d99c` | base and production revisions, both signed off in one outline of 5.323 mm2; views by `make views` | `git checkout 284d99c && make signoff` |
-| 1.1 | `d99dbba` (layout of `0dec9ed` and its records) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2; views by `make views` | `make signoff` |
+| 1.0 | `284d99c` | base and production revisions, both signed off in one outline of 5.323 mm2; views by `make views` | `git clone REPOSITORY aoa-1.0 && cd aoa-1.0 && git checkout 284d99c && make signoff` |
+| 1.1 | `71a25e3` (layout of `0dec9ed`) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2; views by `make views` | `git clone REPOSITORY aoa-1.1 && cd aoa-1.1 && git checkout 71a25e3 && make signoff` |
+| 1.2 | `b486757` (layout of `1ef3dd9`) | the same RTL and outline with 441 spare cells for metal-only changes, and the bench's new tests; both revisions signed off; views by `make views` | `git clone REPOSITORY aoa-1.2 && cd aoa-1.2 && git checkout b486757 && make signoff` |
+
+REPOSITORY is this repository's path or address. An older release is rebuilt
+in a clone of its own, because its copy of the limits predates the present
+outline goal, and a checkout of it in this working copy would mix the two. Such
+a rebuild shows that release's own results: its layout, its sign-off against
+the limits as they stood at its commit (the lock check is not applicable, since
+the clone stands alone), and its own checks. It does not judge the old release
+against the present limits. The rebuild of 1.2 also compares both revisions
+with the recorded base-layer digests, which a metal-only change relies on.
 
 ## Layout of the repository
 
@@ -110,8 +120,8 @@ column. Release 1.0's stand in its commit.
 | model/ | the bit-exact reference model (Python) and the Murphi protocol models |
 | tests/ | scenario generator and its cases, unit tests, deliberate faults |
 | constraints/ | SDC of the modes `func` and `shift`; REVISION selects the base or the production values |
-| flow/ | one layout script per stage, the ECO, the hand-off views, with the settings by stage |
-| scripts/ | the project's own checks (floorplan, scan shift, four-state reset, clock report, hold share, ECO and view checks) |
+| flow/ | one layout script per stage (the spare cells among them), the ECO, the hand-off views, with the settings by stage |
+| scripts/ | the project's own checks (floorplan, scan shift, four-state reset, clock report, hold share, ECO and view checks, spare-cell report, base-layer digest) |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
 | doc/ | the plan (specification), interface, review tables, integration notes, verification plan |
@@ -130,11 +140,12 @@ off.
 | `make flow-ci` | synthesis, layout through detailed placement, equivalence of the stitched netlist with the RTL, `signoff --early` on the placed DEF, and the floorplan check |
 | `make place`, `make final` | the base layout through detailed placement, or through routing, fill and the GDS merge |
 | `make eco` | the production-stepping ECO on the routed base, after sign-off times the base at the production limits |
-| `make signoff` | both revisions, the base first: each one's whole sign-off run and the project's own checks (`make signoff-base`, `make eco-signoff`) |
+| `make signoff` | both revisions, the base first: each one's whole sign-off run and the project's own checks (`make signoff-base`, `make eco-signoff`, the spare-cell report among them), then both layouts against the recorded base-layer digests |
+| `make spare-report`, `make layout-digest` | the spare cells by type and island, their distances, ties, clocks and chains; the digest of each revision's cells, places and fill against runs/layout_digests.txt |
 | `make views`, `make views-check` | the hand-off views of both revisions (GDS, netlists, LEF, Liberty at three corners, SPEF, SDC), and their check against flat timing |
 | `make area-ledger`, `make correlation` | the standard-cell area by class and unit for every stage, and the final layout's timing against the last sign-off run |
 | `make scan-check`, `make xcheck` | the scan shift simulation through every chain and the four-state reset check |
-| `make check-faults`, `make eco-check-faults`, `make views-check-fault`, `make area-ledger-fault`, `make correlation-fault` | the deliberate faults that the own checks must catch |
+| `make check-faults`, `make eco-check-faults`, `make views-check-fault`, `make area-ledger-fault`, `make correlation-fault`, `make spare-report-fault`, `make layout-digest-fault` | the deliberate faults that the own checks must catch |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 
 `.ci/run` installs what is missing and calls `make ci`. The build folder is
