@@ -234,6 +234,7 @@ Release runs and the clean rebuild
 and aoa_eco_release12)::
 
     SIGNOFF PASS aoa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS aoa_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 A clean clone of b486757 ran ``make signoff`` in 47 minutes, pinned to eight
 cores, with the lock check not applicable since the clone stands alone::
@@ -250,3 +251,26 @@ Every figure equals the recorded runs', both revisions' base layers equal the
 recorded digests, every own check passed and every deliberate fault was
 caught. The rebuilt clock report and hold-share table equal the committed
 ones. So a metal-only change can start from a clean rebuild of this commit.
+
+The kit's decks
+---------------
+
+The kit's full deck (``run_drc.py`` with main tables, density and the extra
+rules, in two processes) and the stricter antenna deck ran on both final GDS
+outside sign-off, in the background, while the recorded runs went on. Both
+finished: the base in 2 h 31 min, the production revision in 2 h 25 min. Each
+full report holds 12,904 markers of the same 14 rules as 1.1's.
+
+========================  =============================================================
+Deck                      Result on both GDS
+========================  =============================================================
+extra rules               no marker
+main tables               12,800 metal1_pin_Offgrid, counted by macro as in 1.1: the
+                          kit's SRAM layout
+density                   M1Fil.h to M5Fil.h, AFil.g, M1.j to M5.j, TM1.c and TM2.c:
+                          the fill that is left to the chip
+stricter antenna          no marker (21 and 17 min)
+========================  =============================================================
+
+The offgrid markers were counted by rule and compared with 1.1's counts, not
+located one by one.

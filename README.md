@@ -38,6 +38,14 @@ come from the recorded runs on commit `50e2dfb`, whose layout is that of
   (Dinantian-AOA verification plan, Mutants).
 - `make views` and `make views-check` on both revisions: the models agree with
   flat timing within 17.9 ps against the 20 ps tolerance.
+- `signoff run --release` passed on both configurations (30 and 31 checks), and
+  `make signoff` from a clean clone of `b486757` gave SIGNOFF PASS on both
+  revisions in 47 minutes with every figure and both base-layer digests equal
+  to the record.
+- The kit's full deck with its extra rules, and the stricter antenna deck,
+  finished on both final GDS: no extra-rule or antenna marker; the off-grid
+  markers lie in the kit's SRAM macros and the density markers are the fill left
+  to the chip, as in 1.1.
 - The base layers of both revisions are recorded as digests
   (runs/layout_digests.txt), and `make signoff` compares a rebuild with them.
 
