@@ -85,6 +85,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+# The sustained phase alone: the engine runs while snapshots arrive back to
+# back. The rest of the run is the manifold load, idle waits and the drain.
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # The kit's main DRC rules only. The extra rules run on one core and took over
 # an hour on dies of this size; at a release they are left out above 10,000

@@ -119,6 +119,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+# The sustained phase alone: the engine runs while snapshots arrive back to
+# back. The rest of the run is the manifold load, idle waits and the drain.
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # The kit's main DRC rules only, as for the base
 [decks]

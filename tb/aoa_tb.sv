@@ -1338,6 +1338,8 @@ module aoa_tb;
     int first;
     int last;
     int measured;
+    realtime sustained_start;
+    realtime sustained_end;
     logic [63:0] group[$];
     start_block();
     open_case("workload");
@@ -1352,6 +1354,9 @@ module aoa_tb;
     reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
 
     // sustained phase: from the engine's start to the end of the first cell
+    // The end is the poll that first reads CELL_CYCLES, at most 500 cycles and
+    // one register read after the cell's end, while snapshots still flow.
+    sustained_start = $realtime;
     first = accept_cycles.size();
     measured = 0;
     cell_cycles = 0;
@@ -1360,6 +1365,7 @@ module aoa_tb;
       measured += 500;
       reg_read_word(REG_CELL_CYCLES, cell_cycles);
     end while (cell_cycles == 0 && measured < 60000);
+    sustained_end = $realtime;
     last = accept_cycles.size() - 1;
     if (cell_cycles == 0) fail("no cell finished within 60,000 cycles of the engine's start");
     reg_read_word(REG_CELL_RESULT, result);
@@ -1383,6 +1389,10 @@ module aoa_tb;
     end
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE cell_cycles %0d", cell_cycles);
+    $display("FIGURE sustained_start_ns %0.3f", sustained_start);
+    $display("FIGURE sustained_end_ns %0.3f", sustained_end);
+    if (sustained_end - sustained_start < 100000.0)
+      fail($sformatf("sustained window of %0.3f ns, under 100 us", sustained_end - sustained_start));
     if (cell_cycles > 32000) fail($sformatf("a cell took %0d cycles, over 32,000", cell_cycles));
     if (result[15:12] != 4'd10) fail($sformatf("CELL_RESULT sweeps %0d with OFF_THRESHOLD 0 and SWEEPS 10", result[15:12]));
 
