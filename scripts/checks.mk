@@ -83,6 +83,40 @@ area-ledger-fault:
 	  echo "area-ledger-fault: no FAIL verdict naming sg13g2_nand2_9 (log $$log)"; exit 1; \
 	fi
 
+# Power ledger
+# Sign-off's power table by clock-tree class, by unit and by register group.
+# POWER_NETLIST and POWER_SIGNOFF name the revision and its sign-off run.
+
+POWER_NETLIST ?= $(BUILD)/final/aoa.v
+POWER_SIGNOFF ?= build/signoff/aoa
+POWER_OUT ?= $(OWNCHECK)/power_ledger
+POWER_OPTIONS = --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+                --report $(POWER_SIGNOFF)/report.json --label "$(POWER_SIGNOFF)"
+
+.PHONY: power-ledger power-ledger-fault
+
+power-ledger:
+	mkdir -p $(POWER_OUT)
+	scripts/power_ledger.py $(POWER_OPTIONS) --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --groups $(POWER_OUT)/groups.tsv
+
+# Passes only when the ledger refuses a power table that lacks the row of one
+# flop, and names that flop in its verdict.
+power-ledger-fault:
+	rm -rf $(OWNCHECK)/faults/power_ledger
+	mkdir -p $(OWNCHECK)/faults/power_ledger
+	python3 tests/faults/power_ledger_missing_flop.py $(POWER_SIGNOFF)/power/instances.tsv \
+	  $(OWNCHECK)/faults/power_ledger/instances.tsv > $(OWNCHECK)/faults/power_ledger/removed.txt
+	@log=$(OWNCHECK)/faults/power_ledger/ledger.log; \
+	removed="$$(cat $(OWNCHECK)/faults/power_ledger/removed.txt)"; \
+	if scripts/power_ledger.py $(POWER_OPTIONS) --instances $(OWNCHECK)/faults/power_ledger/instances.tsv > $$log 2>&1; then \
+	  echo "power-ledger-fault: the ledger passed a table without the row of $$removed (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -qF "power ledger: FAIL: 1 netlist instances missing from the power table ($$removed)"; then \
+	  echo "power-ledger-fault: failed as it must"; tail -n 1 $$log; \
+	else \
+	  echo "power-ledger-fault: no FAIL verdict naming $$removed (log $$log)"; exit 1; \
+	fi
+
 # Spare cells
 # The report reads one revision's DEF and, when the production revision is
 # built, compares the spares of the two.
