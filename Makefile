@@ -242,6 +242,7 @@ signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	  $(MAKE) xcheck || status=1; $(MAKE) xcheck-netlist SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
 	  $(MAKE) spare-report SPARE_DEF=$(FINAL)/aoa.def SPARE_PRODUCTION= || status=1; \
 	  $(MAKE) spare-report-fault SPARE_DEF=$(FINAL)/aoa.def SPARE_PRODUCTION= || status=1; \
+	  $(MAKE) power-ledger || status=1; $(MAKE) power-ledger-fault || status=1; \
 	  $(MAKE) check-faults || status=1; exit $$status
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en low

@@ -81,8 +81,14 @@ review tables).
        ``FIGURE lanes`` (from CONFIG) and ``FIGURE cell_cycles`` (from CELL_CYCLES)
        and fails above 32,000 cycles. Every report word and CELL_RESULT show 10
        sweeps, and SNAP_COUNT and REPORT_COUNT match the bench's counts in eight
-       reads at different cycles.
-     - First review 1, 7 and 11; the plan (Throughput)
+       reads at different cycles. The sustained phase runs from the engine's start
+       to the poll that first reads a non-zero CELL_CYCLES (at most 500 cycles and
+       one register read after the first cell ends, while snapshots still flow). It
+       is printed as ``FIGURE sustained_start_ns`` and ``FIGURE sustained_end_ns``,
+       which sign-off's power check takes as its window, and the run fails on a
+       window under 100 us.
+     - First review 1, 7 and 11; power-recovery review 18; the plan (Throughput,
+       Power)
    * - ``+test=resets +domain=core +seed=1``
      - Reset values of every register after power-up. A core reset alone at its
        minimum length in mid-traffic, then the reset values, the cleared windows and

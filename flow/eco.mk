@@ -101,9 +101,12 @@ eco-check-faults: $(ECO_FINAL)/aoa.def
 # spares of the base against those of the production revision; every part runs
 # before the target fails.
 ECO_SPARES = SPARE_DEF=$(ECO_BASE)/final/aoa.def SPARE_PRODUCTION=$(ECO_FINAL)/aoa.def
+ECO_POWER = POWER_NETLIST=$(ECO_FINAL)/aoa.v POWER_SIGNOFF=build/signoff/aoa_eco POWER_OUT=$(ECO_CHECKS)/power_ledger
 
 eco-signoff: $(ECO_FINAL)/aoa.gds signoff/aoa.supply.toml
 	status=0; signoff run signoff/aoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco-checks || status=1; $(MAKE) eco-check-faults || status=1; \
 	  $(MAKE) spare-report $(ECO_SPARES) SPARE_OUT=$(ECO_CHECKS)/spare_report.txt || status=1; \
-	  $(MAKE) spare-report-fault $(ECO_SPARES) SPARE_FAULTS=$(ECO_FAULTS)/spares || status=1; exit $$status
+	  $(MAKE) spare-report-fault $(ECO_SPARES) SPARE_FAULTS=$(ECO_FAULTS)/spares || status=1; \
+	  $(MAKE) power-ledger $(ECO_POWER) || status=1; \
+	  $(MAKE) power-ledger-fault $(ECO_POWER) OWNCHECK=$(ECO_CHECKS) || status=1; exit $$status

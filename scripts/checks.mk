@@ -98,7 +98,8 @@ POWER_OPTIONS = --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/
 power-ledger:
 	mkdir -p $(POWER_OUT)
 	scripts/power_ledger.py $(POWER_OPTIONS) --instances $(POWER_SIGNOFF)/power/instances.tsv \
-	  --groups $(POWER_OUT)/groups.tsv
+	  --groups $(POWER_OUT)/groups.tsv > $(POWER_OUT)/ledger.txt; \
+	  status=$$?; tail -n 1 $(POWER_OUT)/ledger.txt; exit $$status
 
 # Passes only when the ledger refuses a power table that lacks the row of one
 # flop, and names that flop in its verdict.
