@@ -10,6 +10,7 @@ include tools/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include tests/power/power.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 

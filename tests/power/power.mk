@@ -1,0 +1,48 @@
+# Load rates of the proposed clock gates
+# The probe wraps the testbench unchanged and counts, per microsecond, each gate's
+# open cycles and its registers' changes in the workload run. The bench is built
+# as sign-off builds it, with sign-off's cell models copied from its run. Its C++
+# is compiled without optimization, because the testbench's test routine takes
+# about 15 minutes at -O1 and the run itself only 12 s at -O0.
+
+BUILD ?= build/aoa
+LOAD_RATES := $(BUILD)/load_rates
+LOAD_RATES_SIGNOFF ?= build/signoff/aoa
+LOAD_RATES_LEDGER ?= $(BUILD)/checks/power_ledger/groups.tsv
+LOAD_RATES_RTL := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LOAD_RATES_REPORT = python3 tests/power/load_rates.py --list tests/power/gates.list \
+                    --ledger $(LOAD_RATES_LEDGER)
+
+.PHONY: load-rates load-rates-fault
+
+load-rates:
+	mkdir -p $(LOAD_RATES)
+	cp $(LOAD_RATES_SIGNOFF)/bench/models.sv $(LOAD_RATES)/models.sv
+	python3 tests/power/gen_probe.py tests/power/gates.list $(LOAD_RATES)/probe.sv
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --Mdir $(LOAD_RATES)/obj --cc --main --exe --prefix Vprobe --top-module load_rates_top \
+	  -o probe --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -Itb -Irtl -I. $(LOAD_RATES)/models.sv $(LOAD_RATES_RTL) tb/aoa_tb_pkg.sv tb/aoa_tb.sv \
+	  $(LOAD_RATES)/probe.sv > $(LOAD_RATES)/build.log 2>&1 || { tail -n 20 $(LOAD_RATES)/build.log; exit 1; }
+	$(MAKE) -s -C $(LOAD_RATES)/obj -f Vprobe.mk -j 3 OPT_FAST=-O0 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(LOAD_RATES)/compile.log 2>&1 || { tail -n 20 $(LOAD_RATES)/compile.log; exit 1; }
+	$(LOAD_RATES)/obj/probe +verilator+seed+1 +test=workload +period_ns=8.138 > $(LOAD_RATES)/run.log 2>&1 \
+	  || { tail -n 20 $(LOAD_RATES)/run.log; exit 1; }
+	$(LOAD_RATES_REPORT) --log $(LOAD_RATES)/run.log --out $(LOAD_RATES) > $(LOAD_RATES)/report.log; \
+	  status=$$?; tail -n 1 $(LOAD_RATES)/report.log; exit $$status
+
+# Passes only when the analysis refuses the same run's log without the bench's
+# sustained-window lines, and names the missing line in its verdict.
+load-rates-fault:
+	rm -rf $(LOAD_RATES)/fault
+	mkdir -p $(LOAD_RATES)/fault
+	grep -v '^FIGURE sustained_' $(LOAD_RATES)/run.log > $(LOAD_RATES)/fault/run.log
+	@log=$(LOAD_RATES)/fault/report.log; \
+	if $(LOAD_RATES_REPORT) --log $(LOAD_RATES)/fault/run.log --out $(LOAD_RATES)/fault > $$log 2>&1; then \
+	  echo "load-rates-fault: the analysis passed a log without the sustained window (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -q '^load rates: FAIL: .*no FIGURE sustained_start_ns line'; then \
+	  echo "load-rates-fault: failed as it must"; tail -n 1 $$log; \
+	else \
+	  echo "load-rates-fault: no FAIL verdict naming the missing window (log $$log)"; exit 1; \
+	fi
