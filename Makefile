@@ -11,6 +11,7 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
 include tests/power/power.mk
+include tests/proofs/gating_trial/gating_trial.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 
