@@ -379,3 +379,133 @@ part in it. The numbering follows the review of the first layout.
        the production ECO again. A clean rebuild must give the released base
        layers exactly, shown by a digest of cells, places and fill.
      - make layout-digest in make signoff on a clean clone (runs, Spare cells)
+
+Review of the power-recovery plan
+---------------------------------
+
+The plan for power recovery (plan, Power) was read against the requirements,
+the released design, sign-off's notes and release 1.2's power instance table
+and activity, by a reviewer who had no part in it (findings 17 to 20). Once the
+plan was fixed, a second reviewer who had no part in it read it against the
+requirements, the RTL of the gated modules, the power ledger in the window, the
+load rates and the equivalence trial, and worked cases by hand (findings 21 to
+24). Neither ran a proof or a simulation of gated RTL, since none exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The plan's class table split flops by their power, not by their clock.
+       By clock connectivity 2,059 core_clk flops are on the ungated tree
+       (10.4 mW over the whole run) and 7,256 behind gates (3.3 mW). The lane
+       and the Jacobi multiplier, named as ungated, are already behind gates,
+       so gating them again saves nothing. Ungated leaves are 279 buffers at
+       3.5 mW, not 320 at 1.4 mW, and every new gate needs a buffer under it
+       and a feed above it. By these figures a goal of 19.5 mW was far too
+       easy.
+     - medium
+     - The classes come from the netlist's clock connectivity through the power
+       ledger, which counts 301 ungated leaves at 3.81 mW. The lane and
+       multiplier are left out, leaves, trunk and gate feeds are counted apart,
+       and the goal (34.0 mW in the window) is set from the ledger near what
+       gating can reach.
+     - make power-ledger on both revisions in make signoff, and its tables for
+       releases 1.1 and 1.2 (runs, Power window); sign-off's power figure of
+       release 1.3 against the goal
+   * - 18
+     - The 26.00 mW figure is not the sustained workload. The power check
+       averaged the whole 914.8 us run, in which snapshots flow for about
+       252 us. Units paced by snapshots draw up to 3.6 times their average in
+       continuous operation, so gates chosen from whole-run activity can meet
+       a goal while continuous operation draws more.
+     - high
+     - The bench prints the sustained phase as FIGURE sustained_start_ns and
+       sustained_end_ns, and the power check takes that window. Release 1.2's
+       power is restated in it (42.93 mW) before the goal is set.
+     - sign-off's power check of both revisions with the window (runs, Power
+       window); the workload run fails on a window under 100 us
+   * - 19
+     - A locked bench cannot answer survivors of a new mutant draw, and is a
+       weak judge of exactness. Gating rewrites the register blocks of about
+       2,000 flops, so the default draw moves, and the bench lets 7 to 13% of
+       one-bit faults through, so a missing term in one of many enables can
+       pass.
+     - high
+     - The bench gets a fourth draw and its answers, and the survivors'
+       equivalence proofs go into the repository, before the lock. The gated RTL
+       is proved equal to release 1.2's RTL by sequential equivalence, each gate
+       read as its registers' load enable.
+     - the fourth draw's record (runs, Mutants); make mutant-proofs and
+       make mutant-proofs-fault; make gating-trial and make gating-trial-fault;
+       the per-module proofs of release 1.3
+   * - 20
+     - New gates on flops with a reset lose their reset values in simulation.
+       The bench holds core_rst_n low from time 0, so the synchronized reset
+       never has an edge, and a closed gate withholds the clock edge at which
+       an asynchronous reset acts: MIN_COUNT would read 0 instead of 1, SWEEPS
+       0 instead of 8. Opening the gate during reset on the register core's
+       read data, which has no reset, would bring back finding 10.
+     - medium
+     - Every new gate in front of flops with a reset also opens while that
+       reset is asserted. Crossing data without a reset keeps its own enable
+       only.
+     - the edge reading of the proofs, which rejects a copy without the reset
+       term (make gating-trial-fault); the bench's power-up and reset runs on
+       RTL and netlists of release 1.3
+   * - 21
+     - A miter that starts from any equal state cannot prove gates whose
+       registers hold only in reachable states. From frame cycle 2 with
+       acc_cell unequal to frame1_cell, the sequencer's acc_cell_late[2] loads
+       at the closed edge of cycle 5 today and not in the gated copy. The peak
+       finder's operand_slot differs after a clear from an idle start with
+       slot 3. bank_read_held's enable comes from the sequencer on a new input
+       that is free in a bank's own miter. These cover 1,121 of the 1,851 gated
+       flops.
+     - high
+     - The miters start from reset and are proved by pdr, with invariants
+       proved on release 1.2's RTL and assumed where pdr does not decide.
+       Macros are cut out and replaced by a register that takes a free value
+       at a read. The banks are proved with the sequencer, in aoa_accumulator.
+       Each module's proof runs on a copy with one enable term dropped.
+     - the per-module proofs of release 1.3 and their wrong copies (plan, Power,
+       Proving the gated RTL)
+   * - 22
+     - The savings model charges a new gate's feed as one more sink on a leaf
+       (1.6 uW), but the present gates hang on 76 feed buffers of their own at
+       8.3 uW a gate. Once the groups are gated, 36 leaves of release 1.2 drive
+       only spare flops (0.54 mW), which the model counted as removed. With the
+       last two rows ungated the expected power was about 33.65 mW against a
+       goal of 33.5 mW.
+     - medium
+     - Feeds are taken at 8.3 uW a gate and the spare-only leaves are added.
+       The expected power is 32.8 mW (33.7 mW without the last two rows), and
+       the goal is 34.0 mW, to be confirmed by a trial tree on the gated
+       netlist.
+     - the power ledger of the trial tree and of release 1.3 against the goal
+   * - 23
+     - The read condition of sched_return's read-back word left out cov_skip, at
+       which return_entry also takes it. A covariance read of an entry above 35
+       then leaves a different return_entry at the sequencer's output, which
+       the loader reads only with return_valid, but an outputs-only proof would
+       fail on it and the probe's stale-read count used the wrong condition.
+     - low
+     - The probe's read condition includes cov_skip, and return_entry is
+       compared only under return_valid.
+     - make load-rates (stale reads of the gates' don't-care registers); the
+       outputs-only proof of sched_return in release 1.3
+   * - 24
+     - Two figures of the plan were wrong: the Jacobi multiplier's gate is open
+       in 70% of the window's cycles, not 31%, and the banks' 4.67 mW in the
+       window cannot come from 0.58 mW over a run of which the window is 26%.
+     - low
+     - The open rate is corrected. The macro figures are sign-off's, which takes
+       an access's probability as the product of the enable pins' duties and so
+       grows with the square of the access rate. The plan calls them estimates
+       and does not rest on them.
+     - the power ledger's window table (runs, Power window)

@@ -482,6 +482,308 @@ which must give the released layout's base layers exactly. The run record of
 each release gives a digest of each revision's cells, their places and
 orientations, and the fill, and the clean rebuild compares its own against it.
 
+Power
+-----
+
+Power is judged in the sustained phase of the workload run, where the engine
+decomposes cells while snapshots arrive one a frame. That is how the block runs
+in the scanner. The rest of the run (the manifold load over the register port,
+idle waits and the drain) is left out, because it would dilute the figure with
+cycles in which the snapshot units stand still. The testbench prints the phase
+as ``FIGURE sustained_start_ns`` and ``FIGURE sustained_end_ns``, and sign-off's
+power check takes these names as its window, so the RTL and the netlist each use
+their own timeline. On the final netlist of release 1.2 the window runs from
+474,995 to 714,295 ns of a 914,820 ns run.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power ledger (``make power-ledger``) sums sign-off's power of every instance
+by the final netlist's clock connectivity. For release 1.2's base, at the typical
+corner, it gives:
+
+======================================  ======  ==========  ===========
+Class                                   Cells   Whole run   Window
+                                                (mW)        (mW)
+======================================  ======  ==========  ===========
+core_clk flops on the ungated tree      2,059   10.42       10.97
+reg_clk flops                           87      0.14        0.15
+flops behind the 119 gates              7,256   3.32        8.87
+clock buffers: trunk                    122     2.47        2.47
+clock buffers: ungated leaves           301     3.81        3.81
+clock buffers: gate feeds               76      0.99        0.99
+clock buffers: below the gates          1,250   0.67        1.77
+clock gates                             119     0.25        0.29
+logic                                   40,244  1.88        4.86
+timing-repair buffers                   5,030   0.90        2.77
+spare cells                             441     0.32        0.32
+macros                                  13      0.84        5.63
+port, hold and scan buffers, ties       3,611   0.01        0.02
+total                                           26.00       42.93
+======================================  ======  ==========  ===========
+
+In the window the block draws 42.93 mW, 65% more than the whole run's 26.00 mW.
+The units that snapshots pace are busy there in nearly every cycle: the lane's
+three gates are open in every cycle and the Jacobi multiplier's in 70% of
+cycles (31% over the whole run). The macros' figure is an estimate that grows
+with the square of the access rate, because sign-off takes the probability of
+an access as the product of the enable pins' duties, as if they were
+independent. The covariance banks' enables are high 3.4 times as often in the
+window, and their power is 4.67 mW there against 0.58 mW over the run. The
+macros are not gated, so the plan does not rest on that figure. The ungated flops cost about the same in both,
+5.3 uW each, because nearly all of it is the internal power of the clock pin,
+whatever the data does. They are the register core's configuration, counters
+and read data, the report register, the sequencer, the nine bank pipelines and
+read registers, and the Jacobi engine's and the search's control. In the window
+their values change in under 5% of cycles for most groups. Together with their
+301 leaf buffers they draw 14.8 mW, a third of the block.
+
+Release 1.2 drew 0.81 mW more than 1.1 over the whole run (runs, Power window).
+The spare flops' own clock pins take 0.32 mW and the tree rebuilt for their 63
+extra sinks 0.50 mW. No register group of the function changed by more than
+2 uW.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.3 gates the register groups that hold their value in most cycles. The
+gates are written in the RTL through aoa_clock_gate, each on a group of
+registers in one module. Inside the gated clock each register keeps its own
+load condition as it is now, and the gate's enable is the OR of those
+conditions, plus the reset term below. Many of these registers load in every
+cycle today and hold their value only because of the states the block can
+reach: the sequencer's delay lines copy registers that change only at frame
+cycles 0 to 4 and 6, the table and bank read registers copy macro outputs that
+change only after a read, and the peak finder's operand slot follows a slot
+counter that is 0 whenever it is idle. For these the gate removes edges at which
+the value would not change, which holds only from reset, and the proof below
+starts there. The figures are from the workload run on the RTL (``make load-rates``,
+over the same window) and the ledger's window power.
+
+==================  =========================  ======  ======  =====  =======  ======  ========
+Gate                Module                     Gates   Flops   mW     Reset    Open    Saving
+                                                                      term     rate    (mW)
+==================  =========================  ======  ======  =====  =======  ======  ========
+reg_settings        aoa_reg_core               1       198     1.05   yes      0.000   1.35
+reg_manifold_word   aoa_reg_core               1       74      0.39   no       0.000   0.50
+reg_rdata           aoa_reg_core               1       32      0.17   no       0.002   0.21
+reg_counters        aoa_reg_core               1       96      0.49   yes      0.028   0.62
+rpt_words           aoa_rpt_out                1       128     0.67   no       0.000   0.86
+sched_frame_head    aoa_cov_sched              1       125     0.61   yes      0.167   0.67
+sched_frame_end     aoa_cov_sched              1       61      0.30   yes      0.028   0.38
+sched_load          aoa_cov_sched              1       41      0.21   yes      0.004   0.27
+sched_host          aoa_cov_sched              1       35      0.19   yes      0.000   0.24
+sched_clear         aoa_cov_sched              1       20      0.11   yes      0.000   0.13
+bank_read_held      aoa_cov_bank               9       576     2.77   no       0.113   3.20
+jacobi_sequence     aoa_jacobi                 1       47      0.22   yes      0.043   0.28
+jacobi_sort         aoa_jacobi                 1       27      0.14   no       0.000   0.18
+music_search        aoa_music                  1       116     0.61   yes      0.159   0.66
+music_peaks         aoa_music_peaks            1       32      0.16   yes      0.142   0.18
+power_control       aoa_music_power            1       12      0.06   yes      0.015   0.08
+sched_return        aoa_cov_sched              1       51      0.33   yes      0.003   0.41
+bank_port           aoa_cov_bank               9       180     1.17   yes      0.444   0.71
+total                                          34      1,851   9.66                    10.93
+==================  =========================  ======  ======  =====  =======  ======  ========
+
+The enables, in the present RTL's signals:
+
+* reg_settings: ``start & write``, or the FETCH state (cov_q and the manifold
+  address's increment load there).
+* reg_manifold_word: ``start & is_man_hi``.
+* reg_rdata: ``start``, COEF_WAIT, or FETCH with a covariance or table read done.
+* reg_counters: ``snapshot_accepted | report_sent | cell_loaded``.
+* rpt_words: ``in_valid | skid_valid``.
+* sched_frame_head: frame cycles 0 to 4 and 6. sched_frame_end: ``frame_last``.
+* sched_load: an active or granted load, its clear, ``readout_next``, or a load
+  request at a frame start.
+* sched_host, sched_clear and sched_return: the OR of their own request and valid
+  flops.
+* bank_read_held: ``stage2_valid``, or stage 1 of the sequencer's read-back.
+* bank_port: a clear, a hit of either command, or a valid pipeline stage.
+* jacobi_sequence: ``last_step``, ``load_pivot``, or the REQUEST, ARRIVE and SCALE
+  states. jacobi_sort: the SORT state.
+* music_search, music_peaks and power_control: a busy state or any of their
+  valid and done flops.
+
+The saving of a gate with F flops, window power P and open rate e is taken as,
+in uW::
+
+    P (1 - e) + F / 8 x 12.7 (1 - e) - (1.8 + 3.6 e) - (2 + 10 e) - 1.6
+
+that is, the flops' clock power and their share of leaf buffers (3.81 mW over
+301) while the gate is closed, less the gate itself (1.8 uW closed to 5.4 uW
+open, from the present gates), a buffer below it for the 150 ps slew at the
+clock pins, and one more sink on an ungated buffer to feed it. That last term
+is too small. The present gates hang on buffers of their own, 76 gate feeds at
+0.99 mW, 8.3 uW a gate, because a gate on a leaf would put its flops a subtree
+behind the leaf's other flops. The expected power below takes 8.3 uW a gate. The fanout limit
+of 8 holds on clocks, so a group needs one leaf buffer for every eight flops
+whether it is gated or not. With that overhead a gate pays only on about eight
+flops or more that are closed most of the time. The calibration's nine control
+flops, open a third of the time, would save 32 uW and stay as they are.
+
+The last two rows differ from the others. bank_port holds sram_addr and the
+write's halve and alone bits, and sched_return holds the read-back pipeline's
+cycle, bank and word. Today these registers load in every cycle, with values
+that nothing reads until their stage is valid. Gated, they keep older values
+in those cycles, so the block's outputs stay the same but those registers do
+not. The read-back word is also taken into return_entry when a covariance read
+of an entry above 35 is skipped (cov_skip), but the loader reads return_entry
+only with return_valid. These rows are proved at the outputs (below), and they
+are gated after the others.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's output clock reaches its flops through the buffers below it, so the
+gate itself is clocked ahead of its flops by that subtree, about 0.3 to 0.5 ns at
+the slow corner. Its enable is launched by a flop on the ordinary tree and must
+settle before the gate's clock rises, so it has less than a period, and the
+gate's own setup comes off that too. Every enable above comes from a register or
+from shallow logic, a state decode or a four-bit compare, in the gate's own
+module. The one longer path is sched_load's load request from the Jacobi engine,
+which crosses from the east of the center band to the sequencer in the
+south-west, about 1.5 mm. It is launched from a register, and the flow's timing
+checks it like any other path to a gate's enable pin.
+
+bank_read_held clocks the capture registers at the SRAM pin edge, on the tightest
+paths in the block (SRAM timing and the early clock branch). Their gate stands in
+the late part of the tree, with the flops, so the read keeps its capture time.
+Its enable is ``stage2_valid`` and stage 1 of the read-back, both registers.
+
+Gates during reset
+~~~~~~~~~~~~~~~~~~
+
+A gate in front of flops with an asynchronous reset also opens while that reset
+is asserted: its enable is ORed with the inverted synchronized reset of the
+module, as the coefficient and sort gates already are. In simulation an
+asynchronous reset that is held from time 0 acts only at a clock edge, which a
+closed gate would withhold, so MIN_COUNT would read 0 rather than 1 after
+power-up (review finding 20). Registers without a reset keep their own enable
+only. That matters for the register core's read data and the held manifold word,
+which stay stable across a core reset (Register port crossing), and for the
+report words and the bank read registers.
+
+What stays ungated
+~~~~~~~~~~~~~~~~~~
+
+About 200 core_clk flops stay on the free clock. The Jacobi engine's control,
+state, step and subspace counter (86 flops) and its multiplier tags (54 flops,
+whose enable would be open 83% of the time) change in nearly every cycle while a
+cell runs. The frame counter and its slot decode (18 flops) change in every
+cycle. The macros' enable and write flops (18) would gate on their own value.
+The synchronizers, the reset synchronizers, the handshake flops of the snapshot
+and report links, the register core's access state machine, and flops of one or
+two bits stay as they are. So do the reg_clk flops (87, 0.15 mW), most of which
+cross or sample every cycle.
+
+The lane and the Jacobi multiplier are already gated, and their gates are open
+in every cycle and in 70% of the window's cycles. Gating them again saves
+nothing. The 63 spare flops stay on the ungated clock (Spare cells), at
+0.32 mW, so that a later change can use them without a new gate. Once the groups
+around them are gated, they keep leaf buffers of their own: on release 1.2's
+layout 36 leaves would drive nothing but spare flops (0.54 mW in the window),
+and 48 of the 63 spares stand more than 100 um from the nearest flop that stays
+ungated, so the tree cannot merge them. The macros' 5.6 mW is their own
+access power, which only fewer accesses would lower.
+
+The tree
+~~~~~~~~
+
+Each gate's flops are clustered under it by the tree builder, which builds a
+tree for every gated net, and the gate is placed beside its flops by the
+placer, since its output net joins them all. A closed gate then stops its leaf
+buffers too. The nine bank gates of each kind sit in their banks' pipelines in
+channel CS and the center band's bank margin. The gate is a sink of an ungated
+leaf, as the present gates are.
+
+Expected power and goal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+By the model the gates save 10.93 mW of the 42.93 mW in the window. Their feeds
+cost 0.23 mW more than the model's sink term (34 gates at 8.3 uW), and the
+leaves kept for spare flops 0.54 mW, which leaves about 32.8 mW. Without the
+last two rows the saving is 9.81 mW, the feeds 0.16 mW and the spare leaves
+0.37 mW (24 leaves), about 33.7 mW. The goal for release 1.3 is 34.0 mW in the
+window, 8.9 mW below release 1.2. It leaves 1.2 mW for what the model still
+leaves out (the rebuilt tree and repair buffers that move with the placement),
+or 0.3 mW if the last two rows stay ungated. A trial clock tree on the gated
+netlist, judged by the power ledger, confirms the goal before the RTL of
+release 1.3 is frozen. The function, the
+outline, the spare-cell rule, the production ECO's rules, and the timing and hold
+margins stay as in release 1.2.
+
+Proving the gated RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gated module is proved equal to its release 1.2 RTL by sequential
+equivalence, with each gate read as its registers' load enable. A Yosys script
+builds a miter of the two copies, flattened, with scan_en held at 0. Registers
+are paired by name and asserted equal in every step, and every output is
+compared. Each flop on a gate's clock becomes a flop on the free clock that
+loads when the gate's enable is true, and an asynchronous reset acts only at an
+edge of the flop's own clock, as in the testbench when the reset is held from
+time 0. That edge reading is what finds a missing reset term. A second proof by
+the equivalence checker compares the gated netlist with the present module's
+netlist (clears at the edge), which is proved equal to the present RTL.
+
+For a gate whose registers hold only in reachable states (the delay lines, the
+read registers, the peak finder's slot), a miter that starts from any equal
+state fails: the sequencer's acc_cell_late[2] differs at frame cycle 5 from a
+start at frame cycle 2 with acc_cell unequal to frame1_cell, and the peak
+finder's operand_slot from a start with slot 3 while idle. So the miters start
+from reset, with the registers that have no reset equal and free, and are
+proved by abc pdr, which finds its own invariants. Where pdr does not decide,
+the invariants it needs (for example, slot is 0 whenever the peak finder is
+idle) are proved on release 1.2's RTL by induction and assumed in the miter.
+Every module's proof also runs on a copy with one enable term dropped, which
+must fail.
+
+The method was tried on the manifold address of aoa_reg_core (10 flops) in a
+scratch copy, from any equal start state, since that register needs no
+invariant (``make gating-trial``, 17 s). The gated copy is proved equal by
+both readings of the gate (the kit cell's latch function under SBY's multiclock
+mode, and the enable reading), each by abc pdr and by k-induction, and by the
+equivalence checker. ``make gating-trial-fault`` shows every method rejecting a
+copy without the step term, and the edge readings rejecting a copy without the
+reset term. Read as a level, as silicon acts, the reset needs no gate term, so
+only the edge reading holds the rule. With the gate open during reset, the
+register would load at the edge where the reset ends unless that release meets
+recovery, so the proof takes the release as timed. core_rst_sync_n leaves its
+synchronizer on a core_clk edge, and that path stays timed.
+
+To see how run time grows, present modules were proved against themselves with
+their own gates: the Jacobi matrix (1,536 register bits, 36 gates) in 1 s by
+k-induction with the enable reading, the lane (201 bits, eight products) in 2 s,
+where pdr and the clock reading ran past 900 s. Both copies had the same gates
+there, so these runs show run time, not whether an enable needs an invariant.
+The release therefore uses the enable reading, one miter a module, by
+k-induction where the registers need no invariant and by pdr from reset where
+they do, with the equivalence checker beside it.
+
+The installed tools do not prove everything the table above asks for:
+
+* The miter refuses modules that hold a written memory model: aoa_cov_bank,
+  aoa_cov_sched and aoa_music. Their macros will be cut out, each replaced by a
+  register that takes a free value only at a read, the same in both copies,
+  with the macro's pins compared as outputs. The table and bank read registers
+  rely on that holding between reads. This was not tried.
+* bank_read_held's enable takes stage 1 of the sequencer's read-back, which
+  reaches each bank through a new input. In a miter of aoa_cov_bank alone that
+  input is free, and a read whose stage-1 flag is low captures nothing, so the
+  nine banks are proved with the sequencer, in aoa_accumulator.
+* bank_port and sched_return keep registers whose values differ while unused,
+  so they cannot be paired by name. They are proved at the outputs alone, with
+  the macro pins compared only in cycles where the macro is enabled. If that proof
+  does not close, the two rows stay ungated, which costs 1.1 mW of the saving.
+* The gates' own timing and the scan path through them are left to sign-off's
+  timing and the scan shift check.
+
+Where a module is not proved, what stands in is the released testbench, locked,
+on the RTL and on the netlists from random starts, and sign-off's equivalence of
+the gated netlist with the gated RTL. That module's equivalence then stays an
+open item, and the record says which modules were proved and which were not.
+
 RTL freeze
 ----------
 
