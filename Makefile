@@ -12,6 +12,7 @@ include flow/views.mk
 include flow/eco.mk
 include tests/power/power.mk
 include tests/proofs/gating_trial/gating_trial.mk
+include tests/proofs/proofs.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 
