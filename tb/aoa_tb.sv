@@ -504,8 +504,18 @@ module aoa_tb;
   bit reg_last_ok = 1'b1;
   int write_answers_checked = 0;
 
+  // The host acts at each falling edge of reg_clk. It sees the port's outputs as the
+  // rising edge before left them and answers in the same cycle, for the port to
+  // sample at the next rising edge. A request driven at the rising edge itself was
+  // seen by the port's flops at that same edge in one simulator build and not in
+  // another. at_once raises the request at the falling edge at which the last
+  // access saw reg_ack low.
+  task automatic host_step();
+    @(negedge reg_clk);
+  endtask
+
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, input int timeout_cycles = 1000);
+                            output logic [31:0] rdata, input int timeout_cycles = 1000, input bit at_once = 1'b0);
     int waited;
     logic [31:0] answer;
     bit answer_known;
@@ -513,14 +523,14 @@ module aoa_tb;
     reg_busy = 1'b1;
     reg_last_ok = 1'b1;
     answer_known = write && write_answer(address, answer);
-    @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    if (!at_once) host_step();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      host_step();
       waited++;
     end while (reg_ack !== 1'b1 && waited < timeout_cycles);
     if (reg_ack !== 1'b1) begin
@@ -533,10 +543,10 @@ module aoa_tb;
       if (rdata !== answer)
         fail($sformatf("write of 0x%08h to 0x%03h answered 0x%08h, expected 0x%08h", data, address, rdata, answer));
     end
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      host_step();
       waited++;
     end while (reg_ack !== 1'b0 && waited < timeout_cycles);
     if (reg_ack !== 1'b0) begin
@@ -991,11 +1001,11 @@ module aoa_tb;
     transfer_acked = 1'b0;
     transfer_ack_time = 0.0;
     transfer_rdata = 'x;
-    @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    host_step();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     fork
       begin
         #(offset_ns);
@@ -1018,16 +1028,16 @@ module aoa_tb;
         done = 1'b0;
         waited = 0;
         while (!done && waited < 4000) begin
-          @(posedge reg_clk);
+          host_step();
           waited++;
           if (!reg_rst_n) begin
-            reg_req <= 1'b0;
+            reg_req = 1'b0;
             done = 1'b1;
           end else if (reg_req && reg_ack === 1'b1) begin
             transfer_acked = 1'b1;
             transfer_ack_time = $realtime;
             transfer_rdata = reg_rdata;
-            reg_req <= 1'b0;
+            reg_req = 1'b0;
           end else if (!reg_req && reg_ack !== 1'b1 && transfer_acked) begin
             done = 1'b1;
           end
@@ -1251,6 +1261,8 @@ module aoa_tb;
 
     // core registers and windows are untouched by the port's reset
     stop_traffic();
+    check_selection_after_cut_read(0, 32, 40.0);
+    check_selection_after_cut_read(29, 32, 40.0);
     reg_expect(REG_MIN_COUNT, 32'd1234, "MIN_COUNT after port resets");
     reg_expect(REG_SWEEPS, 32'd5, "SWEEPS after port resets");
     reg_expect(REG_CAL_SHIFT, 32'd9, "CAL_SHIFT after port resets");
@@ -1258,6 +1270,48 @@ module aoa_tb;
     reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT after port resets");
     check_coefficients("after port resets");
     for (int index = 0; index < 2; index++) check_window(traffic_cells[index], 1'b1, count);
+  endtask
+
+  // COV_I reads cut by a register port reset, each followed by a COV_SELECT write
+  // and a COV_I read made as fast as the handshake allows. The reset frees the port,
+  // so both reach the core within about a frame of the end of the cut read, which the
+  // core still carries out. The second read must return the newly selected
+  // accumulator. The cut reads select entry 0, whose fetch ends earliest in a frame,
+  // and entry 29, whose fetch ends in its last cycle. Each series starts its cut
+  // reads early in a frame (which runs freely from the end of the clear), one every
+  // 82 register cycles, so each starts 0.78 ns earlier in the frame than the one
+  // before and the series meets every phase of the two clocks.
+  task automatic check_selection_after_cut_read(int old_entry, int reads, real start_ns);
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+    int old_cell;
+    int new_cell;
+    int new_entry;
+    real frame_ns;
+    real phase_ns;
+    real base_ns;
+    old_cell = traffic_cells[0];
+    new_cell = traffic_cells[1];
+    frame_ns = real'(frame_cycles) * core_period;
+    do begin
+      @(posedge reg_clk);
+      phase_ns = $realtime - core_ready_time;
+      phase_ns = phase_ns - frame_ns * $floor(phase_ns / frame_ns);
+    end while (phase_ns < start_ns || phase_ns >= start_ns + reg_period);
+    base_ns = $realtime;
+    for (int index = 0; index < reads; index++) begin
+      new_entry = old_entry == 0 ? 35 : (7 * index + 3) % ENTRIES;
+      reg_write_word(REG_COV_SELECT, 32'(old_cell) | (32'(old_entry) << 8));
+      while ($realtime - base_ns < reg_period * real'(82 * index) - 1.0) @(posedge reg_clk);
+      reset_during_transfer(1, 1'b0, REG_COV_I, 32'h0, 52.0, 0.0);
+      reg_write_word(REG_COV_SELECT, 32'(new_cell) | (32'(new_entry) << 8));
+      reg_access(1'b0, REG_COV_I, 32'h0, value_i, 1000, 1'b1);
+      reg_read_word(REG_COV_Q, value_q);
+      if (value_i !== 32'(windows[new_cell].acc_i[new_entry]) || value_q !== 32'(windows[new_cell].acc_q[new_entry]))
+        fail($sformatf("COV_I read at once after a read of entry %0d of cell %0d cut by a port reset: cell %0d entry %0d read (%0d, %0d), expected (%0d, %0d)",
+                       old_entry, old_cell, new_cell, new_entry, $signed(value_i), $signed(value_q),
+                       windows[new_cell].acc_i[new_entry], windows[new_cell].acc_q[new_entry]));
+    end
   endtask
 
   task automatic test_reset_both();
@@ -1904,6 +1958,66 @@ module aoa_tb;
     check_cell_result(step, first_report);
     forget_loaded_cells(step);
     run_step(step);
+    check_zero_power();
+  endtask
+
+  // The first peak's manifold words are written as 0 after the scan has passed its
+  // bearing and long before the second readings. Whether the search sees them is
+  // free, so its word must be the model's or the one that the step gives after its
+  // words for N = P = W = 0: a power of 0 as pman 0 and pexp 0, and fit 65535. The
+  // scan reads bearing b about 8b cycles after the search starts and ends after
+  // about 4,100.
+  task automatic check_zero_power();
+    step_t step;
+    logic [31:0] data;
+    logic [63:0] group[$];
+    logic [63:0] zeroed;
+    int cell_number;
+    int bearing;
+    int first_report;
+    int waited;
+    read_step(step);
+    apply_step_registers(step);
+    queue_step_snapshots(step);
+    drain_snapshots();
+    check_step_windows(step);
+    cell_number = step_cell(step, 0);
+    bearing = report_bearing(case_words[step.report_offset]);
+    zeroed = case_words[step.report_offset + step.report_count - 1];
+    first_report = reports.size();
+    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+    waited = 0;
+    do begin
+      reg_read_word(REG_STATUS, data);
+      waited++;
+    end while (!data[STATUS_SEARCH_BUSY] && waited < 20000);
+    if (!data[STATUS_SEARCH_BUSY]) fail("the search never started");
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    wait_core(8 * bearing + 300);
+    for (int bank = 0; bank < 2; bank++) begin
+      reg_write_word(REG_MAN_ADDR, 32'(BEARINGS * bank + bearing));
+      reg_write_word(REG_MAN_DATA_LO, 32'h0);
+      reg_write_word(REG_MAN_DATA_HI, 32'h0);
+    end
+    wait_engine_idle();
+    words_of_cell(cell_number, first_report, group);
+    check_group_form(cell_number, group);
+    if (group.size() != step.report_count - 1) begin
+      fail($sformatf("cell %0d sent %0d words, the model gives %0d", cell_number, group.size(), step.report_count - 1));
+    end else begin
+      if (group[0] !== case_words[step.report_offset] && group[0] !== zeroed)
+        fail($sformatf("cell %0d: %s with bearing %0d written as 0, the model gives %s, or %s from the new words",
+                       cell_number, report_text(group[0]), bearing, report_text(case_words[step.report_offset]),
+                       report_text(zeroed)));
+      for (int index = 1; index < group.size(); index++)
+        if (group[index] !== case_words[step.report_offset + index])
+          fail($sformatf("cell %0d word %0d: %s, the model gives %s", cell_number, index, report_text(group[index]),
+                         report_text(case_words[step.report_offset + index])));
+      note($sformatf("cell %0d: the second reading of bearing %0d saw the %s words", cell_number, bearing,
+                     group[0] === zeroed ? "new" : "old"));
+    end
+    check_cell_result(step, first_report);
+    forget_loaded_cells(step);
   endtask
 
   // programmed values at their limits

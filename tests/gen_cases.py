@@ -530,7 +530,38 @@ def backpressure_case(manifold, turned):
     step.record_windows(model, [41])
     step.run_engine(model, {41: (222.0 - 37.0, 200.0**2)})
     steps.append(step)
+
+    # The testbench writes the first peak's manifold words as 0 after the scan has
+    # passed it. Its word is the model's, or, if the second reading sees the new
+    # words, that of N = P = W = 0. The second form follows the step's words.
+    step = Step(min_count=1, sweeps=4)
+    step.apply(model)
+    for _ in range(100):
+        step.add(model, 42, source_raw(rng, [(97.0, 200.0)], 3.0))
+    step.record_windows(model, [42])
+    subspace = qualifying_subspaces(model)[42]
+    results = step.run_engine(model, {42: (97.0 - 37.0, 200.0**2)})
+    word = results[42][0]
+    bearing = decode(word)["bearing"]
+    assert bearing == 60, results
+    assert second_reading_word(word, subspace, model.manifold_a[bearing], model.manifold_b[bearing]) == word
+    step.reports.append(second_reading_word(word, subspace, 0, 0))
+    steps.append(step)
     write_case("backpressure", steps)
+
+
+def second_reading_word(word, subspace, word_a, word_b):
+    """The report word of a peak whose manifold words read word_a and word_b at its second reading."""
+    fields = decode(word)
+    sources = subspace["sources"]
+    vectors = [list(subspace["vectors"][v]) if v < sources else [(0, 0)] * ANTENNAS for v in range(3)]
+    values = [subspace["values"][v] if v < sources else 0 for v in range(3)]
+    norm, squares, projection = search.bearing_terms(search.manifold_vector(word_a, word_b), vectors)
+    weighted = sum(value * square for value, square in zip(values, squares))
+    exponent, mantissa = search.power_word(weighted, norm, subspace["count"], subspace["scale"])
+    fit = search.fit_value(projection, norm)
+    return search.report_word(fields["cell"], fields["bearing"], fields["sources"], fields["rank"], fields["sweeps"],
+                              exponent, mantissa, fit)
 
 
 def limits_case(manifold):

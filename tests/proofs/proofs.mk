@@ -6,7 +6,7 @@ PROOFS := $(BUILD)/proofs
 PROOF_DIR := tests/proofs
 PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_valid \
                calib_clip_half_bit6 entry_col_row6_bit17 jacobi_enable_clear_mask \
-               snap_in_accepted_reset music_power_term_idle
+               snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -49,6 +49,14 @@ jacobi_tag_valid_PATCHED := aoa_jacobi.sv
 # 0 to 2 are the flags of stages 1 to 3.
 jacobi_tag_valid_PAIRS := --pair u_design=u_mutant --unchecked '\.tag_valid \[[012]\]' \
   --unchecked 'u_multiplier\.(partial_valid|low|high|product)' --unchecked '\.total\Z'
+
+cov_sched_table_addr7_RTL := aoa_cov_sched.sv aoa_sram_256x32.sv aoa_reg_core.sv aoa_clock_gate.sv
+cov_sched_table_addr7_PATCHED := aoa_cov_sched.sv aoa_sram_256x32.sv
+cov_sched_table_addr7_PAIRS := --pair u_design=u_mutant \
+  --pair 'g_core[0].u_reg_core=g_core[1].u_reg_core' \
+  --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' \
+  --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
+  --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' --unchecked '\.late_(alone|halve)'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv
