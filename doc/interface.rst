@@ -153,6 +153,11 @@ b whose ratio is above that of b - 1 and not below that of b + 1, with the indic
 wrapping round at 512. Ratios are compared by cross-multiplication, without
 division.
 
+A power of 0 is sent as pman 0 and pexp 0. The power and the fit come from a
+second reading of the bearing's manifold word after the scan. A word written
+during the search can give N = 0 there, and then P and the power are 0 and the
+fit is 65535.
+
 Register port
 -------------
 
@@ -160,7 +165,8 @@ A transfer is a four-phase handshake. The host raises reg_req with reg_write,
 reg_addr and reg_wdata stable, and keeps them stable while reg_req is high. The
 block raises reg_ack when the access is done, with reg_rdata valid. The host then
 lowers reg_req, and the block lowers reg_ack. A new request may start
-once reg_ack is low. An access takes about three core cycles and six register
+once reg_ack is low. The host may change reg_req in the reg_clk cycle in which it
+sees reg_ack change. An access takes about three core cycles and six register
 cycles. reg_ack stays low while the core is in reset or clearing, so a request
 waits until the block is ready. The one exception is an access that the core
 finished just before a core reset: its reg_ack can still rise, with its own read
@@ -227,6 +233,8 @@ Register notes:
   table word holds, and a write of COV_I or TABLE_DATA fetches nothing.
 - COV_I reads the accumulator as it stands when the read reaches the bank. The value
   may therefore include or leave out a snapshot that is being added at that moment.
+  It is the accumulator that COV_SELECT names when the read starts, however soon
+  the read follows another COV_I read or a COV_SELECT write.
 - MAN_DATA_HI: the manifold word is written in a cycle that the search does not use.
   A write during a search goes into the bank, and whether that search sees the old
   or the new word is free. The host should write while CTRL.enable is clear.

@@ -41,7 +41,10 @@ four-state simulator. Every run has a watchdog (4 ms of simulated time unless
 ``+watchdog_ns`` says otherwise).
 
 Every run applies core_clk at 8.138 ns and reg_clk at 25 ns, and both resets low
-from time zero. The following checks are active in every run:
+from time zero. The bench's register host drives the port at the falling edge of
+reg_clk and answers reg_ack in the cycle in which it changes, as a host
+synchronous to reg_clk may, so the port samples a request at the same edge in RTL
+and netlist runs. The following checks are active in every run:
 
 * no snapshot is taken while the core is in reset or clearing, and no report word
   is offered while the core is in reset;
@@ -113,8 +116,11 @@ review tables).
        never 2), an acknowledged access is carried out, and the request raised in the
        first cycle after the reset is served with its own data, also behind an
        interrupted COV_I read. Every core register, the coefficients and the windows
-       are untouched.
-     - First review 10; the interface page (Resets)
+       are untouched. Then 32 COV_I reads of entry 0 and 32 of entry 29 are cut by a
+       port reset, each followed at once by a COV_SELECT write to another cell and a
+       COV_I read that must return that cell's accumulator, each series starting
+       0.78 ns further on in the frame every time.
+     - First review 10; the interface page (Resets, Register port)
    * - ``+test=resets +domain=both +seed=3``
      - Both resets at their minimum length, in either order and with random skew, at
        40 offsets of a transfer, from a random state (snapshot traffic, the engine
@@ -186,7 +192,10 @@ review tables).
        more, while six cells with two or three sources are searched: every word
        arrives once, in order, equal to the model's. A manifold load while a cell is
        searched: that cell's words are checked for their form only, and the next
-       cell's words match the model with the new manifold.
+       cell's words match the model with the new manifold. Last, a cell's first
+       peak has its manifold words written as 0 after the scan has passed it. Its
+       word must be the model's, or the model's form of a power of 0 (pman 0,
+       pexp 0) with fit 65535.
      - The interface page (Report stream, MAN_DATA_HI)
    * - ``+test=limits``
      - Stored values at and beyond the limits of MIN_COUNT (0, 2^23, above 2^23,
@@ -470,15 +479,206 @@ netlist passes every run. The other three are equivalent.
        partial, product and sum registers then load in every cycle, and
        tag_valid[1] to [3] stay at 1.
      - No port shows it.
-     - Equivalent by the argument below, not proved. The operand registers still
-       load only on an issue, so the extra loads of the partial and product
-       registers recompute the same values. tag_kind is 0 in every stage that
-       holds no issue, so write_kind is unchanged. The sum register does take
-       other values between issues, but it is read only where write_kind names
-       a slot or, for the CORDIC load at rotation step 17, in the cycle in which
-       the gain's sum is at the write stage, when both versions hold the same
-       sum. The check's proof did not decide it within its minute, and a proof
-       over the Jacobi engine was not tried.
+     - Equivalent, proved (below). The operand registers still load only on an
+       issue, so the extra loads of the partial and product registers recompute
+       the same values. tag_kind is 0 in every stage that holds no issue, so
+       write_kind is unchanged. The sum register does take other values between
+       issues, but it is read only where write_kind names a slot or, for the
+       CORDIC load at rotation step 17, in the cycle in which the gain's sum is at
+       the write stage, when both versions hold the same sum. The check's proof
+       did not decide it within its minute.
+
+A fourth draw (``--seed 4``) was run once with the bench above and caught 28 of
+30 and 18 of 20 (build/signoff/mutants_s4). Three of its four survivors showed
+gaps, and the bench now has a test for each. As for the third draw, these tests
+came after the draw, so they were shown with the check's mutated netlist of that
+draw in a probe build outside the repository, where each of the three fails and
+the unmutated netlist passes every run. The fourth is equivalent, and an SBY
+proof shows it. With the new bench the draw catches 29 of 30 and 20 of 20
+(build/signoff/mutants_s4_answered). Mutant 4 stays a survivor of the check,
+whose own proof does not decide it within its minute.
+
+Two of the gaps needed a faster host. The bench's host used to drive reg_req at the
+rising edge of reg_clk. The RTL's port flops saw that change at the same edge and
+the netlist's one cycle later, so the new tests caught little on netlists. The
+host now acts at the falling edge (Running the bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - Mutant
+     - Change
+     - Why the bench missed it
+     - Answer
+   * - 4
+     - aoa_sram_256x32: address bit 7 of the table macro held at 1 at its A_ADDR
+       pin, so every table access goes to word 128 + a in place of a.
+     - No port shows it.
+     - Equivalent. The clear writes all 256 words, so the mutant's upper half
+       starts as the design's lower half, and in operation every write and read
+       of a cell moves alike. Only a host read of TABLE_SELECT 128 to 255 uses the
+       upper half. Its word is masked to 0, and the stale table_held that it
+       leaves reaches only frame0_word and the window mode of a frame with no
+       snapshot, which the lanes and banks ignore without acc_valid. An SBY
+       proof (smtbmc z3, k-induction of depth 8) of the sequencer and a register
+       core in each copy, with free inputs and free table words, shows the
+       register port, the slot and read buses and the loader's outputs equal,
+       with acc_shift and the window mode equal whenever they are used. The table
+       relation is proved at one free address and assumed at the others, so the
+       first step at which it failed anywhere would fail the proof. A wrong copy
+       with bit 6 held at 1 fails at step 1 (tests/proofs/cov_sched_table_addr7).
+       The check's own proof did not decide it within its minute.
+   * - 16
+     - aoa_music_power: bit 1 of the constant for W = 0 inverted, so a word of
+       zero power is sent with pexp 2 in place of 0.
+     - No reported peak can have W = 0 while the manifold is unchanged: a maximum
+       has P > 0, so some counted source has s_v > 0 and lambda_v > 0.
+     - Killed. W = 0 needs a manifold word that changes between the scan and the
+       peak's second reading. The backpressure run's last step writes the first
+       peak's words in both banks as 0 about 8b + 300 cycles after the search
+       starts, long before the second readings. The word must be the model's or
+       the model's form for N = P = W = 0 (pman 0, pexp 0, fit 65535). The mutant
+       fails with ``cell 42: 543c84020000ffff (... power 0*2^(2-142) fit 65535)
+       with bearing 60 written as 0, the model gives 543c848e9c3effe6 (...), or
+       543c84000000ffff (... power 0*2^(0-142) fit 65535) from the new words``.
+   * - 90
+     - aoa_cov_sched: cov_start no longer waits for cov_read_done to fall, so a
+       COV_I read of entry 29, whose done pulse falls in the last cycle of a
+       frame, starts a second fetch of the same accumulator.
+     - Its done pulse comes one frame after the first read's and is taken only
+       by a COV_I read that reaches the core within that frame. No run made a
+       COV_SELECT write and a COV_I read that fast after a COV_I read.
+     - Killed by the port run. 32 COV_I reads of entry 29 of cell 3 are cut by a
+       register port reset, which frees the port, and each is followed at once
+       by a COV_SELECT write to cell 50 and a COV_I read, which must return cell
+       50's accumulator. The series starts the cut reads 0.78 ns further on in
+       the frame each time, so it meets every phase of the two clocks. The mutant
+       returns cell 3's entry 29 in all 32, for example ``COV_I read at once after
+       a read of entry 29 of cell 3 cut by a port reset: cell 50 entry 3 read
+       (-57898, 597398), expected (462590, -135676)``.
+   * - 101
+     - aoa_cov_sched: cov_entry_held loads COV_SELECT's entry in every cycle but
+       the last of a frame, in place of that cycle alone.
+     - A COV_SELECT write during the frame of a fetch that is already done moves
+       its slot, and the extra fetch takes the old cell. Its done pulse is taken
+       only by a COV_I read that reaches the core within about 34 cycles of the
+       first read's end.
+     - Killed by the same port run step with entry 0, whose fetch ends earliest,
+       and a new selection of cell 50's entry 35, the last slot of the frame. The
+       mutant returns cell 3's entry 35 in 25 of the 32 reads, for example
+       ``cell 50 entry 35 read (7311711, 0), expected (7020909, 0)``.
+
+Proofs of the equivalent survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every survivor that the four draws above leave as equivalent has an SBY proof
+in tests/proofs, one folder each, with 91 and 22 sharing one because they are the
+same change. The proof of the fourth draw's mutant 4 is described in its row
+above. ``make mutant-proofs`` runs them all and fails if any proof
+fails or ends undecided, for example at its time limit. ``make mutant-proofs-fault``
+runs the same proofs on a wrong copy of each change, one that does alter the
+block's behaviour, and passes only if every one of them fails. Both build in
+``$(BUILD)/proofs``.
+
+A proof patches a copy of the RTL file that the change lives in, at run time, and
+reads the design itself from rtl/. The miter instantiates the module as written
+and as mutated on the same free inputs. Each register of the design is paired by
+name with the mutant's register and becomes one flop, and the proof asserts in
+every cycle that the mutant would load the same next value into it. Together with
+the assertions on the outputs this is an induction over the register
+correspondence: two copies that start equal stay equal. The few registers that
+the change does alter keep a flop in each copy, start equal, and get their own
+invariant in the miter, which says when they must agree.
+
+Some parts are replaced for the proofs. The SRAM macros return a free word at
+every read. Where both copies make the same accesses, which the miter asserts, it
+assumes that they read the same word. The clock gates become enables of the flops
+behind them, scan_en and test_mode are held at 0 as in the mutant check, and an
+unknown value of a case default or an out-of-range select becomes a free value.
+The design's own assertions are left out. No arithmetic was cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 30 36
+
+   * - Mutant
+     - Claim
+     - Proof
+     - Wrong copy and its failure
+   * - 13 (default)
+     - The column of every entry code is unchanged.
+     - smtbmc z3 on entry_col of the package and of the mutated package, all 64
+       codes; 2 s.
+     - Bit 0 of the row-6 step held at 1 (entry 35 moves from column 7 to 0).
+       ``column_equal`` fails.
+   * - 27 (default)
+     - cell_cycles differs only while the search is idle, so CELL_CYCLES never
+       changes.
+     - abc pdr on aoa_music, any equal start state; 129 s.
+     - The count runs only while idle. ``next.finished_cycles`` fails at step 1.
+   * - 91 (default), 22 (seed 2)
+     - manifold_valid is 0 whenever clear_busy is 1, so the mask never changes the
+       Jacobi engine's enable.
+     - abc pdr on the register core and the sequencer's clear, comparing the
+       enable as aoa.sv and the mutant form it, from a reset with later resets
+       free; 0 s. The reset is needed, because it sets clear_busy and clears CTRL
+       together.
+     - The enable no longer masked by manifold_valid. ``enable_equal`` fails at
+       step 515, after the clear.
+   * - 94 (default)
+     - The slot-0 read of a pilot snapshot lands in a frame with frame0_valid low,
+       and its shift and mode bits are used by no accumulation.
+     - smtbmc z3 (the banks' sums are 64 bits), k-induction of depth 2, on the
+       accumulator with each sequencer, from any equal start state that keeps the
+       frame schedule; 185 s. The table word, its held copy, the window words and
+       the mode bits down to the banks' stage 3 may differ, and must agree where a
+       valid flag shows that they are used.
+     - The slot-0 read takes bit 0 of the cell as 0. ``table_word_equal`` fails at
+       step 1.
+   * - 2 (seed 2)
+     - half_i > 2047 does not depend on bit 6.
+     - smtbmc yices (no sum above 27 bits), k-induction of depth 2, on aoa_calib,
+       any equal start state; 10 s.
+     - Bit 11 forced in place of bit 6, which clips every sample from 0 to 2046.
+       ``next.u_design.g_antenna[7].sample`` fails.
+   * - 2 (seed 3)
+     - accepted is 0 whenever the internal reset releases, so SNAP_COUNT never
+       differs.
+     - abc pdr with a free clock on aoa_snap_in and a register core per copy,
+       behind one reset synchronizer, any equal start state; 0 s.
+     - accepted set by the reset. ``next.g_core[0].u_reg_core.snap_count`` fails
+       at step 3.
+   * - 94 (seed 3)
+     - term is 0 whenever the state is not WEIGHTED.
+     - abc pdr on aoa_music_power, any equal start state in which term is 0
+       outside WEIGHTED; 0 s.
+     - term also cleared in WEIGHTED, so the weighted sum never steps.
+       ``next.u_design.term`` fails.
+   * - 107 (seed 3)
+     - The partial, product and sum registers hold the design's values whenever
+       the design's stage holds an issue, and are read only then.
+     - smtbmc z3, k-induction of depth 2, on aoa_jacobi, from a reset or from any
+       state in which the argument holds; 64 s.
+     - The write stage takes its slot kind from stage 2. ``next.u_design.radius``
+       fails.
+
+Mutant 107 of the third draw is therefore proved equivalent, as the check's
+netlist has it: tag_valid[0] reads as 1 wherever it leaves its flop, so the
+multiplier's partial and product registers, the sum and tag_valid[1] to [3] load
+in every cycle. Besides the pipeline invariant, the proof needs that a stage
+which only the mutant takes for valid carries kind 0, that the mutant's flags are
+set wherever the design's are, that the registered selects are the decode of
+their step, and that the gain slot reaches the sum at rotation step 17, where the
+CORDIC loads its radius, and the threshold slot reaches the product at the last
+sort step. After a power-up the operand stage's kind is only emptied by an edge in
+reset, which is why the proof starts either in reset or in a state in which the
+argument already holds.
+
+The whole set took 2 min 30 s with ``make -j4`` (four processes), and the wrong
+copies 1 min 46 s. The times in the table are the provers' own, without building
+the netlists. The logs are in ``build/aoa/proofs``. The proofs cover the RTL with
+the SRAM models above and say nothing about scan or test mode.
 
 Not checked
 -----------
