@@ -484,7 +484,7 @@ load rates and the equivalence trial, and worked cases by hand (findings 21 to
        goal of 33.5 mW.
      - medium
      - Feeds are taken at 8.3 uW a gate and the spare-only leaves are added.
-       The expected power is 32.8 mW (33.7 mW without the last two rows), and
+       The expected power is 32.8 mW (33.6 mW without the last two rows), and
        the goal is 34.0 mW, to be confirmed by a trial tree on the gated
        netlist.
      - the power ledger of the trial tree and of release 1.3 against the goal

@@ -491,22 +491,24 @@ in the scanner. The rest of the run (the manifold load over the register port,
 idle waits and the drain) is left out, because it would dilute the figure with
 cycles in which the snapshot units stand still. The testbench prints the phase
 as ``FIGURE sustained_start_ns`` and ``FIGURE sustained_end_ns``, and sign-off's
-power check takes these names as its window, so the RTL and the netlist each use
-their own timeline. On the final netlist of release 1.2 the window runs from
-474,995 to 714,295 ns of a 914,820 ns run.
+power check takes these names as its window, so a run that keeps another
+timeline still gets its own phase. On the final netlist of release 1.2, as on
+the RTL, the window runs from 372,907 to 609,457 ns of an 811,957 ns run.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 The power ledger (``make power-ledger``) sums sign-off's power of every instance
 by the final netlist's clock connectivity. For release 1.2's base, at the typical
-corner, it gives:
+corner, it gives the figures below. The whole-run column is from the clean
+rebuild of release 1.2 with that release's bench, and the window column from the
+recorded run with the present bench (runs, Power window).
 
 ======================================  ======  ==========  ===========
 Class                                   Cells   Whole run   Window
                                                 (mW)        (mW)
 ======================================  ======  ==========  ===========
-core_clk flops on the ungated tree      2,059   10.42       10.97
+core_clk flops on the ungated tree      2,059   10.42       10.98
 reg_clk flops                           87      0.14        0.15
 flops behind the 119 gates              7,256   3.32        8.87
 clock buffers: trunk                    122     2.47        2.47
@@ -568,7 +570,7 @@ reg_settings        aoa_reg_core               1       198     1.05   yes      0
 reg_manifold_word   aoa_reg_core               1       74      0.39   no       0.000   0.50
 reg_rdata           aoa_reg_core               1       32      0.17   no       0.002   0.21
 reg_counters        aoa_reg_core               1       96      0.49   yes      0.028   0.62
-rpt_words           aoa_rpt_out                1       128     0.67   no       0.000   0.86
+rpt_words           aoa_rpt_out                1       128     0.67   no       0.000   0.87
 sched_frame_head    aoa_cov_sched              1       125     0.61   yes      0.167   0.67
 sched_frame_end     aoa_cov_sched              1       61      0.30   yes      0.028   0.38
 sched_load          aoa_cov_sched              1       41      0.21   yes      0.004   0.27
@@ -577,12 +579,12 @@ sched_clear         aoa_cov_sched              1       20      0.11   yes      0
 bank_read_held      aoa_cov_bank               9       576     2.77   no       0.113   3.20
 jacobi_sequence     aoa_jacobi                 1       47      0.22   yes      0.043   0.28
 jacobi_sort         aoa_jacobi                 1       27      0.14   no       0.000   0.18
-music_search        aoa_music                  1       116     0.61   yes      0.159   0.66
+music_search        aoa_music                  1       116     0.61   yes      0.160   0.66
 music_peaks         aoa_music_peaks            1       32      0.16   yes      0.142   0.18
 power_control       aoa_music_power            1       12      0.06   yes      0.015   0.08
 sched_return        aoa_cov_sched              1       51      0.33   yes      0.003   0.41
 bank_port           aoa_cov_bank               9       180     1.17   yes      0.444   0.71
-total                                          34      1,851   9.66                    10.93
+total                                          34      1,851   9.66                    10.94
 ==================  =========================  ======  ======  =====  =======  ======  ========
 
 The enables, in the present RTL's signals:
@@ -700,14 +702,14 @@ leaf, as the present gates are.
 Expected power and goal
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-By the model the gates save 10.93 mW of the 42.93 mW in the window. Their feeds
+By the model the gates save 10.94 mW of the 42.93 mW in the window. Their feeds
 cost 0.23 mW more than the model's sink term (34 gates at 8.3 uW), and the
 leaves kept for spare flops 0.54 mW, which leaves about 32.8 mW. Without the
-last two rows the saving is 9.81 mW, the feeds 0.16 mW and the spare leaves
-0.37 mW (24 leaves), about 33.7 mW. The goal for release 1.3 is 34.0 mW in the
+last two rows the saving is 9.82 mW, the feeds 0.16 mW and the spare leaves
+0.37 mW (24 leaves), about 33.6 mW. The goal for release 1.3 is 34.0 mW in the
 window, 8.9 mW below release 1.2. It leaves 1.2 mW for what the model still
 leaves out (the rebuilt tree and repair buffers that move with the placement),
-or 0.3 mW if the last two rows stay ungated. A trial clock tree on the gated
+or 0.4 mW if the last two rows stay ungated. A trial clock tree on the gated
 netlist, judged by the power ledger, confirms the goal before the RTL of
 release 1.3 is frozen. The function, the
 outline, the spare-cell rule, the production ECO's rules, and the timing and hold

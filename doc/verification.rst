@@ -495,7 +495,7 @@ came after the draw, so they were shown with the check's mutated netlist of that
 draw in a probe build outside the repository, where each of the three fails and
 the unmutated netlist passes every run. The fourth is equivalent, and an SBY
 proof shows it. With the new bench the draw catches 29 of 30 and 20 of 20
-(build/signoff/mutants_s4_answered). Mutant 4 stays a survivor of the check,
+(build/signoff/mutants_s4_18). Mutant 4 stays a survivor of the check,
 whose own proof does not decide it within its minute.
 
 Two of the gaps needed a faster host. The bench's host used to drive reg_req at the

@@ -251,3 +251,72 @@ The before column is from build/signoff/mutants_work3 and
 build/signoff/mutants_seed2, and the after column from the three folders above.
 Seed 3's figures are those of its only draw, made before the tests of 14, 21 and
 93 were added. Gate-level runs of the new steps were not part of this check.
+
+Fourth draw and the proofs (before the bench lock)
+--------------------------------------------------
+
+The bench is locked for the power recovery of release 1.3, so it got its last
+tests first. A fourth draw (``--seed 4``, out folder build/signoff/mutants_s4,
+310 s at six jobs) was run once with the bench of release 1.2 and caught 28 of
+30 and 18 of 20::
+
+    note: survivor 4 (all): rtl/aoa_sram_256x32.sv:11: u_accumulator.u_sched.u_table.addr[7] stuck at 1 at pin A_ADDR of u_accumulator.u_sched.u_table.u_macro
+    note: survivor 16 (all): rtl/aoa_music_power.sv:262: bit 1 of a constant inverted in 'weighted_zero ? 8'd0 : exponent_sum[7:0]', ...
+    note: survivor 90 (control): rtl/aoa_cov_sched.sv:322: '~cov_read_done' stuck at 1 in 'frame_last & ~readout_next & cov_read_req & ~cov_busy & ~cov_read_done', ...
+    note: survivor 101 (control): rtl/aoa_cov_sched.sv:338: u_accumulator.u_sched.frame_last inverted as the condition of 'if (frame_last) begin', ...
+
+Mutants 90 and 101 fetch the wrong accumulator when a COV_I read reaches the
+core within about a frame of the previous COV_I read's end, and 16 sends a power
+of 0 with pexp 2, which needs a manifold word that changes between the scan and
+the peak's second reading. The port and backpressure runs got a step each, and
+the interface page now says what they check. Mutant 4 changes no port or
+register and is proved equivalent (tests/proofs/cov_sched_table_addr7). The
+new steps were shown on the check's own mutated netlist of that draw, rebuilt
+in Verilator with the new bench outside the repository: the unmutated netlist
+and mutant 4 pass all eleven runs, and each of 16, 90 and 101 fails the run
+named above and no other, with these failures::
+
+    16, backpressure: cell 42: 543c84020000ffff (cell 42 bearing 60 sources 2 rank 0 sweeps 4 power 0*2^(2-142) fit 65535) with bearing 60 written as 0, the model gives 543c848e9c3effe6 (... power 39998*2^(142-142) fit 65510), or 543c84000000ffff (... power 0*2^(0-142) fit 65535) from the new words
+    90, resets port: COV_I read at once after a read of entry 29 of cell 3 cut by a port reset: cell 50 entry 3 read (-57898, 597398), expected (462590, -135676)
+    101, resets port: COV_I read at once after a read of entry 0 of cell 3 cut by a port reset: cell 50 entry 35 read (7311711, 0), expected (7020909, 0)
+
+Mutant 90 fails all 32 of its cut reads and 101 fails 25 of 32, each series
+starting 0.78 ns further on in the frame. With the bench's old host, which
+changed reg_req at the rising edge of reg_clk, the netlist's port saw a request
+one cycle later than the RTL's, and 101 was caught in about 5% of the tries. The
+host now acts at the falling edge, in every run.
+
+Every survivor that the verification plan had argued equivalent now has an SBY
+proof in tests/proofs (Mutants, Proofs of the equivalent survivors), seed-3
+mutant 107 among them, so no survivor rests on an argument alone.
+``make mutant-proofs`` passed in 2 min 30 s at four jobs, and
+``make mutant-proofs-fault``, which runs each proof on a wrong copy of its
+change, passed in 1 min 46 s with every wrong copy failing.
+
+With the final bench every draw was run once more. The default seed ran inside
+the recorded sign-off of release 1.2 (build/signoff/aoa), the others alone at
+three jobs beside it:
+
+==========  ==================================  ========  ========  =============================================
+Seed        Out folder                          All       Control   Survivors, all proved equivalent
+==========  ==================================  ========  ========  =============================================
+default     build/signoff/aoa                   28 of 30  18 of 20  13, 27; 91, 94
+2           build/signoff/mutants_s2_18         28 of 30  20 of 20  2, 22
+3           build/signoff/mutants_s3_18         29 of 30  18 of 20  2; 94, 107
+4           build/signoff/mutants_s4_18         29 of 30  20 of 20  4
+==========  ==================================  ========  ========  =============================================
+
+Weaknesses that stay:
+
+* Mutant 101's test depends on the phase of the two clocks. It is caught in 25 of
+  32 tries, and a slower host would blunt it.
+* Mutant 16's test accepts the model's word or its zero-power form, because the
+  interface leaves free which words the search sees. If the timing moved so that
+  the search saw the old words, the mutant would pass.
+* The proof of mutant 4 covers the sequencer and a register core. That the lanes
+  load acc_shift only with acc_valid and the banks use the window mode only at
+  their third stage is read from the RTL, not proved.
+* The proofs model each SRAM as a free word at every read, and hold scan_en and
+  test_mode at 0, so scan and test mode are not covered by them.
+* Gate-level runs of the new steps were made by sign-off's gatesim check on the
+  final netlists (in the recorded runs), not on the mutants' netlists.

@@ -26,3 +26,4 @@ release_1_1,clean clone of 71a25e3: make signoff of both revisions; views and vi
 spare_trial_7,46 spare islands covered at 280 um; the layout checks of sign-off without bench and record; spare report failed at 490.9 um,52265,9448,GDS and layout sign-off checks,0.28,0.00,0.07,11,11,0,1086211,55.5,release_1_2.rst
 spare_cells,63 spare islands covered at 260 um with the south band and corridor; full sign-off of both revisions with record,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.06,22,23,0,1091382,55.6,release_1_2.rst
 release_1_2,clean clone of b486757: make signoff of both revisions; views and views-check and the release runs on the recorded layouts; the kit decks outside sign-off,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.04,22,23,0,1091382,55.6,release_1_2.rst
+power_window,release 1.2 layout unchanged; power taken in the sustained window; bench with the fourth draw's tests; full sign-off of both revisions with record,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.06,22,23,0,1091382,55.6,power_window.rst

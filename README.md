@@ -20,44 +20,67 @@ openings of the south bank row.
 
 Release 1.2 keeps 1.1's RTL and outline and adds 441 spare cells in 63
 islands, so that a later functional change can be made in the metal and via
-layers alone. Both revisions are **signed off** with the spares in. The figures
-come from the recorded runs on commit `50e2dfb`, whose layout is that of
-`1ef3dd9` (runs, Spare cells).
+layers alone. Both revisions are **signed off** with the spares in. Since the
+release, power is taken in the workload's sustained phase, and both revisions
+were signed off again in full, with `--record`, on the unchanged layout. The
+figures come from those recorded runs on commit `0231c67`, whose layout is
+that of `1ef3dd9` (runs, Power window, and runs, Spare cells).
 
 - Base revision: `make signoff-base` gave SIGNOFF PASS with `--record`, and
-  every own check passed, the spare-cell report among them.
+  every own check passed, the spare-cell report and the power ledger among
+  them.
 - Production revision: `make eco` and `make eco-signoff` gave SIGNOFF PASS
-  with `--record` (39 ECO cells), and the ECO's own checks and faults passed.
-  The spare-cell report found no spare changed between the two revisions.
+  with `--record` (the same 39 ECO cells), and the ECO's own checks and faults
+  passed. The spare-cell report found no spare changed between the two
+  revisions, and both layouts equal the recorded base-layer digests.
+- Power: 42.93 mW in the sustained window (base; 42.94 mW production),
+  against 26.00 mW averaged over the whole run in 1.2's first record. The power
+  ledger (`make power-ledger`) sums sign-off's power by clock connectivity. Its
+  tables for 1.2 in the window and over the whole run, and for 1.1 over the
+  whole run, are in runs/power; 1.2's rise of 0.81 mW over 1.1 is the spare
+  flops' clock pins (0.32 mW) and the tree rebuilt for them (0.50 mW).
+- The plan (Power) proposes the clock gating of release 1.3: 34 gates on 1,851
+  of the 2,059 ungated core_clk flops, an expected 32.8 mW in the window and a
+  goal of 34.0 mW. It was reviewed (design review, findings 17 to 24), and its
+  proof method was tried on one register (`make gating-trial`).
 - Spare cells: every standard cell lies within 292.5 um (Manhattan) of a spare
   of each type, against the plan's rule of 300 um (plan, Spare cells). The
   spares take 6,858 um2 (0.63% of the standard-cell area).
-- The bench gained the four tests that the second mutant draw asked for, and
-  three more after a third draw. All three draws pass their bars (28/30 and
-  18/20, 28/30 and 20/20, 27/30 and 17/20), and every survivor is answered
-  (Dinantian-AOA verification plan, Mutants).
+- The bench has its last tests before it is locked for release 1.3. A fourth
+  mutant draw was answered with two new steps and a proof, and every survivor
+  of the four draws that the verification plan calls equivalent is proved from
+  the repository (`make mutant-proofs`, with its wrong copies in
+  `make mutant-proofs-fault`). With the final bench the draws catch 28/30 and
+  18/20 (default seed), 28/30 and 20/20, 29/30 and 18/20, and 29/30 and 20/20
+  (seeds 2 to 4), and every survivor is proved equivalent.
 - `make views` and `make views-check` on both revisions: the models agree with
-  flat timing within 17.9 ps against the 20 ps tolerance.
-- `signoff run --release` passed on both configurations (30 and 31 checks), and
-  `make signoff` from a clean clone of `b486757` gave SIGNOFF PASS on both
-  revisions in 47 minutes with every figure and both base-layer digests equal
-  to the record.
+  flat timing within 17.9 ps against the 20 ps tolerance (release 1.2's layout).
+- `signoff run --release` passed on both configurations of release 1.2 (30 and
+  31 checks), and `make signoff` from a clean clone of `b486757` gave SIGNOFF
+  PASS on both revisions in 47 minutes with every figure and both base-layer
+  digests equal to the record. The views, the release runs and the clean
+  rebuild were not run again for the power window.
 - The kit's full deck with its extra rules, and the stricter antenna deck,
-  finished on both final GDS: no extra-rule or antenna marker; the off-grid
-  markers lie in the kit's SRAM macros and the density markers are the fill left
-  to the chip, as in 1.1.
-- The base layers of both revisions are recorded as digests
-  (runs/layout_digests.txt), and `make signoff` compares a rebuild with them.
+  finished on both final GDS of release 1.2: no extra-rule or antenna marker;
+  the off-grid markers lie in the kit's SRAM macros and the density markers are
+  the fill left to the chip, as in 1.1.
 
 What is open, or not run:
 
+- The power goal of release 1.3 (34.0 mW in the window) is a plan: no gate is
+  in the RTL yet. Its figures rest on a model that a trial tree on the gated
+  netlist must confirm, and on proofs of the memory-holding modules that were
+  not tried (plan, Power, Proving the gated RTL).
+- Sign-off's macro power is an estimate that multiplies the enable pins'
+  duties as if they were independent, so it grows with the square of the
+  access rate (0.84 mW over the whole run, 5.63 mW in the window).
 - Spares plus the ECO's full allowance of 1,500 cells stand at 56.04%, 0.04
   point over the 56% that the plan derives the spare total from. The spares fit
   the headroom of 1.1's figures, but the rebuilt base's other cells came out
   3,512 um2 larger than 1.1's (runs, Spare cells).
-- Hold slack at the fast corner fell by 20 ps in both revisions (+0.056 ns at
-  40 ps, +0.036 ns at 60 ps), on the snapshot inputs, whose port buffers are now
-  fixed delay cells. Setup and transition are better than 1.1's.
+- Hold slack at the fast corner fell by 20 ps in both revisions against 1.1
+  (+0.056 ns at 40 ps, +0.036 ns at 60 ps), on the snapshot inputs, whose port
+  buffers are now fixed delay cells. Setup and transition are better than 1.1's.
 - The locked limit's planned cell count (64,000) misstates the specification's
   32,000, which stands in signoff/pending. The block has 52,265 cells from
   synthesis against the corrected plan of about 53,000 (Dinantian-AOA plan,
@@ -70,15 +93,17 @@ What is open, or not run:
 - The flow's estimates before routing scatter against sign-off by endpoint, and
   a small change of placement moves hold repair between about 110 and 720
   cells (runs, Spare cells).
-- Seed-3 mutant 107 is argued equivalent without a proof, and the tests added
-  after the third draw were shown on its mutated netlists, not by a new draw.
+- Two of the fourth draw's tests are weak: mutant 101 is caught in 25 of 32
+  clock phases, and mutant 16's test also accepts the zero-power form that the
+  interface allows (runs, Mutants).
 - No metal-only change has been made yet; the plan says how one will be.
 
 ## Targets and results
 
 Figures are sign-off's, on extracted parasitics with 5% OCV, from the recorded
-runs of release 1.2 on `50e2dfb` (runs/signoff.csv), unless the row says
-otherwise. Release 1.1's figures (recorded runs on `0dec9ed`) stand in the last
+runs of release 1.2's layout on `0231c67` (runs/signoff.csv), unless the row says
+otherwise. They equal those of 1.2's first record on `50e2dfb`, but for the
+power, which is now taken in the sustained window. Release 1.1's figures (recorded runs on `0dec9ed`) stand in the last
 column. Release 1.0's stand in its commit.
 
 | Target (specification) | Limit | 1.2 base | 1.2 production | 1.1 base / production |
@@ -99,7 +124,7 @@ column. Release 1.0's stand in its commit.
 | Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold | the same RTL | 28,945 |
 | Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,265, NUM_LANES = 1 | the base netlist plus the ECO | 52,265 |
 | DRC and LVS | clean | sign-off: 0 markers, LVS clean, no antenna | the same | the same |
-| Power, sustained workload | | 26.0 mW | 26.0 mW | 25.2 mW |
+| Power, sustained workload (typical corner) | | 42.93 mW in the sustained window; 26.00 mW over the whole run in 1.2's first record | 42.94 mW in the window; 26.00 mW over the whole run | 25.19 mW over the whole run |
 | Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.157 ns, insertion 2.170 ns at slow; SRAM lead 1.141 ns slow, 0.455 ns fast | the tree is frozen | 0.156, 2.105, 1.253, 0.523 ns |
 
 ## Releases
@@ -126,14 +151,14 @@ with the recorded base-layer digests, which a metal-only change relies on.
 | rtl/ | the block's SystemVerilog, one module per file |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model (Python) and the Murphi protocol models |
-| tests/ | scenario generator and its cases, unit tests, deliberate faults |
+| tests/ | scenario generator and its cases, unit tests, deliberate faults, the mutant survivors' proofs and the gating trial (tests/proofs), the load-rate probe (tests/power) |
 | constraints/ | SDC of the modes `func` and `shift`; REVISION selects the base or the production values |
 | flow/ | one layout script per stage (the spare cells among them), the ECO, the hand-off views, with the settings by stage |
-| scripts/ | the project's own checks (floorplan, scan shift, four-state reset, clock report, hold share, ECO and view checks, spare-cell report, base-layer digest) |
+| scripts/ | the project's own checks (floorplan, scan shift, four-state reset, clock report, hold share, ECO and view checks, spare-cell report, base-layer digest, power ledger) |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
 | doc/ | the plan (specification), interface, review tables, integration notes, verification plan |
-| runs/ | the table of runs and a record of each run that decided something |
+| runs/ | the table of runs, a record of each run that decided something, and the power tables (runs/power) |
 
 ## Building and checking
 
@@ -154,6 +179,10 @@ off.
 | `make area-ledger`, `make correlation` | the standard-cell area by class and unit for every stage, and the final layout's timing against the last sign-off run |
 | `make scan-check`, `make xcheck` | the scan shift simulation through every chain and the four-state reset check |
 | `make check-faults`, `make eco-check-faults`, `make views-check-fault`, `make area-ledger-fault`, `make correlation-fault`, `make spare-report-fault`, `make layout-digest-fault` | the deliberate faults that the own checks must catch |
+| `make power-ledger` | sign-off's power of a revision by clock-tree class, by unit and by register group (in `make signoff` for both revisions) |
+| `make load-rates` | the enable and change rates of the proposed clock gates in the workload's sustained window, on the RTL (outside CI) |
+| `make mutant-proofs`, `make gating-trial` | the equivalence proofs of the surviving mutants, and the trial of the gated-RTL proof on one register (outside CI) |
+| `make power-ledger-fault`, `make load-rates-fault`, `make mutant-proofs-fault`, `make gating-trial-fault` | the deliberate faults of these, each of which must fail |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 
 `.ci/run` installs what is missing and calls `make ci`. The build folder is
