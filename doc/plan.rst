@@ -696,8 +696,9 @@ Each gate's flops are clustered under it by the tree builder, which builds a
 tree for every gated net, and the gate is placed beside its flops by the
 placer, since its output net joins them all. A closed gate then stops its leaf
 buffers too. The nine bank gates of each kind sit in their banks' pipelines in
-channel CS and the center band's bank margin. The gate is a sink of an ungated
-leaf, as the present gates are.
+channel CS and the center band's bank margin. Each gate hangs on a feed buffer of
+its own above the leaves, as the present gates do, so that its flops are not a
+subtree behind the flops of a shared leaf.
 
 Expected power and goal
 ~~~~~~~~~~~~~~~~~~~~~~~
