@@ -59,8 +59,10 @@ own checks and faults                 all passed             all passed
 layout digest                         equal to the record    equal to the record
 ====================================  =====================  =====================
 
-Every figure but the power and the two window figures equals 1.2's record, and
-``--record`` renewed those in runs/signoff.csv. ``make signoff`` took 35 minutes.
+The power check's own figure workload_ns is 236,550 ns in both runs, the
+window's length, against 914,819.75 ns (the whole run) in 1.2's first record, so
+the check took the window. Every figure but the power and the two window
+figures equals 1.2's record, and ``--record`` renewed those in runs/signoff.csv. ``make signoff`` took 35 minutes.
 
 In the run on 8c039ce the ECO was run again, because the stamp of its
 starting timing includes the production configuration, which gained the window. It made the same 39 changes
