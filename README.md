@@ -124,7 +124,7 @@ column. Release 1.0's stand in its commit.
 | Cycles of one cell's decomposition and search | <= 32,000 | 28,945 at the sweep clamp with a zero threshold | the same RTL | 28,945 |
 | Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,265, NUM_LANES = 1 | the base netlist plus the ECO | 52,265 |
 | DRC and LVS | clean | sign-off: 0 markers, LVS clean, no antenna | the same | the same |
-| Power, sustained workload (typical corner) | | 42.93 mW in the sustained window; 26.00 mW over the whole run in 1.2's first record | 42.94 mW in the window; 26.00 mW over the whole run | 25.19 mW over the whole run |
+| Power, sustained workload (typical corner) | | 42.93 mW in the sustained window (recorded run on `0231c67`); 26.00 mW over the whole run (1.2's first recorded run, `50e2dfb`) | 42.94 mW in the window (`0231c67`); 26.00 mW over the whole run (`b2fca27`) | 25.19 mW over the whole run |
 | Clock skew, insertion and SRAM lead (own report) | | core_clk skew 0.157 ns, insertion 2.170 ns at slow; SRAM lead 1.141 ns slow, 0.455 ns fast | the tree is frozen | 0.156, 2.105, 1.253, 0.523 ns |
 
 ## Releases
