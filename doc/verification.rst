@@ -118,8 +118,8 @@ review tables).
        interrupted COV_I read. Every core register, the coefficients and the windows
        are untouched. Then 32 COV_I reads of entry 0 and 32 of entry 29 are cut by a
        port reset, each followed at once by a COV_SELECT write to another cell and a
-       COV_I read that must return that cell's accumulator, each series starting
-       0.78 ns further on in the frame every time.
+       COV_I read that must return that cell's accumulator, each cut read starting
+       0.78 ns earlier in the frame every time.
      - First review 10; the interface page (Resets, Register port)
    * - ``+test=resets +domain=both +seed=3``
      - Both resets at their minimum length, in either order and with random skew, at
@@ -552,7 +552,7 @@ host now acts at the falling edge (Running the bench).
      - Killed by the port run. 32 COV_I reads of entry 29 of cell 3 are cut by a
        register port reset, which frees the port, and each is followed at once
        by a COV_SELECT write to cell 50 and a COV_I read, which must return cell
-       50's accumulator. The series starts the cut reads 0.78 ns further on in
+       50's accumulator. The series starts the cut reads 0.78 ns earlier in
        the frame each time, so it meets every phase of the two clocks. The mutant
        returns cell 3's entry 29 in all 32, for example ``COV_I read at once after
        a read of entry 29 of cell 3 cut by a port reset: cell 50 entry 3 read

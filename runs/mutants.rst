@@ -281,7 +281,7 @@ named above and no other, with these failures::
     101, resets port: COV_I read at once after a read of entry 0 of cell 3 cut by a port reset: cell 50 entry 35 read (7311711, 0), expected (7020909, 0)
 
 Mutant 90 fails all 32 of its cut reads and 101 fails 25 of 32, each series
-starting 0.78 ns further on in the frame. With the bench's old host, which
+starting 0.78 ns earlier in the frame. With the bench's old host, which
 changed reg_req at the rising edge of reg_clk, the netlist's port saw a request
 one cycle later than the RTL's, and 101 was caught in about 5% of the tries. The
 host now acts at the falling edge, in every run.
