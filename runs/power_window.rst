@@ -198,9 +198,15 @@ and gatesim checks, in the recorded runs) and in the four-state simulator
 Not run
 -------
 
-* ``make views``, ``make views-check``, the release runs, the kit's decks and a
-  clean rebuild were not run again. The layout is unchanged, as the digests
-  show, and only the power window and the bench changed.
+* ``make views``, ``make views-check``, the kit's decks and a clean rebuild were
+  not run again. The layout is unchanged, as the digests show, and only the
+  power window and the bench changed. ``signoff run --release`` was run again on
+  both configurations with the window (out folders aoa_release18 and
+  aoa_eco_release18)::
+
+      SIGNOFF PASS aoa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS aoa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 * No gated RTL exists, so neither the gating nor its proofs, a trial tree or
   the goal were run.
 * The whole-run tables are those of the two clean clones, made with the bench

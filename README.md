@@ -55,11 +55,11 @@ that of `1ef3dd9` (runs, Power window, and runs, Spare cells).
   (seeds 2 to 4), and every survivor is proved equivalent.
 - `make views` and `make views-check` on both revisions: the models agree with
   flat timing within 17.9 ps against the 20 ps tolerance (release 1.2's layout).
-- `signoff run --release` passed on both configurations of release 1.2 (30 and
-  31 checks), and `make signoff` from a clean clone of `b486757` gave SIGNOFF
-  PASS on both revisions in 47 minutes with every figure and both base-layer
-  digests equal to the record. The views, the release runs and the clean
-  rebuild were not run again for the power window.
+- `signoff run --release` passed on both configurations with the power window
+  (30 and 31 checks, on `42c0305`), as it did for release 1.2. `make signoff`
+  from a clean clone of `b486757` gave SIGNOFF PASS on both revisions in 47
+  minutes with every figure and both base-layer digests equal to the record.
+  The views and the clean rebuild were not run again for the power window.
 - The kit's full deck with its extra rules, and the stricter antenna deck,
   finished on both final GDS of release 1.2: no extra-rule or antenna marker;
   the off-grid markers lie in the kit's SRAM macros and the density markers are
