@@ -84,3 +84,11 @@ max = 32000
 [[goal]]
 figure = "die_area_um2"
 max = 5258200
+
+# Power in the workload's sustained window (the bench's FIGURE lines
+# sustained_start_ns and sustained_end_ns), at the typical corner: 42.93 mW in
+# release 1.2, and 34.0 mW once the register groups that hold their value in
+# most cycles are clock gated (plan, Power)
+[[goal]]
+figure = "power_mw"
+max = 34.0
