@@ -114,7 +114,10 @@ foreach row $rows {
     if {[info exists bin_weight($key)]} {
       continue
     }
-    set x [expr {max($x_low, min($x_high, $column * $bin + $bin / 2))}]
+    # A row's east end belongs to no row (row_at takes x below xMax), so the
+    # place stays a unit inside it. At the end of a bank gap's rows the place
+    # fell on the row above the banks, and the island with it.
+    set x [expr {max($x_low, min($x_high - 1, $column * $bin + $bin / 2))}]
     lappend keys $key
     set bin_weight($key) 1
     set bin_place($key) [list $x $y_row]
