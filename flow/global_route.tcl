@@ -37,6 +37,36 @@ size_buffer_tree scan_en $scan_tree_buffers $scan_tree_slew global_routing
 # Setup repair and recovery can leave a long net behind a small cell, so limits
 # are repaired once more before hold repair pads the paths.
 repair_design -case_ports -slew_margin $slew_margin
+
+# Snapshot inputs
+# Their delay cells are chosen at placement and held dont_touch, so hold repair
+# leaves them alone. Where the global routes still read a port short of the
+# target at the fast corner, its input register's clock arrives later than the
+# port budget's reference, and its delay cell takes the next size.
+set block [ord::get_db_block]
+set slowed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^snap_(valid|data|cell|pilot)} [$bterm getName]]} {
+    continue
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[[$buffer getMaster] getName] ne $snapshot_port_buffer} {
+    continue
+  }
+  set output [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set slack 1e30
+  foreach path [find_timing_paths -path_delay min -scenes fast -through [get_pins [$buffer getName]/[[$output getMTerm] getName]] -group_path_count 4] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  if {$slack < $snapshot_hold_target} {
+    $buffer setDoNotTouch 0
+    replace_cell [$buffer getName] $snapshot_port_slow_buffer
+    $buffer setDoNotTouch 1
+    incr slowed
+  }
+}
+puts "snapshot inputs: $slowed port delay cells under $snapshot_hold_target ns of fast hold slack are now $snapshot_port_slow_buffer"
+
 foreach name [standard_cell_names] {
   set existing($name) 1
 }

@@ -193,6 +193,13 @@ set slew_margin 20
 # Port buffers
 set port_buffer sg13g2_buf_4
 set snapshot_port_buffer sg13g2_dlygate4sd2_1
+set snapshot_port_slow_buffer sg13g2_dlygate4sd3_1
+# A snapshot port whose estimated fast-corner hold slack on the global routes is
+# under this figure takes the slower delay cell. It is release 1.1's 0.076 ns
+# at sign-off plus about 30 ps, since on release 1.2 the global routes read
+# these ports 25 ps better than sign-off (0.081 against 0.056 ns at
+# snap_data[24]).
+set snapshot_hold_target 0.105
 set scan_in_delay sg13g2_dlygate4sd3_1
 
 # Routing
