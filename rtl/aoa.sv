@@ -144,6 +144,7 @@ module aoa #(
   ) u_reg_core (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
+    .scan_en              (scan_en),
     .req                  (core_req),
     .write                (core_write),
     .addr                 (core_addr),
@@ -325,6 +326,7 @@ module aoa #(
   aoa_rpt_out u_rpt_out (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .in_valid     (report_valid),
     .in_ready     (report_ready),
     .in_word      (report_word),

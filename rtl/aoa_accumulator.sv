@@ -111,6 +111,7 @@ module aoa_accumulator #(
   logic [6:0]              read_cell;
   logic [NUM_LANES*4-1:0]  read_bank;
   logic [NUM_LANES*2-1:0]  read_quarter;
+  logic [NUM_LANES-1:0]    read_capture;
   logic [9*64-1:0]         bank_data;
 
   aoa_cov_sched #(
@@ -141,6 +142,7 @@ module aoa_accumulator #(
     .read_cell       (read_cell),
     .read_bank       (read_bank),
     .read_quarter    (read_quarter),
+    .read_capture    (read_capture),
     .bank_data       (bank_data),
     .min_count       (min_count),
     .cov_read_req    (cov_read_req),
@@ -205,6 +207,7 @@ module aoa_accumulator #(
       .read_cell    (read_cell),
       .read_bank    (read_bank),
       .read_quarter (read_quarter),
+      .read_capture (read_capture),
       .read_data    (bank_data[64*bank +: 64])
     );
   end

@@ -28,6 +28,7 @@ module aoa_cov_bank #(
   input  logic [6:0]             read_cell,
   input  logic [NUM_LANES*4-1:0] read_bank,
   input  logic [NUM_LANES*2-1:0] read_quarter,
+  input  logic [NUM_LANES-1:0]   read_capture,
   output logic [63:0]            read_data
 );
 
@@ -94,11 +95,23 @@ module aoa_cov_bank #(
   end
 
   // The macro's read data arrives late in the cycle after the access, so it goes
-  // straight into this register.
+  // straight into this register. Its gate opens for an accumulate at stage 2 and for a
+  // read command when the sequencer's read-back is at stage 1.
   logic [63:0] sram_rdata;
   logic [63:0] read_held;
+  logic        read_held_load;
+  logic        read_held_clk;
 
-  always_ff @(posedge clk) begin
+  assign read_held_load = stage2_valid | (|read_capture);
+
+  aoa_clock_gate u_read_held_gate (
+    .clk       (clk),
+    .enable    (read_held_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_held_clk)
+  );
+
+  always_ff @(posedge read_held_clk) begin
     read_held <= sram_rdata;
   end
 

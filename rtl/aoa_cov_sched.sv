@@ -35,6 +35,7 @@ module aoa_cov_sched #(
   output logic [6:0]                  read_cell,
   output logic [NUM_LANES*4-1:0]      read_bank,
   output logic [NUM_LANES*2-1:0]      read_quarter,
+  output logic [NUM_LANES-1:0]        read_capture,
   input  logic [9*64-1:0]             bank_data,
 
   // register port
@@ -69,8 +70,21 @@ module aoa_cov_sched #(
 
   // post-reset clear
   logic [8:0] clear_count;
+  logic       post_clear_load;
+  logic       post_clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of flops with a reset also open while rst_n is low. A simulator whose
+  // reset is already low at time zero sees no reset edge, and would never load the reset value.
+  assign post_clear_load = clear_busy | clear_valid | ~rst_n;
+
+  aoa_clock_gate u_post_clear_gate (
+    .clk       (clk),
+    .enable    (post_clear_load),
+    .scan_en   (scan_en),
+    .gated_clk (post_clear_clk)
+  );
+
+  always_ff @(posedge post_clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
       clear_count <= 9'd0;
@@ -108,6 +122,32 @@ module aoa_cov_sched #(
     end
   end
 
+  // frame head and frame end gates
+  // The head group loads in frame cycles 0 to 4 or copies values that change only at the
+  // frame end or after a table read. The read of slot 5 lands in cycle 6, which the gate
+  // therefore takes as well.
+  logic frame_head_load;
+  logic frame_head_clk;
+  logic frame_end_load;
+  logic frame_end_clk;
+
+  assign frame_head_load = (frame_cycle < 6'd5) | (frame_cycle == 6'd6) | ~rst_n;
+  assign frame_end_load = frame_last | ~rst_n;
+
+  aoa_clock_gate u_frame_head_gate (
+    .clk       (clk),
+    .enable    (frame_head_load),
+    .scan_en   (scan_en),
+    .gated_clk (frame_head_clk)
+  );
+
+  aoa_clock_gate u_frame_end_gate (
+    .clk       (clk),
+    .enable    (frame_end_load),
+    .scan_en   (scan_en),
+    .gated_clk (frame_end_clk)
+  );
+
   // table macro, read data captured at the pin edge
   logic        table_enable;
   logic        table_write;
@@ -116,7 +156,7 @@ module aoa_cov_sched #(
   logic [31:0] table_rdata;
   logic [31:0] table_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_head_clk) begin
     table_held <= table_rdata;
   end
 
@@ -153,9 +193,11 @@ module aoa_cov_sched #(
 
   assign load_accept = table_held[23:0] >= min_count;
 
-  // register port table read
+  // register port reads
   logic table_issue;
   logic table_pending;
+  logic cov_busy;
+  logic cov_skip;
 
   // slot 0 read, slot 1 write, slot 2 read, slot 5 clear or register read
   always_comb begin
@@ -208,23 +250,25 @@ module aoa_cov_sched #(
   assign new_exp = alone ? 5'd0 : old_exp + 5'(grow);
   assign new_count = saturated ? COUNT_HALVED : old_count + 24'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_head_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame0_valid <= 1'b0;
+    end else if (frame_start) begin
+      frame0_valid <= take & ~snap_pilot;
+    end
+  end
+
+  always_ff @(posedge frame_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame1_valid <= 1'b0;
     end else begin
-      if (frame_start) begin
-        frame0_valid <= take & ~snap_pilot;
-      end
-      if (frame_last) begin
-        frame1_valid <= frame0_valid;
-      end
+      frame1_valid <= frame0_valid;
     end
   end
 
   // The snapshot's table read can miss the write of the snapshot in frame 1, so that
   // word is forwarded. A load of the same cell in this frame empties the window.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_head_clk) begin
     if (frame_start) begin
       frame0_cell <= snap_cell;
     end
@@ -238,6 +282,10 @@ module aoa_cov_sched #(
                  load_cell_held == frame0_cell) begin
       frame0_word <= 29'd0;
     end
+  end
+
+  // The end gate also opens in reset, so flops without a reset keep their load condition.
+  always_ff @(posedge frame_end_clk) begin
     if (frame_last) begin
       frame1_cell <= frame0_cell;
       frame1_word <= {new_exp, new_count};
@@ -247,7 +295,20 @@ module aoa_cov_sched #(
   end
 
   // load request, grant and readout frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic loader_load;
+  logic loader_clk;
+
+  assign loader_load = load_active | load_grant | load_clear | readout_next |
+                       (frame_start & load_req) | ~rst_n;
+
+  aoa_clock_gate u_loader_gate (
+    .clk       (clk),
+    .enable    (loader_load),
+    .scan_en   (scan_en),
+    .gated_clk (loader_clk)
+  );
+
+  always_ff @(posedge loader_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active <= 1'b0;
       load_cell_held <= 7'd0;
@@ -257,8 +318,6 @@ module aoa_cov_sched #(
       load_exp <= 5'd0;
       load_clear <= 1'b0;
       readout_next <= 1'b0;
-      readout_now <= 1'b0;
-      readout_cell <= 7'd0;
     end else begin
       load_grant <= 1'b0;
       if (frame_start && load_req) begin
@@ -278,15 +337,36 @@ module aoa_cov_sched #(
         load_clear <= 1'b0;
       end
       if (frame_last) begin
-        readout_now <= readout_next;
-        readout_cell <= load_cell_held;
         readout_next <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge frame_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_now <= 1'b0;
+      readout_cell <= 7'd0;
+    end else begin
+      readout_now <= readout_next;
+      readout_cell <= load_cell_held;
+    end
+  end
+
   // register port table read in slot 5
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic host_load;
+  logic host_clk;
+
+  assign host_load = table_read_req | cov_read_req | table_issue | table_pending | table_read_done |
+                     cov_busy | cov_skip | cov_read_done | ~rst_n;
+
+  aoa_clock_gate u_host_gate (
+    .clk       (clk),
+    .enable    (host_load),
+    .scan_en   (scan_en),
+    .gated_clk (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_issue <= 1'b0;
       table_pending <= 1'b0;
@@ -311,30 +391,32 @@ module aoa_cov_sched #(
   end
 
   // register port covariance read, in a frame without a readout
-  logic       cov_busy;
   logic       cov_now;
   logic [6:0] cov_cell_held;
   logic [5:0] cov_entry_held;
 
   logic cov_start;
-  logic cov_skip;
 
   assign cov_start = frame_last & ~readout_next & cov_read_req & ~cov_busy & ~cov_read_done;
 
   // An entry above 35 matches no slot, so it completes at once and reads 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cov_now <= 1'b0;
       cov_skip <= 1'b0;
     end else begin
       cov_skip <= cov_start & (cov_read_entry > 6'd35);
-      if (frame_last) begin
-        cov_now <= cov_start;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cov_now <= 1'b0;
+    end else begin
+      cov_now <= cov_start;
+    end
+  end
+
+  always_ff @(posedge frame_end_clk) begin
     if (frame_last) begin
       cov_cell_held <= cov_read_cell;
       cov_entry_held <= cov_read_entry;
@@ -381,7 +463,9 @@ module aoa_cov_sched #(
       acc_bank[4*lane +: 4] <= 4'(entry % 6'd9);
       acc_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
     end
-    slot_cycle <= frame_cycle;
+  end
+
+  always_ff @(posedge frame_head_clk) begin
     acc_cell <= frame1_cell;
     acc_alone <= frame1_alone;
     acc_halve <= frame1_halve;
@@ -397,12 +481,41 @@ module aoa_cov_sched #(
     slot_read_cell <= readout_now ? readout_cell : cov_cell_held;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_head_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
-      slot_read <= '0;
     end else begin
       acc_valid <= running & frame1_valid;
+    end
+  end
+
+  // read-back gate
+  // The cycle, bank and entry of the read-back are read only with their stage's valid flag,
+  // so they keep older values while no read is in flight. A skipped covariance read still
+  // takes the stale entry into return_entry, which the loader reads only with return_valid.
+  logic [NUM_LANES-1:0] return_stage_valid [3];
+  logic                 read_back_load;
+  logic                 read_back_clk;
+
+  assign read_back_load = readout_now | cov_now | (|slot_read) | (|read_valid) |
+                          (|return_stage_valid[0]) | (|return_stage_valid[1]) |
+                          (|return_stage_valid[2]) | (|return_valid) | ~rst_n;
+
+  aoa_clock_gate u_read_back_gate (
+    .clk       (clk),
+    .enable    (read_back_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_back_clk)
+  );
+
+  always_ff @(posedge read_back_clk) begin
+    slot_cycle <= frame_cycle;
+  end
+
+  always_ff @(posedge read_back_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_read <= '0;
+    end else begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         slot_read[lane] <= running & (readout_now |
           (cov_now & (6'(NUM_LANES * int'(frame_cycle) + lane) == cov_entry_held)));
@@ -414,7 +527,7 @@ module aoa_cov_sched #(
   logic [5:0] read_cycle;
   logic       read_reg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
@@ -422,24 +535,28 @@ module aoa_cov_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_head_clk) begin
     read_cell <= slot_read_cell;
+    read_reg <= slot_read_reg;
+  end
+
+  always_ff @(posedge read_back_clk) begin
     read_bank <= acc_bank;
     read_quarter <= acc_quarter;
     read_cycle <= slot_cycle;
-    read_reg <= slot_read_reg;
   end
 
   // Read data is in the bank's capture register three cycles after the read bus. The
   // frame cycle follows the read for two cycles, and the entry and a one-hot bank select
   // are registered for the third, so the return multiplexer is a plain AND-OR.
-  logic [NUM_LANES-1:0]   return_stage_valid [3];
   logic [5:0]             return_stage_cycle [2];
   logic                   return_stage_reg [3];
   logic [NUM_LANES*6-1:0] return_stage_entry;
   logic [NUM_LANES*9-1:0] return_stage_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_capture = return_stage_valid[1];
+
+  always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
         return_stage_valid[stage] <= '0;
@@ -451,12 +568,15 @@ module aoa_cov_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_stage_cycle[0] <= read_cycle;
-    return_stage_cycle[1] <= return_stage_cycle[0];
+  always_ff @(posedge frame_head_clk) begin
     return_stage_reg[0] <= read_reg;
     return_stage_reg[1] <= return_stage_reg[0];
     return_stage_reg[2] <= return_stage_reg[1];
+  end
+
+  always_ff @(posedge read_back_clk) begin
+    return_stage_cycle[0] <= read_cycle;
+    return_stage_cycle[1] <= return_stage_cycle[0];
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       logic [5:0] entry;
       entry = 6'(NUM_LANES * int'(return_stage_cycle[1]) + lane);
@@ -528,13 +648,19 @@ module aoa_cov_sched #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= '0;
+    end else begin
+      return_valid <= return_stage_reg[2] ? '0 : return_stage_valid[2];
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cov_read_done <= 1'b0;
       cov_busy <= 1'b0;
     end else begin
-      return_valid <= return_stage_reg[2] ? '0 : return_stage_valid[2];
       cov_read_done <= cov_capture;
       if (cov_start) begin
         cov_busy <= 1'b1;

@@ -484,6 +484,20 @@ module aoa_jacobi #(
     endcase
   end
 
+  // sequence register gate
+  logic sequence_load;
+  logic sequence_clk;
+
+  assign sequence_load = last_step || control.load_pivot || state == REQUEST || state == ARRIVE ||
+                         state == SCALE || cell_loaded || !rst_n;
+
+  aoa_clock_gate u_sequence_gate (
+    .clk      (clk),
+    .enable   (sequence_load),
+    .scan_en  (scan_en),
+    .gated_clk(sequence_clk)
+  );
+
   assign load_req = state == REQUEST;
   assign load_cell = cell_index;
   assign busy = state != IDLE && state != REQUEST;
@@ -590,7 +604,7 @@ module aoa_jacobi #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (state == SCALE && step == 7'd0) begin
       shift <= shift_next;
     end
@@ -1073,7 +1087,7 @@ module aoa_jacobi #(
     difference <= 25'(read_real) - 25'(pivot_pp);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (control.load_pivot) begin
       skip <= matrix_read_raw == 48'd0;
     end
@@ -1353,11 +1367,21 @@ module aoa_jacobi #(
   end
 
   // sort, negative eigenvalues clamped to zero
-  always_ff @(posedge clk) begin
-    if (state == SORT) begin
-      sort_value <= read_real[23] ? 24'd0 : read_real;
-      sort_index <= step[2:0];
-    end
+  logic sort_load;
+  logic sort_clk;
+
+  assign sort_load = state == SORT;
+
+  aoa_clock_gate u_sort_gate (
+    .clk      (clk),
+    .enable   (sort_load),
+    .scan_en  (scan_en),
+    .gated_clk(sort_clk)
+  );
+
+  always_ff @(posedge sort_clk) begin
+    sort_value <= read_real[23] ? 24'd0 : read_real;
+    sort_index <= step[2:0];
   end
 
   aoa_jacobi_sort u_sort (
@@ -1385,7 +1409,7 @@ module aoa_jacobi #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       sources <= 2'd0;
     end else if (state == SORT && last_step) begin
@@ -1506,22 +1530,28 @@ module aoa_jacobi #(
     if (!rst_n) begin
       state <= IDLE;
       step <= 7'd0;
+      control <= decode_step(IDLE, 7'd0, 3'd0, 3'd1, 3'd0, 3'd1, 1'b0);
+    end else begin
+      state <= state_next;
+      step <= step_next;
+      control <= decode_step(state_next, step_next, p_next, q_next, previous_p_next,
+                             previous_q_next, first_rotation_next);
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       p <= 3'd0;
       q <= 3'd1;
       previous_p <= 3'd0;
       previous_q <= 3'd1;
       first_rotation <= 1'b0;
-      control <= decode_step(IDLE, 7'd0, 3'd0, 3'd1, 3'd0, 3'd1, 1'b0);
     end else begin
-      state <= state_next;
-      step <= step_next;
       p <= p_next;
       q <= q_next;
       previous_p <= previous_p_next;
       previous_q <= previous_q_next;
       first_rotation <= first_rotation_next;
-      control <= decode_step(state_next, step_next, p_next, q_next, previous_p_next,
-                             previous_q_next, first_rotation_next);
     end
   end
 
@@ -1532,16 +1562,25 @@ module aoa_jacobi #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      subspace_cycles <= 16'd0;
+    end else begin
+      if (state != IDLE && state != REQUEST && state != OFFER && subspace_cycles != 16'hFFFF) begin
+        subspace_cycles <= subspace_cycles + 16'd1;
+      end
+      if (state == REQUEST && load_grant && load_taken) begin
+        subspace_cycles <= 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cell_index <= 7'd0;
       word_count <= 6'd0;
       sweep_count <= 4'd0;
       cell_loaded <= 1'b0;
-      subspace_cycles <= 16'd0;
     end else begin
       cell_loaded <= 1'b0;
-      if (state != IDLE && state != REQUEST && state != OFFER && subspace_cycles != 16'hFFFF) begin
-        subspace_cycles <= subspace_cycles + 16'd1;
-      end
 
       case (state)
         REQUEST: begin
@@ -1550,7 +1589,6 @@ module aoa_jacobi #(
             if (load_taken) begin
               word_count <= 6'd0;
               cell_loaded <= 1'b1;
-              subspace_cycles <= 16'd1;
             end
           end
         end

@@ -137,8 +137,30 @@ module aoa_music (
     end
   end
 
+  // search control gate
+  logic        search_load;
+  logic        search_clk;
+  logic        capture;
+  logic        select_run;
+  logic        sum_run;
+  logic        sum_done;
+  logic        square_run;
+  logic        square_valid;
+  logic        position_done;
+
+  assign search_load = (state != IDLE) | subspace_valid | cell_finished | capture | select_run |
+                       sum_run | sum_done | square_run | square_valid | position_done |
+                       manifold_write_req | manifold_write_done | ~rst_n;
+
+  aoa_clock_gate u_search_gate (
+    .clk       (clk),
+    .enable    (search_load),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       phase         <= 3'd0;
@@ -209,7 +231,7 @@ module aoa_music (
   assign bank_b_enable = read_now | bank_b_write;
   assign bank_address  = read_now ? read_bearing : manifold_write_addr[8:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       manifold_write_done <= 1'b0;
     end else begin
@@ -236,12 +258,11 @@ module aoa_music (
   );
 
   // read capture
-  logic         capture;
   logic         capture_clk;
   logic [63:0]  word_a;
   logic [63:0]  word_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 1'b0;
     end else begin
@@ -262,7 +283,6 @@ module aoa_music (
   end
 
   // antenna select
-  logic        select_run;
   logic [2:0]  antenna;
   logic        select_clk;
   logic [15:0] manifold_sample;
@@ -271,7 +291,7 @@ module aoa_music (
   logic signed [11:0] select_vi [3];
   logic signed [11:0] select_vq [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_run <= 1'b0;
       antenna    <= 3'd0;
@@ -318,15 +338,13 @@ module aoa_music (
   end
 
   // multiply-accumulate
-  logic        sum_run;
   logic [2:0]  sum_antenna;
   logic        sum_clk;
   logic signed [23:0] projection_re [3];
   logic signed [23:0] projection_im [3];
   logic [18:0] norm_sum;
-  logic        sum_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_run     <= 1'b0;
       sum_antenna <= 3'd0;
@@ -395,15 +413,13 @@ module aoa_music (
   end
 
   // squares, one component a cycle
-  logic        square_run;
   logic [2:0]  square_index;
   logic        square_clk;
   logic [23:0] square;
-  logic        square_valid;
   logic [2:0]  square_component;
   logic signed [12:0] square_input;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_run       <= 1'b0;
       square_index     <= 3'd0;
@@ -451,7 +467,6 @@ module aoa_music (
   logic        total_clk;
   logic [26:0] projection_total;
   logic [24:0] pair_total;
-  logic        position_done;
   logic        pair_clk [3];
   logic [24:0] vector_square [3];
 
@@ -490,7 +505,7 @@ module aoa_music (
     assign vector_square[v] = held;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_done <= 1'b0;
     end else begin
@@ -543,7 +558,7 @@ module aoa_music (
   // stay still until it is taken.
   assign report_word = {cell_index, rank_bearing, sources, rank, sweeps, power_exponent, power_mantissa, fit};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
     end else if (power_done) begin
@@ -561,7 +576,7 @@ module aoa_music (
 
   // The count starts from the decomposition cycles and one for the edge that
   // raises cell_finished.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_cycles <= 32'd0;
     end else if (take) begin
@@ -573,13 +588,19 @@ module aoa_music (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cell_finished    <= 1'b0;
+      cell_finished <= 1'b0;
+    end else begin
+      cell_finished <= finish_now;
+    end
+  end
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
       finished_cell    <= 7'd0;
       finished_sources <= 2'd0;
       finished_sweeps  <= 4'd0;
       finished_cycles  <= 32'd0;
     end else begin
-      cell_finished <= finish_now;
       if (finish_now) begin
         finished_cell    <= cell_index;
         finished_sources <= sources;

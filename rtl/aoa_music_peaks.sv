@@ -103,12 +103,24 @@ module aoa_music_peaks (
   logic        is_maximum;
   logic        insert;
 
+  logic        peaks_load;
+  logic        peaks_clk;
   logic        history_clk;
   logic        multiply_clk;
   logic        peak_clk;
 
+  // control gate
+  assign peaks_load = clear | position_done | running | operand_valid | product_valid | ~rst_n;
+
+  aoa_clock_gate u_peaks_gate (
+    .clk       (clk),
+    .enable    (peaks_load),
+    .scan_en   (scan_en),
+    .gated_clk (peaks_clk)
+  );
+
   // window counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peaks_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= 10'd0;
       slot     <= 3'd0;
@@ -219,7 +231,7 @@ module aoa_music_peaks (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peaks_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_slot  <= 3'd0;
@@ -260,7 +272,7 @@ module aoa_music_peaks (
                            (~first_zero & ~second_zero & near & (aligned_first == aligned_second));
 
   // comparison results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peaks_clk or negedge rst_n) begin
     if (!rst_n) begin
       rising <= 2'd0;
       better <= 3'd0;
@@ -317,7 +329,7 @@ module aoa_music_peaks (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peaks_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid <= 3'd0;
     end else if (clear) begin

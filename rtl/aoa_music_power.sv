@@ -64,6 +64,8 @@ module aoa_music_power (
   logic [23:0]           count_used;
   logic                  working;
   logic                  work_clk;
+  logic                  control_load;
+  logic                  control_clk;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]            exponent_sum;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -105,7 +107,16 @@ module aoa_music_power (
   assign fits       = ~compare[25];
 
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign control_load = working | done | ~rst_n;
+
+  aoa_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_load),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step  <= 5'd0;

@@ -9,6 +9,7 @@ module aoa_reg_core #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register port
   input  logic        req,
@@ -239,16 +240,29 @@ module aoa_reg_core #(
     end
   end
 
-  // Read data has no reset, so that a core reset cannot change it while the
-  // register port samples it behind a done level.
-  always_ff @(posedge clk) begin
+  // read data
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = start | (state == COEF_WAIT) | ((state == FETCH) & ((cov_read_req & cov_read_done) | (table_read_req & table_read_done)));
+
+  aoa_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  // Read data has no reset, and its gate no reset term, so that a core reset
+  // cannot change it while the register port samples it behind a done level.
+  always_ff @(posedge rdata_clk) begin
     if (state == FETCH && cov_read_req && cov_read_done) begin
       rdata <= cov_read_data[31:0];
     end else if (state == FETCH && table_read_req && table_read_done) begin
       rdata <= {3'd0, table_read_data[28:0]};
     end else if (state == COEF_WAIT) begin
       rdata <= coef_rdata;
-    end else if (start) begin
+    end else begin
       rdata <= plain_rdata;
     end
   end
@@ -259,7 +273,23 @@ module aoa_reg_core #(
   assign coef_wdata      = wdata;
   assign coef_read_index = addr[2:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // settings
+  logic settings_load;
+  logic settings_clk;
+
+  // The settings and counter gates also open during reset. A simulator whose
+  // reset is already low at time zero sees no reset edge, and would otherwise
+  // never load the reset values.
+  assign settings_load = (start & write) | (state == FETCH) | ~rst_n;
+
+  aoa_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (settings_load),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_enable    <= 1'b0;
       manifold_valid   <= 1'b0;
@@ -341,11 +371,21 @@ module aoa_reg_core #(
   end
 
   // manifold word, held from the MAN_DATA_HI write until its done
-  always_ff @(posedge clk) begin
-    if (start && is_man_hi) begin
-      manifold_write_addr <= man_addr;
-      manifold_write_data <= {wdata, man_data_lo};
-    end
+  logic manifold_word_load;
+  logic manifold_word_clk;
+
+  assign manifold_word_load = start & is_man_hi;
+
+  aoa_clock_gate u_manifold_word_gate (
+    .clk       (clk),
+    .enable    (manifold_word_load),
+    .scan_en   (scan_en),
+    .gated_clk (manifold_word_clk)
+  );
+
+  always_ff @(posedge manifold_word_clk) begin
+    manifold_write_addr <= man_addr;
+    manifold_write_data <= {wdata, man_data_lo};
   end
 
   assign cov_read_cell   = cov_cell;
@@ -353,7 +393,19 @@ module aoa_reg_core #(
   assign table_read_addr = table_select;
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic counters_load;
+  logic counters_clk;
+
+  assign counters_load = snapshot_accepted | report_sent | cell_loaded | ~rst_n;
+
+  aoa_clock_gate u_counters_gate (
+    .clk       (clk),
+    .enable    (counters_load),
+    .scan_en   (scan_en),
+    .gated_clk (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_count   <= 32'd0;
       report_count <= 32'd0;

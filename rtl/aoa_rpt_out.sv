@@ -4,6 +4,7 @@
 module aoa_rpt_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [63:0] in_word,
@@ -40,7 +41,19 @@ module aoa_rpt_out (
   end
 
   // words
-  always_ff @(posedge clk) begin
+  logic words_load;
+  logic words_clk;
+
+  assign words_load = in_valid | skid_valid;
+
+  aoa_clock_gate u_words_gate (
+    .clk       (clk),
+    .enable    (words_load),
+    .scan_en   (scan_en),
+    .gated_clk (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
     if (output_free && skid_valid) begin
       rpt_data <= skid_word;
     end else if (output_free && take) begin
@@ -48,7 +61,7 @@ module aoa_rpt_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge words_clk) begin
     if (!output_free && take) begin
       skid_word <= in_word;
     end

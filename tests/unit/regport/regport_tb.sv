@@ -113,6 +113,7 @@ module regport_tb #(
   ) u_reg_core (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (1'b0),
     .req                 (core_req),
     .write               (core_write),
     .addr                (core_addr),

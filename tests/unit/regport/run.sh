@@ -16,6 +16,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   --x-assign unique --x-initial unique -GNUM_LANES="$lanes" \
   --top-module regport_tb -Mdir "$build/obj" -o regport_tb \
   "$root/rtl/aoa_sync.sv" "$root/rtl/aoa_reset_sync.sv" "${REGPORT_RTL:-$root/rtl/aoa_regport.sv}" \
+  "$root/tb/models/sg13g2_slgcp_1.v" "$root/rtl/aoa_clock_gate.sv" \
   "$root/rtl/aoa_reg_core.sv" "$root/tests/unit/regport/regport_tb.sv" > "$build/build.log" 2>&1 || {
   echo "FAIL: the bench does not build (see $build/build.log)"
   tail -20 "$build/build.log"

@@ -69,6 +69,7 @@ module search_tb;
   aoa_rpt_out u_rpt_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (report_valid),
     .in_ready  (report_ready),
     .in_word   (report_word),
