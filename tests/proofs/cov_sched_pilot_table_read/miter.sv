@@ -141,15 +141,47 @@ module miter (
      (cycle == 6'd5 && !(u_design.u_sched.load_clear && u_design.u_sched.table_issue))) &&
     (!u_design.u_sched.table_pending || cycle inside {6'd6, 6'd7});
 
+  // Mode delay line of each copy. Its registers load only in the head cycles of a
+  // frame, so acc_alone can differ from frame1_alone in frame cycle 0, alone_delayed
+  // from acc_alone in cycle 1, and late_alone from alone_delayed in cycles 1 and 2
+  // (the halve bits alike). The induction needs this fact, because the line stays
+  // closed for 29 cycles. The clear loads it in every cycle and fills one stage a cycle.
+  logic [8:0] cleared;
+  logic [1:0] mode_frame [2];
+  logic [1:0] mode_slot [2];
+  logic [1:0] mode_delayed [2];
+  logic [1:0] mode_late [2];
+  logic [1:0] line_kept;
+
+  assign cleared = u_design.u_sched.clear_count;
+
+  assign mode_frame[0] = {u_design.u_sched.frame1_alone, u_design.u_sched.frame1_halve};
+  assign mode_slot[0] = {u_design.u_sched.acc_alone, u_design.u_sched.acc_halve};
+  assign mode_delayed[0] = {u_design.u_sched.alone_delayed, u_design.u_sched.halve_delayed};
+  assign mode_late[0] = {u_design.u_sched.late_alone, u_design.u_sched.late_halve};
+  assign mode_frame[1] = {u_mutant.u_sched.frame1_alone, u_mutant.u_sched.frame1_halve};
+  assign mode_slot[1] = {u_mutant.u_sched.acc_alone, u_mutant.u_sched.acc_halve};
+  assign mode_delayed[1] = {u_mutant.u_sched.alone_delayed, u_mutant.u_sched.halve_delayed};
+  assign mode_late[1] = {u_mutant.u_sched.late_alone, u_mutant.u_sched.late_halve};
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_line
+    assign line_kept[copy] =
+      (mode_slot[copy] == mode_frame[copy] || (running ? cycle == 6'd0 : cleared < 9'd1)) &&
+      (mode_delayed[copy] == mode_slot[copy] || (running ? cycle == 6'd1 : cleared < 9'd2)) &&
+      (mode_late[copy] == mode_delayed[copy] ||
+       (running ? cycle inside {6'd1, 6'd2} : cleared < 9'd3));
+  end
+
   always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
   always_comb begin
     if (!started) begin
-      assume (schedule_kept);
+      assume (schedule_kept && &line_kept);
     end
     schedule: assert (schedule_kept);
+    delay_line: assert (&line_kept);
   end
 
   // Where the copies may differ: the table's read word, its held copy and the window

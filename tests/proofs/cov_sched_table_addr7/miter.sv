@@ -48,6 +48,7 @@ module miter (
   logic [6:0]  read_cell [2];
   logic [3:0]  read_bank [2];
   logic [1:0]  read_quarter [2];
+  logic        read_capture [2];
   logic [23:0] min_count [2];
   logic        cov_read_req [2];
   logic [6:0]  cov_read_cell [2];
@@ -83,7 +84,8 @@ module miter (
     .acc_valid (acc_valid[0]), .acc_cell (acc_cell[0]), .write_cell (write_cell[0]),
     .late_alone (late_alone[0]), .late_halve (late_halve[0]), .acc_shift (acc_shift[0]),
     .acc_bank (acc_bank[0]), .acc_quarter (acc_quarter[0]), .read_valid (read_valid[0]),
-    .read_cell (read_cell[0]), .read_bank (read_bank[0]), .read_quarter (read_quarter[0]), .bank_data,
+    .read_cell (read_cell[0]), .read_bank (read_bank[0]), .read_quarter (read_quarter[0]),
+    .read_capture (read_capture[0]), .bank_data,
     .min_count (min_count[0]), .cov_read_req (cov_read_req[0]), .cov_read_cell (cov_read_cell[0]),
     .cov_read_entry (cov_read_entry[0]), .cov_read_done (cov_read_done[0]), .cov_read_data (cov_read_data[0]),
     .table_read_req (table_read_req[0]), .table_read_addr (table_read_addr[0]),
@@ -102,7 +104,8 @@ module miter (
     .acc_valid (acc_valid[1]), .acc_cell (acc_cell[1]), .write_cell (write_cell[1]),
     .late_alone (late_alone[1]), .late_halve (late_halve[1]), .acc_shift (acc_shift[1]),
     .acc_bank (acc_bank[1]), .acc_quarter (acc_quarter[1]), .read_valid (read_valid[1]),
-    .read_cell (read_cell[1]), .read_bank (read_bank[1]), .read_quarter (read_quarter[1]), .bank_data,
+    .read_cell (read_cell[1]), .read_bank (read_bank[1]), .read_quarter (read_quarter[1]),
+    .read_capture (read_capture[1]), .bank_data,
     .min_count (min_count[1]), .cov_read_req (cov_read_req[1]), .cov_read_cell (cov_read_cell[1]),
     .cov_read_entry (cov_read_entry[1]), .cov_read_done (cov_read_done[1]), .cov_read_data (cov_read_data[1]),
     .table_read_req (table_read_req[1]), .table_read_addr (table_read_addr[1]),
@@ -116,7 +119,7 @@ module miter (
     aoa_reg_core #(
       .NUM_LANES (1)
     ) u_reg_core (
-      .clk, .rst_n, .req, .write, .addr, .wdata,
+      .clk, .rst_n, .scan_en (1'b0), .req, .write, .addr, .wdata,
       .done (done[copy]), .rdata (rdata[copy]), .ready (ready[copy]), .busy (busy[copy]),
       .clear_busy (clear_busy[copy]), .engine_enable (engine_enable[copy]),
       .manifold_valid (manifold_valid[copy]), .min_count (min_count[copy]), .max_sweeps (),
@@ -285,7 +288,8 @@ module miter (
       mode_equal: assert (late_alone[0] == late_alone[1] && late_halve[0] == late_halve[1]);
     end
     read_bus_equal: assert (read_valid[0] == read_valid[1] && read_cell[0] == read_cell[1] &&
-                            read_bank[0] == read_bank[1] && read_quarter[0] == read_quarter[1]);
+                            read_bank[0] == read_bank[1] && read_quarter[0] == read_quarter[1] &&
+                            read_capture[0] == read_capture[1]);
     reads_equal: assert (cov_read_done[0] == cov_read_done[1] && cov_read_data[0] == cov_read_data[1] &&
                          table_read_done[0] == table_read_done[1] && table_read_data[0] == table_read_data[1]);
     loader_equal: assert (load_grant[0] == load_grant[1] && load_taken[0] == load_taken[1] &&

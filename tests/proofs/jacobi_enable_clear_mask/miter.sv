@@ -51,7 +51,7 @@ module miter (
   aoa_reg_core #(
     .NUM_LANES (1)
   ) u_reg_core (
-    .clk, .rst_n, .req, .write, .addr, .wdata, .done (), .rdata (), .ready (), .busy (),
+    .clk, .rst_n, .scan_en, .req, .write, .addr, .wdata, .done (), .rdata (), .ready (), .busy (),
     .clear_busy, .engine_enable, .manifold_valid, .min_count (), .max_sweeps (),
     .off_threshold (), .source_threshold (), .cal_reference (), .cal_shift (),
     .coef_write (), .coef_index (), .coef_wdata (), .coef_read_index (), .coef_rdata,
@@ -69,7 +69,7 @@ module miter (
     .clear_valid (), .clear_addr (), .select_valid (), .select_row (), .select_col (),
     .acc_valid (), .acc_cell (), .write_cell (), .late_alone (), .late_halve (), .acc_shift (),
     .acc_bank (), .acc_quarter (), .read_valid (), .read_cell (), .read_bank (),
-    .read_quarter (), .bank_data, .min_count, .cov_read_req, .cov_read_cell, .cov_read_entry,
+    .read_quarter (), .read_capture (), .bank_data, .min_count, .cov_read_req, .cov_read_cell, .cov_read_entry,
     .cov_read_done (), .cov_read_data (), .table_read_req, .table_read_addr,
     .table_read_done (), .table_read_data (), .load_req, .load_cell, .load_grant (),
     .load_taken (), .load_count (), .load_exp (), .return_valid (), .return_entry (),

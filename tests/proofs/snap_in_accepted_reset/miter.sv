@@ -73,7 +73,7 @@ module miter (
     aoa_reg_core #(
       .NUM_LANES (1)
     ) u_reg_core (
-      .clk, .rst_n, .req, .write, .addr, .wdata,
+      .clk, .rst_n, .scan_en, .req, .write, .addr, .wdata,
       .done (done[copy]), .rdata (rdata[copy]), .ready (ready[copy]), .busy (busy[copy]),
       .clear_busy, .engine_enable (), .manifold_valid (), .min_count (), .max_sweeps (),
       .off_threshold (), .source_threshold (), .cal_reference (), .cal_shift (),
