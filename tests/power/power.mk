@@ -46,3 +46,27 @@ load-rates-fault:
 	else \
 	  echo "load-rates-fault: no FAIL verdict naming the missing window (log $$log)"; exit 1; \
 	fi
+
+# Clock gates as built against the plan, from a revision's power ledger
+GATE_LEDGER ?= $(BUILD)/checks/power_ledger/ledger.txt
+GATE_COMPARE = python3 tests/power/gate_compare.py --plan runs/power/gates_window.rst
+
+.PHONY: gate-compare gate-compare-fault
+
+gate-compare:
+	$(GATE_COMPARE) --ledger $(GATE_LEDGER)
+
+# Passes only when the comparison refuses a ledger that lacks one of the nine
+# bank read gates, and names that gate kind in its verdict.
+gate-compare-fault:
+	rm -rf $(BUILD)/checks/faults/gate_compare
+	mkdir -p $(BUILD)/checks/faults/gate_compare
+	grep -v 'g_bank\[4\]\.u_bank\.u_read_held_gate' $(GATE_LEDGER) > $(BUILD)/checks/faults/gate_compare/ledger.txt
+	@log=$(BUILD)/checks/faults/gate_compare/compare.log; \
+	if $(GATE_COMPARE) --ledger $(BUILD)/checks/faults/gate_compare/ledger.txt > $$log 2>&1; then \
+	  echo "gate-compare-fault: the comparison passed a ledger without one bank read gate (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -q '^gate comparison: FAIL: bank_read_held: 8 gates built where the plan has 9'; then \
+	  echo "gate-compare-fault: failed as it must"; tail -n 1 $$log; \
+	else \
+	  echo "gate-compare-fault: no FAIL verdict naming the missing gate (log $$log)"; exit 1; \
+	fi
