@@ -13,6 +13,7 @@ include flow/eco.mk
 include tests/power/power.mk
 include tests/proofs/gating_trial/gating_trial.mk
 include tests/proofs/proofs.mk
+include tests/proofs/gating/gating.mk
 
 export BUILD LAYOUT_THREADS PDK_ROOT FLOW_HOME
 
