@@ -100,8 +100,8 @@ has no supply pins and each supply connection gives a warning.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 both netlists hold 441 spare cells, every one named
-``spare_<island>_<type>``: 63 islands of one scan flop (sg13g2_sdfrbpq_1), an
+From release 1.2 both netlists hold spare cells, every one named
+``spare_<island>_<type>``: in release 1.3, 434 cells in 62 islands of one scan flop (sg13g2_sdfrbpq_1), an
 a22oi, a NAND, a NOR and an inverter, with two tie cells (plan, Spare cells).
 The gates' inputs are tied low and their outputs are open. The spare flops are
 clocked by the tree like any other flop, reset by their domain's reset, and
@@ -218,22 +218,24 @@ Figures of the two revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions stand in the same outline (2892.00 x 1818.18 um) and differ only
-by the ECO's 22 added and 17 resized cells. All figures are sign-off's for
-release 1.2 (layout of commit 1ef3dd9): the base from its recorded run at 40 ps
-and from its run at the production limits before the ECO, the production
-revision from its recorded run (runs, Spare cells).
+by the ECO's 17 added and 11 resized cells. All figures are sign-off's for
+release 1.3 (commit 8f56b30): the base from its recorded run at 40 ps and from
+its run at the production limits before the ECO, the production revision from
+its recorded run (runs, Release 1.3).
 
 =======================================  ==================  ==================
 Figure                                   Base                Production
 =======================================  ==================  ==================
-hold slack at fast, 40 ps uncertainty    +0.056 ns           +0.056 ns (derived)
-hold slack at fast, 60 ps uncertainty    +0.036 ns           +0.036 ns
-worst core-net transition, slow          0.966 ns            under 0.9 ns
-pins over 0.9 ns                         8                   0
-hold buffers, share of cell area         0.16%               0.16%
-setup slack at slow                      +0.318 ns           +0.318 ns
+hold slack at fast, 40 ps uncertainty    +0.088 ns           +0.088 ns (derived)
+hold slack at fast, 60 ps uncertainty    +0.068 ns           +0.068 ns
+worst core-net transition, slow          0.957 ns            under 0.9 ns
+pins over 0.9 ns                         6                   0
+hold buffers, share of cell area         0.07%               0.07%
+setup slack at slow                      +0.740 ns           +0.740 ns
 utilization                              55.6%               55.6%
 static IR drop, worst rail               0.11%               0.11%
+power in the workload's sustained        32.74 mW            32.74 mW
+window, typical corner
 =======================================  ==================  ==================
 
 The production figure at 40 ps is the 60 ps figure plus 20 ps, since the
@@ -265,12 +267,13 @@ one pin capacitance, and the port's driver (sg13g2_buf_4 in the SDC) is slower
 into a lumped load than into the distributed net of flat timing. The error
 grows with the net, and it is largest on the register port, whose reg_clk net
 is the longest port net of the block (about 40 fF of wire at the slow corner): up to
-15.3 ps on release 1.0's final base, 12.3 ps on 1.1's and 17.9 ps on 1.2's.
+15.3 ps on release 1.0's final base, 12.3 ps on 1.1's, 17.9 ps on 1.2's and
+12.7 ps on 1.3's.
 20 ps leaves room
 for that and stays inside the smallest margins that the chip relies on at a
 port: the hold uncertainty of 40 ps, and the smallest hold slack of a port in
-sign-off's flat timing of the base, 56 ps at the fast corner (snap_data[24],
-recorded run of release 1.2). The model's
+sign-off's flat timing of the base, 88 ps at the fast corner (snap_data[72],
+recorded run of release 1.3). The model's
 early clock-to-output on the register port is up to that much later than flat
 timing, so the chip should keep 20 ps of its hold margin on reg_ack and
 reg_rdata.
@@ -280,21 +283,21 @@ clock-to-output arc at rpt_data[3] is 50 ps late (tests/faults/views_late_arc.tc
 and passes only when the check fails on that arc.
 
 Largest difference of the model from flat timing, in ps, from ``make views
-views-check`` on both revisions of release 1.2 (layout of commit 1ef3dd9,
-positive where the model is later):
+views-check`` on both revisions of release 1.3 (commit 93e215b, layout of
+8f56b30, positive where the model is later):
 
 =================  =====  =====  ===========  ============  ==========
 Corner             Setup  Hold   Output late  Output early  Revision
 =================  =====  =====  ===========  ============  ==========
-slow_1p08V_125C    +15.3  +17.0  +17.9        +15.4         base
-typ_1p20V_25C      +13.2  +14.6  +15.1        +13.2         base
-fast_1p32V_m40C    +12.3  +13.6  +13.9        +12.2         base
-slow_1p08V_125C    +15.3  +17.0  +17.9        +15.4         production
-typ_1p20V_25C      +13.2  +14.6  +15.1        +13.2         production
-fast_1p32V_m40C    +12.9  +14.3  +14.6        +12.9         production
+slow_1p08V_125C    +10.6  +11.8  +12.7        +10.7         base
+typ_1p20V_25C      +9.3   +10.3  +10.8        +9.4          base
+fast_1p32V_m40C    +9.3   +10.2  +10.7        +9.3          base
+slow_1p08V_125C    +10.6  +11.8  +12.7        +10.7         production
+typ_1p20V_25C      +9.6   +10.7  +11.2        +9.7          production
+fast_1p32V_m40C    +10.0  +11.1  +11.5        +10.1         production
 =================  =====  =====  ===========  ============  ==========
 
 Each corner compares 432 setup and 432 hold bounds at the inputs, and 198 late
 and 198 early arrivals at the outputs, rise and fall counted apart. ``make
-views-check-fault`` failed on the late arc of rpt_data[3] (up to +54.1 ps) on
+views-check-fault`` failed on the late arc of rpt_data[3] (up to +53.0 ps) on
 the same views, as it must.

@@ -787,6 +787,40 @@ on the RTL and on the netlists from random starts, and sign-off's equivalence of
 the gated netlist with the gated RTL. That module's equivalence then stays an
 open item, and the record says which modules were proved and which were not.
 
+As built in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has 25 of the 34 gates, on 1,671 flops. The nine bank_port gates
+were built for the first trial layout and taken out again. Their flops lie up
+to 730 um apart, between the SRAM pins and the bank pipelines, so each gate
+drove a long net and reached its flops up to 0.5 ns after their scan
+neighbours, which took 280 more hold cells. Open in 44% of cycles, the nine
+gates saved only 0.35 mW. sched_return is built. The register core's read data
+and manifold word, the sequencer's frame-end flops with a reset and the sort
+registers have no hold mux, because their load condition is their gate's
+enable.
+
+Every gate's measured open rate equals the probe's within 0.0004. Both
+revisions draw 32.74 mW in the window, against the 32.8 mW expected with all
+34 gates and 33.6 mW without the last two rows. The 25 gates save 0.7 mW less
+than the model gives them, 0.5 mW of it in the bank read registers' subtrees,
+and the clock trunk gave back 0.97 mW that the model left out (runs, Release
+1.3).
+
+Every gated module is proved equal to release 1.2's RTL by the method above
+(``make gating-proofs``, with 15 wrong copies in ``make gating-proofs-fault``).
+The macros were cut out as planned, and the banks are proved with the
+sequencer. sched_return's registers closed at the outputs, with return_entry
+compared only while return_valid is high, and a second proof shows that the
+Jacobi engine, its only reader, ignores return_entry while return_valid is low.
+The miters start from reset and do not cover a core reset in mid-run, for which
+the locked testbench's reset runs stand in. The equivalence checker's reading
+was not run for the modules (runs, Release 1.3, Proofs).
+
+The gates' subtrees add about 2,200 um2 of clock buffers. With the ECO's full
+allowance the outline then stands at 56.12% (release 1.2: 56.04%), which stays
+open.
+
 RTL freeze
 ----------
 

@@ -575,7 +575,9 @@ Proofs of the equivalent survivors
 Every survivor that the four draws above leave as equivalent has an SBY proof
 in tests/proofs, one folder each, with 91 and 22 sharing one because they are the
 same change. The proof of the fourth draw's mutant 4 is described in its row
-above. ``make mutant-proofs`` runs them all and fails if any proof
+above. On the gated RTL of release 1.3 the default draw gives the same four
+survivors under new numbers: 6, 13, 92 and 94 are 27, 13, 91 and 94 below, and
+their proofs run on that RTL. ``make mutant-proofs`` runs them all and fails if any proof
 fails or ends undecided, for example at its time limit. ``make mutant-proofs-fault``
 runs the same proofs on a wrong copy of each change, one that does alter the
 block's behaviour, and passes only if every one of them fails. Both build in
@@ -631,7 +633,8 @@ The design's own assertions are left out. No arithmetic was cut.
        and its shift and mode bits are used by no accumulation.
      - smtbmc z3 (the banks' sums are 64 bits), k-induction of depth 2, on the
        accumulator with each sequencer, from any equal start state that keeps the
-       frame schedule; 185 s. The table word, its held copy, the window words and
+       frame schedule and the mode delay line (each stage differs from the one
+       before it only in the frame cycles where it loads); 243 s. The table word, its held copy, the window words and
        the mode bits down to the banks' stage 3 may differ, and must agree where a
        valid flag shows that they are used.
      - The slot-0 read takes bit 0 of the cell as 0. ``table_word_equal`` fails at
@@ -675,8 +678,8 @@ sort step. After a power-up the operand stage's kind is only emptied by an edge 
 reset, which is why the proof starts either in reset or in a state in which the
 argument already holds.
 
-The whole set took 2 min 30 s with ``make -j4`` (four processes), and the wrong
-copies 1 min 46 s. The times in the table are the provers' own, without building
+The whole set took 4 min 12 s with ``make -j4`` on four cores on release 1.3's
+gated RTL, and the wrong copies 2 min 44 s. The times in the table are the provers' own, without building
 the netlists. The logs are in ``build/aoa/proofs``. The proofs cover the RTL with
 the SRAM models above and say nothing about scan or test mode.
 

@@ -320,3 +320,29 @@ Weaknesses that stay:
   test_mode at 0, so scan and test mode are not covered by them.
 * Gate-level runs of the new steps were made by sign-off's gatesim check on the
   final netlists (in the recorded runs), not on the mutants' netlists.
+
+Release 1.3
+-----------
+
+The bench is locked for release 1.3, so the gated RTL gets no new test. Its
+default draw ran in the recorded sign-off of release 1.3 (build/signoff/aoa,
+commit 8f56b30) and in the landing check before it (build/signoff/ci13). It
+caught 28 of 30 and 18 of 20, and the check's own proof set aside one mutant of
+the first draw and three of the control draw as changing no output (mutants
+that only open a gate more often among them). The four survivors are the
+default survivors of release 1.2 under new numbers, and their proofs pass on the
+gated RTL:
+
+========  =======  ==============================  ===========================
+Survivor  Draw     Release 1.2's number            Proof
+========  =======  ==============================  ===========================
+6         all      27                              music_cell_cycles_busy
+13        all      13                              entry_col_row6_bit17
+92        control  91                              jacobi_enable_clear_mask
+94        control  94                              cov_sched_pilot_table_read
+========  =======  ==============================  ===========================
+
+Three proofs needed changes on the gated RTL (runs, Release 1.3, The default
+mutant draw). No survivor is a weakness of the bench. Seeds 2 to 4 were not
+drawn again on the gated RTL, so their mutants' numbers and survivors there are
+not known; their proofs all pass on it.

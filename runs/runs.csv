@@ -27,3 +27,6 @@ spare_trial_7,46 spare islands covered at 280 um; the layout checks of sign-off 
 spare_cells,63 spare islands covered at 260 um with the south band and corridor; full sign-off of both revisions with record,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.06,22,23,0,1091382,55.6,release_1_2.rst
 release_1_2,clean clone of b486757: make signoff of both revisions; views and views-check and the release runs on the recorded layouts; the kit decks outside sign-off,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.04,22,23,0,1091382,55.6,release_1_2.rst
 power_window,release 1.2 layout unchanged; power taken in the sustained window; bench with the fourth draw's tests; full sign-off of both revisions with record,52265,9465,GDS and full sign-off of both revisions,0.32,0.00,0.06,22,23,0,1091382,55.6,power_window.rst
+gating_trial_1,all 34 clock gates of the plan on release 1.2's flow and floorplan; sign-off's power and timing checks and the power ledger,51996,9463,GDS with sign-off's power and timing checks,0.38,0.00,0.08,134,243,0,1098831,55.7,release_1_3.rst
+gating_trial_2,bank port gates taken out (25 gates); spare report failed at 462.5 um,51972,9465,GDS and the spare report,,,,5,5,0,1095257,55.6,release_1_3.rst
+release_1_3,25 clock gates; spare sites kept inside their rows; snapshot delay cells sized on the global routes; full sign-off of both revisions with record,51972,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,7,7,0,1095308,55.6,release_1_3.rst
