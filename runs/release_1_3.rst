@@ -125,6 +125,24 @@ under 0.105 ns, 153 of the 169 ports on this layout, for 277 um2 (commit
 smallest hold slack, against 1.1's +0.076 ns, and hold repair no longer pads
 the input register (142 cells in 1.2).
 
+The tree
+~~~~~~~~
+
+Each new gate stands at the centre of its flops: the median distance from a
+gate to its flops' centroid is 14 um, and the largest 127 um (the report
+words). Its flops are clustered below it into 4 to 33 buffers (runs/power,
+gate_spread_1_3.txt, ``make gate-spread``). The flops themselves stay where
+their data puts them, so a gate stands beside its group rather than beside each
+flop: the bank read registers follow the SRAM's 64 data pins along the macro,
+a median 210 um from their gate, and the Jacobi sequence registers reach 725 um.
+The 144 gates hang on 44 buffers that drive gates alone, and no gate shares a
+leaf with flops (power ledger, Clock tree by clock), so a gate's flops are never
+a subtree behind another leaf's flops. The gates do not have one feed buffer
+each, as the plan's tree section has it: the tree builder shares each feed
+among about three gates. The bank read gates stand in the late part of the
+tree with their flops, and the read paths keep at least 1.224 ns of setup slack
+at the SRAM pins (Both revisions, below).
+
 Congestion
 ~~~~~~~~~~
 

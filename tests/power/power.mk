@@ -70,3 +70,26 @@ gate-compare-fault:
 	else \
 	  echo "gate-compare-fault: no FAIL verdict naming the missing gate (log $$log)"; exit 1; \
 	fi
+
+# Where each gate stands against its flops, from a revision's final DEF
+GATE_DEF ?= $(BUILD)/final/aoa.def
+
+.PHONY: gate-spread gate-spread-fault
+
+gate-spread:
+	python3 tests/power/gate_spread.py $(GATE_DEF)
+
+# Passes only when the report refuses a DEF without the settings gate, and
+# names that gate kind in its verdict.
+gate-spread-fault:
+	rm -rf $(BUILD)/checks/faults/gate_spread
+	mkdir -p $(BUILD)/checks/faults/gate_spread
+	grep -v '^ *- u_reg_core\.u_settings_gate\.u_cell ' $(GATE_DEF) > $(BUILD)/checks/faults/gate_spread/aoa.def
+	@log=$(BUILD)/checks/faults/gate_spread/spread.log; \
+	if python3 tests/power/gate_spread.py $(BUILD)/checks/faults/gate_spread/aoa.def > $$log 2>&1; then \
+	  echo "gate-spread-fault: the report passed a DEF without the settings gate (log $$log)"; exit 1; \
+	elif tail -n 1 $$log | grep -q '^gate spread: FAIL: no gate of kind reg_settings'; then \
+	  echo "gate-spread-fault: failed as it must"; tail -n 1 $$log; \
+	else \
+	  echo "gate-spread-fault: no FAIL verdict naming the settings gate (log $$log)"; exit 1; \
+	fi

@@ -179,9 +179,9 @@ off.
 | `make check-faults`, `make eco-check-faults`, `make views-check-fault`, `make area-ledger-fault`, `make correlation-fault`, `make spare-report-fault`, `make layout-digest-fault` | the deliberate faults that the own checks must catch |
 | `make power-ledger` | sign-off's power of a revision by clock-tree class, by unit and by register group (in `make signoff` for both revisions) |
 | `make load-rates` | the enable and change rates of the proposed clock gates in the workload's sustained window, on the RTL (outside CI) |
-| `make gate-compare` | the clock gates as built against the plan, gate kind by gate kind, from a revision's power ledger |
+| `make gate-compare`, `make gate-spread` | the clock gates as built against the plan, gate kind by gate kind, from a revision's power ledger, and where each gate stands against its flops |
 | `make mutant-proofs`, `make gating-proofs`, `make gating-trial` | the equivalence proofs of the surviving mutants, of each gated module against release 1.2's RTL, and the earlier trial of that proof on one register (outside CI) |
-| `make power-ledger-fault`, `make gate-compare-fault`, `make load-rates-fault`, `make mutant-proofs-fault`, `make gating-proofs-fault`, `make gating-trial-fault` | the deliberate faults of these, each of which must fail |
+| `make power-ledger-fault`, `make gate-compare-fault`, `make gate-spread-fault`, `make load-rates-fault`, `make mutant-proofs-fault`, `make gating-proofs-fault`, `make gating-trial-fault` | the deliberate faults of these, each of which must fail |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 
 `.ci/run` installs what is missing and calls `make ci`. The build folder is
