@@ -39,8 +39,8 @@ figures come from the recorded runs on commit `8f56b30` (runs, Release 1.3).
   below them. Every gate's measured open rate equals the plan's probe within
   0.0004 (`make gate-compare`, runs/power/gates_1_3.txt).
 - The plan's nine bank port gates were taken out after the first trial layout:
-  they saved 0.35 mW and cost 280 hold cells on the scan links of flops that lie
-  up to 730 um apart.
+  they saved 0.35 mW and cost 280 hold cells on the scan links of flops spread
+  over up to 730 by 580 um.
 - Setup (+0.740 ns) and hold (+0.088 ns at 40 ps, +0.068 ns at 60 ps) are
   better than release 1.2's, and fast hold on the snapshot inputs is back above
   1.1's +0.076 ns.
