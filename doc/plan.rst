@@ -791,8 +791,8 @@ As built in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 has 25 of the 34 gates, on 1,671 flops. The nine bank_port gates
-were built for the first trial layout and taken out again. Their flops lie up
-to 730 um apart, between the SRAM pins and the bank pipelines, so each gate
+were built for the first trial layout and taken out again. Their flops spread
+over up to 730 by 580 um, between the SRAM pins and the bank pipelines, so each gate
 drove a long net and reached its flops up to 0.5 ns after their scan
 neighbours, which took 280 more hold cells. Open in 44% of cycles, the nine
 gates saved only 0.35 mW. sched_return is built. The register core's read data
