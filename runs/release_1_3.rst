@@ -429,8 +429,12 @@ ran ``make signoff`` in 40 minutes (layout pinned to eight cores)::
 Every figure equals the recorded runs', the record check passed on both, both
 revisions' base layers equal the recorded digests, every own check passed and
 every deliberate fault was caught. The rebuilt clock report and hold-share
-table equal the committed ones. The later commits change documents, records
-and the proofs that run outside ``make signoff``.
+table equal the committed ones.
+
+A second clean clone, of 9838b52, the last commit before the deck results
+below, ran ``make signoff`` in 36 minutes with the same verdicts (30 and 31
+checks), the same figures, both record checks passing and both digests equal.
+The commits after it change only this record and the README.
 
 The kit's decks
 ---------------
@@ -439,5 +443,21 @@ The stricter antenna deck (the kit's antenna deck with a driver counted only
 where a diode of its own stands, as in earlier releases) ran on both final GDS
 outside sign-off and found no marker (14 min on the base, 21 min on the
 production revision). The kit's full deck (``run_drc.py`` with main tables,
-density and the extra rules, in two processes) was started on both GDS beside
-the other runs and was still running at this commit.
+density and the extra rules, in two processes) ran on both GDS beside the
+other runs.
+
+========================  =============================================================
+Deck                      Result on both GDS (base 2 h 9 min, production 1 h 58 min)
+========================  =============================================================
+extra rules               no marker (maximum rule set: 0 errors)
+main tables               12,800 metal1_pin_Offgrid, as in 1.1 and 1.2: the kit's SRAM
+                          layout
+density                   M1Fil.h to M5Fil.h, AFil.g, M1.j to M5.j, TM1.c and TM2.c
+                          (105 markers on each, 1.2: 104, one more M1Fil.h window):
+                          the fill that is left to the chip
+stricter antenna          no marker
+========================  =============================================================
+
+Each full report holds 12,905 markers of the same 14 rules as 1.2's. The
+markers were counted by rule and compared with 1.2's counts, not located one by
+one.

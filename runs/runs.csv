@@ -30,3 +30,4 @@ power_window,release 1.2 layout unchanged; power taken in the sustained window; 
 gating_trial_1,all 34 clock gates of the plan on release 1.2's flow and floorplan; sign-off's power and timing checks and the power ledger,51996,9463,GDS with sign-off's power and timing checks,0.38,0.00,0.08,134,243,0,1098831,55.7,release_1_3.rst
 gating_trial_2,bank port gates taken out (25 gates); spare report failed at 462.5 um,51972,9465,GDS and the spare report,,,,5,5,0,1095257,55.6,release_1_3.rst
 release_1_3,25 clock gates; spare sites kept inside their rows; snapshot delay cells sized on the global routes; full sign-off of both revisions with record,51972,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,7,7,0,1095308,55.6,release_1_3.rst
+release_1_3_rebuild,clean clones of 93e215b and 9838b52: make signoff of both revisions; views and views-check and the release runs on the recorded layouts; the kit decks outside sign-off,51972,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,7,7,0,1095308,55.6,release_1_3.rst

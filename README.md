@@ -54,12 +54,13 @@ figures come from the recorded runs on commit `8f56b30` (runs, Release 1.3).
 - `make views` and `make views-check` on both revisions: the models agree
   with flat timing within 12.7 ps against the 20 ps tolerance.
 - `signoff run --release` passed on both configurations (30 and 31 checks).
-  `make signoff` from a clean clone of `93e215b` gave SIGNOFF PASS on both
-  revisions in 40 minutes with every figure and both base-layer digests equal
-  to the record.
-- The stricter antenna deck found no marker on either final GDS of release
-  1.3 (runs, Release 1.3). The kit's full deck with its extra rules was still
-  running on both at this commit.
+  `make signoff` from clean clones of `93e215b` and of `9838b52` gave SIGNOFF
+  PASS on both revisions in 40 and 36 minutes, with every figure and both
+  base-layer digests equal to the record.
+- The kit's full deck with its extra rules, and the stricter antenna deck,
+  finished on both final GDS of release 1.3: no extra-rule or antenna marker;
+  the off-grid markers lie in the kit's SRAM macros and the density markers are
+  the fill left to the chip, as in 1.1 and 1.2.
 
 What is open, or not run:
 
@@ -128,7 +129,7 @@ window on `0231c67`. Earlier releases' figures stand in their commits.
 | 1.0 | `284d99c` | base and production revisions, both signed off in one outline of 5.323 mm2; views by `make views` | `git clone REPOSITORY aoa-1.0 && cd aoa-1.0 && git checkout 284d99c && make signoff` |
 | 1.1 | `71a25e3` (layout of `0dec9ed`) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2; views by `make views` | `git clone REPOSITORY aoa-1.1 && cd aoa-1.1 && git checkout 71a25e3 && make signoff` |
 | 1.2 | `b486757` (layout of `1ef3dd9`) | the same RTL and outline with 441 spare cells for metal-only changes, and the bench's new tests; both revisions signed off; views by `make views` | `git clone REPOSITORY aoa-1.2 && cd aoa-1.2 && git checkout b486757 && make signoff` |
-| 1.3 | `93e215b` (layout of `8f56b30`) | 25 clock gates in the RTL, 32.74 mW in the sustained window; both revisions signed off in 1.2's outline; views by `make views` | `git clone REPOSITORY aoa-1.3 && cd aoa-1.3 && git checkout 93e215b && make signoff` |
+| 1.3 | `9838b52` and `93e215b` (layout of `8f56b30`) | 25 clock gates in the RTL, 32.74 mW in the sustained window; both revisions signed off in 1.2's outline; views by `make views` | `git clone REPOSITORY aoa-1.3 && cd aoa-1.3 && git checkout 9838b52 && make signoff` |
 
 REPOSITORY is this repository's path or address. An older release is rebuilt
 in a clone of its own, because its copy of the limits predates the present
@@ -138,9 +139,9 @@ the limits as they stood at its commit (the lock check is not applicable, since
 the clone stands alone), and its own checks. It does not judge the old release
 against the present limits. The rebuilds of 1.2 and 1.3 also compare both
 revisions with the recorded base-layer digests, which a metal-only change
-relies on. The rebuild of 1.3 ran with a fixed copy of the locked limits beside
-it, so its lock check applied. The commits after `93e215b` change documents,
-records and the proofs that run outside `make signoff`.
+relies on. The rebuilds of 1.3 ran with a fixed copy of the locked limits
+beside them, so their lock check applied. The commits after `9838b52` change
+only the release record and this README.
 
 ## Layout of the repository
 
