@@ -26,6 +26,10 @@ one. The register core's read data and manifold word, the sequencer's frame-end
 flops with a reset and the sort registers lost their hold muxes, because their
 load condition equals the gate's enable.
 
+The locked testbench passes on the gated RTL, and so do the unit tests of the
+accumulator and the Jacobi engine at one, two and three lanes, the search's and
+the register port's (whose benches now tie the new scan_en port low).
+
 Synthesis gives 51,972 cells, against 52,265 for release 1.2. The gates add 25
 cells and the removed hold muxes and the changed logic take away 318.
 
