@@ -87,8 +87,7 @@ max = 5258200
 
 # Power in the workload's sustained window (the bench's FIGURE lines
 # sustained_start_ns and sustained_end_ns), at the typical corner: 42.93 mW in
-# release 1.2, and 34.0 mW once the register groups that hold their value in
-# most cycles are clock gated (plan, Power)
+# release 1.2 and 32.74 mW in release 1.3, whose clock gates later releases keep
 [[goal]]
 figure = "power_mw"
-max = 34.0
+max = 33.0
