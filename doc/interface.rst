@@ -76,7 +76,20 @@ For a pilot snapshot, after y_k is formed, each coefficient is updated once::
     c_k = sat16(c_k + d_k)                 (-32768 to 32767)
 
 The next snapshot accepted after a pilot snapshot is calibrated with the updated
-coefficients. A host write of CAL_COEF takes effect for every snapshot that is
+coefficients.
+
+While CTRL.cal_hold is 1, a pilot snapshot updates no coefficient. It is still
+calibrated, counted in SNAP_COUNT and never accumulated, and every c_k keeps its
+value. A host write of CAL_COEF k still loads c_k. The bit is sampled once for
+each pilot, when the block starts that pilot's calibration, so a pilot updates
+either all eight coefficients or none, at every lane count. Once the bit is
+cleared, the next pilot updates the loop again.
+
+A pilot accepted after the reg_ack of a CTRL write follows the cal_hold that
+the write stored. A pilot accepted at least one frame (36/NUM_LANES core cycles)
+before that write's reg_req rises follows the value from before the write. For a
+pilot accepted in between, either outcome can occur, but it is the same for all
+eight coefficients. A core reset clears cal_hold. A host write of CAL_COEF takes effect for every snapshot that is
 accepted after the write is acknowledged. If a host write and a pilot update meet
 on the same coefficient in one cycle, the host write wins. The order of a write
 against a pilot snapshot that is already in flight is otherwise free.
@@ -187,7 +200,7 @@ Address  Name            Type  Reset       Fields
 0x000    ID              RO    0x414F4101  block identity and version
 0x001    STATUS          RO    0           [0] clearing, [1] ready, [2] manifold_valid, [3] engine busy, [4] search busy
 0x002    CONFIG          RO                [1:0] NUM_LANES, [15:8] frame length in cycles
-0x003    CTRL            RW    0           [0] enable, [1] manifold_valid
+0x003    CTRL            RW    0           [0] enable, [1] manifold_valid, [2] cal_hold
 0x004    MIN_COUNT       RW    1           [23:0] least snapshot count for a load, 1 to 2^23
 0x005    SWEEPS          RW    8           [3:0] largest number of sweeps, 1 to 10
 0x006    OFF_THRESHOLD   RW    0           [31:0] off-diagonal stop threshold
@@ -227,6 +240,9 @@ Register notes:
 - CTRL.manifold_valid: the host sets it after it has written all 1024 manifold
   words. A core reset clears it, because a reset during a manifold access can
   disturb the macro's contents. While it is clear no cell is started.
+- CTRL.cal_hold: while it is set, pilot snapshots leave the coefficients as they
+  are (Calibration). A write of CTRL sets all three bits, so the host writes
+  enable and manifold_valid with the values that it wants to keep.
 - TABLE_DATA packs n in [23:0] and s in [28:24]. Addresses 128 to 255 read 0.
 - CAL_COEF k, COV_I and TABLE_DATA fetch their data only for a read. A write of
   any of them returns 0 in reg_rdata, whatever the coefficient, accumulator or

@@ -105,6 +105,7 @@ module aoa #(
   logic [11:0]           source_threshold;
   logic [23:0]           cal_reference;
   logic [4:0]            cal_shift;
+  logic                  cal_hold;
 
   logic                  coef_write;
   logic [2:0]            coef_index;
@@ -162,6 +163,7 @@ module aoa #(
     .source_threshold     (source_threshold),
     .cal_reference        (cal_reference),
     .cal_shift            (cal_shift),
+    .cal_hold             (cal_hold),
     .coef_write           (coef_write),
     .coef_index           (coef_index),
     .coef_wdata           (coef_wdata),
@@ -219,6 +221,7 @@ module aoa #(
     .min_count         (min_count),
     .cal_reference     (cal_reference),
     .cal_shift         (cal_shift),
+    .cal_hold          (cal_hold),
     .coef_write        (coef_write),
     .coef_index        (coef_index),
     .coef_wdata        (coef_wdata),

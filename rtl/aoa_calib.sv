@@ -18,6 +18,7 @@ module aoa_calib #(
 
   input  logic [23:0]  cal_reference,
   input  logic [4:0]   cal_shift,
+  input  logic         cal_hold,
   input  logic         coef_write,
   input  logic [2:0]   coef_index,
   input  logic [31:0]  coef_wdata,
@@ -33,7 +34,9 @@ module aoa_calib #(
   logic [191:0] staged;
   logic [31:0]  coefficient [8];
 
-  // step counter, calibration in steps 1 to PASSES and the pilot pass after them
+  // Step counter, calibration in steps 1 to PASSES and the pilot pass after them.
+  // CTRL.cal_hold is sampled once, as the pilot starts, so a pilot updates all
+  // eight coefficients or none.
   logic [4:0]           step;
   logic                 pilot_held;
   logic                 operand_load;
@@ -46,7 +49,7 @@ module aoa_calib #(
       pilot_held <= 1'b0;
     end else if (start) begin
       step <= 5'd1;
-      pilot_held <= start_pilot;
+      pilot_held <= start_pilot & ~cal_hold;
     end else if (step == 5'(PASSES) && !pilot_held) begin
       step <= 5'd0;
     end else if (step == 5'(2 * PASSES)) begin

@@ -31,6 +31,7 @@ module aoa_reg_core #(
   output logic [11:0] source_threshold,
   output logic [23:0] cal_reference,
   output logic [4:0]  cal_shift,
+  output logic        cal_hold,
 
   // calibration coefficients
   output logic        coef_write,
@@ -151,7 +152,7 @@ module aoa_reg_core #(
       ADDR_ID:            plain_rdata = BLOCK_ID;
       ADDR_STATUS:        plain_rdata = {27'd0, search_busy, engine_busy, manifold_valid, ~clear_busy, clear_busy};
       ADDR_CONFIG:        plain_rdata = {16'd0, 8'(FRAME_CYCLES), 6'd0, 2'(NUM_LANES)};
-      ADDR_CTRL:          plain_rdata = {30'd0, manifold_valid, engine_enable};
+      ADDR_CTRL:          plain_rdata = {29'd0, cal_hold, manifold_valid, engine_enable};
       ADDR_MIN_COUNT:     plain_rdata = {8'd0, min_count};
       ADDR_SWEEPS:        plain_rdata = {28'd0, max_sweeps};
       ADDR_OFF_THRESHOLD: plain_rdata = off_threshold;
@@ -293,6 +294,7 @@ module aoa_reg_core #(
     if (!rst_n) begin
       engine_enable    <= 1'b0;
       manifold_valid   <= 1'b0;
+      cal_hold         <= 1'b0;
       min_count        <= 24'd1;
       max_sweeps       <= 4'd8;
       off_threshold    <= 32'd0;
@@ -311,6 +313,7 @@ module aoa_reg_core #(
           ADDR_CTRL: begin
             engine_enable  <= wdata[0];
             manifold_valid <= wdata[1];
+            cal_hold       <= wdata[2];
           end
           ADDR_MIN_COUNT: begin
             if (wdata[23:0] == 24'd0) begin

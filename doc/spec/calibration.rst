@@ -91,6 +91,24 @@ write that lands between a pilot's calibration read and its update of the same
 coefficient is overwritten by the update, which the interface allows for a
 pilot in flight.
 
+Calibration hold
+~~~~~~~~~~~~~~~~
+
+CTRL.cal_hold is a register of the register core, loaded by a CTRL write in the
+cycle in which the core starts the access (cycle w) and cleared by a core
+reset. The calibration samples it once for each pilot, in the cycle in which the
+sequencer takes the pilot (cycle 0 of its frame 0, cycle t). If the bit is 1 in
+that cycle, the pilot runs its calibration operands as any snapshot and stops
+there, so no pilot operand is formed and no coefficient is written. A CTRL write
+in cycle w therefore decides every pilot taken in cycle w + 1 or later, and a
+pilot taken in cycle w itself still sees the old value. Because the decision is
+made once, at the take, a later change of the bit never splits a pilot's eight
+updates.
+
+A held pilot's update slots (cycles 12 + k, or 8 + p at three lanes) write
+nothing, so a host write of CAL_COEF k that lands in such a cycle loads c_k as in
+any other cycle.
+
 Widths
 ~~~~~~
 
