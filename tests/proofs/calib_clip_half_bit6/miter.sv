@@ -8,6 +8,7 @@ module miter (
   input  logic         publish,
   input  logic [23:0]  cal_reference,
   input  logic [4:0]   cal_shift,
+  input  logic         cal_hold,
   input  logic         coef_write,
   input  logic [2:0]   coef_index,
   input  logic [31:0]  coef_wdata,
@@ -26,7 +27,7 @@ module miter (
     .NUM_LANES (1)
   ) u_design (
     .clk, .rst_n, .scan_en, .start, .start_pilot, .raw, .publish, .samples (samples[0]),
-    .cal_reference, .cal_shift, .coef_write, .coef_index, .coef_wdata, .coef_read_index,
+    .cal_reference, .cal_shift, .cal_hold, .coef_write, .coef_index, .coef_wdata, .coef_read_index,
     .coef_rdata (coef_rdata[0])
   );
 
@@ -34,7 +35,7 @@ module miter (
     .NUM_LANES (1)
   ) u_mutant (
     .clk, .rst_n, .scan_en, .start, .start_pilot, .raw, .publish, .samples (samples[1]),
-    .cal_reference, .cal_shift, .coef_write, .coef_index, .coef_wdata, .coef_read_index,
+    .cal_reference, .cal_shift, .cal_hold, .coef_write, .coef_index, .coef_wdata, .coef_read_index,
     .coef_rdata (coef_rdata[1])
   );
 

@@ -10,6 +10,7 @@ module miter (
   input  logic [23:0]  min_count,
   input  logic [23:0]  cal_reference,
   input  logic [4:0]   cal_shift,
+  input  logic         cal_hold,
   input  logic         coef_write,
   input  logic [2:0]   coef_index,
   input  logic [31:0]  coef_wdata,
@@ -49,7 +50,7 @@ module miter (
   ) u_design (
     .clk, .rst_n, .scan_en, .snap_valid, .snap_ready (snap_ready[0]), .snap_data, .snap_cell,
     .snap_pilot, .clear_busy (clear_busy[0]), .snapshot_accepted (snapshot_accepted[0]),
-    .min_count, .cal_reference, .cal_shift, .coef_write, .coef_index, .coef_wdata,
+    .min_count, .cal_reference, .cal_shift, .cal_hold, .coef_write, .coef_index, .coef_wdata,
     .coef_read_index, .coef_rdata (coef_rdata[0]), .cov_read_req, .cov_read_cell,
     .cov_read_entry, .cov_read_done (cov_read_done[0]), .cov_read_data (cov_read_data[0]),
     .table_read_req, .table_read_addr, .table_read_done (table_read_done[0]),
@@ -64,7 +65,7 @@ module miter (
   ) u_mutant (
     .clk, .rst_n, .scan_en, .snap_valid, .snap_ready (snap_ready[1]), .snap_data, .snap_cell,
     .snap_pilot, .clear_busy (clear_busy[1]), .snapshot_accepted (snapshot_accepted[1]),
-    .min_count, .cal_reference, .cal_shift, .coef_write, .coef_index, .coef_wdata,
+    .min_count, .cal_reference, .cal_shift, .cal_hold, .coef_write, .coef_index, .coef_wdata,
     .coef_read_index, .coef_rdata (coef_rdata[1]), .cov_read_req, .cov_read_cell,
     .cov_read_entry, .cov_read_done (cov_read_done[1]), .cov_read_data (cov_read_data[1]),
     .table_read_req, .table_read_addr, .table_read_done (table_read_done[1]),

@@ -72,6 +72,7 @@ module miter (
   logic        busy [2];
   logic        engine_enable [2];
   logic        manifold_valid [2];
+  logic        cal_hold [2];
   logic        coef_write [2];
   logic        manifold_write_req [2];
 
@@ -124,7 +125,8 @@ module miter (
       .clear_busy (clear_busy[copy]), .engine_enable (engine_enable[copy]),
       .manifold_valid (manifold_valid[copy]), .min_count (min_count[copy]), .max_sweeps (),
       .off_threshold (), .source_threshold (), .cal_reference (), .cal_shift (),
-      .coef_write (coef_write[copy]), .coef_index (), .coef_wdata (), .coef_read_index (), .coef_rdata,
+      .cal_hold (cal_hold[copy]), .coef_write (coef_write[copy]), .coef_index (), .coef_wdata (),
+      .coef_read_index (), .coef_rdata,
       .cov_read_req (cov_read_req[copy]), .cov_read_cell (cov_read_cell[copy]),
       .cov_read_entry (cov_read_entry[copy]), .cov_read_done (cov_read_done[copy]),
       .cov_read_data (cov_read_data[copy]), .table_read_req (table_read_req[copy]),
@@ -269,6 +271,7 @@ module miter (
     register_port_equal: assert (done[0] == done[1] && rdata[0] == rdata[1] && ready[0] == ready[1] &&
                                  busy[0] == busy[1]);
     controls_equal: assert (engine_enable[0] == engine_enable[1] && manifold_valid[0] == manifold_valid[1] &&
+                            cal_hold[0] == cal_hold[1] &&
                             coef_write[0] == coef_write[1] && manifold_write_req[0] == manifold_write_req[1]);
     frame_equal: assert (clear_busy[0] == clear_busy[1] && take[0] == take[1] && publish[0] == publish[1] &&
                          clear_valid[0] == clear_valid[1] && clear_addr[0] == clear_addr[1]);

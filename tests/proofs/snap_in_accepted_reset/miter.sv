@@ -76,7 +76,7 @@ module miter (
       .clk, .rst_n, .scan_en, .req, .write, .addr, .wdata,
       .done (done[copy]), .rdata (rdata[copy]), .ready (ready[copy]), .busy (busy[copy]),
       .clear_busy, .engine_enable (), .manifold_valid (), .min_count (), .max_sweeps (),
-      .off_threshold (), .source_threshold (), .cal_reference (), .cal_shift (),
+      .off_threshold (), .source_threshold (), .cal_reference (), .cal_shift (), .cal_hold (),
       .coef_write (), .coef_index (), .coef_wdata (), .coef_read_index (), .coef_rdata,
       .cov_read_req (), .cov_read_cell (), .cov_read_entry (), .cov_read_done, .cov_read_data,
       .table_read_req (), .table_read_addr (), .table_read_done, .table_read_data,
