@@ -37,6 +37,11 @@ else
   reference=$work/reference
   mkdir -p "$reference"
   git -C "$repo" archive "$release" rtl | tar -x -C "$work/reference" || verdict FAIL "release $release not read"
+
+  # CTRL.cal_hold came after the gates. The reference gets the same change, so
+  # that the proof still compares the gates alone.
+  patch -s -p1 --fuzz=0 -d "$reference" < "$here/release12_cal_hold.patch" > "$work/reference.log" 2>&1 ||
+    verdict FAIL "release12_cal_hold.patch does not apply to release $release"
 fi
 cp -r "$repo/rtl" "$work/gated/" || verdict FAIL "working RTL not copied"
 if [ -n "$fault" ]; then
