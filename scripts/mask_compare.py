@@ -166,6 +166,7 @@ def main():
         processor.queue(f"_output(x{number}, a{number} ^ b{number})")
     processor.execute("mask compare")
     report.line(f"mask compare: {len(keys)} layers compared in {TILE_UM:.0f} um tiles on {options.threads} threads, {time.time() - began:.0f} s")
+    report.line(f"base layers: {', '.join(label(key) for key in keys if not is_metal(key))}")
 
     # Differences
     report.line("")
