@@ -10,6 +10,9 @@ include tools/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/calhold.mk
+include flow/metal.mk
+include tools/calhold.mk
 include tests/power/power.mk
 include tests/proofs/gating_trial/gating_trial.mk
 include tests/proofs/proofs.mk
@@ -23,7 +26,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc tools/router_options.tcl
 
-.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-layout signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
 
 .DEFAULT_GOAL := all
 
@@ -229,12 +232,30 @@ routed-image: $(FINAL)/aoa.def
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/routed_image.log 2>&1 || (tail -20 $(LOGS)/routed_image.log; exit 1)
 	magick $(LAYOUT)/routed_large.png -resize 800x -colors 32 doc/images/routed.png
 
-# Full sign-off of both revisions, the base first, each followed by its own
-# checks, then both layouts against the recorded digests of their base layers;
-# every part runs before the target fails.
+# Release 1.4: the starts rebuilt from release 1.3's commit, the change made in
+# the metal and via layers of both, the equivalence runs beside the sign-off of
+# each changed revision, then the spares, the digests of the base layers, the
+# wiring and mask comparisons and their faults; every part after the layouts runs
+# before the target fails.
 SIGNOFF_FLAGS ?=
 
 signoff:
+	$(MAKE) starts
+	$(MAKE) calhold
+	mkdir -p $(CALHOLD_BASE)/logs
+	status=0; \
+	  { $(MAKE) calhold-difference && $(MAKE) calhold-difference-fault && $(MAKE) calhold-equivalence; } \
+	    > $(CALHOLD_BASE)/logs/equivalence.log 2>&1 & equivalence=$$!; \
+	  $(MAKE) calhold-signoff-base || status=1; $(MAKE) calhold-signoff-production || status=1; \
+	  $(MAKE) calhold-spares || status=1; \
+	  $(MAKE) calhold-digest || status=1; $(MAKE) layout-digest-fault DIGEST_BASE=$(CALHOLD_BASE)/final/aoa.def || status=1; \
+	  $(MAKE) -k wiring-check wiring-check-fault mask-compare mask-compare-fault || status=1; \
+	  wait $$equivalence || status=1; \
+	  grep -h '^calhold \|Verdict\|fault:' $(CALHOLD_BASE)/logs/equivalence.log; exit $$status
+
+# A full layout and sign-off of both revisions from the present RTL, as for a
+# base-layer spin; release 1.4 does not use it.
+signoff-layout:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; \
 	  $(MAKE) layout-digest || status=1; $(MAKE) layout-digest-fault || status=1; exit $$status
 
