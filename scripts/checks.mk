@@ -126,12 +126,15 @@ SPARE_DEF ?= $(BUILD)/final/aoa.def
 SPARE_PRODUCTION ?= $(wildcard $(ECO_FINAL)/aoa.def)
 SPARE_OUT ?= $(OWNCHECK)/spare_report.txt
 SPARE_FAULTS ?= $(OWNCHECK)/faults/spares
+# After a metal-only change, the change's table names the spares it used.
+SPARE_USED ?=
+SPARE_USED_OPTION = $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: spare-report spare-report-fault
 
 spare-report:
 	mkdir -p $(dir $(SPARE_OUT))
-	scripts/spare_report.py $(SPARE_DEF) $(SPARE_PRODUCTION) $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_OUT)
+	scripts/spare_report.py $(SPARE_DEF) $(SPARE_PRODUCTION) $(addprefix --lef ,$(CELL_LEFS)) $(SPARE_USED_OPTION) --out $(SPARE_OUT)
 
 # Passes only when the report fails on a spare input moved off its tie net and
 # on a spare moved in the production copy, and names both. Without a production
@@ -142,7 +145,7 @@ spare-report-fault:
 	tests/faults/spare_layout.py tie $(SPARE_DEF) $(SPARE_FAULTS)/tie.def > $(SPARE_FAULTS)/tie.txt
 	tests/faults/spare_layout.py move $(or $(SPARE_PRODUCTION),$(SPARE_DEF)) $(SPARE_FAULTS)/move.def > $(SPARE_FAULTS)/move.txt
 	@log=$(SPARE_FAULTS)/report.log; \
-	if scripts/spare_report.py $(SPARE_FAULTS)/tie.def $(SPARE_FAULTS)/move.def $(addprefix --lef ,$(CELL_LEFS)) > $$log 2>&1; then \
+	if scripts/spare_report.py $(SPARE_FAULTS)/tie.def $(SPARE_FAULTS)/move.def $(addprefix --lef ,$(CELL_LEFS)) $(SPARE_USED_OPTION) > $$log 2>&1; then \
 	  echo "spare-report-fault: the report passed both faults (log $$log)"; exit 1; \
 	elif tail -n 1 $$log | grep -q '^spare report: FAIL:.*inputs on tie nets:.*spare differences in the production revision' \
 	    && grep -qF "$$(cat $(SPARE_FAULTS)/tie.txt)" $$log && grep -qF "$$(cat $(SPARE_FAULTS)/move.txt)" $$log; then \

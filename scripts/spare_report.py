@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--settings", default=str(SETTINGS), help="layout settings with the spare cells and their rule")
     parser.add_argument("--rule", type=float, help="largest distance in um from a standard cell to a spare of each type")
     parser.add_argument("--out", help="text file that takes the same report")
+    parser.add_argument("--used", help="a metal-only change's table of moved pins, whose spares count as used")
     arguments = parser.parse_args()
 
     out = Output()
@@ -267,6 +268,21 @@ def report(arguments, out):
         raise Failure(f"no instance is named {prefix}*")
     if misnamed:
         faults.append(f"{len(misnamed)} spares whose names give no island and no type of the settings, such as {misnamed[0]}")
+    # Spares that a metal-only change took, from its table of moved pins
+    used = {}
+    if arguments.used:
+        for line in Path(arguments.used).read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4:
+                raise Failure(f"{arguments.used}: a row without four fields: {line}")
+            inst, pin, _, new_net = fields
+            if inst.startswith(prefix):
+                if inst not in spares:
+                    faults.append(f"the change's table names {inst}, which is not a spare of this layout")
+                    continue
+                used.setdefault(inst, []).append((pin, new_net))
     islands = defaultdict(list)
     for spare in spares.values():
         islands[spare.island].append(spare)
@@ -347,9 +363,11 @@ def report(arguments, out):
         if missing:
             lacking.append(f"island {island} lacks {', '.join(missing)}")
         anchor = min(members, key=lambda spare: (spare.kind != "flop", spare.cell.x))
+        taken = [spare.kind for spare in members if spare.name in used]
         rows.append([island, island_band[island], f"({anchor.cell.x / units:.2f}, {anchor.cell.y / units:.2f})",
-                     len(members), f"{sum(area[spare.name] for spare in members):,.2f}", ", ".join(missing) or "-"])
-    table(out, ["island", "band", "place (um)", "cells", "area (um2)", "lacking"], rows)
+                     len(members), f"{sum(area[spare.name] for spare in members):,.2f}", ", ".join(missing) or "-"]
+                    + ([", ".join(taken) or "-"] if used else []))
+    table(out, ["island", "band", "place (um)", "cells", "area (um2)", "lacking"] + (["used"] if used else []), rows)
     faults += lacking
     out()
 
@@ -386,7 +404,8 @@ def report(arguments, out):
         farthest = (0.0, "-")
         for band in BANDS:
             cells = cells_by_band[band]
-            targets = [spare.centre for spare in spares.values() if spare.kind == kind and spare.band == band]
+            targets = [spare.centre for spare in spares.values()
+                       if spare.kind == kind and spare.band == band and spare.name not in used]
             if not cells:
                 continue
             if not targets:
@@ -412,10 +431,22 @@ def report(arguments, out):
           [row + [f"{band_largest[row[0]]:.1f}" if row[0] in band_largest else "-"] for row in band_rows])
     out()
 
-    out(f"Distance from a standard cell's centre to the nearest spare of each type in its band (Manhattan, rule {rule:g} um)")
+    out(f"Distance from a standard cell's centre to the nearest {'free ' if used else ''}spare of each type in its band "
+        f"(Manhattan, rule {rule:g} um)")
     table(out, ["type", "largest (um)", "95th pct. (um)", "cells", "beyond rule", "farthest cell"], rows)
     far_cells = sorted(set(name for names in beyond.values() for name in names))
-    if far_cells:
+    if far_cells and used:
+        # After a change the cover of the free spares is reported, not judged:
+        # it tells the next change where its spares lie farther than the rule.
+        out(f"  The cover of the free spares no longer holds for {len(far_cells)} cells: "
+            + ", ".join(f"{kind} {len(names)}" for kind, names in beyond.items() if names)
+            + f"; the farthest is {worst[1]} at {worst[0]:.1f} um from its {worst[2]} spare")
+        for kind, names in beyond.items():
+            if names:
+                xs = [layout.components[name].x / units for name in names]
+                ys = [layout.components[name].y / units for name in names]
+                out(f"    {kind}: {len(names)} cells between ({min(xs):.0f}, {min(ys):.0f}) and ({max(xs):.0f}, {max(ys):.0f}) um")
+    elif far_cells:
         out(f"  {len(far_cells)} cells lie beyond the rule for some type: " + ", ".join(far_cells))
         faults.append(f"{len(far_cells)} cells lie farther than {rule:g} um from a spare of some type ("
                       + ", ".join(f"{kind} {len(names)}" for kind, names in beyond.items())
@@ -441,8 +472,10 @@ def report(arguments, out):
             outputs = netlist.pins(spare.name, "OUTPUT")
             net = netlist.pin_net.get((spare.name, outputs[0])) if len(outputs) == 1 else None
             counted["tie nets"] += 1
+            freed = used and any(other.island == spare.island and other.name in used for other in spares.values())
             if net is None:
-                checks["tie nets"].append(f"{spare.name} drives no net")
+                if not freed:
+                    checks["tie nets"].append(f"{spare.name} drives no net")
                 continue
             loads = netlist.loads(net)
             strangers = [inst for inst, _ in loads if inst not in spares or spares[inst].island != spare.island]
@@ -452,6 +485,8 @@ def report(arguments, out):
                 checks["tie nets"].append(f"{spare.name} drives {strangers[0]}, which is not a spare of island {spare.island}")
             if len(loads) > tie_fanout:
                 checks["tie nets"].append(f"{spare.name} drives {len(loads)} inputs, more than {tie_fanout}")
+            continue
+        if spare.name in used:
             continue
         tied = netlist.pins(spare.name, "INPUT") if spare.kind != "flop" else ["D"]
         for pin in tied:
@@ -598,7 +633,7 @@ def report(arguments, out):
                 end = f"{len(targets)} scan inputs after {order[-1] if order else f'scan_in[{index}]'}"
                 break
             kind, inst = targets[0]
-            if order and order[-1] in spares and others:
+            if order and order[-1] in spares and order[-1] not in used and others:
                 checks["flop Q only on the chain"].append(f"{order[-1]} Q also drives {others[0]}")
             if kind == "gate":
                 following = netlist.pin_net.get((inst, gate_outputs[0])) if len(gate_outputs) == 1 else None
@@ -652,6 +687,22 @@ def report(arguments, out):
         out("Connection faults")
         for fault in listed:
             out(f"  {fault}")
+        out()
+
+    if used:
+        out("Used spares")
+        rows = []
+        for name in sorted(used, key=lambda name: (int(spares[name].island) if spares[name].island.isdigit() else 0, name)):
+            spare = spares[name]
+            x, y = spare.centre
+            pins = ", ".join(f"{pin} {netlist.pin_net.get((name, pin)) or 'open'}" for pin in
+                             netlist.pins(name, "INPUT") + netlist.pins(name, "OUTPUT") if (name, pin) in netlist.pin_net)
+            rows.append([name, spare.cell.master, spare.island, f"({x / units:.2f}, {y / units:.2f})", pins])
+            for pin, net in used[name]:
+                if netlist.pin_net.get((name, pin)) != net:
+                    faults.append(f"{name} {pin} is on {netlist.pin_net.get((name, pin)) or 'no net'}, not {net} as the change's table says")
+        table(out, ["spare", "cell", "island", "centre (um)", "pins"], rows)
+        out(f"  {len(used)} spares used, {len(spares) - len(used)} free")
         out()
 
     # Status
