@@ -11,7 +11,7 @@ CALHOLD_EQ_CAL_HOLD_UNSET := tests/equivalence/cal_hold_unset.patch
 # bit can never be set (exit 0), so the difference lies in the bit's own cone.
 # The registers that the bit reaches in the changed RTL's synthesis are the
 # change's difference points.
-calhold-difference: $(SYNTH)/aoa.v
+calhold-difference: $(BUILD)/synth/aoa.v
 	test -s $(CALHOLD_START_BASE)/layout/12_final.odb
 	tools/calhold_eq.sh $(CALHOLD_EQ)/start $(SYNTH)/files.f $(CALHOLD_START_BASE)/layout/12_final.odb $(SYNTH)/stages
 	rm -rf $(CALHOLD_EQ)/unset_rtl && mkdir -p $(CALHOLD_EQ)/unset_rtl/rtl
@@ -25,7 +25,7 @@ calhold-difference: $(SYNTH)/aoa.v
 # Each changed layout against the changed RTL must be equivalent (exit 0).
 CALHOLD_EQ_REVISIONS ?= base=build/calhold/final production=build/calhold_eco/final
 
-calhold-equivalence: $(SYNTH)/aoa.v
+calhold-equivalence: $(BUILD)/synth/aoa.v
 	status=0; for item in $(CALHOLD_EQ_REVISIONS); do \
 	  revision=$${item%%=*}; layout=$${item#*=}; folder=$(CALHOLD_EQ)/$$revision; \
 	  test -s $$layout/aoa.def || { echo "calhold equivalence: FAIL: $$layout/aoa.def is missing"; status=1; continue; }; \
