@@ -24,7 +24,8 @@ def verdict(folder):
         return None, None, [], []
     code = int(exit_file.read_text().strip())
     data = json.loads(report.read_text())
-    unmatched = [f"{item['design']} {item['register']}" for item in data.get("diagnosis", {}).get("unmatched", [])]
+    unmatched = [f"{item['design']} {item['register']} ({item.get('cause', '?')})"
+                 for item in data.get("diagnosis", {}).get("unmatched", [])]
     differences = [item["golden"] for item in data.get("comparison", {}).get("differences", [])]
     return code, data.get("verdict"), unmatched, differences
 
@@ -84,11 +85,17 @@ def main():
     if start[0] is not None:
         code, name, unmatched, differences = start
         print(f"start against the changed RTL: {name} (exit {code})")
+        reference = Path(args.start) / "in" / "reference.v"
+        text = reference.read_text() if reference.is_file() else ""
         for item in unmatched:
-            if not item.startswith("candidate spare_"):
-                print(f"  register without partner: {item}")
+            if not item.startswith("candidate spare_") and not item.endswith("(dead)"):
+                cell = item.split()[1].split("[")[0]
+                match = re.search(r"\)\s+" + re.escape(cell) + r"\s+\((.*?)\);", text, re.S)
+                output = re.search(r"\.Q\(\\?(\S+)\s*\)", match.group(1)) if match else None
+                print(f"  register without partner: {item}" + (f", the reference's {output.group(1)}" if output else ""))
+        dead = sum(1 for item in unmatched if item.endswith("(dead)"))
         spares = sum(1 for item in unmatched if item.startswith("candidate spare_"))
-        print(f"  spare flops without partner: {spares}")
+        print(f"  spare flops without partner: {spares}; registers that no port rests on: {dead}")
         for item in differences:
             print(f"  first difference: {item}")
         if code != 1:
