@@ -66,3 +66,23 @@ calhold-spares:
 	  SPARE_USED=$(CALHOLD_TABLE) SPARE_OUT=$(CALHOLD_BASE)/checks/spare_report.txt
 	$(MAKE) spare-report-fault SPARE_DEF=$(CALHOLD_BASE)/final/aoa.def SPARE_PRODUCTION=$(CALHOLD_PRODUCTION)/final/aoa.def \
 	  SPARE_USED=$(CALHOLD_TABLE) SPARE_FAULTS=$(CALHOLD_BASE)/checks/faults/spares
+
+# Every net that the change rerouted or created, at both corners on the
+# sign-off run's parasitics: driver, load, transition and the worst setup and
+# hold slack through it
+CALHOLD_CORNERS := slow=slow_1p08V_125C fast=fast_1p32V_m40C
+
+define calhold_paths
+status=0; for item in $(CALHOLD_CORNERS); do corner=$${item%%=*}; spef=$${item#*=}; \
+  BUILD=$(1) TIMING_CORNER=$$corner REVISION=$(4) LAYOUT_DEF=$(1)/final/aoa.def \
+    SPEF=build/signoff/$(2)/parasitics/$$spef.spef CHANGED_NETS=$(1)/final/changed_nets.txt \
+    OUT=$(1)/checks/paths.$$corner.tsv LAYOUT_THREADS=4 \
+    $(call run_layout,flow/calhold_paths.tcl,$(1)/logs/paths.$$corner.log) || status=1; \
+  grep '^paths' $(1)/logs/paths.$$corner.log; done; exit $$status
+endef
+
+.PHONY: calhold-paths
+calhold-paths:
+	mkdir -p $(CALHOLD_BASE)/checks $(CALHOLD_PRODUCTION)/checks
+	$(call calhold_paths,$(CALHOLD_BASE),aoa_calhold,$(CALHOLD_START_BASE),base)
+	$(call calhold_paths,$(CALHOLD_PRODUCTION),aoa_eco_calhold,$(CALHOLD_START_PRODUCTION),production)
