@@ -10,7 +10,12 @@ CALHOLD_BASE := build/calhold
 CALHOLD_PRODUCTION := build/calhold_eco
 CALHOLD_TABLE := flow/calhold_patch.tsv
 
-.PHONY: starts starts-digest calhold-digest calhold-signoff-base calhold-signoff-production
+.PHONY: starts starts-digest calhold-digest calhold-synthesis calhold-signoff-base calhold-signoff-production
+
+# The registers whose next state the change alters, as the equivalence
+# checker's scope run finds them (make calhold-difference)
+CALHOLD_REGISTERS := u_reg_core.cal_hold$$_DFFE_PP0P_ u_reg_core.rdata[2]$$_DFF_P_ u_accumulator.u_calib.pilot_held$$_DFFE_PP0P_
+CALHOLD_SYNTH := build/calhold/synth
 
 # The checkout is made again only when it is not at the release commit or its
 # sources were edited. Release 1.3's Makefile then redoes only what changed, and
@@ -36,6 +41,16 @@ starts-digest:
 calhold-digest:
 	scripts/layout_digest.py --record $(LAYOUT_DIGESTS) base=$(CALHOLD_BASE)/final/aoa.def production=$(CALHOLD_PRODUCTION)/final/aoa.def
 
+# The synthesis that sign-off compares both changed layouts with: release 1.3's,
+# with the changed registers' cones from the full synthesis of the changed RTL
+calhold-synthesis: $(CALHOLD_SYNTH)/aoa.v
+
+$(CALHOLD_SYNTH)/aoa.v: $(BUILD)/synth/aoa.v $(CALHOLD_START_BASE)/synth/aoa.v flow/calhold_synthesis.py
+	mkdir -p $(@D)
+	flow/calhold_synthesis.py $(CALHOLD_START_BASE)/synth/aoa.v $(BUILD)/synth/aoa.v $@.new \
+	  $(foreach register,$(CALHOLD_REGISTERS),--register '$(register)')
+	mv $@.new $@
+
 # Sign-off of one changed revision, then its own checks; every part runs before
 # the target fails. REVISION_BUILD, REVISION_START and REVISION_CONFIG name it.
 define calhold_checks
@@ -51,11 +66,11 @@ status=0; signoff run signoff/$(3).toml $(SIGNOFF_FLAGS) || status=1; \
   exit $$status
 endef
 
-calhold-signoff-base:
+calhold-signoff-base: $(CALHOLD_SYNTH)/aoa.v
 	mkdir -p $(CALHOLD_BASE)/checks
 	$(call calhold_checks,$(CALHOLD_BASE),$(CALHOLD_START_BASE),aoa_calhold)
 
-calhold-signoff-production:
+calhold-signoff-production: $(CALHOLD_SYNTH)/aoa.v
 	mkdir -p $(CALHOLD_PRODUCTION)/checks
 	$(call calhold_checks,$(CALHOLD_PRODUCTION),$(CALHOLD_START_PRODUCTION),aoa_eco_calhold)
 

@@ -12,11 +12,15 @@ patience = 5
 start = "build/release13/build/aoa/final"
 layout = "build/calhold/final"
 
-# The change is functional, so equivalence is taken against the synthesis of the
+# The change is functional, so equivalence is taken against a synthesis of the
 # changed RTL, and the rtl check and the gate-level bench against the changed
-# RTL and bench.
+# RTL and bench. That synthesis is release 1.3's with the cones of the changed
+# registers taken from the full synthesis of the changed RTL (make
+# calhold-synthesis), because the full synthesis restructures the search's
+# multipliers, whose next states the check then leaves undecided. The
+# equivalence checker proves it equal to the changed RTL.
 [files]
-synth = "build/aoa/synth/aoa.v"
+synth = "build/calhold/synth/aoa.v"
 def = "$layout/aoa.def"
 gds = "$layout/aoa.gds"
 
