@@ -20,7 +20,9 @@ calhold-difference: $(BUILD)/synth/aoa.v
 	sed 's|^|$(CALHOLD_EQ)/unset_rtl/|' $(SYNTH)/files.f > $(CALHOLD_EQ)/unset_rtl/files.f
 	tools/calhold_eq.sh $(CALHOLD_EQ)/start_unset $(CALHOLD_EQ)/unset_rtl/files.f $(CALHOLD_START_BASE)/layout/12_final.odb $(SYNTH)/stages
 	tools/calhold_difference.py --start $(CALHOLD_EQ)/start --unset $(CALHOLD_EQ)/start_unset \
-	  --synth $(SYNTH)/aoa.v --register 'u_reg_core.cal_hold$$_DFFE_PP0P_' | tee $(CALHOLD_EQ)/difference.txt
+	  --synth $(SYNTH)/aoa.v --register 'u_reg_core.cal_hold$$_DFFE_PP0P_' \
+	  --expect $(foreach register,$(CALHOLD_REGISTERS),'$(register)') > $(CALHOLD_EQ)/difference.txt; \
+	  status=$$?; cat $(CALHOLD_EQ)/difference.txt; exit $$status
 
 # Each changed layout against the changed RTL must be equivalent (exit 0).
 CALHOLD_EQ_REVISIONS ?= base=build/calhold/final production=build/calhold_eco/final
@@ -29,7 +31,7 @@ calhold-equivalence: $(BUILD)/synth/aoa.v
 	status=0; for item in $(CALHOLD_EQ_REVISIONS); do \
 	  revision=$${item%%=*}; layout=$${item#*=}; folder=$(CALHOLD_EQ)/$$revision; \
 	  test -s $$layout/aoa.def || { echo "calhold equivalence: FAIL: $$layout/aoa.def is missing"; status=1; continue; }; \
-	  tools/calhold_eq.sh $$folder $(SYNTH)/files.f $$layout/aoa.def $(SYNTH)/stages; \
+	  tools/calhold_eq.sh $$folder $(SYNTH)/files.f $$layout/aoa.def $(SYNTH)/stages $(CALHOLD_START_BASE)/synth/stages; \
 	  if [ "$$(cat $$folder/exit 2>/dev/null)" = 0 ]; then echo "calhold equivalence: $$revision: PASS"; \
 	  else echo "calhold equivalence: $$revision: FAIL: exit $$(cat $$folder/exit 2>/dev/null)"; status=1; fi; \
 	done; exit $$status
@@ -47,3 +49,14 @@ calhold-difference-fault:
 	elif tail -n 1 $(CALHOLD_EQ)/fault/log | grep -q '^calhold difference: FAIL: the start against the changed RTL gave exit 0'; then \
 	  echo "calhold-difference-fault: failed as it must"; tail -n 1 $(CALHOLD_EQ)/fault/log; \
 	else echo "calhold-difference-fault: no FAIL verdict (log $(CALHOLD_EQ)/fault/log)"; exit 1; fi
+
+# The synthesis that sign-off compares the changed layouts with, release 1.3's
+# with the changed registers' cones of the full synthesis, must equal the
+# changed RTL (exit 0).
+.PHONY: calhold-synthesis-equivalence
+calhold-synthesis-equivalence: $(BUILD)/synth/aoa.v
+	test -s $(CALHOLD_SYNTH)/aoa.v
+	tools/calhold_eq.sh $(CALHOLD_EQ)/synthesis $(BUILD)/synth/files.f $(CALHOLD_SYNTH)/aoa.v \
+	  $(BUILD)/synth/stages $(CALHOLD_START_BASE)/synth/stages
+	@if [ "$$(cat $(CALHOLD_EQ)/synthesis/exit)" = 0 ]; then echo "calhold synthesis equivalence: PASS"; \
+	else echo "calhold synthesis equivalence: FAIL: exit $$(cat $(CALHOLD_EQ)/synthesis/exit)"; exit 1; fi

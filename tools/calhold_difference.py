@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--unset", required=True)
     parser.add_argument("--synth", required=True)
     parser.add_argument("--register", required=True)
+    parser.add_argument("--expect", nargs="*", default=None, help="the registers that the change is known to alter")
     args = parser.parse_args()
 
     faults = []
@@ -116,6 +117,9 @@ def main():
             print(f"  {item}")
         if not ends:
             faults.append("the new register reaches no register")
+        found = sorted(item.split()[0] for item in ends)
+        if args.expect is not None and found != sorted(args.expect):
+            faults.append(f"the difference points {', '.join(found)} are not the expected {', '.join(sorted(args.expect))}")
 
     if faults:
         print("calhold difference: FAIL: " + "; ".join(faults))

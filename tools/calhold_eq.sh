@@ -1,13 +1,16 @@
 #!/bin/bash
 # One eqcheck run of the metal-only change: the RTL of FILE_LIST as the
 # reference, against LAYOUT (a database or a DEF) without its scan outputs.
-# Usage: calhold_eq.sh FOLDER FILE_LIST LAYOUT STAGES
+# Usage: calhold_eq.sh FOLDER FILE_LIST LAYOUT STAGES [STAGES ...]
+# LAYOUT is a database, a DEF or a Verilog netlist; every STAGES folder of a
+# synthesis is given to the checker as hints.
 # Writes FOLDER/exit with eqcheck's exit code and prints its verdict line.
 set -u
 folder=$1
 files=$2
 layout=$3
-stages=$4
+shift 3
+stages=("$@")
 repo=$(cd "$(dirname "$0")/.." && pwd)
 threads=${EQCHECK_THREADS:-4}
 wall=${EQCHECK_WALL:-1800}
@@ -32,11 +35,16 @@ gatesyn ref --top aoa "${lib_options[@]}" --remove-port scan_out --findings "$fo
   || { tail -20 "$folder/reference.log"; echo "calhold eq: reference failed"; exit 1; }
 EQ_LAYOUT=$layout EQ_NETLIST=$folder/in/netlist.v laypnr -exit "$repo/tools/eq_netlist.tcl" > "$folder/netlist.log" 2>&1 \
   || { tail -20 "$folder/netlist.log"; echo "calhold eq: netlist failed"; exit 1; }
-cp -r "$stages" "$folder/in/stages"
+hints=()
+for index in "${!stages[@]}"; do
+  cp -r "${stages[$index]}" "$folder/in/stages$index"
+  hints+=("'in/stages$index'")
+done
 
 lib_list=$(printf "'%s', " "${libs[@]}")
+hint_list=$(IFS=,; echo "${hints[*]}")
 sed -e "s|@LIBS@|${lib_list%, }|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
-  "$repo/tools/eqcheck_job.yaml.in" > "$folder/job.yaml"
+  -e "s|^hints: .*|hints: [${hint_list//,/, }]|" "$repo/tools/eqcheck_job.yaml.in" > "$folder/job.yaml"
 cd "$folder" && eqcheck --config job.yaml > eqcheck.log 2>&1
 echo $? > exit
 grep 'Verdict:' eqcheck.log | cut -c1-400

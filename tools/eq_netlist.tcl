@@ -1,8 +1,9 @@
-# Netlist for equivalence checking: a layout without its scan outputs.
-# EQ_LAYOUT is a database, or a DEF that is read with the flow platform's LEFs.
+# Netlist for equivalence checking: a layout or netlist without its scan outputs.
+# EQ_LAYOUT is a database, a DEF, or a Verilog netlist of the top module aoa;
+# the last two are read with the flow platform's LEFs.
 
 set layout $::env(EQ_LAYOUT)
-if {[string match *.def $layout]} {
+if {[string match *.def $layout] || [string match *.v $layout]} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
   read_lef $platform/sg13g2_tech.lef
@@ -14,7 +15,12 @@ if {[string match *.def $layout]} {
       read_lef $kit/$macro.lef
     }
   }
-  read_def $layout
+  if {[string match *.def $layout]} {
+    read_def $layout
+  } else {
+    read_verilog $layout
+    link_design aoa
+  }
 } else {
   read_db $layout
 }
