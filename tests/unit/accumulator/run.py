@@ -334,6 +334,8 @@ def scenario(lanes, seed, halvings):
         stim.event(time, 8)
         time += 2 * frame
 
+    time = hold_section(stim, rng, lanes, time)
+
     # quiet read-back
     for address in list(range(0, 40)) + [127, 128, 200, 255]:
         stim.event(time, 6, a=address)
@@ -344,6 +346,69 @@ def scenario(lanes, seed, halvings):
             time += 1
     stim.event(time, 8)
     return stim
+
+
+def moving_raw(rng, lanes, coefficients, reference, shift):
+    """Raw samples of a pilot that moves every coefficient while the loop runs."""
+    while True:
+        probe = accumulate.Accumulator(lanes)
+        for k, word in enumerate(coefficients):
+            probe.write_coefficient(k, word)
+        probe.set_reference(reference)
+        probe.set_shift(shift)
+        raw = random_raw(rng, 400)
+        probe.pilot(raw)
+        if all(probe.coefficient_word(k) != word for k, word in enumerate(coefficients)):
+            return raw
+
+
+def hold_section(stim, rng, lanes, time):
+    """cal_hold: held pilots among snapshots, host writes across a held pilot's
+    update slots, and the hold changed in each cycle around a pilot's start."""
+    frame = stim.frame
+    reference = (1500, -1200)
+    shift = 8
+    time = -(-time // frame) * frame
+    stim.event(time, 2, b=((reference[1] & 0xFFF) << 12) | (reference[0] & 0xFFF))
+    stim.event(time, 3, b=shift)
+    stim.event(time, 9, b=1)
+    time += frame
+
+    # held pilots between the snapshots of one cell
+    stim.snap_at(time)
+    for index in range(16):
+        stim.snap(50, random_raw(rng), pilot=index % 2 == 0)
+    time += 18 * frame
+    stim.event(time, 8)
+    time += frame
+
+    # c_k written in each cycle from a held pilot's start to past its update slot
+    for k in range(8):
+        for cycle in range(pilot_update_cycle(lanes, k) + 3):
+            start = time + frame
+            stim.snap_at(start - frame // 2)
+            stim.snap(0, random_raw(rng), pilot=True)
+            stim.event(start + cycle, 1, a=k, b=coef_word(-20000 + 3001 * k + 97 * cycle, 25000 - 2003 * k - 89 * cycle))
+            time = start + 3 * frame
+            stim.event(time, 8)
+            time += frame
+
+    # the hold set and then cleared in each cycle around a pilot's start
+    for new in (1, 0):
+        for change in range(-4, 5):
+            coefficients = [coef_word(9000 + 1500 * k - 7 * change, -2000 + 700 * k + 13 * change) for k in range(8)]
+            stim.event(time, 9, b=1 - new)
+            for k in range(8):
+                stim.event(time, 1, a=k, b=coefficients[k])
+            start = time + 2 * frame
+            stim.snap_at(start - frame // 2)
+            stim.snap(0, moving_raw(rng, lanes, coefficients, reference, shift), pilot=True)
+            stim.event(start + change, 9, b=new)
+            time = start + 3 * frame
+            stim.event(time, 8)
+            time += frame
+    stim.event(time, 9, b=0)
+    return time + frame
 
 
 # checking
@@ -433,11 +498,17 @@ class Checker:
             actions.append((boundary, 0, "load", (cell, grant, boundary)))
         min_counts = [(-1, 1)] + [(int(l[1]), int(l[2])) for l in lines if l[0] == "M"]
         pilot_starts = [start for start, cell, pilot, data in taken if pilot]
-        snap_starts = {start: pilot for start, cell, pilot, data in taken}
+        # a held pilot writes no coefficient, so no host write races it
+        holds = sorted((int(l[1]), int(l[2])) for l in lines if l[0] == "H")
+        held_starts = [start for start in pilot_starts if ([value for when, value in holds if when <= start] or [0])[-1]]
+        snap_starts = {start: pilot for start, cell, pilot, data in taken if start not in held_starts}
+        writes_in_held = 0
         for l in lines:
             if l[0] == "W":
                 cycle, k, value = int(l[1]), int(l[2]), int(l[3], 16)
                 self.check(self.coefficient_write_safe(cycle, k, snap_starts), f"coefficient write in {cycle} races a snapshot")
+                if any(start <= cycle <= start + pilot_update_cycle(self.lanes, k) + 2 for start in held_starts):
+                    writes_in_held += 1
                 actions.append((cycle, 1, "coef", (k, value)))
             elif l[0] == "P":
                 cycle = int(l[1])
@@ -445,6 +516,8 @@ class Checker:
                 actions.append((cycle, 1, l[2], int(l[3], 16) if l[2] == "reference" else int(l[3])))
             elif l[0] == "Z":
                 actions.append((int(l[1]), 1, "poke", (int(l[2]), int(l[3], 16))))
+            elif l[0] == "H":
+                actions.append((int(l[1]), 1, "hold", int(l[2])))
             elif l[0] in ("V", "T", "K"):
                 actions.append((int(l[1]), 3, l[0], l))
         requests = {"V": [int(l[1]) for l in lines if l[0] == "Q"], "T": [int(l[1]) for l in lines if l[0] == "U"]}
@@ -468,6 +541,8 @@ class Checker:
                     self.model.add(cell, raw)
             elif kind == "coef":
                 self.model.write_coefficient(*payload)
+            elif kind == "hold":
+                self.model.set_hold(payload)
             elif kind == "reference":
                 self.model.set_reference(payload)
             elif kind == "shift":
@@ -549,6 +624,8 @@ class Checker:
         self.counts = {
             "snapshots": len(taken),
             "pilots": len(pilot_starts),
+            "held": len(held_starts),
+            "writes_in_held": writes_in_held,
             "loads": len(loads),
             "taken": sum(1 for grant in grants if grant[1]),
             "largest_exp_loaded": max((grant[3] for grant in grants if grant[1]), default=0),

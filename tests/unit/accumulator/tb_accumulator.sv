@@ -21,6 +21,7 @@ module tb_accumulator #(
   logic [23:0]                 min_count = 24'd1;
   logic [23:0]                 cal_reference = '0;
   logic [4:0]                  cal_shift = 5'd12;
+  logic                        cal_hold = 1'b0;
   logic                        coef_write = 1'b0;
   logic [2:0]                  coef_index = '0;
   logic [31:0]                 coef_wdata = '0;
@@ -61,6 +62,7 @@ module tb_accumulator #(
     .min_count         (min_count),
     .cal_reference     (cal_reference),
     .cal_shift         (cal_shift),
+    .cal_hold          (cal_hold),
     .coef_write        (coef_write),
     .coef_index        (coef_index),
     .coef_wdata        (coef_wdata),
@@ -246,6 +248,10 @@ module tb_accumulator #(
         8'd7: begin
           dut.u_sched.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a[7:0]] = b;
           $fdisplay(log_file, "Z %0d %0d %h", cycle, a[7:0], b);
+        end
+        8'd9: begin
+          cal_hold = b[0];
+          $fdisplay(log_file, "H %0d %0d", cycle, b[0]);
         end
         8'd8: begin
           for (int k = 0; k < 8; k++) begin

@@ -85,6 +85,7 @@ module regport_tb #(
   logic [11:0] source_threshold;
   logic [23:0] cal_reference;
   logic [4:0]  cal_shift;
+  logic        cal_hold;
   logic        coef_write;
   logic [2:0]  coef_index;
   logic [31:0] coef_wdata;
@@ -131,6 +132,7 @@ module regport_tb #(
     .source_threshold    (source_threshold),
     .cal_reference       (cal_reference),
     .cal_shift           (cal_shift),
+    .cal_hold            (cal_hold),
     .coef_write          (coef_write),
     .coef_index          (coef_index),
     .coef_wdata          (coef_wdata),
@@ -420,8 +422,12 @@ module regport_tb #(
     expect_register(12'h040, 32'd0);
 
     write_register(12'h003, 32'hFFFF_FFFF);
-    expect_register(12'h003, 32'd3);
+    expect_register(12'h003, 32'd7);
+    if (cal_hold !== 1'b1) fail("cal_hold not set by a CTRL write of all ones");
     expect_register(12'h001, 32'h0000_000E);
+    write_register(12'h003, 32'hFFFF_FFFB);
+    expect_register(12'h003, 32'd3);
+    if (cal_hold !== 1'b0) fail("cal_hold still set after a CTRL write of bit 2 as 0");
     write_register(12'h004, 32'd0);
     expect_register(12'h004, 32'd1);
     write_register(12'h004, 32'hFF12_3456);
