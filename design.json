@@ -75,7 +75,8 @@
       "+test=search",
       "+test=fullscale",
       "+test=backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=calhold"
     ]
   },
   "spec": "doc/plan.rst",

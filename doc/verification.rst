@@ -37,8 +37,10 @@ clock gate cell uses the project's model in ``tb/models``. The file list is the 
     tb/aoa_tb.sv
 
 The same list runs in Verilator (``--binary --timing``, top ``aoa_tb``) and in the
-four-state simulator. Every run has a watchdog (4 ms of simulated time unless
-``+watchdog_ns`` says otherwise).
+four-state simulator. Every run has a watchdog (6 ms of simulated time unless
+``+watchdog_ns`` says otherwise). For studies of the clock phase, ``+reg_period_ns``
+sets the register clock's period and ``+reg_start`` its first edge as a fraction of
+that period (0.29 by default). The listed runs use neither.
 
 Every run applies core_clk at 8.138 ns and reg_clk at 25 ns, and both resets low
 from time zero. The bench's register host drives the port at the falling edge of
@@ -116,10 +118,13 @@ review tables).
        never 2), an acknowledged access is carried out, and the request raised in the
        first cycle after the reset is served with its own data, also behind an
        interrupted COV_I read. Every core register, the coefficients and the windows
-       are untouched. Then 32 COV_I reads of entry 0 and 32 of entry 29 are cut by a
-       port reset, each followed at once by a COV_SELECT write to another cell and a
-       COV_I read that must return that cell's accumulator, each cut read starting
-       0.78 ns earlier in the frame every time.
+       are untouched. Then COV_I reads of entry 0 and of entry 29 are cut by a port
+       reset, each followed at once by a COV_SELECT write to another cell and a
+       COV_I read that must return that cell's accumulator. The 32 cut reads of
+       entry 29 start 0.78 ns earlier in the frame every time. Those of entry 0
+       start between a half and a whole core cycle earlier every time, until they
+       have met every core cycle of the frame (64 reads, 4.68 ns apart in the
+       frame, at the nominal clocks).
      - First review 10; the interface page (Resets, Register port)
    * - ``+test=resets +domain=both +seed=3``
      - Both resets at their minimum length, in either order and with random skew, at
@@ -192,15 +197,22 @@ review tables).
        more, while six cells with two or three sources are searched: every word
        arrives once, in order, equal to the model's. A manifold load while a cell is
        searched: that cell's words are checked for their form only, and the next
-       cell's words match the model with the new manifold. Last, a cell's first
-       peak has its manifold words written as 0 after the scan has passed it. Its
-       word must be the model's, or the model's form of a power of 0 (pman 0,
-       pexp 0) with fit 65535.
+       cell's words match the model with the new manifold. Last, the same window
+       of one cell is searched six times, and each time its first peak's manifold
+       words are written as 0 after the scan has passed them, 900 cycles later
+       than the time before, from 8b + 300 cycles after the search starts (b is
+       the bearing) to past its end. The peak's power and fit come from a second
+       reading after the scan, so the first writes must be seen. The word must be
+       exactly the model's form of a power of 0 (pman 0, pexp 0) with fit 65535
+       or the model's own word, the outcome may change once, from the first to
+       the second, and at least one search must see the new words (four of the
+       six do).
      - The interface page (Report stream, MAN_DATA_HI)
    * - ``+test=limits``
      - Stored values at and beyond the limits of MIN_COUNT (0, 2^23, above 2^23,
        2^24), SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD, CAL_SHIFT, CAL_REFERENCE, CTRL
-       and COV_SELECT, reserved bits, TABLE_DATA above cell 127, unmapped addresses
+       (bits [31:3] read 0, bit 2 reads back) and COV_SELECT, reserved bits,
+       TABLE_DATA above cell 127, unmapped addresses
        and writes to read-only registers. Cells with SWEEPS written as 0 and 15,
        OFF_THRESHOLD at its largest and SRC_THRESHOLD at 0 and 4095, against the
        model. With SWEEPS 10 and OFF_THRESHOLD 1,729, a window whose sweeps measure
@@ -211,6 +223,30 @@ review tables).
        loads. With MIN_COUNT written as 0, a cell whose snapshots have stopped is
        loaded once while another cell goes on being loaded.
      - First review 11; second review 4; the plan (Jacobi engine, Sweeps)
+   * - ``+test=calhold``
+     - CTRL reads 0 after power-up. Then 36 writes each change one bit of CTRL and
+       are read back: cal_hold toggles under every value of enable and
+       manifold_valid, and those two toggle with cal_hold at 0 and at 1, first with
+       the reserved bits written as 0 and then as 1. Four steps of the model's
+       case follow, each checked in its windows and all eight coefficients against
+       the bench's reference and the model: the loop running with pilots between
+       snapshots; held, where 20 pilots leave every coefficient as it was although
+       each would move all eight, and two CAL_COEF writes load; cleared, where the
+       next pilot updates all eight; and a core reset while held, after which CTRL
+       reads 0 and the next pilot updates. Then a CTRL write that changes only
+       cal_hold lands in each core cycle around a pilot's take, one cycle earlier
+       at each step, from where the pilot was transferred more than a frame before
+       reg_req rose to where it was transferred after reg_ack, once from 0 to 1 and
+       once from 1 to 0. The early pilots must follow the old value, the late ones
+       the new, every pilot must update all eight coefficients as the reference
+       says or none, and the outcome must change exactly once along the sweep. At
+       the nominal clocks the two sweeps take 60 and 59 steps, of which 28 follow
+       the old value in each. Last, with cal_hold set, a CAL_COEF k write lands in
+       each core cycle from four before a held pilot's take to six past its update
+       slot of c_k (cycle 12 + k), for every k (212 writes). c_k must read the
+       written value and no other coefficient may change.
+     - The interface page (Calibration, CTRL); the calibration chapter
+       (Calibration hold)
 
 The search, fullscale, limits and gaps runs write the manifold with bank B's words
 first, so that bank A's words come last and a write that also lands in the other
@@ -231,6 +267,37 @@ source count and sweeps of CELL_RESULT whenever every load sent words or
 CELL_RESULT gives a source count above 0. Every run that starts the engine reads
 it this way, except the both-reset run in its random phase, where resets cut cells
 short.
+
+The calhold run places a register write against a pilot by the frame, which the
+bench finds from snap_ready: it returns one cycle after the block takes a
+snapshot, and takes happen in cycle 0 of a frame. The bench offers the pilot in
+the middle of the frame before, waits for a reg_clk edge that falls at the wanted
+phase of the frame, and raises reg_req there, so the port samples the request half
+a core cycle away from a core edge. A core cycle of the sweeps is counted from the
+edge at which snap_ready shows the take.
+
+Lane counts
+-----------
+
+The block is built at one lane, and the bench takes the lane count from CONFIG, so
+its runs cover one lane. The accumulator unit test (``make -C
+tests/unit/accumulator test``) builds aoa_accumulator, which holds the calibration,
+at one, two and three lanes by overriding NUM_LANES in Verilator
+(``-GNUM_LANES=1``, 2 and 3) and compares every coefficient, window and loaded word
+with ``model/accumulate.py``. It drives the calibration's cal_hold input directly,
+with three parts at each lane count:
+
+* eight held pilots among the snapshots of one cell;
+* c_k written in each cycle from a held pilot's start to two cycles past its update
+  slot, for every k (148 writes at one and two lanes, 100 at three, where the slots
+  are 8 + k div 2);
+* cal_hold set and then cleared in each cycle from four before to four after a
+  pilot's start, each with fresh coefficients that the pilot moves.
+
+The model applies a change of the input that the calibration sees in a pilot's
+start cycle or earlier to that pilot, which is the calibration chapter's rule for a
+CTRL write in the cycle before. ``make -C tests/unit/accumulator test-fails``
+replays a corrupted snapshot in the model and must fail.
 
 Scenario files
 --------------
@@ -253,7 +320,9 @@ report words, one record per cell (cell, true bearing, word count, source power,
 and the model's source count and sweeps for CELL_RESULT) and the model's windows
 after its snapshots. The handover file holds, in place of report words, the
 model's words, source count and sweeps for every split of its stream from 40 to
-1,099 snapshots.
+1,099 snapshots. The steps of the calhold file carry two more flags, one for
+CTRL.cal_hold set during the step and one for cal_hold set and a core reset before
+it, and after their windows the model's eight coefficients.
 
 Mutants
 -------
@@ -535,13 +604,20 @@ host now acts at the falling edge (Running the bench).
      - No reported peak can have W = 0 while the manifold is unchanged: a maximum
        has P > 0, so some counted source has s_v > 0 and lambda_v > 0.
      - Killed. W = 0 needs a manifold word that changes between the scan and the
-       peak's second reading. The backpressure run's last step writes the first
-       peak's words in both banks as 0 about 8b + 300 cycles after the search
-       starts, long before the second readings. The word must be the model's or
-       the model's form for N = P = W = 0 (pman 0, pexp 0, fit 65535). The mutant
-       fails with ``cell 42: 543c84020000ffff (... power 0*2^(2-142) fit 65535)
-       with bearing 60 written as 0, the model gives 543c848e9c3effe6 (...), or
-       543c84000000ffff (... power 0*2^(0-142) fit 65535) from the new words``.
+       peak's second reading. The backpressure run's last step searches one
+       window six times and writes the first peak's words (bearing b = 60) in
+       both banks as 0 at 8b + 300, 8b + 1,200 and so on to 8b + 4,800 cycles
+       after the search starts. The second reading follows the scan, so the early
+       writes must be seen. The step fails unless some search sees the new words,
+       and such a search must give exactly the model's form for N = P = W = 0
+       (pman 0, pexp 0, fit 65535). The design sees them up to the write at
+       8b + 3,000 and not in the two searches after. A scratch copy of the RTL
+       with the mutant fails the four early searches, for example with ``cell 42:
+       543c84020000ffff (... power 0*2^(2-142) fit 65535) with bearing 60 written
+       as 0 780 cycles after the search started``, so the mutant can no longer pass
+       by a search that reads the old words. The former step, one write at
+       8b + 300 that accepted either word, was caught on the same copy only
+       because that write happened to be seen.
    * - 90
      - aoa_cov_sched: cov_start no longer waits for cov_read_done to fall, so a
        COV_I read of entry 29, whose done pulse falls in the last cycle of a
@@ -566,8 +642,50 @@ host now acts at the falling edge (Running the bench).
        first read's end.
      - Killed by the same port run step with entry 0, whose fetch ends earliest,
        and a new selection of cell 50's entry 35, the last slot of the frame. The
-       mutant returns cell 3's entry 35 in 25 of the 32 reads, for example
-       ``cell 50 entry 35 read (7311711, 0), expected (7020909, 0)``.
+       mutant returned cell 3's entry 35 in 25 of the 32 reads of the step as it
+       was, for example ``cell 50 entry 35 read (7311711, 0), expected
+       (7020909, 0)``. The step now meets every core cycle of the frame (below).
+
+Mutant 101 on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the gated RTL of release 1.3 the held selection sits behind the frame-end clock
+gate, which opens only in the last cycle of a frame and in reset. The check's
+change there, frame_last inverted in ``if (frame_last)`` of that block, therefore
+loads the selection only in reset, and every COV_I read returns cell 0's entry 0.
+On a scratch copy of the RTL it fails every run that reads COV_I, from the first
+COV_I read on. To study the change as it was drawn, a second
+scratch copy loads the held cell and entry on the ungated clock in every cycle but
+the last of a frame.
+
+Both series of the port run were run on that copy in Verilator, the step as it was
+(32 cut reads, 0.78 ns apart in the frame) and the step as it is now, at several
+register clock periods and four places of the first reg_clk edge (``+reg_start``
+0.05, 0.29, 0.5 and 0.77). The table gives the reads that returned the wrong
+accumulator. The design without the change passes the port run at every one of
+these settings.
+
+==================  ======================  ====================================
+reg_clk period      Former step, of 32      Present step
+==================  ======================  ====================================
+24.7 ns             10, 10, 15, 14          27, 24, 28, 27 of 63
+25.0 ns (nominal)   15, 15, 15, 15          23, 22, 24, 23 of 64
+25.3 ns             11, 7, 10, 6            15, 15, 18, 14 of 55
+26.0 ns             3, 7, 6, 9              11, 9, 9, 11 of 54
+27.0 ns             5, 6, 6, 5              10, 10, 12, 9 of 54
+28.0 ns             4, 6, 5, 5              6, 7, 8, 6 of 64
+29.0 ns             3, 1, 2, 1              2, 2, 2, 1 of 46
+29.5 ns             0, 0, 0, 0              0 of 42 at each
+30.0 ns, 40.0 ns    0 at each               0 at each
+==================  ======================  ====================================
+
+The place of the first edge changes little, and the present step catches the change
+at every setting up to 29 ns without depending on where in the frame its reads
+start. What stops both steps at 29.5 ns and above is the host's speed, not the
+phase. The COV_SELECT write waits in the port until the cut read's fetch has ended,
+and its handshake and the next read's request then take longer than the 34 or so
+cycles before the extra fetch's done pulse. No access through the register port is
+faster, so a host slower than about 29 ns per cycle cannot show this change.
 
 Proofs of the equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +806,13 @@ Not checked
 
 * Scan shift and test mode: scan_en is held at 0 and scan_out is not looked at.
   test_mode is raised only once, to show that it holds both resets.
-* NUM_LANES of 2 and 3, because the block stands at its default of one lane.
+* NUM_LANES of 2 and 3 at the top level, because the block stands at its default
+  of one lane. The accumulator unit test covers calibration, accumulation and
+  cal_hold at those lane counts (Lane counts).
+* The core cycle in which the block samples cal_hold. The interface page leaves a
+  pilot transferred between a frame before a CTRL write and its reg_ack free, and
+  the calhold run checks only that the outcome changes once along its sweep. The
+  unit test checks the cycle that the calibration chapter gives.
 * A count saturating at 2^24 - 1 and the halvings up to s = 16, which take 16
   million snapshots. The bench's reference covers them, and the halving run reaches
   s = 4.

@@ -130,6 +130,7 @@ class Accumulator:
         self.coefficients = [(COEF_ONE, 0)] * ANTENNAS
         self.reference = (0, 0)
         self.shift = 12
+        self.hold = False
         self.windows = [Window() for _ in range(CELLS)]
 
     # calibration
@@ -153,6 +154,10 @@ class Accumulator:
     def set_shift(self, shift):
         self.shift = shift & 31
 
+    def set_hold(self, hold):
+        """CTRL.cal_hold as the next pilot samples it at its start."""
+        self.hold = bool(hold)
+
     def calibrate(self, raw):
         y = []
         for (ci, cq), (xi, xq) in zip(self.coefficients, raw):
@@ -164,6 +169,8 @@ class Accumulator:
 
     def pilot(self, raw):
         y = self.calibrate(raw)
+        if self.hold:
+            return y
         ri, rq = self.reference
         updated = []
         for (ci, cq), (yi, yq), x in zip(self.coefficients, y, raw):

@@ -15,6 +15,7 @@ COUNT_MAX = accumulate.COUNT_MAX
 MIN_COUNT_MAX = 1 << 23
 
 # register addresses that change what the model computes
+CTRL = 0x003
 MIN_COUNT = 0x004
 SWEEPS = 0x005
 OFF_THRESHOLD = 0x006
@@ -22,6 +23,12 @@ SRC_THRESHOLD = 0x007
 CAL_REFERENCE = 0x008
 CAL_SHIFT = 0x009
 CAL_COEF = 0x010
+
+# CTRL fields
+CTRL_ENABLE = 0x1
+CTRL_MANIFOLD_VALID = 0x2
+CTRL_CAL_HOLD = 0x4
+CTRL_FIELDS = CTRL_ENABLE | CTRL_MANIFOLD_VALID | CTRL_CAL_HOLD
 
 
 def signed(value, bits):
@@ -41,6 +48,7 @@ class BlockModel:
 
     def reset(self):
         self.accumulator = accumulate.Accumulator(self.num_lanes)
+        self.ctrl = 0
         self.min_count = 1
         self.sweeps = 8
         self.off_threshold = 0
@@ -52,7 +60,10 @@ class BlockModel:
     # registers, with the clamps of the interface page
     def write_register(self, address, value):
         value &= 0xFFFFFFFF
-        if address == MIN_COUNT:
+        if address == CTRL:
+            self.ctrl = value & CTRL_FIELDS
+            self.accumulator.set_hold(self.ctrl & CTRL_CAL_HOLD)
+        elif address == MIN_COUNT:
             self.min_count = min(max(value & COUNT_MAX, 1), MIN_COUNT_MAX)
         elif address == SWEEPS:
             self.sweeps = min(max(value & 0xF, 1), 10)
@@ -70,6 +81,30 @@ class BlockModel:
             self.accumulator.write_coefficient(address - CAL_COEF, value)
         else:
             raise ValueError("register 0x%03x has no effect on the model" % address)
+
+    def read_register(self, address):
+        """A read of a register that the model holds, reserved bits as 0."""
+        if address == CTRL:
+            return self.ctrl
+        if address == MIN_COUNT:
+            return self.min_count
+        if address == SWEEPS:
+            return self.sweeps
+        if address == OFF_THRESHOLD:
+            return self.off_threshold
+        if address == SRC_THRESHOLD:
+            return self.source_threshold
+        if address == CAL_REFERENCE:
+            return self.reference
+        if address == CAL_SHIFT:
+            return self.shift
+        if CAL_COEF <= address < CAL_COEF + 8:
+            return self.coefficient_word(address - CAL_COEF)
+        raise ValueError("register 0x%03x is not held by the model" % address)
+
+    @property
+    def cal_hold(self):
+        return bool(self.ctrl & CTRL_CAL_HOLD)
 
     def coefficient_word(self, k):
         return self.accumulator.coefficient_word(k)

@@ -11,14 +11,17 @@ module aoa_tb;
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
 
+  real reg_start = 0.29;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("reg_period_ns=%f", reg_period));
+    void'($value$plusargs("reg_start=%f", reg_start));
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         // keep the two clocks' edges apart at the start
-        #(reg_period * 0.29);
+        #(reg_period * reg_start);
         forever #(reg_period / 2.0) reg_clk = ~reg_clk;
       end
     join_none
@@ -104,6 +107,21 @@ module aoa_tb;
   coefficients_t model_coefs;
   logic [31:0] model_reference = 32'h0;
   int model_shift = 12;
+  bit model_hold = 1'b0;
+
+  // A pilot taken while a CTRL write is in flight may follow either value of
+  // cal_hold, so both coefficient sets are kept until the host reads them.
+  bit pilot_open = 1'b0;
+  bit pilot_open_taken = 1'b0;
+  coefficients_t open_held;
+  coefficients_t open_updated;
+
+  // port timing: last transfer, last take of the input register seen through
+  // snap_ready, last rise of reg_ack
+  real last_accept_time = -1.0;
+  real last_take_time = -1.0;
+  bit take_pending = 1'b0;
+  real reg_ack_rise_time = -1.0;
   Window windows[CELLS];
   calibrated_t history[CELLS][$];
   int unsigned model_snap_count = 0;
@@ -279,6 +297,7 @@ module aoa_tb;
     model_coefs = unit_coefficients();
     model_reference = 32'h0;
     model_shift = 12;
+    model_hold = 1'b0;
     model_registers.delete();
     model_open.delete();
     model_registers[REG_CTRL] = 32'h0;
@@ -303,8 +322,15 @@ module aoa_tb;
     calibrated_t y;
     model_snap_count++;
     accept_cycles.push_back(core_cycle);
+    last_accept_time = $realtime;
     if (pilot) begin
-      model_coefs = pilot_update(model_coefs, data, model_reference, model_shift);
+      if (pilot_open) begin
+        open_held = model_coefs;
+        open_updated = pilot_update(model_coefs, data, model_reference, model_shift);
+        pilot_open_taken = 1'b1;
+      end else if (!model_hold) begin
+        model_coefs = pilot_update(model_coefs, data, model_reference, model_shift);
+      end
     end else begin
       y = calibrate(model_coefs, data);
       windows[cell_number].add(y);
@@ -332,6 +358,8 @@ module aoa_tb;
     if (!core_rst_n) begin
       core_ready = 1'b0;
       core_release_cycle = core_cycle;
+      take_pending = 1'b0;
+      last_take_time = -1.0;
     end else if (!core_ready && snap_ready === 1'b1) begin
       core_ready = 1'b1;
       core_ready_time = $realtime;
@@ -339,10 +367,17 @@ module aoa_tb;
     end
 
     // transfers at this edge
+    // snap_ready returns one cycle after the core takes the held snapshot, which
+    // happens in cycle 0 of a frame.
+    if (take_pending && snap_ready === 1'b1) begin
+      take_pending = 1'b0;
+      last_take_time = $realtime;
+    end
     if (snap_valid && snap_ready) begin
       if (!core_rst_n || !core_ready) fail("snapshot taken while the core was in reset or clearing");
       take_snapshot(snap_pilot, snap_cell, snap_data);
       snap_offered = 1'b0;
+      take_pending = 1'b1;
     end
     if (rpt_valid && rpt_ready) begin
       reports.push_back(rpt_data);
@@ -397,6 +432,8 @@ module aoa_tb;
       default: rpt_ready <= 1'b0;
     endcase
   end
+
+  always @(posedge reg_ack) reg_ack_rise_time = $realtime;
 
   // register port: nothing is acknowledged while its own reset is applied
   always @(posedge reg_clk) begin
@@ -479,7 +516,10 @@ module aoa_tb;
   function automatic void model_register_write(logic [11:0] address, logic [31:0] data);
     if (model_open.exists(address)) model_open.delete(address);
     case (address)
-      REG_CTRL: model_registers[address] = data & 32'h3;
+      REG_CTRL: begin
+        model_registers[address] = data & 32'h7;
+        model_hold = data[2];
+      end
       REG_MIN_COUNT:
         model_registers[address] = data[23:0] == 0 ? 32'd1 : data[23:0] > 24'h80_0000 ? 32'h80_0000 : 32'(data[23:0]);
       REG_SWEEPS: model_registers[address] = data[3:0] == 0 ? 32'd1 : data[3:0] > 4'd10 ? 32'd10 : 32'(data[3:0]);
@@ -632,7 +672,7 @@ module aoa_tb;
   endtask
 
   // a step of a scenario: header, coefficient writes, snapshots, expected report
-  // words, cell records and model windows
+  // words, cell records, model windows and the model's coefficients after the step
   typedef struct {
     int flags;
     int parameter_word;
@@ -648,6 +688,8 @@ module aoa_tb;
     int window_count;
     int table_first;
     int table_count;
+    int coefficients_after_offset;
+    int coefficients_after_count;
   } step_t;
 
   localparam int STEP_HEADER = 16;
@@ -670,6 +712,7 @@ module aoa_tb;
     end
     step.flags = int'(case_words[position + 1][31:0]);
     step.parameter_word = position + 2;
+    step.coefficients_after_count = int'(case_words[position + 8][31:0]);
     step.coefficient_count = int'(case_words[position + 9][15:0]);
     step.snapshot_count = int'(case_words[position + 10][31:0]);
     step.report_count = int'(case_words[position + 11][31:0]);
@@ -682,7 +725,8 @@ module aoa_tb;
     step.report_offset = step.snapshot_offset + 3 * step.snapshot_count;
     step.cell_offset = step.report_offset + step.report_count;
     step.window_offset = step.cell_offset + step.cell_count;
-    case_position = step.window_offset + (ENTRIES + 2) * step.window_count;
+    step.coefficients_after_offset = step.window_offset + (ENTRIES + 2) * step.window_count;
+    case_position = step.coefficients_after_offset + step.coefficients_after_count;
   endtask
 
   // parameter words: MIN_COUNT, SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD, CAL_REFERENCE, CAL_SHIFT, all ones to leave
@@ -1261,7 +1305,7 @@ module aoa_tb;
 
     // core registers and windows are untouched by the port's reset
     stop_traffic();
-    check_selection_after_cut_read(0, 32, 40.0);
+    check_selection_after_cut_read(0, 0, 40.0, 1'b1);
     check_selection_after_cut_read(29, 32, 40.0);
     reg_expect(REG_MIN_COUNT, 32'd1234, "MIN_COUNT after port resets");
     reg_expect(REG_SWEEPS, 32'd5, "SWEEPS after port resets");
@@ -1277,41 +1321,64 @@ module aoa_tb;
   // so both reach the core within about a frame of the end of the cut read, which the
   // core still carries out. The second read must return the newly selected
   // accumulator. The cut reads select entry 0, whose fetch ends earliest in a frame,
-  // and entry 29, whose fetch ends in its last cycle. Each series starts its cut
-  // reads early in a frame (which runs freely from the end of the clear), one every
-  // 82 register cycles, so each starts 0.78 ns earlier in the frame than the one
-  // before and the series meets every phase of the two clocks.
-  task automatic check_selection_after_cut_read(int old_entry, int reads, real start_ns);
+  // and entry 29, whose fetch ends in its last cycle. A series starts its cut reads
+  // at a fixed place in a frame (which runs freely from the end of the clear). The
+  // entry-29 series starts one every 82 register cycles, so each starts 0.78 ns
+  // earlier in the frame than the one before and the series meets every phase of
+  // the two clocks. The entry-0 series moves each cut read between a half and a
+  // whole core cycle earlier, so it meets every core cycle of the frame as well,
+  // whatever the clocks' phase: a COV_SELECT write that lands in the frame of a
+  // finished fetch then happens in some of its reads.
+  task automatic check_selection_after_cut_read(int old_entry, int reads, real start_ns, bit whole_frame = 1'b0);
     logic [31:0] value_i;
     logic [31:0] value_q;
     int old_cell;
     int new_cell;
     int new_entry;
+    int spacing;
+    int wrong;
     real frame_ns;
     real phase_ns;
     real base_ns;
+    real shift_ns;
     old_cell = traffic_cells[0];
     new_cell = traffic_cells[1];
     frame_ns = real'(frame_cycles) * core_period;
+    spacing = 82;
+    if (whole_frame) begin
+      spacing = 84;
+      do begin
+        spacing++;
+        shift_ns = frame_ns - (real'(spacing) * reg_period - frame_ns * $floor(real'(spacing) * reg_period / frame_ns));
+      end while (shift_ns < 0.5 * core_period || shift_ns >= 0.98 * core_period);
+      reads = int'($ceil(frame_ns / shift_ns)) + 1;
+    end
     do begin
       @(posedge reg_clk);
       phase_ns = $realtime - core_ready_time;
       phase_ns = phase_ns - frame_ns * $floor(phase_ns / frame_ns);
     end while (phase_ns < start_ns || phase_ns >= start_ns + reg_period);
     base_ns = $realtime;
+    wrong = 0;
     for (int index = 0; index < reads; index++) begin
       new_entry = old_entry == 0 ? 35 : (7 * index + 3) % ENTRIES;
       reg_write_word(REG_COV_SELECT, 32'(old_cell) | (32'(old_entry) << 8));
-      while ($realtime - base_ns < reg_period * real'(82 * index) - 1.0) @(posedge reg_clk);
+      if (index > 0 && $realtime - base_ns > reg_period * real'(spacing * index))
+        fail($sformatf("cut read %0d of entry %0d started late, so the series skips part of the frame", index, old_entry));
+      while ($realtime - base_ns < reg_period * real'(spacing * index) - 1.0) @(posedge reg_clk);
       reset_during_transfer(1, 1'b0, REG_COV_I, 32'h0, 52.0, 0.0);
       reg_write_word(REG_COV_SELECT, 32'(new_cell) | (32'(new_entry) << 8));
       reg_access(1'b0, REG_COV_I, 32'h0, value_i, 1000, 1'b1);
       reg_read_word(REG_COV_Q, value_q);
-      if (value_i !== 32'(windows[new_cell].acc_i[new_entry]) || value_q !== 32'(windows[new_cell].acc_q[new_entry]))
+      if (value_i !== 32'(windows[new_cell].acc_i[new_entry]) || value_q !== 32'(windows[new_cell].acc_q[new_entry])) begin
+        wrong++;
         fail($sformatf("COV_I read at once after a read of entry %0d of cell %0d cut by a port reset: cell %0d entry %0d read (%0d, %0d), expected (%0d, %0d)",
                        old_entry, old_cell, new_cell, new_entry, $signed(value_i), $signed(value_q),
                        windows[new_cell].acc_i[new_entry], windows[new_cell].acc_q[new_entry]));
+      end
     end
+    note($sformatf("%0d COV_I reads after cut reads of entry %0d, %0d register cycles apart, %0d wrong", reads, old_entry,
+                   spacing, wrong));
   endtask
 
   task automatic test_reset_both();
@@ -1962,62 +2029,99 @@ module aoa_tb;
   endtask
 
   // The first peak's manifold words are written as 0 after the scan has passed its
-  // bearing and long before the second readings. Whether the search sees them is
-  // free, so its word must be the model's or the one that the step gives after its
-  // words for N = P = W = 0: a power of 0 as pman 0 and pexp 0, and fit 65535. The
-  // scan reads bearing b about 8b cycles after the search starts and ends after
-  // about 4,100.
+  // bearing (the scan reads bearing b about 8b cycles after the search starts and
+  // ends after about 4,100). The second reading comes after the scan, so a write
+  // that lands before it must be seen, and one after the search is not: the word is
+  // then the one that the step gives after its words for N = P = W = 0 (a power of
+  // 0 as pman 0 and pexp 0, and fit 65535), else the model's. The same window is
+  // searched again with the write 900 cycles later each time, until past the end of
+  // the search. Each word must be exactly one of the two, the new words must be seen
+  // at least once, and the outcome may change only once, from new to old.
   task automatic check_zero_power();
     step_t step;
     logic [31:0] data;
     logic [63:0] group[$];
     logic [63:0] zeroed;
+    logic [63:0] original[2];
     int cell_number;
     int bearing;
     int first_report;
     int waited;
+    int outcome;
+    int last_outcome;
+    int changes;
+    int counts[2];
+    int delay;
+    int last_new;
     read_step(step);
     apply_step_registers(step);
-    queue_step_snapshots(step);
-    drain_snapshots();
-    check_step_windows(step);
     cell_number = step_cell(step, 0);
     bearing = report_bearing(case_words[step.report_offset]);
     zeroed = case_words[step.report_offset + step.report_count - 1];
-    first_report = reports.size();
-    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
-    waited = 0;
-    do begin
-      reg_read_word(REG_STATUS, data);
-      waited++;
-    end while (!data[STATUS_SEARCH_BUSY] && waited < 20000);
-    if (!data[STATUS_SEARCH_BUSY]) fail("the search never started");
-    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
-    wait_core(8 * bearing + 300);
-    for (int bank = 0; bank < 2; bank++) begin
-      reg_write_word(REG_MAN_ADDR, 32'(BEARINGS * bank + bearing));
-      reg_write_word(REG_MAN_DATA_LO, 32'h0);
-      reg_write_word(REG_MAN_DATA_HI, 32'h0);
+    original[0] = manifold_words[bearing];
+    original[1] = manifold_words[BEARINGS + bearing];
+    counts = '{0, 0};
+    changes = 0;
+    last_outcome = -1;
+    last_new = -1;
+    for (int trial = 0; trial < 6; trial++) begin
+      delay = 8 * bearing + 300 + 900 * trial;
+      for (int bank = 0; bank < 2; bank++) begin
+        reg_write_word(REG_MAN_ADDR, 32'(BEARINGS * bank + bearing));
+        reg_write_word(REG_MAN_DATA_LO, original[bank][31:0]);
+        reg_write_word(REG_MAN_DATA_HI, original[bank][63:32]);
+      end
+      queue_step_snapshots(step);
+      drain_snapshots();
+      if (trial == 0) check_step_windows(step);
+      first_report = reports.size();
+      reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+      waited = 0;
+      do begin
+        reg_read_word(REG_STATUS, data);
+        waited++;
+      end while (!data[STATUS_SEARCH_BUSY] && waited < 20000);
+      if (!data[STATUS_SEARCH_BUSY]) fail("the search never started");
+      reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+      wait_core(delay);
+      for (int bank = 0; bank < 2; bank++) begin
+        reg_write_word(REG_MAN_ADDR, 32'(BEARINGS * bank + bearing));
+        reg_write_word(REG_MAN_DATA_LO, 32'h0);
+        reg_write_word(REG_MAN_DATA_HI, 32'h0);
+      end
+      wait_engine_idle();
+      words_of_cell(cell_number, first_report, group);
+      check_group_form(cell_number, group);
+      outcome = -1;
+      if (group.size() != step.report_count - 1) begin
+        fail($sformatf("cell %0d sent %0d words, the model gives %0d", cell_number, group.size(), step.report_count - 1));
+      end else begin
+        if (group[0] === zeroed) outcome = 1;
+        else if (group[0] === case_words[step.report_offset]) outcome = 0;
+        else fail($sformatf("cell %0d: %s with bearing %0d written as 0 %0d cycles after the search started, the model gives %s, or %s from the new words",
+                            cell_number, report_text(group[0]), bearing, delay, report_text(case_words[step.report_offset]),
+                            report_text(zeroed)));
+        for (int index = 1; index < group.size(); index++)
+          if (group[index] !== case_words[step.report_offset + index])
+            fail($sformatf("cell %0d word %0d: %s, the model gives %s", cell_number, index, report_text(group[index]),
+                           report_text(case_words[step.report_offset + index])));
+      end
+      if (outcome >= 0) begin
+        counts[outcome]++;
+        if (outcome == 1) last_new = delay;
+        if (last_outcome >= 0 && outcome != last_outcome) changes++;
+        if (last_outcome == 0 && outcome == 1)
+          fail($sformatf("cell %0d: the new words were seen with the write %0d cycles after the search started, after a trial that saw the old ones",
+                         cell_number, delay));
+        last_outcome = outcome;
+      end
+      check_cell_result(step, first_report);
+      forget_loaded_cells(step);
     end
-    wait_engine_idle();
-    words_of_cell(cell_number, first_report, group);
-    check_group_form(cell_number, group);
-    if (group.size() != step.report_count - 1) begin
-      fail($sformatf("cell %0d sent %0d words, the model gives %0d", cell_number, group.size(), step.report_count - 1));
-    end else begin
-      if (group[0] !== case_words[step.report_offset] && group[0] !== zeroed)
-        fail($sformatf("cell %0d: %s with bearing %0d written as 0, the model gives %s, or %s from the new words",
-                       cell_number, report_text(group[0]), bearing, report_text(case_words[step.report_offset]),
-                       report_text(zeroed)));
-      for (int index = 1; index < group.size(); index++)
-        if (group[index] !== case_words[step.report_offset + index])
-          fail($sformatf("cell %0d word %0d: %s, the model gives %s", cell_number, index, report_text(group[index]),
-                         report_text(case_words[step.report_offset + index])));
-      note($sformatf("cell %0d: the second reading of bearing %0d saw the %s words", cell_number, bearing,
-                     group[0] === zeroed ? "new" : "old"));
-    end
-    check_cell_result(step, first_report);
-    forget_loaded_cells(step);
+    note($sformatf("cell %0d: the second reading of bearing %0d saw the new words in %0d trials and the old in %0d, the last new at %0d cycles",
+                   cell_number, bearing, counts[1], counts[0], last_new));
+    if (counts[1] == 0) fail($sformatf("cell %0d: no trial saw the words written after the scan had passed bearing %0d", cell_number, bearing));
+    if (changes > 1) fail($sformatf("cell %0d: the outcome changed %0d times", cell_number, changes));
   endtask
 
   // programmed values at their limits
@@ -2057,8 +2161,11 @@ module aoa_tb;
     reg_expect(REG_CAL_SHIFT, 32'h1F, "CAL_SHIFT with reserved bits");
     reg_write_word(REG_CAL_REFERENCE, 32'hFFFF_FFFF);
     reg_expect(REG_CAL_REFERENCE, 32'h0FFF_0FFF, "CAL_REFERENCE with reserved bits");
-    reg_write_word(REG_CTRL, 32'hFFFF_FFFC);
+    reg_write_word(REG_CTRL, 32'hFFFF_FFF8);
     reg_expect(REG_CTRL, 32'h0, "CTRL reserved bits");
+    reg_write_word(REG_CTRL, 32'hFFFF_FFFC);
+    reg_expect(REG_CTRL, CTRL_CAL_HOLD, "CTRL reserved bits with cal_hold");
+    reg_write_word(REG_CTRL, 32'h0);
     reg_write_word(REG_COV_SELECT, 32'hFFFF_FFFF);
     reg_read_word(REG_COV_SELECT, data);
     if (data[31:14] != 0 || data[7] != 0) fail($sformatf("COV_SELECT reserved bits read 0x%08h", data));
@@ -2110,8 +2217,284 @@ module aoa_tb;
     check_min_count_zero();
   endtask
 
+  // CTRL.cal_hold: fields, the model's steps, CTRL writes around a pilot's start,
+  // CAL_COEF writes across a held pilot's update slots
+  task automatic test_calhold();
+    start_block();
+    check_ctrl_fields();
+    reg_write_word(REG_CTRL, 32'h0);
+    open_case("calhold");
+    for (int index = 0; index < 4; index++) run_calhold_step(index);
+
+    reg_write_word(REG_CAL_REFERENCE, 32'h0B50_05DC);
+    reg_write_word(REG_CAL_SHIFT, 32'd8);
+    sweep_hold_write(1'b1);
+    sweep_hold_write(1'b0);
+    sweep_coefficient_write();
+    reg_write_word(REG_CTRL, 32'h0);
+    check_coefficients("end of run");
+    reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
+  endtask
+
+  // Each write changes one bit of CTRL and is read back, first with the reserved
+  // bits written as 0 and then as 1. cal_hold toggles under each value of enable
+  // and manifold_valid, and those two toggle with cal_hold at 0 and at 1.
+  task automatic check_ctrl_fields();
+    int values[19] = '{0, 4, 0, 1, 5, 1, 3, 7, 3, 2, 6, 2, 0, 4, 5, 7, 6, 4, 0};
+    logic [31:0] value;
+    reg_expect(REG_CTRL, 32'h0, "CTRL after power-up");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 1; index < 19; index++) begin
+        value = 32'(values[index]);
+        reg_write_word(REG_CTRL, pass == 1 ? value | 32'hFFFF_FFF8 : value);
+        reg_expect(REG_CTRL, value, $sformatf("CTRL after 0x%0h then 0x%0h%s", values[index - 1], values[index],
+                                              pass == 1 ? " with the reserved bits set" : ""));
+      end
+    end
+  endtask
+
+  // A step of the model's case: cal_hold as the step says (set and then a core
+  // reset for flag 2), the step's registers and snapshots, its windows, and the
+  // coefficients against the bench's copy and the model's.
+  task automatic run_calhold_step(int index);
+    step_t step;
+    logic [31:0] data;
+    read_step(step);
+    if (step.flags[2]) begin
+      reg_write_word(REG_CTRL, CTRL_CAL_HOLD);
+      reg_expect(REG_CTRL, CTRL_CAL_HOLD, $sformatf("step %0d: CTRL before the core reset", index));
+      #(core_period * 0.37);
+      core_reset_pulse(4.0 * core_period);
+      wait_core_ready();
+      reg_expect(REG_CTRL, 32'h0, $sformatf("step %0d: CTRL after a core reset while held", index));
+    end else begin
+      reg_write_word(REG_CTRL, step.flags[1] ? CTRL_CAL_HOLD : 32'h0);
+      reg_expect(REG_CTRL, step.flags[1] ? CTRL_CAL_HOLD : 32'h0, $sformatf("step %0d: CTRL", index));
+    end
+    apply_step_registers(step);
+    queue_step_snapshots(step);
+    drain_snapshots();
+    check_step_windows(step);
+    if (step.coefficients_after_count != ANTENNAS) fail($sformatf("case file: step %0d has no coefficients", index));
+    for (int k = 0; k < ANTENNAS && k < step.coefficients_after_count; k++)
+      if (model_coefs[32*k +: 32] !== case_words[step.coefficients_after_offset + k][31:0])
+        fail($sformatf("step %0d: bench and model disagree on CAL_COEF %0d (0x%08h, 0x%08h)", index, k,
+                       model_coefs[32*k +: 32], case_words[step.coefficients_after_offset + k][31:0]));
+    check_coefficients($sformatf("cal_hold step %0d", index));
+  endtask
+
+  // frame phase of a time, from the last take that snap_ready showed
+  function automatic real frame_phase(real when);
+    real frame_ns;
+    real offset;
+    frame_ns = real'(frame_cycles) * core_period;
+    offset = when - last_take_time;
+    return offset - frame_ns * $floor(offset / frame_ns);
+  endfunction
+
+  function automatic bit phase_near(real phase, real target);
+    real frame_ns;
+    real distance;
+    frame_ns = real'(frame_cycles) * core_period;
+    distance = phase - target;
+    distance = distance - frame_ns * $floor(distance / frame_ns);
+    return distance <= 0.8 || distance >= frame_ns - 0.8;
+  endfunction
+
+  // Waits for a falling edge of reg_clk such that the one lookahead cycles later
+  // falls at the given phase of the frame. Returns that later edge's time.
+  task automatic wait_request_phase(int lookahead, real target, output real request_time);
+    int waited;
+    waited = 0;
+    if (last_take_time < 0.0) fail("no snapshot taken since the last reset, so the frame is unknown");
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!phase_near(frame_phase($realtime + real'(lookahead) * reg_period), target) && waited < 5000);
+    if (waited >= 5000) fail($sformatf("no register clock edge at frame phase %0.3f ns", target));
+    request_time = $realtime + real'(lookahead) * reg_period;
+  endtask
+
+  // Offers a pilot so that it is transferred at about the given time, at a core
+  // edge, unless the input register is busy then.
+  task automatic offer_pilot_at(real when, logic [159:0] raw);
+    if (when - 3.0 * core_period > $realtime) #(when - 3.0 * core_period - $realtime);
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    push_snapshot(1'b1, 7'd0, raw, 0);
+  endtask
+
+  // raw samples of a pilot that moves every coefficient while the loop runs
+  function automatic logic [159:0] moving_pilot();
+    logic [159:0] raw;
+    coefficients_t updated;
+    bit moves;
+    int tries;
+    tries = 0;
+    do begin
+      raw = random_raw(400);
+      updated = pilot_update(model_coefs, raw, model_reference, model_shift);
+      moves = 1'b1;
+      for (int k = 0; k < ANTENNAS; k++)
+        if (updated[32*k +: 32] == model_coefs[32*k +: 32]) moves = 1'b0;
+      tries++;
+    end while (!moves && tries < 100);
+    if (!moves) fail("no pilot found that moves every coefficient");
+    return raw;
+  endfunction
+
+  // A register write whose reg_req rises so that the port samples it half a core
+  // cycle after cycle offset of a pilot's frame, with the pilot transferred in the
+  // middle of the frame before, so that it is taken at that frame's start. Cycles
+  // count from the take as snap_ready shows it, one cycle after the take itself.
+  real around_request_time;
+  real around_take_time;
+  real around_ack_time;
+
+  task automatic write_around_pilot(logic [11:0] address, logic [31:0] value, logic [159:0] raw, int offset,
+                                    int largest_offset);
+    logic [31:0] rdata;
+    real frame_ns;
+    real target;
+    int lookahead;
+    frame_ns = real'(frame_cycles) * core_period;
+    lookahead = int'($ceil(real'(largest_offset + frame_cycles / 2 + 6) * core_period / reg_period)) + 2;
+    target = real'(offset - 1) * core_period + 0.5 * core_period - 0.5 * reg_period;
+    target = target - frame_ns * $floor(target / frame_ns);
+    wait_request_phase(lookahead, target, around_request_time);
+    around_take_time = around_request_time + 0.5 * reg_period - 0.5 * core_period - real'(offset - 1) * core_period;
+    fork
+      begin
+        repeat (lookahead) @(negedge reg_clk);
+        reg_access(1'b1, address, value, rdata, 1000, 1'b1);
+        around_ack_time = reg_ack_rise_time;
+        model_register_write(address, value);
+      end
+      offer_pilot_at(around_take_time - real'(frame_cycles / 2 + 1) * core_period, raw);
+    join
+    wait_core(3 * frame_cycles + 8);
+    if (last_take_time < around_take_time - 0.5 * core_period || last_take_time > around_take_time + 0.5 * core_period)
+      fail($sformatf("pilot taken at %0.3f ns, expected at the frame start seen at %0.3f ns", last_take_time,
+                     around_take_time));
+  endtask
+
+  // A CTRL write that changes only cal_hold lands in each core cycle around a
+  // pilot's take, one cycle earlier at each step: from the cycles after the take,
+  // with the pilot transferred more than a frame before reg_req rises, to the
+  // cycles long before it, with the pilot transferred after reg_ack. The first
+  // pilots must follow the old value, the last the new, and each pilot updates all
+  // eight coefficients or none. Along the sweep the outcome changes once.
+  task automatic sweep_hold_write(bit new_hold);
+    logic [31:0] data;
+    real accept_time;
+    int offset;
+    int outcome;
+    int last_outcome;
+    int changes;
+    int late_steps;
+    int counts[2];
+    int updated;
+    int held;
+    int change_offset;
+    int first_open;
+    int last_open;
+    bit must_old;
+    bit must_new;
+    bit old_updates;
+    string name;
+    name = $sformatf("cal_hold %0d to %0d", !new_hold, new_hold);
+    old_updates = new_hold;
+    counts = '{0, 0};
+    changes = 0;
+    change_offset = 0;
+    first_open = 0;
+    last_open = 0;
+    last_outcome = -1;
+    late_steps = 0;
+    offset = frame_cycles / 2 + 6;
+    while (late_steps < 4 && offset > -400) begin
+      reg_write_word(REG_CTRL, new_hold ? 32'h0 : CTRL_CAL_HOLD);
+      for (int k = 0; k < ANTENNAS; k++)
+        reg_write_word(REG_CAL_COEF + 12'(k), {16'(9000 + 1500 * k - 7 * offset), 16'(-2000 + 700 * k + 13 * offset)});
+      pilot_open = 1'b1;
+      pilot_open_taken = 1'b0;
+      write_around_pilot(REG_CTRL, new_hold ? CTRL_CAL_HOLD : 32'h0, moving_pilot(), offset, frame_cycles / 2 + 6);
+      pilot_open = 1'b0;
+      accept_time = last_accept_time;
+      if (!pilot_open_taken) fail($sformatf("%s: the pilot was not transferred", name));
+
+      updated = 0;
+      held = 0;
+      for (int k = 0; k < ANTENNAS; k++) begin
+        reg_read_word(REG_CAL_COEF + 12'(k), data);
+        if (data === open_updated[32*k +: 32]) updated++;
+        else if (data === open_held[32*k +: 32]) held++;
+        else fail($sformatf("%s in cycle %0d of the pilot's frame: CAL_COEF %0d read 0x%08h, expected 0x%08h updated or 0x%08h held",
+                            name, offset, k, data, open_updated[32*k +: 32], open_held[32*k +: 32]));
+      end
+      must_new = accept_time > around_ack_time;
+      must_old = accept_time <= around_request_time - real'(frame_cycles) * core_period + 0.001;
+      if (!must_new && !must_old) begin
+        if (first_open == 0 && last_open == 0) last_open = offset;
+        first_open = offset;
+      end
+      if (updated != ANTENNAS && held != ANTENNAS) begin
+        fail($sformatf("%s in cycle %0d of the pilot's frame: %0d coefficients updated and %0d held",
+                       name, offset, updated, held));
+      end else begin
+        outcome = (updated == ANTENNAS) == old_updates ? 0 : 1;
+        counts[outcome]++;
+        if (must_new && outcome == 0)
+          fail($sformatf("%s: a pilot transferred %0.1f core cycles after reg_ack followed the old value",
+                         name, (accept_time - around_ack_time) / core_period));
+        if (must_old && outcome == 1)
+          fail($sformatf("%s: a pilot transferred %0.1f core cycles before reg_req followed the new value",
+                         name, (around_request_time - accept_time) / core_period));
+        if (last_outcome >= 0 && outcome != last_outcome) begin
+          changes++;
+          change_offset = offset;
+        end
+        last_outcome = outcome;
+      end
+      model_coefs = updated == ANTENNAS ? open_updated : open_held;
+      if (must_new) late_steps++;
+      offset--;
+    end
+    note($sformatf("%s: %0d requests followed the old value and %0d the new, free from cycle %0d to %0d, first new at %0d",
+                   name, counts[0], counts[1], last_open, first_open, change_offset));
+    if (changes != 1) fail($sformatf("%s: the outcome changed %0d times along the sweep", name, changes));
+  endtask
+
+  // CAL_COEF k written while cal_hold is set, the write landing in each core cycle
+  // from before a held pilot's take to past its update slot of c_k (cycle 12 + k of
+  // its frame, 8 + k div 2 at three lanes). The write must load, and no other
+  // coefficient may change.
+  task automatic sweep_coefficient_write();
+    logic [31:0] data;
+    logic [31:0] value;
+    int slot;
+    int steps;
+    reg_write_word(REG_CTRL, CTRL_CAL_HOLD);
+    steps = 0;
+    for (int k = 0; k < ANTENNAS; k++) begin
+      slot = lanes == 3 ? 8 + k / 2 : 12 + k;
+      for (int offset = -4; offset <= slot + 6; offset++) begin
+        value = {16'(-20000 + 3001 * k + 97 * offset), 16'(25000 - 2003 * k - 89 * offset)};
+        write_around_pilot(REG_CAL_COEF + 12'(k), value, random_raw(400), offset, slot + 6);
+        for (int other = 0; other < ANTENNAS; other++) begin
+          reg_read_word(REG_CAL_COEF + 12'(other), data);
+          if (data !== model_coefs[32*other +: 32])
+            fail($sformatf("CAL_COEF %0d written in cycle %0d of a held pilot's frame: CAL_COEF %0d read 0x%08h, expected 0x%08h",
+                           k, offset, other, data, model_coefs[32*other +: 32]));
+        end
+        steps++;
+      end
+    end
+    note($sformatf("%0d CAL_COEF writes across the update slots of held pilots", steps));
+  endtask
+
   // watchdog and end of run
-  real watchdog_ns = 4.0e6;
+  real watchdog_ns = 6.0e6;
 
   task automatic finish_run();
     if ($isunknown(rpt_valid)) fail("rpt_valid unknown at the end");
@@ -2147,6 +2530,7 @@ module aoa_tb;
       "fullscale": test_fullscale();
       "backpressure": test_backpressure();
       "limits": test_limits();
+      "calhold": test_calhold();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -45,6 +45,7 @@ package aoa_tb_pkg;
   localparam int STATUS_SEARCH_BUSY = 4;
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_MANIFOLD_VALID = 32'h2;
+  localparam logic [31:0] CTRL_CAL_HOLD = 32'h4;
 
   // report word fields
   function automatic int report_cell(logic [63:0] word);
