@@ -316,7 +316,7 @@ flow-ci: $(LAYOUT)/8_detailed.odb
 	$(MAKE) check-floorplan
 
 ci:
-	signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/aoa_calhold.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(MAKE) bench-sim
 	$(MAKE) xcheck
 	$(MAKE) flow-ci

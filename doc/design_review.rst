@@ -509,3 +509,85 @@ load rates and the equivalence trial, and worked cases by hand (findings 21 to
        grows with the square of the access rate. The plan calls them estimates
        and does not rest on them.
      - the power ledger's window table (runs, Power window)
+
+Review of the metal-only change
+-------------------------------
+
+The plan for the first functional change after release (plan, A functional
+metal-only change) was read against the requirements, the released project
+(its register core, calibration, Makefile, sign-off configurations and release
+record) and sign-off's notes on frozen starts and equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The start cannot be rebuilt once rtl/ carries the change. The Makefile
+       builds from rtl/*.sv, so a changed register core or calibration sets off
+       a new synthesis and layout whose base layers no longer equal release
+       1.3's digests, and the base configuration's rtl and bench checks fail on
+       the 1.3 layout.
+     - high
+     - The starts are built in a checkout of the release 1.3 commit under
+       build/, by its own Makefile. The present tree carries the change, and
+       release 1.3's configurations run only in that checkout, on its own RTL.
+     - make starts, in the clean-clone make signoff of release 1.4: both
+       starts' base-layer digests equal to release 1.3's
+   * - 26
+     - The production start does not exist without the production ECO. No
+       layout is committed, and release 1.3's production layout is only the
+       output of its ECO on the rebuilt base. Starting the production change
+       from the base would ship it without its 28 ECO cells, with 6 pins up to
+       0.957 ns against 0.9 ns.
+     - high
+     - make starts runs release 1.3's own make eco on the unchanged rebuilt
+       base, in the 1.3 checkout, and checks its digest. The ECO never runs on a
+       changed layout.
+     - the production start's digest equal to release 1.3's; the transition
+       check at 0.9 ns of aoa_eco_calhold
+   * - 27
+     - A patch written from release 1.2's spare record names the wrong cells.
+       Release 1.3 placed its spares again (62 islands and 434 cells, against 63
+       and 441), so island numbers and places differ.
+     - medium
+     - Spare names and places come from the rebuilt start's own spare report.
+       The patch stage stops on any row whose cell, pin or start net the start
+       does not hold.
+     - the patch stage on three bad tables, each stopped on its row; the spare
+       report of both changed revisions, which lists the used spares
+   * - 28
+     - The router does not route the changed nets alone. It also moves
+       neighbouring nets and clock trunks, even when they are fixed, and the
+       frozen clock-tree check compares cells, places and sinks, not wires.
+       With +0.068 ns of hold at 60 ps on the production revision and no hold
+       buffer available, a moved neighbour can miss hold with no remedy.
+     - medium
+     - The changed nets are routed in a scratch session with every other net
+       held as special wiring, and spliced into the start's DEF. A project check
+       shows that no other net's wiring changed, and every path is timed at
+       both corners.
+     - make wiring-check and its fault (one unchanged net moved); sign-off's
+       timing at both corners on both changed revisions
+   * - 29
+     - The island rule does not cover what this change takes. An island holds
+       one AND-OR-invert and one inverter, and the change needs two
+       AND-OR-inverts and at least three inverting cells near the register
+       core, plus a route of about 1 mm to the calibration. Island-to-island
+       legs at a cover radius of 260 um can reach 400 to 520 um (about 620 um
+       routed, about 130 fF), near or over 0.9 ns on a drive-1 output.
+     - medium
+     - The cells and legs are laid out on the start's spare report before the
+       patch is written, each leg at 360 um routed or less or with its
+       transition computed. Two outputs of island 3 turned out to lie under
+       unchanged Metal2 wires, so the read-back uses NAND and NOR spares, and
+       the bit is held in two spare flops so that no output drives both long
+       legs.
+     - the run record's table of used spares with each leg's length and
+       transition (make calhold-paths); sign-off's transition check at 0.9 ns
+       on the production revision
