@@ -1,11 +1,12 @@
 # Equivalence runs of the metal-only change (eqcheck): the release 1.3 start
 # against the changed RTL, the same start against that RTL with the new bit never
-# set, and each changed layout against the changed RTL
+# set, and the incremental synthesis that sign-off compares the changed layouts
+# with against the changed RTL
 
 CALHOLD_EQ := build/calhold/equivalence
 CALHOLD_EQ_CAL_HOLD_UNSET := tests/equivalence/cal_hold_unset.patch
 
-.PHONY: calhold-difference calhold-difference-fault calhold-equivalence
+.PHONY: calhold-difference calhold-difference-fault
 
 # The start must differ from the changed RTL (exit 1), and equal it once the new
 # bit can never be set (exit 0), so the difference lies in the bit's own cone.
@@ -23,18 +24,6 @@ calhold-difference: $(BUILD)/synth/aoa.v
 	  --synth $(SYNTH)/aoa.v --register 'u_reg_core.cal_hold$$_DFFE_PP0P_' \
 	  --expect $(foreach register,$(CALHOLD_REGISTERS),'$(register)') > $(CALHOLD_EQ)/difference.txt; \
 	  status=$$?; cat $(CALHOLD_EQ)/difference.txt; exit $$status
-
-# Each changed layout against the changed RTL must be equivalent (exit 0).
-CALHOLD_EQ_REVISIONS ?= base=build/calhold/final production=build/calhold_eco/final
-
-calhold-equivalence: $(BUILD)/synth/aoa.v
-	status=0; for item in $(CALHOLD_EQ_REVISIONS); do \
-	  revision=$${item%%=*}; layout=$${item#*=}; folder=$(CALHOLD_EQ)/$$revision; \
-	  test -s $$layout/aoa.def || { echo "calhold equivalence: FAIL: $$layout/aoa.def is missing"; status=1; continue; }; \
-	  tools/calhold_eq.sh $$folder $(SYNTH)/files.f $$layout/aoa.def $(SYNTH)/stages $(CALHOLD_START_BASE)/synth/stages; \
-	  if [ "$$(cat $$folder/exit 2>/dev/null)" = 0 ]; then echo "calhold equivalence: $$revision: PASS"; \
-	  else echo "calhold equivalence: $$revision: FAIL: exit $$(cat $$folder/exit 2>/dev/null)"; status=1; fi; \
-	done; exit $$status
 
 # The scope report must refuse a start that the checker found equal to the
 # changed RTL.
