@@ -242,12 +242,13 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) starts
 	$(MAKE) calhold
+	$(MAKE) calhold-synthesis
 	mkdir -p $(CALHOLD_BASE)/logs
 	status=0; \
-	  { $(MAKE) calhold-difference && $(MAKE) calhold-difference-fault && $(MAKE) calhold-equivalence; } \
+	  { $(MAKE) calhold-difference && $(MAKE) calhold-difference-fault && $(MAKE) calhold-synthesis-equivalence; } \
 	    > $(CALHOLD_BASE)/logs/equivalence.log 2>&1 & equivalence=$$!; \
 	  $(MAKE) calhold-signoff-base || status=1; $(MAKE) calhold-signoff-production || status=1; \
-	  $(MAKE) calhold-spares || status=1; \
+	  $(MAKE) calhold-paths || status=1; $(MAKE) calhold-spares || status=1; \
 	  $(MAKE) calhold-digest || status=1; $(MAKE) layout-digest-fault DIGEST_BASE=$(CALHOLD_BASE)/final/aoa.def || status=1; \
 	  $(MAKE) -k wiring-check wiring-check-fault mask-compare mask-compare-fault || status=1; \
 	  wait $$equivalence || status=1; \

@@ -18,6 +18,26 @@ aoa,snapshot_lane_cycles,36
 aoa,synth_cells,51972
 aoa,timed_endpoints,41184
 aoa,wire_length_um,4.25335e+06
+aoa_calhold,bench_cell_cycles,28945
+aoa_calhold,bench_lanes,1
+aoa_calhold,bench_snapshot_cycles,36
+aoa_calhold,bench_sustained_end_ns,609457
+aoa_calhold,bench_sustained_start_ns,372907
+aoa_calhold,cell_area_um2,1.09531e+06
+aoa_calhold,core_area_um2,5.1158e+06
+aoa_calhold,die_area_um2,5.25818e+06
+aoa_calhold,excepted_endpoints,2164
+aoa_calhold,exceptions,17
+aoa_calhold,hold_slack_ns,0.087369
+aoa_calhold,max_delays_ns,73.138
+aoa_calhold,metal_only_cells,0
+aoa_calhold,period_ns,8.138
+aoa_calhold,power_mw,32.7479
+aoa_calhold,setup_slack_ns,0.740302
+aoa_calhold,snapshot_lane_cycles,36
+aoa_calhold,synth_cells,52109
+aoa_calhold,timed_endpoints,41188
+aoa_calhold,wire_length_um,4.25663e+06
 aoa_eco,bench_cell_cycles,28945
 aoa_eco,bench_lanes,1
 aoa_eco,bench_snapshot_cycles,36
@@ -38,3 +58,23 @@ aoa_eco,snapshot_lane_cycles,36
 aoa_eco,synth_cells,60126
 aoa_eco,timed_endpoints,41184
 aoa_eco,wire_length_um,4.25253e+06
+aoa_eco_calhold,bench_cell_cycles,28945
+aoa_eco_calhold,bench_lanes,1
+aoa_eco_calhold,bench_snapshot_cycles,36
+aoa_eco_calhold,bench_sustained_end_ns,609457
+aoa_eco_calhold,bench_sustained_start_ns,372907
+aoa_eco_calhold,cell_area_um2,1.09548e+06
+aoa_eco_calhold,core_area_um2,5.1158e+06
+aoa_eco_calhold,die_area_um2,5.25818e+06
+aoa_eco_calhold,excepted_endpoints,2164
+aoa_eco_calhold,exceptions,17
+aoa_eco_calhold,hold_slack_ns,0.06737
+aoa_eco_calhold,max_delays_ns,73.138
+aoa_eco_calhold,metal_only_cells,0
+aoa_eco_calhold,period_ns,8.138
+aoa_eco_calhold,power_mw,32.7463
+aoa_eco_calhold,setup_slack_ns,0.740149
+aoa_eco_calhold,snapshot_lane_cycles,36
+aoa_eco_calhold,synth_cells,52109
+aoa_eco_calhold,timed_endpoints,41188
+aoa_eco_calhold,wire_length_um,4.25581e+06
