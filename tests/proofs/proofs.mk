@@ -6,7 +6,9 @@ PROOFS := $(BUILD)/proofs
 PROOF_DIR := tests/proofs
 PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_valid \
                calib_clip_half_bit6 entry_col_row6_bit17 jacobi_enable_clear_mask \
-               snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7
+               snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7 \
+               cov_sched_host_gate_open jacobi_sort_gate_open jacobi_off_gate_scale \
+               cov_bank_stage2_reset
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -50,6 +52,15 @@ jacobi_tag_valid_PATCHED := aoa_jacobi.sv
 jacobi_tag_valid_PAIRS := --pair u_design=u_mutant --unchecked '\.tag_valid \[[012]\]' \
   --unchecked 'u_multiplier\.(partial_valid|low|high|product)' --unchecked '\.total\Z'
 
+jacobi_sort_gate_open_RTL = $(jacobi_tag_valid_RTL)
+jacobi_sort_gate_open_PATCHED := aoa_jacobi.sv
+jacobi_sort_gate_open_PAIRS := --pair u_design=u_mutant --unchecked '\.sort_(value|index)\Z' \
+  --unchecked 'u_sort\.(top_value|top_index) \[' --unchecked 'u_sort\.smallest\Z'
+
+jacobi_off_gate_scale_RTL = $(jacobi_tag_valid_RTL)
+jacobi_off_gate_scale_PATCHED := aoa_jacobi.sv
+jacobi_off_gate_scale_PAIRS := --pair u_design=u_mutant --unchecked '\.off_sum\Z'
+
 cov_sched_table_addr7_RTL := aoa_cov_sched.sv aoa_sram_256x32.sv aoa_reg_core.sv aoa_clock_gate.sv
 cov_sched_table_addr7_PATCHED := aoa_cov_sched.sv aoa_sram_256x32.sv
 cov_sched_table_addr7_PAIRS := --pair u_design=u_mutant \
@@ -57,6 +68,16 @@ cov_sched_table_addr7_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' \
   --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
   --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' --unchecked '\.late_(alone|halve)'
+
+cov_sched_host_gate_open_RTL := aoa_cov_sched.sv aoa_sram_256x32.sv aoa_clock_gate.sv
+cov_sched_host_gate_open_PATCHED := aoa_cov_sched.sv
+cov_sched_host_gate_open_PAIRS := --pair u_design=u_mutant
+
+cov_bank_stage2_reset_RTL := aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv \
+  aoa_clock_gate.sv
+cov_bank_stage2_reset_PATCHED := aoa_cov_bank.sv
+cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
+  --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv
