@@ -750,7 +750,8 @@ The design's own assertions are left out. No arithmetic was cut.
      - The slot-0 read of a pilot snapshot lands in a frame with frame0_valid low,
        and its shift and mode bits are used by no accumulation.
      - smtbmc z3 (the banks' sums are 64 bits), k-induction of depth 2, on the
-       accumulator with each sequencer, from any equal start state that keeps the
+       accumulator with each sequencer and cal_hold one input of both, from any
+       equal start state that keeps the
        frame schedule and the mode delay line (each stage differs from the one
        before it only in the frame cycles where it loads); 243 s. The table word, its held copy, the window words and
        the mode bits down to the banks' stage 3 may differ, and must agree where a
@@ -759,8 +760,8 @@ The design's own assertions are left out. No arithmetic was cut.
        step 1.
    * - 2 (seed 2)
      - half_i > 2047 does not depend on bit 6.
-     - smtbmc yices (no sum above 27 bits), k-induction of depth 2, on aoa_calib,
-       any equal start state; 10 s.
+     - smtbmc yices (no sum above 27 bits), k-induction of depth 2, on aoa_calib
+       with cal_hold one input of both copies, any equal start state; 10 s.
      - Bit 11 forced in place of bit 6, which clips every sample from 0 to 2046.
        ``next.u_design.g_antenna[7].sample`` fails.
    * - 2 (seed 3)
@@ -781,8 +782,38 @@ The design's own assertions are left out. No arithmetic was cut.
        the design's stage holds an issue, and are read only then.
      - smtbmc z3, k-induction of depth 2, on aoa_jacobi, from a reset or from any
        state in which the argument holds; 64 s.
-     - The write stage takes its slot kind from stage 2. ``next.u_design.radius``
-       fails.
+     - The write stage takes its slot kind from stage 2.
+       ``next.u_design.hold_real`` fails (``next.u_design.radius`` before
+       release 1.4).
+   * - 104 (seed 2), 1 (seed 4), release 1.4
+     - Every register behind aoa_cov_sched's host gate would load its own value
+       whenever the gate is closed, so the gate may stay open.
+     - abc pdr on aoa_cov_sched, from a reset with later resets free; 7 s. From a
+       power-up state a covariance read can sit in the return stages with
+       cov_busy low, which no reset leaves.
+     - table_issue held at 0 in the gate's enable. ``next.u_design.table_issue``
+       fails at step 518, after the clear.
+   * - 110 (seed 2), release 1.4
+     - An insert reads the sort's input registers loaded in the step before,
+       and a slot of the sort, which also loads in reset, is read only while it
+       is valid or counted in sources.
+     - smtbmc z3, k-induction of depth 2, on aoa_jacobi, from any state in which
+       the argument holds; 14 s.
+     - The gate stays closed in sort step 0. ``input_equal`` fails at step 1.
+   * - 4 (seed 3), release 1.4
+     - The off-diagonal sum differs only from a reset to the end of the next
+       SCALE, and is read only at a sweep end in ROTATE.
+     - smtbmc z3, k-induction of depth 2, on aoa_jacobi, from any state in which
+       the argument holds; 15 s.
+     - The sum never cleared in SCALE. ``sum_equal`` fails at step 1.
+   * - 102 (seed 3), release 1.4
+     - Bank 7's stage2_valid is cleared at the first edge in reset, and the read
+       and product registers that it opens there load again before any read.
+     - abc pdr with aigsmt z3 on aoa_cov_sched with bank 7 in each copy, the
+       other banks' words free, from a reset with later resets free; 6 s. The
+       reset holds for at least one edge.
+     - stage2_valid also holds itself. The next-value check of bank 7's
+       stage3_valid fails at step 560.
 
 Mutant 107 of the third draw is therefore proved equivalent, as the check's
 netlist has it: tag_valid[0] reads as 1 wherever it leaves its flop, so the
