@@ -346,3 +346,181 @@ Three proofs needed changes on the gated RTL (runs, Release 1.3, The default
 mutant draw). No survivor is a weakness of the bench. Seeds 2 to 4 were not
 drawn again on the gated RTL, so their mutants' numbers and survivors there are
 not known; their proofs all pass on it.
+
+Release 1.4
+-----------
+
+Release 1.4 adds CTRL.cal_hold. The register core stores bit 2 of a CTRL write
+with the other settings and reads it back, and the calibration samples it as a
+pilot is taken, so a held pilot updates no coefficient. The bench got a cal_hold
+run in the same release (verification plan, Runs). We drew the default seed and
+seeds 2 to 4 again on this RTL, with the bench of commit 4e19059, two draws at a
+time at four jobs each (``signoff run signoff/aoa.toml --only mutants --seed N
+-j 4``).
+
+A first attempt, before the bench knew the new bit, stopped at the check's own
+run without mutants, because the limits run still expected CTRL bit 2 to read 0::
+
+    error run: with no mutant on, run test=limits of aoa_tb does not pass on the RTL as Yosys reads it: BENCH FAIL [9857.250 ns] limits: CTRL reserved bits (0x003): expected 0x00000000, read 0x00000004
+
+With the new bench every draw passes its bars:
+
+==========  =========================  ========  ========  =====  ==========================
+Seed        Out folder                 All       Control   Time   Survivors
+==========  =========================  ========  ========  =====  ==========================
+default     build/signoff/m14_default  28 of 30  18 of 20  459 s  6, 13; 92, 94
+2           build/signoff/m14_s2       28 of 30  18 of 20  589 s  2, 22; 104, 110
+3           build/signoff/m14_s3       27 of 30  17 of 20  543 s  2, 4, 14; 93, 102, 104
+4           build/signoff/m14_s4       28 of 30  19 of 20  561 s  1, 4; 112
+==========  =========================  ========  ========  =====  ==========================
+
+The check's own proof replaced 4 mutants of the default draw, 3 of seed 2, 2 of
+seed 3 and 3 of seed 4 as changing no output, and its rule set aside and redrew
+mutants 6 and 101 of seed 2 and 17 and 111 of seed 4. Only one drawn mutant
+touches the new bit (mutant 28 of seed 2, the CTRL decode in front of cal_hold),
+and the gaps run catches it.
+
+The default draw gives the four survivors of release 1.3 under the same numbers.
+Seeds 2 to 4 had not been drawn on the gated RTL before. Of their survivors, six
+are mutants proved equivalent in earlier releases, five are new and proved here,
+one changes only the timing of the post-reset clear, and one hangs the register
+port:
+
+=============  ===============================================  =========================================
+Survivor       Change                                           Answer
+=============  ===============================================  =========================================
+default 6      aoa_music: cell_cycles counts while idle         proved, music_cell_cycles_busy
+default 13     entry_col: bit 17 of the row-6 step held at 1    proved, entry_col_row6_bit17
+default 92     aoa: Jacobi enable not masked by clear_busy      proved, jacobi_enable_clear_mask
+default 94     aoa_cov_sched: slot-0 table read for a pilot     proved, cov_sched_pilot_table_read
+seed 2, 2      aoa_calib: bit 6 forced at the upper clip        proved, calib_clip_half_bit6
+seed 2, 22     as default 92                                    proved, jacobi_enable_clear_mask
+seed 2, 104    aoa_cov_sched: host gate always open             proved, cov_sched_host_gate_open (new)
+seed 2, 110    aoa_jacobi: sort gate always open                proved, jacobi_sort_gate_open (new)
+seed 3, 2      aoa_snap_in: accepted without its reset          proved, snap_in_accepted_reset
+seed 3, 4      aoa_jacobi: off-diagonal sum cleared in SCALE    proved, jacobi_off_gate_scale (new)
+seed 3, 14     post-clear gate cell clocked by the inverted     not equivalent, and not testable from
+               clock                                            the interface page (below)
+seed 3, 93     aoa_music_power: IDLE arm inverted for term      proved, music_power_term_idle
+seed 3, 102    aoa_cov_bank: bank 7 stage2_valid without reset  proved, cov_bank_stage2_reset (new)
+seed 3, 104    aoa_jacobi: tag_valid[3] stuck at 1              proved, jacobi_tag_valid
+seed 4, 1      aoa_cov_sched: host gate always open             proved, cov_sched_host_gate_open (new)
+seed 4, 4      table macro address bit 7 held at 1              proved, cov_sched_table_addr7
+seed 4, 112    aoa_cov_sched: cov_skip never set                open, needs a bench test (below)
+=============  ===============================================  =========================================
+
+Seed 3's 93 and 104 are the 94 and 107 of release 1.2's seed-3 draw. Seed 2's
+104 and seed 4's 1 hold different inputs of the same OR at 1, which leaves the
+gate's enable at 1 in both, so one proof serves both.
+
+Four of the new survivors only open a clock gate more often, at three gates. The
+host gate of
+the sequencer (seed 2, 104, and seed 4, 1) opens in every cycle. Every register
+behind it would load its own value whenever the design's gate is closed, once a
+reset has run: from a power-up state a covariance read can sit in the return
+stages with cov_busy low, where the mutant loads cov_read_done and the design
+does not, so the proof starts in reset and leaves later resets free (abc pdr,
+7 s). The sort gate of the Jacobi engine (seed 2, 110) also loads the sort's
+input registers outside SORT. They are read only by an insert, in sort steps 1 to
+8, which takes the value loaded in the step before. The sort itself also loads
+during a reset, so its values, indices and smallest value may differ until the
+next cell's sort refills them. The proof shows them equal wherever they are
+read, a slot being read only while it is valid or counted in sources (smtbmc z3,
+k-induction of depth 2, 14 s). In the off-diagonal gate (seed 3, 4) the sum is
+cleared in every SCALE cycle in place of the last one, and it is read only at the
+sweep end in ROTATE, after SCALE has cleared it in both (smtbmc z3, 15 s).
+
+The bank mutant (seed 3, 102) leaves stage2_valid set when a reset meets an
+accumulate in flight. The reset holds for at least two edges behind its
+synchronizer, so the flag is cleared at the first of them, but in that edge the
+bank's read and product registers load words that the design does not load. Both
+are loaded again before they are read, the read register at the next read-back
+and the product register with the next accumulate. The proof runs the sequencer
+with bank 7 in each copy, the other banks' words as one free input, from a reset
+with later resets free (abc pdr with aigsmt z3, 6 s). Its wrong copy fails only
+after the 512-cycle clear, so Yosys's simulator replays the trace.
+
+Mutant 14 of seed 3 clocks the clock gate cell of the post-reset clear with the
+inverted core clock. The clear's registers then move at the falling edge, and
+the whole clear runs one core cycle early. A scratch simulation of the sequencer
+outside the repository, with this change made by hand, saw the first clear
+write and the fall of clear_busy each one edge earlier than in the design. The
+mutant therefore moves STATUS.ready, snap_ready and a waiting reg_ack one core
+cycle earlier after a core reset. The interface page gives the clear as about
+520 core cycles (Covariance accumulation), so no test written from it can tell,
+and no proof can show the mutant equivalent. It is listed as a weakness below.
+
+Mutant 112 of seed 4 never sets cov_skip, so a COV_I read of an entry from 36
+to 63 never completes. COV_SELECT stores its 6-bit entry field as written,
+although the interface page names entries 0 to 35, and the design answers such
+a read with 0 at the next frame end. In the mutant the read waits for a fetch
+that no slot makes, cov_busy stays high, and the register port holds the access
+until a core reset.
+A scratch simulation of the sequencer outside the repository, with a read of
+entry 36 of cell 5, saw cov_read_done 21 cycles after the request in the design
+and never in the mutant. No run reads COV_I after such a COV_SELECT write (the
+limits run writes 0xFFFFFFFF to COV_SELECT and reads only COV_SELECT back). The
+test that it needs, for the bench, is this:
+
+* After the clear, write COV_SELECT with 0x00002405 (cell 5, entry 36), read
+  COV_I and then ID.
+* The interface page (Register port) has the block raise reg_ack for every
+  access, so the COV_I read must be acknowledged within the bench's access time
+  limit, and the read of ID must return 0x414F4101. The word of the COV_I read is
+  not given for entries 36 to 63, so it is not checked. The design returns 0.
+
+Mutant 112 stays open until the bench has that step.
+
+The proofs
+~~~~~~~~~~
+
+The existing proofs first ran unchanged on the new RTL. Two of the survivor
+proofs failed, because their miters left the new cal_hold input of aoa_calib and
+aoa_accumulator open, and each copy took its own free value::
+
+    calib_clip_half_bit6 mutant: FAIL: the proof did not give PASS
+      failed assertion miter.\next.u_design.pilot_held
+    cov_sched_pilot_table_read mutant: FAIL: the proof did not give PASS
+
+Their miters now drive cal_hold as one free input of both copies, the register
+core instances name the new output, and the table-address miter compares it
+between its two cores. The gating proofs of aoa_reg_core and aoa_accumulator
+could not build a model, because release 1.2's modules have no cal_hold port::
+
+    ERROR: No matching port in gold module was found for \cal_hold!
+
+Their reference copy of release 1.2 now gets the cal_hold change as a patch
+(tests/proofs/gating/release12_cal_hold.patch, the same edits as the RTL commit,
+applied with no fuzz) before the miter is built. The gated RTL as it stands is
+then compared with release 1.2 plus cal_hold, so the proofs still show the gates
+exact, and the new register and its path are compared like any other. Two more
+wrong copies show that: cal_hold loaded from data bit 1, and the calibration's
+cal_hold input tied low.
+
+=============================  =============================  ===========================================
+Target                         Result                         Notes
+=============================  =============================  ===========================================
+``make mutant-proofs``         13 of 13 pass, 3 min 49 s      four new proofs, at four jobs
+``make mutant-proofs-fault``   13 of 13 wrong copies fail     2 min 11 s, at four jobs
+``make gating-proofs``         8 of 8 pass, 1 min 44 s        aoa_music 67 s, the rest 17 s or less
+``make gating-proofs-fault``   17 of 17 wrong copies fail     14 min, read_held_no_capture 672 s
+=============================  =============================  ===========================================
+
+The targets ran with BUILD=build/m14_proofs and build/m14_proofs_fault and with
+GATING_WORK=build/m14_gating. The wrong copy of jacobi_tag_valid now fails first on
+``next.u_design.hold_real`` in place of ``next.u_design.radius``.
+
+Not run or not covered:
+
+* Mutant 14 of seed 3 stays a survivor that neither a proof nor an interface test
+  answers. A test could kill it only if the interface page gave the length of the
+  clear to the core cycle.
+* Mutant 112 of seed 4 is open until the bench reads COV_I after an entry above 35.
+* The proof of mutant 102 models the reset as held for at least one edge of a
+  single clock, which the core's synchronizer gives with two. A reset pulse with
+  no edge in it is not covered.
+* The host gate proof starts in reset. A power-up state with a covariance read in
+  flight and cov_busy low would break it, and no reset leaves one.
+* The draws were not repeated with gate-level runs, and the gating trial
+  (``make gating-trial``) was not run, since it compares the present module with
+  itself.
