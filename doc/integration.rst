@@ -51,12 +51,20 @@ Bring-up sequence
    and optionally the starting coefficients (CAL_COEF).
 3. Load the 1,024 manifold words: write MAN_ADDR once, then MAN_DATA_LO and
    MAN_DATA_HI for each word, since MAN_ADDR advances by itself.
-4. Set CTRL.manifold_valid and CTRL.enable in one write.
+4. Set CTRL.manifold_valid and CTRL.enable in one write, with CTRL.cal_hold at 0
+   so that the pilots keep the calibration loop running.
 5. Program MIN_COUNT, SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD as the survey needs.
    A change takes effect from the next cell that the engine starts.
 
 After any core reset, repeat steps 2 to 4, because the reset clears the
-coefficients and CTRL.manifold_valid.
+coefficients, CTRL.manifold_valid and CTRL.cal_hold.
+
+To freeze the calibration, for example while the injected reference is known to
+be disturbed, write CTRL with cal_hold set and the other two bits as they stand.
+Pilots accepted after that write's reg_ack leave every coefficient as it is, and
+CAL_COEF writes still load. Writing cal_hold back to 0 lets the next pilot update
+the loop again. From release 1.4 on, both revisions carry the bit (a metal-only
+change of release 1.3), so firmware can rely on it in either stepping.
 
 Hand-off views
 --------------

@@ -482,6 +482,30 @@ which must give the released layout's base layers exactly. The run record of
 each release gives a digest of each revision's cells, their places and
 orientations, and the fill, and the clean rebuild compares its own against it.
 
+As built in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first such change is CTRL.cal_hold. The starts are release 1.3's layouts,
+rebuilt in a checkout of its commit under build/ by its own Makefile, the
+production one by release 1.3's own ECO, so the present tree's RTL and bench
+can carry the change. The change is a table of pin moves (flow/calhold_patch.tsv)
+taken from the starts' own spare report, and the stage that applies it routes
+only the changed nets, in a scratch session in which every other net is held
+as special wiring, then splices their wiring into the start's DEF.
+
+The register core's only island within reach (island 3) has two outputs that
+unchanged Metal2 wires cover, so the table uses its flop, NAND and NOR, and
+island 25's AND-OR-invert, inverter, NAND and flop, about 330 um away. The bit is
+held in two spare flops with the same D input, one for the read-back and one for
+the hold multiplexer and the leg to the calibration, so that no output drives
+both long legs. The gate at the pilot's start, and the buffer into the pilot
+flag's multiplexer, are island 11's NOR, NAND and inverter. Each leg was laid
+out on the spare report and its transition computed on the routed layout (runs,
+Release 1.4). Because the full synthesis of the changed RTL restructures logic
+that the change does not touch, sign-off compares the changed layouts with an
+incremental synthesis: release 1.3's, with the changed registers' cones from the
+full synthesis, which the equivalence checker proves equal to the changed RTL.
+
 Power
 -----
 

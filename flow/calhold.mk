@@ -101,3 +101,14 @@ calhold-paths:
 	mkdir -p $(CALHOLD_BASE)/checks $(CALHOLD_PRODUCTION)/checks
 	$(call calhold_paths,$(CALHOLD_BASE),aoa_calhold,$(CALHOLD_START_BASE),base)
 	$(call calhold_paths,$(CALHOLD_PRODUCTION),aoa_eco_calhold,$(CALHOLD_START_PRODUCTION),production)
+
+# Hand-off views of both changed revisions, from their databases, and their
+# check against flat timing
+CALHOLD_VIEWS = BUILD_base=$(CALHOLD_BASE) BUILD_production=$(CALHOLD_PRODUCTION) \
+  ROUTED_base=$(CALHOLD_BASE)/final/aoa.odb ROUTED_production=$(CALHOLD_PRODUCTION)/final/aoa.odb
+
+.PHONY: calhold-views
+calhold-views:
+	$(MAKE) views $(CALHOLD_VIEWS)
+	$(MAKE) views-check $(CALHOLD_VIEWS)
+	$(MAKE) views-check-fault $(CALHOLD_VIEWS)
