@@ -313,7 +313,33 @@ islands.
 Views, decks and the clean rebuild
 ----------------------------------
 
-See the sections added when those runs finished. Until then they are open.
+``make calhold-views`` wrote the hand-off views of both changed revisions from
+their databases (GDS, netlists, LEF, Liberty and SPEF at three corners, SDC),
+and ``make views-check`` compared each model's port timing with flat timing of
+the routed block: every arc is within 12.7 ps of it, against the tolerance of
+20 ps (worst: reg_rdata[20] fall at the slow corner, both revisions). The fault,
+a slow model with one arc 50 ps late, fails on rpt_data[3].
+
+``signoff run --release`` passed on both changed revisions (31 checks each, out
+folders build/signoff/aoa_calhold_release and aoa_eco_calhold_release).
+
+The kit's decks ran outside sign-off on both final GDS, the same files that the
+recorded runs read (build/decks14; SHA-256 9b8efa52 and 889201e0):
+
+========================  ================================================================
+Deck                      Result on both GDS (base 2 h 22 min, production 2 h 21 min)
+========================  ================================================================
+stricter antenna          no marker (20 minutes each)
+extra rules               no marker
+main tables               12,800 metal1_pin_Offgrid, inside the kit's SRAM layout, as in
+                          releases 1.1 to 1.3
+density                   AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c and TM2.c, 105
+                          markers: the fill that is left to the chip
+========================  ================================================================
+
+Each full report holds 12,905 markers of the same 14 rules as release 1.3's,
+with the same count for every rule. The markers were counted by rule and
+compared with release 1.3's counts, not located one by one.
 
 What was not run
 ----------------

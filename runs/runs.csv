@@ -31,3 +31,6 @@ gating_trial_1,all 34 clock gates of the plan on release 1.2's flow and floorpla
 gating_trial_2,bank port gates taken out (25 gates); spare report failed at 462.5 um,51972,9465,GDS and the spare report,,,,5,5,0,1095257,55.6,release_1_3.rst
 release_1_3,25 clock gates; spare sites kept inside their rows; snapshot delay cells sized on the global routes; full sign-off of both revisions with record,51972,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,7,7,0,1095308,55.6,release_1_3.rst
 release_1_3_rebuild,clean clones of 93e215b and 9838b52: make signoff of both revisions; views and views-check and the release runs on the recorded layouts; the kit decks outside sign-off,51972,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,7,7,0,1095308,55.6,release_1_3.rst
+calhold_trial_1,CTRL.cal_hold on release 1.3's base with island 3's AND-OR-invert and inverter; two outputs under unchanged Metal2 wires,52200,9465,routing of the changed nets (2 violations),,,,,,2,1095308,55.6,release_1_4.rst
+calhold_trial_2,read-back by NAND and NOR spares; one flop driving both long legs (1.08 ns at slow); sign-off without the function group on the base,52200,9465,GDS with sign-off's logic timing and layout checks,0.74,0.00,0.09,,,0,1095308,55.6,release_1_4.rst
+release_1_4,CTRL.cal_hold in the metal and via layers of both release 1.3 revisions (two spare flops); full sign-off of both with record,52200,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,,,0,1095308,55.6,release_1_4.rst
