@@ -222,6 +222,12 @@ review tables).
        one above a cell's count or at its largest loads nothing, and at the count it
        loads. With MIN_COUNT written as 0, a cell whose snapshots have stopped is
        loaded once while another cell goes on being loaded.
+       COV_SELECT is written with cell 5 and entry 36 after the clear, and with
+       entry 63 of cell 65 once the MIN_COUNT step has put 100 snapshots in its
+       window. Each COV_I read that follows must be acknowledged within 200
+       register cycles. Its word is left open by the interface page and is not
+       checked. ID must then read 0x414F4101, and entry 35 of cell 5 and entry 27
+       of cell 65 must read the bench's accumulators.
      - First review 11; second review 4; the plan (Jacobi engine, Sweeps)
    * - ``+test=calhold``
      - CTRL reads 0 after power-up. Then 36 writes each change one bit of CTRL and
@@ -686,6 +692,20 @@ phase. The COV_SELECT write waits in the port until the cut read's fetch has end
 and its handshake and the next read's request then take longer than the 34 or so
 cycles before the extra fetch's done pulse. No access through the register port is
 faster, so a host slower than about 29 ns per cycle cannot show this change.
+
+Mutant 112 of the fourth draw on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Drawn again on the RTL of release 1.4, the fourth draw's mutant 112 never sets
+cov_skip in aoa_cov_sched. A COV_I read of an entry from 36 to 63 then waits for a
+fetch that no slot makes, and the register port holds the access until a core
+reset. No run read COV_I after such a COV_SELECT write. The limits run now does,
+with entries 36 and 63 (Runs). A scratch copy of the RTL with the change fails it
+at the first of those reads, with ``no reg_ack for the read of 0x031`` at
+15,932 ns, in Verilator and in the four-state simulator. A copy of the bench
+without the entry-36 read fails at the entry-63 read. With the new step the draw
+catches the mutant in the limits run and reaches 28 of 30 and 20 of 20
+(build/signoff/b14b_s4). Its only survivors, 1 and 4, are proved equivalent.
 
 Proofs of the equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

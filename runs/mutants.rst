@@ -406,7 +406,7 @@ seed 3, 102    aoa_cov_bank: bank 7 stage2_valid without reset  proved, cov_bank
 seed 3, 104    aoa_jacobi: tag_valid[3] stuck at 1              proved, jacobi_tag_valid
 seed 4, 1      aoa_cov_sched: host gate always open             proved, cov_sched_host_gate_open (new)
 seed 4, 4      table macro address bit 7 held at 1              proved, cov_sched_table_addr7
-seed 4, 112    aoa_cov_sched: cov_skip never set                open, needs a bench test (below)
+seed 4, 112    aoa_cov_sched: cov_skip never set                killed by the limits run (below)
 =============  ===============================================  =========================================
 
 Seed 3's 93 and 104 are the 94 and 107 of release 1.2's seed-3 draw. Seed 2's
@@ -469,7 +469,33 @@ test that it needs, for the bench, is this:
   limit, and the read of ID must return 0x414F4101. The word of the COV_I read is
   not given for entries 36 to 63, so it is not checked. The design returns 0.
 
-Mutant 112 stays open until the bench has that step.
+The limits run now has that step. It reads COV_I after cell 5 and entry 36 right
+after the clear, and again after entry 63 of cell 65 once the MIN_COUNT step has
+put 100 snapshots in that window. After each it reads ID and then a valid entry of
+the same cell (35 of cell 5, 27 of cell 65) against the bench's accumulator. The
+bench waits 200 register cycles for the reg_ack. On a scratch copy of the RTL
+with cov_skip never set, the run fails at the first such read. Verilator stops at
+the first line below, and the four-state simulator gives both::
+
+    BENCH FAIL [15932.250 ns] limits: no reg_ack for the read of 0x031
+    BENCH FAIL [15957.250 ns] limits: COV_I read of cell 5 entry 36 not acknowledged within 200 register cycles
+
+A copy of the bench without the entry-36 read fails at the entry-63 read
+(1,818,857 ns). The design passes the run. With the new bench we ran the seed-4
+draw again (``signoff run signoff/aoa_calhold.toml --only mutants --seed 4 -j
+4``), and mutant 112 is caught by the limits run:
+
+==========  =========================  ========  ========  =====  ==========================
+Seed        Out folder                 All       Control   Time   Survivors
+==========  =========================  ========  ========  =====  ==========================
+4, before   build/signoff/m14_s4       28 of 30  19 of 20  561 s  1, 4; 112
+4, after    build/signoff/b14b_s4      28 of 30  20 of 20  348 s  1, 4
+==========  =========================  ========  ========  =====  ==========================
+
+The draw is the same mutant for mutant, with 17 and 111 set aside and redrawn as before.
+The bench, design and coverage checks pass with the new step
+(build/signoff/b14b_bench, lines 98.9% and branches 97.9% as before), and every
+run passes in the four-state simulator (build/b14b_sim).
 
 The proofs
 ~~~~~~~~~~
@@ -515,7 +541,8 @@ Not run or not covered:
 * Mutant 14 of seed 3 stays a survivor that neither a proof nor an interface test
   answers. A test could kill it only if the interface page gave the length of the
   clear to the core cycle.
-* Mutant 112 of seed 4 is open until the bench reads COV_I after an entry above 35.
+* The word of a COV_I read of entry 36 to 63, which answers mutant 112 of seed 4,
+  is not checked, because the interface page does not give it.
 * The proof of mutant 102 models the reset as held for at least one edge of a
   single clock, which the core's synchronizer gives with two. A reset pulse with
   no edge in it is not covered.

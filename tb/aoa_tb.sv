@@ -2124,6 +2124,30 @@ module aoa_tb;
     if (changes > 1) fail($sformatf("cell %0d: the outcome changed %0d times", cell_number, changes));
   endtask
 
+  // COV_I after a COV_SELECT entry above 35, which names no accumulator. The word
+  // is left open, but the read must be acknowledged and leave the port free.
+  task automatic check_entry_beyond_table(int cell_number, int entry, int valid_entry);
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+    reg_write_word(REG_COV_SELECT, 32'(cell_number) | (32'(entry) << 8));
+    reg_access(1'b0, REG_COV_I, 32'h0, value_i, 200);
+    open_register(REG_COV_Q);
+    if (!reg_last_ok) begin
+      // a port that holds the access stays busy until a core reset, so the run ends here
+      fail($sformatf("COV_I read of cell %0d entry %0d not acknowledged within 200 register cycles", cell_number, entry));
+      finish_run();
+      return;
+    end
+    reg_expect(REG_ID, ID_VALUE, $sformatf("ID after a COV_I read of entry %0d", entry));
+    reg_write_word(REG_COV_SELECT, 32'(cell_number) | (32'(valid_entry) << 8));
+    reg_read_word(REG_COV_I, value_i);
+    reg_read_word(REG_COV_Q, value_q);
+    if (value_i !== 32'(windows[cell_number].acc_i[valid_entry]) || value_q !== 32'(windows[cell_number].acc_q[valid_entry]))
+      fail($sformatf("cell %0d entry %0d after a read of entry %0d: read (%0d, %0d), expected (%0d, %0d)", cell_number,
+                     valid_entry, entry, $signed(value_i), $signed(value_q), windows[cell_number].acc_i[valid_entry],
+                     windows[cell_number].acc_q[valid_entry]));
+  endtask
+
   // programmed values at their limits
   task automatic test_limits();
     step_t step;
@@ -2169,6 +2193,7 @@ module aoa_tb;
     reg_write_word(REG_COV_SELECT, 32'hFFFF_FFFF);
     reg_read_word(REG_COV_SELECT, data);
     if (data[31:14] != 0 || data[7] != 0) fail($sformatf("COV_SELECT reserved bits read 0x%08h", data));
+    check_entry_beyond_table(5, 36, 35);
     reg_write_word(REG_TABLE_SELECT, 32'h0000_0180);
     reg_expect(REG_TABLE_DATA, 32'h0, "TABLE_DATA at address 128");
     reg_write_word(REG_TABLE_SELECT, 32'h0000_00C5);
@@ -2197,6 +2222,7 @@ module aoa_tb;
     queue_step_snapshots(step);
     drain_snapshots();
     check_step_windows(step);
+    check_entry_beyond_table(step_cell(step, 0), 63, 27);
     reg_read_word(REG_CELL_COUNT, start_count);
     count = windows[step_cell(step, 0)].count;
     reg_write_word(REG_MIN_COUNT, 32'(count + 1));
