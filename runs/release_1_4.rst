@@ -40,8 +40,12 @@ The default draw and seeds 2 to 4 were drawn again on the changed RTL with the
 final bench (runs/mutants.rst, Release 1.4). All four pass their bars (28, 28,
 27 and 28 of 30; 18, 18, 17 and 19 of 20). Every survivor but two is proved
 equivalent in tests/proofs, four of them by new proofs, and every proof's wrong
-copy fails. Seed 4's mutant 112 needs a bench step, and seed 3's mutant 14
-moves the post-reset clear by one cycle, which the interface page leaves free.
+copy fails. Seed 4's mutant 112 (a COV_I read of an entry above 35 never
+completes) is killed by a new step of the limits run, and the seed-4 draw then
+catches 20 of 20 in the control logic (build/signoff/b14b_s4). Seed 3's mutant
+14 moves the post-reset clear by one cycle, which the interface page leaves
+free, so it is neither tested nor proved. The recorded sign-off runs used the
+bench before that step (4e19059); the clean rebuild below uses the final one.
 
 The starts
 ----------

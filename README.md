@@ -56,8 +56,9 @@ Release 1.4), unless a line names another run.
   and the accumulator's unit test covers held pilots at one to three lanes.
   Mutant 16's test is now exact, and mutant 101's no longer depends on the
   clocks' phase. Seeds 2 to 4 and the default draw pass their bars on the
-  changed RTL, and their survivors are proved equivalent in tests/proofs, but
-  for two (below).
+  changed RTL. Their survivors are proved equivalent in tests/proofs, but for
+  seed 4's mutant 112, which a new step of the limits run now kills, and seed
+  3's mutant 14 (below).
 
 What is open, or not run:
 
@@ -69,8 +70,9 @@ What is open, or not run:
 - The free spares no longer cover 2,800 cells in the middle of the center band
   within 300 um (spare report of the changed revisions).
 - Seed 3's mutant 14 moves the post-reset clear by one cycle, which the
-  interface page leaves free, so it is neither tested nor proved. Seed 4's
-  mutant 112 needs a bench step (runs, Mutants).
+  interface page leaves free, so it is neither tested nor proved (runs,
+  Mutants). Mutant 101's test still misses with a register clock of 29.5 ns or
+  slower.
 - A direct equivalence run of a changed layout against the changed RTL gave no
   answer in 30 minutes; the proof goes through the incremental synthesis.
 - Views, the kit's decks and the clean rebuild of release 1.4: see runs,
