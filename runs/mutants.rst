@@ -536,8 +536,29 @@ The targets ran with BUILD=build/m14_proofs and build/m14_proofs_fault and with
 GATING_WORK=build/m14_gating. The wrong copy of jacobi_tag_valid now fails first on
 ``next.u_design.hold_real`` in place of ``next.u_design.radius``.
 
+The two weak tests of release 1.2's fourth draw were answered with the bench
+unlocked (verification plan). Both were shown on scratch copies of the RTL,
+outside the repository, in Verilator:
+
+* Mutant 16 (the power's exponent of a zero power with bit 1 inverted). The
+  zero-power step now searches the same window six times, writing the zeroed
+  words 900 cycles later each time; every word must be exact, the outcome may
+  change only once, and at least one search must see the new words (the design
+  sees them in 4 of 6). The mutant fails four of the searches with pexp 2 where
+  the exact word has 0.
+* Mutant 101 (the selection loaded at the wrong frame edge). Its recorded
+  behaviour, rebuilt on the present RTL, is now caught in 22 to 24 of 64 cut
+  reads at each of four start phases with a 25 ns register clock (the old step:
+  15 of 32), and in 1 to 28 of 64 from 24.7 to 29 ns. At 29.5 ns and slower
+  neither the old step nor the new one catches it, because the port's handshake
+  and the next read then take longer than the roughly 34 cycles that the mutant
+  leaves. The literal mutation on the present RTL, where the condition stands
+  behind a gate that opens only at the frame's end or in reset, fails every
+  COV_I read.
+
 Not run or not covered:
 
+* Mutant 101's test misses with a register clock of 29.5 ns or slower.
 * Mutant 14 of seed 3 stays a survivor that neither a proof nor an interface test
   answers. A test could kill it only if the interface page gave the length of the
   clear to the core cycle.
