@@ -345,9 +345,24 @@ Each full report holds 12,905 markers of the same 14 rules as release 1.3's,
 with the same count for every rule. The markers were counted by rule and
 compared with release 1.3's counts, not located one by one.
 
+A clean clone of f83da0f, with a fixed copy of the locked limits beside it,
+ran ``make signoff`` in 56 min 55 s with exit 0 (/var/cache/aoa-clean14). It
+cloned release 1.3's commit and rebuilt both starts, whose digests equal
+release 1.3's, then made the change and gave the same changed DEFs and
+incremental synthesis, byte for byte, as the recorded runs. Both revisions gave
+SIGNOFF PASS with 31 checks, the lock and record checks among them, with the
+same figures as the record (setup +0.7403 and +0.7401 ns, hold +0.0874 and
++0.0674 ns, 32.748 and 32.746 mW). Every own check and fault passed, the scope
+run found the same three difference points, and the incremental synthesis was
+proved equal to the changed RTL. The GDS files differ from the recorded ones in
+their header's date alone: the mask comparison's metal digests are the same.
+This run used the final bench, with the step that kills mutant 112.
+
 What was not run
 ----------------
 
+* The recorded runs used the bench of 4e19059; only the clean rebuild ran the
+  final bench.
 * The direct equivalence run of the changed layouts gave no answer (above).
 * The clock nets' double-spacing rule was not checked against the new wires.
 * The exact core cycle at which cal_hold is sampled is checked only by the

@@ -24,7 +24,8 @@ loop (interface page, Calibration). It is made in the metal and via layers of
 both release 1.3 revisions, with 10 of the 434 spare cells, and every base layer
 and the clock tree stay release 1.3's. Both changed revisions are **signed
 off**. The figures come from the recorded runs on commit `8725463` (runs,
-Release 1.4), unless a line names another run.
+Release 1.4), unless a line names another run, and a clean clone of `f83da0f`
+gave them again with `make signoff`.
 
 - Starts: `make starts` rebuilds both release 1.3 layouts from that release's
   commit with its own Makefile, the production one by its own ECO, and both
@@ -59,6 +60,11 @@ Release 1.4), unless a line names another run.
   changed RTL. Their survivors are proved equivalent in tests/proofs, but for
   seed 4's mutant 112, which a new step of the limits run now kills, and seed
   3's mutant 14 (below).
+- The views of both changed revisions agree with flat timing within 12.7 ps
+  (`make calhold-views`), both pass `signoff run --release` (31 checks), the
+  stricter antenna deck finds no marker, and the kit's full deck finds the same
+  12,905 markers of 14 rules as release 1.3 on both GDS, none of them an extra
+  rule: the SRAMs' off-grid pins and the fill left to the chip.
 
 What is open, or not run:
 
@@ -75,8 +81,6 @@ What is open, or not run:
   slower.
 - A direct equivalence run of a changed layout against the changed RTL gave no
   answer in 30 minutes; the proof goes through the incremental synthesis.
-- Views, the kit's decks and the clean rebuild of release 1.4: see runs,
-  Release 1.4.
 - Spares plus the ECO's full allowance stand at 56.12% of the core, 0.12 point
   over the 56% that the outline is derived from, as in release 1.3. It stands in
   signoff/pending.
@@ -125,7 +129,7 @@ Earlier releases' figures stand in their commits.
 | 1.1 | `71a25e3` (layout of `0dec9ed`) | the same RTL with 4.6% less standard-cell area, both revisions signed off in one outline of 5.258 mm2; views by `make views` | `git clone REPOSITORY aoa-1.1 && cd aoa-1.1 && git checkout 71a25e3 && make signoff` |
 | 1.2 | `b486757` (layout of `1ef3dd9`) | the same RTL and outline with 441 spare cells for metal-only changes, and the bench's new tests; both revisions signed off; views by `make views` | `git clone REPOSITORY aoa-1.2 && cd aoa-1.2 && git checkout b486757 && make signoff` |
 | 1.3 | `9838b52` and `93e215b` (layout of `8f56b30`) | 25 clock gates in the RTL, 32.74 mW in the sustained window; both revisions signed off in 1.2's outline; views by `make views` | `git clone REPOSITORY aoa-1.3 && cd aoa-1.3 && git checkout 9838b52 && make signoff` |
-| 1.4 | not yet (runs of `8725463`) | CTRL.cal_hold made in the metal and via layers of both release 1.3 revisions; both signed off against their release 1.3 starts; views by `make calhold-views` | `git clone REPOSITORY aoa-1.4 && cd aoa-1.4 && git checkout COMMIT && make signoff` |
+| 1.4 | `f83da0f` (recorded runs of `8725463`) | CTRL.cal_hold made in the metal and via layers of both release 1.3 revisions; both signed off against their release 1.3 starts; views by `make calhold-views` | `git clone REPOSITORY aoa-1.4 && cd aoa-1.4 && git checkout f83da0f && make signoff` |
 
 REPOSITORY is this repository's path or address. An older release is rebuilt
 in a clone of its own, because its copy of the limits predates the present
@@ -135,7 +139,10 @@ limits as they stood at its commit, and its own checks. It does not judge the
 old release against the present limits. The rebuilds of 1.2 and 1.3 also compare
 both revisions with the recorded base-layer digests, which a metal-only change
 relies on. Release 1.4's `make signoff` rebuilds release 1.3 in build/release13
-from its own commit first, and takes both starts from there.
+from its own commit first, and takes both starts from there. Its clean rebuild
+of `f83da0f` ran with a fixed copy of the locked limits beside it, gave SIGNOFF
+PASS on both changed revisions with the recorded figures, and took 57 minutes.
+The commits after `f83da0f` change only the release record and this README.
 
 ## Layout of the repository
 
