@@ -287,7 +287,7 @@ equivalence: $(LAYOUT)/7_stitch.odb $(SYNTH)/aoa.v | $(LOGS)
 # Constraints and taps of the placed design, by the sign-off command
 
 early: $(LAYOUT)/7_stitch.odb
-	signoff run signoff/aoa.toml --early $(LAYOUT)/7_stitch.def
+	signoff run signoff/aoa_153m6.toml --early $(LAYOUT)/7_stitch.def
 
 # Floorplan and scan targets of the placed design
 
@@ -317,7 +317,7 @@ flow-ci: $(LAYOUT)/8_detailed.odb
 	$(MAKE) check-floorplan
 
 ci:
-	signoff run signoff/aoa_calhold.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/aoa_153m6.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(MAKE) bench-sim
 	$(MAKE) xcheck
 	$(MAKE) flow-ci

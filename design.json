@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.138,
-      "target_ns": 8.138
+      "period_ns": 6.51,
+      "target_ns": 6.51
     },
     {
       "port": "reg_clk",

@@ -108,6 +108,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners $reports/clock_tree_built
+# The tree as built, before repair, for the timing study of a new clock
+write_db $layout/9_tree_built.odb
 
 # Setup
 # With the tree built, the repair sizes every cell for slack and area together,
