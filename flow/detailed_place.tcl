@@ -104,6 +104,22 @@ foreach name [standard_cell_names] {
 }
 puts "port buffers: $port_buffers"
 
+# Reset release trees
+# Repair strings the release of a reset through chains of small buffers, about
+# 16 deep to the farthest of the 1,100 flops of core_clk. Each release is
+# therefore built as a tree sized for its fanout, as a clock tree is, and held
+# dont_touch. It has no register stage, so scan shift and the reset's timing
+# stay as they are.
+foreach {flop root} {u_core_reset.released* core_reset_release u_reg_reset.released* reg_reset_release} {
+  set location [collapse_reset_cone $flop $root]
+  foreach name [list $root ${root}_n] {
+    if {[llength [[$block findNet $name] getITerms]] > 1} {
+      build_buffer_tree $name [lrange $reset_tree_buffers end end] $reset_tree_fanout $reset_tree_stripe $location
+      size_buffer_tree $name $reset_tree_buffers $reset_tree_slew
+    }
+  }
+}
+
 # Slew, load and fanout, also on the nets of ports under case analysis
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin

@@ -228,6 +228,14 @@ set scan_tree_fanout 8
 set scan_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_tree_slew 0.6
 set core_chains 7
+
+# Reset release
+# Each synchronizer's release drives its flops through a buffer tree of the
+# scan_en tree's kind and slew target (flow/detailed_place.tcl).
+set reset_tree_buffers $scan_tree_buffers
+set reset_tree_fanout 8
+set reset_tree_slew 0.6
+set reset_tree_stripe 40.0
 set scan_stripe 40.0
 
 # Stage loading
@@ -572,7 +580,7 @@ proc serpentine {insts stripe} {
 # level, and each level takes its buffer from the list of buffers, the last one
 # from there up.
 # The tree is marked dont_touch, or timing repair takes its buffers out again.
-proc build_buffer_tree {root_name buffers fanout stripe} {
+proc build_buffer_tree {root_name buffers fanout stripe {root_location {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set root [$block findNet $root_name]
@@ -654,14 +662,18 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
     incr level
   }
 
-  # The buffer beside the port drives the top of the tree alone, so the long
-  # wire from the port carries one load.
+  # The buffer beside the port (or the root's driver) drives the top of the
+  # tree alone, so the long wire from the port carries one load.
   set buffer [$db findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
   set inst [odb::dbInst_create $block $buffer "${root_name}_tree_${level}_0"]
   set net [odb::dbNet_create $block "${root_name}_branch_${level}_0"]
   [$inst findITerm X] connect $net
   [lindex $sinks 0] connect $net
-  lassign [port_location $root_name] x y
+  if {[llength $root_location]} {
+    lassign $root_location x y
+  } else {
+    lassign [port_location $root_name] x y
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend made $inst $net
@@ -679,6 +691,139 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
   puts "buffer tree: $root_name in $level levels ([join $masters {, }]), the last beside the port"
 }
 
+# The release of a reset synchronizer: its output is released OR test_mode, and
+# synthesis spreads that function over several gates in both polarities, with
+# buffers that repair then chains. Every gate of the cone goes, and two new
+# gates drive all its loads: ROOT (released or test_mode) and ROOT_n (its
+# complement), each with a net of the same name. A cell whose function is not
+# known here stops the flow rather than being guessed.
+proc collapse_reset_cone {flop_pattern root_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set flops [lmap inst [$block getInsts] {expr {[string match $flop_pattern [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $flops] != 1} {
+    error "reset cone: $flop_pattern matches [llength $flops] instances"
+  }
+  set flop [lindex $flops 0]
+  set released [[$flop findITerm Q] getNet]
+  set test_mode [[$block findBTerm test_mode] getNet]
+
+  # Truth tables over (released, test_mode) = 00, 10, 01, 11, as four bits.
+  # test_mode reaches the cone through its port buffer and the buffers of its
+  # fanout, which keep its table.
+  array set table [list [$released getName] {0 1 0 1}]
+  set mode_nets [list $test_mode]
+  while {[llength $mode_nets]} {
+    set mode_nets [lassign $mode_nets net]
+    set table([$net getName]) {0 0 1 1}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend mode_nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  set functions {
+    buf {A} inv {!A} or2 {A|B} nor2 {!(A|B)} and2 {A&B} nand2 {!(A&B)}
+  }
+  set positive {0 1 1 1}
+  set negative {1 0 0 0}
+  set cone {}
+  set loads {}
+  set nets [list $released]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst in $cone} {
+        continue
+      }
+      set kind [regsub {^sg13g2_([a-z]+[0-9]?)_[0-9]+$} [[$inst getMaster] getName] {\1}]
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      set known 1
+      foreach pin $inputs {
+        if {[$pin getNet] eq "NULL" || ![info exists table([[$pin getNet] getName])]} {
+          set known 0
+        }
+      }
+      if {!$known || ![dict exists $functions $kind]} {
+        # A load of a cone net, unless a later input of it joins the cone. A load
+        # of the synchronizer's own output (the next scan link) stays on it.
+        if {[$net getName] ne [$released getName]} {
+          dict lappend loads [$net getName] $iterm
+        }
+        continue
+      }
+      set expression [dict get $functions $kind]
+      set output_bits {}
+      foreach index {0 1 2 3} {
+        set bound $expression
+        foreach pin $inputs name {A B} {
+          if {$pin ne ""} {
+            set bound [string map [list $name [lindex $table([[$pin getNet] getName]) $index]] $bound]
+          }
+        }
+        lappend output_bits [expr "($bound) ? 1 : 0"]
+      }
+      if {$output_bits ne $positive && $output_bits ne $negative} {
+        error "reset cone: [$inst getName] gives $output_bits, neither the release nor its complement"
+      }
+      lappend cone $inst
+      set output [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+      set table([$output getName]) $output_bits
+      lappend nets $output
+    }
+  }
+
+  # Loads by polarity; a load already counted through a gate that joined the cone later is dropped
+  set sinks [dict create positive {} negative {}]
+  dict for {net_name pins} $loads {
+    set side [expr {$table($net_name) eq $positive ? "positive" : "negative"}]
+    foreach iterm $pins {
+      if {[$iterm getInst] ni $cone} {
+        dict lappend sinks $side $iterm
+      }
+    }
+  }
+  foreach inst $cone {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && $net ne $released && $net ne $test_mode && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  lassign [$flop getLocation] x y
+  foreach inst $cone {
+    odb::dbInst_destroy $inst
+  }
+
+  # Two new roots beside the synchronizer
+  foreach {side master name} [list positive sg13g2_or2_2 $root_name negative sg13g2_nor2_2 ${root_name}_n] {
+    set gate [odb::dbInst_create $block [$db findMaster $master] ${name}_gate]
+    set net [odb::dbNet_create $block $name]
+    [$gate findITerm A] connect $released
+    [$gate findITerm B] connect $test_mode
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    foreach iterm [dict get $sinks $side] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_connect
+  puts "reset cone: [$flop getName] drives [llength [dict get $sinks positive]] loads of the release and [llength [dict get $sinks negative]] of its complement, [llength $cone] gates removed"
+  list $x $y
+}
+
 # Each buffer of a tree built above gets the smallest of the buffers whose slew
 # at its loads stays under the target, from the leaves up, because a buffer's
 # size is its driver's load. The root port is held by case analysis in every
@@ -687,8 +832,10 @@ proc build_buffer_tree {root_name buffers fanout stripe} {
 proc size_buffer_tree {root_name buffers target {estimate placement}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set port [get_ports $root_name]
-  unset_case_analysis $port
+  set port [get_ports -quiet $root_name]
+  if {[llength $port]} {
+    unset_case_analysis $port
+  }
   estimate_parasitics -$estimate
 
   set levels {}
@@ -729,7 +876,9 @@ proc size_buffer_tree {root_name buffers target {estimate placement}} {
     }
   }
   # Back to the functional constraints' value
-  set_case_analysis 0 $port
+  if {[llength $port]} {
+    set_case_analysis 0 $port
+  }
   dict for {key count} $sizes {
     puts "buffer tree: $root_name level [lindex $key 0]: $count x [lindex $key 1]"
   }
