@@ -185,3 +185,28 @@ layout-digest-fault:
 	else \
 	  echo "layout-digest-fault: no FAIL verdict for the base (log $$log)"; exit 1; \
 	fi
+
+# Timing study of a new clock: every endpoint under 0.5 ns at the slow corner
+# with the tree built, before and after the tree stage's repair, by the plan's
+# classes
+STUDY := $(BUILD)/study
+
+timing-study: $(LAYOUT)/9_clock_tree.odb
+	mkdir -p $(STUDY)
+	for stage in 9_tree_built 9_clock_tree; do \
+	  TIMING_STAGE=$$stage STUDY_THRESHOLD=0.5 OUT=$(STUDY)/$$stage.tsv \
+	    $(call run_layout,flow/timing_study.tcl,$(LOGS)/timing_study.$$stage.log) || exit 1; \
+	done
+	scripts/timing_classes.py built=$(STUDY)/9_tree_built.tsv repaired=$(STUDY)/9_clock_tree.tsv | tee $(STUDY)/classes.txt
+
+# The class table must refuse a study line that it cannot read.
+timing-classes-fault: timing-study
+	mkdir -p $(OWNCHECK)/faults
+	{ cat $(STUDY)/9_tree_built.tsv; printf 'u_broken/D\tnot-a-number\tu_broken/Q\n'; } > $(OWNCHECK)/faults/timing_study.tsv
+	@if scripts/timing_classes.py built=$(OWNCHECK)/faults/timing_study.tsv > $(OWNCHECK)/faults/timing_classes.log 2>&1; then \
+	  echo "timing-classes-fault: a broken study passed"; exit 1; \
+	elif grep -q '^timing classes: FAIL: unparsed slack' $(OWNCHECK)/faults/timing_classes.log; then \
+	  echo "timing-classes-fault: failed as it must"; \
+	else \
+	  echo "timing-classes-fault: no FAIL verdict (log $(OWNCHECK)/faults/timing_classes.log)"; exit 1; \
+	fi
