@@ -591,3 +591,82 @@ record) and sign-off's notes on frozen starts and equivalence.
      - the run record's table of used spares with each leg's length and
        transition (make calhold-paths); sign-off's transition check at 0.9 ns
        on the production revision
+
+Faster speed grade (release 1.5)
+--------------------------------
+
+The plan for the 153.6 MHz part was read against the requirements, the released
+project (its specification, RTL, constraints and run records), release 1.3's
+sign-off timing table at the slow corner, and the 512x64 macro's datasheet and
+Liberty, by one reviewer who had no part in it. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A larger macro clock lead breaks the macros' inputs. The search's state
+       flop drives A_MEN and A_WEN of both manifold macros with +1.53 to +1.81
+       ns at 8.138 ns, so at 6.510 ns they fail by up to 0.10 ns with the
+       present lead, and by up to 0.60 ns with 0.5 ns more. A_WEN of the table
+       and of the eigenvector store would keep only +0.04 and +0.11 ns.
+     - high
+     - The lead stays near 1.1 ns and is set per macro type from its input
+       and output paths. Every macro input comes from a flop beside its pins,
+       decoded a cycle ahead. Bank 0's read is fixed by placement.
+     - sign-off's setup at the slow corner on every macro pin; the run
+       record's table of macro input and read slacks by macro
+   * - 31
+     - The 512x64 macro runs faster than its own access. Its data leaves 6.48
+       ns after its clock at the slow corner, 6.83 ns with OCV, against a
+       6.510 ns cycle, and its Liberty has no minimum-period arc, so sign-off
+       passes while a loader or register-port read in the cycle after a
+       snapshot's read, or a clear that writes every cycle, starts an access
+       before the last one has ended.
+     - high
+     - No access to a 512x64 macro follows another in the next cycle. At one
+       lane each bank is read at r, served to the loader or the register port
+       at r+2 and written at r+4 (D = 4), and the clear writes every second
+       cycle. The specification and the model carry the schedule.
+     - the assertion in the 512x64 wrapper, live in every bench run and in the
+       mutant draws; the accumulation model's schedule check at D = 4
+   * - 32
+     - A registered reset tree breaks scan shift: a 0 shifting through a tree
+       flop on a chain resets everything below it. And only 8 of the 1,106
+       recovery checks are short at 6.510 ns, the worst through a chain of
+       about 16 small buffers, which is a buffering fault.
+     - high
+     - The release is buffered as a tree sized for its fanout, with no
+       register stage, so scan shift and the reset's timing stay as they are.
+     - sign-off's recovery checks at the slow corner; the scan shift check
+       through all eight chains
+   * - 33
+     - The outline has no room for data stages. Releases 1.3 and 1.4 stand at
+       55.64% (56.12% with the ECO's full allowance). One point is 51,160 um2
+       and a scan flop 63.5 um2, so a 64-bit stage in the nine banks alone
+       (about 580 flops) adds 0.72 point.
+     - high
+     - A trial synthesis at 6.510 ns comes first. The base stays at or under
+       56%. The area ledger gives each fix's cost, and retimed selects are
+       preferred to data stages: the bank's mode select is registered a cycle
+       earlier, with no 64-bit stage.
+     - the study in the run record (trial area by unit); the area ledger of
+       the final netlist; the base's utilization from the floorplan check
+   * - 34
+     - A stage in the Jacobi engine's shared multiplier costs more than a cycle
+       and collides on the eigenvector store. One stage delays the rotation by
+       2 cycles (560 a cell at the clamp) and moves the column writes from odd
+       steps to even ones, so that row k's write lands in the step in which
+       row k+2 reads: a read and a write on the single-port 64x64 macro in one
+       cycle, in every rotation.
+     - medium
+     - Each stage is costed by its trips through the multiplier against the
+       3,055 cycles left under 32,000. Stages go in pairs, or the column slots
+       are planned again so that writes keep the opposite parity to reads.
+     - the bench's cell_cycles at the sweep clamp; the assertion in the
+       eigenvector store that no read and write meet in one cycle
