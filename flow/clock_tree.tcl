@@ -27,77 +27,102 @@ foreach pin [macro_clock_pins] {
 # polarity cell by cell, as the scan shift check traces it.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_inverters
 
-# Early SRAM branch
-# A root buffer beside the core_clk port drives a tree of its own over the 13
-# macro clock pins. The tree builder balances those pins among themselves but
-# not against the registers, which leaves the branch ahead of them.
+# Early SRAM branches
+# A root buffer beside the core_clk port drives a tree of its own for each macro
+# type, over that type's clock pins. The tree builder balances those pins among
+# themselves but not against the registers, which leaves each branch ahead of them.
 set port_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 10]}]
 set root_y [$port_box yMin]
-set sram_root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_clock_root]
-set sram_net [odb::dbNet_create $block sram_clock]
-$sram_net setSigType CLOCK
-[$sram_root findITerm A] connect $core_clock_net
-[$sram_root findITerm X] connect $sram_net
-foreach iterm $macro_pins {
-  $iterm connect $sram_net
+set branch_roots {}
+foreach master $macro_masters {
+  set branch $sram_branch($master)
+  set root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_${branch}_root]
+  set net [odb::dbNet_create $block sram_${branch}_clock]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $core_clock_net
+  [$root findITerm X] connect $net
+  foreach iterm $macro_pins {
+    if {[[[$iterm getInst] getMaster] getName] eq $master} {
+      $iterm connect $net
+    }
+  }
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  dict set branch_roots $master $root
 }
-$sram_root setLocation $root_x $root_y
-$sram_root setPlacementStatus PLACED
 global_connect
 estimate_parasitics -placement
 # A leaf buffer in channel CS once also drove the bank above row S2, whose
 # clock pin faces the center band; the wire round the stacked banks gave that
 # pin 0.39 ns of slew at the fast corner, over its 0.38 ns. Clusters of SRAM
 # clock pins are therefore held to the banks that face one channel.
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -no_inverters \
-  -sink_clustering_max_diameter $sram_cluster_span
+foreach master $macro_masters {
+  set branch $sram_branch($master)
+  clock_tree_synthesis -clk_nets sram_${branch}_clock -sink_clustering_size $cts_cluster_size -no_inverters \
+    -sink_clustering_max_diameter $sram_cluster_span
+}
 
-# Size the lead
-# Pad buffers go in front of the SRAM root while the lead is too long. Where the
-# branch is too slow instead, they go in front of the register tree's root, each
-# new one ahead of the pads already there.
+# Size the leads
+# Pad buffers go in front of the register tree's root while some type's lead is
+# too short, each new one ahead of the pads already there. Then pads go in front
+# of each branch's root while its lead is too long.
 set register_pins [register_clock_pins core_clk]
-set macro_names [macro_clock_pins]
-proc sram_lead {corner} {
-  global register_pins macro_names
+proc sram_lead {master corner} {
+  global register_pins
   estimate_parasitics -placement
-  expr {[mean_arrival $register_pins core_clk $corner] - [mean_arrival $macro_names core_clk $corner]}
+  set pins [lmap pin [macro_clock_pins] {
+    expr {[[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] getName] eq $master ? $pin : [continue]}
+  }]
+  expr {[mean_arrival $register_pins core_clk $corner] - [mean_arrival $pins core_clk $corner]}
+}
+proc lead_shortfall {} {
+  global macro_masters sram_lead sram_lead_tolerance
+  set worst 0.0
+  foreach master $macro_masters {
+    set worst [expr {max($worst, $sram_lead($master) - $sram_lead_tolerance - [sram_lead $master slow])}]
+  }
+  return $worst
+}
+foreach master $macro_masters {
+  puts [format "clock tree: %s lead %.3f ns at slow as built" $sram_branch($master) [sram_lead $master slow]]
 }
 set pads 0
-set lead [sram_lead slow]
-puts [format "clock tree: SRAM lead %.3f ns at slow as built" $lead]
-while {abs($lead - $sram_lead) > $sram_lead_tolerance && $pads < 12} {
-  if {$lead > $sram_lead} {
-    set loads [list sram_clock_root/A]
-    set pad_name sram_pad
-  } else {
-    set loads {}
-    foreach iterm [$core_clock_net getITerms] {
-      set name [[$iterm getInst] getName]
-      if {$name ne "sram_clock_root" && ![string match sram_pad* $name] && [$iterm isInputSignal]} {
-        lappend loads "$name/[[$iterm getMTerm] getName]"
-      }
+while {[lead_shortfall] > 0 && $pads < 12} {
+  set loads {}
+  foreach iterm [$core_clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![regexp {^(sram_.*_root|sram_pad)} $name] && [$iterm isInputSignal]} {
+      lappend loads "$name/[[$iterm getMTerm] getName]"
     }
-    set pad_name clock_pad
   }
   insert_buffer -buffer_cell $sram_pad_buffer -load_pins $loads -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-    -buffer_name $pad_name -net_name $pad_name
+    -buffer_name clock_pad -net_name clock_pad
   incr pads
-  set lead [sram_lead slow]
-  puts [format "clock tree: pad %d, SRAM lead %.3f ns at slow" $pads $lead]
+  puts [format "clock tree: register pad %d, shortfall %.3f ns" $pads [lead_shortfall]]
 }
-if {abs($lead - $sram_lead) > $sram_lead_tolerance} {
-  error [format "clock tree: SRAM lead %.3f ns after %d pads, target %.2f ns" $lead $pads $sram_lead]
-}
-foreach corner {slow fast} {
-  puts [format "clock tree: SRAM lead %.3f ns at %s, registers at %.3f ns" [sram_lead $corner] $corner \
-    [mean_arrival $register_pins core_clk $corner]]
+foreach master $macro_masters {
+  set branch $sram_branch($master)
+  set lead [sram_lead $master slow]
+  while {$lead - $sram_lead($master) > $sram_lead_tolerance && $pads < 24} {
+    insert_buffer -buffer_cell $sram_pad_buffer -load_pins [list [[dict get $branch_roots $master] getName]/A] \
+      -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] -buffer_name sram_pad -net_name sram_pad
+    incr pads
+    set lead [sram_lead $master slow]
+    puts [format "clock tree: %s pad, lead %.3f ns at slow" $branch $lead]
+  }
+  if {abs($lead - $sram_lead($master)) > $sram_lead_tolerance} {
+    error [format "clock tree: %s lead %.3f ns after %d pads, target %.2f ns" $branch $lead $pads $sram_lead($master)]
+  }
+  foreach corner {slow fast} {
+    puts [format "clock tree: %s lead %.3f ns at %s, registers at %.3f ns" $branch [sram_lead $master $corner] $corner \
+      [mean_arrival $register_pins core_clk $corner]]
+  }
 }
 
-# The SRAM root and the pads stay as built
+# The SRAM roots and the pads stay as built
 foreach inst [$block getInsts] {
-  if {[regexp {^(sram_clock_root|sram_pad|clock_pad)} [$inst getName]]} {
+  if {[regexp {^(sram_.*_root|sram_pad|clock_pad)} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -168,7 +168,13 @@ set sram_clock_pin A_CLK
 set sram_cluster_span 300.0
 set sram_root_buffer sg13g2_buf_16
 set sram_pad_buffer sg13g2_buf_2
-set sram_lead 1.2
+# Each macro type has a branch of its own and a lead of its own at the slow
+# corner (plan, SRAM timing and the early clock branch). The 512x64 read leaves
+# 6.56 ns after the macro's clock, so its lead carries the read; the table and the
+# eigenvector store read in 5.3 ns, so theirs is held near the 0.7 ns that their
+# input hold needs, which leaves their inputs the most room.
+array set sram_branch [list $bank_master bank $table_master table $eigen_master eigen]
+array set sram_lead [list $bank_master 1.4 $table_master 0.9 $eigen_master 0.9]
 set sram_lead_tolerance 0.1
 
 # Repair after the tree

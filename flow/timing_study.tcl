@@ -11,7 +11,7 @@ read_db $layout/$stage.odb
 read_timing
 set_parasitics
 estimate_parasitics -placement
-set tree_built [expr {[llength [get_cells -quiet sram_clock_root]] > 0}]
+set tree_built [expr {[llength [get_cells -quiet sram_*_root]] > 0}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }

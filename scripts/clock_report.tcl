@@ -8,12 +8,15 @@ set out $::env(OUT)
 set corners {slow typ fast}
 
 # Bounds
-# Skew is held to the tree's own bound at every corner. The lead must give the
-# SRAM reads their room at the slow corner and cover the macros' input hold
-# (0.41 ns on A_DIN) at the fast one.
+# Skew is held to the tree's own bound at every corner. Each macro type's lead
+# must stay within 0.2 ns of its target at the slow corner, where it gives the
+# reads their room, and cover the macros' input hold (0.41 ns on A_DIN) at the
+# fast one.
 set max_skew 0.3
-set lead_window(slow) {1.0 1.4}
-set lead_window(fast) {0.41 1.0}
+foreach master $macro_masters {
+  set lead_window(slow,$master) [list [expr {$sram_lead($master) - 0.2}] [expr {$sram_lead($master) + 0.2}]]
+  set lead_window(fast,$master) {0.41 1.0}
+}
 
 # Mean of the early and late arrival of a rising clock edge at a pin, in ns. The
 # timer's paths at the pin are read directly, one tag for each corner and side.
@@ -133,31 +136,38 @@ foreach clock {core_clk reg_clk} {
   }
 }
 
-# SRAM lead against the registers' mean arrival
-set macro_pins [macro_clock_pins]
+# SRAM lead of each macro type against the registers' mean arrival
 lappend lines ""
-lappend lines [format "%-6s %9s %9s %9s %9s" corner "SRAM min" "SRAM max" "reg mean" "lead (ns)"]
-foreach corner $corners {
-  set arrivals {}
-  foreach pin $macro_pins {
-    set arrival [pin_arrival $pin core_clk $corner]
-    if {$arrival eq ""} {
-      lappend failures "$pin gets no core_clk edge at $corner"
-      continue
+lappend lines [format "%-6s %-6s %9s %9s %9s %9s" type corner "SRAM min" "SRAM max" "reg mean" "lead (ns)"]
+foreach master $macro_masters {
+  set macro_pins [lmap pin [macro_clock_pins] {
+    expr {[[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] getName] eq $master ? $pin : [continue]}
+  }]
+  if {![llength $macro_pins]} {
+    fail "no clock pin of a $master"
+  }
+  foreach corner $corners {
+    set arrivals {}
+    foreach pin $macro_pins {
+      set arrival [pin_arrival $pin core_clk $corner]
+      if {$arrival eq ""} {
+        lappend failures "$pin gets no core_clk edge at $corner"
+        continue
+      }
+      lappend arrivals $arrival
     }
-    lappend arrivals $arrival
-  }
-  if {![llength $arrivals]} {
-    fail "no SRAM clock pin is reached at $corner"
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set lead [expr {$register_mean(core_clk,$corner) - $mean}]
-  lappend lines [format "%-6s %9.3f %9.3f %9.3f %9.3f" $corner [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals] $register_mean(core_clk,$corner) $lead]
-  if {[info exists lead_window($corner)]} {
-    lassign $lead_window($corner) low high
-    if {$lead < $low || $lead > $high} {
-      lappend failures [format "SRAM lead %.3f ns at %s is outside %.2f to %.2f ns" $lead $corner $low $high]
+    if {![llength $arrivals]} {
+      fail "no clock pin of a $master is reached at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set lead [expr {$register_mean(core_clk,$corner) - $mean}]
+    lappend lines [format "%-6s %-6s %9.3f %9.3f %9.3f %9.3f" $sram_branch($master) $corner [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] $register_mean(core_clk,$corner) $lead]
+    if {[info exists lead_window($corner,$master)]} {
+      lassign $lead_window($corner,$master) low high
+      if {$lead < $low || $lead > $high} {
+        lappend failures [format "SRAM lead of the %s type %.3f ns at %s is outside %.2f to %.2f ns" $sram_branch($master) $lead $corner $low $high]
+      }
     }
   }
 }
