@@ -10,9 +10,6 @@ include tools/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
-include flow/calhold.mk
-include flow/metal.mk
-include tools/calhold.mk
 include tests/power/power.mk
 include tests/proofs/gating_trial/gating_trial.mk
 include tests/proofs/proofs.mk
@@ -26,7 +23,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc tools/router_options.tcl
 
-.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-layout signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
 
 .DEFAULT_GOAL := all
 
@@ -153,7 +150,7 @@ final: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 
 PARASITICS := $(BUILD)/parasitics
 ROUTED_TIMING := $(BUILD)/timing
-SIGNOFF_RUN ?= build/signoff/aoa
+SIGNOFF_RUN ?= build/signoff/aoa_153m6
 
 $(PARASITICS)/slow.spef: $(FINAL)/aoa.def flow/extract.tcl
 	ROUTED=$(FINAL)/aoa.def OUT=$(PARASITICS) openroad -exit -no_init -threads 4 flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
@@ -232,36 +229,19 @@ routed-image: $(FINAL)/aoa.def
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/routed_image.log 2>&1 || (tail -20 $(LOGS)/routed_image.log; exit 1)
 	magick $(LAYOUT)/routed_large.png -resize 800x -colors 32 doc/images/routed.png
 
-# Release 1.4: the starts rebuilt from release 1.3's commit, the change made in
-# the metal and via layers of both, the equivalence runs beside the sign-off of
-# each changed revision, then the spares, the digests of the base layers, the
-# wiring and mask comparisons and their faults; every part after the layouts runs
-# before the target fails.
+# Release 1.5, the 153.6 MHz part: the base revision from the RTL to GDS and its
+# sign-off, the production ECO on it and its sign-off, and the digests of both
+# layouts; every part runs before the target fails. The 122.88 MHz part is
+# release 1.4, built by the make signoff of its own commit.
 SIGNOFF_FLAGS ?=
+BASE_CONFIG := signoff/aoa_153m6.toml
 
 signoff:
-	$(MAKE) starts
-	$(MAKE) calhold
-	$(MAKE) calhold-synthesis
-	mkdir -p $(CALHOLD_BASE)/logs
-	status=0; \
-	  { $(MAKE) calhold-difference && $(MAKE) calhold-difference-fault && $(MAKE) calhold-synthesis-equivalence; } \
-	    > $(CALHOLD_BASE)/logs/equivalence.log 2>&1 & equivalence=$$!; \
-	  $(MAKE) calhold-signoff-base || status=1; $(MAKE) calhold-signoff-production || status=1; \
-	  $(MAKE) calhold-paths || status=1; $(MAKE) calhold-spares || status=1; \
-	  $(MAKE) calhold-digest || status=1; $(MAKE) layout-digest-fault DIGEST_BASE=$(CALHOLD_BASE)/final/aoa.def || status=1; \
-	  $(MAKE) -k wiring-check wiring-check-fault mask-compare mask-compare-fault || status=1; \
-	  wait $$equivalence || status=1; \
-	  grep -h '^calhold \|Verdict\|fault:' $(CALHOLD_BASE)/logs/equivalence.log; exit $$status
-
-# A full layout and sign-off of both revisions from the present RTL, as for a
-# base-layer spin; release 1.4 does not use it.
-signoff-layout:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; \
 	  $(MAKE) layout-digest || status=1; $(MAKE) layout-digest-fault || status=1; exit $$status
 
 signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
-	status=0; signoff run signoff/aoa.toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; \
 	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \
 	  $(MAKE) scan-check SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \

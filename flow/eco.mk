@@ -10,6 +10,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_BEFORE ?= build/signoff/eco_before
 ECO_MAX_MOVE := 20
+ECO_CONFIG := signoff/aoa_eco_153m6.toml
 
 .PHONY: eco eco-before eco-checks eco-frozen-check eco-moves-check eco-hold-share eco-check-faults eco-signoff
 
@@ -18,7 +19,7 @@ $(ECO_STAMPS)/%: FORCE
 	@{ echo 'parameters: $(PARAMETERS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
-$(ECO_STAMPS)/before: signoff/aoa_eco.toml constraints/aoa_func.sdc constraints/aoa_shift.sdc
+$(ECO_STAMPS)/before: $(ECO_CONFIG) constraints/aoa_func.sdc constraints/aoa_shift.sdc
 $(ECO_STAMPS)/eco: flow/eco.tcl flow/settings.tcl constraints/aoa_func.sdc constraints/aoa_shift.sdc
 $(ECO_STAMPS)/gds: flow/gds_merge.py
 
@@ -30,7 +31,7 @@ eco-before: $(ECO_BEFORE)/report.json
 
 $(ECO_BEFORE)/report.json: $(ECO_BASE)/final/aoa.def $(ECO_STAMPS)/before
 	mkdir -p $(ECO_LOGS)
-	signoff run signoff/aoa_eco.toml --only slack,electrical -D layout=$(ECO_BASE)/final -D base=$(ECO_BASE)/final \
+	signoff run $(ECO_CONFIG) --only slack,electrical -D layout=$(ECO_BASE)/final -D base=$(ECO_BASE)/final \
 	  --out $(ECO_BEFORE) -j 4 > $(ECO_LOGS)/before.log 2>&1; status=$$?; \
 	  grep -A4 '^\(PASS\|FAIL\)  electrical' $(ECO_LOGS)/before.log; tail -1 $(ECO_LOGS)/before.log; \
 	  [ $$status -le 1 ] && grep -q '^\(PASS\|FAIL\)  slack' $(ECO_LOGS)/before.log \
@@ -101,10 +102,10 @@ eco-check-faults: $(ECO_FINAL)/aoa.def
 # spares of the base against those of the production revision; every part runs
 # before the target fails.
 ECO_SPARES = SPARE_DEF=$(ECO_BASE)/final/aoa.def SPARE_PRODUCTION=$(ECO_FINAL)/aoa.def
-ECO_POWER = POWER_NETLIST=$(ECO_FINAL)/aoa.v POWER_SIGNOFF=build/signoff/aoa_eco POWER_OUT=$(ECO_CHECKS)/power_ledger
+ECO_POWER = POWER_NETLIST=$(ECO_FINAL)/aoa.v POWER_SIGNOFF=build/signoff/aoa_eco_153m6 POWER_OUT=$(ECO_CHECKS)/power_ledger
 
 eco-signoff: $(ECO_FINAL)/aoa.gds signoff/aoa.supply.toml
-	status=0; signoff run signoff/aoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco-checks || status=1; $(MAKE) eco-check-faults || status=1; \
 	  $(MAKE) spare-report $(ECO_SPARES) SPARE_OUT=$(ECO_CHECKS)/spare_report.txt || status=1; \
 	  $(MAKE) spare-report-fault $(ECO_SPARES) SPARE_FAULTS=$(ECO_FAULTS)/spares || status=1; \

@@ -1,97 +1,0 @@
-# Dinantian-AOA, flat block: implementation side of the sign-off configuration
-include = ["signoff/aoa.limits.toml", "signoff/aoa.supply.toml"]
-design = "design.json"
-# Timeouts are stretched for the full run: the decks read a 5.4 mm2 die with
-# 186,000 fill cells, and DRC time follows the core's area.
-patience = 5
-
-[files]
-synth = "build/aoa/synth/aoa.v"
-def = "build/aoa/final/aoa.def"
-gds = "build/aoa/final/aoa.gds"
-
-# Modes, timed by case analysis on scan_en and test_mode
-[[mode]]
-name = "func"
-sdc = ["constraints/aoa_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/aoa_shift.sdc"]
-
-# Register port crossing
-# core_clk and reg_clk are unrelated, and the handshake of the register port is
-# the only place where they meet.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport.request"]
-to = ["u_regport.u_request_sync.meta"]
-reason = "the port's request level enters core_clk through the two-flop synchronizer u_request_sync (Register port crossing, Signals)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_core.done", "u_reg_core.busy", "u_reg_core.ready"]
-to = ["u_regport.u_done_sync.meta", "u_regport.u_busy_sync.meta", "u_regport.u_ready_sync.meta"]
-reason = "the core's done, busy and ready levels are registers of their own and return to reg_clk through two-flop synchronizers (Register port crossing, Signals)"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regport.held_addr", "u_regport.held_wdata", "u_regport.held_write"]
-reason = "the held access loads only when an access starts, with done_synced and busy_synced low, and the core reads it only behind core_req, so it is stable for at least two core cycles before it is used (Register port crossing, Normal access)"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_core.rdata"]
-to = ["u_regport.reg_rdata"]
-reason = "the core loads its read data before core_done rises, and reg_rdata loads it only on the edge at which done_synced is first seen high (Register port crossing, Normal access)"
-
-# Resets
-# Both resets assert at once and release through two flops of their own clock.
-# The entries name the functional mode alone. Shift mode holds both
-# synchronizers released with test_mode and shifts through scan flops, not
-# muxes, so the search leaves it out and a shift entry would match nothing.
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.stage", "u_core_reset.released"]
-modes = ["func"]
-reason = "core_rst_n is asynchronous and is released to core_clk through the two-flop reset synchronizer u_core_reset (Resets)"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_reg_reset.stage", "u_reg_reset.released"]
-modes = ["func"]
-reason = "reg_rst_n is asynchronous and is released to reg_clk through the two-flop reset synchronizer u_reg_reset (Resets)"
-
-# Memories, all the kit's own
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Power from the sustained workload
-[power]
-mode = "func"
-workload = "test=workload"
-# The sustained phase alone: the engine runs while snapshots arrive back to
-# back. The rest of the run is the manifold load, idle waits and the drain.
-from_ns = "sustained_start_ns"
-to_ns = "sustained_end_ns"
-
-# The kit's main DRC rules only. The extra rules run on one core and took over
-# an hour on dies of this size; at a release they are left out above 10,000
-# cells in the same way.
-[decks]
-extra_rules = false
