@@ -166,6 +166,12 @@ b whose ratio is above that of b - 1 and not below that of b + 1, with the indic
 wrapping round at 512. Ratios are compared by cross-multiplication, without
 division.
 
+rpt_valid and rpt_data come from registers, and rpt_ready goes only into
+registers. While rpt_valid is high and rpt_ready low the word stays exactly
+as it is, so no word arrives at the port after rpt_ready falls. After a word is
+taken, rpt_valid is low for at least one cycle, so the stream carries at most one
+word every second cycle.
+
 A power of 0 is sent as pman 0 and pexp 0. The power and the fit come from a
 second reading of the bearing's manifold word after the scan. A word written
 during the search can give N = 0 there, and then P and the power are 0 and the
