@@ -52,7 +52,13 @@ module aoa_music_power (
   logic [15:0]           dividend_low;
   logic [15:0]           quotient;
 
-  logic                  multiplier_bit;
+  logic                  add_norm;
+  logic [2:0]            add_square;
+  logic                  add_norm_next;
+  logic [2:0]            add_square_next;
+  logic                  weighted_next;
+  logic [1:0]            term_next;
+  logic [4:0]            step_next;
   logic [24:0]           addend;
   logic [27:0]           sum;
   logic [24:0]           shifted;
@@ -70,8 +76,6 @@ module aoa_music_power (
   logic [9:0]            exponent_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [25:0]           compare;
-  logic [31:0]           term_value;
-  logic [24:0]           term_square;
 
   assign count_used   = (count == 24'd0) ? 24'd1 : count;
   assign product      = {high, low};
@@ -79,26 +83,28 @@ module aoa_music_power (
   assign normalized   = product[51] | product_zero;
   assign byte_clear   = (product[51 -: 8] == 8'd0);
 
-  // Multiplier bit and addend: n's bits leave through low for D, and the three
-  // eigenvalues are read bit by bit for W, one term a cycle.
-  assign multiplier_bit = (state == DENOMINATOR) ? low[0] : term_value[step];
-  assign addend         = !multiplier_bit ? 25'd0 : (state == DENOMINATOR) ? 25'(norm) : term_square;
+  // Addend selects, decoded a cycle ahead: N where the next bit of n is set, and
+  // s_v where the next bit of lambda_v is set. n's bits leave through low for D,
+  // and the eigenvalues are read bit by bit for W, one term a cycle.
+  assign weighted_next = ((state == DENOMINATOR_NORMALIZE) & normalized) |
+                         ((state == WEIGHTED) & ~((term == 2'd2) & (step == 5'd23)));
+  assign term_next     = ((state != WEIGHTED) | (term == 2'd2)) ? 2'd0 : term + 2'd1;
+  assign step_next     = (state != WEIGHTED) ? 5'd0 : (term == 2'd2) ? step + 5'd1 : step;
+  assign add_norm_next = ((state == IDLE) & start & count_used[0]) |
+                         ((state == DENOMINATOR) & (step != 5'd23) & low[1]);
 
-  // term stops at 2 and step at 23 in the weighted sum, so the fourth term code
-  // and the eight bits above the eigenvalue are padding that no sum reads
-  always_comb begin
-    case (term)
-      2'd0:    term_square = square[0];
-      2'd1:    term_square = square[1];
-      default: term_square = square[2];
-    endcase
-    case (term)
-      2'd0:    term_value = {8'd0, value[0]};
-      2'd1:    term_value = {8'd0, value[1]};
-      default: term_value = {8'd0, value[2]};
-    endcase
+  // step_next stops at 23 wherever weighted_next is set, so the eight bits above
+  // each eigenvalue are padding that no select reads
+  for (genvar v = 0; v < 3; v++) begin : g_add_square
+    logic [31:0] value_bits;
+
+    assign value_bits         = {8'd0, value[v]};
+    assign add_square_next[v] = weighted_next & (term_next == 2'(v)) & value_bits[step_next];
   end
-  assign sum            = high + 28'(addend);
+
+  assign addend = ({25{add_norm}} & 25'(norm)) | ({25{add_square[0]}} & square[0]) |
+                  ({25{add_square[1]}} & square[1]) | ({25{add_square[2]}} & square[2]);
+  assign sum    = high + 28'(addend);
 
   // divider step
   assign shifted    = (step == 5'd0) ? remainder : {remainder[23:0], dividend_low[15]};
@@ -118,12 +124,16 @@ module aoa_music_power (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      step  <= 5'd0;
-      term  <= 2'd0;
-      done  <= 1'b0;
+      state      <= IDLE;
+      step       <= 5'd0;
+      term       <= 2'd0;
+      done       <= 1'b0;
+      add_norm   <= 1'b0;
+      add_square <= 3'd0;
     end else begin
-      done <= 1'b0;
+      done       <= 1'b0;
+      add_norm   <= add_norm_next;
+      add_square <= add_square_next;
       case (state)
         IDLE: begin
           step <= 5'd0;
