@@ -57,6 +57,7 @@ module aoa_music (
 
   // search registers
   logic         take;
+  logic         bank_write_any;
   logic         subspace_clk;
   logic [6:0]   cell_index;
   logic [1:0]   sources;
@@ -66,7 +67,9 @@ module aoa_music (
   logic [23:0]  count;
   logic signed [6:0] scale;
 
-  assign subspace_ready = (state == IDLE);
+  // A scan's first read is decided as the subspace is taken, so the take waits
+  // out a manifold write in the banks.
+  assign subspace_ready = (state == IDLE) & ~bank_write_any;
   assign take           = subspace_valid & subspace_ready;
   assign busy           = (state != IDLE);
 
@@ -92,10 +95,10 @@ module aoa_music (
   // read schedule
   logic [2:0]  phase;
   logic [9:0]  read_position;
-  logic        scan_read;
-  logic        reread;
-  logic        read_now;
-  logic [8:0]  read_bearing;
+  logic        scan_read_next;
+  logic        reread_next;
+  logic        read_next;
+  logic        bank_busy;
   logic [1:0]  rank;
   logic [1:0]  reports;
   logic        scan_done;
@@ -107,11 +110,14 @@ module aoa_music (
   logic [8:0]  peak_bearing [3];
   logic [8:0]  rank_bearing;
 
-  assign scan_read    = (state == SCAN) & (phase == 3'd0) & (read_position <= LAST_READ);
-  assign reread       = (state == REREAD);
-  assign read_now     = scan_read | reread;
-  assign read_bearing = reread ? rank_bearing : read_position[8:0];
-  assign accepted     = report_valid & report_ready;
+  // Reads are decided a cycle ahead into the bank registers. A scan read is
+  // decided in the cycle before phase 0, so it reaches the banks at phase 0. A
+  // second reading waits in REREAD until the banks are free.
+  assign scan_read_next = (take & (subspace_sources != 2'd0)) |
+                          ((state == SCAN) & (phase == 3'd7) & (read_position <= LAST_READ) & ~scan_done);
+  assign reread_next    = (state == REREAD) & ~bank_busy;
+  assign read_next      = scan_read_next | reread_next;
+  assign accepted       = report_valid & report_ready;
   assign last_rank    = (rank + 2'd1 == reports);
 
   // rank never passes 2, and its fourth code reads the last peak
@@ -178,7 +184,7 @@ module aoa_music (
         end
         SCAN: begin
           phase <= phase + 3'd1;
-          if (scan_read) begin
+          if (phase == 3'd0 && read_position <= LAST_READ) begin
             read_position <= read_position + 10'd1;
           end
           if (scan_done) begin
@@ -189,7 +195,9 @@ module aoa_music (
           state <= (reports == 2'd0) ? IDLE : REREAD;
         end
         REREAD: begin
-          state <= POWER;
+          if (reread_next) begin
+            state <= POWER;
+          end
         end
         POWER: begin
           if (power_done) begin
@@ -213,31 +221,63 @@ module aoa_music (
   end
 
   // manifold banks
-  logic        write_fire;
+  // Every bank pin comes from a register, loaded a cycle ahead. A 512x64 access
+  // at the slow corner is longer than a cycle, so a bank must stay idle for a
+  // cycle after each access. Reads and writes are therefore only decided while
+  // the banks are idle, and a write is never decided at phase 6 of a scan
+  // window, where its access would block the read of phase 0.
+  logic        write_next;
+  logic        write_bank_b;
   logic        bank_a_enable;
   logic        bank_b_enable;
   logic        bank_a_write;
   logic        bank_b_write;
+  logic        bank_read;
   logic [8:0]  bank_address;
   logic [63:0] bank_a_rdata;
   logic [63:0] bank_b_rdata;
 
-  // A write waits for a cycle without a search read, and is never repeated while
-  // its done pulse is out, since the request falls only after that pulse.
-  assign write_fire    = manifold_write_req & ~manifold_write_done & ~read_now;
-  assign bank_a_write  = write_fire & ~manifold_write_addr[9];
-  assign bank_b_write  = write_fire & manifold_write_addr[9];
-  assign bank_a_enable = read_now | bank_a_write;
-  assign bank_b_enable = read_now | bank_b_write;
-  assign bank_address  = read_now ? read_bearing : manifold_write_addr[8:0];
+  assign bank_busy      = bank_a_enable | bank_b_enable;
+  assign bank_write_any = bank_a_write | bank_b_write;
+  assign write_next     = manifold_write_req & ~manifold_write_done & ~bank_busy & ~read_next &
+                          ~((state == SCAN) & (phase == 3'd6));
+  assign write_bank_b   = manifold_write_addr[9];
+
+  // every read enables both banks
+  assign bank_read = bank_a_enable & ~bank_a_write;
 
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
+      bank_a_enable       <= 1'b0;
+      bank_b_enable       <= 1'b0;
+      bank_a_write        <= 1'b0;
+      bank_b_write        <= 1'b0;
+      bank_address        <= 9'd0;
       manifold_write_done <= 1'b0;
     end else begin
-      manifold_write_done <= write_fire;
+      bank_a_enable       <= read_next | (write_next & ~write_bank_b);
+      bank_b_enable       <= read_next | (write_next & write_bank_b);
+      bank_a_write        <= write_next & ~write_bank_b;
+      bank_b_write        <= write_next & write_bank_b;
+      manifold_write_done <= write_next;
+      if (write_next) begin
+        bank_address <= manifold_write_addr[8:0];
+      end else if (reread_next) begin
+        bank_address <= rank_bearing;
+      end else if (scan_read_next) begin
+        bank_address <= (state == SCAN) ? read_position[8:0] : 9'd0;
+      end
     end
   end
+
+  // no bank access in the cycle after another
+  bank_a_rests: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bank_a_enable && (read_next || (write_next && !write_bank_b))))
+  else $error("manifold bank A accessed in two cycles in a row");
+
+  bank_b_rests: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bank_b_enable && (read_next || (write_next && write_bank_b))))
+  else $error("manifold bank B accessed in two cycles in a row");
 
   aoa_sram_512x64 u_manifold_a (
     .clk    (clk),
@@ -266,7 +306,7 @@ module aoa_music (
     if (!rst_n) begin
       capture <= 1'b0;
     end else begin
-      capture <= read_now;
+      capture <= bank_read;
     end
   end
 
@@ -283,30 +323,56 @@ module aoa_music (
   end
 
   // antenna select
+  // The antenna is also kept one-hot, a cycle ahead, so that the wide selects
+  // of the manifold sample and of the vector components see a register.
   logic [2:0]  antenna;
+  logic [7:0]  antenna_select;
   logic        select_clk;
   logic [15:0] manifold_sample;
-  logic signed [7:0]  select_ai;
-  logic signed [7:0]  select_aq;
+  logic [12:0] stored_component [6];
+  logic [3:0]  ai_negative;
+  logic [3:0]  ai_one;
+  logic [3:0]  ai_two;
+  logic [3:0]  aq_negative;
+  logic [3:0]  aq_one;
+  logic [3:0]  aq_two;
   logic signed [11:0] select_vi [3];
   logic signed [11:0] select_vq [3];
 
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_run <= 1'b0;
-      antenna    <= 3'd0;
+      select_run     <= 1'b0;
+      antenna        <= 3'd0;
+      antenna_select <= 8'd0;
     end else if (capture) begin
-      select_run <= 1'b1;
-      antenna    <= 3'd0;
+      select_run     <= 1'b1;
+      antenna        <= 3'd0;
+      antenna_select <= 8'd1;
     end else if (select_run) begin
-      antenna <= antenna + 3'd1;
+      antenna        <= antenna + 3'd1;
+      antenna_select <= {antenna_select[6:0], 1'b0};
       if (antenna == 3'd7) begin
         select_run <= 1'b0;
       end
     end
   end
 
-  assign manifold_sample = antenna[2] ? word_b[16*antenna[1:0] +: 16] : word_a[16*antenna[1:0] +: 16];
+  always_comb begin
+    manifold_sample = 16'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (antenna_select[k]) begin
+        manifold_sample = manifold_sample | ((k < 4) ? word_a[16 * (k % 4) +: 16] : word_b[16 * (k % 4) +: 16]);
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      stored_component[c] = 13'd0;
+      for (int k = 0; k < 8; k++) begin
+        if (antenna_select[k]) begin
+          stored_component[c] = stored_component[c] | vectors[(((c / 2) * 8 + k) * 2 + (c % 2)) * 13 +: 13];
+        end
+      end
+    end
+  end
 
   aoa_clock_gate u_select_gate (
     .clk       (clk),
@@ -326,20 +392,41 @@ module aoa_music (
     return 12'(incremented >>> 1);
   endfunction
 
+  // Radix-4 digit j of an 8-bit value, from bits 2j + 1, 2j and 2j - 1. The
+  // digit is -2 to 2 and is held as its sign (bit 2j + 1) and whether its size
+  // is one or two, which are the selects of the partial products.
+  function automatic logic [11:0] recode(input logic [7:0] value);
+    logic [8:0] extended;
+    logic [3:0] negative;
+    logic [3:0] one;
+    logic [3:0] two;
+    extended = {value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      negative[j] = extended[2 * j + 2];
+      one[j]      = extended[2 * j + 1] ^ extended[2 * j];
+      two[j]      = (extended[2 * j + 2] & ~extended[2 * j + 1] & ~extended[2 * j]) |
+                    (~extended[2 * j + 2] & extended[2 * j + 1] & extended[2 * j]);
+    end
+    return {negative, one, two};
+  endfunction
+
   // Vectors beyond the source count are zeroed here rather than at the copy,
   // which masks 72 bits instead of 624.
   always_ff @(posedge select_clk) begin
-    select_ai <= manifold_sample[7:0];
-    select_aq <= manifold_sample[15:8];
+    {ai_negative, ai_one, ai_two} <= recode(manifold_sample[7:0]);
+    {aq_negative, aq_one, aq_two} <= recode(manifold_sample[15:8]);
     for (int v = 0; v < 3; v++) begin
-      select_vi[v] <= (2'(v) < sources) ? round_vector(vectors[((v * 8 + int'(antenna)) * 2 + 0) * 13 +: 13]) : 12'sd0;
-      select_vq[v] <= (2'(v) < sources) ? round_vector(vectors[((v * 8 + int'(antenna)) * 2 + 1) * 13 +: 13]) : 12'sd0;
+      select_vi[v] <= (2'(v) < sources) ? round_vector(stored_component[2 * v]) : 12'sd0;
+      select_vq[v] <= (2'(v) < sources) ? round_vector(stored_component[2 * v + 1]) : 12'sd0;
     end
   end
 
   // multiply-accumulate
   logic [2:0]  sum_antenna;
+  logic        sum_first;
   logic        sum_clk;
+  logic signed [7:0]  sample_i;
+  logic signed [7:0]  sample_q;
   logic signed [23:0] projection_re [3];
   logic signed [23:0] projection_im [3];
   logic [18:0] norm_sum;
@@ -348,10 +435,12 @@ module aoa_music (
     if (!rst_n) begin
       sum_run     <= 1'b0;
       sum_antenna <= 3'd0;
+      sum_first   <= 1'b1;
       sum_done    <= 1'b0;
     end else begin
       sum_run     <= select_run;
       sum_antenna <= antenna;
+      sum_first   <= antenna == 3'd0;
       sum_done    <= sum_run & (sum_antenna == 3'd7);
     end
   end
@@ -363,17 +452,61 @@ module aoa_music (
     .gated_clk (sum_clk)
   );
 
-  // conj(a) * v for each signal vector. The sums start from 2^7, which rounds
-  // them half up when the low eight bits are dropped.
+  // the manifold sample back from its digits, for the norm
+  for (genvar j = 0; j < 4; j++) begin : g_sample
+    assign sample_i[2 * j + 1] = ai_negative[j];
+    assign sample_q[2 * j + 1] = aq_negative[j];
+    if (j == 0) begin : g_low
+      assign sample_i[0] = ai_one[0];
+      assign sample_q[0] = aq_one[0];
+    end else begin : g_high
+      assign sample_i[2 * j] = ai_one[j] ^ ai_negative[j - 1];
+      assign sample_q[2 * j] = aq_one[j] ^ aq_negative[j - 1];
+    end
+  end
+
+  // Partial product of one digit and a vector component: the component or its
+  // double, inverted for a negative digit. The one that completes the negation
+  // is added separately, at the digit's weight.
+  function automatic logic signed [23:0] partial(input logic negative, input logic one, input logic two,
+                                                 input logic signed [11:0] component, input int weight);
+    logic signed [12:0] size;
+    size = one ? 13'(component) : two ? 13'(component) <<< 1 : 13'sd0;
+    return 24'(negative ? ~size : size) <<< (2 * weight);
+  endfunction
+
+  function automatic logic [23:0] completion(input logic [3:0] negative);
+    return {17'd0, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
+  endfunction
+
+  // conj(a) * v for each signal vector, with the negated digits of aQ for the
+  // imaginary part. The sums start from 2^7, which rounds them half up when the
+  // low eight bits are dropped.
   always_ff @(posedge sum_clk) begin
     for (int v = 0; v < 3; v++) begin
-      projection_re[v] <= ((sum_antenna == 3'd0) ? 24'sd128 : projection_re[v]) +
-                          24'(select_ai * select_vi[v]) + 24'(select_aq * select_vq[v]);
-      projection_im[v] <= ((sum_antenna == 3'd0) ? 24'sd128 : projection_im[v]) +
-                          24'(select_ai * select_vq[v]) - 24'(select_aq * select_vi[v]);
+      projection_re[v] <= (sum_first ? 24'sd128 : projection_re[v]) +
+                          partial(ai_negative[0], ai_one[0], ai_two[0], select_vi[v], 0) +
+                          partial(ai_negative[1], ai_one[1], ai_two[1], select_vi[v], 1) +
+                          partial(ai_negative[2], ai_one[2], ai_two[2], select_vi[v], 2) +
+                          partial(ai_negative[3], ai_one[3], ai_two[3], select_vi[v], 3) +
+                          partial(aq_negative[0], aq_one[0], aq_two[0], select_vq[v], 0) +
+                          partial(aq_negative[1], aq_one[1], aq_two[1], select_vq[v], 1) +
+                          partial(aq_negative[2], aq_one[2], aq_two[2], select_vq[v], 2) +
+                          partial(aq_negative[3], aq_one[3], aq_two[3], select_vq[v], 3) +
+                          completion(ai_negative) + completion(aq_negative);
+      projection_im[v] <= (sum_first ? 24'sd128 : projection_im[v]) +
+                          partial(ai_negative[0], ai_one[0], ai_two[0], select_vq[v], 0) +
+                          partial(ai_negative[1], ai_one[1], ai_two[1], select_vq[v], 1) +
+                          partial(ai_negative[2], ai_one[2], ai_two[2], select_vq[v], 2) +
+                          partial(ai_negative[3], ai_one[3], ai_two[3], select_vq[v], 3) +
+                          partial(~aq_negative[0], aq_one[0], aq_two[0], select_vi[v], 0) +
+                          partial(~aq_negative[1], aq_one[1], aq_two[1], select_vi[v], 1) +
+                          partial(~aq_negative[2], aq_one[2], aq_two[2], select_vi[v], 2) +
+                          partial(~aq_negative[3], aq_one[3], aq_two[3], select_vi[v], 3) +
+                          completion(ai_negative) + completion(~aq_negative);
     end
-    norm_sum <= ((sum_antenna == 3'd0) ? 19'd0 : norm_sum) +
-                19'(16'(select_ai * select_ai)) + 19'(16'(select_aq * select_aq));
+    norm_sum <= (sum_first ? 19'd0 : norm_sum) +
+                19'(16'(sample_i * sample_i)) + 19'(16'(sample_q * sample_q));
   end
 
   // rounding to 13 bits
@@ -400,16 +533,24 @@ module aoa_music (
 
   aoa_clock_gate u_rounded_gate (
     .clk       (clk),
-    .enable    (sum_done),
+    .enable    (sum_done | square_run),
     .scan_en   (scan_en),
     .gated_clk (rounded_clk)
   );
 
+  // The components shift down one place a cycle while they are squared, so the
+  // squarer always takes rounded[0] and needs no select.
   always_ff @(posedge rounded_clk) begin
-    for (int c = 0; c < 6; c++) begin
-      rounded[c] <= round_component(components[c][23:8]);
+    if (sum_done) begin
+      for (int c = 0; c < 6; c++) begin
+        rounded[c] <= round_component(components[c][23:8]);
+      end
+      norm_held <= norm_sum;
+    end else begin
+      for (int c = 0; c < 5; c++) begin
+        rounded[c] <= rounded[c + 1];
+      end
     end
-    norm_held <= norm_sum;
   end
 
   // squares, one component a cycle
@@ -417,7 +558,6 @@ module aoa_music (
   logic        square_clk;
   logic [23:0] square;
   logic [2:0]  square_component;
-  logic signed [12:0] square_input;
 
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -440,18 +580,6 @@ module aoa_music (
     end
   end
 
-  // square_index rests at 6 after a position, where the gate holds the square
-  always_comb begin
-    case (square_index)
-      3'd0:    square_input = rounded[0];
-      3'd1:    square_input = rounded[1];
-      3'd2:    square_input = rounded[2];
-      3'd3:    square_input = rounded[3];
-      3'd4:    square_input = rounded[4];
-      default: square_input = rounded[5];
-    endcase
-  end
-
   aoa_clock_gate u_square_gate (
     .clk       (clk),
     .enable    (square_run),
@@ -460,7 +588,7 @@ module aoa_music (
   );
 
   always_ff @(posedge square_clk) begin
-    square <= 24'(square_input * square_input);
+    square <= 24'(rounded[0] * rounded[0]);
   end
 
   // projection P, and s_v for the power

@@ -62,6 +62,14 @@ unit-norm eigenvectors (2^28 in Q1.14) and a full-scale manifold (||a|| <= 512)
 a component never exceeds 2^23 in those units, so r stays within 2^11 and the
 clip leaves a factor of two for vectors that are not normalized.
 
+In hardware the antenna value is not kept as it is read. The select register
+holds its four radix-4 digits (each -2 to 2, as a sign and whether its size is
+one or two), and each projection component adds the eight partial products of
+its two terms, the one that completes each negated row and the accumulator in
+one sum. The norm takes the antenna value back from the digits. This changes no
+result. It puts registers right at the selects of the partial products, which
+are the widest fan-out of the cycle.
+
 Rounding the vectors saves about a quarter of the multiplier area. Its error in r
 is about 0.3 LSB RMS for a manifold of amplitude 100, close to that of the
 rounding of r itself. For a clean single source on an ideal eight-antenna manifold,
@@ -219,12 +227,43 @@ Bits       Field  Value
 Manifold access
 ~~~~~~~~~~~~~~~
 
-The search reads both banks at the same address in one cycle of every eight
-during the scan, and in one cycle for each second reading. A manifold write from
-the register core waits for any other cycle, goes to bank A or B by bit 9 of its
-address, and is answered by a manifold_write_done pulse in the next cycle. The
-register core must drop its request in the cycle after that pulse, and the
-search starts no second write while the pulse is out.
+Every pin of both manifold macros is driven straight from a register: the two
+enables, the two write strobes and the address in the search, and the write
+data in the register core, which holds the word from the MAN_DATA_HI write
+until it is done. Each access is therefore decided a cycle before it reaches the
+banks.
+
+The search reads both banks at the same address. A scan read is decided at
+phase 7 of a window (or in the cycle that takes the subspace, for position 0)
+and reaches the banks at phase 0, so the scan's timing is that of a read made
+at phase 0. A second reading is decided in REREAD, reaches the banks in the
+first POWER cycle and is captured a cycle later.
+
+A manifold write from the register core goes to bank A or B by bit 9 of its
+address. It is decided in a cycle in which the search decides no read, and
+reaches its bank in the next cycle, the cycle of the manifold_write_done pulse.
+The register core drops its request in the cycle after that pulse, and the
+search decides no second write while the pulse is out.
+
+At the slow corner a 512x64 access takes longer than a cycle, so no bank may be
+accessed in the cycle after an access to it. The schedule keeps that rule as
+follows, with every decision made from registers:
+
+- No read or write is decided while either bank holds an access. This covers
+  two writes, a write and a second reading in either order, and a read after a
+  scan read.
+- No write is decided at phase 6 of a scan window, where its access would sit
+  right before the read of phase 0. A scan read is the one access that is never
+  delayed, and no write can be in the banks when it is decided.
+- subspace_ready is low while a write is in the banks, because taking the
+  subspace decides the read of position 0.
+- A second reading waits in REREAD until the banks are free, so REREAD lasts
+  one cycle, or two when a write is in the banks.
+
+Scan reads are eight cycles apart, and a write is decided at most in every
+third cycle (a request, its pulse, and the cycle in which the request falls),
+so the waits are at most one cycle. The register port has no manifold read.
+Two assertions in the search check the rule at both banks in every simulation.
 
 Completion and timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -245,12 +284,24 @@ no maximum                                   4,136
 one, two or three report words               about 4,300, 4,470, 4,640
 ===========================================  ===============
 
+The figures include one cycle for each report word, in which its second
+reading is decided in REREAD (Manifold access). A back-pressured report output
+or a manifold write adds to them.
+
 Report output
 ~~~~~~~~~~~~~
 
 The report output holds the word on offer in its output register and has a
-one-word skid register behind it. Its input ready is the inverse of the skid
-flag, so rpt_ready reaches only flops. A word that arrives while the receiver
-stalls is parked in the skid register, so a stall of any length loses nothing.
-sent pulses in the cycle after each word taken on the port. A core reset drops
-a word on offer.
+one-word skid register behind it, so it can hold two words. rpt_ready reaches
+only two flops: rpt_valid and sent. The output register is loaded only while it
+is empty, from the skid register if that holds a word and otherwise from the
+search. A word taken on the port therefore leaves rpt_valid low for one cycle,
+and the next word is offered in the cycle after that.
+
+Its input ready is the inverse of the skid flag. A word that arrives while the
+output register is full is parked in the skid register, and the search holds
+its next word until the skid register is free, so a stall of any length loses
+nothing and keeps the order. sent pulses in the cycle after each word taken on
+the port, and the register core counts those pulses in REPORT_COUNT. A core
+reset drops the words held. Two assertions check that neither the word on offer
+nor the parked word is replaced before it moves on.

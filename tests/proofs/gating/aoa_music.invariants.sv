@@ -12,7 +12,7 @@ module music_invariants;
 
   assign state = aoa_music.state;
   assign power_busy = aoa_music.u_power.state != 4'd0 || aoa_music.u_power.done;
-  assign pipeline_busy = aoa_music.capture || aoa_music.select_run || aoa_music.sum_run ||
+  assign pipeline_busy = aoa_music.bank_read || aoa_music.capture || aoa_music.select_run || aoa_music.sum_run ||
                          aoa_music.sum_done || aoa_music.square_run || aoa_music.square_valid ||
                          aoa_music.position_done;
 
@@ -20,6 +20,18 @@ module music_invariants;
   always_comb begin
     idle_cleared: assert (state != IDLE || aoa_music.cell_finished ||
                           (aoa_music.phase == 3'd0 && aoa_music.read_position == 10'd0 && aoa_music.rank == 2'd0));
+  end
+
+  // The bank registers hold one access at a time: a read of both banks, or a
+  // write of one, answered by its done pulse. The one-hot antenna and the
+  // first-antenna flag follow the antenna counts.
+  always_comb begin
+    one_write: assert (!(aoa_music.bank_a_write && aoa_music.bank_b_write));
+    bank_a_access: assert (aoa_music.bank_a_enable == (aoa_music.bank_read || aoa_music.bank_a_write));
+    bank_b_access: assert (aoa_music.bank_b_enable == (aoa_music.bank_read || aoa_music.bank_b_write));
+    write_answered: assert (aoa_music.manifold_write_done == (aoa_music.bank_a_write || aoa_music.bank_b_write));
+    antenna_one_hot: assert (!aoa_music.select_run || aoa_music.antenna_select == 8'(1 << aoa_music.antenna));
+    first_antenna: assert (aoa_music.sum_first == (aoa_music.sum_antenna == 3'd0));
   end
 
   // Each copy register repeats its source once the source has stood still for a cycle.
@@ -49,6 +61,7 @@ module music_invariants;
 
   always_comb begin
     if (state == SCAN) begin
+      scan_bank_read: assert (!aoa_music.bank_read || aoa_music.phase == 3'd0);
       scan_capture: assert (!aoa_music.capture || aoa_music.phase == 3'd1);
       scan_select: assert (!aoa_music.select_run || aoa_music.antenna == 3'(aoa_music.phase - 3'd2));
       scan_sum: assert (!aoa_music.sum_run || aoa_music.sum_antenna == 3'(aoa_music.phase - 3'd3));
@@ -80,14 +93,16 @@ module music_invariants;
   end
 
   // Outside SCAN at most the one reread position is in flight, and only in
-  // POWER before the power unit starts. The power unit runs only in POWER, and
-  // a report is offered only in SEND.
+  // POWER before the power unit starts. Its read reaches the banks in the first
+  // POWER cycle. The power unit runs only in POWER, and a report is offered only
+  // in SEND.
   always_comb begin
     if (state != SCAN && state != POWER) begin
       pipeline_empty: assert (!pipeline_busy);
     end
     if (state == POWER && !power_busy) begin
-      one_position: assert ((3'(aoa_music.capture) + 3'(aoa_music.select_run || aoa_music.sum_run) +
+      one_position: assert ((3'(aoa_music.bank_read) + 3'(aoa_music.capture) +
+                             3'(aoa_music.select_run || aoa_music.sum_run) +
                              3'(aoa_music.sum_done) + 3'(aoa_music.square_run || aoa_music.square_valid) +
                              3'(aoa_music.position_done)) == 3'd1);
     end
