@@ -164,7 +164,7 @@ def write_case(path, manifold_a, manifold_b, subspaces, stall, rewrite):
 
 def build():
     BUILD.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "+define+FUNCTIONAL", "--top-module", "search_tb", "-Mdir", str(BUILD / "obj"),
                "-o", "search_tb"] + [str(s) for s in SOURCES]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -239,14 +239,15 @@ def run_case(name, kind, seed, cells, stall, rewrite, corrupt=False):
             problems.append(f"finished_cycles {line[3]} against {line[4]} observed cycles")
     search_cycles = [line[3] - d for line, (_, _, _, d) in zip(finished, finishes)]
     print(f"{'PASS' if not problems else 'FAIL'} {name}: {kind}, {cells} cells, {len(got)} words, "
-          f"stall {stall}%, search cycles {search_cycles}")
+          f"stall {stall if stall >= 100 else f'{stall}%'}, search cycles {search_cycles}")
     for problem in problems:
         print("   ", problem)
     return not problems
 
 
 CASES = [
-    # name, manifold, seed, cells, stall percent, rewrites during the search
+    # name, manifold, seed, cells, stall percent (or, from 100, the cycles of each
+    # long stall), rewrites during the search
     ("array", "array", 1, 6, 0, 0),
     ("array_stall", "array", 2, 6, 70, 0),
     ("array_rewrite", "array", 3, 4, 20, 1),
@@ -257,6 +258,7 @@ CASES = [
     ("periodic", "periodic", 8, 4, 50, 0),
     ("ties", "ties", 9, 4, 20, 0),
     ("edges", "edges", 10, len(EDGE_SOURCES), 20, 0),
+    ("array_hold", "array", 11, 4, 1000, 1),
 ]
 
 

@@ -123,7 +123,13 @@ module search_tb;
         take_cycle <= cycle;
       end
     end
-    rpt_ready <= #1 ($urandom_range(99) >= stall_percent);
+    // A stall figure of 100 or more holds rpt_ready low for that many cycles at a
+    // time, with three ready cycles between, so that words queue up behind the port.
+    if (stall_percent >= 100) begin
+      rpt_ready <= #1 ((cycle % stall_percent) >= stall_percent - 3);
+    end else begin
+      rpt_ready <= #1 ($urandom_range(99) >= stall_percent);
+    end
   end
 
   // Stimulus changes 1 ns after the edge. Driven on the edge, it would race the
@@ -251,6 +257,7 @@ module search_tb;
     integer cells;
     integer address;
     logic [63:0] data;
+    integer quiet;
     if (!$value$plusargs("case=%s", path)) begin
       $display("ERROR no case file");
       $fatal(1);
@@ -280,7 +287,12 @@ module search_tb;
     for (int c = 0; c < cells; c++) begin
       run_cell();
     end
-    repeat (50) @(posedge clk);
+    // words still queued behind a long stall
+    quiet = 0;
+    while (quiet < 50) begin
+      @(posedge clk);
+      quiet = rpt_valid ? 0 : quiet + 1;
+    end
     if (sent_seen != words_seen) begin
       $display("ERROR sent pulses %0d for %0d words", sent_seen, words_seen);
       $fatal(1);
