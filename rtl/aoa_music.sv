@@ -118,7 +118,7 @@ module aoa_music (
   assign reread_next    = (state == REREAD) & ~bank_busy;
   assign read_next      = scan_read_next | reread_next;
   assign accepted       = report_valid & report_ready;
-  assign last_rank    = (rank + 2'd1 == reports);
+  assign last_rank      = (rank + 2'd1 == reports);
 
   // rank never passes 2, and its fourth code reads the last peak
   always_comb begin
