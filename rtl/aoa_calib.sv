@@ -34,34 +34,40 @@ module aoa_calib #(
   logic [191:0] staged;
   logic [31:0]  coefficient [8];
 
-  // Step counter, calibration in steps 1 to PASSES and the pilot pass after them.
-  // CTRL.cal_hold is sampled once, as the pilot starts, so a pilot updates all
-  // eight coefficients or none.
-  logic [4:0]           step;
+  // Step counter over the passes of the calibration and then of the pilot. Its bits
+  // and the two flags are the operand selects themselves, so no select is decoded
+  // in the operand cycle. CTRL.cal_hold is sampled once, as the pilot starts, so a
+  // pilot updates all eight coefficients or none.
+  logic [PASS_BITS-1:0] step;
+  logic                 operand_calibrate;
+  logic                 operand_pilot;
   logic                 pilot_held;
   logic                 operand_load;
-  logic                 operand_pilot;
-  logic [PASS_BITS-1:0] operand_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 5'd0;
+      step <= '0;
+      operand_calibrate <= 1'b0;
+      operand_pilot <= 1'b0;
       pilot_held <= 1'b0;
     end else if (start) begin
-      step <= 5'd1;
+      step <= '0;
+      operand_calibrate <= 1'b1;
+      operand_pilot <= 1'b0;
       pilot_held <= start_pilot & ~cal_hold;
-    end else if (step == 5'(PASSES) && !pilot_held) begin
-      step <= 5'd0;
-    end else if (step == 5'(2 * PASSES)) begin
-      step <= 5'd0;
-    end else if (step != 5'd0) begin
-      step <= step + 5'd1;
+    end else if (operand_load) begin
+      step <= step + 1'b1;
+      if (step == PASS_BITS'(PASSES - 1)) begin
+        operand_calibrate <= 1'b0;
+        operand_pilot <= operand_calibrate & pilot_held;
+      end
     end
   end
 
-  assign operand_load = step != 5'd0;
-  assign operand_pilot = step > 5'(PASSES);
-  assign operand_pass = PASS_BITS'(step - 5'd1);
+  assign operand_load = operand_calibrate | operand_pilot;
+
+  one_pass : assert property (@(posedge clk) disable iff (!rst_n)
+    !(operand_calibrate && operand_pilot));
 
   // raw snapshot
   logic raw_clk;
@@ -94,14 +100,15 @@ module aoa_calib #(
 
   // One coefficient read serves both passes. A pilot product fetches its coefficient in
   // its combine stage, two cycles after its operands, and no calibration operand is
-  // selected in such a cycle at any lane count.
+  // selected in such a cycle at any lane count, so the read follows the product
+  // whenever the calibration flag is clear.
   logic                 product_valid;
   logic                 product_is_pilot;
   logic [PASS_BITS-1:0] product_pass;
   logic [PASS_BITS-1:0] read_pass;
   logic [31:0]          read_coefficient [MULTIPLIERS];
 
-  assign read_pass = (product_valid & product_is_pilot) ? product_pass : operand_pass;
+  assign read_pass = operand_calibrate ? step : product_pass;
 
   always_comb begin
     for (int unit = 0; unit < MULTIPLIERS; unit++) begin
@@ -111,8 +118,8 @@ module aoa_calib #(
     end
   end
 
-  read_shared : assert property (@(posedge clk)
-    !(operand_load && !operand_pilot && product_valid && product_is_pilot));
+  read_shared : assert property (@(posedge clk) disable iff (!rst_n)
+    !(operand_calibrate && product_valid && product_is_pilot));
 
   always_comb begin
     for (int unit = 0; unit < MULTIPLIERS; unit++) begin
@@ -123,7 +130,7 @@ module aoa_calib #(
       logic signed [15:0] c_q;
       logic signed [9:0] x_i;
       logic signed [9:0] x_q;
-      antenna = 3'(MULTIPLIERS * int'(operand_pass) + unit);
+      antenna = 3'(MULTIPLIERS * int'(step) + unit);
       y_i = staged[24*antenna +: 12];
       y_q = staged[24*antenna + 12 +: 12];
       c_i = read_coefficient[unit][15:0];
@@ -175,7 +182,7 @@ module aoa_calib #(
       operand_x3[unit] <= next_x3[unit];
     end
     operand_is_pilot <= operand_pilot;
-    operand_pass_held <= operand_pass;
+    operand_pass_held <= step;
   end
 
   // real products
@@ -229,7 +236,7 @@ module aoa_calib #(
 
   logic signed [22:0]   scaled_i [MULTIPLIERS];
   logic signed [22:0]   scaled_q [MULTIPLIERS];
-  logic [31:0]          scaled_coefficient [MULTIPLIERS];
+  logic [31:0]          scaled_addend [MULTIPLIERS];
   logic                 scaled_valid;
   logic                 scaled_is_pilot;
   logic [PASS_BITS-1:0] scaled_pass;
@@ -246,7 +253,11 @@ module aoa_calib #(
     for (int unit = 0; unit < MULTIPLIERS; unit++) begin
       scaled_i[unit] <= next_scaled_i[unit];
       scaled_q[unit] <= next_scaled_q[unit];
-      scaled_coefficient[unit] <= read_coefficient[unit];
+      if (product_is_pilot) begin
+        scaled_addend[unit] <= read_coefficient[unit];
+      end else begin
+        scaled_addend[unit] <= {16'd1, 16'd1};
+      end
     end
     scaled_is_pilot <= product_is_pilot;
     scaled_pass <= product_pass;
@@ -266,6 +277,7 @@ module aoa_calib #(
 
   // Round or update. One adder serves both passes: calibration adds 1 and drops a bit
   // before the clip to +-2047, the pilot update adds the coefficient and clips to 16 bits.
+  // The addend is chosen a stage earlier, so the adder sees no pass select.
   logic [23:0] result_sample [MULTIPLIERS];
   logic [31:0] result_coefficient [MULTIPLIERS];
 
@@ -277,13 +289,8 @@ module aoa_calib #(
       logic signed [23:0] sum_q;
       logic signed [22:0] half_i;
       logic signed [22:0] half_q;
-      if (scaled_is_pilot) begin
-        addend_i = 24'($signed(scaled_coefficient[unit][15:0]));
-        addend_q = 24'($signed(scaled_coefficient[unit][31:16]));
-      end else begin
-        addend_i = 24'sd1;
-        addend_q = 24'sd1;
-      end
+      addend_i = 24'($signed(scaled_addend[unit][15:0]));
+      addend_q = 24'($signed(scaled_addend[unit][31:16]));
       sum_i = 24'(scaled_i[unit]) + addend_i;
       sum_q = 24'(scaled_q[unit]) + addend_q;
       half_i = sum_i[23:1];
@@ -356,11 +363,17 @@ module aoa_calib #(
     );
 
     // Coefficients reset to 1.0. A host write wins over a pilot update in the same cycle.
+    // The index selects the host's word first, and the write strobe, which arrives late
+    // from the register core, selects last.
+    logic [31:0] host_value;
+
+    assign host_value = (coef_index == 3'(antenna)) ? coef_wdata : result_coefficient[UNIT];
+
     always_ff @(posedge coef_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= 32'h0000_4000;
-      end else if (host_update) begin
-        value <= coef_wdata;
+      end else if (coef_write) begin
+        value <= host_value;
       end else begin
         value <= result_coefficient[UNIT];
       end
