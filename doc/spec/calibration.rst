@@ -58,10 +58,20 @@ The pilot operand e_k = r - y_k needs y_k, which is written several cycles
 before it is used. A snapshot that is not a pilot stops after its calibration
 operands.
 
+The operand selects are registers, so no select is decoded in the cycle that
+uses it. A pass counter picks the antenna (pair at three lanes), and two flags
+mark the calibration passes and the pilot passes. The flags are never set
+together, which an assertion checks. The counter restarts at every take and
+wraps to 0 after the last pass, because the number of passes is a power of two.
+
 The coefficients are read through one multiplexer. A calibration reads c_k when
 its operands are selected, and a pilot update reads it in its third stage and
 carries it to the fourth. In no cycle do both happen, at any lane count, and an
-assertion in the RTL checks this.
+assertion in the RTL checks this. The multiplexer therefore follows the pass
+counter while the calibration flag is set and the third stage's antenna
+otherwise. The third stage also chooses the addend of the fourth, the
+coefficient for a pilot update and 1 for a calibration, so the fourth stage's
+adder has no select in front of it.
 
 The calibrated samples of a snapshot sit in the staging register until the end
 of the last cycle of its frame 0, when they move to the hold register that
