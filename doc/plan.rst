@@ -12,8 +12,9 @@ through a register port on its own 40 MHz clock.
 
 This page is the specification. The ports and registers are in the interface
 page (Dinantian-AOA interface), and the numerics of each unit are in the sections
-included below. The block is closed in IHP SG13G2 at 122.88 MHz, flat, with one
-sign-off level, `aoa`.
+included below. The block is closed in IHP SG13G2 at 153.6 MHz (release 1.5),
+flat, with one sign-off level, `aoa`. Release 1.4 is the same function at
+122.88 MHz, built from its own commit.
 
 Data flow
 ---------
@@ -50,10 +51,10 @@ Throughput
 ~~~~~~~~~~
 
 One snapshot is accepted per frame of S = 36/NUM_LANES cycles, so the snapshot
-rate at two lanes is 122.88 MHz / 18 = 6.83 M snapshots per second, and the
+rate at one lane is 153.6 MHz / 36 = 4.27 M snapshots per second, and the
 product of cycles per snapshot and lanes is exactly 36. A cell's decomposition
-and search must take at most 32,000 cycles (260 us), so that all 128 cells
-refresh every 128 x 32,000 / 122.88 MHz = 33.3 ms. The budget of one cell is
+and search must take at most 32,000 cycles (208 us), so that all 128 cells
+refresh every 128 x 32,000 / 153.6 MHz = 26.7 ms. The budget of one cell is
 derived in the Jacobi and search sections.
 
 Lane count
@@ -124,7 +125,7 @@ Clocks
 ==============  ===========  ==========================================================
 Clock           Period       Use
 ==============  ===========  ==========================================================
-core_clk        8.138 ns     everything but the register port, four times 30.72 Msps
+core_clk        6.510 ns     everything but the register port, five times 30.72 Msps
 reg_clk         25 ns        the register port's capture and handshake registers
 scan_core_clk   40 ns        core_clk's port in scan shift
 scan_reg_clk    40 ns        reg_clk's port in scan shift
@@ -155,20 +156,42 @@ The 512x64 macros set the tightest paths in the block. At the slow corner
 (1.08 V, 125 C) their read data leaves A_DOUT 6.42 to 6.56 ns after A_CLK, so a
 read is captured in a register at the pin edge with nothing else in that cycle.
 With a late derate of 5% and 250 ps of setup uncertainty, a read that shares its
-clock arrival with the capture register has::
+clock arrival with the capture register would have::
 
-    8.138 - 0.25 - 1.05 x 6.50 - 0.15 (setup) - 0.10 (wire) = 0.81 ns
+    6.510 - 0.25 - 1.05 x 6.50 - 0.15 (setup) - 0.10 (wire) = -0.82 ns
 
-which is too little to leave for clock skew across a 2.9 mm die. So the SRAM clock
-pins hang on an early branch of the tree, about 1.1 ns ahead of the registers at
-the slow corner (about 0.5 ns at the fast corner, where every delay is shorter).
-The read then has about 1.9 ns of slack. The same lead costs the macro inputs:
-A_MEN and A_WEN need up to 0.85 ns of setup, which leaves 8.138 - 0.25 - 1.1 -
-0.85 = 5.9 ns for the logic in front of them. It also covers the macros' input
-hold, which is up to 1.05 ns on A_DIN at the slow corner and 0.41 ns at the fast
-corner: the hold requirement seen from a register on the late branch falls to
-about 1.05 - 1.1 = -0.05 ns at the slow corner and 0.41 - 0.5 = -0.09 ns at the
-fast corner, so no delay cells are needed on the roughly 1,000 macro inputs.
+So the SRAM clock pins hang on early branches of the tree, one for each macro
+type, each with a lead of its own over the registers' mean arrival at the slow
+corner:
+
+=====================  ===========  ==================================================
+Macro type             Lead (slow)  Set by
+=====================  ===========  ==================================================
+512x64 (banks,         1.4 ns       the read: -0.82 + 1.4 leaves about 0.5 ns for the
+manifold)                           capture register's place and the tree's skew
+256x32 (table)         0.9 ns       its input hold; the read leaves A_DOUT in 5.3 ns
+64x64 (eigenvectors)   0.9 ns       its input hold; the read leaves A_DOUT in 5.3 ns
+=====================  ===========  ==================================================
+
+The lead costs the macro inputs: A_MEN and A_WEN need up to 0.97 ns of setup,
+which leaves 6.510 - 0.25 - 1.4 - 0.97 = 3.9 ns in front of a 512x64 macro. Every
+macro input therefore comes from a register beside its pins, decoded a cycle
+ahead where it needs logic, so that the input path is a clock-to-output and a
+wire. The lead also covers the input hold, which is up to 1.05 ns on A_DIN at
+the slow corner and 0.41 ns at the fast corner: seen from a register on the
+late branch it falls below zero once the lead passes about 0.7 ns at the slow
+corner and 0.3 ns at the fast corner, so no delay cells are needed on the
+roughly 1,000 macro inputs. The table and the eigenvector store read about
+1.3 ns faster, so their lead is held near that hold bound and their inputs keep
+the most room.
+
+The 512x64 macro's own access is longer than the cycle: its data leaves 6.48 ns
+after its clock at the slow corner by the datasheet, 6.83 ns with the late
+derate, and its Liberty has no minimum-period arc that timing would check. No
+access to a 512x64 macro therefore follows another access to it in the next
+cycle. The accumulation schedule and the search's manifold schedule are built
+for that (Accumulation schedule, Search), and an assertion in the macro's
+wrapper checks it in every simulation.
 
 Resets
 ------
@@ -179,6 +202,11 @@ core (the coefficients, the windows and the table through the post-reset clear,
 the registers, the search and the report stream) and invalidates the manifold. A
 register port reset alone clears only the port's handshake registers. The exact
 outcomes at the ports are in the interface page (Resets).
+
+The release of each synchronizer reaches its flops through a buffer tree sized
+for its fanout, as a clock tree is (eight loads a buffer, about 1,100 flops on
+core_clk), with no register stage, so scan shift is unaffected and every flop
+sees the release in the same cycle.
 
 Each reset must be held low for at least four cycles of its own clock (33 ns for
 core_rst_n, 100 ns for reg_rst_n). Assertion acts at once on every flop, so one
