@@ -28,7 +28,7 @@ ONE_Q14 = 1 << 14
 ONE_Q22 = 1 << 22
 
 # cycles of each phase after the last return word
-SCALE_CYCLES = 75
+SCALE_CYCLES = 76
 ROTATION_CYCLES = 86
 TAIL_CYCLES = 54
 SORT_CYCLES = 13

@@ -2,7 +2,9 @@
 // Vectoring drives the main vector onto the x axis and turns the slave vector by
 // the same micro-rotations, so a slave that starts at (1/K, 0) ends at the unit
 // vector of minus the main vector's angle. Rotation turns the slave by the angle
-// in z. The sequencer loads, steps and reads the registers.
+// in z. The sequencer loads, steps and reads the registers, and gives the main
+// vector, the slave vector and the angle table their own copy of the iteration, so
+// that no one select register drives all four shifters.
 module aoa_cordic (
   input  logic               clk,
   input  logic               scan_en,
@@ -16,7 +18,9 @@ module aoa_cordic (
   input  logic               step_slave,
   input  logic               step_angle,
   input  logic               rotate_mode,
-  input  logic [3:0]         iteration,
+  input  logic [3:0]         main_iteration,
+  input  logic [3:0]         slave_iteration,
+  input  logic [3:0]         angle_iteration,
   output logic signed [29:0] x,
   output logic signed [20:0] u,
   output logic signed [20:0] v
@@ -50,8 +54,12 @@ module aoa_cordic (
   );
 
   // micro-rotation direction: toward y = 0, or toward z = 0 in rotation
+  // The main vector only ever steps in vectoring, so its direction skips the mode
+  // select and the sign of y goes straight to its adders.
+  logic main_clockwise;
   logic clockwise;
 
+  assign main_clockwise = ~y[29];
   assign clockwise = rotate_mode ? z[20] : ~y[29];
 
   // arctangent tables in units of 2^-18 and 2^-19 rad
@@ -59,7 +67,7 @@ module aoa_cordic (
   logic [19:0] atan_rotate;
 
   always_comb begin
-    case (iteration)
+    case (angle_iteration)
       4'd0:    atan_vector = 20'd205887;
       4'd1:    atan_vector = 20'd121542;
       4'd2:    atan_vector = 20'd64220;
@@ -80,7 +88,7 @@ module aoa_cordic (
   end
 
   always_comb begin
-    case (iteration)
+    case (angle_iteration)
       4'd0:    atan_rotate = 20'd411775;
       4'd1:    atan_rotate = 20'd243085;
       4'd2:    atan_rotate = 20'd128439;
@@ -107,10 +115,10 @@ module aoa_cordic (
   logic signed [20:0] v_shifted;
   logic signed [20:0] angle;
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
-  assign u_shifted = u >>> iteration;
-  assign v_shifted = v >>> iteration;
+  assign x_shifted = x >>> main_iteration;
+  assign y_shifted = y >>> main_iteration;
+  assign u_shifted = u >>> slave_iteration;
+  assign v_shifted = v >>> slave_iteration;
   assign angle = $signed({1'b0, rotate_mode ? atan_rotate : atan_vector});
 
   // main vector
@@ -118,7 +126,7 @@ module aoa_cordic (
     if (load_main) begin
       x <= x_load;
       y <= y_load;
-    end else if (clockwise) begin
+    end else if (main_clockwise) begin
       x <= x + y_shifted;
       y <= y - x_shifted;
     end else begin

@@ -55,7 +55,7 @@ module aoa_jacobi #(
   localparam logic [23:0] MAT_MIN = 24'h800001;
   localparam int          FRAME = 36 / NUM_LANES;
 
-  localparam logic [6:0] SCALE_LAST = 7'd74;
+  localparam logic [6:0] SCALE_LAST = 7'd75;
   localparam logic [6:0] ROTATION_LAST = 7'd85;
   localparam logic [6:0] TAIL_LAST = 7'd53;
   localparam logic [6:0] SORT_LAST = 7'd12;
@@ -167,16 +167,17 @@ module aoa_jacobi #(
 
   // Block scaling of one 32-bit part. A right shift rounds half up through one
   // extra fraction bit, and a left shift saturates by a mask on the bits that
-  // leave the 24-bit range, so no shifter is wider than the word.
+  // leave the 24-bit range, so no shifter is wider than the word. The shift comes
+  // decoded into its direction and both distances.
   function automatic logic [23:0] scale_value(input logic signed [31:0] value,
-                                              input logic signed [5:0] amount);
+                                              input logic down, input logic [3:0] right,
+                                              input logic [4:0] distance);
     logic signed [32:0] halved;
     logic signed [32:0] rounded;
-    logic [4:0]         distance;
     logic [31:0]        lost;
     logic [23:0]        moved;
-    if (amount > 6'sd0) begin
-      halved = 33'(value) >>> (amount - 6'sd1);
+    if (down) begin
+      halved = 33'(value) >>> right;
       rounded = (halved + 33'sd1) >>> 1;
       if (rounded > 33'sd8388607) begin
         return MAT_MAX;
@@ -186,7 +187,6 @@ module aoa_jacobi #(
       end
       return rounded[23:0];
     end
-    distance = 5'(-amount);
     lost = (value ^ {32{value[31]}}) & ~(32'h007F_FFFF >> distance);
     moved = value[23:0] << distance;
     if (lost != 32'd0 || (value[31] && moved == 24'h800000)) begin
@@ -195,18 +195,30 @@ module aoa_jacobi #(
     return moved;
   endfunction
 
+  // matrix write sources
+  localparam logic [2:0] SOURCE_ZERO = 3'd0;
+  localparam logic [2:0] SOURCE_SCALE = 3'd1;
+  localparam logic [2:0] SOURCE_RESULT = 3'd2;
+  localparam logic [2:0] SOURCE_PIVOT = 3'd3;
+  localparam logic [2:0] SOURCE_COPY = 3'd4;
+
   // Selects of one step of the timetable. They are decoded from the sequencer's
-  // next state and registered, so the matrix read, the CORDIC and the multiplier
-  // operands start each cycle from flops instead of a deep decode of the step.
+  // next state and registered, so the CORDIC and the multiplier operands start
+  // each cycle from flops instead of a deep decode of the step. The matrix read
+  // position is decoded one step further ahead, so that its entry number can be
+  // registered in turn.
   typedef struct packed {
-    logic [5:0] read_entry;
+    logic [2:0] read_row;
+    logic [2:0] read_col;
     logic       load_pivot;
     logic       load_radius;
     logic       step_main;
     logic       step_slave;
     logic       step_angle;
     logic       rotate;
-    logic [3:0] iteration;
+    logic [3:0] main_iteration;
+    logic [3:0] slave_iteration;
+    logic [3:0] angle_iteration;
     logic       issue_valid;
     logic [3:0] issue_kind;
     logic       issue_vector;
@@ -214,27 +226,87 @@ module aoa_jacobi #(
     logic [2:0] issue_col;
     logic       use_conjugate_a;
     logic       use_conjugate_b;
-    logic       store_enable;
-    logic       store_write;
-    logic [5:0] store_address;
-    logic       store_identity;
-    logic       read_first;
-    logic       read_second;
-    logic       matrix_write;
-    logic [5:0] matrix_write_entry;
-    logic       matrix_write_scale;
     logic [1:0] scale_lane;
     logic       pivot_pp_load;
     logic       difference_load;
+    logic       difference_subtract;
     logic       phase_load;
     logic       angle_load;
     logic       off_add;
-    logic       load_a_vector;
+    logic       load_vector;
+    logic       read_pivot;
     logic       load_a_matrix;
     logic       load_b_matrix;
     logic       conjugate_a;
     logic       conjugate_b;
   } control_t;
+
+  // Accesses of the SRAM and the matrix write port that the timetable fixes, for
+  // the registers in front of the ports. Writes of multiplier results and of the
+  // return bus join them at the registers.
+  typedef struct packed {
+    logic       store_read;
+    logic       store_second;
+    logic       store_identity;
+    logic       store_one;
+    logic [5:0] store_address;
+    logic       matrix_write;
+    logic [5:0] matrix_write_entry;
+    logic [2:0] matrix_write_source;
+  } port_t;
+
+  // row and column of entry e
+  function automatic logic [5:0] position_of(input logic [5:0] entry);
+    case (entry)
+      6'd0:   return {3'd0, 3'd0};
+      6'd1:   return {3'd0, 3'd1};
+      6'd2:   return {3'd0, 3'd2};
+      6'd3:   return {3'd0, 3'd3};
+      6'd4:   return {3'd0, 3'd4};
+      6'd5:   return {3'd0, 3'd5};
+      6'd6:   return {3'd0, 3'd6};
+      6'd7:   return {3'd0, 3'd7};
+      6'd8:   return {3'd1, 3'd1};
+      6'd9:   return {3'd1, 3'd2};
+      6'd10:  return {3'd1, 3'd3};
+      6'd11:  return {3'd1, 3'd4};
+      6'd12:  return {3'd1, 3'd5};
+      6'd13:  return {3'd1, 3'd6};
+      6'd14:  return {3'd1, 3'd7};
+      6'd15:  return {3'd2, 3'd2};
+      6'd16:  return {3'd2, 3'd3};
+      6'd17:  return {3'd2, 3'd4};
+      6'd18:  return {3'd2, 3'd5};
+      6'd19:  return {3'd2, 3'd6};
+      6'd20:  return {3'd2, 3'd7};
+      6'd21:  return {3'd3, 3'd3};
+      6'd22:  return {3'd3, 3'd4};
+      6'd23:  return {3'd3, 3'd5};
+      6'd24:  return {3'd3, 3'd6};
+      6'd25:  return {3'd3, 3'd7};
+      6'd26:  return {3'd4, 3'd4};
+      6'd27:  return {3'd4, 3'd5};
+      6'd28:  return {3'd4, 3'd6};
+      6'd29:  return {3'd4, 3'd7};
+      6'd30:  return {3'd5, 3'd5};
+      6'd31:  return {3'd5, 3'd6};
+      6'd32:  return {3'd5, 3'd7};
+      6'd33:  return {3'd6, 3'd6};
+      6'd34:  return {3'd6, 3'd7};
+      default: return {3'd7, 3'd7};
+    endcase
+  endfunction
+
+  // pivot that follows (p, q) in the cyclic order
+  function automatic logic [5:0] next_pivot(input logic [2:0] p, input logic [2:0] q);
+    if (q != 3'd7) begin
+      return {p, q + 3'd1};
+    end
+    if (p == 3'd6) begin
+      return {3'd0, 3'd1};
+    end
+    return {p + 3'd1, p + 3'd2};
+  endfunction
 
   function automatic control_t decode_step(input state_t state, input logic [6:0] step,
                                            input logic [2:0] p, input logic [2:0] q,
@@ -244,93 +316,82 @@ module aoa_jacobi #(
     control_t   control;
     logic       rotation;
     logic       vector;
-    logic [4:0] vector_read_offset;
     logic [4:0] vector_slot_offset;
-    logic [2:0] vector_read_row;
     logic [2:0] vector_slot_row;
     logic [4:0] update_read_offset;
     logic [4:0] update_slot_offset;
+    logic [4:0] ahead_b_offset;
+    logic [4:0] ahead_a_offset;
     logic [2:0] update_read_row;
     logic [2:0] update_slot_row;
     logic [5:0] scale_entry;
+    logic [5:0] scale_ahead_entry;
 
     control = '0;
     rotation = state == ROTATE;
     vector = (state == ROTATE && !first_rotation) || state == TAIL;
-    vector_read_offset = 5'(step - 7'd14);
     vector_slot_offset = 5'(step - 7'd18);
-    vector_read_row = vector_read_offset[4:2];
     vector_slot_row = vector_slot_offset[4:2];
     update_read_offset = 5'(step - 7'd55);
     update_slot_offset = 5'(step - 7'd56);
+    ahead_b_offset = 5'(step - 7'd54);
+    ahead_a_offset = 5'(step - 7'd55);
     update_read_row = other_row(update_read_offset[4:2], p, q);
     update_slot_row = other_row(update_slot_offset[4:2], p, q);
-    scale_entry = 6'((step - 7'd2) >> 1);
+    scale_entry = 6'((step - 7'd3) >> 1);
+    scale_ahead_entry = 6'((step - 7'd2) >> 1);
 
     control.scale_lane = 2'(int'(scale_entry) % NUM_LANES);
     control.conjugate_a = update_slot_row > p;
     control.conjugate_b = update_read_row > q;
-    control.load_a_vector = vector && step >= 7'd17 && step <= 7'd45 &&
-                            vector_read_offset[1:0] == 2'd3;
+    control.load_vector = vector && step >= 7'd17 && step <= 7'd45 && step[1:0] == 2'd1;
     control.load_b_matrix = rotation && step >= 7'd55 && step <= 7'd75 &&
                             update_read_offset[1:0] == 2'd0;
+    control.read_pivot = (state == SCALE && step == SCALE_LAST) ||
+                         (rotation && step == ROTATION_LAST);
     control.load_a_matrix = rotation && step >= 7'd56 && step <= 7'd76 &&
                             update_slot_offset[1:0] == 2'd0;
 
-    // matrix read port
-    if (state == SCALE) begin
-      control.read_entry = scale_entry;
+    // matrix read position of the following step
+    if (state == SCALE && step >= 7'd2) begin
+      {control.read_row, control.read_col} = (step == SCALE_LAST - 7'd1) ? {3'd0, 3'd1} :
+                                                                            position_of(scale_ahead_entry);
     end
     if (rotation) begin
       case (step)
-        7'd0:    control.read_entry = entry_of(p, q);
-        7'd1:    control.read_entry = entry_of(p, p);
-        7'd2:    control.read_entry = entry_of(q, q);
-        7'd80:   control.read_entry = entry_of(p, p);
-        7'd81:   control.read_entry = entry_of(q, q);
+        7'd0:    {control.read_row, control.read_col} = {p, p};
+        7'd1:    {control.read_row, control.read_col} = {q, q};
+        7'd79:   {control.read_row, control.read_col} = {p, p};
+        7'd80:   {control.read_row, control.read_col} = {q, q};
+        7'd84:   {control.read_row, control.read_col} = next_pivot(p, q);
         default: begin
         end
       endcase
       // rows k other than p and q: b is read a step ahead, a in the step of its first slot
-      if (control.load_b_matrix) begin
-        control.read_entry = entry_of(update_read_row, q);
+      if (step >= 7'd54 && step <= 7'd74 && ahead_b_offset[1:0] == 2'd0) begin
+        control.read_row = other_row(ahead_b_offset[4:2], p, q);
+        control.read_col = q;
       end
-      if (step >= 7'd56 && step <= 7'd79 && update_slot_offset[1:0] == 2'd0) begin
-        control.read_entry = entry_of(update_slot_row, p);
+      if (step >= 7'd55 && step <= 7'd75 && ahead_a_offset[1:0] == 2'd0) begin
+        control.read_row = other_row(ahead_a_offset[4:2], p, q);
+        control.read_col = p;
       end
     end
     if (state == SORT) begin
-      control.read_entry = entry_of(step[2:0], step[2:0]);
-    end
-
-    // scale: entry e is read in steps 2e + 2 and 2e + 3 and written in step 2e + 4
-    if (state == SCALE) begin
-      if (step <= 7'd70 && !step[0]) begin
-        control.store_enable = 1'b1;
-        control.store_address = 6'(int'(step[6:1]) / NUM_LANES);
-        control.read_first = 1'b1;
-      end
-      if (step >= 7'd4 && !step[0]) begin
-        control.matrix_write = 1'b1;
-        control.matrix_write_entry = 6'((step - 7'd4) >> 1);
-        control.matrix_write_scale = 1'b1;
-      end
+      control.read_row = step[2:0] + 3'd1;
+      control.read_col = step[2:0] + 3'd1;
     end
 
     // current rotation
     if (rotation) begin
       control.load_pivot = step == 7'd0;
       control.pivot_pp_load = step == 7'd1;
-      control.difference_load = step == 7'd2;
+      control.difference_load = step == 7'd2 || step == 7'd3;
+      control.difference_subtract = step == 7'd3;
       control.load_radius = step == 7'd17;
       control.phase_load = step == 7'd17;
       control.off_add = step == 7'd22;
       control.angle_load = step == 7'd50;
-
-      if (step == 7'd1) begin
-        control.matrix_write = 1'b1;
-        control.matrix_write_entry = entry_of(p, q);
-      end
 
       if (step == 7'd13) begin
         control.issue_valid = 1'b1;
@@ -340,7 +401,8 @@ module aoa_jacobi #(
       if (step >= 7'd1 && step <= 7'd16) begin
         control.step_main = 1'b1;
         control.step_slave = 1'b1;
-        control.iteration = 4'(step - 7'd1);
+        control.main_iteration = 4'(step - 7'd1);
+        control.slave_iteration = 4'(step - 7'd1);
       end
 
       if (step == 7'd17) begin
@@ -351,14 +413,16 @@ module aoa_jacobi #(
       if (step >= 7'd18 && step <= 7'd33) begin
         control.step_main = 1'b1;
         control.step_angle = 1'b1;
-        control.iteration = 4'(step - 7'd18);
+        control.main_iteration = 4'(step - 7'd18);
+        control.angle_iteration = 4'(step - 7'd18);
       end
 
       if (step >= 7'd34 && step <= 7'd49) begin
         control.step_slave = 1'b1;
         control.step_angle = 1'b1;
         control.rotate = 1'b1;
-        control.iteration = 4'(step - 7'd34);
+        control.slave_iteration = 4'(step - 7'd34);
+        control.angle_iteration = 4'(step - 7'd34);
       end
 
       if (step == 7'd51) begin
@@ -400,47 +464,30 @@ module aoa_jacobi #(
         control.issue_row = step[0] ? q : p;
         control.issue_col = step[0] ? q : p;
       end
-
-      // identity into the store while the first rotation has no columns to update
-      if (first_rotation && step < 7'd64) begin
-        control.store_enable = 1'b1;
-        control.store_write = 1'b1;
-        control.store_address = step[5:0];
-        control.store_identity = step[5:3] == step[2:0];
-      end
     end
 
-    // previous rotation's eigenvector columns: v_kp is read in step 14 + 4k and
-    // v_kq in step 16 + 4k, the slots run in steps 18 + 4k to 21 + 4k
-    if (vector) begin
-      if (step >= 7'd14 && step <= 7'd44 && vector_read_offset[0] == 1'b0) begin
-        control.store_enable = 1'b1;
-        control.store_address = {vector_read_row, vector_read_offset[1] ? previous_q : previous_p};
-        control.read_first = !vector_read_offset[1];
-        control.read_second = vector_read_offset[1];
-      end
-
-      if (step >= 7'd18 && step <= 7'd49) begin
-        control.issue_valid = 1'b1;
-        control.issue_vector = 1'b1;
-        control.issue_row = vector_slot_row;
-        case (vector_slot_offset[1:0])
-          2'd0: begin
-            control.issue_kind = SLOT_P_REAL;
-          end
-          2'd1: begin
-            control.issue_kind = SLOT_P_IMAG;
-            control.issue_col = previous_p;
-          end
-          2'd2: begin
-            control.issue_kind = SLOT_Q_REAL;
-          end
-          default: begin
-            control.issue_kind = SLOT_Q_IMAG;
-            control.issue_col = previous_q;
-          end
-        endcase
-      end
+    // previous rotation's eigenvector columns: the slots of row k run in steps
+    // 18 + 4k to 21 + 4k
+    if (vector && step >= 7'd18 && step <= 7'd49) begin
+      control.issue_valid = 1'b1;
+      control.issue_vector = 1'b1;
+      control.issue_row = vector_slot_row;
+      case (vector_slot_offset[1:0])
+        2'd0: begin
+          control.issue_kind = SLOT_P_REAL;
+        end
+        2'd1: begin
+          control.issue_kind = SLOT_P_IMAG;
+          control.issue_col = previous_p;
+        end
+        2'd2: begin
+          control.issue_kind = SLOT_Q_REAL;
+        end
+        default: begin
+          control.issue_kind = SLOT_Q_IMAG;
+          control.issue_col = previous_q;
+        end
+      endcase
     end
 
     // source threshold
@@ -450,6 +497,79 @@ module aoa_jacobi #(
     end
 
     return control;
+  endfunction
+
+  function automatic port_t decode_port(input state_t state, input logic [6:0] step,
+                                        input logic [2:0] p, input logic [2:0] q,
+                                        input logic [2:0] previous_p,
+                                        input logic [2:0] previous_q,
+                                        input logic first_rotation,
+                                        input logic [2:0][2:0] columns);
+    port_t      port;
+    logic       vector;
+    logic [4:0] vector_read_offset;
+    logic [4:0] copy_element;
+
+    port = '0;
+    vector = (state == ROTATE && !first_rotation) || state == TAIL;
+    vector_read_offset = 5'(step - 7'd13);
+    copy_element = 5'(step - 7'd2);
+
+    // scale: the store word of entry e is read in step 2e + 1, and the entry is
+    // written in step 2e + 5
+    if (state == SCALE) begin
+      if (step <= 7'd71 && step[0]) begin
+        port.store_read = 1'b1;
+        port.store_address = 6'(int'(step[6:1]) / NUM_LANES);
+      end
+      if (step >= 7'd5 && step[0]) begin
+        port.matrix_write = 1'b1;
+        port.matrix_write_entry = 6'((step - 7'd5) >> 1);
+        port.matrix_write_source = SOURCE_SCALE;
+      end
+    end
+
+    // a_pq = 0, and the identity into the store while the first rotation has no
+    // columns to update
+    if (state == ROTATE) begin
+      if (step == 7'd1) begin
+        port.matrix_write = 1'b1;
+        port.matrix_write_entry = entry_of(p, q);
+        port.matrix_write_source = SOURCE_ZERO;
+      end
+      if (first_rotation && step < 7'd64) begin
+        port.store_identity = 1'b1;
+        port.store_one = step[5:3] == step[2:0];
+        port.store_address = step[5:0];
+      end
+    end
+
+    // previous rotation's eigenvector columns: v_kp is read in step 13 + 4k and
+    // v_kq in step 15 + 4k, on odd steps, because their writes land on even ones
+    if (vector && step >= 7'd13 && step <= 7'd43 && vector_read_offset[0] == 1'b0) begin
+      port.store_read = 1'b1;
+      port.store_second = vector_read_offset[1];
+      port.store_address = {vector_read_offset[4:2], vector_read_offset[1] ? previous_q : previous_p};
+    end
+
+    // copy the signal vectors into the matrix flops
+    if (state == COPY) begin
+      if (step < 7'd24) begin
+        port.store_read = 1'b1;
+        case (step[4:3])
+          2'd0:    port.store_address = {step[2:0], columns[0]};
+          2'd1:    port.store_address = {step[2:0], columns[1]};
+          default: port.store_address = {step[2:0], columns[2]};
+        endcase
+      end
+      if (step >= 7'd2) begin
+        port.matrix_write = 1'b1;
+        port.matrix_write_entry = output_entry(copy_element);
+        port.matrix_write_source = SOURCE_COPY;
+      end
+    end
+
+    return port;
   endfunction
 
   // control state
@@ -471,7 +591,9 @@ module aoa_jacobi #(
   logic       first_rotation;
   logic       first_rotation_next;
   logic       last_step;
+  logic       loading;
   control_t   control;
+  port_t      port_next;
 
   always_comb begin
     case (state)
@@ -518,7 +640,7 @@ module aoa_jacobi #(
     low_word = 48'd0;
     low_address = 6'd0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_valid[lane] = return_valid[lane] && state == ARRIVE;
+      lane_valid[lane] = return_valid[lane] && loading;
       lane_entry[lane] = return_entry[lane*6 +: 6];
       lane_high[lane] = {return_data[lane*64+63 -: 24], return_data[lane*64+31 -: 24]};
       if (lane_valid[lane]) begin
@@ -551,7 +673,9 @@ module aoa_jacobi #(
 
   // load bookkeeping
   logic signed [34:0] trace;
-  logic signed [5:0]  shift;
+  logic               shift_down;
+  logic [3:0]         shift_right;
+  logic [4:0]         shift_left;
   logic [23:0]        count;
   logic [4:0]         window_exp;
   logic [3:0]         sweep_limit;
@@ -606,45 +730,56 @@ module aoa_jacobi #(
 
   always_ff @(posedge sequence_clk) begin
     if (state == SCALE && step == 7'd0) begin
-      shift <= shift_next;
-    end
-    if (state == SCALE && step == 7'd1) begin
-      subspace_scale <= 7'(shift) + 7'($signed({1'b0, window_exp}));
+      shift_down <= shift_next > 6'sd0;
+      shift_right <= 4'(shift_next - 6'sd1);
+      shift_left <= 5'(-shift_next);
+      subspace_scale <= 7'(shift_next) + 7'($signed({1'b0, window_exp}));
     end
   end
 
   // matrix
   logic        matrix_write;
   logic [5:0]  matrix_write_entry;
+  logic [2:0]  matrix_write_source;
   logic [47:0] matrix_write_data;
-  logic [5:0]  matrix_read_entry;
+  logic [5:0]  read_entry;
   logic [47:0] matrix_read_raw;
   logic [35:0][47:0] entries;
   logic signed [23:0] read_real;
 
   assign read_real = matrix_read_raw[23:0];
 
+  // entry number of the step's read, from the position decoded a step ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_entry <= 6'd0;
+    end else begin
+      read_entry <= entry_of(control.read_row, control.read_col);
+    end
+  end
+
   aoa_jacobi_matrix #(
     .NUM_LANES (NUM_LANES)
   ) u_matrix (
     .clk         (clk),
     .scan_en     (scan_en),
+    .loading     (loading),
     .lane_valid  (lane_valid),
     .lane_entry  (lane_entry),
     .lane_data   (lane_high),
     .write_enable(matrix_write),
     .write_entry (matrix_write_entry),
     .write_data  (matrix_write_data),
-    .read_entry  (matrix_read_entry),
+    .read_entry  (read_entry),
     .read_data   (matrix_read_raw),
     .entries     (entries)
   );
 
   // eigenvector store
-  logic        store_enable;
+  logic        store_read;
   logic        store_write;
   logic [5:0]  store_address;
-  logic [63:0] store_wdata;
+  logic [47:0] store_wdata;
   logic        read_first;
   logic        read_second;
   logic        capture_first;
@@ -652,11 +787,17 @@ module aoa_jacobi #(
   logic [47:0] stored_first;
   logic [47:0] stored_second;
 
+  // A read is requested a cycle before the macro sees it, so its capture strobe
+  // waits two cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_first <= 1'b0;
+      read_second <= 1'b0;
       capture_first <= 1'b0;
       capture_second <= 1'b0;
     end else begin
+      read_first <= port_next.store_read && !port_next.store_second;
+      read_second <= port_next.store_read && port_next.store_second;
       capture_first <= read_first;
       capture_second <= read_second;
     end
@@ -664,11 +805,12 @@ module aoa_jacobi #(
 
   aoa_eig_store u_store (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .enable        (store_enable),
-    .write         (store_write),
-    .addr          (store_address),
-    .wdata         (store_wdata),
+    .request_read  (store_read),
+    .request_write (store_write),
+    .request_addr  (store_address),
+    .request_wdata (store_wdata),
     .capture_first (capture_first),
     .capture_second(capture_second),
     .first         (stored_first),
@@ -686,28 +828,29 @@ module aoa_jacobi #(
   logic               cordic_step_slave;
   logic               cordic_step_angle;
   logic               cordic_rotate;
-  logic [3:0]         cordic_iteration;
   logic signed [29:0] cordic_x;
   logic signed [20:0] cordic_u;
   logic signed [20:0] cordic_v;
 
   aoa_cordic u_cordic (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .load_main  (cordic_load_main),
-    .x_load     (cordic_x_load),
-    .y_load     (cordic_y_load),
-    .load_slave (cordic_load_slave),
-    .u_load     (cordic_u_load),
-    .clear_angle(cordic_clear_angle),
-    .step_main  (cordic_step_main),
-    .step_slave (cordic_step_slave),
-    .step_angle (cordic_step_angle),
-    .rotate_mode(cordic_rotate),
-    .iteration  (cordic_iteration),
-    .x          (cordic_x),
-    .u          (cordic_u),
-    .v          (cordic_v)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .load_main      (cordic_load_main),
+    .x_load         (cordic_x_load),
+    .y_load         (cordic_y_load),
+    .load_slave     (cordic_load_slave),
+    .u_load         (cordic_u_load),
+    .clear_angle    (cordic_clear_angle),
+    .step_main      (cordic_step_main),
+    .step_slave     (cordic_step_slave),
+    .step_angle     (cordic_step_angle),
+    .rotate_mode    (cordic_rotate),
+    .main_iteration (control.main_iteration),
+    .slave_iteration(control.slave_iteration),
+    .angle_iteration(control.angle_iteration),
+    .x              (cordic_x),
+    .u              (cordic_u),
+    .v              (cordic_v)
   );
 
   // rotation registers
@@ -751,27 +894,27 @@ module aoa_jacobi #(
   logic        conjugate_b;
   logic        operand_a_clk;
   logic        operand_b_clk;
-  logic        load_a_vector;
+  logic        load_vector;
   logic        load_a_matrix;
   logic        load_b_matrix;
 
   logic        rotation_active;
 
   assign rotation_active = state == ROTATE;
-  assign load_a_vector = control.load_a_vector;
+  assign load_vector = control.load_vector;
   assign load_b_matrix = control.load_b_matrix;
   assign load_a_matrix = control.load_a_matrix;
 
   aoa_clock_gate u_operand_a_gate (
     .clk      (clk),
-    .enable   (load_a_vector | load_a_matrix),
+    .enable   (load_vector | load_a_matrix),
     .scan_en  (scan_en),
     .gated_clk(operand_a_clk)
   );
 
   aoa_clock_gate u_operand_b_gate (
     .clk      (clk),
-    .enable   (load_b_matrix),
+    .enable   (load_vector | load_b_matrix | control.read_pivot),
     .scan_en  (scan_en),
     .gated_clk(operand_b_clk)
   );
@@ -786,9 +929,16 @@ module aoa_jacobi #(
     end
   end
 
+  // Outside the row slots operand_b also takes the next rotation's a_pq, read in
+  // the last step before it, so that the CORDIC loads from a register.
   always_ff @(posedge operand_b_clk) begin
-    operand_b <= matrix_read_raw;
-    conjugate_b <= control.conjugate_b;
+    if (load_vector) begin
+      operand_b <= stored_second;
+      conjugate_b <= 1'b0;
+    end else begin
+      operand_b <= matrix_read_raw;
+      conjugate_b <= control.conjugate_b;
+    end
   end
 
   // multiplier issue
@@ -811,23 +961,15 @@ module aoa_jacobi #(
   logic [39:0]      threshold_product;
   logic [1:0]       sources;
 
-  logic [4:0]         copy_read_element;
   logic [4:0]         copy_write_element;
-  logic [2:0]         copy_column;
   logic signed [16:0] copy_real_round;
   logic signed [16:0] copy_imag_round;
   logic [15:0]        copy_real;
   logic [15:0]        copy_imag;
 
-  assign copy_read_element = step[4:0];
   assign copy_write_element = 5'(step - 7'd2);
 
   always_comb begin
-    case (copy_read_element[4:3])
-      2'd0:    copy_column = top_index[0];
-      2'd1:    copy_column = top_index[1];
-      default: copy_column = top_index[2];
-    endcase
     copy_real_round = 17'(($signed(stored_first[23:0]) + 24'sd128) >>> 8);
     copy_imag_round = 17'(($signed(stored_first[47:24]) + 24'sd128) >>> 8);
     copy_real = (copy_real_round > 17'sd32767) ? 16'h7FFF :
@@ -843,8 +985,8 @@ module aoa_jacobi #(
   logic [23:0]        scale_result;
   logic               scale_raw_clk;
 
-  assign scale_imag = step[0];
-  assign scale_result = scale_value(scale_raw, shift);
+  assign scale_imag = !step[0];
+  assign scale_result = scale_value(scale_raw, shift_down, shift_right, shift_left);
 
   always_comb begin
     scale_low = stored_first[15:0];
@@ -857,7 +999,7 @@ module aoa_jacobi #(
 
   aoa_clock_gate u_scale_raw_gate (
     .clk      (clk),
-    .enable   (state == SCALE && step >= 7'd2 && step <= 7'd73),
+    .enable   (state == SCALE && step >= 7'd3 && step <= 7'd74),
     .scan_en  (scan_en),
     .gated_clk(scale_raw_clk)
   );
@@ -880,21 +1022,7 @@ module aoa_jacobi #(
   logic [23:0]        hold_real;
   logic               hold_clk;
 
-  assign matrix_read_entry = control.read_entry;
-
   always_comb begin
-    // defaults
-    matrix_write = control.matrix_write;
-    matrix_write_entry = control.matrix_write_entry;
-    matrix_write_data = control.matrix_write_scale ? {scale_result, hold_real} : 48'd0;
-
-    store_enable = control.store_enable;
-    store_write = control.store_write;
-    store_address = control.store_address;
-    store_wdata = control.store_identity ? {40'd0, ONE_Q22} : 64'd0;
-    read_first = control.read_first;
-    read_second = control.read_second;
-
     cordic_load_main = control.load_pivot | control.load_radius;
     cordic_x_load = 30'd0;
     cordic_y_load = 30'd0;
@@ -905,7 +1033,6 @@ module aoa_jacobi #(
     cordic_step_slave = control.step_slave;
     cordic_step_angle = control.step_angle;
     cordic_rotate = control.rotate;
-    cordic_iteration = control.iteration;
 
     issue_valid = control.issue_valid;
     issue_kind = control.issue_kind;
@@ -917,23 +1044,15 @@ module aoa_jacobi #(
     issue_data = '0;
     issue_coef = '0;
 
-    // load: high halves into the matrix, low bytes into the store
-    if (state == ARRIVE && arriving != 7'd0) begin
-      store_enable = 1'b1;
-      store_write = 1'b1;
-      store_address = low_address;
-      store_wdata = {16'd0, low_word};
-    end
-
     // CORDIC loads
     if (control.load_pivot) begin
-      if (read_real < 0) begin
-        cordic_x_load = 30'(-read_real) <<< 2;
-        cordic_y_load = 30'(-$signed(matrix_read_raw[47:24])) <<< 2;
+      if (operand_b[23]) begin
+        cordic_x_load = 30'(-$signed(operand_b[23:0])) <<< 2;
+        cordic_y_load = 30'(-$signed(operand_b[47:24])) <<< 2;
         cordic_u_load = -GAIN_INVERSE_Q18;
       end else begin
-        cordic_x_load = 30'(read_real) <<< 2;
-        cordic_y_load = 30'($signed(matrix_read_raw[47:24])) <<< 2;
+        cordic_x_load = 30'($signed(operand_b[23:0])) <<< 2;
+        cordic_y_load = 30'($signed(operand_b[47:24])) <<< 2;
       end
     end
     if (control.load_radius) begin
@@ -992,11 +1111,11 @@ module aoa_jacobi #(
         issue_data[0] = matrix_read_raw[23:0];
       end
       if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_Q_REAL) begin
-        issue_data[1] = issue_vector ? stored_second[23:0] : operand_b[23:0];
-        issue_data[2] = issue_vector ? stored_second[47:24] : operand_b[47:24];
+        issue_data[1] = operand_b[23:0];
+        issue_data[2] = operand_b[47:24];
       end else begin
-        issue_data[1] = issue_vector ? stored_second[47:24] : operand_b[47:24];
-        issue_data[2] = issue_vector ? stored_second[23:0] : operand_b[23:0];
+        issue_data[1] = operand_b[47:24];
+        issue_data[2] = operand_b[23:0];
       end
       if (issue_kind == SLOT_P_REAL || issue_kind == SLOT_P_IMAG) begin
         issue_coef[0] = cosine;
@@ -1008,41 +1127,30 @@ module aoa_jacobi #(
         issue_coef[2] = w2_imag;
       end
     end
+  end
 
-    // results of the multiplier
-    if (write_kind == SLOT_P_IMAG || write_kind == SLOT_Q_IMAG) begin
-      if (write_vector) begin
-        store_enable = 1'b1;
-        store_write = 1'b1;
-        store_address = {write_row, write_col};
-        store_wdata = {16'd0, write_value, hold_real};
-      end else begin
-        matrix_write = 1'b1;
-        matrix_write_entry = entry_of(write_row, write_col);
+  // matrix write data, by the source registered with the write
+  always_comb begin
+    case (matrix_write_source)
+      SOURCE_SCALE: begin
+        matrix_write_data = {scale_result, hold_real};
+      end
+      SOURCE_RESULT: begin
         matrix_write_data = {write_value, hold_real};
       end
-    end
-    if (write_kind == SLOT_PIVOT_P || write_kind == SLOT_PIVOT_Q) begin
-      matrix_write = 1'b1;
-      matrix_write_entry = entry_of(write_row, write_col);
-      matrix_write_data = {24'd0, write_value};
-    end
-
-    // copy the signal vectors into the matrix flops
-    if (state == COPY) begin
-      if (step < 7'd24) begin
-        store_enable = 1'b1;
-        store_address = {copy_read_element[2:0], copy_column};
-        read_first = 1'b1;
+      SOURCE_PIVOT: begin
+        matrix_write_data = {24'd0, write_value};
       end
-      if (step >= 7'd2) begin
-        matrix_write = 1'b1;
-        matrix_write_entry = output_entry(copy_write_element);
+      SOURCE_COPY: begin
+        matrix_write_data = 48'd0;
         if (2'(copy_write_element[4:3]) < sources) begin
           matrix_write_data = {{8{copy_imag[15]}}, copy_imag, {8{copy_real[15]}}, copy_real};
         end
       end
-    end
+      default: begin
+        matrix_write_data = 48'd0;
+      end
+    endcase
   end
 
   // pivot registers
@@ -1084,12 +1192,16 @@ module aoa_jacobi #(
   end
 
   always_ff @(posedge difference_clk) begin
-    difference <= 25'(read_real) - 25'(pivot_pp);
+    if (control.difference_subtract) begin
+      difference <= difference - 25'(pivot_pp);
+    end else begin
+      difference <= 25'(read_real);
+    end
   end
 
   always_ff @(posedge sequence_clk) begin
     if (control.load_pivot) begin
-      skip <= matrix_read_raw == 48'd0;
+      skip <= operand_b == 48'd0;
     end
   end
 
@@ -1305,7 +1417,7 @@ module aoa_jacobi #(
   aoa_clock_gate u_hold_gate (
     .clk      (clk),
     .enable   (write_kind == SLOT_P_REAL || write_kind == SLOT_Q_REAL ||
-               (state == SCALE && step[0] && step >= 7'd3)),
+               (state == SCALE && !step[0] && step >= 7'd4)),
     .scan_en  (scan_en),
     .gated_clk(hold_clk)
   );
@@ -1346,6 +1458,68 @@ module aoa_jacobi #(
   always_ff @(posedge radius_clk) begin
     radius <= write_rounded[23:0];
   end
+
+  // matrix write port, registered a cycle ahead: results that reach the write
+  // stage next come from stage 2, and the timetable's writes from the next step
+  logic result_write;
+  logic result_pivot;
+
+  assign result_pivot = tag_kind[2] == SLOT_PIVOT_P || tag_kind[2] == SLOT_PIVOT_Q;
+  assign result_write = tag_valid[2] && !tag_vector[2] &&
+                        (tag_kind[2] == SLOT_P_IMAG || tag_kind[2] == SLOT_Q_IMAG || result_pivot);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_write <= 1'b0;
+    end else begin
+      matrix_write <= result_write | port_next.matrix_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_write) begin
+      matrix_write_entry <= entry_of(tag_row[2], tag_col[2]);
+      matrix_write_source <= result_pivot ? SOURCE_PIVOT : SOURCE_RESULT;
+    end else begin
+      matrix_write_entry <= port_next.matrix_write_entry;
+      matrix_write_source <= port_next.matrix_write_source;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_write && port_next.matrix_write))
+  else $error("matrix result and step write meet in one cycle, step %0d", step);
+
+  // store requests for the next cycle: the store registers them at its pins
+  logic arrive_write;
+  logic column_write;
+
+  assign arrive_write = loading && arriving != 7'd0;
+  assign column_write = write_vector && (write_kind == SLOT_P_IMAG || write_kind == SLOT_Q_IMAG);
+
+  always_comb begin
+    store_read = port_next.store_read;
+    store_write = arrive_write | column_write | port_next.store_identity;
+    store_address = port_next.store_address;
+    store_wdata = port_next.store_one ? {24'd0, ONE_Q22} : 48'd0;
+    if (arrive_write) begin
+      store_address = low_address;
+      store_wdata = low_word;
+    end
+    if (column_write) begin
+      store_address = {write_row, write_col};
+      store_wdata = {write_value, hold_real};
+    end
+  end
+
+  // The store itself rejects a read and a write in one cycle. Every write has a
+  // single source, and nothing reaches the store outside a cell.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    2'(arrive_write) + 2'(column_write) + 2'(port_next.store_identity) <= 2'd1)
+  else $error("eigenvector store: two writes in one cycle, step %0d", step);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(store_read || store_write) || (state != IDLE && state != REQUEST && state != OFFER))
+  else $error("eigenvector store: access requested outside a cell");
 
   // off-diagonal measure of the sweep
   logic off_clk;
@@ -1434,9 +1608,18 @@ module aoa_jacobi #(
   end
 
   // sequencing
+  // The measure and the sweep count are settled from step 23 on, so the end of the
+  // sweeps is decided a cycle before the last step uses it.
   logic sweep_done;
+  logic sweep_end;
 
   assign sweep_done = p == 3'd6 && (4'(sweep_count + 4'd1) >= sweep_limit || off_sum < off_limit);
+
+  always_ff @(posedge clk) begin
+    if (rotation_active) begin
+      sweep_end <= sweep_done;
+    end
+  end
 
   always_comb begin
     state_next = state;
@@ -1489,7 +1672,7 @@ module aoa_jacobi #(
           end else begin
             q_next = q + 3'd1;
           end
-          if (sweep_done) begin
+          if (sweep_end) begin
             state_next = TAIL;
           end
         end
@@ -1526,18 +1709,49 @@ module aoa_jacobi #(
     endcase
   end
 
+  // The inputs only move the sequencer out of states that decode to no action, into
+  // step 0 of states that decode to none either. The decode therefore follows the
+  // timetable's own transitions and stays in the present state otherwise, which
+  // keeps the inputs off its paths.
+  state_t decode_state;
+
+  always_comb begin
+    decode_state = state;
+    if (last_step) begin
+      case (state)
+        SCALE:   decode_state = ROTATE;
+        ROTATE:  decode_state = sweep_end ? TAIL : ROTATE;
+        TAIL:    decode_state = SORT;
+        SORT:    decode_state = COPY;
+        COPY:    decode_state = OFFER;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    decode_state == state_next || state == IDLE || state == REQUEST || state == ARRIVE ||
+    state == OFFER)
+  else $error("decode state %0d differs from the next state %0d", decode_state, state_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 7'd0;
+      loading <= 1'b0;
       control <= decode_step(IDLE, 7'd0, 3'd0, 3'd1, 3'd0, 3'd1, 1'b0);
     end else begin
       state <= state_next;
       step <= step_next;
-      control <= decode_step(state_next, step_next, p_next, q_next, previous_p_next,
+      loading <= state_next == ARRIVE;
+      control <= decode_step(decode_state, step_next, p_next, q_next, previous_p_next,
                              previous_q_next, first_rotation_next);
     end
   end
+
+  assign port_next = decode_port(decode_state, step_next, p_next, q_next, previous_p_next,
+                                 previous_q_next, first_rotation_next, top_index);
 
   always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin

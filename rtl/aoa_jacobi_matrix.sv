@@ -7,6 +7,7 @@ module aoa_jacobi_matrix #(
 ) (
   input  logic                          clk,
   input  logic                          scan_en,
+  input  logic                          loading,
   input  logic [NUM_LANES-1:0]          lane_valid,
   input  logic [NUM_LANES-1:0][5:0]     lane_entry,
   input  logic [NUM_LANES-1:0][47:0]    lane_data,
@@ -24,32 +25,24 @@ module aoa_jacobi_matrix #(
   endfunction
 
   // buses
+  // Entry e arrives on lane e mod NUM_LANES, which the loader asserts, so bus g
+  // takes lane g during a load.
   logic [NUM_LANES-1:0][47:0] bus;
 
   always_comb begin
     for (int group = 0; group < NUM_LANES; group++) begin
-      bus[group] = write_data;
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (lane_valid[lane] && int'(lane_entry[lane]) % NUM_LANES == group) begin
-          bus[group] = lane_data[lane];
-        end
-      end
+      bus[group] = loading ? lane_data[group] : write_data;
     end
   end
 
   // entries
   for (genvar entry = 0; entry < 36; entry++) begin : g_entry
+    localparam int LANE = entry % NUM_LANES;
+
     logic load_hit;
     logic entry_clk;
 
-    always_comb begin
-      load_hit = 1'b0;
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (lane_valid[lane] && lane_entry[lane] == 6'(entry)) begin
-          load_hit = 1'b1;
-        end
-      end
-    end
+    assign load_hit = lane_valid[LANE] && lane_entry[LANE] == 6'(entry);
 
     aoa_clock_gate u_gate (
       .clk      (clk),
@@ -62,7 +55,7 @@ module aoa_jacobi_matrix #(
       logic [23:0] real_part;
 
       always_ff @(posedge entry_clk) begin
-        real_part <= bus[entry % NUM_LANES][23:0];
+        real_part <= bus[LANE][23:0];
       end
 
       assign entries[entry] = {24'd0, real_part};
@@ -70,7 +63,7 @@ module aoa_jacobi_matrix #(
       logic [47:0] value;
 
       always_ff @(posedge entry_clk) begin
-        value <= bus[entry % NUM_LANES];
+        value <= bus[LANE];
       end
 
       assign entries[entry] = value;

@@ -1,8 +1,9 @@
-// 64x64 single-port SRAM wrapper
+// 64x64 single-port SRAM wrapper, every control pin taken as it comes
 module aoa_sram_64x64 (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
+  input  logic        read,
   input  logic [5:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
@@ -11,8 +12,8 @@ module aoa_sram_64x64 (
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write & enable),
-    .A_REN       (enable & ~write),
+    .A_WEN       (write),
+    .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

@@ -38,7 +38,9 @@ one.
 A raw word x (32-bit I and Q) is split on arrival. Its upper 24 bits x[31:8] go
 straight into the entry's matrix flops, and the low bytes of I and Q go into the
 SRAM word g (16 bits per lane position, I in the low byte). In this way a whole
-group is stored in one cycle, with one SRAM write and without a buffer. The trace is summed as the words arrive::
+group is stored in one cycle, with one SRAM write and without a buffer. The write
+reaches the SRAM one cycle after its group arrives, so the last one falls in the
+first cycle of the scaling. The trace is summed as the words arrive::
 
     T = sum of the I parts of the 8 diagonal words (35-bit, signed)
 
@@ -56,7 +58,11 @@ shift for weak windows. Each entry is rebuilt from its two halves and scaled::
     a = sat24(x x 2^-shift)                           for shift <= 0
 
 for I and Q alike. The diagonal's Q is zero. The engine scales one part a cycle,
-the real part first, and writes the entry when both are done. A right shift is made
+the real part first, and writes the entry when both are done. The SRAM word of
+entry e is read in scaling step 2e + 1, its two parts are scaled in steps 2e + 3
+and 2e + 4, and the entry is written in step 2e + 5, so the scaling takes 76
+cycles. The block shift is taken in step 0, while the last low bytes are still
+being written. A right shift is made
 one bit short and finished by adding one and dropping that bit, which gives the
 same rounding. A left shift saturates when any bit that leaves the 24-bit range
 differs from the sign.
@@ -270,15 +276,18 @@ Timetable of a rotation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every rotation takes 86 cycles on a fixed schedule. A slot issued in step t
-writes its result in step t + 4, and a slot in step t + 5 can use it. The lane 1
-and lane 2 results of the w and e slots are ready a step earlier. An SRAM read in
-step t can be used in step t + 2.
+writes its result into the matrix in step t + 4, and a slot in step t + 5 can use
+it. The lane 1 and lane 2 results of the w and e slots are ready a step earlier.
+An SRAM read in step t can be used in step t + 2. A result that goes to the SRAM
+is written in step t + 5, because every input of the SRAM comes from a register
+beside its pins.
 
 ==========  ===============================================================
 Step        Action
 ==========  ===============================================================
-0           read a_pq, load run 1, note a zero pivot
-1, 2        read a_pp and a_qq, form d. Write a_pq = 0
+0           load run 1 from a_pq, note a zero pivot
+1, 2        read a_pp and a_qq. Write a_pq = 0
+3           form d
 1 to 16     run 1, phase
 13          slot: Kd, which loads run 2 in step 17
 17          slot: r. Keep e^-i phi, load run 2, load the slave for run 3
@@ -290,15 +299,26 @@ Step        Action
             and the four slots of index j run in steps 56 + 4j to 59 + 4j
 80, 81      slots: a'_pp and a'_qq, with a_pp and a_qq read again
 61 to 85    writes of the matrix update
+85          read a_pq of the next rotation
 ==========  ===============================================================
 
+The pivot entry of the next rotation is read in the last step of the current one
+(in the last scaling step for the first rotation), when the read port is free and
+the entry is final, and is held in the b operand register. Run 1 then loads from
+that register, and the read port's select never reaches the CORDIC in the same
+cycle.
+
 The eigenvector columns of the previous rotation use the multiplier during the
-CORDIC runs. Row k reads v_kp in step 14 + 4k and v_kq in step 16 + 4k, issues its
-four slots in steps 18 + 4k to 21 + 4k, and writes v'_kp in step 23 + 4k and v'_kq
-in step 25 + 4k. Reads fall on even steps and writes on odd ones, which keeps the
-single SRAM port free of conflicts. The first rotation of a cell writes the
-identity into the SRAM instead, in steps 0 to 63, and after the last rotation a
-tail of 54 cycles finishes its columns. The next rotation starts only after the
+CORDIC runs. Row k reads v_kp in step 13 + 4k and v_kq in step 15 + 4k, moves both
+into the operand registers at the end of step 17 + 4k, issues its four slots in
+steps 18 + 4k to 21 + 4k, and writes v'_kp in step 24 + 4k and v'_kq in step
+26 + 4k. Reads fall on odd steps and writes on even ones, which keeps the single
+SRAM port free of conflicts. An assertion fails on a read and a write requested
+for the same cycle, on two writes in one cycle and on an access outside a cell.
+The first rotation of a cell writes the identity into the SRAM instead, in steps
+0 to 63. After the last rotation a tail of 54 cycles finishes its columns, and
+its last write (v'_7q, step 54) falls in the first sort step, in which the SRAM is
+otherwise idle. The next rotation starts only after the
 update of the previous one has been written, because each rotation needs the
 matrix that its predecessor left.
 
@@ -309,13 +329,13 @@ Cycle budget
 Phase                                  Cycles          At 10 sweeps
 =====================================  ==============  ===========================
 grant to the last return word          arrival         36 at two lanes
-scale, one part a cycle                75              75
+scale, one part a cycle                76              76
 rotations                              86 x 28 x N     24,080
 eigenvector tail                       54              54
 sort and source count                  13              13
 subspace copy                          26              26
 first cycle of subspace_valid          1               1
-total                                  arrival + 169   24,285
+total                                  arrival + 170   24,286
                                        + 2,408 N
 =====================================  ==============  ===========================
 
