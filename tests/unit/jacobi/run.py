@@ -162,7 +162,7 @@ def main():
         os.remove(results_path)
 
     binary = os.path.join(build, "obj", "Vtb_jacobi")
-    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal",
+    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal",
                     "-Wno-lint", "-Wno-style", "+define+FUNCTIONAL", "--top-module", "tb_jacobi",
                     f"-GNUM_LANES={args.lanes}", "-Mdir", os.path.join(build, "obj"),
                     "-o", "Vtb_jacobi"] + SOURCES,
