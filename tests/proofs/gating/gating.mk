@@ -67,6 +67,7 @@ aoa_jacobi_SCOPES := u_jacobi
 aoa_jacobi_PARAMETERS := NUM_LANES=1
 aoa_jacobi_ENGINE := induction
 aoa_jacobi_DEPTH := 10
+aoa_jacobi_REFERENCE_PATCH := aoa_jacobi.reference.patch
 
 aoa_music_peaks_FILES := aoa_music_peaks.sv aoa_clock_gate.sv
 aoa_music_peaks_GATED := aoa_music_peaks.sv
@@ -91,7 +92,7 @@ GATING_SETTINGS = GATING_FILES='$($(1)_FILES)' GATING_GATED='$($(1)_GATED)' \
   GATING_KIND=$(or $($(1)_KIND),miter) GATING_TOP=$(or $($(1)_TOP),$(1)) GATING_WRAPPER='$($(1)_WRAPPER)' \
   GATING_GATED_PARAMETERS='$($(1)_GATED_PARAMETERS)' \
   GATING_ENGINE=$($(1)_ENGINE) GATING_DEPTH=$(or $($(1)_DEPTH),4) \
-  GATING_LIMIT=$(or $($(1)_LIMIT),$(GATING_LIMIT))
+  GATING_LIMIT=$(or $($(1)_LIMIT),$(GATING_LIMIT)) GATING_REFERENCE_PATCH='$($(1)_REFERENCE_PATCH)'
 
 # Wrong copies: tests/proofs/gating/faults/MODULE.NAME.patch
 GATING_FAULTS = $(basename $(notdir $(wildcard $(GATING_DIR)/faults/$(1).*.patch)))

@@ -42,6 +42,13 @@ else
   # that the proof still compares the gates alone.
   patch -s -p1 --fuzz=0 -d "$reference" < "$here/release12_cal_hold.patch" > "$work/reference.log" 2>&1 ||
     verdict FAIL "release12_cal_hold.patch does not apply to release $release"
+
+  # The 153.6 MHz retiming of a module, where it moved registers or cycles, is
+  # given to its reference too, so that the proof still compares the gates alone.
+  if [ -n "${GATING_REFERENCE_PATCH:-}" ]; then
+    patch -s -p1 --fuzz=0 -d "$reference" < "$here/$GATING_REFERENCE_PATCH" >> "$work/reference.log" 2>&1 ||
+      verdict FAIL "$GATING_REFERENCE_PATCH does not apply to release $release"
+  fi
 fi
 cp -r "$repo/rtl" "$work/gated/" || verdict FAIL "working RTL not copied"
 if [ -n "$fault" ]; then
