@@ -50,6 +50,9 @@ module aoa_accumulator #(
   logic [159:0] held_data;
   logic [6:0]   held_cell;
   logic         held_pilot;
+  logic         full_next;
+  logic [6:0]   cell_next;
+  logic         pilot_next;
   logic         take;
 
   aoa_snap_in u_snap_in (
@@ -67,7 +70,10 @@ module aoa_accumulator #(
     .held_data  (held_data),
     .held_cell  (held_cell),
     .held_pilot (held_pilot),
-    .accepted   (snapshot_accepted)
+    .accepted   (snapshot_accepted),
+    .full_next  (full_next),
+    .cell_next  (cell_next),
+    .pilot_next (pilot_next)
   );
 
   // calibration
@@ -99,8 +105,8 @@ module aoa_accumulator #(
   logic                    clear_valid;
   logic [8:0]              clear_addr;
   logic                    select_valid;
-  logic [NUM_LANES*3-1:0]  select_row;
-  logic [NUM_LANES*3-1:0]  select_col;
+  logic [NUM_LANES*8-1:0]  select_row;
+  logic [NUM_LANES*8-1:0]  select_col;
   logic                    acc_valid;
   logic [6:0]              acc_cell;
   logic [6:0]              write_cell;
@@ -125,6 +131,9 @@ module aoa_accumulator #(
     .snap_full       (snap_full),
     .snap_cell       (held_cell),
     .snap_pilot      (held_pilot),
+    .snap_full_next  (full_next),
+    .snap_cell_next  (cell_next),
+    .snap_pilot_next (pilot_next),
     .take            (take),
     .publish         (publish),
     .clear_valid     (clear_valid),
@@ -177,8 +186,8 @@ module aoa_accumulator #(
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .select_valid (select_valid),
-      .row          (select_row[3*lane +: 3]),
-      .col          (select_col[3*lane +: 3]),
+      .row          (select_row[8*lane +: 8]),
+      .col          (select_col[8*lane +: 8]),
       .valid        (acc_valid),
       .shift        (acc_shift),
       .samples      (samples),
@@ -187,6 +196,11 @@ module aoa_accumulator #(
   end
 
   // banks
+  // At one lane the banks take each slot a cycle ahead of the lanes.
+  logic bank_valid;
+
+  assign bank_valid = (NUM_LANES == 1) ? select_valid : acc_valid;
+
   for (genvar bank = 0; bank < 9; bank++) begin : g_bank
     aoa_cov_bank #(
       .NUM_LANES (NUM_LANES),
@@ -197,7 +211,7 @@ module aoa_accumulator #(
       .scan_en      (scan_en),
       .clear_valid  (clear_valid),
       .clear_addr   (clear_addr),
-      .acc_valid    (acc_valid),
+      .acc_valid    (bank_valid),
       .acc_cell     (acc_cell),
       .acc_bank     (acc_bank),
       .acc_quarter  (acc_quarter),

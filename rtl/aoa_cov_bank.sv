@@ -1,9 +1,10 @@
 // Covariance bank: read-modify-write of the entries e with e mod 9 equal to BANK.
-// A command seen on the bus in cycle T reads the macro in T+1, the read data and the
-// lane's product are captured at the end of T+2, and the sum is written back D cycles
-// after the read (D = 3, or 2 at three lanes, where the sum goes straight to the macro).
-// The cell and the window mode of the write come delayed from the sequencer, common to
-// all banks. Read commands for the loader and the register port only fetch a word.
+// A command seen on the bus in cycle T reads the macro in T+1, and the read data is
+// captured at the end of T+2. At one lane the mode is applied to the old sum in T+3, the
+// product is added in T+4 and the sum is written in T+5 (D = 4), so the macro always has
+// a free cycle after an access. At two and three lanes the sum is formed in T+3 and
+// written D = 3 or 2 cycles after the read. Read commands for the loader and the register
+// port only fetch a word.
 module aoa_cov_bank #(
   parameter int NUM_LANES = 2,
   parameter int BANK = 0
@@ -32,7 +33,7 @@ module aoa_cov_bank #(
   output logic [63:0]            read_data
 );
 
-  localparam int DELAY = (NUM_LANES == 3) ? 2 : 3;
+  localparam int DELAY = (NUM_LANES == 1) ? 4 : (NUM_LANES == 3) ? 2 : 3;
 
   // At three lanes lane l only ever serves the banks b with b mod 3 = l, because entry
   // 3c + l lives in bank (3c + l) mod 9. Such a bank watches that lane alone.
@@ -65,7 +66,7 @@ module aoa_cov_bank #(
     end
   end
 
-  // accumulate pipeline: stage 1 reads, stage 2 captures, stage 3 sums
+  // accumulate pipeline: stage 1 reads, stage 2 captures the old sum
   logic       stage1_valid;
   logic       stage2_valid;
   logic [1:0] stage1_lane;
@@ -118,12 +119,18 @@ module aoa_cov_bank #(
   assign read_data = read_held;
 
   // product capture
+  // The lane's product of slot T is in its register in T+3, one cycle after the read data
+  // has arrived. At one lane it is taken there, at two and three lanes at T+2.
   logic [47:0] product_held;
+  logic        product_load;
   logic        product_clk;
+  logic        stage3_valid;
+
+  assign product_load = (DELAY == 4) ? stage3_valid : stage2_valid;
 
   aoa_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (stage2_valid),
+    .enable    (product_load),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
@@ -143,7 +150,15 @@ module aoa_cov_bank #(
     product_held <= product_picked;
   end
 
-  // sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  // mode applied to the old sum
   // A halving rounds the old sum to nearest with ties up, (acc + 1) >>> 1, which is
   // acc >>> 1 with acc[0] as the adder's carry in.
   logic signed [31:0] old_i;
@@ -152,7 +167,6 @@ module aoa_cov_bank #(
   logic signed [31:0] base_q;
   logic               carry_i;
   logic               carry_q;
-  logic [63:0]        sum;
 
   assign old_i = read_held[31:0];
   assign old_q = read_held[63:32];
@@ -172,66 +186,113 @@ module aoa_cov_bank #(
       base_i = old_i;
       base_q = old_q;
     end
-    sum[31:0] = base_i + 32'($signed(product_held[23:0])) + 32'(carry_i);
-    sum[63:32] = base_q + 32'($signed(product_held[47:24])) + 32'(carry_q);
   end
 
   // macro port
-  logic       write_due;
-  logic [1:0] write_word;
-  logic       sram_enable;
-  logic       sram_write;
-  logic [8:0] sram_addr;
+  logic        write_due;
+  logic [1:0]  write_word;
+  logic        sram_enable;
+  logic        sram_write;
+  logic [8:0]  sram_addr;
   logic [63:0] sram_wdata;
+  logic [1:0]  stage3_word;
 
-  if (DELAY == 3) begin : g_registered_write
-    logic        stage3_valid;
-    logic [1:0]  stage3_word;
+  always_ff @(posedge clk) begin
+    stage3_word <= stage2_word;
+  end
+
+  if (DELAY == 4) begin : g_split_sum
+    // write_data takes the mode's base in T+3 and the sum in T+4, so the wide mode
+    // select works in a cycle of its own and the adder starts from a register.
+    logic        stage4_valid;
+    logic [1:0]  stage4_word;
+    logic        carry_held_i;
+    logic        carry_held_q;
     logic [63:0] write_data;
+    logic [63:0] sum;
     logic        write_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        stage3_valid <= 1'b0;
+        stage4_valid <= 1'b0;
       end else begin
-        stage3_valid <= stage2_valid;
+        stage4_valid <= stage3_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      stage3_word <= stage2_word;
+      stage4_word <= stage3_word;
+      carry_held_i <= carry_i;
+      carry_held_q <= carry_q;
     end
 
-    assign write_due = stage3_valid;
-    assign write_word = stage3_word;
+    assign sum[31:0] = write_data[31:0] + 32'($signed(product_held[23:0])) + 32'(carry_held_i);
+    assign sum[63:32] = write_data[63:32] + 32'($signed(product_held[47:24])) + 32'(carry_held_q);
 
+    assign write_due = stage4_valid;
+    assign write_word = stage4_word;
+
+    // The clear writes the reset value. No sum is in flight until the clear is over, so
+    // clear_valid, which fans out to every bank, stays out of the data path.
     aoa_clock_gate u_write_gate (
       .clk       (clk),
-      .enable    (stage3_valid | clear_valid),
+      .enable    (stage3_valid | stage4_valid | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
 
-    always_ff @(posedge write_clk) begin
-      write_data <= clear_valid ? 64'd0 : sum;
-    end
-
-    assign sram_wdata = write_data;
-  end else begin : g_direct_write
-    logic clearing;
-
-    assign write_due = stage2_valid;
-    assign write_word = stage2_word;
-
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
-        clearing <= 1'b0;
+        write_data <= 64'd0;
+      end else if (stage4_valid) begin
+        write_data <= sum;
       end else begin
-        clearing <= clear_valid;
+        write_data <= {base_q, base_i};
       end
     end
 
-    assign sram_wdata = clearing ? 64'd0 : sum;
+    assign sram_wdata = write_data;
+  end else begin : g_joint_sum
+    logic [63:0] sum;
+
+    assign sum[31:0] = base_i + 32'($signed(product_held[23:0])) + 32'(carry_i);
+    assign sum[63:32] = base_q + 32'($signed(product_held[47:24])) + 32'(carry_q);
+
+    if (DELAY == 3) begin : g_registered_write
+      logic [63:0] write_data;
+      logic        write_clk;
+
+      assign write_due = stage3_valid;
+      assign write_word = stage3_word;
+
+      aoa_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (stage3_valid | clear_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        write_data <= clear_valid ? 64'd0 : sum;
+      end
+
+      assign sram_wdata = write_data;
+    end else begin : g_direct_write
+      logic clearing;
+
+      assign write_due = stage2_valid;
+      assign write_word = stage2_word;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          clearing <= 1'b0;
+        end else begin
+          clearing <= clear_valid;
+        end
+      end
+
+      assign sram_wdata = clearing ? 64'd0 : sum;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -256,7 +317,9 @@ module aoa_cov_bank #(
     end
   end
 
-  aoa_sram_512x64 u_sram (
+  aoa_sram_512x64 #(
+    .CHECK_GAP (NUM_LANES == 1)
+  ) u_sram (
     .clk    (clk),
     .enable (sram_enable),
     .write  (sram_write),

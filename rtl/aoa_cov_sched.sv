@@ -2,7 +2,7 @@
 // After the post-reset clear a frame of 36/NUM_LANES cycles runs freely. A snapshot is
 // calibrated and reads its table word in its frame 0, and in frame 1 its entries go out
 // on the slot bus to the lanes and banks. Loads are decided in the table's slot 2, and the
-// loader reads its 36 words one cycle behind the snapshot accesses of the next frame.
+// loader reads its 36 words in the banks' free slots of the next frame.
 module aoa_cov_sched #(
   parameter int NUM_LANES = 2
 ) (
@@ -14,6 +14,9 @@ module aoa_cov_sched #(
   input  logic                        snap_full,
   input  logic [6:0]                  snap_cell,
   input  logic                        snap_pilot,
+  input  logic                        snap_full_next,
+  input  logic [6:0]                  snap_cell_next,
+  input  logic                        snap_pilot_next,
   output logic                        take,
   output logic                        publish,
 
@@ -21,8 +24,8 @@ module aoa_cov_sched #(
   output logic                        clear_valid,
   output logic [8:0]                  clear_addr,
   output logic                        select_valid,
-  output logic [NUM_LANES*3-1:0]      select_row,
-  output logic [NUM_LANES*3-1:0]      select_col,
+  output logic [NUM_LANES*8-1:0]      select_row,
+  output logic [NUM_LANES*8-1:0]      select_col,
   output logic                        acc_valid,
   output logic [6:0]                  acc_cell,
   output logic [6:0]                  write_cell,
@@ -64,18 +67,28 @@ module aoa_cov_sched #(
 );
 
   localparam int FRAME = 36 / NUM_LANES;
-  localparam int DELAY = (NUM_LANES == 3) ? 2 : 3;
+  localparam int WRITE_LAG = (NUM_LANES == 3) ? 3 : 4;
   localparam logic [23:0] COUNT_MAX = 24'hFF_FFFF;
   localparam logic [23:0] COUNT_HALVED = 24'h80_0000;
 
   // post-reset clear
-  logic [8:0] clear_count;
+  // A bank takes a clear write every second cycle, so the 512 words take 1,024 cycles. The
+  // frame starts at CLEAR_END + 1, while the last writes are still going. The earliest
+  // bank access of any kind after that comes S + 3 cycles into the frame, which is at
+  // least two cycles after the last clear write.
+  localparam logic [9:0] CLEAR_END = 10'd1011;
+
+  logic [9:0] clear_count;
+  logic       clear_active;
+  logic       clear_last;
   logic       post_clear_load;
   logic       post_clear_clk;
 
+  assign clear_last = clear_busy && clear_count == CLEAR_END;
+
   // Gates in front of flops with a reset also open while rst_n is low. A simulator whose
   // reset is already low at time zero sees no reset edge, and would never load the reset value.
-  assign post_clear_load = clear_busy | clear_valid | ~rst_n;
+  assign post_clear_load = clear_active | clear_valid | ~rst_n;
 
   aoa_clock_gate u_post_clear_gate (
     .clk       (clk),
@@ -87,17 +100,21 @@ module aoa_cov_sched #(
   always_ff @(posedge post_clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
-      clear_count <= 9'd0;
+      clear_active <= 1'b1;
+      clear_count <= 10'd0;
       clear_valid <= 1'b0;
       clear_addr <= 9'd0;
     end else begin
-      clear_valid <= clear_busy;
-      clear_addr <= clear_count;
-      if (clear_busy) begin
-        clear_count <= clear_count + 9'd1;
-        if (clear_count == 9'd511) begin
-          clear_busy <= 1'b0;
-        end
+      clear_valid <= clear_active & ~clear_count[0];
+      clear_addr <= clear_count[9:1];
+      if (clear_active) begin
+        clear_count <= clear_count + 10'd1;
+      end
+      if (clear_last) begin
+        clear_busy <= 1'b0;
+      end
+      if (clear_count == 10'd1022) begin
+        clear_active <= 1'b0;
       end
     end
   end
@@ -152,22 +169,12 @@ module aoa_cov_sched #(
   logic        table_enable;
   logic        table_write;
   logic [7:0]  table_addr;
-  logic [31:0] table_wdata;
   logic [31:0] table_rdata;
   logic [31:0] table_held;
 
   always_ff @(posedge frame_head_clk) begin
     table_held <= table_rdata;
   end
-
-  aoa_sram_256x32 u_table (
-    .clk    (clk),
-    .enable (table_enable),
-    .write  (table_write),
-    .addr   (table_addr),
-    .wdata  (table_wdata),
-    .rdata  (table_rdata)
-  );
 
   // frame 0 and frame 1 snapshot state
   logic        frame0_valid;
@@ -199,33 +206,68 @@ module aoa_cov_sched #(
   logic cov_busy;
   logic cov_skip;
 
-  // slot 0 read, slot 1 write, slot 2 read, slot 5 clear or register read
+  // Table accesses, decoded in the cycle before: the clear, the slot 0 read in cycle 0,
+  // the slot 1 write in cycle 1, the slot 2 read in cycle 2, and in cycle 5 the loader's
+  // clear or a register read. The slot 0 read takes the input register's next state,
+  // because the snapshot is taken at the frame start. The data pins take frame1_word.
+  logic        frame_next;
+  logic        load_decided;
+  logic        host_table_read;
+  logic        table_enable_next;
+  logic        table_write_next;
+  logic [7:0]  table_addr_next;
+
+  assign frame_next = frame_last | clear_last;
+  assign load_decided = load_active & load_accept;
+  assign host_table_read = table_read_req & ~table_pending & ~table_read_done;
+
   always_comb begin
-    table_enable = 1'b0;
-    table_write = 1'b0;
-    table_addr = 8'd0;
-    table_wdata = 32'd0;
-    if (clear_busy) begin
-      table_enable = ~clear_count[8];
-      table_write = 1'b1;
-      table_addr = clear_count[7:0];
-    end else if (frame_cycle == 6'd0) begin
-      table_enable = take & ~snap_pilot;
-      table_addr = {1'b0, snap_cell};
-    end else if (frame_cycle == 6'd1) begin
-      table_enable = frame1_valid;
-      table_write = 1'b1;
-      table_addr = {1'b0, frame1_cell};
-      table_wdata = {3'd0, frame1_word};
-    end else if (frame_cycle == 6'd2) begin
-      table_enable = load_active;
-      table_addr = {1'b0, load_cell_held};
-    end else if (frame_cycle == 6'd5) begin
-      table_enable = load_clear | table_issue;
-      table_write = load_clear;
-      table_addr = load_clear ? {1'b0, load_cell_held} : table_read_addr;
+    table_enable_next = 1'b0;
+    table_write_next = 1'b0;
+    table_addr_next = 8'd0;
+    if (clear_active && clear_count[9:8] == 2'd0) begin
+      table_enable_next = 1'b1;
+      table_write_next = 1'b1;
+      table_addr_next = clear_count[7:0];
+    end else if (frame_next) begin
+      table_enable_next = snap_full_next & ~snap_pilot_next;
+      table_addr_next = {1'b0, snap_cell_next};
+    end else if (running && frame_cycle == 6'd0) begin
+      table_enable_next = frame1_valid;
+      table_write_next = 1'b1;
+      table_addr_next = {1'b0, frame1_cell};
+    end else if (running && frame_cycle == 6'd1) begin
+      table_enable_next = load_active;
+      table_addr_next = {1'b0, load_cell_held};
+    end else if (running && frame_cycle == 6'd4) begin
+      table_enable_next = load_decided | host_table_read;
+      table_write_next = load_decided;
+      table_addr_next = load_decided ? {1'b0, load_cell_held} : table_read_addr;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_enable <= 1'b0;
+      table_write <= 1'b0;
+    end else begin
+      table_enable <= table_enable_next;
+      table_write <= table_write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_addr <= table_addr_next;
+  end
+
+  aoa_sram_256x32 u_table (
+    .clk    (clk),
+    .enable (table_enable),
+    .write  (table_write),
+    .addr   (table_addr),
+    .wdata  ({3'd0, frame1_word}),
+    .rdata  (table_rdata)
+  );
 
   // window update of the snapshot in frame 0
   logic [23:0] old_count;
@@ -278,8 +320,7 @@ module aoa_cov_sched #(
       end else begin
         frame0_word <= table_held[28:0];
       end
-    end else if (running && frame_cycle == 6'd4 && load_active && load_accept &&
-                 load_cell_held == frame0_cell) begin
+    end else if (running && frame_cycle == 6'd4 && load_decided && load_cell_held == frame0_cell) begin
       frame0_word <= 29'd0;
     end
   end
@@ -288,9 +329,32 @@ module aoa_cov_sched #(
   always_ff @(posedge frame_end_clk) begin
     if (frame_last) begin
       frame1_cell <= frame0_cell;
-      frame1_word <= {new_exp, new_count};
       frame1_alone <= alone;
       frame1_halve <= halve;
+    end
+  end
+
+  // frame1_word drives the table's data pins. It goes to zero after the forward in cycle 2,
+  // so that the clear and the loader's slot 3 write find zero there.
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = frame_last | (frame_cycle == 6'd2) | ~rst_n;
+
+  aoa_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_load),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame1_word <= 29'd0;
+    end else if (frame_last) begin
+      frame1_word <= {new_exp, new_count};
+    end else begin
+      frame1_word <= 29'd0;
     end
   end
 
@@ -375,8 +439,7 @@ module aoa_cov_sched #(
     end else begin
       table_read_done <= 1'b0;
       if (running && frame_cycle == 6'd4) begin
-        table_issue <= table_read_req & ~table_pending & ~table_read_done &
-                       ~(load_active & load_accept);
+        table_issue <= host_table_read & ~load_decided;
       end
       if (running && frame_cycle == 6'd5) begin
         table_issue <= 1'b0;
@@ -434,22 +497,28 @@ module aoa_cov_sched #(
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       logic [5:0] entry;
       entry = 6'(NUM_LANES * int'(next_cycle) + lane);
-      select_row[3*lane +: 3] <= aoa_pkg::entry_row(entry);
-      select_col[3*lane +: 3] <= aoa_pkg::entry_col(entry);
+      select_row[8*lane +: 8] <= 8'd1 << aoa_pkg::entry_row(entry);
+      select_col[8*lane +: 8] <= 8'd1 << aoa_pkg::entry_col(entry);
     end
   end
 
   // slot bus, entry NUM_LANES * c + l of frame cycle c
-  // Every bank writes D cycles and sums three cycles after the slot bus, so the cell of the
-  // write and the window mode are delayed here once for all banks. Each bank registers the
-  // mode once more itself, which keeps the fan-out in front of its adders small.
+  // The lanes take slot c in cycle c + 1. At one lane the banks take it a cycle earlier, in
+  // cycle c, so that the loader's reads, which keep their cycle, fall two cycles after a
+  // bank's read. At two and three lanes the banks take it with the lanes. The cell of the
+  // write and the window mode are delayed here once for all banks, each of which registers
+  // the mode once more itself.
   logic       acc_alone;
   logic       acc_halve;
+  logic [6:0] slot_cell;
   logic [6:0] acc_cell_late [3];
   logic       alone_delayed;
   logic       halve_delayed;
+  logic [5:0] bank_cycle;
 
-  assign write_cell = acc_cell_late[DELAY - 1];
+  assign write_cell = acc_cell_late[WRITE_LAG - 2];
+  assign bank_cycle = (NUM_LANES == 1) ? next_cycle : frame_cycle;
+  assign acc_cell = (NUM_LANES == 1) ? frame1_cell : slot_cell;
 
   logic [5:0]           slot_cycle;
   logic [NUM_LANES-1:0] slot_read;
@@ -459,26 +528,37 @@ module aoa_cov_sched #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       logic [5:0] entry;
-      entry = 6'(NUM_LANES * int'(frame_cycle) + lane);
+      entry = 6'(NUM_LANES * int'(bank_cycle) + lane);
       acc_bank[4*lane +: 4] <= 4'(entry % 6'd9);
       acc_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
     end
   end
 
   always_ff @(posedge frame_head_clk) begin
-    acc_cell <= frame1_cell;
+    slot_cell <= frame1_cell;
     acc_alone <= frame1_alone;
     acc_halve <= frame1_halve;
-    acc_cell_late[0] <= acc_cell;
+    acc_cell_late[0] <= slot_cell;
     acc_cell_late[1] <= acc_cell_late[0];
     acc_cell_late[2] <= acc_cell_late[1];
     alone_delayed <= acc_alone;
     halve_delayed <= acc_halve;
-    late_alone <= alone_delayed;
-    late_halve <= halve_delayed;
-    acc_shift <= frame1_word[28:24];
+    if (frame_cycle == 6'd0) begin
+      acc_shift <= frame1_word[28:24];
+    end
     slot_read_reg <= cov_now;
     slot_read_cell <= readout_now ? readout_cell : cov_cell_held;
+  end
+
+  // A bank registers the mode at the end of its read-data cycle, T + 2.
+  if (NUM_LANES == 1) begin : g_mode_early
+    assign late_alone = alone_delayed;
+    assign late_halve = halve_delayed;
+  end else begin : g_mode_late
+    always_ff @(posedge frame_head_clk) begin
+      late_alone <= alone_delayed;
+      late_halve <= halve_delayed;
+    end
   end
 
   always_ff @(posedge frame_head_clk or negedge rst_n) begin
@@ -541,8 +621,12 @@ module aoa_cov_sched #(
   end
 
   always_ff @(posedge read_back_clk) begin
-    read_bank <= acc_bank;
-    read_quarter <= acc_quarter;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [5:0] entry;
+      entry = 6'(NUM_LANES * int'(slot_cycle) + lane);
+      read_bank[4*lane +: 4] <= 4'(entry % 6'd9);
+      read_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
+    end
     read_cycle <= slot_cycle;
   end
 

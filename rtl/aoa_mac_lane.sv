@@ -6,8 +6,8 @@ module aoa_mac_lane (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         select_valid,
-  input  logic [2:0]   row,
-  input  logic [2:0]   col,
+  input  logic [7:0]   row,
+  input  logic [7:0]   col,
   input  logic         valid,
   input  logic [4:0]   shift,
   input  logic [191:0] samples,
@@ -15,15 +15,24 @@ module aoa_mac_lane (
 );
 
   // operand select and pre-add
+  // The row and column come one-hot from registers, so each select is a plain AND-OR.
   logic signed [11:0] row_i;
   logic signed [11:0] row_q;
   logic signed [11:0] col_i;
   logic signed [11:0] col_q;
 
-  assign row_i = samples[24*row +: 12];
-  assign row_q = samples[24*row + 12 +: 12];
-  assign col_i = samples[24*col +: 12];
-  assign col_q = samples[24*col + 12 +: 12];
+  always_comb begin
+    row_i = '0;
+    row_q = '0;
+    col_i = '0;
+    col_q = '0;
+    for (int antenna = 0; antenna < 8; antenna++) begin
+      row_i = row_i | ({12{row[antenna]}} & samples[24*antenna +: 12]);
+      row_q = row_q | ({12{row[antenna]}} & samples[24*antenna + 12 +: 12]);
+      col_i = col_i | ({12{col[antenna]}} & samples[24*antenna +: 12]);
+      col_q = col_q | ({12{col[antenna]}} & samples[24*antenna + 12 +: 12]);
+    end
+  end
 
   // With (a + jb) = y_row and (u + jv) = conj(y_col):
   //   k1 = u (a + b), k2 = a (v - u), k3 = b (u + v), real k1 - k3, imaginary k1 + k2.

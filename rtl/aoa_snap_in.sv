@@ -16,15 +16,24 @@ module aoa_snap_in (
   output logic [159:0] held_data,
   output logic [6:0]   held_cell,
   output logic         held_pilot,
-  output logic         accepted
+  output logic         accepted,
+
+  // state after this cycle, for the table read at the frame start
+  // The cell and pilot flag are those of the next held snapshot whenever full_next is
+  // high. They come from the port only while the register is empty, so that snap_valid
+  // does not reach the table's address.
+  output logic         full_next,
+  output logic [6:0]   cell_next,
+  output logic         pilot_next
 );
 
   logic accept;
-  logic full_next;
   logic gated_clk;
 
   assign accept = snap_valid & snap_ready;
   assign full_next = (full & ~take) | accept;
+  assign cell_next = full ? held_cell : snap_cell;
+  assign pilot_next = full ? held_pilot : snap_pilot;
 
   // handshake
   always_ff @(posedge clk or negedge rst_n) begin

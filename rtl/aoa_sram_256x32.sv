@@ -1,4 +1,6 @@
 // 256x32 single-port SRAM wrapper
+// The pins take their registers' outputs as they are. The macro ignores write while
+// enable is low, and with the read enable tied high a write also returns the written word.
 module aoa_sram_256x32 (
   input  logic        clk,
   input  logic        enable,
@@ -11,8 +13,8 @@ module aoa_sram_256x32 (
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write & enable),
-    .A_REN       (enable & ~write),
+    .A_WEN       (write),
+    .A_REN       (1'b1),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

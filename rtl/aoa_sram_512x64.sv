@@ -1,5 +1,9 @@
 // 512x64 single-port SRAM wrapper
-module aoa_sram_512x64 (
+// The pins take their registers' outputs as they are. The macro ignores write while
+// enable is low, and with the read enable tied high a write also returns the written word.
+module aoa_sram_512x64 #(
+  parameter bit CHECK_GAP = 1'b0
+) (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
@@ -11,8 +15,8 @@ module aoa_sram_512x64 (
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write & enable),
-    .A_REN       (enable & ~write),
+    .A_WEN       (write),
+    .A_REN       (1'b1),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -27,5 +31,14 @@ module aoa_sram_512x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+  // At the slow corner the macro needs more than a 6.51 ns cycle from one access to the
+  // next, and its Liberty has no arc that shows it. A schedule for 153.6 MHz therefore
+  // leaves a free cycle after every access, and its instance sets CHECK_GAP. Reset holds
+  // enable low, so the check needs no reset of its own.
+  if (CHECK_GAP) begin : g_gap_check
+    access_gap : assert property (@(posedge clk) enable |=> !enable)
+    else $error("512x64 macro accessed in two consecutive cycles");
+  end
 
 endmodule
