@@ -81,7 +81,18 @@ def frame_length(num_lanes):
 
 
 def write_delay(num_lanes):
-    return 2 if num_lanes == 3 else 3
+    """D, from a bank's read of an entry to its write."""
+    return {1: 4, 2: 3, 3: 2}[num_lanes]
+
+
+def loader_gap(num_lanes):
+    """From a bank's read of an entry to the loader's read of it."""
+    return 2 if num_lanes == 1 else 1
+
+
+def bank_lag(num_lanes):
+    """From the sequencer's frame cycle of a slot to the bank's read of it."""
+    return 1 if num_lanes == 1 else 2
 
 
 def bank_of(entry):
@@ -99,20 +110,49 @@ def read_cycle(entry, num_lanes):
 def bank_slots(num_lanes):
     """Per bank, the frame cycles (mod S) of snapshot reads, writes and loader reads.
 
-    Raises AssertionError if two accesses of one bank share a cycle.
+    Raises AssertionError if two accesses of one bank share a cycle, or, at one lane
+    (the 153.6 MHz part), if two accesses of one bank fall in adjacent cycles.
     """
     length = frame_length(num_lanes)
     delay = write_delay(num_lanes)
+    gap = loader_gap(num_lanes)
     slots = []
     for bank in range(BANKS):
         entries = [e for e in range(ENTRIES) if bank_of(e) == bank]
         reads = [read_cycle(e, num_lanes) % length for e in entries]
         writes = [(read_cycle(e, num_lanes) + delay) % length for e in entries]
-        loads = [(read_cycle(e, num_lanes) + 1) % length for e in entries]
+        loads = [(read_cycle(e, num_lanes) + gap) % length for e in entries]
         every = reads + writes + loads
         assert len(set(every)) == len(every), (num_lanes, bank, reads, writes, loads)
+        if num_lanes == 1:
+            for cycle in every:
+                assert (cycle + 1) % length not in every, (bank, cycle, sorted(every))
         slots.append({"reads": reads, "writes": writes, "loads": loads})
     return slots
+
+
+# post-reset clear, in cycles from the release of the internal reset
+CLEAR_WORDS = 512
+CLEAR_SPACING = 2
+FRAME_START = 1012
+
+
+def clear_slots(num_lanes):
+    """Cycles of the clear writes of a bank, checked against the first accesses after it.
+
+    The frame counter starts at FRAME_START, while the last clear writes are still
+    going. The earliest snapshot access is the bank read of the first snapshot's frame
+    1, the earliest loader or register port access the read of entry 0 in the frame
+    after the first frame. Both must come at least two cycles after the last clear
+    write.
+    """
+    length = frame_length(num_lanes)
+    writes = [CLEAR_SPACING + CLEAR_SPACING * word for word in range(CLEAR_WORDS)]
+    assert all(later - earlier >= 2 for earlier, later in zip(writes, writes[1:]))
+    snapshot = FRAME_START + 2 * length + bank_lag(num_lanes)
+    loader = FRAME_START + length + bank_lag(num_lanes) + loader_gap(num_lanes)
+    assert min(snapshot, loader) >= writes[-1] + 2, (num_lanes, writes[-1], snapshot, loader)
+    return writes
 
 
 class Window:
@@ -248,6 +288,7 @@ class Accumulator:
 if __name__ == "__main__":
     for lanes in (1, 2, 3):
         bank_slots(lanes)
+        clear_slots(lanes)
     model = Accumulator()
     raw = [(511, -512)] * ANTENNAS
     assert model.calibrate(raw) == [(511, -512)] * ANTENNAS
