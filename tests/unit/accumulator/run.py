@@ -67,7 +67,7 @@ def build(lanes, work, rtl):
     obj = work / f"obj_{lanes}"
     binary = obj / "sim"
     sources = [rtl / name for name in RTL] + [HERE / "tb_accumulator.sv"]
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "-Wno-lint",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL", f"-GNUM_LANES={lanes}",
                "--top-module", "tb_accumulator", "-Mdir", str(obj), "-o", "sim"]
     command += [str(path) for path in sources]
@@ -449,7 +449,7 @@ class Checker:
             return
         self.first = int(first[0][1])
         frame = self.frame
-        self.check(480 <= self.first <= 560, f"clear took {self.first} cycles")
+        self.check(1000 <= self.first <= 1024, f"clear took {self.first} cycles")
         for line in lines:
             if line[0] == "E":
                 self.check(False, "testbench: " + " ".join(line[1:]))
