@@ -121,7 +121,7 @@ count threshold raises s, so s never exceeds 16, and the accumulators stay withi
 The first snapshot of an empty window (n = 0) writes its product alone, with s = 0.
 
 After a core reset every accumulator and every table word is cleared to zero. The
-clear takes about 520 core cycles, and snap_ready and reg_ack stay low until it is
+clear takes about 1,020 core cycles, and snap_ready and reg_ack stay low until it is
 done (STATUS.ready).
 
 Windows and loads

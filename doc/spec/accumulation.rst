@@ -7,10 +7,16 @@ never stops. A snapshot starts only in cycle 0 of a frame, and every access to
 the covariance banks and the table sits in a fixed slot of the frame, so that
 the schedule is the same whatever the gaps between snapshots.
 
-The clear writes zero to all 512 words of every bank and to all 256 table words,
-one address a cycle, and takes 512 cycles. Cycle 0 of the first frame is the
-first cycle in which clear_busy is low, 513 cycles after the core reset is
-released.
+The post-reset clear writes zero to all 512 words of every bank and to all 256
+table words. Cycle 0 of the first frame is the first cycle in which clear_busy
+is low, 1,013 cycles after the core reset is released, while the banks' last
+clear writes are still going (see Post-reset clear).
+
+The block is built at one lane for 153.6 MHz. At that clock a 512x64 bank macro
+needs more than one cycle from an access to the next, so the one-lane schedule
+leaves a free cycle after every bank access. The two- and three-lane schedules
+are those of the 122.88 MHz part and are not valid at 153.6 MHz (see Two and
+three lanes).
 
 Snapshot pipeline
 ~~~~~~~~~~~~~~~~~
@@ -28,30 +34,41 @@ bank e mod 9 at word 4 * cell + e div 9, so every bank serves exactly four entri
 of each snapshot. Each bank reads its word in cycle r(e) = floor(e / NUM_LANES)
 (counted from the start of frame 1 in the bank's own pipeline), captures the read
 data at the macro's pin edge in the next cycle, adds the shifted product, and
-writes the sum back D cycles after the read.
+writes the sum back D cycles after the read. The loader and the register port
+read a bank G cycles after a snapshot read (see Free bank slots).
 
-===========  =====  ====  ==================================================
-NUM_LANES    S      D     read cycles of bank 0 in a frame
-===========  =====  ====  ==================================================
-1            36     3     0, 9, 18, 27
-2            18     3     0, 4, 9, 13
-3            12     2     0, 3, 6, 9
-===========  =====  ====  ==================================================
+===========  =====  ====  ====  ==========================================
+NUM_LANES    S      D     G     read cycles of bank 0 in a frame
+===========  =====  ====  ====  ==========================================
+1            36     4     2     0, 9, 18, 27
+2            18     3     1     0, 4, 9, 13
+3            12     2     1     0, 3, 6, 9
+===========  =====  ====  ====  ==========================================
 
-D is chosen so that no bank is read and written in the same cycle. At three
-lanes a bank is read every three cycles, so D = 3 would put a write on the next
-read. A word is read again no sooner than S cycles later, so the bank itself has
-no read-after-write hazard. At D = 2 the sum goes from the adder straight to the
-macro's data pins. At D = 3 it is registered first.
+At one lane a bank is read every nine cycles, so the accesses of one bank in a
+frame fall in r, r + 2 and r + 4 for r = b, b + 9, b + 18 and b + 27. Two of them
+are never in adjacent cycles, and the last write of a frame (b + 31) is five
+cycles before the first read of the next (b + 36). A word is read again no sooner
+than S cycles later, so the bank itself has no read-after-write hazard.
 
-The sequencer's frame counter runs two cycles ahead of the banks' frame. The
-command for slot c leaves the sequencer on the slot bus at the end of cycle c, so
-the lanes start the product in cycle c + 1 and the banks read in cycle c + 2.
-The row and column of slot c reach the lanes one cycle earlier, at the end of
-cycle c - 1, so that each lane can select and register its operands in cycle c. The
-bank frame of the table above is therefore the sequencer's frame delayed by two
-cycles. Every bank access of the loader and the register port goes over the same
-bus and keeps the same offset.
+At one lane the bank uses D = 4 to take the window mode off the adder. In T + 3
+the mode (alone, halve or add) is applied to the old sum, and the result goes
+into the write data register, which drives the macro's data pins. In T + 4 that
+register takes its own value plus the product and the halving's carry, so the
+adder starts from a register and the mode select has a cycle to itself. The
+product is captured at the end of T + 3, when the lane's register holds it.
+
+The sequencer's frame counter runs ahead of the banks' frame. The command for
+slot c reaches the lanes at the end of cycle c, so they start the product in
+cycle c + 1. The row and column of slot c reach the lanes one cycle earlier, at
+the end of cycle c - 1, so that each lane can select and register its operands in
+cycle c. They come one-hot (eight bits each), so each lane's select is a plain
+AND-OR of the eight samples. At one lane the banks take slot c at the end of cycle c - 1, decoded
+from the next cycle, and read in cycle c + 1, so the bank frame is the
+sequencer's frame delayed by one cycle. At two and three lanes they take it with
+the lanes and read in cycle c + 2. The loader's and the register port's reads
+go over a read bus that the banks take at the end of cycle c + 2, so they access
+a bank in cycle c + 3 at every lane count.
 
 Pipeline
 ~~~~~~~~
@@ -74,9 +91,14 @@ calibrated samples moved to the lanes             end of 35      end of 17      
 table slot 1 (the new word is written)            37             19             13
 lane operands of slot c selected and pre-added    36 + c         18 + c         12 + c
 slot c on the slot bus                            37 + c         19 + c         13 + c
-lane partial products, bank address registered    37 + c         19 + c         13 + c
-bank read, lane sum, shift, round                 38 + c         20 + c         14 + c
-read data and product captured                    end of 39 + c  end of 21 + c  end of 15 + c
+bank address registered                           36 + c         19 + c         13 + c
+lane partial products                             37 + c         19 + c         13 + c
+bank read                                         37 + c         20 + c         14 + c
+lane sum, shift, round                            38 + c         20 + c         14 + c
+read data captured                                end of 38 + c  end of 21 + c  end of 15 + c
+product captured                                  end of 39 + c  end of 21 + c  end of 15 + c
+mode applied to the old sum                       39 + c         -              -
+sum formed                                        40 + c         22 + c         16 + c
 bank write                                        41 + c         23 + c         16 + c
 last bank write (entry 35)                        76             40             27
 ================================================  =============  =============  =============
@@ -110,13 +132,39 @@ keeps the timing that the banks expect.
 Free bank slots
 ~~~~~~~~~~~~~~~
 
-For every lane count and every bank, cycle r(e) + 1 is neither a read nor a
+For every lane count and every bank, cycle r(e) + G is neither a read nor a
 write of any snapshot (taken modulo S, since the last entries spill into the next
-frame). These are the loader's slots: the loader reads entry e of its cell in
-cycle r(e) + 1 of the frame that follows the handover. On the sequencer's counter
-the loader's read of entry e is in cycle e div NUM_LANES + 3 of that frame. The
-register port's covariance reads use the same slots in a frame in which the
-loader is idle.
+frame). At one lane it is also the only cycle between r(e) and r(e) + D that has
+a free cycle on both sides. These are the loader's slots: the loader reads entry
+e of its cell in cycle r(e) + G of the frame that follows the handover. On the
+sequencer's counter the loader's read of entry e is in cycle e div NUM_LANES + 3
+of that frame. The register port's covariance reads use the same slots in a
+frame in which the loader is idle.
+
+Post-reset clear
+~~~~~~~~~~~~~~~~
+
+The clear writes word w of every bank in cycle 2 + 2w after the internal reset
+is released, so each bank has a free cycle after every clear write, and the last
+one (w = 511) is in cycle 1,024. The table has no such limit and is cleared one
+word a cycle in cycles 1 to 256. clear_busy falls and the frame counter starts in
+cycle 1,012 (cycle 0 of the first frame, F), while the last seven clear writes
+(cycles 1,012 to 1,024) are still to come. snap_ready rises in F + 1.
+
+No bank access of another kind can come before F + S + 3:
+
+- a snapshot is accepted in F + 1 at the earliest, starts frame 0 in F + S and
+  reads a bank in F + 2S + 1 (one lane) or F + 2S + 2;
+- a load request is sampled in cycle 0 of a frame, so a request at F reads entry
+  0 in cycle 3 of the next frame, F + S + 3;
+- a covariance read is sampled in the last cycle of a frame and reads in the
+  loader's slots of the next frame, F + S + 3 at the earliest.
+
+F + S + 3 is cycle 1,027 at three lanes and later at one and two, so every bank
+access after the clear comes at least two cycles after the last clear write. The
+first table access of the frame (the slot 2 read in F + 2) comes long after the
+table's clear. The block's port sees snap_ready rise 1,016 core cycles after the
+core reset is released, within the limit of 1,024.
 
 Table slots
 ~~~~~~~~~~~
@@ -206,14 +254,15 @@ refused and nothing changes. Otherwise:
   window and writes its products alone. A snapshot of X whose frame 0 starts later
   sees n = 0 in the table or through the forward;
 - in the frame after B (frame B + S) the loader reads X's 36 words in the free
-  slots r(e) + 1 and sends them on the return bus, NUM_LANES words a cycle.
+  slots r(e) + G and sends them on the return bus, NUM_LANES words a cycle.
 
 The old window's last snapshot started frame 0 at B - S and writes entry e in
-cycle r(e) + D of frame B, which is before cycle r(e) + 1 of frame B + S because D
-is less than S + 1. A snapshot of the new window is in its frame 1 in frame B + S
+cycle r(e) + D of frame B, which is before cycle r(e) + G of frame B + S because D
+is less than S + G. A snapshot of the new window is in its frame 1 in frame B + S
 at the earliest. It reads entry e in cycle r(e) and writes in cycle r(e) + D, so
-the loader's read in cycle r(e) + 1 comes after the old window's last write and
-before the new window's first. The loader therefore sees exactly the old window.
+the loader's read in cycle r(e) + G (G < D) comes after the old window's last
+write and before the new window's first. The loader therefore sees exactly the
+old window.
 
 The words of a taken load leave on the return bus in the cycles that follow the
 grant. Entry e is on lane e mod NUM_LANES in cycle S + 1 + e div NUM_LANES after
@@ -238,3 +287,25 @@ cycle after it, and a request in the cycle of a done pulse is not taken.
 
 A covariance read passes through the data register of the lane that carries the
 entry on the return bus, so return_data can change while return_valid is low.
+
+Macro pins
+~~~~~~~~~~
+
+Every enable, write enable, address and data input of the nine banks and of the
+table is driven straight from a register. The table's inputs are decoded in the
+cycle before each slot. For the slot 0 read that decode takes the input register's
+next state (full, cell and pilot flag as they will be after an accept in the
+last cycle of the frame), because the snapshot is taken in cycle 0. Each macro's
+read enable is tied high and its write enable counts only while the macro is
+enabled, so a write also returns the written word on the read data. No slot uses
+the read data after a write.
+
+Two and three lanes
+~~~~~~~~~~~~~~~~~~~
+
+At two and three lanes the banks keep the 122.88 MHz schedule of the table above
+(D = 3 and 2, G = 1), which accesses a bank in adjacent cycles and is therefore
+not valid at 153.6 MHz. A bank is read every four or five cycles at two lanes and
+every three at three lanes, so the pattern r, r + 2, r + 4 does not fit. The
+bank wrapper's check that a macro is never accessed in two consecutive cycles is
+built in only at one lane, so the two- and three-lane builds run without it.
