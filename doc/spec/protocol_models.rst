@@ -25,7 +25,8 @@ banks                   9                       9 (pipeline), 1 (messages)
 words of a cell a bank  4                       2
 entries a snapshot      36                      18 (pipeline), 2 (messages)
 frame S                 36/NUM_LANES            18/NUM_LANES (18, 9, 6)
-D                       3, 3, 2                 3, 3, 2
+D                       4, 3, 2                 4, 3, 2
+loader after the read   2, 1, 1                 2, 1, 1
 count n                 24 bits                 3 bits (halved at 7)
 exponent s              0 to 16, 5 bits         0 to 2, range 0 to 4
 halving threshold       256 << s                2 << s
@@ -87,6 +88,7 @@ added, the exponent and the window parity. The model checks, in every cycle:
 
 - no bank has more than one access (snapshot read, snapshot write or loader
   read), and the return bus carries at most NUM_LANES words;
+- at one lane, no bank is accessed in two consecutive cycles;
 - a snapshot's read finds the word at exactly the count and exponent that its
   slot 0 read (or the forward, or the override) gave, and the word is unchanged
   when its write lands;
@@ -97,15 +99,15 @@ added, the exponent and the window parity. The model checks, in every cycle:
 Results
 ~~~~~~~
 
-Run times are for four threads.
+Run times are for two threads.
 
 ================================  ==========  ========  ===========================
 Variant                           States      Time      Result
 ================================  ==========  ========  ===========================
-messages                          14,373,783  119 s     no error
-pipeline, 1 lane                  3,464,730   19 s      no error
-pipeline, 2 lanes                 1,802,772   14 s      no error
-pipeline, 3 lanes                 1,207,368   12 s      no error
+messages                          14,373,783  163 s     no error
+pipeline, 1 lane                  3,499,284   43 s      no error
+pipeline, 2 lanes                 1,802,772   29 s      no error
+pipeline, 3 lanes                 1,207,368   25 s      no error
 ================================  ==========  ========  ===========================
 
 Every check is also run on a broken variant, which must stop on one of the
@@ -121,6 +123,7 @@ messages, no override                    snapshot used a stale count or exponent
 messages, handover read before slot 1    refused a window that holds enough snapshots
 messages, count stays saturated          window erased, its weight fell below
                                          its count (finding 2)
+pipeline, 1 lane, loader at r(e) + 1     bank accessed in consecutive cycles
 pipeline, 3 lanes with D = 3             bank accessed twice in one cycle
 pipeline, 2 lanes, loader at r(e) + D    bank accessed twice in one cycle, or loader
                                          reads a word of the wrong window
@@ -159,10 +162,11 @@ halves at the top s, and the model stops when the weight falls below the count.
 Under the new rule s never passes 2 in the models (16 in the design), and no
 accumulator leaves its range.
 
-Nothing else was found. In particular, the free slots r(e) + 1 are free at every
-lane count, also for the entries whose loader read falls in cycle 0 of the frame
-after (r(e) = S - 1), and a handover in the frame right after another one does
-not collide with the first one's last reads.
+Nothing else was found. In particular, the loader's slots (r(e) + 2 at one
+lane, r(e) + 1 at two and three) are free at every lane count, also for the
+entries whose loader read falls in the frame after, and a handover in the frame
+right after another one does not collide with the first one's last reads. At one
+lane no bank is accessed in two consecutive cycles.
 
 Decisions
 ~~~~~~~~~
@@ -175,11 +179,11 @@ otherwise.
   accumulation section and the RTL put slot 3 in cycle 5, after the count check.
   The models check only the order of the slots, which is the same, so their
   results stand.
-- The bank cycles r(e) and r(e) + D and the loader's r(e) + 1 are counted on
+- The bank cycles r(e) and r(e) + D and the loader's r(e) + G are counted on
   the same time base, a fixed number of cycles after the frame. The product bus
   latency therefore drops out.
-- A loader read at r(e) + 1 = S falls in cycle 0 of the second frame after the
-  handover and belongs to that handover.
+- A loader read at r(e) + G >= S falls in the second frame after the handover
+  and belongs to that handover.
 - A load request is served from the first frame boundary at which it is high,
   because the sequencer samples load_req in cycle 0. A request that is high in
   cycle 0 is therefore taken at that boundary. The models let a request arrive
@@ -236,13 +240,13 @@ Test   From                                         Scenario
 5      D = 3 at three lanes, loader at r(e) + D     Snapshots of cells 5 and 6 alternating in every
                                                     frame, with loads of cell 5 and of cell 6 while
                                                     the other cell's snapshot is in frame 1. Every
-                                                    loaded window is exact, and an assertion in the
-                                                    bank wrapper flags a read and a write in one
-                                                    cycle.
+                                                    loaded window is exact, and at one lane an
+                                                    assertion in the bank wrapper flags two
+                                                    accesses in consecutive cycles.
 6      loader read in cycle 0 of the next frame     A load of cell 5 whose last old snapshot started
                                                     in the frame before the boundary, checking
                                                     entries 27 to 35 (the spilled writes and the
-                                                    loader reads at r(e) + 1 = S).
+                                                    loader reads at r(e) + G >= S).
 7      finding 2, saturated count                   Table word of a cell preset by the testbench to
                                                     n = 2^24 - 1 and s = 30, then snapshots of it.
                                                     The first one halves the sums and sets n = 2^23

@@ -12,7 +12,7 @@ PASS := messages pipeline_lanes1 pipeline_lanes2 pipeline_lanes3
 
 # Variants that must fail, each with the messages that it may fail on
 FAIL := messages_no_forward messages_no_override messages_handover_first \
-        messages_count_stays_saturated \
+        messages_count_stays_saturated pipeline_lanes1_loader_next \
         pipeline_lanes3_delay3 pipeline_lanes2_loader_on_write \
         pipeline_lanes2_no_forward pipeline_lanes2_override_keeps_exponent
 
@@ -24,7 +24,8 @@ messages_handover_first         := true  true  false true
 messages_count_stays_saturated  := true  true  true  false
 
 # Constants of each variant: LANES DELAY LOADER_GAP FORWARD OVERRIDE_CLEARS_EXP
-pipeline_lanes1                          := 1 3 1 true  true
+pipeline_lanes1                          := 1 4 2 true  true
+pipeline_lanes1_loader_next              := 1 4 1 true  true
 pipeline_lanes2                          := 2 3 1 true  true
 pipeline_lanes3                          := 3 2 1 true  true
 pipeline_lanes3_delay3                   := 3 3 1 true  true
@@ -38,6 +39,7 @@ messages_no_forward_expect                     := stale count or exponent|loaded
 messages_no_override_expect                    := stale count or exponent|adds to another window|new window writes before
 messages_handover_first_expect                 := refused a window that holds enough|handed count or exponent differs
 messages_count_stays_saturated_expect          := window erased|out-of-range value
+pipeline_lanes1_loader_next_expect             := bank accessed in consecutive cycles
 pipeline_lanes3_delay3_expect                  := bank accessed twice in one cycle|word changed between read and write
 pipeline_lanes2_loader_on_write_expect         := bank accessed twice in one cycle|loader reads a word of the wrong window|loaded word disagrees
 pipeline_lanes2_no_forward_expect              := slot 0 read misses|word read disagrees

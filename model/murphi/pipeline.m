@@ -62,8 +62,9 @@ type
 var
   cycle: cycle_t;
 
-  -- covariance banks and table
+  -- covariance banks and table, and the banks accessed in the last cycle
   bank: array [cell_t] of array [0..BANKS - 1] of array [0..WORDS - 1] of window_word;
+  accessed: array [0..BANKS - 1] of boolean;
   table: array [cell_t] of table_word;
 
   -- snapshot stages: frame 0, frame 1, and the writes that spill into frame 2
@@ -277,6 +278,11 @@ begin
   loader_work(loading_tail, FRAME, accesses, returned);
   for b: 0..BANKS - 1 do
     assert accesses[b] <= 1 "bank accessed twice in one cycle";
+    -- At one lane a 512x64 macro needs a free cycle after every access.
+    if LANES = 1 then
+      assert !(accessed[b] & accesses[b] > 0) "bank accessed in consecutive cycles";
+    end;
+    accessed[b] := accesses[b] > 0;
   end;
   assert returned <= LANES "return bus carries more than NUM_LANES words";
 
@@ -336,6 +342,9 @@ end;
 startstate
 begin
   cycle := 0;
+  for b: 0..BANKS - 1 do
+    accessed[b] := false;
+  end;
   for c: cell_t do
     for b: 0..BANKS - 1 do
       for w: 0..WORDS - 1 do
