@@ -25,10 +25,10 @@ cov_sched_pilot_table_read_RTL := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv
   aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_clock_gate.sv
 cov_sched_pilot_table_read_PATCHED := aoa_accumulator.sv aoa_cov_sched.sv
 cov_sched_pilot_table_read_PAIRS := --pair u_design=u_mutant \
-  --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' \
+  --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' --unchecked 'u_sched\.table_enable\Z' \
   --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
   --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' \
-  --unchecked '\.late_(alone|halve)' --unchecked '\.stage3_(alone|halve)'
+  --unchecked '\.stage3_(alone|halve)' --unchecked '\.carry_held_[iq]'
 
 jacobi_enable_clear_mask_RTL := aoa_reg_core.sv aoa_cov_sched.sv aoa_sram_256x32.sv aoa_clock_gate.sv
 jacobi_enable_clear_mask_PATCHED := aoa.sv
@@ -67,7 +67,7 @@ cov_sched_table_addr7_PAIRS := --pair u_design=u_mutant \
   --pair 'g_core[0].u_reg_core=g_core[1].u_reg_core' \
   --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' \
   --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
-  --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' --unchecked '\.late_(alone|halve)'
+  --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed'
 
 cov_sched_host_gate_open_RTL := aoa_cov_sched.sv aoa_sram_256x32.sv aoa_clock_gate.sv
 cov_sched_host_gate_open_PATCHED := aoa_cov_sched.sv
@@ -77,7 +77,8 @@ cov_bank_stage2_reset_RTL := aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv
   aoa_clock_gate.sv
 cov_bank_stage2_reset_PATCHED := aoa_cov_bank.sv
 cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
-  --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z'
+  --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z' \
+  --unchecked 'u_bank\.g_split_sum\.carry_held_[iq]\Z'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv

@@ -8,6 +8,9 @@ module slice #(
   input  logic         snap_full,
   input  logic [6:0]   snap_cell,
   input  logic         snap_pilot,
+  input  logic         snap_full_next,
+  input  logic [6:0]   snap_cell_next,
+  input  logic         snap_pilot_next,
   input  logic [575:0] other_data,
   input  logic [47:0]  product,
   input  logic [23:0]  min_count,
@@ -22,8 +25,8 @@ module slice #(
   output logic         take,
   output logic         publish,
   output logic         select_valid,
-  output logic [2:0]   select_row,
-  output logic [2:0]   select_col,
+  output logic [7:0]   select_row,
+  output logic [7:0]   select_col,
   output logic [4:0]   acc_shift,
   output logic         cov_read_done,
   output logic [63:0]  cov_read_data,
@@ -60,7 +63,8 @@ module slice #(
   aoa_cov_sched #(
     .NUM_LANES (1)
   ) u_sched (
-    .clk, .rst_n, .clear_busy, .snap_full, .snap_cell, .snap_pilot, .take, .publish,
+    .clk, .rst_n, .clear_busy, .snap_full, .snap_cell, .snap_pilot, .snap_full_next,
+    .snap_cell_next, .snap_pilot_next, .take, .publish,
     .clear_valid, .clear_addr, .select_valid, .select_row, .select_col, .acc_valid, .acc_cell,
     .write_cell, .late_alone, .late_halve, .acc_shift, .acc_bank, .acc_quarter, .read_valid,
     .read_cell, .read_bank, .read_quarter, .read_capture, .bank_data, .min_count,
@@ -75,7 +79,7 @@ module slice #(
       .NUM_LANES (1),
       .BANK      (7)
     ) u_bank (
-      .clk, .rst_n, .scan_en (1'b0), .clear_valid, .clear_addr, .acc_valid, .acc_cell, .acc_bank,
+      .clk, .rst_n, .scan_en (1'b0), .clear_valid, .clear_addr, .acc_valid (select_valid), .acc_cell, .acc_bank,
       .acc_quarter, .product, .write_cell, .late_alone, .late_halve, .read_valid, .read_cell,
       .read_bank, .read_quarter, .read_capture, .read_data (bank_word)
     );
@@ -84,7 +88,7 @@ module slice #(
       .NUM_LANES (1),
       .BANK      (7)
     ) u_bank (
-      .clk, .rst_n, .scan_en (1'b0), .clear_valid, .clear_addr, .acc_valid, .acc_cell, .acc_bank,
+      .clk, .rst_n, .scan_en (1'b0), .clear_valid, .clear_addr, .acc_valid (select_valid), .acc_cell, .acc_bank,
       .acc_quarter, .product, .write_cell, .late_alone, .late_halve, .read_valid, .read_cell,
       .read_bank, .read_quarter, .read_capture, .read_data (bank_word)
     );
@@ -98,6 +102,9 @@ module miter (
   input  logic         snap_full,
   input  logic [6:0]   snap_cell,
   input  logic         snap_pilot,
+  input  logic         snap_full_next,
+  input  logic [6:0]   snap_cell_next,
+  input  logic         snap_pilot_next,
   input  logic [575:0] other_data,
   input  logic [47:0]  product,
   input  logic [23:0]  min_count,
@@ -114,8 +121,8 @@ module miter (
   logic        take [2];
   logic        publish [2];
   logic        select_valid [2];
-  logic [2:0]  select_row [2];
-  logic [2:0]  select_col [2];
+  logic [7:0]  select_row [2];
+  logic [7:0]  select_col [2];
   logic [4:0]  acc_shift [2];
   logic        cov_read_done [2];
   logic [63:0] cov_read_data [2];
@@ -132,7 +139,8 @@ module miter (
   slice #(
     .MUTANT (1'b0)
   ) u_design (
-    .clk, .rst_n, .snap_full, .snap_cell, .snap_pilot, .other_data, .product, .min_count,
+    .clk, .rst_n, .snap_full, .snap_cell, .snap_pilot, .snap_full_next, .snap_cell_next,
+    .snap_pilot_next, .other_data, .product, .min_count,
     .cov_read_req, .cov_read_cell, .cov_read_entry, .table_read_req, .table_read_addr,
     .load_req, .load_cell, .clear_busy (clear_busy[0]), .take (take[0]), .publish (publish[0]),
     .select_valid (select_valid[0]), .select_row (select_row[0]), .select_col (select_col[0]),
@@ -146,7 +154,8 @@ module miter (
   slice #(
     .MUTANT (1'b1)
   ) u_mutant (
-    .clk, .rst_n, .snap_full, .snap_cell, .snap_pilot, .other_data, .product, .min_count,
+    .clk, .rst_n, .snap_full, .snap_cell, .snap_pilot, .snap_full_next, .snap_cell_next,
+    .snap_pilot_next, .other_data, .product, .min_count,
     .cov_read_req, .cov_read_cell, .cov_read_entry, .table_read_req, .table_read_addr,
     .load_req, .load_cell, .clear_busy (clear_busy[1]), .take (take[1]), .publish (publish[1]),
     .select_valid (select_valid[1]), .select_row (select_row[1]), .select_col (select_col[1]),

@@ -6,6 +6,9 @@ module miter (
   input  logic         snap_full,
   input  logic [6:0]   snap_cell,
   input  logic         snap_pilot,
+  input  logic         snap_full_next,
+  input  logic [6:0]   snap_cell_next,
+  input  logic         snap_pilot_next,
   input  logic [575:0] bank_data,
   input  logic [23:0]  min_count,
   input  logic         cov_read_req,
@@ -23,8 +26,8 @@ module miter (
   logic        clear_valid [2];
   logic [8:0]  clear_addr [2];
   logic        select_valid [2];
-  logic [2:0]  select_row [2];
-  logic [2:0]  select_col [2];
+  logic [7:0]  select_row [2];
+  logic [7:0]  select_col [2];
   logic        acc_valid [2];
   logic [6:0]  acc_cell [2];
   logic [6:0]  write_cell [2];
@@ -55,6 +58,7 @@ module miter (
     .NUM_LANES (1)
   ) u_design (
     .clk, .rst_n, .clear_busy (clear_busy[0]), .snap_full, .snap_cell, .snap_pilot,
+    .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[0]), .publish (publish[0]), .clear_valid (clear_valid[0]), .clear_addr (clear_addr[0]),
     .select_valid (select_valid[0]), .select_row (select_row[0]), .select_col (select_col[0]),
     .acc_valid (acc_valid[0]), .acc_cell (acc_cell[0]), .write_cell (write_cell[0]),
@@ -74,6 +78,7 @@ module miter (
     .NUM_LANES (1)
   ) u_mutant (
     .clk, .rst_n, .clear_busy (clear_busy[1]), .snap_full, .snap_cell, .snap_pilot,
+    .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[1]), .publish (publish[1]), .clear_valid (clear_valid[1]), .clear_addr (clear_addr[1]),
     .select_valid (select_valid[1]), .select_row (select_row[1]), .select_col (select_col[1]),
     .acc_valid (acc_valid[1]), .acc_cell (acc_cell[1]), .write_cell (write_cell[1]),

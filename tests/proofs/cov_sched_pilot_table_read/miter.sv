@@ -140,7 +140,13 @@ module miter (
     (!u_design.u_sched.load_active || cycle inside {6'd1, 6'd2, 6'd3, 6'd4}) &&
     (!(u_design.u_sched.load_clear || u_design.u_sched.table_issue) ||
      (cycle == 6'd5 && !(u_design.u_sched.load_clear && u_design.u_sched.table_issue))) &&
-    (!u_design.u_sched.table_pending || cycle inside {6'd6, 6'd7});
+    (!u_design.u_sched.table_pending || cycle inside {6'd6, 6'd7}) &&
+    (u_design.u_sched.clear_active ?
+       (u_design.u_sched.clear_count <= 10'd1022 && running == (u_design.u_sched.clear_count > 10'd1011)) :
+       running) &&
+    !(u_design.snap_full && u_design.snap_ready) &&
+    (running && cycle <= 6'd2 ||
+     (u_design.u_sched.frame1_word == 29'd0 && u_mutant.u_sched.frame1_word == 29'd0));
 
   // Mode delay line of each copy. Its registers load only in the head cycles of a
   // frame, so acc_alone can differ from frame1_alone in frame cycle 0, alone_delayed
@@ -173,16 +179,28 @@ module miter (
        (running ? cycle inside {6'd1, 6'd2} : cleared < 9'd3));
   end
 
+  // The table's enable register holds the access of the current cycle, decoded in the
+  // one before. The copies differ only in the slot 0 read of cycle 0, which the mutant
+  // also makes for a pilot.
+  logic table_kept;
+
+  assign table_kept =
+    (u_design.u_sched.table_enable == u_mutant.u_sched.table_enable || (running && cycle == 6'd0)) &&
+    (!(running && cycle == 6'd0) ||
+     (u_design.u_sched.table_enable == (u_design.snap_full && !u_design.held_pilot) &&
+      u_mutant.u_sched.table_enable == u_mutant.snap_full));
+
   always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
   always_comb begin
     if (!started) begin
-      assume (schedule_kept && &line_kept);
+      assume (schedule_kept && &line_kept && table_kept);
     end
     schedule: assert (schedule_kept);
     delay_line: assert (&line_kept);
+    table_enables: assert (table_kept);
   end
 
   // Where the copies may differ: the table's read word, its held copy and the window
@@ -196,7 +214,7 @@ module miter (
     assign stage2_valid[bank] = u_design.g_bank[bank].u_bank.stage2_valid;
 
     always_comb begin
-      if (u_design.g_bank[bank].u_bank.g_registered_write.stage3_valid) begin
+      if (u_design.g_bank[bank].u_bank.stage3_valid) begin
         mode_equal: assert (
           u_design.g_bank[bank].u_bank.stage3_alone == u_mutant.g_bank[bank].u_bank.stage3_alone &&
           u_design.g_bank[bank].u_bank.stage3_halve == u_mutant.g_bank[bank].u_bank.stage3_halve);
@@ -229,7 +247,12 @@ module miter (
                                u_design.u_sched.acc_alone == u_mutant.u_sched.acc_alone &&
                                u_design.u_sched.acc_halve == u_mutant.u_sched.acc_halve);
     end
-    if (|stage1_valid) begin
+    // acc_shift is loaded only in cycle 0, so it keeps the word of frame 1 for the frame.
+    if (running && cycle != 6'd0 && u_design.u_sched.frame1_valid) begin
+      frame_shift_equal: assert (u_design.u_sched.acc_shift == u_mutant.u_sched.acc_shift);
+    end
+    // At one lane a bank takes the mode from the second stage of the line, at its stage 2.
+    if (|stage2_valid) begin
       delayed_mode_equal: assert (
         u_design.u_sched.alone_delayed == u_mutant.u_sched.alone_delayed &&
         u_design.u_sched.halve_delayed == u_mutant.u_sched.halve_delayed);

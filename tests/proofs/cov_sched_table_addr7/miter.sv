@@ -6,6 +6,9 @@ module miter (
   input  logic         snap_full,
   input  logic [6:0]   snap_cell,
   input  logic         snap_pilot,
+  input  logic         snap_full_next,
+  input  logic [6:0]   snap_cell_next,
+  input  logic         snap_pilot_next,
   input  logic [575:0] bank_data,
   input  logic         load_req,
   input  logic [6:0]   load_cell,
@@ -34,8 +37,8 @@ module miter (
   logic        clear_valid [2];
   logic [8:0]  clear_addr [2];
   logic        select_valid [2];
-  logic [2:0]  select_row [2];
-  logic [2:0]  select_col [2];
+  logic [7:0]  select_row [2];
+  logic [7:0]  select_col [2];
   logic        acc_valid [2];
   logic [6:0]  acc_cell [2];
   logic [6:0]  write_cell [2];
@@ -80,6 +83,7 @@ module miter (
     .NUM_LANES (1)
   ) u_design (
     .clk, .rst_n, .clear_busy (clear_busy[0]), .snap_full, .snap_cell, .snap_pilot,
+    .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[0]), .publish (publish[0]), .clear_valid (clear_valid[0]), .clear_addr (clear_addr[0]),
     .select_valid (select_valid[0]), .select_row (select_row[0]), .select_col (select_col[0]),
     .acc_valid (acc_valid[0]), .acc_cell (acc_cell[0]), .write_cell (write_cell[0]),
@@ -100,6 +104,7 @@ module miter (
     .NUM_LANES (1)
   ) u_mutant (
     .clk, .rst_n, .clear_busy (clear_busy[1]), .snap_full, .snap_cell, .snap_pilot,
+    .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[1]), .publish (publish[1]), .clear_valid (clear_valid[1]), .clear_addr (clear_addr[1]),
     .select_valid (select_valid[1]), .select_row (select_row[1]), .select_col (select_col[1]),
     .acc_valid (acc_valid[1]), .acc_cell (acc_cell[1]), .write_cell (write_cell[1]),
@@ -188,7 +193,7 @@ module miter (
   // Facts of the sequencer and the register core that every core reset sets up.
   // They hold in the first step by assumption and are proved in every later one.
   wire [5:0] cycle = u_design.frame_cycle;
-  wire [5:0] facts;
+  wire [7:0] facts;
 
   assign facts[0] = cycle <= 6'd35;
   assign facts[1] = !clear_busy[0] || (cycle == 6'd0 && !u_design.frame0_valid && !u_design.frame1_valid &&
@@ -202,11 +207,33 @@ module miter (
   assign facts[4] = (!u_design.table_issue || (cycle == 6'd5 && table_read_req[0])) &&
                     (!u_design.table_pending || ((cycle == 6'd6 || cycle == 6'd7) && table_read_req[0])) &&
                     (!table_read_done[0] || (cycle == 6'd8 && !u_design.table_issue && !u_design.table_pending));
-  // The clear writes 0 to both words at count a, and the mutant's once more at
-  // 128 + a, so the relation holds whenever the sequencer runs.
-  assign facts[5] = (!clear_busy[0] || u_design.clear_count <= 9'(watched) ||
+  // The clear decodes the write of both words at count a and makes it a cycle later,
+  // and the mutant's once more at 128 + a, so the relation holds whenever the
+  // sequencer runs.
+  assign facts[5] = (!clear_busy[0] || u_design.clear_count <= 10'(watched) + 10'd1 ||
                      (design_word == 32'd0 && mutant_word == 32'd0)) &&
                     (clear_busy[0] || design_word == mutant_word);
+
+  // The clear runs on after clear_busy falls. While clear_busy is high, the table's
+  // registers hold the clear write decoded at the last count, and nothing else. Apart
+  // from the clear, only a host read in cycle 5 reaches the upper half, and the accesses of cycle 5 are those
+  // that the loader and the host read decided in cycle 4.
+  assign facts[6] = (u_design.clear_active ?
+                       (u_design.clear_count <= 10'd1022 && clear_busy[0] == (u_design.clear_count <= 10'd1011)) :
+                       !clear_busy[0]) &&
+                    (!clear_busy[0] ||
+                     (u_design.table_enable == (u_design.clear_count >= 10'd1 && u_design.clear_count <= 10'd256) &&
+                      (!u_design.table_enable ||
+                       (u_design.table_write && u_design.table_addr == 8'(u_design.clear_count - 10'd1))))) &&
+                    (!u_design.table_enable || !u_design.table_addr[7] || clear_busy[0] ||
+                     (cycle == 6'd5 && !u_design.table_write)) &&
+                    (clear_busy[0] || cycle != 6'd5 ||
+                     (u_design.table_enable == (u_design.load_clear || u_design.table_issue) &&
+                      (!u_design.load_clear || (u_design.table_write && u_design.table_addr == {1'b0, u_design.load_cell_held})) &&
+                      (!u_design.table_issue || (!u_design.table_write && u_design.table_addr == table_read_addr[0]))));
+  // frame1_word, at the table's data pins, is zero from cycle 3 to the frame end.
+  assign facts[7] = (!clear_busy[0] && cycle <= 6'd2) ||
+                    (u_design.frame1_word == 29'd0 && u_mutant.frame1_word == 29'd0);
 
   logic started = 1'b0;
 
@@ -214,10 +241,33 @@ module miter (
     started <= 1'b1;
   end
 
+  // The input register's next state, which the slot 0 read takes, is the state
+  // that the register then holds, as in aoa_snap_in, unless a reset comes between.
+  logic       full_before;
+  logic [6:0] cell_before;
+  logic       pilot_before;
+  logic       reset_before;
+
+  always_ff @(posedge clk) begin
+    full_before <= snap_full_next;
+    cell_before <= snap_cell_next;
+    pilot_before <= snap_pilot_next;
+    reset_before <= !rst_n;
+  end
+
+  always_comb begin
+    if (started && rst_n && !reset_before) begin
+      snapshot_register: assume (snap_full == full_before &&
+                                 (!snap_full || (snap_cell == cell_before && snap_pilot == pilot_before)));
+    end
+  end
+
   always_comb begin
     if (!started) begin
       facts_at_start: assume (&facts);
     end
+    clear_slots: assert (facts[6]);
+    zero_data: assert (facts[7]);
     frame_range: assert (facts[0]);
     idle_in_clear: assert (facts[1]);
     one_request: assert (facts[2]);
@@ -258,13 +308,13 @@ module miter (
     end
   end
 
-  // acc_shift reaches the lanes' registers only with acc_valid. late_alone and
-  // late_halve are the window mode of the sums that the banks write three cycles
-  // after an acc_valid, and they pass a bank register one cycle after this one.
-  logic [1:0] acc_valid_before;
+  // acc_shift reaches the lanes' registers only with acc_valid. At one lane
+  // late_alone and late_halve are the second stage of the mode line, which the
+  // banks register one cycle after the lanes' acc_valid.
+  logic acc_valid_before;
 
   always_ff @(posedge clk) begin
-    acc_valid_before <= {acc_valid_before[0], acc_valid[0]};
+    acc_valid_before <= acc_valid[0];
   end
 
   always_comb begin
@@ -283,11 +333,7 @@ module miter (
       shift_equal: assert (acc_shift[0] == acc_shift[1] && u_design.acc_alone == u_mutant.acc_alone &&
                            u_design.acc_halve == u_mutant.acc_halve);
     end
-    if (acc_valid_before[0]) begin
-      mode_delayed: assert (u_design.alone_delayed == u_mutant.alone_delayed &&
-                            u_design.halve_delayed == u_mutant.halve_delayed);
-    end
-    if (acc_valid_before[1]) begin
+    if (acc_valid_before) begin
       mode_equal: assert (late_alone[0] == late_alone[1] && late_halve[0] == late_halve[1]);
     end
     read_bus_equal: assert (read_valid[0] == read_valid[1] && read_cell[0] == read_cell[1] &&
