@@ -279,7 +279,9 @@ module aoa_music (
     !(bank_b_enable && (read_next || (write_next && write_bank_b))))
   else $error("manifold bank B accessed in two cycles in a row");
 
-  aoa_sram_512x64 u_manifold_a (
+  aoa_sram_512x64 #(
+    .CHECK_GAP (1'b1)
+  ) u_manifold_a (
     .clk    (clk),
     .enable (bank_a_enable),
     .write  (bank_a_write),
@@ -288,7 +290,9 @@ module aoa_music (
     .rdata  (bank_a_rdata)
   );
 
-  aoa_sram_512x64 u_manifold_b (
+  aoa_sram_512x64 #(
+    .CHECK_GAP (1'b1)
+  ) u_manifold_b (
     .clk    (clk),
     .enable (bank_b_enable),
     .write  (bank_b_write),
