@@ -44,7 +44,7 @@ input to an output.
 Bring-up sequence
 -----------------
 
-1. Release both resets. STATUS.ready rises about 520 core cycles later, once the
+1. Release both resets. STATUS.ready rises about 1,020 core cycles later, once the
    covariance banks and the table are cleared. Until then reg_ack stays low and
    snap_ready stays low.
 2. Write the calibration reference (CAL_REFERENCE) and the loop shift (CAL_SHIFT),

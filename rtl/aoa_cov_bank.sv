@@ -1,8 +1,8 @@
 // Covariance bank: read-modify-write of the entries e with e mod 9 equal to BANK.
 // A command seen on the bus in cycle T reads the macro in T+1, and the read data is
-// captured at the end of T+2. At one lane the mode is applied to the old sum in T+3, the
-// product is added in T+4 and the sum is written in T+5 (D = 4), so the macro always has
-// a free cycle after an access. At two and three lanes the sum is formed in T+3 and
+// captured at the end of T+2. At one lane the mode is applied to the old sum and the low
+// halves are added in T+3, the high halves in T+4, and the sum is written in T+5 (D = 4),
+// so the macro always has a free cycle after an access. At two and three lanes the sum is formed in T+3 and
 // written D = 3 or 2 cycles after the read. Read commands for the loader and the register
 // port only fetch a word.
 module aoa_cov_bank #(
@@ -120,11 +120,15 @@ module aoa_cov_bank #(
 
   // product capture
   // The lane's product of slot T is in its register in T+3, one cycle after the read data
-  // has arrived. At one lane it is taken there, at two and three lanes at T+2.
-  logic [47:0] product_held;
-  logic        product_load;
-  logic        product_clk;
-  logic        stage3_valid;
+  // has arrived. At one lane its low halves are added there straight from the lane, and
+  // only the top eight bits of each part are kept for T+4. At two and three lanes the
+  // whole product is taken at T+2.
+  localparam int HELD_BITS = (DELAY == 4) ? 16 : 48;
+
+  logic [HELD_BITS-1:0] product_held;
+  logic                 product_load;
+  logic                 product_clk;
+  logic                 stage3_valid;
 
   assign product_load = (DELAY == 4) ? stage3_valid : stage2_valid;
 
@@ -146,8 +150,14 @@ module aoa_cov_bank #(
     end
   end
 
-  always_ff @(posedge product_clk) begin
-    product_held <= product_picked;
+  if (DELAY == 4) begin : g_held_top
+    always_ff @(posedge product_clk) begin
+      product_held <= {product_picked[47:40], product_picked[23:16]};
+    end
+  end else begin : g_held_whole
+    always_ff @(posedge product_clk) begin
+      product_held <= product_picked;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,15 +212,21 @@ module aoa_cov_bank #(
   end
 
   if (DELAY == 4) begin : g_split_sum
-    // write_data takes the mode's base in T+3 and the sum in T+4, so the wide mode
-    // select works in a cycle of its own and the adder starts from a register.
+    // write_data takes the mode's base with the product's low halves added in T+3, and
+    // the high halves with their carries in T+4. The product's bits 23:16 of each part,
+    // sign-extended, are its whole high half, so only they wait for T+4.
     logic        stage4_valid;
     logic [1:0]  stage4_word;
     logic        carry_held_i;
     logic        carry_held_q;
+    logic [16:0] low_i;
+    logic [16:0] low_q;
     logic [63:0] write_data;
     logic [63:0] sum;
     logic        write_clk;
+
+    assign low_i = 17'(base_i[15:0]) + 17'(product_picked[15:0]) + 17'(carry_i);
+    assign low_q = 17'(base_q[15:0]) + 17'(product_picked[39:24]) + 17'(carry_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -222,12 +238,14 @@ module aoa_cov_bank #(
 
     always_ff @(posedge clk) begin
       stage4_word <= stage3_word;
-      carry_held_i <= carry_i;
-      carry_held_q <= carry_q;
+      carry_held_i <= low_i[16];
+      carry_held_q <= low_q[16];
     end
 
-    assign sum[31:0] = write_data[31:0] + 32'($signed(product_held[23:0])) + 32'(carry_held_i);
-    assign sum[63:32] = write_data[63:32] + 32'($signed(product_held[47:24])) + 32'(carry_held_q);
+    assign sum[15:0] = write_data[15:0];
+    assign sum[31:16] = write_data[31:16] + 16'($signed(product_held[7:0])) + 16'(carry_held_i);
+    assign sum[47:32] = write_data[47:32];
+    assign sum[63:48] = write_data[63:48] + 16'($signed(product_held[15:8])) + 16'(carry_held_q);
 
     assign write_due = stage4_valid;
     assign write_word = stage4_word;
@@ -247,7 +265,7 @@ module aoa_cov_bank #(
       end else if (stage4_valid) begin
         write_data <= sum;
       end else begin
-        write_data <= {base_q, base_i};
+        write_data <= {base_q[31:16], low_q[15:0], base_i[31:16], low_i[15:0]};
       end
     end
 

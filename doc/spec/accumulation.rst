@@ -51,12 +51,16 @@ are never in adjacent cycles, and the last write of a frame (b + 31) is five
 cycles before the first read of the next (b + 36). A word is read again no sooner
 than S cycles later, so the bank itself has no read-after-write hazard.
 
-At one lane the bank uses D = 4 to take the window mode off the adder. In T + 3
-the mode (alone, halve or add) is applied to the old sum, and the result goes
-into the write data register, which drives the macro's data pins. In T + 4 that
-register takes its own value plus the product and the halving's carry, so the
-adder starts from a register and the mode select has a cycle to itself. The
-product is captured at the end of T + 3, when the lane's register holds it.
+At one lane the bank uses D = 4 to split the sum over two cycles. In T + 3 the
+mode (alone, halve or add) is applied to the old sum, and the low 16 bits of
+each part are added to the low 16 bits of the product, which the lane's register
+holds in that cycle, with the halving's carry. The result, with the mode's high
+halves beside it, goes into the write data register, which drives the macro's
+data pins. In T + 4 the high halves take the product's bits 23 to 16 of each
+part, sign-extended, and the carries out of the low halves. Only those 16
+product bits are kept for T + 4, in place of the whole 48-bit product, which
+saves 32 flops in each bank. The sum is exactly the 32-bit wrapping sum of the
+single adder that two and three lanes use.
 
 The sequencer's frame counter runs ahead of the banks' frame. The command for
 slot c reaches the lanes at the end of cycle c, so they start the product in
