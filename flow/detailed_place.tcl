@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 open_stage 7_stitch
+model_sram_lead
 
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use $repair_dont_use

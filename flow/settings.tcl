@@ -115,7 +115,10 @@ set place_density 0.62
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_stripe 20.0
-set tie_span 80.0
+# A tie group may span 160 um (80 um until release 1.4). On the 153.6 MHz
+# layout that shared about 560 more loads, 4,100 um2 of tie cells, and no
+# repair buffered a tie net (runs, Release 1.5).
+set tie_span 160.0
 set min_layer Metal2
 set max_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
@@ -436,6 +439,19 @@ proc macro_clock_pins {} {
     }
   }
   return $pins
+}
+
+# Before the tree is built, clocks are ideal and every macro would read in the
+# same instant as its capture register, about 0.8 ns short at 6.510 ns, so the
+# timing-driven placer and the first repair would work on reads that the tree's
+# early branches mend. Each macro clock pin takes its type's lead as an ideal
+# latency instead, in those stages only.
+proc model_sram_lead {} {
+  global sram_lead
+  foreach pin [macro_clock_pins] {
+    set master [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] getName]
+    set_clock_latency [expr {-$sram_lead($master)}] [get_pins $pin]
+  }
 }
 
 proc standard_cell_names {} {

@@ -197,6 +197,34 @@ while {[array size uncovered]} {
   }
 }
 
+# An island taken early can end up with every bin of its cover also covered by
+# later ones, which the greedy order does not see. Such islands go, the latest
+# taken first.
+foreach key $islands {
+  foreach other $covers($key) {
+    incr cover_count($other)
+  }
+}
+set kept {}
+foreach key [lreverse $islands] {
+  set needed 0
+  foreach other $covers($key) {
+    if {$cover_count($other) < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $key
+  } else {
+    foreach other $covers($key) {
+      incr cover_count($other) -1
+    }
+  }
+}
+puts "spares: [expr {[llength $islands] - [llength $kept]}] of [llength $islands] islands were covered by the others"
+set islands [lreverse $kept]
+
 # Budget
 set island_area 0.0
 foreach {type master} $spare_cells {
