@@ -8,13 +8,16 @@ module accumulator_invariants;
   assign running = !aoa_accumulator.u_sched.clear_busy;
   assign cycle = aoa_accumulator.u_sched.frame_cycle;
 
-  // The frame counter stands at 0 through the clear, which leaves its counter
-  // and address at 0.
+  // The frame counter stands at 0 through the clear. The clear's counter runs on
+  // past the frame start to 1,023, where it stops with the address at the last word,
+  // so the post-clear gate can stay shut from then on.
   always_comb begin
     frame_length: assert (cycle <= 6'd35);
     clearing_at_zero: assert (running || cycle == 6'd0);
-    clear_done: assert (aoa_accumulator.u_sched.clear_busy || aoa_accumulator.u_sched.clear_valid ||
-                        (aoa_accumulator.u_sched.clear_count == 9'd0 && aoa_accumulator.u_sched.clear_addr == 9'd0));
+    clear_running: assert (aoa_accumulator.u_sched.clear_busy ==
+                           (aoa_accumulator.u_sched.clear_active && aoa_accumulator.u_sched.clear_count <= 10'd1011));
+    clear_done: assert (aoa_accumulator.u_sched.clear_active ? aoa_accumulator.u_sched.clear_count <= 10'd1022 :
+                        (aoa_accumulator.u_sched.clear_count == 10'd1023 && aoa_accumulator.u_sched.clear_addr == 9'd511));
   end
 
   // The delay lines behind the frame-end registers have caught up by the
@@ -23,10 +26,9 @@ module accumulator_invariants;
     if (cycle >= 6'd1) begin
       stage1_caught_up: assert (
         aoa_accumulator.u_sched.slot_read_reg == aoa_accumulator.u_sched.cov_now &&
-        aoa_accumulator.u_sched.acc_cell == aoa_accumulator.u_sched.frame1_cell &&
+        aoa_accumulator.u_sched.slot_cell == aoa_accumulator.u_sched.frame1_cell &&
         aoa_accumulator.u_sched.acc_alone == aoa_accumulator.u_sched.frame1_alone &&
         aoa_accumulator.u_sched.acc_halve == aoa_accumulator.u_sched.frame1_halve &&
-        aoa_accumulator.u_sched.acc_shift == aoa_accumulator.u_sched.frame1_word[28:24] &&
         aoa_accumulator.u_sched.slot_read_cell == (aoa_accumulator.u_sched.readout_now ?
           aoa_accumulator.u_sched.readout_cell : aoa_accumulator.u_sched.cov_cell_held) &&
         aoa_accumulator.u_sched.acc_valid == (running && aoa_accumulator.u_sched.frame1_valid));
@@ -34,7 +36,7 @@ module accumulator_invariants;
     if (cycle >= 6'd2) begin
       stage2_caught_up: assert (
         aoa_accumulator.u_sched.read_reg == aoa_accumulator.u_sched.slot_read_reg &&
-        aoa_accumulator.u_sched.acc_cell_late[0] == aoa_accumulator.u_sched.acc_cell &&
+        aoa_accumulator.u_sched.acc_cell_late[0] == aoa_accumulator.u_sched.slot_cell &&
         aoa_accumulator.u_sched.alone_delayed == aoa_accumulator.u_sched.acc_alone &&
         aoa_accumulator.u_sched.halve_delayed == aoa_accumulator.u_sched.acc_halve &&
         aoa_accumulator.u_sched.read_cell == aoa_accumulator.u_sched.slot_read_cell);
@@ -42,9 +44,7 @@ module accumulator_invariants;
     if (cycle >= 6'd3) begin
       stage3_caught_up: assert (
         aoa_accumulator.u_sched.return_stage_reg[0] == aoa_accumulator.u_sched.read_reg &&
-        aoa_accumulator.u_sched.acc_cell_late[1] == aoa_accumulator.u_sched.acc_cell_late[0] &&
-        aoa_accumulator.u_sched.late_alone == aoa_accumulator.u_sched.alone_delayed &&
-        aoa_accumulator.u_sched.late_halve == aoa_accumulator.u_sched.halve_delayed);
+        aoa_accumulator.u_sched.acc_cell_late[1] == aoa_accumulator.u_sched.acc_cell_late[0]);
     end
     if (cycle >= 6'd4) begin
       stage4_caught_up: assert (
@@ -85,20 +85,6 @@ module accumulator_invariants;
       read_returning: assert (!(aoa_accumulator.u_sched.return_stage_valid[stage] &&
                                 aoa_accumulator.u_sched.return_stage_reg[stage]) ||
                               aoa_accumulator.u_sched.cov_busy);
-    end
-  end
-
-  // A bank reads its macro only for a command that stage 1 or the read-back
-  // tracks, so the read register differs from the macro's word only in the
-  // cycle after a read.
-  for (genvar bank = 0; bank < 9; bank++) begin : g_bank
-    always_comb begin
-      read_tracked: assert (
-        !(aoa_accumulator.g_bank[bank].u_bank.sram_enable && !aoa_accumulator.g_bank[bank].u_bank.sram_write) ||
-        aoa_accumulator.g_bank[bank].u_bank.stage1_valid || (|aoa_accumulator.u_sched.return_stage_valid[0]));
-      read_held_current: assert (
-        aoa_accumulator.g_bank[bank].u_bank.stage2_valid || (|aoa_accumulator.u_sched.return_stage_valid[1]) ||
-        aoa_accumulator.g_bank[bank].u_bank.read_held == aoa_accumulator.g_bank[bank].u_bank.sram_rdata);
     end
   end
 

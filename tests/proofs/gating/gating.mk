@@ -14,10 +14,11 @@ GATING_MODULES := aoa_reg_core aoa_rpt_out aoa_accumulator aoa_jacobi_return aoa
 # time limit in seconds. A module whose miter needs invariants of release 1.2
 # has them in MODULE.invariants.sv, and they are proved by induction to the same
 # depth. Outputs compared only with their valid flag are listed in
-# MODULE.outputs. A consumer proof reads the working RTL in both copies through
-# a wrapper whose parameters differ between them. An induction must reach the
-# counterexamples of the module's wrong copies, which lie past the four reset
-# steps, so a module whose wrong copies fail later is proved by pdr.
+# MODULE.outputs, with the registers left unpaired behind them or behind outputs
+# compared in every step. A consumer proof reads the working RTL in both copies
+# through a wrapper whose parameters differ between them. An induction must
+# reach the counterexamples of the module's wrong copies, which lie past the
+# four reset steps, so a module whose wrong copies fail later is proved by pdr.
 aoa_reg_core_FILES := aoa_reg_core.sv aoa_clock_gate.sv
 aoa_reg_core_GATED := aoa_reg_core.sv
 aoa_reg_core_SCOPES := u_reg_core
@@ -35,10 +36,12 @@ aoa_rpt_out_DEPTH := 10
 # together. The calibration and the lanes are cut out, and the snapshot input
 # is kept as it is. return_entry is compared only with return_valid
 # (aoa_accumulator.outputs), and aoa_jacobi_return proves that the loader
-# needs no more. A core reset in mid-run is not covered, because the bank read
-# register's gate has no reset term and keeps a word that the reference
-# replaces, which nothing reads before the next load. The locked testbench's
-# reset runs stand in for that case.
+# needs no more. The banks' read registers and the carries taken from them stay
+# unpaired, because a macro write now changes the word that the reference's read
+# register takes, so they are checked through what reads them. A core reset in
+# mid-run is not covered, because the bank read register's gate has no reset
+# term and keeps a word that the reference replaces, which nothing reads before
+# the next load. The locked testbench's reset runs stand in for that case.
 aoa_accumulator_FILES := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv aoa_mac_lane.sv \
   aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_clock_gate.sv
 aoa_accumulator_GATED := aoa_cov_sched.sv aoa_cov_bank.sv
@@ -48,6 +51,7 @@ aoa_accumulator_BOXES := aoa_calib aoa_mac_lane
 aoa_accumulator_ENGINE := pdr
 aoa_accumulator_DEPTH := 8
 aoa_accumulator_LIMIT := 1800
+aoa_accumulator_REFERENCE_PATCH := aoa_accumulator.reference.patch
 
 # The loader against itself, with return_entry free in one copy while
 # return_valid is low

@@ -105,11 +105,14 @@ dont_care = dont_care_registers()
 
 
 # Outputs compared only while their valid flag is high, lane by lane, and the
-# registers behind them, which stay unpaired
+# registers behind them, which stay unpaired. A line with "-" for the output and
+# its flag lists registers that stay unpaired while every output they reach is
+# compared in every step.
 def qualified_outputs():
     outputs = {}
+    hidden = set()
     if not qualified_list:
-        return outputs
+        return outputs, hidden
     with open(qualified_list) as handle:
         for line in handle:
             words = line.split("#")[0].split()
@@ -117,14 +120,19 @@ def qualified_outputs():
                 continue
             if len(words) < 2:
                 fail(f"{qualified_list}: no valid flag for output {words[0]}")
+            if "-" in words[:2]:
+                if words[:2] != ["-", "-"] or len(words) < 3:
+                    fail(f"{qualified_list}: a line without an output needs '- -' and its registers")
+                hidden.update(words[2:])
+                continue
             outputs[words[0]] = (words[1], words[2:])
-    if not outputs:
+    if not outputs and not hidden:
         fail(f"no outputs in {qualified_list}")
-    return outputs
+    return outputs, hidden
 
 
-qualified = qualified_outputs()
-unpaired = {register for _, registers in qualified.values() for register in registers}
+qualified, hidden = qualified_outputs()
+unpaired = {register for _, registers in qualified.values() for register in registers} | hidden
 
 # A consumer model holds the same RTL in both copies, with some inputs free in
 # one copy, so it adds no gate.
@@ -424,6 +432,7 @@ pair_count = 0
 pair_bits = 0
 unchecked_bits = 0
 unpaired_bits = 0
+hidden_bits = 0
 
 cell_bits = {}
 for (copy, local, offset), (cell_name, index) in bit_cells.items():
@@ -448,6 +457,9 @@ for local in sorted(registers):
         if local in listed:
             report.append(f"unchecked {local} ({len(offsets)} bits)")
             unchecked_bits += len(offsets)
+        elif local in hidden:
+            report.append(f"unpaired {local} ({len(offsets)} bits), read through compared outputs")
+            hidden_bits += len(offsets)
         else:
             report.append(f"unpaired {local} ({len(offsets)} bits), read through its output")
             unpaired_bits += len(offsets)
@@ -575,6 +587,7 @@ run(f"write_rtlil {output}")
 
 summary = (f"{pair_count} register pairs ({pair_bits} bits), {unchecked_bits} don't-care bits unchecked, "
            + (f"{unpaired_bits} bits read through {len(qualified)} qualified outputs, " if qualified else "")
+           + (f"{hidden_bits} bits unpaired behind compared outputs, " if hidden else "")
            + f"{added_gates} added gates, {converted_bits} flop bits read as enabled, {outputs} outputs, "
            f"{len(macro_pins)} macros")
 with open(report_path, "w") as handle:
