@@ -169,8 +169,8 @@ Macro type             Lead (slow)  Set by
 =====================  ===========  ==================================================
 512x64 (banks,         1.4 ns       the read: -0.82 + 1.4 leaves about 0.5 ns for the
 manifold)                           capture register's place and the tree's skew
-256x32 (table)         0.9 ns       its input hold; the read leaves A_DOUT in 5.3 ns
-64x64 (eigenvectors)   0.9 ns       its input hold; the read leaves A_DOUT in 5.3 ns
+256x32 (table)         1.0 ns       its input hold; the read leaves A_DOUT in 5.3 ns
+64x64 (eigenvectors)   1.0 ns       its input hold; the read leaves A_DOUT in 5.3 ns
 =====================  ===========  ==================================================
 
 The lead costs the macro inputs: A_MEN and A_WEN need up to 0.97 ns of setup,

@@ -104,15 +104,16 @@ while {[lead_shortfall] > 0 && $pads < 12} {
 foreach master $macro_masters {
   set branch $sram_branch($master)
   set lead [sram_lead $master slow]
-  while {$lead - $sram_lead($master) > $sram_lead_tolerance && $pads < 24} {
+  set branch_pads 0
+  while {$lead - $sram_lead($master) > $sram_lead_tolerance && $branch_pads < 20} {
     insert_buffer -buffer_cell $sram_pad_buffer -load_pins [list [[dict get $branch_roots $master] getName]/A] \
       -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] -buffer_name sram_pad -net_name sram_pad
-    incr pads
+    incr branch_pads
     set lead [sram_lead $master slow]
-    puts [format "clock tree: %s pad, lead %.3f ns at slow" $branch $lead]
+    puts [format "clock tree: %s pad %d, lead %.3f ns at slow" $branch $branch_pads $lead]
   }
   if {abs($lead - $sram_lead($master)) > $sram_lead_tolerance} {
-    error [format "clock tree: %s lead %.3f ns after %d pads, target %.2f ns" $branch $lead $pads $sram_lead($master)]
+    error [format "clock tree: %s lead %.3f ns after %d pads, target %.2f ns" $branch $lead $branch_pads $sram_lead($master)]
   }
   foreach corner {slow fast} {
     puts [format "clock tree: %s lead %.3f ns at %s, registers at %.3f ns" $branch [sram_lead $master $corner] $corner \
@@ -123,6 +124,13 @@ foreach master $macro_masters {
 # The SRAM roots and the pads stay as built
 foreach inst [$block getInsts] {
   if {[regexp {^(sram_.*_root|sram_pad|clock_pad)} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Spare flops keep their size from here on, now that the tree has taken them.
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}*_flop [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

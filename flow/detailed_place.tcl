@@ -123,12 +123,22 @@ foreach {flop root} {u_core_reset.released* core_reset_release u_reg_reset.relea
 
 # Slew, load and fanout, also on the nets of ports under case analysis
 estimate_parasitics -placement
+# Spare flops keep their size: a spare's output drives only the next scan link,
+# which repair took for a net to upsize. They stay free of dont_touch otherwise,
+# because the tree builder refuses a dont_touch sink.
+set spare_flops [lmap inst [$block getInsts] {expr {[string match ${spare_prefix}*_flop [$inst getName]] ? $inst : [continue]}}]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 repair_design -case_ports -slew_margin $slew_margin
 
 # Setup, still with ideal clocks
 repair_setup $setup_margin
 
 detailed_placement
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 
 # Spares keep their legal places from here on, since every later legalization
 # leaves firm cells where they are.

@@ -115,10 +115,7 @@ set place_density 0.62
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_stripe 20.0
-# A tie group may span 160 um (80 um until release 1.4). On the 153.6 MHz
-# layout that shared about 560 more loads, 4,100 um2 of tie cells, and no
-# repair buffered a tie net (runs, Release 1.5).
-set tie_span 160.0
+set tie_span 80.0
 set min_layer Metal2
 set max_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
@@ -135,15 +132,17 @@ set repair_dont_use {
 # Spare cells
 # An island holds one cell of each type and two tie cells for the ten
 # inputs. Islands cover every standard cell within spare_radius (Manhattan) in
-# its band, which leaves 40 um for the island's shift and legalization under the
-# plan's rule of 300 um,
-# and the control logic counts twice in the cover. No island stands within
+# its band, which leaves 60 um for the island's shift and legalization under the
+# plan's rule of 300 um, and for the repair and tree buffers that later stages
+# put where no cell stood (40 and 50 um left up to 13 cells beyond the rule on
+# the 153.6 MHz layout), and the control logic counts twice in the cover. No island stands within
 # spare_edge_clearance of the core edge, where the port buffers are. An island
 # at the west edge took the sites beside the snapshot port buffers, so hold
 # repair could no longer turn them into delay cells in place and inserted 650
 # more hold buffers instead (runs, Release 1.2). spare_area_limit is the
-# share of the headroom under 56% with the ECO's full allowance that the
-# spares may take (plan, Spare cells).
+# share of the headroom under 56% that the spares may take (plan, Spare cells):
+# about 7,000 um2 until release 1.4, and since release 1.5 the plan's 8,200 um2
+# of LEF headroom, which the cover at 240 um needs (72 islands).
 set spare_prefix spare_
 set spare_cells {
   flop sg13g2_sdfrbpq_1 andor sg13g2_a22oi_1 nand sg13g2_nand2_1
@@ -152,12 +151,12 @@ set spare_cells {
 set spare_tie sg13g2_tielo
 set spare_ties 2
 set spare_bin 20.0
-set spare_radius 260.0
+set spare_radius 240.0
 set spare_edge_clearance 50.0
 set spare_rule 300.0
 set spare_control_units {^(u_reg_core\.|u_accumulator\.u_sched\.|u_jacobi\.[^.]+$|u_music\.[^.]+$)}
 set spare_control_weight 2
-set spare_area_limit 7000.0
+set spare_area_limit 8200.0
 set spare_band_clock {corridor reg_clk}
 
 # Clock tree
@@ -174,10 +173,11 @@ set sram_pad_buffer sg13g2_buf_2
 # Each macro type has a branch of its own and a lead of its own at the slow
 # corner (plan, SRAM timing and the early clock branch). The 512x64 read leaves
 # 6.56 ns after the macro's clock, so its lead carries the read; the table and the
-# eigenvector store read in 5.3 ns, so theirs is held near the 0.7 ns that their
-# input hold needs, which leaves their inputs the most room.
+# eigenvector store read in 5.3 ns, so theirs is held near what their input hold
+# needs, 0.41 ns at the fast corner, where 0.9 ns at slow gave 0.40 ns, which
+# leaves their inputs the most room.
 array set sram_branch [list $bank_master bank $table_master table $eigen_master eigen]
-array set sram_lead [list $bank_master 1.4 $table_master 0.9 $eigen_master 0.9]
+array set sram_lead [list $bank_master 1.4 $table_master 1.0 $eigen_master 1.0]
 set sram_lead_tolerance 0.1
 
 # Repair after the tree

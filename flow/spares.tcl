@@ -298,8 +298,24 @@ foreach key $islands {
   if {$row eq ""} {
     error "spares: no row under island $index at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
   }
-  set site_width [[$row getSite] getWidth]
+  # In the west margin and the gaps the rows run on across a band's edge, and
+  # the legalizer split an island that stood on the edge between two bands. An
+  # island there is kept a few rows inside its own band.
   set row_box [$row getBBox]
+  set row_height [$row_box dy]
+  set inside [expr {3 * $row_height}]
+  foreach edge [list $south_top $north_bottom] {
+    if {[$row_box yMin] < $edge + $inside && [$row_box yMax] > $edge - $inside} {
+      set lower [expr {($band eq "south" && $edge == $south_top) || ($band eq "center" && $edge == $north_bottom)}]
+      set y_inside [expr {$lower ? $edge - $inside - $row_height / 2 : $edge + $inside + $row_height / 2}]
+      set moved [row_at $x $y_inside]
+      if {$moved ne ""} {
+        set row $moved
+        set row_box [$row getBBox]
+      }
+    }
+  }
+  set site_width [[$row getSite] getWidth]
   set place_x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
   set place_y [$row_box yMin]
   set clock [expr {[dict exists $spare_band_clock $band] ? [dict get $spare_band_clock $band] : "core_clk"}]
