@@ -8,7 +8,7 @@ PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_vali
                calib_clip_half_bit6 entry_col_row6_bit17 jacobi_enable_clear_mask \
                snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7 \
                cov_sched_host_gate_open jacobi_sort_gate_open jacobi_off_gate_scale \
-               cov_bank_stage2_reset
+               cov_bank_stage2_reset jacobi_shift_left_open
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -60,6 +60,10 @@ jacobi_sort_gate_open_PAIRS := --pair u_design=u_mutant --unchecked '\.sort_(val
 jacobi_off_gate_scale_RTL = $(jacobi_tag_valid_RTL)
 jacobi_off_gate_scale_PATCHED := aoa_jacobi.sv
 jacobi_off_gate_scale_PAIRS := --pair u_design=u_mutant --unchecked '\.off_sum\Z'
+
+jacobi_shift_left_open_RTL = $(jacobi_tag_valid_RTL)
+jacobi_shift_left_open_PATCHED := aoa_jacobi.sv
+jacobi_shift_left_open_PAIRS := --pair u_design=u_mutant --unchecked '\.shift_left\Z'
 
 cov_sched_table_addr7_RTL := aoa_cov_sched.sv aoa_sram_256x32.sv aoa_reg_core.sv aoa_clock_gate.sv
 cov_sched_table_addr7_PATCHED := aoa_cov_sched.sv aoa_sram_256x32.sv
