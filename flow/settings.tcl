@@ -890,7 +890,16 @@ proc size_buffer_tree {root_name buffers target {estimate placement}} {
           break
         }
       }
-      if {$slew > $target} {
+      # On the global routes a gate that the tree builder moved far from its
+      # leaf can leave even the largest buffer over the target. That leaf's net
+      # is then given to the repair that follows, which may buffer it; at
+      # placement the tree must meet the target by itself.
+      if {$slew > $target && $estimate eq "global_routing"} {
+        puts [format "buffer tree: %s reaches %.3f ns with the largest buffer, its net is left to repair" [$inst getName] $slew]
+        [[$inst findITerm X] getNet] setDoNotTouch 0
+        dict incr sizes "$level [[$inst getMaster] getName]"
+        continue
+      } elseif {$slew > $target} {
         error "buffer tree: [$inst getName] reaches $slew ns of slew with the largest buffer"
       }
       $inst setDoNotTouch 1

@@ -303,7 +303,7 @@ foreach key $islands {
   # island there is kept a few rows inside its own band.
   set row_box [$row getBBox]
   set row_height [$row_box dy]
-  set inside [expr {3 * $row_height}]
+  set inside [expr {10 * $row_height}]
   foreach edge [list $south_top $north_bottom] {
     if {[$row_box yMin] < $edge + $inside && [$row_box yMax] > $edge - $inside} {
       set lower [expr {($band eq "south" && $edge == $south_top) || ($band eq "center" && $edge == $north_bottom)}]
