@@ -203,6 +203,7 @@ module aoa_cov_bank #(
   logic [1:0]  write_word;
   logic        sram_enable;
   logic        sram_write;
+  logic        sram_read;
   logic [8:0]  sram_addr;
   logic [63:0] sram_wdata;
   logic [1:0]  stage3_word;
@@ -317,9 +318,11 @@ module aoa_cov_bank #(
     if (!rst_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
+      sram_read <= 1'b0;
     end else begin
       sram_enable <= clear_valid | write_due | acc_hit | read_hit;
       sram_write <= clear_valid | write_due;
+      sram_read <= (acc_hit | read_hit) & ~(clear_valid | write_due);
     end
   end
 
@@ -341,6 +344,7 @@ module aoa_cov_bank #(
     .clk    (clk),
     .enable (sram_enable),
     .write  (sram_write),
+    .read   (sram_read),
     .addr   (sram_addr),
     .wdata  (sram_wdata),
     .rdata  (sram_rdata)

@@ -168,6 +168,7 @@ module aoa_cov_sched #(
   // table macro, read data captured at the pin edge
   logic        table_enable;
   logic        table_write;
+  logic        table_read;
   logic [7:0]  table_addr;
   logic [31:0] table_rdata;
   logic [31:0] table_held;
@@ -250,9 +251,11 @@ module aoa_cov_sched #(
     if (!rst_n) begin
       table_enable <= 1'b0;
       table_write <= 1'b0;
+      table_read <= 1'b0;
     end else begin
       table_enable <= table_enable_next;
       table_write <= table_write_next;
+      table_read <= table_enable_next & ~table_write_next;
     end
   end
 
@@ -264,6 +267,7 @@ module aoa_cov_sched #(
     .clk    (clk),
     .enable (table_enable),
     .write  (table_write),
+    .read   (table_read),
     .addr   (table_addr),
     .wdata  ({3'd0, frame1_word}),
     .rdata  (table_rdata)

@@ -232,6 +232,8 @@ module aoa_music (
   logic        bank_b_enable;
   logic        bank_a_write;
   logic        bank_b_write;
+  logic        bank_a_read;
+  logic        bank_b_read;
   logic        bank_read;
   logic [8:0]  bank_address;
   logic [63:0] bank_a_rdata;
@@ -252,6 +254,8 @@ module aoa_music (
       bank_b_enable       <= 1'b0;
       bank_a_write        <= 1'b0;
       bank_b_write        <= 1'b0;
+      bank_a_read         <= 1'b0;
+      bank_b_read         <= 1'b0;
       bank_address        <= 9'd0;
       manifold_write_done <= 1'b0;
     end else begin
@@ -259,6 +263,8 @@ module aoa_music (
       bank_b_enable       <= read_next | (write_next & write_bank_b);
       bank_a_write        <= write_next & ~write_bank_b;
       bank_b_write        <= write_next & write_bank_b;
+      bank_a_read         <= read_next & ~(write_next & ~write_bank_b);
+      bank_b_read         <= read_next & ~(write_next & write_bank_b);
       manifold_write_done <= write_next;
       if (write_next) begin
         bank_address <= manifold_write_addr[8:0];
@@ -285,6 +291,7 @@ module aoa_music (
     .clk    (clk),
     .enable (bank_a_enable),
     .write  (bank_a_write),
+    .read   (bank_a_read),
     .addr   (bank_address),
     .wdata  (manifold_write_data),
     .rdata  (bank_a_rdata)
@@ -296,6 +303,7 @@ module aoa_music (
     .clk    (clk),
     .enable (bank_b_enable),
     .write  (bank_b_write),
+    .read   (bank_b_read),
     .addr   (bank_address),
     .wdata  (manifold_write_data),
     .rdata  (bank_b_rdata)

@@ -1,10 +1,11 @@
 // 256x32 single-port SRAM wrapper
-// The pins take their registers' outputs as they are. The macro ignores write while
-// enable is low, and with the read enable tied high a write also returns the written word.
+// The pins take their registers' outputs as they are. Read and write each have a
+// register of their own, so that the macro draws read current only on a read.
 module aoa_sram_256x32 (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
+  input  logic        read,
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata
@@ -14,7 +15,7 @@ module aoa_sram_256x32 (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (1'b1),
+    .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
