@@ -34,6 +34,16 @@ repair_timing -recover_power 100 -setup_margin $recovery_margin
 # gate 540 um away at 1.86 ns of slew, so the tree is sized again here.
 size_buffer_tree scan_en $scan_tree_buffers $scan_tree_slew global_routing
 
+# The reset release trees again
+# Sized on the placement, some of their leaves reached 0.9 ns on the routed
+# layout, past the production stepping's limit, where the ECO may not touch
+# them. They are sized again on the global routes.
+foreach root {core_reset_release core_reset_release_n reg_reset_release reg_reset_release_n} {
+  if {[llength [get_cells -quiet ${root}_tree_*]]} {
+    size_buffer_tree $root $reset_tree_buffers $reset_tree_slew global_routing
+  }
+}
+
 # Setup repair and recovery can leave a long net behind a small cell, so limits
 # are repaired once more before hold repair pads the paths.
 repair_design -case_ports -slew_margin $slew_margin

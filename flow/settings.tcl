@@ -751,6 +751,7 @@ proc collapse_reset_cone {flop_pattern root_name} {
   set negative {1 0 0 0}
   set cone {}
   set loads {}
+  set mode_used ""
   set nets [list $released]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -793,6 +794,11 @@ proc collapse_reset_cone {flop_pattern root_name} {
         error "reset cone: [$inst getName] gives $output_bits, neither the release nor its complement"
       }
       lappend cone $inst
+      foreach pin $inputs {
+        if {[lindex $table([[$pin getNet] getName]) 2] == 1 && [lindex $table([[$pin getNet] getName]) 1] == 0 && $mode_used eq ""} {
+          set mode_used [$pin getNet]
+        }
+      }
       set output [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
       set table([$output getName]) $output_bits
       lappend nets $output
@@ -813,7 +819,7 @@ proc collapse_reset_cone {flop_pattern root_name} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       $iterm disconnect
-      if {$net ne "NULL" && $net ne $released && $net ne $test_mode && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      if {$net ne "NULL" && $net ne $released && !([info exists table([$net getName])] && $table([$net getName]) eq {0 0 1 1}) && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
       }
     }
@@ -823,7 +829,11 @@ proc collapse_reset_cone {flop_pattern root_name} {
     odb::dbInst_destroy $inst
   }
 
-  # Two new roots beside the synchronizer
+  # Two new roots beside the synchronizer. They read test_mode where the old
+  # cone read it, behind its port buffer, not on the long wire from the port.
+  if {$mode_used ne ""} {
+    set test_mode $mode_used
+  }
   foreach {side master name} [list positive sg13g2_or2_2 $root_name negative sg13g2_nor2_2 ${root_name}_n] {
     set gate [odb::dbInst_create $block [$db findMaster $master] ${name}_gate]
     set net [odb::dbNet_create $block $name]
