@@ -88,6 +88,7 @@ aoa_music_FILES := aoa_music.sv aoa_music_peaks.sv aoa_music_power.sv aoa_sram_5
 aoa_music_GATED := aoa_music.sv
 aoa_music_SCOPES := u_music
 aoa_music_ENGINE := pdr
+aoa_music_REFERENCE_PATCH := aoa_music.reference.patch
 
 GATING_LIMIT := 900
 
