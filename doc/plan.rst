@@ -873,6 +873,50 @@ The gates' subtrees add about 2,200 um2 of clock buffers. With the ECO's full
 allowance the outline then stands at 56.12% (release 1.2: 56.04%), which stays
 open.
 
+A faster speed grade (release 1.5)
+----------------------------------
+
+Release 1.5 runs core_clk at 153.6 MHz (6.510 ns), five times the sample rate,
+in release 1.4's outline. Everything that the host sees stays as it was: the
+register map, the report words, reg_clk at 25 ns, scan shift at 40 ns, the port
+budgets in nanoseconds and the throughput in core cycles. The part is built at
+one lane. Release 1.4 stays the 122.88 MHz part, built from its own commit.
+
+A trial synthesis of release 1.4's RTL at 6.510 ns met the period after the
+tree stage's repair and on the routed layout, but it took 17,250 um2 more cell
+area, which put the routed base at 56.02% (runs, Release 1.5, Study). The RTL
+changes therefore aim at taking logic out of the long paths rather than adding
+stages, and each was costed from the area ledger first:
+
+- retimed selects in the search's projection sum and power, the calibration's
+  operands, the CORDIC iteration and the Jacobi engine's matrix reads, and
+  one-hot lane selects from the sequencer;
+- every macro input from a register beside its pins;
+- rpt_ready taken only into registers, with the word on offer and a parked word;
+- the 512x64 access rule below, and at one lane a bank sum split over two cycles
+  in 16-bit halves, which holds 16 product bits instead of 48;
+- no stage in the Jacobi engine's shared multiplier (a stage costs two cycles a
+  rotation, 560 a cell at the sweep clamp, against 3,055 left).
+
+The cell budget moves by 4 cycles (28,949 at the sweep clamp). The clear after a
+core reset takes about 1,020 cycles instead of 520.
+
+At two and three lanes the accumulation schedule is release 1.4's (D = 3 and 2),
+which puts accesses to one macro in adjacent cycles and is valid only at
+122.88 MHz; the access check in the wrapper is built only at one lane.
+
+The flow is release 1.4's, with these changes for the faster clock:
+
+- each macro type has its own early clock branch and lead (SRAM timing and the
+  early clock branch), and before the tree each macro clock pin takes its lead
+  as an ideal latency, so that placement and the first repair do not buffer
+  reads that the tree mends;
+- each reset release is a buffer tree (Resets), sized on the placement and again
+  on the global routes;
+- the spare cells cover at 240 um, within 8,200 um2 (Spare cells), and islands
+  are kept ten rows inside their band where rows run on across a band's edge;
+- spare flops keep their size through repair.
+
 RTL freeze
 ----------
 

@@ -572,3 +572,33 @@ Not run or not covered:
 * The draws were not repeated with gate-level runs, and the gating trial
   (``make gating-trial``) was not run, since it compares the present module with
   itself.
+
+Release 1.5
+-----------
+
+The bench is locked, so the faster part is judged by the released bench at
+6.510 ns. The default draw on the release 1.5 RTL (build/signoff/m15_default,
+``signoff run signoff/aoa_153m6.toml --only coverage,mutants``, on the RTL of
+the merged units before the split sum and the read enables) caught 28 of 30 and
+19 of 20 in the control logic, against bars of 26 and 14, and coverage reached
+98.9% of lines and 97.8% of branches. The recorded base run drew again on the final
+RTL (build/signoff/aoa_153m6): 93.3% and 95.0%, with the same three survivors
+(99 is numbered 100 there). Three mutants were set aside by rule (idle
+macro pins or unused reads). The survivors:
+
+* 13: bit 17 of the row-6 step in entry_col, which now feeds the sequencer's
+  one-hot column select. It is the mutation that entry_col_row6_bit17 proves
+  equivalent on the package function.
+* 27: the search's cycle count loaded in every cycle. music_cell_cycles_busy
+  proves it equivalent; its patch was carried to the retimed search.
+* 99: the Jacobi engine's left shift loaded in every step of the sequence
+  clock, not only at scaling step 0. The new proof jacobi_shift_left_open shows
+  that the shift is read only from scaling step 4 on and that the trace behind it
+  does not change during scaling, so both copies hold the same shift wherever it
+  is read (k-induction with z3, 11 s). Its wrong copy takes the shift at step 4
+  and fails, also in a plain eight-step search without the proof's own
+  assertion.
+
+The 13 proofs of release 1.4 pass on the new RTL with their patches regenerated
+for the same mutations, and each wrong copy fails. Seeds 2 to 4 were not drawn
+again on the release 1.5 RTL.

@@ -34,3 +34,6 @@ release_1_3_rebuild,clean clones of 93e215b and 9838b52: make signoff of both re
 calhold_trial_1,CTRL.cal_hold on release 1.3's base with island 3's AND-OR-invert and inverter; two outputs under unchanged Metal2 wires,52200,9465,routing of the changed nets (2 violations),,,,,,2,1095308,55.6,release_1_4.rst
 calhold_trial_2,read-back by NAND and NOR spares; one flop driving both long legs (1.08 ns at slow); sign-off without the function group on the base,52200,9465,GDS with sign-off's logic timing and layout checks,0.74,0.00,0.09,,,0,1095308,55.6,release_1_4.rst
 release_1_4,CTRL.cal_hold in the metal and via layers of both release 1.3 revisions (two spare flops); full sign-off of both with record,52200,9465,GDS and full sign-off of both revisions,0.74,0.00,0.09,,,0,1095308,55.6,release_1_4.rst
+study_153m6,release 1.4's RTL synthesized and laid out at 6.510 ns with release 1.4's flow (router's estimate of setup and hold),54711,9404,detailed route,0.01,0.00,0.09,89,171,0,1114593,56.0,release_1_5.rst
+base_153m6_first,release 1.5 RTL with A_REN tied high; full sign-off of the base without record,52850,9287,GDS and full sign-off (power 63.39 mW),0.106,0.00,0.074,311,350,0,1098019,55.7,release_1_5.rst
+base_153m6,release 1.5 base with the macros' read enables from registers; full sign-off with record,53056,9287,GDS and full sign-off (power 45.26 mW over 43.0),0.034,0.00,0.099,161,240,0,1097919,55.7,release_1_5.rst

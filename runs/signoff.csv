@@ -77,6 +77,26 @@ aoa_eco,snapshot_lane_cycles,36
 aoa_eco,synth_cells,60126
 aoa_eco,timed_endpoints,41184
 aoa_eco,wire_length_um,4.25253e+06
+aoa_eco_153m6,bench_cell_cycles,28949
+aoa_eco_153m6,bench_lanes,1
+aoa_eco_153m6,bench_snapshot_cycles,36
+aoa_eco_153m6,bench_sustained_end_ns,542732
+aoa_eco_153m6,bench_sustained_start_ns,352357
+aoa_eco_153m6,cell_area_um2,1.09818e+06
+aoa_eco_153m6,core_area_um2,5.1158e+06
+aoa_eco_153m6,die_area_um2,5.25818e+06
+aoa_eco_153m6,eco_cells,54
+aoa_eco_153m6,excepted_endpoints,2160
+aoa_eco_153m6,exceptions,17
+aoa_eco_153m6,hold_slack_ns,0.079626
+aoa_eco_153m6,max_delays_ns,71.51
+aoa_eco_153m6,period_ns,6.51
+aoa_eco_153m6,power_mw,45.2728
+aoa_eco_153m6,setup_slack_ns,0.03379
+aoa_eco_153m6,snapshot_lane_cycles,36
+aoa_eco_153m6,synth_cells,61802
+aoa_eco_153m6,timed_endpoints,41464
+aoa_eco_153m6,wire_length_um,4.59454e+06
 aoa_eco_calhold,bench_cell_cycles,28945
 aoa_eco_calhold,bench_lanes,1
 aoa_eco_calhold,bench_snapshot_cycles,36
