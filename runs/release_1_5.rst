@@ -328,7 +328,7 @@ Production revision
 ``make eco`` ran release 1.4's ECO script unchanged on the routed base: sign-off
 first times the base at the production limits (build/signoff/eco_before), and
 the script repairs from that run's parasitics. ``make eco-signoff`` with
-``--record`` on 7d361c5 (build/signoff/aoa_eco_153m6): 29 checks pass, the
+``--record`` on 3b495c3 (build/signoff/aoa_eco_153m6): 29 checks pass, the
 frozen check included, and the goals check fails on power alone (45.27 mW).
 
 ====================================  ==========================  ==========================

@@ -24,7 +24,7 @@ openings of the south bank row.
 production ECO on it (`aoa_eco_153m6`). Release 1.4, the 122.88 MHz part, stays
 released and is rebuilt from its own commit (Releases, below). **Release 1.5 is
 not signed off yet.** Its figures come from the runs named in runs, Release 1.5,
-on commit `3eefac3` (base) and `7d361c5` (production).
+on commit `3eefac3` (base) and `3b495c3` (production).
 
 Closed:
 
@@ -82,7 +82,7 @@ Open, and why:
 ## Targets and results
 
 Figures are sign-off's, on extracted parasitics with 5% OCV, from the recorded
-runs of release 1.5 (base on `3eefac3`, production on `7d361c5`,
+runs of release 1.5 (base on `3eefac3`, production on `3b495c3`,
 runs/signoff.csv), unless the row says otherwise. Release 1.4's figures are from
 its recorded runs on `8725463`, at 8.138 ns.
 
