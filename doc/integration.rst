@@ -11,7 +11,7 @@ Connecting the block
 ============================  ===========================================================
 Item                          What the chip must provide
 ============================  ===========================================================
-core_clk                      122.88 MHz, from the same PLL output as the channel
+core_clk                      153.6 MHz (122.88 MHz for release 1.4), from the same PLL output as the channel
                               estimator, since the snapshot link is synchronous to it
 reg_clk                       40 MHz, the host bus clock; no phase relation to core_clk
 core_rst_n, reg_rst_n         active low, asynchronous assertion; each held low for at

@@ -15,7 +15,7 @@ input to an output.
 ==============  =====  ======  ========  =================================================
 Port            Dir    Width   Clock     Meaning
 ==============  =====  ======  ========  =================================================
-core_clk        in     1                 core clock, 122.88 MHz
+core_clk        in     1                 core clock, 153.6 MHz (122.88 MHz in release 1.4)
 core_rst_n      in     1       async     core reset, active low
 snap_valid      in     1       core_clk  a snapshot is offered
 snap_ready      out    1       core_clk  the block takes the snapshot in this cycle
