@@ -350,12 +350,25 @@ runs/layout_digests.txt. The own checks of the production revision pass (frozen
 cells, moves, hold share, spare report, power ledger) and each check's fault is
 caught.
 
+Views
+-----
+
+``make views views-check`` wrote both revisions' hand-off views (GDS, netlists,
+LEF, Liberty at three corners, SPEF, SDC) from the recorded layouts and checked
+the Liberty models against flat timing of the layouts: every port arc of both
+revisions at all three corners agrees within 12.5 ps (reg_rdata[15], late, at
+slow), under the check's 20 ps::
+
+    views check: base slow_1p08V_125C: setup 432 worst +10.5 ps (reg_wdata[20] fall), ...
+    views check: production fast_1p32V_m40C: setup 432 worst +9.9 ps (reg_wdata[20] fall), ...
+    views check: PASS (within 20 ps)
+
 Not run yet
 -----------
 
-The views of both revisions and their check, the stricter antenna deck and the
-kit's full deck on both GDS, ``signoff run --release``, and a clean-clone
-``make signoff`` were not run for release 1.5. Seeds 2 to 4 were not drawn
+The stricter antenna deck and the kit's full deck on both GDS, ``signoff run
+--release``, and a clean-clone ``make signoff`` were not run for release 1.5.
+The release run would fail while the power goal is open. Seeds 2 to 4 were not drawn
 again. The accumulator's gating proof leaves the banks' read registers and
 carries unpaired and checks them through what reads them; with the read enables
 from registers they could now be paired, which a trial in a scratch copy showed

@@ -46,6 +46,8 @@ Closed:
   islands: sign-off passes 28 checks (setup +0.034 ns at slow, hold +0.099 ns at
   fast, DRC 0, LVS clean, IR drop 0.14%), utilization 55.69%, and every own check
   passes. It fails the power goal alone (below).
+- The hand-off views of both revisions (`make views`) agree with flat timing
+  within 12.5 ps at every corner (`make views-check`).
 - The production revision (`aoa_eco_153m6`), the ECO on the routed base under
   the production limits: 54 cells added or resized (limit 1,500), 15 moved; no
   pin over 0.9 ns (42 before, worst 0.948 ns); hold +0.080 ns at 60 ps; setup
@@ -66,8 +68,8 @@ Open, and why:
   widened, since the outline is fixed.
 - The projection sum (-0.097 ns) and the calibration's step decode (-0.320 ns)
   are still short before the tree stage's repair; repair closes both.
-- Not run yet on release 1.5: `make views` and `make views-check`, the
-  stricter antenna deck and the kit's full deck, `signoff run --release`, and a
+- Not run yet on release 1.5: the stricter antenna deck and the kit's full
+  deck, `signoff run --release` (which fails while power is open), and a
   clean-clone `make signoff`. Seeds 2 to 4 of the mutant draw were not drawn
   again.
 - The report stream now sends at most one word every second cycle (interface
