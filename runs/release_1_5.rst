@@ -287,10 +287,16 @@ clock (40.94 mW), the excess lies in:
   (+1.0 mW);
 - the eigenvector store's 48 ungated data pin registers (0.40 mW).
 
-The goal stands in signoff/pending. The fixes are in the RTL and each needs its
-gating proof again: each half of the write data loaded once (the low halves in
-T+3, the high halves in T+4 from the read register, which holds until then),
-and the store's pin registers behind a gate on the access request.
+The goal stands in signoff/pending. A second attempt was tried on a branch and
+not merged: each half of the write data loaded once an access from a gate of its
+own (the low halves in T+3, the high halves in T+4 from the read register,
+which holds the old sum until the end of T+4). The bench and the accumulator's
+unit test pass on it, and a trial layout with ``signoff run --only
+power,slack,electrical`` gave 44.73 mW, setup +0.043 ns and hold +0.070 ns: 0.53
+mW less, still 1.7 mW over the goal, and its gating proof was not redone. The
+remaining candidates are the eigenvector store's pin registers behind a gate on
+the access request (0.40 mW), the clock tree's share, and the repair buffers
+that the faster timing added.
 
 Macro inputs and reads by macro (finding 30), worst setup slack at the slow
 corner in the functional mode, from the flow's own extraction of the recorded
