@@ -369,10 +369,15 @@ slow), under the check's 20 ps::
     views check: production fast_1p32V_m40C: setup 432 worst +9.9 ps (reg_wdata[20] fall), ...
     views check: PASS (within 20 ps)
 
+The stricter copy of the kit's antenna deck (the diode term taken out where a
+diode is larger than 0.16 um2, as the sign-off notes give it) ran on both
+recorded GDS files (base and production) in KLayout: 32 rule categories, no
+marker on either (build/decks15/antenna_base.lyrdb, antenna_production.lyrdb).
+
 Not run yet
 -----------
 
-The stricter antenna deck and the kit's full deck on both GDS, ``signoff run
+The kit's full deck with its extra rules on both GDS, ``signoff run
 --release``, and a clean-clone ``make signoff`` were not run for release 1.5.
 The release run would fail while the power goal is open. Seeds 2 to 4 were not drawn
 again. The accumulator's gating proof leaves the banks' read registers and

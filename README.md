@@ -68,9 +68,9 @@ Open, and why:
   widened, since the outline is fixed.
 - The projection sum (-0.097 ns) and the calibration's step decode (-0.320 ns)
   are still short before the tree stage's repair; repair closes both.
-- Not run yet on release 1.5: the stricter antenna deck and the kit's full
-  deck, `signoff run --release` (which fails while power is open), and a
-  clean-clone `make signoff`. Seeds 2 to 4 of the mutant draw were not drawn
+- Not run yet on release 1.5: the kit's full deck with its extra rules,
+  `signoff run --release` (which fails while power is open), and a clean-clone
+  `make signoff`. The stricter antenna deck found no marker on either GDS. Seeds 2 to 4 of the mutant draw were not drawn
   again.
 - The report stream now sends at most one word every second cycle (interface
   page, Report stream), a visible change that the bench allows.
