@@ -69,28 +69,43 @@ module aoa_cov_bank #(
   // accumulate pipeline: stage 1 reads, stage 2 captures the old sum
   logic       stage1_valid;
   logic       stage2_valid;
+  logic       stage3_valid;
   logic [1:0] stage1_lane;
   logic [1:0] stage2_lane;
   logic [1:0] stage1_word;
   logic [1:0] stage2_word;
+  logic [1:0] stage3_word;
   logic       stage3_alone;
   logic       stage3_halve;
+  logic       command_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
       stage1_valid <= acc_hit;
       stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's word, lane and mode are taken when the stage before it is valid and
+  // used in the next cycle, so their gate opens only while a command is in flight.
+  aoa_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (acc_hit | stage1_valid | stage2_valid | stage3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     stage1_lane <= acc_lane;
     stage1_word <= acc_word;
     stage2_lane <= stage1_lane;
     stage2_word <= stage1_word;
+    stage3_word <= stage2_word;
     stage3_alone <= late_alone;
     stage3_halve <= late_halve;
   end
@@ -128,7 +143,6 @@ module aoa_cov_bank #(
   logic [HELD_BITS-1:0] product_held;
   logic                 product_load;
   logic                 product_clk;
-  logic                 stage3_valid;
 
   assign product_load = (DELAY == 4) ? stage3_valid : stage2_valid;
 
@@ -157,14 +171,6 @@ module aoa_cov_bank #(
   end else begin : g_held_whole
     always_ff @(posedge product_clk) begin
       product_held <= product_picked;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid;
     end
   end
 
@@ -206,28 +212,38 @@ module aoa_cov_bank #(
   logic        sram_read;
   logic [8:0]  sram_addr;
   logic [63:0] sram_wdata;
-  logic [1:0]  stage3_word;
-
-  always_ff @(posedge clk) begin
-    stage3_word <= stage2_word;
-  end
 
   if (DELAY == 4) begin : g_split_sum
-    // write_data takes the mode's base with the product's low halves added in T+3, and
-    // the high halves with their carries in T+4. The product's bits 23:16 of each part,
-    // sign-extended, are its whole high half, so only they wait for T+4.
+    // The low halves take the mode's base plus the product's low halves in T+3, and the
+    // high halves the mode's base plus the product's bits 23:16 of each part, sign-extended,
+    // with the low halves' carries, in T+4. The read register still holds the old sum in
+    // T+4, because the next read of this bank lands at its end, so each half of the write
+    // data loads once an access, from a gate of its own.
     logic        stage4_valid;
     logic [1:0]  stage4_word;
+    logic        stage4_alone;
+    logic        stage4_halve;
     logic        carry_held_i;
     logic        carry_held_q;
     logic [16:0] low_i;
     logic [16:0] low_q;
-    logic [63:0] write_data;
-    logic [63:0] sum;
-    logic        write_clk;
+    logic [15:0] high_base_i;
+    logic [15:0] high_base_q;
+    logic [31:0] write_low;
+    logic [31:0] write_high;
+    logic        low_clk;
+    logic        high_clk;
 
-    assign low_i = 17'(base_i[15:0]) + 17'(product_picked[15:0]) + 17'(carry_i);
-    assign low_q = 17'(base_q[15:0]) + 17'(product_picked[39:24]) + 17'(carry_q);
+    logic [15:0] product_low_i;
+    logic [15:0] product_low_q;
+
+    // The lanes' products change every cycle on a bus shared by the nine banks, so the
+    // low adders see them only in the cycle that uses them, to keep them from toggling.
+    assign product_low_i = product_picked[15:0] & {16{stage3_valid}};
+    assign product_low_q = product_picked[39:24] & {16{stage3_valid}};
+
+    assign low_i = 17'(base_i[15:0]) + 17'(product_low_i) + 17'(carry_i);
+    assign low_q = 17'(base_q[15:0]) + 17'(product_low_q) + 17'(carry_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -237,40 +253,67 @@ module aoa_cov_bank #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge command_clk) begin
       stage4_word <= stage3_word;
-      carry_held_i <= low_i[16];
-      carry_held_q <= low_q[16];
+      stage4_alone <= stage3_alone;
+      stage4_halve <= stage3_halve;
     end
 
-    assign sum[15:0] = write_data[15:0];
-    assign sum[31:16] = write_data[31:16] + 16'($signed(product_held[7:0])) + 16'(carry_held_i);
-    assign sum[47:32] = write_data[47:32];
-    assign sum[63:48] = write_data[63:48] + 16'($signed(product_held[15:8])) + 16'(carry_held_q);
+    always_comb begin
+      if (stage4_alone) begin
+        high_base_i = 16'd0;
+        high_base_q = 16'd0;
+      end else if (stage4_halve) begin
+        high_base_i = {old_i[31], old_i[31:17]};
+        high_base_q = {old_q[31], old_q[31:17]};
+      end else begin
+        high_base_i = old_i[31:16];
+        high_base_q = old_q[31:16];
+      end
+    end
 
     assign write_due = stage4_valid;
     assign write_word = stage4_word;
 
     // The clear writes the reset value. No sum is in flight until the clear is over, so
     // clear_valid, which fans out to every bank, stays out of the data path.
-    aoa_clock_gate u_write_gate (
+    aoa_clock_gate u_low_gate (
       .clk       (clk),
-      .enable    (stage3_valid | stage4_valid | ~rst_n),
+      .enable    (stage3_valid | ~rst_n),
       .scan_en   (scan_en),
-      .gated_clk (write_clk)
+      .gated_clk (low_clk)
     );
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    aoa_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (stage4_valid | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_data <= 64'd0;
-      end else if (stage4_valid) begin
-        write_data <= sum;
+        write_low <= 32'd0;
       end else begin
-        write_data <= {base_q[31:16], low_q[15:0], base_i[31:16], low_i[15:0]};
+        write_low <= {low_q[15:0], low_i[15:0]};
       end
     end
 
-    assign sram_wdata = write_data;
+    always_ff @(posedge low_clk) begin
+      carry_held_i <= low_i[16];
+      carry_held_q <= low_q[16];
+    end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_high <= 32'd0;
+      end else begin
+        write_high[15:0] <= high_base_i + 16'($signed(product_held[7:0])) + 16'(carry_held_i);
+        write_high[31:16] <= high_base_q + 16'($signed(product_held[15:8])) + 16'(carry_held_q);
+      end
+    end
+
+    assign sram_wdata = {write_high[31:16], write_low[31:16], write_high[15:0], write_low[15:0]};
   end else begin : g_joint_sum
     logic [63:0] sum;
 
@@ -314,19 +357,33 @@ module aoa_cov_bank #(
     end
   end
 
+  logic access_due;
+  logic address_clk;
+
+  assign access_due = clear_valid | write_due | acc_hit | read_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
       sram_read <= 1'b0;
     end else begin
-      sram_enable <= clear_valid | write_due | acc_hit | read_hit;
+      sram_enable <= access_due;
       sram_write <= clear_valid | write_due;
       sram_read <= (acc_hit | read_hit) & ~(clear_valid | write_due);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro ignores its address while it is not enabled, so the address register
+  // loads only for an access.
+  aoa_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (access_due),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (clear_valid) begin
       sram_addr <= clear_addr;
     end else if (write_due) begin

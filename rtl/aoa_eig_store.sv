@@ -33,8 +33,30 @@ module aoa_eig_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro reads its address only for an access and its data only for a write, so
+  // both registers load only then.
+  logic address_clk;
+  logic data_clk;
+
+  aoa_clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (request_read | request_write),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  aoa_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (request_write),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     macro_addr <= request_addr;
+  end
+
+  always_ff @(posedge data_clk) begin
     macro_wdata <= request_wdata;
   end
 
