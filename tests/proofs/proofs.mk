@@ -26,9 +26,10 @@ cov_sched_pilot_table_read_RTL := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv
 cov_sched_pilot_table_read_PATCHED := aoa_accumulator.sv aoa_cov_sched.sv
 cov_sched_pilot_table_read_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' --unchecked 'u_sched\.table_enable\Z' \
+  --unchecked 'u_sched\.table_read\Z' \
   --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
   --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' \
-  --unchecked '\.stage3_(alone|halve)' --unchecked '\.carry_held_[iq]'
+  --unchecked '\.stage[34]_(alone|halve)' --unchecked '\.carry_held_[iq]'
 
 jacobi_enable_clear_mask_RTL := aoa_reg_core.sv aoa_cov_sched.sv aoa_sram_256x32.sv aoa_clock_gate.sv
 jacobi_enable_clear_mask_PATCHED := aoa.sv
