@@ -175,9 +175,11 @@ set sram_pad_buffer sg13g2_buf_2
 # 6.56 ns after the macro's clock, so its lead carries the read; the table and the
 # eigenvector store read in 5.3 ns, so theirs is held near what their input hold
 # needs, 0.41 ns at the fast corner, where 0.9 ns at slow gave 0.40 ns, which
-# leaves their inputs the most room.
+# leaves their inputs the most room. The store's lead lost 0.06 ns at the fast
+# corner between the tree and the routed layout (1.0 ns gave 0.402 ns), so it
+# takes 1.1 ns.
 array set sram_branch [list $bank_master bank $table_master table $eigen_master eigen]
-array set sram_lead [list $bank_master 1.4 $table_master 1.0 $eigen_master 1.0]
+array set sram_lead [list $bank_master 1.4 $table_master 1.0 $eigen_master 1.1]
 set sram_lead_tolerance 0.1
 
 # Repair after the tree
