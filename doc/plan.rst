@@ -170,7 +170,7 @@ Macro type             Lead (slow)  Set by
 512x64 (banks,         1.4 ns       the read: -0.82 + 1.4 leaves about 0.5 ns for the
 manifold)                           capture register's place and the tree's skew
 256x32 (table)         1.0 ns       its input hold; the read leaves A_DOUT in 5.3 ns
-64x64 (eigenvectors)   1.0 ns       its input hold; the read leaves A_DOUT in 5.3 ns
+64x64 (eigenvectors)   1.1 ns       its input hold; the read leaves A_DOUT in 5.3 ns
 =====================  ===========  ==================================================
 
 The lead costs the macro inputs: A_MEN and A_WEN need up to 0.97 ns of setup,
@@ -916,6 +916,28 @@ The flow is release 1.4's, with these changes for the faster clock:
 - the spare cells cover at 240 um, within 8,200 um2 (Spare cells), and islands
   are kept ten rows inside their band where rows run on across a band's edge;
 - spare flops keep their size through repair.
+
+The faster clock raises every clock and data edge by a quarter, so release 1.4's
+32.75 mW becomes about 40.9 mW, against a goal of 43.0 mW. The first 1.5 base
+drew 45.26 mW. The split bank sum had put two 17-bit adders in each of the nine
+banks straight on the lanes' product bus, which changes in every cycle, and the
+macro pin registers (finding 30) had added 129 flops on the free-running tree.
+So the bank's low adders see the product only in the cycle that uses it (an AND
+with stage3_valid), each half of the write data loads once an access, and four
+more gates hold registers that nothing reads between their loads:
+
+========================  ==============================================  =====================
+Gate                      Registers                                       Opens on
+========================  ==============================================  =====================
+bank command (9)          stage words, lanes and mode bits                a command in flight
+bank address (9)          sram_addr                                       an access
+store address             macro_addr of the eigenvector store             a read or a write
+store data                macro_wdata of the eigenvector store            a write
+========================  ==============================================  =====================
+
+Each of these registers is read only in the cycle after the one in which its
+stage hands it on, so a gate that opens at every hand-over keeps the block's
+outputs as they were (the gating proofs, Verification).
 
 RTL freeze
 ----------
