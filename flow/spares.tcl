@@ -99,14 +99,20 @@ dict for {cell_key entry} $bins {
 set cell_bins [llength $keys]
 
 # Empty places count too
-# Repair, the trees and the port buffers add cells after this stage in the
-# south band's bank gaps and margins, kept free for the buses so far, and in the
-# corridor beside the north pins. There every bin over a row is covered, an
-# empty one with the weight of one cell.
+# Repair, the trees and the port buffers add cells after this stage, and
+# legalization moves cells into places that were empty, such as the south
+# band's bank gaps and margins, kept free for the buses so far, the corridor
+# beside the north pins, and the holes of the center band (the register tree's
+# root once landed on the west edge 305 um from a spare, and a leaf buffer and a
+# calibration cell in a hole 301 um from one). There every bin over a row is
+# covered, an empty one with the weight of one cell. The north band's rows
+# beside the manifold banks stay as they are.
+set core [$block getCoreArea]
+set clearance [ord::microns_to_dbu $spare_edge_clearance]
 foreach row $rows {
   lassign $row x_low x_high y_row
   set band [band_of [expr {($x_low + $x_high) / 2}] $y_row]
-  if {$band ni {south corridor}} {
+  if {$band eq "north"} {
     continue
   }
   for {set column [expr {$x_low / $bin}]} {$column * $bin < $x_high} {incr column} {
@@ -168,8 +174,6 @@ foreach key $keys {
 }
 # Bins beside the core edge are covered but hold no island: the port buffers
 # stand there, and hold repair resizes them in place.
-set core [$block getCoreArea]
-set clearance [ord::microns_to_dbu $spare_edge_clearance]
 set candidates {}
 foreach key $keys {
   lassign $bin_place($key) x y
@@ -181,7 +185,8 @@ set queue [lsort -integer -index 1 [lmap key $candidates {list $key [gain $key]}
 set islands {}
 while {[array size uncovered]} {
   if {![llength $queue]} {
-    error "spares: [array size uncovered] bins are out of reach of every island site"
+    set first [lindex [array names uncovered] 0]
+    error "spares: [array size uncovered] bins are out of reach of every island site, such as $first at ([join [lmap value $bin_place($first) {ord::dbu_to_microns $value}] {, }])"
   }
   lassign [lindex $queue end] key stale
   set queue [lrange $queue 0 end-1]
