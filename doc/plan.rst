@@ -451,9 +451,12 @@ The placement stage covers the cells with a radius of 260 um, so that the
 legalized and routed layout still meets 300 um, with the cells that repair, the
 trees and the port buffers add later. Those are expected where few cells stand
 after global placement: in the bank gaps and margins of the south band, which
-are kept free for the buses until then, and in the corridor beside the north
-pins. There every place over a row is covered, not only the places that hold
-cells. No island stands within 50 um of the core edge, where the port buffers
+are kept free for the buses until then, in the corridor beside the north pins,
+and, since release 1.5, in the holes of the center band, where the register
+tree's root and a leaf buffer once landed 301 to 305 um from a spare. There
+every place over a row is covered, not only the places that hold cells. Release
+1.5 covers at 240 um with 73 islands (7,947 um2), within the 8,200 um2 of LEF
+headroom. No island stands within 50 um of the core edge, where the port buffers
 are, and each island takes the least crowded 20 um bin next to the one that the
 cover chose, so that legalization pushes few cells aside. Cells of the control
 logic (the register core, the sequencer, and the engine's and the search's own

@@ -143,7 +143,7 @@ set repair_dont_use {
 # share of the headroom under 56% that the spares may take (plan, Spare cells):
 # about 7,000 um2 until release 1.4, and since release 1.5 the plan's 8,200 um2
 # of LEF headroom, which the cover at 240 um needs (73 islands, 7,947 um2, with
-# the empty places below).
+# the center band's empty places).
 set spare_prefix spare_
 set spare_cells {
   flop sg13g2_sdfrbpq_1 andor sg13g2_a22oi_1 nand sg13g2_nand2_1
