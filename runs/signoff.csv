@@ -23,20 +23,20 @@ aoa_153m6,bench_lanes,1
 aoa_153m6,bench_snapshot_cycles,36
 aoa_153m6,bench_sustained_end_ns,542732
 aoa_153m6,bench_sustained_start_ns,352357
-aoa_153m6,cell_area_um2,1.09792e+06
+aoa_153m6,cell_area_um2,1.08926e+06
 aoa_153m6,core_area_um2,5.1158e+06
 aoa_153m6,die_area_um2,5.25818e+06
 aoa_153m6,excepted_endpoints,2160
 aoa_153m6,exceptions,17
-aoa_153m6,hold_slack_ns,0.099438
+aoa_153m6,hold_slack_ns,0.066945
 aoa_153m6,max_delays_ns,71.51
 aoa_153m6,period_ns,6.51
-aoa_153m6,power_mw,45.2576
-aoa_153m6,setup_slack_ns,0.033789
+aoa_153m6,power_mw,40.7239
+aoa_153m6,setup_slack_ns,0.149651
 aoa_153m6,snapshot_lane_cycles,36
-aoa_153m6,synth_cells,53056
-aoa_153m6,timed_endpoints,41464
-aoa_153m6,wire_length_um,4.59778e+06
+aoa_153m6,synth_cells,52168
+aoa_153m6,timed_endpoints,41594
+aoa_153m6,wire_length_um,4.44846e+06
 aoa_calhold,bench_cell_cycles,28945
 aoa_calhold,bench_lanes,1
 aoa_calhold,bench_snapshot_cycles,36
@@ -82,21 +82,21 @@ aoa_eco_153m6,bench_lanes,1
 aoa_eco_153m6,bench_snapshot_cycles,36
 aoa_eco_153m6,bench_sustained_end_ns,542732
 aoa_eco_153m6,bench_sustained_start_ns,352357
-aoa_eco_153m6,cell_area_um2,1.09818e+06
+aoa_eco_153m6,cell_area_um2,1.08955e+06
 aoa_eco_153m6,core_area_um2,5.1158e+06
 aoa_eco_153m6,die_area_um2,5.25818e+06
-aoa_eco_153m6,eco_cells,54
+aoa_eco_153m6,eco_cells,41
 aoa_eco_153m6,excepted_endpoints,2160
 aoa_eco_153m6,exceptions,17
-aoa_eco_153m6,hold_slack_ns,0.079626
+aoa_eco_153m6,hold_slack_ns,0.046958
 aoa_eco_153m6,max_delays_ns,71.51
 aoa_eco_153m6,period_ns,6.51
-aoa_eco_153m6,power_mw,45.2728
-aoa_eco_153m6,setup_slack_ns,0.03379
+aoa_eco_153m6,power_mw,40.733
+aoa_eco_153m6,setup_slack_ns,0.146405
 aoa_eco_153m6,snapshot_lane_cycles,36
-aoa_eco_153m6,synth_cells,61802
-aoa_eco_153m6,timed_endpoints,41464
-aoa_eco_153m6,wire_length_um,4.59454e+06
+aoa_eco_153m6,synth_cells,60330
+aoa_eco_153m6,timed_endpoints,41594
+aoa_eco_153m6,wire_length_um,4.44657e+06
 aoa_eco_calhold,bench_cell_cycles,28945
 aoa_eco_calhold,bench_lanes,1
 aoa_eco_calhold,bench_snapshot_cycles,36
