@@ -769,15 +769,18 @@ The design's own assertions are left out. No arithmetic was cut.
    * - 94 (default)
      - The slot-0 read of a pilot snapshot lands in a frame with frame0_valid low,
        and its shift and mode bits are used by no accumulation.
-     - smtbmc z3 (the banks' sums are 64 bits), k-induction of depth 2, on the
-       accumulator with each sequencer and cal_hold one input of both, from any
-       equal start state that keeps the
-       frame schedule and the mode delay line (each stage differs from the one
-       before it only in the frame cycles where it loads); 243 s. The table word, its held copy, the window words and
-       the mode bits down to the banks' stage 3 may differ, and must agree where a
-       valid flag shows that they are used.
-     - The slot-0 read takes bit 0 of the cell as 0. ``table_word_equal`` fails at
-       step 1.
+     - smtbmc yices, k-induction of depth 2, on the accumulator with each
+       sequencer and cal_hold one input of both, from any equal start state that
+       keeps the frame schedule, the table's enables (each copy's read enable is
+       high for an enabled access without a write) and the mode delay line (each
+       stage differs from the one before it only in the frame cycles where it
+       loads); 49 s. The table word, its held copy, the table's enable and read
+       enable, the window words, the mode bits down to the banks' stage 4 and the
+       banks' low carries may differ, and must agree where a valid flag shows
+       that they are used. Since the banks' command registers sit behind a gate,
+       z3 no longer finishes the induction step within the 600 s limit.
+     - The slot-0 read takes bit 0 of the cell as 0. The next-value check of
+       table_addr fails.
    * - 2 (seed 2)
      - half_i > 2047 does not depend on bit 6.
      - smtbmc yices (no sum above 27 bits), k-induction of depth 2, on aoa_calib

@@ -181,14 +181,17 @@ module miter (
 
   // The table's enable register holds the access of the current cycle, decoded in the
   // one before. The copies differ only in the slot 0 read of cycle 0, which the mutant
-  // also makes for a pilot.
+  // also makes for a pilot. Each copy's read enable loads from the same decode as its
+  // enable and write, so it is high for an enabled access without a write and only then.
   logic table_kept;
 
   assign table_kept =
     (u_design.u_sched.table_enable == u_mutant.u_sched.table_enable || (running && cycle == 6'd0)) &&
     (!(running && cycle == 6'd0) ||
      (u_design.u_sched.table_enable == (u_design.snap_full && !u_design.held_pilot) &&
-      u_mutant.u_sched.table_enable == u_mutant.snap_full));
+      u_mutant.u_sched.table_enable == u_mutant.snap_full)) &&
+    u_design.u_sched.table_read == (u_design.u_sched.table_enable && !u_design.u_sched.table_write) &&
+    u_mutant.u_sched.table_read == (u_mutant.u_sched.table_enable && !u_mutant.u_sched.table_write);
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -218,6 +221,18 @@ module miter (
         mode_equal: assert (
           u_design.g_bank[bank].u_bank.stage3_alone == u_mutant.g_bank[bank].u_bank.stage3_alone &&
           u_design.g_bank[bank].u_bank.stage3_halve == u_mutant.g_bank[bank].u_bank.stage3_halve);
+      end
+      // The high halves of the sum take stage 4's mode and the low halves' carries.
+      if (u_design.g_bank[bank].u_bank.g_split_sum.stage4_valid) begin
+        high_mode_equal: assert (
+          u_design.g_bank[bank].u_bank.g_split_sum.stage4_alone ==
+            u_mutant.g_bank[bank].u_bank.g_split_sum.stage4_alone &&
+          u_design.g_bank[bank].u_bank.g_split_sum.stage4_halve ==
+            u_mutant.g_bank[bank].u_bank.g_split_sum.stage4_halve &&
+          u_design.g_bank[bank].u_bank.g_split_sum.carry_held_i ==
+            u_mutant.g_bank[bank].u_bank.g_split_sum.carry_held_i &&
+          u_design.g_bank[bank].u_bank.g_split_sum.carry_held_q ==
+            u_mutant.g_bank[bank].u_bank.g_split_sum.carry_held_q);
       end
     end
   end
