@@ -830,13 +830,17 @@ The design's own assertions are left out. No arithmetic was cut.
        the argument holds; 15 s.
      - The sum never cleared in SCALE. ``sum_equal`` fails at step 1.
    * - 102 (seed 3), release 1.4
-     - Bank 7's stage2_valid is cleared at the first edge in reset, and the read
-       and product registers that it opens there load again before any read.
+     - Bank 7's stage2_valid is cleared at the first edge in reset, and the read,
+       product and carry registers and the stage words and modes behind the
+       command gate, which it opens there, load again before any read.
      - abc pdr with aigsmt z3 on aoa_cov_sched with bank 7 in each copy, the
-       other banks' words free, from a reset with later resets free; 6 s. The
-       reset holds for at least one edge.
+       other banks' words free, from a reset with later resets free; 5 s. The
+       reset holds for at least one edge. The miter asserts each of those
+       registers equal wherever its stage is valid, and the read register also
+       while the sequencer's return select of bank 7 is set. Without these
+       invariants pdr was still undecided after 8 minutes.
      - stage2_valid also holds itself. The next-value check of bank 7's
-       stage3_valid fails at step 560.
+       stage3_valid fails at step 1059.
 
 Mutant 107 of the third draw is therefore proved equivalent, as the check's
 netlist has it: tag_valid[0] reads as 1 wherever it leaves its flop, so the

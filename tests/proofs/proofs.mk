@@ -83,7 +83,9 @@ cov_bank_stage2_reset_RTL := aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv
 cov_bank_stage2_reset_PATCHED := aoa_cov_bank.sv
 cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z' \
-  --unchecked 'u_bank\.g_split_sum\.carry_held_[iq]\Z'
+  --unchecked 'u_bank\.g_split_sum\.carry_held_[iq]\Z' \
+  --unchecked 'u_bank\.(stage[12]_word|stage3_(word|alone|halve))\Z' \
+  --unchecked 'u_bank\.g_split_sum\.stage4_(word|alone|halve)\Z'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv

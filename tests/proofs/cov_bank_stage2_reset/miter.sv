@@ -199,6 +199,47 @@ module miter (
     end
   end
 
+  // In a reset edge the mutant's stale stage2_valid also opens the command gate and the
+  // read register's gate, and the carries load in every reset edge. Each of these
+  // registers is loaded again in both copies before the stage that reads it. The
+  // sequencer's return select of bank 7 is set only after a capture into the read register.
+  logic read_used;
+
+  assign read_used = u_design.g_bank.u_bank.stage3_valid ||
+                     u_design.g_bank.u_bank.g_split_sum.stage4_valid ||
+                     u_design.u_sched.return_stage_select[7];
+
+  always_comb begin
+    if (rst_n) begin
+      stage2_valid_equal: assert (
+        u_design.g_bank.u_bank.stage2_valid == u_mutant.g_bank.u_bank.stage2_valid);
+    end
+    if (u_design.g_bank.u_bank.stage1_valid) begin
+      stage1_equal: assert (u_design.g_bank.u_bank.stage1_word == u_mutant.g_bank.u_bank.stage1_word);
+    end
+    if (u_design.g_bank.u_bank.stage2_valid) begin
+      stage2_equal: assert (u_design.g_bank.u_bank.stage2_word == u_mutant.g_bank.u_bank.stage2_word);
+    end
+    if (u_design.g_bank.u_bank.stage3_valid) begin
+      stage3_equal: assert (
+        u_design.g_bank.u_bank.stage3_word == u_mutant.g_bank.u_bank.stage3_word &&
+        u_design.g_bank.u_bank.stage3_alone == u_mutant.g_bank.u_bank.stage3_alone &&
+        u_design.g_bank.u_bank.stage3_halve == u_mutant.g_bank.u_bank.stage3_halve);
+    end
+    if (u_design.g_bank.u_bank.g_split_sum.stage4_valid) begin
+      stage4_equal: assert (
+        u_design.g_bank.u_bank.g_split_sum.stage4_word == u_mutant.g_bank.u_bank.g_split_sum.stage4_word &&
+        u_design.g_bank.u_bank.g_split_sum.stage4_alone == u_mutant.g_bank.u_bank.g_split_sum.stage4_alone &&
+        u_design.g_bank.u_bank.g_split_sum.stage4_halve == u_mutant.g_bank.u_bank.g_split_sum.stage4_halve &&
+        u_design.g_bank.u_bank.product_held == u_mutant.g_bank.u_bank.product_held &&
+        u_design.g_bank.u_bank.g_split_sum.carry_held_i == u_mutant.g_bank.u_bank.g_split_sum.carry_held_i &&
+        u_design.g_bank.u_bank.g_split_sum.carry_held_q == u_mutant.g_bank.u_bank.g_split_sum.carry_held_q);
+    end
+    if (read_used) begin
+      read_equal: assert (u_design.g_bank.u_bank.read_held == u_mutant.g_bank.u_bank.read_held);
+    end
+  end
+
   always_comb begin
     outputs_equal: assert (
       clear_busy[0] == clear_busy[1] && take[0] == take[1] && publish[0] == publish[1] &&
