@@ -769,15 +769,18 @@ The design's own assertions are left out. No arithmetic was cut.
    * - 94 (default)
      - The slot-0 read of a pilot snapshot lands in a frame with frame0_valid low,
        and its shift and mode bits are used by no accumulation.
-     - smtbmc z3 (the banks' sums are 64 bits), k-induction of depth 2, on the
-       accumulator with each sequencer and cal_hold one input of both, from any
-       equal start state that keeps the
-       frame schedule and the mode delay line (each stage differs from the one
-       before it only in the frame cycles where it loads); 243 s. The table word, its held copy, the window words and
-       the mode bits down to the banks' stage 3 may differ, and must agree where a
-       valid flag shows that they are used.
-     - The slot-0 read takes bit 0 of the cell as 0. ``table_word_equal`` fails at
-       step 1.
+     - smtbmc yices, k-induction of depth 2, on the accumulator with each
+       sequencer and cal_hold one input of both, from any equal start state that
+       keeps the frame schedule, the table's enables (each copy's read enable is
+       high for an enabled access without a write) and the mode delay line (each
+       stage differs from the one before it only in the frame cycles where it
+       loads); 49 s. The table word, its held copy, the table's enable and read
+       enable, the window words, the mode bits down to the banks' stage 4 and the
+       banks' low carries may differ, and must agree where a valid flag shows
+       that they are used. Since the banks' command registers sit behind a gate,
+       z3 no longer finishes the induction step within the 600 s limit.
+     - The slot-0 read takes bit 0 of the cell as 0. The next-value check of
+       table_addr fails.
    * - 2 (seed 2)
      - half_i > 2047 does not depend on bit 6.
      - smtbmc yices (no sum above 27 bits), k-induction of depth 2, on aoa_calib
@@ -827,13 +830,17 @@ The design's own assertions are left out. No arithmetic was cut.
        the argument holds; 15 s.
      - The sum never cleared in SCALE. ``sum_equal`` fails at step 1.
    * - 102 (seed 3), release 1.4
-     - Bank 7's stage2_valid is cleared at the first edge in reset, and the read
-       and product registers that it opens there load again before any read.
+     - Bank 7's stage2_valid is cleared at the first edge in reset, and the read,
+       product and carry registers and the stage words and modes behind the
+       command gate, which it opens there, load again before any read.
      - abc pdr with aigsmt z3 on aoa_cov_sched with bank 7 in each copy, the
-       other banks' words free, from a reset with later resets free; 6 s. The
-       reset holds for at least one edge.
+       other banks' words free, from a reset with later resets free; 5 s. The
+       reset holds for at least one edge. The miter asserts each of those
+       registers equal wherever its stage is valid, and the read register also
+       while the sequencer's return select of bank 7 is set. Without these
+       invariants pdr was still undecided after 8 minutes.
      - stage2_valid also holds itself. The next-value check of bank 7's
-       stage3_valid fails at step 560.
+       stage3_valid fails at step 1059.
 
 Mutant 107 of the third draw is therefore proved equivalent, as the check's
 netlist has it: tag_valid[0] reads as 1 wherever it leaves its flop, so the
