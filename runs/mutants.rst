@@ -602,3 +602,26 @@ macro pins or unused reads). The survivors:
 The 13 proofs of release 1.4 pass on the new RTL with their patches regenerated
 for the same mutations, and each wrong copy fails. Seeds 2 to 4 were not drawn
 again on the release 1.5 RTL.
+
+The macros' read enables from registers (86b3a1c) and the power change
+(0d8baf9) broke three proofs, which the record above had counted as passing
+before those commits:
+
+* cov_sched_pilot_table_read failed in its base case on u_sched.table_read,
+  the table's new read enable, which follows table_enable. With it unchecked
+  like table_enable, and the banks' stage-4 mode registers like stage 3's, the
+  induction step ran into the 600 s limit under z3. The miter now states that
+  each copy's table_read is table_enable without table_write, and that the
+  banks' stage-4 mode and carries are equal whenever stage 4 is valid, and the
+  proof runs on smtbmc with yices at the same depth of 2 (57 s). No sum in its
+  cone is wider than 32 bits, so the installed Yices's fault on 64-bit sums does
+  not apply.
+* cov_sched_table_addr7 and cov_bank_stage2_reset no longer applied; their
+  patches were made again with the same mutations. The bank proof then found a
+  real difference in the stage words, because the mutant's stale stage2_valid
+  also opens the new command gate, so the stage words and modes are unchecked
+  and the miter asserts each of them, with read_held, product_held and the
+  carries, equal wherever its stage is valid (7 s).
+
+On the final RTL all 14 proofs pass (``make -k -j 3 mutant-proofs``, 1 min 39 s)
+and all 14 wrong copies fail (4 min 4 s).

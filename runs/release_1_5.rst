@@ -142,7 +142,9 @@ The synthesis of the final RTL gives 52,850 cells and 874,144 um2 (release 1.4:
 52,200 and 871,260 um2 at 8.138 ns; trial: 54,711 and 888,512 um2). The split
 sum in the banks paid for the rest: it takes 32 flops out of each bank (288 in
 all), because at one lane only the product's top eight bits of each part must
-wait for T+4.
+wait for T+4. The power change below (0d8baf9) brings it to 52,168 cells and
+869,209 um2, the banks 119,543 um2 against 123,283 um2, since each half of the
+write data now has one load and no select between two.
 
 The 512x64 macro's access rule (finding 31) changed the accumulation schedule
 at one lane: each bank is read at r, served to the loader or the register port
@@ -195,18 +197,19 @@ changed in the flow, each found on the layout:
 - Macro leads by type. Each macro type has an early branch of its own from the
   core_clk port, with pads at its root until its lead is within 0.1 ns of its
   target: 1.4 ns at slow for the 512x64 banks and manifold macros, whose read
-  carries it, and 1.0 ns for the table and the eigenvector store, whose reads
-  leave in 5.3 ns and whose inputs then keep the most room (0.9 ns gave 0.40 ns
-  at fast, under the clock report's 0.41 ns floor). Clock report on the routed
-  base (runs/clock_report.txt)::
+  carries it, 1.0 ns for the table and 1.1 ns for the eigenvector store, whose
+  reads leave in 5.3 ns and whose inputs then keep the most room (0.9 ns gave
+  0.40 ns at fast, under the clock report's 0.41 ns floor, and the store's 1.0
+  ns gave 0.402 ns on the routed layout once its pin registers were gated).
+  Clock report on the recorded base (runs/clock_report.txt)::
 
       type   corner  SRAM min  SRAM max  reg mean lead (ns)
-      bank   slow       0.951     0.982     2.350     1.386
-      bank   fast       0.456     0.509     1.085     0.597
-      table  slow       1.284     1.284     2.350     1.066
-      table  fast       0.554     0.554     1.085     0.532
-      eigen  slow       1.337     1.337     2.350     1.013
-      eigen  fast       0.622     0.622     1.085     0.463
+      bank   slow       1.008     1.071     2.340     1.314
+      bank   fast       0.490     0.557     1.071     0.559
+      table  slow       1.253     1.253     2.340     1.088
+      table  fast       0.539     0.539     1.071     0.531
+      eigen  slow       1.158     1.158     2.340     1.182
+      eigen  fast       0.557     0.557     1.071     0.513
 
 - Leads as ideal latencies before the tree. With ideal clocks every macro read
   was 0.8 ns short at 6.510 ns, and the placement stage's repair strung 2,452
@@ -221,53 +224,65 @@ changed in the flow, each found on the layout:
   reset leaf over 0.9 ns (the first production trial had one, and the new gates
   first read test_mode on the 1.16 ns wire from the port).
 - Spare cells. The islands now cover at 240 um, with redundant islands dropped
-  after the greedy cover, within 8,200 um2 (73 islands, 6,888 um2 by the
-  Liberty; the plan's LEF headroom of 8,236 um2), and an island in the margin or
-  a gap is kept ten rows inside its band. At 260 and 250 um, buffers that later
-  stages put in the center band's holes lay up to 331 um from a spare, and an
-  island on the south band's edge was split across two bands. Spare flops are
-  held at their size through repair (one was upsized on a long scan link).
+  after the greedy cover, within 8,200 um2 (the plan's LEF headroom), and an
+  island in the margin or a gap is kept ten rows inside its band. At 260 and
+  250 um, buffers that later stages put in the center band's holes lay up to
+  331 um from a spare, and an island on the south band's edge was split across
+  two bands. After the power change the tree's root landed on the west edge
+  305 um from a spare, and on the next layout a leaf buffer and a calibration
+  cell moved into a hole 301 um from one, so the empty places over the center
+  band's rows now count in the cover as those of the south band and the
+  corridor do: 73 islands (7,947 um2), every cell within 267.7 um of each spare
+  type on the recorded base. Spare flops are held at their size through repair
+  (one was upsized on a long scan link).
 - Tie groups of 160 um saved 4,100 um2 of tie cells but doubled the global
   router's overflow in the bank gaps (1,507 against 370 tracks), so they stay at
   80 um.
 
-Judged at the tree stage, the base met setup at slow before routing, and the
-router's detailed routes gave +0.06 ns. The global route still reports 240
-tracks of overflow in 161 gcells, in the bank gaps and channel CS (release 1.4:
-7); the detailed router resolves them with no violation, and the routed timing
-below is sign-off's. The channel was not widened, since the outline is fixed.
+Judged at the tree stage, the recorded base met setup at slow before routing
+(+0.08 ns after the tree stage's repair, +0.10 ns on the global routes), and the
+router's detailed routes gave +0.14 ns. The global route still reports 119
+tracks of overflow in 86 gcells, in the bank gaps and channel CS (the first base:
+240 in 161; release 1.4: 7); the detailed router resolves them with no
+violation, and the routed timing below is sign-off's. The channel was not
+widened, since the outline is fixed.
 
 Base sign-off
 -------------
 
-``make signoff-base`` with ``--record`` on 3eefac3 (build/signoff/aoa_153m6):
-28 checks pass and the goals check fails on power alone::
+``make signoff`` with ``--record`` on 53b6f07 (build/signoff/aoa_153m6):
+SIGNOFF PASS with 29 checks::
 
     PASS  slack        36 of 36 items passed
     PASS  electrical   19 of 19 items passed
+    PASS  power        4 of 4 items passed
     PASS  drc          3 of 3 items passed
     PASS  lvs          12 of 12 items passed
-    FAIL  goals        3 of 4 items passed
-    SIGNOFF FAIL aoa_153m6 (not signed off): 28 passed; failed: goals
+    PASS  goals        4 of 4 items passed
+    figures: ... synth_cells=52168 ... cell_area_um2=1.0893e+06 ... power_mw=40.724 period_ns=6.51
+             setup_slack_ns=0.14965 hold_slack_ns=0.066945 ...
+    SIGNOFF PASS aoa_153m6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The project's own checks pass: clock report, hold share (0.11%), floorplan
-(utilization 55.7%), scan shift through all eight chains (9,372 flops), the
-four-state reset check on the RTL and the netlist, the spare report (every cell
-within 300 um; largest 292.8 um, nand), the power ledger, and each check's fault.
+The first base run on 3eefac3 passed 28 checks and failed the goals check on
+power alone (45.26 mW). The project's own checks pass on the recorded base:
+clock report, hold share (0.06%), floorplan (utilization 55.5%), scan shift
+through all eight chains (9,390 flops), the four-state reset check on the RTL
+and the netlist, the spare report (every cell within 300 um; largest 267.7 um,
+and-or), the power ledger, and each check's fault.
 
-======================================  ===================  ===================
-Figure                                  1.4 base (8.138 ns)  1.5 base (6.510 ns)
-======================================  ===================  ===================
-setup slack at slow                     +0.740 ns            +0.034 ns
-hold slack at fast, 40 ps               +0.087 ns            +0.099 ns
-clock skew (sign-off)                   0.143 ns             0.199 ns
-cells from synthesis                    52,200               53,056
-standard-cell area                      1,095,308 um2        1,097,919 um2
-utilization                             55.64%               55.69%
-IR drop                                 0.11%                0.14%
-power in the sustained window           32.75 mW             45.26 mW
-bench cycles a cell at the clamp        28,945               28,949
-======================================  ===================  ===================
+======================================  ===================  ===================  ===================
+Figure                                  1.4 base (8.138 ns)  1.5 first base       1.5 base (53b6f07)
+======================================  ===================  ===================  ===================
+setup slack at slow                     +0.740 ns            +0.034 ns            +0.150 ns
+hold slack at fast, 40 ps               +0.087 ns            +0.099 ns            +0.067 ns
+clock skew (sign-off)                   0.143 ns             0.199 ns             0.194 ns
+cells from synthesis                    52,200               53,056               52,168
+standard-cell area                      1,095,308 um2        1,097,919 um2        1,089,257 um2
+utilization (own report)                55.64%               55.69%               55.52%
+IR drop                                 0.11%                0.14%                0.17%
+power in the sustained window           32.75 mW             45.26 mW             40.72 mW
+bench cycles a cell at the clamp        28,945               28,949               28,949
+======================================  ===================  ===================  ===================
 
 Power
 -----
@@ -277,26 +292,53 @@ high every write also read, and sign-off's macro model charged a read at every
 access. The read enables now come from registers of their own (86b3a1c), and
 the macros draw 7.07 mW, release 1.4's 5.63 mW scaled by the clock.
 
-The base then draws 45.26 mW against the goal of 43.0 mW. By the power ledger
-(build/aoa/checks/power_ledger), against release 1.4's window scaled by the
-clock (40.94 mW), the excess lies in:
+The base then drew 45.26 mW (3eefac3) against the goal of 43.0 mW. By the power
+ledger, against release 1.4's window scaled by the clock (40.94 mW), the excess
+lay in the ungated flops (+1.1 mW: the macro pin registers of finding 30, 129
+of them loading in every cycle), the logic (+1.2 mW), the repair buffers
+(+1.0 mW) and the clock tree (+1.0 mW). The banks' logic had gone from 0.37 to
+1.38 mW: the split sum had put two 17-bit adders in each of the nine banks
+straight on the lanes' product bus, which changes in every cycle, so all 18
+adders toggled while one bank in nine used its result.
 
-- the banks' write data registers (1.78 mW), which load twice an access since
-  the sum was split over two cycles (+1.3 mW against 1.4's single load);
-- the clock tree (+1.0 mW) and the repair buffers that the faster timing added
-  (+1.0 mW);
-- the eigenvector store's 48 ungated data pin registers (0.40 mW).
+A second attempt, each half of the write data loaded once an access, gave
+44.73 mW on a trial layout and was not merged on its own. The third attempt
+(0d8baf9) takes it in with the cause above:
 
-The goal stands in signoff/pending. A second attempt was tried on a branch and
-not merged: each half of the write data loaded once an access from a gate of its
-own (the low halves in T+3, the high halves in T+4 from the read register,
-which holds the old sum until the end of T+4). The bench and the accumulator's
-unit test pass on it, and a trial layout with ``signoff run --only
-power,slack,electrical`` gave 44.73 mW, setup +0.043 ns and hold +0.070 ns: 0.53
-mW less, still 1.7 mW over the goal, and its gating proof was not redone. The
-remaining candidates are the eigenvector store's pin registers behind a gate on
-the access request (0.40 mW), the clock tree's share, and the repair buffers
-that the faster timing added.
+- the low adders see the product through an AND with stage3_valid;
+- each half of the write data loads once, the low half and its carries in T+3
+  and the high half in T+4 from the read register, which holds the old sum
+  until the end of T+4;
+- a command gate in each bank holds the stage words, lanes and mode bits
+  (open 44% of cycles), an address gate holds sram_addr (22%), and the
+  eigenvector store's address and data registers load only for an access and a
+  write (37% and 19%).
+
+The recorded base (53b6f07) draws 40.72 mW, 2.28 mW under the goal. By the
+ledger (build/aoa/checks/power_ledger/ledger.txt), class by class:
+
+=========================  ===================  ===================  ========
+Class (mW)                 base on 3eefac3      base on 53b6f07      change
+=========================  ===================  ===================  ========
+ungated flops              4.46 (619 flops)     2.44 (376 flops)     -2.03
+gated flops                12.41 (8,680)        12.31 (8,941)        -0.11
+clock buffers              8.65                 8.33                 -0.33
+clock gates                0.45 (145)           0.59 (174)           +0.15
+logic                      7.23                 6.65                 -0.58
+timing repair              4.48 (5,971 cells)   2.98 (4,959 cells)   -1.49
+spares and others          0.50                 0.49                  0.00
+macros                     7.07                 6.93                 -0.15
+total                      45.26                40.72                -4.53
+=========================  ===================  ===================  ========
+
+By unit the banks went from 14.25 to 11.40 mW (their flops 5.46 to 3.61 mW and
+their logic 1.38 to 0.62 mW) and the eigenvector store from 2.10 to 1.62 mW.
+The repair buffers fell with the adders: the isolated low sums no longer carry
+the bus's toggles through the buffers that repair put on the adders' long
+carry chains. The clock tree has 29 more gates, with feeds of their own
+(gate feeds 1.60 to 1.79 mW), and fewer leaves (2.04 to 1.65 mW). The trial
+layout of 0d8baf9 gave 40.63 mW before the store's lead and the spare cover
+changed the layout (build/signoff/pw_trial).
 
 Macro inputs and reads by macro (finding 30), worst setup slack at the slow
 corner in the functional mode, from the flow's own extraction of the recorded
@@ -333,25 +375,33 @@ Production revision
 
 ``make eco`` ran release 1.4's ECO script unchanged on the routed base: sign-off
 first times the base at the production limits (build/signoff/eco_before), and
-the script repairs from that run's parasitics. ``make eco-signoff`` with
-``--record`` on 3b495c3 (build/signoff/aoa_eco_153m6): 29 checks pass, the
-frozen check included, and the goals check fails on power alone (45.27 mW).
+the script repairs from that run's parasitics. ``make signoff`` with
+``--record`` on 53b6f07 (build/signoff/aoa_eco_153m6): SIGNOFF PASS with 30
+checks, the frozen check included::
+
+    eco: 30 cells added (0 for hold), 11 resized, 5 moved
+    figures: ... power_mw=40.733 period_ns=6.51 setup_slack_ns=0.14641 hold_slack_ns=0.046958 ... eco_cells=41
+    SIGNOFF PASS aoa_eco_153m6: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ====================================  ==========================  ==========================
 Production limits (60 ps, 0.9 ns)     base, before the ECO        production, after the ECO
 ====================================  ==========================  ==========================
-hold slack at fast                    +0.079 ns                   +0.080 ns
-pins over 0.9 ns                      42, worst 0.948 ns          none
-setup slack at slow                   +0.034 ns                   +0.034 ns
-hold buffers, share of cell area      0.11%                       0.11% (none added)
-cells added or resized                                            54 (23 added, 31 resized)
-cells moved                                                       15, within 20 um
+hold slack at fast                    +0.047 ns                   +0.047 ns
+pins over 0.9 ns                      18, worst 0.950 ns          none
+setup slack at slow                   +0.150 ns                   +0.146 ns
+hold buffers, share of cell area      0.06%                       0.06% (none added)
+cells added or resized                                            41 (30 added, 11 resized)
+cells moved                                                       5, largest 3.84 um
+utilization (own report)              55.52%                      55.53%
+power in the sustained window         40.72 mW                    40.73 mW
 ====================================  ==========================  ==========================
 
-The first ECO trial stopped on a reset tree leaf that stayed over 0.9 ns, which
-the ECO may not touch, and on the reset gates' test_mode input (1.16 ns): the
-trees are now sized again on the global routes and the gates read test_mode
-behind its port buffer. Both layouts' digests are recorded in
+The first production run (on 3b495c3, over the first base) made 54 cells
+(42 pins over 0.9 ns before, worst 0.948 ns) and failed the power goal alone at
+45.27 mW. Its first trial had stopped on a reset tree leaf that stayed over
+0.9 ns, which the ECO may not touch, and on the reset gates' test_mode input
+(1.16 ns): the trees are now sized again on the global routes and the gates
+read test_mode behind its port buffer. Both layouts' digests are recorded in
 runs/layout_digests.txt. The own checks of the production revision pass (frozen
 cells, moves, hold share, spare report, power ledger) and each check's fault is
 caught.

@@ -37,3 +37,6 @@ release_1_4,CTRL.cal_hold in the metal and via layers of both release 1.3 revisi
 study_153m6,release 1.4's RTL synthesized and laid out at 6.510 ns with release 1.4's flow (router's estimate of setup and hold),54711,9404,detailed route,0.01,0.00,0.09,89,171,0,1114593,56.0,release_1_5.rst
 base_153m6_first,release 1.5 RTL with A_REN tied high; full sign-off of the base without record,52850,9287,GDS and full sign-off (power 63.39 mW),0.106,0.00,0.074,311,350,0,1098019,55.7,release_1_5.rst
 base_153m6,release 1.5 base with the macros' read enables from registers; full sign-off with record,53056,9287,GDS and full sign-off (power 45.26 mW over 43.0),0.034,0.00,0.099,161,240,0,1097919,55.7,release_1_5.rst
+power_trial_153m6,release 1.5 RTL with the isolated low adders and the four new gates (0d8baf9); trial layout with power slack and electrical only,52168,9317,GDS (power 40.63 mW),0.153,0.00,0.038,,,,1087648,55.5,release_1_5.rst
+base_153m6_power,release 1.5 base on 53b6f07 (power change, store lead 1.1 ns, center band's empty places in the spare cover); full sign-off with record,52168,9317,GDS and full sign-off (SIGNOFF PASS; power 40.72 mW),0.150,0.00,0.067,86,119,0,1089257,55.5,release_1_5.rst
+production_153m6_power,production ECO on base_153m6_power (41 cells; 18 pins over 0.9 ns before); full sign-off with record,52168,9317,ECO and full sign-off (SIGNOFF PASS; power 40.73 mW; hold at 60 ps),0.146,0.00,0.047,,,0,1089555,55.5,release_1_5.rst

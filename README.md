@@ -22,9 +22,10 @@ openings of the south bank row.
 `make signoff` in this tree builds release 1.5, the 153.6 MHz part (core_clk at
 6.510 ns), from the RTL to GDS: the base revision (`aoa_153m6`) and the
 production ECO on it (`aoa_eco_153m6`). Release 1.4, the 122.88 MHz part, stays
-released and is rebuilt from its own commit (Releases, below). **Release 1.5 is
-not signed off yet.** Its figures come from the runs named in runs, Release 1.5,
-on commit `3eefac3` (base) and `3b495c3` (production).
+released and is rebuilt from its own commit (Releases, below). **Both revisions
+of release 1.5 give SIGNOFF PASS** in the recorded runs on commit `53b6f07`
+(runs, Release 1.5), with 40.72 and 40.73 mW in the sustained window against
+the goal of 43.0 mW.
 
 Closed:
 
@@ -35,78 +36,67 @@ Closed:
   into registers, and the 512x64 access rule (no access to a 512x64 macro in the
   cycle after another: banks read at r, loader at r+2, write at r+4; the clear
   every second cycle), each in the specification and the model.
+- Power: the banks' low adders are isolated from the lanes' product bus, each
+  half of the write data loads once an access, and four more kinds of clock
+  gate hold the banks' command and address registers and the eigenvector
+  store's pin registers. The first base drew 45.26 mW; the recorded base draws
+  40.72 mW (runs, Release 1.5, Power).
 - The locked bench passes at 6.510 ns on the RTL (Verilator and the four-state
-  simulator) and on both netlists of the base; 36 cycles a snapshot, 28,949
-  cycles a cell at the sweep clamp.
-- Unit tests, the 14 mutant proofs and the 8 gating proofs pass on the new RTL,
-  with every wrong copy failing. The default mutant draw catches 28 of 30 and
-  19 of 20 in the control logic; its three survivors are proved equivalent.
+  simulator) and on both netlists; 36 cycles a snapshot, 28,949 cycles a cell at
+  the sweep clamp.
 - The base revision (`aoa_153m6`), laid out in release 1.4's outline with a
   lead for each macro type, buffer trees for both reset releases and the spare
-  islands: sign-off passes 28 checks (setup +0.034 ns at slow, hold +0.099 ns at
-  fast, DRC 0, LVS clean, IR drop 0.14%), utilization 55.69%, and every own check
-  passes. It fails the power goal alone (below).
-- The hand-off views of both revisions (`make views`) agree with flat timing
-  within 12.5 ps at every corner (`make views-check`).
+  islands: SIGNOFF PASS with 29 checks (setup +0.150 ns at slow, hold +0.067 ns
+  at fast, DRC 0, LVS clean, IR drop 0.17%), utilization 55.52%, and every own
+  check passes.
 - The production revision (`aoa_eco_153m6`), the ECO on the routed base under
-  the production limits: 54 cells added or resized (limit 1,500), 15 moved; no
-  pin over 0.9 ns (42 before, worst 0.948 ns); hold +0.080 ns at 60 ps; setup
-  +0.034 ns; hold buffers 0.11% of the cell area. Sign-off passes 29 checks,
-  the frozen check included, and fails the power goal alone.
+  the production limits: 41 cells added or resized (limit 1,500), 5 moved; no
+  pin over 0.9 ns (18 before, worst 0.950 ns); hold +0.047 ns at 60 ps; setup
+  +0.146 ns; hold buffers 0.06% of the cell area. SIGNOFF PASS with 30 checks,
+  the frozen check included.
 
 Open, and why:
 
-- Power: the base draws 45.26 mW in the sustained window against the locked
-  goal of 43.0 mW, and the production revision the same, so neither is signed
-  off (signoff/pending). The excess over release 1.4's figure scaled by the clock
-  is in the banks' write data registers, which load twice an access since the
-  sum was split over two cycles, the clock tree, the repair buffers of the faster
-  timing and the eigenvector store's ungated pin registers. The fixes are RTL
-  changes that need their gating proofs again (runs, Release 1.5, Power).
-- The global route of the base leaves 240 tracks of overflow in the bank gaps
+- RELEASE_RUNS_AND_DECKS
+- The global route of the base leaves 119 tracks of overflow in the bank gaps
   and channel CS, which the detailed router resolves; the channel was not
   widened, since the outline is fixed.
-- The projection sum (-0.097 ns) and the calibration's step decode (-0.320 ns)
-  are still short before the tree stage's repair; repair closes both.
-- Not run yet on release 1.5: the kit's full deck with its extra rules,
-  `signoff run --release` (which fails while power is open), and a clean-clone
-  `make signoff`. The stricter antenna deck found no marker on either GDS. Seeds 2 to 4 of the mutant draw were not drawn
-  again.
+- Seeds 2 to 4 of the mutant draw were not drawn again on the release 1.5 RTL.
 - The report stream now sends at most one word every second cycle (interface
   page, Report stream), a visible change that the bench allows.
 - At two and three lanes the accumulation schedule puts accesses to one macro in
   adjacent cycles and is valid only at 122.88 MHz.
-- As before: spares plus the ECO's full allowance stand at 56.17% of the core,
-  and the locked planned cell count misstates the specification's 32,000 (both in
-  signoff/pending); sign-off's macro power is an estimate; metal fill and the
-  kit's extra DRC rules are left out of sign-off.
+- As before: spares plus the ECO's full allowance stand at 56.0002% of the core,
+  10 um2 over 56%, and the locked planned cell count misstates the
+  specification's 32,000 (both in signoff/pending); sign-off's macro power is an
+  estimate; metal fill and the kit's extra DRC rules are left out of sign-off.
 
 ## Targets and results
 
 Figures are sign-off's, on extracted parasitics with 5% OCV, from the recorded
-runs of release 1.5 (base on `3eefac3`, production on `3b495c3`,
-runs/signoff.csv), unless the row says otherwise. Release 1.4's figures are from
-its recorded runs on `8725463`, at 8.138 ns.
+runs of release 1.5 on `53b6f07` (runs/signoff.csv), unless the row says
+otherwise. Release 1.4's figures are from its recorded runs on `8725463`, at
+8.138 ns.
 
 | Target (specification) | 1.5 limit | 1.5 base | 1.5 production | 1.4 base / production |
 | --- | --- | --- | --- | --- |
-| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 6.510 ns (8.138 ns for 1.4) | +0.034 ns | +0.034 ns | +0.740 / +0.740 ns |
-| Hold at fast with 40 ps uncertainty | >= 0 | +0.099 ns, both modes | | +0.087 ns |
-| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.079 ns (sign-off at the production limits, before the ECO) | +0.080 ns, both modes | +0.067 ns |
-| Core-net transition | 1.2 ns; 0.9 ns after the ECO | within 1.2 ns; 42 pins over 0.9 ns, worst 0.948 ns | none over 0.9 ns | none over 0.9 ns (production) |
-| Hold buffers | < 10% of cell area after the ECO | 0.11% | 0.11% (none added by the ECO) | 0.07% |
-| Cells added or resized by the ECO | <= 1,500 | | 54 (23 added, 31 resized), 15 moved | 0 in 1.4's metal-only change |
-| Utilization (cells without fill plus macros, over the core) | 56% | 55.69% (56.17% with the ECO's full allowance) | 55.70% | 55.64% |
+| Core clock period, setup at slow (1.08 V, 125 C), 250 ps uncertainty | 6.510 ns (8.138 ns for 1.4) | +0.150 ns | +0.146 ns | +0.740 / +0.740 ns |
+| Hold at fast with 40 ps uncertainty | >= 0 | +0.067 ns, both modes | | +0.087 ns |
+| Hold at fast with 60 ps uncertainty | >= 0 after the ECO | +0.047 ns (sign-off at the production limits, before the ECO) | +0.047 ns, both modes | +0.067 ns |
+| Core-net transition | 1.2 ns; 0.9 ns after the ECO | within 1.2 ns; 18 pins over 0.9 ns, worst 0.950 ns | none over 0.9 ns | none over 0.9 ns (production) |
+| Hold buffers | < 10% of cell area after the ECO | 0.06% | 0.06% (none added by the ECO) | 0.07% |
+| Cells added or resized by the ECO | <= 1,500 | | 41 (30 added, 11 resized), 5 moved | 0 in 1.4's metal-only change |
+| Utilization (cells without fill plus macros, over the core) | 56% | 55.52% (56.0002% with the ECO's full allowance) | 55.53% | 55.64% |
 | Die area, outline held by chip integration | <= 5.2582 mm2 | 5.258 mm2 (2892.00 x 1818.18 um) | the same outline | the same outline |
-| Spare cells (own report) | each type within 300 um of every cell | 73 islands; largest distance 292.8 um | the same spares | 10 used, 424 free |
-| Static IR drop per rail | 3% | 0.14% | 0.14% | 0.11% |
+| Spare cells (own report) | each type within 300 um of every cell | 73 islands; largest distance 267.7 um | the same spares | 10 used, 424 free |
+| Static IR drop per rail | 3% | 0.17% | 0.17% | 0.11% |
 | Port budgets: snapshots in 3.3 ns, reports out 4.1 ns, register port 11.3 ns | as specified | sdc and clocks checks pass | sdc and clocks checks pass | pass |
 | Snapshot cycles x lanes | <= 36 | 36 x 1 = 36 | the same RTL | 36 |
 | Cycles of one cell's decomposition and search | <= 32,000 | 28,949 at the sweep clamp | the same RTL | 28,945 |
-| Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,850 (NUM_LANES = 1) | the same RTL | 52,200 |
+| Cells from synthesis | about 32,000 (corrected plan about 53,000) | 52,168 (NUM_LANES = 1) | the same RTL | 52,200 |
 | DRC and LVS | clean | 0 markers, LVS clean, no antenna | the same | the same |
-| Power in the sustained window (typical corner) | 43.0 mW (locked goal; 33.0 mW for 1.4) | **45.26 mW (open)** | **45.27 mW (open)** | 32.748 / 32.746 mW |
-| Clock skew (sign-off) | | 0.199 ns | 0.201 ns | 0.143 / 0.141 ns |
+| Power in the sustained window (typical corner) | 43.0 mW (locked goal; 33.0 mW for 1.4) | 40.72 mW | 40.73 mW | 32.748 / 32.746 mW |
+| Clock skew (sign-off) | | 0.194 ns | 0.193 ns | 0.143 / 0.141 ns |
 
 ## Releases
 
