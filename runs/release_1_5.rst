@@ -410,19 +410,49 @@ Views
 -----
 
 ``make views views-check`` wrote both revisions' hand-off views (GDS, netlists,
-LEF, Liberty at three corners, SPEF, SDC) from the recorded layouts and checked
-the Liberty models against flat timing of the layouts: every port arc of both
-revisions at all three corners agrees within 12.5 ps (reg_rdata[15], late, at
-slow), under the check's 20 ps::
+LEF, Liberty at three corners, SPEF, SDC) from the recorded layouts of 53b6f07
+and checked the Liberty models against flat timing of the layouts: every port
+arc of both revisions at all three corners agrees within 13.6 ps (reg_ack,
+late, base at slow), under the check's 20 ps, and the check's fault (a slow
+model with one arc 50 ps late) is caught on rpt_data[3]::
 
-    views check: base slow_1p08V_125C: setup 432 worst +10.5 ps (reg_wdata[20] fall), ...
-    views check: production fast_1p32V_m40C: setup 432 worst +9.9 ps (reg_wdata[20] fall), ...
+    views check: base slow_1p08V_125C: setup 432 worst +11.1 ps (reg_wdata[26] fall), ...
+    views check: production fast_1p32V_m40C: setup 432 worst +10.4 ps (reg_wdata[31] fall), ...
     views check: PASS (within 20 ps)
+
+``signoff run --release`` passed on both revisions of 53b6f07 (out folders
+build/signoff/aoa_release15 and aoa_eco_release15), the record check comparing
+every figure with runs/signoff.csv::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS aoa_153m6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS aoa_eco_153m6: 31 passed; not applicable: rebuilt, levels, faults
+
+Clean rebuild
+-------------
+
+A clean clone of 90e167b, with a fixed copy of the locked limits beside it and
+an empty home folder, ran ``make signoff`` in 37 min 22 s with exit 0
+(/var/cache/aoa-clean15). It rebuilt the base from the RTL to GDS, made the
+production ECO (30 cells added, 11 resized, 5 moved, as recorded), and gave
+SIGNOFF PASS on both revisions with 30 and 31 checks. The record check compared
+every figure with runs/signoff.csv and passed (21 and 22 items), so setup,
+hold, power (40.724 and 40.733 mW), area and the counts are those of the
+recorded runs. Both layouts' digests equal the recorded ones, and every own
+check and fault passed. The commits after 90e167b change only records, the
+README and the gating proofs' files under tests/.
+
+The kit's decks
+---------------
 
 The stricter copy of the kit's antenna deck (the diode term taken out where a
 diode is larger than 0.16 um2, as the sign-off notes give it) ran on both
-recorded GDS files (base and production) in KLayout: 32 rule categories, no
-marker on either (build/decks15/antenna_base.lyrdb, antenna_production.lyrdb).
+recorded GDS files in KLayout (build/decks15, base SHA-256 11f5f57f, production
+4564678688): 31 rule categories, no marker on either (18 and 22 minutes on one
+core). The earlier count of 32 took in the cell's name.
+
+KIT_FULL_DECK
 
 Not run yet
 -----------

@@ -57,7 +57,9 @@ Closed:
 
 Open, and why:
 
-- RELEASE_RUNS_AND_DECKS
+- The kit's full deck with its extra rules was still running on both GDS when
+  this README was written (runs, Release 1.5, The kit's decks). The stricter
+  antenna deck found no marker on either GDS.
 - The global route of the base leaves 119 tracks of overflow in the bank gaps
   and channel CS, which the detailed router resolves; the channel was not
   widened, since the outline is fixed.
@@ -107,7 +109,7 @@ otherwise. Release 1.4's figures are from its recorded runs on `8725463`, at
 | 1.2 | `b486757` (layout of `1ef3dd9`) | the same RTL and outline with 441 spare cells for metal-only changes, and the bench's new tests; both revisions signed off; views by `make views` | `git clone REPOSITORY aoa-1.2 && cd aoa-1.2 && git checkout b486757 && make signoff` |
 | 1.3 | `9838b52` and `93e215b` (layout of `8f56b30`) | 25 clock gates in the RTL, 32.74 mW in the sustained window; both revisions signed off in 1.2's outline; views by `make views` | `git clone REPOSITORY aoa-1.3 && cd aoa-1.3 && git checkout 9838b52 && make signoff` |
 | 1.4, 122.88 MHz | `f83da0f` and `442b5c2` (recorded runs of `8725463`) | CTRL.cal_hold made in the metal and via layers of both release 1.3 revisions; both signed off against their release 1.3 starts; views by `make calhold-views` | `git clone REPOSITORY aoa-1.4 && cd aoa-1.4 && git checkout 442b5c2 && make signoff` |
-| 1.5, 153.6 MHz | not yet | this tree: the faster speed grade in 1.4's outline; the base is laid out and sign-off passes all but the power goal; the production revision is in progress | `make signoff` in this tree |
+| 1.5, 153.6 MHz | `90e167b` (recorded runs of `53b6f07`) | core_clk at 153.6 MHz in 1.4's outline, with retimed selects, macro pin registers, the 512x64 access rule and 40.72 mW in the sustained window; both revisions signed off; views by `make views` | `make signoff` in this tree, or `git clone REPOSITORY aoa-1.5 && cd aoa-1.5 && git checkout 90e167b && make signoff` |
 
 REPOSITORY is this repository's path or address. An older release is rebuilt
 in a clone of its own, because its copy of the limits predates the present
@@ -121,7 +123,9 @@ from its own commit first, and takes both starts from there. Its clean rebuilds
 of `f83da0f` and of `442b5c2` gave SIGNOFF PASS on both changed revisions with
 the recorded figures, in about an hour. Release 1.4 is the 122.88 MHz part and
 stays released; this tree's RTL is release 1.5's, whose schedule and latencies
-differ, so the 122.88 MHz part is built only from 1.4's commit.
+differ, so the 122.88 MHz part is built only from 1.4's commit. Release 1.5's
+clean rebuild of `90e167b` gave SIGNOFF PASS on both revisions with the
+recorded figures, and equal layout digests, in 37 minutes.
 
 ## Layout of the repository
 
