@@ -36,12 +36,16 @@ aoa_rpt_out_DEPTH := 10
 # together. The calibration and the lanes are cut out, and the snapshot input
 # is kept as it is. return_entry is compared only with return_valid
 # (aoa_accumulator.outputs), and aoa_jacobi_return proves that the loader
-# needs no more. The banks' read registers and the carries taken from them stay
-# unpaired, because a macro write now changes the word that the reference's read
-# register takes, so they are checked through what reads them. A core reset in
-# mid-run is not covered, because the bank read register's gate has no reset
-# term and keeps a word that the reference replaces, which nothing reads before
-# the next load. The locked testbench's reset runs stand in for that case.
+# needs no more. The banks' read registers are paired, because the macro's read
+# enable comes from a register (sram_read) and its output word changes only at a
+# read. The banks' carries and the words and modes of their command stages stay
+# unpaired (aoa_accumulator.outputs) and are checked through the macro pins that
+# they reach. A core reset in mid-run is not covered, because the bank read
+# register's gate has no reset term and keeps a word that the reference
+# replaces, which nothing reads before the next load. The locked testbench's
+# reset runs stand in for that case. The counterexample of the wrong copy
+# read_held_no_capture lies past a thousand steps, and pdr took 45 minutes to
+# find it, so the limit leaves it twice that.
 aoa_accumulator_FILES := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv aoa_mac_lane.sv \
   aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_clock_gate.sv
 aoa_accumulator_GATED := aoa_cov_sched.sv aoa_cov_bank.sv
@@ -50,7 +54,7 @@ aoa_accumulator_PARAMETERS := NUM_LANES=1
 aoa_accumulator_BOXES := aoa_calib aoa_mac_lane
 aoa_accumulator_ENGINE := pdr
 aoa_accumulator_DEPTH := 8
-aoa_accumulator_LIMIT := 1800
+aoa_accumulator_LIMIT := 5400
 aoa_accumulator_REFERENCE_PATCH := aoa_accumulator.reference.patch
 
 # The loader against itself, with return_entry free in one copy while
@@ -64,6 +68,9 @@ aoa_jacobi_return_GATED_PARAMETERS := FREE=1
 aoa_jacobi_return_ENGINE := induction
 aoa_jacobi_return_DEPTH := 10
 
+# The eigenvector store's address and write data registers are don't-cares of
+# the gate list, so its macro's pins other than the enable are compared while
+# the macro is enabled, and its write data only in a write.
 aoa_jacobi_FILES := aoa_jacobi.sv aoa_jacobi_matrix.sv aoa_jacobi_multiplier.sv \
   aoa_jacobi_sort.sv aoa_eig_store.sv aoa_cordic.sv aoa_sram_64x64.sv aoa_clock_gate.sv
 aoa_jacobi_GATED := aoa_jacobi.sv

@@ -551,13 +551,25 @@ if missing:
 
 # macro pins as outputs
 # Where the module has don't-care registers, the pins other than the enable are
-# compared only while the macro is enabled.
+# compared only while the macro is enabled. A data input that a don't-care
+# register drives (the eigenvector store's write data) is compared only in a
+# write, because the macro ignores it in a read.
 loose_pins = bool(listed)
+alias = alias_map(miter)
+dont_care_bits = {alias(bits_of(port(miter.cell(name(cell_name)), "Q"))[index])
+                  for register in listed for copy in COPIES
+                  for cell_name, index in registers[register][copy].values()}
 for path, pins in macro_pins:
     enabled = miter.Or(name(f"$gating$enabled${path}"), pins["gold"]["A_MEN"], pins["gate"]["A_MEN"])
+    writing = miter.Or(name(f"$gating$writing${path}"),
+                       *(miter.And(name(f"$gating$writing${copy}.{path}"), pins[copy]["A_MEN"], pins[copy]["A_WEN"])
+                         for copy in COPIES))
     for pin in MACRO_INPUTS:
         same = miter.Eq(name(f"$gating$pin${path}.{pin}"), pins["gold"][pin], pins["gate"][pin])
         when = always if pin == "A_MEN" or not loose_pins else enabled
+        if pin == "A_DIN" and any(alias(bit) in dont_care_bits for copy in COPIES for bit in bits_of(pins[copy][pin])):
+            when = writing
+            report.append(f"pin {path}.{pin} compared in writes alone")
         check(f"pin_{path}.{pin}", same, when)
 
 # inputs of the cut submodules
