@@ -940,7 +940,10 @@ store data                macro_wdata of the eigenvector store            a writ
 
 Each of these registers is read only in the cycle after the one in which its
 stage hands it on, so a gate that opens at every hand-over keeps the block's
-outputs as they were (the gating proofs, Verification).
+outputs as they were. The gating proofs (Clock gating) cover the new gates:
+the accumulator's reference takes the split write data, so that the banks
+differ in their gates alone, and the store's pin registers are don't-cares
+that the macro reads only for an access (address) or a write (data).
 
 RTL freeze
 ----------

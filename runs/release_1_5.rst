@@ -6,7 +6,9 @@ Release 1.5 is the block with core_clk at 153.6 MHz (6.510 ns), five times the
 revision (signoff/aoa_153m6.toml and aoa_eco_153m6.toml, with the locked limits
 of the faster part). The function, the register map and the throughput in core
 cycles are release 1.4's. Release 1.4 stays the 122.88 MHz part and is rebuilt
-from its own commit.
+from its own commit. Both revisions give SIGNOFF PASS in the recorded runs on
+53b6f07 and with ``--release``, at 40.72 and 40.73 mW against the 43.0 mW goal,
+and a clean clone rebuilt them with the same figures.
 
 Study
 -----
@@ -112,31 +114,31 @@ timing-study`` on each unit's build); they move by up to 0.3 ns from one
 placement to the next on logic that did not change, so only large moves count.
 Areas are the synthesis at 6.510 ns (build/aoa/synth/cells_by_unit.txt).
 
-=============================  ============================================================  ==================  ==================================
-Class                          Fix                                                           Slack before repair  Synthesis area (um2), trial -> 1.5
-=============================  ============================================================  ==================  ==================================
-projection sum                 radix-4 digit and one-hot antenna selects decoded a cycle     -0.522 -> -0.097    search 151,692 -> 152,154
+=============================  ============================================================  ====================  ==================================
+Class                          Fix                                                           Slack before repair   Synthesis area (um2), trial -> 1.5
+=============================  ============================================================  ====================  ==================================
+projection sum                 radix-4 digit and one-hot antenna selects decoded a cycle     -0.522 -> -0.097      search 151,692 -> 152,154
                                ahead, a registered accumulator-restart flag, squares
                                without a select
-search power                   addend selects decoded a cycle ahead                          -0.139 -> over 0.5  26,822 -> 26,324
-calibration multipliers        operand and coefficient selects straight from registers,      -0.559 -> -0.320    98,980 -> 98,733
+search power                   addend selects decoded a cycle ahead                          -0.139 -> over 0.5    26,822 -> 26,324
+calibration multipliers        operand and coefficient selects straight from registers,      -0.559 -> -0.320      98,980 -> 98,733
                                the stage-4 addend chosen a stage early (no 175-endpoint
                                pilot select)
-CORDIC iteration and control   matrix read decoded a step ahead, the next a_pq read in the   -0.624 -> +0.219    CORDIC 27,437 -> 25,038;
-                               last step before its rotation, d formed over two steps, the                       control 102,828 -> 105,020
+CORDIC iteration and control   matrix read decoded a step ahead, the next a_pq read in the   -0.624 -> +0.219      CORDIC 27,437 -> 25,038;
+                               last step before its rotation, d formed over two steps, the                         control 102,828 -> 105,020
                                CORDIC's vectors each with their own copy of the iteration
-Jacobi multiplier              no stage (finding 34: a stage costs 560 cycles a cell)        +0.083 (noisy)      64,875 -> 64,935
-bank read-modify-write         at one lane the mode applied and the low halves added in      -0.421 -> +0.438    banks 139,789 -> 123,283
+Jacobi multiplier              no stage (finding 34: a stage costs 560 cycles a cell)        +0.083 (noisy)        64,875 -> 64,935
+bank read-modify-write         at one lane the mode applied and the low halves added in      -0.421 -> +0.438      banks 139,789 -> 123,283
                                T+3, the high halves in T+4; only 16 product bits held
-lane operand select            one-hot row and column from the sequencer, AND-OR in the     +0.061 -> +0.490    lanes 41,670 -> 41,101
+lane operand select            one-hot row and column from the sequencer, AND-OR in the      +0.061 -> +0.490      lanes 41,670 -> 41,101
                                lane
-report stream                  rpt_ready only into the valid and sent registers; the word    -0.019 -> +1.769    10,002
+report stream                  rpt_ready only into the valid and sent registers; the word    -0.019 -> +1.769      10,002
                                on offer and a parked word (two words)
-macro inputs                   every enable, address and data pin of all 13 macros from a   table A_WEN          store 5,985 -> 9,080 (57 pin
-                               register beside it, decoded a cycle ahead                     +0.33 -> over 0.5    registers)
-reset release                  a buffer tree sized for its fanout (flow)                     recovery +1.01 ->    about 250 buffers
+macro inputs                   every enable, address and data pin of all 13 macros from a    table A_WEN           store 5,985 -> 9,080 (57 pin
+                               register beside it, decoded a cycle ahead                     +0.33 -> over 0.5      registers)
+reset release                  a buffer tree sized for its fanout (flow)                     recovery +1.01 ->      about 250 buffers
                                                                                               +2.54
-=============================  ============================================================  ==================  ==================================
+=============================  ============================================================  ====================  ==================================
 
 The synthesis of the final RTL gives 52,850 cells and 874,144 um2 (release 1.4:
 52,200 and 871,260 um2 at 8.138 ns; trial: 54,711 and 888,512 um2). The split
@@ -342,33 +344,35 @@ changed the layout (build/signoff/pw_trial).
 
 Macro inputs and reads by macro (finding 30), worst setup slack at the slow
 corner in the functional mode, from the flow's own extraction of the recorded
-base (``make routed-timing``; sign-off's worst setup slack over the block is
-+0.034 ns). Inputs are every enable, address and data pin, each driven by a
-register beside it; reads are the capture registers of A_DOUT:
+base (``make routed-timing`` on 53b6f07's layout; sign-off's worst setup slack
+over the block is +0.150 ns). Inputs are every enable, address and data pin,
+each driven by a register beside it; reads are the capture registers of A_DOUT:
 
-===========  ============  ===========
-Macro        inputs (ns)   read (ns)
-===========  ============  ===========
-bank 0       +3.038        +0.406
-bank 1       +3.687        +0.404
-bank 2       +2.679        +0.341
-bank 3       +3.076        +0.126
-bank 4       +3.758        +0.446
-bank 5       +3.019        +0.321
-bank 6       +2.865        +0.081
-bank 7       +3.745        +0.361
-bank 8       +2.664        +0.153
-manifold A   +3.040        +0.398
-manifold B   +2.960        +0.394
-table        +3.347        +1.516
-eigenvectors +4.065        +0.688
-===========  ============  ===========
+============  ============  ===========
+Macro         inputs (ns)   read (ns)
+============  ============  ===========
+bank 0        +3.127        +0.364
+bank 1        +3.682        +0.378
+bank 2        +3.327        +0.338
+bank 3        +3.282        +0.373
+bank 4        +3.700        +0.302
+bank 5        +3.345        +0.149
+bank 6        +3.024        +0.191
+bank 7        +3.909        +0.162
+bank 8        +3.116        +0.276
+manifold A    +2.585        +0.214
+manifold B    +2.899        +0.271
+table         +3.282        +1.048
+eigenvectors  +3.159        +0.736
+============  ============  ===========
 
 At 8.138 ns the manifold enables had +1.53 to +1.81 ns from the search's state
-flop through logic; from registers beside the pins they have about 3 ns at
+flop through logic; from registers beside the pins they have at least 2.59 ns at
 6.510 ns with a 1.4 ns lead. Bank 0's read, +1.224 ns at 8.138 ns in release
-1.3, now has +0.406 ns; the tightest reads are banks 6 and 3, in rows S3 and S2,
-whose capture registers stand farthest from the pins.
+1.3, has +0.364 ns; the tightest reads are banks 5 and 7, in rows S2 and S3, and the
+manifolds, whose capture registers stand farthest from the pins. The block's
+worst setup path is bank 5's read (+0.149 ns by the flow, +0.150 ns by
+sign-off).
 
 Production revision
 -------------------
@@ -452,15 +456,66 @@ recorded GDS files in KLayout (build/decks15, base SHA-256 11f5f57f, production
 4564678688): 31 rule categories, no marker on either (18 and 22 minutes on one
 core). The earlier count of 32 took in the cell's name.
 
-KIT_FULL_DECK
+The kit's full deck (``run_drc.py`` with main tables, density and the extra
+rules, in two processes) ran on the same two GDS files beside the other runs:
 
-Not run yet
------------
+========================  ================================================================
+Deck                      Result on both GDS (base 2 h 5 min, production 2 h 0 min)
+========================  ================================================================
+stricter antenna          no marker
+extra rules               no marker (maximum rule set: 0 errors)
+main tables               12,800 metal1_pin_Offgrid, inside the kit's SRAM layout, as in
+                          releases 1.1 to 1.4
+density                   AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c and TM2.c, 105
+                          markers: the fill that is left to the chip
+========================  ================================================================
 
-The kit's full deck with its extra rules on both GDS, ``signoff run
---release``, and a clean-clone ``make signoff`` were not run for release 1.5.
-The release run would fail while the power goal is open. Seeds 2 to 4 were not drawn
-again. The accumulator's gating proof leaves the banks' read registers and
-carries unpaired and checks them through what reads them; with the read enables
-from registers they could now be paired, which a trial in a scratch copy showed
-(66 s), but one wrong copy then fails on another register than the one it names.
+Each full report holds 12,905 markers of the same 14 rules as release 1.4's,
+with the same count for every rule. The markers were counted by rule and
+compared with release 1.4's counts, not located one by one.
+
+Proofs after the power change
+-----------------------------
+
+The gating proofs were carried to the new gates (173cb2e). The accumulator's
+reference now has the split write data, the isolated low adders and the stage-4
+mode registers, and keeps the low and high write gates as the RTL has them, so
+the two copies differ in the command, address and read gates alone. The banks'
+read registers, left unpaired while A_REN was tied high, are compared again.
+The eigenvector store's address and data registers are don't-cares read only
+for an access and a write, and the miter now compares a macro data input
+driven by a don't-care register only in writes, since the macro ignores it in a
+read. Two wrong copies were added: the bank's address gate without clear_valid
+fails on bank 0's A_ADDR at step 6, and the store's data gate tied closed fails
+on A_DIN at step 7.
+
+=========================================  =====================================================
+Target                                     Result
+=========================================  =====================================================
+``make gating-proofs``                     8 of 8 pass (build/gp15; the accumulator 209 s by pdr)
+``make gating-proofs-fault``               19 of 19 wrong copies fail, each on the register it names
+``make mutant-proofs``                     14 of 14 pass (build/mp15, four jobs)
+``make mutant-proofs-fault``               14 of 14 wrong copies fail
+=========================================  =====================================================
+
+The wrong copy read_held_no_capture now fails first on the read register itself
+(bank 1's at step 1057, 27 minutes on main, 42 minutes on a busier machine), so
+the accumulator's time limit is 90 minutes.
+
+What was not run, and weaknesses
+--------------------------------
+
+* No wrong copy shows that the bank's address gate needs write_due. One
+  without it ran 30 minutes under pdr without a counterexample and was dropped;
+  a write would take the address of a read command that came between the
+  accumulation's read and its write. No wrong copy touches the command gate.
+* The load-rate probe (``make load-rates``) was not run again: its gate list
+  gained the store's two gates, but it compares them with a ledger from before
+  the gates, and its bank entries still name release 1.3's stage registers.
+* The gating proofs start from reset and do not cover a core reset in mid-run,
+  for which the locked bench's reset runs stand in.
+* Seeds 2 to 4 of the mutant draw were not drawn again on the release 1.5 RTL.
+* The global route leaves 119 tracks of overflow that the detailed router
+  resolves.
+* At two and three lanes the accumulation schedule is release 1.4's and valid
+  only at 122.88 MHz.

@@ -44,6 +44,10 @@ Closed:
 - The locked bench passes at 6.510 ns on the RTL (Verilator and the four-state
   simulator) and on both netlists; 36 cycles a snapshot, 28,949 cycles a cell at
   the sweep clamp.
+- Unit tests, the 14 mutant proofs and the 8 gating proofs pass on the final
+  RTL, and every wrong copy fails (14 and 19). The default mutant draw catches
+  28 of 30 and 19 of 20 in the control logic; its three survivors are proved
+  equivalent.
 - The base revision (`aoa_153m6`), laid out in release 1.4's outline with a
   lead for each macro type, buffer trees for both reset releases and the spare
   islands: SIGNOFF PASS with 29 checks (setup +0.150 ns at slow, hold +0.067 ns
@@ -54,16 +58,25 @@ Closed:
   pin over 0.9 ns (18 before, worst 0.950 ns); hold +0.047 ns at 60 ps; setup
   +0.146 ns; hold buffers 0.06% of the cell area. SIGNOFF PASS with 30 checks,
   the frozen check included.
+- `signoff run --release` passes on both revisions; the hand-off views
+  (`make views`) agree with flat timing within 13.6 ps at every corner (`make
+  views-check`); and `make signoff` in a clean clone of `90e167b` rebuilt both
+  revisions with the recorded figures and layout digests.
+- The kit's full deck with its extra rules, outside sign-off, on both GDS: no
+  marker from the extra rules, and the same 12,905 markers of 14 rules as
+  release 1.4 (the SRAM layout's pin grid and the fill left to the chip). The
+  stricter antenna deck finds no marker.
 
 Open, and why:
 
-- The kit's full deck with its extra rules was still running on both GDS when
-  this README was written (runs, Release 1.5, The kit's decks). The stricter
-  antenna deck found no marker on either GDS.
 - The global route of the base leaves 119 tracks of overflow in the bank gaps
   and channel CS, which the detailed router resolves; the channel was not
   widened, since the outline is fixed.
 - Seeds 2 to 4 of the mutant draw were not drawn again on the release 1.5 RTL.
+  No wrong copy shows that the banks' new address gate needs its write term
+  (one ran 30 minutes undecided), none touches the new command gate, and the
+  load-rate probe was not run on the new gates (runs, Release 1.5, What was not
+  run).
 - The report stream now sends at most one word every second cycle (interface
   page, Report stream), a visible change that the bench allows.
 - At two and three lanes the accumulation schedule puts accesses to one macro in
