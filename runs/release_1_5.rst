@@ -474,6 +474,9 @@ Each full report holds 12,905 markers of the same 14 rules as release 1.4's,
 with the same count for every rule. The markers were counted by rule and
 compared with release 1.4's counts, not located one by one.
 
+CI (``.ci/run`` on a clean clone of 449b877, with no home folder set) passed in
+6 min 43 s. The commits after 449b877 change only this record.
+
 Proofs after the power change
 -----------------------------
 
