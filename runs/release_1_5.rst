@@ -522,3 +522,9 @@ What was not run, and weaknesses
   resolves.
 * At two and three lanes the accumulation schedule is release 1.4's and valid
   only at 122.88 MHz.
+* Two layouts whose inputs differed, as far as we know, only in a comment of
+  flow/settings.tcl came out different (the banks' lead 1.410 against 1.314 ns
+  at slow). Identical inputs reproduce the layout exactly (the clean rebuild),
+  but a change of any byte of a stage's inputs can move the result by that
+  much, so the figures hold for the committed files alone. The cause was not
+  looked into.
