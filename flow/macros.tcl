@@ -23,7 +23,7 @@ proc master_size {name} {
 
 # Find the macros
 set roles [macro_roles]
-foreach role {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 bank8 manifold_a manifold_b table eigen} {
+foreach role {bank0 bank1 bank2 bank3 bank4 manifold_a manifold_b table eigen} {
   if {![dict exists $roles $role] || [llength [dict get $roles $role]] != 1} {
     error "macros: no single macro for $role"
   }
@@ -34,33 +34,30 @@ if {[dict exists $roles unknown]} {
 set roles [dict map {role insts} $roles {lindex $insts 0}]
 
 lassign [master_size $bank_master] bank_width bank_height
+lassign [master_size $manifold_master] manifold_width manifold_height
 lassign [master_size $table_master] table_width table_height
 lassign [master_size $eigen_master] eigen_width eigen_height
 
 # South band
-# S1 sits on the core edge facing up into channel CS, S2 faces down into CS, and
-# S3 stands back to back with S2 facing up into the center band. The bit-cell
-# array reaches to within 0.025 um of the macro's edge on Metal2, so two banks
-# that abut break the Metal2 spacing rule along the whole edge; S3 keeps
-# bank_spacing from S2.
+# S1 sits on the core edge with banks 0 to 2 facing up into channel CS, and S2
+# holds banks 3 and 4 facing down into CS. The third column of S2 stays free.
 set row_s1 0.0
 set row_s2 [expr {ceil(($bank_height + $channel_cs) / $row_height) * $row_height}]
-set row_s3 [expr {$row_s2 + $bank_height + $bank_spacing}]
-set south_top [expr {$row_s3 + $bank_height}]
+set south_top [expr {$row_s2 + $bank_height}]
 set placements {}
-for {set index 0} {$index < 9} {incr index} {
+for {set index 0} {$index < $bank_count} {incr index} {
   set inst [dict get $roles bank$index]
   set column [expr {$index % 3}]
   set row [expr {$index / 3}]
   set x [snap [expr {$west_margin + $column * ($bank_width + $bank_gap)}] $site_width]
-  set y [lindex [list $row_s1 $row_s2 $row_s3] $row]
-  set orientation [lindex {MX R0 MX} $row]
+  set y [lindex [list $row_s1 $row_s2] $row]
+  set orientation [lindex {MX R0} $row]
   lappend placements [list $inst $x $y $orientation]
 }
 
 # North row
-set row_n1 [expr {$core_height - $bank_height}]
-set manifold_b_x [snap [expr {$bank_width + $corridor}] $site_width]
+set row_n1 [expr {$core_height - $manifold_height}]
+set manifold_b_x [snap [expr {$manifold_width + $corridor}] $site_width]
 lappend placements [list [dict get $roles manifold_a] 0.0 $row_n1 R0]
 lappend placements [list [dict get $roles manifold_b] $manifold_b_x $row_n1 R0]
 
@@ -99,7 +96,8 @@ proc blockage {x1 y1 x2 y2 {density 0}} {
   }
 }
 
-# Bus channels of the south band: the west margin, the two gaps and the east margin
+# Bus channels of the south band: the west margin, the two gaps and the east
+# margin beside row S1. Above S1 the east margin opens into the free column of S2.
 set first_column [snap $west_margin $site_width]
 blockage 0 $row_s1 [expr {$first_column - $macro_halo}] $south_top
 for {set column 1} {$column < 3} {incr column} {
@@ -108,13 +106,13 @@ for {set column 1} {$column < 3} {incr column} {
   blockage [expr {$gap_left + $macro_halo}] $row_s1 [expr {$gap_right - $macro_halo}] $south_top
 }
 set east_edge [expr {[snap [expr {$west_margin + 2 * ($bank_width + $bank_gap)}] $site_width] + $bank_width}]
-blockage [expr {$east_edge + $macro_halo}] $row_s1 $core_width $south_top
+blockage [expr {$east_edge + $macro_halo}] $row_s1 $core_width [expr {$row_s1 + $bank_height}]
 
 # Corridor between the manifold banks
 # Only the register port, its reset synchronizer and the report register are
 # placed here. The fence keeps the rest of the logic out, so that the corridor
 # keeps free sites for the ECO.
-set corridor_box [lmap value [list [expr {$core_x + $bank_width + $macro_halo}] [expr {$core_y + $row_n1}] \
+set corridor_box [lmap value [list [expr {$core_x + $manifold_width + $macro_halo}] [expr {$core_y + $row_n1}] \
   [expr {$core_x + $manifold_b_x - $macro_halo}] [expr {$core_y + $core_height}]] {ord::microns_to_dbu $value}]
 set region [odb::dbRegion_create $block corridor]
 $region setRegionType EXCLUSIVE

@@ -24,7 +24,10 @@ proc bus {name width} {
 
 # Bands from the placed macros
 set roles [macro_roles]
-set south_top [lindex [macro_box bank8] 3]
+set south_top 0.0
+for {set index 0} {$index < $bank_count} {incr index} {
+  set south_top [expr {max($south_top, [lindex [macro_box bank$index] 3])}]
+}
 set manifold_a [macro_box manifold_a]
 set manifold_b [macro_box manifold_b]
 set north_bottom [lindex $manifold_a 1]

@@ -27,7 +27,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # SRAM grid
 # Metal5 straps cross the upright Metal4 supply pins of every macro. At a 20 um
 # pitch each VDD strap meets the periphery pins (the lowest 39 um of the macro
-# in R0) and the array pins, even on the 64 um tall eigenvector store.
+# in R0) and the array pins, on the 336 um tall 1024x64 and even on the 64 um
+# tall eigenvector store.
 define_pdn_grid -name sram -macro -cells [join $macro_masters |] -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -12,10 +12,14 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # the via rules that the grid uses. The table SRAM has only the kit's view.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# Covariance banks 0 to 3 are 1024x64 macros. Bank 4 is a 512x64 macro, the
+# manifold banks' type.
+set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set manifold_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set eigen_master RM_IHPSG13_1P_64x64_c2_bm_bist
-set macro_masters [list $bank_master $table_master $eigen_master]
+set macro_masters [list $bank_master $manifold_master $table_master $eigen_master]
+set bank_count 5
 set site CoreSite
 
 # Timing views
@@ -38,12 +42,12 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 5961 sites by 473 rows (2861.28 x 1787.94 um), sized so that the
+# The core is 5787 sites by 459 rows (2777.76 x 1735.02 um), sized so that the
 # routed design with the ECO's cells sits at 56%. Its inset of about 15 um is a
 # whole number of Metal2 and Metal1 pitches, so that the routing tracks drawn
 # from the die's corner also line up with the cell pins.
-set core_sites 5961
-set core_rows 473
+set core_sites 5787
+set core_rows 459
 set core_inset_x 15.36
 set core_inset_y 15.12
 set track_x_pitch 0.48
@@ -60,11 +64,14 @@ set utilization_growth 0.5
 set utilization_eco 0.5
 
 # Macros
-# Rows S1 to S3 hold the covariance banks in three columns, row N1 the manifold
+# Rows S1 and S2 hold the covariance banks in three columns, row N1 the manifold
 # banks beside the corridor. Distances are from the core's lower left corner.
 # The product and return buses cross the south band in the west margin and the
 # two gaps between the bank columns, which take most of the outline's width
-# beyond the banks. Channel CS takes the pins of six banks.
+# beyond the banks. Channel CS takes the pins and the bank-local logic of all
+# five banks. The third column of row S2 holds no macro: it is left to
+# standard cells and to the buses of the east margin, which is too narrow for
+# them alone.
 set west_margin 130.0
 set bank_gap 120.0
 set channel_cs 150.0
@@ -72,7 +79,6 @@ set corridor 450.0
 set table_channel 100.0
 set eigen_height_share 0.55
 set macro_halo 6.0
-set bank_spacing 3.78
 
 # Blockages and fences
 # Soft blockages keep the global placer out of the bus channels beside the south
@@ -179,8 +185,8 @@ set sram_pad_buffer sg13g2_buf_2
 # leaves their inputs the most room. The store's lead lost 0.06 ns at the fast
 # corner between the tree and the routed layout (1.0 ns gave 0.402 ns), so it
 # takes 1.1 ns.
-array set sram_branch [list $bank_master bank $table_master table $eigen_master eigen]
-array set sram_lead [list $bank_master 1.4 $table_master 1.0 $eigen_master 1.1]
+array set sram_branch [list $bank_master bank1k $manifold_master bank512 $table_master table $eigen_master eigen]
+array set sram_lead [list $bank_master 1.4 $manifold_master 1.4 $table_master 1.0 $eigen_master 1.1]
 set sram_lead_tolerance 0.1
 
 # Repair after the tree
@@ -939,11 +945,12 @@ proc port_location {port_name} {
        [expr {max([$core yMin], min($y, [$core yMax] - [ord::microns_to_dbu 10]))}]
 }
 
-# The macros by role: bank0 to bank8 by the index after "bank" in their path,
+# The macros by role: bank0 to bank4 by the index after "bank" in their path,
 # manifold_a and manifold_b by their letter, then table and eigen by master.
-# Blocks that fit no role are listed under unknown.
+# Banks 0 to 3 must be 1024x64 macros and bank 4 a 512x64. Blocks that fit no
+# role, a bank of the other type among them, are listed under unknown.
 proc macro_roles {} {
-  global bank_master table_master eigen_master
+  global bank_master manifold_master table_master eigen_master bank_count
   set roles {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -951,9 +958,10 @@ proc macro_roles {} {
     }
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$master eq $bank_master && [regexp {^u_accumulator\..*bank[^0-9]*([0-9]+)} $name -> index]} {
+    if {[regexp {^u_accumulator\..*bank[^0-9]*([0-9]+)} $name -> index] && $index < $bank_count
+        && $master eq [expr {$index == $bank_count - 1 ? $manifold_master : $bank_master}]} {
       dict lappend roles bank$index $inst
-    } elseif {$master eq $bank_master && [regexp -nocase {^u_music\..*manifold[^.]*?_?([ab01])(\.|\]|$)} $name -> letter]} {
+    } elseif {$master eq $manifold_master && [regexp -nocase {^u_music\..*manifold[^.]*?_?([ab01])(\.|\]|$)} $name -> letter]} {
       dict lappend roles manifold_[string map {0 a 1 b A a B b} $letter] $inst
     } elseif {$master eq $table_master} {
       dict lappend roles table $inst

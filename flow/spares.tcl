@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 # Bands
 # The bank rows and the manifold row block Metal1 to Metal4, so a change can
 # only reach a spare in its own band: the south band up to the top of bank row
-# S3, the center band, the north row beside the manifold banks, and the
-# corridor, whose fence keeps its own cells.
+# S2, the center band, the north row beside the manifold banks, and the
+# corridor, whose fence keeps its own cells. The free column of row S2 counts
+# to the south band, although no macro parts it from the center band.
 set roles [macro_roles]
 set south_top 0
-foreach index {0 1 2 3 4 5 6 7 8} {
+for {set index 0} {$index < $bank_count} {incr index} {
   set south_top [expr {max($south_top, [[[lindex [dict get $roles bank$index] 0] getBBox] yMax])}]
 }
 set north_bottom [expr {min([[[lindex [dict get $roles manifold_a] 0] getBBox] yMin], \

@@ -105,8 +105,7 @@ dict for {role insts} [macro_roles] {
     dict set found $role [lindex $insts 0]
   }
 }
-set expected {bank0 MX bank1 MX bank2 MX bank3 R0 bank4 R0 bank5 R0 bank6 MX bank7 MX bank8 MX
-              manifold_a R0 manifold_b R0 table R0 eigen R0}
+set expected {bank0 MX bank1 MX bank2 MX bank3 R0 bank4 R0 manifold_a R0 manifold_b R0 table R0 eigen R0}
 set macros_ok 1
 dict for {role orientation} $expected {
   if {![dict exists $found $role]} {
@@ -127,10 +126,24 @@ if {$placed == [dict size $expected]} {
       set macros_ok 0
     }
   }
-  foreach lower {bank3 bank4 bank5} upper {bank6 bank7 bank8} {
-    set spacing [expr {[lindex [box_of [dict get $found $upper]] 1] - [lindex [box_of [dict get $found $lower]] 3]}]
-    if {$spacing != [ord::microns_to_dbu $bank_spacing]} {
-      fail "$upper (row S3) stands [ord::dbu_to_microns $spacing] um above $lower (row S2), not $bank_spacing um"
+  # Row S2 stands on one line, channel CS at least channel_cs above row S1,
+  # and its third column is free.
+  set s1_top [lindex [box_of [dict get $found bank0]] 3]
+  set s2_bottom [lindex [box_of [dict get $found bank3]] 1]
+  if {[lindex [box_of [dict get $found bank4]] 1] != $s2_bottom} {
+    fail "bank4 does not stand in row S2 beside bank3"
+    set macros_ok 0
+  }
+  if {$s2_bottom - $s1_top < [ord::microns_to_dbu $channel_cs]} {
+    fail "channel CS is [ord::dbu_to_microns [expr {$s2_bottom - $s1_top}]] um tall, less than $channel_cs um"
+    set macros_ok 0
+  }
+  set s2_top [lindex [box_of [dict get $found bank3]] 3]
+  set free_x [lindex [box_of [dict get $found bank2]] 0]
+  foreach inst $macros {
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {$x2 > $free_x && $y1 < $s2_top && $y2 > $s2_bottom} {
+      fail "[$inst getName] stands in the free column of row S2"
       set macros_ok 0
     }
   }
@@ -256,7 +269,10 @@ if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
 # Pin sides
 set item floorplan_pins
 if {$placed == [dict size $expected]} {
-  set south_top [lindex [box_of [dict get $found bank6]] 3]
+  set south_top 0
+  for {set index 0} {$index < $bank_count} {incr index} {
+    set south_top [expr {max($south_top, [lindex [box_of [dict get $found bank$index]] 3])}]
+  }
   set north_bottom [lindex [box_of [dict get $found manifold_a]] 1]
   set corridor_west [lindex [box_of [dict get $found manifold_a]] 2]
   set corridor_east [lindex [box_of [dict get $found manifold_b]] 0]

@@ -236,7 +236,8 @@ def report(arguments, out):
     tie_cells = set(setting(settings, "tie_cells", list))
     tie_fanout = setting(settings, "tie_fanout", int)
     band_clock = setting(settings, "spare_band_clock", dict)
-    bank_master = setting(settings, "bank_master")
+    bank_masters = {setting(settings, "bank_master"), setting(settings, "manifold_master")}
+    manifold_master = setting(settings, "manifold_master")
     scan_gate = setting(settings, "scan_gate")
     rule = arguments.rule if arguments.rule is not None else setting(settings, "spare_rule", float)
     kinds = list(spare_cells) + ["tie"]
@@ -290,8 +291,8 @@ def report(arguments, out):
 
     # Bands from the macros and the corridor region
     macros = {name: cell for name, cell in layout.components.items() if cell.master in views.blocks}
-    banks = [box(cell, views, units) for name, cell in macros.items() if cell.master == bank_master and BANK.match(name)]
-    manifolds = [box(cell, views, units) for name, cell in macros.items() if cell.master == bank_master and MANIFOLD.match(name)]
+    banks = [box(cell, views, units) for name, cell in macros.items() if cell.master in bank_masters and BANK.match(name)]
+    manifolds = [box(cell, views, units) for name, cell in macros.items() if cell.master == manifold_master and MANIFOLD.match(name)]
     corridor = layout.regions.get("corridor")
     if not banks or not manifolds or not corridor:
         raise Failure(f"the DEF gives {len(banks)} covariance banks, {len(manifolds)} manifold banks "
