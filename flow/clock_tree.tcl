@@ -63,6 +63,43 @@ foreach master $macro_masters {
     -sink_clustering_max_diameter $sram_cluster_span
 }
 
+# Clock slew of the 1024x64 macros
+# A clock pin over the target gets a branch buffer of its own beside it, which
+# then takes the smallest size that brings the pin under the target at the
+# slow corner.
+foreach pin [macro_clock_pins] {
+  lassign [split $pin /] inst_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  estimate_parasitics -placement
+  set slew [pin_slew $pin slow]
+  puts [format "clock tree: %s slew %.3f ns at slow as built" $pin $slew]
+  if {$slew <= $sram_clock_slew_target} {
+    continue
+  }
+  lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell [lindex $sram_branch_buffers 0] -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name sram_leaf -net_name sram_leaf
+  set leaf [[driver_of [[$inst findITerm $sram_clock_pin] getNet]] getInst]
+  foreach master $sram_branch_buffers {
+    if {[[$leaf getMaster] getName] ne $master} {
+      $leaf swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+    set slew [pin_slew $pin slow]
+    if {$slew <= $sram_clock_slew_target} {
+      break
+    }
+  }
+  if {$slew > $sram_clock_slew_target} {
+    error [format "clock tree: %s slew %.3f ns at slow with %s beside it" $pin $slew [[$leaf getMaster] getName]]
+  }
+  puts [format "clock tree: %s slew %.3f ns at slow behind %s" $pin $slew [[$leaf getMaster] getName]]
+}
+
 # Size the leads
 # Pad buffers go in front of the register tree's root while some type's lead is
 # too short, each new one ahead of the pads already there. Then pads go in front
@@ -121,9 +158,9 @@ foreach master $macro_masters {
   }
 }
 
-# The SRAM roots and the pads stay as built
+# The SRAM roots, leaves and pads stay as built
 foreach inst [$block getInsts] {
-  if {[regexp {^(sram_.*_root|sram_pad|clock_pad)} [$inst getName]]} {
+  if {[regexp {^(sram_.*_root|sram_pad|sram_leaf|clock_pad)} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -161,6 +198,17 @@ check_supplies 0
 estimate_parasitics -placement
 report_corners $reports/clock_tree
 report_clock_skew
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set load 0.0
+  foreach pin [macro_read_pins $inst] {
+    set load [expr {max($load, [pin_load $pin slow])}]
+  }
+  puts [format "clock tree: %s clock slew %.3f ns, largest read load %.1f fF at slow" [$inst getName] \
+    [pin_slew [$inst getName]/$sram_clock_pin slow] [expr {$load * 1000}]]
+}
 
 save_stage 9_clock_tree
 write_def $layout/9_clock_tree.def

@@ -59,6 +59,42 @@ repair_tie_fanout
 # the tree does what the timing then asks for.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# Read registers of the 1024x64 macros
+# A load of an A_DOUT net that the placer left farther than
+# sram_read_pull_distance from its pin moves beside the pin, in the channel that
+# the pin faces, so that the net keeps within the macro's read load. The
+# legalizer takes it from there.
+set pulled 0
+set row_height [ord::microns_to_dbu 3.78]
+set pull_distance [ord::microns_to_dbu $sram_read_pull_distance]
+set halo [ord::microns_to_dbu $macro_halo]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach pin [macro_read_pins $inst] {
+    set iterm [$inst findITerm [lindex [split $pin /] end]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set faces_south [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $pull_distance} {
+        continue
+      }
+      set width [[$cell getMaster] getWidth]
+      set y_new [expr {$faces_south ? [$box yMin] - $halo - 2 * $row_height : [$box yMax] + $halo + $row_height}]
+      $cell setLocation [expr {$pin_x - $width / 2}] $y_new
+      incr pulled
+    }
+  }
+}
+puts "read registers: $pulled loads of 1024x64 read pins moved beside their pins"
+
 # Shared tie cells
 # One tie cell a load costs about 7% of the cell area. Now that the loads have
 # places, neighbours share one: the loads of each tie value are ordered along a

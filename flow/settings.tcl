@@ -178,16 +178,33 @@ set sram_cluster_span 300.0
 set sram_root_buffer sg13g2_buf_16
 set sram_pad_buffer sg13g2_buf_2
 # Each macro type has a branch of its own and a lead of its own at the slow
-# corner (plan, SRAM timing and the early clock branch). The 512x64 read leaves
-# 6.56 ns after the macro's clock, so its lead carries the read; the table and the
-# eigenvector store read in 5.3 ns, so theirs is held near what their input hold
-# needs, 0.41 ns at the fast corner, where 0.9 ns at slow gave 0.40 ns, which
-# leaves their inputs the most room. The store's lead lost 0.06 ns at the fast
-# corner between the tree and the routed layout (1.0 ns gave 0.402 ns), so it
+# corner (plan, SRAM timing and the early clock branch). The 1024x64 read leaves
+# 7.16 to 7.58 ns after the macro's clock, 7.96 ns with OCV, against the 7.89 ns
+# that the 8.138 ns period less its uncertainty leaves, so its lead carries the
+# read: 1.3 ns leaves about 1.0 ns for the wire, the capture register's setup and
+# OCV on the clock. The 512x64 read leaves by 6.56 ns, so at 8.138 ns it needs no
+# lead, and the 512x64, the table and the eigenvector store take what their
+# input hold needs, 0.41 ns at the fast corner, where 0.9 ns at slow gave 0.40 ns,
+# which leaves their inputs the most room. The store's lead lost 0.06 ns at the
+# fast corner between the tree and the routed layout (1.0 ns gave 0.402 ns), so it
 # takes 1.1 ns.
 array set sram_branch [list $bank_master bank1k $manifold_master bank512 $table_master table $eigen_master eigen]
-array set sram_lead [list $bank_master 1.4 $manifold_master 1.4 $table_master 1.0 $eigen_master 1.1]
+array set sram_lead [list $bank_master 1.3 $manifold_master 1.0 $table_master 1.0 $eigen_master 1.1]
 set sram_lead_tolerance 0.1
+
+# The 1024x64 macro is accessed in consecutive cycles, which its Liberty has no
+# arc for, so its data must leave before the next clock edge with OCV and the
+# uncertainty. The Liberty keeps it under 7.51 ns only while the clock pin's
+# slew stays within 0.35 ns and each A_DOUT net's load within 34 fF. The branch
+# drivers are sized for the slew, and the capture registers are pulled to their
+# pins after global placement. Both stages aim below the limits, for the wire
+# that routing adds.
+set sram_clock_slew_limit 0.35
+set sram_read_load_limit 0.034
+set sram_clock_slew_target 0.25
+set sram_read_load_target 0.020
+set sram_read_pull_distance 20.0
+set sram_branch_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair after the tree
 # Hold is repaired once, on the global routes. Near the margin, their estimates
@@ -439,6 +456,30 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+# Slew at a pin, the larger of rise and fall, at one corner, in ns
+proc pin_slew {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set scenes [list [sta::find_scene $corner]]
+  expr {max([$vertex slew_scenes_string rise $scenes max 0 4], [$vertex slew_scenes_string fall $scenes max 0 4])}
+}
+
+# Load of the net on a pin, wire and pins, at one corner, in pF
+proc pin_load {pin corner} {
+  set net [lindex [get_nets -of_objects [get_pins $pin]] 0]
+  expr {[$net capacitance [sta::find_scene $corner] max] * 1e12}
+}
+
+# Data outputs of a macro that hold a net
+proc macro_read_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
 proc macro_clock_pins {} {
   global sram_clock_pin
   set pins {}
@@ -451,9 +492,9 @@ proc macro_clock_pins {} {
 }
 
 # Before the tree is built, clocks are ideal and every macro would read in the
-# same instant as its capture register, about 0.8 ns short at 6.510 ns, so the
-# timing-driven placer and the first repair would work on reads that the tree's
-# early branches mend. Each macro clock pin takes its type's lead as an ideal
+# same instant as its capture register, which leaves the 1024x64 reads short at
+# 8.138 ns, so the timing-driven placer and the first repair would work on reads
+# that the tree's early branches mend. Each macro clock pin takes its type's lead as an ideal
 # latency instead, in those stages only.
 proc model_sram_lead {} {
   global sram_lead

@@ -1,5 +1,6 @@
-# Clock skew, insertion delay and the SRAM clock lead of a routed layout, by corner
-# (ROUTED is the DEF, OUT the report; exits 1 on a miss or when it can't time)
+# Clock skew, insertion delay, the SRAM clock lead, and the 1024x64 macros'
+# clock slew and read load of a routed layout, by corner (ROUTED is the DEF, OUT
+# the report; exits 1 on a miss or when it can't time)
 
 source flow/settings.tcl
 
@@ -168,6 +169,43 @@ foreach master $macro_masters {
       if {$lead < $low || $lead > $high} {
         lappend failures [format "SRAM lead of the %s type %.3f ns at %s is outside %.2f to %.2f ns" $sram_branch($master) $lead $corner $low $high]
       }
+    }
+  }
+}
+
+# Clock slew and read load of each 1024x64 macro
+lappend lines ""
+lappend lines [format "%-48s %-6s %10s %12s" "1024x64 macro" corner "slew (ns)" "A_DOUT (fF)"]
+set deep_banks [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq $bank_master ? $inst : [continue]}
+}]
+if {![llength $deep_banks]} {
+  fail "no $bank_master in $routed"
+}
+foreach inst $deep_banks {
+  set name [$inst getName]
+  set read_pins [macro_read_pins $inst]
+  if {![llength $read_pins]} {
+    fail "$name has no A_DOUT net"
+  }
+  foreach corner $corners {
+    set slew [pin_slew $name/$sram_clock_pin $corner]
+    set load 0.0
+    set worst ""
+    foreach pin $read_pins {
+      set pin_load [pin_load $pin $corner]
+      if {$pin_load > $load} {
+        set load $pin_load
+        set worst $pin
+      }
+    }
+    lappend lines [format "%-48s %-6s %10.3f %12.1f" $name $corner $slew [expr {$load * 1000}]]
+    if {$slew > $sram_clock_slew_limit} {
+      lappend failures [format "1024x64 clock slew %.3f ns at %s/%s at %s is over %.2f ns" $slew $name $sram_clock_pin $corner $sram_clock_slew_limit]
+    }
+    if {$load > $sram_read_load_limit} {
+      lappend failures [format "1024x64 read load %.1f fF on %s at %s is over %.0f fF" [expr {$load * 1000}] $worst $corner \
+        [expr {$sram_read_load_limit * 1000}]]
     }
   }
 }
