@@ -4,7 +4,8 @@ BUILD ?= build/aoa
 PARAMETERS ?=
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist
 
 include tools/flow.mk
 include scripts/checks.mk
@@ -150,7 +151,7 @@ final: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 
 PARASITICS := $(BUILD)/parasitics
 ROUTED_TIMING := $(BUILD)/timing
-SIGNOFF_RUN ?= build/signoff/aoa_153m6
+SIGNOFF_RUN ?= build/signoff/aoa_m1k
 
 $(PARASITICS)/slow.spef: $(FINAL)/aoa.def flow/extract.tcl
 	ROUTED=$(FINAL)/aoa.def OUT=$(PARASITICS) openroad -exit -no_init -threads 4 flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
@@ -211,13 +212,18 @@ hold-share: $(FINAL)/aoa.def
 	  status=$$?; cat runs/hold_share.txt; exit $$status
 
 # Each check on a bad layout must end with its own FAIL verdict: the SRAM clock
-# pins moved onto the register tree, and hold repair run with a 1.5 ns margin.
+# pins moved onto the register tree; the 1024x64 macros' clock drivers and read
+# registers moved 600 um away; and hold repair run with a 1.5 ns margin.
 check-faults-layout: $(LAYOUT)/12_final.odb
 	mkdir -p $(FAULTS)
 	FAULT_DIR=$(FAULTS) $(call run_layout,scripts/faults/sram_on_register_tree.tcl,$(LOGS)/fault_sram_clock.log)
 	ROUTED=$(FAULTS)/sram_on_register_tree.def OUT=$(FAULTS)/clock_report.txt openroad -exit -no_init -threads 4 \
 	  scripts/clock_report.tcl > $(FAULTS)/clock_report.log 2>&1; tail -1 $(FAULTS)/clock_report.log; \
 	  grep -q '^clock report: FAIL: SRAM lead' $(FAULTS)/clock_report.log
+	FAULT_DIR=$(FAULTS) $(call run_layout,scripts/faults/sram_read_far.tcl,$(LOGS)/fault_sram_read.log)
+	ROUTED=$(FAULTS)/sram_read_far.def OUT=$(FAULTS)/clock_report_read.txt openroad -exit -no_init -threads 4 \
+	  scripts/clock_report.tcl > $(FAULTS)/clock_report_read.log 2>&1; tail -1 $(FAULTS)/clock_report_read.log; \
+	  grep -q '^clock report: FAIL: .*1024x64 clock slew .*1024x64 read load' $(FAULTS)/clock_report_read.log
 	FAULT_DIR=$(FAULTS) $(call run_layout,scripts/faults/hold_overpadded.tcl,$(LOGS)/fault_hold.log)
 	scripts/hold_share.py $(FAULTS)/hold_overpadded.def $(FAULTS)/hold_overpadded.txt $(addprefix --lef ,$(CELL_LEFS)) \
 	  > $(FAULTS)/hold_share.log 2>&1; tail -1 $(FAULTS)/hold_share.log; grep -q '^hold share: FAIL: hold buffers take' $(FAULTS)/hold_share.log
@@ -229,12 +235,13 @@ routed-image: $(FINAL)/aoa.def
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/routed_image.log 2>&1 || (tail -20 $(LOGS)/routed_image.log; exit 1)
 	magick $(LAYOUT)/routed_large.png -resize 800x -colors 32 doc/images/routed.png
 
-# Release 1.5, the 153.6 MHz part: the base revision from the RTL to GDS and its
-# sign-off, the production ECO on it and its sign-off, and the digests of both
-# layouts; every part runs before the target fails. The 122.88 MHz part is
-# release 1.4, built by the make signoff of its own commit.
+# Release 1.6, the derivative with 1024x64 covariance macros at 122.88 MHz: the
+# base revision from the RTL to GDS and its sign-off, the production ECO on it
+# and its sign-off, and the digests of both layouts; every part runs before the
+# target fails. Releases 1.4 and 1.5 are built by the make signoff of their own
+# commits.
 SIGNOFF_FLAGS ?=
-BASE_CONFIG := signoff/aoa_153m6.toml
+BASE_CONFIG := signoff/aoa_m1k.toml
 
 signoff:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; \
@@ -267,7 +274,7 @@ equivalence: $(LAYOUT)/7_stitch.odb $(SYNTH)/aoa.v | $(LOGS)
 # Constraints and taps of the placed design, by the sign-off command
 
 early: $(LAYOUT)/7_stitch.odb
-	signoff run signoff/aoa_153m6.toml --early $(LAYOUT)/7_stitch.def
+	signoff run $(BASE_CONFIG) --early $(LAYOUT)/7_stitch.def
 
 # Floorplan and scan targets of the placed design
 
@@ -297,7 +304,7 @@ flow-ci: $(LAYOUT)/8_detailed.odb
 	$(MAKE) check-floorplan
 
 ci:
-	signoff run signoff/aoa_153m6.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(MAKE) bench-sim
 	$(MAKE) xcheck
 	$(MAKE) flow-ci

@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 6.510
+set core_period 8.138
 set reg_period 25.0
 
 # Revision

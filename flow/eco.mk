@@ -10,7 +10,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_BEFORE ?= build/signoff/eco_before
 ECO_MAX_MOVE := 20
-ECO_CONFIG := signoff/aoa_eco_153m6.toml
+ECO_CONFIG := signoff/aoa_eco_m1k.toml
 
 .PHONY: eco eco-before eco-checks eco-frozen-check eco-moves-check eco-hold-share eco-check-faults eco-signoff
 
@@ -102,7 +102,7 @@ eco-check-faults: $(ECO_FINAL)/aoa.def
 # spares of the base against those of the production revision; every part runs
 # before the target fails.
 ECO_SPARES = SPARE_DEF=$(ECO_BASE)/final/aoa.def SPARE_PRODUCTION=$(ECO_FINAL)/aoa.def
-ECO_POWER = POWER_NETLIST=$(ECO_FINAL)/aoa.v POWER_SIGNOFF=build/signoff/aoa_eco_153m6 POWER_OUT=$(ECO_CHECKS)/power_ledger
+ECO_POWER = POWER_NETLIST=$(ECO_FINAL)/aoa.v POWER_SIGNOFF=build/signoff/aoa_eco_m1k POWER_OUT=$(ECO_CHECKS)/power_ledger
 
 eco-signoff: $(ECO_FINAL)/aoa.gds signoff/aoa.supply.toml
 	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

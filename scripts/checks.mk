@@ -88,7 +88,7 @@ area-ledger-fault:
 # POWER_NETLIST and POWER_SIGNOFF name the revision and its sign-off run.
 
 POWER_NETLIST ?= $(BUILD)/final/aoa.v
-POWER_SIGNOFF ?= build/signoff/aoa_153m6
+POWER_SIGNOFF ?= build/signoff/aoa_m1k
 POWER_OUT ?= $(OWNCHECK)/power_ledger
 POWER_OPTIONS = --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
                 --report $(POWER_SIGNOFF)/report.json --label "$(POWER_SIGNOFF)"

@@ -7,7 +7,7 @@
 
 BUILD ?= build/aoa
 LOAD_RATES := $(BUILD)/load_rates
-LOAD_RATES_SIGNOFF ?= build/signoff/aoa_153m6
+LOAD_RATES_SIGNOFF ?= build/signoff/aoa_m1k
 LOAD_RATES_LEDGER ?= $(BUILD)/checks/power_ledger/groups.tsv
 LOAD_RATES_RTL := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LOAD_RATES_REPORT = python3 tests/power/load_rates.py --list tests/power/gates.list \

@@ -1,58 +1,23 @@
-# Dinantian-AOA at 153.6 MHz, production stepping: the ECO on the routed base revision
-include = ["signoff/aoa_153m6.limits.toml", "signoff/aoa.supply.toml"]
+# Dinantian-AOA with 1024x64 covariance macros, base revision: implementation side of the sign-off configuration
+include = ["signoff/aoa_m1k.limits.toml", "signoff/aoa.supply.toml"]
 design = "design.json"
-# Timeouts are stretched for the full run, as for the base: the decks read the
-# same die with its fill.
+# Timeouts are stretched for the full run: the decks read a die of about 5 mm2
+# filled with fill cells, and DRC time follows the core's area.
 patience = 5
 
-# The base is the signed-off engineering stepping that the ECO starts from, and
-# layout is the revision under judgement. The base's own figures come from this
-# file too, with -D layout=build/aoa/final.
-[vars]
-base = "build/aoa/final"
-layout = "build/aoa_eco/final"
-
-# The ECO changes sizes and adds buffers on the base's routed netlist, so the
-# base's final netlist is the reference for equivalence.
 [files]
-synth = "$base/aoa.v"
-def = "$layout/aoa.def"
-gds = "$layout/aoa.gds"
+synth = "build/aoa/synth/aoa.v"
+def = "build/aoa/final/aoa.def"
+gds = "build/aoa/final/aoa.gds"
 
-# Modes, timed by case analysis on scan_en and test_mode, at the production
-# hold uncertainty and transition limit
+# Modes, timed by case analysis on scan_en and test_mode
 [[mode]]
 name = "func"
 sdc = ["constraints/aoa_func.sdc"]
-vars = { REVISION = "production" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/aoa_shift.sdc"]
-vars = { REVISION = "production" }
-
-# Production hold uncertainty of 60 ps on every clock of both modes
-[[timing.clock]]
-name = ["core_clk", "reg_clk"]
-modes = ["func"]
-uncertainty_ns = [0.06, 0.25]
-
-[[timing.clock]]
-name = ["scan_core_clk", "scan_reg_clk"]
-modes = ["shift"]
-uncertainty_ns = [0.06, 0.25]
-
-# What the ECO may not change
-[frozen]
-start = "$base/aoa.def"
-keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the production stepping keeps the RTL, pins, clock tree and outline of the base, and changes only the sizes of data-path drivers, buffers on long nets and delay cells for hold"
-
-# At most 1,500 cells added or resized
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_resized"
-max = 1500
 
 # Register port crossing
 # core_clk and reg_clk are unrelated, and the handshake of the register port is
@@ -82,7 +47,9 @@ reason = "the core loads its read data before core_done rises, and reg_rdata loa
 
 # Resets
 # Both resets assert at once and release through two flops of their own clock.
-# The entries name the functional mode alone, as for the base.
+# The entries name the functional mode alone. Shift mode holds both
+# synchronizers released with test_mode and shifts through scan flops, not
+# muxes, so the search leaves it out and a shift entry would match nothing.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -99,6 +66,9 @@ reason = "reg_rst_n is asynchronous and is released to reg_clk through the two-f
 
 # Memories, all the kit's own
 [[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
@@ -107,13 +77,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# Scan is already in the base's netlist, which is the reference here, so the
-# equivalence check compares the chains too.
+# Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement of the base, whose final netlist holds them"
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # Power from the sustained workload
 [power]
@@ -124,6 +93,8 @@ workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# The kit's main DRC rules only, as for the base
+# The kit's main DRC rules only. The extra rules run on one core and took over
+# an hour on dies of this size; at a release they are left out above 10,000
+# cells in the same way.
 [decks]
 extra_rules = false
