@@ -23,6 +23,7 @@
     "rtl/aoa_reset_sync.sv",
     "rtl/aoa_rpt_out.sv",
     "rtl/aoa_snap_in.sv",
+    "rtl/aoa_sram_1024x64.sv",
     "rtl/aoa_sram_256x32.sv",
     "rtl/aoa_sram_512x64.sv",
     "rtl/aoa_sram_64x64.sv",
@@ -32,8 +33,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.51,
-      "target_ns": 6.51
+      "period_ns": 8.138,
+      "target_ns": 8.138
     },
     {
       "port": "reg_clk",
@@ -82,6 +83,7 @@
   "spec": "doc/plan.rst",
   "model": "model/aoa_model.py",
   "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"

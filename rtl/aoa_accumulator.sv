@@ -1,6 +1,6 @@
-// Accumulation path: input register, calibration, lanes, sequencer and covariance banks
+// Accumulation path: input register, calibration, lane, sequencer and covariance banks
 module aoa_accumulator #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -44,6 +44,12 @@ module aoa_accumulator #(
   output logic [NUM_LANES*6-1:0]   return_entry,
   output logic [NUM_LANES*64-1:0]  return_data
 );
+
+  // The 1024x64 banks are busy in 24 of the 36 cycles of a frame, which leaves no room
+  // for the 18- or 12-cycle frames of two or three lanes.
+  if (NUM_LANES != 1) begin : g_lanes_unsupported
+    $fatal(1, "aoa_accumulator: the 1024x64 covariance banks support NUM_LANES = 1 only");
+  end
 
   // input register
   logic         snap_full;
@@ -102,29 +108,27 @@ module aoa_accumulator #(
   );
 
   // sequencer
-  logic                    clear_valid;
-  logic [8:0]              clear_addr;
-  logic                    select_valid;
-  logic [NUM_LANES*8-1:0]  select_row;
-  logic [NUM_LANES*8-1:0]  select_col;
-  logic                    acc_valid;
-  logic [6:0]              acc_cell;
-  logic [6:0]              write_cell;
-  logic                    late_alone;
-  logic                    late_halve;
-  logic [4:0]              acc_shift;
-  logic [NUM_LANES*4-1:0]  acc_bank;
-  logic [NUM_LANES*2-1:0]  acc_quarter;
-  logic [NUM_LANES-1:0]    read_valid;
-  logic [6:0]              read_cell;
-  logic [NUM_LANES*4-1:0]  read_bank;
-  logic [NUM_LANES*2-1:0]  read_quarter;
-  logic [NUM_LANES-1:0]    read_capture;
-  logic [9*64-1:0]         bank_data;
+  logic                            clear_valid;
+  logic [9:0]                      clear_addr;
+  logic                            select_valid;
+  logic [7:0]                      select_row;
+  logic [7:0]                      select_col;
+  logic                            acc_valid;
+  logic [6:0]                      acc_cell;
+  logic [6:0]                      write_cell;
+  logic                            late_alone;
+  logic                            late_halve;
+  logic [4:0]                      acc_shift;
+  logic [2:0]                      acc_bank;
+  logic [2:0]                      acc_word;
+  logic                            read_valid;
+  logic [6:0]                      read_cell;
+  logic [2:0]                      read_bank;
+  logic [2:0]                      read_word;
+  logic                            read_capture;
+  logic [aoa_pkg::COV_BANKS*64-1:0] bank_data;
 
-  aoa_cov_sched #(
-    .NUM_LANES (NUM_LANES)
-  ) u_sched (
+  aoa_cov_sched u_sched (
     .clk             (clk),
     .rst_n           (rst_n),
     .clear_busy      (clear_busy),
@@ -148,11 +152,11 @@ module aoa_accumulator #(
     .late_halve      (late_halve),
     .acc_shift       (acc_shift),
     .acc_bank        (acc_bank),
-    .acc_quarter     (acc_quarter),
+    .acc_word        (acc_word),
     .read_valid      (read_valid),
     .read_cell       (read_cell),
     .read_bank       (read_bank),
-    .read_quarter    (read_quarter),
+    .read_word       (read_word),
     .read_capture    (read_capture),
     .bank_data       (bank_data),
     .min_count       (min_count),
@@ -177,44 +181,39 @@ module aoa_accumulator #(
     .scan_en         (scan_en)
   );
 
-  // lanes
-  logic [NUM_LANES*48-1:0] product;
+  // lane
+  logic [47:0] product;
 
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    aoa_mac_lane u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .select_valid (select_valid),
-      .row          (select_row[8*lane +: 8]),
-      .col          (select_col[8*lane +: 8]),
-      .valid        (acc_valid),
-      .shift        (acc_shift),
-      .samples      (samples),
-      .product      (product[48*lane +: 48])
-    );
-  end
+  aoa_mac_lane u_lane (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .select_valid (select_valid),
+    .row          (select_row),
+    .col          (select_col),
+    .valid        (acc_valid),
+    .shift        (acc_shift),
+    .samples      (samples),
+    .product      (product)
+  );
 
   // banks
-  // At one lane the banks take each slot a cycle ahead of the lanes.
-  logic bank_valid;
-
-  assign bank_valid = (NUM_LANES == 1) ? select_valid : acc_valid;
-
-  for (genvar bank = 0; bank < 9; bank++) begin : g_bank
+  // The banks take each slot a cycle ahead of the lane. Banks 0 to 3 hold 8 words a cell
+  // on 1024x64 macros, bank 4 holds 4 on a 512x64 macro.
+  for (genvar bank = 0; bank < aoa_pkg::COV_BANKS; bank++) begin : g_bank
     aoa_cov_bank #(
-      .NUM_LANES (NUM_LANES),
-      .BANK      (bank)
+      .BANK      (bank),
+      .WORD_BITS ((bank == aoa_pkg::COV_BANKS - 1) ? 2 : 3)
     ) u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .clear_valid  (clear_valid),
       .clear_addr   (clear_addr),
-      .acc_valid    (bank_valid),
+      .acc_valid    (select_valid),
       .acc_cell     (acc_cell),
       .acc_bank     (acc_bank),
-      .acc_quarter  (acc_quarter),
+      .acc_word     (acc_word),
       .product      (product),
       .write_cell   (write_cell),
       .late_alone   (late_alone),
@@ -222,7 +221,7 @@ module aoa_accumulator #(
       .read_valid   (read_valid),
       .read_cell    (read_cell),
       .read_bank    (read_bank),
-      .read_quarter (read_quarter),
+      .read_word    (read_word),
       .read_capture (read_capture),
       .read_data    (bank_data[64*bank +: 64])
     );

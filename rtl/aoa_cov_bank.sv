@@ -1,83 +1,56 @@
-// Covariance bank: read-modify-write of the entries e with e mod 9 equal to BANK.
+// Covariance bank: read-modify-write of the entries that the package's map gives BANK.
 // A command seen on the bus in cycle T reads the macro in T+1, and the read data is
-// captured at the end of T+2. At one lane the mode is applied to the old sum and the low
-// halves are added in T+3, the high halves in T+4, and the sum is written in T+5 (D = 4),
-// so the macro always has a free cycle after an access. At two and three lanes the sum is formed in T+3 and
-// written D = 3 or 2 cycles after the read. Read commands for the loader and the register
-// port only fetch a word.
+// captured at the end of T+2. The mode is applied to the old sum and the low halves are
+// added in T+3, the high halves in T+4, and the sum is written in T+5 (D = 4). Read
+// commands for the loader and the register port only fetch a word. Banks with 8 words a
+// cell sit on a 1024x64 macro, banks with 4 on a 512x64 macro.
 module aoa_cov_bank #(
-  parameter int NUM_LANES = 2,
-  parameter int BANK = 0
+  parameter int BANK = 0,
+  parameter int WORD_BITS = 3
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
 
-  input  logic                   clear_valid,
-  input  logic [8:0]             clear_addr,
+  input  logic        clear_valid,
+  input  logic [9:0]  clear_addr,
 
-  input  logic                   acc_valid,
-  input  logic [6:0]             acc_cell,
-  input  logic [NUM_LANES*4-1:0] acc_bank,
-  input  logic [NUM_LANES*2-1:0] acc_quarter,
-  input  logic [NUM_LANES*48-1:0] product,
-  input  logic [6:0]             write_cell,
-  input  logic                   late_alone,
-  input  logic                   late_halve,
+  input  logic        acc_valid,
+  input  logic [6:0]  acc_cell,
+  input  logic [2:0]  acc_bank,
+  input  logic [2:0]  acc_word,
+  input  logic [47:0] product,
+  input  logic [6:0]  write_cell,
+  input  logic        late_alone,
+  input  logic        late_halve,
 
-  input  logic [NUM_LANES-1:0]   read_valid,
-  input  logic [6:0]             read_cell,
-  input  logic [NUM_LANES*4-1:0] read_bank,
-  input  logic [NUM_LANES*2-1:0] read_quarter,
-  input  logic [NUM_LANES-1:0]   read_capture,
-  output logic [63:0]            read_data
+  input  logic        read_valid,
+  input  logic [6:0]  read_cell,
+  input  logic [2:0]  read_bank,
+  input  logic [2:0]  read_word,
+  input  logic        read_capture,
+  output logic [63:0] read_data
 );
 
-  localparam int DELAY = (NUM_LANES == 1) ? 4 : (NUM_LANES == 3) ? 2 : 3;
-
-  // At three lanes lane l only ever serves the banks b with b mod 3 = l, because entry
-  // 3c + l lives in bank (3c + l) mod 9. Such a bank watches that lane alone.
-  localparam int FIRST_LANE = (NUM_LANES == 3) ? BANK % 3 : 0;
-  localparam int LAST_LANE = (NUM_LANES == 3) ? BANK % 3 : NUM_LANES - 1;
+  localparam int ADDR_BITS = 7 + WORD_BITS;
 
   // command decode
-  logic       acc_hit;
-  logic [1:0] acc_lane;
-  logic [1:0] acc_word;
-  logic       read_hit;
-  logic [1:0] read_word;
+  logic acc_hit;
+  logic read_hit;
 
-  always_comb begin
-    acc_hit = 1'b0;
-    acc_lane = 2'd0;
-    acc_word = 2'd0;
-    read_hit = 1'b0;
-    read_word = 2'd0;
-    for (int lane = FIRST_LANE; lane <= LAST_LANE; lane++) begin
-      if (acc_valid && acc_bank[4*lane +: 4] == 4'(BANK)) begin
-        acc_hit = 1'b1;
-        acc_lane = 2'(lane);
-        acc_word = acc_quarter[2*lane +: 2];
-      end
-      if (read_valid[lane] && read_bank[4*lane +: 4] == 4'(BANK)) begin
-        read_hit = 1'b1;
-        read_word = read_quarter[2*lane +: 2];
-      end
-    end
-  end
+  assign acc_hit = acc_valid && acc_bank == 3'(BANK);
+  assign read_hit = read_valid && read_bank == 3'(BANK);
 
   // accumulate pipeline: stage 1 reads, stage 2 captures the old sum
-  logic       stage1_valid;
-  logic       stage2_valid;
-  logic       stage3_valid;
-  logic [1:0] stage1_lane;
-  logic [1:0] stage2_lane;
-  logic [1:0] stage1_word;
-  logic [1:0] stage2_word;
-  logic [1:0] stage3_word;
-  logic       stage3_alone;
-  logic       stage3_halve;
-  logic       command_clk;
+  logic                 stage1_valid;
+  logic                 stage2_valid;
+  logic                 stage3_valid;
+  logic [WORD_BITS-1:0] stage1_word;
+  logic [WORD_BITS-1:0] stage2_word;
+  logic [WORD_BITS-1:0] stage3_word;
+  logic                 stage3_alone;
+  logic                 stage3_halve;
+  logic                 command_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,8 +64,8 @@ module aoa_cov_bank #(
     end
   end
 
-  // Each stage's word, lane and mode are taken when the stage before it is valid and
-  // used in the next cycle, so their gate opens only while a command is in flight.
+  // Each stage's word and mode are taken when the stage before it is valid and used in
+  // the next cycle, so their gate opens only while a command is in flight.
   aoa_clock_gate u_command_gate (
     .clk       (clk),
     .enable    (acc_hit | stage1_valid | stage2_valid | stage3_valid),
@@ -101,9 +74,7 @@ module aoa_cov_bank #(
   );
 
   always_ff @(posedge command_clk) begin
-    stage1_lane <= acc_lane;
-    stage1_word <= acc_word;
-    stage2_lane <= stage1_lane;
+    stage1_word <= acc_word[WORD_BITS-1:0];
     stage2_word <= stage1_word;
     stage3_word <= stage2_word;
     stage3_alone <= late_alone;
@@ -118,7 +89,7 @@ module aoa_cov_bank #(
   logic        read_held_load;
   logic        read_held_clk;
 
-  assign read_held_load = stage2_valid | (|read_capture);
+  assign read_held_load = stage2_valid | read_capture;
 
   aoa_clock_gate u_read_held_gate (
     .clk       (clk),
@@ -135,43 +106,20 @@ module aoa_cov_bank #(
 
   // product capture
   // The lane's product of slot T is in its register in T+3, one cycle after the read data
-  // has arrived. At one lane its low halves are added there straight from the lane, and
-  // only the top eight bits of each part are kept for T+4. At two and three lanes the
-  // whole product is taken at T+2.
-  localparam int HELD_BITS = (DELAY == 4) ? 16 : 48;
-
-  logic [HELD_BITS-1:0] product_held;
-  logic                 product_load;
-  logic                 product_clk;
-
-  assign product_load = (DELAY == 4) ? stage3_valid : stage2_valid;
+  // has arrived. Its low halves are added there straight from the lane, and only the top
+  // eight bits of each part are kept for T+4.
+  logic [15:0] product_held;
+  logic        product_clk;
 
   aoa_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (product_load),
+    .enable    (stage3_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
-  logic [47:0] product_picked;
-
-  always_comb begin
-    product_picked = product[48*FIRST_LANE +: 48];
-    for (int lane = FIRST_LANE + 1; lane <= LAST_LANE; lane++) begin
-      if (stage2_lane == 2'(lane)) begin
-        product_picked = product[48*lane +: 48];
-      end
-    end
-  end
-
-  if (DELAY == 4) begin : g_held_top
-    always_ff @(posedge product_clk) begin
-      product_held <= {product_picked[47:40], product_picked[23:16]};
-    end
-  end else begin : g_held_whole
-    always_ff @(posedge product_clk) begin
-      product_held <= product_picked;
-    end
+  always_ff @(posedge product_clk) begin
+    product_held <= {product[47:40], product[23:16]};
   end
 
   // mode applied to the old sum
@@ -204,163 +152,128 @@ module aoa_cov_bank #(
     end
   end
 
-  // macro port
-  logic        write_due;
-  logic [1:0]  write_word;
-  logic        sram_enable;
-  logic        sram_write;
-  logic        sram_read;
-  logic [8:0]  sram_addr;
-  logic [63:0] sram_wdata;
+  // split sum
+  // The low halves take the mode's base plus the product's low halves in T+3, and the
+  // high halves the mode's base plus the product's bits 23:16 of each part, sign-extended,
+  // with the low halves' carries, in T+4. The read register still holds the old sum in
+  // T+4, because no read of this bank lands 1, 2 or 4 cycles after another, so each half
+  // of the write data loads once an access, from a gate of its own.
+  logic                 stage4_valid;
+  logic [WORD_BITS-1:0] stage4_word;
+  logic                 stage4_alone;
+  logic                 stage4_halve;
+  logic                 carry_held_i;
+  logic                 carry_held_q;
+  logic [16:0]          low_i;
+  logic [16:0]          low_q;
+  logic [15:0]          high_base_i;
+  logic [15:0]          high_base_q;
+  logic [31:0]          write_low;
+  logic [31:0]          write_high;
+  logic                 low_clk;
+  logic                 high_clk;
 
-  if (DELAY == 4) begin : g_split_sum
-    // The low halves take the mode's base plus the product's low halves in T+3, and the
-    // high halves the mode's base plus the product's bits 23:16 of each part, sign-extended,
-    // with the low halves' carries, in T+4. The read register still holds the old sum in
-    // T+4, because the next read of this bank lands at its end, so each half of the write
-    // data loads once an access, from a gate of its own.
-    logic        stage4_valid;
-    logic [1:0]  stage4_word;
-    logic        stage4_alone;
-    logic        stage4_halve;
-    logic        carry_held_i;
-    logic        carry_held_q;
-    logic [16:0] low_i;
-    logic [16:0] low_q;
-    logic [15:0] high_base_i;
-    logic [15:0] high_base_q;
-    logic [31:0] write_low;
-    logic [31:0] write_high;
-    logic        low_clk;
-    logic        high_clk;
+  logic [15:0] product_low_i;
+  logic [15:0] product_low_q;
 
-    logic [15:0] product_low_i;
-    logic [15:0] product_low_q;
+  // The lane's product changes every cycle on a bus shared by the five banks, so the low
+  // adders see it only in the cycle that uses it, to keep them from toggling.
+  assign product_low_i = product[15:0] & {16{stage3_valid}};
+  assign product_low_q = product[39:24] & {16{stage3_valid}};
 
-    // The lanes' products change every cycle on a bus shared by the nine banks, so the
-    // low adders see them only in the cycle that uses them, to keep them from toggling.
-    assign product_low_i = product_picked[15:0] & {16{stage3_valid}};
-    assign product_low_q = product_picked[39:24] & {16{stage3_valid}};
+  assign low_i = 17'(base_i[15:0]) + 17'(product_low_i) + 17'(carry_i);
+  assign low_q = 17'(base_q[15:0]) + 17'(product_low_q) + 17'(carry_q);
 
-    assign low_i = 17'(base_i[15:0]) + 17'(product_low_i) + 17'(carry_i);
-    assign low_q = 17'(base_q[15:0]) + 17'(product_low_q) + 17'(carry_q);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage4_valid <= 1'b0;
-      end else begin
-        stage4_valid <= stage3_valid;
-      end
-    end
-
-    always_ff @(posedge command_clk) begin
-      stage4_word <= stage3_word;
-      stage4_alone <= stage3_alone;
-      stage4_halve <= stage3_halve;
-    end
-
-    always_comb begin
-      if (stage4_alone) begin
-        high_base_i = 16'd0;
-        high_base_q = 16'd0;
-      end else if (stage4_halve) begin
-        high_base_i = {old_i[31], old_i[31:17]};
-        high_base_q = {old_q[31], old_q[31:17]};
-      end else begin
-        high_base_i = old_i[31:16];
-        high_base_q = old_q[31:16];
-      end
-    end
-
-    assign write_due = stage4_valid;
-    assign write_word = stage4_word;
-
-    // The clear writes the reset value. No sum is in flight until the clear is over, so
-    // clear_valid, which fans out to every bank, stays out of the data path.
-    aoa_clock_gate u_low_gate (
-      .clk       (clk),
-      .enable    (stage3_valid | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (low_clk)
-    );
-
-    aoa_clock_gate u_high_gate (
-      .clk       (clk),
-      .enable    (stage4_valid | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (high_clk)
-    );
-
-    always_ff @(posedge low_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_low <= 32'd0;
-      end else begin
-        write_low <= {low_q[15:0], low_i[15:0]};
-      end
-    end
-
-    always_ff @(posedge low_clk) begin
-      carry_held_i <= low_i[16];
-      carry_held_q <= low_q[16];
-    end
-
-    always_ff @(posedge high_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_high <= 32'd0;
-      end else begin
-        write_high[15:0] <= high_base_i + 16'($signed(product_held[7:0])) + 16'(carry_held_i);
-        write_high[31:16] <= high_base_q + 16'($signed(product_held[15:8])) + 16'(carry_held_q);
-      end
-    end
-
-    assign sram_wdata = {write_high[31:16], write_low[31:16], write_high[15:0], write_low[15:0]};
-  end else begin : g_joint_sum
-    logic [63:0] sum;
-
-    assign sum[31:0] = base_i + 32'($signed(product_held[23:0])) + 32'(carry_i);
-    assign sum[63:32] = base_q + 32'($signed(product_held[47:24])) + 32'(carry_q);
-
-    if (DELAY == 3) begin : g_registered_write
-      logic [63:0] write_data;
-      logic        write_clk;
-
-      assign write_due = stage3_valid;
-      assign write_word = stage3_word;
-
-      aoa_clock_gate u_write_gate (
-        .clk       (clk),
-        .enable    (stage3_valid | clear_valid),
-        .scan_en   (scan_en),
-        .gated_clk (write_clk)
-      );
-
-      always_ff @(posedge write_clk) begin
-        write_data <= clear_valid ? 64'd0 : sum;
-      end
-
-      assign sram_wdata = write_data;
-    end else begin : g_direct_write
-      logic clearing;
-
-      assign write_due = stage2_valid;
-      assign write_word = stage2_word;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          clearing <= 1'b0;
-        end else begin
-          clearing <= clear_valid;
-        end
-      end
-
-      assign sram_wdata = clearing ? 64'd0 : sum;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
     end
   end
 
-  logic access_due;
-  logic address_clk;
+  always_ff @(posedge command_clk) begin
+    stage4_word <= stage3_word;
+    stage4_alone <= stage3_alone;
+    stage4_halve <= stage3_halve;
+  end
 
-  assign access_due = clear_valid | write_due | acc_hit | read_hit;
+  always_comb begin
+    if (stage4_alone) begin
+      high_base_i = 16'd0;
+      high_base_q = 16'd0;
+    end else if (stage4_halve) begin
+      high_base_i = {old_i[31], old_i[31:17]};
+      high_base_q = {old_q[31], old_q[31:17]};
+    end else begin
+      high_base_i = old_i[31:16];
+      high_base_q = old_q[31:16];
+    end
+  end
+
+  // The clear writes the reset value. No sum is in flight until the clear is over, so
+  // clear_valid, which fans out to every bank, stays out of the data path.
+  aoa_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (stage3_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  aoa_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (stage4_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_low <= 32'd0;
+    end else begin
+      write_low <= {low_q[15:0], low_i[15:0]};
+    end
+  end
+
+  always_ff @(posedge low_clk) begin
+    carry_held_i <= low_i[16];
+    carry_held_q <= low_q[16];
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_high <= 32'd0;
+    end else begin
+      write_high[15:0] <= high_base_i + 16'($signed(product_held[7:0])) + 16'(carry_held_i);
+      write_high[31:16] <= high_base_q + 16'($signed(product_held[15:8])) + 16'(carry_held_q);
+    end
+  end
+
+  // macro port
+  // A 1024x64 bank takes a clear write in every cycle of the clear, a 512x64 bank in every
+  // second one.
+  logic                 clear_due;
+  logic [ADDR_BITS-1:0] clear_word_addr;
+  logic                 write_due;
+  logic                 access_due;
+  logic                 address_clk;
+  logic                 sram_enable;
+  logic                 sram_write;
+  logic                 sram_read;
+  logic [ADDR_BITS-1:0] sram_addr;
+  logic [63:0]          sram_wdata;
+
+  if (WORD_BITS == 3) begin : g_clear_every_cycle
+    assign clear_due = clear_valid;
+    assign clear_word_addr = clear_addr;
+  end else begin : g_clear_every_second_cycle
+    assign clear_due = clear_valid & ~clear_addr[0];
+    assign clear_word_addr = clear_addr[9:1];
+  end
+
+  assign write_due = stage4_valid;
+  assign access_due = clear_due | write_due | acc_hit | read_hit;
+  assign sram_wdata = {write_high[31:16], write_low[31:16], write_high[15:0], write_low[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,8 +282,8 @@ module aoa_cov_bank #(
       sram_read <= 1'b0;
     end else begin
       sram_enable <= access_due;
-      sram_write <= clear_valid | write_due;
-      sram_read <= (acc_hit | read_hit) & ~(clear_valid | write_due);
+      sram_write <= clear_due | write_due;
+      sram_read <= (acc_hit | read_hit) & ~(clear_due | write_due);
     end
   end
 
@@ -384,27 +297,39 @@ module aoa_cov_bank #(
   );
 
   always_ff @(posedge address_clk) begin
-    if (clear_valid) begin
-      sram_addr <= clear_addr;
+    if (clear_due) begin
+      sram_addr <= clear_word_addr;
     end else if (write_due) begin
-      sram_addr <= {write_cell, write_word};
+      sram_addr <= {write_cell, stage4_word};
     end else if (acc_hit) begin
-      sram_addr <= {acc_cell, acc_word};
+      sram_addr <= {acc_cell, acc_word[WORD_BITS-1:0]};
     end else begin
-      sram_addr <= {read_cell, read_word};
+      sram_addr <= {read_cell, read_word[WORD_BITS-1:0]};
     end
   end
 
-  aoa_sram_512x64 #(
-    .CHECK_GAP (NUM_LANES == 1)
-  ) u_sram (
-    .clk    (clk),
-    .enable (sram_enable),
-    .write  (sram_write),
-    .read   (sram_read),
-    .addr   (sram_addr),
-    .wdata  (sram_wdata),
-    .rdata  (sram_rdata)
-  );
+  if (WORD_BITS == 3) begin : g_deep
+    aoa_sram_1024x64 u_sram (
+      .clk    (clk),
+      .enable (sram_enable),
+      .write  (sram_write),
+      .read   (sram_read),
+      .addr   (sram_addr),
+      .wdata  (sram_wdata),
+      .rdata  (sram_rdata)
+    );
+  end else begin : g_shallow
+    aoa_sram_512x64 #(
+      .CHECK_GAP (1'b1)
+    ) u_sram (
+      .clk    (clk),
+      .enable (sram_enable),
+      .write  (sram_write),
+      .read   (sram_read),
+      .addr   (sram_addr),
+      .wdata  (sram_wdata),
+      .rdata  (sram_rdata)
+    );
+  end
 
 endmodule

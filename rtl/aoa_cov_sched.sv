@@ -1,11 +1,9 @@
 // Accumulation sequencer with the count and exponent table.
-// After the post-reset clear a frame of 36/NUM_LANES cycles runs freely. A snapshot is
-// calibrated and reads its table word in its frame 0, and in frame 1 its entries go out
-// on the slot bus to the lanes and banks. Loads are decided in the table's slot 2, and the
-// loader reads its 36 words in the banks' free slots of the next frame.
-module aoa_cov_sched #(
-  parameter int NUM_LANES = 2
-) (
+// After the post-reset clear a frame of 36 cycles runs freely. A snapshot is calibrated
+// and reads its table word in its frame 0, and in frame 1 its entries go out on the slot
+// bus to the lane and the banks, entry e in cycle e. Loads are decided in the table's slot
+// 2, and the loader reads its 36 words in the banks' free slots of the next frame.
+module aoa_cov_sched (
   input  logic                        clk,
   input  logic                        rst_n,
   output logic                        clear_busy,
@@ -22,24 +20,24 @@ module aoa_cov_sched #(
 
   // slot bus to the lanes and banks
   output logic                        clear_valid,
-  output logic [8:0]                  clear_addr,
+  output logic [9:0]                  clear_addr,
   output logic                        select_valid,
-  output logic [NUM_LANES*8-1:0]      select_row,
-  output logic [NUM_LANES*8-1:0]      select_col,
+  output logic [7:0]                  select_row,
+  output logic [7:0]                  select_col,
   output logic                        acc_valid,
   output logic [6:0]                  acc_cell,
   output logic [6:0]                  write_cell,
   output logic                        late_alone,
   output logic                        late_halve,
   output logic [4:0]                  acc_shift,
-  output logic [NUM_LANES*4-1:0]      acc_bank,
-  output logic [NUM_LANES*2-1:0]      acc_quarter,
-  output logic [NUM_LANES-1:0]        read_valid,
+  output logic [2:0]                  acc_bank,
+  output logic [2:0]                  acc_word,
+  output logic                        read_valid,
   output logic [6:0]                  read_cell,
-  output logic [NUM_LANES*4-1:0]      read_bank,
-  output logic [NUM_LANES*2-1:0]      read_quarter,
-  output logic [NUM_LANES-1:0]        read_capture,
-  input  logic [9*64-1:0]             bank_data,
+  output logic [2:0]                  read_bank,
+  output logic [2:0]                  read_word,
+  output logic                        read_capture,
+  input  logic [aoa_pkg::COV_BANKS*64-1:0] bank_data,
 
   // register port
   input  logic [23:0]                 min_count,
@@ -60,22 +58,21 @@ module aoa_cov_sched #(
   output logic                        load_taken,
   output logic [23:0]                 load_count,
   output logic [4:0]                  load_exp,
-  output logic [NUM_LANES-1:0]        return_valid,
-  output logic [NUM_LANES*6-1:0]      return_entry,
-  output logic [NUM_LANES*64-1:0]     return_data,
+  output logic                        return_valid,
+  output logic [5:0]                  return_entry,
+  output logic [63:0]                 return_data,
   input  logic                        scan_en
 );
 
-  localparam int FRAME = 36 / NUM_LANES;
-  localparam int WRITE_LAG = (NUM_LANES == 3) ? 3 : 4;
+  localparam int FRAME = 36;
   localparam logic [23:0] COUNT_MAX = 24'hFF_FFFF;
   localparam logic [23:0] COUNT_HALVED = 24'h80_0000;
 
   // post-reset clear
-  // A bank takes a clear write every second cycle, so the 512 words take 1,024 cycles. The
-  // frame starts at CLEAR_END + 1, while the last writes are still going. The earliest
-  // bank access of any kind after that comes S + 3 cycles into the frame, which is at
-  // least two cycles after the last clear write.
+  // A 1024x64 bank takes a clear write in every cycle and the 512x64 bank in every second
+  // one, so both take 1,024 cycles. The frame starts at CLEAR_END + 1, while the last
+  // writes are still going. The earliest bank access of any kind after that comes 39
+  // cycles into the frame, which is 27 cycles after the last clear write.
   localparam logic [9:0] CLEAR_END = 10'd1011;
 
   logic [9:0] clear_count;
@@ -103,17 +100,17 @@ module aoa_cov_sched #(
       clear_active <= 1'b1;
       clear_count <= 10'd0;
       clear_valid <= 1'b0;
-      clear_addr <= 9'd0;
+      clear_addr <= 10'd0;
     end else begin
-      clear_valid <= clear_active & ~clear_count[0];
-      clear_addr <= clear_count[9:1];
+      clear_valid <= clear_active;
+      clear_addr <= clear_count;
       if (clear_active) begin
         clear_count <= clear_count + 10'd1;
       end
       if (clear_last) begin
         clear_busy <= 1'b0;
       end
-      if (clear_count == 10'd1022) begin
+      if (clear_count == 10'd1023) begin
         clear_active <= 1'b0;
       end
     end
@@ -498,44 +495,33 @@ module aoa_cov_sched #(
   assign select_valid = running & frame1_valid;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      logic [5:0] entry;
-      entry = 6'(NUM_LANES * int'(next_cycle) + lane);
-      select_row[8*lane +: 8] <= 8'd1 << aoa_pkg::entry_row(entry);
-      select_col[8*lane +: 8] <= 8'd1 << aoa_pkg::entry_col(entry);
-    end
+    select_row <= 8'd1 << aoa_pkg::entry_row(next_cycle);
+    select_col <= 8'd1 << aoa_pkg::entry_col(next_cycle);
   end
 
-  // slot bus, entry NUM_LANES * c + l of frame cycle c
-  // The lanes take slot c in cycle c + 1. At one lane the banks take it a cycle earlier, in
-  // cycle c, so that the loader's reads, which keep their cycle, fall two cycles after a
-  // bank's read. At two and three lanes the banks take it with the lanes. The cell of the
-  // write and the window mode are delayed here once for all banks, each of which registers
-  // the mode once more itself.
+  // slot bus, entry c in frame cycle c
+  // The lane takes slot c in cycle c + 1, and the banks take it a cycle earlier, in cycle
+  // c, so that the loader's reads, which keep their cycle, fall two cycles after a bank's
+  // read. The cell of the write and the window mode are delayed here once for all banks,
+  // each of which registers the mode once more itself.
   logic       acc_alone;
   logic       acc_halve;
   logic [6:0] slot_cell;
   logic [6:0] acc_cell_late [3];
   logic       alone_delayed;
   logic       halve_delayed;
-  logic [5:0] bank_cycle;
 
-  assign write_cell = acc_cell_late[WRITE_LAG - 2];
-  assign bank_cycle = (NUM_LANES == 1) ? next_cycle : frame_cycle;
-  assign acc_cell = (NUM_LANES == 1) ? frame1_cell : slot_cell;
+  assign write_cell = acc_cell_late[2];
+  assign acc_cell = frame1_cell;
 
-  logic [5:0]           slot_cycle;
-  logic [NUM_LANES-1:0] slot_read;
-  logic                 slot_read_reg;
-  logic [6:0]           slot_read_cell;
+  logic [5:0] slot_cycle;
+  logic       slot_read;
+  logic       slot_read_reg;
+  logic [6:0] slot_read_cell;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      logic [5:0] entry;
-      entry = 6'(NUM_LANES * int'(bank_cycle) + lane);
-      acc_bank[4*lane +: 4] <= 4'(entry % 6'd9);
-      acc_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
-    end
+    acc_bank <= aoa_pkg::entry_bank(next_cycle);
+    acc_word <= aoa_pkg::entry_word(next_cycle);
   end
 
   always_ff @(posedge frame_head_clk) begin
@@ -555,15 +541,8 @@ module aoa_cov_sched #(
   end
 
   // A bank registers the mode at the end of its read-data cycle, T + 2.
-  if (NUM_LANES == 1) begin : g_mode_early
-    assign late_alone = alone_delayed;
-    assign late_halve = halve_delayed;
-  end else begin : g_mode_late
-    always_ff @(posedge frame_head_clk) begin
-      late_alone <= alone_delayed;
-      late_halve <= halve_delayed;
-    end
-  end
+  assign late_alone = alone_delayed;
+  assign late_halve = halve_delayed;
 
   always_ff @(posedge frame_head_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -577,13 +556,13 @@ module aoa_cov_sched #(
   // The cycle, bank and entry of the read-back are read only with their stage's valid flag,
   // so they keep older values while no read is in flight. A skipped covariance read still
   // takes the stale entry into return_entry, which the loader reads only with return_valid.
-  logic [NUM_LANES-1:0] return_stage_valid [3];
-  logic                 read_back_load;
-  logic                 read_back_clk;
+  logic return_stage_valid [3];
+  logic read_back_load;
+  logic read_back_clk;
 
-  assign read_back_load = readout_now | cov_now | (|slot_read) | (|read_valid) |
-                          (|return_stage_valid[0]) | (|return_stage_valid[1]) |
-                          (|return_stage_valid[2]) | (|return_valid) | ~rst_n;
+  assign read_back_load = readout_now | cov_now | slot_read | read_valid |
+                          return_stage_valid[0] | return_stage_valid[1] |
+                          return_stage_valid[2] | return_valid | ~rst_n;
 
   aoa_clock_gate u_read_back_gate (
     .clk       (clk),
@@ -598,12 +577,9 @@ module aoa_cov_sched #(
 
   always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_read <= '0;
+      slot_read <= 1'b0;
     end else begin
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        slot_read[lane] <= running & (readout_now |
-          (cov_now & (6'(NUM_LANES * int'(frame_cycle) + lane) == cov_entry_held)));
-      end
+      slot_read <= running & (readout_now | (cov_now & frame_cycle == cov_entry_held));
     end
   end
 
@@ -613,7 +589,7 @@ module aoa_cov_sched #(
 
   always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= '0;
+      read_valid <= 1'b0;
     end else begin
       read_valid <= slot_read;
     end
@@ -625,29 +601,25 @@ module aoa_cov_sched #(
   end
 
   always_ff @(posedge read_back_clk) begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      logic [5:0] entry;
-      entry = 6'(NUM_LANES * int'(slot_cycle) + lane);
-      read_bank[4*lane +: 4] <= 4'(entry % 6'd9);
-      read_quarter[2*lane +: 2] <= 2'(entry / 6'd9);
-    end
+    read_bank <= aoa_pkg::entry_bank(slot_cycle);
+    read_word <= aoa_pkg::entry_word(slot_cycle);
     read_cycle <= slot_cycle;
   end
 
   // Read data is in the bank's capture register three cycles after the read bus. The
   // frame cycle follows the read for two cycles, and the entry and a one-hot bank select
   // are registered for the third, so the return multiplexer is a plain AND-OR.
-  logic [5:0]             return_stage_cycle [2];
-  logic                   return_stage_reg [3];
-  logic [NUM_LANES*6-1:0] return_stage_entry;
-  logic [NUM_LANES*9-1:0] return_stage_select;
+  logic [5:0]                  return_stage_cycle [2];
+  logic                        return_stage_reg [3];
+  logic [5:0]                  return_stage_entry;
+  logic [aoa_pkg::COV_BANKS-1:0] return_stage_select;
 
   assign read_capture = return_stage_valid[1];
 
   always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
-        return_stage_valid[stage] <= '0;
+        return_stage_valid[stage] <= 1'b0;
       end
     end else begin
       return_stage_valid[0] <= read_valid;
@@ -665,35 +637,29 @@ module aoa_cov_sched #(
   always_ff @(posedge read_back_clk) begin
     return_stage_cycle[0] <= read_cycle;
     return_stage_cycle[1] <= return_stage_cycle[0];
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      logic [5:0] entry;
-      entry = 6'(NUM_LANES * int'(return_stage_cycle[1]) + lane);
-      return_stage_entry[6*lane +: 6] <= entry;
-      for (int bank = 0; bank < 9; bank++) begin
-        return_stage_select[9*lane + bank] <= return_stage_valid[1][lane] && entry % 6'd9 == 6'(bank);
-      end
+    return_stage_entry <= return_stage_cycle[1];
+    for (int bank = 0; bank < aoa_pkg::COV_BANKS; bank++) begin
+      return_stage_select[bank] <= return_stage_valid[1] &&
+                                   aoa_pkg::entry_bank(return_stage_cycle[1]) == 3'(bank);
     end
   end
 
-  // Return bus and register port reads share the lanes' data registers. A covariance read
+  // Return bus and register port reads share the lane's data register. A covariance read
   // of an entry above 35 selects no bank and so captures 0.
-  logic [NUM_LANES*64-1:0] picked;
-  logic                    capture;
-  logic                    capture_clk;
-  logic                    cov_capture;
+  logic [63:0] picked;
+  logic        capture;
+  logic        capture_clk;
+  logic        cov_capture;
 
   always_comb begin
     picked = '0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      for (int bank = 0; bank < 9; bank++) begin
-        picked[64*lane +: 64] = picked[64*lane +: 64] |
-          ({64{return_stage_select[9*lane + bank]}} & bank_data[64*bank +: 64]);
-      end
+    for (int bank = 0; bank < aoa_pkg::COV_BANKS; bank++) begin
+      picked = picked | ({64{return_stage_select[bank]}} & bank_data[64*bank +: 64]);
     end
   end
 
-  assign cov_capture = (|return_stage_valid[2] & return_stage_reg[2]) | cov_skip;
-  assign capture = |return_stage_valid[2] | cov_skip;
+  assign cov_capture = (return_stage_valid[2] & return_stage_reg[2]) | cov_skip;
+  assign capture = return_stage_valid[2] | cov_skip;
 
   aoa_clock_gate u_return_gate (
     .clk       (clk),
@@ -707,40 +673,13 @@ module aoa_cov_sched #(
     return_data <= picked;
   end
 
-  if (NUM_LANES == 1) begin : g_one_lane
-    assign cov_read_data = return_data;
-  end else begin : g_lane_select
-    logic [1:0] cov_lane;
-    logic [1:0] cov_lane_held;
-
-    always_comb begin
-      cov_lane = 2'd0;
-      for (int lane = 1; lane < NUM_LANES; lane++) begin
-        if (return_stage_valid[2][lane]) begin
-          cov_lane = 2'(lane);
-        end
-      end
-    end
-
-    always_ff @(posedge capture_clk) begin
-      cov_lane_held <= cov_lane;
-    end
-
-    always_comb begin
-      cov_read_data = return_data[63:0];
-      for (int lane = 1; lane < NUM_LANES; lane++) begin
-        if (cov_lane_held == 2'(lane)) begin
-          cov_read_data = return_data[64*lane +: 64];
-        end
-      end
-    end
-  end
+  assign cov_read_data = return_data;
 
   always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid <= '0;
+      return_valid <= 1'b0;
     end else begin
-      return_valid <= return_stage_reg[2] ? '0 : return_stage_valid[2];
+      return_valid <= return_stage_reg[2] ? 1'b0 : return_stage_valid[2];
     end
   end
 

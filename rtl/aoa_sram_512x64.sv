@@ -33,11 +33,11 @@ module aoa_sram_512x64 #(
     .A_BIST_BM   (64'd0)
   );
 
-  // At the slow corner the macro needs more than a 6.51 ns cycle from one access to the
-  // next, and its Liberty has no arc that shows it. A schedule for 153.6 MHz therefore
-  // leaves a free cycle after every access, and its instance sets CHECK_GAP. Reset holds
-  // enable low, so the check needs no reset of its own, and an unknown enable before the
-  // reset does not count as an access.
+  // At the slow corner the macro needs about 6.5 ns from one access to the next, and its
+  // Liberty has no arc that shows it. The schedules of the banks and the search leave a
+  // free cycle after every access, and their instances set CHECK_GAP. Reset holds enable
+  // low, so the check needs no reset of its own, and an unknown enable before the reset
+  // does not count as an access.
   if (CHECK_GAP) begin : g_gap_check
     access_gap : assert property (@(posedge clk) !(enable === 1'b1 && $past(enable) === 1'b1))
     else $error("512x64 macro accessed in two consecutive cycles");

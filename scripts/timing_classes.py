@@ -23,7 +23,7 @@ CLASSES = [
     ("Jacobi multiplier", lambda e, s: e.startswith("u_jacobi.u_multiplier") or s.startswith("u_jacobi.u_multiplier")),
     ("Jacobi matrix and sort", lambda e, s: e.startswith("u_jacobi.")),
     ("bank read-modify-write", lambda e, s: re.match(r"u_accumulator\.g_bank\[\d+\]\.u_bank\.", e)),
-    ("lane operand select", lambda e, s: e.startswith("u_accumulator.g_lane")),
+    ("lane operand select", lambda e, s: e.startswith("u_accumulator.u_lane.")),
     ("sequencer", lambda e, s: e.startswith("u_accumulator.")),
     ("report stream", lambda e, s: e.startswith("u_rpt_out.") or s == "rpt_ready" or e in ("rpt_valid", "snap_ready") or e.startswith("rpt_data")),
     ("register core", lambda e, s: e.startswith(("u_reg_core.", "u_regport."))),
