@@ -56,6 +56,6 @@ endef
 # run_bench FILE_LIST,PLUSARGS,LOG: one testbench run in the four-state simulator;
 # it passes when the run's last line is BENCH PASS
 define run_bench
-timeout 900 poppy sim -f $(1) --top aoa_tb --seed 1 --threads 1 $(2) +period_ns=6.510 > $(3) 2>&1; \
+timeout 900 poppy sim -f $(1) --top aoa_tb --seed 1 --threads 1 $(2) +period_ns=8.138 > $(3) 2>&1; \
   status=$$?; last=$$(tail -1 $(3)); echo "$(2): $$last"; [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 endef
