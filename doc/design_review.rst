@@ -670,3 +670,86 @@ Liberty, by one reviewer who had no part in it. The plan was then fixed as below
        are planned again so that writes keep the opposite parity to reads.
      - the bench's cell_cycles at the sweep clamp; the assertion in the
        eigenvector store that no read and write meet in one cycle
+
+Cost-down derivative (release 1.6)
+----------------------------------
+
+The plan for the derivative with four 1024x64 and one 512x64 covariance macros
+was read against the requirements, the released project (its specification,
+interface page, sequencer and bank RTL, locked testbench and release 1.5's run
+record) and the kit's SRAM Liberty and LEF files, by one reviewer who had no
+part in it. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The entry-to-bank rule allowed maps that the bank pipeline corrupts. It
+       forbade a bank's reads 2 and 4 cycles apart but not 1 apart. The bank
+       loads its read register two cycles after the command and holds it to
+       the high half's cycle, and loads the low write half a cycle after the
+       capture, so a second read one cycle later overwrites both. With two
+       equal snapshots of y0 = 100 and y1 = -50+30j, entry 0 is written as
+       (-10000, -6000), entry 1's value, instead of (20000, 0).
+     - high
+     - The map also keeps two reads of one bank from falling 1, 2 or 4 cycles
+       apart. Bank 4 takes cycles 0, 9, 18 and 27, and every 1024x64 bank's
+       reads are at least three cycles apart. The Murphi pipeline model holds
+       the banks' read and write-data registers.
+     - the pipeline model on the specified map, and its broken map with reads
+       one cycle apart, which fails; the locked bench
+   * - 36
+     - Clearing only the table breaks the locked bench. Every test begins by
+       checking that the post-reset clear takes 400 to 1,024 cycles. A
+       table-only clear ends after about 260 cycles, so every item fails.
+     - high
+     - The clear stays a full clear. A 1024x64 bank takes its 1,024 writes in
+       consecutive cycles, the 512x64 bank every second cycle, and snap_ready
+       rises at the same cycle as before.
+     - the locked bench's clear check in every test; the specification's
+       argument that no access reaches a word before its clear write, and the
+       model's clear check
+   * - 37
+     - With the covariance words left uncleared, a register-port read of a
+       window's first snapshot in flight returns a word from before the reset.
+     - high
+     - Resolved by the full clear of finding 36.
+     - the locked bench's register reads after a reset
+   * - 38
+     - The 33.0 mW goal is missed by estimate. The 1024x64's larger read and
+       write energy adds about 1.5 mW to the banks' 4.67 mW at the same
+       accesses, and four fewer bank pipelines give back about 0.45 mW, about
+       33.6 mW in all. The power check takes a macro state's probability as
+       the product of its enable pins' duties, so a bank whose access rate
+       doubles shows about four times as much.
+     - high
+     - The goal is 34.0 mW. The study derives the check's estimate for the
+       chosen enables, and a power trial with the ledger comes at the first
+       routed layout.
+     - sign-off's power goal on both revisions; the power ledger of the trial
+       and of the recorded base
+   * - 39
+     - A 1024x64 bank is accessed in consecutive cycles, which its Liberty has
+       no arc for, and at the worst table entry (7.58 ns) its data with OCV and
+       0.25 ns is not valid before the next clock edge.
+     - medium
+     - The 1024x64 macros' clock slew is held to 0.35 ns and their A_DOUT
+       loads to 34 fF, which keep the Liberty's figure under 7.51 ns.
+     - the SRAM clock report, with both figures, on both revisions
+   * - 40
+     - Smaller points. An outline sized from the first placement lands near
+       56.5% once routed. The east margin falls to about 50 um with 120 um
+       gaps. A bank 4 off its nine-cycle pattern fires the 512x64 gap check.
+       Two 2048x64 macros hold only 32 of the 36 words.
+     - low
+     - The outline is set from the first routed layout with the ECO's
+       allowance in. The east buses pass through the free column of row S2.
+       Bank 4 keeps its nine-cycle pattern.
+     - the utilization report on both revisions; the 512x64 gap assertion in
+       every bench run
