@@ -8,7 +8,8 @@ if {[string match *.def $layout] || [string match *.v $layout]} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
   read_lef $platform/sg13g2_tech.lef
   read_lef $platform/sg13g2_stdcell.lef
-  foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist} {
     if {[file exists $platform/$macro.lef]} {
       read_lef $platform/$macro.lef
     } else {
