@@ -10,6 +10,7 @@ import sys
 import klayout.db as db
 
 MACROS = [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
