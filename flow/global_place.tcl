@@ -53,47 +53,63 @@ repair_tie_fanout
 # placer must not chain inverters along it.
 [[ord::get_db_block] findNet scan_en] setDoNotTouch 1
 
+# Macro pin registers
+# Every enable, address and data input of a macro comes from a register that
+# the RTL meant to stand beside its pin, and every A_DOUT bit goes to a capture
+# register. The placer left them where the sequencer and the lanes pulled them:
+# half of bank 2's logic sat in channel CS beside banks 1 and 4, whose end at
+# gap 1 then overflowed on the global routes. So these registers are set beside
+# their pins, in the channel that the pins face, and held there while the placer
+# spreads the rest; the legalizer then takes them. The 1024x64 macros' read
+# loads stay short that way too. The rows next to a macro's edge carry the
+# wires into its pins, so the registers start two rows out.
+set row_height [ord::microns_to_dbu 3.78]
+set halo [ord::microns_to_dbu $macro_halo]
+set anchored {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[string match A_DOUT* $pin]} {
+      set cells [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+      set depth 2
+    } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN)} $pin]} {
+      set driver [driver_of $net]
+      set cells [expr {$driver ne "NULL" && [string match *dbITerm* $driver] ? [list [$driver getInst]] : {}}]
+      set depth [expr {[string match A_DIN* $pin] ? 4 : 6}]
+    } else {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set faces_south [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+    foreach cell $cells {
+      if {[[$cell getMaster] findMTerm CLK] eq "NULL" || $cell in $anchored} {
+        continue
+      }
+      set y [expr {$faces_south ? [$box yMin] - $halo - ($depth + 1) * $row_height : [$box yMax] + $halo + $depth * $row_height}]
+      $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $y
+      $cell setPlacementStatus FIRM
+      lappend anchored $cell
+    }
+  }
+}
+puts "macro pin registers: [llength $anchored] set beside their pins"
+
 # Timing-driven placement weights nets by slack, but keeps none of its own
 # buffers and sizes: with ideal clocks and no routes it added 4% of cell area
 # (5,000 buffers) that sign-off did not need. Repair after placement and after
 # the tree does what the timing then asks for.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
-
-# Read registers of the 1024x64 macros
-# A load of an A_DOUT net that the placer left farther than
-# sram_read_pull_distance from its pin moves beside the pin, in the channel that
-# the pin faces, so that the net keeps within the macro's read load. The
-# legalizer takes it from there.
-set pulled 0
-set row_height [ord::microns_to_dbu 3.78]
-set pull_distance [ord::microns_to_dbu $sram_read_pull_distance]
-set halo [ord::microns_to_dbu $macro_halo]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach pin [macro_read_pins $inst] {
-    set iterm [$inst findITerm [lindex [split $pin /] end]]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set faces_south [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set cell [$load getInst]
-      lassign [$load getAvgXY] found x y
-      if {abs($x - $pin_x) + abs($y - $pin_y) <= $pull_distance} {
-        continue
-      }
-      set width [[$cell getMaster] getWidth]
-      set y_new [expr {$faces_south ? [$box yMin] - $halo - 2 * $row_height : [$box yMax] + $halo + $row_height}]
-      $cell setLocation [expr {$pin_x - $width / 2}] $y_new
-      incr pulled
-    }
-  }
+foreach cell $anchored {
+  $cell setPlacementStatus PLACED
 }
-puts "read registers: $pulled loads of 1024x64 read pins moved beside their pins"
 
 # Shared tie cells
 # One tie cell a load costs about 7% of the cell area. Now that the loads have

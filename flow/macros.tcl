@@ -40,7 +40,7 @@ lassign [master_size $eigen_master] eigen_width eigen_height
 
 # South band
 # S1 sits on the core edge with banks 0 to 2 facing up into channel CS, and S2
-# holds banks 3 and 4 facing down into CS. The third column of S2 stays free.
+# holds banks 3 and 4 facing down into CS. The third column of S2 holds no bank.
 set row_s1 0.0
 set row_s2 [expr {ceil(($bank_height + $channel_cs) / $row_height) * $row_height}]
 set south_top [expr {$row_s2 + $bank_height}]
@@ -63,16 +63,15 @@ lappend placements [list [dict get $roles manifold_b] $manifold_b_x $row_n1 R0]
 
 # Center band
 # The table sits over the gap between the first two bank columns, facing down
-# into the sequencer's channel, and the eigenvector store stands on the east edge.
+# into the sequencer's channel. The eigenvector store stands in the third
+# column of row S2, level with the tops of banks 3 and 4 and facing up into the
+# Jacobi engine, so that no macro parts the engine.
 set table_x [snap [expr {$west_margin + $bank_width + $bank_gap / 2 - $table_width / 2}] $site_width]
 set table_y [snap [expr {$south_top + $table_channel}] $row_height]
 lappend placements [list [dict get $roles table] $table_x $table_y R0]
-set eigen_x [snap [expr {$core_width - $eigen_width}] $site_width]
-if {$eigen_x + $eigen_width > $core_width} {
-  set eigen_x [expr {$eigen_x - $site_width}]
-}
-set eigen_y [snap [expr {$south_top + $eigen_height_share * ($row_n1 - $south_top)}] $row_height]
-lappend placements [list [dict get $roles eigen] $eigen_x $eigen_y R0]
+set eigen_x [snap [expr {$west_margin + 2 * ($bank_width + $bank_gap)}] $site_width]
+set eigen_y [expr {$south_top - $eigen_height}]
+lappend placements [list [dict get $roles eigen] $eigen_x $eigen_y MX]
 
 foreach placement $placements {
   lassign $placement inst x y orientation
@@ -97,7 +96,7 @@ proc blockage {x1 y1 x2 y2 {density 0}} {
 }
 
 # Bus channels of the south band: the west margin, the two gaps and the east
-# margin beside row S1. Above S1 the east margin opens into the free column of S2.
+# margin beside row S1. Above S1 the east margin opens into the third column of S2.
 set first_column [snap $west_margin $site_width]
 blockage 0 $row_s1 [expr {$first_column - $macro_halo}] $south_top
 for {set column 1} {$column < 3} {incr column} {

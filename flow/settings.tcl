@@ -42,12 +42,12 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 5787 sites by 459 rows (2777.76 x 1735.02 um), sized so that the
-# routed design with the ECO's cells sits at 56%. Its inset of about 15 um is a
-# whole number of Metal2 and Metal1 pitches, so that the routing tracks drawn
-# from the die's corner also line up with the cell pins.
+# The core is 5787 sites by 450 rows (2777.76 x 1701.00 um), sized so that the
+# routed design with the ECO's cells sits at 56% (runs, Release 1.6). Its inset
+# of about 15 um is a whole number of Metal2 and Metal1 pitches, so that the
+# routing tracks drawn from the die's corner also line up with the cell pins.
 set core_sites 5787
-set core_rows 459
+set core_rows 450
 set core_inset_x 15.36
 set core_inset_y 15.12
 set track_x_pitch 0.48
@@ -69,15 +69,17 @@ set utilization_eco 0.5
 # The product and return buses cross the south band in the west margin and the
 # two gaps between the bank columns, which take most of the outline's width
 # beyond the banks. Channel CS takes the pins and the bank-local logic of all
-# five banks. The third column of row S2 holds no macro: it is left to
-# standard cells and to the buses of the east margin, which is too narrow for
-# them alone.
+# five banks. The third column of row S2 holds no bank: below the eigenvector
+# store at its top, it is left to standard cells and to the buses of the east
+# margin, which is too narrow for them alone. Channel CS is sized for the global
+# routes where the buses leave gap 1, in the gcells of the TopMetal1 straps,
+# whose via stacks take horizontal tracks: at 150 um they overflowed there by
+# 26 tracks (runs, Release 1.6).
 set west_margin 130.0
 set bank_gap 120.0
-set channel_cs 150.0
+set channel_cs 172.0
 set corridor 450.0
 set table_channel 100.0
-set eigen_height_share 0.55
 set macro_halo 6.0
 
 # Blockages and fences
@@ -142,7 +144,7 @@ set repair_dont_use {
 # plan's rule of 300 um, and for the repair and tree buffers that later stages
 # put where no cell stood (40 and 50 um left up to 13 cells beyond the rule on
 # the 153.6 MHz layout), and the control logic counts twice in the cover. No island stands within
-# spare_edge_clearance of the core edge, where the port buffers are. An island
+# spare_edge_clearance of a core edge with ports, where their buffers are. An island
 # at the west edge took the sites beside the snapshot port buffers, so hold
 # repair could no longer turn them into delay cells in place and inserted 650
 # more hold buffers instead (runs, Release 1.2). spare_area_limit is the
@@ -196,14 +198,12 @@ set sram_lead_tolerance 0.1
 # arc for, so its data must leave before the next clock edge with OCV and the
 # uncertainty. The Liberty keeps it under 7.51 ns only while the clock pin's
 # slew stays within 0.35 ns and each A_DOUT net's load within 34 fF. The branch
-# drivers are sized for the slew, and the capture registers are pulled to their
-# pins after global placement. Both stages aim below the limits, for the wire
-# that routing adds.
+# drivers are sized for the slew, and the capture registers stand beside their
+# pins from global placement on. The tree aims below the slew limit, for the
+# wire that routing adds.
 set sram_clock_slew_limit 0.35
 set sram_read_load_limit 0.034
 set sram_clock_slew_target 0.25
-set sram_read_load_target 0.020
-set sram_read_pull_distance 20.0
 set sram_branch_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair after the tree

@@ -173,12 +173,14 @@ proc gain {key} {
 foreach key $keys {
   set uncovered($key) 1
 }
-# Bins beside the core edge are covered but hold no island: the port buffers
-# stand there, and hold repair resizes them in place.
+# Bins beside the core's west, south and north edges are covered but hold no
+# island: the port buffers stand there, and hold repair resizes them in place.
+# The east edge has no port, and its margin beside row S1 is too narrow for an
+# island that keeps the clearance.
 set candidates {}
 foreach key $keys {
   lassign $bin_place($key) x y
-  if {$x - [$core xMin] >= $clearance && [$core xMax] - $x >= $clearance && $y - [$core yMin] >= $clearance && [$core yMax] - $y >= $clearance} {
+  if {$x - [$core xMin] >= $clearance && $y - [$core yMin] >= $clearance && [$core yMax] - $y >= $clearance} {
     lappend candidates $key
   }
 }

@@ -105,7 +105,7 @@ dict for {role insts} [macro_roles] {
     dict set found $role [lindex $insts 0]
   }
 }
-set expected {bank0 MX bank1 MX bank2 MX bank3 R0 bank4 R0 manifold_a R0 manifold_b R0 table R0 eigen R0}
+set expected {bank0 MX bank1 MX bank2 MX bank3 R0 bank4 R0 manifold_a R0 manifold_b R0 table R0 eigen MX}
 set macros_ok 1
 dict for {role orientation} $expected {
   if {![dict exists $found $role]} {
@@ -127,7 +127,7 @@ if {$placed == [dict size $expected]} {
     }
   }
   # Row S2 stands on one line, channel CS at least channel_cs above row S1,
-  # and its third column is free.
+  # and its third column holds the eigenvector store at its top and no bank.
   set s1_top [lindex [box_of [dict get $found bank0]] 3]
   set s2_bottom [lindex [box_of [dict get $found bank3]] 1]
   if {[lindex [box_of [dict get $found bank4]] 1] != $s2_bottom} {
@@ -140,10 +140,15 @@ if {$placed == [dict size $expected]} {
   }
   set s2_top [lindex [box_of [dict get $found bank3]] 3]
   set free_x [lindex [box_of [dict get $found bank2]] 0]
+  set eigen [dict get $found eigen]
+  if {[lindex [box_of $eigen] 0] != $free_x || [lindex [box_of $eigen] 3] != $s2_top} {
+    fail "the eigenvector store is not at the top of the third column of row S2"
+    set macros_ok 0
+  }
   foreach inst $macros {
     lassign [box_of $inst] x1 y1 x2 y2
-    if {$x2 > $free_x && $y1 < $s2_top && $y2 > $s2_bottom} {
-      fail "[$inst getName] stands in the free column of row S2"
+    if {$inst ne $eigen && $x2 > $free_x && $y1 < $s2_top && $y2 > $s2_bottom} {
+      fail "[$inst getName] stands in the third column of row S2"
       set macros_ok 0
     }
   }

@@ -184,6 +184,7 @@ if {![llength $deep_banks]} {
 }
 foreach inst $deep_banks {
   set name [$inst getName]
+  set label [string map {\\ ""} $name]
   set read_pins [macro_read_pins $inst]
   if {![llength $read_pins]} {
     fail "$name has no A_DOUT net"
@@ -199,12 +200,12 @@ foreach inst $deep_banks {
         set worst $pin
       }
     }
-    lappend lines [format "%-48s %-6s %10.3f %12.1f" $name $corner $slew [expr {$load * 1000}]]
+    lappend lines [format "%-48s %-6s %10.3f %12.1f" $label $corner $slew [expr {$load * 1000}]]
     if {$slew > $sram_clock_slew_limit} {
-      lappend failures [format "1024x64 clock slew %.3f ns at %s/%s at %s is over %.2f ns" $slew $name $sram_clock_pin $corner $sram_clock_slew_limit]
+      lappend failures [format "1024x64 clock slew %.3f ns at %s/%s at %s is over %.2f ns" $slew $label $sram_clock_pin $corner $sram_clock_slew_limit]
     }
     if {$load > $sram_read_load_limit} {
-      lappend failures [format "1024x64 read load %.1f fF on %s at %s is over %.0f fF" [expr {$load * 1000}] $worst $corner \
+      lappend failures [format "1024x64 read load %.1f fF on %s at %s is over %.0f fF" [expr {$load * 1000}] [string map {\\ ""} $worst] $corner \
         [expr {$sram_read_load_limit * 1000}]]
     }
   }

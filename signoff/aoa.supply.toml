@@ -39,7 +39,6 @@ VDD = [
   ["TopMetal1", 2637.160, 75.000],
   ["TopMetal1", 2712.760, 75.000],
   ["TopMetal1", 2788.360, 75.000],
-  ["TopMetal1", 2863.960, 75.000],
   ["TopMetal1", 66.760, 225.000],
   ["TopMetal1", 142.360, 225.000],
   ["TopMetal1", 217.960, 225.000],
@@ -77,7 +76,6 @@ VDD = [
   ["TopMetal1", 2637.160, 225.000],
   ["TopMetal1", 2712.760, 225.000],
   ["TopMetal1", 2788.360, 225.000],
-  ["TopMetal1", 2863.960, 225.000],
   ["TopMetal1", 66.760, 375.000],
   ["TopMetal1", 142.360, 375.000],
   ["TopMetal1", 217.960, 375.000],
@@ -115,7 +113,6 @@ VDD = [
   ["TopMetal1", 2637.160, 375.000],
   ["TopMetal1", 2712.760, 375.000],
   ["TopMetal1", 2788.360, 375.000],
-  ["TopMetal1", 2863.960, 375.000],
   ["TopMetal1", 66.760, 525.000],
   ["TopMetal1", 142.360, 525.000],
   ["TopMetal1", 217.960, 525.000],
@@ -153,7 +150,6 @@ VDD = [
   ["TopMetal1", 2637.160, 525.000],
   ["TopMetal1", 2712.760, 525.000],
   ["TopMetal1", 2788.360, 525.000],
-  ["TopMetal1", 2863.960, 525.000],
   ["TopMetal1", 66.760, 675.000],
   ["TopMetal1", 142.360, 675.000],
   ["TopMetal1", 217.960, 675.000],
@@ -191,7 +187,6 @@ VDD = [
   ["TopMetal1", 2637.160, 675.000],
   ["TopMetal1", 2712.760, 675.000],
   ["TopMetal1", 2788.360, 675.000],
-  ["TopMetal1", 2863.960, 675.000],
   ["TopMetal1", 66.760, 825.000],
   ["TopMetal1", 142.360, 825.000],
   ["TopMetal1", 217.960, 825.000],
@@ -229,7 +224,6 @@ VDD = [
   ["TopMetal1", 2637.160, 825.000],
   ["TopMetal1", 2712.760, 825.000],
   ["TopMetal1", 2788.360, 825.000],
-  ["TopMetal1", 2863.960, 825.000],
   ["TopMetal1", 66.760, 975.000],
   ["TopMetal1", 142.360, 975.000],
   ["TopMetal1", 217.960, 975.000],
@@ -267,7 +261,6 @@ VDD = [
   ["TopMetal1", 2637.160, 975.000],
   ["TopMetal1", 2712.760, 975.000],
   ["TopMetal1", 2788.360, 975.000],
-  ["TopMetal1", 2863.960, 975.000],
   ["TopMetal1", 66.760, 1125.000],
   ["TopMetal1", 142.360, 1125.000],
   ["TopMetal1", 217.960, 1125.000],
@@ -305,7 +298,6 @@ VDD = [
   ["TopMetal1", 2637.160, 1125.000],
   ["TopMetal1", 2712.760, 1125.000],
   ["TopMetal1", 2788.360, 1125.000],
-  ["TopMetal1", 2863.960, 1125.000],
   ["TopMetal1", 66.760, 1275.000],
   ["TopMetal1", 142.360, 1275.000],
   ["TopMetal1", 217.960, 1275.000],
@@ -343,7 +335,6 @@ VDD = [
   ["TopMetal1", 2637.160, 1275.000],
   ["TopMetal1", 2712.760, 1275.000],
   ["TopMetal1", 2788.360, 1275.000],
-  ["TopMetal1", 2863.960, 1275.000],
   ["TopMetal1", 66.760, 1425.000],
   ["TopMetal1", 142.360, 1425.000],
   ["TopMetal1", 217.960, 1425.000],
@@ -381,7 +372,6 @@ VDD = [
   ["TopMetal1", 2637.160, 1425.000],
   ["TopMetal1", 2712.760, 1425.000],
   ["TopMetal1", 2788.360, 1425.000],
-  ["TopMetal1", 2863.960, 1425.000],
   ["TopMetal1", 66.760, 1575.000],
   ["TopMetal1", 142.360, 1575.000],
   ["TopMetal1", 217.960, 1575.000],
@@ -419,45 +409,6 @@ VDD = [
   ["TopMetal1", 2637.160, 1575.000],
   ["TopMetal1", 2712.760, 1575.000],
   ["TopMetal1", 2788.360, 1575.000],
-  ["TopMetal1", 2863.960, 1575.000],
-  ["TopMetal1", 66.760, 1725.000],
-  ["TopMetal1", 142.360, 1725.000],
-  ["TopMetal1", 217.960, 1725.000],
-  ["TopMetal1", 293.560, 1725.000],
-  ["TopMetal1", 369.160, 1725.000],
-  ["TopMetal1", 444.760, 1725.000],
-  ["TopMetal1", 520.360, 1725.000],
-  ["TopMetal1", 595.960, 1725.000],
-  ["TopMetal1", 671.560, 1725.000],
-  ["TopMetal1", 747.160, 1725.000],
-  ["TopMetal1", 822.760, 1725.000],
-  ["TopMetal1", 898.360, 1725.000],
-  ["TopMetal1", 973.960, 1725.000],
-  ["TopMetal1", 1049.560, 1725.000],
-  ["TopMetal1", 1125.160, 1725.000],
-  ["TopMetal1", 1200.760, 1725.000],
-  ["TopMetal1", 1276.360, 1725.000],
-  ["TopMetal1", 1351.960, 1725.000],
-  ["TopMetal1", 1427.560, 1725.000],
-  ["TopMetal1", 1503.160, 1725.000],
-  ["TopMetal1", 1578.760, 1725.000],
-  ["TopMetal1", 1654.360, 1725.000],
-  ["TopMetal1", 1729.960, 1725.000],
-  ["TopMetal1", 1805.560, 1725.000],
-  ["TopMetal1", 1881.160, 1725.000],
-  ["TopMetal1", 1956.760, 1725.000],
-  ["TopMetal1", 2032.360, 1725.000],
-  ["TopMetal1", 2107.960, 1725.000],
-  ["TopMetal1", 2183.560, 1725.000],
-  ["TopMetal1", 2259.160, 1725.000],
-  ["TopMetal1", 2334.760, 1725.000],
-  ["TopMetal1", 2410.360, 1725.000],
-  ["TopMetal1", 2485.960, 1725.000],
-  ["TopMetal1", 2561.560, 1725.000],
-  ["TopMetal1", 2637.160, 1725.000],
-  ["TopMetal1", 2712.760, 1725.000],
-  ["TopMetal1", 2788.360, 1725.000],
-  ["TopMetal1", 2863.960, 1725.000],
 ]
 VSS = [
   ["TopMetal1", 28.960, 150.000],
@@ -497,7 +448,6 @@ VSS = [
   ["TopMetal1", 2599.360, 150.000],
   ["TopMetal1", 2674.960, 150.000],
   ["TopMetal1", 2750.560, 150.000],
-  ["TopMetal1", 2826.160, 150.000],
   ["TopMetal1", 28.960, 300.000],
   ["TopMetal1", 104.560, 300.000],
   ["TopMetal1", 180.160, 300.000],
@@ -535,7 +485,6 @@ VSS = [
   ["TopMetal1", 2599.360, 300.000],
   ["TopMetal1", 2674.960, 300.000],
   ["TopMetal1", 2750.560, 300.000],
-  ["TopMetal1", 2826.160, 300.000],
   ["TopMetal1", 28.960, 450.000],
   ["TopMetal1", 104.560, 450.000],
   ["TopMetal1", 180.160, 450.000],
@@ -573,7 +522,6 @@ VSS = [
   ["TopMetal1", 2599.360, 450.000],
   ["TopMetal1", 2674.960, 450.000],
   ["TopMetal1", 2750.560, 450.000],
-  ["TopMetal1", 2826.160, 450.000],
   ["TopMetal1", 28.960, 600.000],
   ["TopMetal1", 104.560, 600.000],
   ["TopMetal1", 180.160, 600.000],
@@ -611,7 +559,6 @@ VSS = [
   ["TopMetal1", 2599.360, 600.000],
   ["TopMetal1", 2674.960, 600.000],
   ["TopMetal1", 2750.560, 600.000],
-  ["TopMetal1", 2826.160, 600.000],
   ["TopMetal1", 28.960, 750.000],
   ["TopMetal1", 104.560, 750.000],
   ["TopMetal1", 180.160, 750.000],
@@ -649,7 +596,6 @@ VSS = [
   ["TopMetal1", 2599.360, 750.000],
   ["TopMetal1", 2674.960, 750.000],
   ["TopMetal1", 2750.560, 750.000],
-  ["TopMetal1", 2826.160, 750.000],
   ["TopMetal1", 28.960, 900.000],
   ["TopMetal1", 104.560, 900.000],
   ["TopMetal1", 180.160, 900.000],
@@ -687,7 +633,6 @@ VSS = [
   ["TopMetal1", 2599.360, 900.000],
   ["TopMetal1", 2674.960, 900.000],
   ["TopMetal1", 2750.560, 900.000],
-  ["TopMetal1", 2826.160, 900.000],
   ["TopMetal1", 28.960, 1050.000],
   ["TopMetal1", 104.560, 1050.000],
   ["TopMetal1", 180.160, 1050.000],
@@ -725,7 +670,6 @@ VSS = [
   ["TopMetal1", 2599.360, 1050.000],
   ["TopMetal1", 2674.960, 1050.000],
   ["TopMetal1", 2750.560, 1050.000],
-  ["TopMetal1", 2826.160, 1050.000],
   ["TopMetal1", 28.960, 1200.000],
   ["TopMetal1", 104.560, 1200.000],
   ["TopMetal1", 180.160, 1200.000],
@@ -763,7 +707,6 @@ VSS = [
   ["TopMetal1", 2599.360, 1200.000],
   ["TopMetal1", 2674.960, 1200.000],
   ["TopMetal1", 2750.560, 1200.000],
-  ["TopMetal1", 2826.160, 1200.000],
   ["TopMetal1", 28.960, 1350.000],
   ["TopMetal1", 104.560, 1350.000],
   ["TopMetal1", 180.160, 1350.000],
@@ -801,7 +744,6 @@ VSS = [
   ["TopMetal1", 2599.360, 1350.000],
   ["TopMetal1", 2674.960, 1350.000],
   ["TopMetal1", 2750.560, 1350.000],
-  ["TopMetal1", 2826.160, 1350.000],
   ["TopMetal1", 28.960, 1500.000],
   ["TopMetal1", 104.560, 1500.000],
   ["TopMetal1", 180.160, 1500.000],
@@ -839,7 +781,6 @@ VSS = [
   ["TopMetal1", 2599.360, 1500.000],
   ["TopMetal1", 2674.960, 1500.000],
   ["TopMetal1", 2750.560, 1500.000],
-  ["TopMetal1", 2826.160, 1500.000],
   ["TopMetal1", 28.960, 1650.000],
   ["TopMetal1", 104.560, 1650.000],
   ["TopMetal1", 180.160, 1650.000],
@@ -877,43 +818,4 @@ VSS = [
   ["TopMetal1", 2599.360, 1650.000],
   ["TopMetal1", 2674.960, 1650.000],
   ["TopMetal1", 2750.560, 1650.000],
-  ["TopMetal1", 2826.160, 1650.000],
-  ["TopMetal1", 28.960, 1800.000],
-  ["TopMetal1", 104.560, 1800.000],
-  ["TopMetal1", 180.160, 1800.000],
-  ["TopMetal1", 255.760, 1800.000],
-  ["TopMetal1", 331.360, 1800.000],
-  ["TopMetal1", 406.960, 1800.000],
-  ["TopMetal1", 482.560, 1800.000],
-  ["TopMetal1", 558.160, 1800.000],
-  ["TopMetal1", 633.760, 1800.000],
-  ["TopMetal1", 709.360, 1800.000],
-  ["TopMetal1", 784.960, 1800.000],
-  ["TopMetal1", 860.560, 1800.000],
-  ["TopMetal1", 936.160, 1800.000],
-  ["TopMetal1", 1011.760, 1800.000],
-  ["TopMetal1", 1087.360, 1800.000],
-  ["TopMetal1", 1162.960, 1800.000],
-  ["TopMetal1", 1238.560, 1800.000],
-  ["TopMetal1", 1314.160, 1800.000],
-  ["TopMetal1", 1389.760, 1800.000],
-  ["TopMetal1", 1465.360, 1800.000],
-  ["TopMetal1", 1540.960, 1800.000],
-  ["TopMetal1", 1616.560, 1800.000],
-  ["TopMetal1", 1692.160, 1800.000],
-  ["TopMetal1", 1767.760, 1800.000],
-  ["TopMetal1", 1843.360, 1800.000],
-  ["TopMetal1", 1918.960, 1800.000],
-  ["TopMetal1", 1994.560, 1800.000],
-  ["TopMetal1", 2070.160, 1800.000],
-  ["TopMetal1", 2145.760, 1800.000],
-  ["TopMetal1", 2221.360, 1800.000],
-  ["TopMetal1", 2296.960, 1800.000],
-  ["TopMetal1", 2372.560, 1800.000],
-  ["TopMetal1", 2448.160, 1800.000],
-  ["TopMetal1", 2523.760, 1800.000],
-  ["TopMetal1", 2599.360, 1800.000],
-  ["TopMetal1", 2674.960, 1800.000],
-  ["TopMetal1", 2750.560, 1800.000],
-  ["TopMetal1", 2826.160, 1800.000],
 ]
