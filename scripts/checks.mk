@@ -186,18 +186,21 @@ layout-digest-fault:
 	  echo "layout-digest-fault: no FAIL verdict for the base (log $$log)"; exit 1; \
 	fi
 
-# Timing study of a new clock: every endpoint under 0.5 ns at the slow corner
-# with the tree built, before and after the tree stage's repair, by the plan's
-# classes
+# Timing study of a new clock: every endpoint under STUDY_THRESHOLD at the slow
+# corner with the tree built, before and after the tree stage's repair, by the
+# plan's classes. The layout folder is named from BUILD, since this file is
+# read before the Makefile sets LAYOUT.
 STUDY := $(BUILD)/study
+STUDY_THRESHOLD ?= 0.5
 
-timing-study: $(LAYOUT)/9_clock_tree.odb
+timing-study: $(BUILD)/layout/9_clock_tree.odb
 	mkdir -p $(STUDY)
 	for stage in 9_tree_built 9_clock_tree; do \
-	  TIMING_STAGE=$$stage STUDY_THRESHOLD=0.5 OUT=$(STUDY)/$$stage.tsv \
+	  TIMING_STAGE=$$stage STUDY_THRESHOLD=$(STUDY_THRESHOLD) OUT=$(STUDY)/$$stage.tsv \
 	    $(call run_layout,flow/timing_study.tcl,$(LOGS)/timing_study.$$stage.log) || exit 1; \
 	done
-	scripts/timing_classes.py built=$(STUDY)/9_tree_built.tsv repaired=$(STUDY)/9_clock_tree.tsv | tee $(STUDY)/classes.txt
+	scripts/timing_classes.py built=$(STUDY)/9_tree_built.tsv repaired=$(STUDY)/9_clock_tree.tsv > $(STUDY)/classes.txt; \
+	  status=$$?; cat $(STUDY)/classes.txt; exit $$status
 
 # The class table must refuse a study line that it cannot read.
 timing-classes-fault: timing-study

@@ -99,7 +99,8 @@ def main():
         print(line)
     for stage, rows in stages:
         failing = sum(1 for row in rows if row[1] < 0)
-        print(f"{stage}: {len(rows)} endpoints read, {failing} under 0 ns, worst {min(row[1] for row in rows):+.3f} ns")
+        worst = f"{min(row[1] for row in rows):+.3f} ns" if rows else "none under the study's threshold"
+        print(f"{stage}: {len(rows)} endpoints read, {failing} under 0 ns, worst {worst}")
 
 
 if __name__ == "__main__":
