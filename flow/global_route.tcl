@@ -98,6 +98,19 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# A full route of the repaired design
+# The incremental updates route the nets that repair touched around all the
+# others, and left a track of overflow at the mouth of gap 1 where a full route
+# of the same placement leaves none. So the routes are made again from scratch,
+# and the detailed router takes these. The router keeps its earlier congestion
+# markers and would write them into the new report, so they go first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete $reports/global_route.congestion.rpt
+global_route -congestion_report_file $reports/global_route.congestion.rpt
+
 # Antennas
 # A margin below the kit's ratios leaves room for what detailed routing adds.
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -108,16 +121,19 @@ puts "global route: $antennas antenna violations after repair"
 # Reports
 estimate_parasitics -global_routing
 report_corners $reports/global_route
+# The router writes the report only when some gcell is over capacity.
 set congested 0
 set overflow 0
-set file [open $reports/global_route.congestion.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {congestion:(\d+)} $line -> excess]} {
-    incr congested
-    incr overflow $excess
+if {[file exists $reports/global_route.congestion.rpt]} {
+  set file [open $reports/global_route.congestion.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
+      incr congested
+      incr overflow $excess
+    }
   }
+  close $file
 }
-close $file
 puts "global route: $congested gcells over capacity, $overflow tracks of overflow"
 
 save_stage 10_global_route

@@ -40,7 +40,10 @@ lassign [master_size $eigen_master] eigen_width eigen_height
 
 # South band
 # S1 sits on the core edge with banks 0 to 2 facing up into channel CS, and S2
-# holds banks 3 and 4 facing down into CS. The third column of S2 holds no bank.
+# holds banks 3 and 4 facing down into CS. Bank 4, a 512x64 macro, stands level
+# with the top of bank 3, so that the channel under it, which also carries the
+# buses from gap 1 to banks 1, 2 and 4, is 145 um taller. The third column of
+# S2 holds no bank.
 set row_s1 0.0
 set row_s2 [expr {ceil(($bank_height + $channel_cs) / $row_height) * $row_height}]
 set south_top [expr {$row_s2 + $bank_height}]
@@ -51,6 +54,9 @@ for {set index 0} {$index < $bank_count} {incr index} {
   set row [expr {$index / 3}]
   set x [snap [expr {$west_margin + $column * ($bank_width + $bank_gap)}] $site_width]
   set y [lindex [list $row_s1 $row_s2] $row]
+  if {$row == 1} {
+    set y [expr {$south_top - [lindex [master_size [[$inst getMaster] getName]] 1]}]
+  }
   set orientation [lindex {MX R0} $row]
   lappend placements [list $inst $x $y $orientation]
 }
@@ -63,14 +69,15 @@ lappend placements [list [dict get $roles manifold_b] $manifold_b_x $row_n1 R0]
 
 # Center band
 # The table sits over the gap between the first two bank columns, facing down
-# into the sequencer's channel. The eigenvector store stands in the third
-# column of row S2, level with the tops of banks 3 and 4 and facing up into the
-# Jacobi engine, so that no macro parts the engine.
+# into the sequencer's channel. The eigenvector store stands at the foot of the
+# third column of row S2, level with the bottom of bank 3 and facing up into the
+# Jacobi engine, which fills the column above it, so that no macro parts the
+# engine and the column stays open to the center band.
 set table_x [snap [expr {$west_margin + $bank_width + $bank_gap / 2 - $table_width / 2}] $site_width]
 set table_y [snap [expr {$south_top + $table_channel}] $row_height]
 lappend placements [list [dict get $roles table] $table_x $table_y R0]
 set eigen_x [snap [expr {$west_margin + 2 * ($bank_width + $bank_gap)}] $site_width]
-set eigen_y [expr {$south_top - $eigen_height}]
+set eigen_y $row_s2
 lappend placements [list [dict get $roles eigen] $eigen_x $eigen_y MX]
 
 foreach placement $placements {

@@ -126,12 +126,13 @@ if {$placed == [dict size $expected]} {
       set macros_ok 0
     }
   }
-  # Row S2 stands on one line, channel CS at least channel_cs above row S1,
-  # and its third column holds the eigenvector store at its top and no bank.
+  # Row S2's banks are level at the top, channel CS at least channel_cs above
+  # row S1, and the third column holds the eigenvector store at its foot and no
+  # bank.
   set s1_top [lindex [box_of [dict get $found bank0]] 3]
   set s2_bottom [lindex [box_of [dict get $found bank3]] 1]
-  if {[lindex [box_of [dict get $found bank4]] 1] != $s2_bottom} {
-    fail "bank4 does not stand in row S2 beside bank3"
+  if {[lindex [box_of [dict get $found bank4]] 3] != [lindex [box_of [dict get $found bank3]] 3]} {
+    fail "bank4 does not stand level with the top of bank3 in row S2"
     set macros_ok 0
   }
   if {$s2_bottom - $s1_top < [ord::microns_to_dbu $channel_cs]} {
@@ -141,8 +142,8 @@ if {$placed == [dict size $expected]} {
   set s2_top [lindex [box_of [dict get $found bank3]] 3]
   set free_x [lindex [box_of [dict get $found bank2]] 0]
   set eigen [dict get $found eigen]
-  if {[lindex [box_of $eigen] 0] != $free_x || [lindex [box_of $eigen] 3] != $s2_top} {
-    fail "the eigenvector store is not at the top of the third column of row S2"
+  if {[lindex [box_of $eigen] 0] != $free_x || [lindex [box_of $eigen] 1] != $s2_bottom} {
+    fail "the eigenvector store is not at the foot of the third column of row S2"
     set macros_ok 0
   }
   foreach inst $macros {
