@@ -69,8 +69,8 @@ set utilization_eco 0.5
 # The product and return buses cross the south band in the west margin and the
 # two gaps between the bank columns, which take most of the outline's width
 # beyond the banks. Channel CS takes the pins and the bank-local logic of all
-# five banks. The third column of row S2 holds no bank: below the eigenvector
-# store at its top, it is left to standard cells and to the buses of the east
+# five banks. The third column of row S2 holds no bank: above the eigenvector
+# store at its foot, it is left to standard cells and to the buses of the east
 # margin, which is too narrow for them alone. Channel CS is sized for the global
 # routes where the buses leave gap 1, in the gcells of the TopMetal1 straps,
 # whose via stacks take horizontal tracks: at 150 um they overflowed there by
