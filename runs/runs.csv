@@ -40,3 +40,4 @@ base_153m6,release 1.5 base with the macros' read enables from registers; full s
 power_trial_153m6,release 1.5 RTL with the isolated low adders and the four new gates (0d8baf9); trial layout with power slack and electrical only,52168,9317,GDS (power 40.63 mW),0.153,0.00,0.038,,,,1087648,55.5,release_1_5.rst
 base_153m6_power,release 1.5 base on 53b6f07 (power change, store lead 1.1 ns, center band's empty places in the spare cover); full sign-off with record,52168,9317,GDS and full sign-off (SIGNOFF PASS; power 40.72 mW),0.150,0.00,0.067,86,119,0,1089257,55.5,release_1_5.rst
 production_153m6_power,production ECO on base_153m6_power (41 cells; 18 pins over 0.9 ns before); full sign-off with record,52168,9317,ECO and full sign-off (SIGNOFF PASS; power 40.73 mW; hold at 60 ps),0.146,0.00,0.047,,,0,1089555,55.5,release_1_5.rst
+first_m1k,release 1.6 RTL (645ec6c) on the derivative floorplan of 0052b24 (450 rows; store at the foot of S2; CS 172 um); sign-off without record of placement grid macros routing antenna parasitics slack clocks electrical and power,48689,8638,GDS (power 37.16 mW over 34.0),0.737,0.00,0.083,0,0,,1016360,55.5,study_1_6.rst
