@@ -303,7 +303,10 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) scan-check
 
+# The schedule's own checks and their deliberate faults, then the protocol models
 model:
+	python3 model/accumulate.py
+	python3 tests/faults/bank_map.py
 	$(MAKE) -C model/murphi
 
 # Testbench in the four-state simulator, every run of design.json

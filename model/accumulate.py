@@ -3,7 +3,6 @@
 ANTENNAS = 8
 ENTRIES = 36
 CELLS = 128
-BANKS = 9
 ACC_BITS = 32
 COUNT_MAX = (1 << 24) - 1
 COUNT_HALVED = (COUNT_MAX >> 1) + 1
@@ -76,83 +75,150 @@ def unpack_word(word):
 
 # schedule
 
-def frame_length(num_lanes):
-    return ENTRIES // num_lanes
+# Entries of each bank in word order: four 1024x64 banks of 8 words a cell and one
+# 512x64 bank of 4, which keeps the nine-cycle pattern of the 512x64 banks before it.
+BANK_ENTRIES = (
+    (3, 6, 12, 15, 21, 24, 30, 33),
+    (1, 4, 10, 13, 19, 22, 28, 31),
+    (2, 7, 14, 17, 20, 25, 32, 35),
+    (5, 8, 11, 16, 23, 26, 29, 34),
+    (0, 9, 18, 27),
+)
+BANK_DEPTHS = (1024, 1024, 1024, 1024, 512)
+BANKS = len(BANK_ENTRIES)
+
+NUM_LANES = 1
+FRAME = ENTRIES // NUM_LANES
+WRITE_DELAY = 4
+LOADER_GAP = 2
+BANK_LAG = 1
+
+# Read gaps that corrupt the first entry. At 2 and 4 the second read falls on the
+# first entry's loader slot or write. At 1 it reloads the read register before the
+# high half is formed and the low write half before the write.
+READ_GAPS_BARRED = (1, 2, 4)
 
 
-def write_delay(num_lanes):
-    """D, from a bank's read of an entry to its write."""
-    return {1: 4, 2: 3, 3: 2}[num_lanes]
+class ScheduleError(Exception):
+    pass
 
 
-def loader_gap(num_lanes):
-    """From a bank's read of an entry to the loader's read of it."""
-    return 2 if num_lanes == 1 else 1
+def check_lanes(num_lanes):
+    if num_lanes != NUM_LANES:
+        raise ValueError(f"NUM_LANES = {num_lanes}: a 1024x64 bank takes 24 accesses a frame, "
+                         f"more than an 18- or 12-cycle frame holds, so only NUM_LANES = 1 is built")
 
 
-def bank_lag(num_lanes):
-    """From the sequencer's frame cycle of a slot to the bank's read of it."""
-    return 1 if num_lanes == 1 else 2
+def frame_length(num_lanes=NUM_LANES):
+    check_lanes(num_lanes)
+    return FRAME
 
 
-def bank_of(entry):
-    return entry % BANKS
+def bank_of(entry, bank_entries=BANK_ENTRIES):
+    for bank, entries in enumerate(bank_entries):
+        if entry in entries:
+            return bank
+    raise ValueError(f"entry {entry} is in no bank")
 
 
-def word_of(cell, entry):
-    return 4 * cell + entry // BANKS
+def word_of(cell, entry, bank_entries=BANK_ENTRIES):
+    """Macro address: {cell, word} with the entry's rank in its bank as the word."""
+    entries = bank_entries[bank_of(entry, bank_entries)]
+    return len(entries) * cell + entries.index(entry)
 
 
-def read_cycle(entry, num_lanes):
-    return entry // num_lanes
+def read_cycle(entry):
+    """Bank frame cycle of the snapshot read, one entry a cycle."""
+    return entry
 
 
-def bank_slots(num_lanes):
-    """Per bank, the frame cycles (mod S) of snapshot reads, writes and loader reads.
+def bank_slots(num_lanes=NUM_LANES, bank_entries=BANK_ENTRIES, bank_depths=BANK_DEPTHS):
+    """Per bank, the frame cycles (mod S) of snapshot reads, loader reads and writes.
 
-    Raises AssertionError if two accesses of one bank share a cycle, or, at one lane
-    (the 153.6 MHz part), if two accesses of one bank fall in adjacent cycles.
+    Raises ScheduleError if the map leaves an entry out or a bank too small, if two
+    accesses of one bank share a cycle, if two reads of one bank are 1, 2 or 4 cycles
+    apart, or if a 512x64 bank is accessed in consecutive cycles.
     """
-    length = frame_length(num_lanes)
-    delay = write_delay(num_lanes)
-    gap = loader_gap(num_lanes)
+    check_lanes(num_lanes)
+    placed = sorted(e for entries in bank_entries for e in entries)
+    if placed != list(range(ENTRIES)):
+        raise ScheduleError(f"the map does not hold every entry once: {placed}")
     slots = []
-    for bank in range(BANKS):
-        entries = [e for e in range(ENTRIES) if bank_of(e) == bank]
-        reads = [read_cycle(e, num_lanes) % length for e in entries]
-        writes = [(read_cycle(e, num_lanes) + delay) % length for e in entries]
-        loads = [(read_cycle(e, num_lanes) + gap) % length for e in entries]
-        every = reads + writes + loads
-        assert len(set(every)) == len(every), (num_lanes, bank, reads, writes, loads)
-        if num_lanes == 1:
+    for bank, (entries, depth) in enumerate(zip(bank_entries, bank_depths)):
+        if len(entries) * CELLS > depth:
+            raise ScheduleError(f"bank {bank}: {len(entries)} words a cell do not fit {depth} words")
+        reads = [read_cycle(e) % FRAME for e in entries]
+        loads = [(r + LOADER_GAP) % FRAME for r in reads]
+        writes = [(r + WRITE_DELAY) % FRAME for r in reads]
+        every = reads + loads + writes
+        for cycle in every:
+            if every.count(cycle) > 1:
+                raise ScheduleError(f"bank {bank}: two accesses in cycle {cycle}")
+        for first in reads:
+            for second in reads:
+                gap = (second - first) % FRAME
+                if gap in READ_GAPS_BARRED:
+                    raise ScheduleError(f"bank {bank}: reads in cycles {first} and {second}, "
+                                        f"{gap} apart, corrupt the first entry's sum")
+        if depth == 512:
             for cycle in every:
-                assert (cycle + 1) % length not in every, (bank, cycle, sorted(every))
-        slots.append({"reads": reads, "writes": writes, "loads": loads})
+                if (cycle + 1) % FRAME in every:
+                    raise ScheduleError(f"512x64 bank {bank} accessed in consecutive cycles "
+                                        f"{cycle} and {(cycle + 1) % FRAME}")
+        slots.append({"reads": reads, "loads": loads, "writes": writes})
     return slots
 
 
 # post-reset clear, in cycles from the release of the internal reset
-CLEAR_WORDS = 512
-CLEAR_SPACING = 2
-FRAME_START = 1012
+# A clear count reaches the macro pins two cycles later. clear_busy falls at
+# CLEAR_END and the frame counter starts in the next cycle, while the last clear
+# writes are still going.
+CLEAR_COUNTS = 1024
+CLEAR_LAG = 2
+CLEAR_END = 1011
+FRAME_START = CLEAR_END + 1
+TABLE_WORDS = 256
+TABLE_LAG = 1
 
 
-def clear_slots(num_lanes):
-    """Cycles of the clear writes of a bank, checked against the first accesses after it.
+def clear_writes(depth):
+    """(cycle, address) of a bank's clear writes: every count on a 1024x64 bank, even counts on a 512x64."""
+    step = CLEAR_COUNTS // depth
+    return [(CLEAR_LAG + count, count // step) for count in range(0, CLEAR_COUNTS, step)]
 
-    The frame counter starts at FRAME_START, while the last clear writes are still
-    going. The earliest snapshot access is the bank read of the first snapshot's frame
-    1, the earliest loader or register port access the read of entry 0 in the frame
-    after the first frame. Both must come at least two cycles after the last clear
-    write.
+
+def clear_slots(num_lanes=NUM_LANES, bank_entries=BANK_ENTRIES, bank_depths=BANK_DEPTHS,
+                frame_start=FRAME_START):
+    """Checks the clear of every bank against its first accesses after it.
+
+    The earliest snapshot access is the bank read of the first snapshot's frame 1,
+    the earliest loader or register port access the read in the loader's slot of
+    the frame after the first one. Each bank's first access must come after its
+    last clear write, on a 512x64 bank at least two cycles after. Returns the last
+    clear write and the first access of each bank, and the table's last clear write.
     """
-    length = frame_length(num_lanes)
-    writes = [CLEAR_SPACING + CLEAR_SPACING * word for word in range(CLEAR_WORDS)]
-    assert all(later - earlier >= 2 for earlier, later in zip(writes, writes[1:]))
-    snapshot = FRAME_START + 2 * length + bank_lag(num_lanes)
-    loader = FRAME_START + length + bank_lag(num_lanes) + loader_gap(num_lanes)
-    assert min(snapshot, loader) >= writes[-1] + 2, (num_lanes, writes[-1], snapshot, loader)
-    return writes
+    check_lanes(num_lanes)
+    figures = []
+    for bank, (entries, depth) in enumerate(zip(bank_entries, bank_depths)):
+        writes = clear_writes(depth)
+        if sorted(address for _, address in writes) != list(range(depth)):
+            raise ScheduleError(f"bank {bank}: the clear does not write every word once")
+        spacing = 2 if depth == 512 else 1
+        if any(later[0] - earlier[0] < spacing for earlier, later in zip(writes, writes[1:])):
+            raise ScheduleError(f"bank {bank}: clear writes closer than {spacing} cycles")
+        first_read = min(read_cycle(e) for e in entries)
+        snapshot = frame_start + 2 * FRAME + BANK_LAG + first_read
+        loader = frame_start + FRAME + BANK_LAG + LOADER_GAP + first_read
+        first = min(snapshot, loader)
+        last = writes[-1][0]
+        if first < last + spacing:
+            raise ScheduleError(f"bank {bank}: access in cycle {first} before or too close to "
+                                f"the last clear write in cycle {last}")
+        figures.append({"bank": bank, "last_clear": last, "first_access": first})
+    table_last = TABLE_LAG + TABLE_WORDS - 1
+    if table_last >= frame_start:
+        raise ScheduleError(f"table clear ends in cycle {table_last}, after the frame start")
+    return {"banks": figures, "table_last_clear": table_last, "frame_start": frame_start}
 
 
 class Window:
@@ -163,8 +229,8 @@ class Window:
 
 
 class Accumulator:
-    def __init__(self, num_lanes=2):
-        assert num_lanes in (1, 2, 3)
+    def __init__(self, num_lanes=NUM_LANES):
+        check_lanes(num_lanes)
         self.num_lanes = num_lanes
         self.frame = frame_length(num_lanes)
         self.coefficients = [(COEF_ONE, 0)] * ANTENNAS
@@ -286,10 +352,12 @@ class Accumulator:
 
 
 if __name__ == "__main__":
-    for lanes in (1, 2, 3):
-        bank_slots(lanes)
-        clear_slots(lanes)
+    bank_slots()
+    clear = clear_slots()
+    for bank in clear["banks"]:
+        print(f"bank {bank['bank']}: last clear write in cycle {bank['last_clear']}, "
+              f"first access in cycle {bank['first_access']}")
     model = Accumulator()
     raw = [(511, -512)] * ANTENNAS
     assert model.calibrate(raw) == [(511, -512)] * ANTENNAS
-    print("schedule and identity calibration check out")
+    print("bank map, schedule, clear and identity calibration check out")

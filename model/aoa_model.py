@@ -40,7 +40,7 @@ class BlockModel:
     """Registers as stored, and the transactions that the block sees in the order it
     takes them. A round loads every cell whose count reaches MIN_COUNT."""
 
-    def __init__(self, num_lanes=2):
+    def __init__(self, num_lanes=1):
         self.num_lanes = num_lanes
         self.reset()
         self.manifold_a = [0] * BEARINGS
