@@ -307,7 +307,7 @@ ci:
 model:
 	python3 model/accumulate.py
 	python3 tests/faults/bank_map.py
-	$(MAKE) -C model/murphi
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # Testbench in the four-state simulator, every run of design.json
 

@@ -1,21 +1,22 @@
--- Accumulation pipeline, cycle by cycle, at a reduced size.
+-- Accumulation pipeline at one lane, cycle by cycle, with the banks' data registers.
 --
--- LANES, DELAY, LOADER_GAP, FORWARD and OVERRIDE_CLEARS_EXP are set by a
--- header that the Makefile puts in front of this file, one per variant.
+-- BROKEN_MAP, LOADER_GAP, FORWARD and OVERRIDE_CLEARS_EXP are set by a header that
+-- the Makefile puts in front of this file, one per variant.
 --
--- Sizes are cut down with the bank pattern kept: nine banks of two words a
--- cell (four in the design), so a snapshot has 18 entries and the frame is
--- 18/LANES cycles. Every bank is then read at the same spacing as in the
--- design (9, 4 and 5, or 3 cycles). A word holds no sum but the window's
--- history (snapshots added, exponent, window parity), which is what decides
--- whether the words agree with the count and exponent in the table.
+-- The frame and the bank map are the design's: 36 entries, four 1024x64 banks of
+-- eight entries and one 512x64 bank of four. A word holds no sum but its entry and
+-- its window's history (snapshots added, exponent, window parity), and so do the
+-- bank's read data, read register and write halves. A write that carries another
+-- entry's sum, or a stale one, therefore shows at the macro pins.
 
 const
   CELLS: 2;
-  BANKS: 9;
-  WORDS: 2;
-  ENTRIES: BANKS * WORDS;
-  FRAME: ENTRIES / LANES;
+  ENTRIES: 36;
+  FRAME: 36;
+  BANKS: 5;
+  SMALL_BANK: 4;
+  DELAY: 4;
+  NO_ENTRY: ENTRIES;
 
   -- count and exponent ranges, scaled from 24-bit n, 5-bit s and 256 << s
   COUNT_MAX: 7;
@@ -25,16 +26,33 @@ const
 
 type
   cell_t: 0..CELLS - 1;
+  entry_t: 0..ENTRIES - 1;
+  bank_t: 0..BANKS - 1;
   cycle_t: 0..FRAME - 1;
   count_t: 0..COUNT_MAX;
   exp_t: 0..EXP_MAX;
   parity_t: 0..1;
   mode_t: enum { ADD, HALVE, ALONE };
 
+  -- steps of a cycle, in the order that keeps each register's old value for its readers
+  step_t: enum { WRITE, TAKE, HIGH, LOW, CAPTURE, READ };
+
   window_word: record
     count: count_t;
     exp: exp_t;
     parity: parity_t;
+  end;
+
+  -- sum in a bank register: its word and history, NO_ENTRY when empty or mixed
+  sum_t: record
+    cell: cell_t;
+    entry: 0..NO_ENTRY;
+    word: window_word;
+  end;
+
+  product_t: record
+    cell: cell_t;
+    entry: 0..NO_ENTRY;
   end;
 
   table_word: record
@@ -57,17 +75,24 @@ type
     parity: parity_t;
   end;
 
-  access_t: array [0..BANKS - 1] of 0..8;
+  access_t: array [bank_t] of 0..8;
 
 var
   cycle: cycle_t;
 
-  -- covariance banks and table, and the banks accessed in the last cycle
-  bank: array [cell_t] of array [0..BANKS - 1] of array [0..WORDS - 1] of window_word;
-  accessed: array [0..BANKS - 1] of boolean;
+  -- covariance words by entry, table, and whether the 512x64 bank was accessed last cycle
+  bank: array [cell_t] of array [entry_t] of window_word;
+  small_accessed: boolean;
   table: array [cell_t] of table_word;
 
-  -- snapshot stages: frame 0, frame 1, and the writes that spill into frame 2
+  -- bank registers: macro read data, read register, product's top bits, write halves
+  macro_out: array [bank_t] of sum_t;
+  read_held: array [bank_t] of sum_t;
+  product_held: array [bank_t] of product_t;
+  write_low: array [bank_t] of sum_t;
+  write_high: array [bank_t] of sum_t;
+
+  -- snapshot stages: frame 0, frame 1, and the entries that spill into frame 2
   frame0: snapshot_t;
   frame1: snapshot_t;
   frame2: snapshot_t;
@@ -82,9 +107,28 @@ var
   reference: array [cell_t] of table_word;
   window_parity: array [cell_t] of parity_t;
 
-function read_cycle(entry: 0..ENTRIES - 1): 0..ENTRIES;
+-- Bank of each entry. The broken map trades entries 12 and 14, so bank 0 reads in
+-- cycles 14 and 15, while every bank's slots stay distinct.
+function bank_of(entry: entry_t): bank_t;
 begin
-  return entry / LANES;
+  if BROKEN_MAP then
+    if entry = 12 then
+      return 2;
+    elsif entry = 14 then
+      return 0;
+    end;
+  end;
+  switch entry
+    case 3, 6, 12, 15, 21, 24, 30, 33:
+      return 0;
+    case 1, 4, 10, 13, 19, 22, 28, 31:
+      return 1;
+    case 2, 7, 14, 17, 20, 25, 32, 35:
+      return 2;
+    case 5, 8, 11, 16, 23, 26, 29, 34:
+      return 3;
+  end;
+  return 4;
 end;
 
 function saturated(word: table_word): boolean;
@@ -153,6 +197,30 @@ begin
   return result;
 end;
 
+function own_sum(snapshot: snapshot_t; entry: entry_t): sum_t;
+var result: sum_t;
+begin
+  result.cell := snapshot.cell;
+  result.entry := entry;
+  result.word := written(snapshot);
+  return result;
+end;
+
+-- Half of the write data, from the old sum in the read register. A lone write
+-- ignores the old sum. Any other must find the word that its snapshot read.
+function formed(snapshot: snapshot_t; entry: entry_t; old: sum_t): sum_t;
+var result: sum_t;
+begin
+  result := own_sum(snapshot, entry);
+  if mode_of(snapshot.seen) != ALONE then
+    if old.entry != entry | old.cell != snapshot.cell | old.word.parity != snapshot.parity
+       | old.word.count != snapshot.seen.n | old.word.exp != snapshot.seen.s then
+      result.entry := NO_ENTRY;
+    end;
+  end;
+  return result;
+end;
+
 procedure clear_snapshot(var snapshot: snapshot_t);
 begin
   undefine snapshot;
@@ -165,59 +233,121 @@ begin
   load.valid := false;
 end;
 
--- Bank reads and writes of one snapshot stage in this cycle
-procedure bank_work(snapshot: snapshot_t; offset: 0..2 * FRAME; var accesses: access_t);
-var entry_bank: 0..BANKS - 1;
-var entry_word: 0..WORDS - 1;
-var slot: 0..ENTRIES + 8;
+procedure clear_sum(var sum: sum_t);
 begin
-  if snapshot.valid then
-    for entry: 0..ENTRIES - 1 do
-      entry_bank := entry % BANKS;
-      entry_word := entry / BANKS;
-      slot := read_cycle(entry);
-      if slot = cycle + offset then
-        accesses[entry_bank] := accesses[entry_bank] + 1;
-        if mode_of(snapshot.seen) != ALONE then
-          assert bank[snapshot.cell][entry_bank][entry_word].parity = snapshot.parity
-            "snapshot reads a word of another window";
-          assert bank[snapshot.cell][entry_bank][entry_word].count = snapshot.seen.n
-            & bank[snapshot.cell][entry_bank][entry_word].exp = snapshot.seen.s
-            "word read disagrees with the count and exponent used";
-        end;
+  sum.cell := 0;
+  sum.entry := NO_ENTRY;
+  sum.word.count := 0;
+  sum.word.exp := 0;
+  sum.word.parity := 0;
+end;
+
+-- Cycles from a read to the step. Entry e is read in cycle e, its read data is
+-- captured at the end of e + 1, the low write half is formed in e + 2, the high
+-- half in e + 3, and the sum is written in e + 4. The loader takes its word from
+-- the read register two cycles after its read.
+function step_age(step: step_t): 0..DELAY;
+begin
+  switch step
+    case WRITE:
+      return DELAY;
+    case HIGH:
+      return 3;
+    case LOW, TAKE:
+      return 2;
+    case CAPTURE:
+      return 1;
+  end;
+  return 0;
+end;
+
+-- One step of a snapshot stage's bank work in this cycle
+procedure snapshot_step(snapshot: snapshot_t; offset: 0..FRAME; step: step_t; age: 0..DELAY; var accesses: access_t);
+var entry: entry_t;
+var b: bank_t;
+begin
+  if snapshot.valid & cycle + offset >= age & cycle + offset - age < ENTRIES then
+    entry := cycle + offset - age;
+    b := bank_of(entry);
+
+    if step = WRITE then
+      accesses[b] := accesses[b] + 1;
+      if mode_of(snapshot.seen) != ALONE then
+        assert bank[snapshot.cell][entry].count = snapshot.seen.n
+          & bank[snapshot.cell][entry].exp = snapshot.seen.s
+          & bank[snapshot.cell][entry].parity = snapshot.parity
+          "word changed between read and write";
       end;
-      if slot + DELAY = cycle + offset then
-        accesses[entry_bank] := accesses[entry_bank] + 1;
-        if mode_of(snapshot.seen) != ALONE then
-          assert bank[snapshot.cell][entry_bank][entry_word].count = snapshot.seen.n
-            & bank[snapshot.cell][entry_bank][entry_word].exp = snapshot.seen.s
-            & bank[snapshot.cell][entry_bank][entry_word].parity = snapshot.parity
-            "word changed between read and write";
-        end;
-        bank[snapshot.cell][entry_bank][entry_word] := written(snapshot);
+      assert write_low[b] = own_sum(snapshot, entry) & write_high[b] = own_sum(snapshot, entry)
+        "write data is not the sum of its own entry";
+      bank[snapshot.cell][entry] := written(snapshot);
+
+    elsif step = HIGH then
+      write_high[b] := formed(snapshot, entry, read_held[b]);
+      if product_held[b].cell != snapshot.cell | product_held[b].entry != entry then
+        write_high[b].entry := NO_ENTRY;
       end;
+
+    elsif step = LOW then
+      write_low[b] := formed(snapshot, entry, read_held[b]);
+      product_held[b].cell := snapshot.cell;
+      product_held[b].entry := entry;
+
+    elsif step = CAPTURE then
+      read_held[b] := macro_out[b];
+
+    elsif step = READ then
+      accesses[b] := accesses[b] + 1;
+      if mode_of(snapshot.seen) != ALONE then
+        assert bank[snapshot.cell][entry].parity = snapshot.parity
+          "snapshot reads a word of another window";
+        assert bank[snapshot.cell][entry].count = snapshot.seen.n
+          & bank[snapshot.cell][entry].exp = snapshot.seen.s
+          "word read disagrees with the count and exponent used";
+      end;
+      macro_out[b].cell := snapshot.cell;
+      macro_out[b].entry := entry;
+      macro_out[b].word := bank[snapshot.cell][entry];
     end;
   end;
 end;
 
--- Loader reads of one handover in this cycle
-procedure loader_work(load: load_t; offset: 0..2 * FRAME; var accesses: access_t; var returned: 0..ENTRIES);
-var entry_bank: 0..BANKS - 1;
-var entry_word: 0..WORDS - 1;
+-- A write returns the written word on the read data, after the capture of this cycle.
+procedure write_return(snapshot: snapshot_t; offset: 0..FRAME);
+var entry: entry_t;
 begin
-  if load.valid then
-    for entry: 0..ENTRIES - 1 do
-      entry_bank := entry % BANKS;
-      entry_word := entry / BANKS;
-      if read_cycle(entry) + LOADER_GAP = cycle + offset then
-        accesses[entry_bank] := accesses[entry_bank] + 1;
-        returned := returned + 1;
-        assert bank[load.cell][entry_bank][entry_word].parity = load.parity
-          "loader reads a word of the wrong window";
-        assert bank[load.cell][entry_bank][entry_word].count = load.handed.n
-          & bank[load.cell][entry_bank][entry_word].exp = load.handed.s
-          "loaded word disagrees with the handed count and exponent";
-      end;
+  if snapshot.valid & cycle + offset >= DELAY & cycle + offset - DELAY < ENTRIES then
+    entry := cycle + offset - DELAY;
+    macro_out[bank_of(entry)] := own_sum(snapshot, entry);
+  end;
+end;
+
+-- One step of a handover's loader reads in this cycle, entry e read in e + LOADER_GAP
+procedure loader_step(load: load_t; offset: 0..FRAME; step: step_t; age: 0..DELAY; var accesses: access_t; var returned: 0..ENTRIES);
+var entry: entry_t;
+var b: bank_t;
+begin
+  if load.valid & cycle + offset >= age + LOADER_GAP & cycle + offset - age - LOADER_GAP < ENTRIES then
+    entry := cycle + offset - age - LOADER_GAP;
+    b := bank_of(entry);
+
+    if step = TAKE then
+      assert read_held[b].cell = load.cell & read_held[b].entry = entry
+        "loader takes another entry's word from the read register";
+      assert read_held[b].word.parity = load.parity
+        "loader reads a word of the wrong window";
+      assert read_held[b].word.count = load.handed.n & read_held[b].word.exp = load.handed.s
+        "loaded word disagrees with the handed count and exponent";
+
+    elsif step = CAPTURE then
+      read_held[b] := macro_out[b];
+
+    elsif step = READ then
+      accesses[b] := accesses[b] + 1;
+      returned := returned + 1;
+      macro_out[b].cell := load.cell;
+      macro_out[b].entry := entry;
+      macro_out[b].word := bank[load.cell][entry];
     end;
   end;
 end;
@@ -268,23 +398,28 @@ begin
   end;
 
   -- banks
-  for b: 0..BANKS - 1 do
+  for b: bank_t do
     accesses[b] := 0;
   end;
   returned := 0;
-  bank_work(frame1, 0, accesses);
-  bank_work(frame2, FRAME, accesses);
-  loader_work(loading, 0, accesses, returned);
-  loader_work(loading_tail, FRAME, accesses, returned);
-  for b: 0..BANKS - 1 do
-    assert accesses[b] <= 1 "bank accessed twice in one cycle";
-    -- At one lane a 512x64 macro needs a free cycle after every access.
-    if LANES = 1 then
-      assert !(accessed[b] & accesses[b] > 0) "bank accessed in consecutive cycles";
+  for step: step_t do
+    if step != TAKE then
+      snapshot_step(frame1, 0, step, step_age(step), accesses);
+      snapshot_step(frame2, FRAME, step, step_age(step), accesses);
     end;
-    accessed[b] := accesses[b] > 0;
+    if step = TAKE | step = CAPTURE | step = READ then
+      loader_step(loading, 0, step, step_age(step), accesses, returned);
+      loader_step(loading_tail, FRAME, step, step_age(step), accesses, returned);
+    end;
   end;
-  assert returned <= LANES "return bus carries more than NUM_LANES words";
+  write_return(frame1, 0);
+  write_return(frame2, FRAME);
+  for b: bank_t do
+    assert accesses[b] <= 1 "bank accessed twice in one cycle";
+  end;
+  assert !(small_accessed & accesses[SMALL_BANK] > 0) "512x64 bank accessed in consecutive cycles";
+  small_accessed := accesses[SMALL_BANK] > 0;
+  assert returned <= 1 "return bus carries more than one word";
 
   if cycle = FRAME - 1 then
     cycle := 0;
@@ -342,22 +477,26 @@ end;
 startstate
 begin
   cycle := 0;
-  for b: 0..BANKS - 1 do
-    accessed[b] := false;
-  end;
+  small_accessed := false;
   for c: cell_t do
-    for b: 0..BANKS - 1 do
-      for w: 0..WORDS - 1 do
-        bank[c][b][w].count := 0;
-        bank[c][b][w].exp := 0;
-        bank[c][b][w].parity := 0;
-      end;
+    for e: entry_t do
+      bank[c][e].count := 0;
+      bank[c][e].exp := 0;
+      bank[c][e].parity := 0;
     end;
     table[c].n := 0;
     table[c].s := 0;
     reference[c].n := 0;
     reference[c].s := 0;
     window_parity[c] := 0;
+  end;
+  for b: bank_t do
+    clear_sum(macro_out[b]);
+    clear_sum(read_held[b]);
+    clear_sum(write_low[b]);
+    clear_sum(write_high[b]);
+    product_held[b].cell := 0;
+    product_held[b].entry := NO_ENTRY;
   end;
   clear_snapshot(frame0);
   clear_snapshot(frame1);
