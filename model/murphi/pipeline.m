@@ -85,7 +85,8 @@ var
   small_accessed: boolean;
   table: array [cell_t] of table_word;
 
-  -- bank registers: macro read data, read register, product's top bits, write halves
+  -- bank registers: macro read data (held from read to read), read register,
+  -- product's top bits, write halves
   macro_out: array [bank_t] of sum_t;
   read_held: array [bank_t] of sum_t;
   product_held: array [bank_t] of product_t;
@@ -312,16 +313,6 @@ begin
   end;
 end;
 
--- A write returns the written word on the read data, after the capture of this cycle.
-procedure write_return(snapshot: snapshot_t; offset: 0..FRAME);
-var entry: entry_t;
-begin
-  if snapshot.valid & cycle + offset >= DELAY & cycle + offset - DELAY < ENTRIES then
-    entry := cycle + offset - DELAY;
-    macro_out[bank_of(entry)] := own_sum(snapshot, entry);
-  end;
-end;
-
 -- One step of a handover's loader reads in this cycle, entry e read in e + LOADER_GAP
 procedure loader_step(load: load_t; offset: 0..FRAME; step: step_t; age: 0..DELAY; var accesses: access_t; var returned: 0..ENTRIES);
 var entry: entry_t;
@@ -412,8 +403,6 @@ begin
       loader_step(loading_tail, FRAME, step, step_age(step), accesses, returned);
     end;
   end;
-  write_return(frame1, 0);
-  write_return(frame2, FRAME);
   for b: bank_t do
     assert accesses[b] <= 1 "bank accessed twice in one cycle";
   end;
