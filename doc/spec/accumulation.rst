@@ -1,22 +1,24 @@
 Accumulation schedule
 ---------------------
 
-The accumulator works on a free-running frame of S = 36/NUM_LANES core cycles
-(36, 18 or 12). The frame counter starts at the end of the post-reset clear and
-never stops. A snapshot starts only in cycle 0 of a frame, and every access to
-the covariance banks and the table sits in a fixed slot of the frame, so that
-the schedule is the same whatever the gaps between snapshots.
+The accumulator works on a free-running frame of S = 36 core cycles, in which
+one lane forms the 36 products of a snapshot, one a cycle. The frame counter
+starts at the end of the post-reset clear and never stops. A snapshot starts only
+in cycle 0 of a frame, and every access to the covariance banks and the table
+sits in a fixed slot of the frame, so that the schedule is the same whatever the
+gaps between snapshots.
 
-The post-reset clear writes zero to all 512 words of every bank and to all 256
+The covariance words are held in five banks. Banks 0 to 3 are 1024x64 macros
+with eight entries of each cell, and bank 4 is a 512x64 macro with four (see Bank
+map). A 1024x64 bank is therefore busy in 24 of the 36 cycles of a frame and is
+accessed in consecutive cycles, which the macro allows at 122.88 MHz only within
+the clock bounds given under Bank map. The 512x64 bank keeps a free cycle after
+every access.
+
+The post-reset clear writes zero to every word of every bank and to all 256
 table words. Cycle 0 of the first frame is the first cycle in which clear_busy
 is low, 1,013 cycles after the core reset is released, while the banks' last
 clear writes are still going (see Post-reset clear).
-
-The block is built at one lane for 153.6 MHz. At that clock a 512x64 bank macro
-needs more than one cycle from an access to the next, so the one-lane schedule
-leaves a free cycle after every bank access. The two- and three-lane schedules
-are those of the 122.88 MHz part and are not valid at 153.6 MHz (see Two and
-three lanes).
 
 Snapshot pipeline
 ~~~~~~~~~~~~~~~~~
@@ -29,97 +31,152 @@ cycle 1 of frame 0, so one snapshot can be accepted in each frame. Because
 snap_ready is registered, it rises in cycle 1 of frame 0, and a source that holds
 snap_valid high sees its transfers exactly S cycles apart.
 
-In cycle c of frame 1, lane l takes entry e = NUM_LANES * c + l. Entry e lives in
-bank e mod 9 at word 4 * cell + e div 9, so every bank serves exactly four entries
-of each snapshot. Each bank reads its word in cycle r(e) = floor(e / NUM_LANES)
-(counted from the start of frame 1 in the bank's own pipeline), captures the read
-data at the macro's pin edge in the next cycle, adds the shifted product, and
-writes the sum back D cycles after the read. The loader and the register port
-read a bank G cycles after a snapshot read (see Free bank slots).
-
-===========  =====  ====  ====  ==========================================
-NUM_LANES    S      D     G     read cycles of bank 0 in a frame
-===========  =====  ====  ====  ==========================================
-1            36     4     2     0, 9, 18, 27
-2            18     3     1     0, 4, 9, 13
-3            12     2     1     0, 3, 6, 9
-===========  =====  ====  ====  ==========================================
-
-At one lane a bank is read every nine cycles, so the accesses of one bank in a
-frame fall in r, r + 2 and r + 4 for r = b, b + 9, b + 18 and b + 27. Two of them
-are never in adjacent cycles, and the last write of a frame (b + 31) is five
-cycles before the first read of the next (b + 36). A word is read again no sooner
-than S cycles later, so the bank itself has no read-after-write hazard.
-
-At one lane the bank uses D = 4 to split the sum over two cycles. In T + 3 the
-mode (alone, halve or add) is applied to the old sum, and the low 16 bits of
-each part are added to the low 16 bits of the product, which the lane's register
-holds in that cycle, with the halving's carry. The result, with the mode's high
-halves beside it, goes into the write data register, which drives the macro's
-data pins. In T + 4 the high halves take the product's bits 23 to 16 of each
-part, sign-extended, and the carries out of the low halves. Only those 16
-product bits are kept for T + 4, in place of the whole 48-bit product, which
-saves 32 flops in each bank. The sum is exactly the 32-bit wrapping sum of the
-single adder that two and three lanes use.
+In cycle c of frame 1 the lane takes entry e = c. Entry e lives in the bank that
+the bank map gives, at the word given by its rank in that bank. Each bank reads
+its word in cycle r(e) = e (counted from the start of frame 1 in the bank's own
+pipeline), captures the read data at the macro's pin edge in the next cycle, adds
+the shifted product, and writes the sum back D = 4 cycles after the read. The
+loader and the register port read a bank G = 2 cycles after a snapshot read (see
+Free bank slots). A word is read again no sooner than 36 cycles later, so the
+bank has no read-after-write hazard of its own.
 
 The sequencer's frame counter runs ahead of the banks' frame. The command for
-slot c reaches the lanes at the end of cycle c, so they start the product in
-cycle c + 1. The row and column of slot c reach the lanes one cycle earlier, at
-the end of cycle c - 1, so that each lane can select and register its operands in
-cycle c. They come one-hot (eight bits each), so each lane's select is a plain
-AND-OR of the eight samples. At one lane the banks take slot c at the end of cycle c - 1, decoded
-from the next cycle, and read in cycle c + 1, so the bank frame is the
-sequencer's frame delayed by one cycle. At two and three lanes they take it with
-the lanes and read in cycle c + 2. The loader's and the register port's reads
-go over a read bus that the banks take at the end of cycle c + 2, so they access
-a bank in cycle c + 3 at every lane count.
+slot c reaches the lane at the end of cycle c, so it starts the product in
+cycle c + 1. The row and column of slot c reach the lane one cycle earlier, at
+the end of cycle c - 1, so that the lane can select and register its operands in
+cycle c. They come one-hot (eight bits each), so the lane's select is a plain
+AND-OR of the eight samples. The banks take slot c at the end of cycle c - 1,
+decoded from the next cycle, and read in cycle c + 1, so the bank frame is the
+sequencer's frame delayed by one cycle. The loader's and the register port's
+reads go over a read bus that the banks take at the end of cycle c + 2, so they
+access a bank in cycle c + 3.
+
+Bank map
+~~~~~~~~
+
+=====  =======  ==================================  ====================
+Bank   Macro    Entries in word order               Rule
+=====  =======  ==================================  ====================
+0      1024x64  3, 6, 12, 15, 21, 24, 30, 33        e mod 9 in {3, 6}
+1      1024x64  1, 4, 10, 13, 19, 22, 28, 31        e mod 9 in {1, 4}
+2      1024x64  2, 7, 14, 17, 20, 25, 32, 35        e mod 18 in {2, 7, 14, 17}
+3      1024x64  5, 8, 11, 16, 23, 26, 29, 34        e mod 18 in {5, 8, 11, 16}
+4      512x64   0, 9, 18, 27                        e mod 9 = 0
+=====  =======  ==================================  ====================
+
+The word of an entry is its rank in its bank's list, and the macro address is
+{cell[6:0], word[2:0]} on a 1024x64 bank and {cell[6:0], word[1:0]} on the
+512x64 bank. For example, entry 14 (row 1, column 7) is word 2 of bank 2, so
+cell 5 keeps it at address 42.
+
+The map meets three rules, which the accumulation model checks (``model/accumulate.py``):
+
+- in each bank the reads r, the loader slots r + 2 and the writes r + 4 fall in
+  different cycles modulo 36, so no two accesses share a cycle, also where the
+  last entries spill into the next frame;
+- no two reads of one bank are 1, 2 or 4 cycles apart modulo 36. At 2 and 4 the
+  second read would fall on the first entry's loader slot or write, and at 1 it
+  would overwrite the first entry's old sum and low write halves (see Bank
+  pipeline). The reads of banks 0 and 1 are three and six cycles apart, and those
+  of banks 2 and 3 at least three;
+- bank 4 is read every nine cycles, so its accesses in r, r + 2 and r + 4 for
+  r = 0, 9, 18 and 27 are never in adjacent cycles, and the last write of a frame
+  (31) is five cycles before the first read of the next (36). The gap check in
+  the 512x64 wrapper stays on it.
+
+The 1024x64 banks run accesses back to back. Bank 0, for example, has the loader
+slot of entry 3 in cycle 5, the read of entry 6 in cycle 6, the write of entry 3
+in cycle 7 and the loader slot of entry 6 in cycle 8.
+
+A 1024x64 macro's read data leaves A_DOUT 7.16 to 7.58 ns after A_CLK at the slow
+corner, so its read is captured in the next cycle only with the macro's clock
+lead of about 1.3 ns at slow (SRAM timing and the early clock branch). Its
+Liberty has no arc for the time from one access to the next, and the back-to-back
+accesses hold only while the data of one access is valid before the next clock
+edge. With the 5% late derate and 0.25 ns of uncertainty, that leaves
+(8.138 - 0.25) / 1.05 = 7.51 ns for the Liberty figure, which the worst entry of
+its table (7.58 ns) exceeds. The clock slew at every 1024x64 macro's A_CLK is
+therefore held to 0.35 ns and the load on each of its A_DOUT pins to 34 fF, which
+keep the Liberty figure under 7.51 ns. The SRAM clock report gives both for
+every 1024x64 macro.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank splits the sum over two cycles in 16-bit halves, counted from its read
+in cycle r:
+
+====================================================================  ==============
+Step                                                                  Cycle
+====================================================================  ==============
+command decoded, macro address registered                             end of r - 1
+macro read                                                            r
+read data captured in the read register                               end of r + 1
+mode applied to the old sum, low halves added, low write data loaded  end of r + 2
+high halves added, high write data loaded                             end of r + 3
+macro write                                                           r + 4
+====================================================================  ==============
+
+In r + 2 the mode (alone, halve or add) is applied to the old sum, and the low 16
+bits of each part are added to the low 16 bits of the product, which the lane's
+register holds in that cycle, with the halving's carry. The result goes into the
+low half of the write data register. In r + 3 the high halves take the mode's
+high halves of the old sum, the product's bits 23 to 16 of each part,
+sign-extended, and the carries out of the low halves. Only those 16 product bits
+are kept for r + 3, in place of the whole 48-bit product. The sum is exactly the
+32-bit wrapping sum of a single adder. The write data register drives the
+macro's data pins.
+
+The read register therefore holds the old sum from the end of r + 1 to the end of
+r + 3, and the low write halves from the end of r + 2 to the write in r + 4. A
+second read of the same bank in r + 1 would load the read register at the end of
+r + 2 and the low halves at the end of r + 3, so entry e would be written with
+parts of the next entry's sum. A read in r + 3 is harmless, because its data
+reaches the read register at the end of r + 4, after the high halves. The
+loader's read in r + 2 is captured at the end of r + 3, the same edge at which
+the high halves are loaded, so they still take the old sum.
 
 Pipeline
 ~~~~~~~~
 
 The table gives the cycle of each step of one snapshot, counted from cycle 0 of
 its frame 0 on the sequencer's frame counter. A step that ends a cycle is written
-"end of". Entry e is served at c = e div NUM_LANES.
+"end of". Entry e is served at c = e.
 
-================================================  =============  =============  =============
-Step                                              1 lane         2 lanes        3 lanes
-================================================  =============  =============  =============
-snapshot taken, raw samples copied, table slot 0  0              0              0
-calibration operands of antenna k (pair p)        1 + k          1 + k          1 + p
-calibrated sample y_k (pair p) written            end of 4 + k   end of 4 + k   end of 4 + p
-table word taken from slot 0 or from the forward  2              2              2
-pilot operands of antenna k (pair p)              9 + k          9 + k          5 + p
-pilot update of coefficient k (pair p)            end of 12 + k  end of 12 + k  end of 8 + p
-window decision (alone, halve, add) and new word  end of 35      end of 17      end of 11
-calibrated samples moved to the lanes             end of 35      end of 17      end of 11
-table slot 1 (the new word is written)            37             19             13
-lane operands of slot c selected and pre-added    36 + c         18 + c         12 + c
-slot c on the slot bus                            37 + c         19 + c         13 + c
-bank address registered                           36 + c         19 + c         13 + c
-lane partial products                             37 + c         19 + c         13 + c
-bank read                                         37 + c         20 + c         14 + c
-lane sum, shift, round                            38 + c         20 + c         14 + c
-read data captured                                end of 38 + c  end of 21 + c  end of 15 + c
-product captured                                  end of 39 + c  end of 21 + c  end of 15 + c
-mode applied to the old sum                       39 + c         -              -
-sum formed                                        40 + c         22 + c         16 + c
-bank write                                        41 + c         23 + c         16 + c
-last bank write (entry 35)                        76             40             27
-================================================  =============  =============  =============
+================================================  =============
+Step                                              Cycle
+================================================  =============
+snapshot taken, raw samples copied, table slot 0  0
+calibration operands of antenna k                 1 + k
+calibrated sample y_k written                     end of 4 + k
+table word taken from slot 0 or from the forward  2
+pilot operands of antenna k                       9 + k
+pilot update of coefficient k                     end of 12 + k
+window decision (alone, halve, add) and new word  end of 35
+calibrated samples moved to the lane              end of 35
+table slot 1 (the new word is written)            37
+lane operands of slot c selected and pre-added    36 + c
+slot c on the slot bus                            37 + c
+bank address registered                           36 + c
+lane partial products                             37 + c
+bank read                                         37 + c
+lane sum, shift, round                            38 + c
+read data captured                                end of 38 + c
+product captured, low write halves loaded         end of 39 + c
+high write halves loaded                          end of 40 + c
+bank write                                        41 + c
+last bank write (entry 35)                        76
+================================================  =============
 
-At three lanes two multipliers calibrate the antennas in pairs (p = k div 2), and
-at one and two lanes a single one takes them in turn. The calibrated samples are
-all written by the end of cycle 11, so they are ready for the move at the end of
-frame 0 even in the shortest frame. With one multiplier the pilot's update of
-coefficient k lands at the end of cycle 12 + k, which at two lanes reaches cycle
-1 of the next frame. The next snapshot reads coefficient k in cycle S + 1 + k,
-after its update. With two multipliers the update of pair p lands at the end of
-cycle 8 + p and is read in cycle S + 1 + p.
+A single multiplier calibrates the antennas in turn. The calibrated samples are
+all written by the end of cycle 11, long before the move at the end of frame 0.
+The pilot's update of coefficient k lands at the end of cycle 12 + k, and the
+next snapshot reads coefficient k in cycle 37 + k, after its update.
 
-Lanes
-~~~~~
+Lane
+~~~~
 
-A lane forms y_row * conj(y_col) with three real multipliers. With (a + jb) =
+The lane forms y_row * conj(y_col) with three real multipliers. With (a + jb) =
 y_row and (u + jv) = conj(y_col)::
 
     k1 = u (a + b)      k2 = a (v - u)      k3 = b (u + v)
@@ -136,39 +193,51 @@ keeps the timing that the banks expect.
 Free bank slots
 ~~~~~~~~~~~~~~~
 
-For every lane count and every bank, cycle r(e) + G is neither a read nor a
-write of any snapshot (taken modulo S, since the last entries spill into the next
-frame). At one lane it is also the only cycle between r(e) and r(e) + D that has
-a free cycle on both sides. These are the loader's slots: the loader reads entry
-e of its cell in cycle r(e) + G of the frame that follows the handover. On the
-sequencer's counter the loader's read of entry e is in cycle e div NUM_LANES + 3
-of that frame. The register port's covariance reads use the same slots in a
-frame in which the loader is idle.
+For every bank, cycle r(e) + 2 is neither a read nor a write of any snapshot
+(taken modulo 36, since the last entries spill into the next frame), which is the
+first rule of the bank map. These are the loader's slots: the loader reads entry
+e of its cell in cycle r(e) + 2 of the frame that follows the handover. On the
+sequencer's counter the loader's read of entry e is in cycle e + 3 of that frame.
+The register port's covariance reads use the same slots in a frame in which the
+loader is idle.
 
 Post-reset clear
 ~~~~~~~~~~~~~~~~
 
-The clear writes word w of every bank in cycle 2 + 2w after the internal reset
-is released, so each bank has a free cycle after every clear write, and the last
-one (w = 511) is in cycle 1,024. The table has no such limit and is cleared one
-word a cycle in cycles 1 to 256. clear_busy falls and the frame counter starts in
-cycle 1,012 (cycle 0 of the first frame, F), while the last seven clear writes
-(cycles 1,012 to 1,024) are still to come. snap_ready rises in F + 1.
+The clear counts from 0 to 1,023 after the internal reset is released, and count
+k reaches the macro pins in cycle k + 2. Every word is written once:
 
-No bank access of another kind can come before F + S + 3:
+=======  ===================================  ===============  ==================
+Banks    Clear write at count k               Cycles           First access after
+=======  ===================================  ===============  ==================
+0 to 3   word k, at every count               2 to 1,025       1,052 to 1,056
+4        word k / 2, at the even counts only  2 to 1,024       1,051
+table    word k, at counts 0 to 255           1 to 256         1,014
+=======  ===================================  ===============  ==================
 
-- a snapshot is accepted in F + 1 at the earliest, starts frame 0 in F + S and
-  reads a bank in F + 2S + 1 (one lane) or F + 2S + 2;
+A 1024x64 bank takes its clear writes back to back, as it takes its accesses in
+a frame, and the 512x64 bank keeps a free cycle after every one. clear_busy falls
+at count 1,011, and the frame counter starts in cycle 1,012 (cycle 0 of the first
+frame, F), while the last clear writes (up to cycle 1,025) are still to come.
+snap_ready rises in F + 1.
+
+No access to a bank, of any kind, can come before F + S + 3 = 1,051:
+
+- a snapshot is accepted in F + 1 at the earliest, starts frame 0 in F + 36 and
+  reads entry e in F + 73 + e, 1,085 or later;
 - a load request is sampled in cycle 0 of a frame, so a request at F reads entry
-  0 in cycle 3 of the next frame, F + S + 3;
+  e in cycle e + 3 of the next frame, F + 39 + e;
 - a covariance read is sampled in the last cycle of a frame and reads in the
-  loader's slots of the next frame, F + S + 3 at the earliest.
+  loader's slots of the next frame, F + 39 at the earliest.
 
-F + S + 3 is cycle 1,027 at three lanes and later at one and two, so every bank
-access after the clear comes at least two cycles after the last clear write. The
-first table access of the frame (the slot 2 read in F + 2) comes long after the
-table's clear. The block's port sees snap_ready rise 1,016 core cycles after the
-core reset is released, within the limit of 1,024.
+Each bank's first access therefore comes 27 or more cycles after its last clear
+write (bank 4: entry 0 at 1,051 against 1,024; banks 0 to 3: entries 3, 1, 2 and
+5 at 1,054, 1,052, 1,053 and 1,056 against 1,025), so no snapshot read or write,
+loader read or register port read reaches a word before its clear write. The
+accumulation model checks this for every bank (``python3 model/accumulate.py``
+prints the figures). The first table access of the frame (the slot 2 read in
+F + 2) comes long after the table's clear. The block's port sees snap_ready rise
+1,016 core cycles after the core reset is released, within the limit of 1,024.
 
 Table slots
 ~~~~~~~~~~~
@@ -217,7 +286,7 @@ the next 2^23 - 1 snapshots are averaged in at full weight. Without this, a
 window that is not loaded for a long time would halve on every snapshot and lose
 its contents within a few dozen snapshots.
 
-The lanes apply the shift and the rounding, so the product bus carries
+The lane applies the shift and the rounding, so the product bus carries
 round(p, s), round(p, s + 1) or p as the mode asks. A lane shifts 2p right by the
 exponent, adds one and drops the last bit, which gives round(p, s) for every s,
 including s = 0. The bank only chooses between acc, round(acc, 1) and zero. We
@@ -258,20 +327,19 @@ refused and nothing changes. Otherwise:
   window and writes its products alone. A snapshot of X whose frame 0 starts later
   sees n = 0 in the table or through the forward;
 - in the frame after B (frame B + S) the loader reads X's 36 words in the free
-  slots r(e) + G and sends them on the return bus, NUM_LANES words a cycle.
+  slots r(e) + 2 and sends them on the return bus, one word a cycle.
 
 The old window's last snapshot started frame 0 at B - S and writes entry e in
-cycle r(e) + D of frame B, which is before cycle r(e) + G of frame B + S because D
-is less than S + G. A snapshot of the new window is in its frame 1 in frame B + S
-at the earliest. It reads entry e in cycle r(e) and writes in cycle r(e) + D, so
-the loader's read in cycle r(e) + G (G < D) comes after the old window's last
-write and before the new window's first. The loader therefore sees exactly the
-old window.
+cycle r(e) + 4 of frame B, which is before cycle r(e) + 2 of frame B + S. A
+snapshot of the new window is in its frame 1 in frame B + S at the earliest. It
+reads entry e in cycle r(e) and writes in cycle r(e) + 4, so the loader's read in
+cycle r(e) + 2 comes after the old window's last write and before the new
+window's first. The loader therefore sees exactly the old window.
 
 The words of a taken load leave on the return bus in the cycles that follow the
-grant. Entry e is on lane e mod NUM_LANES in cycle S + 1 + e div NUM_LANES after
-the grant pulse, so the 36 words fill S consecutive cycles, NUM_LANES in each.
-The return bus is never stalled, and no other word appears on it.
+grant. Entry e is on the bus in cycle 37 + e after the grant pulse, so the 36
+words fill 36 consecutive cycles. The return bus is never stalled, and no other
+word appears on it.
 
 An empty window keeps its old accumulators in the banks until its first snapshot
 writes over them. A covariance read of a cell with n = 0 therefore returns the
@@ -282,34 +350,30 @@ Register port reads
 
 A covariance read is sampled in the last cycle of a frame. If the next frame has
 no loader readout, entry e of the selected cell is read in that frame in the
-loader's slot (cycle e div NUM_LANES + 3), and cov_read_done pulses in cycle
-e div NUM_LANES + 6 with the word ({Q, I}). An entry above 35 completes at once
-and reads 0. A table read is sampled in cycle 4, uses slot 3 when the loader does
+loader's slot (cycle e + 3), and cov_read_done pulses in cycle e + 6 with the
+word ({Q, I}). An entry above 35 completes at once and reads 0. A table read is sampled in cycle 4, uses slot 3 when the loader does
 not write there, and table_read_done pulses in cycle 8. Addresses 128 to 255 read
 0. In both cases the request must stay high until its done pulse and drop in the
 cycle after it, and a request in the cycle of a done pulse is not taken.
 
-A covariance read passes through the data register of the lane that carries the
-entry on the return bus, so return_data can change while return_valid is low.
+A covariance read passes through the return bus's data register, so return_data
+can change while return_valid is low.
 
 Macro pins
 ~~~~~~~~~~
 
-Every enable, write enable, address and data input of the nine banks and of the
+Every enable, write enable, address and data input of the five banks and of the
 table is driven straight from a register. The table's inputs are decoded in the
 cycle before each slot. For the slot 0 read that decode takes the input register's
 next state (full, cell and pilot flag as they will be after an accept in the
 last cycle of the frame), because the snapshot is taken in cycle 0. Each macro's
-read enable is tied high and its write enable counts only while the macro is
-enabled, so a write also returns the written word on the read data. No slot uses
-the read data after a write.
+read enable is set only for a read and its write enable only for a write, so its
+read data holds the last word read until the next read.
 
-Two and three lanes
-~~~~~~~~~~~~~~~~~~~
+One lane only
+~~~~~~~~~~~~~
 
-At two and three lanes the banks keep the 122.88 MHz schedule of the table above
-(D = 3 and 2, G = 1), which accesses a bank in adjacent cycles and is therefore
-not valid at 153.6 MHz. A bank is read every four or five cycles at two lanes and
-every three at three lanes, so the pattern r, r + 2, r + 4 does not fit. The
-bank wrapper's check that a macro is never accessed in two consecutive cycles is
-built in only at one lane, so the two- and three-lane builds run without it.
+The block is built at NUM_LANES = 1, and elaboration rejects 2 and 3 for this
+bank organization. A 1024x64 bank serves eight entries of every snapshot, each
+with a read, a loader slot and a write, so it needs 24 slots a frame, which a
+frame of 18 cycles (two lanes) or 12 cycles (three lanes) cannot hold.
