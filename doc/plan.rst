@@ -12,9 +12,11 @@ through a register port on its own 40 MHz clock.
 
 This page is the specification. The ports and registers are in the interface
 page (Dinantian-AOA interface), and the numerics of each unit are in the sections
-included below. The block is closed in IHP SG13G2 at 153.6 MHz (release 1.5),
-flat, with one sign-off level, `aoa`. Release 1.4 is the same function at
-122.88 MHz, built from its own commit.
+included below. This checkout builds release 1.6, a derivative at 122.88 MHz
+whose covariance is held in four 1024x64 macros and one 512x64 macro (A
+derivative with 1K-word covariance macros), closed in IHP SG13G2, flat, with one
+sign-off level, `aoa`. Releases 1.4 (122.88 MHz) and 1.5 (153.6 MHz) are the same
+function with nine 512x64 covariance banks, and each is built from its own commit.
 
 Data flow
 ---------
@@ -38,7 +40,7 @@ Register core      aoa_reg_core   control and status registers, host accesses
 
 A snapshot waits in the input register for the next frame. In that frame it is
 calibrated and its cell's table word is read, and in the next frame its 36
-products are added to the cell's covariance in nine banks. Each cell keeps its
+products are added to the cell's covariance in five banks. Each cell keeps its
 own window, so snapshots of all 128 cells interleave freely. Independently, the
 Jacobi engine takes cells round-robin. It asks for a cell's window, which is
 handed over at a frame boundary without stopping the link, scales it to 24 bits,
@@ -50,21 +52,24 @@ moves on to the next cell.
 Throughput
 ~~~~~~~~~~
 
-One snapshot is accepted per frame of S = 36/NUM_LANES cycles, so the snapshot
-rate at one lane is 153.6 MHz / 36 = 4.27 M snapshots per second, and the
-product of cycles per snapshot and lanes is exactly 36. A cell's decomposition
-and search must take at most 32,000 cycles (208 us), so that all 128 cells
-refresh every 128 x 32,000 / 153.6 MHz = 26.7 ms. The budget of one cell is
-derived in the Jacobi and search sections.
+One snapshot is accepted per frame of S = 36 cycles, so the snapshot rate is
+122.88 MHz / 36 = 3.41 M snapshots per second, and the product of cycles per
+snapshot and lanes is exactly 36. A cell's decomposition and search must take at
+most 32,000 cycles (260 us), so that all 128 cells refresh every
+128 x 32,000 / 122.88 MHz = 33.3 ms. The budget of one cell is derived in the
+Jacobi and search sections.
 
 Lane count
 ~~~~~~~~~~
 
-NUM_LANES may be 1, 2 or 3, and the block builds and passes its unit tests at
-each. It is 1, because that is the value nearest the planned 32,000 cells: the
-whole block synthesizes to 53,098 cells at one lane and 58,864 at two, since each
-lane adds a complex product and the banks' and sequencer's wider schedule. At one
-lane a snapshot takes a 36-cycle frame, so the snapshot goal of 36 lane-cycles is
+NUM_LANES is 1, and release 1.6's banks allow no other value: a 1024x64 bank
+needs 24 slots a frame, which the 18- and 12-cycle frames of two and three lanes
+cannot hold, so elaboration rejects them (Accumulation schedule, One lane only).
+Up to release 1.5 the block also built at two and three lanes, and one lane was
+chosen because it is the value nearest the planned 32,000 cells: the whole block
+synthesized to 53,098 cells at one lane and 58,864 at two, since each lane adds a
+complex product and the banks' and sequencer's wider schedule. At one lane a
+snapshot takes a 36-cycle frame, so the snapshot goal of 36 lane-cycles is
 met exactly (3.41 M snapshots per second), and a cell's decomposition and search
 take 28,945 cycles at the sweep clamp with a zero threshold (testbench run
 ``test=workload``), against the bound of 32,000.
@@ -125,7 +130,7 @@ Clocks
 ==============  ===========  ==========================================================
 Clock           Period       Use
 ==============  ===========  ==========================================================
-core_clk        6.510 ns     everything but the register port, five times 30.72 Msps
+core_clk        8.138 ns     everything but the register port, four times 30.72 Msps
 reg_clk         25 ns        the register port's capture and handshake registers
 scan_core_clk   40 ns        core_clk's port in scan shift
 scan_reg_clk    40 ns        reg_clk's port in scan shift
@@ -152,46 +157,41 @@ budgets could disagree with it.
 SRAM timing and the early clock branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 512x64 macros set the tightest paths in the block. At the slow corner
-(1.08 V, 125 C) their read data leaves A_DOUT 6.42 to 6.56 ns after A_CLK, so a
+The 1024x64 bank macros set the tightest paths in the block. At the slow corner
+(1.08 V, 125 C) their read data leaves A_DOUT 7.16 to 7.58 ns after A_CLK, so a
 read is captured in a register at the pin edge with nothing else in that cycle.
 With a late derate of 5% and 250 ps of setup uncertainty, a read that shares its
 clock arrival with the capture register would have::
 
-    6.510 - 0.25 - 1.05 x 6.50 - 0.15 (setup) - 0.10 (wire) = -0.82 ns
+    8.138 - 0.25 - 1.05 x 7.58 - 0.15 (setup) - 0.10 (wire) = -0.32 ns
 
 So the SRAM clock pins hang on early branches of the tree, one for each macro
 type, each with a lead of its own over the registers' mean arrival at the slow
-corner:
+corner. The 1024x64 macros take a lead of about 1.3 ns at slow, which leaves
+about 1 ns for the capture register's place and the tree's skew. Each other
+type's lead is set in the same way from its own read and input paths at
+8.138 ns. Their reads are shorter: the 512x64's data leaves A_DOUT 6.42 to
+6.56 ns after A_CLK, and the table's and the eigenvector store's in about 5.3 ns.
 
-=====================  ===========  ==================================================
-Macro type             Lead (slow)  Set by
-=====================  ===========  ==================================================
-512x64 (banks,         1.4 ns       the read: -0.82 + 1.4 leaves about 0.5 ns for the
-manifold)                           capture register's place and the tree's skew
-256x32 (table)         1.0 ns       its input hold; the read leaves A_DOUT in 5.3 ns
-64x64 (eigenvectors)   1.1 ns       its input hold; the read leaves A_DOUT in 5.3 ns
-=====================  ===========  ==================================================
+The lead costs the macro inputs: A_MEN and A_WEN need up to 0.97 ns of setup on
+the 512x64 and the 1024x64 alike, which leaves 8.138 - 0.25 - 1.3 - 0.97 = 5.6 ns
+in front of a 1024x64 macro. Every macro input comes from a register beside its
+pins, decoded a cycle ahead where it needs logic, so that the input path is a
+clock-to-output and a wire. The lead also covers the input hold, which is up to
+1.05 ns on A_DIN at the slow corner and 0.41 ns at the fast corner: seen from a
+register on the late branch it falls below zero once the lead passes about
+0.7 ns at the slow corner and 0.3 ns at the fast corner, so no delay cells are
+needed on the macro inputs.
 
-The lead costs the macro inputs: A_MEN and A_WEN need up to 0.97 ns of setup,
-which leaves 6.510 - 0.25 - 1.4 - 0.97 = 3.9 ns in front of a 512x64 macro. Every
-macro input therefore comes from a register beside its pins, decoded a cycle
-ahead where it needs logic, so that the input path is a clock-to-output and a
-wire. The lead also covers the input hold, which is up to 1.05 ns on A_DIN at
-the slow corner and 0.41 ns at the fast corner: seen from a register on the
-late branch it falls below zero once the lead passes about 0.7 ns at the slow
-corner and 0.3 ns at the fast corner, so no delay cells are needed on the
-roughly 1,000 macro inputs. The table and the eigenvector store read about
-1.3 ns faster, so their lead is held near that hold bound and their inputs keep
-the most room.
-
-The 512x64 macro's own access is longer than the cycle: its data leaves 6.48 ns
-after its clock at the slow corner by the datasheet, 6.83 ns with the late
-derate, and its Liberty has no minimum-period arc that timing would check. No
-access to a 512x64 macro therefore follows another access to it in the next
-cycle. The accumulation schedule and the search's manifold schedule are built
-for that (Accumulation schedule, Search), and an assertion in the macro's
-wrapper checks it in every simulation.
+The 1024x64 banks are accessed in consecutive cycles, 24 of every 36, and the
+macro's Liberty has no arc for the time from one access to the next. That holds
+only within the bounds on the macros' clock slew and A_DOUT load that the
+accumulation schedule gives (Accumulation schedule, Bank map). A 512x64 access
+takes 6.48 ns after its clock at the slow corner by the datasheet, 6.83 ns with
+the late derate, which fits in the cycle at 8.138 ns. Bank 4 and the manifolds
+still keep release 1.5's schedules, with a free cycle after every access
+(Accumulation schedule, Search), and an assertion in the 512x64 wrapper checks
+it in every simulation.
 
 Resets
 ------
@@ -220,18 +220,20 @@ done.
 Memories
 --------
 
-===============================  =====  ======================================================  ==================================
-Macro                            Count  Use                                                     Orientation
-===============================  =====  ======================================================  ==================================
-RM_IHPSG13_1P_512x64_c2_bm_bist  9      covariance banks 0 to 8, 4 words a cell                 MX in rows S1 and S3, R0 in row S2
-RM_IHPSG13_1P_512x64_c2_bm_bist  2      manifold A (antennas 0 to 3) and B (4 to 7)             R0
-RM_IHPSG13_1P_256x32_c2_bm_bist  1      count and exponent of each cell                         R0
-RM_IHPSG13_1P_64x64_c2_bm_bist   1      eigenvectors, and part of the raw window during a load  R0
-===============================  =====  ======================================================  ==================================
+================================  =====  ======================================================  ===================
+Macro                             Count  Use                                                     Size (um)
+================================  =====  ======================================================  ===================
+RM_IHPSG13_1P_1024x64_c2_bm_bist  4      covariance banks 0 to 3, 8 words a cell                 784.48 x 336.46
+RM_IHPSG13_1P_512x64_c2_bm_bist   1      covariance bank 4, 4 words a cell                       784.48 x 191.34
+RM_IHPSG13_1P_512x64_c2_bm_bist   2      manifold A (antennas 0 to 3) and B (4 to 7)             784.48 x 191.34
+RM_IHPSG13_1P_256x32_c2_bm_bist   1      count and exponent of each cell                         416.64 x 118.78
+RM_IHPSG13_1P_64x64_c2_bm_bist    1      eigenvectors, and part of the raw window during a load  784.48 x 64.36
+================================  =====  ======================================================  ===================
 
-Every macro stands behind a wrapper (aoa_sram_512x64, aoa_sram_256x32,
-aoa_sram_64x64) that ties A_DLY high as the datasheet asks, sets the bit mask
-to all ones and ties the BIST inputs off.
+Every macro stands behind a wrapper (aoa_sram_1024x64, aoa_sram_512x64,
+aoa_sram_256x32, aoa_sram_64x64) that ties A_DLY high as the datasheet asks,
+sets the bit mask to all ones and ties the BIST inputs off. The macros' places
+and orientations are given under Floorplan.
 
 Floorplan
 ---------
@@ -944,6 +946,73 @@ outputs as they were. The gating proofs (Clock gating) cover the new gates:
 the accumulator's reference takes the split write data, so that the banks
 differ in their gates alone, and the store's pin registers are don't-cares
 that the macro reads only for an access (address) or a write (data).
+
+A derivative with 1K-word covariance macros (release 1.6)
+---------------------------------------------------------
+
+Release 1.6 is a cost-down derivative at 122.88 MHz (core_clk 8.138 ns). Its
+covariance moves from nine 512x64 macros to four 1024x64 macros and one 512x64
+macro, because the part's cost follows its die area, and a 1024x64 macro holds a
+bit in 4.03 um2 against 4.58 um2 in a 512x64. Everything the host sees stays
+release 1.5's: the function, the ports, the register map, the report words and
+the throughput in core cycles (one snapshot in 36 cycles, at most 32,000 cycles a
+cell), and so does the post-reset clear's length. The port budgets in
+nanoseconds are release 1.4's, and reg_clk and the scan clocks keep their
+periods. The RTL is release 1.5's with this bank organization. Releases 1.4 and
+1.5 stay buildable from their own commits, and the derivative has no 153.6 MHz
+grade, because a 1024x64 read (7.16 to 7.58 ns at the slow corner) does not fit
+a 6.510 ns cycle.
+
+=======  =====  =======================  ===============  ==========
+Macro    Count  Use                      Size (um)        Area (um2)
+=======  =====  =======================  ===============  ==========
+1024x64  4      covariance banks 0 to 3  784.48 x 336.46  1,055,785
+512x64   1      covariance bank 4        784.48 x 191.34  150,102
+512x64   2      manifold A and B         784.48 x 191.34  300,205
+256x32   1      table                    416.64 x 118.78  49,488
+64x64    1      eigenvector store        784.48 x 64.36   50,489
+=======  =====  =======================  ===============  ==========
+
+That is 9 macros and 1,606,069 um2, against 13 macros and 1,751,104 um2 in
+release 1.5. Other splits were weighed. Five 1024x64 macros would save only
+31,000 um2 over nine 512x64. Two 2048x64 macros and a 512x64 would save more,
+but the 2048x64's data leaves 9.0 to 9.5 ns after its clock at the slow corner,
+more than a cycle, and each would serve 16 entries of every snapshot, 32 reads
+and writes a frame, where a macro with a two-cycle access takes at most 18.
+
+The lane takes entry e in cycle e of the frame, and the bank that holds it reads
+it in cycle r, leaves r + 2 to the loader and the register port, and writes it in
+r + 4, as in release 1.5. A 1024x64 bank holds eight entries of a cell and is
+busy in 24 of the 36 cycles, the 512x64 bank in 12. The map from entries to banks
+must keep each bank's reads, loader slots and writes in different cycles, and it
+must also suit the bank's pipeline, which holds a read's old sum until the high
+halves of its sum are formed, three cycles after the read. Two reads of one
+bank one cycle apart would write the first entry with parts of the second's sum,
+although every slot stays distinct. The map therefore puts bank 4 on cycles 0,
+9, 18 and 27, which keeps release 1.5's nine-cycle pattern and the 512x64's gap
+check, and every 1024x64 bank's reads at least three cycles apart (Accumulation
+schedule, Bank map). The accumulation model checks its rules, and the pipeline
+model checks it with the banks' read and write-data registers in it, together
+with a broken map that fails (Protocol models). The same-cell forward, the
+halving and the loader's handover are unchanged.
+
+A 1024x64 bank takes accesses in consecutive cycles, which its Liberty has no arc
+for. That is allowed only with its clock lead (SRAM timing and the early clock
+branch) and with its clock slew and A_DOUT load held to the bounds of the bank
+map, and the SRAM clock report gives both figures for every 1024x64 macro.
+
+The block is built at one lane only, because a 1024x64 bank would need 24 slots
+in the 18- or 12-cycle frame of two or three lanes, and elaboration rejects
+those lane counts.
+
+The post-reset clear stays a full clear of every covariance word and the table,
+so no word from before a reset can be read. A 1024x64 bank takes its 1,024 clear
+writes in consecutive cycles, and the 512x64 bank its 512 every second cycle as
+before. clear_busy falls at the same count as in release 1.5, the first frame
+starts while the last clear writes are in flight, and snap_ready rises about
+1,016 cycles after the reset's release, within the interface's bound. The first
+bank access of any kind comes well after the bank's last clear write
+(Accumulation schedule, Post-reset clear).
 
 RTL freeze
 ----------
