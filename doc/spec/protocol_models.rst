@@ -129,7 +129,7 @@ Run times are for three threads (``make model``).
 ================================  ==========  ========  ===========================
 Variant                           States      Time      Result
 ================================  ==========  ========  ===========================
-messages                          14,373,783  139 s     no error
+messages                          14,373,783  132 s     no error
 pipeline                          9,064,566   55 s      no error
 ================================  ==========  ========  ===========================
 
