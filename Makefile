@@ -303,8 +303,11 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) scan-check
 
+# The schedule's own checks and their deliberate faults, then the protocol models
 model:
-	$(MAKE) -C model/murphi
+	python3 model/accumulate.py
+	python3 tests/faults/bank_map.py
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # Testbench in the four-state simulator, every run of design.json
 
