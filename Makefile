@@ -56,6 +56,14 @@ $(STAMPS)/11_detailed_route: flow/detailed_route.tcl flow/settings.tcl
 $(STAMPS)/12_final: flow/fill.tcl flow/settings.tcl
 $(STAMPS)/gds: flow/gds_merge.py
 
+# Base revision
+# The constraints read REVISION from the environment, which no stamp holds, so a
+# shell that exports REVISION=production builds another base under the same
+# stamps. Synthesis and the layout stages are therefore given the base
+# revision. The ECO and the views set their own.
+BASE_REVISION := REVISION=base
+run_stage = $(BASE_REVISION) $(call run_layout,$(1),$(2))
+
 # Synthesis
 
 synth: $(SYNTH)/aoa.v
@@ -65,7 +73,7 @@ $(SYNTH)/files.f: $(STAMPS)/synth | $(SYNTH)
 
 $(SYNTH)/aoa.v: $(SYNTH)/files.f $(STAMPS)/synth | $(LOGS)
 	rm -rf $(SYNTH)/stages
-	$(call run_synthesis,$<,$@,$(SYNTH)/stages,$(LOGS)/synth.log)
+	$(BASE_REVISION) $(call run_synthesis,$<,$@,$(SYNTH)/stages,$(LOGS)/synth.log)
 	flow/cells_by_unit.py $@ > $(SYNTH)/cells_by_unit.txt
 
 # Layout, one checkpoint a stage
@@ -73,31 +81,31 @@ $(SYNTH)/aoa.v: $(SYNTH)/files.f $(STAMPS)/synth | $(LOGS)
 floorplan: $(LAYOUT)/4_grid.odb
 
 $(LAYOUT)/1_floorplan.odb: $(SYNTH)/aoa.v $(STAMPS)/1_floorplan | $(LOGS)
-	$(call run_layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+	$(call run_stage,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
 
 $(LAYOUT)/2_macros.odb: $(LAYOUT)/1_floorplan.odb $(STAMPS)/2_macros
-	$(call run_layout,flow/macros.tcl,$(LOGS)/2_macros.log)
+	$(call run_stage,flow/macros.tcl,$(LOGS)/2_macros.log)
 
 $(LAYOUT)/3_pins.odb: $(LAYOUT)/2_macros.odb $(STAMPS)/3_pins
-	$(call run_layout,flow/pins.tcl,$(LOGS)/3_pins.log)
+	$(call run_stage,flow/pins.tcl,$(LOGS)/3_pins.log)
 
 $(LAYOUT)/4_grid.odb: $(LAYOUT)/3_pins.odb $(STAMPS)/4_grid
-	$(call run_layout,flow/power_grid.tcl,$(LOGS)/4_grid.log)
+	$(call run_stage,flow/power_grid.tcl,$(LOGS)/4_grid.log)
 
 $(LAYOUT)/5_scan.odb: $(LAYOUT)/4_grid.odb $(STAMPS)/5_scan
-	$(call run_layout,flow/scan_swap.tcl,$(LOGS)/5_scan.log)
+	$(call run_stage,flow/scan_swap.tcl,$(LOGS)/5_scan.log)
 
 $(LAYOUT)/6_global.odb: $(LAYOUT)/5_scan.odb $(STAMPS)/6_global
-	$(call run_layout,flow/global_place.tcl,$(LOGS)/6_global.log)
+	$(call run_stage,flow/global_place.tcl,$(LOGS)/6_global.log)
 
 $(LAYOUT)/6_spares.odb: $(LAYOUT)/6_global.odb $(STAMPS)/6_spares
-	$(call run_layout,flow/spares.tcl,$(LOGS)/6_spares.log)
+	$(call run_stage,flow/spares.tcl,$(LOGS)/6_spares.log)
 
 $(LAYOUT)/7_stitch.odb: $(LAYOUT)/6_spares.odb $(STAMPS)/7_stitch
-	$(call run_layout,flow/scan_stitch.tcl,$(LOGS)/7_stitch.log)
+	$(call run_stage,flow/scan_stitch.tcl,$(LOGS)/7_stitch.log)
 
 $(LAYOUT)/8_detailed.odb: $(LAYOUT)/7_stitch.odb $(STAMPS)/8_detailed
-	$(call run_layout,flow/detailed_place.tcl,$(LOGS)/8_detailed.log)
+	$(call run_stage,flow/detailed_place.tcl,$(LOGS)/8_detailed.log)
 
 place: $(LAYOUT)/8_detailed.odb
 
@@ -106,16 +114,16 @@ place: $(LAYOUT)/8_detailed.odb
 cts: $(LAYOUT)/9_clock_tree.odb
 
 $(LAYOUT)/9_clock_tree.odb: $(LAYOUT)/8_detailed.odb $(STAMPS)/9_clock_tree
-	$(call run_layout,flow/clock_tree.tcl,$(LOGS)/9_clock_tree.log)
+	$(call run_stage,flow/clock_tree.tcl,$(LOGS)/9_clock_tree.log)
 
 $(LAYOUT)/10_global_route.odb: $(LAYOUT)/9_clock_tree.odb $(STAMPS)/10_global_route
-	$(call run_layout,flow/global_route.tcl,$(LOGS)/10_global_route.log)
+	$(call run_stage,flow/global_route.tcl,$(LOGS)/10_global_route.log)
 
 $(LAYOUT)/11_detailed_route.odb: $(LAYOUT)/10_global_route.odb $(STAMPS)/11_detailed_route
-	$(call run_layout,flow/detailed_route.tcl,$(LOGS)/11_detailed_route.log)
+	$(call run_stage,flow/detailed_route.tcl,$(LOGS)/11_detailed_route.log)
 
 $(LAYOUT)/12_final.odb: $(LAYOUT)/11_detailed_route.odb $(STAMPS)/12_final
-	$(call run_layout,flow/fill.tcl,$(LOGS)/12_final.log)
+	$(call run_stage,flow/fill.tcl,$(LOGS)/12_final.log)
 
 route: $(LAYOUT)/12_final.odb
 
