@@ -15,7 +15,7 @@ input to an output.
 ==============  =====  ======  ========  =================================================
 Port            Dir    Width   Clock     Meaning
 ==============  =====  ======  ========  =================================================
-core_clk        in     1                 core clock, 153.6 MHz (122.88 MHz in release 1.4)
+core_clk        in     1                 core clock, 122.88 MHz (153.6 MHz in release 1.5)
 core_rst_n      in     1       async     core reset, active low
 snap_valid      in     1       core_clk  a snapshot is offered
 snap_ready      out    1       core_clk  the block takes the snapshot in this cycle
@@ -46,8 +46,9 @@ and a word that is offered must stay unchanged until it is taken.
 Snapshot link
 -------------
 
-The block takes at most one snapshot per frame. A frame is 36/NUM_LANES core cycles
-(18 at the planned two lanes) and runs freely from the end of the post-reset clear.
+The block takes at most one snapshot per frame. A frame is 36 core cycles, so at
+122.88 MHz the link carries up to 3.41 M snapshots per second. The frame runs
+freely from the end of the post-reset clear.
 snap_ready is high whenever the one-deep input register is free, so a source that
 keeps snap_valid high sees exactly one transfer per frame in steady state. Nothing
 else in the block (a load, a halving, a register access) holds snap_ready low.
@@ -82,11 +83,11 @@ While CTRL.cal_hold is 1, a pilot snapshot updates no coefficient. It is still
 calibrated, counted in SNAP_COUNT and never accumulated, and every c_k keeps its
 value. A host write of CAL_COEF k still loads c_k. The bit is sampled once for
 each pilot, when the block starts that pilot's calibration, so a pilot updates
-either all eight coefficients or none, at every lane count. Once the bit is
+either all eight coefficients or none. Once the bit is
 cleared, the next pilot updates the loop again.
 
 A pilot accepted after the reg_ack of a CTRL write follows the cal_hold that
-the write stored. A pilot accepted at least one frame (36/NUM_LANES core cycles)
+the write stored. A pilot accepted at least one frame (36 core cycles)
 before that write's reg_req rises follows the value from before the write. For a
 pilot accepted in between, either outcome can occur, but it is the same for all
 eight coefficients. A core reset clears cal_hold. A host write of CAL_COEF takes effect for every snapshot that is
@@ -205,7 +206,7 @@ Address  Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ===================================================
 0x000    ID              RO    0x414F4101  block identity and version
 0x001    STATUS          RO    0           [0] clearing, [1] ready, [2] manifold_valid, [3] engine busy, [4] search busy
-0x002    CONFIG          RO                [1:0] NUM_LANES, [15:8] frame length in cycles
+0x002    CONFIG          RO    0x00002401  [1:0] lane count, [15:8] frame length in cycles
 0x003    CTRL            RW    0           [0] enable, [1] manifold_valid, [2] cal_hold
 0x004    MIN_COUNT       RW    1           [23:0] least snapshot count for a load, 1 to 2^23
 0x005    SWEEPS          RW    8           [3:0] largest number of sweeps, 1 to 10
@@ -231,6 +232,8 @@ Address  Name            Type  Reset       Fields
 
 Register notes:
 
+- CONFIG: the block is built at one lane, with a frame of 36 cycles, so CONFIG
+  always reads 0x00002401.
 - MIN_COUNT: a written 0 is stored as 1, so that an empty window is never loaded,
   and a value above 2^23 is stored as 2^23. A window whose count saturates is
   halved back to 2^23, and it must still reach the minimum. Bits above 23 are
