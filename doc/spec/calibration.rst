@@ -11,11 +11,13 @@ Operation
 
 When the sequencer takes a snapshot in cycle 0 of its frame, the raw samples are
 copied into a 160-bit register, so the input register can accept the next
-snapshot at once. A complex multiplier then works through the antennas, one
-product a cycle. At one and two lanes a single multiplier does all sixteen
-products of a pilot snapshot (eight calibrations, then eight coefficient
-updates). At three lanes the frame is only 12 cycles long, so two multipliers
-take the antennas in pairs.
+snapshot at once. A single complex multiplier then works through the antennas,
+one product a cycle, and does all sixteen products of a pilot snapshot (eight
+calibrations, then eight coefficient updates) within the 36-cycle frame of the
+block's one lane. The unit's RTL still takes a lane count and would use two
+multipliers on pairs of antennas at three lanes, where the frame is 12 cycles,
+but the block is built at one lane only (Accumulation schedule, One lane only),
+so that form is neither built nor simulated.
 
 Each complex product uses three real multipliers. With (a + jb) the coefficient
 or the error and (u + jv) the raw sample or its conjugate, we form
@@ -43,33 +45,32 @@ A product passes four register stages:
 
 The result is written at the end of stage 4 into the staging register of the
 antenna or into its coefficient. The table gives the cycles of frame 0 for
-antenna k (pair p = k div 2 at three lanes).
+antenna k.
 
-=================================  =================  =================
-Step                               1 and 2 lanes      3 lanes
-=================================  =================  =================
-calibration operands               1 + k              1 + p
-calibrated sample y_k written      end of 4 + k       end of 4 + p
-pilot operands                     9 + k              5 + p
-coefficient c_k written            end of 12 + k      end of 8 + p
-=================================  =================  =================
+=================================  =================
+Step                               Cycle
+=================================  =================
+calibration operands               1 + k
+calibrated sample y_k written      end of 4 + k
+pilot operands                     9 + k
+coefficient c_k written            end of 12 + k
+=================================  =================
 
 The pilot operand e_k = r - y_k needs y_k, which is written several cycles
 before it is used. A snapshot that is not a pilot stops after its calibration
 operands.
 
 The operand selects are registers, so no select is decoded in the cycle that
-uses it. A pass counter picks the antenna (pair at three lanes), and two flags
-mark the calibration passes and the pilot passes. The flags are never set
-together, which an assertion checks. The counter restarts at every take and
-wraps to 0 after the last pass, because the number of passes is a power of two.
+uses it. A pass counter picks the antenna, and two flags mark the calibration
+passes and the pilot passes. The flags are never set together, which an
+assertion checks. The counter restarts at every take and wraps to 0 after the
+last pass, because the number of passes is a power of two.
 
 The coefficients are read through one multiplexer. A calibration reads c_k when
 its operands are selected, and a pilot update reads it in its third stage and
-carries it to the fourth. In no cycle do both happen, at any lane count, and an
-assertion in the RTL checks this. The multiplexer therefore follows the pass
-counter while the calibration flag is set and the third stage's antenna
-otherwise. The third stage also chooses the addend of the fourth, the
+carries it to the fourth. In no cycle do both happen, and an assertion in the
+RTL checks this. The multiplexer therefore follows the pass counter while the
+calibration flag is set and the third stage's antenna otherwise. The third stage also chooses the addend of the fourth, the
 coefficient for a pilot update and 1 for a calibration, so the fourth stage's
 adder has no select in front of it.
 
@@ -88,18 +89,15 @@ its antenna or by a host write. If both come in the same cycle, the host's value
 is kept. The register core reads the coefficients through a plain 8-to-1
 multiplexer (coef_read_index, coef_rdata with I in [15:0] and Q in [31:16]).
 
-With one multiplier a pilot's update of c_k lands at the end of cycle 12 + k of
-its frame 0. At two lanes (S = 18) the updates of c_6 and c_7 therefore land in
-cycles 0 and 1 of the next frame. The next snapshot reads c_k in cycle 1 + k of
-its own frame, after the update. At three lanes the update of pair p lands at
-the end of cycle 8 + p, and the next snapshot reads it in cycle 13 + p at the
-earliest.
+A pilot's update of c_k lands at the end of cycle 12 + k of its frame 0, so the
+last one (c_7) is written by the end of cycle 19. The next snapshot reads c_k in
+cycle 1 + k of its own frame, which is cycle 37 + k of the pilot's frame at the
+earliest, after the update.
 
 A host write that the register core issues in cycle w is seen by every snapshot
-whose frame starts after w - 1 - k (w - 1 - k div 2 at three lanes). A host
-write that lands between a pilot's calibration read and its update of the same
-coefficient is overwritten by the update, which the interface allows for a
-pilot in flight.
+whose frame starts after w - 1 - k. A host write that lands between a pilot's
+calibration read and its update of the same coefficient is overwritten by the
+update, which the interface allows for a pilot in flight.
 
 Calibration hold
 ~~~~~~~~~~~~~~~~
@@ -115,9 +113,8 @@ pilot taken in cycle w itself still sees the old value. Because the decision is
 made once, at the take, a later change of the bit never splits a pilot's eight
 updates.
 
-A held pilot's update slots (cycles 12 + k, or 8 + p at three lanes) write
-nothing, so a host write of CAL_COEF k that lands in such a cycle loads c_k as in
-any other cycle.
+A held pilot's update slots (cycles 12 + k) write nothing, so a host write of
+CAL_COEF k that lands in such a cycle loads c_k as in any other cycle.
 
 Widths
 ~~~~~~
