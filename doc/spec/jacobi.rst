@@ -28,12 +28,14 @@ SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD, and the cell runs with these copies. A
 write to any of them while a cell is in the engine therefore takes effect from the
 next cell on.
 
-The 36 words of the window then arrive on the return bus, NUM_LANES a cycle and
-without stalls. The load relies on the accumulator's return order: with
-S = 36 / NUM_LANES, entry e is on lane e mod NUM_LANES in cycle S + 1 + e div
-NUM_LANES after the grant, so the entries of group g arrive together. An assertion
-in the engine fails on a return word in any other lane or cycle, and on a missing
-one.
+The 36 words of the window then arrive on the return bus without stalls. The
+block has one lane, so they come one a cycle, entry e in cycle 37 + e after the
+grant. The engine itself still takes NUM_LANES words a cycle, and its unit test
+runs it at one, two and three lanes. The load relies on the accumulator's return
+order: with S = 36 / NUM_LANES, entry e is on lane e mod NUM_LANES in cycle
+S + 1 + e div NUM_LANES after the grant, so the entries of group g arrive
+together. An assertion in the engine fails on a return word in any other lane or
+cycle, and on a missing one.
 
 A raw word x (32-bit I and Q) is split on arrival. Its upper 24 bits x[31:8] go
 straight into the entry's matrix flops, and the low bytes of I and Q go into the
@@ -328,20 +330,22 @@ Cycle budget
 =====================================  ==============  ===========================
 Phase                                  Cycles          At 10 sweeps
 =====================================  ==============  ===========================
-grant to the last return word          arrival         36 at two lanes
+grant to the last return word          arrival         72 at one lane
 scale, one part a cycle                76              76
 rotations                              86 x 28 x N     24,080
 eigenvector tail                       54              54
 sort and source count                  13              13
 subspace copy                          26              26
 first cycle of subspace_valid          1               1
-total                                  arrival + 170   24,286
+total                                  arrival + 170   24,322
                                        + 2,408 N
 =====================================  ==============  ===========================
 
-With the search's 4,150 cycles and its reports, a cell at 10 sweeps and a threshold
-of 0 takes about 28,500 cycles, under the limit of 32,000. A rotation has about
-four cycles of margin against the 90 that the limit allows.
+The engine's unit test gives the same 24,322 cycles at one lane, 10 sweeps and
+a threshold of 0. With the search and its reports, a cell at the sweep clamp
+takes 28,949 cycles in the testbench's workload run at 8.138 ns, under the limit
+of 32,000. A rotation has about four cycles of margin against the 90 that the
+limit allows.
 
 Widths
 ~~~~~~
