@@ -245,9 +245,13 @@ reaches its bank in the next cycle, the cycle of the manifold_write_done pulse.
 The register core drops its request in the cycle after that pulse, and the
 search decides no second write while the pulse is out.
 
-At the slow corner a 512x64 access takes longer than a cycle, so no bank may be
-accessed in the cycle after an access to it. The schedule keeps that rule as
-follows, with every decision made from registers:
+No bank is accessed in the cycle after an access to it. The rule was made for
+release 1.5's 6.510 ns cycle, which a 512x64 access does not fit. Its data
+leaves 6.48 ns after its clock at the slow corner by the datasheet, 6.83 ns with
+the late derate, and its Liberty has no arc from one access to the next. At
+8.138 ns an access fits in a cycle, but the search keeps the rule, so that its
+RTL stays release 1.5's and the gap check in both manifold wrappers stays on.
+The schedule keeps the rule as follows, with every decision made from registers:
 
 - No read or write is decided while either bank holds an access. This covers
   two writes, a write and a second reading in either order, and a read after a
