@@ -11,8 +11,9 @@ Connecting the block
 ============================  ===========================================================
 Item                          What the chip must provide
 ============================  ===========================================================
-core_clk                      153.6 MHz (122.88 MHz for release 1.4), from the same PLL output as the channel
-                              estimator, since the snapshot link is synchronous to it
+core_clk                      122.88 MHz (153.6 MHz for release 1.5), from the same PLL
+                              output as the channel estimator, since the snapshot link
+                              is synchronous to it
 reg_clk                       40 MHz, the host bus clock; no phase relation to core_clk
 core_rst_n, reg_rst_n         active low, asynchronous assertion; each held low for at
                               least four cycles of its own clock; they may overlap
@@ -32,14 +33,28 @@ alternating. The chip must run its own TopMetal2 straps east to west over the
 whole block, at a pitch of 150 um for each supply, with the VDD straps at 75 um
 plus a multiple of 150 um above the block's south edge and the VSS straps 75 um
 above each VDD strap. Every TopMetal2 strap must be joined by vias to each
-TopMetal1 strap of the same net that it crosses. That gives 456 feed points on
-VDD and 456 on VSS, and sign-off computes the block's static IR drop from exactly
-those points, against the limit of 3% on each rail. A coarser TopMetal2 grid or
-fewer vias must be checked again.
+TopMetal1 strap of the same net that it crosses. Sign-off computes the block's
+static IR drop from exactly those feed points, whose number follows from the
+outline, against the limit of 3% on each rail. A coarser TopMetal2 grid or fewer
+vias must be checked again.
 
 The block drives and loads its ports as a neighbour built from sg13g2_buf_4
 with 20 fF of wire. Every port is registered inside, so there is no path from an
 input to an output.
+
+The outline is fixed from the first routed layout of release 1.6. The block
+holds nine SRAM macros of the kit, 1.606 mm2 in all:
+
+================================  =====  ===============  ======================================================
+Macro                             Count  Size (um)        Use
+================================  =====  ===============  ======================================================
+RM_IHPSG13_1P_1024x64_c2_bm_bist  4      784.48 x 336.46  covariance banks 0 to 3
+RM_IHPSG13_1P_512x64_c2_bm_bist   3      784.48 x 191.34  covariance bank 4, manifold A and B
+RM_IHPSG13_1P_256x32_c2_bm_bist   1      416.64 x 118.78  count and exponent of each cell
+RM_IHPSG13_1P_64x64_c2_bm_bist    1      784.48 x 64.36   eigenvectors, and part of the raw window during a load
+================================  =====  ===============  ======================================================
+
+Releases 1.4 and 1.5 hold thirteen, with nine 512x64 macros for the covariance.
 
 Bring-up sequence
 -----------------
@@ -128,9 +143,9 @@ core_clk and core_rst_n) and 165 on Metal2 on the north edge (report stream,
 register port and the scan pins of chain 7) and the south edge (the other scan
 pins, scan_en and test_mode). None is on Metal4 or
 Metal5. Each carries its antenna areas. The supply pins VDD and VSS are the
-TopMetal1 straps over their whole length (38 straps each). Metal1 to Metal5
-are obstructions over the whole block, apart from one routing pitch round each
-signal pin on its own layer. The block is routed densely on those layers, so
+TopMetal1 straps over their whole length. Metal1 to Metal5 are obstructions
+over the whole block, apart from one routing pitch round each signal pin on its
+own layer. The block is routed densely on those layers, so
 the chip routes nothing through it below TopMetal1. TopMetal1 carries only the
 supply pins, and TopMetal2 is free for the chip's straps.
 
@@ -225,11 +240,12 @@ builds the production views after ``make eco``, which writes the database.
 Figures of the two revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions stand in the same outline (2892.00 x 1818.18 um) and differ only
-by the ECO's 17 added and 11 resized cells. All figures are sign-off's for
-release 1.3 (commit 8f56b30): the base from its recorded run at 40 ps and from
-its run at the production limits before the ECO, the production revision from
-its recorded run (runs, Release 1.3).
+Both revisions of a release stand in the same outline and differ only by the
+ECO's cells. Release 1.6 has no sign-off run yet, so the figures below are
+release 1.3's (commit 8f56b30), where the ECO added 17 cells and resized 11. They
+are sign-off's: the base from its recorded run at 40 ps and from its run at the
+production limits before the ECO, the production revision from its recorded run
+(runs, Release 1.3).
 
 =======================================  ==================  ==================
 Figure                                   Base                Production
