@@ -71,8 +71,8 @@ synthesized to 53,098 cells at one lane and 58,864 at two, since each lane adds 
 complex product and the banks' and sequencer's wider schedule. At one lane a
 snapshot takes a 36-cycle frame, so the snapshot goal of 36 lane-cycles is
 met exactly (3.41 M snapshots per second), and a cell's decomposition and search
-take 28,945 cycles at the sweep clamp with a zero threshold (testbench run
-``test=workload``), against the bound of 32,000.
+take 28,949 cycles at the sweep clamp with a zero threshold (testbench run
+``test=workload`` at 8.138 ns), against the bound of 32,000.
 
 Both counts are far above the plan's 32,000 because a multiplier in this kit,
 which has no adder cells, costs about twice what the plan assumed (a signed 16x10
@@ -239,12 +239,13 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area without fill, plus the macro area, over the
-core area. The macros take 1.751 mm2:
+core area. The nine macros take 1.606 mm2:
 
 ====================  =====  ===================  ==============
 Macro                 Count  Size (um)            Area (mm2)
 ====================  =====  ===================  ==============
-512x64                11     784.48 x 191.34      1.651
+1024x64               4      784.48 x 336.46      1.056
+512x64                3      784.48 x 191.34      0.450
 256x32                1      416.64 x 118.78      0.049
 64x64                 1      784.48 x 64.36       0.050
 ====================  =====  ===================  ==============
