@@ -2,7 +2,7 @@ Register port crossing
 ----------------------
 
 The register port runs on reg_clk (40 MHz) and the registers on core_clk
-(153.6 MHz). The two clocks are unrelated, so an access crosses by a four-phase
+(122.88 MHz). The two clocks are unrelated, so an access crosses by a four-phase
 handshake with two-flop synchronizers on the request and on the answer. The
 address, the write data and the read data are held in registers that have no
 reset and do not change while the other side can read them, so they cross
