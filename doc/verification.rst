@@ -282,28 +282,49 @@ phase of the frame, and raises reg_req there, so the port samples the request ha
 a core cycle away from a core edge. A core cycle of the sweeps is counted from the
 edge at which snap_ready shows the take.
 
-Lane counts
------------
+Accumulator unit test
+---------------------
 
-The block is built at one lane, and the bench takes the lane count from CONFIG, so
-its runs cover one lane. The accumulator unit test (``make -C
+The block is built at one lane, and the accumulator rejects any other lane count, so
+the bench and the unit test cover one lane. The unit test (``make -C
 tests/unit/accumulator test``) builds aoa_accumulator, which holds the calibration,
-at one, two and three lanes by overriding NUM_LANES in Verilator
-(``-GNUM_LANES=1``, 2 and 3) and compares every coefficient, window and loaded word
-with ``model/accumulate.py``. It drives the calibration's cal_hold input directly,
-with three parts at each lane count:
+in Verilator and compares every coefficient, window and loaded word with
+``model/accumulate.py``. It drives the calibration's cal_hold input directly, in
+three parts:
 
 * eight held pilots among the snapshots of one cell;
 * c_k written in each cycle from a held pilot's start to two cycles past its update
-  slot, for every k (148 writes at one and two lanes, 100 at three, where the slots
-  are 8 + k div 2);
+  slot, for every k (148 writes);
 * cal_hold set and then cleared in each cycle from four before to four after a
   pilot's start, each with fresh coefficients that the pilot moves.
 
 The model applies a change of the input that the calibration sees in a pilot's
 start cycle or earlier to that pilot, which is the calibration chapter's rule for a
-CTRL write in the cycle before. ``make -C tests/unit/accumulator test-fails``
-replays a corrupted snapshot in the model and must fail.
+CTRL write in the cycle before.
+
+The test also logs the pins of the five covariance macros and holds them to the
+entry map. Each word starts with a non-zero pattern. The clear must write 0 to every
+word in address order, in every cycle on banks 0 to 3 and in every second cycle on
+bank 4, all five from the same cycle and before any other access. After it the
+accesses must be exactly these, each at the bank and word that the map gives entry
+e of cell c (word 8c + rank on banks 0 to 3, 4c + rank on bank 4):
+
+==========================================  ==========  =========================================
+Access                                      Kind        Cycle
+==========================================  ==========  =========================================
+snapshot, entry e                           read        37 + e from cycle 0 of its frame 0
+snapshot, entry e                           write       41 + e from cycle 0 of its frame 0
+loader, entry e                             read        3 + e from cycle 0 of the readout frame
+register port covariance read, entry e      read        3 cycles before cov_read_done
+==========================================  ==========  =========================================
+
+Bank 4 must never be accessed in the cycle after another access. Before the
+last register reads the test dumps every macro word. A cell with a non-empty window
+must hold the model's sums, and a cell that no snapshot reached must hold 0.
+``make -C tests/unit/accumulator test-fails`` must fail three times: on a corrupted
+snapshot in the model replay, on a copy of the RTL in which entries 1 and 4 trade
+their words in bank 1 (which no window or load shows), and on one whose clear
+misses the upper half of the 1024x64 banks.
 
 Scenario files
 --------------
@@ -864,9 +885,7 @@ Not checked
 
 * Scan shift and test mode: scan_en is held at 0 and scan_out is not looked at.
   test_mode is raised only once, to show that it holds both resets.
-* NUM_LANES of 2 and 3 at the top level, because the block stands at its default
-  of one lane. The accumulator unit test covers calibration, accumulation and
-  cal_hold at those lane counts (Lane counts).
+* NUM_LANES of 2 and 3, which the accumulator rejects.
 * The core cycle in which the block samples cal_hold. The interface page leaves a
   pilot transferred between a frame before a CTRL write and its reg_ack free, and
   the calhold run checks only that the outcome changes once along its sweep. The

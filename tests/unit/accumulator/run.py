@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Unit test of aoa_accumulator against model/accumulate.py at one, two and three lanes."""
+"""Unit test of aoa_accumulator against model/accumulate.py, with its covariance banks' map and clear."""
 
 import argparse
 import os
+from collections import Counter
 import random
 import subprocess
 import sys
@@ -22,6 +23,7 @@ import accumulate  # noqa: E402
 RTL = [
     "aoa_pkg.sv",
     "aoa_clock_gate.sv",
+    "aoa_sram_1024x64.sv",
     "aoa_sram_512x64.sv",
     "aoa_sram_256x32.sv",
     "aoa_snap_in.sv",
@@ -35,6 +37,9 @@ RTL = [
 END = 0xFFFFFFFF
 AT = 1 << 31
 
+# The accumulator is built at one lane only.
+LANES = 1
+
 NOISE_CELL = 44
 NOISE_SNAPSHOTS = 2900
 NOISE_SIGMA = 2.0
@@ -45,12 +50,38 @@ SATURATED_EXP = 16
 SATURATED_SNAPSHOTS = 70
 MEAN_LIMIT = 0.01
 
+# Covariance banks: each bank's entries in the order of their words. Banks 0 to 3 are
+# 1024x64 with 8 words a cell, bank 4 is 512x64 with 4.
+BANK_ENTRIES = {
+    0: [3, 6, 12, 15, 21, 24, 30, 33],
+    1: [1, 4, 10, 13, 19, 22, 28, 31],
+    2: [2, 7, 14, 17, 20, 25, 32, 35],
+    3: [5, 8, 11, 16, 23, 26, 29, 34],
+    4: [0, 9, 18, 27],
+}
+BANK_WORDS = {bank: 1024 if len(entries) == 8 else 512 for bank, entries in BANK_ENTRIES.items()}
+PLACE = {entry: (bank, word) for bank, entries in BANK_ENTRIES.items() for word, entry in enumerate(entries)}
+SHALLOW_BANK = 4
+
+# Macro access cycles, counted from cycle 0 of a snapshot's frame 0 (read and write of
+# entry e) or of the loader's readout frame, and from a register port read's done pulse.
+SNAPSHOT_READ = 37
+SNAPSHOT_WRITE = 41
+READOUT_READ = 3
+HOST_READ_BEFORE_DONE = 3
+
+
+def bank_address(cell, entry):
+    bank, word = PLACE[entry]
+    return bank, cell * len(BANK_ENTRIES[bank]) + word
+
 
 def kit_models():
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     sram = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     cells = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
     files = [
+        sram / "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
         sram / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
         sram / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
         sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
@@ -63,12 +94,12 @@ def kit_models():
     return files
 
 
-def build(lanes, work, rtl):
-    obj = work / f"obj_{lanes}"
+def build(work, rtl):
+    obj = work / "obj"
     binary = obj / "sim"
     sources = [rtl / name for name in RTL] + [HERE / "tb_accumulator.sv"]
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL", f"-GNUM_LANES={lanes}",
+               "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL",
                "--top-module", "tb_accumulator", "-Mdir", str(obj), "-o", "sim"]
     command += [str(path) for path in sources]
     for path in kit_models():
@@ -76,7 +107,7 @@ def build(lanes, work, rtl):
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-3000:], result.stderr[-3000:])
-        sys.exit(f"verilator build failed at {lanes} lanes")
+        sys.exit("verilator build failed")
     return binary
 
 
@@ -138,18 +169,14 @@ class Stimulus:
             out.write(f"{(events[-1][0] + 10) << 56 | (0xFF << 48):022x}\n")
 
 
-def multipliers(lanes):
-    return 2 if lanes == 3 else 1
-
-
-def coefficient_read_cycle(lanes, k):
+def coefficient_read_cycle(k):
     """Frame-0 cycle in which a snapshot's calibration reads c_k."""
-    return 1 + k // multipliers(lanes)
+    return 1 + k
 
 
-def pilot_update_cycle(lanes, k):
-    """Frame-0 cycle at whose end a pilot's update of c_k lands (can spill into the next frame)."""
-    return 1 + 8 // multipliers(lanes) + k // multipliers(lanes) + 3
+def pilot_update_cycle(k):
+    """Frame-0 cycle at whose end a pilot's update of c_k lands."""
+    return 12 + k
 
 
 def coef_word(i, q):
@@ -177,9 +204,9 @@ def pilot_cases():
     return cases
 
 
-def scenario(lanes, seed, halvings):
-    rng = random.Random(seed * 10 + lanes)
-    frame = accumulate.frame_length(lanes)
+def scenario(seed, halvings):
+    rng = random.Random(seed * 10 + LANES)
+    frame = accumulate.frame_length(LANES)
     stim = Stimulus(frame)
 
     # calibration: snap_valid held from reset, so snapshot i starts in frame i + 1
@@ -197,7 +224,7 @@ def scenario(lanes, seed, halvings):
         stim.event((index + 1) * frame, 1, a=index % 8, b=coef_word(rng.randint(8000, 30000), rng.randint(-9000, 9000)))
     # a host write in the same cycle as the pilot update of its coefficient wins
     for target, antenna in ((pilots[4], 5), (pilots[7], 2)):
-        stim.event((target + 1) * frame + pilot_update_cycle(lanes, antenna), 1, a=antenna, b=coef_word(20000 + antenna, -1234))
+        stim.event((target + 1) * frame + pilot_update_cycle(antenna), 1, a=antenna, b=coef_word(20000 + antenna, -1234))
     stim.load(20 * frame + 3, 0)
     stim.event((count + 2) * frame, 8)
     for cell in range(4):
@@ -334,9 +361,11 @@ def scenario(lanes, seed, halvings):
         stim.event(time, 8)
         time += 2 * frame
 
-    time = hold_section(stim, rng, lanes, time)
+    time = hold_section(stim, rng, time)
 
-    # quiet read-back
+    # bank image, then quiet read-back
+    stim.event(time, 10)
+    time += 2
     for address in list(range(0, 40)) + [127, 128, 200, 255]:
         stim.event(time, 6, a=address)
         time += 1
@@ -348,10 +377,10 @@ def scenario(lanes, seed, halvings):
     return stim
 
 
-def moving_raw(rng, lanes, coefficients, reference, shift):
+def moving_raw(rng, coefficients, reference, shift):
     """Raw samples of a pilot that moves every coefficient while the loop runs."""
     while True:
-        probe = accumulate.Accumulator(lanes)
+        probe = accumulate.Accumulator(LANES)
         for k, word in enumerate(coefficients):
             probe.write_coefficient(k, word)
         probe.set_reference(reference)
@@ -362,7 +391,7 @@ def moving_raw(rng, lanes, coefficients, reference, shift):
             return raw
 
 
-def hold_section(stim, rng, lanes, time):
+def hold_section(stim, rng, time):
     """cal_hold: held pilots among snapshots, host writes across a held pilot's
     update slots, and the hold changed in each cycle around a pilot's start."""
     frame = stim.frame
@@ -384,7 +413,7 @@ def hold_section(stim, rng, lanes, time):
 
     # c_k written in each cycle from a held pilot's start to past its update slot
     for k in range(8):
-        for cycle in range(pilot_update_cycle(lanes, k) + 3):
+        for cycle in range(pilot_update_cycle(k) + 3):
             start = time + frame
             stim.snap_at(start - frame // 2)
             stim.snap(0, random_raw(rng), pilot=True)
@@ -402,7 +431,7 @@ def hold_section(stim, rng, lanes, time):
                 stim.event(time, 1, a=k, b=coefficients[k])
             start = time + 2 * frame
             stim.snap_at(start - frame // 2)
-            stim.snap(0, moving_raw(rng, lanes, coefficients, reference, shift), pilot=True)
+            stim.snap(0, moving_raw(rng, coefficients, reference, shift), pilot=True)
             stim.event(start + change, 9, b=new)
             time = start + 3 * frame
             stim.event(time, 8)
@@ -414,10 +443,9 @@ def hold_section(stim, rng, lanes, time):
 # checking
 
 class Checker:
-    def __init__(self, lanes, inject):
-        self.lanes = lanes
-        self.frame = accumulate.frame_length(lanes)
-        self.model = accumulate.Accumulator(lanes)
+    def __init__(self, inject):
+        self.frame = accumulate.frame_length(LANES)
+        self.model = accumulate.Accumulator(LANES)
         self.inject = inject
         self.passed = 0
         self.failed = 0
@@ -426,6 +454,9 @@ class Checker:
         self.exact = {NOISE_CELL: None, SATURATED_CELL: None}
         self.noise_bias = None
         self.saturated_error = None
+        self.clear_ends = {}
+        self.bank_accesses = 0
+        self.image_words = 0
 
     def check(self, condition, message):
         if condition:
@@ -507,7 +538,7 @@ class Checker:
             if l[0] == "W":
                 cycle, k, value = int(l[1]), int(l[2]), int(l[3], 16)
                 self.check(self.coefficient_write_safe(cycle, k, snap_starts), f"coefficient write in {cycle} races a snapshot")
-                if any(start <= cycle <= start + pilot_update_cycle(self.lanes, k) + 2 for start in held_starts):
+                if any(start <= cycle <= start + pilot_update_cycle(k) + 2 for start in held_starts):
                     writes_in_held += 1
                 actions.append((cycle, 1, "coef", (k, value)))
             elif l[0] == "P":
@@ -518,16 +549,23 @@ class Checker:
                 actions.append((int(l[1]), 1, "poke", (int(l[2]), int(l[3], 16))))
             elif l[0] == "H":
                 actions.append((int(l[1]), 1, "hold", int(l[2])))
-            elif l[0] in ("V", "T", "K"):
+            elif l[0] in ("V", "T", "K", "X"):
                 actions.append((int(l[1]), 3, l[0], l))
         requests = {"V": [int(l[1]) for l in lines if l[0] == "Q"], "T": [int(l[1]) for l in lines if l[0] == "U"]}
         request_index = {"V": 0, "T": 0}
         actions.sort(key=lambda item: (item[0], item[1]))
 
+        image = {}
+        for l in lines:
+            if l[0] == "I":
+                image[(int(l[1]), int(l[2]))] = int(l[3], 16)
+        touched = set()
         used_returns = set()
         for cycle, _, kind, payload in actions:
             if kind == "snap":
                 cell, pilot, data, index = payload
+                if not pilot:
+                    touched.add(cell)
                 raw = accumulate.unpack_snapshot(data)
                 if self.inject and index == 30:
                     raw[2] = (raw[2][0] ^ 1, raw[2][1])
@@ -578,10 +616,9 @@ class Checker:
                     at = grant_cycle + frame + 1 + step
                     words = returns.get(at, [])
                     used_returns.add(at)
-                    self.check(len(words) == self.lanes, f"{len(words)} return words in {at}")
+                    self.check(len(words) == 1, f"{len(words)} return words in {at}")
                     for lane, entry, word in words:
-                        expected_entry = self.lanes * step + lane
-                        self.check(entry == expected_entry, f"lane {lane} in {at} carries entry {entry}, expected {expected_entry}")
+                        self.check(entry == step, f"return word in {at} carries entry {entry}, expected {step}")
                         seen.add(entry)
                         loaded[entry] = accumulate.unpack_word(word)
                         self.check(word == accumulate.pack_word(acc[entry]),
@@ -615,12 +652,16 @@ class Checker:
                                f"table read of busy cell {address} in {cycle}")
                 self.check(word == self.model.table_word(address),
                            f"table read {address} in {cycle}: {word:08x}, model {self.model.table_word(address):08x}")
+            elif kind == "X":
+                self.check_image(image, touched, cycle, taken)
             elif kind == "K":
                 k, word = int(payload[2]), int(payload[3], 16)
                 self.check(not any(cycle - 2 * frame <= start <= cycle for start in pilot_starts), "coefficient read-back during a pilot")
                 self.check(word == self.model.coefficient_word(k), f"coefficient {k}: {word:08x}, model {self.model.coefficient_word(k):08x}")
         stray = [at for at in returns if at not in used_returns]
         self.check(not stray, f"return words outside a readout in cycles {stray[:5]}")
+        self.check(any(l[0] == "X" for l in lines), "no bank image was taken")
+        self.check_banks(lines, taken, loads, grants)
         self.counts = {
             "snapshots": len(taken),
             "pilots": len(pilot_starts),
@@ -678,6 +719,87 @@ class Checker:
         self.saturated_error = error
         self.check(error < MEAN_LIMIT, f"saturated window: mean off by {100 * error:.3g} % (n {count}, s {exp})")
 
+    def check_banks(self, lines, taken, loads, grants):
+        """Every macro access of the banks: the clear, then exactly the map's reads and writes."""
+        accesses = {bank: [] for bank in BANK_ENTRIES}
+        unclear = []
+        for l in lines:
+            if l[0] == "B":
+                cycle, bank, write, read, address, data = int(l[1]), int(l[2]), int(l[3]), int(l[4]), int(l[5]), int(l[6], 16)
+                if write + read != 1:
+                    unclear.append((cycle, bank))
+                accesses[bank].append((cycle, "write" if write else "read", address, data))
+        self.check(not unclear, f"bank enabled with both or neither of write and read, first {unclear[:3]}")
+
+        # clear: every word written with 0, a 1024x64 bank in every cycle, the 512x64 bank
+        # in every second one, all from the same cycle
+        starts = set()
+        rest = []
+        for bank, seen in accesses.items():
+            words = BANK_WORDS[bank]
+            step = 2 if bank == SHALLOW_BANK else 1
+            clear = seen[:words]
+            starts.add(clear[0][0] if clear else None)
+            expected = [(clear[0][0] + step * word, "write", word, 0) for word in range(words)] if clear else []
+            self.check(clear == expected, f"bank {bank}: the clear is not {words} zero writes {step} cycle(s) apart "
+                       f"in address order (first difference at word {next((w for w, (a, b) in enumerate(zip(clear, expected)) if a != b), len(clear))})")
+            self.clear_ends[bank] = clear[-1][0] if clear else None
+            rest += [(cycle, bank, kind, address) for cycle, kind, address, _ in seen[words:]]
+        self.check(len(starts) == 1, f"the banks' clears start in cycles {sorted(starts, key=str)}")
+        self.check(not rest or min(rest)[0] > max(self.clear_ends.values()) + 1,
+                   "a bank access of another kind within a cycle of the last clear write")
+
+        # the 512x64 macro is never accessed in the cycle after another access
+        cycles = [access[0] for access in accesses[SHALLOW_BANK]]
+        adjacent = [cycle for earlier, cycle in zip(cycles, cycles[1:]) if cycle - earlier < 2]
+        self.check(not adjacent, f"bank {SHALLOW_BANK} accessed in consecutive cycles at {adjacent[:5]}")
+
+        # after the clear: a read and a write of every entry of each snapshot, the loader's
+        # readouts and the register port's covariance reads, at the map's bank and word
+        expected = []
+        for start, cell, pilot, _ in taken:
+            if pilot:
+                continue
+            for entry in range(36):
+                bank, address = bank_address(cell, entry)
+                expected.append((start + SNAPSHOT_READ + entry, bank, "read", address))
+                expected.append((start + SNAPSHOT_WRITE + entry, bank, "write", address))
+        for index, (cycle, cell) in enumerate(loads):
+            if index < len(grants) and grants[index][1]:
+                readout = grants[index][0] - 5 + self.frame
+                for entry in range(36):
+                    bank, address = bank_address(cell, entry)
+                    expected.append((readout + READOUT_READ + entry, bank, "read", address))
+        for l in lines:
+            if l[0] == "V" and int(l[3]) <= 35:
+                bank, address = bank_address(int(l[2]), int(l[3]))
+                expected.append((int(l[1]) - HOST_READ_BEFORE_DONE, bank, "read", address))
+        missing = Counter(expected) - Counter(rest)
+        extra = Counter(rest) - Counter(expected)
+        self.bank_accesses = len(rest)
+        for access in sorted(expected):
+            self.check(access not in missing, f"bank access {access} missing")
+        self.check(not extra, f"{sum(extra.values())} bank accesses that the map does not give, first {sorted(extra)[:3]}")
+
+    def check_image(self, image, touched, cycle, taken):
+        """The banks' words against the model's windows, and the clear's zeros in untouched cells."""
+        self.check(len(image) == sum(BANK_WORDS.values()), f"bank image of {len(image)} words")
+        self.check(not any(cycle - 3 * self.frame <= start <= cycle and not pilot for start, _, pilot, _ in taken),
+                   f"bank image in {cycle} while a snapshot is accumulated")
+        compared = 0
+        for cell in range(accumulate.CELLS):
+            acc, count, _ = self.model.window(cell)
+            if cell in touched and count == 0:
+                continue
+            for entry in range(36):
+                bank, address = bank_address(cell, entry)
+                want = accumulate.pack_word(acc[entry]) if cell in touched else 0
+                self.check(image.get((bank, address)) == want,
+                           f"bank image: cell {cell} entry {entry} in bank {bank} word {address}: "
+                           f"{image.get((bank, address), 0):016x}, model {want:016x}")
+                compared += 1
+        self.image_words = compared
+
     def quiet(self, cell, low, high, taken):
         return not any(low <= start <= high and c == cell and not pilot for start, c, pilot, _ in taken)
 
@@ -689,9 +811,9 @@ class Checker:
         """A write must not land between a snapshot's read of c_k and, for a pilot, its update."""
         for start, pilot in snap_starts.items():
             if pilot:
-                last = start + pilot_update_cycle(self.lanes, k) - 1
+                last = start + pilot_update_cycle(k) - 1
             else:
-                last = start + coefficient_read_cycle(self.lanes, k) - 1
+                last = start + coefficient_read_cycle(k) - 1
             if start < cycle <= last:
                 return False
         return True
@@ -699,7 +821,6 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--halvings", type=int, default=1100)
     parser.add_argument("--inject", action="store_true", help="corrupt one snapshot in the model replay")
@@ -708,36 +829,32 @@ def main():
     parser.add_argument("--model", default=str(MODEL), help="folder of the reference model")
     args = parser.parse_args()
 
-    total_passed = 0
-    total_failed = 0
-    for lanes in args.lanes:
-        work = Path(args.work) / f"lanes{lanes}"
-        work.mkdir(parents=True, exist_ok=True)
-        binary = build(lanes, work, Path(args.rtl))
-        stim = scenario(lanes, args.seed, args.halvings)
-        stim.write(work)
-        log = work / "log.txt"
-        if log.exists():
-            log.unlink()
-        result = subprocess.run([str(binary), f"+dir={work}"], capture_output=True, text=True)
-        checker = Checker(lanes, args.inject)
-        if result.returncode != 0 or not log.exists():
-            checker.check(False, f"simulation failed: {result.stdout[-500:]} {result.stderr[-500:]}")
-        else:
-            checker.run(log)
-        print(f"lanes {lanes}: {checker.passed} checks passed, {checker.failed} failed; {getattr(checker, 'counts', {})}; "
-              f"held-valid spacings {sorted(set(getattr(checker, 'spacing', [])))}")
-        noise = "not loaded" if checker.noise_bias is None else f"{checker.noise_bias:+.4f} per snapshot"
-        mean = "not loaded" if checker.saturated_error is None else f"{100 * checker.saturated_error:.4f} %"
-        print(f"  noise window bias {noise}; saturated window mean error {mean}")
-        checker.check(checker.noise_bias is not None and checker.saturated_error is not None,
-                      "the noise or the saturated window was never loaded")
-        for message in checker.messages:
-            print("  " + message)
-        total_passed += checker.passed
-        total_failed += checker.failed
-    print(f"{total_passed} passed, {total_failed} failed")
-    return 1 if total_failed else 0
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    binary = build(work, Path(args.rtl))
+    stim = scenario(args.seed, args.halvings)
+    stim.write(work)
+    log = work / "log.txt"
+    if log.exists():
+        log.unlink()
+    result = subprocess.run([str(binary), f"+dir={work}"], capture_output=True, text=True)
+    checker = Checker(args.inject)
+    if result.returncode != 0 or not log.exists():
+        checker.check(False, f"simulation failed: {result.stdout[-500:]} {result.stderr[-500:]}")
+    else:
+        checker.run(log)
+    print(f"{getattr(checker, 'counts', {})}; held-valid spacings {sorted(set(getattr(checker, 'spacing', [])))}")
+    noise = "not loaded" if checker.noise_bias is None else f"{checker.noise_bias:+.4f} per snapshot"
+    mean = "not loaded" if checker.saturated_error is None else f"{100 * checker.saturated_error:.4f} %"
+    print(f"noise window bias {noise}; saturated window mean error {mean}")
+    print(f"bank accesses after the clear {checker.bank_accesses}; last clear writes {checker.clear_ends}; "
+          f"bank image words compared {checker.image_words}")
+    checker.check(checker.noise_bias is not None and checker.saturated_error is not None,
+                  "the noise or the saturated window was never loaded")
+    for message in checker.messages:
+        print("  " + message)
+    print(f"{checker.passed} passed, {checker.failed} failed")
+    return 1 if checker.failed else 0
 
 
 if __name__ == "__main__":

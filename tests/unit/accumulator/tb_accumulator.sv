@@ -1,7 +1,5 @@
 // Testbench for aoa_accumulator: plays three stimulus streams and logs what the unit does
-module tb_accumulator #(
-  parameter int NUM_LANES = 2
-);
+module tb_accumulator;
 
   localparam int MAX_RECORDS = 8192;
   localparam int TIMEOUT = 400000;
@@ -42,13 +40,11 @@ module tb_accumulator #(
   logic                        load_taken;
   logic [23:0]                 load_count;
   logic [4:0]                  load_exp;
-  logic [NUM_LANES-1:0]        return_valid;
-  logic [NUM_LANES*6-1:0]      return_entry;
-  logic [NUM_LANES*64-1:0]     return_data;
+  logic                        return_valid;
+  logic [5:0]                  return_entry;
+  logic [63:0]                 return_data;
 
-  aoa_accumulator #(
-    .NUM_LANES (NUM_LANES)
-  ) dut (
+  aoa_accumulator dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -118,11 +114,8 @@ module tb_accumulator #(
     if (load_grant) begin
       $fdisplay(log_file, "G %0d %0d %0d %0d", cycle, load_taken, load_count, load_exp);
     end
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (return_valid[lane]) begin
-        $fdisplay(log_file, "R %0d %0d %0d %h", cycle, lane, return_entry[6*lane +: 6],
-                  return_data[64*lane +: 64]);
-      end
+    if (return_valid) begin
+      $fdisplay(log_file, "R %0d 0 %0d %h", cycle, return_entry, return_data);
     end
     if (cov_read_done) begin
       $fdisplay(log_file, "V %0d %0d %0d %h", cycle, cov_read_cell, cov_read_entry, cov_read_data);
@@ -135,6 +128,51 @@ module tb_accumulator #(
     end
     if (snap_ready && clear_busy) begin
       $fdisplay(log_file, "E %0d snap_ready high while clearing", cycle);
+    end
+  end
+
+  // covariance bank macros
+  // Every word starts with a pattern that the clear must overwrite. The pins are logged
+  // at the edge that the macro samples them, and the image is dumped on request.
+  event image_request;
+
+  for (genvar bank = 0; bank < aoa_pkg::COV_BANKS; bank++) begin : g_bank_monitor
+    always @(posedge clk) begin
+      if (dut.g_bank[bank].u_bank.sram_enable) begin
+        $fdisplay(log_file, "B %0d %0d %0d %0d %0d %h", cycle, bank, dut.g_bank[bank].u_bank.sram_write,
+                  dut.g_bank[bank].u_bank.sram_read, dut.g_bank[bank].u_bank.sram_addr,
+                  dut.g_bank[bank].u_bank.sram_wdata);
+      end
+    end
+
+    if (bank < aoa_pkg::COV_BANKS - 1) begin : g_deep
+      initial begin
+        for (int address = 0; address < 1024; address++) begin
+          dut.g_bank[bank].u_bank.g_deep.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] =
+            {8'hA5, 8'(bank), 16'(address), 32'hDEAD_BEEF};
+        end
+      end
+
+      always @(image_request) begin
+        for (int address = 0; address < 1024; address++) begin
+          $fdisplay(log_file, "I %0d %0d %h", bank, address,
+                    dut.g_bank[bank].u_bank.g_deep.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address]);
+        end
+      end
+    end else begin : g_shallow
+      initial begin
+        for (int address = 0; address < 512; address++) begin
+          dut.g_bank[bank].u_bank.g_shallow.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] =
+            {8'hA5, 8'(bank), 16'(address), 32'hDEAD_BEEF};
+        end
+      end
+
+      always @(image_request) begin
+        for (int address = 0; address < 512; address++) begin
+          $fdisplay(log_file, "I %0d %0d %h", bank, address,
+                    dut.g_bank[bank].u_bank.g_shallow.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address]);
+        end
+      end
     end
   end
 
@@ -248,6 +286,11 @@ module tb_accumulator #(
         8'd7: begin
           dut.u_sched.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a[7:0]] = b;
           $fdisplay(log_file, "Z %0d %0d %h", cycle, a[7:0], b);
+        end
+        8'd10: begin
+          $fdisplay(log_file, "X %0d", cycle);
+          -> image_request;
+          @(negedge clk);
         end
         8'd9: begin
           cal_hold = b[0];
