@@ -22,7 +22,8 @@ calib_clip_half_bit6_PATCHED := aoa_calib.sv
 calib_clip_half_bit6_PAIRS := --pair u_design=u_mutant
 
 cov_sched_pilot_table_read_RTL := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv aoa_mac_lane.sv \
-  aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_clock_gate.sv
+  aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_sram_1024x64.sv \
+  aoa_clock_gate.sv
 cov_sched_pilot_table_read_PATCHED := aoa_accumulator.sv aoa_cov_sched.sv
 cov_sched_pilot_table_read_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' --unchecked 'u_sched\.table_enable\Z' \
@@ -79,13 +80,12 @@ cov_sched_host_gate_open_PATCHED := aoa_cov_sched.sv
 cov_sched_host_gate_open_PAIRS := --pair u_design=u_mutant
 
 cov_bank_stage2_reset_RTL := aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv \
-  aoa_clock_gate.sv
+  aoa_sram_1024x64.sv aoa_clock_gate.sv
 cov_bank_stage2_reset_PATCHED := aoa_cov_bank.sv
 cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z' \
-  --unchecked 'u_bank\.g_split_sum\.carry_held_[iq]\Z' \
-  --unchecked 'u_bank\.(stage[12]_word|stage3_(word|alone|halve))\Z' \
-  --unchecked 'u_bank\.g_split_sum\.stage4_(word|alone|halve)\Z'
+  --unchecked 'u_bank\.carry_held_[iq]\Z' \
+  --unchecked 'u_bank\.(stage[12]_word|stage[34]_(word|alone|halve))\Z'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv

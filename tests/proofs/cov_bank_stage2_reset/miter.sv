@@ -1,5 +1,5 @@
-// The sequencer with bank 7 as written and with the mutated bank 7, at the block's
-// lane count, on the same inputs; the other banks' words are one free input
+// The sequencer with bank 4 as written and with the mutated bank 4, on the same
+// inputs; the other banks' words are one free input
 module slice #(
   parameter bit MUTANT = 1'b0
 ) (
@@ -11,7 +11,7 @@ module slice #(
   input  logic         snap_full_next,
   input  logic [6:0]   snap_cell_next,
   input  logic         snap_pilot_next,
-  input  logic [575:0] other_data,
+  input  logic [255:0] other_data,
   input  logic [47:0]  product,
   input  logic [23:0]  min_count,
   input  logic         cov_read_req,
@@ -42,32 +42,30 @@ module slice #(
 );
 
   logic         clear_valid;
-  logic [8:0]   clear_addr;
+  logic [9:0]   clear_addr;
   logic         acc_valid;
   logic [6:0]   acc_cell;
   logic [6:0]   write_cell;
   logic         late_alone;
   logic         late_halve;
-  logic [3:0]   acc_bank;
-  logic [1:0]   acc_quarter;
+  logic [2:0]   acc_bank;
+  logic [2:0]   acc_word;
   logic         read_valid;
   logic [6:0]   read_cell;
-  logic [3:0]   read_bank;
-  logic [1:0]   read_quarter;
+  logic [2:0]   read_bank;
+  logic [2:0]   read_word;
   logic         read_capture;
   logic [63:0]  bank_word;
-  logic [575:0] bank_data;
+  logic [319:0] bank_data;
 
-  assign bank_data = {other_data[575:512], bank_word, other_data[447:0]};
+  assign bank_data = {bank_word, other_data};
 
-  aoa_cov_sched #(
-    .NUM_LANES (1)
-  ) u_sched (
+  aoa_cov_sched u_sched (
     .clk, .rst_n, .clear_busy, .snap_full, .snap_cell, .snap_pilot, .snap_full_next,
     .snap_cell_next, .snap_pilot_next, .take, .publish,
     .clear_valid, .clear_addr, .select_valid, .select_row, .select_col, .acc_valid, .acc_cell,
-    .write_cell, .late_alone, .late_halve, .acc_shift, .acc_bank, .acc_quarter, .read_valid,
-    .read_cell, .read_bank, .read_quarter, .read_capture, .bank_data, .min_count,
+    .write_cell, .late_alone, .late_halve, .acc_shift, .acc_bank, .acc_word, .read_valid,
+    .read_cell, .read_bank, .read_word, .read_capture, .bank_data, .min_count,
     .cov_read_req, .cov_read_cell, .cov_read_entry, .cov_read_done, .cov_read_data,
     .table_read_req, .table_read_addr, .table_read_done, .table_read_data, .load_req,
     .load_cell, .load_grant, .load_taken, .load_count, .load_exp, .return_valid,
@@ -76,21 +74,21 @@ module slice #(
 
   if (MUTANT) begin : g_bank
     aoa_cov_bank_mutant #(
-      .NUM_LANES (1),
-      .BANK      (7)
+      .BANK      (4),
+      .WORD_BITS (2)
     ) u_bank (
       .clk, .rst_n, .scan_en (1'b0), .clear_valid, .clear_addr, .acc_valid (select_valid), .acc_cell, .acc_bank,
-      .acc_quarter, .product, .write_cell, .late_alone, .late_halve, .read_valid, .read_cell,
-      .read_bank, .read_quarter, .read_capture, .read_data (bank_word)
+      .acc_word, .product, .write_cell, .late_alone, .late_halve, .read_valid, .read_cell,
+      .read_bank, .read_word, .read_capture, .read_data (bank_word)
     );
   end else begin : g_bank
     aoa_cov_bank #(
-      .NUM_LANES (1),
-      .BANK      (7)
+      .BANK      (4),
+      .WORD_BITS (2)
     ) u_bank (
       .clk, .rst_n, .scan_en (1'b0), .clear_valid, .clear_addr, .acc_valid (select_valid), .acc_cell, .acc_bank,
-      .acc_quarter, .product, .write_cell, .late_alone, .late_halve, .read_valid, .read_cell,
-      .read_bank, .read_quarter, .read_capture, .read_data (bank_word)
+      .acc_word, .product, .write_cell, .late_alone, .late_halve, .read_valid, .read_cell,
+      .read_bank, .read_word, .read_capture, .read_data (bank_word)
     );
   end
 
@@ -105,7 +103,7 @@ module miter (
   input  logic         snap_full_next,
   input  logic [6:0]   snap_cell_next,
   input  logic         snap_pilot_next,
-  input  logic [575:0] other_data,
+  input  logic [255:0] other_data,
   input  logic [47:0]  product,
   input  logic [23:0]  min_count,
   input  logic         cov_read_req,
@@ -169,8 +167,8 @@ module miter (
   // Both copies of each macro see the same accesses, checked below, so they read the same word.
   always_comb begin
     assume (u_design.u_sched.u_table.u_macro.read_value == u_mutant.u_sched.u_table.u_macro.read_value);
-    assume (u_design.g_bank.u_bank.u_sram.u_macro.read_value ==
-            u_mutant.g_bank.u_bank.u_sram.u_macro.read_value);
+    assume (u_design.g_bank.u_bank.g_shallow.u_sram.u_macro.read_value ==
+            u_mutant.g_bank.u_bank.g_shallow.u_sram.u_macro.read_value);
     table_access_equal: assert (
       u_design.u_sched.u_table.u_macro.A_MEN == u_mutant.u_sched.u_table.u_macro.A_MEN &&
       u_design.u_sched.u_table.u_macro.A_WEN == u_mutant.u_sched.u_table.u_macro.A_WEN &&
@@ -178,11 +176,11 @@ module miter (
       u_design.u_sched.u_table.u_macro.A_ADDR == u_mutant.u_sched.u_table.u_macro.A_ADDR &&
       u_design.u_sched.u_table.u_macro.A_DIN == u_mutant.u_sched.u_table.u_macro.A_DIN);
     bank_access_equal: assert (
-      u_design.g_bank.u_bank.u_sram.u_macro.A_MEN == u_mutant.g_bank.u_bank.u_sram.u_macro.A_MEN &&
-      u_design.g_bank.u_bank.u_sram.u_macro.A_WEN == u_mutant.g_bank.u_bank.u_sram.u_macro.A_WEN &&
-      u_design.g_bank.u_bank.u_sram.u_macro.A_REN == u_mutant.g_bank.u_bank.u_sram.u_macro.A_REN &&
-      u_design.g_bank.u_bank.u_sram.u_macro.A_ADDR == u_mutant.g_bank.u_bank.u_sram.u_macro.A_ADDR &&
-      u_design.g_bank.u_bank.u_sram.u_macro.A_DIN == u_mutant.g_bank.u_bank.u_sram.u_macro.A_DIN);
+      u_design.g_bank.u_bank.g_shallow.u_sram.u_macro.A_MEN == u_mutant.g_bank.u_bank.g_shallow.u_sram.u_macro.A_MEN &&
+      u_design.g_bank.u_bank.g_shallow.u_sram.u_macro.A_WEN == u_mutant.g_bank.u_bank.g_shallow.u_sram.u_macro.A_WEN &&
+      u_design.g_bank.u_bank.g_shallow.u_sram.u_macro.A_REN == u_mutant.g_bank.u_bank.g_shallow.u_sram.u_macro.A_REN &&
+      u_design.g_bank.u_bank.g_shallow.u_sram.u_macro.A_ADDR == u_mutant.g_bank.u_bank.g_shallow.u_sram.u_macro.A_ADDR &&
+      u_design.g_bank.u_bank.g_shallow.u_sram.u_macro.A_DIN == u_mutant.g_bank.u_bank.g_shallow.u_sram.u_macro.A_DIN);
   end
 
   // The reset holds for at least one edge in this model, as the core's reset
@@ -202,12 +200,12 @@ module miter (
   // In a reset edge the mutant's stale stage2_valid also opens the command gate and the
   // read register's gate, and the carries load in every reset edge. Each of these
   // registers is loaded again in both copies before the stage that reads it. The
-  // sequencer's return select of bank 7 is set only after a capture into the read register.
+  // sequencer's return select of bank 4 is set only after a capture into the read register.
   logic read_used;
 
   assign read_used = u_design.g_bank.u_bank.stage3_valid ||
-                     u_design.g_bank.u_bank.g_split_sum.stage4_valid ||
-                     u_design.u_sched.return_stage_select[7];
+                     u_design.g_bank.u_bank.stage4_valid ||
+                     u_design.u_sched.return_stage_select[4];
 
   always_comb begin
     if (rst_n) begin
@@ -226,14 +224,14 @@ module miter (
         u_design.g_bank.u_bank.stage3_alone == u_mutant.g_bank.u_bank.stage3_alone &&
         u_design.g_bank.u_bank.stage3_halve == u_mutant.g_bank.u_bank.stage3_halve);
     end
-    if (u_design.g_bank.u_bank.g_split_sum.stage4_valid) begin
+    if (u_design.g_bank.u_bank.stage4_valid) begin
       stage4_equal: assert (
-        u_design.g_bank.u_bank.g_split_sum.stage4_word == u_mutant.g_bank.u_bank.g_split_sum.stage4_word &&
-        u_design.g_bank.u_bank.g_split_sum.stage4_alone == u_mutant.g_bank.u_bank.g_split_sum.stage4_alone &&
-        u_design.g_bank.u_bank.g_split_sum.stage4_halve == u_mutant.g_bank.u_bank.g_split_sum.stage4_halve &&
+        u_design.g_bank.u_bank.stage4_word == u_mutant.g_bank.u_bank.stage4_word &&
+        u_design.g_bank.u_bank.stage4_alone == u_mutant.g_bank.u_bank.stage4_alone &&
+        u_design.g_bank.u_bank.stage4_halve == u_mutant.g_bank.u_bank.stage4_halve &&
         u_design.g_bank.u_bank.product_held == u_mutant.g_bank.u_bank.product_held &&
-        u_design.g_bank.u_bank.g_split_sum.carry_held_i == u_mutant.g_bank.u_bank.g_split_sum.carry_held_i &&
-        u_design.g_bank.u_bank.g_split_sum.carry_held_q == u_mutant.g_bank.u_bank.g_split_sum.carry_held_q);
+        u_design.g_bank.u_bank.carry_held_i == u_mutant.g_bank.u_bank.carry_held_i &&
+        u_design.g_bank.u_bank.carry_held_q == u_mutant.g_bank.u_bank.carry_held_q);
     end
     if (read_used) begin
       read_equal: assert (u_design.g_bank.u_bank.read_held == u_mutant.g_bank.u_bank.read_held);

@@ -1,5 +1,5 @@
-// aoa_cov_sched as written and with its host gate always open, at the block's lane
-// count, on the same inputs; the table's reads are tied between the copies
+// aoa_cov_sched as written and with its host gate always open, on the same inputs;
+// the table's reads are tied between the copies
 module miter (
   input  logic         clk,
   input  logic         rst_n,
@@ -9,7 +9,7 @@ module miter (
   input  logic         snap_full_next,
   input  logic [6:0]   snap_cell_next,
   input  logic         snap_pilot_next,
-  input  logic [575:0] bank_data,
+  input  logic [319:0] bank_data,
   input  logic [23:0]  min_count,
   input  logic         cov_read_req,
   input  logic [6:0]   cov_read_cell,
@@ -24,7 +24,7 @@ module miter (
   logic        take [2];
   logic        publish [2];
   logic        clear_valid [2];
-  logic [8:0]  clear_addr [2];
+  logic [9:0]  clear_addr [2];
   logic        select_valid [2];
   logic [7:0]  select_row [2];
   logic [7:0]  select_col [2];
@@ -34,12 +34,12 @@ module miter (
   logic        late_alone [2];
   logic        late_halve [2];
   logic [4:0]  acc_shift [2];
-  logic [3:0]  acc_bank [2];
-  logic [1:0]  acc_quarter [2];
+  logic [2:0]  acc_bank [2];
+  logic [2:0]  acc_word [2];
   logic        read_valid [2];
   logic [6:0]  read_cell [2];
-  logic [3:0]  read_bank [2];
-  logic [1:0]  read_quarter [2];
+  logic [2:0]  read_bank [2];
+  logic [2:0]  read_word [2];
   logic        read_capture [2];
   logic        cov_read_done [2];
   logic [63:0] cov_read_data [2];
@@ -54,17 +54,15 @@ module miter (
   logic [63:0] return_data [2];
 
   // Scan is held off, as in the mutant check.
-  aoa_cov_sched #(
-    .NUM_LANES (1)
-  ) u_design (
+  aoa_cov_sched u_design (
     .clk, .rst_n, .clear_busy (clear_busy[0]), .snap_full, .snap_cell, .snap_pilot,
     .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[0]), .publish (publish[0]), .clear_valid (clear_valid[0]), .clear_addr (clear_addr[0]),
     .select_valid (select_valid[0]), .select_row (select_row[0]), .select_col (select_col[0]),
     .acc_valid (acc_valid[0]), .acc_cell (acc_cell[0]), .write_cell (write_cell[0]),
     .late_alone (late_alone[0]), .late_halve (late_halve[0]), .acc_shift (acc_shift[0]),
-    .acc_bank (acc_bank[0]), .acc_quarter (acc_quarter[0]), .read_valid (read_valid[0]),
-    .read_cell (read_cell[0]), .read_bank (read_bank[0]), .read_quarter (read_quarter[0]),
+    .acc_bank (acc_bank[0]), .acc_word (acc_word[0]), .read_valid (read_valid[0]),
+    .read_cell (read_cell[0]), .read_bank (read_bank[0]), .read_word (read_word[0]),
     .read_capture (read_capture[0]), .bank_data, .min_count, .cov_read_req, .cov_read_cell,
     .cov_read_entry, .cov_read_done (cov_read_done[0]), .cov_read_data (cov_read_data[0]),
     .table_read_req, .table_read_addr, .table_read_done (table_read_done[0]),
@@ -74,17 +72,15 @@ module miter (
     .return_data (return_data[0]), .scan_en (1'b0)
   );
 
-  aoa_cov_sched_mutant #(
-    .NUM_LANES (1)
-  ) u_mutant (
+  aoa_cov_sched_mutant u_mutant (
     .clk, .rst_n, .clear_busy (clear_busy[1]), .snap_full, .snap_cell, .snap_pilot,
     .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[1]), .publish (publish[1]), .clear_valid (clear_valid[1]), .clear_addr (clear_addr[1]),
     .select_valid (select_valid[1]), .select_row (select_row[1]), .select_col (select_col[1]),
     .acc_valid (acc_valid[1]), .acc_cell (acc_cell[1]), .write_cell (write_cell[1]),
     .late_alone (late_alone[1]), .late_halve (late_halve[1]), .acc_shift (acc_shift[1]),
-    .acc_bank (acc_bank[1]), .acc_quarter (acc_quarter[1]), .read_valid (read_valid[1]),
-    .read_cell (read_cell[1]), .read_bank (read_bank[1]), .read_quarter (read_quarter[1]),
+    .acc_bank (acc_bank[1]), .acc_word (acc_word[1]), .read_valid (read_valid[1]),
+    .read_cell (read_cell[1]), .read_bank (read_bank[1]), .read_word (read_word[1]),
     .read_capture (read_capture[1]), .bank_data, .min_count, .cov_read_req, .cov_read_cell,
     .cov_read_entry, .cov_read_done (cov_read_done[1]), .cov_read_data (cov_read_data[1]),
     .table_read_req, .table_read_addr, .table_read_done (table_read_done[1]),
@@ -128,9 +124,9 @@ module miter (
                             acc_cell[0] == acc_cell[1] && write_cell[0] == write_cell[1] &&
                             late_alone[0] == late_alone[1] && late_halve[0] == late_halve[1] &&
                             acc_shift[0] == acc_shift[1] && acc_bank[0] == acc_bank[1] &&
-                            acc_quarter[0] == acc_quarter[1]);
+                            acc_word[0] == acc_word[1]);
     read_bus_equal: assert (read_valid[0] == read_valid[1] && read_cell[0] == read_cell[1] &&
-                            read_bank[0] == read_bank[1] && read_quarter[0] == read_quarter[1] &&
+                            read_bank[0] == read_bank[1] && read_word[0] == read_word[1] &&
                             read_capture[0] == read_capture[1]);
     reads_equal: assert (cov_read_done[0] == cov_read_done[1] && cov_read_data[0] == cov_read_data[1] &&
                          table_read_done[0] == table_read_done[1] && table_read_data[0] == table_read_data[1]);

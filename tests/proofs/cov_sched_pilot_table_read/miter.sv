@@ -1,5 +1,5 @@
-// aoa_accumulator as written and with the mutated sequencer, at the block's lane
-// count, on the same inputs; the banks' and the table's reads are tied between the copies
+// aoa_accumulator as written and with the mutated sequencer, on the same inputs; the
+// banks' and the table's reads are tied between the copies
 module miter (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,9 +45,7 @@ module miter (
   logic [5:0]  return_entry [2];
   logic [63:0] return_data [2];
 
-  aoa_accumulator #(
-    .NUM_LANES (1)
-  ) u_design (
+  aoa_accumulator u_design (
     .clk, .rst_n, .scan_en, .snap_valid, .snap_ready (snap_ready[0]), .snap_data, .snap_cell,
     .snap_pilot, .clear_busy (clear_busy[0]), .snapshot_accepted (snapshot_accepted[0]),
     .min_count, .cal_reference, .cal_shift, .cal_hold, .coef_write, .coef_index, .coef_wdata,
@@ -60,9 +58,7 @@ module miter (
     .return_data (return_data[0])
   );
 
-  aoa_accumulator_mutant #(
-    .NUM_LANES (1)
-  ) u_mutant (
+  aoa_accumulator_mutant u_mutant (
     .clk, .rst_n, .scan_en, .snap_valid, .snap_ready (snap_ready[1]), .snap_data, .snap_cell,
     .snap_pilot, .clear_busy (clear_busy[1]), .snapshot_accepted (snapshot_accepted[1]),
     .min_count, .cal_reference, .cal_shift, .cal_hold, .coef_write, .coef_index, .coef_wdata,
@@ -76,21 +72,26 @@ module miter (
   );
 
   // Both copies of a bank see the same accesses, checked below, so they read the same word.
-  for (genvar bank = 0; bank < 9; bank++) begin : g_bank
+  for (genvar bank = 0; bank < aoa_pkg::COV_BANKS; bank++) begin : g_bank
     always_comb begin
-      assume (u_design.g_bank[bank].u_bank.u_sram.u_macro.read_value ==
-              u_mutant.g_bank[bank].u_bank.u_sram.u_macro.read_value);
       access_equal: assert (
-        u_design.g_bank[bank].u_bank.u_sram.u_macro.A_MEN ==
-          u_mutant.g_bank[bank].u_bank.u_sram.u_macro.A_MEN &&
-        u_design.g_bank[bank].u_bank.u_sram.u_macro.A_WEN ==
-          u_mutant.g_bank[bank].u_bank.u_sram.u_macro.A_WEN &&
-        u_design.g_bank[bank].u_bank.u_sram.u_macro.A_REN ==
-          u_mutant.g_bank[bank].u_bank.u_sram.u_macro.A_REN &&
-        u_design.g_bank[bank].u_bank.u_sram.u_macro.A_ADDR ==
-          u_mutant.g_bank[bank].u_bank.u_sram.u_macro.A_ADDR &&
-        u_design.g_bank[bank].u_bank.u_sram.u_macro.A_DIN ==
-          u_mutant.g_bank[bank].u_bank.u_sram.u_macro.A_DIN);
+        u_design.g_bank[bank].u_bank.sram_enable == u_mutant.g_bank[bank].u_bank.sram_enable &&
+        u_design.g_bank[bank].u_bank.sram_write == u_mutant.g_bank[bank].u_bank.sram_write &&
+        u_design.g_bank[bank].u_bank.sram_read == u_mutant.g_bank[bank].u_bank.sram_read &&
+        u_design.g_bank[bank].u_bank.sram_addr == u_mutant.g_bank[bank].u_bank.sram_addr &&
+        u_design.g_bank[bank].u_bank.sram_wdata == u_mutant.g_bank[bank].u_bank.sram_wdata);
+    end
+
+    if (bank < aoa_pkg::COV_BANKS - 1) begin : g_deep
+      always_comb begin
+        assume (u_design.g_bank[bank].u_bank.g_deep.u_sram.u_macro.read_value ==
+                u_mutant.g_bank[bank].u_bank.g_deep.u_sram.u_macro.read_value);
+      end
+    end else begin : g_shallow
+      always_comb begin
+        assume (u_design.g_bank[bank].u_bank.g_shallow.u_sram.u_macro.read_value ==
+                u_mutant.g_bank[bank].u_bank.g_shallow.u_sram.u_macro.read_value);
+      end
     end
   end
 
@@ -142,7 +143,7 @@ module miter (
      (cycle == 6'd5 && !(u_design.u_sched.load_clear && u_design.u_sched.table_issue))) &&
     (!u_design.u_sched.table_pending || cycle inside {6'd6, 6'd7}) &&
     (u_design.u_sched.clear_active ?
-       (u_design.u_sched.clear_count <= 10'd1022 && running == (u_design.u_sched.clear_count > 10'd1011)) :
+       running == (u_design.u_sched.clear_count > 10'd1011) :
        running) &&
     !(u_design.snap_full && u_design.snap_ready) &&
     (running && cycle <= 6'd2 ||
@@ -209,10 +210,10 @@ module miter (
   // Where the copies may differ: the table's read word, its held copy and the window
   // words, and the shift and mode bits after them. Each is equal wherever a valid
   // flag shows that it is used.
-  logic [8:0] stage1_valid;
-  logic [8:0] stage2_valid;
+  logic [aoa_pkg::COV_BANKS-1:0] stage1_valid;
+  logic [aoa_pkg::COV_BANKS-1:0] stage2_valid;
 
-  for (genvar bank = 0; bank < 9; bank++) begin : g_stage
+  for (genvar bank = 0; bank < aoa_pkg::COV_BANKS; bank++) begin : g_stage
     assign stage1_valid[bank] = u_design.g_bank[bank].u_bank.stage1_valid;
     assign stage2_valid[bank] = u_design.g_bank[bank].u_bank.stage2_valid;
 
@@ -223,16 +224,16 @@ module miter (
           u_design.g_bank[bank].u_bank.stage3_halve == u_mutant.g_bank[bank].u_bank.stage3_halve);
       end
       // The high halves of the sum take stage 4's mode and the low halves' carries.
-      if (u_design.g_bank[bank].u_bank.g_split_sum.stage4_valid) begin
+      if (u_design.g_bank[bank].u_bank.stage4_valid) begin
         high_mode_equal: assert (
-          u_design.g_bank[bank].u_bank.g_split_sum.stage4_alone ==
-            u_mutant.g_bank[bank].u_bank.g_split_sum.stage4_alone &&
-          u_design.g_bank[bank].u_bank.g_split_sum.stage4_halve ==
-            u_mutant.g_bank[bank].u_bank.g_split_sum.stage4_halve &&
-          u_design.g_bank[bank].u_bank.g_split_sum.carry_held_i ==
-            u_mutant.g_bank[bank].u_bank.g_split_sum.carry_held_i &&
-          u_design.g_bank[bank].u_bank.g_split_sum.carry_held_q ==
-            u_mutant.g_bank[bank].u_bank.g_split_sum.carry_held_q);
+          u_design.g_bank[bank].u_bank.stage4_alone ==
+            u_mutant.g_bank[bank].u_bank.stage4_alone &&
+          u_design.g_bank[bank].u_bank.stage4_halve ==
+            u_mutant.g_bank[bank].u_bank.stage4_halve &&
+          u_design.g_bank[bank].u_bank.carry_held_i ==
+            u_mutant.g_bank[bank].u_bank.carry_held_i &&
+          u_design.g_bank[bank].u_bank.carry_held_q ==
+            u_mutant.g_bank[bank].u_bank.carry_held_q);
       end
     end
   end

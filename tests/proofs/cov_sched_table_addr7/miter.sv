@@ -9,7 +9,7 @@ module miter (
   input  logic         snap_full_next,
   input  logic [6:0]   snap_cell_next,
   input  logic         snap_pilot_next,
-  input  logic [575:0] bank_data,
+  input  logic [319:0] bank_data,
   input  logic         load_req,
   input  logic [6:0]   load_cell,
   input  logic         req,
@@ -35,7 +35,7 @@ module miter (
   logic        take [2];
   logic        publish [2];
   logic        clear_valid [2];
-  logic [8:0]  clear_addr [2];
+  logic [9:0]  clear_addr [2];
   logic        select_valid [2];
   logic [7:0]  select_row [2];
   logic [7:0]  select_col [2];
@@ -45,12 +45,12 @@ module miter (
   logic        late_alone [2];
   logic        late_halve [2];
   logic [4:0]  acc_shift [2];
-  logic [3:0]  acc_bank [2];
-  logic [1:0]  acc_quarter [2];
+  logic [2:0]  acc_bank [2];
+  logic [2:0]  acc_word [2];
   logic        read_valid [2];
   logic [6:0]  read_cell [2];
-  logic [3:0]  read_bank [2];
-  logic [1:0]  read_quarter [2];
+  logic [2:0]  read_bank [2];
+  logic [2:0]  read_word [2];
   logic        read_capture [2];
   logic [23:0] min_count [2];
   logic        cov_read_req [2];
@@ -79,17 +79,15 @@ module miter (
   logic        coef_write [2];
   logic        manifold_write_req [2];
 
-  aoa_cov_sched #(
-    .NUM_LANES (1)
-  ) u_design (
+  aoa_cov_sched u_design (
     .clk, .rst_n, .clear_busy (clear_busy[0]), .snap_full, .snap_cell, .snap_pilot,
     .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[0]), .publish (publish[0]), .clear_valid (clear_valid[0]), .clear_addr (clear_addr[0]),
     .select_valid (select_valid[0]), .select_row (select_row[0]), .select_col (select_col[0]),
     .acc_valid (acc_valid[0]), .acc_cell (acc_cell[0]), .write_cell (write_cell[0]),
     .late_alone (late_alone[0]), .late_halve (late_halve[0]), .acc_shift (acc_shift[0]),
-    .acc_bank (acc_bank[0]), .acc_quarter (acc_quarter[0]), .read_valid (read_valid[0]),
-    .read_cell (read_cell[0]), .read_bank (read_bank[0]), .read_quarter (read_quarter[0]),
+    .acc_bank (acc_bank[0]), .acc_word (acc_word[0]), .read_valid (read_valid[0]),
+    .read_cell (read_cell[0]), .read_bank (read_bank[0]), .read_word (read_word[0]),
     .read_capture (read_capture[0]), .bank_data,
     .min_count (min_count[0]), .cov_read_req (cov_read_req[0]), .cov_read_cell (cov_read_cell[0]),
     .cov_read_entry (cov_read_entry[0]), .cov_read_done (cov_read_done[0]), .cov_read_data (cov_read_data[0]),
@@ -100,17 +98,15 @@ module miter (
     .return_data (return_data[0]), .scan_en (1'b0)
   );
 
-  aoa_cov_sched_mutant #(
-    .NUM_LANES (1)
-  ) u_mutant (
+  aoa_cov_sched_mutant u_mutant (
     .clk, .rst_n, .clear_busy (clear_busy[1]), .snap_full, .snap_cell, .snap_pilot,
     .snap_full_next, .snap_cell_next, .snap_pilot_next,
     .take (take[1]), .publish (publish[1]), .clear_valid (clear_valid[1]), .clear_addr (clear_addr[1]),
     .select_valid (select_valid[1]), .select_row (select_row[1]), .select_col (select_col[1]),
     .acc_valid (acc_valid[1]), .acc_cell (acc_cell[1]), .write_cell (write_cell[1]),
     .late_alone (late_alone[1]), .late_halve (late_halve[1]), .acc_shift (acc_shift[1]),
-    .acc_bank (acc_bank[1]), .acc_quarter (acc_quarter[1]), .read_valid (read_valid[1]),
-    .read_cell (read_cell[1]), .read_bank (read_bank[1]), .read_quarter (read_quarter[1]),
+    .acc_bank (acc_bank[1]), .acc_word (acc_word[1]), .read_valid (read_valid[1]),
+    .read_cell (read_cell[1]), .read_bank (read_bank[1]), .read_word (read_word[1]),
     .read_capture (read_capture[1]), .bank_data,
     .min_count (min_count[1]), .cov_read_req (cov_read_req[1]), .cov_read_cell (cov_read_cell[1]),
     .cov_read_entry (cov_read_entry[1]), .cov_read_done (cov_read_done[1]), .cov_read_data (cov_read_data[1]),
@@ -219,7 +215,7 @@ module miter (
   // from the clear, only a host read in cycle 5 reaches the upper half, and the accesses of cycle 5 are those
   // that the loader and the host read decided in cycle 4.
   assign facts[6] = (u_design.clear_active ?
-                       (u_design.clear_count <= 10'd1022 && clear_busy[0] == (u_design.clear_count <= 10'd1011)) :
+                       clear_busy[0] == (u_design.clear_count <= 10'd1011) :
                        !clear_busy[0]) &&
                     (!clear_busy[0] ||
                      (u_design.table_enable == (u_design.clear_count >= 10'd1 && u_design.clear_count <= 10'd256) &&
@@ -328,7 +324,7 @@ module miter (
     slot_bus_equal: assert (select_valid[0] == select_valid[1] && select_row[0] == select_row[1] &&
                             select_col[0] == select_col[1] && acc_valid[0] == acc_valid[1] &&
                             acc_cell[0] == acc_cell[1] && write_cell[0] == write_cell[1] &&
-                            acc_bank[0] == acc_bank[1] && acc_quarter[0] == acc_quarter[1]);
+                            acc_bank[0] == acc_bank[1] && acc_word[0] == acc_word[1]);
     if (acc_valid[0]) begin
       shift_equal: assert (acc_shift[0] == acc_shift[1] && u_design.acc_alone == u_mutant.acc_alone &&
                            u_design.acc_halve == u_mutant.acc_halve);
@@ -337,7 +333,7 @@ module miter (
       mode_equal: assert (late_alone[0] == late_alone[1] && late_halve[0] == late_halve[1]);
     end
     read_bus_equal: assert (read_valid[0] == read_valid[1] && read_cell[0] == read_cell[1] &&
-                            read_bank[0] == read_bank[1] && read_quarter[0] == read_quarter[1] &&
+                            read_bank[0] == read_bank[1] && read_word[0] == read_word[1] &&
                             read_capture[0] == read_capture[1]);
     reads_equal: assert (cov_read_done[0] == cov_read_done[1] && cov_read_data[0] == cov_read_data[1] &&
                          table_read_done[0] == table_read_done[1] && table_read_data[0] == table_read_data[1]);

@@ -35,7 +35,7 @@ module miter (
   input  logic [7:0]  table_read_addr,
   input  logic        load_req,
   input  logic [6:0]  load_cell,
-  input  logic [575:0] bank_data,
+  input  logic [319:0] bank_data,
   input  logic [23:0] min_count
 );
 
@@ -62,14 +62,12 @@ module miter (
     .last_cell_cycles, .last_sweeps, .last_sources, .last_cell, .engine_busy, .search_busy
   );
 
-  aoa_cov_sched #(
-    .NUM_LANES (1)
-  ) u_sched (
+  aoa_cov_sched u_sched (
     .clk, .rst_n, .clear_busy, .snap_full, .snap_cell, .snap_pilot, .take (), .publish (),
     .clear_valid (), .clear_addr (), .select_valid (), .select_row (), .select_col (),
     .acc_valid (), .acc_cell (), .write_cell (), .late_alone (), .late_halve (), .acc_shift (),
-    .acc_bank (), .acc_quarter (), .read_valid (), .read_cell (), .read_bank (),
-    .read_quarter (), .read_capture (), .bank_data, .min_count, .cov_read_req, .cov_read_cell, .cov_read_entry,
+    .acc_bank (), .acc_word (), .read_valid (), .read_cell (), .read_bank (),
+    .read_word (), .read_capture (), .bank_data, .min_count, .cov_read_req, .cov_read_cell, .cov_read_entry,
     .cov_read_done (), .cov_read_data (), .table_read_req, .table_read_addr,
     .table_read_done (), .table_read_data (), .load_req, .load_cell, .load_grant (),
     .load_taken (), .load_count (), .load_exp (), .return_valid (), .return_entry (),
