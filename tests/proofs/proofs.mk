@@ -8,7 +8,7 @@ PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_vali
                calib_clip_half_bit6 entry_col_row6_bit17 jacobi_enable_clear_mask \
                snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7 \
                cov_sched_host_gate_open jacobi_sort_gate_open jacobi_off_gate_scale \
-               cov_bank_stage2_reset jacobi_shift_left_open
+               cov_bank_stage2_reset jacobi_shift_left_open cov_bank_stage4_reset
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -86,6 +86,10 @@ cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z' \
   --unchecked 'u_bank\.carry_held_[iq]\Z' \
   --unchecked 'u_bank\.(stage[12]_word|stage[34]_(word|alone|halve))\Z'
+
+cov_bank_stage4_reset_RTL = $(cov_bank_stage2_reset_RTL)
+cov_bank_stage4_reset_PATCHED := aoa_cov_bank.sv
+cov_bank_stage4_reset_PAIRS := --pair u_design=u_mutant --unchecked 'u_bank\.(stage4_valid|sram_addr)\Z'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv
