@@ -300,7 +300,11 @@ three parts:
 
 The model applies a change of the input that the calibration sees in a pilot's
 start cycle or earlier to that pilot, which is the calibration chapter's rule for a
-CTRL write in the cycle before.
+CTRL write in the cycle before. Twelve snapshots of cells 8 to 11 are offered to the
+empty input register in the last cycle of a frame, where the table read at the next
+frame start takes the cell from the port, and the cells are then loaded. Cells 40 to
+43, which differ from them in bit 5 of the cell, hold empty windows, so a read of the
+wrong word restarts the window.
 
 The test also logs the pins of the five covariance macros and holds them to the
 entry map. Each word starts with a non-zero pattern. The clear must write 0 to every
@@ -321,10 +325,11 @@ register port covariance read, entry e      read        3 cycles before cov_read
 Bank 4 must never be accessed in the cycle after another access. Before the
 last register reads the test dumps every macro word. A cell with a non-empty window
 must hold the model's sums, and a cell that no snapshot reached must hold 0.
-``make -C tests/unit/accumulator test-fails`` must fail three times: on a corrupted
+``make -C tests/unit/accumulator test-fails`` must fail four times: on a corrupted
 snapshot in the model replay, on a copy of the RTL in which entries 1 and 4 trade
-their words in bank 1 (which no window or load shows), and on one whose clear
-misses the upper half of the 1024x64 banks.
+their words in bank 1 (which no window or load shows), on one whose clear misses
+the upper half of the 1024x64 banks, and on one that inverts bit 5 of the port's
+cell on its way to the table read.
 
 Scenario files
 --------------

@@ -40,6 +40,9 @@ AT = 1 << 31
 # The accumulator is built at one lane only.
 LANES = 1
 
+LAST_CYCLE_OFFERS = 12
+LAST_CYCLE_LEAD = 0
+
 NOISE_CELL = 44
 NOISE_SNAPSHOTS = 2900
 NOISE_SIGMA = 2.0
@@ -348,6 +351,20 @@ def scenario(seed, halvings):
             stim.event(moment + rng.randint(0, frame - 1), 6, a=rng.choice([0, 1, 2, 3, 5, 9, 50, 130, 255]))
     time = start + span + 10 * frame
 
+    # Snapshots offered to the empty register in the last cycle of a frame. The table
+    # read at the next frame start then takes the cell from the port, and each cell's
+    # partner with bit 5 inverted holds an empty window.
+    time = -(-time // frame) * frame
+    for index in range(LAST_CYCLE_OFFERS):
+        stim.snap_at(time + frame - 1 + LAST_CYCLE_LEAD)
+        stim.snap(8 + index % 4, random_raw(rng))
+        time += 3 * frame
+    stim.event(time, 4, b=1)
+    time += frame
+    for cell in range(8, 12):
+        stim.load(time, cell)
+        time += 3 * frame
+
     # pilots at the extremes of the reference, the raw samples and the coefficients
     for reference, coefficients, raws, shift in pilot_cases():
         stim.event(time, 2, b=((reference[1] & 0xFFF) << 12) | (reference[0] & 0xFFF))
@@ -513,6 +530,8 @@ class Checker:
             if index > 1 and offers[index] == accepts[index - 1][0] + 1 and offers[index - 1] == accepts[index - 2][0] + 1:
                 spacing.append(cycle - accepts[index - 1][0])
         self.check(len(pulses) == len(accepts), "snapshot_accepted pulse count")
+        last_cycle = sum(1 for cycle, *_ in accepts if (cycle - self.first) % frame == frame - 1)
+        self.check(last_cycle >= LAST_CYCLE_OFFERS, f"{last_cycle} snapshots accepted in the last cycle of a frame")
         self.check(len(set(start for start, *_ in taken)) == len(taken), "two snapshots in one frame")
         self.check(spacing and all(value == frame for value in spacing),
                    f"held snap_valid gave spacings {sorted(set(spacing))}, expected {frame}")
