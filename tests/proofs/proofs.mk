@@ -8,7 +8,8 @@ PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_vali
                calib_clip_half_bit6 entry_col_row6_bit17 jacobi_enable_clear_mask \
                snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7 \
                cov_sched_host_gate_open jacobi_sort_gate_open jacobi_off_gate_scale \
-               cov_bank_stage2_reset jacobi_shift_left_open cov_bank_stage4_reset
+               cov_bank_stage2_reset jacobi_shift_left_open cov_bank_stage4_reset \
+               cov_sched_host_read_open
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -31,6 +32,10 @@ cov_sched_pilot_table_read_PAIRS := --pair u_design=u_mutant \
   --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
   --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' \
   --unchecked '\.stage[34]_(alone|halve)' --unchecked '\.carry_held_[iq]'
+
+cov_sched_host_read_open_RTL = $(cov_sched_pilot_table_read_RTL)
+cov_sched_host_read_open_PATCHED := aoa_accumulator.sv aoa_cov_sched.sv
+cov_sched_host_read_open_PAIRS = $(cov_sched_pilot_table_read_PAIRS)
 
 jacobi_enable_clear_mask_RTL := aoa_reg_core.sv aoa_cov_sched.sv aoa_sram_256x32.sv aoa_clock_gate.sv
 jacobi_enable_clear_mask_PATCHED := aoa.sv
