@@ -856,17 +856,35 @@ The design's own assertions are left out. No arithmetic was cut.
        the argument holds; 15 s.
      - The sum never cleared in SCALE. ``sum_equal`` fails at step 1.
    * - 102 (seed 3), release 1.4
-     - Bank 7's stage2_valid is cleared at the first edge in reset, and the read,
+     - A bank's stage2_valid is cleared at the first edge in reset, and the read,
        product and carry registers and the stage words and modes behind the
        command gate, which it opens there, load again before any read.
-     - abc pdr with aigsmt z3 on aoa_cov_sched with bank 7 in each copy, the
-       other banks' words free, from a reset with later resets free; 5 s. The
+     - abc pdr with aigsmt z3 on aoa_cov_sched with one bank in each copy
+       (bank 7 in release 1.4, bank 4, the 512x64 bank, on the derivative), the
+       other banks' words free, from a reset with later resets free; 4 s. The
        reset holds for at least one edge. The miter asserts each of those
        registers equal wherever its stage is valid, and the read register also
-       while the sequencer's return select of bank 7 is set. Without these
+       while the sequencer's return select of the bank is set. Without these
        invariants pdr was still undecided after 8 minutes.
-     - stage2_valid also holds itself. The next-value check of bank 7's
-       stage3_valid fails at step 1059.
+     - stage2_valid also holds itself. The next-value check of the bank's
+       stage3_valid fails at step 1052.
+   * - 93 (seed 3), derivative
+     - Bank 4's stage4_valid is cleared at the first edge in reset. In that edge
+       the stale flag loads a write address while the reset holds the macro's
+       enable low, and the next access loads the address again in both copies.
+     - abc pdr with aigsmt z3, as the proof of 102 on bank 4; 1 s. The bank's
+       address is compared while the macro is enabled. Compared in every cycle,
+       it differs at step 1054, after a reset that meets an accumulate.
+     - stage4_valid also holds itself. The next-value check of the macro
+       enable fails at step 1054.
+   * - 110 (seed 4), derivative
+     - The table read that the mutant makes in cycle 5 of every frame reaches
+       only table_held, which is read in cycles 2, 4 and 7 after a read that
+       both copies make.
+     - smtbmc yices, k-induction of depth 2, with the miter of 94 (default), the
+       copies' table enables differing in cycle 5 only; 18 s.
+     - The same change, and register reads with bit 0 of the table address held
+       at 0. The next-value check of table_addr fails.
 
 Mutant 107 of the third draw is therefore proved equivalent, as the check's
 netlist has it: tag_valid[0] reads as 1 wherever it leaves its flop, so the
