@@ -34,6 +34,7 @@ class Group:
         self.dont_care = []
         self.used = {}
         self.reason = None
+        self.instance = None
 
     def expand(self):
         """Instances of the group, one per index of a [a..b] range in the scope."""
@@ -101,6 +102,8 @@ def parse(path):
                 current.enable = value
             elif key == "source" and current.kind != "ungated" and value in ("registers", "logic"):
                 current.source = value
+            elif key == "instance" and current.kind == "gate" and len(value.split()) == 1:
+                current.instance = value
             elif key == "dont_care" and current.kind != "ungated":
                 current.dont_care.extend(names)
             elif key == "used" and current.kind != "ungated" and len(value.split(None, 1)) == 2:
@@ -129,6 +132,8 @@ def parse(path):
         names.add(group.name)
         if group.enable is None or group.reset is None or group.source is None or not group.registers:
             raise ListError(f"{group.line}: gate {group.name} needs reset, enable, source and registers")
+        if group.kind == "gate" and group.instance is None:
+            raise ListError(f"{group.line}: gate {group.name} needs the instance of its gate")
         if group.reset and "~rst_n" not in group.enable.replace(" ", ""):
             raise ListError(f"{group.line}: gate {group.name} serves reset flops but its enable lacks ~rst_n")
         if not group.reset and "rst_n" in group.enable:
@@ -158,17 +163,19 @@ def resolve(expression, scope):
 
 
 def probe_groups(groups):
-    """Instances in probe order: (label, kind, scope, enable, [(register, used)]), where
-    used is None for a register whose every value must be kept, and otherwise the
-    condition under which its value is read."""
+    """Instances in probe order: (label, kind, scope, enable, pin, [(register, used)]),
+    where pin is the enable input of the built gate, and used is None for a register
+    whose every value must be kept, and otherwise the condition under which its value
+    is read."""
     rows = []
     for group in groups:
         for label, scope in group.expand():
             enable = None if group.kind == "ungated" else resolve(group.enable, scope)
+            pin = f"aoa_tb.dut.{scope}.{group.instance}.enable" if group.instance else None
             registers = [(f"aoa_tb.dut.{scope}.{register}",
                           resolve(group.used[register], scope) if register in group.used else None)
                          for register in group.registers]
-            rows.append((label, group.kind, scope, enable, registers))
+            rows.append((label, group.kind, scope, enable, pin, registers))
     return rows
 
 
@@ -191,12 +198,13 @@ def write_probe(rows, source):
         "  int unsigned changed [GROUPS][BINS];",
         "  int unsigned missed [GROUPS][BINS];",
         "  int unsigned stale [GROUPS][BINS];",
+        "  int unsigned differ [GROUPS][BINS];",
         "  int unsigned late;",
         "  logic [GROUPS-1:0] open_before;",
         "  logic reset_before;",
         "  bit started;",
     ]
-    registers = [register for row in rows for register in row[4]]
+    registers = [register for row in rows for register in row[5]]
     lines += [f"  logic [{SAMPLE_BITS - 1}:0] held [{len(registers)}];",
               f"  logic [{SAMPLE_BITS - 1}:0] gated [{len(registers)}];", ""]
 
@@ -216,6 +224,7 @@ def write_probe(rows, source):
         "    logic [GROUPS-1:0] exact_change;",
         "    logic [GROUPS-1:0] free_change;",
         "    logic [GROUPS-1:0] stale_use;",
+        "    logic [GROUPS-1:0] pin_differs;",
         f"    logic [{SAMPLE_BITS - 1}:0] value;",
         "    logic reset_now;",
         "",
@@ -224,11 +233,14 @@ def write_probe(rows, source):
         "    exact_change = '0;",
         "    free_change = '0;",
         "    stale_use = '0;",
+        "    pin_differs = '0;",
     ]
     slot = 0
-    for number, (label, _, _, enable, members) in enumerate(rows):
+    for number, (label, _, _, enable, pin, members) in enumerate(rows):
         lines += ["", f"    // {label}"]
         lines.append(f"    open_now[{number}] = " + (f"|({enable});" if enable else "1'b1;"))
+        if pin:
+            lines.append(f"    if ({pin} !== open_now[{number}]) pin_differs[{number}] = 1'b1;")
         for path, used in members:
             target = "free_change" if used else "exact_change"
             lines.append(f"    value = {SAMPLE_BITS}'({path});")
@@ -252,6 +264,7 @@ def write_probe(rows, source):
         "          if (!open_before[group] && !reset_now && !reset_before && exact_change[group])",
         "            missed[group][bin]++;",
         "          if (stale_use[group]) stale[group][bin]++;",
+        "          if (pin_differs[group]) differ[group][bin]++;",
         "        end",
         "      end",
         "    end",
@@ -264,15 +277,16 @@ def write_probe(rows, source):
         "    string line;",
         "    $display(\"PROBE groups %0d bins %0d late %0d\", GROUPS, BINS, late);",
     ]
-    for number, (label, kind, scope, _, _) in enumerate(rows):
-        lines.append(f"    $display(\"PROBE group {number} {label} {kind} {scope}\");")
+    for number, (label, kind, scope, _, _, members) in enumerate(rows):
+        bits = " + ".join(f"$bits({path})" for path, _ in members)
+        lines.append(f"    $display(\"PROBE group {number} {label} {kind} {scope} %0d\", {bits});")
     lines += [
         "    for (int bin = 0; bin < BINS; bin++) begin",
         "      if (cycles[bin] != 0) begin",
         "        line = $sformatf(\"PROBE bin %0d %0d\", bin, cycles[bin]);",
         "        for (int group = 0; group < GROUPS; group++) begin",
-        "          line = {line, $sformatf(\" %0d %0d %0d %0d\", opened[group][bin], changed[group][bin],",
-        "                                  missed[group][bin], stale[group][bin])};",
+        "          line = {line, $sformatf(\" %0d %0d %0d %0d %0d\", opened[group][bin], changed[group][bin],",
+        "                                  missed[group][bin], stale[group][bin], differ[group][bin])};",
         "        end",
         "        $display(\"%s\", line);",
         "      end",
@@ -296,7 +310,7 @@ def main():
         sys.exit(f"gen_probe: FAIL: {error}")
     with open(args.output, "w") as handle:
         handle.write(write_probe(rows, args.list))
-    print(f"gen_probe: {len(rows)} groups, {sum(len(row[4]) for row in rows)} registers -> {args.output}")
+    print(f"gen_probe: {len(rows)} groups, {sum(len(row[5]) for row in rows)} registers -> {args.output}")
 
 
 if __name__ == "__main__":
