@@ -9,15 +9,16 @@ module accumulator_invariants;
   assign cycle = aoa_accumulator.u_sched.frame_cycle;
 
   // The frame counter stands at 0 through the clear. The clear's counter runs on
-  // past the frame start to 1,023, where it stops with the address at the last word,
-  // so the post-clear gate can stay shut from then on.
+  // past the frame start to 1,023 and wraps to 0 as it stops, and the address
+  // follows it one cycle later, so the post-clear gate can stay shut from then on.
   always_comb begin
     frame_length: assert (cycle <= 6'd35);
     clearing_at_zero: assert (running || cycle == 6'd0);
     clear_running: assert (aoa_accumulator.u_sched.clear_busy ==
                            (aoa_accumulator.u_sched.clear_active && aoa_accumulator.u_sched.clear_count <= 10'd1011));
-    clear_done: assert (aoa_accumulator.u_sched.clear_active ? aoa_accumulator.u_sched.clear_count <= 10'd1022 :
-                        (aoa_accumulator.u_sched.clear_count == 10'd1023 && aoa_accumulator.u_sched.clear_addr == 9'd511));
+    clear_done: assert (aoa_accumulator.u_sched.clear_active ||
+                        (aoa_accumulator.u_sched.clear_count == 10'd0 &&
+                         aoa_accumulator.u_sched.clear_addr == (aoa_accumulator.u_sched.clear_valid ? 10'd1023 : 10'd0)));
   end
 
   // The delay lines behind the frame-end registers have caught up by the

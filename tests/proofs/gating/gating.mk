@@ -33,21 +33,26 @@ aoa_rpt_out_ENGINE := induction
 aoa_rpt_out_DEPTH := 10
 
 # The banks' read gate opens on the sequencer's read-back, so both are proved
-# together. The calibration and the lanes are cut out, and the snapshot input
-# is kept as it is. return_entry is compared only with return_valid
-# (aoa_accumulator.outputs), and aoa_jacobi_return proves that the loader
-# needs no more. The banks' read registers are paired, because the macro's read
-# enable comes from a register (sram_read) and its output word changes only at a
-# read. The banks' carries and the words and modes of their command stages stay
-# unpaired (aoa_accumulator.outputs) and are checked through the macro pins that
-# they reach. A core reset in mid-run is not covered, because the bank read
-# register's gate has no reset term and keeps a word that the reference
-# replaces, which nothing reads before the next load. The locked testbench's
-# reset runs stand in for that case. The counterexample of the wrong copy
-# read_held_no_capture lies past a thousand steps, and pdr took 45 minutes to
-# find it, so the limit leaves it twice that.
+# together. The calibration and the lane are cut out, and the snapshot input is
+# kept as it is. The reference (aoa_accumulator.reference.patch) is release
+# 1.2's RTL carried to the derivative's banks, map and schedule, with no gate in
+# the banks, whose write data halves load only in their own stage instead.
+# return_entry is compared only with return_valid (aoa_accumulator.outputs), and
+# aoa_jacobi_return proves that the loader needs no more. The banks' read
+# registers and write data are paired, because the macro's read enable comes
+# from a register (sram_read) and its output word changes only at a read. The
+# banks' carries, product registers and the words and modes of their command
+# stages stay unpaired (aoa_accumulator.outputs) and are checked through the
+# macro pins that they reach. A core reset in mid-run is not covered, because
+# the bank read register's gate has no reset term and keeps a word that the
+# reference replaces, which nothing reads before the next load. The locked
+# testbench's reset runs stand in for that case. The counterexamples of the
+# wrong copies read_held_no_capture and address_no_write lie past the clear, a
+# thousand steps in, and pdr took up to 45 minutes to find such a one in
+# release 1.5, so the limit leaves twice that.
 aoa_accumulator_FILES := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv aoa_mac_lane.sv \
-  aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_clock_gate.sv
+  aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_sram_1024x64.sv \
+  aoa_clock_gate.sv
 aoa_accumulator_GATED := aoa_cov_sched.sv aoa_cov_bank.sv
 aoa_accumulator_SCOPES := u_accumulator
 aoa_accumulator_PARAMETERS := NUM_LANES=1

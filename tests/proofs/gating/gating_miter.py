@@ -24,8 +24,8 @@ output = os.environ["GATING_OUT"]
 report_path = os.environ["GATING_REPORT"]
 
 GATE_CELL = "sg13g2_slgcp_1"
-MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
-          "RM_IHPSG13_1P_64x64_c2_bm_bist")
+MACROS = ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+          "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist")
 MACRO_INPUTS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_DLY", "A_BM", "A_BIST_EN",
                 "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN", "A_BIST_ADDR", "A_BIST_DIN", "A_BIST_BM")
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",

@@ -90,7 +90,10 @@ prove() {
     pdr)
       # Yosys's sim pass replays a counterexample and checks that it fails.
       # The SMT replay ran for more than five minutes on the accumulator's 552 steps.
-      options="vcd_sim on"
+      # Where a witness is still turned into a trace, z3 does it, because the
+      # installed Yices can pass a false property on sums wider than 32 bits.
+      options="vcd_sim on
+aigsmt z3"
       engines="abc pdr" ;;
     induction)
       options="depth ${GATING_DEPTH:-4}"
