@@ -8,7 +8,8 @@ PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_vali
                calib_clip_half_bit6 entry_col_row6_bit17 jacobi_enable_clear_mask \
                snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7 \
                cov_sched_host_gate_open jacobi_sort_gate_open jacobi_off_gate_scale \
-               cov_bank_stage2_reset jacobi_shift_left_open
+               cov_bank_stage2_reset jacobi_shift_left_open cov_bank_stage4_reset \
+               cov_sched_host_read_open
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -22,7 +23,8 @@ calib_clip_half_bit6_PATCHED := aoa_calib.sv
 calib_clip_half_bit6_PAIRS := --pair u_design=u_mutant
 
 cov_sched_pilot_table_read_RTL := aoa_accumulator.sv aoa_snap_in.sv aoa_calib.sv aoa_mac_lane.sv \
-  aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_clock_gate.sv
+  aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv aoa_sram_1024x64.sv \
+  aoa_clock_gate.sv
 cov_sched_pilot_table_read_PATCHED := aoa_accumulator.sv aoa_cov_sched.sv
 cov_sched_pilot_table_read_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_table\.u_macro\.A_DOUT' --unchecked '\.table_held' --unchecked 'u_sched\.table_enable\Z' \
@@ -30,6 +32,10 @@ cov_sched_pilot_table_read_PAIRS := --pair u_design=u_mutant \
   --unchecked '\.frame[01]_word' --unchecked '\.frame1_(alone|halve)' --unchecked '\.acc_shift' \
   --unchecked '\.acc_(alone|halve)' --unchecked '\.(alone|halve)_delayed' \
   --unchecked '\.stage[34]_(alone|halve)' --unchecked '\.carry_held_[iq]'
+
+cov_sched_host_read_open_RTL = $(cov_sched_pilot_table_read_RTL)
+cov_sched_host_read_open_PATCHED := aoa_accumulator.sv aoa_cov_sched.sv
+cov_sched_host_read_open_PAIRS = $(cov_sched_pilot_table_read_PAIRS)
 
 jacobi_enable_clear_mask_RTL := aoa_reg_core.sv aoa_cov_sched.sv aoa_sram_256x32.sv aoa_clock_gate.sv
 jacobi_enable_clear_mask_PATCHED := aoa.sv
@@ -79,13 +85,16 @@ cov_sched_host_gate_open_PATCHED := aoa_cov_sched.sv
 cov_sched_host_gate_open_PAIRS := --pair u_design=u_mutant
 
 cov_bank_stage2_reset_RTL := aoa_cov_sched.sv aoa_cov_bank.sv aoa_sram_256x32.sv aoa_sram_512x64.sv \
-  aoa_clock_gate.sv
+  aoa_sram_1024x64.sv aoa_clock_gate.sv
 cov_bank_stage2_reset_PATCHED := aoa_cov_bank.sv
 cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
   --unchecked 'u_bank\.(stage2_valid|read_held|product_held)\Z' \
-  --unchecked 'u_bank\.g_split_sum\.carry_held_[iq]\Z' \
-  --unchecked 'u_bank\.(stage[12]_word|stage3_(word|alone|halve))\Z' \
-  --unchecked 'u_bank\.g_split_sum\.stage4_(word|alone|halve)\Z'
+  --unchecked 'u_bank\.carry_held_[iq]\Z' \
+  --unchecked 'u_bank\.(stage[12]_word|stage[34]_(word|alone|halve))\Z'
+
+cov_bank_stage4_reset_RTL = $(cov_bank_stage2_reset_RTL)
+cov_bank_stage4_reset_PATCHED := aoa_cov_bank.sv
+cov_bank_stage4_reset_PAIRS := --pair u_design=u_mutant --unchecked 'u_bank\.(stage4_valid|sram_addr)\Z'
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv
