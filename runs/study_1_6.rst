@@ -273,7 +273,9 @@ On the recorded layout: equivalence of the stitched netlist with the RTL
 floorplan check on the placed and the routed layout, the scan shift check (8
 chains), the four-state reset check, the clock report, the hold share, the
 spare report and its fault, and ``make check-faults-layout`` with the new fault,
-each fault failing with its own verdict.
+each fault failing with its own verdict. ``make final`` in an empty build
+folder after the merge of main (0a3748b) gave the recorded final DEF byte for
+byte, in 2 min 14 s on 6 cores.
 
 What was not run, and weaknesses
 --------------------------------
