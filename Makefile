@@ -24,7 +24,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc tools/router_options.tcl
 
-.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean FORCE
+.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean macro-slacks macro-slacks-fault FORCE
 
 .DEFAULT_GOAL := all
 
@@ -258,6 +258,7 @@ signoff:
 signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	status=0; signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; \
+	  $(MAKE) macro-slacks || status=1; $(MAKE) macro-slacks-fault || status=1; \
 	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \
 	  $(MAKE) scan-check SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
 	  $(MAKE) xcheck || status=1; $(MAKE) xcheck-netlist SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
@@ -341,3 +342,24 @@ clean:
 
 $(SYNTH) $(LOGS):
 	mkdir -p $@
+
+# Worst setup slack of each macro's inputs and read, for the run record. With
+# the macros' reads declared false no read is timed, and the table must fail.
+MACRO_SLACKS := runs/macro_slacks.txt
+
+macro-slacks: $(PARASITICS)/slow.spef $(LAYOUT)/12_final.odb
+	OUT=$(MACRO_SLACKS) SPEF_DIR=$(PARASITICS) $(call run_layout,scripts/macro_slacks.tcl,$(LOGS)/macro_slacks.log); \
+	  status=$$?; sed -n '/^macro /,$$p' $(LOGS)/macro_slacks.log; exit $$status
+
+macro-slacks-fault: $(PARASITICS)/slow.spef $(LAYOUT)/12_final.odb
+	mkdir -p $(FAULTS)
+	cp constraints/aoa_func.sdc $(FAULTS)/false_reads.sdc
+	echo 'set_false_path -through [get_pins -hierarchical */A_DOUT*]' >> $(FAULTS)/false_reads.sdc
+	@if OUT=$(FAULTS)/macro_slacks.txt SPEF_DIR=$(PARASITICS) MACRO_SDC=$(FAULTS)/false_reads.sdc \
+	    $(call run_layout,scripts/macro_slacks.tcl,$(FAULTS)/macro_slacks.log); then \
+	  echo "macro-slacks-fault: untimed reads passed"; exit 1; \
+	elif grep -q '^macro slacks: FAIL: .*no timed input or read path' $(FAULTS)/macro_slacks.log; then \
+	  echo "macro-slacks-fault: failed as it must"; \
+	else \
+	  echo "macro-slacks-fault: no FAIL verdict (log $(FAULTS)/macro_slacks.log)"; exit 1; \
+	fi
