@@ -42,12 +42,13 @@ set threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) 
 set constraints constraints/aoa_func.sdc
 
 # Floorplan
-# The core is 5787 sites by 450 rows (2777.76 x 1701.00 um), sized so that the
-# routed design with the ECO's cells sits at 56% (runs, Release 1.6). Its inset
+# The core is 5787 sites by 451 rows (2777.76 x 1704.78 um), sized so that the
+# routed design with the ECO's cells sits under 56% (runs, Release 1.6): 450
+# rows left it at 56.02%. Its inset
 # of about 15 um is a whole number of Metal2 and Metal1 pitches, so that the
 # routing tracks drawn from the die's corner also line up with the cell pins.
 set core_sites 5787
-set core_rows 450
+set core_rows 451
 set core_inset_x 15.36
 set core_inset_y 15.12
 set track_x_pitch 0.48
@@ -79,7 +80,10 @@ set west_margin 130.0
 set bank_gap 120.0
 set channel_cs 172.0
 set corridor 450.0
-set table_channel 100.0
+# The table's pins face down into its channel, where the sequencer's logic, its
+# clock and reset branches and the buses to gap 1 meet. At 100 um the global
+# route left a track over in single gcells at the table's pin edge.
+set table_channel 110.0
 set macro_halo 6.0
 
 # Blockages and fences
