@@ -24,7 +24,7 @@ LAYOUT := $(BUILD)/layout
 LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl constraints/aoa_func.sdc tools/router_options.tcl
 
-.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan model bench-sim clean macro-slacks macro-slacks-fault FORCE
+.PHONY: all synth floorplan place cts route final routed-timing correlation correlation-fault clock-report hold-share check-faults-layout routed-image signoff signoff-base flow-ci ci equivalence early image check-floorplan check-floorplan-fault model bench-sim clean macro-slacks macro-slacks-fault FORCE
 
 .DEFAULT_GOAL := all
 
@@ -259,7 +259,8 @@ signoff-base: $(FINAL)/aoa.gds $(SUPPLY_SOURCES)
 	status=0; signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) clock-report || status=1; $(MAKE) hold-share || status=1; \
 	  $(MAKE) macro-slacks || status=1; $(MAKE) macro-slacks-fault || status=1; \
-	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed || status=1; \
+	  $(MAKE) check-floorplan CHECKED=$(FINAL)/aoa.def STAGE=routed ECO_ALLOWANCE=1 || status=1; \
+	  $(MAKE) check-floorplan-fault || status=1; \
 	  $(MAKE) scan-check SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
 	  $(MAKE) xcheck || status=1; $(MAKE) xcheck-netlist SCAN_NETLIST=$(FINAL)/aoa.v || status=1; \
 	  $(MAKE) spare-report SPARE_DEF=$(FINAL)/aoa.def SPARE_PRODUCTION= || status=1; \
@@ -289,11 +290,23 @@ early: $(LAYOUT)/7_stitch.odb
 
 CHECKED ?= $(LAYOUT)/8_detailed.def
 STAGE ?=
+ECO_ALLOWANCE ?=
 
 check-floorplan:
 	test -f $(CHECKED)
-	CHECKED=$(CHECKED) STAGE=$(STAGE) openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	CHECKED=$(CHECKED) STAGE=$(STAGE) ECO_ALLOWANCE=$(ECO_ALLOWANCE) openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(LOGS)/check_floorplan.log | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'; exit $$status
+
+# The allowance must fail on the routed base when the ECO may add twice as
+# many cells.
+check-floorplan-fault: $(FINAL)/aoa.def
+	@mkdir -p $(FAULTS)
+	@CHECKED=$(FINAL)/aoa.def STAGE=routed ECO_ALLOWANCE=1 ECO_ALLOWANCE_CELLS=3000 openroad -exit -no_init \
+	  scripts/check_floorplan.tcl > $(FAULTS)/check_floorplan.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-fault: a full outline passed"; exit 1; \
+	  elif grep -q "^FAIL utilization with the ECO's allowance" $(FAULTS)/check_floorplan.log; then \
+	    echo "check-floorplan-fault: failed as it must"; grep "^FAIL utilization with" $(FAULTS)/check_floorplan.log; \
+	  else echo "check-floorplan-fault: no FAIL verdict (log $(FAULTS)/check_floorplan.log)"; exit 1; fi
 
 # Picture of the placement
 

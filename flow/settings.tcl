@@ -63,6 +63,9 @@ set utilization_target 56.0
 set utilization_tolerance 1.0
 set utilization_growth 0.5
 set utilization_eco 0.5
+# The production ECO may add 1,500 cells, counted at the largest delay cell.
+set eco_allowance_cells 1500
+set eco_allowance_cell sg13g2_dlygate4sd3_1
 
 # Macros
 # Rows S1 and S2 hold the covariance banks in three columns, row N1 the manifold
@@ -123,7 +126,11 @@ set chip_tm2_pitch 150.0
 array set chip_tm2_offset {VDD 75.0 VSS 150.0}
 
 # Placement
-set place_density 0.62
+# The derivative's sustained power is over its goal, and a third of what is not
+# in the macros is switching on the wires. A denser placement shortens them:
+# 0.70 against 0.62 gave 0.38 mW less on the trial layout with no overflow and
+# more setup slack (runs, Release 1.6, Power).
+set place_density 0.70
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_stripe 20.0

@@ -95,6 +95,26 @@ if {$utilization < $low || $utilization > $high} {
   pass $summary
 }
 
+# ECO allowance
+# The routed base must leave room under the target for the production ECO's
+# 1,500 cells at the largest delay cell's area, since that fixed the outline.
+# Only the base is judged so (ECO_ALLOWANCE=1); the production revision holds
+# its cells already.
+set item floorplan_eco_allowance
+if {[info exists ::env(ECO_ALLOWANCE)] && $::env(ECO_ALLOWANCE) eq "1"} {
+  set master [[ord::get_db] findMaster $eco_allowance_cell]
+  set cells [expr {[info exists ::env(ECO_ALLOWANCE_CELLS)] ? $::env(ECO_ALLOWANCE_CELLS) : $eco_allowance_cells}]
+  set allowance [expr {$cells * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set with_allowance [expr {100.0 * ($cell_area + $macro_area + $allowance) / $core_area}]
+  set summary [format "utilization with the ECO's allowance %.2f%% (%d cells of %s, %.0f um2), at most %.1f%%" \
+    $with_allowance $cells $eco_allowance_cell $allowance $utilization_target]
+  if {$with_allowance > $utilization_target} {
+    fail $summary
+  } else {
+    pass $summary
+  }
+}
+
 # Macros: count, rows and orientation
 set item floorplan_macros
 set found {}
