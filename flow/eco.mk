@@ -12,7 +12,7 @@ ECO_BEFORE ?= build/signoff/eco_before
 ECO_MAX_MOVE := 20
 ECO_CONFIG := signoff/aoa_eco_m1k.toml
 
-.PHONY: eco eco-before eco-checks eco-frozen-check eco-moves-check eco-hold-share eco-check-faults eco-signoff
+.PHONY: eco eco-before eco-checks eco-frozen-check eco-moves-check eco-hold-share eco-clock-report eco-check-faults eco-signoff
 
 $(ECO_STAMPS)/%: FORCE
 	@mkdir -p $(@D)
@@ -61,7 +61,14 @@ $(ECO_FINAL)/aoa.gds: $(ECO_FINAL)/aoa.def $(ECO_STAMPS)/gds
 
 SEQUENTIAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-eco-checks: eco-frozen-check eco-moves-check eco-hold-share
+eco-checks: eco-frozen-check eco-moves-check eco-hold-share eco-clock-report
+
+# The production revision's clock report, for the 1024x64 macros' clock slew
+# and read loads after the ECO's changes to the data nets
+eco-clock-report: $(ECO_FINAL)/aoa.def
+	mkdir -p $(ECO_CHECKS)
+	ROUTED=$(ECO_FINAL)/aoa.def OUT=runs/clock_report_production.txt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+	  > $(ECO_LOGS)/clock_report.log 2>&1; status=$$?; sed -n '/^clock /,$$p' $(ECO_LOGS)/clock_report.log; exit $$status
 
 eco-frozen-check: $(ECO_FINAL)/aoa.def
 	scripts/eco_frozen_check.py $(ECO_BASE)/final/aoa.def $(ECO_FINAL)/aoa.def --lib $(SEQUENTIAL_LIB) $(addprefix --lef ,$(CELL_LEFS))

@@ -41,3 +41,16 @@ power_trial_153m6,release 1.5 RTL with the isolated low adders and the four new 
 base_153m6_power,release 1.5 base on 53b6f07 (power change, store lead 1.1 ns, center band's empty places in the spare cover); full sign-off with record,52168,9317,GDS and full sign-off (SIGNOFF PASS; power 40.72 mW),0.150,0.00,0.067,86,119,0,1089257,55.5,release_1_5.rst
 production_153m6_power,production ECO on base_153m6_power (41 cells; 18 pins over 0.9 ns before); full sign-off with record,52168,9317,ECO and full sign-off (SIGNOFF PASS; power 40.73 mW; hold at 60 ps),0.146,0.00,0.047,,,0,1089555,55.5,release_1_5.rst
 first_m1k,release 1.6 RTL (645ec6c) on the derivative floorplan of 0052b24 (450 rows; store at the foot of S2; CS 172 um); sign-off without record of placement grid macros routing antenna parasitics slack clocks electrical and power,48689,8638,GDS (power 37.16 mW over 34.0),0.737,0.00,0.083,0,0,,1016360,55.5,study_1_6.rst
+rows451_m1k,release 1.6 RTL on 451 rows (table channel 100 um); router's estimates,48689,8638,GDS,0.81,0.00,0.07,2,2,0,,55.3,release_1_6.rst
+rows452_m1k,release 1.6 RTL on 452 rows (table channel 100 um); router's estimates,48689,8638,GDS,0.66,0.00,-0.01,1,1,0,,55.2,release_1_6.rst
+rows451_table120_m1k,451 rows with a table channel of 120 um; router's estimates,48689,8638,GDS,0.37,0.00,0.07,5,6,0,,,release_1_6.rst
+rows452_table120_m1k,452 rows with a table channel of 120 um; router's estimates,48689,8638,GDS,0.82,0.00,0.08,1,1,0,,,release_1_6.rst
+rows451_table110_m1k,451 rows with a table channel of 110 um (kept); router's estimates,48689,8638,GDS,0.65,0.00,0.07,0,0,0,1012241,55.3,release_1_6.rst
+recovery045_m1k,450 rows with power recovery down to 0.45 ns; router's estimates and sign-off's power,48689,8638,GDS (power 37.19 mW against 37.16),0.52,0.00,0.07,1,1,0,,,release_1_6.rst
+skew05_m1k,450 rows with a clock skew bound of 0.5 ns; the layout came out identical to first_m1k,48689,8638,GDS (identical DEF),0.76,0.00,0.08,0,0,0,1016360,55.5,release_1_6.rst
+density070_m1k,451 rows with placement density 0.70 (kept); router's estimates and sign-off's power,48689,8638,GDS (power 36.61 mW against 36.99),0.75,0.00,0.07,0,0,0,1014297,55.3,release_1_6.rst
+smallclock_m1k,451 rows with the register tree of sg13g2_buf_2 and sg13g2_buf_4 (root sg13g2_buf_8); router's estimates and sign-off's power,48689,8638,GDS (power 36.27 mW against 36.99),0.72,0.00,0.08,2,2,0,1019862,55.5,release_1_6.rst
+density070_smallclock_m1k,both changes above; sign-off's power slack clocks and electrical,48689,8638,GDS (power 36.43 mW; setup fails),-0.021,,0.049,0,0,0,1034830,55.8,release_1_6.rst
+density070_clock48_m1k,density 0.70 with the register tree of sg13g2_buf_4 and sg13g2_buf_8; router's estimates and sign-off's power,48689,8638,GDS (power 36.55 mW),0.32,0.00,0.07,0,0,0,1015605,55.4,release_1_6.rst
+base_m1k,release 1.6 base on affc0f7 (451 rows; table channel 110 um; density 0.70); full sign-off with record,48689,8638,GDS and full sign-off (SIGNOFF OPEN: power 36.606 mW over 34.0),0.691,0.00,0.047,0,0,0,1014297,55.3,release_1_6.rst
+production_m1k,production ECO on base_m1k (52 cells: 22 added and 30 resized; 24 pins over 0.9 ns before, worst 1.023 ns); full sign-off with record,48689,8638,ECO and full sign-off (SIGNOFF OPEN: power 36.611 mW; hold at 60 ps),0.692,0.00,0.027,,,0,1014550,55.4,release_1_6.rst
