@@ -171,7 +171,11 @@ corner. The 1024x64 macros take a lead of about 1.3 ns at slow, which leaves
 about 1 ns for the capture register's place and the tree's skew. Each other
 type's lead is set in the same way from its own read and input paths at
 8.138 ns. Their reads are shorter: the 512x64's data leaves A_DOUT 6.42 to
-6.56 ns after A_CLK, and the table's and the eigenvector store's in about 5.3 ns.
+6.56 ns after A_CLK, and the table's and the eigenvector store's in about 5.3 ns,
+so they need no lead for the read and take what their input hold at the fast
+corner needs: 1.0 ns for the 512x64 and the table and 1.1 ns for the store. On
+the routed base the leads are 1.225, 0.995, 1.030 and 1.114 ns at slow (runs,
+Release 1.6, Leads by macro type).
 
 The lead costs the macro inputs: A_MEN and A_WEN need up to 0.97 ns of setup on
 the 512x64 and the 1024x64 alike, which leaves 8.138 - 0.25 - 1.3 - 0.97 = 5.6 ns
@@ -250,70 +254,71 @@ Macro                 Count  Size (um)            Area (mm2)
 64x64                 1      784.48 x 64.36       0.050
 ====================  =====  ===================  ==============
 
-The outline was first sized from the whole-block synthesis, fixed at RTL
-freeze from the routed layout of the frozen RTL, and derived again twice: when
-the tie cells of the reset pins were shared (runs, Base closure) and when the
-flow's repair was correlated with sign-off and the cell area recovered (runs,
-Area recovery). In the routed layout that the present outline is derived from,
-the standard cells without fill take 1.089 mm2. The production ECO may add up
-to 1,500 cells, taken here as the largest delay cell (sg13g2_dlygate4sd3_1,
-16.3 um2), which is 0.025 mm2.
+Release 1.6's outline was first sized from the synthesis, grown to a routed
+area as release 1.5's grew (x 1.25), and then fixed from the derivative's
+routed layout (runs, Release 1.6, Floorplan and outline). The three macro
+columns with the west margin and the two gaps take 2,723 um, so the core's
+width is held at 5,787 sites (2,777.76 um), which leaves an east margin of
+54 um, and the height follows from 56% with the ECO's allowance. The production
+ECO may add up to 1,500 cells, taken here as the largest delay cell
+(sg13g2_dlygate4sd3_1, 16.3 um2), which is 0.024 mm2.
 
 ================================  ==========
 Area                              mm2
 ================================  ==========
-macros                            1.751
-standard cells, routed base       1.089
-ECO allowance                     0.025
-production revision, total        2.865
+macros                            1.606
+standard cells, routed base       1.014
+ECO allowance                     0.024
+production revision, total        2.645
 ================================  ==========
 
-At 56% the production core is 2.865 / 0.56 = 5.116 mm2, which at 1.6:1 is
-2.861 x 1.788 mm. In whole rows (3.78 um) and sites (0.48 um) that is 473 rows
-and 5961 sites, so the core is 2861.28 x 1787.94 um (5.116 mm2, 1.60:1), and
-with the 15 um inset the outline is 2892.00 x 1818.18 um (5.258 mm2). The
-final base holds 1.083 mm2 of cells and sits at 55.4%, and a full ECO
-allowance would take it to 55.9%. The placed design gains about 0.5 point to
-routing, so the floorplan check holds a placed design to 56% less 0.5 point of
-growth and 0.5 point for the ECO, plus or minus 1 point, and a routed one to
-56 +- 1%.
+At 56% the production core needs at least 2.645 / 0.56 = 4.723 mm2, which is
+450 rows at this width. That layout stood at 56.02% with the allowance, 0.02
+point over, so the core is 451 rows by 5,787 sites, 2,777.76 x 1,704.78 um
+(4.735 mm2, 1.63:1), and with the 15 um inset the outline is 2,808.48 x
+1,735.02 um (4.873 mm2). The base sits at 55.33% and at 55.85% with the full
+allowance, which the floorplan check holds under 56% on the routed base. The
+placed design gains about 0.5 point to routing, so the floorplan check holds a
+placed design to 56% less 0.5 point of growth and 0.5 point for the ECO, plus or
+minus 1 point, and a routed one to 56 +- 1%.
 
 The floorplan follows the data flow. Snapshots enter on the west edge, the banks
 fill the south band, the engine sits in the center and east, and the manifold
 banks and the reports are in the north.
 
-=========================  ===========================================================================================================================================================================
+=========================  ================================================================================================================================================================
 Region, south to north     Contents
-=========================  ===========================================================================================================================================================================
-Row S1 (core edge)         banks 0 to 2, pins up into channel CS
-Channel CS (150 um)        bank-local logic of banks 0 to 5
-Row S2                     banks 3 to 5, pins down into CS
-Row S3 (3.78 um above S2)  banks 6 to 8, pins up into the center band
-Center band (866 um)       calibration and lanes west beside the snapshot pins, the sequencer and table south-west, the register core under the corridor, the Jacobi engine and eigenvector store east
+=========================  ================================================================================================================================================================
+Row S1 (core edge)         banks 0 to 2 (1024x64), pins up into channel CS
+Channel CS (172 um)        bank-local logic of all five banks
+Row S2                     bank 3 (1024x64) and bank 4 (512x64, level with the top of bank 3), pins down into CS; the eigenvector store at the foot of the third column, pins up
+Center band                calibration and lanes west beside the snapshot pins, the sequencer and table over gap 1, the register core under the corridor, the Jacobi engine east and over the store
 Row N1 (core edge)         manifold A, a corridor of 450 um, manifold B, all with pins down
-=========================  ===========================================================================================================================================================================
+=========================  ================================================================================================================================================================
 
-Rows S2 and S3 stand back to back, one row height (3.78 um) apart. The banks'
-bit-cell arrays reach to within 0.025 um of the macro edge on Metal2, so two
-abutted banks would stand 0.05 um apart there, against the Metal2 spacing of
-0.21 um.
+The eigenvector store stands in the free third column of row S2, facing the
+Jacobi engine above it. On the east edge of the center band, as the first
+floorplan had it, the engine sat on both sides of it and its nets overflowed the
+narrow inset east of it. Bank 4, 145 um shorter than a 1024x64 bank, stands
+level with the top of bank 3, so that channel CS is taller under it. The banks'
+bit-cell arrays reach to within 0.025 um of the macro edge on Metal2, so no two
+macros abut.
 
 Since the macros block Metal1 to Metal4, the product and return buses cross the
-south band only through the margins and the gaps between the bank columns. Those
-channels take the outline's width beyond the three banks (534 um), and the extra
-height goes into the center band and channel CS. The widths below are the ones
-the flow uses. They were chosen by placement runs on the whole block, in which
-gaps of 40 um left the product and return buses over capacity, and a table
-channel of 80 um left the sequencer's wires over capacity beside the table.
+south band only through the margins and the gaps between the bank columns. The
+widths below are the ones the flow uses, each checked against the global
+route's congestion map (runs, Release 1.6: the derivative's study and first
+layout, Floorplan). Every macro pin register is placed beside its pin before
+global placement and held there.
 
 ==================  ==========  ============================================================================
 Channel             Width (um)  Use
 ==================  ==========  ============================================================================
 west margin         130         scan_en, test_mode and chain 0's scan pins, and the buses of bank column 0
 bank gaps (2)       120         product and return buses of the three bank columns
-east margin         161         bus channel east of bank column 2, what is left of the width
-channel CS          150         bank-local logic of banks 0 to 5 (152.64 between the rows)
-table channel       100         the sequencer's side of the table, above row S3
+east margin         54          what is left of the width; the east buses pass through the third column of S2
+channel CS          172         bank-local logic of all five banks
+table channel       110         the sequencer's side of the table; at 100 um a track was over at its pins
 corridor            450         north pins, the reg_clk port registers and the report register
 ==================  ==========  ============================================================================
 
@@ -1014,6 +1019,25 @@ starts while the last clear writes are in flight, and snap_ready rises about
 1,016 cycles after the reset's release, within the interface's bound. The first
 bank access of any kind comes well after the bank's last clear write
 (Accumulation schedule, Post-reset clear).
+
+The power goal is 34.0 mW in the sustained window, release 1.4's 33.0 mW plus
+1.0 mW for the 1024x64's larger access energy (91.8 and 110.9 pJ a read and a
+write at the typical corner, against 68.9 and 80.0 pJ) less the four bank
+pipelines that go. Sign-off's estimate does not scale so. It charges each
+enabled state of a macro at every clock edge with the product of its enable
+pins' duties, and a 1024x64 bank's A_MEN, A_REN and A_WEN are each high twice as
+often as a 512x64 bank's were, so its figure is about four times as large. With
+A_MEN on every access and A_REN and A_WEN on reads and writes alone, the lowest
+of the encodings that keep the function, a 1024x64 bank comes to 2.29 mW and
+bank 4 to 0.48 mW, and the five banks with their pins to 9.9 mW, 5.3 mW more
+than release 1.5's nine banks at the same clock. The derivative's other logic
+draws 1.55 mW less than release 1.4's, so the block stands at about 36.6 mW, and
+the goal stays open until the rest of the logic gives up another 2.6 mW (runs,
+Release 1.6, Power). The figure is an estimate: by the Liberty's energies a
+1024x64 bank draws about 5.5 mW in the window.
+
+The outline, the macro places and the channels are given under Floorplan, and
+each macro type's lead under SRAM timing and the early clock branch.
 
 RTL freeze
 ----------

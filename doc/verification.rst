@@ -23,12 +23,13 @@ as well, so the two references are compared on every stream that has a record.
 Running the bench
 -----------------
 
-The bench runs from the project root, once per run below, with ``+period_ns=6.510``
+The bench runs from the project root, once per run below, with ``+period_ns=8.138``
 last. The SRAMs use the kit's behavioural models with ``FUNCTIONAL`` defined, and the
 clock gate cell uses the project's model in ``tb/models``. The file list is the RTL
 (``rtl/aoa_pkg.sv`` first), then::
 
     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
@@ -42,7 +43,7 @@ four-state simulator. Every run has a watchdog (6 ms of simulated time unless
 sets the register clock's period and ``+reg_start`` its first edge as a fraction of
 that period (0.29 by default). The listed runs use neither.
 
-Every run applies core_clk at 6.510 ns and reg_clk at 25 ns, and both resets low
+Every run applies core_clk at 8.138 ns and reg_clk at 25 ns, and both resets low
 from time zero. The bench's register host drives the port at the falling edge of
 reg_clk and answers reg_ack in the cycle in which it changes, as a host
 synchronous to reg_clk may, so the port samples a request at the same edge in RTL
