@@ -111,8 +111,13 @@ against a ledger of every register's clock, which tests/power/gate_ledger.py
 takes from the RTL (519 registers, 8,662 flops, 8,312 of them behind 150
 gates). Outside the accumulator that ledger agrees with the power ledger of
 release 1.5's recorded base register by register, except for four registers
-whose constant bits synthesis removed. The derivative has no layout and no
-sign-off run yet, so the table has no window power and no saving.
+whose constant bits synthesis removed. Once the derivative's base had its
+recorded sign-off run (affc0f7), the probe ran again with that run's power
+ledger (``make load-rates LOAD_RATES_LEDGER=build/aoa/checks/power_ledger/groups.tsv``,
+1 min 11 s), which adds each group's window power; runs/power/gates_1_6.rst
+is that table. The five banks' command registers draw 0.34 mW with their gates
+open 71% of cycles, their read registers 0.67 mW at 20%, and their address
+registers 0.17 mW at 40%.
 
 The gate list names each gate's instance, and the probe compares the listed
 enable with the gate's enable pin in every cycle. Over the workload run every
@@ -167,9 +172,8 @@ What was not run, and weaknesses
 
 * ``make gating-proofs-fault`` was run module by module with the same
   targets, not as the one target.
-* The load rates have no window power and no saving, because the derivative
-  has no sign-off power ledger. The flops are RTL bits, a few more than
-  synthesis keeps.
+* The flops of the load-rate table are RTL bits, a few more than synthesis
+  keeps.
 * The gate list holds the 26 gate kinds of the plan and of the accumulator.
   The other gates of the RTL (the calibration's, the lane's, most of the
   Jacobi engine's and the search's) are not listed, so their rates were not
