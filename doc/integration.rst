@@ -42,8 +42,11 @@ The block drives and loads its ports as a neighbour built from sg13g2_buf_4
 with 20 fF of wire. Every port is registered inside, so there is no path from an
 input to an output.
 
-The outline is fixed from the first routed layout of release 1.6. The block
-holds nine SRAM macros of the kit, 1.606 mm2 in all:
+Release 1.6's outline is 2808.48 x 1735.02 um (4.873 mm2), with the core inset
+15.36 um east and west and 15.12 um north and south, fixed from its routed
+layout at 56% with the ECO's allowance. Its supply sources are 37 TopMetal1
+straps of each net with 407 feed points each. The block holds nine SRAM macros
+of the kit, 1.606 mm2 in all:
 
 ================================  =====  ===============  ======================================================
 Macro                             Count  Size (um)        Use

@@ -312,6 +312,27 @@ cells from synthesis            52,200                48,689                the 
 verdict                         SIGNOFF PASS          SIGNOFF OPEN (power)  SIGNOFF OPEN (power)
 ==============================  ====================  ====================  ====================
 
+Views
+-----
+
+``make views`` built both revisions' hand-off views (GDS, netlists, LEF,
+Liberty and SPEF at three corners, SDC), and ``make views-check`` timed each
+Liberty model against the flat routed block at every corner: within 12.3 ps
+(limit 20 ps), the worst at reg_ack's clock-to-output at slow. Its fault, a
+clock-to-output arc of rpt_data[3] made 50 ps late, is caught.
+
+Clean rebuild
+-------------
+
+A clean clone of 342ebb9 ran ``make signoff SIGNOFF_FLAGS="-j 8"`` with an empty
+home folder and a fixed copy of the limits beside it (/var/cache/aoa-clean16),
+exit 0 in 37 min 56 s beside the decks. Both revisions gave SIGNOFF OPEN on the
+power goal alone, with 29 and 30 checks passing, the record check among them:
+every figure of runs/signoff.csv came out again (21 of 21 and 22 of 22). The
+layout digests equal the recorded ones, and every own check passed and every
+deliberate fault failed as it must. The production revision's clock report
+joined ``make signoff`` after 342ebb9 and was not part of this run.
+
 The layout
 ----------
 
