@@ -321,6 +321,21 @@ Liberty model against the flat routed block at every corner: within 12.3 ps
 (limit 20 ps), the worst at reg_ack's clock-to-output at slow. Its fault, a
 clock-to-output arc of rpt_data[3] made 50 ps late, is caught.
 
+Release runs
+------------
+
+``signoff run --release`` on both revisions (build/signoff/aoa_release16 in 29
+min 30 s, build/signoff/aoa_eco_release16 in 25 min 36 s, beside the clean
+rebuild and the decks) gives SIGNOFF FAIL, on the power goal alone, since the
+release bars leave nothing open::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail power_mw: 36.606 (at most 34) [open: ...]
+    SIGNOFF FAIL aoa_m1k (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL aoa_eco_m1k (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Every other check passes in both, the record check among them.
+
 Clean rebuild
 -------------
 
