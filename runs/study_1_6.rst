@@ -127,8 +127,9 @@ utilization; with the ECO's full allowance it would stand at 56.02%, 941 um2
 over 56%. A trial with 451 rows (die 4,872,767 um2) stood at 55.3% (55.81%
 with the allowance), but its placement came out differently: setup at
 placement -0.42 ns on a lane multiplier path and 2 tracks of global-route
-overflow (build/trial_451). The recorded layout keeps 450 rows, and the outline
-stays open until the layout of the final RTL (signoff/pending).
+overflow (build/trial_451). This layout keeps 450 rows. The outline was then
+fixed at 451 rows with a wider table channel (runs, Release 1.6: the cost-down
+derivative, Floorplan and outline).
 
 Floorplan
 ---------
