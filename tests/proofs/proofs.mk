@@ -9,7 +9,7 @@ PROOF_NAMES := cov_sched_pilot_table_read music_cell_cycles_busy jacobi_tag_vali
                snap_in_accepted_reset music_power_term_idle cov_sched_table_addr7 \
                cov_sched_host_gate_open jacobi_sort_gate_open jacobi_off_gate_scale \
                cov_bank_stage2_reset jacobi_shift_left_open cov_bank_stage4_reset \
-               cov_sched_host_read_open
+               cov_sched_host_read_open cov_bank0_stage2_reset cov_bank0_stage4_reset
 
 # Per proof: the RTL read besides the package, the RTL file that the patch changes
 # (read as the mutant unless it is listed as unread), and the pairing of the
@@ -95,6 +95,15 @@ cov_bank_stage2_reset_PAIRS := --pair u_design=u_mutant \
 cov_bank_stage4_reset_RTL = $(cov_bank_stage2_reset_RTL)
 cov_bank_stage4_reset_PATCHED := aoa_cov_bank.sv
 cov_bank_stage4_reset_PAIRS := --pair u_design=u_mutant --unchecked 'u_bank\.(stage4_valid|sram_addr)\Z'
+
+# The same two proofs on bank 0, a 1024x64 bank
+cov_bank0_stage2_reset_RTL = $(cov_bank_stage2_reset_RTL)
+cov_bank0_stage2_reset_PATCHED := aoa_cov_bank.sv
+cov_bank0_stage2_reset_PAIRS = $(cov_bank_stage2_reset_PAIRS)
+
+cov_bank0_stage4_reset_RTL = $(cov_bank_stage2_reset_RTL)
+cov_bank0_stage4_reset_PATCHED := aoa_cov_bank.sv
+cov_bank0_stage4_reset_PAIRS = $(cov_bank_stage4_reset_PAIRS)
 
 snap_in_accepted_reset_RTL := aoa_reset_sync.sv aoa_snap_in.sv aoa_clock_gate.sv aoa_reg_core.sv
 snap_in_accepted_reset_PATCHED := aoa_snap_in.sv
