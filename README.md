@@ -47,7 +47,7 @@ Closed:
   simulator) and on both netlists; 36 cycles a snapshot, 28,949 cycles a cell at
   the sweep clamp. Unit tests pass and each unit's fault fails.
 - The default mutant draw and seeds 2 to 4 clear their bars; 13 of 14
-  survivors are proved equivalent (16 proofs, 16 wrong copies fail). The
+  survivors are proved equivalent (18 proofs, 18 wrong copies fail). The
   gating proofs pass 8 of 8, with a wrong copy of every bank gate failing (24
   of 24), the command gate and the address gate without its write term among
   them. The load-rate probe ran on the new gates.
