@@ -93,8 +93,9 @@ On it:
   pass, and each unit's injected fault fails.
 * The default mutant draw and seeds 2 to 4 all clear their bars; of 14
   survivors 13 are proved equivalent and one (seed 4's mutant 18) is caught by
-  the accumulator unit test but not by the locked bench. 16 mutant proofs pass
-  and their 16 wrong copies fail. The record "Mutants", section Release 1.6,
+  the accumulator unit test but not by the locked bench. 18 mutant proofs pass
+  and their 18 wrong copies fail, the two bank proofs on bank 4 and on bank 0,
+  a 1024x64 bank. The record "Mutants", section Release 1.6,
   has the figures.
 * The gating proofs pass 8 of 8, and all 24 wrong copies fail, among them the
   command gate without acc_hit and the address gate without write_due. The
@@ -363,7 +364,8 @@ What was not run, and weaknesses
   off.
 * Seed 4's mutant 18 passes the locked bench and is caught only by the
   accumulator unit test. The bench is locked, so it is listed.
-* The mutant proofs of the bank cover bank 4 only, not the 1024x64 banks.
+* The mutant proofs of the bank cover bank 4 and bank 0. Banks 1 to 3 differ
+  from bank 0 only in the BANK parameter and were not proved on their own.
 * The global route's margin is a few tracks; small changes of the placement
   moved it between 0 and 6 tracks in the trials.
 * The Murphi pipeline model assumes a 1024x64 read is captured in the next
