@@ -322,6 +322,38 @@ Liberty model against the flat routed block at every corner: within 12.3 ps
 (limit 20 ps), the worst at reg_ack's clock-to-output at slow. Its fault, a
 clock-to-output arc of rpt_data[3] made 50 ps late, is caught.
 
+The kit's decks
+---------------
+
+Both recorded GDS files (build/decks16, base SHA-256 2a219aeb, production
+3a439623) went through the kit's decks in KLayout beside the other runs.
+
+The stricter copy of the kit's antenna deck (the diode term taken out where a
+diode is larger than 0.16 um2, as the sign-off notes give it) found no marker
+in its 31 rule categories on either file (13 min 46 s and 13 min 15 s on one
+core each).
+
+The kit's full deck (``run_drc.py`` with the main tables, density and the extra
+rules, in two processes with two density threads) took 1 h 50 min on each:
+
+========================  ================================================================
+Deck                      Result on both GDS
+========================  ================================================================
+stricter antenna          no marker
+extra rules               no marker (maximum rule set: 0 errors)
+main tables               6,656 metal1_pin_Offgrid, all inside the kit's SRAM layouts:
+                          1,024 in each 1024x64 instance, and 1,024, 1,024 and 512 in the
+                          512x64, 64x64 and 256x32 cells, where the deck reports a cell
+                          once
+density                   AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c and TM2.c, 121
+                          markers: the fill that is left to the chip
+========================  ================================================================
+
+Each report holds 6,777 markers of the same 14 rules as release 1.5's. The
+markers were counted by rule and by cell, and those of the top cell were
+placed inside the 1024x64 macros' outlines; the density markers were not
+located one by one.
+
 Release runs
 ------------
 

@@ -64,6 +64,13 @@ Closed:
   the power goal passes, the frozen check included.
 - `make views` and `make views-check` on both revisions: within 12.3 ps of flat
   timing at every corner.
+- The kit's decks outside sign-off on both GDS: the stricter antenna deck
+  finds no marker, and the full deck's extra rules none; its 6,777 markers
+  are the SRAM layouts' Metal1 pin grid and the fill left to the chip, the same
+  14 rules as release 1.5.
+- `signoff run --release` on both revisions: every check passes but the power
+  goal, so both give SIGNOFF FAIL. A clean clone of `342ebb9` rebuilt both
+  revisions with every recorded figure and both layout digests (38 min).
 - The layout that moved with a comment of the settings in release 1.5: no
   comment moves the layout, and identical inputs give it byte for byte at 2, 3,
   4 and 8 threads. An exported REVISION moved the base without changing a
