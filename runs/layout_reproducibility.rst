@@ -22,10 +22,10 @@ Method
 ------
 
 Every run is of 15028b3, whose layout inputs are those of 53b6f07, the recorded
-base. Each was built in its own folder under /var/cache/aoa-h16-diverge, on 3
-threads pinned to cores 12 to 14::
+base. Each was built in a build folder of its own outside the checkout, on 3
+threads pinned to cores 12 to 14, for example::
 
-    taskset -c 12-14 make cts BUILD=/var/cache/aoa-h16-diverge/a LAYOUT_THREADS=3 LAYOUT_CPUS=12-14 SYNTH_THREADS=3
+    taskset -c 12-14 make cts BUILD=RUNS/a LAYOUT_THREADS=3 LAYOUT_CPUS=12-14 SYNTH_THREADS=3
 
 and the routed runs then with ``make final`` the same way. LAYOUT_CPUS must be
 given, because each stage pins itself to cores 0 to 7 by default, whichever cores
@@ -120,8 +120,9 @@ What was not run, and weaknesses
 * Targets that time the base outside the stages (routed-timing, clock-report,
   the layout fault checks) still take REVISION from the environment. Clock
   arrivals do not depend on it, routed timing does.
-* The global route stage counts congested gcells from its congestion report,
-  which the router writes only when some gcell is over capacity. In a used build
-  folder a layout without overflow would print the figures of the last build
-  (and in a new folder the stage would stop). The layout itself is not affected,
-  so it was left as it is.
+* The global route stage counted congested gcells from its congestion report,
+  which the router writes only when some gcell is over capacity, so in a used
+  build folder a layout without overflow would have printed the figures of the
+  last build. The stage now deletes the report before its last route and counts
+  none where the router writes none (release 1.6).
+* The run folders were removed once this record was written, to free disk.
