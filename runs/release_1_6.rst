@@ -381,6 +381,13 @@ layout digests equal the recorded ones, and every own check passed and every
 deliberate fault failed as it must. The production revision's clock report
 joined ``make signoff`` after 342ebb9 and was not part of this run.
 
+CI
+--
+
+``.ci/run`` passed with an empty home folder on clean clones of df50570 (6 min
+33 s) and of 0bfb7e6 (6 min 3 s). The commits after 0bfb7e6 change only the
+run record.
+
 The layout
 ----------
 
