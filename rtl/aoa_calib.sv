@@ -329,13 +329,29 @@ module aoa_calib #(
     logic sample_update;
     logic pilot_update;
     logic host_update;
+    logic calibration_read;
+    logic host_written;
     logic staged_clk;
     logic coef_clk;
 
     assign here = scaled_valid & (scaled_pass == PASS_BITS'(PASS));
     assign sample_update = here & ~scaled_is_pilot;
-    assign pilot_update = here & scaled_is_pilot;
+    assign pilot_update = here & scaled_is_pilot & ~host_written;
     assign host_update = coef_write & (coef_index == 3'(antenna));
+    assign calibration_read = operand_calibrate & (step == PASS_BITS'(PASS));
+
+    // A pilot's update is computed from the coefficient that calibrated its sample. A host
+    // write that lands from that read up to the update keeps the host's value, and the
+    // update of this coefficient is dropped.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        host_written <= 1'b0;
+      end else if (host_update) begin
+        host_written <= 1'b1;
+      end else if (calibration_read) begin
+        host_written <= 1'b0;
+      end
+    end
 
     aoa_clock_gate u_staged_gate (
       .clk       (clk),

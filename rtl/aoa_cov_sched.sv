@@ -196,7 +196,9 @@ module aoa_cov_sched (
   logic        readout_now;
   logic [6:0]  readout_cell;
 
-  assign load_accept = table_held[23:0] >= min_count;
+  // The engine withdraws its request when CTRL.enable or manifold_valid falls, so a
+  // request that no longer stands in the decision cycle is dropped without a grant.
+  assign load_accept = load_req & (table_held[23:0] >= min_count);
 
   // register port reads
   logic table_issue;
@@ -391,7 +393,7 @@ module aoa_cov_sched (
       end
       if (running && frame_cycle == 6'd4 && load_active) begin
         load_active <= 1'b0;
-        load_grant <= 1'b1;
+        load_grant <= load_req;
         load_taken <= load_accept;
         load_count <= table_held[23:0];
         load_exp <= table_held[28:24];
@@ -644,8 +646,7 @@ module aoa_cov_sched (
     end
   end
 
-  // Return bus and register port reads share the lane's data register. A covariance read
-  // of an entry above 35 selects no bank and so captures 0.
+  // Return bus and register port reads share the lane's data register.
   logic [63:0] picked;
   logic        capture;
   logic        capture_clk;
@@ -673,7 +674,21 @@ module aoa_cov_sched (
     return_data <= picked;
   end
 
-  assign cov_read_data = return_data;
+  // A read of an entry above 35 completes in the first cycle of the next frame, when the
+  // return bus can still carry the last words of a readout, which the register keeps
+  // taking for the loader. Its read data is therefore forced to 0 rather than taken
+  // from the bus.
+  logic cov_zero;
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cov_zero <= 1'b0;
+    end else if (cov_capture) begin
+      cov_zero <= cov_skip;
+    end
+  end
+
+  assign cov_read_data = cov_zero ? 64'd0 : return_data;
 
   always_ff @(posedge read_back_clk or negedge rst_n) begin
     if (!rst_n) begin

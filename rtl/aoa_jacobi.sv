@@ -620,7 +620,10 @@ module aoa_jacobi #(
     .gated_clk(sequence_clk)
   );
 
-  assign load_req = state == REQUEST;
+  // A request that is still open when CTRL.enable or manifold_valid falls is withdrawn
+  // at once. The sequencer grants only a request that stands in its decision cycle, so
+  // no cell starts after the write that clears either bit, and the walk stays at the cell.
+  assign load_req = state == REQUEST && enable;
   assign load_cell = cell_index;
   assign busy = state != IDLE && state != REQUEST;
   assign subspace_valid = state == OFFER;
@@ -1642,6 +1645,8 @@ module aoa_jacobi #(
         step_next = 7'd0;
         if (load_grant) begin
           state_next = load_taken ? ARRIVE : IDLE;
+        end else if (!enable) begin
+          state_next = IDLE;
         end
       end
 
