@@ -237,7 +237,8 @@ loader read or register port read reaches a word before its clear write. The
 accumulation model checks this for every bank (``python3 model/accumulate.py``
 prints the figures). The first table access of the frame (the slot 2 read in
 F + 2) comes long after the table's clear. The block's port sees snap_ready rise
-1,016 core cycles after the core reset is released, within the limit of 1,024.
+1,016 core cycles after the core reset is released, within the bound of 1,024
+cycles that the interface page gives (Covariance accumulation).
 
 Table slots
 ~~~~~~~~~~~
@@ -314,7 +315,10 @@ Handover between windows
 
 A load request names a cell X. The sequencer samples load_req in cycle 0 of each
 frame, so the request is served from the first frame boundary B at which it is
-high. At B the sequencer reads X's table word in slot 2. That read comes after
+high. The engine withdraws a request when CTRL.enable or CTRL.manifold_valid
+falls, and the sequencer decides the load in cycle 4 only if load_req is still
+high then. Otherwise it gives no grant and nothing changes, so no cell is granted
+after the write that clears either bit. At B the sequencer reads X's table word in slot 2. That read comes after
 the slot 1 write, so it includes every snapshot whose frame 0 started before B.
 These make up the old window. In cycle 4 n is compared with MIN_COUNT, and in
 cycle 5 load_grant pulses with load_taken, load_count and load_exp. A refused
@@ -351,7 +355,11 @@ Register port reads
 A covariance read is sampled in the last cycle of a frame. If the next frame has
 no loader readout, entry e of the selected cell is read in that frame in the
 loader's slot (cycle e + 3), and cov_read_done pulses in cycle e + 6 with the
-word ({Q, I}). An entry above 35 completes at once and reads 0. A table read is sampled in cycle 4, uses slot 3 when the loader does
+word ({Q, I}). An entry above 35 reads no bank. It completes in cycle 0 of the
+next frame, with cov_read_done in cycle 1, and reads 0. In that cycle the return
+bus's data register can still be taking the last words of a readout for the
+loader, so the word is forced to 0 by a flag taken with the capture (cov_zero)
+rather than read from the bus. A table read is sampled in cycle 4, uses slot 3 when the loader does
 not write there, and table_read_done pulses in cycle 8. Addresses 128 to 255 read
 0. In both cases the request must stay high until its done pulse and drop in the
 cycle after it, and a request in the cycle of a done pulse is not taken.

@@ -95,9 +95,13 @@ cycle 1 + k of its own frame, which is cycle 37 + k of the pilot's frame at the
 earliest, after the update.
 
 A host write that the register core issues in cycle w is seen by every snapshot
-whose frame starts after w - 1 - k. A host write that lands between a pilot's
-calibration read and its update of the same coefficient is overwritten by the
-update, which the interface allows for a pilot in flight.
+whose frame starts after w - 1 - k. A pilot's update of c_k is computed from the
+value that calibrated y_k. If the host writes c_k in the cycle of that
+calibration read or later, up to the update, the host's value is kept and the
+pilot's update of c_k is dropped. One flag per coefficient (host_written) is set
+by the host write and cleared by the calibration read, and it closes the
+coefficient's gate to the pilot update. The other coefficients take their
+updates as usual.
 
 Calibration hold
 ~~~~~~~~~~~~~~~~
