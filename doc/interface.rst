@@ -90,10 +90,19 @@ A pilot accepted after the reg_ack of a CTRL write follows the cal_hold that
 the write stored. A pilot accepted at least one frame (36 core cycles)
 before that write's reg_req rises follows the value from before the write. For a
 pilot accepted in between, either outcome can occur, but it is the same for all
-eight coefficients. A core reset clears cal_hold. A host write of CAL_COEF takes effect for every snapshot that is
-accepted after the write is acknowledged. If a host write and a pilot update meet
-on the same coefficient in one cycle, the host write wins. The order of a write
-against a pilot snapshot that is already in flight is otherwise free.
+eight coefficients. A core reset clears cal_hold.
+
+A host write of CAL_COEF takes effect for every snapshot that is accepted after
+the write is acknowledged. A snapshot accepted at least 44 core cycles before the
+write's reg_req rises uses the old value, and one in between may use either. If a
+host write and a pilot update meet on the same coefficient in one cycle, the host
+write wins. The order of a write against a pilot snapshot that is already in
+flight is otherwise free: c_k ends either as the host's value (the pilot first)
+or as the pilot's update of the host's value (the write first, when the pilot
+was calibrated with it).
+
+A pilot accepted after the reg_ack of a CAL_SHIFT or CAL_REFERENCE write uses the
+new value. For a pilot in flight, each coefficient's update may use either value.
 
 Covariance accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,9 +130,9 @@ count threshold raises s, so s never exceeds 16, and the accumulators stay withi
 
 The first snapshot of an empty window (n = 0) writes its product alone, with s = 0.
 
-After a core reset every accumulator and every table word is cleared to zero. The
-clear takes about 1,020 core cycles, and snap_ready and reg_ack stay low until it is
-done (STATUS.ready).
+After a core reset every accumulator and every table word is cleared to zero.
+snap_ready and reg_ack stay low until the clear is done. snap_ready and
+STATUS.ready rise at most 1,024 core cycles after core_rst_n rises.
 
 Windows and loads
 ~~~~~~~~~~~~~~~~~
@@ -138,6 +147,10 @@ or after the boundary belongs to the new window. So every snapshot lands in
 exactly one window, whatever the timing of loads against snapshots.
 
 A cell is started only while CTRL.enable and CTRL.manifold_valid are both set.
+Clearing either bit starts no further cell once the write is acknowledged. A cell
+already started finishes and sends its words, and STATUS shows engine busy or
+search busy until it has. The round robin then resumes where it stopped. After a
+core reset the first cell asked for is cell 0.
 
 Report stream
 -------------
@@ -169,7 +182,7 @@ division.
 
 rpt_valid and rpt_data come from registers, and rpt_ready goes only into
 registers. While rpt_valid is high and rpt_ready low the word stays exactly
-as it is, so no word arrives at the port after rpt_ready falls. After a word is
+as it is, and rpt_valid may rise while rpt_ready is low. After a word is
 taken, rpt_valid is low for at least one cycle, so the stream carries at most one
 word every second cycle.
 
@@ -181,7 +194,8 @@ fit is 65535.
 Register port
 -------------
 
-A transfer is a four-phase handshake. The host raises reg_req with reg_write,
+A transfer is a four-phase handshake. reg_clk may stop while no access is under
+way, with reg_req and reg_ack low. The host raises reg_req with reg_write,
 reg_addr and reg_wdata stable, and keeps them stable while reg_req is high. The
 block raises reg_ack when the access is done, with reg_rdata valid. The host then
 lowers reg_req, and the block lowers reg_ack. A new request may start
@@ -217,16 +231,16 @@ Address  Name            Type  Reset       Fields
 0x010+k  CAL_COEF k      RW    0x4000      [15:0] I, [31:16] Q of coefficient k, k = 0 to 7
 0x020    MAN_ADDR        RW    0           [9:0] manifold word: [8:0] bearing, [9] 0 for bank A, 1 for bank B
 0x021    MAN_DATA_LO     RW    0           bits [31:0] of the next manifold word
-0x022    MAN_DATA_HI     WO                bits [63:32]; a write stores the word and then increments MAN_ADDR
+0x022    MAN_DATA_HI     WO                bits [63:32]; a write stores the word and then increments MAN_ADDR, from 1023 to 0
 0x030    COV_SELECT      RW    0           [6:0] cell, [13:8] entry 0 to 35
 0x031    COV_I           RO                reading fetches the selected accumulator and returns its I part
-0x032    COV_Q           RO                Q part of the accumulator fetched by the last COV_I read
+0x032    COV_Q           RO    0           Q part of the accumulator fetched by the last COV_I read (0 until the first COV_I read)
 0x033    TABLE_SELECT    RW    0           [7:0] table address (the cell for 0 to 127)
 0x034    TABLE_DATA      RO                [23:0] n, [28:24] s, read from the table at TABLE_SELECT
 0x040    SNAP_COUNT      RO    0           snapshots accepted, wrapping
 0x041    REPORT_COUNT    RO    0           report words sent, wrapping
 0x042    CELL_COUNT      RO    0           cells loaded, wrapping
-0x043    CELL_CYCLES     RO    0           core cycles of the last finished cell, its load to its last report
+0x043    CELL_CYCLES     RO    0           core cycles of the last finished cell, from its load to its last report, without the cycles in which its subspace waited for the search
 0x044    CELL_RESULT     RO    0           [6:0] cell, [9:8] source count, [15:12] sweeps of the last finished cell
 =======  ==============  ====  ==========  ===================================================
 
@@ -238,7 +252,8 @@ Register notes:
   and a value above 2^23 is stored as 2^23. A window whose count saturates is
   halved back to 2^23, and it must still reach the minimum. Bits above 23 are
   ignored, so a write of 2^24 stores 1.
-- SWEEPS: a written 0 is stored as 1 and a value above 10 as 10.
+- SWEEPS: a written 0 is stored as 1 and a value above 10 as 10. Bits above 3
+  are ignored, so a write of 0x11 stores 1.
 - SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD are sampled when the engine is granted
   a cell's window. A cell granted after the write's reg_ack uses the new value. A
   cell granted while the write is in flight may use either value, and that order
@@ -253,6 +268,9 @@ Register notes:
   are (Calibration). A write of CTRL sets all three bits, so the host writes
   enable and manifold_valid with the values that it wants to keep.
 - TABLE_DATA packs n in [23:0] and s in [28:24]. Addresses 128 to 255 read 0.
+- SNAP_COUNT, REPORT_COUNT and CELL_COUNT: a read returns the count of one core
+  cycle between the rise of reg_req and the rise of reg_ack. An event is counted
+  from two core cycles after it.
 - CAL_COEF k, COV_I and TABLE_DATA fetch their data only for a read. A write of
   any of them returns 0 in reg_rdata, whatever the coefficient, accumulator or
   table word holds, and a write of COV_I or TABLE_DATA fetches nothing.

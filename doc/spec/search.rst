@@ -289,8 +289,11 @@ one, two or three report words               about 4,300, 4,470, 4,640
 ===========================================  ===============
 
 The figures include one cycle for each report word, in which its second
-reading is decided in REREAD (Manifold access). A back-pressured report output
-or a manifold write adds to them.
+reading is decided in REREAD (Manifold access). For one to three words they
+vary from cell to cell, within 30 cycles of the figure in the table, with the
+bearings that the search finds. A back-pressured report output or a manifold
+write adds to them. The bound of 32,000 cycles a cell for the decomposition and
+the search together stays the requirement.
 
 Report output
 ~~~~~~~~~~~~~
