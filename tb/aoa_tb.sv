@@ -147,7 +147,7 @@ module aoa_tb;
   // queue sources: random traffic on a few cells, or a step's snapshots in a loop
   bit traffic_on = 1'b0;
   int traffic_cells[4] = '{3, 50, 77, 120};
-  int traffic_pilot_odds = 32;
+  int traffic_pilot_odds = 32;  // 0 for no pilots
   bit refill_on = 1'b0;
   int refill_offset = 0;
   int refill_count = 1;
@@ -399,7 +399,7 @@ module aoa_tb;
 
     // snapshot sources
     if (traffic_on && snap_queue.size() < 2)
-      push_snapshot($urandom_range(traffic_pilot_odds - 1) == 0, 7'(traffic_cells[$urandom_range(3)]),
+      push_snapshot(traffic_pilot_odds > 0 && $urandom_range(traffic_pilot_odds - 1) == 0, 7'(traffic_cells[$urandom_range(3)]),
                     random_raw(400), $urandom_range(30));
     if (refill_on && snap_queue.size() < 2) begin
       logic [191:0] record;
@@ -542,6 +542,7 @@ module aoa_tb;
   // register port host
   bit reg_busy = 1'b0;
   bit reg_last_ok = 1'b1;
+  real reg_request_time = -1.0;
   int write_answers_checked = 0;
 
   // The host acts at each falling edge of reg_clk. It sees the port's outputs as the
@@ -565,6 +566,7 @@ module aoa_tb;
     answer_known = write && write_answer(address, answer);
     if (!at_once) host_step();
     reg_req = 1'b1;
+    reg_request_time = $realtime;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
@@ -1777,6 +1779,7 @@ module aoa_tb;
     end
     if (splits_inside < 6) fail($sformatf("only %0d loads fell inside a stream", splits_inside));
     reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
+    sweep_stop_at_request(CTRL_ENABLE, "manifold_valid", -30, 9, 5);
   endtask
 
   // the search: norm, one and no source, four times the amplitude, bearings, then low norms
@@ -2026,6 +2029,149 @@ module aoa_tb;
     forget_loaded_cells(step);
     run_step(step);
     check_zero_power();
+    sweep_stop_at_request(CTRL_MANIFOLD_VALID, "enable", -51, 6, 10);
+  endtask
+
+  // Polls CELL_COUNT until it moves on from count. The load falls between the
+  // last two reads, which sample the counter a few core cycles after reg_req
+  // rises and less than a frame apart. So the load's frame is the last one that
+  // starts at least five cycles before the sample of the read that saw it. The
+  // frame start is returned as the time that snap_ready shows the take.
+  real load_frame_time;
+  logic [31:0] load_count;
+
+  task automatic wait_next_load(logic [31:0] count, int timeout_frames);
+    logic [31:0] data;
+    real sample;
+    real frame_ns;
+    real limit;
+    frame_ns = real'(frame_cycles) * core_period;
+    limit = $realtime + real'(timeout_frames) * frame_ns;
+    do begin
+      reg_read_word(REG_CELL_COUNT, data);
+    end while (data == count && $realtime < limit);
+    if (data == count) fail($sformatf("no cell loaded within %0d frames", timeout_frames));
+    if (data != count + 1) fail($sformatf("CELL_COUNT went from %0d to %0d between two reads", count, data));
+    sample = reg_request_time + 0.5 * reg_period + 3.0 * core_period;
+    load_frame_time = sample - 5.0 * core_period - frame_phase(sample - 5.0 * core_period);
+    load_count = data;
+  endtask
+
+  // n of a cell that takes a snapshot in every frame is small only just after a load
+  task automatic expect_loaded(int cell_number, string when);
+    logic [31:0] data;
+    reg_write_word(REG_TABLE_SELECT, 32'(cell_number));
+    reg_read_word(REG_TABLE_DATA, data);
+    if (data[23:0] > 24'd8) fail($sformatf("%s: cell %0d was not the cell loaded (n %0d)", when, cell_number, data[23:0]));
+  endtask
+
+  // One cell takes a snapshot in every frame and every other cell stays under
+  // MIN_COUNT, so the engine walks the cells with one refused request a frame and
+  // asks for the cell again a fixed number of frames after each load. A CTRL write
+  // that clears one of enable and manifold_valid is swept across the frames around
+  // that request, step core cycles at a time from first_offset cycles off the
+  // estimated start of the load frame. Once STATUS shows both busy bits low after
+  // the write's reg_ack, no cell may start: CELL_COUNT stays as it was 40 frames
+  // later, and the cell sends no word. Once the bit is set again the walk resumes
+  // at the cell it had reached, so the cell is loaded within a few frames. A write
+  // after the grant finds the engine busy, and the sweep must meet both outcomes.
+  task automatic sweep_stop_at_request(logic [31:0] stopped, string bit_name, int first_offset, int step, int points);
+    int cell_number = 90;
+    int least_count = 64;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] count_after;
+    logic [31:0] count_later;
+    logic [63:0] group[$];
+    real frame_ns;
+    real anchor;
+    real target;
+    real ack_time;
+    int period;
+    int offset;
+    int first_report;
+    int counts[2];
+    int resume_frames;
+    bit held;
+    bit stayed;
+    frame_ns = real'(frame_cycles) * core_period;
+    reg_write_word(REG_MIN_COUNT, 32'(least_count));
+    reg_write_word(REG_SWEEPS, 32'd1);
+    for (int other = 0; other < CELLS; other++) begin
+      if (other == cell_number || history[other].size() == 0) continue;
+      reg_write_word(REG_TABLE_SELECT, 32'(other));
+      reg_read_word(REG_TABLE_DATA, data);
+      if (data[23:0] >= 24'(least_count)) fail($sformatf("cell %0d holds %0d snapshots before the %s sweep", other, data[23:0], bit_name));
+    end
+    traffic_cells = '{cell_number, cell_number, cell_number, cell_number};
+    traffic_pilot_odds = 0;
+    start_traffic();
+    wait_core(4 * frame_cycles);
+    reg_read_word(REG_CELL_COUNT, load_count);
+    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+
+    // the cell's period, from two loads
+    wait_next_load(load_count, 2 * CELLS + 200);
+    expect_loaded(cell_number, "first load");
+    anchor = load_frame_time;
+    wait_next_load(load_count, 2 * CELLS + 200);
+    expect_loaded(cell_number, "second load");
+    period = int'($floor((load_frame_time - anchor) / frame_ns + 0.5));
+    note($sformatf("cell %0d is loaded every %0d frames with %s set", cell_number, period, bit_name));
+
+    counts = '{0, 0};
+    for (int point = 0; point < points; point++) begin
+      offset = first_offset + step * point;
+      target = load_frame_time + (real'(period) * frame_ns) + real'(offset) * core_period;
+      if ($realtime > target - reg_period) begin
+        fail($sformatf("CTRL.%s sweep: the write %0d cycles off the load frame comes too late", bit_name, offset));
+        break;
+      end
+      #(target - reg_period - $realtime);
+      @(negedge reg_clk);
+      reg_access(1'b1, REG_CTRL, stopped, data, 1000, 1'b1);
+      model_register_write(REG_CTRL, stopped);
+      first_report = reports.size();
+      reg_read_word(REG_STATUS, status);
+      reg_read_word(REG_CELL_COUNT, count_after);
+      held = !status[STATUS_ENGINE_BUSY] && !status[STATUS_SEARCH_BUSY];
+      wait_core(40 * frame_cycles);
+      reg_read_word(REG_CELL_COUNT, count_later);
+      words_of_cell(cell_number, first_report, group);
+      stayed = count_after == load_count && count_later == load_count;
+      if (held) begin
+        counts[0]++;
+        if (!stayed)
+          fail($sformatf("CTRL.%s cleared %0d cycles off the load frame of cell %0d: STATUS 0x%02h after reg_ack, then CELL_COUNT %0d and %0d 40 frames later, expected %0d",
+                         bit_name, offset, cell_number, status, count_after, count_later, load_count));
+        if (group.size() > 0)
+          fail($sformatf("CTRL.%s cleared %0d cycles off the load frame of cell %0d: STATUS 0x%02h after reg_ack, then %0d words of the cell",
+                         bit_name, offset, cell_number, status, group.size()));
+      end else begin
+        counts[1]++;
+        if (count_after != load_count + 1 || count_later != load_count + 1)
+          fail($sformatf("CTRL.%s cleared %0d cycles off the load frame of cell %0d: STATUS 0x%02h, CELL_COUNT %0d and %0d, expected %0d",
+                         bit_name, offset, cell_number, status, count_after, count_later, load_count + 1));
+      end
+
+      // both bits set again: the walk goes on from where it stopped
+      reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+      ack_time = reg_ack_rise_time;
+      wait_next_load(count_later, period + 2 * CELLS);
+      if (held && stayed) begin
+        expect_loaded(cell_number, $sformatf("CTRL.%s set again after a write %0d cycles off the load frame", bit_name, offset));
+        resume_frames = int'($ceil((load_frame_time - ack_time) / frame_ns));
+        if (resume_frames > 4)
+          fail($sformatf("CTRL.%s set again after a write %0d cycles off the load frame: cell %0d loaded %0d frames later, so the walk passed over it",
+                         bit_name, offset, cell_number, resume_frames));
+      end
+    end
+    note($sformatf("CTRL.%s cleared around the load frame of cell %0d: %0d writes found the engine idle and %0d busy",
+                   bit_name, cell_number, counts[0], counts[1]));
+    if (counts[0] == 0 || counts[1] == 0) fail($sformatf("the %s sweep did not straddle the load of cell %0d", bit_name, cell_number));
+    stop_traffic();
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    wait_engine_idle();
   endtask
 
   // The first peak's manifold words are written as 0 after the scan has passed its
@@ -2241,6 +2387,69 @@ module aoa_tb;
       forget_loaded_cells(step);
     end
     check_min_count_zero();
+    check_entry_beyond_table_during_loads();
+  endtask
+
+  // COV_I reads of an entry above 35, each of which must read 0
+  int beyond_reads;
+  int beyond_wrong;
+
+  task automatic read_beyond_table(int cell_number, int entry, int reads);
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+    for (int index = 0; index < reads; index++) begin
+      reg_read_word(REG_COV_I, value_i);
+      beyond_reads++;
+      if (value_i !== 32'h0) begin
+        reg_read_word(REG_COV_Q, value_q);
+        beyond_wrong++;
+        fail($sformatf("COV_I of cell %0d entry %0d read 0x%08h (then COV_Q 0x%08h) during a load, expected 0",
+                       cell_number, entry, value_i, value_q));
+      end
+    end
+  endtask
+
+  // COV_I and COV_Q of an entry above 35 read 0 while the engine walks the cells
+  // and loads the neighbour of the selected cell. The reads follow each other as
+  // fast as the port allows, so one of them is taken at the end of every frame,
+  // the last frame of each load's readout included.
+  task automatic check_entry_beyond_table_during_loads();
+    int loaded_cell = 90;
+    int selected_cell = 91;
+    int loads_wanted = 6;
+    logic [31:0] start_count;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    int entry;
+    int batches;
+    reg_write_word(REG_MIN_COUNT, 32'd1);
+    reg_write_word(REG_SWEEPS, 32'd1);
+    reg_read_word(REG_CELL_COUNT, start_count);
+    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+    beyond_reads = 0;
+    beyond_wrong = 0;
+    for (int load = 0; load < loads_wanted; load++) begin
+      entry = 36 + (11 * load + 3) % 28;
+      for (int index = 0; index < 4; index++) push_snapshot(1'b0, 7'(loaded_cell), random_raw(400), 0);
+      reg_write_word(REG_COV_SELECT, 32'(selected_cell) | (32'(entry) << 8));
+      reg_read_word(REG_CELL_COUNT, count_before);
+
+      // reads until a load is seen, then a few more for its readout frame
+      batches = 0;
+      do begin
+        read_beyond_table(selected_cell, entry, 16);
+        reg_read_word(REG_CELL_COUNT, count);
+        batches++;
+      end while (count == count_before && batches < 200);
+      if (count == count_before) fail($sformatf("no cell loaded while cell %0d held snapshots", loaded_cell));
+      read_beyond_table(selected_cell, entry, 4);
+      reg_expect(REG_COV_Q, 32'h0, $sformatf("COV_Q after COV_I reads of cell %0d entry %0d during a load", selected_cell, entry));
+    end
+    reg_read_word(REG_CELL_COUNT, count);
+    note($sformatf("%0d COV_I reads of entries above 35 during %0d loads, %0d not 0", beyond_reads, count - start_count,
+                   beyond_wrong));
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    wait_engine_idle();
   endtask
 
   // CTRL.cal_hold: fields, the model's steps, CTRL writes around a pilot's start,
@@ -2257,6 +2466,7 @@ module aoa_tb;
     sweep_hold_write(1'b1);
     sweep_hold_write(1'b0);
     sweep_coefficient_write();
+    sweep_coefficient_write_unheld();
     reg_write_word(REG_CTRL, 32'h0);
     check_coefficients("end of run");
     reg_expect(REG_SNAP_COUNT, model_snap_count, "SNAP_COUNT");
@@ -2517,6 +2727,117 @@ module aoa_tb;
       end
     end
     note($sformatf("%0d CAL_COEF writes across the update slots of held pilots", steps));
+  endtask
+
+  // raw samples of a pilot for a write of c_k: the update of the old c_k does not
+  // clip, and the host value, its own update and the host value plus the old
+  // correction all differ
+  function automatic logic [159:0] pilot_against_write(int k, logic [31:0] value);
+    logic [159:0] raw;
+    coefficients_t with_host;
+    coefficients_t updated;
+    coefficients_t host_updated;
+    logic [31:0] old_coef;
+    logic [31:0] new_coef;
+    logic [31:0] host_update;
+    logic [31:0] stale;
+    bit distinct;
+    int tries;
+    with_host = model_coefs;
+    with_host[32*k +: 32] = value;
+    old_coef = model_coefs[32*k +: 32];
+    tries = 0;
+    do begin
+      raw = random_raw(500);
+      updated = pilot_update(model_coefs, raw, model_reference, model_shift);
+      new_coef = updated[32*k +: 32];
+      host_updated = pilot_update(with_host, raw, model_reference, model_shift);
+      host_update = host_updated[32*k +: 32];
+      stale = shifted_update(value, old_coef, new_coef);
+      distinct = new_coef != old_coef && host_update != value && stale != value && stale != host_update &&
+                 new_coef[15:0] != 16'h7FFF && new_coef[15:0] != 16'h8000 &&
+                 new_coef[31:16] != 16'h7FFF && new_coef[31:16] != 16'h8000;
+      for (int other = 0; other < ANTENNAS; other++)
+        if (updated[32*other +: 32] == model_coefs[32*other +: 32]) distinct = 1'b0;
+      tries++;
+    end while (!distinct && tries < 200);
+    if (!distinct) fail($sformatf("no pilot found that tells the outcomes of a CAL_COEF %0d write apart", k));
+    return raw;
+  endfunction
+
+  // value plus the correction that took old_coef to new_coef, clipped as an update
+  function automatic logic [31:0] shifted_update(logic [31:0] value, logic [31:0] old_coef, logic [31:0] new_coef);
+    longint part_i;
+    longint part_q;
+    part_i = longint'($signed(value[15:0])) + longint'($signed(new_coef[15:0])) - longint'($signed(old_coef[15:0]));
+    part_q = longint'($signed(value[31:16])) + longint'($signed(new_coef[31:16])) - longint'($signed(old_coef[31:16]));
+    return {16'(clip(part_q, -32768, 32767)), 16'(clip(part_i, -32768, 32767))};
+  endfunction
+
+  // CAL_COEF k written while cal_hold is clear, the write landing in every second
+  // core cycle from before a pilot's take to past its update of c_k, odd k one
+  // cycle later, so that each pair of neighbours meets every cycle. The pilot is
+  // in flight when reg_req rises, so c_k must read either the host value (the
+  // pilot's update first) or the pilot's update of the host value (the write
+  // first, before the pilot's calibration read). Every other coefficient takes
+  // the pilot's update.
+  task automatic sweep_coefficient_write_unheld();
+    coefficients_t old_coefs;
+    coefficients_t updated;
+    coefficients_t with_host;
+    coefficients_t host_updated;
+    logic [159:0] raw;
+    logic [31:0] value;
+    logic [31:0] host_update;
+    logic [31:0] stale;
+    logic [31:0] data;
+    int slot;
+    int counts[2];
+    reg_write_word(REG_CTRL, 32'h0);
+    reg_write_word(REG_CAL_SHIFT, 32'd5);
+    reg_write_word(REG_CAL_REFERENCE, $urandom());
+    counts = '{0, 0};
+    for (int k = 0; k < ANTENNAS; k++) begin
+      slot = lanes == 3 ? 8 + k / 2 : 12 + k;
+      for (int offset = -3 + k % 2; offset <= slot + 3; offset += 2) begin
+        for (int other = 0; other < ANTENNAS; other++)
+          reg_write_word(REG_CAL_COEF + 12'(other), {16'(-6000 + 1100 * other + 37 * offset), 16'(9000 - 900 * other + 53 * offset)});
+        value = {16'(7000 - 1900 * k - 61 * offset), 16'(-11000 + 2300 * k + 71 * offset)};
+        raw = pilot_against_write(k, value);
+        old_coefs = model_coefs;
+        updated = pilot_update(old_coefs, raw, model_reference, model_shift);
+        with_host = old_coefs;
+        with_host[32*k +: 32] = value;
+        host_updated = pilot_update(with_host, raw, model_reference, model_shift);
+        host_update = host_updated[32*k +: 32];
+        stale = shifted_update(value, old_coefs[32*k +: 32], updated[32*k +: 32]);
+        write_around_pilot(REG_CAL_COEF + 12'(k), value, raw, offset, slot + 3);
+        if (last_accept_time >= around_request_time) fail($sformatf("CAL_COEF %0d write in cycle %0d: the pilot was not in flight", k, offset));
+        model_coefs = updated;
+        for (int other = 0; other < ANTENNAS; other++) begin
+          reg_read_word(REG_CAL_COEF + 12'(other), data);
+          if (other != k) begin
+            if (data !== updated[32*other +: 32])
+              fail($sformatf("CAL_COEF %0d written in cycle %0d of a pilot's frame: CAL_COEF %0d read 0x%08h, expected the pilot's update 0x%08h",
+                             k, offset, other, data, updated[32*other +: 32]));
+          end else if (data === value) begin
+            counts[0]++;
+            model_coefs[32*k +: 32] = value;
+          end else if (data === host_update) begin
+            counts[1]++;
+            model_coefs[32*k +: 32] = host_update;
+          end else begin
+            fail($sformatf("CAL_COEF %0d written as 0x%08h in cycle %0d of a pilot's frame (old 0x%08h) read 0x%08h, expected the host value or its update 0x%08h%s",
+                           k, value, offset, old_coefs[32*k +: 32], data, host_update,
+                           data === stale ? ", not the host value plus the old value's correction" :
+                           data === updated[32*k +: 32] ? ", not the old value's update" : ""));
+            model_coefs[32*k +: 32] = data;
+          end
+        end
+      end
+    end
+    note($sformatf("CAL_COEF writes against pilots in flight: %0d kept the host value and %0d took its update", counts[0],
+                   counts[1]));
   endtask
 
   // watchdog and end of run
