@@ -2781,7 +2781,10 @@ module aoa_tb;
   // pilot's update first) or the pilot's update of the host value (the write
   // first, before the pilot's calibration read). Every other coefficient takes
   // the pilot's update.
-  task automatic sweep_coefficient_write_unheld();
+  // One CAL_COEF k write landing in cycle offset of a pilot's frame, with cal_hold
+  // clear. outcome is 0 for the host value, 1 for the pilot's update of the host
+  // value and -1 for anything else, which fails.
+  task automatic coefficient_write_step(int k, int offset, output int outcome);
     coefficients_t old_coefs;
     coefficients_t updated;
     coefficients_t with_host;
@@ -2792,7 +2795,60 @@ module aoa_tb;
     logic [31:0] stale;
     logic [31:0] data;
     int slot;
+    slot = lanes == 3 ? 8 + k / 2 : 12 + k;
+    for (int other = 0; other < ANTENNAS; other++)
+      reg_write_word(REG_CAL_COEF + 12'(other), {16'(-6000 + 1100 * other + 37 * offset), 16'(9000 - 900 * other + 53 * offset)});
+    value = {16'(7000 - 1900 * k - 61 * offset), 16'(-11000 + 2300 * k + 71 * offset)};
+    raw = pilot_against_write(k, value);
+    old_coefs = model_coefs;
+    updated = pilot_update(old_coefs, raw, model_reference, model_shift);
+    with_host = old_coefs;
+    with_host[32*k +: 32] = value;
+    host_updated = pilot_update(with_host, raw, model_reference, model_shift);
+    host_update = host_updated[32*k +: 32];
+    stale = shifted_update(value, old_coefs[32*k +: 32], updated[32*k +: 32]);
+    write_around_pilot(REG_CAL_COEF + 12'(k), value, raw, offset, slot + 3);
+    if (last_accept_time >= around_request_time) fail($sformatf("CAL_COEF %0d write in cycle %0d: the pilot was not in flight", k, offset));
+    model_coefs = updated;
+    outcome = -1;
+    for (int other = 0; other < ANTENNAS; other++) begin
+      reg_read_word(REG_CAL_COEF + 12'(other), data);
+      if (other != k) begin
+        if (data !== updated[32*other +: 32])
+          fail($sformatf("CAL_COEF %0d written in cycle %0d of a pilot's frame: CAL_COEF %0d read 0x%08h, expected the pilot's update 0x%08h",
+                         k, offset, other, data, updated[32*other +: 32]));
+      end else if (data === value) begin
+        outcome = 0;
+        model_coefs[32*k +: 32] = value;
+      end else if (data === host_update) begin
+        outcome = 1;
+        model_coefs[32*k +: 32] = host_update;
+      end else begin
+        fail($sformatf("CAL_COEF %0d written as 0x%08h in cycle %0d of a pilot's frame (old 0x%08h) read 0x%08h, expected the host value or its update 0x%08h%s",
+                       k, value, offset, old_coefs[32*k +: 32], data, host_update,
+                       data === stale ? ", not the host value plus the old value's correction" :
+                       data === updated[32*k +: 32] ? ", not the old value's update" : ""));
+        model_coefs[32*k +: 32] = data;
+      end
+    end
+  endtask
+
+  // CAL_COEF k written against a pilot in flight with cal_hold clear, first in every
+  // second cycle from before the take to past the update slot, then in every cycle
+  // that the first pass left open around the change of outcome. A pilot calibrates
+  // with the host value exactly when the write lands before its read of c_k, in
+  // cycle 1 + k, so along each sweep the update of the host value must change once
+  // to the host value, and at one cycle later for each antenna.
+  task automatic sweep_coefficient_write_unheld();
+    int outcome;
     int counts[2];
+    int last_update[ANTENNAS];
+    int first_host[ANTENNAS];
+    int results[ANTENNAS][int];
+    int row[int];
+    int change_low;
+    int change_high;
+    int slot;
     reg_write_word(REG_CTRL, 32'h0);
     reg_write_word(REG_CAL_SHIFT, 32'd5);
     reg_write_word(REG_CAL_REFERENCE, $urandom());
@@ -2800,44 +2856,53 @@ module aoa_tb;
     for (int k = 0; k < ANTENNAS; k++) begin
       slot = lanes == 3 ? 8 + k / 2 : 12 + k;
       for (int offset = -3 + k % 2; offset <= slot + 3; offset += 2) begin
-        for (int other = 0; other < ANTENNAS; other++)
-          reg_write_word(REG_CAL_COEF + 12'(other), {16'(-6000 + 1100 * other + 37 * offset), 16'(9000 - 900 * other + 53 * offset)});
-        value = {16'(7000 - 1900 * k - 61 * offset), 16'(-11000 + 2300 * k + 71 * offset)};
-        raw = pilot_against_write(k, value);
-        old_coefs = model_coefs;
-        updated = pilot_update(old_coefs, raw, model_reference, model_shift);
-        with_host = old_coefs;
-        with_host[32*k +: 32] = value;
-        host_updated = pilot_update(with_host, raw, model_reference, model_shift);
-        host_update = host_updated[32*k +: 32];
-        stale = shifted_update(value, old_coefs[32*k +: 32], updated[32*k +: 32]);
-        write_around_pilot(REG_CAL_COEF + 12'(k), value, raw, offset, slot + 3);
-        if (last_accept_time >= around_request_time) fail($sformatf("CAL_COEF %0d write in cycle %0d: the pilot was not in flight", k, offset));
-        model_coefs = updated;
-        for (int other = 0; other < ANTENNAS; other++) begin
-          reg_read_word(REG_CAL_COEF + 12'(other), data);
-          if (other != k) begin
-            if (data !== updated[32*other +: 32])
-              fail($sformatf("CAL_COEF %0d written in cycle %0d of a pilot's frame: CAL_COEF %0d read 0x%08h, expected the pilot's update 0x%08h",
-                             k, offset, other, data, updated[32*other +: 32]));
-          end else if (data === value) begin
-            counts[0]++;
-            model_coefs[32*k +: 32] = value;
-          end else if (data === host_update) begin
-            counts[1]++;
-            model_coefs[32*k +: 32] = host_update;
-          end else begin
-            fail($sformatf("CAL_COEF %0d written as 0x%08h in cycle %0d of a pilot's frame (old 0x%08h) read 0x%08h, expected the host value or its update 0x%08h%s",
-                           k, value, offset, old_coefs[32*k +: 32], data, host_update,
-                           data === stale ? ", not the host value plus the old value's correction" :
-                           data === updated[32*k +: 32] ? ", not the old value's update" : ""));
-            model_coefs[32*k +: 32] = data;
+        coefficient_write_step(k, offset, outcome);
+        results[k][offset] = outcome;
+      end
+    end
+
+    // change of outcome, as offset - k, bounded by the first pass
+    change_low = -1000;
+    change_high = 1000;
+    for (int k = 0; k < ANTENNAS; k++) begin
+      row = results[k];
+      foreach (row[offset]) begin
+        if (row[offset] == 1 && offset - k + 1 > change_low) change_low = offset - k + 1;
+        if (row[offset] == 0 && offset - k < change_high) change_high = offset - k;
+      end
+    end
+    if (change_low > change_high) begin
+      fail($sformatf("CAL_COEF writes against pilots in flight: the update of the host value comes as late as cycle %0d + k and the host value as early as cycle %0d + k",
+                     change_low - 1, change_high));
+    end else begin
+      for (int k = 0; k < ANTENNAS; k++) begin
+        for (int offset = change_low + k - 1; offset <= change_high + k; offset++) begin
+          if (!results[k].exists(offset)) begin
+            coefficient_write_step(k, offset, outcome);
+            results[k][offset] = outcome;
           end
         end
       end
     end
-    note($sformatf("CAL_COEF writes against pilots in flight: %0d kept the host value and %0d took its update", counts[0],
-                   counts[1]));
+
+    for (int k = 0; k < ANTENNAS; k++) begin
+      last_update[k] = -1000;
+      first_host[k] = 1000;
+      row = results[k];
+      foreach (row[offset]) begin
+        if (row[offset] >= 0) counts[row[offset]]++;
+        if (row[offset] == 1 && offset > last_update[k]) last_update[k] = offset;
+        if (row[offset] == 0 && offset < first_host[k]) first_host[k] = offset;
+      end
+      if (last_update[k] > first_host[k])
+        fail($sformatf("CAL_COEF %0d written against a pilot in flight: the host value in cycle %0d and its update in the later cycle %0d",
+                       k, first_host[k], last_update[k]));
+      if (first_host[k] - k != first_host[0] || last_update[k] != first_host[k] - 1)
+        fail($sformatf("CAL_COEF %0d written against a pilot in flight: the outcome changes between cycles %0d and %0d, expected between %0d and %0d, one cycle after antenna %0d's",
+                       k, last_update[k], first_host[k], first_host[0] + k - 1, first_host[0] + k, k - 1));
+    end
+    note($sformatf("CAL_COEF writes against pilots in flight: %0d kept the host value and %0d took its update, changing at cycle %0d + k",
+                   counts[0], counts[1], first_host[0]));
   endtask
 
   // watchdog and end of run
