@@ -163,8 +163,16 @@ review tables).
        total - n snapshots. The stream's amplitude rises, so every k gives another
        power, and a snapshot lost or counted twice shows. So every snapshot lands in
        exactly one window. After each load CELL_RESULT must give the cell with the
-       model's source count and sweeps for that k.
-     - First review 2
+       model's source count and sweeps for that k. Then cell 90 gets a snapshot in
+       every frame with MIN_COUNT at 64, so the engine is refused every other cell
+       and comes back to cell 90 every 201 frames. A CTRL write that clears
+       manifold_valid lands at five points 9 cycles apart, from 30 cycles before
+       the frame in which the engine asks for cell 90. Where STATUS shows neither
+       busy bit after reg_ack, CELL_COUNT must stay the same for 40 frames and the
+       cell must send no word. Once the bit is set again, cell 90 must be loaded
+       within 4 frames, so the walk has not passed it over. The sweep must see
+       both outcomes.
+     - First review 2; the interface page (Windows and loads)
    * - ``+test=search``
      - A source on a manifold vector at half the norm of its neighbours is reported
        at its own bearing. One source gives one word and noise alone none. The same
@@ -207,8 +215,9 @@ review tables).
        exactly the model's form of a power of 0 (pman 0, pexp 0) with fit 65535
        or the model's own word, the outcome may change once, from the first to
        the second, and at least one search must see the new words (four of the
-       six do).
-     - The interface page (Report stream, MAN_DATA_HI)
+       six do). Last, the sweep of the handover run with CTRL.enable cleared, at
+       ten points 6 cycles apart from 51 cycles before the request frame.
+     - The interface page (Report stream, MAN_DATA_HI, Windows and loads)
    * - ``+test=limits``
      - Stored values at and beyond the limits of MIN_COUNT (0, 2^23, above 2^23,
        2^24), SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD, CAL_SHIFT, CAL_REFERENCE, CTRL
@@ -226,9 +235,12 @@ review tables).
        COV_SELECT is written with cell 5 and entry 36 after the clear, and with
        entry 63 of cell 65 once the MIN_COUNT step has put 100 snapshots in its
        window. Each COV_I read that follows must be acknowledged within 200
-       register cycles. Its word is left open by the interface page and is not
-       checked. ID must then read 0x414F4101, and entry 35 of cell 5 and entry 27
-       of cell 65 must read the bench's accumulators.
+       register cycles. ID must then read 0x414F4101, and entry 35 of cell 5 and
+       entry 27 of cell 65 must read the bench's accumulators. Last, cell 90 gets
+       four snapshots a round with SWEEPS 1 and MIN_COUNT 1 while COV_I of cell 91,
+       at an entry from 36 to 63, is read back to back until the engine has loaded
+       cell 90 and four times more, so the reads meet its readout frame. Every COV_I
+       and the COV_Q after each load must read 0, over six loads.
      - First review 11; second review 4; the plan (Jacobi engine, Sweeps)
    * - ``+test=calhold``
      - CTRL reads 0 after power-up. Then 36 writes each change one bit of CTRL and
@@ -251,7 +263,14 @@ review tables).
        the old value in each. Last, with cal_hold set, a CAL_COEF k write lands in
        each core cycle from four before a held pilot's take to six past its update
        slot of c_k (cycle 12 + k), for every k (212 writes). c_k must read the
-       written value and no other coefficient may change.
+       written value and no other coefficient may change. Then with cal_hold clear
+       (CAL_SHIFT 5, CAL_REFERENCE random) a CAL_COEF k write lands in every second
+       cycle from before a pilot's take to past its update slot, then in every
+       cycle around the change of outcome. c_k must read the host value or the
+       pilot's update of the host value, every other coefficient the pilot's
+       update, and the outcome must change once, from the update to the host
+       value, one cycle later for each k, because the pilot reads c_k in cycle
+       1 + k.
      - The interface page (Calibration, CTRL); the calibration chapter
        (Calibration hold)
 
