@@ -184,3 +184,75 @@ What was not run, and weaknesses
   banks, and gate_spread.py needs a layout. Neither was run.
 * The proofs start from reset and do not cover a core reset in mid-run, for
   which the locked bench's reset runs stand in.
+
+On the repaired RTL
+-------------------
+
+Commit 0d52788 repairs three interface rules in the sequencer, the Jacobi engine
+and the calibration. The references are the same function without gates, so the
+accumulator's reference now grants a load only while load_req still stands in
+frame cycle 4 and forces the data of a COV_I read above entry 35 to 0 through
+cov_zero, a flop on the free clock taken with the capture. The Jacobi engine's
+reference drops load_req with enable and goes back to IDLE without a grant. The
+consumer proof and the accumulator's invariants needed no change. The
+calibration is cut out of the accumulator's miter and no other miter reads it,
+so its new flags are not covered and got no wrong copy.
+
+Each proof ran as its own target on one core (build/gating_proofs):
+
+=================  ======  =========  =====  ====================
+Miter              Result  Engine     Time   Register pairs
+=================  ======  =========  =====  ====================
+aoa_reg_core       PASS    induction  2 s    28 (410 bits)
+aoa_rpt_out        PASS    induction  1 s    5 (131 bits)
+aoa_accumulator    PASS    pdr        133 s  129 (1,602 bits)
+aoa_jacobi_return  PASS    induction  12 s   140 (3,221 bits)
+aoa_jacobi         PASS    induction  7 s    138 (3,167 bits)
+aoa_music_peaks    PASS    pdr        3 s    26 (353 bits)
+aoa_music_power    PASS    pdr        2 s    20 (234 bits)
+aoa_music          PASS    pdr        21 s   121 (2,231 bits)
+=================  ======  =========  =====  ====================
+
+The accumulator's one new pair is cov_zero. Its 19 invariants were proved first
+by induction, within the 133 s.
+
+The new wrong copy zero_no_capture loads cov_zero in every cycle of the host
+gate instead of with the capture, so the flag falls in the cycle after a skipped
+read while the design keeps it. ``make gating-proof-fault-MODULE`` ran each
+module's copies in turn on one core. The accumulator's target ran its first ten
+copies and was stopped in the last, zero_no_capture. That copy and
+read_held_no_capture had also run on their own, each on one core, through
+gating_prove.sh with the settings of gating.mk (build/gating_zero), and failed
+there on the registers that their patches name:
+
+==============================  ========  ======================================
+Wrong copy                      Time      Counterexample
+==============================  ========  ======================================
+address_no_clear                33 s      bank 0 A_ADDR
+address_no_write                1,085 s   bank 0 A_ADDR
+calib_hold_tied_low             7 s       input_u_calib.cal_hold
+command_no_hit                  731 s     bank 4 A_ADDR at step 1093
+frame_end_no_reset              8 s       u_sched.cov_now
+high_at_stage3                  1,609 s   bank 1 write_high at step 1092
+low_no_reset                    10 s      bank 0 write_low
+post_clear_no_busy              14 s      u_sched.clear_count at step 4
+product_at_stage2               2,236 s   bank 1 write_high at step 1093
+read_held_no_capture            2,836 s   bank 0 read_held at step 1059
+                                2,659 s   bank 1 read_held at step 1057, alone
+zero_no_capture                 3,074 s   u_sched.cov_zero at step 1053, alone
+14 of the other modules         69 s      each on its named register
+==============================  ========  ======================================
+
+All 25 wrong copies fail. The accumulator's deep copies took up to twice their
+times in the run above, with other runs on the machine. The new one fails at
+step 1053, in the first frames after the clear, where a COV_I read above entry
+35 can first be skipped.
+
+Not run or not covered on 0d52788:
+
+* ``make gating-proofs`` and ``make gating-proofs-fault`` did not run as whole
+  targets. Every module ran as its own target, and the accumulator's wrong copy
+  zero_no_capture failed outside make only, as described above.
+* The calibration's host_written flags are not covered by any gating proof.
+* The load-rate probe was not run. The gate list does not name cov_zero among
+  the host gate's registers.
