@@ -254,5 +254,6 @@ Not run or not covered on 0d52788:
   targets. Every module ran as its own target, and the accumulator's wrong copy
   zero_no_capture failed outside make only, as described above.
 * The calibration's host_written flags are not covered by any gating proof.
-* The load-rate probe was not run. The gate list does not name cov_zero among
-  the host gate's registers.
+* The load-rate probe was not run. cov_zero has since been added to the host
+  gate's registers in the gate list (tests/power/gates.list); the calibration's
+  flags are not in it.

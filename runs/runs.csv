@@ -54,3 +54,5 @@ density070_smallclock_m1k,both changes above; sign-off's power slack clocks and 
 density070_clock48_m1k,density 0.70 with the register tree of sg13g2_buf_4 and sg13g2_buf_8; router's estimates and sign-off's power,48689,8638,GDS (power 36.55 mW),0.32,0.00,0.07,0,0,0,1015605,55.4,release_1_6.rst
 base_m1k,release 1.6 base on affc0f7 (451 rows; table channel 110 um; density 0.70); full sign-off with record,48689,8638,GDS and full sign-off (SIGNOFF OPEN: power 36.606 mW over 34.0),0.691,0.00,0.047,0,0,0,1014297,55.3,release_1_6.rst
 production_m1k,production ECO on base_m1k (52 cells: 22 added and 30 resized; 24 pins over 0.9 ns before, worst 1.023 ns); full sign-off with record,48689,8638,ECO and full sign-off (SIGNOFF OPEN: power 36.611 mW; hold at 60 ps),0.692,0.00,0.027,,,0,1014550,55.4,release_1_6.rst
+base_m1k_161,release 1.6.1 base on 503cbce (the repaired RTL; release 1.6's flow and floorplan); full sign-off with record,48630,8647,GDS and full sign-off (SIGNOFF OPEN: power 36.387 mW over 34.0),0.362,0.00,0.053,0,0,0,1014221,55.3,release_1_6_1.rst
+production_m1k_161,production ECO on base_m1k_161 (30 cells: 16 added and 14 resized; 17 pins over 0.9 ns before, worst 1.013 ns); full sign-off with record,48630,8647,ECO and full sign-off (SIGNOFF OPEN: power 36.385 mW; hold at 60 ps),0.362,0.00,0.033,,,0,1014377,55.3,release_1_6_1.rst

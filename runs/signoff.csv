@@ -122,37 +122,37 @@ aoa_eco_m1k,bench_lanes,1
 aoa_eco_m1k,bench_snapshot_cycles,36
 aoa_eco_m1k,bench_sustained_end_ns,613632
 aoa_eco_m1k,bench_sustained_start_ns,377082
-aoa_eco_m1k,cell_area_um2,1.01455e+06
+aoa_eco_m1k,cell_area_um2,1.01438e+06
 aoa_eco_m1k,core_area_um2,4.73547e+06
 aoa_eco_m1k,die_area_um2,4.87277e+06
-aoa_eco_m1k,eco_cells,52
-aoa_eco_m1k,excepted_endpoints,2160
+aoa_eco_m1k,eco_cells,30
+aoa_eco_m1k,excepted_endpoints,2192
 aoa_eco_m1k,exceptions,17
-aoa_eco_m1k,hold_slack_ns,0.027174
+aoa_eco_m1k,hold_slack_ns,0.032524
 aoa_eco_m1k,max_delays_ns,73.138
 aoa_eco_m1k,period_ns,8.138
-aoa_eco_m1k,power_mw,36.6105
-aoa_eco_m1k,setup_slack_ns,0.69174
+aoa_eco_m1k,power_mw,36.385
+aoa_eco_m1k,setup_slack_ns,0.361814
 aoa_eco_m1k,snapshot_lane_cycles,36
-aoa_eco_m1k,synth_cells,56478
-aoa_eco_m1k,timed_endpoints,37929
-aoa_eco_m1k,wire_length_um,3.69617e+06
+aoa_eco_m1k,synth_cells,56204
+aoa_eco_m1k,timed_endpoints,37974
+aoa_eco_m1k,wire_length_um,3.66306e+06
 aoa_m1k,bench_cell_cycles,28949
 aoa_m1k,bench_lanes,1
 aoa_m1k,bench_snapshot_cycles,36
 aoa_m1k,bench_sustained_end_ns,613632
 aoa_m1k,bench_sustained_start_ns,377082
-aoa_m1k,cell_area_um2,1.0143e+06
+aoa_m1k,cell_area_um2,1.01422e+06
 aoa_m1k,core_area_um2,4.73547e+06
 aoa_m1k,die_area_um2,4.87277e+06
-aoa_m1k,excepted_endpoints,2160
+aoa_m1k,excepted_endpoints,2192
 aoa_m1k,exceptions,17
-aoa_m1k,hold_slack_ns,0.047021
+aoa_m1k,hold_slack_ns,0.052799
 aoa_m1k,max_delays_ns,73.138
 aoa_m1k,period_ns,8.138
-aoa_m1k,power_mw,36.606
-aoa_m1k,setup_slack_ns,0.690712
+aoa_m1k,power_mw,36.3871
+aoa_m1k,setup_slack_ns,0.361819
 aoa_m1k,snapshot_lane_cycles,36
-aoa_m1k,synth_cells,48689
-aoa_m1k,timed_endpoints,37929
-aoa_m1k,wire_length_um,3.69564e+06
+aoa_m1k,synth_cells,48630
+aoa_m1k,timed_endpoints,37974
+aoa_m1k,wire_length_um,3.66338e+06
