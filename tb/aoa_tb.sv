@@ -2030,6 +2030,7 @@ module aoa_tb;
     run_step(step);
     check_zero_power();
     sweep_stop_at_request(CTRL_MANIFOLD_VALID, "enable", -51, 6, 10);
+    sweep_enable_return();
   endtask
 
   // Polls CELL_COUNT until it moves on from count. The load falls between the
@@ -2169,6 +2170,123 @@ module aoa_tb;
     note($sformatf("CTRL.%s cleared around the load frame of cell %0d: %0d writes found the engine idle and %0d busy",
                    bit_name, cell_number, counts[0], counts[1]));
     if (counts[0] == 0 || counts[1] == 0) fail($sformatf("the %s sweep did not straddle the load of cell %0d", bit_name, cell_number));
+    stop_traffic();
+    reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
+    wait_engine_idle();
+  endtask
+
+  // The walk is stopped by a CTRL write that clears enable while the engine asks for
+  // a cell that qualifies, and enable is set again by a write whose reg_req the port
+  // samples in the middle of cycle j of the frame as snap_ready shows it, for every j.
+  // That is frame cycle j + 2. The request crosses two flops, so the core starts the
+  // write in frame cycle j + 4 and the engine asks two cycles later. The cell must be
+  // loaded one frame after the frame of j while j + 6 <= frame_cycles, and two after
+  // beyond. Only the cell that the walk is to stop at takes snapshots. It is two on from
+  // the last cell loaded, so the stop comes just after the walk's first refusal after a
+  // decomposition. SRC_THRESHOLD 4095 leaves every cell without a source, so the search
+  // never holds the engine and that refusal comes the same number of frames after
+  // every load.
+  task automatic sweep_enable_return();
+    int least_count = 16;
+    int clear_cycle = frame_cycles / 2 - 2;
+    int cell_number = 91;
+    int busy_frames;
+    int frames[];
+    int expected;
+    int changes;
+    int change_cycle;
+    int waited;
+    logic [31:0] data;
+    logic [31:0] status;
+    real frame_ns;
+    real anchor;
+    real target;
+    real phase;
+    real frame_start;
+    frame_ns = real'(frame_cycles) * core_period;
+    frames = new[frame_cycles];
+    reg_write_word(REG_MIN_COUNT, 32'(least_count));
+    reg_write_word(REG_SRC_THRESHOLD, 32'hFFF);
+    for (int other = 0; other < CELLS; other++) begin
+      if (history[other].size() == 0) continue;
+      reg_write_word(REG_TABLE_SELECT, 32'(other));
+      reg_read_word(REG_TABLE_DATA, data);
+      if (data[23:0] >= 24'(least_count)) fail($sformatf("cell %0d holds %0d snapshots before the CTRL.enable return sweep", other, data[23:0]));
+    end
+
+    // cell 91 follows the last cell loaded before, so the walk reaches it first
+    traffic_cells = '{cell_number, cell_number, cell_number, cell_number};
+    traffic_pilot_odds = 0;
+    start_traffic();
+    wait_core((least_count + 4) * frame_cycles);
+    reg_read_word(REG_CELL_COUNT, load_count);
+    reg_write_word(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+
+    // frames from a load to the first refusal, from two loads two cells apart
+    wait_next_load(load_count, 2 * CELLS + 200);
+    expect_loaded(cell_number, "first load of the CTRL.enable return sweep");
+    anchor = load_frame_time;
+    cell_number = (cell_number + 2) % CELLS;
+    traffic_cells = '{cell_number, cell_number, cell_number, cell_number};
+    wait_next_load(load_count, 400);
+    expect_loaded(cell_number, "second load of the CTRL.enable return sweep");
+    busy_frames = int'($floor((load_frame_time - anchor) / frame_ns + 0.5)) - 1;
+    note($sformatf("the walk refuses its first cell %0d frames after a load", busy_frames));
+
+    for (int cycle = 0; cycle < frame_cycles; cycle++) begin
+      cell_number = (cell_number + 2) % CELLS;
+      traffic_cells = '{cell_number, cell_number, cell_number, cell_number};
+
+      // cleared halfway between that refusal and the sample of this cell's request
+      target = load_frame_time + real'(busy_frames) * frame_ns + (real'(clear_cycle) + 0.5) * core_period - 0.5 * reg_period;
+      if ($realtime > target - reg_period) begin
+        fail($sformatf("CTRL.enable return sweep: the clear before cell %0d comes too late", cell_number));
+        break;
+      end
+      #(target - reg_period - $realtime);
+      @(negedge reg_clk);
+      reg_access(1'b1, REG_CTRL, CTRL_MANIFOLD_VALID, data, 1000, 1'b1);
+      model_register_write(REG_CTRL, CTRL_MANIFOLD_VALID);
+      reg_read_word(REG_STATUS, status);
+      reg_read_word(REG_CELL_COUNT, data);
+      if (status[STATUS_ENGINE_BUSY] || data != load_count)
+        fail($sformatf("CTRL.enable cleared while the walk asks for cell %0d: STATUS 0x%02h and CELL_COUNT %0d after reg_ack, expected the engine idle and %0d",
+                       cell_number, status, data, load_count));
+
+      // Set again, sampled at least 1 ns inside cycle j. The port starts no access
+      // until the last one's done and busy levels have crossed back, so the first
+      // few edges are passed over.
+      repeat (6) @(negedge reg_clk);
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        phase = frame_phase($realtime + 0.5 * reg_period) - real'(cycle) * core_period;
+        waited++;
+      end while ((phase < 1.0 || phase > core_period - 1.0) && waited < 5000);
+      if (waited >= 5000) fail($sformatf("no register clock edge in cycle %0d of the frame", cycle));
+      frame_start = $realtime + 0.5 * reg_period - phase - real'(cycle) * core_period;
+      reg_access(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID, data, 1000, 1'b1);
+      model_register_write(REG_CTRL, CTRL_ENABLE | CTRL_MANIFOLD_VALID);
+      wait_next_load(load_count, 4);
+      expect_loaded(cell_number, $sformatf("CTRL.enable set in frame cycle %0d", (cycle + 4) % frame_cycles));
+      frames[cycle] = int'($floor((load_frame_time - frame_start) / frame_ns + 0.5));
+      expected = cycle + 6 <= frame_cycles ? 1 : 2;
+      if (frames[cycle] != expected)
+        fail($sformatf("CTRL.enable set by a write that the core starts in frame cycle %0d: cell %0d loaded %0d frames after the frame in which the port sampled reg_req, expected %0d",
+                       (cycle + 4) % frame_cycles, cell_number, frames[cycle], expected));
+    end
+
+    changes = 0;
+    change_cycle = 0;
+    for (int cycle = 1; cycle < frame_cycles; cycle++) begin
+      if (frames[cycle] != frames[cycle - 1]) begin
+        changes++;
+        change_cycle = cycle;
+      end
+    end
+    note($sformatf("CTRL.enable set in each cycle of a frame: the load frame changed %0d times, the last between writes started in frame cycles %0d and %0d",
+                   changes, (change_cycle + 3) % frame_cycles, (change_cycle + 4) % frame_cycles));
+    if (changes != 1) fail($sformatf("CTRL.enable set in each cycle of a frame: the load frame changed %0d times", changes));
     stop_traffic();
     reg_write_word(REG_CTRL, CTRL_MANIFOLD_VALID);
     wait_engine_idle();
