@@ -215,9 +215,18 @@ review tables).
        exactly the model's form of a power of 0 (pman 0, pexp 0) with fit 65535
        or the model's own word, the outcome may change once, from the first to
        the second, and at least one search must see the new words (four of the
-       six do). Last, the sweep of the handover run with CTRL.enable cleared, at
-       ten points 6 cycles apart from 51 cycles before the request frame.
-     - The interface page (Report stream, MAN_DATA_HI, Windows and loads)
+       six do). Then the sweep of the handover run with CTRL.enable cleared, at
+       ten points 6 cycles apart from 51 cycles before the request frame. Last,
+       the walk is stopped 36 times by clearing enable while the engine asks for a
+       cell that has snapshots, and enable is set again by a write that the core
+       starts in each cycle of a frame in turn. Every load is seen through
+       CELL_COUNT. The cell must be loaded in the frame after the one in which
+       the write starts, and a frame later for a write started in cycle 35, so
+       along the frame the load moves on once. SRC_THRESHOLD is 4095, so no cell
+       finds a source and each stop comes the same number of frames (74) after
+       the last load.
+     - The interface page (Report stream, MAN_DATA_HI, Windows and loads); the
+       Jacobi chapter (Loading a window)
    * - ``+test=limits``
      - Stored values at and beyond the limits of MIN_COUNT (0, 2^23, above 2^23,
        2^24), SWEEPS, OFF_THRESHOLD, SRC_THRESHOLD, CAL_SHIFT, CAL_REFERENCE, CTRL
