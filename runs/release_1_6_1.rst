@@ -94,6 +94,13 @@ On the repaired RTL it changes at offset -2 + k (100 writes). A scratch copy
 with mutant 97 made by hand fails it: ``the update of the host value comes as
 late as cycle -3 + k and the host value as early as cycle -3 + k``.
 
+The mutant draws asked for one more step (Other checks of the RTL). With the
+engine stopped at a request, the backpressure run sets CTRL.enable again by a
+write that the core starts in each of the 36 cycles of the frame. The cell must
+be loaded at the first frame cycle 0 at least two cycles after that start (Jacobi
+chapter, Loading a window), so the load frame steps once along the sweep, between
+starts in cycles 34 and 35.
+
 Simulated time of the changed runs (Verilator):
 
 ============  ==========  ==========
@@ -101,7 +108,7 @@ Run           before      after
 ============  ==========  ==========
 limits        2.781 ms    3.127 ms
 calhold       2.557 ms    3.318 ms
-backpressure  3.182 ms    4.077 ms
+backpressure  3.182 ms    4.977 ms
 handover      1.618 ms    2.146 ms
 ============  ==========  ==========
 
@@ -121,10 +128,13 @@ Other checks of the RTL
   the mutations of the proofs entry_col_row6_bit17, music_cell_cycles_busy,
   jacobi_enable_clear_mask and jacobi_shift_left_open.
 * Seeds 2 to 4, drawn on the repaired RTL with the bench before its tests of
-  the three rules, clear their bars but leave four new survivors in the
-  repaired logic, none equivalent (record "Mutants", section Repaired interface
-  rules). Three weaken the calibration's flag for one coefficient, the fourth
-  keeps the engine in REQUEST while enable is low.
+  the three rules, cleared their bars but left four new survivors in the
+  repaired logic, none equivalent: three weaken the calibration's flag for one
+  coefficient, the fourth keeps the engine in REQUEST while enable is low. The
+  calhold sweep and the backpressure run's new step catch all four, and drawn
+  again on the final bench the seeds give 28, 29 and 27 of 30 and 19, 17 and
+  19 of 20. Every survivor but seed 4's 18 is the mutation of an existing proof
+  (record "Mutants", section Repaired interface rules).
 * The 18 mutant proofs pass on the repaired RTL and their 18 wrong copies fail;
   every patch still applies (record "Mutants", section Repaired interface
   rules).
@@ -270,3 +280,7 @@ What was not run, and weaknesses
 * The interface page's spread of the search cycles (within 30 cycles for one
   to three words) was not measured again by the bench.
 * The load-rate probe was not run on the repaired RTL.
+* The backpressure run's enable sweep times loads through CELL_COUNT reads,
+  which assume that the port starts each read at once. At a register clock of
+  19.7 ns (a phase study, not one of the twelve runs) a read waits for the port
+  and the sweep fails at two points; it passes at 14.3, 25, 31.3 and 40 ns.

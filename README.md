@@ -47,11 +47,12 @@ Closed in release 1.6.1 (runs, Release 1.6.1):
   simulator) and on both netlists; 36 cycles a snapshot, 28,949 cycles a cell at
   the sweep clamp. The accumulator's and the Jacobi engine's unit tests pass
   and the accumulator's faults fail.
-- The default mutant draw clears its bars (28 of 30, 18 of 20), and its four
-  survivors are the mutations of existing proofs; the calhold run's new sweep
-  catches mutant 97 of the calibration's flag. The 18 mutant proofs pass and
-  their wrong copies fail; the gating proofs pass 8 of 8 and 25 wrong copies
-  fail, a new one of cov_zero among them.
+- The default mutant draw and seeds 2 to 4 clear their bars. Their survivors
+  in the repaired logic (four at seeds 2 to 4, one at the default seed) got
+  bench steps that catch them, and every other survivor but seed 4's mutant 18
+  is the mutation of an existing proof. The 18 mutant proofs pass and their
+  wrong copies fail; the gating proofs pass 8 of 8 and 25 wrong copies fail, a
+  new one of cov_zero among them.
 - The base laid out again from the repaired RTL with release 1.6's flow,
   floorplan and outline (4.873 mm2, limit 5.05 mm2): setup +0.362 ns at slow,
   hold +0.053 ns at fast, no global-route overflow, DRC 0, LVS clean, IR drop
@@ -93,11 +94,11 @@ Open, and why:
   SIGNOFF OPEN, and `signoff run --release` cannot pass.
 - Seed 4's mutant 18 passes the bench; only the accumulator unit test catches
   it.
-- Seeds 2 to 4 on the repaired RTL, drawn with the bench before its new
-  tests, left four survivors in the repaired logic (three in the calibration's
-  flags, one in the engine's request), none equivalent (runs, Mutants).
 - The calibration's new flags have no gating proof, and the models do not hold
   the three repaired cases.
+- The backpressure run's enable sweep times loads through register reads and
+  fails at a register clock of 19.7 ns, which no listed run uses (runs, Release
+  1.6.1).
 - The global route's margin is a few tracks: placement changes moved it
   between 0 and 6 in release 1.6's trials.
 - As before: the locked planned cell count misstates the specification's
