@@ -22,15 +22,17 @@ Loading a window
 
 Cells are taken round-robin from 0 to 127 while `enable` is high, starting from
 cell 0 after a reset. The engine raises load_req with load_cell and holds both
-until load_grant. From idle it raises load_req in the cycle after the first
-cycle in which it sees `enable` high, so when a CTRL write sets the last of
-enable and manifold_valid, the sequencer takes the request at the first frame
-cycle 0 that comes at least two cycles after the cycle in which the core starts
-the write (Register port crossing). If `enable` falls first, the engine
-withdraws the request and goes back to idle without moving to the next cell, so the same cell is asked for
-first when `enable` is high again. The sequencer grants only a request that is
-still high in cycle 4 of the frame, where it decides the load. A grant with
-load_taken low skips the cell, and the engine asks for the next one. A taken grant pulses
+until load_grant. If `enable` falls first, the engine withdraws the request and
+goes back to idle without moving to the next cell, so the same cell is asked
+for first when `enable` is high again. The sequencer grants only a request that
+is still high in cycle 4 of the frame, where it decides the load.
+
+From idle the engine raises load_req in the cycle after the first cycle in which
+it sees `enable` high. So when a CTRL write sets the last of enable and
+manifold_valid, the sequencer takes the request at the first frame cycle 0 that
+comes at least two cycles after the cycle in which the core starts the write
+(Register port crossing). A grant with load_taken low skips the cell, and the
+engine asks for the next one. A taken grant pulses
 cell_loaded and brings n (load_count) and s (load_exp). The same grant samples
 SWEEPS, OFF_THRESHOLD and SRC_THRESHOLD, and the cell runs with these copies. A
 write to any of them while a cell is in the engine therefore takes effect from the
