@@ -266,6 +266,52 @@ production 64514d43) went through the stricter copy of the kit's antenna deck
 notes give it): no marker in its 31 rule categories on either file (20 min on
 one core for the production file, 61 min for the base beside other runs).
 
+The kit's full deck (``run_drc.py`` with the main tables, density and the extra
+rules, in two processes with two density threads) took 2 h 57 min on the
+production file beside the other runs. The extra rules found no marker
+(maximum rule set: 0 errors). Its 6,777 markers are those of release 1.6, of the
+same 14 rules: 6,656 metal1_pin_Offgrid in the kit's SRAM layouts (1,024 in the
+512x64 cell, 1,024 in the 64x64, 512 in the 256x32, and 4,096 in the top cell,
+every one inside one of the four 1024x64 instances' outlines by the DEF), and
+121 of AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c and TM2.c, the fill that is
+left to the chip.
+The full deck on the base file, started beside the same runs, had not finished
+when this record was written, so the base has no full-deck result here.
+
+Release runs and clean rebuild
+------------------------------
+
+``signoff run --release`` on the base (build/signoff/aoa_release161, 57 min at
+three jobs beside the clean rebuild and the decks) gives SIGNOFF FAIL on the
+power goal alone, since the release bars leave nothing open; the other 29
+checks pass, the record check among them::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+    SIGNOFF FAIL aoa_m1k (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+The production revision (build/signoff/aoa_eco_release161, 42 min at four jobs)
+gives the same, with 30 checks passing::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+    SIGNOFF FAIL aoa_eco_m1k (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+A clean clone of 8dc5dcd ran ``make signoff SIGNOFF_FLAGS="-j 8"`` with an empty
+home folder and a fixed copy of the limits beside it (/var/cache/clean161),
+exit 0 in 64 min beside the other runs. Both revisions gave SIGNOFF OPEN on the
+power goal alone, with 29 and 30 checks passing, the record check among them:
+every figure of runs/signoff.csv came out again (21 of 21 and 22 of 22). The
+layout digests equal the recorded ones, every own check passed and every
+deliberate fault failed as it must. The commits after 8dc5dcd change the
+testbench's backpressure run, the Jacobi chapter and the records, none of which
+the layout reads.
+
+CI
+--
+
+``.ci/run`` passed with an empty home folder on a clean clone of 98beb2a, the
+final testbench, in 15 min beside the other runs. Its mutant check at the
+default seed gives 2 of 2 with survivors 13, 27, 95 and 100, as on 84b21fb.
+
 What was not run, and weaknesses
 --------------------------------
 
@@ -280,6 +326,7 @@ What was not run, and weaknesses
 * The interface page's spread of the search cycles (within 30 cycles for one
   to three words) was not measured again by the bench.
 * The load-rate probe was not run on the repaired RTL.
+* The kit's full deck has no result on the base GDS (The kit's decks).
 * The backpressure run's enable sweep times loads through CELL_COUNT reads,
   which assume that the port starts each read at once. At a register clock of
   19.7 ns (a phase study, not one of the twelve runs) a read waits for the port

@@ -65,7 +65,15 @@ Closed in release 1.6.1 (runs, Release 1.6.1):
   but the power goal passes on both revisions, the frozen check included.
 - `make views` and `make views-check` on both revisions: within 12.2 ps of flat
   timing at every corner.
-- The stricter antenna deck finds no marker on either GDS.
+- The kit's decks outside sign-off: the stricter antenna deck finds no marker
+  on either GDS. The full deck on the production GDS finds no marker from the
+  extra rules, and its 6,777 markers are release 1.6's, the SRAM layouts'
+  Metal1 pin grid and the fill left to the chip. The full deck on the base GDS
+  did not finish in this session.
+- `signoff run --release`: every check passes but the power goal on both
+  revisions, so both give SIGNOFF FAIL. A clean clone of `8dc5dcd`
+  rebuilt both revisions with every recorded figure and both layout digests
+  (64 min), and CI passed on a clean clone of `98beb2a`.
 
 Closed in release 1.6 and unchanged (runs, Release 1.6):
 
@@ -92,8 +100,8 @@ Open, and why:
   release 1.4's. Release 1.6's three attempts (macro enables, power recovery,
   the placement and clock tree) brought 0.38 mW. Both revisions are therefore
   SIGNOFF OPEN, and `signoff run --release` cannot pass.
-- Seed 4's mutant 18 passes the bench; only the accumulator unit test catches
-  it.
+- Seed 4's mutant 18 passes the bench; in release 1.6 only the accumulator
+  unit test caught it, and that was not repeated on the repaired RTL.
 - The calibration's new flags have no gating proof, and the models do not hold
   the three repaired cases.
 - The backpressure run's enable sweep times loads through register reads and
@@ -147,7 +155,7 @@ from `53b6f07` at 6.510 ns, and release 1.4's from `8725463` at 8.138 ns.
 | 1.4, 122.88 MHz | `f83da0f` and `442b5c2` (recorded runs of `8725463`) | CTRL.cal_hold made in the metal and via layers of both release 1.3 revisions; both signed off against their release 1.3 starts; views by `make calhold-views` | `git clone REPOSITORY aoa-1.4 && cd aoa-1.4 && git checkout 442b5c2 && make signoff` |
 | 1.5, 153.6 MHz | `90e167b` (recorded runs of `53b6f07`) | core_clk at 153.6 MHz in 1.4's outline, with retimed selects, macro pin registers, the 512x64 access rule and 40.72 mW in the sustained window; both revisions signed off; views by `make views` | `git clone REPOSITORY aoa-1.5 && cd aoa-1.5 && git checkout 90e167b && make signoff` |
 | 1.6, derivative, 122.88 MHz | `342ebb9` (recorded runs of `affc0f7`) | four 1024x64 and one 512x64 covariance macros in an outline of 4.873 mm2, one lane; both revisions SIGNOFF OPEN on the power goal alone (36.61 mW against 34.0 mW), so not signed off; views by `make views` | `git clone REPOSITORY aoa-1.6 && cd aoa-1.6 && git checkout 342ebb9 && make signoff` |
-| 1.6.1, repairs, 122.88 MHz | recorded runs of `503cbce` | release 1.6 with three interface rules repaired in the RTL and the testbench's tests of them, laid out again in 1.6's outline; both revisions SIGNOFF OPEN on the power goal alone (36.39 mW against 34.0 mW), so not signed off; views by `make views` | `make signoff` in this tree |
+| 1.6.1, repairs, 122.88 MHz | `8dc5dcd` (recorded runs of `503cbce`) | release 1.6 with three interface rules repaired in the RTL and the testbench's tests of them, laid out again in 1.6's outline; both revisions SIGNOFF OPEN on the power goal alone (36.39 mW against 34.0 mW), so not signed off; views by `make views` | `make signoff` in this tree, or `git clone REPOSITORY aoa-1.6.1 && cd aoa-1.6.1 && git checkout 8dc5dcd && make signoff` |
 
 REPOSITORY is this repository's path or address. An older release is rebuilt
 in a clone of its own, because its copy of the limits predates the present
