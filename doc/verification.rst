@@ -206,7 +206,7 @@ review tables).
        more, while six cells with two or three sources are searched: every word
        arrives once, in order, equal to the model's. A manifold load while a cell is
        searched: that cell's words are checked for their form only, and the next
-       cell's words match the model with the new manifold. Last, the same window
+       cell's words match the model with the new manifold. Then the same window
        of one cell is searched six times, and each time its first peak's manifold
        words are written as 0 after the scan has passed them, 900 cycles later
        than the time before, from 8b + 300 cycles after the search starts (b is
