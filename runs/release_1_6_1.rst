@@ -268,15 +268,14 @@ one core for the production file, 61 min for the base beside other runs).
 
 The kit's full deck (``run_drc.py`` with the main tables, density and the extra
 rules, in two processes with two density threads) took 2 h 57 min on the
-production file beside the other runs. The extra rules found no marker
+production file and 4 h 34 min on the base file beside the other runs, with the
+same result on both. The extra rules found no marker
 (maximum rule set: 0 errors). Its 6,777 markers are those of release 1.6, of the
 same 14 rules: 6,656 metal1_pin_Offgrid in the kit's SRAM layouts (1,024 in the
 512x64 cell, 1,024 in the 64x64, 512 in the 256x32, and 4,096 in the top cell,
 every one inside one of the four 1024x64 instances' outlines by the DEF), and
 121 of AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c and TM2.c, the fill that is
 left to the chip.
-The full deck on the base file, started beside the same runs, had not finished
-when this record was written, so the base has no full-deck result here.
 
 Release runs and clean rebuild
 ------------------------------
@@ -326,7 +325,6 @@ What was not run, and weaknesses
 * The interface page's spread of the search cycles (within 30 cycles for one
   to three words) was not measured again by the bench.
 * The load-rate probe was not run on the repaired RTL.
-* The kit's full deck has no result on the base GDS (The kit's decks).
 * The backpressure run's enable sweep times loads through CELL_COUNT reads,
   which assume that the port starts each read at once. At a register clock of
   19.7 ns (a phase study, not one of the twelve runs) a read waits for the port

@@ -66,10 +66,9 @@ Closed in release 1.6.1 (runs, Release 1.6.1):
 - `make views` and `make views-check` on both revisions: within 12.2 ps of flat
   timing at every corner.
 - The kit's decks outside sign-off: the stricter antenna deck finds no marker
-  on either GDS. The full deck on the production GDS finds no marker from the
+  on either GDS. The kit's full deck on both GDS finds no marker from the
   extra rules, and its 6,777 markers are release 1.6's, the SRAM layouts'
-  Metal1 pin grid and the fill left to the chip. The full deck on the base GDS
-  did not finish in this session.
+  Metal1 pin grid and the fill left to the chip.
 - `signoff run --release`: every check passes but the power goal on both
   revisions, so both give SIGNOFF FAIL. A clean clone of `8dc5dcd`
   rebuilt both revisions with every recorded figure and both layout digests
